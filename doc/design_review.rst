@@ -1,0 +1,120 @@
+Design review
+=============
+
+The architecture was reviewed once before design work, by reviewers who had only the requirements
+and the plan, and the kit's cell and macro files for arithmetic. Each hunted one kind of failure
+across the whole design. The table keeps every fault that was shown with a failing case, the fix
+that is now in the plan, and the test or run that covers it. Bench runs are named as in
+``designs/tile.json`` and ``designs/cluster.json``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 28 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The crossbar port carried only ``sof``, ``eof`` and a dword count, so the transmit side knew
+       a frame's length 65 cycles after its first beat. Every transmit frame had to be stored,
+       giving a latency near 70 cycles and half line rate.
+     - serious
+     - The crossbar frame keeps the start dword in lane 0 of its ``sof`` beat, in the same lanes
+       as the phy frame, so kind and length are known at the first beat.
+     - Tile and cluster workload runs: ``tx_latency_cycles`` at most 8 (tile) and 10 (cluster),
+       ``frame_cycles`` at most 66.
+   * - 2
+     - One cycle of ``xb_rx_ready`` low, or a credit packet inside a transmit frame, moved a
+       full-rate connection into the single-port SRAM, which carries half a beat a cycle. The
+       egress then ran at about 132 cycles a frame.
+     - serious
+     - Connections that are not rate-matched use a four-beat bypass FIFO. Transmit holds
+       ``xb_tx_ready`` low rather than store. Receive spills to the SRAM only when the FIFO
+       overflows, and grants no credit until the queue drains.
+     - Tile stall run: ``xb_rx_ready`` stalls of 1 to 10 cycles in sustained traffic, data
+       checked, ``frame_cycles`` back at 66 after the drain.
+   * - 3
+     - Per-frame credits each reserved 66 rows, so a rate-matched burst of short frames stopped
+       after three whatever the descriptor depth.
+     - serious
+     - Credits come in two counts, frames and rows, in one extended binary primitive.
+     - Tile rate-match run: ``burst_short_frames`` at least ``desc_depth``, ``burst_full_frames``
+       at least 3.
+   * - 4
+     - Credit packets sent inside a frame made it 67 cycles at the phy egress and stalled the
+       crossbar ingress mid-frame.
+     - serious
+     - The packer sends primitives and grants only between frames, batched, and holds
+       ``xb_tx_ready`` low for that cycle. The receiver still accepts them inside a frame.
+     - Tile workload run (two-way traffic, ``frame_cycles``); tile error run (a primitive inside
+       a received frame).
+   * - 5
+     - Reservations for unused credits were never returned on close. After two or three short
+       connections no room was left and every later device hung.
+     - serious
+     - On close or a broken connection both ends void outstanding credits and the receiver
+       takes back the room it had granted.
+     - Tile connection run: more than three connections opened and closed with credits unused,
+       then a full-rate transfer.
+   * - 6
+     - A receive CRC error is known only at the last beat, after the destination tile has cut
+       the frame through, so a good CRC was appended over bad data.
+     - serious
+     - ``xb_tx_err`` is valid with ``eof`` and makes ``tx_crc`` append the inverted CRC.
+     - Tile error run: an error on ``xb_tx_err`` arrives as a CRC error at the phy.
+   * - 7
+     - A bypassed frame had nowhere to go when the egress paused mid-frame, and transmit had
+       beats in flight between the north edge and the packer when ready fell.
+     - serious
+     - A frame may spill to the SRAM at any beat, held beats first. Transmit ready follows the
+       FIFO's fill level with room for the beats in flight.
+     - Tile stall run: stalls at every beat position, checked against the reference model.
+   * - 8
+     - Receive latency was 8 cycles, not 7, because a realignment stage waited for the second
+       packet, and a primitive between the first two packets made it 9.
+     - serious
+     - Lanes are equal on both sides, so there is no realignment stage. The budget is 6 cycles
+       on receive and 5 on transmit.
+     - Tile workload and error runs: ``rx_latency_cycles``, including a frame with a primitive
+       after its first packet.
+   * - 9
+     - Clock gates enabled only by the write strobe blocked the synchronous reset and
+       event-set status bits.
+     - serious
+     - Every gate's enable includes the reset and each hardware update behind it.
+     - Four-state reset run (no control output unknown after reset); tile configuration run
+       (read in the first cycle after reset, status bits set by events).
+   * - 10
+     - The revision-B reserve rule compared only the count register, though a grant can arrive
+       in the same cycle, and it adds gates to a loop with no slack to spare.
+     - serious
+     - The available count (count plus grant) is a named net at the kept boundary of
+       ``credit_check``, and the loop keeps at least 100 ps of setup slack in revision A.
+     - Placed and routed timing of the credit loop; later, equivalence and sign-off of
+       revision B.
+   * - 11
+     - Spares at exactly 2% per region fall below 2% once revision B uses some, and the
+       region's only spare flop is gone.
+     - serious
+     - The credit-loop and ``tile_regs``/``conn_unit`` regions get about 2.5% and two spare
+       flops each.
+     - The spare-area script on revision A and again on revision B.
+   * - 12
+     - Setting the outline from the first synthesis, before the scan swap, lands the tile near
+       56% against 53%.
+     - serious
+     - The outline is computed from the area with scan flops.
+     - The floorplan check in CI, which holds the placed tile to its utilization.
+   * - 13
+     - The 20 ps and 30 ps left for the cluster's port buffers were less than one ``BUFx4`` at
+       SS (57 ps into 10 fF).
+     - minor
+     - Tile budgets of 440 ps for ``phy_*`` and 560 ps for ``xb_*``.
+     - Flat timing across both levels at the slow corner.
+
+The reviewers also recomputed and found sound: a full frame is 66 packets and 66 beats, three
+full frames take 198 of 256 rows, the north edge's pins fit the tile's width on M5, the south
+edge's 264 pins fit the logic band, the 180 um crossing takes about 100 ps, and the SRAM's
+clock-to-output with its 10% derate fits the period.

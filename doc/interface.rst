@@ -1,0 +1,566 @@
+Interface
+=========
+
+This note gives what is seen at the ports and registers of the tile (``link_tile``) and the
+cluster (``link_cluster``), fully enough to verify from. Internal structure is in the plan.
+Every port is synchronous to ``clk`` unless the table says otherwise. Buses are little-endian,
+and lane *i* of a 128-bit bus is bits ``[32*i+31:32*i]``.
+
+Tile ports
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 8 10 54
+
+   * - Port
+     - Dir
+     - Edge
+     - Meaning
+   * - ``clk``
+     - in
+     - north
+     - Core clock, 1.0 ns in ``func``, 10 ns in ``shift``
+   * - ``rst_n``
+     - in
+     - north
+     - Synchronous reset, active low, from a register in the cluster's north channel
+   * - ``tmr_tick``
+     - in
+     - north
+     - One-cycle pulse, once a microsecond
+   * - ``scan_en``, ``scan_in[3:0]``, ``scan_out[3:0]``
+     - in, in, out
+     - north
+     - Scan enable and four chains. ``scan_en`` is 0 in ``func``
+   * - ``phy_rx_valid``, ``phy_rx_type[1:0]``, ``phy_rx_data[127:0]``
+     - in
+     - south
+     - Packets from the phy. There is no ready, because the phy can't be stopped
+   * - ``phy_link_up``
+     - in
+     - south
+     - Level, 1 while the phy link is up
+   * - ``phy_tx_valid``, ``phy_tx_type[1:0]``, ``phy_tx_data[127:0]``
+     - out
+     - south
+     - Packets to the phy, held until taken
+   * - ``phy_tx_ready``
+     - in
+     - south
+     - The phy takes the packet in a cycle with valid and ready
+   * - ``xb_rx_valid``, ``xb_rx_data[127:0]``, ``xb_rx_sof``, ``xb_rx_eof``, ``xb_rx_dwords[1:0]``, ``xb_rx_err``
+     - out
+     - north
+     - Received frames to the crossbar
+   * - ``xb_rx_ready``
+     - in
+     - north
+     - The crossbar takes the beat in a cycle with valid and ready
+   * - ``xb_tx_valid``, ``xb_tx_data[127:0]``, ``xb_tx_sof``, ``xb_tx_eof``, ``xb_tx_dwords[1:0]``, ``xb_tx_err``
+     - in
+     - north
+     - Frames from the crossbar for the phy
+   * - ``xb_tx_ready``
+     - out
+     - north
+     - The tile takes the beat in a cycle with valid and ready
+   * - ``xb_con_req_valid``, ``xb_con_req_kind[1:0]``, ``xb_con_req_addr[63:0]``, ``xb_con_req_rate[1:0]``, ``xb_con_req_persist``, ``xb_con_req_awt[15:0]``
+     - out
+     - north
+     - Connection requests, held until taken
+   * - ``xb_con_req_ready``
+     - in
+     - north
+     - The arbiter takes the request in a cycle with valid and ready
+   * - ``xb_con_rsp_valid``, ``xb_con_rsp_kind[2:0]``, ``xb_con_rsp_rate[1:0]``
+     - in
+     - north
+     - Connection responses, one cycle each, never refused
+   * - ``cfg_req_in_valid``, ``cfg_req_in_last``, ``cfg_req_in_data[7:0]``
+     - in
+     - east (inner)
+     - Configuration requests from the center side
+   * - ``cfg_rsp_out_valid``, ``cfg_rsp_out_last``, ``cfg_rsp_out_data[7:0]``
+     - out
+     - east (inner)
+     - Configuration responses toward the center
+   * - ``cfg_req_out_valid``, ``cfg_req_out_last``, ``cfg_req_out_data[7:0]``
+     - out
+     - west (outer)
+     - Requests passed on to the next tile out
+   * - ``cfg_rsp_in_valid``, ``cfg_rsp_in_last``, ``cfg_rsp_in_data[7:0]``
+     - in
+     - west (outer)
+     - Responses from the next tile out
+
+Every tile output is driven by a register, except ``scan_out``, which is tied to 0 until the
+chains are stitched. ``DESC_DEPTH`` is a parameter of ``link_tile``, and its value is read from
+the CAPABILITY register.
+
+Cluster ports
+-------------
+
+The cluster carries the tile's phy and crossbar data ports for all eight tiles, tile *k* in bits
+``[k*W+W-1:k*W]`` of each bus (``phy_rx_valid[7:0]``, ``phy_rx_type[15:0]``,
+``phy_rx_data[1023:0]``, ``xb_rx_dwords[15:0]`` and so on, ``phy_link_up[7:0]`` and
+``phy_tx_ready[7:0]`` included). These pass through port buffers only, so the cluster adds no
+cycle to them. The other cluster ports are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 58
+
+   * - Port
+     - Dir
+     - Meaning
+   * - ``clk``, ``tmr_clk``
+     - in
+     - Core clock and the 100 MHz timer reference, asynchronous to each other
+   * - ``rst_n``, ``tmr_rst_n``
+     - in
+     - Asynchronous resets, active low, of the core and the timer domains
+   * - ``scan_en``, ``scan_in[33:0]``, ``scan_out[33:0]``
+     - in, in, out
+     - Chains 4k to 4k+3 are tile *k*'s, 32 is the center column's, 33 its timer domain
+   * - ``xb_con_req_valid``, ``xb_con_req_tile[2:0]``, ``xb_con_req_kind[1:0]``, ``xb_con_req_addr[63:0]``, ``xb_con_req_rate[1:0]``, ``xb_con_req_persist``, ``xb_con_req_awt[15:0]``
+     - out
+     - One tile's connection request at a time, with the tile number
+   * - ``xb_con_req_ready``
+     - in
+     - The crossbar takes the request
+   * - ``xb_con_rsp_valid``, ``xb_con_rsp_tile[2:0]``, ``xb_con_rsp_kind[2:0]``, ``xb_con_rsp_rate[1:0]``
+     - in
+     - A response for the tile named
+   * - ``xb_cfg_in_valid``, ``xb_cfg_in_data[127:0]``, ``xb_cfg_in_sof``, ``xb_cfg_in_eof``, ``xb_cfg_in_dwords[1:0]``, ``xb_cfg_in_err``
+     - in
+     - Configuration packets, in the form of ``xb_tx_*``
+   * - ``xb_cfg_in_ready``
+     - out
+     - The cluster takes the beat
+   * - ``xb_cfg_out_valid``, ``xb_cfg_out_data[127:0]``, ``xb_cfg_out_sof``, ``xb_cfg_out_eof``, ``xb_cfg_out_dwords[1:0]``, ``xb_cfg_out_err``
+     - out
+     - Configuration responses, in the form of ``xb_rx_*``
+   * - ``xb_cfg_out_ready``
+     - in
+     - The crossbar takes the beat
+
+Phy packets
+-----------
+
+A packet is a type and 128 bits of payload.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 76
+
+   * - Type
+     - Name
+     - Payload
+   * - ``2'b01``
+     - FIRST
+     - Lane 0 is the start dword. Lanes 1 to 3 hold frame dwords 0 to 2, or the CRC and zero pad
+       in a short frame
+   * - ``2'b10``
+     - FRAME
+     - Four further frame dwords. The frame's last packet holds its last data dwords, the CRC
+       dword and zero pad
+   * - ``2'b00``
+     - PRIM
+     - Four primitive dwords, lane 0 first
+   * - ``2'b11``
+     - XPRIM
+     - One extended binary primitive
+
+The start dword holds the frame kind in bits [31:30] (``2'b00`` data frame, ``2'b01`` address
+frame), zero in bits [29:9], and the length *L* in bits [8:0]. *L* counts the frame dwords after
+the start dword, CRC excluded, and is 1 to 262. A frame is the start dword, *L* dwords and the
+CRC dword, so it fills ceil((*L* + 2) / 4) packets. A 1,052-byte frame (*L* = 262) fills 66.
+The kinds ``2'b10`` and ``2'b11`` are used only on the configuration port.
+
+The receiver accepts PRIM and XPRIM packets, and cycles without valid, between two packets of a
+frame. The tile never sends them there, so each frame it sends is contiguous unless
+``phy_tx_ready`` or the crossbar holds it. The tile drives ``phy_tx_valid`` only for a packet
+with content: frame packets, one primitive, or one credit grant.
+
+CRC
+~~~
+
+The CRC is CRC-32 with polynomial ``0x04C11DB7``, no reflection. The register starts at
+``0xFFFFFFFF`` and takes the start dword and then frame dwords 0 to *L* - 1, each from bit 31
+down to bit 0. For each bit *b*, with ``fb = crc[31] ^ b``, the register becomes
+``{crc[30:0], 1'b0} ^ (fb ? 32'h04C11DB7 : 0)``. The CRC dword sent is the complement of the
+register. A received frame is good when its descrambled CRC dword equals the complement of the
+register computed over the received dwords.
+
+Scrambling
+~~~~~~~~~~
+
+Frame dwords and the CRC dword are scrambled on the phy side. The keystream comes from a 16-bit
+register *s* that is set to ``16'hFFFF`` at every start dword. Each step gives the output bit
+``s[15]`` and then sets ``s = {s[14:0], s[15]^s[14]^s[12]^s[3]}``. Keystream word *p* holds output
+bits 32 *p* to 32 *p* + 31, bit *j* of the word being output bit 32 *p* + *j*. Word 0 belongs to
+the start dword, which is sent plain, word 1 + *i* to frame dword *i*, and word *L* + 1 to the CRC.
+Pad dwords are zero and are not scrambled. The keystream therefore advances 128 bits a packet.
+
+Primitives
+~~~~~~~~~~
+
+A primitive dword holds a code in bits [31:24] and a parameter in bits [23:0].
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 64
+
+   * - Code
+     - Name
+     - Meaning
+   * - ``8'h00``
+     - IDLE
+     - Filler, ignored
+   * - ``8'h01``
+     - OPEN_ACCEPT
+     - The inbound connection is accepted
+   * - ``8'h02``
+     - OPEN_REJECT
+     - The connection is refused. Bits [7:0] give the reason: 0 refused or no route,
+       1 collision with an inbound connection
+   * - ``8'h03``
+     - CLOSE
+     - The connection closes
+   * - ``8'h04``
+     - BREAK
+     - The connection is broken, handled as CLOSE
+
+Any other code is malformed. The receiver acts on the first lane of a PRIM packet that is not
+IDLE. Further such lanes in the same packet are malformed and ignored. The tile sends one
+primitive a packet, in lane 0, with IDLE in lanes 1 to 3.
+
+The only extended binary primitive is CREDIT: payload bits [127:120] are ``8'h80``, bits [4:0]
+grant frame credits (0 to 16), bits [24:16] grant row credits (0 to 256), and all other bits are
+zero. Any other code is malformed.
+
+Crossbar frames
+---------------
+
+``xb_rx_*``, ``xb_tx_*`` and both configuration ports carry frames as valid/ready beats. A beat
+moves in a cycle with valid and ready. Valid never waits for ready, and a beat is held unchanged
+until it is taken. Either side may leave cycles without valid inside a frame.
+
+- A crossbar frame is the phy frame without its CRC and pad, descrambled, in the same lanes.
+  Lane 0 of the ``sof`` beat is the start dword, so the receiver knows kind and length at the
+  first beat.
+- A frame is *L* + 1 dwords in ceil((*L* + 1) / 4) beats. The ``eof`` beat may carry fewer than
+  four, and ``dwords`` gives the valid dwords of a beat modulo 4 (0 means four). A 1,052-byte
+  frame is 66 beats with 3 dwords in the last. Unused dwords are zero.
+- ``xb_rx_err`` is 1 on the ``eof`` beat when the frame's CRC failed. ``xb_tx_err`` is read with
+  ``eof``, and when it is 1 the tile sends the register itself instead of its complement as the
+  CRC dword, so the far device rejects the frame.
+- The crossbar must keep *L* and ``eof`` consistent. The tile takes *L* for credits and ``eof``
+  with ``dwords`` for the end of the frame.
+
+Connections
+-----------
+
+The connection request and response channels carry these kinds. Rates are coded 0 for 24G (full
+rate), 1 for 12G, 2 for 6G and 3 for 3G. A connection whose rate is not 0 is rate-matched.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - Channel
+     - Kind
+     - Meaning
+   * - ``xb_con_req_kind``
+     - 0 OPEN
+     - The phy opened a connection. ``addr``, ``rate``, ``persist`` and ``awt`` come from its
+       address frame
+   * -
+     - 1 ACCEPT
+     - The phy accepted an inbound connection
+   * -
+     - 2 REJECT
+     - The phy rejected an inbound connection
+   * -
+     - 3 CLOSE
+     - The connection closed on the phy side, by its idle timer or by link down
+   * - ``xb_con_rsp_kind``
+     - 0 ACCEPT
+     - The tile's OPEN is accepted, at ``rate``
+   * -
+     - 1 REJECT
+     - The tile's OPEN is refused
+   * -
+     - 2 INBOUND
+     - An inbound connection at ``rate``. Its address frame follows on ``xb_tx``
+   * -
+     - 3 CLOSE
+     - The far side closed the connection
+
+Request fields other than ``kind`` are zero for every kind but OPEN. Response kinds 4 to 7 are
+ignored and set STATUS.unexpected.
+
+An address frame has *L* of at least 3 (6 as a rule). Frame dword 0 is ``addr[31:0]``, dword 1
+is ``addr[63:32]``, and dword 2 is ``{awt[15:0], 13'b0, persist, rate[1:0]}``. Address frames
+travel like data frames in both directions but need and use no credit.
+
+Connection states
+~~~~~~~~~~~~~~~~~
+
+Each tile is in one of four states, readable in CONN_STATE.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 34 48
+
+   * - State
+     - Event
+     - Outcome
+   * - CLOSED
+     - A good address frame from the phy (at its last beat)
+     - The frame goes out on ``xb_rx``, and an OPEN request is sent. Next: OUT_PENDING
+   * - CLOSED
+     - An address frame with a CRC error
+     - The frame goes out with ``err``. No request, no change
+   * - CLOSED
+     - INBOUND response
+     - Next: IN_PENDING. The address frame that follows on ``xb_tx`` goes to the phy
+   * - OUT_PENDING
+     - ACCEPT response
+     - OPEN_ACCEPT to the phy. Next: OPEN at the response's rate
+   * - OUT_PENDING
+     - REJECT response
+     - OPEN_REJECT (reason 0) to the phy, STATUS.open_rejected. Next: CLOSED
+   * - OUT_PENDING
+     - INBOUND response (open collision)
+     - The inbound connection wins. OPEN_REJECT (reason 1) to the phy. Next: IN_PENDING
+   * - IN_PENDING
+     - OPEN_ACCEPT from the phy
+     - ACCEPT request. Next: OPEN
+   * - IN_PENDING
+     - OPEN_REJECT from the phy
+     - REJECT request. Next: CLOSED
+   * - OPEN
+     - CLOSE or BREAK from the phy
+     - CLOSE request. Next: CLOSED
+   * - OPEN
+     - CLOSE response
+     - CLOSE to the phy. Next: CLOSED
+   * - OPEN, persistent
+     - The idle timer reaches IDLE_LIMIT
+     - CLOSE to the phy and a CLOSE request. Next: CLOSED
+   * - any but CLOSED
+     - ``phy_link_up`` falls
+     - CLOSE request. Next: CLOSED
+
+- The crossbar must not answer an OPEN request from a tile to which it has announced an inbound
+  connection, since that tile has already rejected its own OPEN toward the phy.
+- A primitive or response that the state does not expect is ignored and sets
+  STATUS.unexpected. A CLOSE that meets a CLOSE (both sides closing at once) is ignored without
+  a status bit.
+- Frames that have started always finish. No frame starts toward the phy in CLOSED or
+  OUT_PENDING. Frames from ``xb_tx`` in those states are taken and dropped, and set
+  STATUS.unexpected. In IN_PENDING only the address frame passes.
+- The idle timer runs only on a persistent OPEN connection. It counts ``tmr_tick`` and is
+  cleared by any frame beat in either direction. IDLE_LIMIT = 0 turns it off.
+- While ``phy_link_up`` is 0 the tile ignores ``phy_rx_*``.
+
+Credits
+-------
+
+Frames on the phy link are sent against credits, in both directions. A frame of length *L* takes
+one frame credit and rows(*L*) = ceil((*L* + 1) / 4) row credits, one for each crossbar beat.
+Three maximum-size frames take 198 of the 256 rows.
+
+- The tile grants its phy partner frame credits for free descriptors and row credits for free
+  rows of the receive rate-match, less what it has already granted and not yet seen used. The
+  grant goes in one CREDIT primitive covering all that has freed since the last, sent between
+  frames. The first grant follows the connection's opening.
+- A frame that arrives takes its credits. The room is granted again when the frame's last beat
+  has left on ``xb_rx``. A data frame that arrives without credit is dropped and sets
+  STATUS.overrun.
+- While the receive path is spilled into its SRAM, no credit is granted until its queue has
+  drained.
+- The tile counts the credits that its partner grants (frame credits to 63 and row credits to
+  1023, saturating) and starts a frame toward the phy only when it holds one frame credit and
+  rows(*L*) row credits. A grant that arrives in the cycle of the decision counts for it.
+- On close, both sides void their credits. The tile's own count goes to zero and the room it
+  had granted is taken back.
+
+Rate matching
+-------------
+
+A connection that is not rate-matched runs at one beat a cycle each way. With no contention,
+the first beat of a frame reaches ``xb_rx`` 6 cycles after it is presented on ``phy_rx``, and
+``phy_tx`` 5 cycles after it is presented on ``xb_tx``. When ``xb_rx_ready`` stays low for
+longer than the tile can hold, the frame continues through the SRAM, in order, and later frames
+follow it there until the queue has drained. A frame on a rate-matched connection is stored
+whole before it is sent on, in both directions. Order and data are kept in every case. Timing
+inside a spill is not specified.
+
+Configuration
+-------------
+
+A configuration packet is one beat on ``xb_cfg_in`` with ``sof``, ``eof`` and ``dwords`` = 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Lane
+     - Request
+   * - 0
+     - Start dword, kind ``2'b10``, *L* = 2
+   * - 1
+     - Command: bit 31 write, bit 23 cluster target, bits [26:24] tile number (ignored for the
+       cluster), bits [7:0] register byte address (a multiple of 4), all other bits 0
+   * - 2
+     - Write data, ignored for a read
+   * - 3
+     - CRC over lanes 0 to 2
+
+The response is one beat on ``xb_cfg_out`` with ``sof``, ``eof`` and ``dwords`` = 0: lane 0 a
+start dword of kind ``2'b11`` and *L* = 2, lane 1 the command with bit 30 set on error, lane 2
+the read data (zero for writes and errors), lane 3 the CRC over lanes 0 to 2.
+
+- A packet with a bad CRC, ``err`` set, a wrong kind, *L* or ``dwords``, or more than one beat
+  (the rest is taken up to ``eof``) makes no access and gets an error response. So does an
+  access whose tile does not answer within 255 cycles.
+- An unmapped address reads as zero and ignores writes, without error.
+- ``xb_cfg_in_ready`` is 0 from the acceptance of a packet until its response has been taken,
+  so one access is in flight at a time and the order of accesses is the order of packets.
+
+Configuration chain
+~~~~~~~~~~~~~~~~~~~
+
+The center column reaches the tiles over two chains: west through tiles 3, 2, 1 and 0, and east
+through tiles 4, 5, 6 and 7. Each link is ``data[7:0]`` with ``valid`` and ``last``, one byte a
+cycle, registered in every tile.
+
+- A request is 7 bytes: hop count, ``{write, 7'b0}``, address, then the write data from bits
+  [7:0] to [31:24]. ``last`` marks the seventh.
+- A tile that receives hop 0 takes the access. Any other hop count is passed on one cycle later
+  on ``cfg_req_out`` with the count less one. Tiles 3 and 4 are hop 0 of their chains.
+- The tile makes the access when the request's last byte arrives, and sends a 5-byte response on
+  ``cfg_rsp_out``: status (0), then the read data from bits [7:0] to [31:24]. Responses that
+  arrive on ``cfg_rsp_in`` are passed on to ``cfg_rsp_out`` one cycle later.
+
+Tile registers
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 10 64
+
+   * - Address
+     - Name
+     - Access
+     - Fields
+   * - 0x00
+     - TILE_ID
+     - RO
+     - [31:16] ``16'h4C54``, [15:8] ``8'h0A`` (revision A), [7:0] 0
+   * - 0x04
+     - CAPABILITY
+     - RO
+     - [4:0] ``DESC_DEPTH``, [16:8] 256 (SRAM rows), others 0
+   * - 0x08
+     - IDLE_LIMIT
+     - RW
+     - [15:0] idle limit in timer ticks, reset value 100, 0 turns the timer off
+   * - 0x0C
+     - STATUS
+     - W1C
+     - [0] crc_error, [1] malformed, [2] overrun, [3] spill, [4] open_rejected,
+       [5] unexpected, [6] reserved for revision B, reads 0. Others read 0
+   * - 0x10
+     - CONN_STATE
+     - RO
+     - [1:0] state (0 CLOSED, 1 OUT_PENDING, 2 IN_PENDING, 3 OPEN), [3:2] rate,
+       [4] persistent, [5] rate-matched, [13:8] frame credits held, [25:16] row credits held
+   * - 0x14
+     - RX_FRAMES
+     - RO
+     - [15:0] frames sent on ``xb_rx``, wrapping
+   * - 0x18
+     - TX_FRAMES
+     - RO
+     - [15:0] frames sent on ``phy_tx``, wrapping
+   * - 0x1C
+     - CRC_ERRORS
+     - RO
+     - [15:0] receive CRC errors, wrapping
+
+Cluster registers
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 10 64
+
+   * - Address
+     - Name
+     - Access
+     - Fields
+   * - 0x00
+     - CLUSTER_ID
+     - RO
+     - [31:16] ``16'h4C43``, [15:8] ``8'h0A``, [7:0] 0
+   * - 0x04
+     - ARB_CONTROL
+     - RW
+     - [0] awt_enable, reset value 1
+   * - 0x08
+     - STATUS
+     - W1C
+     - [0] cfg_crc_error, [1] cfg_malformed, [2] chain_timeout
+   * - 0x0C
+     - CFG_COUNT
+     - RO
+     - [15:0] configuration packets answered, wrapping
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - A STATUS bit set by an event in the cycle that a write clears it
+     - The bit stays set
+   * - A counter read in the cycle that it counts
+     - The read returns the value before the count
+   * - A write to IDLE_LIMIT while the idle timer runs
+     - The new limit applies from the next tick
+   * - A credit grant received in the cycle that the packer decides on a frame start
+     - The grant counts for that decision
+   * - A credit returned (a frame's last beat leaving ``xb_rx``) in the cycle that a grant is sent
+     - The returned room goes into the next grant
+   * - Two or more tiles request in one cycle
+     - The highest ``awt`` goes first when awt_enable is 1. Ties, and every request when
+       awt_enable is 0, go in round-robin order starting after the last tile served
+   * - An OPEN request crossing an INBOUND response
+     - The inbound connection wins, as in the state table
+   * - CLOSE from the phy and a CLOSE response in one cycle, or crossing
+     - The connection closes once, with one CLOSE request. The later CLOSE is ignored
+   * - Configuration packets from the crossbar
+     - Handled one at a time, in arrival order
+   * - A frame start toward the phy and a pending primitive or grant
+     - The primitive goes first, then the grant, then the frame. Inside a frame neither goes
+
+Resets
+------
+
+- The cluster synchronizes ``rst_n`` into ``clk`` and ``tmr_rst_n`` into ``tmr_clk``, each with
+  two flops. A reset takes effect within two clock edges of its fall and ends two edges after its
+  rise, and each clock must run during its reset. The tiles leave reset one cycle after the
+  center column.
+- While the core is in reset, no port accepts a transfer: ``xb_tx_ready`` and
+  ``xb_cfg_in_ready`` are 0, every valid output is 0, and ``phy_rx_*``, ``xb_con_rsp_*`` and the
+  chain inputs are ignored. After it, every connection is CLOSED, credits are zero and registers
+  hold their reset values. The timer domain runs on.
+- A reset of the timer domain alone stops ``tmr_tick``. Idle timers hold their counts and
+  traffic runs on. The first tick comes one microsecond after the timer reset ends.

@@ -1,0 +1,326 @@
+Herkimer-LL link-tile cluster
+=============================
+
+The cluster terminates eight 24G SAS phys in packet mode and hands their frames to the expander
+crossbar. Six clusters make a 48-phy expander. Each phy has a link tile (``link_tile``, sign-off
+name ``tile``), hardened once and placed eight times. The cluster (``link_cluster``, sign-off
+name ``cluster``) places the tiles in a row around a center column that holds the connection
+arbiter, the configuration decoder, the timer and the reset synchronizers. The kit is ASAP7 and
+the core clock runs at 1.0 GHz at the SS corner (0.63 V, 100 C).
+
+A tile moves one 128-bit beat a cycle each way. It takes post-FEC packets from its phy, splits
+them into frames and primitives, descrambles and checks each frame, and passes it to the
+crossbar by cut-through. In the other direction it packs crossbar frames into phy packets,
+appends the CRC and scrambles. A connection unit runs the open, close and persistent-connection
+states and the buffer credits. Toward slower phys a rate-match unit holds frames in one
+256 x 128 single-port SRAM per direction.
+
+Ports, packet formats, registers and the outcome of every collision are given in the interface
+note. This note gives the structure behind them and the main sizes and margins.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 18 42
+
+   * - Clock
+     - Period
+     - Levels
+     - Notes
+   * - ``clk``
+     - 1.0 ns (``func``), 10 ns (``shift``)
+     - tile and cluster
+     - One tree a level, entering at the middle of the north edge
+   * - ``tmr_clk``
+     - 10 ns
+     - cluster only
+     - Timer reference, asynchronous to ``clk``
+
+- Every register is reset synchronously. ASAP7's scan flops have no asynchronous clear, so full
+  scan rules out asynchronous resets.
+- The cluster takes ``rst_n`` and ``tmr_rst_n`` as asynchronous inputs and synchronizes each with
+  two flops in its own domain (``reset_sync``, built from the synchronizer wrapper ``sync_2ff``).
+  The synchronized core reset reaches each tile through a register in the north channel.
+- The timer domain holds only a prescaler that toggles a level every microsecond. A synchronizer
+  carries the level into ``clk``, and an edge detector makes the one-cycle ``tmr_tick`` that
+  every tile receives. Tiles therefore have one clock and no crossing.
+- ``shift`` runs both clocks at 10 ns with ``scan_en`` at 1. ``func`` holds ``scan_en`` at 0.
+- Clock gates are the kit's ICG cell behind the wrapper ``clk_gate``, with the test enable on
+  ``scan_en``. We gate the 128-bit stage registers on their valid, the descriptor entries on
+  their write enable, the register bank on its write or update, and the SRAM clock on its chip
+  enable. A gate's enable always includes the synchronous reset and every hardware update of the
+  registers behind it, or those registers would miss their reset and their updates.
+
+Reset of one domain alone
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Core reset: every ``clk`` register of the center column and the tiles resets, connections
+  close, credits go to zero, and no port accepts a transfer until the reset has ended. The timer
+  domain runs on.
+- Timer reset: the prescaler and its level are held at zero, so no tick reaches the tiles. Idle
+  timers hold their counts and traffic runs on. Ticks resume one microsecond after the reset ends.
+
+Tile units
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 58
+
+   * - Unit
+     - Module
+     - Job
+   * - splitter
+     - ``rx_split``
+     - Holds the phy port register, classifies packets, tracks frame position from the start
+       dword, drops malformed frames and data frames without credit, passes primitives and
+       registered credit grants to the connection unit
+   * - descrambler
+     - ``rx_descramble``
+     - Removes the keystream, 128 bits a packet
+   * - receive CRC
+     - ``rx_crc``
+     - CRC-32 over 1 to 4 dwords a cycle, strips CRC and pad, marks the last beat and its error
+   * - connection unit
+     - ``conn_unit``
+     - Connection states, idle timer, transmit and receive credits, requests and responses
+   * - rate match
+     - ``rate_match`` (``u_rm_rx``, ``u_rm_tx``)
+     - One SRAM, descriptor queue in flops, bypass FIFO, read prefetch
+   * - packer
+     - ``tx_pack``
+     - Chooses the next packet (frame data, primitive, credit grant) and owns the start-of-frame
+       decision, through ``credit_check``
+   * - transmit CRC and scrambler
+     - ``tx_crc``, ``tx_scramble``
+     - Appends the CRC, scrambles frame dwords, holds the phy port register
+   * - registers
+     - ``tile_regs``
+     - Configuration, status and capability registers and the configuration chain node
+   * - wrappers
+     - ``sram_sp_256x128``, ``clk_gate``
+     - The kit SRAM ``fakeram_256x128`` and the ICG cell
+
+Pipeline
+~~~~~~~~
+
+Each 128-bit path crosses the tile's height once, in a stage of its own that holds little
+logic, so the long wire has most of a cycle. Crossbar lanes equal phy lanes, so no stage
+realigns dwords.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 60 20
+
+   * - Direction
+     - Registers, port to port
+     - Cycles
+   * - receive
+     - phy port, split, descramble, CRC, CRC compare, cross north into the receive rate-match,
+       crossbar port (head of the bypass FIFO)
+     - 6
+   * - transmit
+     - crossbar port, cross south into the transmit rate-match, pack, CRC, scramble and CRC
+       insert, phy port
+     - 5
+
+The tile's limit is 8 cycles each way and the cluster's 10, and the cluster adds no register on
+these paths. A stage added anywhere must be taken from another unit.
+
+The CRC of a frame whose data ends on lane 3 arrives alone in the next phy packet. The receive
+CRC stage holds the frame's last crossbar beat until that packet has been checked, so ``err``
+can go with ``eof``. Primitives may arrive in between and take their own path to the
+connection unit.
+
+Connections
+-----------
+
+The connection unit follows the state table of the interface note. An OPEN address frame from
+the phy is passed to the crossbar like any frame and, once its CRC has been checked, becomes an
+OPEN request with the address, rate, persistence and arbitration wait time from the frame. An
+inbound connection is announced by an INBOUND response, and its address frame follows on the
+crossbar transmit port. Requests leave through a two-entry queue, so that a close can follow an
+accept before the first request has been taken.
+
+A persistent connection stays open after its last frame until a close from either side or its
+idle timer, which counts ``tmr_tick`` while no frame moves. The timer's close pulses the named
+signal ``idle_close_event``, which revision B records in a status bit.
+
+Open collisions were settled with the protocol model (see the Protocol models note, section Connection model): the inbound
+connection wins, the tile rejects its own phy's OPEN with reason 1, and the crossbar drops the
+crossed OPEN request.
+
+Credits and the credit loop
+---------------------------
+
+Buffer credits come in two counts carried together in one extended binary primitive: frame
+credits (one a descriptor) and row credits (one a 16-byte SRAM row). A receiver grants frame
+credits only for free descriptors and row credits only for free rows, so ``DESC_DEPTH`` short
+frames or three full ones (198 of 256 rows) can be sent back to back. A sender starts a frame
+only when it holds a frame credit and as many row credits as the frame has rows. Both ends void
+outstanding credits when a connection closes.
+
+The credit loop closes in one cycle in the packer's select stage. Its inputs are the credit
+registers, the grant registered by the splitter, the connection state and the head of the frame
+waiting to go, whose row count is computed into a register when the head changes. Its outputs
+are the packer's select and the next credit counts.
+
+- ``credit_check`` is a kept module boundary. It forms ``avail_frames`` (the frame count plus the
+  grant of the same cycle) as a named net and tests it with an OR over all its bits.
+- Revision B takes bit 0 out of that OR through a spare inverter and AND on the rate-matched
+  flag, so a rate-matched connection needs two frame credits.
+- The connection unit, the packer's control and the transmit queue head are placed together
+  beside the phy ports, and the loop must keep at least 100 ps of setup slack at SS in
+  revision A, because revision B adds gates to it and may not resize.
+
+Rate match and SRAM use
+-----------------------
+
+Each direction has one single-port SRAM, so one access a cycle is shared between write and
+read, and a stored beat costs two accesses. The SRAM therefore carries at most half a beat a
+cycle, and a connection at full rate must stay out of it.
+
+- A connection that is not rate-matched uses the bypass path, a four-beat fall-through FIFO in
+  flops. Its head is the crossbar port register on receive and the packer's input on transmit.
+- On transmit the tile holds ``xb_tx_ready`` low rather than store. Ready follows the FIFO's fill
+  level with room left for the beats in flight between the north edge and the FIFO.
+- On receive a stall longer than the FIFO spills the frame into the SRAM at whatever beat it has
+  reached, the FIFO's beats going out first, since the phy can't be stopped. The tile grants no
+  credit until the queue has drained and the bypass is back in use.
+- A rate-matched connection stores every frame, and a frame is sent on once it is stored whole.
+  The phy side has priority at both SRAMs: receive writes can't be stalled and transmit reads
+  feed the phy. The crossbar side uses the other cycles and is held by valid and ready. A 6G
+  connection needs a quarter of the cycles for its crossbar side, so the SRAM keeps up.
+- The rate-match unit reads ahead into a two-entry prefetch register, so the SRAM output never
+  feeds logic directly.
+- The descriptor queue holds ``DESC_DEPTH`` entries in flops: start row, row count, the last
+  beat's dword count, and the error mark.
+
+Configuration
+-------------
+
+Configuration packets arrive on the cluster's configuration port. ``cfg_decoder`` checks their
+CRC, sends the access over the west or east chain (or to ``cluster_regs``), waits for the
+response and returns a response packet with its own CRC. One access is in flight at a time. Each
+tile's ``tile_regs`` holds the chain node, which registers both links, takes a request at hop 0
+and passes others on with the hop count less one.
+
+Cluster center column
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 58
+
+   * - Unit
+     - Module
+     - Job
+   * - connection arbiter
+     - ``conn_arbiter``
+     - Takes the eight tiles' requests, picks by arbitration wait time with round-robin ties,
+       forwards one at a time with the tile number, and routes each response back
+   * - configuration decoder
+     - ``cfg_decoder``
+     - Configuration packets in and out, CRC, chain accesses
+   * - timer
+     - ``tmr_tick``
+     - Prescaler in ``tmr_clk``, synchronizer, tick pulse
+   * - resets
+     - ``reset_sync``
+     - The two reset synchronizers
+   * - registers
+     - ``cluster_regs``
+     - Cluster identity, arbiter settings, status
+   * - north channel
+     - ``north_channel``
+     - Request and response registers at each end, the reset and tick registers of every tile
+
+Scan and spares
+---------------
+
+- Every flop is swapped for an ``SDFHx*`` after the floorplan and the chains are stitched by
+  location after the first global placement. The tile has 4 chains and the center column 2, so
+  the cluster has 34. ``SDFH`` has only QN, so chains invert. The timer-domain flops have their
+  own chain, and no chain ends on a synchronizer's first stage.
+- Spare cells are added after global placement in every region of about 25 x 25 um of the tile:
+  NAND2, NOR2, INV, AND2, AO21, AOI22, OAI21 and one ``SDFHx1`` on a scan chain and an ungated
+  clock leaf. Their area is at least 2% of the region's cell area after revision B has used
+  some, so the credit-loop region and the ``tile_regs`` and ``conn_unit`` region get about 2.5%
+  and two spare flops each.
+
+Floorplan
+---------
+
+The tile is a tall rectangle. Phy ports sit on the south edge, crossbar ports on the north, and
+the configuration chain on east and west.
+
+- The outline follows from 53% standard-cell utilization: cells, spares, taps and buffers over
+  the core area less the SRAM footprints. It is computed from the area with scan flops, since
+  ``SDFHx1`` is 0.073 um2 larger than ``DFFHQNx1`` (about 220 um2 for 3,000 flops), which alone
+  would move the tile from 53% to about 56%.
+- The two SRAMs (16.72 x 84 um each) stand in a column flush with the east edge, pins facing
+  west. The transmit SRAM is in the south half, nearer the packer, and the receive SRAM in the
+  north half, nearer the crossbar egress. A gap of about 12 um between them holds
+  ``tile_regs`` and the chain pins on both edges. Two SRAMs and the gap set the height near
+  180 um.
+- The logic band west of the SRAMs holds the phy-side units in its south part and the
+  crossbar-side units in its north part. Both 128-bit paths run its full height in their
+  crossing stages. The 180 um crossing takes about 100 ps of wire.
+- About 380 pins stand on the north edge. M5 is vertical with a 48 nm pitch, so at two tracks'
+  pitch (96 nm) a 58 um edge has about 600 slots. The south edge's 264 phy pins spread under the
+  logic band, receive to the west and transmit to the east. ``clk`` stands at the middle of the
+  north edge so that mirroring keeps it in place.
+- Power: M1 and M2 rails, M5 straps, M6 straps and M6 pins. The SRAMs' M4 supply stripes join
+  the M5 straps. Signals route on M1 to M6 and may cross the SRAMs on M5 and M6.
+
+The cluster is a row: tiles 0 to 3 in R0 west of the center column and tiles 4 to 7 in MY east
+of it, so that every tile's inner edge faces the column. The gaps between tiles are about 2 um.
+A north channel of at most 12 um runs the full width and holds the crossbar port buffers, the
+request and response buses between tiles and arbiter (registered at each end), and the clock,
+reset and tick distribution. A south strip of about 3 um holds the phy port buffers. The center
+column is about 30 um wide. M7 straps cross the tiles' M6 pins. The clock enters at the middle of
+the north edge, and the tree is balanced to the tiles' clock pins with their insertion delay from
+the tile's timing view.
+
+Budgets
+-------
+
+Port budgets at the cluster in ``func`` are the specification's: ``phy_*`` 380 ps in and out and
+``xb_*`` 500 ps in and out, counted from the mean clock arrival, with a ``BUFx4_ASAP7_75t_R``
+driver. The loads are 4 fF for ``phy_*`` (the phy abuts) and 10 fF for ``xb_*`` (about 50 um of
+channel wire and a receiver).
+
+The tile's budgets follow from these. A ``BUFx4`` into 10 fF takes about 57 ps at SS, so each
+cluster port keeps 60 ps for its buffer and wire, and the tile sees 440 ps outside its ``phy_*``
+pins and 560 ps outside its ``xb_*`` pins. Its ``xb_con_*``, ``cfg_*``, ``rst_n`` and
+``tmr_tick`` pins meet registers in the north channel or a neighbor tile, and get 600 ps each
+way. Every tile port meets a register directly, so these budgets leave the port paths short.
+
+The static IR-drop limit of 3% is shared: 2% to the tile and 1% to the cluster, since their drops
+add. Each SRAM is counted with 3 mW on top of its Liberty power.
+
+Sizing
+------
+
+``DESC_DEPTH`` is the sizing parameter, planned at 8 and accepted from 4 to 16. It is set once,
+from the first synthesis, as the module's own default, because the cluster instantiates the tile
+with no override. The estimates are 26,000 cells a tile and 14,000 for the center column. The
+figures measured at the first synthesis are in the README's table.
+
+Revision B
+----------
+
+Revision B is a metal-only respin of the tile with two changes, each a script on the routed tile
+that rewires placed spares only.
+
+1. The reserve rule: on a rate-matched connection, ``avail_frames`` must be two or more for a
+   frame to start.
+2. A sticky status bit, STATUS bit 6, set by ``idle_close_event`` and cleared by writing one.
+   Revision A keeps the bit reserved (it reads 0) and places spare flops and AO21 gates near
+   ``tile_regs`` and ``conn_unit``.
+
+No cell is added, moved or resized. Every layer through V0 must match revision A in a GDS
+comparison, each change is proved equivalent to its changed RTL, and both revisions meet the same
+targets.
