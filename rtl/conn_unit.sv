@@ -1,0 +1,623 @@
+// Connection state, idle timer, connection requests and link credits of a tile.
+module conn_unit
+  import link_pkg::*;
+#(
+  parameter int DESC_DEPTH = 8
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         tmr_tick,
+  input  logic         phy_link_up,
+  input  logic [15:0]  idle_limit,
+
+  // CONNECTION REQUEST PORT
+  output logic         xb_con_req_valid,
+  output logic [1:0]   xb_con_req_kind,
+  output logic [63:0]  xb_con_req_addr,
+  output logic [1:0]   xb_con_req_rate,
+  output logic         xb_con_req_persist,
+  output logic [15:0]  xb_con_req_awt,
+  input  logic         xb_con_req_ready,
+
+  // CONNECTION RESPONSE PORT
+  input  logic         xb_con_rsp_valid,
+  input  logic [2:0]   xb_con_rsp_kind,
+  input  logic [1:0]   xb_con_rsp_rate,
+
+  // FROM THE SPLITTER
+  input  logic         prim_valid,
+  input  logic [7:0]   prim_code,
+  input  logic         credit_use,
+  input  logic [6:0]   credit_use_rows,
+  input  logic         overrun,
+  output logic [4:0]   rx_credit_frames,     // granted and not yet used
+  output logic [8:0]   rx_credit_rows,
+
+  // FROM THE RECEIVE CRC STAGE
+  input  logic         rx_beat_valid,
+  input  logic         rx_beat_sof,
+  input  logic         rx_beat_eof,
+  input  logic [8:0]   rx_beat_length,
+  input  logic         addr_valid,
+  input  logic [95:0]  addr_lanes,
+  input  logic         end_valid,
+  input  logic         end_addr,
+  input  logic         end_good,
+  output logic         rx_discard,           // keep this beat out of the receive rate match
+
+  // RECEIVE RATE MATCH
+  input  logic         rx_spilled,
+  input  logic [5:0]   rx_frames_held,
+  input  logic [8:0]   rx_rows_held,
+
+  // TRANSMIT CREDITS
+  input  logic [6:0]   avail_frames,
+  input  logic [10:0]  avail_rows,
+  input  logic         credit_spend,
+  input  logic [6:0]   spend_rows,
+  output logic [5:0]   tx_frame_credits,
+  output logic [9:0]   tx_row_credits,
+
+  // PACKER
+  input  logic         tx_beat,
+  input  logic         address_sent,
+  input  logic         address_persist,
+  output logic [1:0]   conn_state,
+  output logic [1:0]   conn_rate,
+  output logic         conn_persist,
+  output logic         rate_matched,
+  output logic         prim_send_valid,
+  output logic [7:0]   prim_send_code,
+  output logic [7:0]   prim_send_reason,
+  input  logic         prim_send_taken,
+  output logic         grant_send_valid,
+  output logic [4:0]   grant_send_frames,
+  output logic [8:0]   grant_send_rows,
+  input  logic         grant_send_taken,
+
+  // STATUS EVENTS
+  output logic         open_rejected_event,
+  output logic         overrun_event,
+  output logic         unexpected_event
+);
+
+  // INPUT REGISTERS
+  logic       tick;
+  logic       link_up;
+  logic       rsp_valid;
+  logic [2:0] rsp_kind;
+  logic [1:0] rsp_rate;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tick <= 1'b0;
+      link_up <= 1'b0;
+      rsp_valid <= 1'b0;
+      rsp_kind <= 3'd0;
+      rsp_rate <= 2'd0;
+    end else begin
+      tick <= tmr_tick;
+      link_up <= phy_link_up;
+      rsp_valid <= xb_con_rsp_valid;
+      rsp_kind <= xb_con_rsp_kind;
+      rsp_rate <= xb_con_rsp_rate;
+    end
+  end
+
+  // ADDRESS FRAMES FROM THE PHY
+  // An address frame is forwarded only in CLOSED. Elsewhere it is kept off the
+  // crossbar, and its end is handled by the mode chosen at its first beat.
+  localparam logic [1:0] ADDRESS_FORWARD = 2'd0;
+  localparam logic [1:0] ADDRESS_QUIET   = 2'd1;   // inbound already won
+  localparam logic [1:0] ADDRESS_REJECT  = 2'd2;   // answer OPEN_REJECT after a link loss
+  localparam logic [1:0] ADDRESS_STRAY   = 2'd3;   // not expected in this state
+
+  logic [1:0]  state;
+  logic        out_abort;        // OUT_PENDING after a link loss, waiting for the answer
+  logic [1:0]  address_mode;
+  logic        address_discarding;
+  logic [63:0] open_addr;
+  logic [1:0]  open_rate;
+  logic        open_persist;
+  logic [15:0] open_awt;
+
+  logic       address_first;
+  logic [1:0] address_mode_now;
+  logic [1:0] address_mode_end;
+
+  assign address_first = rx_beat_valid & rx_beat_sof & addr_valid;
+
+  // Reserved bits of the third address dword
+  logic unused_address_bits;
+
+  assign unused_address_bits = ^addr_lanes[79:67];
+
+  always_comb begin
+    if (state == STATE_CLOSED) begin
+      address_mode_now = ADDRESS_FORWARD;
+    end else if (state == STATE_IN_PENDING) begin
+      address_mode_now = ADDRESS_QUIET;
+    end else if ((state == STATE_OUT_PENDING) && out_abort) begin
+      address_mode_now = ADDRESS_REJECT;
+    end else begin
+      address_mode_now = ADDRESS_STRAY;
+    end
+  end
+
+  assign address_mode_end = address_first ? address_mode_now : address_mode;
+  assign rx_discard = (address_first & (address_mode_now != ADDRESS_FORWARD))
+                    | (address_discarding & rx_beat_valid);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      address_mode <= ADDRESS_FORWARD;
+      address_discarding <= 1'b0;
+      open_addr <= 64'd0;
+      open_rate <= 2'd0;
+      open_persist <= 1'b0;
+      open_awt <= 16'd0;
+    end else begin
+      if (address_first) begin
+        address_mode <= address_mode_now;
+        open_addr <= addr_lanes[63:0];
+        open_rate <= addr_lanes[65:64];
+        open_persist <= addr_lanes[66];
+        open_awt <= addr_lanes[95:80];
+      end
+      if (address_first & ~rx_beat_eof) begin
+        address_discarding <= (address_mode_now != ADDRESS_FORWARD);
+      end else if (rx_beat_valid & rx_beat_eof) begin
+        address_discarding <= 1'b0;
+      end
+    end
+  end
+
+  // CONNECTION STATE
+  // Events of one cycle are applied in a fixed order: link loss, phy primitive,
+  // address frame end, response, idle timer. A CLOSE from the phy thus wins over
+  // a CLOSE response in the same cycle, and each cycle pushes at most one request
+  // and one primitive.
+  logic        idle_close_event;
+  logic [1:0]  state_next;
+  logic        out_abort_next;
+  logic [1:0]  rate_next;
+  logic        persist_next;
+  logic        request_push;
+  logic [1:0]  request_kind;
+  logic        prim_push;
+  logic [7:0]  prim_push_code;
+  logic        prim_push_reason;
+  logic        open_rejected;
+  logic        unexpected;
+  logic        address_end;
+
+  assign address_end = link_up & end_valid & end_addr & end_good;
+
+  always_comb begin
+    state_next = state;
+    out_abort_next = out_abort;
+    rate_next = conn_rate;
+    persist_next = conn_persist;
+    request_push = 1'b0;
+    request_kind = REQ_CLOSE;
+    prim_push = 1'b0;
+    prim_push_code = PRIM_CLOSE;
+    prim_push_reason = 1'b0;
+    open_rejected = 1'b0;
+    unexpected = 1'b0;
+
+    // Link loss
+    if (!link_up) begin
+      if (state_next == STATE_OPEN) begin
+        request_push = 1'b1;
+        request_kind = REQ_CLOSE;
+        state_next = STATE_CLOSED;
+      end else if (state_next == STATE_IN_PENDING) begin
+        request_push = 1'b1;
+        request_kind = REQ_REJECT;
+        state_next = STATE_CLOSED;
+      end else if (state_next == STATE_OUT_PENDING) begin
+        out_abort_next = 1'b1;
+      end
+    end
+
+    // Phy primitive
+    if (link_up & prim_valid) begin
+      if (prim_code == PRIM_OPEN_ACCEPT) begin
+        if (state_next == STATE_IN_PENDING) begin
+          request_push = 1'b1;
+          request_kind = REQ_ACCEPT;
+          state_next = STATE_OPEN;
+        end else begin
+          unexpected = 1'b1;
+        end
+      end else if (prim_code == PRIM_OPEN_REJECT) begin
+        if (state_next == STATE_IN_PENDING) begin
+          request_push = 1'b1;
+          request_kind = REQ_REJECT;
+          state_next = STATE_CLOSED;
+        end else begin
+          unexpected = 1'b1;
+        end
+      end else if ((prim_code == PRIM_CLOSE) || (prim_code == PRIM_BREAK)) begin
+        if (state_next == STATE_OPEN) begin
+          request_push = 1'b1;
+          request_kind = REQ_CLOSE;
+          state_next = STATE_CLOSED;
+        end else if ((state_next == STATE_OUT_PENDING) && !out_abort_next) begin
+          unexpected = 1'b1;
+        end
+      end
+    end
+
+    // Address frame end
+    if (address_end) begin
+      if (address_mode_end == ADDRESS_FORWARD) begin
+        if (state_next == STATE_CLOSED) begin
+          request_push = 1'b1;
+          request_kind = REQ_OPEN;
+          state_next = STATE_OUT_PENDING;
+          persist_next = open_persist;
+        end
+      end else if (address_mode_end == ADDRESS_REJECT) begin
+        prim_push = 1'b1;
+        prim_push_code = PRIM_OPEN_REJECT;
+        prim_push_reason = 1'b0;
+      end else if (address_mode_end == ADDRESS_STRAY) begin
+        unexpected = 1'b1;
+      end
+    end
+
+    // Response
+    if (rsp_valid) begin
+      if (rsp_kind == RSP_ACCEPT) begin
+        if ((state_next == STATE_OUT_PENDING) && !out_abort_next) begin
+          prim_push = 1'b1;
+          prim_push_code = PRIM_OPEN_ACCEPT;
+          state_next = STATE_OPEN;
+          rate_next = rsp_rate;
+        end else if (state_next == STATE_OUT_PENDING) begin
+          request_push = 1'b1;
+          request_kind = REQ_CLOSE;
+          state_next = STATE_CLOSED;
+        end else begin
+          unexpected = 1'b1;
+        end
+      end else if (rsp_kind == RSP_REJECT) begin
+        if ((state_next == STATE_OUT_PENDING) && !out_abort_next) begin
+          prim_push = 1'b1;
+          prim_push_code = PRIM_OPEN_REJECT;
+          prim_push_reason = 1'b0;
+          state_next = STATE_CLOSED;
+          open_rejected = 1'b1;
+        end else if (state_next == STATE_OUT_PENDING) begin
+          state_next = STATE_CLOSED;
+        end else begin
+          unexpected = 1'b1;
+        end
+      end else if (rsp_kind == RSP_INBOUND) begin
+        if (state_next == STATE_CLOSED) begin
+          state_next = STATE_IN_PENDING;
+          rate_next = rsp_rate;
+        end else if ((state_next == STATE_OUT_PENDING) && !out_abort_next) begin
+          prim_push = 1'b1;
+          prim_push_code = PRIM_OPEN_REJECT;
+          prim_push_reason = 1'b1;
+          state_next = STATE_IN_PENDING;
+          rate_next = rsp_rate;
+        end else if (state_next == STATE_OUT_PENDING) begin
+          request_push = 1'b1;
+          request_kind = REQ_REJECT;
+          state_next = STATE_CLOSED;
+        end else begin
+          unexpected = 1'b1;
+        end
+      end else if (rsp_kind == RSP_CLOSE) begin
+        if (state_next == STATE_OPEN) begin
+          prim_push = 1'b1;
+          prim_push_code = PRIM_CLOSE;
+          state_next = STATE_CLOSED;
+        end
+      end else begin
+        unexpected = 1'b1;
+      end
+    end
+
+    // Idle timer
+    if (idle_close_event && (state_next == STATE_OPEN)) begin
+      prim_push = 1'b1;
+      prim_push_code = PRIM_CLOSE;
+      request_push = 1'b1;
+      request_kind = REQ_CLOSE;
+      state_next = STATE_CLOSED;
+    end
+
+    // Inbound persistence comes from the address frame sent to the phy
+    if (address_sent && (state_next == STATE_IN_PENDING)) begin
+      persist_next = address_persist;
+    end
+
+    if (state_next != STATE_OUT_PENDING) begin
+      out_abort_next = 1'b0;
+    end
+    if (state_next == STATE_CLOSED) begin
+      rate_next = RATE_24G;
+      persist_next = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= STATE_CLOSED;
+      out_abort <= 1'b0;
+      conn_rate <= RATE_24G;
+      conn_persist <= 1'b0;
+      rate_matched <= 1'b0;
+    end else begin
+      state <= state_next;
+      out_abort <= out_abort_next;
+      conn_rate <= rate_next;
+      conn_persist <= persist_next;
+      rate_matched <= (rate_next != RATE_24G);
+    end
+  end
+
+  assign conn_state = state;
+
+  logic open_now;
+  logic open_next;
+
+  assign open_now = (state == STATE_OPEN);
+  assign open_next = (state_next == STATE_OPEN);
+
+  // IDLE TIMER
+  logic        idle_running;
+  logic [16:0] idle_count_next;
+  logic [15:0] idle_count;
+
+  assign idle_running = open_now & conn_persist & (idle_limit != 16'd0);
+  assign idle_count_next = {1'b0, idle_count} + 17'd1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      idle_count <= 16'd0;
+      idle_close_event <= 1'b0;
+    end else begin
+      if (!idle_running || rx_beat_valid || tx_beat) begin
+        idle_count <= 16'd0;
+      end else if (tick && !idle_close_event) begin
+        idle_count <= idle_count_next[15:0];
+      end
+      idle_close_event <= idle_running & ~rx_beat_valid & ~tx_beat & tick & ~idle_close_event
+                        & (idle_count_next >= {1'b0, idle_limit});
+    end
+  end
+
+  // REQUEST QUEUE
+  // Entry 0 is the port register. Four entries cover the worst case of
+  // requests that the arbiter may hold back.
+  localparam int REQUEST_DEPTH = 4;
+
+  logic [1:0]  queue_kind    [REQUEST_DEPTH];
+  logic [63:0] queue_addr    [REQUEST_DEPTH];
+  logic [1:0]  queue_rate    [REQUEST_DEPTH];
+  logic        queue_persist [REQUEST_DEPTH];
+  logic [15:0] queue_awt     [REQUEST_DEPTH];
+  logic [2:0]  request_count;
+  logic        request_pop;
+  logic        request_full;
+  logic        request_take;
+  logic [2:0]  request_count_next;
+  logic [2:0]  request_slot;
+  logic        request_is_open;
+
+  assign request_pop = xb_con_req_valid & xb_con_req_ready;
+  assign request_full = (request_count == 3'(REQUEST_DEPTH)) & ~request_pop;
+  assign request_take = request_push & ~request_full;
+  assign request_slot = request_count - {2'd0, request_pop};
+  assign request_count_next = request_slot + {2'd0, request_take};
+  assign request_is_open = (request_kind == REQ_OPEN);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_count <= 3'd0;
+      xb_con_req_valid <= 1'b0;
+      for (int entry = 0; entry < REQUEST_DEPTH; entry++) begin
+        queue_kind[entry] <= 2'd0;
+        queue_addr[entry] <= 64'd0;
+        queue_rate[entry] <= 2'd0;
+        queue_persist[entry] <= 1'b0;
+        queue_awt[entry] <= 16'd0;
+      end
+    end else begin
+      request_count <= request_count_next;
+      xb_con_req_valid <= (request_count_next != 3'd0);
+      for (int entry = 0; entry < REQUEST_DEPTH; entry++) begin
+        if (request_take && (request_slot == 3'(entry))) begin
+          queue_kind[entry] <= request_kind;
+          queue_addr[entry] <= request_is_open ? open_addr : 64'd0;
+          queue_rate[entry] <= request_is_open ? open_rate : 2'd0;
+          queue_persist[entry] <= request_is_open & open_persist;
+          queue_awt[entry] <= request_is_open ? open_awt : 16'd0;
+        end else if (request_pop && (entry < REQUEST_DEPTH - 1)) begin
+          queue_kind[entry] <= queue_kind[entry + 1];
+          queue_addr[entry] <= queue_addr[entry + 1];
+          queue_rate[entry] <= queue_rate[entry + 1];
+          queue_persist[entry] <= queue_persist[entry + 1];
+          queue_awt[entry] <= queue_awt[entry + 1];
+        end
+      end
+    end
+  end
+
+  assign xb_con_req_kind = queue_kind[0];
+  assign xb_con_req_addr = queue_addr[0];
+  assign xb_con_req_rate = queue_rate[0];
+  assign xb_con_req_persist = queue_persist[0];
+  assign xb_con_req_awt = queue_awt[0];
+
+  // PRIMITIVE QUEUE
+  localparam int PRIM_DEPTH = 4;
+
+  logic [7:0] prim_queue_code   [PRIM_DEPTH];
+  logic       prim_queue_reason [PRIM_DEPTH];
+  logic [2:0] prim_count;
+  logic       prim_pop;
+  logic       prim_full;
+  logic       prim_take;
+  logic [2:0] prim_slot;
+
+  assign prim_pop = prim_send_valid & prim_send_taken;
+  assign prim_full = (prim_count == 3'(PRIM_DEPTH)) & ~prim_pop;
+  assign prim_take = prim_push & ~prim_full;
+  assign prim_slot = prim_count - {2'd0, prim_pop};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      prim_count <= 3'd0;
+      for (int entry = 0; entry < PRIM_DEPTH; entry++) begin
+        prim_queue_code[entry] <= PRIM_IDLE;
+        prim_queue_reason[entry] <= 1'b0;
+      end
+    end else begin
+      prim_count <= prim_slot + {2'd0, prim_take};
+      for (int entry = 0; entry < PRIM_DEPTH; entry++) begin
+        if (prim_take && (prim_slot == 3'(entry))) begin
+          prim_queue_code[entry] <= prim_push_code;
+          prim_queue_reason[entry] <= prim_push_reason;
+        end else if (prim_pop && (entry < PRIM_DEPTH - 1)) begin
+          prim_queue_code[entry] <= prim_queue_code[entry + 1];
+          prim_queue_reason[entry] <= prim_queue_reason[entry + 1];
+        end
+      end
+    end
+  end
+
+  assign prim_send_valid = (prim_count != 3'd0);
+  assign prim_send_code = prim_queue_code[0];
+  assign prim_send_reason = {7'd0, prim_queue_reason[0]};
+
+  // RECEIVE CREDITS
+  // A frame is counted from its credit use until the receive rate match holds
+  // it. The count is released two cycles after the first beat passes the CRC
+  // stage, one cycle after the rate match has counted it, so a frame is never
+  // missing from both counts.
+  logic       pass_first;
+  logic [6:0] pass_rows;
+  logic       pass_first_delayed;
+  logic [6:0] pass_rows_delayed;
+  logic [4:0] pipe_frames;
+  logic [8:0] pipe_rows;
+
+  assign pass_first = rx_beat_valid & rx_beat_sof & ~addr_valid;
+  assign pass_rows = frame_rows(rx_beat_length);
+
+  // Counts never go below zero, even for a frame that used no credit
+  logic signed [6:0]  pipe_frames_sum;
+  logic signed [10:0] pipe_rows_sum;
+  logic [4:0]         pipe_frames_next;
+  logic [8:0]         pipe_rows_next;
+
+  assign pipe_frames_sum = {2'd0, pipe_frames} + {6'd0, credit_use} - {6'd0, pass_first_delayed};
+  assign pipe_rows_sum = {2'd0, pipe_rows} + (credit_use ? {4'd0, credit_use_rows} : 11'd0)
+                       - (pass_first_delayed ? {4'd0, pass_rows_delayed} : 11'd0);
+  assign pipe_frames_next = (pipe_frames_sum < 0) ? 5'd0 : pipe_frames_sum[4:0];
+  assign pipe_rows_next = (pipe_rows_sum < 0) ? 9'd0 : pipe_rows_sum[8:0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rx_credit_frames <= 5'd0;
+      rx_credit_rows <= 9'd0;
+      pipe_frames <= 5'd0;
+      pipe_rows <= 9'd0;
+      pass_first_delayed <= 1'b0;
+      pass_rows_delayed <= 7'd0;
+    end else begin
+      pass_first_delayed <= pass_first;
+      pass_rows_delayed <= pass_rows;
+
+      pipe_frames <= pipe_frames_next;
+      pipe_rows <= pipe_rows_next;
+
+      // Grants are voided when the connection leaves OPEN
+      if (open_now && open_next) begin
+        rx_credit_frames <= rx_credit_frames
+                          + (grant_send_taken ? grant_send_frames : 5'd0)
+                          - {4'd0, credit_use};
+        rx_credit_rows <= rx_credit_rows
+                        + (grant_send_taken ? grant_send_rows : 9'd0)
+                        - (credit_use ? {2'd0, credit_use_rows} : 9'd0);
+      end else begin
+        rx_credit_frames <= 5'd0;
+        rx_credit_rows <= 9'd0;
+      end
+    end
+  end
+
+  // BATCHED GRANT
+  logic signed [7:0]  free_frames;
+  logic signed [10:0] free_rows;
+  logic [4:0]         grant_frames_next;
+  logic [8:0]         grant_rows_next;
+
+  assign free_frames = 8'(DESC_DEPTH) - {2'd0, rx_frames_held} - {3'd0, pipe_frames}
+                     - {3'd0, rx_credit_frames};
+  assign free_rows = 11'd256 - {2'd0, rx_rows_held} - {2'd0, pipe_rows} - {2'd0, rx_credit_rows};
+  assign grant_frames_next = (free_frames > 0) ? free_frames[4:0] : 5'd0;
+  assign grant_rows_next = (free_rows > 0) ? free_rows[8:0] : 9'd0;
+
+  // The valid bit drops for one cycle after a grant is taken, because the free
+  // counts registered in that cycle do not yet include it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      grant_send_valid <= 1'b0;
+      grant_send_frames <= 5'd0;
+      grant_send_rows <= 9'd0;
+    end else begin
+      grant_send_valid <= open_now & open_next & ~rx_spilled & ~grant_send_taken
+                        & ((grant_frames_next != 5'd0) | (grant_rows_next != 9'd0));
+      grant_send_frames <= grant_frames_next;
+      grant_send_rows <= grant_rows_next;
+    end
+  end
+
+  // TRANSMIT CREDITS
+  logic [6:0]  frames_after_spend;
+  logic [10:0] rows_after_spend;
+
+  assign frames_after_spend = avail_frames - {6'd0, credit_spend};
+  assign rows_after_spend = credit_spend ? (avail_rows - {4'd0, spend_rows}) : avail_rows;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tx_frame_credits <= 6'd0;
+      tx_row_credits <= 10'd0;
+    end else if (open_now && open_next) begin
+      tx_frame_credits <= frames_after_spend[6] ? 6'h3F : frames_after_spend[5:0];
+      tx_row_credits <= rows_after_spend[10] ? 10'h3FF : rows_after_spend[9:0];
+    end else begin
+      tx_frame_credits <= 6'd0;
+      tx_row_credits <= 10'd0;
+    end
+  end
+
+  // STATUS EVENTS
+  logic request_lost;
+  logic prim_lost;
+
+  assign request_lost = request_push & request_full;
+  assign prim_lost = prim_push & prim_full;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      open_rejected_event <= 1'b0;
+      overrun_event <= 1'b0;
+      unexpected_event <= 1'b0;
+    end else begin
+      open_rejected_event <= open_rejected;
+      overrun_event <= overrun & open_now;
+      unexpected_event <= unexpected | request_lost | prim_lost;
+    end
+  end
+
+endmodule
