@@ -1,0 +1,61 @@
+# LIBRARIES
+set_thread_count $::env(SYNTH_THREADS)
+foreach lib $::env(SYNTH_LIBS) {
+    read_liberty $lib
+}
+
+# The SRAM's Liberty is in ns and pF, so it is read last and the kit's ps and fF stay the units.
+foreach lib $::env(SYNTH_MACRO_LIBS) {
+    read_liberty $lib
+}
+
+set_dont_use $::env(SYNTH_DONT_USE)
+
+# RULES
+set_design_rules -same_polarity
+
+# Registers keep their names and stay one to one with the RTL for the sign-off register check
+# and the revision-B spares, at a cost of about 5% in cells.
+set_register_policy keep
+set_keep_registers
+
+foreach module $::env(SYNTH_KEEP) {
+    set_keep_hierarchy -ports $module
+}
+
+# SOURCES
+set read_options [list -top $::env(SYNTH_TOP)]
+foreach box $::env(SYNTH_BLACKBOX) {
+    lappend read_options -blackbox $box
+}
+read_rtl {*}$read_options {*}$::env(SYNTH_FILES)
+
+read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
+
+# Named nets of the revision-B change
+foreach pattern $::env(SYNTH_KEEP_NETS) {
+    set nets [get_nets -quiet -hierarchical $pattern]
+    if {[llength $nets]} {
+        set_dont_touch $nets
+    }
+}
+
+# Instantiated clock gates stay, also one that is always open.
+set gates [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*" *]
+if {[llength $gates]} {
+    set_dont_touch $gates
+}
+
+# BUILD
+set out $::env(SYNTH_OUT)
+file mkdir $out
+synthesize -effort high -stages $out/stages
+
+# REPORTS
+report_results > $out/results.rpt
+report_cell_usage > $out/cells.rpt
+report_checks -path_delay max -group_path_count 20 > $out/checks.rpt
+
+# RESULTS
+write_netlist $out/$::env(SYNTH_TOP).v
+write_reference -findings $out/reference.findings $out/reference.v

@@ -1,0 +1,18 @@
+# SYNTHESIS
+SYNTH_THREADS = 8
+SYNTH = gatesyn
+SYNTH_SCRIPT = tools/synth.tcl
+SYNTH_SDC_DIR = /opt/signoff
+
+# PLACE AND ROUTE
+# OpenROAD Tcl scripts run unchanged here, and each pins its own thread count.
+PNR_THREADS = 8
+PNR = laypnr -no_init -no_splash -threads $(PNR_THREADS) -exit
+
+# SIMULATION
+SIM_THREADS = 4
+SIM = poppy sim --threads $(SIM_THREADS)
+
+# EQUIVALENCE
+EQUIV_THREADS = 8
+EQUIV = tools/equiv.sh
