@@ -1,0 +1,98 @@
+// Link encodings and the shared CRC-32 and scrambler functions.
+package link_pkg;
+
+  // PHY PACKET TYPES
+  localparam logic [1:0] TYPE_PRIM  = 2'b00;
+  localparam logic [1:0] TYPE_FIRST = 2'b01;
+  localparam logic [1:0] TYPE_FRAME = 2'b10;
+  localparam logic [1:0] TYPE_XPRIM = 2'b11;
+
+  // START DWORD
+  localparam logic [1:0] KIND_DATA    = 2'b00;
+  localparam logic [1:0] KIND_ADDRESS = 2'b01;
+  localparam logic [1:0] KIND_CONFIG  = 2'b10;
+  localparam logic [1:0] KIND_CONFIG_RESPONSE = 2'b11;
+  localparam int unsigned MAX_FRAME_DWORDS = 262;   // L, start dword and CRC excluded
+
+  // PRIMITIVES
+  localparam logic [7:0] PRIM_IDLE        = 8'h00;
+  localparam logic [7:0] PRIM_OPEN_ACCEPT = 8'h01;
+  localparam logic [7:0] PRIM_OPEN_REJECT = 8'h02;
+  localparam logic [7:0] PRIM_CLOSE       = 8'h03;
+  localparam logic [7:0] PRIM_BREAK       = 8'h04;
+  localparam logic [7:0] REJECT_NO_ROUTE  = 8'd0;
+  localparam logic [7:0] REJECT_COLLISION = 8'd1;
+  localparam logic [7:0] XPRIM_CREDIT     = 8'h80;
+  localparam int unsigned MAX_GRANT_FRAMES = 16;
+  localparam int unsigned MAX_GRANT_ROWS   = 256;
+
+  // CONNECTION REQUESTS AND RESPONSES
+  localparam logic [1:0] REQ_OPEN   = 2'd0;
+  localparam logic [1:0] REQ_ACCEPT = 2'd1;
+  localparam logic [1:0] REQ_REJECT = 2'd2;
+  localparam logic [1:0] REQ_CLOSE  = 2'd3;
+  localparam logic [2:0] RSP_ACCEPT  = 3'd0;
+  localparam logic [2:0] RSP_REJECT  = 3'd1;
+  localparam logic [2:0] RSP_INBOUND = 3'd2;
+  localparam logic [2:0] RSP_CLOSE   = 3'd3;
+  localparam logic [1:0] RATE_24G = 2'd0;
+  localparam logic [1:0] RATE_12G = 2'd1;
+  localparam logic [1:0] RATE_6G  = 2'd2;
+  localparam logic [1:0] RATE_3G  = 2'd3;
+
+  // CONNECTION STATES
+  localparam logic [1:0] STATE_CLOSED      = 2'd0;
+  localparam logic [1:0] STATE_OUT_PENDING = 2'd1;
+  localparam logic [1:0] STATE_IN_PENDING  = 2'd2;
+  localparam logic [1:0] STATE_OPEN        = 2'd3;
+
+  // CRC AND SCRAMBLER
+  localparam logic [31:0] CRC_POLY = 32'h04C11DB7;
+  localparam logic [31:0] CRC_INIT = 32'hFFFFFFFF;
+  localparam logic [15:0] SCRAMBLER_SEED = 16'hFFFF;
+
+  // Crossbar beats of a frame of L dwords, which is also its row credit count.
+  function automatic logic [6:0] frame_rows(input logic [8:0] length);
+    frame_rows = 7'((10'(length) + 10'd4) >> 2);
+  endfunction
+
+  // CRC-32 over the first count dwords of a packet, lane 0 first and bit 31 first. Call it with
+  // a constant count, so that synthesis folds the loop into one XOR tree.
+  function automatic logic [31:0] crc32_dwords(input logic [31:0] crc, input logic [127:0] data, input int count);
+    logic [31:0] value;
+    logic feedback;
+    value = crc;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (lane < count) begin
+        for (int bit_index = 31; bit_index >= 0; bit_index--) begin
+          feedback = value[31] ^ data[32*lane + bit_index];
+          value = {value[30:0], 1'b0} ^ (feedback ? CRC_POLY : 32'h0);
+        end
+      end
+    end
+    crc32_dwords = value;
+  endfunction
+
+  // Keystream of one packet from the LFSR state at its start: bit k is output bit k.
+  function automatic logic [127:0] scrambler_keystream(input logic [15:0] state);
+    logic [15:0] lfsr;
+    logic [127:0] stream;
+    lfsr = state;
+    for (int step = 0; step < 128; step++) begin
+      stream[step] = lfsr[15];
+      lfsr = {lfsr[14:0], lfsr[15] ^ lfsr[14] ^ lfsr[12] ^ lfsr[3]};
+    end
+    scrambler_keystream = stream;
+  endfunction
+
+  // LFSR state after the 128 steps of one packet.
+  function automatic logic [15:0] scrambler_advance(input logic [15:0] state);
+    logic [15:0] lfsr;
+    lfsr = state;
+    for (int step = 0; step < 128; step++) begin
+      lfsr = {lfsr[14:0], lfsr[15] ^ lfsr[14] ^ lfsr[12] ^ lfsr[3]};
+    end
+    scrambler_advance = lfsr;
+  endfunction
+
+endpackage
