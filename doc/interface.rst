@@ -350,15 +350,42 @@ Each tile is in one of four states, readable in CONN_STATE.
    * - OPEN, persistent
      - The idle timer reaches IDLE_LIMIT
      - CLOSE to the phy and a CLOSE request. Next: CLOSED
-   * - any but CLOSED
+   * - OPEN
      - ``phy_link_up`` falls
      - CLOSE request. Next: CLOSED
+   * - IN_PENDING
+     - ``phy_link_up`` falls
+     - REJECT request. Next: CLOSED. The address frame that follows on ``xb_tx`` is dropped
+   * - IN_PENDING
+     - An address frame from the phy (the partner opened while our inbound was on its way)
+     - Dropped without a request or status bit. The inbound connection has already won
+   * - OUT_PENDING
+     - ``phy_link_up`` falls
+     - No request, since the OPEN can't be taken back. Next: OUT_ABORT, which CONN_STATE reads
+       as OUT_PENDING
+   * - OUT_ABORT
+     - ACCEPT, REJECT or INBOUND response
+     - After ACCEPT a CLOSE request, after INBOUND a REJECT request, after REJECT nothing.
+       Next: CLOSED
+   * - OUT_ABORT
+     - An address frame from the phy (the link is back up)
+     - OPEN_REJECT (reason 0) to the phy, no request. The state holds
 
 - The crossbar must not answer an OPEN request from a tile to which it has announced an inbound
-  connection, since that tile has already rejected its own OPEN toward the phy.
-- A primitive or response that the state does not expect is ignored and sets
-  STATUS.unexpected. A CLOSE that meets a CLOSE (both sides closing at once) is ignored without
-  a status bit.
+  connection, since that tile has already rejected its own OPEN toward the phy. It must also
+  ignore a CLOSE request from a tile that is idle at the crossbar or has an inbound announcement
+  outstanding, since that CLOSE belongs to a connection that has already closed.
+- A CLOSE request is sent only for an OPEN connection.
+- A CLOSE response, or a CLOSE or BREAK from the phy, in any state but OPEN is a close that
+  crossed another and is ignored without a status bit. Frames and CREDIT primitives from the phy
+  in any state but OPEN were sent before such a close and are dropped without a status bit and
+  without changing a credit count. Only a data frame in OPEN without credit sets STATUS.overrun.
+- Any other primitive or response that the state does not expect is ignored and sets
+  STATUS.unexpected.
+- The tile holds up to four requests that the arbiter has not taken, in front of the north
+  channel's register. Five is the most that can be outstanding: the old connection's CLOSE, an
+  OPEN that lost a collision, the winning inbound's ACCEPT, its CLOSE, and a new OPEN, after
+  which the tile waits.
 - Frames that have started always finish. No frame starts toward the phy in CLOSED or
   OUT_PENDING. Frames from ``xb_tx`` in those states are taken and dropped, and set
   STATUS.unexpected. In IN_PENDING only the address frame passes.
@@ -540,12 +567,15 @@ Where requests meet
    * - A credit returned (a frame's last beat leaving ``xb_rx``) in the cycle that a grant is sent
      - The returned room goes into the next grant
    * - Two or more tiles request in one cycle
-     - The highest ``awt`` goes first when awt_enable is 1. Ties, and every request when
+     - ACCEPT, REJECT and CLOSE requests go before any OPEN, in round-robin order. Among OPEN
+       requests the highest ``awt`` goes first when awt_enable is 1. Ties, and every OPEN when
        awt_enable is 0, go in round-robin order starting after the last tile served
    * - An OPEN request crossing an INBOUND response
      - The inbound connection wins, as in the state table
    * - CLOSE from the phy and a CLOSE response in one cycle, or crossing
-     - The connection closes once, with one CLOSE request. The later CLOSE is ignored
+     - The connection closes once. The tile sends one CLOSE request if the phy's CLOSE came
+       first or in the same cycle, and one CLOSE primitive if the response came first. The later
+       CLOSE is ignored
    * - Configuration packets from the crossbar
      - Handled one at a time, in arrival order
    * - A frame start toward the phy and a pending primitive or grant
