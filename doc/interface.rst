@@ -418,9 +418,11 @@ Three maximum-size frames take 198 of the 256 rows.
 Rate matching
 -------------
 
-A connection that is not rate-matched runs at one beat a cycle each way. With no contention,
-the first beat of a frame reaches ``xb_rx`` 6 cycles after it is presented on ``phy_rx``, and
-``phy_tx`` 5 cycles after it is presented on ``xb_tx``. When ``xb_rx_ready`` stays low for
+A connection that is not rate-matched runs at one beat a cycle each way. Latency is counted
+from port register to port register: a beat presented on an input in cycle *t* is in the input
+port register in cycle *t* + 1, and a latency of *n* cycles shows it on the output in cycle
+*t* + 1 + *n*. With no contention, the first beat of a frame takes 6 cycles from ``phy_rx`` to
+``xb_rx`` and 5 cycles from ``xb_tx`` to ``phy_tx``. When ``xb_rx_ready`` stays low for
 longer than the tile can hold, the frame continues through the SRAM, in order, and later frames
 follow it there until the queue has drained. A frame on a rate-matched connection is stored
 whole before it is sent on, in both directions. Order and data are kept in every case. Timing
