@@ -1,0 +1,250 @@
+import binascii
+import random
+
+import pytest
+
+import link_model as lm
+
+
+def reverse_bits(value, width):
+    result = 0
+    for _ in range(width):
+        result = (result << 1) | (value & 1)
+        value >>= 1
+    return result
+
+
+def crc_table():
+    table = []
+    for index in range(256):
+        crc = index << 24
+        for _ in range(8):
+            crc = ((crc << 1) ^ lm.CRC_POLY) if crc & 0x80000000 else crc << 1
+            crc &= lm.MASK32
+        table.append(crc)
+    return table
+
+
+def crc_by_table(dwords):
+    table = crc_table()
+    crc = lm.MASK32
+    for dword in dwords:
+        for shift in (24, 16, 8, 0):
+            byte = (dword >> shift) & 0xFF
+            crc = ((crc << 8) & lm.MASK32) ^ table[((crc >> 24) ^ byte) & 0xFF]
+    return crc
+
+
+# CRC
+
+def test_crc_check_value():
+    # Non-reflected CRC-32 with complemented output has check value 0xFC891918.
+    assert lm.crc_of_bytes(b"123456789") == 0xFC891918
+
+
+def test_crc_against_reflected_zlib():
+    generator = random.Random(7)
+    for _ in range(20):
+        data = bytes(generator.randrange(256) for _ in range(generator.randrange(1, 64)))
+        mirrored = bytes(reverse_bits(byte, 8) for byte in data)
+        expected = reverse_bits(binascii.crc32(mirrored), 32)
+        assert lm.crc_of_bytes(data) == expected
+
+
+def test_crc_serial_against_table():
+    generator = random.Random(11)
+    for length in (1, 2, 3, 4, 5, 17, 262):
+        dwords = [generator.getrandbits(32) for _ in range(length + 1)]
+        assert lm.crc_register(dwords) == crc_by_table(dwords)
+
+
+def test_crc_of_good_frame_is_accepted():
+    payload = list(range(1, 11))
+    dwords = [lm.start_dword(lm.KIND_DATA, 10)] + payload
+    assert lm.crc_dword(dwords) == ~crc_by_table(dwords) & lm.MASK32
+
+
+# SCRAMBLER
+
+def test_keystream_recurrence():
+    # Output bit n+16 = n ^ n+1 ^ n+3 ^ n+12, from the taps 15, 14, 12 and 3.
+    bits = lm.keystream_bits(4096)
+    assert bits[:16] == [1] * 16
+    for index in range(len(bits) - 16):
+        assert bits[index + 16] == bits[index] ^ bits[index + 1] ^ bits[index + 3] ^ bits[index + 12]
+
+
+def test_keystream_known_words():
+    words = lm.keystream_words(3)
+    assert words[0] & 0xFFFF == 0xFFFF
+    bits = lm.keystream_bits(96)
+    for position in range(3):
+        for j in range(32):
+            assert (words[position] >> j) & 1 == bits[32 * position + j]
+
+
+def test_keystream_period_is_maximal():
+    bits = lm.keystream_bits(2 * 65535 + 16)
+    assert bits[65535:65535 + 64] == bits[:64]
+    assert bits[:64] != bits[1:65]
+
+
+def test_start_dword_sent_plain_and_pad_zero():
+    payload = [0x11111111]
+    packets = lm.phy_frame_packets(lm.KIND_DATA, payload)
+    lanes = lm.int_to_lanes(packets[0][1])
+    assert lanes[0] == lm.start_dword(lm.KIND_DATA, 1)
+    keys = lm.keystream_words(3)
+    assert lanes[1] == payload[0] ^ keys[1]
+    assert lanes[2] == lm.crc_dword(lanes[:1] + payload) ^ keys[2]
+    assert lanes[3] == 0
+
+
+# FRAME SIZES
+
+def test_max_frame_packets_and_beats():
+    payload = list(range(262))
+    packets = lm.phy_frame_packets(lm.KIND_DATA, payload)
+    beats = lm.xb_frame_beats(lm.KIND_DATA, payload)
+    assert len(packets) == 66
+    assert len(beats) == 66
+    assert beats[-1].dwords == 3
+    assert packets[0][0] == lm.TYPE_FIRST
+    assert all(packet_type == lm.TYPE_FRAME for packet_type, _ in packets[1:])
+    assert lm.rows(262) == 66
+    assert 3 * lm.rows(262) == 198
+
+
+@pytest.mark.parametrize("length", range(1, 20))
+def test_frame_round_trip(length):
+    generator = random.Random(length)
+    payload = [generator.getrandbits(32) for _ in range(length)]
+    packets = lm.phy_frame_packets(lm.KIND_DATA, payload)
+    assert len(packets) == lm.phy_packet_count(length)
+    beats, good = lm.receive_phy_frame(packets)
+    assert good
+    assert beats == lm.xb_frame_beats(lm.KIND_DATA, payload)
+    assert len(beats) == lm.rows(length)
+
+
+def test_damaged_frame_fails_crc():
+    payload = [5] * 9
+    packets = lm.phy_frame_packets(lm.KIND_DATA, payload, flip=(3, 17))
+    beats, good = lm.receive_phy_frame(packets)
+    assert not good
+    assert beats[-1].err
+    assert lm.int_to_lanes(beats[0].data)[3] == 5 ^ (1 << 17)
+
+
+def test_transmit_error_sends_register():
+    payload = [9] * 6
+    good = lm.phy_frame_packets(lm.KIND_DATA, payload)
+    bad = lm.phy_frame_packets(lm.KIND_DATA, payload, tx_err=True)
+    assert lm.int_to_lanes(good[1][1])[3] ^ lm.int_to_lanes(bad[1][1])[3] == lm.MASK32
+    assert not lm.receive_phy_frame(bad)[1]
+
+
+# PRIMITIVES AND CONFIGURATION
+
+def test_credit_packet_fields():
+    packet_type, data = lm.credit_packet(8, 256)
+    assert packet_type == lm.TYPE_XPRIM
+    assert data == (0x80 << 120) | (0x100 << 16) | 8
+    assert lm.decode_credit_packet(data) == (8, 256)
+    assert lm.decode_credit_packet(data | (1 << 40)) is None
+
+
+def test_prim_decode_first_lane_wins():
+    data = lm.lanes_to_int([0, lm.PRIM_CLOSE << 24, lm.PRIM_OPEN_ACCEPT << 24, 0])
+    assert lm.decode_prim_packet(data) == ((lm.PRIM_CLOSE, 0), 1)
+
+
+def test_config_packet_crc():
+    beat = lm.config_packet(1, 0x08, 0x1234, tile=5)
+    lanes = lm.int_to_lanes(beat.data)
+    assert lm.split_start(lanes[0]) == (lm.KIND_CONFIG, 2)
+    assert lanes[1] == (1 << 31) | (5 << 24) | 0x08
+    assert lanes[3] == lm.crc_dword(lanes[:3])
+    response = lm.int_to_lanes(lm.config_response(lanes[1], error=True).data)
+    assert response[1] >> 30 & 1 == 1 and response[2] == 0
+
+
+# TILE BEHAVIOUR
+
+def open_tile(model, rate=0, persist=0):
+    model.phy_address_frame(lm.address_payload(0x5000_0000_0000_0001, rate, persist, 7))
+    model.response(lm.RSP_ACCEPT, rate)
+
+
+def test_open_grants_all_room():
+    model = lm.TileModel(desc_depth=8)
+    open_tile(model)
+    assert model.requests[0][0] == lm.REQ_OPEN
+    assert model.to_phy == [("prim", lm.PRIM_OPEN_ACCEPT, 0), ("credit", 8, 256)]
+
+
+def test_close_voids_room_across_connections():
+    model = lm.TileModel(desc_depth=8)
+    for _ in range(5):
+        open_tile(model)
+        assert model.to_phy[-1] == ("credit", 8, 256)
+        assert model.phy_data_frame(6)
+        model.phy_primitive(lm.PRIM_CLOSE)
+        model.xb_rx_frame_done(6)
+        model.to_phy.clear()
+    open_tile(model)
+    assert model.to_phy[-1] == ("credit", 8, 256)
+
+
+def test_three_full_frames_then_no_room():
+    model = lm.TileModel(desc_depth=8)
+    open_tile(model, rate=2)
+    for _ in range(3):
+        assert model.phy_data_frame(262)
+    assert not model.phy_data_frame(262)
+    assert model.status & lm.STATUS_OVERRUN
+
+
+def test_reject_and_collision():
+    model = lm.TileModel()
+    model.phy_address_frame(lm.address_payload(1, 0, 0, 0))
+    model.response(lm.RSP_REJECT)
+    assert model.state == lm.CLOSED and model.status & lm.STATUS_OPEN_REJECTED
+    model.phy_address_frame(lm.address_payload(1, 0, 0, 0))
+    model.response(lm.RSP_INBOUND, 1)
+    assert model.state == lm.IN_PENDING
+    assert model.to_phy[-1] == ("prim", lm.PRIM_OPEN_REJECT, 1)
+    model.phy_primitive(lm.PRIM_OPEN_ACCEPT)
+    assert model.state == lm.OPEN and model.rate == 1
+
+
+def test_idle_close_and_crossing_close():
+    model = lm.TileModel()
+    open_tile(model, persist=1)
+    model.write(lm.REG_IDLE_LIMIT, 3)
+    assert not model.tick() and not model.tick()
+    assert model.tick()
+    assert model.requests[-1][0] == lm.REQ_CLOSE
+    model.response(lm.RSP_CLOSE)
+    model.phy_primitive(lm.PRIM_CLOSE)
+    assert model.status & lm.STATUS_UNEXPECTED == 0
+    model.response(lm.RSP_CLOSE)
+    assert model.status & lm.STATUS_UNEXPECTED
+
+
+def test_status_event_beats_clear():
+    model = lm.TileModel()
+    model.status = lm.STATUS_CRC_ERROR | lm.STATUS_MALFORMED
+    model.write(lm.REG_STATUS, 0xFFFFFFFF, events=lm.STATUS_CRC_ERROR)
+    assert model.read(lm.REG_STATUS) == lm.STATUS_CRC_ERROR
+    model.write(lm.REG_STATUS, 0xFFFFFFFF, events=1 << 6)
+    assert model.read(lm.REG_STATUS) == 0
+
+
+def test_chain_hop_and_registers():
+    model = lm.TileModel(desc_depth=8)
+    assert model.chain(lm.chain_request(2, 0, 0x04)) == ("forward", lm.chain_request(1, 0, 0x04))
+    assert model.chain(lm.chain_request(0, 0, 0x04)) == ("respond", lm.chain_response(0x10008))
+    model.chain(lm.chain_request(0, 1, 0x08, 0xABCD1234))
+    assert model.read(lm.REG_IDLE_LIMIT) == 0x1234
+    assert model.chain(lm.chain_request(0, 0, 0x40))[1] == lm.chain_response(0)
