@@ -56,8 +56,7 @@ package link_pkg;
     frame_rows = 7'((10'(length) + 10'd4) >> 2);
   endfunction
 
-  // CRC-32 over the first count dwords of a packet, lane 0 first and bit 31 first. Call it with
-  // a constant count, so that synthesis folds the loop into one XOR tree.
+  // CRC-32 over the first count dwords of a packet, lane 0 first and bit 31 first
   function automatic logic [31:0] crc32_dwords(input logic [31:0] crc, input logic [127:0] data, input int count);
     logic [31:0] value;
     logic feedback;
@@ -71,6 +70,87 @@ package link_pkg;
       end
     end
     crc32_dwords = value;
+  endfunction
+
+  // The CRC is linear, so each result bit is the parity of the state and data bits that a
+  // constant mask selects. The masks come from the serial form at elaboration and give balanced
+  // XOR trees, where the unrolled loop had left synthesis a chain about 40 gates deep.
+  typedef logic [31:0][31:0]  crc_state_masks_t;   // [result bit][state bit]
+  typedef logic [31:0][127:0] crc_data_masks_t;    // [result bit][data bit]
+
+  function automatic crc_state_masks_t crc32_state_masks(input int count);
+    logic [31:0] column;
+    crc_state_masks_t masks;
+    for (int state_bit = 0; state_bit < 32; state_bit++) begin
+      column = crc32_dwords(32'h1 << state_bit, 128'h0, count);
+      for (int result_bit = 0; result_bit < 32; result_bit++) begin
+        masks[result_bit][state_bit] = column[result_bit];
+      end
+    end
+    crc32_state_masks = masks;
+  endfunction
+
+  function automatic crc_data_masks_t crc32_data_masks(input int count);
+    logic [31:0] column;
+    crc_data_masks_t masks;
+    for (int data_bit = 0; data_bit < 128; data_bit++) begin
+      column = crc32_dwords(32'h0, 128'h1 << data_bit, count);
+      for (int result_bit = 0; result_bit < 32; result_bit++) begin
+        masks[result_bit][data_bit] = column[result_bit];
+      end
+    end
+    crc32_data_masks = masks;
+  endfunction
+
+  function automatic logic [31:0] crc32_state_part(input crc_state_masks_t masks, input logic [31:0] crc);
+    for (int result_bit = 0; result_bit < 32; result_bit++) begin
+      crc32_state_part[result_bit] = ^(crc & masks[result_bit]);
+    end
+  endfunction
+
+  function automatic logic [31:0] crc32_data_part(input crc_data_masks_t masks, input logic [127:0] data);
+    for (int result_bit = 0; result_bit < 32; result_bit++) begin
+      crc32_data_part[result_bit] = ^(data & masks[result_bit]);
+    end
+  endfunction
+
+  localparam crc_state_masks_t CRC_STATE_MASKS_1 = crc32_state_masks(1);
+  localparam crc_state_masks_t CRC_STATE_MASKS_2 = crc32_state_masks(2);
+  localparam crc_state_masks_t CRC_STATE_MASKS_3 = crc32_state_masks(3);
+  localparam crc_state_masks_t CRC_STATE_MASKS_4 = crc32_state_masks(4);
+  localparam crc_data_masks_t  CRC_DATA_MASKS_1  = crc32_data_masks(1);
+  localparam crc_data_masks_t  CRC_DATA_MASKS_2  = crc32_data_masks(2);
+  localparam crc_data_masks_t  CRC_DATA_MASKS_3  = crc32_data_masks(3);
+  localparam crc_data_masks_t  CRC_DATA_MASKS_4  = crc32_data_masks(4);
+  localparam logic [31:0] CRC_INIT_PART_1 = crc32_dwords(CRC_INIT, 128'h0, 1);
+  localparam logic [31:0] CRC_INIT_PART_2 = crc32_dwords(CRC_INIT, 128'h0, 2);
+  localparam logic [31:0] CRC_INIT_PART_3 = crc32_dwords(CRC_INIT, 128'h0, 3);
+  localparam logic [31:0] CRC_INIT_PART_4 = crc32_dwords(CRC_INIT, 128'h0, 4);
+
+  // CRC after one packet of dwords (1 to 3, or 0 for four), started afresh on a first packet.
+  // Only the state part is inside the register loop.
+  function automatic logic [31:0] crc32_update(input logic [31:0] crc, input logic first, input logic [127:0] data, input logic [1:0] dwords);
+    logic [31:0] state_part;
+    logic [31:0] data_part;
+    case (dwords)
+      2'd1: begin
+        state_part = first ? CRC_INIT_PART_1 : crc32_state_part(CRC_STATE_MASKS_1, crc);
+        data_part  = crc32_data_part(CRC_DATA_MASKS_1, data);
+      end
+      2'd2: begin
+        state_part = first ? CRC_INIT_PART_2 : crc32_state_part(CRC_STATE_MASKS_2, crc);
+        data_part  = crc32_data_part(CRC_DATA_MASKS_2, data);
+      end
+      2'd3: begin
+        state_part = first ? CRC_INIT_PART_3 : crc32_state_part(CRC_STATE_MASKS_3, crc);
+        data_part  = crc32_data_part(CRC_DATA_MASKS_3, data);
+      end
+      default: begin
+        state_part = first ? CRC_INIT_PART_4 : crc32_state_part(CRC_STATE_MASKS_4, crc);
+        data_part  = crc32_data_part(CRC_DATA_MASKS_4, data);
+      end
+    endcase
+    crc32_update = state_part ^ data_part;
   endfunction
 
   // Keystream of one packet from the LFSR state at its start: bit k is output bit k.

@@ -35,7 +35,6 @@ module rx_crc
   logic         beat;
   logic         abort;
   logic         crc_only;
-  logic [31:0]  crc_base;
   logic [31:0]  crc_next;
   logic [31:0]  crc_word;
   logic [127:0] beat_data;
@@ -56,19 +55,7 @@ module rx_crc
   logic [31:0]  crc_received;
   logic         frame_address;
 
-  assign crc_base = in_first ? CRC_INIT : crc_state;
-
-  always_comb begin
-    if (in_last && (in_dwords == 2'd1)) begin
-      crc_next = crc32_dwords(crc_base, in_data, 1);
-    end else if (in_last && (in_dwords == 2'd2)) begin
-      crc_next = crc32_dwords(crc_base, in_data, 2);
-    end else if (in_last && (in_dwords == 2'd3)) begin
-      crc_next = crc32_dwords(crc_base, in_data, 3);
-    end else begin
-      crc_next = crc32_dwords(crc_base, in_data, 4);
-    end
-  end
+  assign crc_next = crc32_update(crc_state, in_first, in_data, in_last ? in_dwords : 2'd0);
 
   // Unused lanes, the CRC among them, leave as zero.
   always_comb begin

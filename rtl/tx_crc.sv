@@ -42,24 +42,11 @@ module tx_crc
 
   // RUNNING CRC
   logic [31:0] crc_state;
-  logic [31:0] crc_base;
   logic [31:0] crc_next;
   logic        crc_invert;       // error frame: send the CRC uncomplemented
   logic        crc_gap;          // the next slot carries the CRC alone
 
-  assign crc_base = first ? CRC_INIT : crc_state;
-
-  always_comb begin
-    if (last && (in_dwords == 2'd1)) begin
-      crc_next = crc32_dwords(crc_base, in_data, 1);
-    end else if (last && (in_dwords == 2'd2)) begin
-      crc_next = crc32_dwords(crc_base, in_data, 2);
-    end else if (last && (in_dwords == 2'd3)) begin
-      crc_next = crc32_dwords(crc_base, in_data, 3);
-    end else begin
-      crc_next = crc32_dwords(crc_base, in_data, 4);
-    end
-  end
+  assign crc_next = crc32_update(crc_state, first, in_data, last ? in_dwords : 2'd0);
 
   assign tx_stall = scr_stall | crc_gap;
   assign out_crc  = crc_state ^ {32{!crc_invert}};
