@@ -118,39 +118,37 @@ package link_pkg;
   localparam crc_state_masks_t CRC_STATE_MASKS_2 = crc32_state_masks(2);
   localparam crc_state_masks_t CRC_STATE_MASKS_3 = crc32_state_masks(3);
   localparam crc_state_masks_t CRC_STATE_MASKS_4 = crc32_state_masks(4);
-  localparam crc_data_masks_t  CRC_DATA_MASKS_1  = crc32_data_masks(1);
-  localparam crc_data_masks_t  CRC_DATA_MASKS_2  = crc32_data_masks(2);
-  localparam crc_data_masks_t  CRC_DATA_MASKS_3  = crc32_data_masks(3);
-  localparam crc_data_masks_t  CRC_DATA_MASKS_4  = crc32_data_masks(4);
+  localparam crc_data_masks_t  CRC_DATA_MASKS    = crc32_data_masks(4);
   localparam logic [31:0] CRC_INIT_PART_1 = crc32_dwords(CRC_INIT, 128'h0, 1);
   localparam logic [31:0] CRC_INIT_PART_2 = crc32_dwords(CRC_INIT, 128'h0, 2);
   localparam logic [31:0] CRC_INIT_PART_3 = crc32_dwords(CRC_INIT, 128'h0, 3);
   localparam logic [31:0] CRC_INIT_PART_4 = crc32_dwords(CRC_INIT, 128'h0, 4);
 
   // CRC after one packet of dwords (1 to 3, or 0 for four), started afresh on a first packet.
-  // Only the state part is inside the register loop.
+  // Only the state part is inside the register loop. Shorter packets are moved to the top lanes
+  // behind zero dwords, which leave a zero state unchanged, so one data tree serves every count.
   function automatic logic [31:0] crc32_update(input logic [31:0] crc, input logic first, input logic [127:0] data, input logic [1:0] dwords);
-    logic [31:0] state_part;
-    logic [31:0] data_part;
+    logic [31:0]  state_part;
+    logic [127:0] aligned;
     case (dwords)
       2'd1: begin
         state_part = first ? CRC_INIT_PART_1 : crc32_state_part(CRC_STATE_MASKS_1, crc);
-        data_part  = crc32_data_part(CRC_DATA_MASKS_1, data);
+        aligned    = {data[31:0], 96'h0};
       end
       2'd2: begin
         state_part = first ? CRC_INIT_PART_2 : crc32_state_part(CRC_STATE_MASKS_2, crc);
-        data_part  = crc32_data_part(CRC_DATA_MASKS_2, data);
+        aligned    = {data[63:0], 64'h0};
       end
       2'd3: begin
         state_part = first ? CRC_INIT_PART_3 : crc32_state_part(CRC_STATE_MASKS_3, crc);
-        data_part  = crc32_data_part(CRC_DATA_MASKS_3, data);
+        aligned    = {data[95:0], 32'h0};
       end
       default: begin
         state_part = first ? CRC_INIT_PART_4 : crc32_state_part(CRC_STATE_MASKS_4, crc);
-        data_part  = crc32_data_part(CRC_DATA_MASKS_4, data);
+        aligned    = data;
       end
     endcase
-    crc32_update = state_part ^ data_part;
+    crc32_update = state_part ^ crc32_data_part(CRC_DATA_MASKS, aligned);
   endfunction
 
   // Keystream of one packet from the LFSR state at its start: bit k is output bit k.

@@ -55,7 +55,9 @@ module rx_crc
   logic [31:0]  crc_received;
   logic         frame_address;
 
-  assign crc_next = crc32_update(crc_state, in_first, in_data, in_last ? in_dwords : 2'd0);
+  // The splitter sends a dword count of zero (four) on every packet but the last, so the count
+  // selects the CRC width without further decoding.
+  assign crc_next = crc32_update(crc_state, in_first, in_data, in_dwords);
 
   // Unused lanes, the CRC among them, leave as zero.
   always_comb begin

@@ -46,7 +46,8 @@ module tx_crc
   logic        crc_invert;       // error frame: send the CRC uncomplemented
   logic        crc_gap;          // the next slot carries the CRC alone
 
-  assign crc_next = crc32_update(crc_state, first, in_data, last ? in_dwords : 2'd0);
+  // The register loads only on frame packets, so the select skips the type decode.
+  assign crc_next = crc32_update(crc_state, in_sof, in_data, in_eof ? in_dwords : 2'd0);
 
   assign tx_stall = scr_stall | crc_gap;
   assign out_crc  = crc_state ^ {32{!crc_invert}};
