@@ -1,0 +1,38 @@
+source flow/common.tcl
+open_stage 07_stitch
+set_routing_layers -signal M2-$::flow(MAX_LAYER) -clock M4-$::flow(MAX_LAYER)
+
+# REPAIR
+estimate_parasitics -placement
+buffer_ports
+repair_design
+
+# DETAILED PLACEMENT
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# REPORTS
+# Slow corner, 5% OCV and 30 ps of setup uncertainty, with ideal clocks before the tree.
+set reports $::build/reports
+file mkdir $reports
+estimate_parasitics -placement
+report_tns > $reports/08_place_tns.rpt
+report_wns > $reports/08_place_wns.rpt
+report_worst_slack -max >> $reports/08_place_wns.rpt
+report_checks -path_delay max -group_path_count 20 -fields {fanout cap slew} -digits 1 \
+    > $reports/08_place_setup.rpt
+report_checks -path_delay max -group_path_count 200 -format end > $reports/08_place_ends.rpt
+report_design_area > $reports/08_place_area.rpt
+
+# Credit loop and CRC paths
+foreach {name pattern} {credit_loop *u_credit_check* crc *crc*} {
+    set cells [get_cells -hierarchical $pattern]
+    report_checks -path_delay max -through [get_pins -of_objects $cells] -group_path_count 5 \
+        -fields {fanout cap slew} -digits 1 > $reports/08_place_$name.rpt
+}
+
+# CHECKPOINT
+write_db $::build/08_place.odb
+write_def $::build/08_place.def
+write_verilog $::build/08_place.v
