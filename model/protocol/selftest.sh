@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
 # Each case breaks one rule of a model with sed and must make the checker fail with the given message.
+# The checker tries liveness only when nothing else failed, so a case aimed at liveness drops the covers.
 set -u
 
 rumur=${RUMUR:-rumur}
@@ -9,18 +10,27 @@ cflags=${MODEL_CFLAGS:--O2 -mcx16}
 out=${MODEL_OUT:-build/model}/selftest
 limit=${MODEL_TIMEOUT:-300}
 here=$(dirname "$0")
+only=${1:-}
 
-# NAME|MODEL|SED EXPRESSION|EXPECTED MESSAGE
+# NAME@MODEL@SED EXPRESSION@EXPECTED MESSAGE
 cases=(
-"fifo_depth_3|connection|s/^  REQ_DEPTH: 5;/  REQ_DEPTH: 3;/|request FIFO overflow"
-"fifo_depth_4|connection|s/^  REQ_DEPTH: 5;/  REQ_DEPTH: 4;/|request FIFO overflow"
-"link_down_out_pending_closes|connection|s/^      tile\[t\].state := OUT_ABORT;/      send_req(t, REQ_CLOSE, false); tile_close(t);/|CLOSE while an open is unanswered"
-"link_down_in_pending_closes|connection|s/^      send_req(t, REQ_REJECT, false);/      send_req(t, REQ_CLOSE, false);/;s/^      case X_IDLE, X_ANNOUNCED:/      case X_ANNOUNCED: xbar_reject(t);\n      case X_IDLE:/|tile and crossbar agree"
-"phy_open_in_in_pending|connection|s/^        -- The partner opened while our inbound address frame.*/        error \"address frame from the phy in IN_PENDING\";/|address frame from the phy in IN_PENDING"
-"crossing_close_response|connection|s/^      -- A close that crossed our own is ignored silently outside OPEN./      if tile[t].state != OPEN \& tile[t].state != CLOSED then error \"response CLOSE outside OPEN and CLOSED\"; endif;/|response CLOSE outside OPEN and CLOSED"
-"crossing_close_phy|connection|s/^      -- A close or break that crossed our own is ignored silently outside OPEN./      if tile[t].state = IN_PENDING then error \"phy CLOSE in IN_PENDING\"; endif;/|phy CLOSE in IN_PENDING"
-"stale_frame_overrun|connection|s/^      -- A frame sent before a crossing close is dropped silently outside OPEN./      if tile[t].state != OPEN then error \"frame outside OPEN counted as overrun\"; endif;/|frame outside OPEN counted as overrun"
-"crossbar_answers_dropped_open|connection|s/^        -- The inbound announced to this tile wins, so its own OPEN is dropped unanswered./        send_rsp(t, RSP_REJECT, false);/|REJECT outside OUT_PENDING"
+"fifo_depth_3@connection@s/^  REQ_DEPTH: 5;/  REQ_DEPTH: 3;/@request FIFO overflow"
+"fifo_depth_4@connection@s/^  REQ_DEPTH: 5;/  REQ_DEPTH: 4;/@request FIFO overflow"
+"link_down_out_pending_closes@connection@s/^      tile\[t\].state := OUT_ABORT;/      send_req(t, REQ_CLOSE, false); tile_close(t);/@CLOSE while an open is unanswered"
+"link_down_in_pending_closes@connection@s/^      send_req(t, REQ_REJECT, false);/      send_req(t, REQ_CLOSE, false);/;s/^      case X_IDLE, X_ANNOUNCED:/      case X_ANNOUNCED: xbar_reject(t);\n      case X_IDLE:/@tile and crossbar agree"
+"phy_open_in_in_pending@connection@s/^        -- The partner opened while our inbound address frame.*/        error \"address frame from the phy in IN_PENDING\";/@address frame from the phy in IN_PENDING"
+"crossing_close_response@connection@s/^      -- A close that crossed our own is ignored silently outside OPEN./      if tile[t].state != OPEN \& tile[t].state != CLOSED then error \"response CLOSE outside OPEN and CLOSED\"; endif;/@response CLOSE outside OPEN and CLOSED"
+"crossing_close_phy@connection@s/^      -- A close or break that crossed our own is ignored silently outside OPEN./      if tile[t].state = IN_PENDING then error \"phy CLOSE in IN_PENDING\"; endif;/@phy CLOSE in IN_PENDING"
+"stale_frame_overrun@connection@s/^      -- A frame sent before a crossing close is dropped silently outside OPEN./      if tile[t].state != OPEN then error \"frame outside OPEN counted as overrun\"; endif;/@frame outside OPEN counted as overrun"
+"crossbar_answers_dropped_open@connection@s/^        -- The inbound announced to this tile wins, so its own OPEN is dropped unanswered./        send_rsp(t, RSP_REJECT, false);/@REJECT outside OUT_PENDING"
+"start_without_row_credit@credit_loop@s/^              \& avail_frames >= 1 \& avail_rows >= old_tx.head.rows;/              \& avail_frames >= 1;/@integer overflow in subtraction in expression (avail_rows - old_tx.head.rows)"
+"grant_lost_at_frame_start@credit_loop@s/^    new_frames := avail_frames - 1;/    new_frames := old_tx.frames - 1;/@integer overflow in subtraction in expression (old_tx.frames - 1)"
+"primitive_inside_frame@credit_loop@s/^  prim_ok := old_tx.sending = 0 \& /  prim_ok := /;s/^  elsif old_tx.sending > 0 then/  elsif old_tx.sending > 0 \& !prim_ok then/@primitive inside a frame"
+"primitives_before_frames@credit_loop@s/^  take_frame := start_ok \& (!prim_ok | old_tx.last_prim);/  take_frame := start_ok \& !prim_ok;/@a startable frame yields to primitives at most once"
+"use_taken_from_voided_count@credit_loop@s/^    if rx.open then/    if true then/@integer overflow in subtraction"
+"no_void_at_close@credit_loop@/^    .*rx.granted_frames := 0;/d;/^    .*rx.granted_rows := 0;/d@invariant \"credits at the sender and in flight equal the receiver's outstanding grant\" failed"
+"grant_from_queue_counts@credit_loop@s/^  grantable_frames := DESC - old_rx.held_frames - old_rx.granted_frames;/  grantable_frames := DESC - old_rx.queued - old_rx.granted_frames;/@invariant \"receiver counts cover the descriptor queue\" failed"
+"revision_b_single_descriptor@credit_loop@s/^  DESC: 2; /  DESC: 1; /;s/^              \& avail_frames >= 1 \& /              \& avail_frames >= 2 \& /;/^cover /{N;d}@liveness property \"a waiting frame can start\" violated"
 )
 
 mkdir -p "$out"
@@ -28,7 +38,10 @@ passed=0
 failed=0
 
 for entry in "${cases[@]}"; do
-  IFS='|' read -r name model expr expected <<< "$entry"
+  IFS='@' read -r name model expr expected <<< "$entry"
+  if [ -n "$only" ] && [[ "$name" != $only ]] && [[ "$model" != $only ]]; then
+    continue
+  fi
   source_file="$here/$model.m"
   broken="$out/$name.m"
   log="$out/$name.log"
