@@ -1,0 +1,280 @@
+Protocol models
+===============
+
+The connection rules and the credit loop of the link were model-checked in Murphi before the
+connection unit and the packer were written. There are two models in ``model/protocol/``. The
+connection model holds the messages between link partners, tiles and the crossbar. The credit-loop
+model holds the packer's select stage and the receive side's counts, cycle by cycle. Both are
+at the smallest size at which requests collide, and both are explicit-state runs of the Rumur
+checker. The rules that the models hold are those of the interface specification, sections
+Connections, Connection states and Credits, including the changes that the models forced
+(listed below).
+
+Connection model
+----------------
+
+The model holds two tiles, the link partner of each, and a crossbar that answers. A tile is its
+connection unit: the states CLOSED, OUT_PENDING, OUT_ABORT, IN_PENDING and OPEN, the persistence
+bit, and its credit counts. A link partner opens (persistent or not), accepts or rejects an
+inbound address frame, closes with CLOSE or BREAK, grants credit and sends frames against it.
+Its own open yields to an inbound address frame. The crossbar keeps, for each tile, whether it
+is idle, opening, announced or connected, and it may refuse any open (no route, or a third tile
+busy). The arbiter may pick any waiting tile, which covers arbitration wait time and round robin.
+
+Channels are ordered queues, each of whose messages may wait any number of steps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 54
+
+   * - Channel
+     - Depth
+     - Stands for
+   * - phy link, each direction
+     - 3
+     - primitives, address and data frames in flight; a full queue holds the sender
+   * - request, tile to crossbar
+     - 5
+     - the connection unit's request queue (4) and the north channel's register (1)
+   * - response, crossbar to tile
+     - 3
+     - the response registers of the north channel and the tile port
+
+Because a request and a response can be in these queues at once, requests and responses cross
+as they do through the north-channel registers. Link down flushes both phy directions and
+returns the partner to idle. Every partner grants one frame credit (one descriptor), which is
+enough to show that grants are voided at close and never leak into the next connection. Fields
+that are not in use (the persistence bit of a closed tile, empty queue slots, a crossbar peer
+of an idle tile) are undefined, so that states which differ only there are one state.
+
+The model leaves out:
+
+- row credits, the rate and rate matching, which are in the credit-loop model,
+- data on the crossbar side, and the address frame's contents other than its persistence bit,
+- the idle timer's count (a persistent OPEN connection may close at any step),
+- a partner that breaks its own pending open (an open time-out). The primitives have no reply to
+  BREAK, so such a partner can take a late OPEN_ACCEPT for its next open. That is a matter of the
+  partner's protocol and is not checked here,
+- more than two tiles. Starvation by the arbiter is not modelled (see Open points).
+
+Credit-loop model
+-----------------
+
+The model is one sender (a tile's transmit side) and the receiver it sends to, built as the
+tile's own receive side, so both ends of the loop are there. One rule is one clock cycle, and
+every register is updated from the values of the cycle before. The tables are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Table
+     - Contents
+   * - transmit credit counts
+     - ``tx_frame_credits`` and ``tx_row_credits``, zeroed at close
+   * - splitter grant register
+     - ``grant_valid``, ``grant_frames``, ``grant_rows``, one cycle after the CREDIT packet
+   * - packer select
+     - the head frame (rows and packets), packets still to send, a waiting primitive, a waiting
+       CLOSE, and which of frame and primitive went last
+   * - receive splitter
+     - the credit test at the FIRST packet, the ``credit_use`` register, the frame being received
+   * - connection unit counts
+     - outstanding frames and rows (granted, not yet used), held frames and rows (used, not yet
+       left ``xb_rx``)
+   * - descriptor queue
+     - each frame's rows, packets still to arrive, beats still to leave
+   * - receiver's packer
+     - its own frame in progress, a batched CREDIT for all that is grantable, a waiting CLOSE
+
+The receiver has 2 descriptors and 3 rows. Frames have 1 or 2 rows and 1 to 3 packets, so that
+a short frame and a longer one can share the queue. The link is 2 stages each way, and the path
+from the receiver's splitter to its descriptor queue is 2 stages. The inputs chosen each cycle
+are ``phy_tx_ready``, ``xb_rx_ready``, a new frame at the head of the transmit queue, a
+primitive of the other direction, a close at either end, and a frame of the receiver's own
+direction. Frames are stored whole before they leave, as on a rate-matched connection. A new
+connection opens only once both ends have closed and nothing of the old one is on the link,
+which the connection model shows to be the case.
+
+The only stalls are ``phy_tx_ready`` and ``xb_rx_ready``. The only bypasses are the same-cycle
+grant in the start-of-frame test and the splitter's allowance for a ``credit_use`` still in its
+register. The model leaves out the bypass FIFO and the spill to the SRAM (a spilled receive path
+grants nothing, which only delays grants), the revision-B reserve rule, CRC errors and
+malformed packets, and the full sizes (8 descriptors, 256 rows, 66-packet frames).
+
+Properties
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 68
+
+   * - Kind
+     - Model
+     - Check
+   * - Ownership
+     - connection
+     - Each tile has one state. Once a tile's request and response queues are empty, the tile
+       and the crossbar agree (OPEN with connected, CLOSED with idle, OUT_PENDING with opening,
+       IN_PENDING with announced). Once the phy link is empty, the tile and its partner agree.
+       Crossbar pairs are symmetric, and both ends of a connection agree on persistence.
+   * - Unexpected messages
+     - connection
+     - A message in a state with no rule for it is an error, at tile, partner and crossbar. Only
+       the cases that the specification lists as ignored are taken silently.
+   * - Data
+     - connection
+     - A frame arriving in OPEN has credit. A partner's frame credits never exceed what the tile
+       has outstanding, and the reverse. No queue overflows.
+   * - Data
+     - credit loop
+     - The sender's credits, the grant register, the grants and FIRST packets in flight and the
+       ``credit_use`` register add up to the receiver's outstanding counts, exactly. The
+       splitter never finds a FIRST without credit. Held counts cover the descriptor queue, and
+       held plus outstanding never exceeds the descriptors and rows. No count leaves its range.
+   * - Order
+     - credit loop
+     - No FIRST inside a frame, no frame packet outside one, no primitive inside a frame.
+       Frames keep their order because there is one transmit queue and the link is a shift
+       register.
+   * - Progress
+     - both
+     - Liveness (a state where the property holds can be reached from every state): every tile
+       can return to closed with the crossbar idle; a waiting frame can start; the connection
+       can close. A frame that may start yields to a primitive at most once, and a waiting CLOSE
+       misses at most one frame boundary.
+
+Covers in the credit-loop model show that the queue fills, all rows are used, a frame yields
+to a primitive, a grant meets a waiting frame and a frame arrives after the receiver has
+closed. A cover that is never reached fails the run.
+
+Results
+-------
+
+Both runs used 4 threads, with the C compiled at ``-O2 -mcx16``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 20 14 26
+
+   * - Model
+     - States
+     - Rules fired
+     - Wall time
+     - Result
+   * - connection
+     - 1,565,275
+     - 12,530,553
+     - 59 s
+     - no error, liveness holds
+   * - credit loop
+     - 308,452
+     - 8,348,866
+     - 101 s
+     - no error, liveness holds, every cover reached
+
+Most of the credit loop's time goes into proving liveness, after about 17 s of search.
+
+Counterexamples and rule changes
+--------------------------------
+
+Each of these was found against the rules as first written. The fixed rule is in the model, and
+``make model-selftest`` puts the old rule back with ``sed`` and expects the failure again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 46 34
+
+   * - Self-test case
+     - Counterexample
+     - Rule that fixed it
+   * - ``fifo_depth_3``, ``fifo_depth_4``
+     - With the north-channel register held, a tile closes (CLOSE), its phy opens again (OPEN),
+       an inbound wins the collision, the phy accepts (ACCEPT) and closes (CLOSE) and opens
+       again (OPEN). Five requests wait, and a two-entry queue overflows.
+     - The connection unit holds four requests in front of the north-channel register.
+   * - ``link_down_out_pending_closes``
+     - Link down in OUT_PENDING sent CLOSE while the OPEN was unanswered. The crossbar has no
+       meaning for it, and a late ACCEPT would open the tile's next connection.
+     - OUT_ABORT waits for the answer, then closes or refuses it.
+   * - ``link_down_in_pending_closes``
+     - A tile's CLOSE, crossed by its peer's, reached the crossbar after a new inbound had been
+       announced to that tile. Taken as a refusal, it left the tile IN_PENDING at an idle
+       crossbar.
+     - Link down in IN_PENDING sends REJECT. The crossbar ignores CLOSE from an idle or
+       announced tile.
+   * - ``phy_open_in_in_pending``
+     - The partner opened while the tile's inbound address frame was on its way. No rule
+       covered an address frame in IN_PENDING.
+     - Dropped silently. The partner yields to the inbound address frame.
+   * - ``crossing_close_response``, ``crossing_close_phy``
+     - A crossing close arrived after the tile had closed and reopened, in OUT_PENDING or
+       IN_PENDING, where it would set STATUS.unexpected in normal traffic.
+     - CLOSE and BREAK outside OPEN are ignored silently.
+   * - ``stale_frame_overrun``
+     - The idle timer closed the connection, and the partner sent a frame on its grant before
+       the CLOSE reached it. The frame arrived in CLOSED and would set STATUS.overrun.
+     - Frames and CREDIT primitives outside OPEN are dropped silently.
+   * - ``crossbar_answers_dropped_open``
+     - A crossbar that answered the losing OPEN sent REJECT to a tile in IN_PENDING.
+     - The crossbar drops that OPEN unanswered (confirms the rule as written).
+   * - ``use_taken_from_voided_count``
+     - The receiver closed in the cycle in which a frame's ``credit_use`` was applied. The use
+       was taken from the voided outstanding count, which went below zero (a 5-bit register
+       wraps to 31 and over-grants on the next connection).
+     - On close the outstanding counts are set to zero and a ``credit_use`` of that cycle is
+       not subtracted. The frame still counts as held.
+   * - ``primitives_before_frames``
+     - With primitives given priority between frames, a new primitive every cycle kept a frame
+       with credit from starting.
+     - A startable frame and a waiting primitive or CLOSE take turns between frames.
+
+These cases break a rule on purpose, to show that the checks can fail:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 40 34
+
+   * - Self-test case
+     - Break
+     - Failure
+   * - ``start_without_row_credit``
+     - The packer starts a frame with a frame credit alone.
+     - The transmit row count goes below zero.
+   * - ``grant_lost_at_frame_start``
+     - The new frame count ignores a grant of the same cycle.
+     - The transmit frame count goes below zero.
+   * - ``primitive_inside_frame``
+     - A primitive may go between two packets of a frame.
+     - The receiver sees a primitive inside a frame.
+   * - ``no_void_at_close``
+     - The receiver keeps its outstanding counts at close.
+     - Credits no longer add up after the next open.
+   * - ``grant_from_queue_counts``
+     - Grants are computed from the descriptor queue instead of the held count, which lags the
+       splitter by the path between them.
+     - Held plus outstanding exceeds the descriptors.
+   * - ``revision_b_single_descriptor``
+     - Revision B's reserve rule (two frame credits) against a receiver with one descriptor.
+     - Liveness fails: no frame can ever start.
+
+The last case shows that revision B's rule stops a rate-matched connection for good when the
+partner never grants more than one frame credit at a time.
+
+Open points
+-----------
+
+- Requests other than OPEN compare with an arbitration wait time of 0, so a steady stream of
+  OPEN requests from other tiles can hold back a CLOSE or an ACCEPT without limit. We propose
+  that ACCEPT, REJECT and CLOSE rank above every OPEN. This is not model-checked, because the
+  model's arbiter may pick any tile.
+- Revision B needs a partner that grants two or more frame credits, or a rule for partners that
+  do not.
+
+Running
+-------
+
+``make model`` builds and runs both models, with the checker command and its options in
+``mk/model.mk``. ``make model-selftest`` runs the cases above and prints one line for each, then
+the count passed and failed. A run that takes more than 300 s fails. Neither target is part of
+CI. The generated C, the checkers and their logs are placed in ``build/model/``.
