@@ -1,0 +1,49 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+include $(sort $(wildcard mk/*.mk))
+
+SIGNOFF = signoff
+LEVELS = tile cluster
+CHECK_OUT = build/checks
+
+.PHONY: help
+help:
+	@echo "make model-test   reference model's own tests"
+	@echo "make bench        lock, design and bench checks of both levels"
+	@echo "make mutants      mutant runs of both levels"
+	@echo "make tile-place   tile from RTL to detailed placement (tile-synth, tile-floorplan, ... on the way)"
+	@echo "make tile-check   floorplan and scan targets of the placed tile"
+	@echo "make tile-equiv   placed tile netlist against the RTL"
+	@echo "make early        constraints of both levels before routing"
+	@echo "make model        protocol models (outside CI)"
+	@echo "make ci           every check that CI runs"
+
+# MODEL
+.PHONY: model-test
+model-test:
+	python3 -m pytest -q model
+
+# BENCHES
+.PHONY: bench mutants coverage
+bench: $(addsuffix -bench,$(LEVELS))
+mutants: $(addsuffix -mutants,$(LEVELS))
+coverage: $(addsuffix -coverage,$(LEVELS))
+
+%-bench:
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench --out $(CHECK_OUT)/$*-bench
+
+%-mutants:
+	$(SIGNOFF) run signoff/$*.toml --only mutants --out $(CHECK_OUT)/$*-mutants
+
+%-coverage:
+	$(SIGNOFF) run signoff/$*.toml --only coverage --out $(CHECK_OUT)/$*-coverage
+
+# EARLY CONSTRAINT CHECKS
+.PHONY: early
+early: tile-early cluster-early
+
+# CI
+.PHONY: ci
+ci:
+	bash tests/run_checks.sh
