@@ -1,8 +1,7 @@
 #!/usr/bin/env bash
-# Each case breaks one rule of a model with sed and must make the checker fail with the given message.
-# The checker tries liveness only when nothing else failed, so a case aimed at liveness drops the covers.
 set -u
 
+# SETTINGS
 rumur=${RUMUR:-rumur}
 rumur_flags=${RUMUR_FLAGS:---threads 4}
 cc=${CC:-gcc}
@@ -12,6 +11,9 @@ limit=${MODEL_TIMEOUT:-300}
 here=$(dirname "$0")
 only=${1:-}
 
+# CASES
+# Each case breaks one rule with sed and must make the checker fail with the given message. The
+# checker tries liveness only when nothing else failed, so a case aimed at liveness drops the covers.
 # NAME@MODEL@SED EXPRESSION@EXPECTED MESSAGE
 cases=(
 "fifo_depth_3@connection@s/^  REQ_DEPTH: 5;/  REQ_DEPTH: 3;/@request FIFO overflow"
@@ -33,6 +35,7 @@ cases=(
 "revision_b_single_descriptor@credit_loop@s/^  DESC: 2; /  DESC: 1; /;s/^              \& avail_frames >= 1 \& /              \& avail_frames >= 2 \& /;/^cover /{N;d}@liveness property \"a waiting frame can start\" violated"
 )
 
+# RUNS
 mkdir -p "$out"
 passed=0
 failed=0
@@ -73,4 +76,4 @@ for entry in "${cases[@]}"; do
 done
 
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+[ "$failed" -eq 0 ] && [ "$passed" -gt 0 ]
