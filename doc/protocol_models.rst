@@ -174,6 +174,8 @@ Both runs used 4 threads, with the C compiled at ``-O2 -mcx16``.
      - no error, liveness holds, every cover reached
 
 Most of the credit loop's time goes into proving liveness, after about 17 s of search.
+``make model-selftest`` gave 17 passed, 0 failed: every case below made its model fail with the
+expected message.
 
 Counterexamples and rule changes
 --------------------------------
