@@ -581,7 +581,10 @@ Where requests meet
    * - Configuration packets from the crossbar
      - Handled one at a time, in arrival order
    * - A frame start toward the phy and a pending primitive or grant
-     - The primitive goes first, then the grant, then the frame. Inside a frame neither goes
+     - Between frames a CLOSE goes first. Otherwise a frame that may start and a waiting
+       primitive or grant take turns, so neither waits for ever. Inside a frame neither goes
+   * - A receive credit used (a data frame arriving) in the cycle that the connection closes
+     - The close wins. The outstanding grant is voided to zero and the use is not subtracted
 
 Resets
 ------

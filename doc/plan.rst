@@ -141,8 +141,8 @@ The connection unit follows the state table of the interface note. An OPEN addre
 the phy is passed to the crossbar like any frame and, once its CRC has been checked, becomes an
 OPEN request with the address, rate, persistence and arbitration wait time from the frame. An
 inbound connection is announced by an INBOUND response, and its address frame follows on the
-crossbar transmit port. Requests leave through a two-entry queue, so that a close can follow an
-accept before the first request has been taken.
+crossbar transmit port. Requests leave through a four-entry queue in front of the north channel's
+register, which the protocol model showed to be the most that can be outstanding.
 
 A persistent connection stays open after its last frame until a close from either side or its
 idle timer, which counts ``tmr_tick`` while no frame moves. The timer's close pulses the named
@@ -170,7 +170,9 @@ are the packer's select and the next credit counts.
 - ``credit_check`` is a kept module boundary. It forms ``avail_frames`` (the frame count plus the
   grant of the same cycle) as a named net and tests it with an OR over all its bits.
 - Revision B takes bit 0 out of that OR through a spare inverter and AND on the rate-matched
-  flag, so a rate-matched connection needs two frame credits.
+  flag, so a rate-matched connection needs two frame credits. Note that a partner that grants
+  one frame credit at a time then never lets a rate-matched frame start. The protocol model
+  shows it, and it belongs with the drive vendor's approval of the change.
 - The connection unit, the packer's control and the transmit queue head are placed together
   beside the phy ports, and the loop must keep at least 100 ps of setup slack at SS in
   revision A, because revision B adds gates to it and may not resize.
