@@ -42,8 +42,7 @@ module cfg_decoder (
   output logic         reg_access_write,
   output logic [7:0]   reg_access_address,
   output logic [31:0]  reg_access_wdata,
-  input  logic         reg_read_valid,
-  input  logic [31:0]  reg_read_data,
+  input  logic [31:0]  reg_read_data,     // same cycle
 
   // STATUS EVENTS
   output logic         crc_error_event,
@@ -199,11 +198,9 @@ module cfg_decoder (
         end
 
         REG_ACCESS: begin
-          if (reg_read_valid) begin
-            read_data <= reg_read_data;
-            crc <= CRC_INIT;
-            state <= RESPONSE;
-          end
+          read_data <= reg_read_data;
+          crc <= CRC_INIT;
+          state <= RESPONSE;
         end
 
         CHAIN_SEND: begin
@@ -292,31 +289,28 @@ module cfg_decoder (
   end
 
   // CLUSTER REGISTER ACCESS
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      reg_access_valid <= 1'b0;
-    end else begin
-      reg_access_valid <= check_done & ~(format_bad | start_bad | crc_bad) & cluster_target;
-    end
-  end
-
+  assign reg_access_valid = (state == REG_ACCESS);
   assign reg_access_write = command_write;
   assign reg_access_address = command[7:0];
   assign reg_access_wdata = packet[95:64];
 
   // RESPONSE PORT REGISTER
+  // Lane 0 and the frame flags are constant while valid, so they are taken from the valid flop.
+  logic [95:0] response_lanes;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       xb_cfg_out_valid <= 1'b0;
-      xb_cfg_out_data <= 128'd0;
+      response_lanes <= 96'd0;
     end else if ((state == RESPONSE) & (count == 8'd3)) begin
       xb_cfg_out_valid <= 1'b1;
-      xb_cfg_out_data <= {~crc, response_data, response_command, RESPONSE_START};
+      response_lanes <= {~crc, response_data, response_command};
     end else if (xb_cfg_out_ready) begin
       xb_cfg_out_valid <= 1'b0;
     end
   end
 
+  assign xb_cfg_out_data = {response_lanes, xb_cfg_out_valid ? RESPONSE_START : 32'd0};
   assign xb_cfg_out_sof = xb_cfg_out_valid;
   assign xb_cfg_out_eof = xb_cfg_out_valid;
   assign xb_cfg_out_dwords = 2'd0;

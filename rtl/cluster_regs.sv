@@ -8,8 +8,7 @@ module cluster_regs (
   input  logic        access_write,
   input  logic [7:0]  access_address,
   input  logic [31:0] access_wdata,
-  output logic        read_valid,       // cycle after access_valid
-  output logic [31:0] read_data,
+  output logic [31:0] read_data,        // same cycle, value before a write
 
   // EVENTS
   input  logic        crc_error_event,
@@ -60,26 +59,14 @@ module cluster_regs (
   end
 
   // READS
-  logic [31:0] read_mux;
-
   always_comb begin
     case (access_address)
-      ADDR_CLUSTER_ID:  read_mux = CLUSTER_ID;
-      ADDR_ARB_CONTROL: read_mux = {31'd0, awt_enable};
-      ADDR_STATUS:      read_mux = {29'd0, status};
-      ADDR_CFG_COUNT:   read_mux = {16'd0, cfg_count};
-      default:          read_mux = 32'd0;
+      ADDR_CLUSTER_ID:  read_data = CLUSTER_ID;
+      ADDR_ARB_CONTROL: read_data = {31'd0, awt_enable};
+      ADDR_STATUS:      read_data = {29'd0, status};
+      ADDR_CFG_COUNT:   read_data = {16'd0, cfg_count};
+      default:          read_data = 32'd0;
     endcase
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      read_valid <= 1'b0;
-      read_data <= 32'd0;
-    end else begin
-      read_valid <= access_valid;
-      read_data <= (access_valid & ~access_write) ? read_mux : 32'd0;
-    end
   end
 
 endmodule

@@ -36,27 +36,27 @@ module conn_arbiter (
 );
 
   // KEYS
-  // A key is {valid, awt, rank}. The rank is 7 for the first tile after the last winner and
-  // falls by one for each tile further on, so the keys are unique and the largest one wins.
-  logic [7:0][2:0]  rank;
-  logic [7:0][19:0] key;
+  // A key is {valid, awt, after}, where after marks the tiles above the last winner. The
+  // largest key wins and equal keys go to the lower tile, which gives round robin on ties.
+  logic [2:0]       last;
+  logic [7:0][17:0] key;
 
   always_comb begin
     for (int k = 0; k < 8; k++) begin
-      key[k] = {tile_req_valid[k], tile_req_awt[16*k +: 16] & {16{awt_enable}}, rank[k]};
+      key[k] = {tile_req_valid[k], tile_req_awt[16*k +: 16] & {16{awt_enable}}, 3'(k) > last};
     end
   end
 
   // ARBITRATION PIPELINE
   // One arbitration runs at a time and starts only after the previous winner has left its
   // holding register, so the tree never sees a request that has already been taken.
-  logic            stage1_busy;
-  logic            stage2_busy;
-  logic            stage3_busy;
-  logic [3:0][19:0] stage1_key;
-  logic [3:0][2:0]  stage1_index;
-  logic [1:0][19:0] stage2_key;
-  logic [1:0][2:0]  stage2_index;
+  logic             stage1_busy;
+  logic             stage2_busy;
+  logic             stage3_busy;
+  logic [3:0][17:0] stage1_key;
+  logic [3:0]       stage1_odd;     // the odd tile of the pair won
+  logic [1:0][17:0] stage2_key;
+  logic [1:0][1:0]  stage2_index;   // winner within its half
   logic [2:0]       stage3_index;
   logic             start;
   logic             load;
@@ -80,21 +80,16 @@ module conn_arbiter (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage1_key <= '0;
-      stage1_index <= '0;
+      stage1_odd <= 4'd0;
     end else if (start) begin
       for (int pair = 0; pair < 4; pair++) begin
-        if (key[2*pair + 1] > key[2*pair]) begin
-          stage1_key[pair] <= key[2*pair + 1];
-          stage1_index[pair] <= 3'(2*pair + 1);
-        end else begin
-          stage1_key[pair] <= key[2*pair];
-          stage1_index[pair] <= 3'(2*pair);
-        end
+        stage1_odd[pair] <= key[2*pair + 1] > key[2*pair];
+        stage1_key[pair] <= (key[2*pair + 1] > key[2*pair]) ? key[2*pair + 1] : key[2*pair];
       end
     end
   end
 
-  // Quarters
+  // Halves
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage2_key <= '0;
@@ -103,10 +98,10 @@ module conn_arbiter (
       for (int half = 0; half < 2; half++) begin
         if (stage1_key[2*half + 1] > stage1_key[2*half]) begin
           stage2_key[half] <= stage1_key[2*half + 1];
-          stage2_index[half] <= stage1_index[2*half + 1];
+          stage2_index[half] <= {1'b1, stage1_odd[2*half + 1]};
         end else begin
           stage2_key[half] <= stage1_key[2*half];
-          stage2_index[half] <= stage1_index[2*half];
+          stage2_index[half] <= {1'b0, stage1_odd[2*half]};
         end
       end
     end
@@ -117,20 +112,20 @@ module conn_arbiter (
     if (!rst_n) begin
       stage3_index <= 3'd0;
     end else if (stage2_busy) begin
-      stage3_index <= (stage2_key[1] > stage2_key[0]) ? stage2_index[1] : stage2_index[0];
+      if (stage2_key[1] > stage2_key[0]) begin
+        stage3_index <= {1'b1, stage2_index[1]};
+      end else begin
+        stage3_index <= {1'b0, stage2_index[0]};
+      end
     end
   end
 
-  // Ranks for the next round
+  // Last winner
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      for (int k = 0; k < 8; k++) begin
-        rank[k] <= ~3'(k);
-      end
+      last <= 3'd7;
     end else if (load) begin
-      for (int k = 0; k < 8; k++) begin
-        rank[k] <= ~(3'(k) - stage3_index - 3'd1);
-      end
+      last <= stage3_index;
     end
   end
 

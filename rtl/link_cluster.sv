@@ -100,7 +100,6 @@ module link_cluster (
   logic        reg_access_write;
   logic [7:0]  reg_access_address;
   logic [31:0] reg_access_wdata;
-  logic        reg_read_valid;
   logic [31:0] reg_read_data;
   logic        crc_error_event;
   logic        malformed_event;
@@ -115,7 +114,6 @@ module link_cluster (
     .access_write    (reg_access_write),
     .access_address  (reg_access_address),
     .access_wdata    (reg_access_wdata),
-    .read_valid      (reg_read_valid),
     .read_data       (reg_read_data),
     .crc_error_event (crc_error_event),
     .malformed_event (malformed_event),
@@ -171,7 +169,6 @@ module link_cluster (
     .reg_access_write   (reg_access_write),
     .reg_access_address (reg_access_address),
     .reg_access_wdata   (reg_access_wdata),
-    .reg_read_valid     (reg_read_valid),
     .reg_read_data      (reg_read_data),
     .crc_error_event    (crc_error_event),
     .malformed_event    (malformed_event),
