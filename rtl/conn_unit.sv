@@ -51,8 +51,9 @@ module conn_unit
   input  logic [8:0]   rx_rows_held,
 
   // TRANSMIT CREDITS
-  input  logic [6:0]   avail_frames,
-  input  logic [10:0]  avail_rows,
+  input  logic         grant_valid,
+  input  logic [4:0]   grant_frames,
+  input  logic [8:0]   grant_rows,
   input  logic         credit_spend,
   input  logic [6:0]   spend_rows,
   output logic [5:0]   tx_frame_credits,
@@ -78,6 +79,7 @@ module conn_unit
   // STATUS EVENTS
   output logic         open_rejected_event,
   output logic         overrun_event,
+  output logic         spill_event,
   output logic         unexpected_event
 );
 
@@ -371,75 +373,105 @@ module conn_unit
   assign open_next = (state_next == STATE_OPEN);
 
   // IDLE TIMER
+  // The threshold is the limit less one, registered, so the close test is a
+  // plain compare. A new limit thus applies one cycle after its write.
   logic        idle_running;
-  logic [16:0] idle_count_next;
+  logic [15:0] idle_threshold;
   logic [15:0] idle_count;
 
   assign idle_running = open_now & conn_persist & (idle_limit != 16'd0);
-  assign idle_count_next = {1'b0, idle_count} + 17'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      idle_threshold <= 16'd0;
       idle_count <= 16'd0;
       idle_close_event <= 1'b0;
     end else begin
+      idle_threshold <= idle_limit - 16'd1;
       if (!idle_running || rx_beat_valid || tx_beat) begin
         idle_count <= 16'd0;
       end else if (tick && !idle_close_event) begin
-        idle_count <= idle_count_next[15:0];
+        idle_count <= idle_count + 16'd1;
       end
       idle_close_event <= idle_running & ~rx_beat_valid & ~tx_beat & tick & ~idle_close_event
-                        & (idle_count_next >= {1'b0, idle_limit});
+                        & (idle_count >= idle_threshold);
     end
   end
 
   // REQUEST QUEUE
-  // Entry 0 is the port register. Four entries cover the worst case of
-  // requests that the arbiter may hold back.
-  localparam int REQUEST_DEPTH = 4;
+  // The port register reloads in the cycle after it is empty, so the ready
+  // input only clears its valid bit. The model's worst case is four requests
+  // held back, one of them possibly being taken in the cycle that a fifth
+  // arrives, hence four entries behind the port.
+  localparam int QUEUE_DEPTH = 4;
 
-  logic [1:0]  queue_kind    [REQUEST_DEPTH];
-  logic [63:0] queue_addr    [REQUEST_DEPTH];
-  logic [1:0]  queue_rate    [REQUEST_DEPTH];
-  logic        queue_persist [REQUEST_DEPTH];
-  logic [15:0] queue_awt     [REQUEST_DEPTH];
-  logic [2:0]  request_count;
-  logic        request_pop;
-  logic        request_full;
-  logic        request_take;
-  logic [2:0]  request_count_next;
-  logic [2:0]  request_slot;
+  logic [1:0]  queue_kind    [QUEUE_DEPTH];
+  logic [63:0] queue_addr    [QUEUE_DEPTH];
+  logic [1:0]  queue_rate    [QUEUE_DEPTH];
+  logic        queue_persist [QUEUE_DEPTH];
+  logic [15:0] queue_awt     [QUEUE_DEPTH];
+  logic [2:0]  queue_count;
   logic        request_is_open;
+  logic        request_full;
+  logic        port_from_queue;
+  logic        port_from_push;
+  logic        queue_push;
+  logic [2:0]  queue_slot;
 
-  assign request_pop = xb_con_req_valid & xb_con_req_ready;
-  assign request_full = (request_count == 3'(REQUEST_DEPTH)) & ~request_pop;
-  assign request_take = request_push & ~request_full;
-  assign request_slot = request_count - {2'd0, request_pop};
-  assign request_count_next = request_slot + {2'd0, request_take};
   assign request_is_open = (request_kind == REQ_OPEN);
+  assign request_full = xb_con_req_valid & (queue_count == 3'(QUEUE_DEPTH));
+  assign port_from_queue = ~xb_con_req_valid & (queue_count != 3'd0);
+  assign port_from_push = ~xb_con_req_valid & (queue_count == 3'd0) & request_push;
+  assign queue_push = request_push & ~request_full & ~port_from_push;
+  assign queue_slot = queue_count - {2'd0, port_from_queue};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      request_count <= 3'd0;
       xb_con_req_valid <= 1'b0;
-      for (int entry = 0; entry < REQUEST_DEPTH; entry++) begin
-        queue_kind[entry] <= 2'd0;
+      xb_con_req_kind <= REQ_OPEN;
+      xb_con_req_addr <= 64'd0;
+      xb_con_req_rate <= 2'd0;
+      xb_con_req_persist <= 1'b0;
+      xb_con_req_awt <= 16'd0;
+    end else if (port_from_queue) begin
+      xb_con_req_valid <= 1'b1;
+      xb_con_req_kind <= queue_kind[0];
+      xb_con_req_addr <= queue_addr[0];
+      xb_con_req_rate <= queue_rate[0];
+      xb_con_req_persist <= queue_persist[0];
+      xb_con_req_awt <= queue_awt[0];
+    end else if (port_from_push) begin
+      xb_con_req_valid <= 1'b1;
+      xb_con_req_kind <= request_kind;
+      xb_con_req_addr <= request_is_open ? open_addr : 64'd0;
+      xb_con_req_rate <= request_is_open ? open_rate : 2'd0;
+      xb_con_req_persist <= request_is_open & open_persist;
+      xb_con_req_awt <= request_is_open ? open_awt : 16'd0;
+    end else if (xb_con_req_ready) begin
+      xb_con_req_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_count <= 3'd0;
+      for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
+        queue_kind[entry] <= REQ_OPEN;
         queue_addr[entry] <= 64'd0;
         queue_rate[entry] <= 2'd0;
         queue_persist[entry] <= 1'b0;
         queue_awt[entry] <= 16'd0;
       end
     end else begin
-      request_count <= request_count_next;
-      xb_con_req_valid <= (request_count_next != 3'd0);
-      for (int entry = 0; entry < REQUEST_DEPTH; entry++) begin
-        if (request_take && (request_slot == 3'(entry))) begin
+      queue_count <= queue_slot + {2'd0, queue_push};
+      for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
+        if (queue_push && (queue_slot == 3'(entry))) begin
           queue_kind[entry] <= request_kind;
           queue_addr[entry] <= request_is_open ? open_addr : 64'd0;
           queue_rate[entry] <= request_is_open ? open_rate : 2'd0;
           queue_persist[entry] <= request_is_open & open_persist;
           queue_awt[entry] <= request_is_open ? open_awt : 16'd0;
-        end else if (request_pop && (entry < REQUEST_DEPTH - 1)) begin
+        end else if (port_from_queue && (entry < QUEUE_DEPTH - 1)) begin
           queue_kind[entry] <= queue_kind[entry + 1];
           queue_addr[entry] <= queue_addr[entry + 1];
           queue_rate[entry] <= queue_rate[entry + 1];
@@ -449,12 +481,6 @@ module conn_unit
       end
     end
   end
-
-  assign xb_con_req_kind = queue_kind[0];
-  assign xb_con_req_addr = queue_addr[0];
-  assign xb_con_req_rate = queue_rate[0];
-  assign xb_con_req_persist = queue_persist[0];
-  assign xb_con_req_awt = queue_awt[0];
 
   // PRIMITIVE QUEUE
   localparam int PRIM_DEPTH = 4;
@@ -582,19 +608,41 @@ module conn_unit
   end
 
   // TRANSMIT CREDITS
-  logic [6:0]  frames_after_spend;
-  logic [10:0] rows_after_spend;
+  // Both outcomes of the frame start are summed and saturated ahead of it, so
+  // the start decision only picks one at the end of the credit loop. The counts
+  // are cleared in the cycle after the state leaves OPEN, which keeps the state
+  // logic out of the loop, and no frame starts outside OPEN.
+  logic [4:0]         grant_frames_now;
+  logic [8:0]         grant_rows_now;
+  logic [6:0]         frames_kept;
+  logic [6:0]         frames_spent;
+  logic [10:0]        rows_kept;
+  logic signed [11:0] rows_spent;
+  logic [5:0]         frames_kept_held;
+  logic [5:0]         frames_spent_held;
+  logic [9:0]         rows_kept_held;
+  logic [9:0]         rows_spent_held;
 
-  assign frames_after_spend = avail_frames - {6'd0, credit_spend};
-  assign rows_after_spend = credit_spend ? (avail_rows - {4'd0, spend_rows}) : avail_rows;
+  assign grant_frames_now = grant_valid ? grant_frames : 5'd0;
+  assign grant_rows_now = grant_valid ? grant_rows : 9'd0;
+
+  assign frames_kept = {1'b0, tx_frame_credits} + {2'd0, grant_frames_now};
+  assign frames_spent = {1'b0, tx_frame_credits} + {2'd0, grant_frames_now} - 7'd1;
+  assign rows_kept = {1'b0, tx_row_credits} + {2'd0, grant_rows_now};
+  assign rows_spent = {2'd0, tx_row_credits} + {3'd0, grant_rows_now} - {5'd0, spend_rows};
+
+  assign frames_kept_held = frames_kept[6] ? 6'h3F : frames_kept[5:0];
+  assign frames_spent_held = frames_spent[6] ? 6'h3F : frames_spent[5:0];
+  assign rows_kept_held = rows_kept[10] ? 10'h3FF : rows_kept[9:0];
+  assign rows_spent_held = (rows_spent[11:10] != 2'd0) ? 10'h3FF : rows_spent[9:0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tx_frame_credits <= 6'd0;
       tx_row_credits <= 10'd0;
-    end else if (open_now && open_next) begin
-      tx_frame_credits <= frames_after_spend[6] ? 6'h3F : frames_after_spend[5:0];
-      tx_row_credits <= rows_after_spend[10] ? 10'h3FF : rows_after_spend[9:0];
+    end else if (open_now) begin
+      tx_frame_credits <= credit_spend ? frames_spent_held : frames_kept_held;
+      tx_row_credits <= credit_spend ? rows_spent_held : rows_kept_held;
     end else begin
       tx_frame_credits <= 6'd0;
       tx_row_credits <= 10'd0;
@@ -608,14 +656,20 @@ module conn_unit
   assign request_lost = request_push & request_full;
   assign prim_lost = prim_push & prim_full;
 
+  logic spilled_before;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      spilled_before <= 1'b0;
       open_rejected_event <= 1'b0;
       overrun_event <= 1'b0;
+      spill_event <= 1'b0;
       unexpected_event <= 1'b0;
     end else begin
+      spilled_before <= rx_spilled;
       open_rejected_event <= open_rejected;
       overrun_event <= overrun & open_now;
+      spill_event <= rx_spilled & ~spilled_before;
       unexpected_event <= unexpected | request_lost | prim_lost;
     end
   end

@@ -7,8 +7,6 @@ module credit_check (
   input  logic [8:0]  grant_rows,
   input  logic [6:0]  head_rows,        // rows(L) of the frame at the head
   input  logic        rate_matched,
-  output logic [6:0]  avail_frames,
-  output logic [10:0] avail_rows,
   output logic        start_ok
 );
 
@@ -19,8 +17,14 @@ module credit_check (
   assign grant_frames_now = grant_valid ? grant_frames : 5'd0;
   assign grant_rows_now = grant_valid ? grant_rows : 9'd0;
 
+  logic [6:0] avail_frames;
+
   assign avail_frames = {1'b0, tx_frame_credits} + {2'b00, grant_frames_now};
-  assign avail_rows = {1'b0, tx_row_credits} + {2'b00, grant_rows_now};
+
+  // Rows held plus granted, less the head frame's rows, in one sum
+  logic signed [11:0] rows_margin;
+
+  assign rows_margin = {2'b00, tx_row_credits} + {3'b000, grant_rows_now} - {5'd0, head_rows};
 
   // FRAME AND ROW TESTS
   // Keep the test as an OR over every bit. Revision B takes bit 0 out of it
@@ -29,7 +33,7 @@ module credit_check (
   logic rows_ok;
 
   assign frame_ok = |avail_frames;
-  assign rows_ok = avail_rows >= {4'd0, head_rows};
+  assign rows_ok = (rows_margin >= 0);
 
   assign start_ok = frame_ok & rows_ok;
 

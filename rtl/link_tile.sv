@@ -93,6 +93,7 @@ module link_tile #(
   logic         grant_send_taken;
   logic         open_rejected_event;
   logic         conn_overrun_event;
+  logic         spill_event;
   logic         conn_unexpected_event;
   logic         rx_discard;
   logic [15:0]  idle_limit;
@@ -337,8 +338,6 @@ module link_tile #(
                                tx_frame_done_rows, tx_frame_done_address, tx_frame_drop};
 
   // CONNECTION UNIT
-  logic [6:0]   avail_frames;
-  logic [10:0]  avail_rows;
   logic         credit_spend;
   logic         tx_beat;
   logic         address_sent;
@@ -383,8 +382,9 @@ module link_tile #(
     .rx_spilled          (rx_spilled),
     .rx_frames_held      (rx_frames_held),
     .rx_rows_held        (rx_rows_held),
-    .avail_frames        (avail_frames),
-    .avail_rows          (avail_rows),
+    .grant_valid         (grant_valid),
+    .grant_frames        (grant_frames),
+    .grant_rows          (grant_rows),
     .credit_spend        (credit_spend),
     .spend_rows          (head_rows),
     .tx_frame_credits    (tx_frame_credits),
@@ -406,6 +406,7 @@ module link_tile #(
     .grant_send_taken    (grant_send_taken),
     .open_rejected_event (open_rejected_event),
     .overrun_event       (conn_overrun_event),
+    .spill_event         (spill_event),
     .unexpected_event    (conn_unexpected_event)
   );
 
@@ -446,8 +447,6 @@ module link_tile #(
     .grant_valid       (grant_valid),
     .grant_frames      (grant_frames),
     .grant_rows        (grant_rows),
-    .avail_frames      (avail_frames),
-    .avail_rows        (avail_rows),
     .credit_spend      (credit_spend),
     .tx_beat           (tx_beat),
     .address_sent      (address_sent),
@@ -549,7 +548,7 @@ module link_tile #(
     .crc_error_event     (crc_error),
     .malformed_event     (malformed),
     .overrun_event       (overrun_event),
-    .spill_event         (rx_spilled),
+    .spill_event         (spill_event),
     .open_rejected_event (open_rejected_event),
     .unexpected_event    (unexpected_event),
     .rx_frame_event      (rx_frame_done),

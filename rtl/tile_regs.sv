@@ -55,6 +55,24 @@ module tile_regs #(
   localparam logic [4:0] DEPTH_FIELD = 5'(DESC_DEPTH);
 
   // REQUEST LINK
+  // The pins go straight into a register, and the hop count is decremented on
+  // the way out, so a request byte takes two cycles through a tile.
+  logic       in_valid;
+  logic       in_last;
+  logic [7:0] in_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_valid <= 1'b0;
+      in_last <= 1'b0;
+      in_data <= 8'd0;
+    end else begin
+      in_valid <= cfg_req_in_valid;
+      in_last <= cfg_req_in_last;
+      in_data <= cfg_req_in_data;
+    end
+  end
+
   logic       request_active;   // bytes after the hop count follow
   logic       request_taken;    // the request is for this tile
   logic [2:0] request_index;
@@ -62,18 +80,18 @@ module tile_regs #(
   logic first_byte;
   logic take_byte;
 
-  assign first_byte = cfg_req_in_valid & ~request_active;
-  assign take_byte = first_byte ? (cfg_req_in_data == 8'd0) : request_taken;
+  assign first_byte = in_valid & ~request_active;
+  assign take_byte = first_byte ? (in_data == 8'd0) : request_taken;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       request_active <= 1'b0;
       request_taken <= 1'b0;
       request_index <= 3'd0;
-    end else if (cfg_req_in_valid) begin
-      request_active <= ~cfg_req_in_last;
+    end else if (in_valid) begin
+      request_active <= ~in_last;
       request_taken <= take_byte;
-      request_index <= cfg_req_in_last ? 3'd0 : request_index + 3'd1;
+      request_index <= in_last ? 3'd0 : request_index + 3'd1;
     end
   end
 
@@ -84,9 +102,9 @@ module tile_regs #(
       cfg_req_out_last <= 1'b0;
       cfg_req_out_data <= 8'd0;
     end else begin
-      cfg_req_out_valid <= cfg_req_in_valid & ~take_byte;
-      cfg_req_out_last <= cfg_req_in_last;
-      cfg_req_out_data <= first_byte ? cfg_req_in_data - 8'd1 : cfg_req_in_data;
+      cfg_req_out_valid <= in_valid & ~take_byte;
+      cfg_req_out_last <= in_last;
+      cfg_req_out_data <= first_byte ? in_data - 8'd1 : in_data;
     end
   end
 
@@ -103,13 +121,13 @@ module tile_regs #(
       access_address <= 8'd0;
       access_wdata <= 16'd0;
     end else begin
-      access_valid <= cfg_req_in_valid & take_byte & cfg_req_in_last & (request_index == 3'd6);
-      if (cfg_req_in_valid & take_byte) begin
+      access_valid <= in_valid & take_byte & in_last & (request_index == 3'd6);
+      if (in_valid & take_byte) begin
         case (request_index)
-          3'd1: access_write <= cfg_req_in_data[7];
-          3'd2: access_address <= cfg_req_in_data;
-          3'd3: access_wdata[7:0] <= cfg_req_in_data;
-          3'd4: access_wdata[15:8] <= cfg_req_in_data;
+          3'd1: access_write <= in_data[7];
+          3'd2: access_address <= in_data;
+          3'd3: access_wdata[7:0] <= in_data;
+          3'd4: access_wdata[15:8] <= in_data;
           default: ;
         endcase
       end

@@ -34,8 +34,6 @@ module tx_pack
   input  logic         grant_valid,
   input  logic [4:0]   grant_frames,
   input  logic [8:0]   grant_rows,
-  output logic [6:0]   avail_frames,
-  output logic [10:0]  avail_rows,
   output logic         credit_spend,
 
   // EVENTS
@@ -66,8 +64,6 @@ module tx_pack
     .grant_rows       (grant_rows),
     .head_rows        (head_rows),
     .rate_matched     (rate_matched),
-    .avail_frames     (avail_frames),
-    .avail_rows       (avail_rows),
     .start_ok         (start_ok)
   );
 
