@@ -12,6 +12,7 @@ PNR = laypnr -no_init -no_splash -threads $(PNR_THREADS) -exit
 # SIMULATION
 SIM_THREADS = 4
 SIM = poppy sim --threads $(SIM_THREADS)
+SIM_RUN = tools/simulate.sh $(SIM_THREADS)
 
 # EQUIVALENCE
 EQUIV_THREADS = 8
