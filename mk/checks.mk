@@ -1,0 +1,89 @@
+# INPUTS AND LIMITS
+CHECKS_BUILD = build/checks
+CHECKS_TABLE = runs/checks.csv
+CHECKS = python3 signoff/checks
+CELL_MODELS = $(PLATFORM_DIR)/verilog/stdcell
+ICG_MODEL = $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v
+SRAM_MODEL = tb/models/fakeram_256x128.sv
+CONTROL_OUTPUTS = *_valid *_ready *_sof *_eof *_err *_kind *_last scan_out
+SLVT_LIMIT = 32
+SPARE_REGION = 25
+SPARE_MIN_SHARE = 2.0
+SPARE_HEAVY_MIN_SHARE = 2.5
+SPARE_HEAVY = --heavy '*u_credit_check*' --heavy 'u_regs.*' --heavy 'u_conn.*'
+CLUSTER_SLVT_INPUT = build/cluster/synth/link_cluster.v
+
+# GROUPS
+.PHONY: checks tile-checks cluster-checks checks-selftest
+tile-checks: tile-reset tile-shift tile-slvt tile-spare-area tile-bench-figures
+cluster-checks: cluster-reset cluster-slvt cluster-bench-figures
+checks: tile-checks cluster-checks
+
+# RESET
+.PHONY: tile-reset cluster-reset
+tile-reset cluster-reset: %-reset:
+	$(CHECKS)/reset_xcheck.py --level $* --design designs/$*.json --bench tb/xcheck_$*_tb.sv \
+	    --model $(SRAM_MODEL) --model $(ICG_MODEL) --simulator "$(SIM_RUN)" --control "$(CONTROL_OUTPUTS)" \
+	    --work $(CHECKS_BUILD)/reset-$* --record $(CHECKS_TABLE)
+
+# SCAN SHIFT
+.PHONY: tile-shift
+tile-shift: tile-place
+	$(CHECKS)/scan_shift.py --level tile --netlist $(TILE_BUILD)/08_place.v \
+	    --chains $(call setting,$(TILE_SETTINGS),CHAINS) --bench tb/scan_tile_tb.sv --cells $(CELL_MODELS) \
+	    --model $(SRAM_MODEL) --simulator "$(SIM_RUN)" --work $(CHECKS_BUILD)/shift-tile --record $(CHECKS_TABLE)
+
+# SLVT SHARE
+.PHONY: tile-slvt cluster-slvt
+tile-slvt: tile-place
+	$(CHECKS)/slvt_share.py --level tile --design $(TILE_BUILD)/08_place.def --limit $(SLVT_LIMIT) \
+	    --record $(CHECKS_TABLE)
+
+cluster-slvt: cluster-synth
+	$(CHECKS)/slvt_share.py --level cluster --design $(CLUSTER_SLVT_INPUT) --limit $(SLVT_LIMIT) \
+	    --record $(CHECKS_TABLE)
+
+# SPARE AREA
+.PHONY: tile-spare-area
+tile-spare-area: tile-place
+	$(CHECKS)/spare_area.py --def $(TILE_BUILD)/08_place.def $(TILE_LEFS) --region $(SPARE_REGION) \
+	    --share $(SPARE_MIN_SHARE) --heavy-share $(SPARE_HEAVY_MIN_SHARE) $(SPARE_HEAVY) --record $(CHECKS_TABLE)
+
+# BENCH FIGURES
+# These read the report of the last bench run (make tile-bench) and don't run it again.
+.PHONY: tile-bench-figures cluster-bench-figures
+tile-bench-figures cluster-bench-figures: %-bench-figures:
+	$(CHECKS)/bench_figures.py --level $* --report $(CHECK_OUT)/$*-bench/report.json \
+	    --limits signoff/$*.limits.toml --record $(CHECKS_TABLE)
+
+# SELF-TEST
+# expect_failure runs a check on a bad case and passes only when the check fails for the
+# expected reason. $(1) name, $(2) line that the failure must print, $(3) command
+define expect_failure
+	@mkdir -p $(CHECKS_BUILD)/selftest
+	@if $(3) > $(CHECKS_BUILD)/selftest/$(1).txt 2>&1; then \
+	    echo "checks-selftest: $(1) passed a bad case"; exit 1; fi
+	@grep -q "^$(2)" $(CHECKS_BUILD)/selftest/$(1).txt || \
+	    { tail -5 $(CHECKS_BUILD)/selftest/$(1).txt; echo "checks-selftest: $(1) failed without '$(2)'"; exit 1; }
+	@echo "checks-selftest: $(1) fails where it must"
+endef
+
+checks-selftest:
+	@mkdir -p $(CHECKS_BUILD)/selftest
+	@sed -f tests/cases/checks/gate_without_reset.sed rtl/tile_regs.sv > $(CHECKS_BUILD)/selftest/tile_regs.sv
+	@! cmp -s rtl/tile_regs.sv $(CHECKS_BUILD)/selftest/tile_regs.sv || \
+	    { echo "checks-selftest: the reset case no longer changes rtl/tile_regs.sv"; exit 1; }
+	$(call expect_failure,reset,FAIL unknown_gated_registers,$(CHECKS)/reset_xcheck.py --level tile \
+	    --design designs/tile.json --bench tb/xcheck_tile_tb.sv --model $(SRAM_MODEL) --model $(ICG_MODEL) \
+	    --replace rtl/tile_regs.sv=$(CHECKS_BUILD)/selftest/tile_regs.sv --simulator "$(SIM_RUN)" \
+	    --control "$(CONTROL_OUTPUTS)" --work $(CHECKS_BUILD)/selftest/reset)
+	$(call expect_failure,shift,FAIL chain 2,$(CHECKS)/scan_shift.py --level tile \
+	    --netlist tests/cases/checks/scan_enable_tied.v --chains 4 --bench tb/scan_tile_tb.sv \
+	    --cells $(CELL_MODELS) --simulator "$(SIM_RUN)" --work $(CHECKS_BUILD)/selftest/shift)
+	$(call expect_failure,slvt,FAIL slvt_pct,$(CHECKS)/slvt_share.py --level tile \
+	    --design tests/cases/checks/slvt_heavy.v --limit $(SLVT_LIMIT))
+	$(call expect_failure,spare-area,FAIL spare_regions_short,$(CHECKS)/spare_area.py \
+	    --def tests/cases/checks/spares_short.def $(TILE_LEFS) --region $(SPARE_REGION) \
+	    --share $(SPARE_MIN_SHARE) --heavy-share $(SPARE_HEAVY_MIN_SHARE) $(SPARE_HEAVY))
+	$(call expect_failure,bench-figures,FAIL bench_frame_cycles,$(CHECKS)/bench_figures.py --level tile \
+	    --report tests/cases/checks/bench_slow.json --limits signoff/tile.limits.toml)

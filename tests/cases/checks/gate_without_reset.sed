@@ -1,0 +1,1 @@
+s/assign bank_enable = ~rst_n | /assign bank_enable = /
