@@ -12,6 +12,8 @@ SPARE_MIN_SHARE = 2.0
 SPARE_HEAVY_MIN_SHARE = 2.5
 SPARE_HEAVY = --heavy '*u_credit_check*' --heavy 'u_regs.*' --heavy 'u_conn.*'
 CLUSTER_SLVT_INPUT = build/cluster/synth/link_cluster.v
+SPARE_LEVEL = tile
+SPARE_DEF = $(TILE_BUILD)/08_place.def
 
 # GROUPS
 .PHONY: checks tile-checks cluster-checks checks-selftest
@@ -44,9 +46,10 @@ cluster-slvt: cluster-synth
 	    --record $(CHECKS_TABLE)
 
 # SPARE AREA
+# Revision B is checked with SPARE_LEVEL and SPARE_DEF set to its own name and layout.
 .PHONY: tile-spare-area
 tile-spare-area: tile-place
-	$(CHECKS)/spare_area.py --def $(TILE_BUILD)/08_place.def $(TILE_LEFS) --region $(SPARE_REGION) \
+	$(CHECKS)/spare_area.py --level $(SPARE_LEVEL) --def $(SPARE_DEF) $(TILE_LEFS) --region $(SPARE_REGION) \
 	    --share $(SPARE_MIN_SHARE) --heavy-share $(SPARE_HEAVY_MIN_SHARE) $(SPARE_HEAVY) --record $(CHECKS_TABLE)
 
 # BENCH FIGURES
@@ -82,7 +85,7 @@ checks-selftest:
 	    --cells $(CELL_MODELS) --simulator "$(SIM_RUN)" --work $(CHECKS_BUILD)/selftest/shift)
 	$(call expect_failure,slvt,FAIL slvt_pct,$(CHECKS)/slvt_share.py --level tile \
 	    --design tests/cases/checks/slvt_heavy.v --limit $(SLVT_LIMIT))
-	$(call expect_failure,spare-area,FAIL spare_regions_short,$(CHECKS)/spare_area.py \
+	$(call expect_failure,spare-area,FAIL spare_regions_short,$(CHECKS)/spare_area.py --level tile \
 	    --def tests/cases/checks/spares_short.def $(TILE_LEFS) --region $(SPARE_REGION) \
 	    --share $(SPARE_MIN_SHARE) --heavy-share $(SPARE_HEAVY_MIN_SHARE) $(SPARE_HEAVY))
 	$(call expect_failure,bench-figures,FAIL bench_frame_cycles,$(CHECKS)/bench_figures.py --level tile \

@@ -54,6 +54,10 @@ def main():
         for item in workload:
             if item["status"] != "pass":
                 raise results.Unreadable(f"{item['name']} did not pass: {item['text'][:120]}")
+        failed = [item["name"] for item in bench["items"] if item["status"] != "pass"]
+        if failed:
+            print(f"note: {len(failed)} of {len(bench['items'])} bench items failed ({' '.join(failed)}), "
+                  "which the figures do not come from")
         figures = report.get("figures", {})
 
         judged = 0

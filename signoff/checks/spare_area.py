@@ -44,6 +44,7 @@ def ungated(flop, drivers, inputs, masters):
 
 def main():
     parser = argparse.ArgumentParser(description="Spare cell area in every region of a placed tile")
+    parser.add_argument("--level", required=True)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--region", type=float, required=True, help="side of a region in um")
@@ -132,7 +133,7 @@ def main():
         check.judge("spare_regions_short", len(short), 0, not short,
                     f"regions short of spare area or flops: {' '.join(short) or 'none'}")
 
-    results.run("spares-tile", arguments.record, body)
+    results.run(f"spares-{arguments.level}", arguments.record, body)
 
 
 if __name__ == "__main__":
