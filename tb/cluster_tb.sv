@@ -1,0 +1,1465 @@
+`timescale 1ns/1ps
+
+module cluster_tb;
+
+  localparam int TILES = 8;
+  localparam int STRIDE = 66;
+  localparam int ENTRIES = 48;
+  localparam int CONFIG_LINES = 512;
+  localparam int MAX_LENGTH = 262;
+
+  // Frame library entries, as model/gen_cluster_cases.py lays them out
+  localparam int WORKLOAD_FIRST = 0;
+  localparam int PLAIN_OPEN_FIRST = 8;
+  localparam int AWT_OPEN_FIRST = 16;
+  localparam int ROUND_ROBIN_OPEN_FIRST = 24;
+  localparam int PERSISTENT_OPEN_FIRST = 32;
+  localparam int BAD_CRC_FRAME = 40;
+  localparam int TX_ERR_FRAME = 41;
+  localparam int SHORT_FIRST = 42;
+  localparam int SHORT_COUNT = 6;
+
+  localparam logic [1:0] TYPE_PRIM = 2'b00;
+  localparam logic [1:0] TYPE_FIRST = 2'b01;
+  localparam logic [1:0] TYPE_FRAME = 2'b10;
+  localparam logic [1:0] TYPE_XPRIM = 2'b11;
+
+  localparam logic [7:0] PRIM_OPEN_ACCEPT = 8'h01;
+  localparam logic [7:0] PRIM_OPEN_REJECT = 8'h02;
+  localparam logic [7:0] PRIM_CLOSE = 8'h03;
+
+  localparam logic [1:0] REQ_OPEN = 2'd0;
+  localparam logic [1:0] REQ_ACCEPT = 2'd1;
+  localparam logic [1:0] REQ_REJECT = 2'd2;
+  localparam logic [1:0] REQ_CLOSE = 2'd3;
+
+  localparam logic [2:0] RSP_ACCEPT = 3'd0;
+  localparam logic [2:0] RSP_REJECT = 3'd1;
+  localparam logic [2:0] RSP_INBOUND = 3'd2;
+  localparam logic [2:0] RSP_CLOSE = 3'd3;
+
+  localparam logic [7:0] REG_TILE_ID = 8'h00;
+  localparam logic [7:0] REG_CAPABILITY = 8'h04;
+  localparam logic [7:0] REG_IDLE_LIMIT = 8'h08;
+  localparam logic [7:0] REG_STATUS = 8'h0C;
+  localparam logic [7:0] REG_CONN_STATE = 8'h10;
+  localparam logic [7:0] REG_RX_FRAMES = 8'h14;
+  localparam logic [7:0] REG_TX_FRAMES = 8'h18;
+  localparam logic [7:0] REG_CRC_ERRORS = 8'h1C;
+  localparam logic [7:0] REG_CLUSTER_ID = 8'h00;
+  localparam logic [7:0] REG_ARB_CONTROL = 8'h04;
+  localparam logic [7:0] REG_CLUSTER_STATUS = 8'h08;
+  localparam logic [7:0] REG_CFG_COUNT = 8'h0C;
+
+  // CLOCKS AND RESETS
+
+  real period_ns;
+  logic clk = 1'b0;
+  logic tmr_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic tmr_rst_n = 1'b0;
+  longint cycle = 0;
+  string test_name;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // The timer reference starts at an offset that no clk edge shares, so the two clocks
+  // never line up.
+  initial begin
+    #3.7;
+    forever #5.0 tmr_clk = ~tmr_clk;
+  end
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  // DUT
+
+  logic [7:0]    phy_rx_valid;
+  logic [15:0]   phy_rx_type;
+  logic [1023:0] phy_rx_data;
+  logic [7:0]    phy_link_up;
+  logic [7:0]    phy_tx_valid;
+  logic [15:0]   phy_tx_type;
+  logic [1023:0] phy_tx_data;
+  logic [7:0]    phy_tx_ready;
+  logic [7:0]    xb_rx_valid;
+  logic [1023:0] xb_rx_data;
+  logic [7:0]    xb_rx_sof;
+  logic [7:0]    xb_rx_eof;
+  logic [15:0]   xb_rx_dwords;
+  logic [7:0]    xb_rx_err;
+  logic [7:0]    xb_rx_ready;
+  logic [7:0]    xb_tx_valid;
+  logic [1023:0] xb_tx_data;
+  logic [7:0]    xb_tx_sof;
+  logic [7:0]    xb_tx_eof;
+  logic [15:0]   xb_tx_dwords;
+  logic [7:0]    xb_tx_err;
+  logic [7:0]    xb_tx_ready;
+  logic          xb_con_req_valid;
+  logic [2:0]    xb_con_req_tile;
+  logic [1:0]    xb_con_req_kind;
+  logic [63:0]   xb_con_req_addr;
+  logic [1:0]    xb_con_req_rate;
+  logic          xb_con_req_persist;
+  logic [15:0]   xb_con_req_awt;
+  logic          xb_con_req_ready = 1'b0;
+  logic          xb_con_rsp_valid = 1'b0;
+  logic [2:0]    xb_con_rsp_tile = '0;
+  logic [2:0]    xb_con_rsp_kind = '0;
+  logic [1:0]    xb_con_rsp_rate = '0;
+  logic          xb_cfg_in_valid = 1'b0;
+  logic [127:0]  xb_cfg_in_data = '0;
+  logic          xb_cfg_in_sof = 1'b0;
+  logic          xb_cfg_in_eof = 1'b0;
+  logic [1:0]    xb_cfg_in_dwords = '0;
+  logic          xb_cfg_in_err = 1'b0;
+  logic          xb_cfg_in_ready;
+  logic          xb_cfg_out_valid;
+  logic [127:0]  xb_cfg_out_data;
+  logic          xb_cfg_out_sof;
+  logic          xb_cfg_out_eof;
+  logic [1:0]    xb_cfg_out_dwords;
+  logic          xb_cfg_out_err;
+  logic          xb_cfg_out_ready = 1'b1;
+  logic [33:0]   scan_out;
+
+  link_cluster dut (
+    .clk, .tmr_clk, .rst_n, .tmr_rst_n,
+    .scan_en(1'b0), .scan_in(34'd0), .scan_out,
+    .phy_rx_valid, .phy_rx_type, .phy_rx_data, .phy_link_up,
+    .phy_tx_valid, .phy_tx_type, .phy_tx_data, .phy_tx_ready,
+    .xb_rx_valid, .xb_rx_data, .xb_rx_sof, .xb_rx_eof, .xb_rx_dwords, .xb_rx_err, .xb_rx_ready,
+    .xb_tx_valid, .xb_tx_data, .xb_tx_sof, .xb_tx_eof, .xb_tx_dwords, .xb_tx_err, .xb_tx_ready,
+    .xb_con_req_valid, .xb_con_req_tile, .xb_con_req_kind, .xb_con_req_addr, .xb_con_req_rate,
+    .xb_con_req_persist, .xb_con_req_awt, .xb_con_req_ready,
+    .xb_con_rsp_valid, .xb_con_rsp_tile, .xb_con_rsp_kind, .xb_con_rsp_rate,
+    .xb_cfg_in_valid, .xb_cfg_in_data, .xb_cfg_in_sof, .xb_cfg_in_eof, .xb_cfg_in_dwords,
+    .xb_cfg_in_err, .xb_cfg_in_ready,
+    .xb_cfg_out_valid, .xb_cfg_out_data, .xb_cfg_out_sof, .xb_cfg_out_eof, .xb_cfg_out_dwords,
+    .xb_cfg_out_err, .xb_cfg_out_ready
+  );
+
+  // Per-tile copies of the tile buses
+  logic         rx_valid_drive [TILES];
+  logic [1:0]   rx_type_drive [TILES];
+  logic [127:0] rx_data_drive [TILES];
+  logic         link_up_drive [TILES];
+  logic         tx_ready_drive [TILES];
+  logic         xb_ready_drive [TILES];
+  logic         xb_valid_drive [TILES];
+  logic [127:0] xb_data_drive [TILES];
+  logic         xb_sof_drive [TILES];
+  logic         xb_eof_drive [TILES];
+  logic [1:0]   xb_dwords_drive [TILES];
+  logic         xb_err_drive [TILES];
+
+  for (genvar t = 0; t < TILES; t++) begin : g_bus
+    assign phy_rx_valid[t] = rx_valid_drive[t];
+    assign phy_rx_type[2*t +: 2] = rx_type_drive[t];
+    assign phy_rx_data[128*t +: 128] = rx_data_drive[t];
+    assign phy_link_up[t] = link_up_drive[t];
+    assign phy_tx_ready[t] = tx_ready_drive[t];
+    assign xb_rx_ready[t] = xb_ready_drive[t];
+    assign xb_tx_valid[t] = xb_valid_drive[t];
+    assign xb_tx_data[128*t +: 128] = xb_data_drive[t];
+    assign xb_tx_sof[t] = xb_sof_drive[t];
+    assign xb_tx_eof[t] = xb_eof_drive[t];
+    assign xb_tx_dwords[2*t +: 2] = xb_dwords_drive[t];
+    assign xb_tx_err[t] = xb_err_drive[t];
+  end
+
+  // CASES FROM THE MODEL
+
+  logic [135:0] frames_xb [ENTRIES*STRIDE];
+  logic [131:0] frames_phy [ENTRIES*STRIDE];
+  logic [63:0]  frames_index [ENTRIES];
+  logic [31:0]  arbiter_orders [4];
+  logic [135:0] config_script [CONFIG_LINES];
+
+  initial begin
+    $readmemh("tests/cases/cluster/frames_xb.hex", frames_xb);
+    $readmemh("tests/cases/cluster/frames_phy.hex", frames_phy);
+    $readmemh("tests/cases/cluster/frames_index.hex", frames_index);
+    $readmemh("tests/cases/cluster/arbiter.hex", arbiter_orders);
+    $readmemh("tests/cases/cluster/config.hex", config_script);
+  end
+
+  function automatic bit entry_is_data(int entry);
+    return frames_index[entry][63:48] == 16'd0;
+  endfunction
+
+  function automatic int entry_length(int entry);
+    return int'(frames_index[entry][47:32]);
+  endfunction
+
+  function automatic int entry_beats(int entry);
+    return int'(frames_index[entry][31:16]);
+  endfunction
+
+  function automatic int entry_packets(int entry);
+    return int'(frames_index[entry][15:0]);
+  endfunction
+
+  function automatic int rows_of(int length);
+    return (length + 4) / 4;
+  endfunction
+
+  function automatic logic [127:0] entry_sof_beat(int entry);
+    return frames_xb[entry*STRIDE][127:0];
+  endfunction
+
+  // BENCH STATE
+
+  typedef struct packed {
+    logic         is_frame;
+    logic         expect_pass;
+    logic         ignore_credit;
+    logic [7:0]   entry;
+    logic [1:0]   packet_type;
+    logic [127:0] data;
+  } rx_item_t;
+
+  rx_item_t rx_queue [TILES][$];
+  int       partner_frames [TILES];  // credits granted by the tile
+  int       partner_rows [TILES];
+  int       owed_frames [TILES];     // credits the partner has yet to grant
+  int       owed_rows [TILES];
+  bit       partner_grants [TILES];
+  bit       rx_in_frame [TILES];
+  int       rx_entry [TILES];
+  int       rx_index [TILES];
+  int       idle_inside_pct = 0;     // chance of an IDLE primitive packet between frame packets
+  longint   rx_first_cycle [TILES][$];
+  longint   rx_last_activity [TILES];
+
+  int       phy_expect [TILES][$];
+  int       prim_seen [TILES][$];    // {code, parameter}
+  bit       tx_in_frame [TILES];
+  int       tx_entry [TILES];
+  int       tx_index [TILES];
+  bit       tx_stamped [TILES];
+  longint   tx_frame_start [TILES];
+  longint   tx_sent_cycle [TILES][$];
+  int       tx_frames_done [TILES];
+  int       tx_ready_stall_pct = 0;
+  bit       monitors_on = 0;
+  int       frame_cycles_max = 0;
+  int       rx_latency_max = 0;
+  int       tx_latency_max = 0;
+  bit       measure = 0;
+
+  int       xb_expect [TILES][$];
+  bit       xr_in_frame [TILES];
+  int       xr_entry [TILES];
+  int       xr_index [TILES];
+  longint   xr_frame_start [TILES];
+  int       xr_frames_done [TILES];
+  int       xb_ready_stall_pct = 0;
+
+  typedef struct packed {
+    logic       expect_pass;
+    logic [7:0] entry;
+  } tx_item_t;
+
+  tx_item_t xt_queue [TILES][$];
+  bit       xt_active [TILES];
+  int       xt_entry [TILES];
+  int       xt_index [TILES];
+  int       xb_valid_gap_pct = 0;
+
+  typedef struct packed {
+    logic [2:0]  tile;
+    logic [1:0]  kind;
+    logic [63:0] addr;
+    logic [1:0]  rate;
+    logic        persist;
+    logic [15:0] awt;
+  } request_t;
+
+  typedef struct packed {
+    logic [2:0] tile;
+    logic [2:0] kind;
+    logic [1:0] rate;
+  } response_t;
+
+  request_t  requests_seen [$];
+  response_t response_queue [$];
+  int        request_ready_pct = 100;
+
+  int cfg_hold_cycles = 0;           // cycles xb_cfg_out_ready stays low once a response shows
+  bit cfg_busy = 0;
+
+  bit in_reset_check = 0;
+
+  // FAILURE
+
+  task automatic fail(string message);
+    $display("BENCH FAIL %s: %s (cycle %0d, %0t)", test_name, message, cycle, $realtime);
+    $error("%s", message);
+    $finish;
+  endtask
+
+  // PHY PARTNERS
+  // Each partner sends queued packets and frames on phy_rx, grants the tile credits for its
+  // transmit side, and spends the credits that the tile grants it.
+
+
+  function automatic logic [127:0] credit_data(int frames, int rows);
+    logic [127:0] data = '0;
+    data[127:120] = 8'h80;
+    data[24:16] = 9'(rows);
+    data[4:0] = 5'(frames);
+    return data;
+  endfunction
+
+  function automatic logic [127:0] prim_data(logic [7:0] code, logic [23:0] parameter_value);
+    return {96'd0, code, parameter_value};
+  endfunction
+
+  task automatic partner_reset(int t);
+    rx_queue[t].delete();
+    rx_first_cycle[t].delete();
+    partner_frames[t] = 0;
+    partner_rows[t] = 0;
+    owed_frames[t] = 0;
+    owed_rows[t] = 0;
+    partner_grants[t] = 0;
+    rx_in_frame[t] = 0;
+  endtask
+
+  always @(posedge clk) begin
+    for (int t = 0; t < TILES; t++) begin
+      logic [131:0] word;
+      rx_valid_drive[t] <= 1'b0;
+      rx_type_drive[t] <= TYPE_PRIM;
+      rx_data_drive[t] <= '0;
+      if (rx_in_frame[t] && idle_inside_pct > 0 && rx_index[t] > 0 &&
+          $urandom_range(99) < idle_inside_pct) begin
+        rx_valid_drive[t] <= 1'b1;
+        rx_type_drive[t] <= TYPE_PRIM;
+      end else if (rx_in_frame[t]) begin
+        word = frames_phy[rx_entry[t]*STRIDE + rx_index[t]];
+        rx_valid_drive[t] <= 1'b1;
+        rx_type_drive[t] <= word[129:128];
+        rx_data_drive[t] <= word[127:0];
+        rx_last_activity[t] = cycle;
+        rx_index[t]++;
+        if (rx_index[t] == entry_packets(rx_entry[t]))
+          rx_in_frame[t] = 0;
+      end else if (rx_queue[t].size() > 0 && !rx_queue[t][0].is_frame) begin
+        rx_valid_drive[t] <= 1'b1;
+        rx_type_drive[t] <= rx_queue[t][0].packet_type;
+        rx_data_drive[t] <= rx_queue[t][0].data;
+        void'(rx_queue[t].pop_front());
+      end else if (partner_grants[t] && (owed_frames[t] > 0 || owed_rows[t] > 0)) begin
+        automatic int frames = owed_frames[t] > 16 ? 16 : owed_frames[t];
+        automatic int rows = owed_rows[t] > 256 ? 256 : owed_rows[t];
+        rx_valid_drive[t] <= 1'b1;
+        rx_type_drive[t] <= TYPE_XPRIM;
+        rx_data_drive[t] <= credit_data(frames, rows);
+        owed_frames[t] -= frames;
+        owed_rows[t] -= rows;
+      end else if (rx_queue[t].size() > 0) begin
+        automatic rx_item_t item = rx_queue[t][0];
+        automatic int entry = int'(item.entry);
+        automatic bit data_frame = entry_is_data(entry);
+        automatic int need_rows = rows_of(entry_length(entry));
+        if (!data_frame || item.ignore_credit ||
+            (partner_frames[t] >= 1 && partner_rows[t] >= need_rows)) begin
+          if (data_frame && !item.ignore_credit) begin
+            partner_frames[t]--;
+            partner_rows[t] -= need_rows;
+          end
+          word = frames_phy[entry*STRIDE];
+          rx_valid_drive[t] <= 1'b1;
+          rx_type_drive[t] <= word[129:128];
+          rx_data_drive[t] <= word[127:0];
+          rx_last_activity[t] = cycle;
+          rx_entry[t] = entry;
+          rx_index[t] = 1;
+          rx_in_frame[t] = entry_packets(entry) > 1;
+          if (item.expect_pass) begin
+            xb_expect[t].push_back(entry);
+            rx_first_cycle[t].push_back(cycle + 1);
+          end
+          void'(rx_queue[t].pop_front());
+        end
+      end
+    end
+  end
+
+  task automatic send_frame(int t, int entry, bit expect_pass = 1, bit ignore_credit = 0);
+    rx_item_t item;
+    item.is_frame = 1'b1;
+    item.expect_pass = expect_pass;
+    item.ignore_credit = ignore_credit;
+    item.entry = 8'(entry);
+    item.packet_type = TYPE_FIRST;
+    item.data = '0;
+    rx_queue[t].push_back(item);
+  endtask
+
+  task automatic send_packet(int t, logic [1:0] packet_type, logic [127:0] data);
+    rx_item_t item;
+    item.is_frame = 1'b0;
+    item.expect_pass = 1'b0;
+    item.ignore_credit = 1'b0;
+    item.entry = '0;
+    item.packet_type = packet_type;
+    item.data = data;
+    rx_queue[t].push_back(item);
+  endtask
+
+  task automatic send_prim(int t, logic [7:0] code, logic [23:0] parameter_value = '0);
+    send_packet(t, TYPE_PRIM, prim_data(code, parameter_value));
+  endtask
+
+  // PHY TRANSMIT MONITOR
+
+
+  always @(posedge clk) begin
+    for (int t = 0; t < TILES; t++) begin
+      tx_ready_drive[t] <= tx_ready_stall_pct == 0 || $urandom_range(99) >= tx_ready_stall_pct;
+      if (!monitors_on) begin
+        tx_in_frame[t] = 0;
+        tx_stamped[t] = 0;
+      end else if (phy_tx_valid[t]) begin
+        automatic logic [1:0] packet_type = phy_tx_type[2*t +: 2];
+        automatic logic [127:0] data = phy_tx_data[128*t +: 128];
+        if (packet_type == TYPE_FIRST && !tx_in_frame[t] && !tx_stamped[t]) begin
+          if (tx_sent_cycle[t].size() == 0)
+            fail($sformatf("tile %0d: a frame starts on phy_tx with none sent on xb_tx", t));
+          if (measure && int'(cycle - tx_sent_cycle[t][0]) > tx_latency_max)
+            tx_latency_max = int'(cycle - tx_sent_cycle[t][0]);
+          void'(tx_sent_cycle[t].pop_front());
+          tx_stamped[t] = 1;
+        end
+        if (tx_ready_drive[t])
+          phy_tx_packet(t, packet_type, data);
+      end
+    end
+  end
+
+  task automatic phy_tx_packet(int t, logic [1:0] packet_type, logic [127:0] data);
+    logic [131:0] expected;
+    int entry;
+    int index;
+    if (packet_type == TYPE_PRIM || packet_type == TYPE_XPRIM) begin
+      if (tx_in_frame[t])
+        fail($sformatf("tile %0d: a primitive or grant inside a frame on phy_tx", t));
+      if (packet_type == TYPE_PRIM) begin
+        if (data[127:32] != '0 || data[31:24] == 8'h00)
+          fail($sformatf("tile %0d: primitive packet %h is not one primitive in lane 0", t, data));
+        prim_seen[t].push_back(int'(data[31:0]));
+      end else begin
+        if (data != credit_data(int'(data[4:0]), int'(data[24:16])) || data[4:0] > 16 ||
+            data[24:16] > 256)
+          fail($sformatf("tile %0d: malformed credit grant %h", t, data));
+        partner_frames[t] += int'(data[4:0]);
+        partner_rows[t] += int'(data[24:16]);
+      end
+      return;
+    end
+    if (!tx_in_frame[t]) begin
+      if (packet_type != TYPE_FIRST)
+        fail($sformatf("tile %0d: FRAME packet outside a frame on phy_tx", t));
+      if (phy_expect[t].size() == 0)
+        fail($sformatf("tile %0d: unexpected frame on phy_tx", t));
+      entry = phy_expect[t].pop_front();
+      index = 0;
+      tx_entry[t] = entry;
+      tx_index[t] = 1;
+      tx_in_frame[t] = entry_packets(entry) > 1;
+      tx_frame_start[t] = cycle;
+      tx_stamped[t] = 0;
+    end else begin
+      entry = tx_entry[t];
+      index = tx_index[t];
+      tx_index[t]++;
+      tx_in_frame[t] = tx_index[t] < entry_packets(entry);
+    end
+    expected = frames_phy[entry*STRIDE + index];
+    if ({packet_type, data} != expected[129:0])
+      fail($sformatf("tile %0d: phy_tx packet %0d of entry %0d is %h_%h, expected %h_%h",
+                     t, index, entry, packet_type, data, expected[129:128], expected[127:0]));
+    if (!tx_in_frame[t])
+      phy_tx_frame_done(t, entry, tx_frame_start[t]);
+  endtask
+
+  task automatic phy_tx_frame_done(int t, int entry, longint start);
+    tx_frames_done[t]++;
+    if (entry_is_data(entry) && partner_grants[t]) begin
+      owed_frames[t]++;
+      owed_rows[t] += rows_of(entry_length(entry));
+    end
+    if (measure && entry_length(entry) == MAX_LENGTH && int'(cycle - start + 1) > frame_cycles_max)
+      frame_cycles_max = int'(cycle - start + 1);
+  endtask
+
+  // CROSSBAR RECEIVE MONITOR
+
+
+  always @(posedge clk) begin
+    for (int t = 0; t < TILES; t++) begin
+      xb_ready_drive[t] <= xb_ready_stall_pct == 0 || $urandom_range(99) >= xb_ready_stall_pct;
+      if (!monitors_on)
+        xr_in_frame[t] = 0;
+      else if (xb_rx_valid[t] && xb_ready_drive[t])
+        xb_rx_beat(t);
+    end
+  end
+
+  task automatic xb_rx_beat(int t);
+    logic [135:0] expected;
+    logic [135:0] seen;
+    int entry;
+    int index;
+    seen = {xb_rx_err[t], xb_rx_sof[t], xb_rx_eof[t], 3'b000, xb_rx_dwords[2*t +: 2],
+            xb_rx_data[128*t +: 128]};
+    if (!xr_in_frame[t]) begin
+      if (xb_expect[t].size() == 0)
+        fail($sformatf("tile %0d: unexpected beat on xb_rx (%h)", t, seen));
+      entry = xb_expect[t].pop_front();
+      index = 0;
+      xr_entry[t] = entry;
+      xr_frame_start[t] = cycle;
+      if (measure && rx_first_cycle[t].size() > 0 &&
+          int'(cycle - rx_first_cycle[t][0]) > rx_latency_max)
+        rx_latency_max = int'(cycle - rx_first_cycle[t][0]);
+      if (rx_first_cycle[t].size() > 0)
+        void'(rx_first_cycle[t].pop_front());
+    end else begin
+      entry = xr_entry[t];
+      index = xr_index[t];
+    end
+    expected = frames_xb[entry*STRIDE + index];
+    if (!expected[133])
+      seen[135] = 1'b0;
+    if (seen != expected)
+      fail($sformatf("tile %0d: xb_rx beat %0d of entry %0d is %h, expected %h",
+                     t, index, entry, seen, expected));
+    if (expected[133]) begin
+      xr_in_frame[t] = 0;
+      xr_frames_done[t]++;
+      if (measure && entry_length(entry) == MAX_LENGTH &&
+          int'(cycle - xr_frame_start[t] + 1) > frame_cycles_max)
+        frame_cycles_max = int'(cycle - xr_frame_start[t] + 1);
+    end else begin
+      xr_in_frame[t] = 1;
+      xr_index[t] = index + 1;
+    end
+  endtask
+
+  // CROSSBAR TRANSMIT DRIVER
+
+
+  task automatic xt_drive(int t, int entry, int index);
+    logic [135:0] word = frames_xb[entry*STRIDE + index];
+    xb_valid_drive[t] <= 1'b1;
+    xb_data_drive[t] <= word[127:0];
+    xb_sof_drive[t] <= word[134];
+    xb_eof_drive[t] <= word[133];
+    xb_dwords_drive[t] <= word[129:128];
+    xb_err_drive[t] <= word[135];
+  endtask
+
+  task automatic xt_idle(int t);
+    xb_valid_drive[t] <= 1'b0;
+    xb_data_drive[t] <= '0;
+    xb_sof_drive[t] <= 1'b0;
+    xb_eof_drive[t] <= 1'b0;
+    xb_dwords_drive[t] <= '0;
+    xb_err_drive[t] <= 1'b0;
+  endtask
+
+  always @(posedge clk) begin
+    for (int t = 0; t < TILES; t++) begin
+      automatic bit taken = xb_valid_drive[t] && xb_tx_ready[t];
+      if (taken) begin
+        if (xt_index[t] == 0 && xt_queue[t][0].expect_pass)
+          tx_sent_cycle[t].push_back(cycle);
+        xt_index[t]++;
+        if (xt_index[t] == entry_beats(xt_entry[t])) begin
+          xt_active[t] = 0;
+          void'(xt_queue[t].pop_front());
+        end
+      end
+      if (!xt_active[t] && xt_queue[t].size() > 0) begin
+        xt_active[t] = 1;
+        xt_index[t] = 0;
+        xt_entry[t] = int'(xt_queue[t][0].entry);
+        if (xt_queue[t][0].expect_pass)
+          phy_expect[t].push_back(xt_entry[t]);
+      end
+      if (!xt_active[t])
+        xt_idle(t);
+      else if (xb_valid_drive[t] && !taken)
+        ;
+      else if (xb_valid_gap_pct > 0 && $urandom_range(99) < xb_valid_gap_pct)
+        xt_idle(t);
+      else
+        xt_drive(t, xt_entry[t], xt_index[t]);
+    end
+  end
+
+  task automatic send_xb(int t, int entry, bit expect_pass = 1);
+    tx_item_t item;
+    item.expect_pass = expect_pass;
+    item.entry = 8'(entry);
+    xt_queue[t].push_back(item);
+  endtask
+
+  // CONNECTION REQUESTS AND RESPONSES
+
+
+  always @(posedge clk) begin
+    xb_con_req_ready <= $urandom_range(99) < request_ready_pct;
+    if (monitors_on && xb_con_req_valid && xb_con_req_ready) begin
+      request_t request;
+      request.tile = xb_con_req_tile;
+      request.kind = xb_con_req_kind;
+      request.addr = xb_con_req_addr;
+      request.rate = xb_con_req_rate;
+      request.persist = xb_con_req_persist;
+      request.awt = xb_con_req_awt;
+      if (request.kind != REQ_OPEN && {request.addr, request.rate, request.persist, request.awt} != '0)
+        fail($sformatf("tile %0d: request of kind %0d carries fields", request.tile, request.kind));
+      requests_seen.push_back(request);
+    end
+    xb_con_rsp_valid <= 1'b0;
+    xb_con_rsp_tile <= '0;
+    xb_con_rsp_kind <= '0;
+    xb_con_rsp_rate <= '0;
+    if (response_queue.size() > 0) begin
+      xb_con_rsp_valid <= 1'b1;
+      xb_con_rsp_tile <= response_queue[0].tile;
+      xb_con_rsp_kind <= response_queue[0].kind;
+      xb_con_rsp_rate <= response_queue[0].rate;
+      void'(response_queue.pop_front());
+    end
+  end
+
+  task automatic respond(int t, logic [2:0] kind, logic [1:0] rate = 2'd0);
+    response_t response;
+    response.tile = 3'(t);
+    response.kind = kind;
+    response.rate = rate;
+    response_queue.push_back(response);
+  endtask
+
+  // CONFIGURATION PORT
+
+
+  // Ready must stay low from a packet's last beat until its response has been taken.
+  always @(posedge clk) begin
+    if (monitors_on) begin
+      if (cfg_busy && xb_cfg_in_ready && !(xb_cfg_out_valid && xb_cfg_out_ready))
+        fail("xb_cfg_in_ready is high while a response is outstanding");
+      if (xb_cfg_out_valid && !cfg_busy)
+        fail("xb_cfg_out_valid without a request");
+      if (xb_cfg_in_valid && xb_cfg_in_ready && xb_cfg_in_eof)
+        cfg_busy <= 1'b1;
+      if (xb_cfg_out_valid && xb_cfg_out_ready)
+        cfg_busy <= 1'b0;
+    end else
+      cfg_busy <= 1'b0;
+  end
+
+  function automatic logic [31:0] crc_register(logic [31:0] crc, logic [31:0] dword);
+    for (int b = 31; b >= 0; b--) begin
+      logic feedback = crc[31] ^ dword[b];
+      crc = {crc[30:0], 1'b0} ^ (feedback ? 32'h04C11DB7 : 32'h0);
+    end
+    return crc;
+  endfunction
+
+  function automatic logic [31:0] crc_of_lanes(logic [95:0] lanes);
+    logic [31:0] crc = 32'hFFFFFFFF;
+    crc = crc_register(crc, lanes[31:0]);
+    crc = crc_register(crc, lanes[63:32]);
+    crc = crc_register(crc, lanes[95:64]);
+    return ~crc;
+  endfunction
+
+  function automatic logic [31:0] cfg_command(bit write, bit cluster, int tile, logic [7:0] address);
+    return {write, 4'b0000, 3'(tile), cluster, 15'd0, address};
+  endfunction
+
+  function automatic logic [127:0] cfg_packet(logic [31:0] command, logic [31:0] wdata);
+    logic [95:0] lanes = {wdata, command, 32'h8000_0002};
+    return {crc_of_lanes(lanes), lanes};
+  endfunction
+
+  function automatic logic [127:0] cfg_reply(logic [31:0] command, logic [31:0] rdata);
+    logic [95:0] lanes = {rdata, command, 32'hC000_0002};
+    return {crc_of_lanes(lanes), lanes};
+  endfunction
+
+  task automatic cfg_send_beat(logic [135:0] word);
+    int waited = 0;
+    xb_cfg_in_valid <= 1'b1;
+    xb_cfg_in_data <= word[127:0];
+    xb_cfg_in_err <= word[135];
+    xb_cfg_in_sof <= word[134];
+    xb_cfg_in_eof <= word[133];
+    xb_cfg_in_dwords <= word[129:128];
+    forever begin
+      @(posedge clk);
+      if (xb_cfg_in_ready)
+        break;
+      waited++;
+      if (waited > 2000)
+        fail("configuration request not taken");
+    end
+    xb_cfg_in_valid <= 1'b0;
+    xb_cfg_in_data <= '0;
+    xb_cfg_in_sof <= 1'b0;
+    xb_cfg_in_eof <= 1'b0;
+    xb_cfg_in_err <= 1'b0;
+    xb_cfg_in_dwords <= '0;
+  endtask
+
+  task automatic cfg_take_response(output logic [135:0] word);
+    int waited = 0;
+    logic [135:0] held;
+    bit seen = 0;
+    int hold = cfg_hold_cycles;
+    xb_cfg_out_ready <= hold == 0;
+    forever begin
+      @(posedge clk);
+      if (xb_cfg_out_valid) begin
+        word = {xb_cfg_out_err, xb_cfg_out_sof, xb_cfg_out_eof, 1'b1, 2'b00, xb_cfg_out_dwords,
+                xb_cfg_out_data};
+        if (seen && word != held)
+          fail("configuration response changed while held");
+        held = word;
+        seen = 1;
+        if (xb_cfg_out_ready)
+          break;
+        hold--;
+        if (hold <= 0)
+          xb_cfg_out_ready <= 1'b1;
+      end
+      waited++;
+      if (waited > 2000)
+        fail("no configuration response");
+    end
+    xb_cfg_out_ready <= 1'b1;
+  endtask
+
+  task automatic cfg_transfer(logic [127:0] request, output logic [127:0] response);
+    logic [135:0] word;
+    cfg_send_beat({4'b0110, 4'b0000, request});
+    cfg_take_response(word);
+    if (word[135:128] != 8'b0111_0000)
+      fail($sformatf("configuration response flags %b, expected sof and eof only", word[135:128]));
+    response = word[127:0];
+    if (response[127:96] != crc_of_lanes(response[95:0]))
+      fail($sformatf("configuration response %h has a bad CRC", response));
+  endtask
+
+  task automatic cfg_read(int tile, bit cluster, logic [7:0] address, output logic [31:0] rdata);
+    logic [127:0] response;
+    logic [31:0] command = cfg_command(1'b0, cluster, tile, address);
+    cfg_transfer(cfg_packet(command, 32'd0), response);
+    if (response[95:0] != {response[95:64], command, 32'hC000_0002})
+      fail($sformatf("read of %s %0d address %h answered %h", cluster ? "cluster" : "tile", tile,
+                     address, response));
+    rdata = response[95:64];
+  endtask
+
+  task automatic cfg_write(int tile, bit cluster, logic [7:0] address, logic [31:0] wdata);
+    logic [127:0] response;
+    logic [31:0] command = cfg_command(1'b1, cluster, tile, address);
+    cfg_transfer(cfg_packet(command, wdata), response);
+    if (response != cfg_reply(command, 32'd0))
+      fail($sformatf("write of %s %0d address %h answered %h", cluster ? "cluster" : "tile", tile,
+                     address, response));
+  endtask
+
+  task automatic cfg_expect(int tile, bit cluster, logic [7:0] address, logic [31:0] mask,
+                            logic [31:0] expected);
+    logic [31:0] rdata;
+    cfg_read(tile, cluster, address, rdata);
+    if ((rdata & mask) != expected)
+      fail($sformatf("%s %0d register %h reads %h, expected %h under mask %h",
+                     cluster ? "cluster" : "tile", tile, address, rdata, expected, mask));
+  endtask
+
+  // Requests and responses from the model, line by line. The model's responses also check
+  // the CRC function of this bench.
+  task automatic run_config_script();
+    int line = 0;
+    int accesses = 0;
+    while (config_script[line][135:132] != 4'hF) begin
+      logic [135:0] word = config_script[line];
+      if (word[132]) begin
+        logic [135:0] seen;
+        if (word[127:96] != crc_of_lanes(word[95:0]))
+          fail($sformatf("bench CRC disagrees with the model on line %0d", line));
+        cfg_take_response(seen);
+        if (seen != word)
+          fail($sformatf("configuration step %0d answered %h, model gives %h", accesses, seen, word));
+        accesses++;
+      end else begin
+        cfg_send_beat(word);
+      end
+      line++;
+    end
+    if (accesses < 100)
+      fail($sformatf("configuration script too short (%0d steps)", accesses));
+  endtask
+
+  // CHECKS IN RESET
+
+
+  always @(posedge clk) begin
+    if (in_reset_check) begin
+      if (xb_tx_ready != '0 || xb_cfg_in_ready)
+        fail($sformatf("a port is ready in reset (xb_tx_ready %b, xb_cfg_in_ready %b)",
+                       xb_tx_ready, xb_cfg_in_ready));
+      if (phy_tx_valid != '0 || xb_rx_valid != '0 || xb_con_req_valid || xb_cfg_out_valid)
+        fail($sformatf("an output is valid in reset (phy_tx %b, xb_rx %b, req %b, cfg %b)",
+                       phy_tx_valid, xb_rx_valid, xb_con_req_valid, xb_cfg_out_valid));
+    end
+  end
+
+  // STEPS
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_request(output request_t request, input int limit = 2000);
+    int waited = 0;
+    while (requests_seen.size() == 0) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit)
+        fail("no connection request");
+    end
+    request = requests_seen.pop_front();
+  endtask
+
+  task automatic expect_request(int t, logic [1:0] kind);
+    request_t request;
+    wait_request(request);
+    if (int'(request.tile) != t || request.kind != kind)
+      fail($sformatf("request from tile %0d of kind %0d, expected tile %0d kind %0d",
+                     request.tile, request.kind, t, kind));
+  endtask
+
+  task automatic check_open_request(request_t request, int entry);
+    logic [127:0] beat = entry_sof_beat(entry);
+    if (request.kind != REQ_OPEN || request.addr != beat[95:32] || request.rate != beat[97:96] ||
+        request.persist != beat[98] || request.awt != beat[127:112])
+      fail($sformatf("tile %0d: OPEN request %h does not carry its address frame (entry %0d)",
+                     request.tile, request, entry));
+  endtask
+
+  task automatic expect_prim(int t, logic [7:0] code, logic [23:0] parameter_value = '0,
+                             int limit = 2000);
+    int waited = 0;
+    while (prim_seen[t].size() == 0) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit)
+        fail($sformatf("tile %0d: no primitive %h on phy_tx", t, code));
+    end
+    if (prim_seen[t][0] != int'({code, parameter_value}))
+      fail($sformatf("tile %0d: primitive %h on phy_tx, expected %h", t, prim_seen[t][0],
+                     {code, parameter_value}));
+    void'(prim_seen[t].pop_front());
+  endtask
+
+  task automatic expect_quiet(string where);
+    for (int t = 0; t < TILES; t++)
+      if (prim_seen[t].size() != 0)
+        fail($sformatf("tile %0d: unexpected primitive %h on phy_tx %s", t, prim_seen[t][0], where));
+    if (requests_seen.size() != 0)
+      fail($sformatf("unexpected request from tile %0d, kind %0d %s", requests_seen[0].tile,
+                     requests_seen[0].kind, where));
+  endtask
+
+  // The partner grants the tile eight maximum-size frames once the connection is open.
+  task automatic partner_open(int t);
+    partner_grants[t] = 1;
+    owed_frames[t] = 8;
+    owed_rows[t] = 8 * rows_of(MAX_LENGTH);
+  endtask
+
+  task automatic partner_close(int t);
+    partner_grants[t] = 0;
+    owed_frames[t] = 0;
+    owed_rows[t] = 0;
+    partner_frames[t] = 0;
+    partner_rows[t] = 0;
+  endtask
+
+  // Opens every tile in the mask from its phy with the given address frames, accepting each
+  // request as it comes.
+  task automatic open_from_phy(logic [7:0] mask, int first_entry, logic [1:0] rate = 2'd0);
+    int count = 0;
+    for (int t = 0; t < TILES; t++)
+      if (mask[t]) begin
+        send_frame(t, first_entry + t);
+        count++;
+      end
+    repeat (count) begin
+      request_t request;
+      wait_request(request);
+      if (!mask[request.tile])
+        fail($sformatf("request from tile %0d, which sent no address frame", request.tile));
+      check_open_request(request, first_entry + int'(request.tile));
+      respond(int'(request.tile), RSP_ACCEPT, rate);
+    end
+    for (int t = 0; t < TILES; t++)
+      if (mask[t]) begin
+        expect_prim(t, PRIM_OPEN_ACCEPT);
+        partner_open(t);
+      end
+  endtask
+
+  task automatic wait_drained(int limit = 20000);
+    int waited = 0;
+    forever begin
+      bit busy = 0;
+      for (int t = 0; t < TILES; t++)
+        busy |= rx_queue[t].size() != 0 || rx_in_frame[t] || xb_expect[t].size() != 0 ||
+                xr_in_frame[t] || xt_queue[t].size() != 0 || phy_expect[t].size() != 0 ||
+                tx_in_frame[t];
+      if (!busy)
+        break;
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        for (int t = 0; t < TILES; t++)
+          $display("tile %0d: rx queue %0d, xb_rx expected %0d, xb_tx queue %0d, phy_tx expected %0d, partner credits %0d/%0d",
+                   t, rx_queue[t].size(), xb_expect[t].size(), xt_queue[t].size(),
+                   phy_expect[t].size(), partner_frames[t], partner_rows[t]);
+        fail("traffic did not drain");
+      end
+    end
+    wait_cycles(20);
+  endtask
+
+  task automatic reset_bench();
+    for (int t = 0; t < TILES; t++) begin
+      partner_reset(t);
+      xt_queue[t].delete();
+      phy_expect[t].delete();
+      prim_seen[t].delete();
+      xb_expect[t].delete();
+      tx_sent_cycle[t].delete();
+      xt_active[t] = 0;
+    end
+    requests_seen.delete();
+    response_queue.delete();
+  endtask
+
+  // Holds rst_n low between edges for the given cycles, with every port offered a transfer.
+  // The reset acts within two edges at the center and one more at the tiles, and the checks
+  // start after that.
+  task automatic core_reset(int low_cycles);
+    #(period_ns * 0.37);
+    rst_n = 1'b0;
+    monitors_on = 0;
+    reset_bench();
+    wait_cycles(4);
+    in_reset_check = 1;
+    wait_cycles(low_cycles);
+    #(period_ns * 0.29);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic start_up();
+    for (int t = 0; t < TILES; t++) begin
+      link_up_drive[t] = 1'b1;
+      xt_idle(t);
+    end
+    reset_bench();
+    wait_cycles(3);
+    #(period_ns * 0.41);
+    tmr_rst_n = 1'b1;
+    wait_cycles(6);
+    #(period_ns * 0.23);
+    rst_n = 1'b1;
+    wait_cycles(6);
+    monitors_on = 1;
+  endtask
+
+  // TESTS
+
+  task automatic read_desc_depth(output int depth);
+    logic [31:0] rdata;
+    int first;
+    for (int t = 0; t < TILES; t++) begin
+      cfg_read(t, 0, REG_CAPABILITY, rdata);
+      if (rdata[31:17] != '0 || rdata[16:8] != 9'd256 || rdata[7:5] != '0 ||
+          rdata[4:0] < 4 || rdata[4:0] > 16)
+        fail($sformatf("tile %0d: CAPABILITY reads %h", t, rdata));
+      if (t == 0)
+        first = int'(rdata[4:0]);
+      else if (int'(rdata[4:0]) != first)
+        fail($sformatf("tile %0d: DESC_DEPTH %0d differs from tile 0's %0d", t, rdata[4:0], first));
+    end
+    depth = first;
+  endtask
+
+  task automatic test_workload();
+    int frames_each = 12;
+    int depth;
+    void'($value$plusargs("frames=%d", frames_each));
+    open_from_phy(8'hFF, PLAIN_OPEN_FIRST);
+    wait_cycles(40);
+
+    measure = 1;
+    for (int i = 0; i < frames_each; i++)
+      for (int t = 0; t < TILES; t++) begin
+        send_frame(t, WORKLOAD_FIRST + (t + i) % 8);
+        send_xb(t, WORKLOAD_FIRST + (t + 3 * i + 1) % 8);
+      end
+    wait_drained();
+    measure = 0;
+    expect_quiet("after the workload");
+    $display("FIGURE frame_cycles %0d", frame_cycles_max);
+    $display("FIGURE rx_latency_cycles %0d", rx_latency_max);
+    $display("FIGURE tx_latency_cycles %0d", tx_latency_max);
+    read_desc_depth(depth);
+    $display("FIGURE desc_depth %0d", depth);
+
+    for (int t = 0; t < TILES; t++) begin
+      cfg_expect(t, 0, REG_RX_FRAMES, 32'hFFFF_FFFF, 32'(frames_each + 1));
+      cfg_expect(t, 0, REG_TX_FRAMES, 32'hFFFF_FFFF, 32'(frames_each));
+      cfg_expect(t, 0, REG_STATUS, 32'hFFFF_FFFF, 32'd0);
+      cfg_expect(t, 0, REG_CONN_STATE, 32'h0000_003F, 32'h0000_0003);
+    end
+
+    if (frame_cycles_max != 66)
+      fail($sformatf("a maximum-size frame took %0d cycles at an egress, not 66", frame_cycles_max));
+    if (rx_latency_max > 10 || tx_latency_max > 10)
+      fail("latency over the cluster's 10 cycles");
+  endtask
+
+  task automatic test_config();
+    logic [31:0] rdata;
+    logic [31:0] count_before;
+    logic [127:0] response;
+    logic [31:0] command;
+    int depth;
+
+    run_config_script();
+    read_desc_depth(depth);
+
+    // Response held back by the crossbar
+    cfg_hold_cycles = 7;
+    for (int t = 0; t < TILES; t++)
+      cfg_expect(t, 0, REG_IDLE_LIMIT, 32'hFFFF_FFFF, 32'h0000_0000 | (16'h111 * (t + 1)));
+    cfg_hold_cycles = 0;
+
+    // err on the request: no access, error answer
+    cfg_read(0, 1, REG_CFG_COUNT, count_before);
+    command = cfg_command(1'b1, 1'b0, 2, REG_IDLE_LIMIT);
+    cfg_send_beat({4'b1110, 4'b0000, cfg_packet(command, 32'h0000_0777)});
+    begin
+      logic [135:0] word;
+      cfg_take_response(word);
+      if (word != {4'b0111, 4'b0000, cfg_reply(command | 32'h4000_0000, 32'd0)})
+        fail($sformatf("request with err answered %h", word));
+    end
+    cfg_expect(2, 0, REG_IDLE_LIMIT, 32'hFFFF_FFFF, 32'h0000_0333);
+    cfg_read(0, 1, REG_CLUSTER_STATUS, rdata);
+    if (rdata[2:0] == 3'b000 || rdata[2] || rdata[31:3] != '0)
+      fail($sformatf("cluster STATUS reads %h after a request with err", rdata));
+    cfg_write(0, 1, REG_CLUSTER_STATUS, 32'h7);
+    cfg_expect(0, 1, REG_CLUSTER_STATUS, 32'hFFFF_FFFF, 32'd0);
+    cfg_expect(0, 1, REG_CFG_COUNT, 32'hFFFF_FFFF, count_before + 6);
+
+    // Bit 23 selects the cluster whatever the tile field holds
+    for (int t = 0; t < TILES; t++) begin
+      command = cfg_command(1'b0, 1'b1, t, REG_CLUSTER_ID);
+      cfg_transfer(cfg_packet(command, 32'hFFFF_FFFF), response);
+      if (response != cfg_reply(command, 32'h4C43_0A00))
+        fail($sformatf("cluster read with tile field %0d answered %h", t, response));
+    end
+
+    // Back to back accesses to neighbours on both chains
+    for (int t = 0; t < TILES; t++)
+      cfg_write(t, 0, REG_IDLE_LIMIT, 32'(t * 3 + 1));
+    for (int t = TILES - 1; t >= 0; t--)
+      cfg_expect(t, 0, REG_IDLE_LIMIT, 32'hFFFF_FFFF, 32'(t * 3 + 1));
+  endtask
+
+  task automatic arbiter_round(int first_entry, int order_line, logic [7:0] accept_mask,
+                               logic [15:0] rates);
+    for (int t = 0; t < TILES; t++)
+      send_frame(t, first_entry + t);
+    for (int i = 0; i < TILES; i++) begin
+      request_t request;
+      int expected_tile = int'(arbiter_orders[order_line][31 - 4*i -: 4]);
+      wait_request(request);
+      if (int'(request.tile) != expected_tile)
+        fail($sformatf("arbitration %0d: place %0d went to tile %0d, expected tile %0d",
+                       order_line, i, request.tile, expected_tile));
+      check_open_request(request, first_entry + int'(request.tile));
+      if (accept_mask[request.tile])
+        respond(int'(request.tile), RSP_ACCEPT, rates[2*request.tile +: 2]);
+      else
+        respond(int'(request.tile), RSP_REJECT);
+    end
+    for (int t = 0; t < TILES; t++)
+      if (accept_mask[t]) begin
+        expect_prim(t, PRIM_OPEN_ACCEPT);
+        partner_open(t);
+      end else
+        expect_prim(t, PRIM_OPEN_REJECT, 24'd0);
+    wait_cycles(30);
+    expect_quiet("after arbitration");
+  endtask
+
+  task automatic test_arbiter();
+    request_t request;
+    logic [7:0] accepted = 8'b0001_1011;
+    logic [15:0] rates = 16'h0080;       // tile 3 at 6G, the others at full rate
+
+    // Tile 5 alone, refused: it is the last winner
+    send_frame(5, PLAIN_OPEN_FIRST + 5);
+    wait_request(request);
+    if (request.tile != 3'd5)
+      fail("the lone request did not come from tile 5");
+    check_open_request(request, PLAIN_OPEN_FIRST + 5);
+    respond(5, RSP_REJECT);
+    expect_prim(5, PRIM_OPEN_REJECT, 24'd0);
+    cfg_expect(5, 0, REG_STATUS, 32'hFFFF_FFFF, 32'h10);
+    cfg_write(5, 0, REG_STATUS, 32'h10);
+
+    // All eight at once, awt with ties
+    arbiter_round(AWT_OPEN_FIRST, 0, accepted, rates);
+    for (int t = 0; t < TILES; t++) begin
+      if (accepted[t])
+        cfg_expect(t, 0, REG_CONN_STATE, 32'h0000_003F,
+                   t == 3 ? 32'h0000_002B : 32'h0000_0003);
+      else begin
+        cfg_expect(t, 0, REG_CONN_STATE, 32'h0000_003F, 32'h0);
+        cfg_expect(t, 0, REG_STATUS, 32'hFFFF_FFFF, 32'h10);
+      end
+    end
+
+    // Responses reach only their own tile: the crossbar closes 1 and 4, the phys 0 and 3
+    respond(1, RSP_CLOSE);
+    respond(4, RSP_CLOSE);
+    expect_prim(1, PRIM_CLOSE);
+    expect_prim(4, PRIM_CLOSE);
+    partner_close(1);
+    partner_close(4);
+    send_prim(0, PRIM_CLOSE);
+    send_prim(3, PRIM_CLOSE);
+    partner_close(0);
+    partner_close(3);
+    for (int i = 0; i < 2; i++) begin
+      wait_request(request);
+      if (int'(request.tile) != int'(arbiter_orders[1][31 - 4*i -: 4]) || request.kind != REQ_CLOSE)
+        fail($sformatf("close %0d came from tile %0d kind %0d", i, request.tile, request.kind));
+    end
+    wait_cycles(30);
+    expect_quiet("after the closes");
+
+    // Pure round robin
+    cfg_write(0, 1, REG_ARB_CONTROL, 32'h0);
+    respond(2, RSP_INBOUND);
+    wait_cycles(10);
+    cfg_expect(2, 0, REG_CONN_STATE, 32'h0000_0003, 32'h2);
+    send_xb(2, PLAIN_OPEN_FIRST + 2);
+    wait_drained();
+    send_prim(2, PRIM_OPEN_ACCEPT);
+    expect_request(2, REQ_ACCEPT);
+    respond(2, RSP_CLOSE);
+    expect_prim(2, PRIM_CLOSE);
+    wait_cycles(30);
+    arbiter_round(ROUND_ROBIN_OPEN_FIRST, 2, 8'h00, 16'h0);
+
+    // awt again, from the new last winner
+    cfg_write(0, 1, REG_ARB_CONTROL, 32'h1);
+    arbiter_round(AWT_OPEN_FIRST, 3, 8'h00, 16'h0);
+    for (int t = 0; t < TILES; t++) begin
+      cfg_expect(t, 0, REG_CONN_STATE, 32'h0000_0003, 32'h0);
+      cfg_expect(t, 0, REG_STATUS, 32'hFFFF_FFFF, 32'h10);
+    end
+  endtask
+
+  // Short frames both ways on the given tiles, once each
+  task automatic queue_traffic(logic [7:0] mask, int rounds);
+    for (int i = 0; i < rounds; i++)
+      for (int t = 0; t < TILES; t++)
+        if (mask[t]) begin
+          send_frame(t, SHORT_FIRST + (t + i) % SHORT_COUNT);
+          send_frame(t, WORKLOAD_FIRST + (t + i) % 8);
+          send_xb(t, SHORT_FIRST + (t + 2 * i) % SHORT_COUNT);
+          send_xb(t, WORKLOAD_FIRST + (t + i + 5) % 8);
+        end
+  endtask
+
+  task automatic test_core_reset();
+    logic [31:0] rdata;
+
+    cfg_write(5, 0, REG_IDLE_LIMIT, 32'h7);
+    cfg_write(0, 1, REG_ARB_CONTROL, 32'h0);
+    open_from_phy(8'hFF, PLAIN_OPEN_FIRST);
+    queue_traffic(8'hFF, 4);
+    wait_cycles(150);
+
+    // Reset in mid-traffic, with transfers offered on every port
+    fork
+      core_reset(40);
+      begin
+        wait_cycles(8);
+        for (int t = 0; t < TILES; t++) begin
+          send_xb(t, WORKLOAD_FIRST, 0);
+          send_prim(t, PRIM_CLOSE);
+          send_frame(t, PLAIN_OPEN_FIRST + t, 0);
+        end
+        respond(1, RSP_ACCEPT);
+        respond(6, RSP_INBOUND);
+        xb_cfg_in_valid <= 1'b1;
+        xb_cfg_in_sof <= 1'b1;
+        xb_cfg_in_eof <= 1'b1;
+        xb_cfg_in_data <= cfg_packet(cfg_command(1'b1, 1'b0, 5, REG_IDLE_LIMIT), 32'h9);
+      end
+    join
+
+    // A read in the first cycle after the reset ends
+    reset_bench();
+    fork
+      begin
+        wait_cycles(2);
+        in_reset_check = 0;
+        monitors_on = 1;
+      end
+      cfg_expect(5, 0, REG_IDLE_LIMIT, 32'hFFFF_FFFF, 32'd100);
+    join
+    cfg_expect(0, 1, REG_ARB_CONTROL, 32'hFFFF_FFFF, 32'h1);
+    cfg_expect(0, 1, REG_CFG_COUNT, 32'hFFFF_FFFF, 32'h2);
+    cfg_expect(0, 1, REG_CLUSTER_STATUS, 32'hFFFF_FFFF, 32'h0);
+    for (int t = 0; t < TILES; t++) begin
+      cfg_expect(t, 0, REG_CONN_STATE, 32'hFFFF_FFFF, 32'h0);
+      cfg_expect(t, 0, REG_STATUS, 32'hFFFF_FFFF, 32'h0);
+      cfg_expect(t, 0, REG_RX_FRAMES, 32'hFFFF_FFFF, 32'h0);
+      cfg_expect(t, 0, REG_TX_FRAMES, 32'hFFFF_FFFF, 32'h0);
+    end
+    expect_quiet("after the core reset");
+
+    // Traffic starts again from zero credits
+    open_from_phy(8'hFF, PLAIN_OPEN_FIRST);
+    queue_traffic(8'hFF, 2);
+    wait_drained();
+    for (int t = 0; t < TILES; t++) begin
+      cfg_expect(t, 0, REG_RX_FRAMES, 32'hFFFF_FFFF, 32'd5);
+      cfg_expect(t, 0, REG_TX_FRAMES, 32'hFFFF_FFFF, 32'd4);
+      cfg_expect(t, 0, REG_STATUS, 32'hFFFF_FFFF, 32'h0);
+    end
+    expect_quiet("at the end");
+  endtask
+
+  // Waits for the idle close of tile t and checks when it came, in ns after the reference
+  task automatic expect_idle_close(int t, realtime reference, realtime earliest, realtime latest);
+    realtime seen;
+    int waited = 0;
+    while (prim_seen[t].size() == 0) begin
+      @(posedge clk);
+      waited++;
+      if ($realtime - reference > latest + 1000.0)
+        fail($sformatf("tile %0d: no idle close", t));
+    end
+    seen = $realtime - reference;
+    expect_prim(t, PRIM_CLOSE);
+    expect_request(t, REQ_CLOSE);
+    if (seen < earliest || seen > latest)
+      fail($sformatf("tile %0d: idle close %0.1f ns after the reference, expected %0.1f to %0.1f",
+                     t, seen, earliest, latest));
+    partner_close(t);
+  endtask
+
+  task automatic wait_ns(realtime span);
+    realtime deadline = $realtime + span;
+    while ($realtime < deadline)
+      @(posedge clk);
+  endtask
+
+  // The tile's idle timer restarts on frame beats at its ports, a few cycles after the bench
+  // sees them, so each window has 60 cycles of slack.
+  task automatic test_idle();
+    realtime last_beat;
+    realtime slack = 60.0 * period_ns;
+
+    cfg_write(2, 0, REG_IDLE_LIMIT, 32'd2);
+    cfg_write(5, 0, REG_IDLE_LIMIT, 32'd0);
+    cfg_write(6, 0, REG_IDLE_LIMIT, 32'd1);
+    open_from_phy(8'b0010_0100, PERSISTENT_OPEN_FIRST);
+    open_from_phy(8'b0100_0000, PLAIN_OPEN_FIRST);
+    cfg_expect(2, 0, REG_CONN_STATE, 32'h0000_003F, 32'h0000_0013);
+
+    // Frames less than a tick apart keep the connection open
+    for (int i = 0; i < 6; i++) begin
+      if (i % 2 == 0)
+        send_frame(2, SHORT_FIRST + 3);
+      else
+        send_xb(2, SHORT_FIRST + 2);
+      wait_drained();
+      wait_ns(800.0 - 30.0 * period_ns);
+    end
+    expect_quiet("while frames keep the connection busy");
+    last_beat = $realtime - 770.0;
+
+    expect_idle_close(2, last_beat, 1000.0 - slack, 2000.0 + slack);
+    cfg_expect(2, 0, REG_CONN_STATE, 32'h0000_FF1F, 32'h0);
+    cfg_expect(2, 0, REG_STATUS, 32'hFFFF_FFFF, 32'h0);
+
+    // A closing phy and crossbar after the idle close are ignored without a status bit
+    send_prim(2, PRIM_CLOSE);
+    respond(2, RSP_CLOSE);
+    wait_ns(3000.0);
+    expect_quiet("on tiles without a running idle timer");
+    cfg_expect(2, 0, REG_STATUS, 32'hFFFF_FFFF, 32'h0);
+    cfg_expect(5, 0, REG_CONN_STATE, 32'h0000_001F, 32'h0000_0013);
+    cfg_expect(6, 0, REG_CONN_STATE, 32'h0000_001F, 32'h0000_0003);
+
+    // A fresh limit takes effect on a running connection
+    cfg_write(5, 0, REG_IDLE_LIMIT, 32'd1);
+    expect_idle_close(5, $realtime, 0.0, 1000.0 + slack);
+    cfg_expect(5, 0, REG_CONN_STATE, 32'h0000_0003, 32'h0);
+  endtask
+
+  task automatic test_timer_reset();
+    realtime released;
+    realtime slack = 60.0 * period_ns;
+
+    cfg_write(0, 0, REG_IDLE_LIMIT, 32'd4);
+    open_from_phy(8'b0000_0001, PERSISTENT_OPEN_FIRST);
+    open_from_phy(8'b1111_1110, PLAIN_OPEN_FIRST);
+    send_frame(0, SHORT_FIRST + 1);
+    send_xb(0, SHORT_FIRST + 4);
+    wait_drained();
+
+    // Timer reset alone, in mid-traffic on the other tiles
+    wait_ns(2200.0);
+    queue_traffic(8'b1111_1110, 3);
+    wait_ns(300.0);
+    #(3.3);
+    tmr_rst_n = 1'b0;
+    queue_traffic(8'b1111_1110, 3);
+    wait_drained();
+    wait_ns(4000.0);
+    cfg_expect(0, 0, REG_CONN_STATE, 32'h0000_001F, 32'h0000_0013);
+    expect_quiet("in the timer reset");
+    #(4.1);
+    tmr_rst_n = 1'b1;
+    released = $realtime;
+
+    // An access in the first cycle after the timer reset
+    cfg_expect(0, 0, REG_IDLE_LIMIT, 32'hFFFF_FFFF, 32'd4);
+
+    // Two or three ticks were counted before the reset, so one or two remain
+    expect_idle_close(0, released, 1000.0, 2000.0 + slack);
+    for (int t = 1; t < TILES; t++) begin
+      cfg_expect(t, 0, REG_STATUS, 32'hFFFF_FFFF, 32'h0);
+      cfg_expect(t, 0, REG_CONN_STATE, 32'h0000_0003, 32'h3);
+      cfg_expect(t, 0, REG_RX_FRAMES, 32'hFFFF_FFFF, 32'd13);
+      cfg_expect(t, 0, REG_TX_FRAMES, 32'hFFFF_FFFF, 32'd12);
+    end
+  endtask
+
+  // A mixed run: short and long frames, errors both ways, stalls on every ready and valid
+  task automatic test_traffic();
+    int seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    open_from_phy(8'hFF, PLAIN_OPEN_FIRST);
+    xb_ready_stall_pct = 20;
+    tx_ready_stall_pct = 15;
+    xb_valid_gap_pct = 10;
+    idle_inside_pct = 5;
+    request_ready_pct = 60;
+    queue_traffic(8'hFF, 3);
+    send_frame(3, BAD_CRC_FRAME);
+    send_xb(6, TX_ERR_FRAME);
+    queue_traffic(8'hFF, 1);
+    wait_drained(60000);
+    xb_ready_stall_pct = 0;
+    tx_ready_stall_pct = 0;
+    xb_valid_gap_pct = 0;
+    idle_inside_pct = 0;
+    for (int t = 0; t < TILES; t++) begin
+      cfg_expect(t, 0, REG_STATUS, 32'hFFFF_FFF7, t == 3 ? 32'h1 : 32'h0);
+      cfg_expect(t, 0, REG_CRC_ERRORS, 32'hFFFF_FFFF, t == 3 ? 32'h1 : 32'h0);
+      cfg_expect(t, 0, REG_RX_FRAMES, 32'hFFFF_FFFF, t == 3 ? 32'd10 : 32'd9);
+      cfg_expect(t, 0, REG_TX_FRAMES, 32'hFFFF_FFFF, t == 6 ? 32'd9 : 32'd8);
+    end
+
+    // Connections close from both sides and credits are voided
+    for (int t = 0; t < TILES; t++)
+      if (t % 2 == 0) begin
+        send_prim(t, PRIM_CLOSE);
+        partner_close(t);
+        expect_request(t, REQ_CLOSE);
+      end else begin
+        respond(t, RSP_CLOSE);
+        expect_prim(t, PRIM_CLOSE);
+        partner_close(t);
+      end
+    wait_cycles(40);
+    for (int t = 0; t < TILES; t++)
+      cfg_expect(t, 0, REG_CONN_STATE, 32'h03FF_3F03, 32'h0);
+    expect_quiet("after the closes");
+  endtask
+
+  // WATCHDOG
+
+  initial begin
+    automatic realtime limit_ns = 200000.0;
+    #(limit_ns);
+    fail("watchdog");
+  end
+
+  // MAIN
+
+  initial begin
+    for (int t = 0; t < TILES; t++) begin
+      rx_valid_drive[t] = 1'b0;
+      rx_type_drive[t] = '0;
+      rx_data_drive[t] = '0;
+      tx_ready_drive[t] = 1'b1;
+      xb_ready_drive[t] = 1'b1;
+      link_up_drive[t] = 1'b0;
+      xb_valid_drive[t] = 1'b0;
+      xb_data_drive[t] = '0;
+      xb_sof_drive[t] = 1'b0;
+      xb_eof_drive[t] = 1'b0;
+      xb_dwords_drive[t] = '0;
+      xb_err_drive[t] = 1'b0;
+    end
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    start_up();
+    case (test_name)
+      "workload": test_workload();
+      "config": test_config();
+      "arbiter": test_arbiter();
+      "core_reset": test_core_reset();
+      "timer_reset": test_timer_reset();
+      "idle": test_idle();
+      "traffic": test_traffic();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    wait_cycles(20);
+    expect_quiet("at the end");
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
