@@ -12,13 +12,15 @@ SPARE_MIN_SHARE = 2.0
 SPARE_HEAVY_MIN_SHARE = 2.5
 SPARE_HEAVY = --heavy '*u_credit_check*' --heavy 'u_regs.*' --heavy 'u_conn.*'
 CLUSTER_SLVT_INPUT = build/cluster/synth/link_cluster.v
+CLUSTER_SHIFT_NETLIST = build/cluster/08_place.v
+TILE_SHIFT_NETLIST = $(TILE_BUILD)/08_place.v
 SPARE_LEVEL = tile
 SPARE_DEF = $(TILE_BUILD)/08_place.def
 
 # GROUPS
 .PHONY: checks tile-checks cluster-checks checks-selftest
 tile-checks: tile-reset tile-shift tile-slvt tile-spare-area tile-bench-figures
-cluster-checks: cluster-reset cluster-slvt cluster-bench-figures
+cluster-checks: cluster-reset cluster-shift cluster-slvt cluster-bench-figures
 checks: tile-checks cluster-checks
 
 # RESET
@@ -29,11 +31,19 @@ tile-reset cluster-reset: %-reset:
 	    --work $(CHECKS_BUILD)/reset-$* --record $(CHECKS_TABLE)
 
 # SCAN SHIFT
-.PHONY: tile-shift
+# The cluster's chains pass through the tiles, whose own netlist stands in for each copy. The
+# cluster target has no layout stage to depend on yet, so it fails until that netlist exists.
+.PHONY: tile-shift cluster-shift
 tile-shift: tile-place
-	$(CHECKS)/scan_shift.py --level tile --netlist $(TILE_BUILD)/08_place.v \
+	$(CHECKS)/scan_shift.py --level tile --netlist $(TILE_SHIFT_NETLIST) \
 	    --chains $(call setting,$(TILE_SETTINGS),CHAINS) --bench tb/scan_tile_tb.sv --cells $(CELL_MODELS) \
 	    --model $(SRAM_MODEL) --simulator "$(SIM_RUN)" --work $(CHECKS_BUILD)/shift-tile --record $(CHECKS_TABLE)
+
+cluster-shift:
+	$(CHECKS)/scan_shift.py --level cluster --netlist $(CLUSTER_SHIFT_NETLIST) \
+	    --block $(TILE_TOP)=$(TILE_SHIFT_NETLIST) --chains 34 --bench tb/scan_cluster_tb.sv \
+	    --cells $(CELL_MODELS) --model $(SRAM_MODEL) --simulator "$(SIM_RUN)" \
+	    --work $(CHECKS_BUILD)/shift-cluster --record $(CHECKS_TABLE)
 
 # SLVT SHARE
 .PHONY: tile-slvt cluster-slvt

@@ -92,10 +92,18 @@ def read_netlist(path):
         raise Unreadable(f"{path} has no module")
     instances = {}
     aliases = []
-    body = text[match.end():]
+    ranges = {}
+    end = re.search(r"\bendmodule\b", text[match.end():])
+    body = text[match.end():match.end() + end.start()] if end else text[match.end():]
     for statement in body.split(";"):
         statement = statement.strip()
-        if not statement or statement.startswith(("input", "output", "wire", "inout", "endmodule", "module")):
+        if not statement:
+            continue
+        declaration = re.match(r"(input|output|inout|wire)\b\s*(?:\[(\d+):(\d+)\])?\s*(.*)$", statement, re.S)
+        if declaration:
+            for name in declaration.group(4).split(","):
+                if declaration.group(2):
+                    ranges[name.strip().lstrip("\\")] = (int(declaration.group(2)), int(declaration.group(3)))
             continue
         if statement.startswith("assign"):
             sides = re.match(r"assign\s+(\S+)\s*=\s*(\S+)$", statement)
@@ -113,4 +121,21 @@ def read_netlist(path):
         instances[name.lstrip("\\")] = (master, connections)
     if not instances:
         raise Unreadable(f"{path} has no instances")
-    return {"top": match.group(1), "instances": instances, "aliases": aliases}
+    return {"top": match.group(1), "instances": instances, "aliases": aliases, "ranges": ranges}
+
+
+# The single-bit nets of a connection, least significant first.
+def bits(connection, ranges):
+    nets = []
+    for item in reversed([item.strip() for item in connection.strip("{} ").split(",")]):
+        part = re.match(r"(\\?\S+?)\[(\d+):(\d+)\]$", item)
+        if part:
+            name, high, low = part.group(1), int(part.group(2)), int(part.group(3))
+        elif item in ranges:
+            name, (high, low) = item, ranges[item]
+        else:
+            nets.append(item)
+            continue
+        step = 1 if high >= low else -1
+        nets.extend(f"{name}[{index}]" for index in range(low, high + step, step))
+    return nets

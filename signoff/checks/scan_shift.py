@@ -24,18 +24,32 @@ def kind(master):
 
 # CHAINS IN THE NETLIST
 # From each scan input, the walk passes buffers and inverters to the one scan input (SI) that
-# the net reaches, then continues from that flop's QN, until it meets the scan output.
-def trace_chains(netlist, chains):
+# the net reaches, then continues from that flop's QN, until it meets the scan output. A hardened
+# block's chain counts as one step with that chain's length and inversion.
+def trace_chains(netlist, chains, blocks):
     instances = netlist["instances"]
     loads = {}
     for name, (master, pins) in instances.items():
-        for pin, net in pins.items():
-            loads.setdefault(net, []).append((name, pin))
+        for pin, connection in pins.items():
+            if master in blocks:
+                for index, net in enumerate(layout.bits(connection, netlist["ranges"])):
+                    loads.setdefault(net, []).append((name, f"{pin}[{index}]"))
+            else:
+                loads.setdefault(connection, []).append((name, pin))
     for source, target in netlist["aliases"]:
         loads.setdefault(source, []).append(("=", target))
     flops = {name for name, (master, _) in instances.items() if master.startswith("SDF")}
-    if not flops:
+    if not flops and not blocks:
         raise results.Unreadable("no scan flops in the netlist")
+
+    def step(inst, pin):
+        master, pins = instances[inst]
+        if master in blocks:
+            index = int(re.match(r"scan_in\[(\d+)\]$", pin).group(1))
+            chain = blocks[master]["chains"][index]
+            outputs = layout.bits(pins.get("scan_out", ""), netlist["ranges"])
+            return (inst, index), chain["length"], chain["parity"], outputs[index] if index < len(outputs) else None
+        return (inst, 0), 1, 1, pins.get("QN")
 
     traced = []
     seen = set()
@@ -60,41 +74,50 @@ def trace_chains(netlist, chains):
                 for inst, pin in loads.get(current, []):
                     if inst == "=":
                         frontier.append((pin, current_parity))
-                    elif inst in flops and pin == "SI":
-                        found.append((inst, current_parity))
+                    elif inst in flops and pin == "SI" or pin.startswith("scan_in["):
+                        found.append((inst, pin, current_parity))
                     elif pin == "A" and kind(instances[inst][0]) is not None:
                         output = instances[inst][1].get("Y")
                         if output:
                             frontier.append((output, current_parity ^ kind(instances[inst][0])))
-            found = [item for item in found if item[0] not in seen]
+            found = [item for item in found if step(item[0], item[1])[0] not in seen]
             if not found and reached is not None:
                 parity, ended = reached, True
                 break
             if len(found) != 1:
                 print(f"chain {chain}: {len(found)} scan inputs after {length} flops "
-                      f"{[name for name, _ in found[:3]]}")
+                      f"{[name for name, _, _ in found[:3]]}")
                 break
-            flop, parity = found[0]
-            seen.add(flop)
-            length += 1
-            parity ^= 1
-            net = instances[flop][1].get("QN")
+            inst, pin, parity = found[0]
+            key, flops_in_step, inversion, net = step(inst, pin)
+            seen.add(key)
+            length += flops_in_step
+            parity ^= inversion
             if net is None:
-                print(f"chain {chain}: {flop} has no QN")
+                print(f"chain {chain}: {inst} has no scan output")
                 break
         traced.append({"length": length, "parity": parity, "ended": ended})
-    return traced, len(flops - seen), len(flops)
+
+    off_chain = len(flops - {key[0] for key in seen})
+    total = len(flops)
+    for name, (master, _) in instances.items():
+        if master in blocks:
+            total += blocks[master]["flops"]
+            off_chain += blocks[master]["off_chain"]
+            off_chain += sum(item["length"] for index, item in enumerate(blocks[master]["chains"])
+                             if (name, index) not in seen)
+    return traced, off_chain, total
 
 
 # CELL MODELS
 # The kit models only its RVT cells. Other flavours get run-time copies under their own names,
 # without the primitives, which the RVT files already define.
-def cell_models(netlist, folder, work):
+def cell_models(netlists, folder, work):
     rvt = sorted(glob.glob(os.path.join(folder, "*_RVT_*.v")))
     if not rvt:
         raise results.Unreadable(f"no RVT cell models in {folder}")
     models = list(rvt)
-    masters = {master for master, _ in netlist["instances"].values()}
+    masters = {master for netlist in netlists for master, _ in netlist["instances"].values()}
     for flavour in sorted({layout.threshold(master) for master in masters if layout.CELL.search(master)} - {"R"}):
         copy = os.path.join(work, f"cells_{flavour}.v")
         with open(copy, "w") as output:
@@ -106,7 +129,8 @@ def cell_models(netlist, folder, work):
     defined = set()
     for path in models:
         defined |= set(re.findall(r"^\s*module\s+(\w+)", open(path).read(), re.M))
-    empty = sorted({master for master, pins in netlist["instances"].values() if not pins} - defined)
+    empty = sorted({master for netlist in netlists for master, pins in netlist["instances"].values()
+                    if not pins} - defined)
     if empty:
         stub = os.path.join(work, "physical_cells.v")
         with open(stub, "w") as output:
@@ -119,6 +143,8 @@ def main():
     parser = argparse.ArgumentParser(description="Shift through every scan chain of a netlist")
     parser.add_argument("--level", required=True)
     parser.add_argument("--netlist", required=True)
+    parser.add_argument("--block", action="append", default=[], metavar="MODULE=NETLIST",
+                        help="netlist of a hardened block that the chains pass through")
     parser.add_argument("--chains", type=int, required=True)
     parser.add_argument("--bench", required=True)
     parser.add_argument("--cells", required=True, help="folder of the kit's cell models")
@@ -130,8 +156,23 @@ def main():
 
     def body(check):
         os.makedirs(arguments.work, exist_ok=True)
+        blocks = {}
+        block_netlists = []
+        for item in arguments.block:
+            module, path = item.split("=", 1)
+            block = layout.read_netlist(path)
+            if block["top"] != module or "scan_in" not in block["ranges"]:
+                raise results.Unreadable(f"{path} holds no {module} with a scan_in bus")
+            high, low = block["ranges"]["scan_in"]
+            chains, off_chain, flops = trace_chains(block, abs(high - low) + 1, {})
+            if not all(chain["ended"] for chain in chains):
+                raise results.Unreadable(f"a chain of {module} does not reach its scan output")
+            blocks[module] = {"chains": chains, "flops": flops, "off_chain": off_chain}
+            block_netlists.append((path, block))
+            print(f"{module}: chains of {' '.join(str(chain['length']) for chain in chains)} flops")
+
         netlist = layout.read_netlist(arguments.netlist)
-        traced, off_chain, flops = trace_chains(netlist, arguments.chains)
+        traced, off_chain, flops = trace_chains(netlist, arguments.chains, blocks)
         for chain, item in enumerate(traced):
             print(f"chain {chain}: {item['length']} flops in the netlist, "
                   f"{'inverting' if item['parity'] else 'not inverting'}"
@@ -141,8 +182,9 @@ def main():
         cycles = max(item["length"] for item in traced) + MARGIN_CYCLES
         bench_top = os.path.splitext(os.path.basename(arguments.bench))[0]
         log = os.path.join(arguments.work, "shift.log")
+        models = cell_models([netlist] + [block for _, block in block_netlists], arguments.cells, arguments.work)
         command = shlex.split(arguments.simulator) + [bench_top, "none", f"+cycles={cycles}", arguments.netlist] \
-            + cell_models(netlist, arguments.cells, arguments.work) + arguments.model + [arguments.bench]
+            + [path for path, _ in block_netlists] + models + arguments.model + [arguments.bench]
         with open(log, "w") as output:
             run = subprocess.run(command, stdout=output, stderr=subprocess.STDOUT, timeout=TIME_LIMIT_S)
         text = open(log).read()
