@@ -1,0 +1,19 @@
+check,figure,value,limit,verdict,date,commit
+bench-cluster,run,,,FAIL,2026-12-19,0305ed9-dirty
+bench-tile,bench_burst_full_frames,3,min 3,PASS,2026-12-19,0305ed9-dirty
+bench-tile,bench_frame_cycles,66,max 66,PASS,2026-12-19,0305ed9-dirty
+bench-tile,bench_rx_latency_cycles,6,max 8,PASS,2026-12-19,0305ed9-dirty
+bench-tile,bench_tx_latency_cycles,5,max 8,PASS,2026-12-19,0305ed9-dirty
+bench-tile,burst_short_margin,0,min 0,PASS,2026-12-19,0305ed9-dirty
+reset-cluster,unknown_control_outputs,0,0,PASS,2026-12-19,0305ed9-dirty
+reset-cluster,unknown_gated_registers,0,0,PASS,2026-12-19,0305ed9-dirty
+reset-tile,unknown_control_outputs,0,0,PASS,2026-12-19,0305ed9-dirty
+reset-tile,unknown_gated_registers,0,0,PASS,2026-12-19,0305ed9-dirty
+scan-cluster,run,,,FAIL,2026-12-19,0305ed9-dirty
+scan-tile,scan_chains_failing,0,0,PASS,2026-12-19,0305ed9-dirty
+scan-tile,scan_flops_off_chain,0,0,PASS,2026-12-19,0305ed9-dirty
+slvt-cluster,slvt_pct,0.0,32.0,PASS,2026-12-19,0305ed9-dirty
+slvt-tile,slvt_pct,0.0,32.0,PASS,2026-12-19,0305ed9-dirty
+spares-tile,spare_heavy_min_pct,2.78,2.5,PASS,2026-12-19,0305ed9-dirty
+spares-tile,spare_min_pct,2.11,2.0,PASS,2026-12-19,0305ed9-dirty
+spares-tile,spare_regions_short,0,0,PASS,2026-12-19,0305ed9-dirty
