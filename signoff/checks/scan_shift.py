@@ -74,7 +74,7 @@ def trace_chains(netlist, chains, blocks):
                 for inst, pin in loads.get(current, []):
                     if inst == "=":
                         frontier.append((pin, current_parity))
-                    elif inst in flops and pin == "SI" or pin.startswith("scan_in["):
+                    elif (inst in flops and pin == "SI") or pin.startswith("scan_in["):
                         found.append((inst, pin, current_parity))
                     elif pin == "A" and kind(instances[inst][0]) is not None:
                         output = instances[inst][1].get("Y")
