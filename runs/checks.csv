@@ -10,8 +10,8 @@ reset-cluster,unknown_gated_registers,0,0,PASS,2026-12-19,0305ed9-dirty
 reset-tile,unknown_control_outputs,0,0,PASS,2026-12-19,0305ed9-dirty
 reset-tile,unknown_gated_registers,0,0,PASS,2026-12-19,0305ed9-dirty
 scan-cluster,run,,,FAIL,2026-12-19,0305ed9-dirty
-scan-tile,scan_chains_failing,0,0,PASS,2026-12-19,0305ed9-dirty
-scan-tile,scan_flops_off_chain,0,0,PASS,2026-12-19,0305ed9-dirty
+scan-tile,scan_chains_failing,0,0,PASS,2026-12-19,85076df-dirty
+scan-tile,scan_flops_off_chain,0,0,PASS,2026-12-19,85076df-dirty
 slvt-cluster,slvt_pct,0.0,32.0,PASS,2026-12-19,0305ed9-dirty
 slvt-tile,slvt_pct,0.0,32.0,PASS,2026-12-19,0305ed9-dirty
 spares-tile,spare_heavy_min_pct,2.78,2.5,PASS,2026-12-19,0305ed9-dirty
