@@ -16,6 +16,7 @@ help:
 	@echo "make tile-check   floorplan and scan targets of the placed tile"
 	@echo "make tile-equiv   placed tile netlist against the RTL"
 	@echo "make early        constraints of both levels before routing"
+	@echo "make checks       own checks of both levels (reset, scan shift, SLVT, spares, bench figures)"
 	@echo "make model        protocol models (outside CI)"
 	@echo "make ci           every check that CI runs"
 

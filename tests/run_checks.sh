@@ -5,15 +5,24 @@ cd "$(dirname "$0")/.."
 
 steps=(
     "model-test"
+    "checks-selftest"
+    "tile-reset"
+    "cluster-reset"
     "tile-bench"
     "cluster-bench"
+    "tile-bench-figures"
+    "cluster-bench-figures"
     "tile-mutants"
     "cluster-mutants"
     "tile-place"
     "tile-check"
+    "tile-shift"
+    "tile-slvt"
+    "tile-spare-area"
     "tile-equiv"
     "tile-early"
     "cluster-early"
+    "cluster-slvt"
 )
 
 passed=0
