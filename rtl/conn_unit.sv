@@ -525,13 +525,15 @@ module conn_unit
 
   // RECEIVE CREDITS
   // A frame is counted from its credit use until the receive rate match holds
-  // it. The count is released two cycles after the first beat passes the CRC
-  // stage, one cycle after the rate match has counted it, so a frame is never
-  // missing from both counts.
+  // it. The rate match counts it two cycles after its first beat leaves the CRC
+  // stage, and this count lets go a cycle later, so a frame is never missing
+  // from both counts.
   logic       pass_first;
   logic [6:0] pass_rows;
-  logic       pass_first_delayed;
-  logic [6:0] pass_rows_delayed;
+  logic       pass_first_stage1;
+  logic [6:0] pass_rows_stage1;
+  logic       pass_first_stage2;
+  logic [6:0] pass_rows_stage2;
   logic [4:0] pipe_frames;
   logic [8:0] pipe_rows;
 
@@ -544,9 +546,9 @@ module conn_unit
   logic [4:0]         pipe_frames_next;
   logic [8:0]         pipe_rows_next;
 
-  assign pipe_frames_sum = {2'd0, pipe_frames} + {6'd0, credit_use} - {6'd0, pass_first_delayed};
+  assign pipe_frames_sum = {2'd0, pipe_frames} + {6'd0, credit_use} - {6'd0, pass_first_stage2};
   assign pipe_rows_sum = {2'd0, pipe_rows} + (credit_use ? {4'd0, credit_use_rows} : 11'd0)
-                       - (pass_first_delayed ? {4'd0, pass_rows_delayed} : 11'd0);
+                       - (pass_first_stage2 ? {4'd0, pass_rows_stage2} : 11'd0);
   assign pipe_frames_next = (pipe_frames_sum < 0) ? 5'd0 : pipe_frames_sum[4:0];
   assign pipe_rows_next = (pipe_rows_sum < 0) ? 9'd0 : pipe_rows_sum[8:0];
 
@@ -556,11 +558,15 @@ module conn_unit
       rx_credit_rows <= 9'd0;
       pipe_frames <= 5'd0;
       pipe_rows <= 9'd0;
-      pass_first_delayed <= 1'b0;
-      pass_rows_delayed <= 7'd0;
+      pass_first_stage1 <= 1'b0;
+      pass_rows_stage1 <= 7'd0;
+      pass_first_stage2 <= 1'b0;
+      pass_rows_stage2 <= 7'd0;
     end else begin
-      pass_first_delayed <= pass_first;
-      pass_rows_delayed <= pass_rows;
+      pass_first_stage1 <= pass_first;
+      pass_rows_stage1 <= pass_rows;
+      pass_first_stage2 <= pass_first_stage1;
+      pass_rows_stage2 <= pass_rows_stage1;
 
       pipe_frames <= pipe_frames_next;
       pipe_rows <= pipe_rows_next;

@@ -70,11 +70,17 @@ module tx_pack
   // SELECT
   logic in_frame;     // a frame is on its way to the phy
   logic dropping;     // a frame from the crossbar is being discarded
+  logic prim_last;    // the last slot between frames went to a primitive or grant
 
   logic advance;
   logic between;
   logic head_address;
   logic head_first;
+  logic head_startable;
+  logic control_waiting;
+  logic close_waiting;
+  logic frame_turn;
+  logic send_control;
   logic send_prim;
   logic send_grant;
   logic start_data;
@@ -87,16 +93,24 @@ module tx_pack
   assign between = ~in_frame & ~dropping;
   assign head_address = (head_data[31:30] == KIND_ADDRESS);
   assign head_first = between & head_valid & head_sof;
+  assign head_startable = head_first
+                        & (((conn_state == STATE_OPEN) & ~head_address)
+                           | ((conn_state == STATE_IN_PENDING) & head_address));
 
-  assign send_prim = advance & between & prim_send_valid;
-  assign send_grant = advance & between & ~prim_send_valid & grant_send_valid;
+  // A waiting frame and a waiting primitive or grant take turns, but a CLOSE
+  // goes first. The turn is given without the credit test, so that the test
+  // does not steer the data select. A frame that then lacks credit passes its
+  // turn, and the primitive goes in the next cycle.
+  assign control_waiting = prim_send_valid | grant_send_valid;
+  assign close_waiting = prim_send_valid & (prim_send_code == PRIM_CLOSE);
+  assign frame_turn = head_startable & (~control_waiting | (prim_last & ~close_waiting));
 
-  // A frame waits behind a primitive or a grant
-  logic frame_turn;
+  assign send_control = advance & between & control_waiting & ~frame_turn;
+  assign send_prim = send_control & prim_send_valid;
+  assign send_grant = send_control & ~prim_send_valid;
 
-  assign frame_turn = advance & head_first & ~prim_send_valid & ~grant_send_valid;
-  assign start_data = frame_turn & (conn_state == STATE_OPEN) & ~head_address & start_ok;
-  assign start_address = frame_turn & (conn_state == STATE_IN_PENDING) & head_address;
+  assign start_data = advance & frame_turn & (conn_state == STATE_OPEN) & start_ok;
+  assign start_address = advance & frame_turn & (conn_state == STATE_IN_PENDING);
   assign continue_frame = advance & in_frame & head_valid;
 
   // Frames in CLOSED and OUT_PENDING, address frames in OPEN and stray beats are dropped.
@@ -118,6 +132,7 @@ module tx_pack
     if (!rst_n) begin
       in_frame <= 1'b0;
       dropping <= 1'b0;
+      prim_last <= 1'b0;
     end else begin
       if (start_data || start_address) begin
         in_frame <= ~head_eof;
@@ -129,6 +144,12 @@ module tx_pack
         dropping <= ~head_eof;
       end else if (dropping && head_valid && head_eof) begin
         dropping <= 1'b0;
+      end
+
+      if (send_control) begin
+        prim_last <= 1'b1;
+      end else if (advance && frame_turn) begin
+        prim_last <= 1'b0;
       end
     end
   end
@@ -145,8 +166,8 @@ module tx_pack
 
   assign prim_packet = {96'd0, prim_send_code, 16'd0, prim_send_reason};
   assign grant_packet = {XPRIM_CREDIT, 95'd0, grant_send_rows, 11'd0, grant_send_frames};
-  assign load_prim = between & prim_send_valid;
-  assign load_grant = between & ~prim_send_valid & grant_send_valid;
+  assign load_prim = between & prim_send_valid & ~frame_turn;
+  assign load_grant = between & ~prim_send_valid & grant_send_valid & ~frame_turn;
   assign data_enable = ~rst_n | (advance & (head_valid | prim_send_valid | grant_send_valid));
 
   clk_gate u_data_gate (
