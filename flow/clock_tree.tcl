@@ -1,0 +1,65 @@
+source flow/common.tcl
+source flow/corners.tcl
+
+read_db $::build/08_place.odb
+read_corners
+read_sdc $::flow(SDC)
+unset_case_analysis [get_ports scan_en]
+set_estimates
+
+# TREE
+# Each SRAM sits behind its own clock gate, which the tree builder balances against the register
+# branches. Taking the SRAM pins off during the build made that gate a leaf instead, and clocked
+# the SRAMs about 200 ps late.
+clock_tree_synthesis \
+    -root_buf $::flow(CLOCK_ROOT) \
+    -buf_list $::flow(CLOCK_BUFFERS) \
+    -max_skew $::flow(CLOCK_MAX_SKEW) \
+    -sink_clustering_size $::flow(CLOCK_CLUSTER_SIZE) \
+    -sink_clustering_max_diameter $::flow(CLOCK_CLUSTER_DIAMETER)
+
+# REPAIR
+# The SDC is read again, so that the port delays count from the mean arrival of the built tree.
+read_constraints
+estimate_parasitics -placement
+repair_design
+run_hook repair
+repair_timing -setup -setup_margin $::flow(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::flow(HOLD_MARGIN)
+
+# DETAILED PLACEMENT
+detailed_placement
+check_placement -verbose
+
+# REPORTS
+set reports $::build/reports
+file mkdir $reports
+estimate_parasitics -placement
+foreach corner {slow fast} {
+    report_clock_skew -setup -corner $corner > $reports/09_cts_skew_$corner.rpt
+    report_clock_skew -hold -corner $corner >> $reports/09_cts_skew_$corner.rpt
+    report_checks -path_delay min -corner $corner -group_path_count 10 -fields {fanout cap slew} -digits 1 \
+        > $reports/09_cts_hold_$corner.rpt
+}
+report_checks -path_delay max -corner slow -group_path_count 20 -fields {fanout cap slew} -digits 1 \
+    > $reports/09_cts_setup.rpt
+report_tns > $reports/09_cts_summary.rpt
+set mean [mean_clock_arrival clk slow]
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+        if {![get_property $pin is_clock]} continue
+        puts [format "SRAM CLOCK %s %.1f ps against a register mean of %.1f ps" \
+            [get_full_name $pin] [get_property $pin arrival_max_rise] $mean]
+    }
+}
+report_wns >> $reports/09_cts_summary.rpt
+report_worst_slack -max >> $reports/09_cts_summary.rpt
+report_worst_slack -min >> $reports/09_cts_summary.rpt
+report_design_area >> $reports/09_cts_summary.rpt
+set cells [get_cells -hierarchical *u_credit_check*]
+report_checks -path_delay max -corner slow -through [get_pins -of_objects $cells] -group_path_count 5 \
+    -fields {fanout cap slew} -digits 1 > $reports/09_cts_credit_loop.rpt
+
+# CHECKPOINT
+write_db $::build/09_cts.odb
