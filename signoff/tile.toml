@@ -5,10 +5,14 @@ design = "designs/tile.json"
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
 
+# The flow's build folder; -D build=FOLDER judges another run of the same flow.
+[vars]
+build = "build/tile"
+
 [files]
-synth = "build/tile/synth/link_tile.v"
-def = "build/tile/final/link_tile.def"
-gds = "build/tile/final/link_tile.gds"
+synth = "$build/synth/link_tile.v"
+def = "$build/final/link_tile.def"
+gds = "$build/final/link_tile.gds"
 
 [[mode]]
 name = "func"
