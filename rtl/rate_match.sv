@@ -51,6 +51,7 @@ module rate_match #(
   logic [1:0]   s0_dwords;
   logic         s0_err;
   logic         s0_take;
+  logic         s0_new;          // first cycle of the beat in S0
   logic         s0_leave;
   logic         s0_clock;
 
@@ -74,8 +75,10 @@ module rate_match #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s0_valid <= 1'b0;
+      s0_new   <= 1'b0;
     end else begin
       s0_valid <= s0_take || (s0_valid && !s0_leave);
+      s0_new   <= s0_take;
     end
   end
 
@@ -127,12 +130,62 @@ module rate_match #(
   // Bypass resumes only with the queue empty and at a frame boundary, so stored beats always
   // leave ahead of the bypassed ones.
   assign resume = store_q && !rate_matched && (desc_count == '0) && !wr_open && !wr_drop
-                  && !prefetch_nonempty && !read_pending && (!s0_valid || s0_sof);
+                  && !(RECEIVE && st_valid) && !prefetch_nonempty && !read_pending
+                  && (!s0_valid || s0_sof);
 
   assign store_route = store_q && !resume;
   assign bypass_beat = s0_valid && !store_route && fifo_room;
   assign spill       = RECEIVE && s0_valid && !store_route && !fifo_room;
   assign sram_beat   = s0_valid && (store_route || spill);
+
+  // STORE STAGE
+  logic         st_valid;
+  logic [127:0] st_data;
+  logic         st_sof;
+  logic         st_eof;
+  logic [1:0]   st_dwords;
+  logic         st_err;
+
+  // On receive the beat for the SRAM takes one more register. The spill decision depends on the
+  // crossbar ready, which arrives late, and this keeps it off the write pointers and counts.
+  if (RECEIVE) begin : g_rx_store
+    logic         store_clock;
+    logic         store_valid;
+    logic [132:0] store_beat;
+
+    clk_gate u_store_gate (
+      .clk     (clk),
+      .en      (sram_beat),
+      .test_en (scan_en),
+      .gclk    (store_clock)
+    );
+
+    always_ff @(posedge store_clock) begin
+      store_beat <= {s0_data, s0_sof, s0_eof, s0_dwords, s0_err};
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        store_valid <= 1'b0;
+      end else begin
+        store_valid <= sram_beat;
+      end
+    end
+
+    assign st_valid  = store_valid;
+    assign st_data   = store_beat[132:5];
+    assign st_sof    = store_beat[4];
+    assign st_eof    = store_beat[3];
+    assign st_dwords = store_beat[2:1];
+    assign st_err    = store_beat[0];
+  end else begin : g_tx_store
+    assign st_valid  = sram_beat;
+    assign st_data   = s0_data;
+    assign st_sof    = s0_sof;
+    assign st_eof    = s0_eof;
+    assign st_dwords = s0_dwords;
+    assign st_err    = s0_err;
+  end
 
   // WRITE SIDE
   logic       wr_start;
@@ -160,22 +213,22 @@ module rate_match #(
   end
 
   assign row_ok     = !used_rows[8] && (wr_rows_last != 7'h7f);
-  assign beat_drop  = sram_beat && (wr_drop || (RECEIVE && wr_start && !open_ok));
-  assign beat_cut   = sram_beat && wr_open && !row_ok;
-  assign write_want = sram_beat && (wr_start ? open_ok : (wr_open && row_ok));
+  assign beat_drop  = st_valid && (wr_drop || (RECEIVE && wr_start && !open_ok));
+  assign beat_cut   = st_valid && wr_open && !row_ok;
+  assign write_want = st_valid && (wr_start ? open_ok : (wr_open && row_ok));
 
   // Receive writes come from the phy and win the SRAM. Transmit reads feed the phy and win.
   assign write_now = write_want && (RECEIVE || !read_issue);
 
   assign new_rows_last = wr_start ? 7'd0 : (wr_rows_last + 7'd1);
-  assign new_first     = wr_start ? s0_sof : wr_first;
+  assign new_first     = wr_start ? st_sof : wr_first;
 
   // A frame that runs out of rows ends on its last stored row, marked as errored.
-  assign desc_write           = (write_now && s0_eof) || beat_cut;
+  assign desc_write           = (write_now && st_eof) || beat_cut;
   assign desc_write_rows_last = beat_cut ? wr_rows_last : new_rows_last;
   assign desc_write_first     = beat_cut ? wr_first : new_first;
-  assign desc_write_dwords    = beat_cut ? 2'd0 : s0_dwords;
-  assign desc_write_err       = beat_cut || s0_err;
+  assign desc_write_dwords    = beat_cut ? 2'd0 : st_dwords;
+  assign desc_write_err       = beat_cut || st_err;
 
   if (RECEIVE) begin : g_rx_leave
     assign s0_leave = s0_valid;
@@ -192,7 +245,7 @@ module rate_match #(
       wr_row       <= 8'd0;
     end else begin
       if (write_now) begin
-        wr_open      <= !s0_eof;
+        wr_open      <= !st_eof;
         wr_first     <= new_first;
         wr_rows_last <= new_rows_last;
         wr_row       <= wr_row + 8'd1;
@@ -203,7 +256,7 @@ module rate_match #(
       end
 
       if (beat_drop || beat_cut) begin
-        wr_drop <= !s0_eof;
+        wr_drop <= !st_eof;
       end
     end
   end
@@ -252,7 +305,7 @@ module rate_match #(
   assign read_room = ({1'b0, prefetch_count} + {2'b00, read_pending} - {2'b00, pop_sure}) <= 3'd1;
 
   if (RECEIVE) begin : g_rx_issue
-    assign read_issue = (desc_count != '0) && read_room && !s0_valid;
+    assign read_issue = (desc_count != '0) && read_room && !st_valid;
   end else begin : g_tx_issue
     assign read_issue = (desc_count != '0) && read_room;
   end
@@ -313,7 +366,7 @@ module rate_match #(
     .ce      (write_now || read_issue),
     .we      (write_now),
     .addr    (read_issue ? rd_row : wr_row),
-    .wdata   (s0_data),
+    .wdata   (st_data),
     .rdata   (sram_rdata)
   );
 
@@ -386,9 +439,12 @@ module rate_match #(
   assign head_free        = !out_valid || out_ready;
   assign head_from_buffer = head_free && (buffer_count != 2'd0);
   assign head_load        = head_free && ((buffer_count != 2'd0) || fifo_in_valid);
-  assign buffer_write        = fifo_in_valid && !(head_free && (buffer_count == 2'd0));
-  assign buffer_head         = buffer_word[buffer_read_ptr];
-  assign head_next        = head_from_buffer ? buffer_head : {fifo_in_beat, fifo_in_rows};
+  assign buffer_write     = fifo_in_valid && !(head_free && (buffer_count == 2'd0));
+  assign buffer_head      = buffer_read_ptr[1] ? buffer_word[2] : buffer_word[{1'b0, buffer_read_ptr[0]}];
+
+  // The head's input select depends on registers only. The crossbar ready reaches the head through
+  // its clock gate enable alone, because it arrives late and would otherwise drive 140 selects.
+  assign head_next = (buffer_count != 2'd0) ? buffer_head : {fifo_in_beat, fifo_in_rows};
 
   for (genvar entry = 0; entry < 3; entry++) begin : g_buffer
     logic         buffer_clock;
@@ -514,12 +570,18 @@ module rate_match #(
   // CREDIT COUNTS
   logic       arrive;
   logic [6:0] arrive_rows;
+  logic       drop_start;
   logic       depart_sof_address;
   logic [6:0] frame_rows_hold;
   logic       frame_address_hold;
+  logic [1:0] release_frames;
+  logic [7:0] release_rows;
 
-  assign arrive             = s0_valid && s0_sof && s0_leave && !beat_drop;
+  // A frame counts as held from its sof beat in S0. A frame dropped later in the store stage is
+  // released again, together with the frames that have left.
+  assign arrive             = s0_new && s0_sof;
   assign arrive_rows        = s0_data[8:2] + 7'd1;
+  assign drop_start         = beat_drop && wr_start;
   assign depart_sof_address = (out_data[31:30] == 2'b01);
 
   always_ff @(posedge clk) begin
@@ -530,6 +592,8 @@ module rate_match #(
       frame_done_rows    <= 7'd0;
       frame_done_address <= 1'b0;
       frame_drop         <= 1'b0;
+      release_frames     <= 2'd0;
+      release_rows       <= 8'd0;
       frames_held        <= 6'd0;
       rows_held          <= 9'd0;
     end else begin
@@ -545,10 +609,12 @@ module rate_match #(
         frame_done_address <= out_sof ? depart_sof_address : frame_address_hold;
       end
 
-      frame_drop  <= beat_drop && wr_start;
-      frames_held <= frames_held + 6'(arrive) - 6'(frame_done);
-      rows_held   <= rows_held + (arrive ? {2'b00, arrive_rows} : 9'd0)
-                               - (frame_done ? {2'b00, frame_done_rows} : 9'd0);
+      frame_drop     <= drop_start;
+      release_frames <= 2'(frame_done) + 2'(drop_start);
+      release_rows   <= (frame_done ? {1'b0, frame_done_rows} : 8'd0)
+                        + (drop_start ? {1'b0, st_data[8:2] + 7'd1} : 8'd0);
+      frames_held    <= frames_held + 6'(arrive) - 6'(release_frames);
+      rows_held      <= rows_held + (arrive ? {2'b00, arrive_rows} : 9'd0) - {1'b0, release_rows};
     end
   end
 
