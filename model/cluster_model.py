@@ -54,16 +54,19 @@ class ClusterRegisters:
 
 @dataclass
 class Arbiter:
-    """Picks by awt (when enabled), ties by round robin after the last winner.
-    The last winner is 7 after reset, so a first tie goes to tile 0."""
+    """ACCEPT, REJECT and CLOSE requests go before any OPEN, OPEN requests by awt when
+    awt_enable is 1, and ties in round-robin order after the last winner. The last winner
+    is 7 after reset, so a first tie goes to tile 0."""
     last: int = TILES - 1
 
     def pick(self, requests, awt_enable):
-        """requests: {tile: awt}. Returns the winning tile and records it."""
+        """requests: {tile: awt} for OPEN, {tile: None} for the other kinds."""
         def key(tile):
-            awt = requests[tile] if awt_enable else 0
+            awt = requests[tile]
             distance = (tile - self.last - 1) % TILES
-            return (awt, -distance)
+            if awt is None:
+                return (1, 0, -distance)
+            return (0, awt if awt_enable else 0, -distance)
         winner = max(requests, key=key)
         self.last = winner
         return winner

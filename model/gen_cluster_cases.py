@@ -110,8 +110,8 @@ def arbitration_orders():
     orders = []
     arbiter.pick({5: 0x105}, 1)
     orders.append(arbiter.order(dict(enumerate(AWT_TIES)), 1))
-    orders.append(arbiter.order({0: 0, 3: 0}, 1))
-    arbiter.pick({2: 0}, 0)
+    orders.append(arbiter.order({0: None, 3: None}, 1))
+    arbiter.pick({2: None}, 0)
     orders.append(arbiter.order(dict(enumerate(AWT_DISTINCT)), 0))
     orders.append(arbiter.order(dict(enumerate(AWT_TIES)), 1))
     return orders

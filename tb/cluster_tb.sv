@@ -253,6 +253,7 @@ module cluster_tb;
   int       rx_latency_max = 0;
   int       tx_latency_max = 0;
   bit       measure = 0;
+  bit       measure_latency = 0;
 
   int       xb_expect [TILES][$];
   bit       xr_in_frame [TILES];
@@ -261,6 +262,7 @@ module cluster_tb;
   longint   xr_frame_start [TILES];
   int       xr_frames_done [TILES];
   int       xb_ready_stall_pct = 0;
+  bit       xb_ready_hold [TILES];
 
   typedef struct packed {
     logic       expect_pass;
@@ -435,8 +437,8 @@ module cluster_tb;
         if (packet_type == TYPE_FIRST && !tx_in_frame[t] && !tx_stamped[t]) begin
           if (tx_sent_cycle[t].size() == 0)
             fail($sformatf("tile %0d: a frame starts on phy_tx with none sent on xb_tx", t));
-          if (measure && int'(cycle - tx_sent_cycle[t][0]) > tx_latency_max)
-            tx_latency_max = int'(cycle - tx_sent_cycle[t][0]);
+          if (measure_latency && int'(cycle - tx_sent_cycle[t][0]) - 1 > tx_latency_max)
+            tx_latency_max = int'(cycle - tx_sent_cycle[t][0]) - 1;
           void'(tx_sent_cycle[t].pop_front());
           tx_stamped[t] = 1;
         end
@@ -507,7 +509,8 @@ module cluster_tb;
 
   always @(posedge clk) begin
     for (int t = 0; t < TILES; t++) begin
-      xb_ready_drive[t] <= xb_ready_stall_pct == 0 || $urandom_range(99) >= xb_ready_stall_pct;
+      xb_ready_drive[t] <= !xb_ready_hold[t] &&
+                           (xb_ready_stall_pct == 0 || $urandom_range(99) >= xb_ready_stall_pct);
       if (!monitors_on)
         xr_in_frame[t] = 0;
       else if (xb_rx_valid[t] && xb_ready_drive[t])
@@ -529,9 +532,9 @@ module cluster_tb;
       index = 0;
       xr_entry[t] = entry;
       xr_frame_start[t] = cycle;
-      if (measure && rx_first_cycle[t].size() > 0 &&
-          int'(cycle - rx_first_cycle[t][0]) > rx_latency_max)
-        rx_latency_max = int'(cycle - rx_first_cycle[t][0]);
+      if (measure_latency && rx_first_cycle[t].size() > 0 &&
+          int'(cycle - rx_first_cycle[t][0]) - 1 > rx_latency_max)
+        rx_latency_max = int'(cycle - rx_first_cycle[t][0]) - 1;
       if (rx_first_cycle[t].size() > 0)
         void'(rx_first_cycle[t].pop_front());
     end else begin
@@ -1019,6 +1022,16 @@ module cluster_tb;
     open_from_phy(8'hFF, PLAIN_OPEN_FIRST);
     wait_cycles(40);
 
+    // Latency of lone frames
+    measure_latency = 1;
+    for (int t = 0; t < TILES; t++) begin
+      send_frame(t, WORKLOAD_FIRST + t);
+      send_xb(t, WORKLOAD_FIRST + 7 - t);
+    end
+    wait_drained();
+    measure_latency = 0;
+
+    // Sustained traffic both ways
     measure = 1;
     for (int i = 0; i < frames_each; i++)
       for (int t = 0; t < TILES; t++) begin
@@ -1035,8 +1048,8 @@ module cluster_tb;
     $display("FIGURE desc_depth %0d", depth);
 
     for (int t = 0; t < TILES; t++) begin
-      cfg_expect(t, 0, REG_RX_FRAMES, 32'hFFFF_FFFF, 32'(frames_each + 1));
-      cfg_expect(t, 0, REG_TX_FRAMES, 32'hFFFF_FFFF, 32'(frames_each));
+      cfg_expect(t, 0, REG_RX_FRAMES, 32'hFFFF_FFFF, 32'(frames_each + 2));
+      cfg_expect(t, 0, REG_TX_FRAMES, 32'hFFFF_FFFF, 32'(frames_each + 1));
       cfg_expect(t, 0, REG_STATUS, 32'hFFFF_FFFF, 32'd0);
       cfg_expect(t, 0, REG_CONN_STATE, 32'h0000_003F, 32'h0000_0003);
     end
@@ -1190,7 +1203,15 @@ module cluster_tb;
     for (int t = 0; t < TILES; t++) begin
       cfg_expect(t, 0, REG_CONN_STATE, 32'h0000_0003, 32'h0);
       cfg_expect(t, 0, REG_STATUS, 32'hFFFF_FFFF, 32'h10);
+      cfg_write(t, 0, REG_STATUS, 32'h10);
     end
+
+    // A response kind with no meaning, and a crossbar frame while closed, reach one tile each
+    respond(6, 3'd5);
+    send_xb(1, SHORT_FIRST + 1, 0);
+    wait_drained();
+    for (int t = 0; t < TILES; t++)
+      cfg_expect(t, 0, REG_STATUS, 32'hFFFF_FFFF, t == 6 || t == 1 ? 32'h20 : 32'h0);
   endtask
 
   // Short frames both ways on the given tiles, once each
@@ -1416,6 +1437,28 @@ module cluster_tb;
     for (int t = 0; t < TILES; t++)
       cfg_expect(t, 0, REG_CONN_STATE, 32'h03FF_3F03, 32'h0);
     expect_quiet("after the closes");
+
+    // Link down closes its own tile only, and a frame without credit is dropped
+    open_from_phy(8'b0011_0000, PLAIN_OPEN_FIRST);
+    link_up_drive[5] = 1'b0;
+    partner_close(5);
+    expect_request(5, REQ_CLOSE);
+    xb_ready_hold[4] = 1;
+    for (int i = 0; i < 3; i++)
+      send_frame(4, WORKLOAD_FIRST + i);
+    send_frame(4, WORKLOAD_FIRST + 3, 0, 1);
+    wait_cycles(400);
+    xb_ready_hold[4] = 0;
+    wait_drained();
+    wait_cycles(40);
+    cfg_expect(5, 0, REG_CONN_STATE, 32'h0000_0003, 32'h0);
+    cfg_expect(4, 0, REG_CONN_STATE, 32'h0000_0003, 32'h3);
+    cfg_expect(4, 0, REG_STATUS, 32'hFFFF_FFF7, 32'h4);
+    send_frame(5, PLAIN_OPEN_FIRST + 5, 0);
+    wait_drained();
+    wait_cycles(40);
+    link_up_drive[5] = 1'b1;
+    expect_quiet("with the link down");
   endtask
 
   // WATCHDOG
