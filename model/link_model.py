@@ -37,6 +37,7 @@ CLOSED = 0
 OUT_PENDING = 1
 IN_PENDING = 2
 OPEN = 3
+OUT_ABORT = 4   # link lost while an OPEN is pending; CONN_STATE reads OUT_PENDING
 
 CRC_POLY = 0x04C11DB7
 MASK32 = 0xFFFFFFFF
@@ -296,8 +297,6 @@ class TileModel:
     outstanding_frames: int = 0
     outstanding_rows: int = 0
     spilled: bool = False
-    close_sent_to_xb: bool = False
-    close_sent_to_phy: bool = False
     requests: list = field(default_factory=list)
     to_phy: list = field(default_factory=list)
 
@@ -313,7 +312,8 @@ class TileModel:
         if address == REG_STATUS:
             return self.status
         if address == REG_CONN_STATE:
-            return (self.state | (self.rate << 2) | (self.persist << 4) |
+            state = OUT_PENDING if self.state == OUT_ABORT else self.state
+            return (state | (self.rate << 2) | (self.persist << 4) |
                     (int(self.rate != 0) << 5) | (min(self.tx_frame_credits, 63) << 8) |
                     (min(self.tx_row_credits, 1023) << 16))
         if address == REG_RX_FRAMES:
@@ -363,6 +363,8 @@ class TileModel:
 
     def phy_data_frame(self, length, good=True):
         """A data frame from the phy; returns whether it is passed on."""
+        if self.state != OPEN:
+            return False
         if self.outstanding_frames < 1 or self.outstanding_rows < rows(length):
             self.status |= STATUS_OVERRUN
             return False
@@ -384,6 +386,8 @@ class TileModel:
     # transmit credits
 
     def phy_credit(self, frames, row_count):
+        if self.state != OPEN:
+            return
         self.tx_frame_credits = min(self.tx_frame_credits + frames, 63)
         self.tx_row_credits = min(self.tx_row_credits + row_count, 1023)
 
@@ -404,8 +408,6 @@ class TileModel:
     # connections
 
     def _open(self, rate, persist):
-        self.close_sent_to_xb = False
-        self.close_sent_to_phy = False
         self.state = OPEN
         self.rate = rate
         self.persist = persist
@@ -426,30 +428,41 @@ class TileModel:
 
     def _request_close(self):
         self.requests.append((REQ_CLOSE, 0, 0, 0, 0))
-        self.close_sent_to_xb = True
 
     def _send_close(self):
         self.to_phy.append(("prim", PRIM_CLOSE, 0))
-        self.close_sent_to_phy = True
 
     def _unexpected(self):
         self.status |= STATUS_UNEXPECTED
 
     def phy_address_frame(self, payload, good=True):
+        """An address frame from the phy; returns whether it is passed on."""
+        if self.state == IN_PENDING:
+            return False
+        if self.state == OUT_ABORT:
+            self.to_phy.append(("prim", PRIM_OPEN_REJECT, 0))
+            return False
         if not good:
             self.status |= STATUS_CRC_ERROR
             self.crc_errors += 1
-            return
+            return True
         if self.state != CLOSED:
             self._unexpected()
-            return
+            return True
         addr, rate, persist, awt = parse_address_payload(payload)
         self.pending_persist = persist
         self.requests.append((REQ_OPEN, addr, rate, persist, awt))
         self.state = OUT_PENDING
+        return True
 
     def response(self, kind, rate=0):
-        if kind == RSP_ACCEPT and self.state == OUT_PENDING:
+        if self.state == OUT_ABORT and kind in (RSP_ACCEPT, RSP_REJECT, RSP_INBOUND):
+            if kind == RSP_ACCEPT:
+                self.requests.append((REQ_CLOSE, 0, 0, 0, 0))
+            elif kind == RSP_INBOUND:
+                self.requests.append((REQ_REJECT, 0, 0, 0, 0))
+            self.state = CLOSED
+        elif kind == RSP_ACCEPT and self.state == OUT_PENDING:
             self.to_phy.append(("prim", PRIM_OPEN_ACCEPT, 0))
             self._open(rate, self.pending_persist)
         elif kind == RSP_REJECT and self.state == OUT_PENDING:
@@ -464,8 +477,8 @@ class TileModel:
         elif kind == RSP_CLOSE and self.state == OPEN:
             self._send_close()
             self._close()
-        elif kind == RSP_CLOSE and self.state == CLOSED and self.close_sent_to_xb:
-            self.close_sent_to_xb = False
+        elif kind == RSP_CLOSE:
+            pass
         else:
             self._unexpected()
 
@@ -486,17 +499,22 @@ class TileModel:
         elif code in (PRIM_CLOSE, PRIM_BREAK) and self.state == OPEN:
             self._request_close()
             self._close()
-        elif code in (PRIM_CLOSE, PRIM_BREAK) and self.state == CLOSED and self.close_sent_to_phy:
-            self.close_sent_to_phy = False
+        elif code in (PRIM_CLOSE, PRIM_BREAK) and self.state != OUT_PENDING:
+            pass
         elif code in (PRIM_OPEN_ACCEPT, PRIM_OPEN_REJECT, PRIM_CLOSE, PRIM_BREAK):
             self._unexpected()
         elif code != PRIM_IDLE:
             self.status |= STATUS_MALFORMED
 
     def link_down(self):
-        if self.state != CLOSED:
+        if self.state == OPEN:
             self._request_close()
             self._close()
+        elif self.state == IN_PENDING:
+            self.requests.append((REQ_REJECT, 0, 0, 0, 0))
+            self.state = CLOSED
+        elif self.state == OUT_PENDING:
+            self.state = OUT_ABORT
 
     def tick(self):
         """One tmr_tick; returns True when the idle timer closes the connection."""

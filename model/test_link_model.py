@@ -228,8 +228,29 @@ def test_idle_close_and_crossing_close():
     model.response(lm.RSP_CLOSE)
     model.phy_primitive(lm.PRIM_CLOSE)
     assert model.status & lm.STATUS_UNEXPECTED == 0
-    model.response(lm.RSP_CLOSE)
+    model.response(7)
     assert model.status & lm.STATUS_UNEXPECTED
+
+
+def test_link_down_while_open_pending():
+    model = lm.TileModel()
+    model.phy_address_frame(lm.address_payload(1, 0, 0, 0))
+    model.link_down()
+    assert model.read(lm.REG_CONN_STATE) & 3 == lm.OUT_PENDING
+    assert not model.phy_address_frame(lm.address_payload(2, 0, 0, 0))
+    assert model.to_phy[-1] == ("prim", lm.PRIM_OPEN_REJECT, 0)
+    model.response(lm.RSP_ACCEPT)
+    assert model.requests[-1][0] == lm.REQ_CLOSE and model.state == lm.CLOSED
+    model.response(lm.RSP_INBOUND)
+    model.link_down()
+    assert model.requests[-1][0] == lm.REQ_REJECT and model.state == lm.CLOSED
+
+
+def test_frames_outside_open_are_dropped_silently():
+    model = lm.TileModel()
+    assert not model.phy_data_frame(6)
+    model.phy_credit(4, 100)
+    assert model.status == 0 and model.tx_frame_credits == 0
 
 
 def test_status_event_beats_clear():

@@ -1,0 +1,2225 @@
+`timescale 1ns/1ps
+
+module tile_tb;
+
+  `include "cases.svh"
+
+  localparam logic [1:0] TYPE_PRIM = 2'b00;
+  localparam logic [1:0] TYPE_FIRST = 2'b01;
+  localparam logic [1:0] TYPE_FRAME = 2'b10;
+  localparam logic [1:0] TYPE_XPRIM = 2'b11;
+
+  localparam logic [7:0] PRIM_IDLE = 8'h00;
+  localparam logic [7:0] PRIM_OPEN_ACCEPT = 8'h01;
+  localparam logic [7:0] PRIM_OPEN_REJECT = 8'h02;
+  localparam logic [7:0] PRIM_CLOSE = 8'h03;
+  localparam logic [7:0] PRIM_BREAK = 8'h04;
+
+  localparam logic [1:0] REQ_OPEN = 2'd0;
+  localparam logic [1:0] REQ_ACCEPT = 2'd1;
+  localparam logic [1:0] REQ_REJECT = 2'd2;
+  localparam logic [1:0] REQ_CLOSE = 2'd3;
+
+  localparam logic [2:0] RSP_ACCEPT = 3'd0;
+  localparam logic [2:0] RSP_REJECT = 3'd1;
+  localparam logic [2:0] RSP_INBOUND = 3'd2;
+  localparam logic [2:0] RSP_CLOSE = 3'd3;
+
+  localparam logic [7:0] REG_TILE_ID = 8'h00;
+  localparam logic [7:0] REG_CAPABILITY = 8'h04;
+  localparam logic [7:0] REG_IDLE_LIMIT = 8'h08;
+  localparam logic [7:0] REG_STATUS = 8'h0C;
+  localparam logic [7:0] REG_CONN_STATE = 8'h10;
+  localparam logic [7:0] REG_RX_FRAMES = 8'h14;
+  localparam logic [7:0] REG_TX_FRAMES = 8'h18;
+  localparam logic [7:0] REG_CRC_ERRORS = 8'h1C;
+
+  localparam logic [31:0] ST_CRC_ERROR = 32'h01;
+  localparam logic [31:0] ST_MALFORMED = 32'h02;
+  localparam logic [31:0] ST_OVERRUN = 32'h04;
+  localparam logic [31:0] ST_SPILL = 32'h08;
+  localparam logic [31:0] ST_OPEN_REJECTED = 32'h10;
+  localparam logic [31:0] ST_UNEXPECTED = 32'h20;
+
+  localparam int RX_READY_ALWAYS = 0;
+  localparam int RX_READY_QUARTER = 1;
+  localparam int RX_READY_RANDOM = 2;
+  localparam int RX_READY_LOW = 3;
+
+  // DUT PORTS
+
+  logic clk = 1'b0;
+  logic rst_n;
+  logic tmr_tick = 1'b0;
+  logic scan_en = 1'b0;
+  logic [3:0] scan_in = '0;
+  logic [3:0] scan_out;
+  logic phy_rx_valid = 1'b0;
+  logic [1:0] phy_rx_type = '0;
+  logic [127:0] phy_rx_data = '0;
+  logic phy_link_up = 1'b1;
+  logic phy_tx_valid;
+  logic [1:0] phy_tx_type;
+  logic [127:0] phy_tx_data;
+  logic phy_tx_ready = 1'b1;
+  logic xb_rx_valid;
+  logic [127:0] xb_rx_data;
+  logic xb_rx_sof;
+  logic xb_rx_eof;
+  logic [1:0] xb_rx_dwords;
+  logic xb_rx_err;
+  logic xb_rx_ready = 1'b1;
+  logic xb_tx_valid = 1'b0;
+  logic [127:0] xb_tx_data = '0;
+  logic xb_tx_sof = 1'b0;
+  logic xb_tx_eof = 1'b0;
+  logic [1:0] xb_tx_dwords = '0;
+  logic xb_tx_err = 1'b0;
+  logic xb_tx_ready;
+  logic xb_con_req_valid;
+  logic [1:0] xb_con_req_kind;
+  logic [63:0] xb_con_req_addr;
+  logic [1:0] xb_con_req_rate;
+  logic xb_con_req_persist;
+  logic [15:0] xb_con_req_awt;
+  logic xb_con_req_ready = 1'b1;
+  logic xb_con_rsp_valid = 1'b0;
+  logic [2:0] xb_con_rsp_kind = '0;
+  logic [1:0] xb_con_rsp_rate = '0;
+  logic cfg_req_in_valid = 1'b0;
+  logic cfg_req_in_last = 1'b0;
+  logic [7:0] cfg_req_in_data = '0;
+  logic cfg_rsp_out_valid;
+  logic cfg_rsp_out_last;
+  logic [7:0] cfg_rsp_out_data;
+  logic cfg_req_out_valid;
+  logic cfg_req_out_last;
+  logic [7:0] cfg_req_out_data;
+  logic cfg_rsp_in_valid = 1'b0;
+  logic cfg_rsp_in_last = 1'b0;
+  logic [7:0] cfg_rsp_in_data = '0;
+
+  link_tile dut (.*);
+
+  // CLOCK, CYCLE COUNT AND FAILURES
+
+  real period_ns = 1.0;
+  string test_name = "workload";
+  longint cycle = 0;
+  int errors = 0;
+  bit finished = 1'b0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.0;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  always @(posedge clk) cycle <= cycle + 1;
+
+  // The sources look at reset_request, which holds the value rst_n takes at this edge.
+  always @(posedge clk) rst_n <= !reset_request;
+
+  task automatic fail(input string message);
+    errors++;
+    $display("BENCH FAIL %s: %s (cycle %0d, %0t)", test_name, message, cycle, $time);
+    if (errors >= 8) begin
+      finish_run();
+    end
+  endtask
+
+  // CASE LIBRARY
+
+  logic [131:0] phy_mem [PHY_PACKETS];
+  logic [135:0] xb_mem [XB_BEATS];
+  logic [67:0] index_mem [FRAMES];
+  logic [107:0] access_mem [REGISTER_ACCESSES];
+
+  initial begin
+    $readmemh("tests/cases/tile/phy_packets.hex", phy_mem);
+    $readmemh("tests/cases/tile/xb_beats.hex", xb_mem);
+    $readmemh("tests/cases/tile/frame_index.hex", index_mem);
+    $readmemh("tests/cases/tile/register_accesses.hex", access_mem);
+  end
+
+  function automatic int lib_phy_first(int id);
+    return int'(index_mem[id][67:52]);
+  endfunction
+
+  function automatic int lib_phy_count(int id);
+    return int'(index_mem[id][51:44]);
+  endfunction
+
+  function automatic int lib_xb_first(int id);
+    return int'(index_mem[id][43:28]);
+  endfunction
+
+  function automatic int lib_xb_count(int id);
+    return int'(index_mem[id][27:20]);
+  endfunction
+
+  function automatic int lib_kind(int id);
+    return int'(index_mem[id][19:16]);
+  endfunction
+
+  function automatic int lib_length(int id);
+    return int'(index_mem[id][15:4]);
+  endfunction
+
+  function automatic int rows_of(int length);
+    return (length + 4) / 4;
+  endfunction
+
+  function automatic logic [129:0] lib_packet(int id, int position);
+    return phy_mem[lib_phy_first(id) + position][129:0];
+  endfunction
+
+  function automatic logic [135:0] lib_beat(int id, int position);
+    return xb_mem[lib_xb_first(id) + position];
+  endfunction
+
+  function automatic logic [129:0] prim_packet(logic [7:0] code, logic [23:0] parameter_value);
+    return {TYPE_PRIM, 96'h0, code, parameter_value};
+  endfunction
+
+  function automatic logic [129:0] credit_packet(int frames, int row_count);
+    logic [127:0] data;
+    data = '0;
+    data[127:120] = 8'h80;
+    data[4:0] = 5'(frames);
+    data[24:16] = 9'(row_count);
+    return {TYPE_XPRIM, data};
+  endfunction
+
+  // Address fields as the library frame carries them.
+  function automatic logic [63:0] lib_addr(int id);
+    logic [135:0] beat;
+    beat = lib_beat(id, 0);
+    return {beat[95:64], beat[63:32]};
+  endfunction
+
+  function automatic logic [31:0] lib_addr_word(int id);
+    logic [135:0] beat;
+    beat = lib_beat(id, 0);
+    return beat[127:96];
+  endfunction
+
+  // CONNECTION AND CREDIT STATE OF THE BENCH
+
+  int desc_depth = 8;
+  bit partner_open = 1'b0;       // the phy partner's view of the connection
+  int partner_frames = 0;        // receive credits the tile granted and the partner holds
+  int partner_rows = 0;
+  int rx_held_frames = 0;        // data frames in the tile, not yet out on xb_rx
+  int rx_held_rows = 0;
+  int tile_frames = 0;           // transmit credits the partner granted to the tile
+  int tile_rows = 0;
+  int partner_open_frames = 8;   // partner grant at open
+  int partner_open_rows = 256;
+  bit partner_regrant = 1'b1;
+  int partner_regrant_delay = 8;
+  longint grants_received = 0;
+  bit check_rx_credit = 1'b1;
+  bit tile_open = 1'b0;          // the tile has shown an open connection at its ports
+  longint tile_close_cycle = 0;
+  bit tile_count_grants = 1'b1;
+  bit reset_request = 1'b1;      // changed at the falling edge only
+  bit force_phy_noise = 1'b0;
+  bit con_hold = 1'b0;
+  bit close_together = 1'b0;    // the phy source sends CLOSE with a CLOSE response
+  bit close_release = 1'b0;
+
+  typedef struct {
+    longint due;
+    int frames;
+    int row_count;
+  } regrant_t;
+  regrant_t regrants[$];
+
+  // PHY PARTNER, SENDING SIDE
+
+  typedef struct {
+    int id;
+    int extra_after;     // packet index after which extra goes, -1 for none
+    logic [129:0] extra;
+    bit extra_gap;
+    bit expect_drop;     // sent without credit and expected to be dropped
+  } phy_request_t;
+
+  typedef struct {
+    logic [129:0] packet;
+    bit gap;
+    int seq;
+    bit first;
+    bit last;
+  } line_item_t;
+
+  typedef struct {
+    int id;
+    int seq;
+    bit data_frame;
+  } rx_expect_t;
+
+  phy_request_t phy_requests[$];
+  logic [129:0] phy_prims[$];
+  line_item_t phy_line[$];
+  rx_expect_t rx_expect[$];
+  bit phy_hold = 1'b0;
+  bit phy_random_idle = 1'b1;
+  int phy_seq = 0;
+  int phy_dropped = 0;
+  longint phy_first_index [int];
+  longint phy_last_index [int];
+  longint phy_credit_waits = 0;
+  longint phy_frame_ends [$];
+  longint phy_frame_starts [$];
+
+  task automatic phy_send(input int id, input int extra_after = -1,
+                          input logic [129:0] extra = '0, input bit extra_gap = 1'b0,
+                          input bit expect_drop = 1'b0);
+    phy_request_t request;
+    request.id = id;
+    request.extra_after = extra_after;
+    request.extra = extra;
+    request.extra_gap = extra_gap;
+    request.expect_drop = expect_drop;
+    phy_requests.push_back(request);
+  endtask
+
+  task automatic phy_prim(input logic [7:0] code, input logic [23:0] parameter_value = '0);
+    phy_prims.push_back(prim_packet(code, parameter_value));
+  endtask
+
+  function automatic bit phy_idle();
+    return phy_requests.size() == 0 && phy_prims.size() == 0 && phy_line.size() == 0;
+  endfunction
+
+  always @(posedge clk) begin
+    line_item_t item;
+    phy_request_t request;
+    rx_expect_t expect_item;
+    int length;
+    int kind;
+    bit credit_ok;
+    bit pass;
+
+    // due regrants
+    while (regrants.size() > 0 && regrants[0].due <= cycle) begin
+      if (partner_open) phy_prims.push_back(credit_packet(regrants[0].frames, regrants[0].row_count));
+      void'(regrants.pop_front());
+    end
+
+    // next frame or primitive
+    if (close_together && phy_line.size() == 0) begin
+      item.packet = prim_packet(PRIM_CLOSE, 24'h0);
+      item.gap = 1'b0;
+      item.seq = -1;
+      item.first = 1'b0;
+      item.last = 1'b0;
+      phy_line.push_back(item);
+      xb_con_rsp_valid <= 1'b1;
+      xb_con_rsp_kind <= RSP_CLOSE;
+      xb_con_rsp_rate <= 2'd0;
+      close_together = 1'b0;
+      close_release = 1'b1;
+    end else if (close_release) begin
+      xb_con_rsp_valid <= 1'b0;
+      close_release = 1'b0;
+    end
+    if (phy_line.size() == 0 && !reset_request && phy_link_up) begin
+      if (phy_prims.size() > 0) begin
+        item.packet = phy_prims.pop_front();
+        item.gap = 1'b0;
+        item.seq = -1;
+        item.first = 1'b0;
+        item.last = 1'b0;
+        phy_line.push_back(item);
+      end else if (phy_requests.size() > 0 && !phy_hold) begin
+        request = phy_requests[0];
+        length = lib_length(request.id);
+        kind = lib_kind(request.id);
+        credit_ok = partner_open && partner_frames >= 1 && partner_rows >= rows_of(length);
+        if (kind != 0 || !index_mem[request.id][0] || credit_ok || request.expect_drop) begin
+          void'(phy_requests.pop_front());
+          pass = (index_mem[request.id][0] == 1'b1) && (kind != 0 || credit_ok) && !request.expect_drop;
+          if (kind == 0 && credit_ok && !request.expect_drop) begin
+            partner_frames -= 1;
+            partner_rows -= rows_of(length);
+            rx_held_frames += 1;
+            rx_held_rows += rows_of(length);
+          end
+          if (pass) begin
+            expect_item.id = request.id;
+            expect_item.seq = phy_seq;
+            expect_item.data_frame = (kind == 0);
+            rx_expect.push_back(expect_item);
+          end else begin
+            phy_dropped++;
+          end
+          for (int position = 0; position < lib_phy_count(request.id); position++) begin
+            item.packet = lib_packet(request.id, position);
+            item.gap = 1'b0;
+            item.seq = phy_seq;
+            item.first = (position == 0);
+            item.last = (position == lib_phy_count(request.id) - 1);
+            phy_line.push_back(item);
+            if (position == request.extra_after) begin
+              item.packet = request.extra;
+              item.gap = request.extra_gap;
+              item.seq = -1;
+              item.first = 1'b0;
+              item.last = 1'b0;
+              phy_line.push_back(item);
+            end
+          end
+          phy_seq++;
+        end else begin
+          phy_credit_waits++;
+        end
+      end
+    end
+
+    // drive the line
+    if (phy_line.size() > 0 && !reset_request) begin
+      item = phy_line.pop_front();
+      phy_rx_valid <= !item.gap;
+      phy_rx_type <= item.gap ? 2'($urandom) : item.packet[129:128];
+      phy_rx_data <= item.gap ? {4{$urandom}} : item.packet[127:0];
+      if (item.first) begin
+        phy_first_index[item.seq] = cycle + 1;
+        phy_frame_starts.push_back(cycle + 1);
+      end
+      if (item.last) begin
+        phy_last_index[item.seq] = cycle + 1;
+        phy_frame_ends.push_back(cycle + 1);
+      end
+      if (item.packet[129:128] == TYPE_XPRIM && !item.gap && item.packet[127:120] == 8'h80
+          && partner_open && tile_count_grants) begin
+        tile_frames = (tile_frames + int'(item.packet[4:0]) > 63) ? 63 : tile_frames + int'(item.packet[4:0]);
+        tile_rows = (tile_rows + int'(item.packet[24:16]) > 1023) ? 1023 : tile_rows + int'(item.packet[24:16]);
+      end
+    end else begin
+      phy_rx_valid <= 1'b0;
+      phy_rx_type <= phy_random_idle ? 2'($urandom) : 2'b00;
+      phy_rx_data <= phy_random_idle ? {$urandom, $urandom, $urandom, $urandom} : '0;
+    end
+  end
+
+  // CROSSBAR SINK, RECEIVE SIDE
+
+  typedef struct {
+    int seq;
+    int position;
+    int length;
+  } stall_t;
+
+  stall_t rx_stalls[$];
+  int rx_ready_mode = RX_READY_ALWAYS;
+  int rx_stall_left = 0;
+  int rx_frames_out = 0;
+  int rx_position = 0;
+  logic [135:0] rx_beats [$];
+  longint rx_sof_index = 0;
+  bit rx_prev_valid = 1'b0;
+  bit rx_prev_ready = 1'b0;
+  logic [133:0] rx_prev_beat = '0;
+  bit rx_tolerate_errored = 1'b0;
+  bit rx_tolerate_any = 1'b0;
+  bit rx_measure = 1'b0;
+  int rx_frame_cycles_max = 0;
+  int rx_latency_max = 0;
+  bit rx_latency_measure = 1'b0;
+  longint rx_eof_index [int];
+  longint rx_sof_seen [int];
+  int rx_err_frames = 0;
+
+  task automatic check_rx_frame(input longint eof_index);
+    rx_expect_t expected;
+    logic [135:0] want;
+    logic [135:0] got;
+    bit errored;
+    errored = rx_beats[rx_beats.size() - 1][135];
+    if (errored) rx_err_frames++;
+    if (rx_expect.size() == 0) begin
+      if (!(rx_tolerate_any || (rx_tolerate_errored && errored))) fail($sformatf("xb_rx frame of %0d beats that was not sent", rx_beats.size()));
+      rx_beats.delete();
+      return;
+    end
+    expected = rx_expect[0];
+    if ((rx_tolerate_any || (rx_tolerate_errored && errored)) &&
+        (rx_beats.size() != lib_xb_count(expected.id) || rx_beats[0][127:0] != lib_beat(expected.id, 0)[127:0])) begin
+      rx_beats.delete();
+      return;
+    end
+    void'(rx_expect.pop_front());
+    if (rx_beats.size() != lib_xb_count(expected.id))
+      fail($sformatf("xb_rx frame %0d (case %0d) has %0d beats, expected %0d", expected.seq, expected.id,
+                     rx_beats.size(), lib_xb_count(expected.id)));
+    for (int position = 0; position < rx_beats.size() && position < lib_xb_count(expected.id); position++) begin
+      want = lib_beat(expected.id, position);
+      got = rx_beats[position];
+      if (got != want) begin
+        fail($sformatf("xb_rx frame %0d (case %0d) beat %0d: got flags %h data %h, expected flags %h data %h",
+                       expected.seq, expected.id, position, got[135:128], got[127:0], want[135:128], want[127:0]));
+        break;
+      end
+    end
+    if (expected.data_frame) begin
+      rx_held_frames -= 1;
+      rx_held_rows -= rows_of(lib_length(expected.id));
+    end
+    rx_eof_index[expected.seq] = eof_index;
+    rx_sof_seen[expected.seq] = rx_sof_index;
+    if (rx_measure && lib_length(expected.id) == 262 && int'(eof_index - rx_sof_index + 1) > rx_frame_cycles_max)
+      rx_frame_cycles_max = int'(eof_index - rx_sof_index + 1);
+    if (rx_latency_measure && phy_first_index.exists(expected.seq)) begin
+      if (int'(rx_sof_index - phy_first_index[expected.seq]) - 1 > rx_latency_max)
+        rx_latency_max = int'(rx_sof_index - phy_first_index[expected.seq]) - 1;
+    end
+    rx_beats.delete();
+  endtask
+
+  always @(posedge clk) begin
+    logic [135:0] beat;
+    bit ready_next;
+    if (!rst_n) begin
+      rx_prev_valid <= 1'b0;
+      rx_beats.delete();
+      rx_position = 0;
+    end else begin
+      // valid and data held until taken
+      if (rx_prev_valid && !rx_prev_ready &&
+          (!xb_rx_valid || {xb_rx_err, xb_rx_eof, xb_rx_sof, xb_rx_dwords, xb_rx_data} != rx_prev_beat))
+        fail("xb_rx beat changed or withdrawn before it was taken");
+      rx_prev_valid <= xb_rx_valid;
+      rx_prev_ready <= xb_rx_ready;
+      rx_prev_beat <= {xb_rx_err, xb_rx_eof, xb_rx_sof, xb_rx_dwords, xb_rx_data};
+
+      if (xb_rx_valid && xb_rx_ready) begin
+        beat = {xb_rx_err, xb_rx_eof, xb_rx_sof, 1'b0, 2'b00, xb_rx_dwords, xb_rx_data};
+        if (xb_rx_sof != (rx_beats.size() == 0))
+          fail($sformatf("xb_rx sof is %0b on beat %0d of a frame", xb_rx_sof, rx_beats.size()));
+        if (xb_rx_sof) rx_sof_index = cycle;
+        if (!xb_rx_eof && (xb_rx_err || xb_rx_dwords != 2'd0))
+          fail("xb_rx err or dwords set on a beat that is not the last");
+        rx_beats.push_back(beat);
+        rx_position = rx_beats.size();
+        if (rx_beats.size() > 70) begin
+          fail("xb_rx frame longer than 70 beats");
+          rx_beats.delete();
+        end
+        if (xb_rx_eof) begin
+          check_rx_frame(cycle);
+          rx_frames_out++;
+          rx_position = 0;
+        end
+      end
+    end
+
+    // ready for the next cycle
+    if (rx_stalls.size() > 0 && rx_stalls[0].seq == rx_frames_out && rx_stalls[0].position == rx_position) begin
+      rx_stall_left = rx_stalls[0].length;
+      void'(rx_stalls.pop_front());
+    end
+    case (rx_ready_mode)
+      RX_READY_QUARTER: ready_next = ((cycle + 1) % 4) == 0;
+      RX_READY_RANDOM: ready_next = ($urandom % 4) != 0;
+      RX_READY_LOW: ready_next = 1'b0;
+      default: ready_next = 1'b1;
+    endcase
+    if (rx_stall_left > 0) begin
+      ready_next = 1'b0;
+      rx_stall_left--;
+    end
+    xb_rx_ready <= ready_next;
+  end
+
+  // receive credit bound
+  always @(posedge clk) begin
+    if (rst_n && partner_open && check_rx_credit &&
+        (partner_frames + rx_held_frames > desc_depth || partner_rows + rx_held_rows > 256))
+      fail($sformatf("receive credit beyond room: %0d frames and %0d rows granted, %0d and %0d held",
+                     partner_frames, partner_rows, rx_held_frames, rx_held_rows));
+  end
+
+  // PHY PARTNER, RECEIVING SIDE
+
+  typedef struct {
+    int id;
+    int seq;
+    bit data_frame;
+  } tx_expect_t;
+
+  typedef struct {
+    logic [7:0] code;
+    logic [23:0] parameter_value;
+    longint index;
+  } prim_seen_t;
+
+  tx_expect_t tx_expect[$];
+  prim_seen_t phy_prims_seen[$];
+  stall_t tx_stalls[$];
+  bit phy_tx_random = 1'b0;
+  int tx_stall_left = 0;
+  bit tx_in_frame = 1'b0;
+  int tx_position = 0;
+  tx_expect_t tx_current;
+  longint tx_first_index = 0;
+  int tx_frames_out = 0;
+  bit tx_prev_valid = 1'b0;
+  bit tx_prev_ready = 1'b0;
+  logic [129:0] tx_prev_packet = '0;
+  bit tx_measure = 1'b0;
+  int tx_frame_cycles_max = 0;
+  bit tx_latency_measure = 1'b0;
+  int tx_latency_max = 0;
+  longint tx_present_index = 0;
+  longint xb_accept_index [int];
+  longint tx_first_seen [int];
+  longint tx_last_seen [int];
+
+  always @(posedge clk) begin
+    logic [129:0] packet;
+    logic [129:0] want;
+    bit ready_next;
+    int frames;
+    int row_count;
+    if (!rst_n) begin
+      tx_prev_valid <= 1'b0;
+      tx_in_frame = 1'b0;
+    end else begin
+      packet = {phy_tx_type, phy_tx_data};
+      if (tx_prev_valid && !tx_prev_ready && (!phy_tx_valid || packet != tx_prev_packet))
+        fail("phy_tx packet changed or withdrawn before it was taken");
+      if (phy_tx_valid && phy_tx_type == TYPE_FIRST && !(tx_prev_valid && !tx_prev_ready))
+        tx_present_index = cycle;
+      tx_prev_valid <= phy_tx_valid;
+      tx_prev_ready <= phy_tx_ready;
+      tx_prev_packet <= packet;
+
+      if (phy_tx_valid && phy_tx_ready) begin
+        case (phy_tx_type)
+          TYPE_FIRST: begin
+            if (tx_in_frame) fail("phy_tx FIRST packet inside a frame");
+            if (tx_expect.size() == 0) begin
+              fail($sformatf("phy_tx frame that was not sent, start dword %h", phy_tx_data[31:0]));
+              tx_in_frame = 1'b0;
+            end else begin
+              tx_current = tx_expect.pop_front();
+              tx_in_frame = 1'b1;
+              tx_position = 0;
+              tx_first_index = cycle;
+              tx_first_seen[tx_current.seq] = tx_present_index;
+              if (tx_current.data_frame) begin
+                if (tile_frames < 1 || tile_rows < rows_of(lib_length(tx_current.id)))
+                  fail($sformatf("phy_tx frame started with %0d frame and %0d row credits, needs 1 and %0d",
+                                 tile_frames, tile_rows, rows_of(lib_length(tx_current.id))));
+                tile_frames -= 1;
+                tile_rows -= rows_of(lib_length(tx_current.id));
+              end
+              if (tx_latency_measure && xb_accept_index.exists(tx_current.seq) &&
+                  int'(tx_present_index - xb_accept_index[tx_current.seq]) - 1 > tx_latency_max)
+                tx_latency_max = int'(tx_present_index - xb_accept_index[tx_current.seq]) - 1;
+            end
+          end
+          TYPE_FRAME: begin
+            if (!tx_in_frame) fail("phy_tx FRAME packet outside a frame");
+          end
+          TYPE_PRIM: begin
+            if (tx_in_frame) fail("phy_tx primitive inside a frame");
+            if (phy_tx_data[31:24] == PRIM_IDLE) fail("phy_tx primitive packet with IDLE in lane 0");
+            if (phy_tx_data[63:56] != PRIM_IDLE || phy_tx_data[95:88] != PRIM_IDLE || phy_tx_data[127:120] != PRIM_IDLE)
+              fail($sformatf("phy_tx primitive packet with more than lane 0 used: %h", phy_tx_data));
+            phy_prims_seen.push_back('{phy_tx_data[31:24], phy_tx_data[23:0], cycle});
+            case (phy_tx_data[31:24])
+              PRIM_OPEN_ACCEPT: begin
+                tile_open = 1'b1;
+                partner_open = 1'b1;
+                partner_frames = 0;
+                partner_rows = 0;
+                tile_frames = 0;
+                tile_rows = 0;
+                if (partner_open_frames > 0 || partner_open_rows > 0)
+                  phy_prims.push_back(credit_packet(partner_open_frames, partner_open_rows));
+              end
+              PRIM_CLOSE: begin
+                partner_close();
+                tile_closed();
+              end
+              PRIM_OPEN_REJECT: tile_closed();
+              default: ;
+            endcase
+          end
+          default: begin
+            if (tx_in_frame) fail("phy_tx credit packet inside a frame");
+            if (phy_tx_data[127:120] != 8'h80 || phy_tx_data[119:25] != '0 || phy_tx_data[15:5] != '0)
+              fail($sformatf("phy_tx extended primitive is not a well-formed CREDIT: %h", phy_tx_data));
+            frames = int'(phy_tx_data[4:0]);
+            row_count = int'(phy_tx_data[24:16]);
+            if (frames > 16 || row_count > 256) fail($sformatf("phy_tx CREDIT out of range: %0d frames, %0d rows", frames, row_count));
+            if (frames == 0 && row_count == 0) fail("phy_tx CREDIT that grants nothing");
+            if (partner_open) begin
+              partner_frames += frames;
+              partner_rows += row_count;
+              grants_received++;
+            end else if (!tile_open && cycle > tile_close_cycle + 8) begin
+              fail("phy_tx CREDIT while no connection is open");
+            end
+          end
+        endcase
+
+        if (tx_in_frame && (phy_tx_type == TYPE_FIRST || phy_tx_type == TYPE_FRAME)) begin
+          want = lib_packet(tx_current.id, tx_position);
+          if (packet != want)
+            fail($sformatf("phy_tx frame %0d (case %0d) packet %0d: got %h, expected %h",
+                           tx_current.seq, tx_current.id, tx_position, packet, want));
+          tx_position++;
+          if (tx_position == lib_phy_count(tx_current.id)) begin
+            tx_in_frame = 1'b0;
+            tx_frames_out++;
+            tx_last_seen[tx_current.seq] = cycle;
+            if (tx_measure && lib_length(tx_current.id) == 262 && int'(cycle - tx_first_index + 1) > tx_frame_cycles_max)
+              tx_frame_cycles_max = int'(cycle - tx_first_index + 1);
+            if (tx_current.data_frame && partner_regrant)
+              regrants.push_back('{cycle + partner_regrant_delay, 1, rows_of(lib_length(tx_current.id))});
+          end
+        end
+      end
+    end
+
+    // ready for the next cycle
+    if (tx_stalls.size() > 0 && tx_stalls[0].seq == tx_frames_out && tx_stalls[0].position == tx_position) begin
+      tx_stall_left = tx_stalls[0].length;
+      void'(tx_stalls.pop_front());
+    end
+    ready_next = phy_tx_random ? (($urandom % 3) != 0) : 1'b1;
+    if (tx_stall_left > 0) begin
+      ready_next = 1'b0;
+      tx_stall_left--;
+    end
+    phy_tx_ready <= ready_next;
+  end
+
+  // A grant may still leave the transmit pipeline for a few cycles after the tile shows a close.
+  task automatic tile_closed();
+    tile_open = 1'b0;
+    tile_close_cycle = cycle;
+  endtask
+
+  task automatic partner_close();
+    partner_open = 1'b0;
+    partner_frames = 0;
+    partner_rows = 0;
+    tile_frames = 0;
+    tile_rows = 0;
+    regrants.delete();
+    for (int index = phy_prims.size() - 1; index >= 0; index--)
+      if (phy_prims[index][129:128] == TYPE_XPRIM) phy_prims.delete(index);
+  endtask
+
+  // CROSSBAR SOURCE, TRANSMIT SIDE
+
+  typedef struct {
+    logic [135:0] beat;
+    int seq;
+  } xb_item_t;
+
+  xb_item_t xb_line[$];
+  int xb_seq = 0;
+  int xb_gap_mode = 0;         // 0 none, 1 random gaps between beats
+  int xb_gap_left = 0;
+  bit xb_presenting = 1'b0;
+  int xb_dropped = 0;
+
+  task automatic xb_send(input int id, input bit expect_pass = 1'b1, input bit err_override = 1'b0);
+    xb_item_t item;
+    tx_expect_t expected;
+    for (int position = 0; position < lib_xb_count(id); position++) begin
+      item.beat = lib_beat(id, position);
+      if (err_override && position == lib_xb_count(id) - 1) item.beat[135] = 1'b1;
+      item.seq = xb_seq;
+      xb_line.push_back(item);
+    end
+    if (expect_pass) begin
+      expected.id = id;
+      expected.seq = xb_seq;
+      expected.data_frame = lib_kind(id) == 0;
+      tx_expect.push_back(expected);
+    end else begin
+      xb_dropped++;
+    end
+    xb_seq++;
+  endtask
+
+  always @(posedge clk) begin
+    xb_item_t item;
+    if (reset_request) begin
+      xb_presenting = 1'b0;
+    end else if (xb_tx_valid && xb_tx_ready && rst_n) begin
+      item = xb_line.pop_front();
+      if (item.beat[133]) xb_accept_index[item.seq] = cycle;
+      xb_presenting = 1'b0;
+      if (xb_gap_mode == 1) xb_gap_left = ($urandom % 4 == 0) ? int'($urandom % 3) + 1 : 0;
+    end
+
+    if (!xb_presenting && xb_gap_left > 0) begin
+      xb_gap_left--;
+    end else if (!xb_presenting && xb_line.size() > 0 && !reset_request) begin
+      xb_presenting = 1'b1;
+    end
+    if (xb_presenting) begin
+      item = xb_line[0];
+      xb_tx_valid <= 1'b1;
+      xb_tx_data <= item.beat[127:0];
+      xb_tx_sof <= item.beat[133];
+      xb_tx_eof <= item.beat[134];
+      xb_tx_err <= item.beat[135];
+      xb_tx_dwords <= item.beat[129:128];
+    end else begin
+      xb_tx_valid <= 1'b0;
+      xb_tx_data <= {$urandom, $urandom, $urandom, $urandom};
+      xb_tx_sof <= 1'($urandom);
+      xb_tx_eof <= 1'($urandom);
+      xb_tx_err <= 1'($urandom);
+      xb_tx_dwords <= 2'($urandom);
+    end
+  end
+
+  // CONNECTION REQUESTS AND RESPONSES
+
+  typedef struct {
+    logic [1:0] kind;
+    logic [63:0] addr;
+    logic [1:0] rate;
+    logic persist;
+    logic [15:0] awt;
+    longint index;
+  } con_req_t;
+
+  con_req_t con_reqs[$];
+  bit con_ready_random = 1'b0;
+  bit con_prev_valid = 1'b0;
+  bit con_prev_ready = 1'b0;
+  logic [84:0] con_prev = '0;
+
+  always @(posedge clk) begin
+    logic [84:0] current;
+    if (!rst_n) begin
+      con_prev_valid <= 1'b0;
+    end else begin
+      current = {xb_con_req_kind, xb_con_req_addr, xb_con_req_rate, xb_con_req_persist, xb_con_req_awt};
+      if (con_prev_valid && !con_prev_ready && (!xb_con_req_valid || current != con_prev))
+        fail("xb_con_req changed or withdrawn before it was taken");
+      con_prev_valid <= xb_con_req_valid;
+      con_prev_ready <= xb_con_req_ready;
+      con_prev <= current;
+      if (xb_con_req_valid && !(con_prev_valid && !con_prev_ready)) begin
+        if (xb_con_req_kind == REQ_CLOSE || xb_con_req_kind == REQ_REJECT) tile_closed();
+        if (xb_con_req_kind == REQ_ACCEPT) tile_open = 1'b1;
+      end
+      if (xb_con_req_valid && xb_con_req_ready) begin
+        if (xb_con_req_kind != REQ_OPEN &&
+            (xb_con_req_addr != '0 || xb_con_req_rate != '0 || xb_con_req_persist || xb_con_req_awt != '0))
+          fail($sformatf("xb_con_req kind %0d with nonzero fields", xb_con_req_kind));
+        con_reqs.push_back('{xb_con_req_kind, xb_con_req_addr, xb_con_req_rate, xb_con_req_persist,
+                             xb_con_req_awt, cycle});
+      end
+    end
+    xb_con_req_ready <= con_ready_random ? ($urandom % 3 != 0) : 1'b1;
+  end
+
+  task automatic respond(input logic [2:0] kind, input logic [1:0] rate = 2'd0);
+    xb_con_rsp_valid <= 1'b1;
+    xb_con_rsp_kind <= kind;
+    xb_con_rsp_rate <= rate;
+    @(posedge clk);
+    xb_con_rsp_valid <= 1'b0;
+    xb_con_rsp_kind <= 3'($urandom);
+    xb_con_rsp_rate <= 2'($urandom);
+  endtask
+
+  task automatic expect_con_req(input logic [1:0] kind, output con_req_t request, input int limit = 200);
+    longint deadline;
+    deadline = cycle + limit;
+    while (!(con_reqs.size() != 0 || cycle >= deadline)) @(posedge clk);
+    if (con_reqs.size() == 0) begin
+      fail($sformatf("no connection request of kind %0d", kind));
+      request = '{default: '0};
+      return;
+    end
+    request = con_reqs.pop_front();
+    if (request.kind != kind) fail($sformatf("connection request of kind %0d, expected %0d", request.kind, kind));
+  endtask
+
+  task automatic expect_no_con_req(input int cycles);
+    repeat (cycles) @(posedge clk);
+    if (con_reqs.size() != 0) begin
+      fail($sformatf("unexpected connection request of kind %0d", con_reqs[0].kind));
+      con_reqs.delete();
+    end
+  endtask
+
+  task automatic expect_prim(input logic [7:0] code, input logic [23:0] parameter_value = '0, input int limit = 200);
+    prim_seen_t seen;
+    longint deadline;
+    deadline = cycle + limit;
+    while (!(phy_prims_seen.size() != 0 || cycle >= deadline)) @(posedge clk);
+    if (phy_prims_seen.size() == 0) begin
+      fail($sformatf("no primitive %h on phy_tx", code));
+      return;
+    end
+    seen = phy_prims_seen.pop_front();
+    if (seen.code != code || seen.parameter_value != parameter_value)
+      fail($sformatf("phy_tx primitive %h(%h), expected %h(%h)", seen.code, seen.parameter_value, code, parameter_value));
+  endtask
+
+  task automatic expect_no_prim(input int cycles);
+    repeat (cycles) @(posedge clk);
+    if (phy_prims_seen.size() != 0) begin
+      fail($sformatf("unexpected primitive %h on phy_tx", phy_prims_seen[0].code));
+      phy_prims_seen.delete();
+    end
+  endtask
+
+  // CONFIGURATION CHAIN
+
+  typedef struct {
+    logic [7:0] bytes [7];
+    int count;
+    bit last_ok;
+    longint index;
+  } chain_message_t;
+
+  chain_message_t chain_responses[$];
+  chain_message_t chain_forwards[$];
+  chain_message_t rsp_collect;
+  chain_message_t fwd_collect;
+  bit chain_random_idle = 1'b1;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      rsp_collect.count = 0;
+      fwd_collect.count = 0;
+    end else begin
+      if (cfg_rsp_out_valid) begin
+        if (rsp_collect.count < 7) rsp_collect.bytes[rsp_collect.count] = cfg_rsp_out_data;
+        rsp_collect.count++;
+        if (cfg_rsp_out_last) begin
+          rsp_collect.index = cycle;
+          chain_responses.push_back(rsp_collect);
+          rsp_collect.count = 0;
+        end
+      end
+      if (cfg_req_out_valid) begin
+        if (fwd_collect.count < 7) fwd_collect.bytes[fwd_collect.count] = cfg_req_out_data;
+        if (fwd_collect.count == 0) fwd_collect.index = cycle;
+        fwd_collect.count++;
+        if (cfg_req_out_last) begin
+          chain_forwards.push_back(fwd_collect);
+          fwd_collect.count = 0;
+        end
+      end
+    end
+  end
+
+  typedef struct {
+    logic [7:0] hop;
+    bit write;
+    logic [7:0] address;
+    logic [31:0] wdata;
+  } chain_job_t;
+
+  chain_job_t chain_jobs[$];
+  chain_job_t chain_current;
+  int chain_byte = 0;
+
+  // Requests go out one byte a cycle, with noise on the link between them and during reset.
+  always @(posedge clk) begin
+    logic [7:0] bytes [7];
+    if (chain_byte == 0 && chain_jobs.size() > 0 && !reset_request) begin
+      chain_current = chain_jobs.pop_front();
+      chain_byte = 1;
+    end
+    if (chain_byte > 0) begin
+      bytes = '{chain_current.hop, {chain_current.write, 7'b0}, chain_current.address, chain_current.wdata[7:0],
+                chain_current.wdata[15:8], chain_current.wdata[23:16], chain_current.wdata[31:24]};
+      cfg_req_in_valid <= 1'b1;
+      cfg_req_in_last <= (chain_byte == 7);
+      cfg_req_in_data <= bytes[chain_byte - 1];
+      chain_byte = (chain_byte == 7) ? 0 : chain_byte + 1;
+    end else begin
+      cfg_req_in_valid <= reset_request ? 1'($urandom) : 1'b0;
+      cfg_req_in_last <= chain_random_idle ? 1'($urandom) : 1'b0;
+      cfg_req_in_data <= chain_random_idle ? 8'($urandom) : 8'h00;
+    end
+  end
+
+  task automatic chain_send(input logic [7:0] hop, input bit write, input logic [7:0] address,
+                            input logic [31:0] wdata);
+    chain_jobs.push_back('{hop, write, address, wdata});
+  endtask
+
+
+  task automatic chain_wait_response(output logic [31:0] rdata, input int limit = 60);
+    chain_message_t response;
+    longint deadline;
+    rdata = '0;
+    deadline = cycle + limit + 7 * chain_jobs.size() + 7;
+    while (!(chain_responses.size() != 0 || cycle >= deadline)) @(posedge clk);
+    if (chain_responses.size() == 0) begin
+      fail("no response on cfg_rsp_out");
+      return;
+    end
+    response = chain_responses.pop_front();
+    if (response.count != 5) fail($sformatf("cfg_rsp_out response of %0d bytes", response.count));
+    if (response.bytes[0] != 8'h00) fail($sformatf("cfg_rsp_out status %h", response.bytes[0]));
+    rdata = {response.bytes[4], response.bytes[3], response.bytes[2], response.bytes[1]};
+  endtask
+
+  task automatic reg_read(input logic [7:0] address, output logic [31:0] rdata);
+    chain_send(8'd0, 1'b0, address, $urandom);
+    chain_wait_response(rdata);
+  endtask
+
+  task automatic reg_write(input logic [7:0] address, input logic [31:0] wdata);
+    logic [31:0] ignored;
+    chain_send(8'd0, 1'b1, address, wdata);
+    chain_wait_response(ignored);
+  endtask
+
+  task automatic reg_expect(input logic [7:0] address, input logic [31:0] expected,
+                            input logic [31:0] mask = 32'hFFFF_FFFF);
+    logic [31:0] rdata;
+    reg_read(address, rdata);
+    if ((rdata & mask) != (expected & mask))
+      fail($sformatf("register %h reads %h, expected %h (mask %h)", address, rdata, expected, mask));
+  endtask
+
+  // TIMER TICKS
+
+  task automatic ticks(input int count, input int spacing = 5);
+    repeat (count) begin
+      tmr_tick <= 1'b1;
+      @(posedge clk);
+      tmr_tick <= 1'b0;
+      repeat (spacing - 1) @(posedge clk);
+    end
+  endtask
+
+  // WAITS
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_rx_done(input int limit = 20000);
+    longint deadline;
+    deadline = cycle + limit;
+    while (!((phy_idle() && rx_expect.size() == 0) || cycle >= deadline)) @(posedge clk);
+    if (!(phy_idle() && rx_expect.size() == 0)) fail($sformatf("receive path stuck: %0d requests, %0d frames expected on xb_rx",
+                                       phy_requests.size(), rx_expect.size()));
+  endtask
+
+  task automatic wait_tx_done(input int limit = 20000);
+    longint deadline;
+    deadline = cycle + limit;
+    while (!((xb_line.size() == 0 && tx_expect.size() == 0 && !tx_in_frame) || cycle >= deadline)) @(posedge clk);
+    if (!(xb_line.size() == 0 && tx_expect.size() == 0 && !tx_in_frame)) fail($sformatf("transmit path stuck: %0d beats queued, %0d frames expected on phy_tx",
+                                       xb_line.size(), tx_expect.size()));
+  endtask
+
+  task automatic wait_full_grant(input int limit = 400);
+    longint deadline;
+    deadline = cycle + limit;
+    while (!((partner_frames + rx_held_frames == desc_depth && partner_rows + rx_held_rows == 256) || cycle >= deadline)) @(posedge clk);
+    if (!(partner_frames + rx_held_frames == desc_depth && partner_rows + rx_held_rows == 256))
+      fail($sformatf("receive room not all granted: %0d frames and %0d rows granted, %0d and %0d held",
+                     partner_frames, partner_rows, rx_held_frames, rx_held_rows));
+  endtask
+
+  // RESET AND SET-UP
+
+  task automatic clear_bench();
+    phy_requests.delete();
+    phy_prims.delete();
+    phy_line.delete();
+    rx_expect.delete();
+    tx_expect.delete();
+    xb_line.delete();
+    con_reqs.delete();
+    phy_prims_seen.delete();
+    chain_responses.delete();
+    chain_forwards.delete();
+    rx_stalls.delete();
+    tx_stalls.delete();
+    regrants.delete();
+    rx_beats.delete();
+    partner_open = 1'b0;
+    tile_open = 1'b0;
+    tile_close_cycle = cycle;
+    partner_frames = 0;
+    partner_rows = 0;
+    rx_held_frames = 0;
+    rx_held_rows = 0;
+    tile_frames = 0;
+    tile_rows = 0;
+    rx_frames_out = 0;
+    tx_frames_out = 0;
+    tx_in_frame = 1'b0;
+    rx_stall_left = 0;
+    tx_stall_left = 0;
+  endtask
+
+  task automatic check_quiet_outputs();
+    if (phy_tx_valid || xb_rx_valid || xb_con_req_valid || cfg_rsp_out_valid || cfg_req_out_valid || xb_tx_ready)
+      fail($sformatf("port active in reset: phy_tx_valid %b xb_rx_valid %b xb_con_req_valid %b cfg_rsp_out_valid %b cfg_req_out_valid %b xb_tx_ready %b",
+                     phy_tx_valid, xb_rx_valid, xb_con_req_valid, cfg_rsp_out_valid, cfg_req_out_valid, xb_tx_ready));
+  endtask
+
+  // Inputs toggle during reset, and every port must stay idle from the second edge on.
+  task automatic reset_hold(input int cycles);
+    @(negedge clk);
+    reset_request = 1'b1;
+    repeat (2) @(posedge clk);
+    clear_bench();
+    for (int count = 0; count < cycles; count++) begin
+      @(posedge clk);
+      check_quiet_outputs();
+      cfg_rsp_in_valid <= 1'($urandom);
+      cfg_rsp_in_last <= 1'($urandom);
+      cfg_rsp_in_data <= 8'($urandom);
+      xb_con_rsp_valid <= 1'($urandom);
+      xb_con_rsp_kind <= 3'($urandom);
+      xb_con_rsp_rate <= 2'($urandom);
+      tmr_tick <= 1'($urandom);
+      force_phy_noise = 1'b1;
+    end
+  endtask
+
+  // Returns at the edge that ends the reset, so a drive from the caller is in the first cycle.
+  task automatic reset_release();
+    @(negedge clk);
+    force_phy_noise = 1'b0;
+    reset_request = 1'b0;
+    cfg_rsp_in_valid <= 1'b0;
+    xb_con_rsp_valid <= 1'b0;
+    tmr_tick <= 1'b0;
+    @(posedge clk);
+  endtask
+
+  task automatic apply_reset(input int cycles);
+    reset_hold(cycles);
+    reset_release();
+  endtask
+
+  always @(posedge clk) begin
+    if (force_phy_noise && phy_line.size() == 0) begin
+      phy_rx_valid <= 1'($urandom);
+      phy_rx_type <= 2'($urandom);
+      phy_rx_data <= {$urandom, $urandom, $urandom, $urandom};
+    end
+  end
+
+  task automatic start_up();
+    logic [31:0] capability;
+    apply_reset(6);
+    @(posedge clk);
+    reg_read(REG_CAPABILITY, capability);
+    desc_depth = int'(capability[4:0]);
+    if (desc_depth < 4 || desc_depth > 16 || capability[16:8] != 9'd256)
+      fail($sformatf("CAPABILITY reads %h", capability));
+  endtask
+
+  // The phy opens: its address frame passes to the crossbar and becomes an OPEN request.
+  task automatic open_outbound(input int address_id, input logic [1:0] rate, input bit wait_grant = 1'b1);
+    con_req_t request;
+    phy_send(address_id);
+    expect_con_req(REQ_OPEN, request);
+    if (request.addr != lib_addr(address_id) || request.rate != lib_addr_word(address_id)[1:0] ||
+        request.persist != lib_addr_word(address_id)[2] || request.awt != lib_addr_word(address_id)[31:16])
+      fail($sformatf("OPEN request fields addr %h rate %0d persist %0d awt %h do not match the address frame",
+                     request.addr, request.rate, request.persist, request.awt));
+    respond(RSP_ACCEPT, rate);
+    expect_prim(PRIM_OPEN_ACCEPT);
+    if (wait_grant) wait_full_grant();
+  endtask
+
+  // The crossbar opens toward the phy, and the partner accepts.
+  task automatic open_inbound(input int address_id, input logic [1:0] rate, input bit wait_grant = 1'b1);
+    con_req_t request;
+    respond(RSP_INBOUND, rate);
+    wait_cycles(2);
+    xb_send(address_id);
+    wait_tx_done(400);
+    phy_prim(PRIM_OPEN_ACCEPT);
+    partner_open = 1'b1;
+    partner_frames = 0;
+    partner_rows = 0;
+    tile_frames = 0;
+    tile_rows = 0;
+    if (partner_open_frames > 0 || partner_open_rows > 0)
+      phy_prims.push_back(credit_packet(partner_open_frames, partner_open_rows));
+    expect_con_req(REQ_ACCEPT, request);
+    if (wait_grant) wait_full_grant();
+  endtask
+
+  task automatic close_from_phy();
+    con_req_t request;
+    phy_prim(PRIM_CLOSE);
+    partner_close();
+    expect_con_req(REQ_CLOSE, request);
+  endtask
+
+  task automatic close_from_crossbar();
+    respond(RSP_CLOSE);
+    expect_prim(PRIM_CLOSE);
+  endtask
+
+  task automatic expect_state(input logic [1:0] state, input logic [1:0] rate = 2'd0, input bit persist = 1'b0);
+    logic [31:0] value;
+    reg_read(REG_CONN_STATE, value);
+    if (value[1:0] != state || (state == 2'd3 && (value[3:2] != rate || value[4] != persist || value[5] != (rate != 0))))
+      fail($sformatf("CONN_STATE reads %h, expected state %0d rate %0d persist %0d", value, state, rate, persist));
+  endtask
+
+  task automatic status_expect_and_clear(input logic [31:0] expected);
+    logic [31:0] value;
+    reg_read(REG_STATUS, value);
+    if (value != expected) fail($sformatf("STATUS reads %h, expected %h", value, expected));
+    reg_write(REG_STATUS, 32'hFFFF_FFFF);
+  endtask
+
+  // PORT TRACE
+
+  bit trace = 1'b0;
+
+  initial trace = $test$plusargs("trace");
+
+  always @(posedge clk) begin
+    if (trace && rst_n) begin
+      if (phy_rx_valid && phy_link_up)
+        $display("%0d phy_rx type %0d lane0 %h lane1 %h", cycle, phy_rx_type, phy_rx_data[31:0], phy_rx_data[63:32]);
+      if (phy_tx_valid && phy_tx_ready)
+        $display("%0d phy_tx type %0d lane0 %h lane1 %h", cycle, phy_tx_type, phy_tx_data[31:0], phy_tx_data[63:32]);
+      if (xb_rx_valid && xb_rx_ready && (xb_rx_sof || xb_rx_eof))
+        $display("%0d xb_rx sof %b eof %b err %b lane0 %h", cycle, xb_rx_sof, xb_rx_eof, xb_rx_err, xb_rx_data[31:0]);
+      if (xb_tx_valid && xb_tx_ready && (xb_tx_sof || xb_tx_eof))
+        $display("%0d xb_tx sof %b eof %b err %b lane0 %h", cycle, xb_tx_sof, xb_tx_eof, xb_tx_err, xb_tx_data[31:0]);
+      if (xb_con_req_valid && xb_con_req_ready)
+        $display("%0d con_req kind %0d addr %h rate %0d persist %b", cycle, xb_con_req_kind, xb_con_req_addr, xb_con_req_rate, xb_con_req_persist);
+      if (xb_con_rsp_valid)
+        $display("%0d con_rsp kind %0d rate %0d", cycle, xb_con_rsp_kind, xb_con_rsp_rate);
+      if (cfg_req_in_valid && cfg_req_in_last)
+        $display("%0d chain request ends", cycle);
+    end
+  end
+
+  // RUN: WORKLOAD
+
+  // Latency runs from port register to port register. A first beat presented at the input in
+  // cycle t (for xb_tx, taken in cycle t) is in the port register in cycle t+1, and a latency
+  // of n shows it at the output in cycle t+1+n, the first cycle it is presented there.
+  task automatic run_workload();
+    int frames_each_way = 24;
+    logic [31:0] value;
+    start_up();
+    $display("FIGURE desc_depth %0d", desc_depth);
+    partner_open_frames = 8;
+    partner_open_rows = 256;
+    partner_regrant_delay = 8;
+    open_outbound(F_ADDR_R0, 2'd0);
+    wait_cycles(40);
+
+    // isolated frames for latency
+    rx_latency_measure = 1'b1;
+    tx_latency_measure = 1'b1;
+    phy_send(F_MAX0);
+    wait_rx_done();
+    wait_cycles(60);
+    xb_send(F_MAX1);
+    wait_tx_done();
+    wait_cycles(60);
+    phy_send(F_MAX2, 0, prim_packet(PRIM_IDLE, 24'h0));
+    wait_rx_done();
+    wait_cycles(60);
+    phy_send(F_MAX3, 0, credit_packet(0, 0));
+    wait_rx_done();
+    wait_cycles(60);
+    phy_send(F_SHORT6, 0, credit_packet(1, 2));
+    wait_rx_done();
+    wait_cycles(60);
+    rx_latency_measure = 1'b0;
+    tx_latency_measure = 1'b0;
+
+    // sustained both ways
+    rx_measure = 1'b1;
+    tx_measure = 1'b1;
+    phy_credit_waits = 0;
+    for (int index = 0; index < frames_each_way; index++) begin
+      phy_send(F_MAX0 + index % 8);
+      xb_send(F_MAX0 + (index + 3) % 8);
+    end
+    wait_rx_done();
+    wait_tx_done();
+    rx_measure = 1'b0;
+    tx_measure = 1'b0;
+    if (phy_credit_waits != 0)
+      fail($sformatf("phy partner waited %0d cycles for receive credit in the sustained run", phy_credit_waits));
+
+    wait_cycles(40);
+    wait_full_grant();
+    reg_expect(REG_RX_FRAMES, 32'(rx_frames_out));
+    reg_expect(REG_TX_FRAMES, 32'(tx_frames_out));
+    reg_expect(REG_CRC_ERRORS, 32'd0);
+    reg_expect(REG_STATUS, 32'd0);
+    reg_read(REG_CONN_STATE, value);
+    if (value[5:0] != 6'b000011) fail($sformatf("CONN_STATE reads %h in the workload", value));
+
+    $display("FIGURE frame_cycles %0d", rx_frame_cycles_max > tx_frame_cycles_max ? rx_frame_cycles_max : tx_frame_cycles_max);
+    $display("FIGURE rx_latency_cycles %0d", rx_latency_max);
+    $display("FIGURE tx_latency_cycles %0d", tx_latency_max);
+    if (rx_frame_cycles_max != 66 || tx_frame_cycles_max != 66)
+      fail($sformatf("maximum-size frames took %0d cycles on xb_rx and %0d on phy_tx", rx_frame_cycles_max, tx_frame_cycles_max));
+    close_from_crossbar();
+  endtask
+
+  // RUN: RATE MATCHED
+
+  // Burst length: frames that start back to back at line rate from the first.
+  function automatic int burst_length(int first);
+    int count;
+    count = 1;
+    for (int index = first + 1; index < phy_frame_starts.size(); index++) begin
+      if (phy_frame_starts[index] != phy_frame_ends[index - 1] + 1) break;
+      count++;
+    end
+    return count;
+  endfunction
+
+  task automatic run_ratematch();
+    int first;
+    int full_frames;
+    int short_frames;
+    start_up();
+    open_outbound(F_ADDR_R2, 2'd2);
+    expect_state(2'd3, 2'd2, 1'b0);
+    rx_ready_mode = RX_READY_QUARTER;
+
+    // full-size burst
+    phy_frame_starts.delete();
+    phy_frame_ends.delete();
+    first = 0;
+    for (int index = 0; index < 6; index++) phy_send(F_MAX0 + index);
+    wait_rx_done(40000);
+    full_frames = burst_length(first);
+    for (int seq = 1; seq <= 6; seq++)
+      if (rx_sof_seen.exists(seq) && rx_sof_seen[seq] <= phy_last_index[seq])
+        fail($sformatf("rate-matched frame %0d left on xb_rx count_before its last packet arrived", seq));
+    wait_cycles(20);
+    wait_full_grant(2000);
+
+    // two-packet burst
+    phy_frame_starts.delete();
+    phy_frame_ends.delete();
+    for (int index = 0; index < 3 * desc_depth + 6; index++) phy_send(F_SHORT6);
+    wait_rx_done(40000);
+    short_frames = burst_length(0);
+    wait_full_grant(2000);
+    $display("FIGURE burst_full_frames %0d", full_frames);
+    $display("FIGURE burst_short_frames %0d", short_frames);
+
+    // transmit on the rate-matched connection, crossbar side slow
+    rx_ready_mode = RX_READY_ALWAYS;
+    xb_gap_mode = 1;
+    tx_measure = 1'b1;
+    for (int index = 0; index < 4; index++) xb_send(F_MAX4 + index);
+    xb_send(F_SHORT3);
+    xb_send(F_SHORT4);
+    wait_tx_done(40000);
+    tx_measure = 1'b0;
+    if (tx_frame_cycles_max != 66) fail($sformatf("stored maximum-size frame took %0d cycles on phy_tx", tx_frame_cycles_max));
+    xb_gap_mode = 0;
+    reg_expect(REG_STATUS, 32'd0);
+    close_from_phy();
+    expect_state(2'd0);
+  endtask
+
+  // RUN: RECEIVE STALLS
+
+  task automatic run_rx_stalls();
+    int frame;
+    logic [31:0] value;
+    start_up();
+    open_outbound(F_ADDR_R0, 2'd0);
+    frame = rx_frames_out;
+    for (int length = 1; length <= 10; length++) begin
+      for (int position = 0; position < 66; position++) begin
+        rx_stalls.push_back('{frame, position, length});
+        phy_send(F_MAX0 + frame % 8);
+        frame++;
+      end
+    end
+    wait_rx_done(400000);
+    reg_read(REG_STATUS, value);
+    if (!value[3]) fail("STATUS.spill not set after 10-cycle stalls");
+    if (value & ~ST_SPILL) fail($sformatf("STATUS reads %h after stalls", value));
+    wait_full_grant(2000);
+
+    // back to full rate after the drain
+    rx_measure = 1'b1;
+    rx_frame_cycles_max = 0;
+    for (int index = 0; index < 8; index++) phy_send(F_MAX0 + index);
+    wait_rx_done();
+    rx_measure = 1'b0;
+    if (rx_frame_cycles_max != 66) fail($sformatf("after the drain, frames took %0d cycles on xb_rx", rx_frame_cycles_max));
+    reg_expect(REG_RX_FRAMES, 32'(rx_frames_out));
+  endtask
+
+  // RUN: TRANSMIT STALLS
+
+  task automatic run_tx_stalls();
+    int frame;
+    start_up();
+    partner_open_frames = 4;
+    partner_open_rows = 256;
+    partner_regrant_delay = 3;
+    open_outbound(F_ADDR_R0, 2'd0);
+    frame = tx_frames_out;
+    for (int length = 1; length <= 10; length++) begin
+      for (int position = 0; position < 66; position += 5) begin
+        tx_stalls.push_back('{frame, position, length});
+        xb_send(F_MAX0 + frame % 8);
+        frame++;
+      end
+    end
+    wait_tx_done(200000);
+
+    // gaps on both sides and short frames
+    xb_gap_mode = 1;
+    phy_tx_random = 1'b1;
+    for (int index = 0; index < 40; index++) xb_send(index % 2 ? F_SHORT1 + index % 12 : F_MAX0 + index % 8);
+    wait_tx_done(100000);
+    xb_gap_mode = 0;
+    phy_tx_random = 1'b0;
+
+    // receive runs alongside
+    rx_ready_mode = RX_READY_RANDOM;
+    for (int index = 0; index < 12; index++) begin
+      xb_send(F_MAX0 + index % 8);
+      phy_send(F_SHORT1 + index);
+    end
+    wait_tx_done(100000);
+    wait_rx_done(100000);
+    rx_ready_mode = RX_READY_ALWAYS;
+    reg_expect(REG_TX_FRAMES, 32'(tx_frames_out));
+    reg_expect(REG_STATUS, 32'd0, ~ST_SPILL);
+  endtask
+
+  // RUN: CONNECTIONS
+
+  task automatic run_connections();
+    con_req_t request;
+    logic [31:0] value;
+    start_up();
+    con_ready_random = 1'b1;
+
+    // reject
+    phy_send(F_ADDR_R0);
+    expect_con_req(REQ_OPEN, request);
+    expect_state(2'd1);
+    respond(RSP_REJECT);
+    expect_prim(PRIM_OPEN_REJECT, 24'd0);
+    expect_state(2'd0);
+    status_expect_and_clear(ST_OPEN_REJECTED);
+
+    // open and close from either side, more than three times, room left unused
+    for (int round = 0; round < 5; round++) begin
+      open_outbound(round % 2 ? F_ADDR_R1 : F_ADDR_R0, round % 2 ? 2'd1 : 2'd0);
+      expect_state(2'd3, round % 2 ? 2'd1 : 2'd0, 1'b0);
+      if (round == 2) begin
+        phy_send(F_SHORT6);
+        wait_rx_done();
+      end
+      if (round % 2) close_from_phy();
+      else close_from_crossbar();
+      expect_state(2'd0);
+      expect_no_con_req(10);
+    end
+    status_expect_and_clear(32'd0);
+
+    // full-rate transfer on the next connection
+    open_outbound(F_ADDR_R0, 2'd0);
+    rx_measure = 1'b1;
+    tx_measure = 1'b1;
+    rx_frame_cycles_max = 0;
+    tx_frame_cycles_max = 0;
+    for (int index = 0; index < 6; index++) begin
+      phy_send(F_MAX0 + index);
+      xb_send(F_MAX2 + index);
+    end
+    wait_rx_done();
+    wait_tx_done();
+    rx_measure = 1'b0;
+    tx_measure = 1'b0;
+    if (rx_frame_cycles_max != 66 || tx_frame_cycles_max != 66)
+      fail($sformatf("after five connections, frames took %0d cycles on xb_rx and %0d on phy_tx", rx_frame_cycles_max, tx_frame_cycles_max));
+    close_from_phy();
+
+    // inbound, persistent, idle close at a written limit
+    open_inbound(F_ADDR_R0P, 2'd0);
+    expect_state(2'd3, 2'd0, 1'b1);
+    reg_write(REG_IDLE_LIMIT, 32'd5);
+    ticks(4);
+    phy_send(F_SHORT2);
+    wait_rx_done();
+    ticks(4);
+    xb_send(F_SHORT3);
+    wait_tx_done();
+    ticks(4);
+    expect_no_prim(20);
+    expect_state(2'd3, 2'd0, 1'b1);
+    ticks(1);
+    expect_prim(PRIM_CLOSE, 24'd0, 40);
+    partner_close();
+    expect_con_req(REQ_CLOSE, request);
+    expect_state(2'd0);
+
+    // reset value of the limit, and a limit of zero
+    reg_write(REG_IDLE_LIMIT, 32'd100);
+    open_outbound(F_ADDR_R0P, 2'd0);
+    ticks(99, 2);
+    expect_no_prim(20);
+    ticks(1);
+    expect_prim(PRIM_CLOSE, 24'd0, 40);
+    partner_close();
+    expect_con_req(REQ_CLOSE, request);
+    reg_write(REG_IDLE_LIMIT, 32'd0);
+    open_outbound(F_ADDR_R0P, 2'd0);
+    ticks(150, 2);
+    expect_no_prim(20);
+    expect_no_con_req(1);
+    expect_state(2'd3, 2'd0, 1'b1);
+    reg_write(REG_IDLE_LIMIT, 32'd3);
+    ticks(3);
+    expect_prim(PRIM_CLOSE, 24'd0, 40);
+    partner_close();
+    expect_con_req(REQ_CLOSE, request);
+
+    // a connection that is not persistent ignores the timer
+    open_outbound(F_ADDR_R0, 2'd0);
+    ticks(10);
+    expect_no_prim(20);
+    expect_state(2'd3, 2'd0, 1'b0);
+    close_from_crossbar();
+
+    // inbound rejected by the phy
+    respond(RSP_INBOUND, 2'd1);
+    wait_cycles(2);
+    expect_state(2'd2);
+    xb_send(F_ADDR_R1);
+    wait_tx_done(400);
+    phy_prim(PRIM_OPEN_REJECT, 24'd0);
+    expect_con_req(REQ_REJECT, request);
+    expect_state(2'd0);
+
+    // open collision: the inbound connection wins
+    phy_send(F_ADDR_R0);
+    expect_con_req(REQ_OPEN, request);
+    respond(RSP_INBOUND, 2'd2);
+    expect_prim(PRIM_OPEN_REJECT, 24'd1);
+    expect_state(2'd2);
+    xb_send(F_ADDR_R2P);
+    wait_tx_done(400);
+    phy_prim(PRIM_OPEN_ACCEPT);
+    partner_open = 1'b1;
+    expect_con_req(REQ_ACCEPT, request);
+    wait_full_grant();
+    expect_state(2'd3, 2'd2, 1'b1);
+
+    // link down closes, and the phy is ignored while it is down
+    phy_link_up <= 1'b0;
+    partner_close();
+    expect_con_req(REQ_CLOSE, request);
+    expect_state(2'd0);
+    force_phy_noise = 1'b1;
+    wait_cycles(30);
+    force_phy_noise = 1'b0;
+    phy_link_up <= 1'b1;
+    expect_no_con_req(20);
+    if (rx_frames_out != 0 && rx_expect.size() != 0) fail("frames left over after link down");
+    status_expect_and_clear(32'd0);
+
+    // unexpected responses and frames
+    respond(3'd5);
+    wait_cycles(10);
+    status_expect_and_clear(ST_UNEXPECTED);
+    xb_send(F_SHORT5, 1'b0);
+    wait_cycles(40);
+    if (xb_line.size() != 0) fail("xb_tx frame in CLOSED was not taken");
+    expect_no_prim(10);
+    status_expect_and_clear(ST_UNEXPECTED);
+    phy_prim(PRIM_OPEN_ACCEPT);
+    wait_cycles(20);
+    expect_no_con_req(1);
+    status_expect_and_clear(ST_UNEXPECTED);
+    phy_send(F_ADDR_R0);
+    expect_con_req(REQ_OPEN, request);
+    respond(RSP_CLOSE);
+    wait_cycles(10);
+    expect_state(2'd1);
+    respond(RSP_ACCEPT, 2'd0);
+    expect_prim(PRIM_OPEN_ACCEPT);
+    wait_full_grant();
+    status_expect_and_clear(32'd0);
+    close_from_phy();
+    con_ready_random = 1'b0;
+  endtask
+
+  // RUN: ERRORS
+
+  task automatic run_errors();
+    con_req_t request;
+    logic [31:0] value;
+    start_up();
+
+    // outside OPEN a data frame is dropped without status, an errored address frame passes
+    phy_send(F_SHORT4, -1, '0, 1'b0, 1'b1);
+    phy_prims.push_back(credit_packet(3, 30));
+    wait_rx_done();
+    wait_cycles(20);
+    reg_expect(REG_CONN_STATE, 32'd0);
+    phy_send(F_RXBAD_ADDR);
+    wait_rx_done();
+    expect_no_con_req(30);
+    status_expect_and_clear(ST_CRC_ERROR);
+
+    // receive CRC errors on an open connection
+    open_outbound(F_ADDR_R0, 2'd0);
+    phy_send(F_RXBAD_MAX);
+    phy_send(F_MAX1);
+    phy_send(F_RXBAD_CRC5);
+    phy_send(F_RXBAD_DATA7);
+    phy_send(F_SHORT7);
+    wait_rx_done();
+    reg_expect(REG_CRC_ERRORS, 32'd4);
+    status_expect_and_clear(ST_CRC_ERROR);
+
+    // crossbar error marks give a CRC error at the phy
+    xb_send(F_TXERR_MAX);
+    xb_send(F_MAX2);
+    xb_send(F_TXERR7);
+    xb_send(F_SHORT1);
+    wait_tx_done();
+
+    // primitives and gaps inside a frame
+    rx_latency_measure = 1'b1;
+    phy_send(F_MAX4, 0, prim_packet(PRIM_IDLE, 24'h0));
+    phy_send(F_MAX5, 1, credit_packet(1, 66));
+    phy_send(F_SHORT9, 0, '0, 1'b1);
+    phy_send(F_SHORT7, 0, prim_packet(PRIM_IDLE, 24'h123456));
+    phy_send(F_SHORT3, 0, prim_packet(PRIM_IDLE, 24'h0));
+    phy_send(F_SHORT11, 1, '0, 1'b1);
+    wait_rx_done();
+    rx_latency_measure = 1'b0;
+    if (rx_latency_max > 8) fail($sformatf("receive latency of %0d cycles with a primitive inside the frame", rx_latency_max));
+    reg_expect(REG_STATUS, 32'd0);
+
+    // malformed line sequences
+    rx_tolerate_errored = 1'b1;
+    phy_send(F_MAL_L0);
+    wait_rx_done();
+    wait_cycles(20);
+    status_expect_and_clear(ST_MALFORMED);
+    phy_send(F_MAL_L263);
+    wait_rx_done();
+    wait_cycles(20);
+    status_expect_and_clear(ST_MALFORMED);
+    phy_send(F_MAL_KIND2);
+    wait_rx_done();
+    wait_cycles(20);
+    status_expect_and_clear(ST_MALFORMED);
+    phy_send(F_MAL_LONE);
+    wait_rx_done();
+    wait_cycles(20);
+    status_expect_and_clear(ST_MALFORMED);
+    phy_send(F_MAL_CUT);
+    wait_rx_done();
+    wait_cycles(30);
+    reg_read(REG_STATUS, value);
+    if (!value[1] || (value & ~(ST_MALFORMED | ST_CRC_ERROR)) != 0)
+      fail($sformatf("STATUS reads %h after a FIRST packet inside a frame", value));
+    reg_write(REG_STATUS, 32'hFFFF_FFFF);
+    expect_no_con_req(1);
+    rx_tolerate_errored = 1'b0;
+    wait_full_grant();
+    for (int index = 0; index < 3; index++) phy_send(F_MAX0 + index);
+    wait_rx_done();
+
+    // malformed primitives
+    phy_prims.push_back({TYPE_PRIM, 32'h0, 32'h0, 32'h0, 32'h55000000});
+    wait_cycles(20);
+    status_expect_and_clear(ST_MALFORMED);
+    phy_prims.push_back({TYPE_PRIM, 32'h0, 32'h0, 32'h66000000, 32'h0});
+    wait_cycles(20);
+    status_expect_and_clear(ST_MALFORMED);
+    phy_prims.push_back({TYPE_XPRIM, 8'h81, 120'h10001});
+    wait_cycles(20);
+    status_expect_and_clear(ST_MALFORMED);
+    expect_state(2'd3);
+
+    // a data frame beyond the granted room is dropped while the crossbar holds the others
+    wait_full_grant();
+    rx_ready_mode = RX_READY_LOW;
+    for (int index = 0; index < 3; index++) phy_send(F_MAX0 + index);
+    phy_send(F_MAX3, -1, '0, 1'b0, 1'b1);
+    phy_send(F_SHORT2);
+    wait_cycles(400);
+    rx_ready_mode = RX_READY_ALWAYS;
+    wait_rx_done();
+    reg_read(REG_STATUS, value);
+    if ((value & ~ST_SPILL) != ST_OVERRUN) fail($sformatf("STATUS reads %h after frames beyond the room", value));
+    reg_write(REG_STATUS, 32'hFFFF_FFFF);
+    wait_full_grant();
+
+    // a second non-IDLE lane is malformed, the first still acts
+    phy_prims.push_back({TYPE_PRIM, 32'h0, 32'h0, 8'h04, 24'h0, 8'h03, 24'h0});
+    partner_close();
+    expect_con_req(REQ_CLOSE, request);
+    status_expect_and_clear(ST_MALFORMED);
+    expect_state(2'd0);
+  endtask
+
+  // RUN: CONFIGURATION
+
+  task automatic run_config();
+    logic [31:0] value;
+    logic [31:0] count_before;
+    chain_message_t forward;
+    bit read_new [int];
+    bit write_left [int];
+
+    // read in the first cycle after reset
+    reset_hold(5);
+    chain_send(8'd0, 1'b0, REG_TILE_ID, 32'h0);
+    reset_release();
+    chain_wait_response(value);
+    if (value != 32'h4C54_0A00) fail($sformatf("first read after reset gives %h", value));
+    if (chain_forwards.size() != 0) fail("chain request forwarded during or after reset");
+    reg_read(REG_CAPABILITY, value);
+    desc_depth = int'(value[4:0]);
+
+    // register file
+    for (int index = 0; index < REGISTER_ACCESSES; index++) begin
+      if (access_mem[index][104]) reg_write(access_mem[index][103:96], access_mem[index][95:64]);
+      else reg_expect(access_mem[index][103:96], access_mem[index][63:32], access_mem[index][31:0]);
+    end
+
+    // requests for tiles further out
+    for (int hop = 1; hop < 5; hop++) begin
+      chain_send(8'(hop), hop % 2, 8'(4 * hop), 32'hA5C3_0F00 + hop);
+      wait_cycles(20);
+      if (chain_forwards.size() != 1 || chain_responses.size() != 0) begin
+        fail($sformatf("hop %0d request: %0d forwarded, %0d answered", hop, chain_forwards.size(), chain_responses.size()));
+      end else begin
+        forward = chain_forwards.pop_front();
+        if (forward.count != 7 || forward.bytes[0] != 8'(hop - 1) || forward.bytes[1] != {1'(hop % 2), 7'b0} ||
+            forward.bytes[2] != 8'(4 * hop) || {forward.bytes[6], forward.bytes[5], forward.bytes[4], forward.bytes[3]} != 32'hA5C3_0F00 + hop)
+          fail($sformatf("hop %0d request forwarded wrongly", hop));
+      end
+      chain_forwards.delete();
+      chain_responses.delete();
+    end
+    reg_expect(REG_IDLE_LIMIT, 32'd100);
+
+    // responses from further out pass through
+    for (int round = 0; round < 3; round++) begin
+      for (int index = 0; index < 5; index++) begin
+        cfg_rsp_in_valid <= 1'b1;
+        cfg_rsp_in_last <= (index == 4);
+        cfg_rsp_in_data <= index == 0 ? 8'h00 : 8'(8'h30 * round + index);
+        @(posedge clk);
+      end
+      cfg_rsp_in_valid <= 1'b0;
+      cfg_rsp_in_last <= 1'($urandom);
+      cfg_rsp_in_data <= 8'($urandom);
+      chain_wait_response(value);
+      if (value != {8'(8'h30 * round + 4), 8'(8'h30 * round + 3), 8'(8'h30 * round + 2), 8'(8'h30 * round + 1)})
+        fail($sformatf("forwarded response carries %h", value));
+    end
+
+    // STATUS clear against an event in the same cycle. The cycle in which CRC_ERRORS counts
+    // stands for the cycle of the crc_error event, and a read and a write reach the register
+    // bank at the same point after their last byte.
+    for (int offset = 0; offset < 24; offset++) begin
+      reg_read(REG_CRC_ERRORS, count_before);
+      fork
+        begin
+          wait_cycles(offset);
+          phy_send(F_RXBAD_ADDR);
+        end
+        begin
+          wait_cycles(12);
+          reg_read(REG_CRC_ERRORS, value);
+        end
+      join
+      read_new[offset] = (value != count_before);
+      wait_rx_done();
+      wait_cycles(10);
+      reg_write(REG_STATUS, 32'hFFFF_FFFF);
+      fork
+        begin
+          wait_cycles(offset);
+          phy_send(F_RXBAD_ADDR);
+        end
+        begin
+          wait_cycles(12);
+          reg_write(REG_STATUS, ST_CRC_ERROR);
+        end
+      join
+      wait_rx_done();
+      wait_cycles(10);
+      reg_read(REG_STATUS, value);
+      write_left[offset] = value[0];
+      if (read_new[offset] == write_left[offset])
+        fail($sformatf("event offset %0d: the counter read saw it %0b, the STATUS bit stayed %0b", offset,
+                       read_new[offset], write_left[offset]));
+      reg_write(REG_STATUS, 32'hFFFF_FFFF);
+    end
+    if (!read_new[0] || read_new[23]) fail("the event sweep did not cross the access cycle");
+    reg_expect(REG_CRC_ERRORS, 32'd48);
+    expect_no_con_req(1);
+
+    // reserved bit and unmapped writes
+    reg_write(REG_STATUS, 32'hFFFF_FFFF);
+    reg_expect(REG_STATUS, 32'd0);
+  endtask
+
+  // RUN: RESET
+
+  task automatic run_reset();
+    con_req_t request;
+    logic [31:0] value;
+    start_up();
+    open_outbound(F_ADDR_R0, 2'd0);
+    reg_write(REG_IDLE_LIMIT, 32'd7);
+    for (int index = 0; index < 10; index++) begin
+      phy_send(F_MAX0 + index % 8);
+      xb_send(F_MAX0 + (index + 5) % 8);
+    end
+    wait_cycles(250);
+
+    // reset in mid-traffic, then a chain read, a phy frame and a crossbar beat in the first cycle after
+    reset_hold(4);
+    phy_send(F_ADDR_R0);
+    xb_send(F_SHORT5, 1'b0);
+    chain_send(8'd0, 1'b0, REG_IDLE_LIMIT, 32'h0);
+    reset_release();
+    chain_wait_response(value);
+    if (value != 32'd100) fail($sformatf("IDLE_LIMIT reads %h in the first access after reset", value));
+    expect_con_req(REQ_OPEN, request);
+    expect_state(2'd1);
+    wait_rx_done();
+    wait_tx_done(200);
+    reg_expect(REG_IDLE_LIMIT, 32'd100);
+    reg_expect(REG_RX_FRAMES, 32'd1);
+    reg_expect(REG_TX_FRAMES, 32'd0);
+    reg_expect(REG_CRC_ERRORS, 32'd0);
+    status_expect_and_clear(ST_UNEXPECTED);
+    respond(RSP_ACCEPT, 2'd0);
+    expect_prim(PRIM_OPEN_ACCEPT);
+    wait_full_grant();
+    for (int index = 0; index < 6; index++) begin
+      phy_send(F_MAX0 + index);
+      xb_send(F_MAX1 + index);
+    end
+    wait_rx_done();
+    wait_tx_done();
+
+    // reset while stalled and spilled, then a frame in the first cycle after
+    rx_ready_mode = RX_READY_LOW;
+    for (int index = 0; index < 3; index++) phy_send(F_MAX0 + index);
+    wait_cycles(150);
+    rx_ready_mode = RX_READY_ALWAYS;
+    reset_hold(3);
+    phy_send(F_ADDR_R1);
+    reset_release();
+    expect_con_req(REQ_OPEN, request);
+    wait_rx_done();
+    respond(RSP_ACCEPT, 2'd1);
+    expect_prim(PRIM_OPEN_ACCEPT);
+    wait_full_grant();
+    for (int index = 0; index < 4; index++) phy_send(F_MAX4 + index);
+    wait_rx_done(20000);
+    reg_expect(REG_STATUS, 32'd0);
+    close_from_phy();
+  endtask
+
+  // RUN: CREDITS
+
+  task automatic run_credits();
+    logic [31:0] value;
+    start_up();
+
+    // the tile waits for credit and starts on the grant
+    partner_open_frames = 0;
+    partner_open_rows = 0;
+    partner_regrant = 1'b0;
+    open_outbound(F_ADDR_R0, 2'd0);
+    xb_send(F_MAX0);
+    wait_cycles(100);
+    if (tx_frames_out != 0) fail("frame sent count_before any credit");
+    phy_prims.push_back(credit_packet(1, 65));
+    wait_cycles(100);
+    if (tx_frames_out != 0) fail("frame sent with one row too few");
+    phy_prims.push_back(credit_packet(0, 1));
+    wait_tx_done(300);
+
+    // grants at every offset from a frame start
+    for (int offset = 0; offset < 16; offset++) begin
+      phy_prims.push_back(credit_packet(1, 2));
+      wait_cycles(30);
+      xb_send(F_SHORT6);
+      xb_send(F_SHORT5);
+      wait_cycles(offset);
+      phy_prims.push_back(credit_packet(1, 2));
+      wait_tx_done(400);
+      reg_read(REG_CONN_STATE, value);
+      if (value[13:8] != 6'd0 || value[25:16] != 10'd0)
+        fail($sformatf("CONN_STATE shows %0d frame and %0d row credits after offset %0d", value[13:8], value[25:16], offset));
+    end
+
+    // receive room returned at every offset from a grant
+    for (int offset = 0; offset < 20; offset++) begin
+      rx_stalls.push_back('{rx_frames_out + 1, 1, offset});
+      phy_send(F_SHORT6);
+      phy_send(F_SHORT7);
+      wait_rx_done();
+      wait_full_grant();
+    end
+
+    // saturation and void on close
+    repeat (5) phy_prims.push_back(credit_packet(16, 256));
+    wait_cycles(30);
+    reg_read(REG_CONN_STATE, value);
+    if (value[13:8] != 6'd63 || value[25:16] != 10'd1023)
+      fail($sformatf("CONN_STATE shows %0d frame and %0d row credits, expected 63 and 1023", value[13:8], value[25:16]));
+    close_from_crossbar();
+    partner_close();
+    reg_read(REG_CONN_STATE, value);
+    if (value != 32'd0) fail($sformatf("CONN_STATE reads %h after close", value));
+    open_outbound(F_ADDR_R0, 2'd0);
+    reg_read(REG_CONN_STATE, value);
+    if (value[25:8] != '0) fail($sformatf("credits not zero at open: %h", value));
+    partner_regrant = 1'b1;
+    partner_open_frames = 8;
+    partner_open_rows = 256;
+    close_from_phy();
+  endtask
+
+  // RUN: PROTOCOL MODEL CASES
+
+  task automatic run_protocol();
+    con_req_t request;
+    start_up();
+
+    // a CLOSE response with no connection is a crossed close
+    respond(RSP_CLOSE);
+    phy_prim(PRIM_CLOSE);
+    phy_prim(PRIM_BREAK);
+    wait_cycles(20);
+    expect_no_prim(1);
+    expect_no_con_req(1);
+    reg_expect(REG_STATUS, 32'd0);
+
+    // the phy closes first, and the crossed CLOSE response is ignored
+    open_outbound(F_ADDR_R0, 2'd0);
+    phy_prim(PRIM_CLOSE);
+    partner_close();
+    wait_cycles(8);
+    respond(RSP_CLOSE);
+    expect_con_req(REQ_CLOSE, request);
+    expect_no_con_req(30);
+    expect_no_prim(1);
+    expect_state(2'd0);
+    reg_expect(REG_STATUS, 32'd0);
+
+    // the crossbar closes first, and the crossed CLOSE from the phy is ignored
+    open_outbound(F_ADDR_R0, 2'd0);
+    respond(RSP_CLOSE);
+    wait_cycles(3);
+    phy_prim(PRIM_CLOSE);
+    expect_prim(PRIM_CLOSE);
+    expect_no_con_req(30);
+    expect_state(2'd0);
+    reg_expect(REG_STATUS, 32'd0);
+
+    // both in one cycle count as the phy's CLOSE first
+    open_outbound(F_ADDR_R0, 2'd0);
+    close_same_cycle();
+    expect_con_req(REQ_CLOSE, request);
+    expect_no_con_req(30);
+    expect_no_prim(1);
+    reg_expect(REG_STATUS, 32'd0);
+
+    // BREAK is taken as CLOSE
+    open_outbound(F_ADDR_R0, 2'd0);
+    phy_prim(PRIM_BREAK);
+    partner_close();
+    expect_con_req(REQ_CLOSE, request);
+    expect_state(2'd0);
+
+    // five requests held while the arbiter is busy: CLOSE, a losing OPEN, ACCEPT, CLOSE, OPEN
+    open_outbound(F_ADDR_R0, 2'd0);
+    con_ready_hold(1'b1);
+    phy_prim(PRIM_CLOSE);
+    partner_close();
+    wait_cycles(20);
+    phy_send(F_ADDR_R1);
+    wait_rx_done();
+    wait_cycles(10);
+    respond(RSP_INBOUND, 2'd0);
+    expect_prim(PRIM_OPEN_REJECT, 24'd1);
+    xb_send(F_ADDR_R0P);
+    wait_tx_done(400);
+    phy_prim(PRIM_OPEN_ACCEPT);
+    partner_open = 1'b1;
+    partner_frames = 0;
+    partner_rows = 0;
+    wait_full_grant();
+    phy_prim(PRIM_CLOSE);
+    partner_close();
+    wait_cycles(20);
+    phy_send(F_ADDR_R2);
+    wait_rx_done();
+    wait_cycles(20);
+    if (con_reqs.size() != 0) fail("a request passed while the arbiter held ready low");
+    con_ready_hold(1'b0);
+    expect_con_req(REQ_CLOSE, request);
+    expect_con_req(REQ_OPEN, request);
+    if (request.addr != lib_addr(F_ADDR_R1)) fail("the losing OPEN carries the wrong address");
+    expect_con_req(REQ_ACCEPT, request);
+    expect_con_req(REQ_CLOSE, request);
+    expect_con_req(REQ_OPEN, request);
+    if (request.addr != lib_addr(F_ADDR_R2)) fail("the last OPEN carries the wrong address");
+    respond(RSP_ACCEPT, 2'd2);
+    expect_prim(PRIM_OPEN_ACCEPT);
+    wait_full_grant();
+    expect_state(2'd3, 2'd2, 1'b0);
+    close_from_phy();
+
+    // link down while an OPEN is pending, then each answer
+    phy_send(F_ADDR_R0);
+    expect_con_req(REQ_OPEN, request);
+    link_down_pulse();
+    expect_no_con_req(20);
+    expect_state(2'd1);
+    rx_tolerate_any = 1'b1;
+    phy_send(F_ADDR_R1, -1, '0, 1'b0, 1'b1);
+    expect_prim(PRIM_OPEN_REJECT, 24'd0);
+    wait_cycles(20);
+    rx_tolerate_any = 1'b0;
+    expect_no_con_req(20);
+    expect_state(2'd1);
+    respond(RSP_ACCEPT, 2'd0);
+    expect_con_req(REQ_CLOSE, request);
+    expect_no_prim(20);
+    expect_state(2'd0);
+
+    phy_send(F_ADDR_R0);
+    expect_con_req(REQ_OPEN, request);
+    link_down_pulse();
+    respond(RSP_REJECT);
+    expect_no_con_req(20);
+    expect_no_prim(1);
+    expect_state(2'd0);
+
+    phy_send(F_ADDR_R0);
+    expect_con_req(REQ_OPEN, request);
+    link_down_pulse();
+    respond(RSP_INBOUND, 2'd0);
+    expect_con_req(REQ_REJECT, request);
+    xb_send(F_ADDR_R0P, 1'b0);
+    wait_cycles(40);
+    if (xb_line.size() != 0) fail("the inbound address frame after an aborted OPEN was not taken");
+    expect_no_prim(1);
+    expect_state(2'd0);
+    reg_expect(REG_STATUS, 32'd0, ~ST_UNEXPECTED);
+    reg_write(REG_STATUS, 32'hFFFF_FFFF);
+
+    // link down while an inbound connection is pending
+    respond(RSP_INBOUND, 2'd0);
+    wait_cycles(5);
+    link_down_pulse();
+    expect_con_req(REQ_REJECT, request);
+    expect_state(2'd0);
+    xb_send(F_ADDR_R0, 1'b0);
+    wait_cycles(40);
+    status_expect_and_clear(ST_UNEXPECTED);
+
+    // the phy opens while an inbound connection is pending, and loses
+    respond(RSP_INBOUND, 2'd0);
+    wait_cycles(5);
+    phy_send(F_ADDR_R1, -1, '0, 1'b0, 1'b1);
+    phy_prim(PRIM_CLOSE);
+    respond(RSP_CLOSE);
+    wait_cycles(30);
+    expect_no_con_req(1);
+    expect_state(2'd2);
+    reg_expect(REG_STATUS, 32'd0);
+    xb_send(F_ADDR_R0);
+    wait_tx_done(400);
+    phy_prim(PRIM_OPEN_ACCEPT);
+    partner_open = 1'b1;
+    partner_frames = 0;
+    partner_rows = 0;
+    expect_con_req(REQ_ACCEPT, request);
+    wait_full_grant();
+    close_from_crossbar();
+
+    // frames and grants outside OPEN are dropped without status or credit
+    phy_send(F_SHORT6, -1, '0, 1'b0, 1'b1);
+    phy_prims.push_back(credit_packet(5, 50));
+    wait_rx_done();
+    wait_cycles(20);
+    reg_expect(REG_CONN_STATE, 32'd0);
+    reg_expect(REG_STATUS, 32'd0);
+  endtask
+
+  // The link is not taken down while a frame is on the line.
+  task automatic link_down_pulse();
+    while (phy_line.size() != 0) @(posedge clk);
+    phy_link_up <= 1'b0;
+    wait_cycles(6);
+    phy_link_up <= 1'b1;
+    wait_cycles(2);
+  endtask
+
+  // CLOSE from the phy and the CLOSE response reach the tile's port registers in one cycle.
+  task automatic close_same_cycle();
+    while (!(phy_line.size() == 0 && phy_prims.size() == 0)) @(posedge clk);
+    @(negedge clk);
+    close_together = 1'b1;
+    @(posedge clk);
+    @(posedge clk);
+    partner_close();
+  endtask
+
+  task automatic con_ready_hold(input bit hold);
+    con_hold = hold;
+  endtask
+
+  always @(posedge clk) if (con_hold) xb_con_req_ready <= 1'b0;
+
+  // RUN SELECTION AND WATCHDOG
+
+  localparam longint WATCHDOG_CYCLES = 600000;
+
+  // Each run has its own process, which keeps the simulator's code for any one of them small.
+  task automatic end_run();
+    wait_cycles(20);
+    if (rx_expect.size() != 0 || tx_expect.size() != 0)
+      fail($sformatf("%0d frames still expected on xb_rx and %0d on phy_tx", rx_expect.size(), tx_expect.size()));
+    if (rx_beats.size() != 0 || tx_in_frame) fail("a frame was left unfinished at an egress");
+    $display("run %s took %0d cycles", test_name, cycle);
+    finish_run();
+  endtask
+
+  initial begin
+    wait_cycles(2);
+    if (test_name == "workload") begin
+      run_workload();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait_cycles(2);
+    if (test_name == "ratematch") begin
+      run_ratematch();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait_cycles(2);
+    if (test_name == "rx_stalls") begin
+      run_rx_stalls();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait_cycles(2);
+    if (test_name == "tx_stalls") begin
+      run_tx_stalls();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait_cycles(2);
+    if (test_name == "connections") begin
+      run_connections();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait_cycles(2);
+    if (test_name == "errors") begin
+      run_errors();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait_cycles(2);
+    if (test_name == "config") begin
+      run_config();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait_cycles(2);
+    if (test_name == "reset") begin
+      run_reset();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait_cycles(2);
+    if (test_name == "credits") begin
+      run_credits();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait_cycles(2);
+    if (test_name == "protocol") begin
+      run_protocol();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait_cycles(1);
+    if (!(test_name inside {"workload", "ratematch", "rx_stalls", "tx_stalls", "connections", "errors", "config", "reset", "credits", "protocol"}))
+      fail($sformatf("unknown test %s", test_name));
+  end
+
+  initial begin
+    while (cycle < WATCHDOG_CYCLES) @(posedge clk);
+    fail($sformatf("watchdog: run %s did not finish in %0d cycles", test_name, WATCHDOG_CYCLES));
+    finish_run();
+  end
+
+  task automatic finish_run();
+    if (errors == 0) $display("BENCH PASS");
+    else $error("BENCH FAIL %s: %0d errors", test_name, errors);
+    $finish;
+  endtask
+
+endmodule
