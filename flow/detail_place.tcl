@@ -6,6 +6,15 @@ set_routing_layers -signal M2-$::flow(MAX_LAYER) -clock M4-$::flow(MAX_LAYER)
 estimate_parasitics -placement
 buffer_ports
 repair_design
+set reports $::build/reports
+file mkdir $reports
+report_checks -path_delay max -group_path_count 100 -format end > $reports/08_place_before_repair.rpt
+report_wns >> $reports/08_place_before_repair.rpt
+report_tns >> $reports/08_place_before_repair.rpt
+
+# Setup is repaired once here, against ideal clocks, so that the slack read at placement is the
+# layout's. The report above keeps what the netlist alone leaves, for the RTL.
+repair_timing -setup
 
 # DETAILED PLACEMENT
 detailed_placement
@@ -14,12 +23,11 @@ check_placement -verbose
 
 # REPORTS
 # Slow corner, 5% OCV and 30 ps of setup uncertainty, with ideal clocks before the tree.
-set reports $::build/reports
-file mkdir $reports
 estimate_parasitics -placement
 report_tns > $reports/08_place_tns.rpt
 report_wns > $reports/08_place_wns.rpt
 report_worst_slack -max >> $reports/08_place_wns.rpt
+report_worst_slack -min >> $reports/08_place_wns.rpt
 report_checks -path_delay max -group_path_count 20 -fields {fanout cap slew} -digits 1 \
     > $reports/08_place_setup.rpt
 report_checks -path_delay max -group_path_count 200 -format end > $reports/08_place_ends.rpt

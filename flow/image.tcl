@@ -4,7 +4,7 @@ read_def $::env(FLOW_DEF)
 
 # PICTURE
 # Cells and macros only, since the supply straps would cover the placement.
-save_image -resolution 0.12 \
+save_image -resolution 0.25 \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
     -display_option {Layers/M5 false} \

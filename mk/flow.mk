@@ -110,7 +110,7 @@ flow-selftest:
 	@echo "flow-selftest: the floorplan check fails where it must"
 
 tile-image: tile-place
-	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(TILE_BUILD)/08_place.def FLOW_IMAGE=doc/images/tile_placed.png \
+	@QT_QPA_PLATFORM=offscreen FLOW_DEF=$(TILE_BUILD)/08_place.def FLOW_IMAGE=doc/images/tile_placed.png \
 	$(TILE_ENV) openroad -no_init -no_splash -exit flow/image.tcl > $(TILE_BUILD)/logs/image.log 2>&1
 
 tile-equiv: tile-place
