@@ -23,9 +23,11 @@ clock_tree_synthesis \
 read_constraints
 estimate_parasitics -placement
 repair_design
-run_hook repair
+set loop [loop_clock_pins]
+set_clock_uncertainty -setup $::flow(CREDIT_LOOP_UNCERTAINTY) $loop
 repair_timing -setup -setup_margin $::flow(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::flow(HOLD_MARGIN)
+unset_clock_uncertainty -setup $loop
 
 # DETAILED PLACEMENT
 detailed_placement

@@ -26,17 +26,28 @@ proc read_constraints {} {
     unset_case_analysis [get_ports scan_en]
 }
 
+# CREDIT LOOP
+# Revision B adds gates to the credit loop and may not resize, so the loop keeps 100 ps of setup
+# slack. Repair is shown that as extra uncertainty at the clock pins of the loop's endpoints.
+proc loop_clock_pins {} {
+    set through [get_pins -of_objects [get_cells -hierarchical $::flow(CREDIT_LOOP_CELLS)]]
+    set pins {}
+    foreach path [find_timing_paths -path_delay max -through $through -group_path_count 100000 \
+                      -endpoint_path_count 1 -slack_max 1e6] {
+        set end [get_property $path endpoint]
+        if {[get_ports -quiet [get_full_name $end]] ne ""} continue
+        foreach pin [get_pins -of_objects [get_cells -of_objects $end]] {
+            if {[get_property $pin is_clock]} {
+                lappend pins $pin
+            }
+        }
+    }
+    lsort -unique $pins
+}
+
 proc open_corners {name} {
     read_db $::build/$name.odb
     read_corners
     read_constraints
     set_estimates
-}
-
-proc run_hook {name} {
-    if {![info exists ::env(FLOW_HOOKS)]} return
-    set path $::env(FLOW_HOOKS)/$name.tcl
-    if {[file exists $path]} {
-        uplevel #0 [list source $path]
-    }
 }

@@ -2,8 +2,8 @@
 # This file sorts after flow.mk, whose variables and stamp it uses.
 TILE_FINAL = $(TILE_BUILD)/final
 TILE_FAST_LIBS = $(subst _SS_,_FF_,$(TILE_LIBS)) $(SRAM_LIB)
-TILE_ROUTE_ENV = $(TILE_ENV) FLOW_FAST_LIBS="$(TILE_FAST_LIBS)" FLOW_HOOKS=$(PNR_HOOKS)
-TILE_ROUTE_INPUTS = flow/common.tcl flow/corners.tcl $(TILE_SETTINGS) $(TILE_SDC) $(wildcard $(PNR_HOOKS)/*.tcl)
+TILE_ROUTE_ENV = $(TILE_ENV) FLOW_FAST_LIBS="$(TILE_FAST_LIBS)"
+TILE_ROUTE_INPUTS = flow/common.tcl flow/corners.tcl $(TILE_SETTINGS) $(TILE_SDC)
 KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
 TILE_GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
     $(foreach vt,$(call setting,$(TILE_SETTINGS),VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -24,8 +24,20 @@ $(eval $(call route_stage,09_cts,flow/clock_tree.tcl,$(TILE_BUILD)/08_place.odb)
 $(eval $(call route_stage,10_groute,flow/global_route.tcl,$(TILE_BUILD)/09_cts.odb))
 $(eval $(call route_stage,11_droute,flow/detail_route.tcl,$(TILE_BUILD)/10_groute.odb))
 
+# The routed tile is extracted in a session of its own, and repaired only where it misses.
+$(TILE_BUILD)/11_eco.sha: flow/extract.tcl flow/route_eco.tcl $(TILE_ROUTE_INPUTS) $(TILE_BUILD)/11_droute.odb FORCE
+	$(stamp)
+
+$(TILE_BUILD)/11_eco.odb: $(TILE_BUILD)/11_eco.sha
+	@echo "11_eco: flow/route_eco.tcl"
+	@$(TILE_ROUTE_ENV) FLOW_STAGE=11_droute $(PNR) flow/extract.tcl > $(TILE_BUILD)/logs/11_extract.log 2>&1 \
+	    || { tail -20 $(TILE_BUILD)/logs/11_extract.log; exit 1; }
+	@$(TILE_ROUTE_ENV) $(PNR) flow/route_eco.tcl > $(TILE_BUILD)/logs/11_eco.log 2>&1 \
+	    || { tail -20 $(TILE_BUILD)/logs/11_eco.log; exit 1; }
+	@grep '^ECO' $(TILE_BUILD)/logs/11_eco.log
+
 # FINAL VIEWS
-$(TILE_BUILD)/12_final.sha: flow/final.tcl $(TILE_ROUTE_INPUTS) $(TILE_BUILD)/11_droute.odb FORCE
+$(TILE_BUILD)/12_final.sha: flow/final.tcl $(TILE_ROUTE_INPUTS) $(TILE_BUILD)/11_eco.odb FORCE
 	$(stamp)
 
 $(TILE_FINAL)/$(TILE_TOP).def: $(TILE_BUILD)/12_final.sha
@@ -62,10 +74,11 @@ doc/images/tile.png: $(TILE_FINAL)/$(TILE_TOP).def
 	@QT_QPA_PLATFORM=offscreen FLOW_DEF=$< FLOW_IMAGE=$@ \
 	$(TILE_ENV) openroad -no_init -no_splash -exit flow/image.tcl > $(TILE_BUILD)/logs/image_final.log 2>&1
 
-.PHONY: tile-cts tile-groute tile-droute tile-final tile-gds tile-abstract tile-views tile-picture tile-timing
+.PHONY: tile-cts tile-groute tile-droute tile-eco tile-final tile-gds tile-abstract tile-views tile-picture tile-timing
 tile-cts: $(TILE_BUILD)/09_cts.odb
 tile-groute: $(TILE_BUILD)/10_groute.odb
 tile-droute: $(TILE_BUILD)/11_droute.odb
+tile-eco: $(TILE_BUILD)/11_eco.odb
 tile-final: $(TILE_FINAL)/$(TILE_TOP).def
 tile-gds: $(TILE_FINAL)/$(TILE_TOP).gds
 tile-abstract: $(TILE_FINAL)/$(TILE_TOP)_slow.lib

@@ -1,0 +1,39 @@
+source flow/common.tcl
+source flow/corners.tcl
+
+open_corners 11_droute
+set reports $::build/reports
+file mkdir $reports
+
+# ROUTED PARASITICS
+read_spef $::build/11_droute.spef
+set setup [worst_slack -max]
+set hold [worst_slack -min]
+puts [format "ECO before: setup %.1f ps hold %.1f ps" $setup $hold]
+
+# REPAIR ON THE ROUTED TILE
+# Only a tile that misses is touched. The changed nets are routed again from the wires that the
+# incremental global route leaves, and the rows are filled again after.
+if {$setup < 0 || $hold < 0} {
+    remove_fillers
+    global_route -start_incremental
+    repair_design
+    set loop [loop_clock_pins]
+    set_clock_uncertainty -setup $::flow(CREDIT_LOOP_UNCERTAINTY) $loop
+    repair_timing -setup -setup_margin $::flow(ECO_SETUP_MARGIN)
+    repair_timing -hold -hold_margin $::flow(ECO_HOLD_MARGIN)
+    unset_clock_uncertainty -setup $loop
+    detailed_placement
+    global_route -end_incremental
+    detailed_route \
+        -bottom_routing_layer $::flow(ROUTE_MIN_LAYER) \
+        -top_routing_layer $::flow(MAX_LAYER) \
+        -output_drc $reports/11_eco_drc.rpt \
+        -verbose 1
+    filler_placement $::flow(FILL_CELLS)
+    global_connect
+    check_placement -verbose
+}
+
+# CHECKPOINT
+write_db $::build/11_eco.odb
