@@ -129,20 +129,82 @@ module cluster_tb;
   logic          xb_cfg_out_ready = 1'b1;
   logic [33:0]   scan_out;
 
+  // Inputs change on the falling edge of clk. Registers behind clock gates see their clock
+  // a delta after the rising edge, so a value driven on that edge would reach them early.
+
+  logic [7:0] phy_rx_valid_port = '0;
+  logic [15:0] phy_rx_type_port = '0;
+  logic [1023:0] phy_rx_data_port = '0;
+  logic [7:0] phy_link_up_port = '0;
+  logic [7:0] phy_tx_ready_port = '0;
+  logic [7:0] xb_rx_ready_port = '0;
+  logic [7:0] xb_tx_valid_port = '0;
+  logic [1023:0] xb_tx_data_port = '0;
+  logic [7:0] xb_tx_sof_port = '0;
+  logic [7:0] xb_tx_eof_port = '0;
+  logic [15:0] xb_tx_dwords_port = '0;
+  logic [7:0] xb_tx_err_port = '0;
+  logic xb_con_req_ready_port = '0;
+  logic xb_con_rsp_valid_port = '0;
+  logic [2:0] xb_con_rsp_tile_port = '0;
+  logic [2:0] xb_con_rsp_kind_port = '0;
+  logic [1:0] xb_con_rsp_rate_port = '0;
+  logic xb_cfg_in_valid_port = '0;
+  logic [127:0] xb_cfg_in_data_port = '0;
+  logic xb_cfg_in_sof_port = '0;
+  logic xb_cfg_in_eof_port = '0;
+  logic [1:0] xb_cfg_in_dwords_port = '0;
+  logic xb_cfg_in_err_port = '0;
+  logic xb_cfg_out_ready_port = '0;
+
+  always @(negedge clk) begin
+    phy_rx_valid_port <= phy_rx_valid;
+    phy_rx_type_port <= phy_rx_type;
+    phy_rx_data_port <= phy_rx_data;
+    phy_link_up_port <= phy_link_up;
+    phy_tx_ready_port <= phy_tx_ready;
+    xb_rx_ready_port <= xb_rx_ready;
+    xb_tx_valid_port <= xb_tx_valid;
+    xb_tx_data_port <= xb_tx_data;
+    xb_tx_sof_port <= xb_tx_sof;
+    xb_tx_eof_port <= xb_tx_eof;
+    xb_tx_dwords_port <= xb_tx_dwords;
+    xb_tx_err_port <= xb_tx_err;
+    xb_con_req_ready_port <= xb_con_req_ready;
+    xb_con_rsp_valid_port <= xb_con_rsp_valid;
+    xb_con_rsp_tile_port <= xb_con_rsp_tile;
+    xb_con_rsp_kind_port <= xb_con_rsp_kind;
+    xb_con_rsp_rate_port <= xb_con_rsp_rate;
+    xb_cfg_in_valid_port <= xb_cfg_in_valid;
+    xb_cfg_in_data_port <= xb_cfg_in_data;
+    xb_cfg_in_sof_port <= xb_cfg_in_sof;
+    xb_cfg_in_eof_port <= xb_cfg_in_eof;
+    xb_cfg_in_dwords_port <= xb_cfg_in_dwords;
+    xb_cfg_in_err_port <= xb_cfg_in_err;
+    xb_cfg_out_ready_port <= xb_cfg_out_ready;
+  end
+
   link_cluster dut (
     .clk, .tmr_clk, .rst_n, .tmr_rst_n,
     .scan_en(1'b0), .scan_in(34'd0), .scan_out,
-    .phy_rx_valid, .phy_rx_type, .phy_rx_data, .phy_link_up,
-    .phy_tx_valid, .phy_tx_type, .phy_tx_data, .phy_tx_ready,
-    .xb_rx_valid, .xb_rx_data, .xb_rx_sof, .xb_rx_eof, .xb_rx_dwords, .xb_rx_err, .xb_rx_ready,
-    .xb_tx_valid, .xb_tx_data, .xb_tx_sof, .xb_tx_eof, .xb_tx_dwords, .xb_tx_err, .xb_tx_ready,
+    .phy_rx_valid(phy_rx_valid_port), .phy_rx_type(phy_rx_type_port),
+    .phy_rx_data(phy_rx_data_port), .phy_link_up(phy_link_up_port),
+    .phy_tx_valid, .phy_tx_type, .phy_tx_data, .phy_tx_ready(phy_tx_ready_port),
+    .xb_rx_valid, .xb_rx_data, .xb_rx_sof, .xb_rx_eof, .xb_rx_dwords, .xb_rx_err,
+    .xb_rx_ready(xb_rx_ready_port),
+    .xb_tx_valid(xb_tx_valid_port), .xb_tx_data(xb_tx_data_port), .xb_tx_sof(xb_tx_sof_port),
+    .xb_tx_eof(xb_tx_eof_port), .xb_tx_dwords(xb_tx_dwords_port), .xb_tx_err(xb_tx_err_port),
+    .xb_tx_ready,
     .xb_con_req_valid, .xb_con_req_tile, .xb_con_req_kind, .xb_con_req_addr, .xb_con_req_rate,
-    .xb_con_req_persist, .xb_con_req_awt, .xb_con_req_ready,
-    .xb_con_rsp_valid, .xb_con_rsp_tile, .xb_con_rsp_kind, .xb_con_rsp_rate,
-    .xb_cfg_in_valid, .xb_cfg_in_data, .xb_cfg_in_sof, .xb_cfg_in_eof, .xb_cfg_in_dwords,
-    .xb_cfg_in_err, .xb_cfg_in_ready,
+    .xb_con_req_persist, .xb_con_req_awt, .xb_con_req_ready(xb_con_req_ready_port),
+    .xb_con_rsp_valid(xb_con_rsp_valid_port), .xb_con_rsp_tile(xb_con_rsp_tile_port),
+    .xb_con_rsp_kind(xb_con_rsp_kind_port), .xb_con_rsp_rate(xb_con_rsp_rate_port),
+    .xb_cfg_in_valid(xb_cfg_in_valid_port), .xb_cfg_in_data(xb_cfg_in_data_port),
+    .xb_cfg_in_sof(xb_cfg_in_sof_port), .xb_cfg_in_eof(xb_cfg_in_eof_port),
+    .xb_cfg_in_dwords(xb_cfg_in_dwords_port), .xb_cfg_in_err(xb_cfg_in_err_port),
+    .xb_cfg_in_ready,
     .xb_cfg_out_valid, .xb_cfg_out_data, .xb_cfg_out_sof, .xb_cfg_out_eof, .xb_cfg_out_dwords,
-    .xb_cfg_out_err, .xb_cfg_out_ready
+    .xb_cfg_out_err, .xb_cfg_out_ready(xb_cfg_out_ready_port)
   );
 
   // Per-tile copies of the tile buses
@@ -442,7 +504,7 @@ module cluster_tb;
           void'(tx_sent_cycle[t].pop_front());
           tx_stamped[t] = 1;
         end
-        if (tx_ready_drive[t])
+        if (phy_tx_ready_port[t])
           phy_tx_packet(t, packet_type, data);
       end
     end
@@ -513,7 +575,7 @@ module cluster_tb;
                            (xb_ready_stall_pct == 0 || $urandom_range(99) >= xb_ready_stall_pct);
       if (!monitors_on)
         xr_in_frame[t] = 0;
-      else if (xb_rx_valid[t] && xb_ready_drive[t])
+      else if (xb_rx_valid[t] && xb_rx_ready_port[t])
         xb_rx_beat(t);
     end
   end
@@ -583,7 +645,7 @@ module cluster_tb;
 
   always @(posedge clk) begin
     for (int t = 0; t < TILES; t++) begin
-      automatic bit taken = xb_valid_drive[t] && xb_tx_ready[t];
+      automatic bit taken = xb_tx_valid_port[t] && xb_tx_ready[t];
       if (taken) begin
         if (xt_index[t] == 0 && xt_queue[t][0].expect_pass)
           tx_sent_cycle[t].push_back(cycle);
@@ -623,7 +685,7 @@ module cluster_tb;
 
   always @(posedge clk) begin
     xb_con_req_ready <= $urandom_range(99) < request_ready_pct;
-    if (monitors_on && xb_con_req_valid && xb_con_req_ready) begin
+    if (monitors_on && xb_con_req_valid && xb_con_req_ready_port) begin
       request_t request;
       request.tile = xb_con_req_tile;
       request.kind = xb_con_req_kind;
@@ -662,13 +724,13 @@ module cluster_tb;
   // Ready must stay low from a packet's last beat until its response has been taken.
   always @(posedge clk) begin
     if (monitors_on) begin
-      if (cfg_busy && xb_cfg_in_ready && !(xb_cfg_out_valid && xb_cfg_out_ready))
+      if (cfg_busy && xb_cfg_in_ready && !(xb_cfg_out_valid && xb_cfg_out_ready_port))
         fail("xb_cfg_in_ready is high while a response is outstanding");
       if (xb_cfg_out_valid && !cfg_busy)
         fail("xb_cfg_out_valid without a request");
-      if (xb_cfg_in_valid && xb_cfg_in_ready && xb_cfg_in_eof)
+      if (xb_cfg_in_valid_port && xb_cfg_in_ready && xb_cfg_in_eof_port)
         cfg_busy <= 1'b1;
-      if (xb_cfg_out_valid && xb_cfg_out_ready)
+      if (xb_cfg_out_valid && xb_cfg_out_ready_port)
         cfg_busy <= 1'b0;
     end else
       cfg_busy <= 1'b0;
@@ -714,7 +776,7 @@ module cluster_tb;
     xb_cfg_in_dwords <= word[129:128];
     forever begin
       @(posedge clk);
-      if (xb_cfg_in_ready)
+      if (xb_cfg_in_valid_port && xb_cfg_in_ready)
         break;
       waited++;
       if (waited > 2000)
@@ -743,7 +805,7 @@ module cluster_tb;
           fail("configuration response changed while held");
         held = word;
         seen = 1;
-        if (xb_cfg_out_ready)
+        if (xb_cfg_out_ready_port)
           break;
         hold--;
         if (hold <= 0)
@@ -1395,12 +1457,15 @@ module cluster_tb;
     end
   endtask
 
-  // A mixed run: short and long frames, errors both ways, stalls on every ready and valid
+  // A mixed run: short and long frames, errors both ways, stalls on every ready and valid,
+  // and tile 7 rate-matched to 6G
   task automatic test_traffic();
     int seed = 1;
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
-    open_from_phy(8'hFF, PLAIN_OPEN_FIRST);
+    open_from_phy(8'h7F, PLAIN_OPEN_FIRST);
+    open_from_phy(8'h80, PLAIN_OPEN_FIRST, 2'd2);
+    cfg_expect(7, 0, REG_CONN_STATE, 32'h0000_003F, 32'h0000_002B);
     xb_ready_stall_pct = 20;
     tx_ready_stall_pct = 15;
     xb_valid_gap_pct = 10;
