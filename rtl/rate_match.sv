@@ -50,26 +50,25 @@ module rate_match #(
   logic         s0_eof;
   logic [1:0]   s0_dwords;
   logic         s0_err;
-  logic         s0_take;
   logic         s0_new;          // first cycle of the beat in S0
   logic         s0_leave;
+  logic         s0_load;
+  logic [132:0] s0_source;
   logic         s0_clock;
-
-  assign s0_take = RECEIVE ? in_valid : (in_valid && in_ready);
 
   clk_gate u_s0_gate (
     .clk     (clk),
-    .en      (s0_take),
+    .en      (s0_load),
     .test_en (scan_en),
     .gclk    (s0_clock)
   );
 
   always_ff @(posedge s0_clock) begin
-    s0_data   <= in_data;
-    s0_sof    <= in_sof;
-    s0_eof    <= in_eof;
-    s0_dwords <= in_dwords;
-    s0_err    <= in_err;
+    s0_data   <= s0_source[132:5];
+    s0_sof    <= s0_source[4];
+    s0_eof    <= s0_source[3];
+    s0_dwords <= s0_source[2:1];
+    s0_err    <= s0_source[0];
   end
 
   always_ff @(posedge clk) begin
@@ -77,8 +76,8 @@ module rate_match #(
       s0_valid <= 1'b0;
       s0_new   <= 1'b0;
     end else begin
-      s0_valid <= s0_take || (s0_valid && !s0_leave);
-      s0_new   <= s0_take;
+      s0_valid <= s0_load || (s0_valid && !s0_leave);
+      s0_new   <= s0_load;
     end
   end
 
@@ -539,28 +538,59 @@ module rate_match #(
     end
   end
 
-  // TRANSMIT READY
-  if (RECEIVE) begin : g_rx_ready
-    assign in_ready = 1'b1;
-  end else begin : g_tx_ready
-    logic       s0_next;
-    logic [2:0] level_next;
-    logic       ready_next;
-    logic       ready_q;
+  // INPUT SELECT AND TRANSMIT READY
+  if (RECEIVE) begin : g_rx_input
+    assign s0_load   = in_valid;
+    assign s0_source = {in_data, in_sof, in_eof, in_dwords, in_err};
+    assign in_ready  = 1'b1;
+  end else begin : g_tx_input
+    logic         in_take;
+    logic         s0_free;
+    logic         skid_load;
+    logic         skid_valid;
+    logic         skid_next;
+    logic [132:0] skid_beat;
+    logic         skid_clock;
+    logic         s0_next;
+    logic [2:0]   level_next;
+    logic         ready_next;
+    logic         ready_q;
 
-    assign s0_next    = s0_take || (s0_valid && !s0_leave);
+    // The transmit side holds one more beat at the north edge, because a registered ready
+    // cannot stop the beat that follows a write lost to a read.
+    assign in_take   = in_valid && in_ready;
+    assign s0_free   = !s0_valid || s0_leave;
+    assign skid_load = in_take && (skid_valid || !s0_free);
+    assign skid_next = skid_load || (skid_valid && !s0_free);
+    assign s0_load   = s0_free && (skid_valid || in_take);
+    assign s0_source = skid_valid ? skid_beat : {in_data, in_sof, in_eof, in_dwords, in_err};
+
+    clk_gate u_skid_gate (
+      .clk     (clk),
+      .en      (skid_load),
+      .test_en (scan_en),
+      .gclk    (skid_clock)
+    );
+
+    always_ff @(posedge skid_clock) begin
+      skid_beat <= {in_data, in_sof, in_eof, in_dwords, in_err};
+    end
+
+    assign s0_next    = s0_load || (s0_valid && !s0_leave);
     assign level_next = fifo_level + 3'(fifo_in_valid) - 3'(depart);
 
-    // S0 is the only input register, so while frames go to the SRAM a beat is taken at most
-    // every other cycle. In bypass the ready leaves room for the beat in S0 and the one that
-    // may be taken while ready falls.
-    assign ready_next = store_next ? !s0_next : ((level_next + 3'(s0_next)) <= 3'd3);
+    // Ready leaves room for the beat that may be taken while it falls. In bypass every beat at
+    // the north edge must also fit into the FIFO.
+    assign ready_next = store_next ? !skid_next
+                                   : ((level_next + 3'(s0_next) + 3'(skid_next)) <= 3'd3);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        ready_q <= 1'b0;
+        skid_valid <= 1'b0;
+        ready_q    <= 1'b0;
       end else begin
-        ready_q <= ready_next;
+        skid_valid <= skid_next;
+        ready_q    <= ready_next;
       end
     end
 
