@@ -5,17 +5,20 @@ Each run that decided something has a record beside this file. WNS and TNS are s
 slow corner, hold is the worst hold slack over both corners, all in ps. Figures come from the
 flow's own reports at the stage reached, or from the sign-off command where the record says so.
 Overflow counts gcell edges over their real capacity after global routing, and DRC counts the
-router's markers after detailed routing. Area is the standard-cell area in um2.
+router's markers after detailed routing. Area is the design area that the flow reports in um2,
+which holds the cells, the taps and the two SRAMs (2,809 um2).
 
-=============================  ==============  =======  =======  =====  ========  ===  =====
-Run                            Stage reached   WNS      TNS      Hold   Overflow  DRC  Area
-=============================  ==============  =======  =======  =====  ========  ===  =====
-`tile_cts_sram_clock`_ (off)   09_cts          -9.1     -73      10.0                  6466
-`tile_cts_sram_clock`_ (on)    12_final        9.5      0        9.6    0         0    6334
-`tile_first_route`_            12_final        12.1     0        10.6   0         0    6371
-`tile_reset_paths`_ (stop)     10_groute       -34.3    -2367    10.8   0              6355
-`tile_reset_paths`_ (11_eco)   12_final        -16.4    -277     12.5   0         0    6393
-=============================  ==============  =======  =======  =====  ========  ===  =====
+==============================  =============  =====  =====  ====  ========  ===  ====
+Run                             Stage reached  WNS    TNS    Hold  Overflow  DRC  Area
+==============================  =============  =====  =====  ====  ========  ===  ====
+`tile_cts_sram_clock`_ (off)    09_cts         -9.1   -73    10.0                 6466
+`tile_cts_sram_clock`_ (on)     12_final       9.5    0      9.6   0         0    6334
+`tile_first_route`_             12_final       12.1   0      10.6  0         0    6371
+`tile_first_route`_ (sign-off)  12_final       11.5   0      9.6   0         0
+`tile_reset_paths`_ (stop)      10_groute      -34.3  -2367  10.8  0              6355
+`tile_reset_paths`_ (11_eco)    12_final       -16.4  -277   12.5  0         0    6393
+`tile_reset_paths`_ (sign-off)  12_final       -15.2  -159   10.9  0         0
+==============================  =============  =====  =====  ====  ========  ===  ====
 
 .. _tile_cts_sram_clock: tile_cts_sram_clock.rst
 .. _tile_first_route: tile_first_route.rst

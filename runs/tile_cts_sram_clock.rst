@@ -26,7 +26,7 @@ Slow corner, after 09_cts     Pins taken off  Pins kept on
 ============================  ==============  ============
 SRAM clock arrival (ps)       442, 436        230, 243
 Hold buffers added            2,546           743
-Cell area (um2)               6,466           6,288
+Design area (um2)             6,466           6,288
 Setup WNS (ps)                -9.1            -29.0
 ============================  ==============  ============
 

@@ -19,7 +19,7 @@ Figure                                   Global route  Routed       Sign-off
 Setup WNS, slow corner (ps)              -6.7          12.1         11.5
 Hold WNS over both corners (ps)          11.2          10.6         9.6
 Credit loop setup slack (ps)             72.8          88.3
-Cell area (um2)                          6,371         6,371
+Design area (um2)                        6,371         6,371
 =======================================  ============  ===========  ===========
 
 The checks slack, electrical and clocks passed. The estimate at global route was 19 ps worse

@@ -54,5 +54,14 @@ The repair on the routed tile changed no cell for setup. Its first version padde
 and added 519 buffers; with 5 ps it added 257. Detailed routing ended with no markers both
 times, and global routing left no edge over its real capacity.
 
+Sign-off judged the routed tile with the 5 ps hold margin. Electrical and clocks passed, and
+slack failed on the same paths, within 1.2 ps of the flow's own figure::
+
+    FAIL  slack        35 of 36 items passed, 240 s
+          fail setup/func/SS: -0.015215 ns (at least 0), rst_n to u_tx_scramble.stage_data[13]$_SDFF_PP0_/D;
+          30 of 9934 endpoints miss, by 0.1586 ns in all
+    figures: period_ns=1 setup_slack_ns=-0.015215 hold_slack_ns=0.010867
+
 The reset paths need a change outside the layout, either a reset register inside the tile or a
-smaller budget for ``rst_n``. Sign-off timing of this layout is in the table of runs.
+smaller budget for ``rst_n``. Sign-off's other checks were not run on this layout, and its cell
+area was not recorded.
