@@ -33,5 +33,12 @@ transmit buffer gates. The worst setup paths were from ``rst_n`` to clock gate e
 are clocked about 110 ps ahead of the registers and have a 70 ps setup time, so the 600 ps input
 budget leaves about 160 ps to cross the tile.
 
-Not run on this layout: placement, routing, grid, antenna, drc, lvs and the logic checks of the
-final netlist.
+The layout checks passed on the same tile: placement, grid, macros, routing and lvs, with
+antenna not applicable to the kit. Sign-off's lvs traced the merged GDS to every cell pin and
+port and took the SRAMs as black boxes::
+
+    PASS  lvs          7 of 7 items passed, 106 s
+    PASS  routing      6 of 6 items passed, 167 s
+    figures: die_area_um2=9305.3 core_area_um2=9277.5 cell_area_um2=3512.5 wire_length_um=1.5584e+05
+
+Not run on this layout: drc, power, ir and the logic checks of the final netlist.
