@@ -574,10 +574,14 @@ Where requests meet
        awt_enable is 0, go in round-robin order starting after the last tile served
    * - An OPEN request crossing an INBOUND response
      - The inbound connection wins, as in the state table
-   * - CLOSE from the phy and a CLOSE response in one cycle, or crossing
-     - The connection closes once. The tile sends one CLOSE request if the phy's CLOSE came
-       first or in the same cycle, and one CLOSE primitive if the response came first. The later
-       CLOSE is ignored
+   * - CLOSE from the phy and a CLOSE response close together, or crossing
+     - The connection closes once, and the later CLOSE is ignored. A primitive is acted on two
+       cycles after it is on ``phy_rx`` and a response one cycle after it is on
+       ``xb_con_rsp``. If the phy's CLOSE is acted on first, or in the same cycle, the tile sends
+       one CLOSE request. If the response is acted on first, it sends one CLOSE primitive
+   * - Several events acted on in one cycle
+     - They take effect in this order: link loss, phy primitive, end of an address frame,
+       response, idle timer
    * - Configuration packets from the crossbar
      - Handled one at a time, in arrival order
    * - A frame start toward the phy and a pending primitive or grant
