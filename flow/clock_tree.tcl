@@ -46,6 +46,12 @@ foreach corner {slow fast} {
 report_checks -path_delay max -corner slow -group_path_count 20 -fields {fanout cap slew} -digits 1 \
     > $reports/09_cts_setup.rpt
 report_tns > $reports/09_cts_summary.rpt
+report_wns >> $reports/09_cts_summary.rpt
+report_worst_slack -max >> $reports/09_cts_summary.rpt
+report_worst_slack -min >> $reports/09_cts_summary.rpt
+report_design_area >> $reports/09_cts_summary.rpt
+
+# SRAM clocks against the registers
 set mean [mean_clock_arrival clk slow]
 foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -55,11 +61,9 @@ foreach inst [[ord::get_db_block] getInsts] {
             [get_full_name $pin] [get_property $pin arrival_max_rise] $mean]
     }
 }
-report_wns >> $reports/09_cts_summary.rpt
-report_worst_slack -max >> $reports/09_cts_summary.rpt
-report_worst_slack -min >> $reports/09_cts_summary.rpt
-report_design_area >> $reports/09_cts_summary.rpt
-set cells [get_cells -hierarchical *u_credit_check*]
+
+# Credit loop
+set cells [get_cells -hierarchical $::flow(CREDIT_LOOP_CELLS)]
 report_checks -path_delay max -corner slow -through [get_pins -of_objects $cells] -group_path_count 5 \
     -fields {fanout cap slew} -digits 1 > $reports/09_cts_credit_loop.rpt
 

@@ -29,7 +29,7 @@ foreach corner {slow fast} {
     report_clock_skew -setup -corner $corner > $reports/12_final_skew_$corner.rpt
     report_clock_skew -hold -corner $corner >> $reports/12_final_skew_$corner.rpt
 }
-set cells [get_cells -hierarchical *u_credit_check*]
+set cells [get_cells -hierarchical $::flow(CREDIT_LOOP_CELLS)]
 report_checks -path_delay max -corner slow -through [get_pins -of_objects $cells] -group_path_count 5 \
     -fields {fanout cap slew} -digits 1 > $reports/12_final_credit_loop.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/12_final_electrical.rpt

@@ -41,7 +41,7 @@ foreach corner {slow fast} {
 }
 report_checks -path_delay max -corner slow -group_path_count 20 -fields {fanout cap slew} -digits 1 \
     > $reports/10_groute_setup.rpt
-set cells [get_cells -hierarchical *u_credit_check*]
+set cells [get_cells -hierarchical $::flow(CREDIT_LOOP_CELLS)]
 report_checks -path_delay max -corner slow -through [get_pins -of_objects $cells] -group_path_count 5 \
     -fields {fanout cap slew} -digits 1 > $reports/10_groute_credit_loop.rpt
 report_tns > $reports/10_groute_summary.rpt
