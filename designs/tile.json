@@ -17,13 +17,30 @@
     "rtl/link_tile.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 1.0, "target_ns": 1.0}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "tile_tb",
-    "files": ["tb/models/fakeram_256x128.sv", "tb/tile_tb.sv"],
-    "inc": ["tests/cases/tile"],
-    "data": ["tests/cases/tile"],
+    "files": [
+      "tb/models/fakeram_256x128.sv",
+      "tb/tile_tb.sv"
+    ],
+    "inc": [
+      "tests/cases/tile"
+    ],
+    "data": [
+      "tests/cases/tile"
+    ],
     "plusargs": [
       "+test=workload",
       "+test=ratematch",
@@ -34,14 +51,25 @@
       "+test=config",
       "+test=reset",
       "+test=credits",
-      "+test=protocol"
+      "+test=protocol",
+      "+test=sequences"
     ]
   },
   "spec": "doc/plan.rst",
   "model": "model/link_model.py",
-  "macros": ["fakeram_256x128"],
+  "macros": [
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/tile.mk", "sdc": ["constraints/tile_func.sdc"]},
+  "flow": {
+    "config": "flow/tile.mk",
+    "sdc": [
+      "constraints/tile_func.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

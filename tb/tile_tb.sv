@@ -218,11 +218,8 @@ module tile_tb;
   int partner_open_rows = 256;
   bit partner_regrant = 1'b1;
   int partner_regrant_delay = 8;
-  longint grants_received = 0;
-  bit check_rx_credit = 1'b1;
   bit tile_open = 1'b0;          // the tile has shown an open connection at its ports
   longint tile_close_cycle = 0;
-  bit tile_count_grants = 1'b1;
   bit reset_request = 1'b1;      // changed at the falling edge only
   bit force_phy_noise = 1'b0;
   bit con_hold = 1'b0;
@@ -265,9 +262,7 @@ module tile_tb;
   line_item_t phy_line[$];
   rx_expect_t rx_expect[$];
   bit phy_hold = 1'b0;
-  bit phy_random_idle = 1'b1;
   int phy_seq = 0;
-  int phy_dropped = 0;
   longint phy_first_index [int];
   longint phy_last_index [int];
   longint phy_credit_waits = 0;
@@ -353,8 +348,6 @@ module tile_tb;
             expect_item.seq = phy_seq;
             expect_item.data_frame = (kind == 0);
             rx_expect.push_back(expect_item);
-          end else begin
-            phy_dropped++;
           end
           for (int position = 0; position < lib_phy_count(request.id); position++) begin
             item.packet = lib_packet(request.id, position);
@@ -394,14 +387,14 @@ module tile_tb;
         phy_frame_ends.push_back(cycle + 1);
       end
       if (item.packet[129:128] == TYPE_XPRIM && !item.gap && item.packet[127:120] == 8'h80
-          && partner_open && tile_count_grants) begin
+          && partner_open) begin
         tile_frames = (tile_frames + int'(item.packet[4:0]) > 63) ? 63 : tile_frames + int'(item.packet[4:0]);
         tile_rows = (tile_rows + int'(item.packet[24:16]) > 1023) ? 1023 : tile_rows + int'(item.packet[24:16]);
       end
     end else begin
       phy_rx_valid <= 1'b0;
-      phy_rx_type <= phy_random_idle ? 2'($urandom) : 2'b00;
-      phy_rx_data <= phy_random_idle ? {$urandom, $urandom, $urandom, $urandom} : '0;
+      phy_rx_type <= 2'($urandom);
+      phy_rx_data <= {$urandom, $urandom, $urandom, $urandom};
     end
   end
 
@@ -429,9 +422,7 @@ module tile_tb;
   int rx_frame_cycles_max = 0;
   int rx_latency_max = 0;
   bit rx_latency_measure = 1'b0;
-  longint rx_eof_index [int];
   longint rx_sof_seen [int];
-  int rx_err_frames = 0;
 
   task automatic check_rx_frame(input longint eof_index);
     rx_expect_t expected;
@@ -439,7 +430,6 @@ module tile_tb;
     logic [135:0] got;
     bit errored;
     errored = rx_beats[rx_beats.size() - 1][135];
-    if (errored) rx_err_frames++;
     if (rx_expect.size() == 0) begin
       if (!(rx_tolerate_any || (rx_tolerate_errored && errored))) fail($sformatf("xb_rx frame of %0d beats that was not sent", rx_beats.size()));
       rx_beats.delete();
@@ -468,7 +458,6 @@ module tile_tb;
       rx_held_frames -= 1;
       rx_held_rows -= rows_of(lib_length(expected.id));
     end
-    rx_eof_index[expected.seq] = eof_index;
     rx_sof_seen[expected.seq] = rx_sof_index;
     if (rx_measure && lib_length(expected.id) == 262 && int'(eof_index - rx_sof_index + 1) > rx_frame_cycles_max)
       rx_frame_cycles_max = int'(eof_index - rx_sof_index + 1);
@@ -536,7 +525,7 @@ module tile_tb;
 
   // receive credit bound
   always @(posedge clk) begin
-    if (rst_n && partner_open && check_rx_credit &&
+    if (rst_n && partner_open &&
         (partner_frames + rx_held_frames > desc_depth || partner_rows + rx_held_rows > 256))
       fail($sformatf("receive credit beyond room: %0d frames and %0d rows granted, %0d and %0d held",
                      partner_frames, partner_rows, rx_held_frames, rx_held_rows));
@@ -570,13 +559,15 @@ module tile_tb;
   bit tx_prev_ready = 1'b0;
   logic [129:0] tx_prev_packet = '0;
   bit tx_measure = 1'b0;
+  bit phy_tx_hold = 1'b0;
+  bit between_measure = 1'b0;
+  int between_count = 0;
+  int between_max = 0;
   int tx_frame_cycles_max = 0;
   bit tx_latency_measure = 1'b0;
   int tx_latency_max = 0;
   longint tx_present_index = 0;
   longint xb_accept_index [int];
-  longint tx_first_seen [int];
-  longint tx_last_seen [int];
 
   always @(posedge clk) begin
     logic [129:0] packet;
@@ -605,11 +596,12 @@ module tile_tb;
               fail($sformatf("phy_tx frame that was not sent, start dword %h", phy_tx_data[31:0]));
               tx_in_frame = 1'b0;
             end else begin
+              if (between_measure && between_count > between_max) between_max = between_count;
+              between_count = 0;
               tx_current = tx_expect.pop_front();
               tx_in_frame = 1'b1;
               tx_position = 0;
               tx_first_index = cycle;
-              tx_first_seen[tx_current.seq] = tx_present_index;
               if (tx_current.data_frame) begin
                 if (tile_frames < 1 || tile_rows < rows_of(lib_length(tx_current.id)))
                   fail($sformatf("phy_tx frame started with %0d frame and %0d row credits, needs 1 and %0d",
@@ -626,6 +618,7 @@ module tile_tb;
             if (!tx_in_frame) fail("phy_tx FRAME packet outside a frame");
           end
           TYPE_PRIM: begin
+            between_count = tx_expect.size() > 0 ? between_count + 1 : 0;
             if (tx_in_frame) fail("phy_tx primitive inside a frame");
             if (phy_tx_data[31:24] == PRIM_IDLE) fail("phy_tx primitive packet with IDLE in lane 0");
             if (phy_tx_data[63:56] != PRIM_IDLE || phy_tx_data[95:88] != PRIM_IDLE || phy_tx_data[127:120] != PRIM_IDLE)
@@ -651,6 +644,7 @@ module tile_tb;
             endcase
           end
           default: begin
+            between_count = tx_expect.size() > 0 ? between_count + 1 : 0;
             if (tx_in_frame) fail("phy_tx credit packet inside a frame");
             if (phy_tx_data[127:120] != 8'h80 || phy_tx_data[119:25] != '0 || phy_tx_data[15:5] != '0)
               fail($sformatf("phy_tx extended primitive is not a well-formed CREDIT: %h", phy_tx_data));
@@ -661,7 +655,6 @@ module tile_tb;
             if (partner_open) begin
               partner_frames += frames;
               partner_rows += row_count;
-              grants_received++;
             end else if (!tile_open && cycle > tile_close_cycle + 8) begin
               fail("phy_tx CREDIT while no connection is open");
             end
@@ -677,7 +670,6 @@ module tile_tb;
           if (tx_position == lib_phy_count(tx_current.id)) begin
             tx_in_frame = 1'b0;
             tx_frames_out++;
-            tx_last_seen[tx_current.seq] = cycle;
             if (tx_measure && lib_length(tx_current.id) == 262 && int'(cycle - tx_first_index + 1) > tx_frame_cycles_max)
               tx_frame_cycles_max = int'(cycle - tx_first_index + 1);
             if (tx_current.data_frame && partner_regrant)
@@ -692,7 +684,7 @@ module tile_tb;
       tx_stall_left = tx_stalls[0].length;
       void'(tx_stalls.pop_front());
     end
-    ready_next = phy_tx_random ? (($urandom % 3) != 0) : 1'b1;
+    ready_next = phy_tx_random ? (($urandom % 3) != 0) : !phy_tx_hold;
     if (tx_stall_left > 0) begin
       ready_next = 1'b0;
       tx_stall_left--;
@@ -729,7 +721,6 @@ module tile_tb;
   int xb_gap_mode = 0;         // 0 none, 1 random gaps between beats
   int xb_gap_left = 0;
   bit xb_presenting = 1'b0;
-  int xb_dropped = 0;
 
   task automatic xb_send(input int id, input bit expect_pass = 1'b1, input bit err_override = 1'b0);
     xb_item_t item;
@@ -746,7 +737,6 @@ module tile_tb;
       expected.data_frame = lib_kind(id) == 0;
       tx_expect.push_back(expected);
     end else begin
-      xb_dropped++;
     end
     xb_seq++;
   endtask
@@ -894,7 +884,6 @@ module tile_tb;
   chain_message_t chain_forwards[$];
   chain_message_t rsp_collect;
   chain_message_t fwd_collect;
-  bit chain_random_idle = 1'b1;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -949,8 +938,8 @@ module tile_tb;
       chain_byte = (chain_byte == 7) ? 0 : chain_byte + 1;
     end else begin
       cfg_req_in_valid <= reset_request ? 1'($urandom) : 1'b0;
-      cfg_req_in_last <= chain_random_idle ? 1'($urandom) : 1'b0;
-      cfg_req_in_data <= chain_random_idle ? 8'($urandom) : 8'h00;
+      cfg_req_in_last <= 1'($urandom);
+      cfg_req_in_data <= 8'($urandom);
     end
   end
 
@@ -1328,13 +1317,22 @@ module tile_tb;
     $display("FIGURE burst_full_frames %0d", full_frames);
     $display("FIGURE burst_short_frames %0d", short_frames);
 
+    // one-packet frames while the crossbar takes nothing: exactly the descriptors are granted
+    rx_ready_mode = RX_READY_LOW;
+    for (int index = 0; index < 2 * desc_depth; index++) phy_send(F_SHORT2);
+    wait_cycles(300);
+    if (rx_held_frames != desc_depth || phy_requests.size() != desc_depth)
+      fail($sformatf("%0d frames taken with the crossbar stopped, descriptors %0d", rx_held_frames, desc_depth));
+    rx_ready_mode = RX_READY_QUARTER;
+    wait_rx_done(40000);
+    wait_full_grant(2000);
+
     // transmit on the rate-matched connection, crossbar side slow
     rx_ready_mode = RX_READY_ALWAYS;
     xb_gap_mode = 1;
     tx_measure = 1'b1;
     for (int index = 0; index < 4; index++) xb_send(F_MAX4 + index);
-    xb_send(F_SHORT3);
-    xb_send(F_SHORT4);
+    for (int index = 0; index < 12; index++) xb_send(F_SHORT1 + index);
     wait_tx_done(40000);
     tx_measure = 1'b0;
     if (tx_frame_cycles_max != 66) fail($sformatf("stored maximum-size frame took %0d cycles on phy_tx", tx_frame_cycles_max));
@@ -1386,7 +1384,7 @@ module tile_tb;
     open_outbound(F_ADDR_R0, 2'd0);
     frame = tx_frames_out;
     for (int length = 1; length <= 10; length++) begin
-      for (int position = 0; position < 66; position += 5) begin
+      for (int position = 0; position < 66; position++) begin
         tx_stalls.push_back('{frame, position, length});
         xb_send(F_MAX0 + frame % 8);
         frame++;
@@ -1874,6 +1872,18 @@ module tile_tb;
     phy_prims.push_back(credit_packet(0, 1));
     wait_tx_done(300);
 
+    // the last row of credit arrives at offsets around the frame reaching the packer
+    for (int offset = 0; offset < 8; offset++) begin
+      xb_send(F_SHORT11);
+      phy_prims.push_back(credit_packet(1, 2));
+      wait_cycles(offset);
+      phy_prims.push_back(credit_packet(0, 1));
+      wait_tx_done(400);
+      reg_read(REG_CONN_STATE, value);
+      if (value[13:8] != 6'd0 || value[25:16] != 10'd0)
+        fail($sformatf("CONN_STATE shows %0d frame and %0d row credits after offset %0d", value[13:8], value[25:16], offset));
+    end
+
     // grants at every offset from a frame start
     for (int offset = 0; offset < 16; offset++) begin
       phy_prims.push_back(credit_packet(1, 2));
@@ -2083,6 +2093,210 @@ module tile_tb;
     wait_cycles(20);
     reg_expect(REG_CONN_STATE, 32'd0);
     reg_expect(REG_STATUS, 32'd0);
+
+    // the same after an idle close, with the frame inside the old grant
+    open_outbound(F_ADDR_R0P, 2'd0);
+    reg_write(REG_IDLE_LIMIT, 32'd1);
+    ticks(1);
+    expect_prim(PRIM_CLOSE, 24'd0, 40);
+    expect_con_req(REQ_CLOSE, request);
+    phy_send(F_SHORT6, -1, '0, 1'b0, 1'b1);
+    phy_prims.push_back(credit_packet(2, 20));
+    wait_rx_done();
+    wait_cycles(20);
+    reg_expect(REG_CONN_STATE, 32'd0);
+    reg_expect(REG_STATUS, 32'd0);
+
+    // after a new OPEN, the peer's late CLOSE response is ignored
+    open_outbound(F_ADDR_R0, 2'd0);
+    phy_prim(PRIM_BREAK);
+    partner_close();
+    expect_con_req(REQ_CLOSE, request);
+    phy_send(F_ADDR_R1);
+    expect_con_req(REQ_OPEN, request);
+    respond(RSP_CLOSE);
+    wait_cycles(10);
+    expect_no_prim(1);
+    expect_state(2'd1);
+    respond(RSP_ACCEPT, 2'd1);
+    expect_prim(PRIM_OPEN_ACCEPT);
+    wait_full_grant();
+    expect_state(2'd3, 2'd1, 1'b0);
+    reg_expect(REG_STATUS, 32'd0);
+    close_from_crossbar();
+
+    // the partner's late CLOSE or BREAK while an inbound connection is pending
+    for (int round = 0; round < 2; round++) begin
+      open_outbound(F_ADDR_R0, 2'd0);
+      close_from_crossbar();
+      respond(RSP_INBOUND, 2'd0);
+      xb_send(F_ADDR_R0);
+      wait_tx_done(400);
+      expect_state(2'd2);
+      phy_prim(round == 0 ? PRIM_CLOSE : PRIM_BREAK);
+      wait_cycles(20);
+      expect_state(2'd2);
+      phy_prim(PRIM_OPEN_ACCEPT);
+      partner_open = 1'b1;
+      expect_con_req(REQ_ACCEPT, request);
+      wait_full_grant();
+      expect_state(2'd3);
+      reg_expect(REG_STATUS, 32'd0);
+      close_from_phy();
+    end
+
+    // the phy opens after the inbound address frame has gone out, and loses
+    respond(RSP_INBOUND, 2'd0);
+    xb_send(F_ADDR_R0);
+    wait_tx_done(400);
+    phy_send(F_ADDR_R1, -1, '0, 1'b0, 1'b1);
+    wait_rx_done();
+    wait_cycles(20);
+    expect_no_con_req(1);
+    expect_state(2'd2);
+    phy_prim(PRIM_OPEN_ACCEPT);
+    partner_open = 1'b1;
+    expect_con_req(REQ_ACCEPT, request);
+    wait_full_grant();
+    close_from_phy();
+
+    // link down after the inbound address frame has gone out
+    respond(RSP_INBOUND, 2'd0);
+    xb_send(F_ADDR_R0);
+    wait_tx_done(400);
+    link_down_pulse();
+    expect_con_req(REQ_REJECT, request);
+    expect_state(2'd0);
+
+    // a new OPEN works after all of this
+    open_outbound(F_ADDR_R2, 2'd0);
+    xb_send(F_MAX1);
+    phy_send(F_MAX2);
+    wait_tx_done();
+    wait_rx_done();
+    reg_expect(REG_STATUS, 32'd0);
+
+    // queue depth with an idle close in place of the partner's CLOSE
+    con_ready_hold(1'b1);
+    phy_prim(PRIM_CLOSE);
+    partner_close();
+    wait_cycles(20);
+    phy_send(F_ADDR_R1);
+    wait_rx_done();
+    wait_cycles(10);
+    respond(RSP_INBOUND, 2'd0);
+    expect_prim(PRIM_OPEN_REJECT, 24'd1);
+    xb_send(F_ADDR_R0P);
+    wait_tx_done(400);
+    reg_write(REG_IDLE_LIMIT, 32'd1);
+    phy_prim(PRIM_OPEN_ACCEPT);
+    partner_open = 1'b1;
+    wait_full_grant();
+    ticks(1);
+    expect_prim(PRIM_CLOSE, 24'd0, 40);
+    partner_close();
+    phy_send(F_ADDR_R2);
+    wait_rx_done();
+    wait_cycles(20);
+    con_ready_hold(1'b0);
+    expect_con_req(REQ_CLOSE, request);
+    expect_con_req(REQ_OPEN, request);
+    expect_con_req(REQ_ACCEPT, request);
+    expect_con_req(REQ_CLOSE, request);
+    expect_con_req(REQ_OPEN, request);
+    if (request.addr != lib_addr(F_ADDR_R2)) fail("the last OPEN carries the wrong address");
+    expect_no_con_req(20);
+    respond(RSP_REJECT);
+    expect_prim(PRIM_OPEN_REJECT, 24'd0);
+    status_expect_and_clear(ST_OPEN_REJECTED);
+  endtask
+
+  // RUN: SEQUENCES
+
+  task automatic run_sequences();
+    con_req_t request;
+    logic [31:0] value;
+    start_up();
+
+    // a frame from the phy meets a CLOSE response at offsets around its arrival
+    for (int offset = -4; offset <= 4; offset++) begin
+      open_outbound(F_ADDR_R0, 2'd0);
+      rx_tolerate_any = 1'b1;
+      fork
+        begin
+          wait_cycles(5);
+          phy_send(F_SHORT2);
+        end
+        begin
+          wait_cycles(6 + offset);
+          respond(RSP_CLOSE);
+        end
+      join
+      expect_prim(PRIM_CLOSE);
+      wait_cycles(40);
+      rx_expect.delete();
+      rx_held_frames = 0;
+      rx_held_rows = 0;
+      rx_tolerate_any = 1'b0;
+      reg_read(REG_STATUS, value);
+      if (value[2] || value[5]) fail($sformatf("STATUS reads %h after a frame met a close at offset %0d", value, offset));
+      reg_write(REG_STATUS, 32'hFFFF_FFFF);
+      open_outbound(F_ADDR_R0, 2'd0);
+      close_from_phy();
+    end
+
+    // grants due at every frame boundary take one slot between frames
+    partner_open_frames = 16;
+    partner_open_rows = 256;
+    partner_regrant_delay = 2;
+    open_outbound(F_ADDR_R0, 2'd0);
+    between_max = 0;
+    between_measure = 1'b1;
+    for (int index = 0; index < 30; index++) xb_send(F_SHORT6);
+    for (int index = 0; index < 60; index++) phy_send(F_SHORT2);
+    wait_tx_done();
+    wait_rx_done();
+    between_measure = 1'b0;
+    if (between_max > 1) fail($sformatf("%0d primitive packets between two transmit frames", between_max));
+
+    // a CLOSE response during a stalled frame goes first at its end
+    xb_send(F_MAX0);
+    while (!tx_in_frame) @(posedge clk);
+    phy_tx_hold = 1'b1;
+    for (int index = 0; index < 6; index++) phy_send(F_SHORT2);
+    wait_cycles(10);
+    respond(RSP_CLOSE);
+    wait_cycles(30);
+    phy_tx_hold = 1'b0;
+    wait_tx_done();
+    expect_prim(PRIM_CLOSE);
+    wait_rx_done();
+
+    // three primitives wait behind a stalled frame and go in order
+    open_outbound(F_ADDR_R0, 2'd0);
+    xb_send(F_MAX1);
+    while (!tx_in_frame) @(posedge clk);
+    phy_tx_hold = 1'b1;
+    respond(RSP_CLOSE);
+    wait_cycles(10);
+    phy_send(F_ADDR_R1);
+    expect_con_req(REQ_OPEN, request);
+    respond(RSP_REJECT);
+    wait_cycles(10);
+    phy_send(F_ADDR_R2);
+    expect_con_req(REQ_OPEN, request);
+    respond(RSP_ACCEPT, 2'd2);
+    wait_cycles(10);
+    partner_close();
+    phy_tx_hold = 1'b0;
+    wait_tx_done();
+    expect_prim(PRIM_CLOSE);
+    expect_prim(PRIM_OPEN_REJECT, 24'd0);
+    expect_prim(PRIM_OPEN_ACCEPT);
+    wait_full_grant();
+    expect_state(2'd3, 2'd2, 1'b0);
+    status_expect_and_clear(ST_OPEN_REJECTED);
+    close_from_phy();
   endtask
 
   // The link is not taken down while a frame is on the line.
@@ -2205,8 +2419,16 @@ module tile_tb;
   end
 
   initial begin
+    wait_cycles(2);
+    if (test_name == "sequences") begin
+      run_sequences();
+      end_run();
+    end
+  end
+
+  initial begin
     wait_cycles(1);
-    if (!(test_name inside {"workload", "ratematch", "rx_stalls", "tx_stalls", "connections", "errors", "config", "reset", "credits", "protocol"}))
+    if (!(test_name inside {"workload", "ratematch", "rx_stalls", "tx_stalls", "connections", "errors", "config", "reset", "credits", "protocol", "sequences"}))
       fail($sformatf("unknown test %s", test_name));
   end
 
