@@ -129,7 +129,7 @@ module rate_match #(
   // Bypass resumes only with the queue empty and at a frame boundary, so stored beats always
   // leave ahead of the bypassed ones.
   assign resume = store_q && !rate_matched && (desc_count == '0) && !wr_open && !wr_drop
-                  && !(RECEIVE && st_valid) && !prefetch_nonempty && !read_pending
+                  && !(RECEIVE && wr_valid) && !prefetch_nonempty && !read_pending
                   && (!s0_valid || s0_sof);
 
   assign store_route = store_q && !resume;
@@ -138,12 +138,12 @@ module rate_match #(
   assign sram_beat   = s0_valid && (store_route || spill);
 
   // STORE STAGE
-  logic         st_valid;
-  logic [127:0] st_data;
-  logic         st_sof;
-  logic         st_eof;
-  logic [1:0]   st_dwords;
-  logic         st_err;
+  logic         wr_valid;
+  logic [127:0] wr_data;
+  logic         wr_sof;
+  logic         wr_eof;
+  logic [1:0]   wr_dwords;
+  logic         wr_err;
 
   // On receive the beat for the SRAM takes one more register. The spill decision depends on the
   // crossbar ready, which arrives late, and this keeps it off the write pointers and counts.
@@ -171,19 +171,19 @@ module rate_match #(
       end
     end
 
-    assign st_valid  = store_valid;
-    assign st_data   = store_beat[132:5];
-    assign st_sof    = store_beat[4];
-    assign st_eof    = store_beat[3];
-    assign st_dwords = store_beat[2:1];
-    assign st_err    = store_beat[0];
+    assign wr_valid  = store_valid;
+    assign wr_data   = store_beat[132:5];
+    assign wr_sof    = store_beat[4];
+    assign wr_eof    = store_beat[3];
+    assign wr_dwords = store_beat[2:1];
+    assign wr_err    = store_beat[0];
   end else begin : g_tx_store
-    assign st_valid  = sram_beat;
-    assign st_data   = s0_data;
-    assign st_sof    = s0_sof;
-    assign st_eof    = s0_eof;
-    assign st_dwords = s0_dwords;
-    assign st_err    = s0_err;
+    assign wr_valid  = sram_beat;
+    assign wr_data   = s0_data;
+    assign wr_sof    = s0_sof;
+    assign wr_eof    = s0_eof;
+    assign wr_dwords = s0_dwords;
+    assign wr_err    = s0_err;
   end
 
   // WRITE SIDE
@@ -212,22 +212,22 @@ module rate_match #(
   end
 
   assign row_ok     = !used_rows[8] && (wr_rows_last != 7'h7f);
-  assign beat_drop  = st_valid && (wr_drop || (RECEIVE && wr_start && !open_ok));
-  assign beat_cut   = st_valid && wr_open && !row_ok;
-  assign write_want = st_valid && (wr_start ? open_ok : (wr_open && row_ok));
+  assign beat_drop  = wr_valid && (wr_drop || (RECEIVE && wr_start && !open_ok));
+  assign beat_cut   = wr_valid && wr_open && !row_ok;
+  assign write_want = wr_valid && (wr_start ? open_ok : (wr_open && row_ok));
 
   // Receive writes come from the phy and win the SRAM. Transmit reads feed the phy and win.
   assign write_now = write_want && (RECEIVE || !read_issue);
 
   assign new_rows_last = wr_start ? 7'd0 : (wr_rows_last + 7'd1);
-  assign new_first     = wr_start ? st_sof : wr_first;
+  assign new_first     = wr_start ? wr_sof : wr_first;
 
   // A frame that runs out of rows ends on its last stored row, marked as errored.
-  assign desc_write           = (write_now && st_eof) || beat_cut;
+  assign desc_write           = (write_now && wr_eof) || beat_cut;
   assign desc_write_rows_last = beat_cut ? wr_rows_last : new_rows_last;
   assign desc_write_first     = beat_cut ? wr_first : new_first;
-  assign desc_write_dwords    = beat_cut ? 2'd0 : st_dwords;
-  assign desc_write_err       = beat_cut || st_err;
+  assign desc_write_dwords    = beat_cut ? 2'd0 : wr_dwords;
+  assign desc_write_err       = beat_cut || wr_err;
 
   if (RECEIVE) begin : g_rx_leave
     assign s0_leave = s0_valid;
@@ -244,7 +244,7 @@ module rate_match #(
       wr_row       <= 8'd0;
     end else begin
       if (write_now) begin
-        wr_open      <= !st_eof;
+        wr_open      <= !wr_eof;
         wr_first     <= new_first;
         wr_rows_last <= new_rows_last;
         wr_row       <= wr_row + 8'd1;
@@ -255,7 +255,7 @@ module rate_match #(
       end
 
       if (beat_drop || beat_cut) begin
-        wr_drop <= !st_eof;
+        wr_drop <= !wr_eof;
       end
     end
   end
@@ -304,7 +304,7 @@ module rate_match #(
   assign read_room = ({1'b0, prefetch_count} + {2'b00, read_pending} - {2'b00, pop_sure}) <= 3'd1;
 
   if (RECEIVE) begin : g_rx_issue
-    assign read_issue = (desc_count != '0) && read_room && !st_valid;
+    assign read_issue = (desc_count != '0) && read_room && !wr_valid;
   end else begin : g_tx_issue
     assign read_issue = (desc_count != '0) && read_room;
   end
@@ -365,7 +365,7 @@ module rate_match #(
     .ce      (write_now || read_issue),
     .we      (write_now),
     .addr    (read_issue ? rd_row : wr_row),
-    .wdata   (st_data),
+    .wdata   (wr_data),
     .rdata   (sram_rdata)
   );
 
@@ -642,7 +642,7 @@ module rate_match #(
       frame_drop     <= drop_start;
       release_frames <= 2'(frame_done) + 2'(drop_start);
       release_rows   <= (frame_done ? {1'b0, frame_done_rows} : 8'd0)
-                        + (drop_start ? {1'b0, st_data[8:2] + 7'd1} : 8'd0);
+                        + (drop_start ? {1'b0, wr_data[8:2] + 7'd1} : 8'd0);
       frames_held    <= frames_held + 6'(arrive) - 6'(release_frames);
       rows_held      <= rows_held + (arrive ? {2'b00, arrive_rows} : 9'd0) - {1'b0, release_rows};
     end
