@@ -36,14 +36,16 @@ module conn_arbiter (
 );
 
   // KEYS
-  // A key is {valid, awt, after}, where after marks the tiles above the last winner. The
-  // largest key wins and equal keys go to the lower tile, which gives round robin on ties.
+  // A key is {valid, urgent, awt, after}, where urgent marks an ACCEPT, REJECT or CLOSE and
+  // after marks the tiles above the last winner. The largest key wins and equal keys go to the
+  // lower tile, which gives round robin on ties. Urgent requests go before every OPEN, so a
+  // stream of OPENs with a high wait time can't hold a close back.
   logic [2:0]       last;
-  logic [7:0][17:0] key;
+  logic [7:0][18:0] key;
 
   always_comb begin
     for (int k = 0; k < 8; k++) begin
-      key[k] = {tile_req_valid[k], tile_req_awt[16*k +: 16] & {16{awt_enable}}, 3'(k) > last};
+      key[k] = {tile_req_valid[k], tile_req_kind[2*k +: 2] != 2'd0, tile_req_awt[16*k +: 16] & {16{awt_enable}}, 3'(k) > last};
     end
   end
 
@@ -53,9 +55,9 @@ module conn_arbiter (
   logic             stage1_busy;
   logic             stage2_busy;
   logic             stage3_busy;
-  logic [3:0][17:0] stage1_key;
+  logic [3:0][18:0] stage1_key;
   logic [3:0]       stage1_odd;     // the odd tile of the pair won
-  logic [1:0][17:0] stage2_key;
+  logic [1:0][18:0] stage2_key;
   logic [1:0][1:0]  stage2_index;   // winner within its half
   logic [2:0]       stage3_index;
   logic             start;
