@@ -43,9 +43,12 @@ Clocks, resets and modes
 - The cluster takes ``rst_n`` and ``tmr_rst_n`` as asynchronous inputs and synchronizes each with
   two flops in its own domain (``reset_sync``, built from the synchronizer wrapper ``sync_2ff``).
   The synchronized core reset reaches each tile through a register in the north channel.
-- The timer domain holds only a prescaler that toggles a level every microsecond. A synchronizer
-  carries the level into ``clk``, and an edge detector makes the one-cycle ``tmr_tick`` that
-  every tile receives. Tiles therefore have one clock and no crossing.
+- The timer domain holds only a prescaler that counts 0 to 99 and makes a level, high for the
+  first half of each count. A synchronizer carries the level into ``clk``, and an edge detector
+  makes the one-cycle ``tmr_tick`` on each rising edge, once a microsecond. Tiles therefore have
+  one clock and no crossing. We use a level that rises once a count rather than one that toggles,
+  because a timer reset that caught a toggled level high would pull it low and make one false
+  tick.
 - ``shift`` runs both clocks at 10 ns with ``scan_en`` at 1. ``func`` holds ``scan_en`` at 0.
 - Clock gates are the kit's ICG cell behind the wrapper ``clk_gate``, with the test enable on
   ``scan_en``. We gate the 128-bit stage registers on their valid, the descriptor entries on
