@@ -200,8 +200,15 @@ cycle, and a connection at full rate must stay out of it.
   connection needs a quarter of the cycles for its crossbar side, so the SRAM keeps up.
 - The rate-match unit reads ahead into a two-entry prefetch register, so the SRAM output never
   feeds logic directly.
-- The descriptor queue holds ``DESC_DEPTH`` entries in flops: start row, row count, the last
-  beat's dword count, and the error mark.
+- The descriptor queue holds ``DESC_DEPTH`` entries in flops: row count, the last beat's dword
+  count and the error mark. Rows are a circular buffer read in order, so no start row is kept.
+- The FIFO absorbs a crossbar stall of up to 3 cycles. A longer one spills, and a beat bound for
+  the SRAM passes one more register before its write. The bypass resumes at the next frame start
+  once the queue, the prefetch and any read in flight are empty.
+- A transmit frame that must be stored starts its write only with a free descriptor and 66 free
+  rows. A receive frame that finds no room is dropped and sets STATUS.overrun, which correct
+  credits leave reachable only by an address frame that meets a closed rate-matched
+  connection's frames still waiting for a slow crossbar.
 
 Configuration
 -------------
