@@ -269,3 +269,18 @@ def test_chain_hop_and_registers():
     model.chain(lm.chain_request(0, 1, 0x08, 0xABCD1234))
     assert model.read(lm.REG_IDLE_LIMIT) == 0x1234
     assert model.chain(lm.chain_request(0, 0, 0x40))[1] == lm.chain_response(0)
+
+
+# GENERATED CASES
+
+def test_committed_cases_are_current(tmp_path):
+    import pathlib
+    import subprocess
+    import sys
+    here = pathlib.Path(__file__).resolve().parent
+    committed = here.parent / "tests" / "cases" / "tile"
+    subprocess.run([sys.executable, str(here / "gen_cases.py"), "--out", str(tmp_path)], check=True)
+    names = sorted(path.name for path in tmp_path.iterdir())
+    assert names == sorted(path.name for path in committed.iterdir())
+    for name in names:
+        assert (tmp_path / name).read_text() == (committed / name).read_text(), name
