@@ -1,7 +1,8 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
-include $(sort $(wildcard mk/*.mk))
+# flow.mk comes first, since the layout files of both levels use its variables and stamps.
+include mk/flow.mk $(filter-out mk/flow.mk,$(sort $(wildcard mk/*.mk)))
 
 SIGNOFF = signoff
 LEVELS = tile cluster
