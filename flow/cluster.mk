@@ -12,3 +12,45 @@ DONT_USE = DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7* SDF* IC
 KEEP_MODULES =
 KEEP_NETS =
 BLACKBOX = link_tile
+
+# FLOORPLAN
+# Tiles 0 to 3 stand west of the center column in R0 and tiles 4 to 7 east of it in MY, so that
+# every tile's inner edge, with its chain pins and SRAM column, faces the column.
+TILE_MASTER = link_tile
+TILES_WEST = u_tile_0 u_tile_1 u_tile_2 u_tile_3
+TILES_EAST = u_tile_4 u_tile_5 u_tile_6 u_tile_7
+TILE_GAP = 2.0
+EDGE_GAP = 2.0
+COLUMN_WIDTH = 30.0
+NORTH_CHANNEL = 12.0
+SOUTH_STRIP = 3.0
+HALO = 0.54
+HALO_SIDE = 1.08
+TAP_DISTANCE = 25
+PIN_LAYER = M5
+PIN_LAYER_SPILL = M3
+PIN_TRACKS = 2
+PORT_BUFFER_IN = BUFx2_ASAP7_75t_R
+PORT_BUFFER_OUT = BUFx4_ASAP7_75t_R
+
+# POWER GRID
+# M1 and M2 rails are fed from M7 straps through stacked vias, and the same straps cross the
+# tiles' M6 supply pins.
+M7_WIDTH = 0.544
+M7_SPACING = 2.156
+M7_PITCH = 5.4
+M7_OFFSET = 1.0
+M7_CUT_PITCH = 0.34 0.08
+MIN_LAYER = M1
+MAX_LAYER = M7
+
+# SCAN
+# Chain 32 holds the center column's core flops and chain 33 the timer domain alone. No chain may
+# end on a synchronizer's first stage.
+CORE_CHAIN = 32
+TIMER_CHAIN = 33
+TIMER_CLOCK = tmr_clk
+SYNC_FIRST_STAGES = *.meta*
+
+# PLACEMENT
+DENSITY = 0.55

@@ -1,0 +1,45 @@
+# TILE VIEWS
+# The cluster places the hardened tile by its abstract, timing view and layout. They come from the
+# tile's own build and are never made here.
+CLUSTER_TILE_VIEWS = $(TILE_BUILD)/final
+CLUSTER_TILE_LEF = $(CLUSTER_TILE_VIEWS)/link_tile.lef
+CLUSTER_TILE_SLOW = $(CLUSTER_TILE_VIEWS)/link_tile_slow.lib
+CLUSTER_TILE_FAST = $(CLUSTER_TILE_VIEWS)/link_tile_fast.lib
+CLUSTER_TILE_GDS = $(CLUSTER_TILE_VIEWS)/link_tile.gds
+
+CLUSTER_ENV = FLOW_SETTINGS=$(CLUSTER_SETTINGS) FLOW_BUILD=$(CLUSTER_BUILD) FLOW_THREADS=$(FLOW_THREADS) \
+    PLATFORM_DIR=$(PLATFORM_DIR) FLOW_LIBS="$(CLUSTER_LIBS) $(SRAM_LIB) $(CLUSTER_TILE_SLOW)" \
+    FLOW_TILE_LEF=$(CLUSTER_TILE_LEF)
+
+$(CLUSTER_TILE_LEF) $(CLUSTER_TILE_SLOW):
+	@echo "the tile's view $@ is missing: build the tile, or give CLUSTER_TILE_VIEWS"; exit 1
+
+# STAGES
+$(eval $(call layout_stage,CLUSTER,02_floorplan,flow/cluster_floorplan.tcl,$(CLUSTER_NETLIST) $(CLUSTER_TILE_LEF) $(CLUSTER_TILE_SLOW)))
+$(eval $(call layout_stage,CLUSTER,03_pdn,flow/cluster_pdn.tcl,$(CLUSTER_BUILD)/02_floorplan.odb))
+$(eval $(call layout_stage,CLUSTER,04_scan,flow/scan_swap.tcl,$(CLUSTER_BUILD)/03_pdn.odb))
+$(eval $(call layout_stage,CLUSTER,05_gplace,flow/cluster_global_place.tcl,$(CLUSTER_BUILD)/04_scan.odb))
+$(eval $(call layout_stage,CLUSTER,07_stitch,flow/cluster_scan_stitch.tcl,$(CLUSTER_BUILD)/05_gplace.odb))
+$(eval $(call layout_stage,CLUSTER,08_place,flow/cluster_place.tcl,$(CLUSTER_BUILD)/07_stitch.odb))
+
+.PHONY: cluster-floorplan cluster-pdn cluster-scan cluster-gplace cluster-stitch cluster-place
+cluster-floorplan: $(CLUSTER_BUILD)/02_floorplan.odb
+cluster-pdn: $(CLUSTER_BUILD)/03_pdn.odb
+cluster-scan: $(CLUSTER_BUILD)/04_scan.odb
+cluster-gplace: $(CLUSTER_BUILD)/05_gplace.odb
+cluster-stitch: $(CLUSTER_BUILD)/07_stitch.odb
+cluster-place: $(CLUSTER_BUILD)/08_place.odb
+
+# CHECKS OF THE PLACED CLUSTER
+.PHONY: cluster-paths cluster-check cluster-check-selftest cluster-image
+cluster-paths: cluster-place
+	@$(CLUSTER_ENV) $(PNR) flow/paths.tcl > $(CLUSTER_BUILD)/logs/paths.log 2>&1 || { tail -20 $(CLUSTER_BUILD)/logs/paths.log; exit 1; }
+	@cat $(CLUSTER_BUILD)/reports/08_place_paths.txt
+
+cluster-check: cluster-place
+	python3 flow/check_cluster_floorplan.py --def $(CLUSTER_BUILD)/08_place.def --settings $(CLUSTER_SETTINGS) \
+	    --lef $(CLUSTER_TILE_LEF)
+
+cluster-image: cluster-place
+	@QT_QPA_PLATFORM=offscreen FLOW_DEF=$(CLUSTER_BUILD)/08_place.def FLOW_IMAGE=$(CLUSTER_BUILD)/cluster_placed.png \
+	$(CLUSTER_ENV) openroad -no_init -no_splash -exit flow/cluster_image.tcl > $(CLUSTER_BUILD)/logs/image.log 2>&1
