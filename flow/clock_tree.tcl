@@ -23,6 +23,7 @@ clock_tree_synthesis \
 read_constraints
 estimate_parasitics -placement
 repair_design
+run_hook repair
 set loop [loop_clock_pins]
 set_clock_uncertainty -setup $::flow(CREDIT_LOOP_UNCERTAINTY) $loop
 repair_timing -setup -setup_margin $::flow(SETUP_MARGIN)

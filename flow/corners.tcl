@@ -51,3 +51,13 @@ proc open_corners {name} {
     read_constraints
     set_estimates
 }
+
+# Settings that only the router's own commands express are kept apart, as hooks that a stage
+# sources by name where they exist.
+proc run_hook {name} {
+    if {![info exists ::env(FLOW_HOOKS)] || $::env(FLOW_HOOKS) eq ""} return
+    set path $::env(FLOW_HOOKS)/$name.tcl
+    if {[file exists $path]} {
+        uplevel #0 [list source $path]
+    }
+}

@@ -20,6 +20,7 @@ global_route -congestion_report_file $reports/10_groute_congestion.rpt
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
+run_hook repair
 set loop [loop_clock_pins]
 set_clock_uncertainty -setup $::flow(CREDIT_LOOP_UNCERTAINTY) $loop
 repair_timing -setup -setup_margin $::flow(SETUP_MARGIN)

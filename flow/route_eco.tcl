@@ -12,17 +12,23 @@ set hold [worst_slack -min]
 puts [format "ECO before: setup %.1f ps hold %.1f ps" $setup $hold]
 
 # REPAIR ON THE ROUTED TILE
-# Only a tile that misses is touched. The changed nets are routed again from the wires that the
-# incremental global route leaves, and the rows are filled again after.
+# Only a tile that misses is touched, and only for what it misses, because every changed net is
+# routed again. The changed nets start from the wires that the incremental global route leaves,
+# and the rows are filled again after.
 if {$setup < 0 || $hold < 0} {
     remove_fillers
     global_route -start_incremental
     repair_design
-    set loop [loop_clock_pins]
-    set_clock_uncertainty -setup $::flow(CREDIT_LOOP_UNCERTAINTY) $loop
-    repair_timing -setup -setup_margin $::flow(ECO_SETUP_MARGIN)
-    repair_timing -hold -hold_margin $::flow(ECO_HOLD_MARGIN)
-    unset_clock_uncertainty -setup $loop
+    run_hook repair
+    if {$setup < 0} {
+        set loop [loop_clock_pins]
+        set_clock_uncertainty -setup $::flow(CREDIT_LOOP_UNCERTAINTY) $loop
+        repair_timing -setup -setup_margin $::flow(ECO_SETUP_MARGIN)
+        unset_clock_uncertainty -setup $loop
+    }
+    if {[worst_slack -min] < 0} {
+        repair_timing -hold -hold_margin $::flow(ECO_HOLD_MARGIN)
+    }
     detailed_placement
     global_route -end_incremental
     detailed_route \

@@ -71,7 +71,6 @@ ROUTE_ADJUSTMENT = M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25
 # tile's last misses go to the ECO stage.
 ROUTE_SETUP_FLOOR = -50
 ECO_SETUP_MARGIN = 10
-# A smaller hold margin on the routed tile, because every padded end costs a detailed route
 ECO_HOLD_MARGIN = 5
 
 # FINISH
