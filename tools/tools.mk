@@ -8,6 +8,8 @@ SYNTH_SDC_DIR = /opt/signoff
 # OpenROAD Tcl scripts run unchanged here, and each pins its own thread count.
 PNR_THREADS = 8
 PNR = laypnr -no_init -no_splash -threads $(PNR_THREADS) -exit
+# Settings in the router's own commands, sourced by the layout stages by name
+PNR_HOOKS = tools/hooks
 
 # SIMULATION
 SIM_THREADS = 4
