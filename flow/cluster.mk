@@ -22,7 +22,8 @@ TILES_EAST = u_tile_4 u_tile_5 u_tile_6 u_tile_7
 TILE_GAP = 2.0
 EDGE_GAP = 2.0
 COLUMN_WIDTH = 30.0
-NORTH_CHANNEL = 12.0
+# The specification's limit on channels, which bounds the north channel
+CHANNEL_LIMIT = 12.0
 SOUTH_STRIP = 3.0
 HALO = 0.54
 HALO_SIDE = 1.08
@@ -32,6 +33,7 @@ PIN_LAYER_SPILL = M3
 PIN_TRACKS = 2
 PORT_BUFFER_IN = BUFx2_ASAP7_75t_R
 PORT_BUFFER_OUT = BUFx4_ASAP7_75t_R
+CLOCK_PORTS = clk tmr_clk
 
 # POWER GRID
 # M1 and M2 rails are fed from M7 straps through stacked vias, and the same straps cross the

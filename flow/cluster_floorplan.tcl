@@ -37,7 +37,7 @@ if {$found != [llength $tiles]} { error "$found tiles in the netlist, [llength $
 # Tiles sit on the south strip, and the die ends one row above the north channel's last row, so
 # the channel stays within its limit. The width is the row of tiles and the column.
 set tile_y [expr {ceil(($row_height + $::flow(SOUTH_STRIP)) / 0.048) * 0.048}]
-set height [expr {floor(($tile_y + $tile_height + $::flow(NORTH_CHANNEL)) / $row_height) * $row_height}]
+set height [expr {floor(($tile_y + $tile_height + $::flow(CHANNEL_LIMIT)) / $row_height) * $row_height}]
 set width [expr {2 * $::flow(EDGE_GAP) + 8 * $tile_width + 6 * $::flow(TILE_GAP) + $::flow(COLUMN_WIDTH)}]
 set width [expr {ceil($width / $site_width) * $site_width}]
 initialize_floorplan -site asap7sc7p5t \

@@ -13,7 +13,7 @@ set unbuffered {}
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {[$bterm getSigType] ne "SIGNAL" || $net eq "NULL"} continue
-    if {[$bterm getName] in {clk tmr_clk}} continue
+    if {[$bterm getName] in $::flow(CLOCK_PORTS)} continue
     foreach iterm [$net getITerms] {
         if {[[[$iterm getInst] getMaster] isBlock]} { lappend unbuffered [$bterm getName] }
     }

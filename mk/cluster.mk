@@ -1,6 +1,6 @@
 # TILE VIEWS
-# The cluster places the hardened tile by its abstract, timing view and layout. They come from the
-# tile's own build and are never made here.
+# The cluster places the hardened tile by its abstract, timing views and layout, from the tile's
+# own build. CLUSTER_TILE_VIEWS can point at another build of the same tile.
 CLUSTER_TILE_VIEWS = $(TILE_BUILD)/final
 CLUSTER_TILE_LEF = $(CLUSTER_TILE_VIEWS)/link_tile.lef
 CLUSTER_TILE_SLOW = $(CLUSTER_TILE_VIEWS)/link_tile_slow.lib
@@ -11,8 +11,8 @@ CLUSTER_ENV = FLOW_SETTINGS=$(CLUSTER_SETTINGS) FLOW_BUILD=$(CLUSTER_BUILD) FLOW
     PLATFORM_DIR=$(PLATFORM_DIR) FLOW_LIBS="$(CLUSTER_LIBS) $(SRAM_LIB) $(CLUSTER_TILE_SLOW)" \
     FLOW_TILE_LEF=$(CLUSTER_TILE_LEF)
 
-$(CLUSTER_TILE_LEF) $(CLUSTER_TILE_SLOW):
-	@echo "the tile's view $@ is missing: build the tile, or give CLUSTER_TILE_VIEWS"; exit 1
+# The abstract is written in the same session as the slow timing view.
+$(CLUSTER_TILE_LEF): $(CLUSTER_TILE_SLOW)
 
 # STAGES
 $(eval $(call layout_stage,CLUSTER,02_floorplan,flow/cluster_floorplan.tcl,$(CLUSTER_NETLIST) $(CLUSTER_TILE_LEF) $(CLUSTER_TILE_SLOW)))
@@ -39,6 +39,18 @@ cluster-paths: cluster-place
 cluster-check: cluster-place
 	python3 flow/check_cluster_floorplan.py --def $(CLUSTER_BUILD)/08_place.def --settings $(CLUSTER_SETTINGS) \
 	    --lef $(CLUSTER_TILE_LEF)
+
+# The check must fail on a cluster with a tile unmirrored, a deep north channel, a phy pin on the
+# north edge, a pin on M8 and a port wired straight to a tile, and on a file that it can't read.
+cluster-check-selftest:
+	@mkdir -p $(CLUSTER_BUILD)
+	@! python3 flow/check_cluster_floorplan.py --def tests/cases/cluster_floorplan/bad_cluster.def \
+	    --settings $(CLUSTER_SETTINGS) --lef tests/cases/cluster_floorplan/tile.lef > $(CLUSTER_BUILD)/check_selftest.txt
+	@for item in "orientation u_tile_4" "north channel" "pin sides" "routing layers" "port buffers"; do \
+	    grep -q "^FAIL $$item" $(CLUSTER_BUILD)/check_selftest.txt || { echo "cluster-check-selftest: no failure on $$item"; exit 1; }; done
+	@! python3 flow/check_cluster_floorplan.py --def tests/cases/cluster_floorplan/missing.def \
+	    --settings $(CLUSTER_SETTINGS) --lef tests/cases/cluster_floorplan/tile.lef > /dev/null
+	@echo "cluster-check-selftest: the cluster floorplan check fails where it must"
 
 cluster-image: cluster-place
 	@QT_QPA_PLATFORM=offscreen FLOW_DEF=$(CLUSTER_BUILD)/08_place.def FLOW_IMAGE=$(CLUSTER_BUILD)/cluster_placed.png \
