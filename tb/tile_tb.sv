@@ -2297,6 +2297,40 @@ module tile_tb;
     expect_state(2'd3, 2'd2, 1'b0);
     status_expect_and_clear(ST_OPEN_REJECTED);
     close_from_phy();
+
+    // a request joins the queue while the arbiter starts taking the ones held before it
+    for (int offset = -2; offset <= 6; offset++) begin
+      open_outbound(F_ADDR_R0, 2'd0);
+      con_ready_hold(1'b1);
+      phy_prim(PRIM_CLOSE);
+      partner_close();
+      wait_cycles(20);
+      phy_send(F_ADDR_R1);
+      wait_rx_done();
+      wait_cycles(10);
+      respond(RSP_INBOUND, 2'd0);
+      expect_prim(PRIM_OPEN_REJECT, 24'd1);
+      xb_send(F_ADDR_R0);
+      wait_tx_done(400);
+      wait_cycles(10);
+      fork
+        begin
+          wait_cycles(4);
+          con_ready_hold(1'b0);
+        end
+        begin
+          wait_cycles(4 + offset);
+          phy_prim(PRIM_OPEN_ACCEPT);
+          partner_open = 1'b1;
+        end
+      join
+      expect_con_req(REQ_CLOSE, request);
+      expect_con_req(REQ_OPEN, request);
+      expect_con_req(REQ_ACCEPT, request);
+      expect_no_con_req(10);
+      wait_full_grant();
+      close_from_phy();
+    end
   endtask
 
   // The link is not taken down while a frame is on the line.
