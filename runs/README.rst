@@ -6,7 +6,8 @@ slow corner, hold is the worst hold slack over both corners, all in ps. Figures 
 flow's own reports at the stage reached, or from the sign-off command where the record says so.
 Overflow counts gcell edges over their real capacity after global routing, and DRC counts the
 router's markers after detailed routing. Area is the design area that the flow reports in um2,
-which holds the cells, the taps and the two SRAMs (2,809 um2).
+which holds the cells, the taps and the two SRAMs (2,809 um2). For the cluster it holds its own
+cells and taps and the eight tiles (74,208 um2).
 
 ==============================  =============  =====  =====  ====  ========  ===  ====
 Run                             Stage reached  WNS    TNS    Hold  Overflow  DRC  Area
@@ -18,8 +19,10 @@ Run                             Stage reached  WNS    TNS    Hold  Overflow  DRC
 `tile_reset_paths`_ (stop)      10_groute      -34.3  -2367  10.8  0              6355
 `tile_reset_paths`_ (11_eco)    12_final       -16.4  -277   12.5  0         0    6393
 `tile_reset_paths`_ (sign-off)  12_final       -15.2  -159   10.9  0         0
+`cluster_trial_place`_          08_place       75.9   0      16.2                 75980
 ==============================  =============  =====  =====  ====  ========  ===  ====
 
 .. _tile_cts_sram_clock: tile_cts_sram_clock.rst
 .. _tile_first_route: tile_first_route.rst
 .. _tile_reset_paths: tile_reset_paths.rst
+.. _cluster_trial_place: cluster_trial_place.rst
