@@ -89,7 +89,7 @@ def config_beats(write, address, wdata=0, tile=0, cluster=False):
 
 
 def malformed_beats(kind="kind", write=0, address=0, wdata=0, tile=0, cluster=False):
-    """A damaged request: a wrong kind, length, dword count, err flag, CRC, or two beats."""
+    """A damaged request: a wrong kind, length, dword count or CRC, or two beats."""
     command = lm.config_command(write, address, tile, cluster)
     start = lm.start_dword(lm.KIND_CONFIG, 2)
     if kind == "kind":
@@ -103,8 +103,6 @@ def malformed_beats(kind="kind", write=0, address=0, wdata=0, tile=0, cluster=Fa
     beat = lm.Beat(lm.lanes_to_int(lanes), sof=True, eof=True, dwords=0)
     if kind == "dwords":
         beat.dwords = 3
-    elif kind == "err":
-        beat.err = True
     elif kind == "two_beats":
         second = lm.Beat(lm.lanes_to_int([0x11111111, 0x22222222, 0, 0]),
                          sof=False, eof=True, dwords=2)
@@ -166,7 +164,4 @@ class ClusterModel:
         response = lm.config_response(command, rdata, error is not None)
         self.registers.cfg_count += 1
         return response
-
-    def read(self, address, tile=0, cluster=False):
-        return lm.int_to_lanes(self.config(config_beats(0, address, 0, tile, cluster)).data)[2]
 
