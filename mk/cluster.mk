@@ -7,9 +7,11 @@ CLUSTER_TILE_SLOW = $(CLUSTER_TILE_VIEWS)/link_tile_slow.lib
 CLUSTER_TILE_FAST = $(CLUSTER_TILE_VIEWS)/link_tile_fast.lib
 CLUSTER_TILE_GDS = $(CLUSTER_TILE_VIEWS)/link_tile.gds
 
+CLUSTER_FAST_LIBS = $(subst _SS_,_FF_,$(CLUSTER_LIBS)) $(SRAM_LIB) $(CLUSTER_TILE_FAST)
 CLUSTER_ENV = FLOW_SETTINGS=$(CLUSTER_SETTINGS) FLOW_BUILD=$(CLUSTER_BUILD) FLOW_THREADS=$(FLOW_THREADS) \
     PLATFORM_DIR=$(PLATFORM_DIR) FLOW_LIBS="$(CLUSTER_LIBS) $(SRAM_LIB) $(CLUSTER_TILE_SLOW)" \
-    FLOW_TILE_LEF=$(CLUSTER_TILE_LEF)
+    FLOW_FAST_LIBS="$(CLUSTER_FAST_LIBS)" FLOW_TILE_LEF=$(CLUSTER_TILE_LEF) FLOW_HOOKS=$(PNR_HOOKS)
+CLUSTER_ROUTE_INPUTS = flow/corners.tcl $(CLUSTER_TILE_FAST) $(if $(PNR_HOOKS),$(wildcard $(PNR_HOOKS)/*.tcl))
 
 # The abstract is written in the same session as the slow timing view.
 $(CLUSTER_TILE_LEF): $(CLUSTER_TILE_SLOW)
@@ -21,14 +23,56 @@ $(eval $(call layout_stage,CLUSTER,04_scan,flow/scan_swap.tcl,$(CLUSTER_BUILD)/0
 $(eval $(call layout_stage,CLUSTER,05_gplace,flow/cluster_global_place.tcl,$(CLUSTER_BUILD)/04_scan.odb))
 $(eval $(call layout_stage,CLUSTER,07_stitch,flow/cluster_scan_stitch.tcl,$(CLUSTER_BUILD)/05_gplace.odb))
 $(eval $(call layout_stage,CLUSTER,08_place,flow/cluster_place.tcl,$(CLUSTER_BUILD)/07_stitch.odb))
+$(eval $(call layout_stage,CLUSTER,09_cts,flow/cluster_clock_tree.tcl,$(CLUSTER_BUILD)/08_place.odb $(CLUSTER_ROUTE_INPUTS)))
+$(eval $(call layout_stage,CLUSTER,10_groute,flow/cluster_global_route.tcl,$(CLUSTER_BUILD)/09_cts.odb $(CLUSTER_ROUTE_INPUTS)))
+$(eval $(call layout_stage,CLUSTER,11_droute,flow/detail_route.tcl,$(CLUSTER_BUILD)/10_groute.odb $(CLUSTER_ROUTE_INPUTS)))
 
-.PHONY: cluster-floorplan cluster-pdn cluster-scan cluster-gplace cluster-stitch cluster-place
+.PHONY: cluster-floorplan cluster-pdn cluster-scan cluster-gplace cluster-stitch cluster-place cluster-cts \
+    cluster-groute cluster-droute
 cluster-floorplan: $(CLUSTER_BUILD)/02_floorplan.odb
 cluster-pdn: $(CLUSTER_BUILD)/03_pdn.odb
 cluster-scan: $(CLUSTER_BUILD)/04_scan.odb
 cluster-gplace: $(CLUSTER_BUILD)/05_gplace.odb
 cluster-stitch: $(CLUSTER_BUILD)/07_stitch.odb
 cluster-place: $(CLUSTER_BUILD)/08_place.odb
+cluster-cts: $(CLUSTER_BUILD)/09_cts.odb
+cluster-groute: $(CLUSTER_BUILD)/10_groute.odb
+cluster-droute: $(CLUSTER_BUILD)/11_droute.odb
+
+# FINAL VIEWS
+CLUSTER_FINAL = $(CLUSTER_BUILD)/final
+# The reader takes relative LEF paths from the DEF's folder.
+CLUSTER_GDS_LEFS = $(TILE_GDS_LEFS) $(abspath $(CLUSTER_TILE_LEF))
+
+$(CLUSTER_BUILD)/12_final.sha: flow/cluster_final.tcl flow/common.tcl $(CLUSTER_SETTINGS) $(CLUSTER_SDC) \
+    $(CLUSTER_ROUTE_INPUTS) $(CLUSTER_BUILD)/11_droute.odb FORCE
+	$(stamp)
+
+$(CLUSTER_FINAL)/$(CLUSTER_TOP).def: $(CLUSTER_BUILD)/12_final.sha
+	@mkdir -p $(CLUSTER_BUILD)/logs
+	@echo "12_final: flow/cluster_final.tcl"
+	@$(CLUSTER_ENV) $(PNR) flow/cluster_final.tcl > $(CLUSTER_BUILD)/logs/12_final.log 2>&1 \
+	    || { tail -20 $(CLUSTER_BUILD)/logs/12_final.log; exit 1; }
+	@cat $(CLUSTER_BUILD)/reports/12_final_summary.txt
+
+# The tile's own layout fills its instances. Its SRAMs stay black boxes, as in the tile.
+$(CLUSTER_BUILD)/gds.sha: flow/merge_gds.py $(CLUSTER_FINAL)/$(CLUSTER_TOP).def $(CLUSTER_TILE_GDS) FORCE
+	$(stamp)
+
+$(CLUSTER_FINAL)/$(CLUSTER_TOP).gds: $(CLUSTER_BUILD)/gds.sha
+	@echo "gds: flow/merge_gds.py"
+	@python3 flow/merge_gds.py --def $(CLUSTER_FINAL)/$(CLUSTER_TOP).def --top $(CLUSTER_TOP) --tech $(KLAYOUT_TECH) \
+	    $(addprefix --lef ,$(CLUSTER_GDS_LEFS)) $(addprefix --gds ,$(TILE_CELL_GDS) $(CLUSTER_TILE_GDS)) \
+	    --allow-empty 'fakeram*' --out $@ > $(CLUSTER_BUILD)/logs/gds.log 2>&1 \
+	    || { tail -20 $(CLUSTER_BUILD)/logs/gds.log; exit 1; }
+
+.PHONY: cluster-final cluster-gds cluster-timing
+cluster-final: $(CLUSTER_FINAL)/$(CLUSTER_TOP).def
+cluster-gds: $(CLUSTER_FINAL)/$(CLUSTER_TOP).gds
+
+# Sign-off timing of the routed cluster, between layouts
+cluster-timing: cluster-gds
+	signoff run signoff/cluster.toml --only slack,electrical,clocks --out $(CLUSTER_BUILD)/signoff-timing
 
 # CHECKS OF THE PLACED CLUSTER
 .PHONY: cluster-paths cluster-check cluster-check-selftest cluster-image
