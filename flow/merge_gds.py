@@ -30,8 +30,12 @@ if top is None:
     sys.exit(f"merge_gds: the DEF has no cell {args.top}")
 
 # CELL LAYOUTS
+# A cell keeps the layout of the first file that draws it, since a block's GDS brings its own copy
+# of the kit's cells and a second copy would be added to the first.
+cells = db.LoadLayoutOptions()
+cells.cell_conflict_resolution = db.LoadLayoutOptions.SkipNewCell
 for path in args.gds:
-    layout.read(path)
+    layout.read(path, cells)
 
 empty = []
 for cell in layout.each_cell():
