@@ -1,12 +1,11 @@
 #!/bin/bash
-# Usage: equiv.sh TOP NETLIST FOLDER "LIBERTY FILES" STAGES SOURCES...
+# Usage: equiv.sh TOP FOLDER "LIBERTY FILES" SYNTH_FOLDER PLACED_NETLIST
 set -euo pipefail
 top=$1
-netlist=$2
-folder=$3
-libs=$4
-stages=$5
-shift 5
+folder=$2
+libs=$3
+synth=$4
+placed=$5
 here=$(pwd)
 
 # The checker refuses paths through links and inputs in its own folder, so it runs in the real
@@ -14,35 +13,35 @@ here=$(pwd)
 mkdir -p "$folder/in"
 work=$(realpath "$folder")
 rm -rf "$work/in/stages"
-cp -r "$(realpath "$stages")" "$work/in/stages"
+cp -r "$(realpath "$synth/stages")" "$work/in/stages"
+cp "$synth/reference.v" "$synth/reference.v.boxes" "$synth/$top.v" "$work/in/"
+mv "$work/in/$top.v" "$work/in/synthesized.v"
 
-# REFERENCE WITHOUT SCAN OUTPUTS
-lib_flags=()
-for lib in $libs; do
-    lib_flags+=(--lib "$(realpath "$lib")")
-done
-sources=()
-for source in "$@"; do
-    sources+=("$(realpath "$source")")
-done
-gatesyn ref --top "$top" "${lib_flags[@]}" --remove-port scan_out -o "$work/in/reference.v" "${sources[@]}"
-
-# NETLIST WITHOUT SCAN OUTPUTS
-python3 - "$netlist" "$work/in/netlist.v" "$top" <<'PYTHON'
+# Scan outputs come off both netlists of the layout proof, since the chains drive them there.
+drop_scan_out() {
+    python3 - "$1" "$2" "$top" <<'PYTHON'
 import re, sys
 text = open(sys.argv[1]).read()
-top = sys.argv[3]
-start = re.search(r"module\s+" + re.escape(top) + r"\s*\((.*?)\);", text, re.S)
+start = re.search(r"module\s+" + re.escape(sys.argv[3]) + r"\s*\((.*?)\);", text, re.S)
 ports = [port.strip() for port in start.group(1).split(",") if port.strip() != "scan_out"]
 text = text[:start.start(1)] + ",\n    ".join(ports) + text[start.end(1):]
 text = re.sub(r"\boutput\s+(\[\d+:\d+\]\s+)?scan_out\s*;", r"wire \1scan_out;", text, count=1)
 open(sys.argv[2], "w").write(text)
 PYTHON
+}
 
-# JOB
+# JOBS
 quoted=$(for lib in $libs; do printf "'%s', " "$(realpath "$lib")"; done | sed 's/, $//')
-sed -e "s|@TOP@|$top|g" -e "s|@LIBS@|$quoted|" -e "s|@THREADS@|${EQUIV_THREADS:-8}|" \
-    "$here/tools/equiv.yaml" > "$work/job.yaml"
+for job in synth layout; do
+    sed -e "s|@TOP@|$top|g" -e "s|@LIBS@|$quoted|" -e "s|@THREADS@|${EQUIV_THREADS:-8}|" \
+        "$here/tools/equiv_$job.yaml" > "$work/$job.yaml"
+done
 
+# RTL AGAINST THE SYNTHESIZED NETLIST
 cd "$work"
-eqcheck --config job.yaml
+eqcheck --config synth.yaml
+
+# SYNTHESIZED AGAINST THE PLACED NETLIST
+drop_scan_out "$work/in/synthesized.v" "$work/in/synthesized_layout.v"
+drop_scan_out "$here/$placed" "$work/in/placed.v"
+eqcheck --config layout.yaml
