@@ -114,8 +114,8 @@ tile-image: tile-place
 	$(TILE_ENV) openroad -no_init -no_splash -exit flow/image.tcl > $(TILE_BUILD)/logs/image.log 2>&1
 
 tile-equiv: tile-place
-	EQUIV_THREADS=$(EQUIV_THREADS) $(EQUIV) $(TILE_TOP) $(TILE_BUILD)/08_place.v $(TILE_BUILD)/equiv \
-	    "$(TILE_LIBS) $(SRAM_LIB)" $(TILE_BUILD)/synth/stages $(call design_files,$(TILE_DESIGN))
+	EQUIV_THREADS=$(EQUIV_THREADS) $(EQUIV) $(TILE_TOP) $(TILE_BUILD)/equiv "$(TILE_LIBS) $(SRAM_LIB)" \
+	    $(TILE_BUILD)/synth $(TILE_BUILD)/08_place.v
 
 tile-early: tile-place
 	signoff run signoff/tile.toml --early $(TILE_BUILD)/08_place.def --out $(TILE_BUILD)/early
