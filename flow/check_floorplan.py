@@ -227,7 +227,8 @@ def check_floorplan(design, sizes, settings, report):
     report.check("routing layers", not high, f"nothing above M{top}, found {high}")
 
 
-# The scan inputs that a net reaches through buffers, and whether it reaches the end net.
+# The scan inputs that a net reaches through buffers and inverters, and whether it reaches the
+# end net. Timing repair puts inverter pairs into chains.
 def follow(net, end, loads, drivers, masters, flops):
     found = []
     reached = False
@@ -243,7 +244,7 @@ def follow(net, end, loads, drivers, masters, flops):
         for inst, pin in loads.get(net, []):
             if pin == "SI" and inst in flops:
                 found.append(inst)
-            elif pin == "A" and masters[inst].startswith(("BUF", "HB")):
+            elif pin == "A" and masters[inst].startswith(("BUF", "HB", "INV")):
                 nets.append(drivers.get((inst, "Y")))
     return found, reached
 
