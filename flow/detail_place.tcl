@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/corners.tcl
 open_stage 07_stitch
 set_routing_layers -signal M2-$::flow(MAX_LAYER) -clock M4-$::flow(MAX_LAYER)
 
@@ -13,8 +14,12 @@ report_wns >> $reports/08_place_before_repair.rpt
 report_tns >> $reports/08_place_before_repair.rpt
 
 # Setup is repaired once here, against ideal clocks, so that the slack read at placement is the
-# layout's. The report above keeps what the netlist alone leaves, for the RTL.
+# layout's. The report above keeps what the netlist alone leaves, for the RTL. The credit loop is
+# repaired with its 100 ps for revision B on top.
+set loop [loop_clock_pins]
+set_clock_uncertainty -setup $::flow(CREDIT_LOOP_UNCERTAINTY) $loop
 repair_timing -setup
+unset_clock_uncertainty -setup $loop
 
 # DETAILED PLACEMENT
 detailed_placement
