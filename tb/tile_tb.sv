@@ -49,7 +49,7 @@ module tile_tb;
   // DUT PORTS
 
   logic clk = 1'b0;
-  logic rst_n;
+  logic rst_n = 1'b0;
   logic tmr_tick = 1'b0;
   logic scan_en = 1'b0;
   logic [3:0] scan_in = '0;
