@@ -91,6 +91,10 @@ def build_library():
     cut = [first[0]] + lm.phy_frame_packets(
         lm.KIND_ADDRESS, lm.address_payload(0x5000C5A0_00007000, 0, 0, 0), flip=(1, 3))
     library.line_only("MAL_CUT", lm.KIND_ADDRESS, 6, cut)
+    held = lm.phy_frame_packets(lm.KIND_ADDRESS, lm.address_payload(0x5000C5A0_00008000, 0, 0, 0, length=3))
+    cut_held = [held[0]] + lm.phy_frame_packets(
+        lm.KIND_ADDRESS, lm.address_payload(0x5000C5A0_00009000, 0, 0, 0), flip=(2, 7))
+    library.line_only("MAL_CUT_HELD", lm.KIND_ADDRESS, 3, cut_held)
     return library
 
 

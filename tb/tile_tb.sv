@@ -1617,6 +1617,9 @@ module tile_tb;
     phy_send(F_SHORT7, 0, prim_packet(PRIM_IDLE, 24'h123456));
     phy_send(F_SHORT3, 0, prim_packet(PRIM_IDLE, 24'h0));
     phy_send(F_SHORT11, 1, '0, 1'b1);
+    phy_send(F_SHORT7, 1, prim_packet(PRIM_IDLE, 24'h0));
+    phy_send(F_SHORT3, 0, '0, 1'b1);
+    phy_send(F_SHORT11, 2, credit_packet(0, 3));
     wait_rx_done();
     rx_latency_measure = 1'b0;
     if (rx_latency_max > 8) fail($sformatf("receive latency of %0d cycles with a primitive inside the frame", rx_latency_max));
@@ -1646,6 +1649,13 @@ module tile_tb;
     reg_read(REG_STATUS, value);
     if (!value[1] || (value & ~(ST_MALFORMED | ST_CRC_ERROR)) != 0)
       fail($sformatf("STATUS reads %h after a FIRST packet inside a frame", value));
+    reg_write(REG_STATUS, 32'hFFFF_FFFF);
+    phy_send(F_MAL_CUT_HELD);
+    wait_rx_done();
+    wait_cycles(30);
+    reg_read(REG_STATUS, value);
+    if (!value[1] || (value & ~(ST_MALFORMED | ST_CRC_ERROR)) != 0)
+      fail($sformatf("STATUS reads %h after a FIRST packet in place of a held frame's CRC", value));
     reg_write(REG_STATUS, 32'hFFFF_FFFF);
     expect_no_con_req(1);
     rx_tolerate_errored = 1'b0;
