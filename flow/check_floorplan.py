@@ -4,6 +4,7 @@ import argparse
 import fnmatch
 import re
 import sys
+import tomllib
 
 
 class Unreadable(Exception):
@@ -124,7 +125,7 @@ def overlaps(box, other):
     return box[0] < other[2] and other[0] < box[2] and box[1] < other[3] and other[1] < box[3]
 
 
-def check_floorplan(design, sizes, settings, report):
+def check_floorplan(design, sizes, settings, limit, report):
     die = design["die"]
     core = design["core"]
     width = die[2] - die[0]
@@ -220,8 +221,10 @@ def check_floorplan(design, sizes, settings, report):
     report.check("chain pins", chain and min(chain) > boxes[tx[0]][3] and max(chain) < boxes[rx[0]][1],
                  "between the SRAMs")
 
-    # Routing layers
+    # Routing layers, held to the specification's top layer
     top = int(setting(settings, "MAX_LAYER")[1:])
+    report.check("top layer setting", top <= limit, f"M{top}, the specification allows M{limit}")
+    top = min(top, limit)
     high = sorted({layer for layer, _, _ in design["pins"].values() if int(layer[1:]) > top}
                   | {layer for layer in design["special_layers"] if int(layer[1:]) > top})
     report.check("routing layers", not high, f"nothing above M{top}, found {high}")
@@ -301,15 +304,21 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--limits", required=True)
     arguments = parser.parse_args()
     report = Report()
     try:
         settings = read_settings(arguments.settings)
         sizes = read_sizes(arguments.lef)
         design = read_def(arguments.def_file)
-        check_floorplan(design, sizes, settings, report)
+        with open(arguments.limits, "rb") as file:
+            limits = tomllib.load(file)
+        if "top_layer" not in limits.get("routing", {}):
+            raise Unreadable(f"{arguments.limits} gives no top layer")
+        limit = int(limits["routing"]["top_layer"][1:])
+        check_floorplan(design, sizes, settings, limit, report)
         check_scan(design, settings, report)
-    except (OSError, Unreadable) as error:
+    except (OSError, Unreadable, tomllib.TOMLDecodeError) as error:
         print(f"FAIL unreadable: {error}")
         report.failed += 1
     print(f"{report.passed} passed, {report.failed} failed")

@@ -94,19 +94,21 @@ tile-paths: tile-place
 	@cat $(TILE_BUILD)/reports/08_place_paths.txt
 
 tile-check: tile-place
-	python3 flow/check_floorplan.py --def $(TILE_BUILD)/08_place.def --settings $(TILE_SETTINGS) $(TILE_LEFS)
+	python3 flow/check_floorplan.py --def $(TILE_BUILD)/08_place.def --settings $(TILE_SETTINGS) $(TILE_LEFS) \
+	    --limits signoff/tile.limits.toml
 
 # The check must fail on a tile with a flipped SRAM, a cell in a halo, a phy pin on the north
-# edge, a pin on M7 and a flop off the chain, and on a file that it can't read.
+# edge, a pin on M7, M7 in its settings and a flop off the chain, and on a file that it can't read.
 .PHONY: flow-selftest
 flow-selftest:
 	@mkdir -p $(TILE_BUILD)
 	@! python3 flow/check_floorplan.py --def tests/cases/floorplan/bad_tile.def \
-	    --settings tests/cases/floorplan/bad_tile.mk $(TILE_LEFS) > $(TILE_BUILD)/selftest.txt
-	@for item in "orientation u_rm_rx" "keep-outs" "pin sides" "routing layers" "every flop on a chain"; do \
+	    --settings tests/cases/floorplan/bad_tile.mk $(TILE_LEFS) --limits signoff/tile.limits.toml \
+	    > $(TILE_BUILD)/selftest.txt
+	@for item in "orientation u_rm_rx" "keep-outs" "pin sides" "top layer setting" "routing layers" "every flop on a chain"; do \
 	    grep -q "^FAIL $$item" $(TILE_BUILD)/selftest.txt || { echo "flow-selftest: no failure on $$item"; exit 1; }; done
 	@! python3 flow/check_floorplan.py --def tests/cases/floorplan/missing.def \
-	    --settings tests/cases/floorplan/bad_tile.mk $(TILE_LEFS) > /dev/null
+	    --settings tests/cases/floorplan/bad_tile.mk $(TILE_LEFS) --limits signoff/tile.limits.toml > /dev/null
 	@echo "flow-selftest: the floorplan check fails where it must"
 
 tile-image: tile-place
