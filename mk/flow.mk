@@ -114,6 +114,7 @@ flow-selftest:
 tile-image: tile-place
 	@QT_QPA_PLATFORM=offscreen FLOW_DEF=$(TILE_BUILD)/08_place.def FLOW_IMAGE=doc/images/tile_placed.png \
 	$(TILE_ENV) openroad -no_init -no_splash -exit flow/image.tcl > $(TILE_BUILD)/logs/image.log 2>&1
+	@python3 flow/png_note.py doc/images/tile_placed.png "Drawn by make tile-image from the placed tile's DEF"
 
 tile-equiv: tile-place
 	EQUIV_THREADS=$(EQUIV_THREADS) $(EQUIV) $(TILE_TOP) $(TILE_BUILD)/equiv "$(TILE_LIBS) $(SRAM_LIB)" \
