@@ -39,7 +39,7 @@ report_checks -path_delay max -group_path_count 200 -format end > $reports/08_pl
 report_design_area > $reports/08_place_area.rpt
 
 # Credit loop and CRC paths
-foreach {name pattern} {credit_loop *u_credit_check* crc *crc*} {
+foreach {name pattern} [list credit_loop $::flow(CREDIT_LOOP_CELLS) crc *crc*] {
     set cells [get_cells -hierarchical $pattern]
     report_checks -path_delay max -through [get_pins -of_objects $cells] -group_path_count 5 \
         -fields {fanout cap slew} -digits 1 > $reports/08_place_$name.rpt
