@@ -6,6 +6,7 @@ cd "$(dirname "$0")/.."
 steps=(
     "model-test"
     "checks-selftest"
+    "flow-selftest"
     "tile-reset"
     "cluster-reset"
     "tile-bench"
