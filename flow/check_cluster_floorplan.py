@@ -86,10 +86,12 @@ def read_def(path):
     section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S)
     if not section:
         raise Unreadable(f"{path} has no nets")
+    # The connections stand ahead of the first '+', and the routes after it.
     for item in section.group(1).split(";"):
         if re.search(r"-\s+\S+", item):
+            connections = item.split("+")[0]
             design["nets"].append([(owner.replace("\\", ""), pin.replace("\\", ""))
-                                   for owner, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", item)])
+                                   for owner, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", connections)])
     return design
 
 
@@ -207,14 +209,17 @@ def check_cluster(design, sizes, settings, report):
     report.check("straps on the top layer", f"M{top}" in design["special_layers"],
                  f"supply layers {sorted(design['special_layers'])}")
 
-    # Port buffers
+    # Port buffers: a port that reaches anything meets buffers alone, so no tile pin or register
+    # hangs on a port's wire. Clocks get their trees instead.
     clocks = setting(settings, "CLOCK_PORTS").split()
-    direct = []
+    unbuffered = []
     for net in design["nets"]:
         ports = [pin for owner, pin in net if owner == "PIN" and pin not in clocks]
-        if ports and any(owner in tiles for owner, _ in net):
-            direct.extend(ports)
-    report.check("port buffers", not direct, f"{len(direct)} ports wired straight to a tile pin {direct[:3]}")
+        others = [design["components"].get(owner, ("?",))[0] for owner, _ in net if owner != "PIN"]
+        if ports and any(not master.startswith("BUF") for master in others):
+            unbuffered.extend(ports)
+    report.check("port buffers", not unbuffered,
+                 f"{len(unbuffered)} ports meet a tile pin or logic without a buffer {unbuffered[:3]}")
 
 
 def main():

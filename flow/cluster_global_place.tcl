@@ -4,10 +4,12 @@ set block [ord::get_db_block]
 
 # PORT BUFFERS
 # Every port meets a buffer before it reaches a tile pin or a register. The scan enable is held by
-# case analysis in the SDC, which the port buffering skips, so it gets its buffer by name.
+# case analysis in the SDC, which the port buffering skips, so it gets its buffer by name and is
+# kept from repair, which would take away a buffer that it did not place.
 buffer_ports -inputs -buffer_cell $::flow(PORT_BUFFER_IN)
 buffer_ports -outputs -buffer_cell $::flow(PORT_BUFFER_OUT)
 insert_buffer -net scan_en -buffer_cell $::flow(PORT_BUFFER_OUT) -buffer_name scan_en_port -net_name scan_en_buffered
+set_dont_touch [get_cells scan_en_port*]
 
 set unbuffered {}
 foreach bterm [$block getBTerms] {

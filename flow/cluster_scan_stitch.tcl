@@ -59,8 +59,10 @@ foreach {chain flops} [list $::flow(CORE_CHAIN) $core $::flow(TIMER_CHAIN) $time
         }
         incr index
     }
+    # Repair would take a buffer that it did not place for a port away again.
     insert_buffer -net [$port_net getName] -buffer_cell $::flow(PORT_BUFFER_IN) \
         -buffer_name scan_in_${chain}_port -net_name scan_in_${chain}_buffered
+    set_dont_touch [get_cells scan_in_${chain}_port*]
 
     set out [[$block findBTerm "scan_out\[$chain\]"] getNet]
     set buffer ""

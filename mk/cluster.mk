@@ -66,8 +66,12 @@ $(CLUSTER_FINAL)/$(CLUSTER_TOP).gds: $(CLUSTER_BUILD)/gds.sha
 	    --allow-empty 'fakeram*' --out $@ > $(CLUSTER_BUILD)/logs/gds.log 2>&1 \
 	    || { tail -20 $(CLUSTER_BUILD)/logs/gds.log; exit 1; }
 
-.PHONY: cluster-final cluster-gds cluster-timing
+.PHONY: cluster-final cluster-gds cluster-check-final cluster-timing
 cluster-final: $(CLUSTER_FINAL)/$(CLUSTER_TOP).def
+
+cluster-check-final: cluster-final
+	python3 flow/check_cluster_floorplan.py --def $(CLUSTER_FINAL)/$(CLUSTER_TOP).def --settings $(CLUSTER_SETTINGS) \
+	    --lef $(CLUSTER_TILE_LEF)
 cluster-gds: $(CLUSTER_FINAL)/$(CLUSTER_TOP).gds
 
 # Sign-off timing of the routed cluster, between layouts
