@@ -1,10 +1,15 @@
 include = "signoff/cluster.limits.toml"
 design = "designs/cluster.json"
 
+# The flows' build folders; -D build=FOLDER and -D tile=FOLDER judge other runs of the same flows.
+[vars]
+build = "build/cluster"
+tile = "build/tile"
+
 [files]
-synth = "build/cluster/synth/link_cluster.v"
-def = "build/cluster/final/link_cluster.def"
-gds = "build/cluster/final/link_cluster.gds"
+synth = "$build/synth/link_cluster.v"
+def = "$build/final/link_cluster.def"
+gds = "$build/final/link_cluster.gds"
 
 [[macro]]
 name = "fakeram_256x128"
@@ -12,9 +17,9 @@ model = ["tb/models/fakeram_256x128.sv"]
 
 [[macro]]
 name = "link_tile"
-lef = "build/tile/final/link_tile.lef"
-gds = "build/tile/final/link_tile.gds"
-lib = { slow = "build/tile/final/link_tile_slow.lib", typical = "build/tile/final/link_tile_typical.lib", fast = "build/tile/final/link_tile_fast.lib" }
+lef = "$tile/final/link_tile.lef"
+gds = "$tile/final/link_tile.gds"
+lib = { slow = "$tile/final/link_tile_slow.lib", typical = "$tile/final/link_tile_typical.lib", fast = "$tile/final/link_tile_fast.lib" }
 
 [[allow]]
 what = "constant_output"
