@@ -253,7 +253,10 @@ until it is taken. Either side may leave cycles without valid inside a frame.
 - A frame is *L* + 1 dwords in ceil((*L* + 1) / 4) beats. The ``eof`` beat may carry fewer than
   four, and ``dwords`` gives the valid dwords of a beat modulo 4 (0 means four). A 1,052-byte
   frame is 66 beats with 3 dwords in the last. Unused dwords are zero.
-- ``xb_rx_err`` is 1 on the ``eof`` beat when the frame's CRC failed. ``xb_tx_err`` is read with
+- ``xb_rx_err`` is 1 on the ``eof`` beat when the frame's CRC failed, or when the frame was cut
+  short by a FIRST packet inside it or by the link going down. A frame cut short ends at once
+  with that ``eof`` beat, and does not count in CRC_ERRORS or STATUS.crc_error, since its CRC
+  never arrived. It sets STATUS.malformed. ``xb_tx_err`` is read with
   ``eof``, and when it is 1 the tile sends the register itself instead of its complement as the
   CRC dword, so the far device rejects the frame.
 - The crossbar must keep *L* and ``eof`` consistent. The tile takes *L* for credits and ``eof``
