@@ -9,21 +9,24 @@ router's markers after detailed routing. Area is the design area that the flow r
 which holds the cells, the taps and the two SRAMs (2,809 um2). For the cluster it holds its own
 cells and taps and the eight tiles (74,208 um2).
 
-==============================  =============  ======  ======  ====  ========  ===  =====
-Run                             Stage reached  WNS     TNS     Hold  Overflow  DRC  Area
-==============================  =============  ======  ======  ====  ========  ===  =====
-`tile_cts_sram_clock`_ (off)    09_cts         -9.1    -73     10.0                 6466
-`tile_cts_sram_clock`_ (on)     12_final       9.5     0       9.6   0         0    6334
-`tile_first_route`_             12_final       12.1    0       10.6  0         0    6371
-`tile_first_route`_ (sign-off)  12_final       11.5    0       9.6   0         0
-`tile_reset_paths`_ (stop)      10_groute      -34.3   -2367   10.8  0              6355
-`tile_reset_paths`_ (11_eco)    12_final       -16.4   -277    12.5  0         0    6393
-`tile_reset_paths`_ (sign-off)  12_final       -15.2   -159    10.9  0         0
-`cluster_trial_place`_          08_place       75.9    0       16.2                 75980
-`tile_place_timing`_ (first)    08_place       -617.6  -64237                       6319
-`tile_place_timing`_ (now)      08_place       -18.5   -392                         6302
-`tile_credit_loop_region`_      08_place       -7.9
-==============================  =============  ======  ======  ====  ========  ===  =====
+===============================  =============  ======  ======  ====  ========  ===  =====
+Run                              Stage reached  WNS     TNS     Hold  Overflow  DRC  Area
+===============================  =============  ======  ======  ====  ========  ===  =====
+`tile_cts_sram_clock`_ (off)     09_cts         -9.1    -73     10.0                 6466
+`tile_cts_sram_clock`_ (on)      12_final       9.5     0       9.6   0         0    6334
+`tile_first_route`_              12_final       12.1    0       10.6  0         0    6371
+`tile_first_route`_ (sign-off)   12_final       11.5    0       9.6   0         0
+`tile_reset_paths`_ (stop)       10_groute      -34.3   -2367   10.8  0              6355
+`tile_reset_paths`_ (11_eco)     12_final       -16.4   -277    12.5  0         0    6393
+`tile_reset_paths`_ (sign-off)   12_final       -15.2   -159    10.9  0         0
+`cluster_trial_place`_           08_place       75.9    0       16.2                 75980
+`tile_place_timing`_ (first)     08_place       -617.6  -64237                       6319
+`tile_place_timing`_ (now)       08_place       -18.5   -392                         6302
+`tile_credit_loop_region`_       08_place       -7.9
+`tile_repair_price`_ (default)   12_final       -20.0   -385    10.7  0         0    6495
+`tile_repair_price`_ (higher)    12_final       -17.3   -85     10.3  0         0    6510
+`tile_repair_price`_ (sign-off)  12_final       -14.6   -69     9.5   0         0    6510
+===============================  =============  ======  ======  ====  ========  ===  =====
 
 .. _tile_cts_sram_clock: tile_cts_sram_clock.rst
 .. _tile_place_timing: tile_place_timing.rst
@@ -31,3 +34,4 @@ Run                             Stage reached  WNS     TNS     Hold  Overflow  D
 .. _tile_first_route: tile_first_route.rst
 .. _tile_reset_paths: tile_reset_paths.rst
 .. _cluster_trial_place: cluster_trial_place.rst
+.. _tile_repair_price: tile_repair_price.rst
