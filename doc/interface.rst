@@ -24,7 +24,8 @@ Tile ports
    * - ``rst_n``
      - in
      - north
-     - Synchronous reset, active low, from a register in the cluster's north channel
+     - Synchronous reset, active low, from a register in the cluster's north channel. The tile
+       registers it once more, so it enters and leaves reset one cycle after the pin changes
    * - ``tmr_tick``
      - in
      - north
@@ -256,7 +257,7 @@ until it is taken. Either side may leave cycles without valid inside a frame.
 - ``xb_rx_err`` is 1 on the ``eof`` beat when the frame's CRC failed, or when the frame was cut
   short by a FIRST packet inside it or by the link going down. A frame cut short ends at once
   with that ``eof`` beat, and does not count in CRC_ERRORS or STATUS.crc_error, since its CRC
-  never arrived. It sets STATUS.malformed. ``xb_tx_err`` is read with
+  never arrived. A FIRST packet inside a frame also sets STATUS.malformed, and is itself dropped. ``xb_tx_err`` is read with
   ``eof``, and when it is 1 the tile sends the register itself instead of its complement as the
   CRC dword, so the far device rejects the frame.
 - The crossbar must keep *L* and ``eof`` consistent. The tile takes *L* for credits and ``eof``
@@ -598,8 +599,14 @@ Resets
 
 - The cluster synchronizes ``rst_n`` into ``clk`` and ``tmr_rst_n`` into ``tmr_clk``, each with
   two flops. A reset takes effect within two clock edges of its fall and ends two edges after its
-  rise, and each clock must run during its reset. The tiles leave reset one cycle after the
-  center column.
+  rise, and each clock must run during its reset. The tiles enter and leave reset two cycles
+  after the center column, one cycle for the north channel's register and one for the tile's
+  own reset register.
+- At a tile pin, count the cycles of a change of ``rst_n`` from 1, the first cycle with the new
+  level. After a fall, the tile's registers take their reset at the end of cycle 2, so outputs
+  show reset values from cycle 3 and a transfer in cycle 2 is lost. After a rise, the registers
+  leave reset at the end of cycle 2: inputs presented in cycle 1 are ignored and those in
+  cycle 2 are the first that are taken.
 - While the core is in reset, no port accepts a transfer: ``xb_tx_ready`` and
   ``xb_cfg_in_ready`` are 0, every valid output is 0, and ``phy_rx_*``, ``xb_con_rsp_*`` and the
   chain inputs are ignored. After it, every connection is CLOSED, credits are zero and registers

@@ -1,6 +1,6 @@
 // One packet-mode link tile: phy framing, connection unit, rate match and registers.
 module link_tile #(
-  parameter int DESC_DEPTH = 8
+  parameter int DESC_DEPTH = 16
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -101,6 +101,16 @@ module link_tile #(
   // RECEIVE PIPELINE
   logic         rx_link_valid;
 
+  // TILE RESET
+  // The reset pin is registered once in the tile, so that it has a whole cycle to reach the
+  // clock-gate enables and the far registers. A tile therefore leaves reset one cycle after
+  // its pin.
+  logic tile_rst_n;
+
+  always_ff @(posedge clk) begin
+    tile_rst_n <= rst_n;
+  end
+
   // The phy is ignored while its link is down
   assign rx_link_valid = phy_rx_valid & phy_link_up;
 
@@ -126,11 +136,12 @@ module link_tile #(
 
   rx_split u_rx_split (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (tile_rst_n),
     .scan_en          (scan_en),
     .phy_rx_valid     (rx_link_valid),
     .phy_rx_type      (phy_rx_type),
     .phy_rx_data      (phy_rx_data),
+    .phy_link_up      (phy_link_up),
     .rx_credit_frames (rx_credit_frames),
     .rx_credit_rows   (rx_credit_rows),
     .credit_use       (credit_use),
@@ -166,7 +177,7 @@ module link_tile #(
 
   rx_descramble u_rx_descramble (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (tile_rst_n),
     .scan_en      (scan_en),
     .in_valid     (split_valid),
     .in_data      (split_data),
@@ -203,7 +214,7 @@ module link_tile #(
 
   rx_crc u_rx_crc (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (tile_rst_n),
     .scan_en     (scan_en),
     .in_valid    (descramble_valid),
     .in_data     (descramble_data),
@@ -248,7 +259,7 @@ module link_tile #(
     .DESC_DEPTH (DESC_DEPTH)
   ) u_rm_rx (
     .clk                (clk),
-    .rst_n              (rst_n),
+    .rst_n              (tile_rst_n),
     .scan_en            (scan_en),
     .rate_matched       (rate_matched),
     .in_valid           (rate_match_valid),
@@ -304,7 +315,7 @@ module link_tile #(
     .DESC_DEPTH (DESC_DEPTH)
   ) u_rm_tx (
     .clk                (clk),
-    .rst_n              (rst_n),
+    .rst_n              (tile_rst_n),
     .scan_en            (scan_en),
     .rate_matched       (rate_matched),
     .in_valid           (xb_tx_valid),
@@ -348,7 +359,7 @@ module link_tile #(
     .DESC_DEPTH (DESC_DEPTH)
   ) u_conn (
     .clk                 (clk),
-    .rst_n               (rst_n),
+    .rst_n               (tile_rst_n),
     .tmr_tick            (tmr_tick),
     .phy_link_up         (phy_link_up),
     .idle_limit          (idle_limit),
@@ -422,7 +433,7 @@ module link_tile #(
 
   tx_pack u_pack (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (tile_rst_n),
     .scan_en           (scan_en),
     .head_valid        (head_valid),
     .head_data         (head_data),
@@ -477,7 +488,7 @@ module link_tile #(
 
   tx_crc u_tx_crc (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (tile_rst_n),
     .scan_en      (scan_en),
     .in_valid     (pack_valid),
     .in_type      (pack_type),
@@ -501,7 +512,7 @@ module link_tile #(
 
   tx_scramble u_tx_scramble (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (tile_rst_n),
     .scan_en      (scan_en),
     .in_valid     (crc_valid),
     .in_type      (crc_type),
@@ -531,7 +542,7 @@ module link_tile #(
     .DESC_DEPTH (DESC_DEPTH)
   ) u_regs (
     .clk                 (clk),
-    .rst_n               (rst_n),
+    .rst_n               (tile_rst_n),
     .scan_en             (scan_en),
     .cfg_req_in_valid    (cfg_req_in_valid),
     .cfg_req_in_last     (cfg_req_in_last),

@@ -9,6 +9,7 @@ module rx_split
   input  logic         phy_rx_valid,
   input  logic [1:0]   phy_rx_type,
   input  logic [127:0] phy_rx_data,
+  input  logic         phy_link_up,
 
   input  logic [4:0]   rx_credit_frames,
   input  logic [8:0]   rx_credit_rows,
@@ -48,11 +49,15 @@ module rx_split
     .gclk    (port_clock)
   );
 
+  logic         port_link_down;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      port_valid <= 1'b0;
+      port_valid     <= 1'b0;
+      port_link_down <= 1'b0;
     end else begin
-      port_valid <= phy_rx_valid;
+      port_valid     <= phy_rx_valid;
+      port_link_down <= ~phy_link_up;
     end
   end
 
@@ -120,6 +125,12 @@ module rx_split
   assign frame_last     = frame_data && (data_left == 7'd1);
   assign frame_crc_only = is_frame && in_frame && (data_left == 7'd0);
 
+  // The tile gates phy_rx_valid with the link, so no packet is in the port register while the
+  // link is down and a frame in progress can be ended at once.
+  logic       link_cut;
+
+  assign link_cut = port_link_down && in_frame;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_frame     <= 1'b0;
@@ -127,6 +138,11 @@ module rx_split
       data_left    <= '0;
       crc_due      <= 1'b0;
       frame_dwords <= '0;
+    end else if (link_cut) begin
+      in_frame  <= 1'b0;
+      dropping  <= 1'b0;
+      data_left <= '0;
+      crc_due   <= 1'b0;
     end else if (is_first) begin
       if (first_ok) begin
         in_frame     <= !first_last || (start_length[1:0] == 2'd3);
@@ -170,7 +186,7 @@ module rx_split
     next_crc_only = 1'b0;
     next_abort    = 1'b0;
 
-    if (is_first && in_frame) begin
+    if ((is_first && in_frame) || link_cut) begin
       next_valid = !dropping;
       next_abort = 1'b1;
     end else if (first_accept) begin
