@@ -400,9 +400,9 @@ module conn_unit
 
   // REQUEST QUEUE
   // The port register reloads in the cycle after it is empty, so the ready
-  // input only clears its valid bit. The model's worst case is four requests
-  // held back, one of them possibly being taken in the cycle that a fifth
-  // arrives, hence four entries behind the port.
+  // input only clears its valid bit. Up to four requests can be held back by
+  // the arbiter, and one may be taken in the cycle that a fifth arrives, hence
+  // four entries behind the port.
   localparam int QUEUE_DEPTH = 4;
 
   logic [1:0]  queue_kind    [QUEUE_DEPTH];
