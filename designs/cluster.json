@@ -45,7 +45,7 @@
       "+test=timer_reset",
       "+test=idle",
       "+test=traffic +seed=1",
-      "+test=traffic +seed=2"
+      "+test=traffic +seed=2 +rate=2"
     ]
   },
   "spec": "doc/plan.rst",

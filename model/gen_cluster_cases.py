@@ -23,6 +23,7 @@ BAD_CRC_FRAME = 40
 TX_ERR_FRAME = 41
 SHORT_FIRST = 42
 SHORT_LENGTHS = (1, 2, 3, 6, 7, 100)
+BAD_CRC_ADDRESS = 48
 
 AWT_TIES = (5, 9, 5, 2, 9, 5, 0, 2)
 AWT_DISTINCT = (0x30, 0x70, 0x10, 0x60, 0x20, 0x50, 0x40, 0x00)
@@ -47,9 +48,9 @@ def frame_library(generator):
     for tile in range(8):
         entries.append(address_entry(tile, 0x100 + tile, 0))
     for tile in range(8):
-        entries.append(address_entry(tile, AWT_TIES[tile], 0))
+        entries.append(address_entry(tile, AWT_TIES[tile], tile & 1, tile % 4))
     for tile in range(8):
-        entries.append(address_entry(tile, AWT_DISTINCT[tile], 0))
+        entries.append(address_entry(tile, AWT_DISTINCT[tile], 0, (tile + 1) % 4))
     for tile in range(8):
         entries.append(address_entry(tile, 0x200 + tile, 1))
 
@@ -68,6 +69,12 @@ def frame_library(generator):
 
     for length in SHORT_LENGTHS:
         entries.append(data_entry([generator.getrandbits(32) for _ in range(length)]))
+
+    payload = lm.address_payload(0x5A00_0000_0000_0BAD, 1, 0, 0x300)
+    packets = lm.phy_frame_packets(lm.KIND_ADDRESS, payload, flip=(2, 0))
+    beats, good = lm.receive_phy_frame(packets)
+    assert not good
+    entries.append((lm.KIND_ADDRESS, payload, packets, beats))
     return entries
 
 
@@ -156,6 +163,9 @@ def config_script():
     access(cm.config_beats(0, cm.REG_ARB_CONTROL, cluster=True))
     access(cm.config_beats(1, cm.REG_CLUSTER_ID, 0, cluster=True))
     access(cm.config_beats(0, cm.REG_CLUSTER_ID, cluster=True))
+    access(cm.config_beats(1, 0x10, 0, cluster=True))
+    access(cm.config_beats(1, cm.REG_CFG_COUNT, 0, cluster=True))
+    access(cm.config_beats(0, cm.REG_ARB_CONTROL, cluster=True))
     access(cm.config_beats(0, 0x10, cluster=True))
     access(cm.config_beats(0, cm.REG_CLUSTER_STATUS, cluster=True))
     access(cm.config_beats(0, cm.REG_CFG_COUNT, cluster=True))

@@ -4,7 +4,7 @@ module cluster_tb;
 
   localparam int TILES = 8;
   localparam int STRIDE = 66;
-  localparam int ENTRIES = 48;
+  localparam int ENTRIES = 49;
   localparam int CONFIG_LINES = 512;
   localparam int MAX_LENGTH = 262;
 
@@ -18,6 +18,7 @@ module cluster_tb;
   localparam int TX_ERR_FRAME = 41;
   localparam int SHORT_FIRST = 42;
   localparam int SHORT_COUNT = 6;
+  localparam int BAD_CRC_ADDRESS = 48;
 
   localparam logic [1:0] TYPE_PRIM = 2'b00;
   localparam logic [1:0] TYPE_FIRST = 2'b01;
@@ -298,7 +299,6 @@ module cluster_tb;
   int       rx_index [TILES];
   int       idle_inside_pct = 0;     // chance of an IDLE primitive packet between frame packets
   longint   rx_first_cycle [TILES][$];
-  longint   rx_last_activity [TILES];
 
   int       phy_expect [TILES][$];
   int       prim_seen [TILES][$];    // {code, parameter}
@@ -308,7 +308,6 @@ module cluster_tb;
   bit       tx_stamped [TILES];
   longint   tx_frame_start [TILES];
   longint   tx_sent_cycle [TILES][$];
-  int       tx_frames_done [TILES];
   int       tx_ready_stall_pct = 0;
   bit       monitors_on = 0;
   int       frame_cycles_max = 0;
@@ -322,7 +321,6 @@ module cluster_tb;
   int       xr_entry [TILES];
   int       xr_index [TILES];
   longint   xr_frame_start [TILES];
-  int       xr_frames_done [TILES];
   int       xb_ready_stall_pct = 0;
   bit       xb_ready_hold [TILES];
 
@@ -395,6 +393,7 @@ module cluster_tb;
     owed_rows[t] = 0;
     partner_grants[t] = 0;
     rx_in_frame[t] = 0;
+    xb_ready_hold[t] = 0;
   endtask
 
   always @(posedge clk) begin
@@ -412,7 +411,6 @@ module cluster_tb;
         rx_valid_drive[t] <= 1'b1;
         rx_type_drive[t] <= word[129:128];
         rx_data_drive[t] <= word[127:0];
-        rx_last_activity[t] = cycle;
         rx_index[t]++;
         if (rx_index[t] == entry_packets(rx_entry[t]))
           rx_in_frame[t] = 0;
@@ -444,7 +442,6 @@ module cluster_tb;
           rx_valid_drive[t] <= 1'b1;
           rx_type_drive[t] <= word[129:128];
           rx_data_drive[t] <= word[127:0];
-          rx_last_activity[t] = cycle;
           rx_entry[t] = entry;
           rx_index[t] = 1;
           rx_in_frame[t] = entry_packets(entry) > 1;
@@ -557,7 +554,6 @@ module cluster_tb;
   endtask
 
   task automatic phy_tx_frame_done(int t, int entry, longint start);
-    tx_frames_done[t]++;
     if (entry_is_data(entry) && partner_grants[t]) begin
       owed_frames[t]++;
       owed_rows[t] += rows_of(entry_length(entry));
@@ -611,7 +607,6 @@ module cluster_tb;
                      t, index, entry, seen, expected));
     if (expected[133]) begin
       xr_in_frame[t] = 0;
-      xr_frames_done[t]++;
       if (measure && entry_length(entry) == MAX_LENGTH &&
           int'(cycle - xr_frame_start[t] + 1) > frame_cycles_max)
         frame_cycles_max = int'(cycle - xr_frame_start[t] + 1);
@@ -1203,6 +1198,19 @@ module cluster_tb;
     logic [7:0] accepted = 8'b0001_1011;
     logic [15:0] rates = 16'h0080;       // tile 3 at 6G, the others at full rate
 
+    // Address frames with a bad CRC pass with err and open nothing
+    for (int t = 0; t < TILES; t++)
+      send_frame(t, BAD_CRC_ADDRESS);
+    wait_drained();
+    wait_cycles(30);
+    expect_quiet("after address frames with a bad CRC");
+    for (int t = 0; t < TILES; t++) begin
+      cfg_expect(t, 0, REG_STATUS, 32'hFFFF_FFFF, 32'h1);
+      cfg_expect(t, 0, REG_CRC_ERRORS, 32'hFFFF_FFFF, 32'h1);
+      cfg_expect(t, 0, REG_CONN_STATE, 32'h0000_0003, 32'h0);
+      cfg_write(t, 0, REG_STATUS, 32'h1);
+    end
+
     // Tile 5 alone, refused: it is the last winner
     send_frame(5, PLAIN_OPEN_FIRST + 5);
     wait_request(request);
@@ -1219,7 +1227,7 @@ module cluster_tb;
     for (int t = 0; t < TILES; t++) begin
       if (accepted[t])
         cfg_expect(t, 0, REG_CONN_STATE, 32'h0000_003F,
-                   t == 3 ? 32'h0000_002B : 32'h0000_0003);
+                   (t == 3 ? 32'h0000_002B : 32'h0000_0003) | (t % 2 == 1 ? 32'h10 : 32'h0));
       else begin
         cfg_expect(t, 0, REG_CONN_STATE, 32'h0000_003F, 32'h0);
         cfg_expect(t, 0, REG_STATUS, 32'hFFFF_FFFF, 32'h10);
@@ -1274,6 +1282,24 @@ module cluster_tb;
     wait_drained();
     for (int t = 0; t < TILES; t++)
       cfg_expect(t, 0, REG_STATUS, 32'hFFFF_FFFF, t == 6 || t == 1 ? 32'h20 : 32'h0);
+
+    // An OPEN crossed by an inbound connection: the inbound wins
+    send_frame(7, PLAIN_OPEN_FIRST + 7);
+    wait_request(request);
+    if (request.tile != 3'd7)
+      fail("the crossed OPEN did not come from tile 7");
+    check_open_request(request, PLAIN_OPEN_FIRST + 7);
+    respond(7, RSP_INBOUND, 2'd1);
+    expect_prim(7, PRIM_OPEN_REJECT, 24'd1);
+    send_xb(7, AWT_OPEN_FIRST + 7);
+    wait_drained();
+    send_prim(7, PRIM_OPEN_ACCEPT);
+    expect_request(7, REQ_ACCEPT);
+    cfg_expect(7, 0, REG_CONN_STATE, 32'h0000_003F, 32'h0000_0037);
+    respond(7, RSP_CLOSE);
+    expect_prim(7, PRIM_CLOSE);
+    wait_cycles(20);
+    cfg_expect(7, 0, REG_STATUS, 32'hFFFF_FFFF, 32'h0);
   endtask
 
   // Short frames both ways on the given tiles, once each
@@ -1382,10 +1408,20 @@ module cluster_tb;
 
     cfg_write(2, 0, REG_IDLE_LIMIT, 32'd2);
     cfg_write(5, 0, REG_IDLE_LIMIT, 32'd0);
-    cfg_write(6, 0, REG_IDLE_LIMIT, 32'd1);
+    for (int t = 0; t < TILES; t++)
+      if (t != 2 && t != 5)
+        cfg_write(t, 0, REG_IDLE_LIMIT, 32'd1);
     open_from_phy(8'b0010_0100, PERSISTENT_OPEN_FIRST);
-    open_from_phy(8'b0100_0000, PLAIN_OPEN_FIRST);
+    open_from_phy(8'b1101_1011, PLAIN_OPEN_FIRST);
     cfg_expect(2, 0, REG_CONN_STATE, 32'h0000_003F, 32'h0000_0013);
+
+    // Credit counts as granted, then saturated
+    wait_cycles(20);
+    cfg_expect(5, 0, REG_CONN_STATE, 32'hFFFF_FFFF, 32'h0210_0813);
+    for (int i = 0; i < 4; i++)
+      send_packet(6, TYPE_XPRIM, credit_data(16, 256));
+    wait_cycles(20);
+    cfg_expect(6, 0, REG_CONN_STATE, 32'hFFFF_FFFF, 32'h03FF_3F03);
 
     // Frames less than a tick apart keep the connection open
     for (int i = 0; i < 6; i++) begin
@@ -1410,7 +1446,9 @@ module cluster_tb;
     expect_quiet("on tiles without a running idle timer");
     cfg_expect(2, 0, REG_STATUS, 32'hFFFF_FFFF, 32'h0);
     cfg_expect(5, 0, REG_CONN_STATE, 32'h0000_001F, 32'h0000_0013);
-    cfg_expect(6, 0, REG_CONN_STATE, 32'h0000_001F, 32'h0000_0003);
+    for (int t = 0; t < TILES; t++)
+      if (t != 2 && t != 5)
+        cfg_expect(t, 0, REG_CONN_STATE, 32'h0000_001F, 32'h0000_0003);
 
     // A fresh limit takes effect on a running connection
     cfg_write(5, 0, REG_IDLE_LIMIT, 32'd1);
@@ -1458,12 +1496,14 @@ module cluster_tb;
   endtask
 
   // A mixed run: short and long frames, errors both ways, stalls on every ready and valid,
-  // and tile 7 rate-matched to 6G
+  // and tile 7 rate-matched to 6G (+rate= sets the other tiles' rate)
   task automatic test_traffic();
     int seed = 1;
+    int rate = 0;
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("rate=%d", rate));
     void'($urandom(seed));
-    open_from_phy(8'h7F, PLAIN_OPEN_FIRST);
+    open_from_phy(8'h7F, PLAIN_OPEN_FIRST, 2'(rate));
     open_from_phy(8'h80, PLAIN_OPEN_FIRST, 2'd2);
     cfg_expect(7, 0, REG_CONN_STATE, 32'h0000_003F, 32'h0000_002B);
     xb_ready_stall_pct = 20;
@@ -1480,11 +1520,27 @@ module cluster_tb;
     tx_ready_stall_pct = 0;
     xb_valid_gap_pct = 0;
     idle_inside_pct = 0;
+
+    // Malformed packets are dropped and flagged, and the link carries on. The interface note
+    // gives no status for a FRAME outside a frame or a FIRST of a bad kind or length, so only
+    // the primitives' malformed bit is judged.
     for (int t = 0; t < TILES; t++) begin
+      send_prim(t, 8'h77);
+      send_packet(t, TYPE_XPRIM, {8'h81, 120'd0});
+      send_packet(t, TYPE_FRAME, {32'h1234_5678, 96'd0});
+      send_packet(t, TYPE_FIRST, {96'd0, 32'h8000_0002});
+      send_packet(t, TYPE_FIRST, {96'd0, 32'h0000_0000});
+      send_frame(t, SHORT_FIRST);
+    end
+    wait_drained();
+    for (int t = 0; t < TILES; t++) begin
+      cfg_expect(t, 0, REG_STATUS, 32'hFFFF_FFF2, 32'h2);
+      cfg_write(t, 0, REG_STATUS, 32'h6);
       cfg_expect(t, 0, REG_STATUS, 32'hFFFF_FFF7, t == 3 ? 32'h1 : 32'h0);
       cfg_expect(t, 0, REG_CRC_ERRORS, 32'hFFFF_FFFF, t == 3 ? 32'h1 : 32'h0);
-      cfg_expect(t, 0, REG_RX_FRAMES, 32'hFFFF_FFFF, t == 3 ? 32'd10 : 32'd9);
+      cfg_expect(t, 0, REG_RX_FRAMES, 32'hFFFF_FFFF, t == 3 ? 32'd11 : 32'd10);
       cfg_expect(t, 0, REG_TX_FRAMES, 32'hFFFF_FFFF, t == 6 ? 32'd9 : 32'd8);
+      cfg_write(t, 0, REG_STATUS, 32'h3F);
     end
 
     // Connections close from both sides and credits are voided
@@ -1503,27 +1559,76 @@ module cluster_tb;
       cfg_expect(t, 0, REG_CONN_STATE, 32'h03FF_3F03, 32'h0);
     expect_quiet("after the closes");
 
-    // Link down closes its own tile only, and a frame without credit is dropped
-    open_from_phy(8'b0011_0000, PLAIN_OPEN_FIRST);
-    link_up_drive[5] = 1'b0;
-    partner_close(5);
-    expect_request(5, REQ_CLOSE);
-    xb_ready_hold[4] = 1;
-    for (int i = 0; i < 3; i++)
-      send_frame(4, WORKLOAD_FIRST + i);
-    send_frame(4, WORKLOAD_FIRST + 3, 0, 1);
+    // Frames start only with a frame credit and every row credit they need
+    for (int t = 0; t < TILES; t++) begin
+      send_frame(t, PLAIN_OPEN_FIRST + t);
+      partner_grants[t] = 0;
+    end
+    for (int t = 0; t < TILES; t++) begin
+      request_t request;
+      wait_request(request);
+      respond(int'(request.tile), RSP_ACCEPT);
+    end
+    for (int t = 0; t < TILES; t++) begin
+      expect_prim(t, PRIM_OPEN_ACCEPT);
+      send_packet(t, TYPE_XPRIM, credit_data(1, rows_of(MAX_LENGTH) - 1));
+      send_xb(t, WORKLOAD_FIRST + t);
+    end
+    wait_cycles(300);
+    for (int t = 0; t < TILES; t++) begin
+      if (phy_expect[t].size() == 0 || tx_in_frame[t])
+        fail($sformatf("tile %0d: a frame started without its row credits", t));
+      send_packet(t, TYPE_XPRIM, credit_data(0, 1));
+    end
+    wait_drained();
+    for (int t = 0; t < TILES; t++) begin
+      send_packet(t, TYPE_XPRIM, credit_data(0, rows_of(MAX_LENGTH)));
+      send_xb(t, WORKLOAD_FIRST + 7 - t);
+    end
+    wait_cycles(300);
+    for (int t = 0; t < TILES; t++) begin
+      if (phy_expect[t].size() == 0 || tx_in_frame[t])
+        fail($sformatf("tile %0d: a frame started without a frame credit", t));
+      send_packet(t, TYPE_XPRIM, credit_data(1, 0));
+    end
+    wait_drained();
+
+    // A frame that arrives without credit is dropped
+    for (int t = 0; t < TILES; t++) begin
+      xb_ready_hold[t] = 1;
+      for (int i = 0; i < 3; i++)
+        send_frame(t, WORKLOAD_FIRST + (t + i) % 8);
+      send_frame(t, WORKLOAD_FIRST + (t + 3) % 8, 0, 1);
+    end
     wait_cycles(400);
-    xb_ready_hold[4] = 0;
+    for (int t = 0; t < TILES; t++)
+      xb_ready_hold[t] = 0;
+    wait_drained();
+    for (int t = 0; t < TILES; t++) begin
+      cfg_expect(t, 0, REG_CONN_STATE, 32'h0000_0003, 32'h3);
+      cfg_expect(t, 0, REG_STATUS, 32'hFFFF_FFF7, 32'h4);
+    end
+
+    // Link loss closes each tile, which then ignores its phy
+    for (int t = 0; t < TILES; t++) begin
+      link_up_drive[t] = 1'b0;
+      partner_close(t);
+    end
+    for (int t = 0; t < TILES; t++) begin
+      request_t request;
+      wait_request(request);
+      if (request.kind != REQ_CLOSE)
+        fail($sformatf("tile %0d sent request kind %0d on link loss", request.tile, request.kind));
+    end
+    for (int t = 0; t < TILES; t++)
+      send_frame(t, PLAIN_OPEN_FIRST + t, 0);
     wait_drained();
     wait_cycles(40);
-    cfg_expect(5, 0, REG_CONN_STATE, 32'h0000_0003, 32'h0);
-    cfg_expect(4, 0, REG_CONN_STATE, 32'h0000_0003, 32'h3);
-    cfg_expect(4, 0, REG_STATUS, 32'hFFFF_FFF7, 32'h4);
-    send_frame(5, PLAIN_OPEN_FIRST + 5, 0);
-    wait_drained();
-    wait_cycles(40);
-    link_up_drive[5] = 1'b1;
-    expect_quiet("with the link down");
+    for (int t = 0; t < TILES; t++) begin
+      cfg_expect(t, 0, REG_CONN_STATE, 32'h0000_0003, 32'h0);
+      link_up_drive[t] = 1'b1;
+    end
+    expect_quiet("with the links down");
   endtask
 
   // WATCHDOG
