@@ -66,7 +66,13 @@ $(CLUSTER_FINAL)/$(CLUSTER_TOP).gds: $(CLUSTER_BUILD)/gds.sha
 	    --allow-empty 'fakeram*' --out $@ > $(CLUSTER_BUILD)/logs/gds.log 2>&1 \
 	    || { tail -20 $(CLUSTER_BUILD)/logs/gds.log; exit 1; }
 
-.PHONY: cluster-final cluster-gds cluster-check-final cluster-timing
+doc/images/cluster.png: $(CLUSTER_FINAL)/$(CLUSTER_TOP).def
+	@mkdir -p $(@D)
+	@QT_QPA_PLATFORM=offscreen FLOW_DEF=$< FLOW_IMAGE=$@ \
+	$(CLUSTER_ENV) openroad -no_init -no_splash -exit flow/cluster_image.tcl > $(CLUSTER_BUILD)/logs/image_final.log 2>&1
+
+.PHONY: cluster-final cluster-gds cluster-check-final cluster-picture cluster-timing
+cluster-picture: doc/images/cluster.png
 cluster-final: $(CLUSTER_FINAL)/$(CLUSTER_TOP).def
 
 cluster-check-final: cluster-final

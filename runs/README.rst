@@ -20,6 +20,11 @@ Run                              Stage reached  WNS     TNS     Hold  Overflow  
 `tile_reset_paths`_ (11_eco)     12_final       -16.4   -277    12.5  0         0    6393
 `tile_reset_paths`_ (sign-off)   12_final       -15.2   -159    10.9  0         0
 `cluster_trial_place`_           08_place       75.9    0       16.2                 75980
+`cluster_route`_ (1)             12_final       23.4    0       13.4  0         0    76183
+`cluster_route`_ (1, sign-off)   12_final       20.6    0       12.5
+`cluster_route`_ (2)             12_final       18.7    0       10.1  0         0    76235
+`cluster_route`_ (2, sign-off)   12_final       26.3    0       7.3
+`cluster_route`_ (3)             12_final       35.3    0       10.2  0         0    77555
 `tile_place_timing`_ (first)     08_place       -617.6  -64237                       6319
 `tile_place_timing`_ (now)       08_place       -18.5   -392                         6302
 `tile_credit_loop_region`_       08_place       -7.9
@@ -34,4 +39,5 @@ Run                              Stage reached  WNS     TNS     Hold  Overflow  
 .. _tile_first_route: tile_first_route.rst
 .. _tile_reset_paths: tile_reset_paths.rst
 .. _cluster_trial_place: cluster_trial_place.rst
+.. _cluster_route: cluster_route.rst
 .. _tile_repair_price: tile_repair_price.rst

@@ -1,0 +1,77 @@
+Routes of the cluster
+=====================
+
+The cluster went from its synthesized netlist to GDS with the stages of ``mk/cluster.mk``, on the
+RTL at 918e01f. The first two runs read the tiles by a first set of views of the routed tile
+(LEF, slow and fast Liberty and GDS of the tile built from the RTL at ddbd844). The third read
+the views of the tile's own flow, built from the RTL at 918e01f, so before the tile's own reset
+register (8d34876). Each run had a typical Liberty view written from the same routed tile, since
+the tile's flow makes only the slow and fast ones. Timing that crosses a tile pin rests on those
+views and is an estimate.
+
+Clock tree
+----------
+
+The tree balances the tiles' clock pins against the column's registers with the insertion delay
+of the tile's view (180 to 213 ps at the slow corner in the first views). The tile pins are
+reached at 151 to 188 ps and the column's registers at a mean of 358 to 367 ps, so a flop inside
+a tile is clocked within about 20 ps of the column's. The timer clock has ten flops, which the tree builder left on the
+port's net. The clock stage gives it one buffer by name, because sign-off wants a built tree.
+
+Port buffer lost in repair
+--------------------------
+
+The first sign-off timing run failed one electrical item::
+
+    FAIL  electrical   12 of 13 items passed, 108 s
+            fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_in[33]
+
+The buffers of ``scan_en``, ``scan_in[32]`` and ``scan_in[33]`` are inserted by name, because
+the port buffering skips a port under case analysis or without loads. Repair after the clock
+tree removes buffers that it did not place itself, and took the one of ``scan_in[33]``, so its
+first flop hung on the port's wire. The three buffers are now kept from repair, and the floorplan
+check looks for any port that meets logic without a buffer, where it looked only for tile pins.
+It fails on the first run's routed DEF and passes on the second.
+
+Results
+-------
+
+=======================================  ======  ======  ======
+Figure                                   First   Second  Third
+=======================================  ======  ======  ======
+Placement setup WNS, ideal clocks (ps)   75.9    81.9    67.0
+Clock tree setup WNS (ps)                30.4    28.3    48.0
+Global route setup WNS (ps)              0.1     -4.0    5.9
+Global route hold WNS (ps)               11.2    12.1    10.3
+Hold buffers from repair                 1,537   2,282   1,879
+Router markers after detailed routing    0       0       0
+Final setup WNS, slow (ps)               23.4    18.7    35.3
+Final hold WNS, fast (ps)                13.4    10.1    10.2
+Sign-off setup slack (ps)                20.6    26.3
+Sign-off hold slack (ps)                 12.5    7.3
+Sign-off slack, electrical, clocks       FAIL    PASS
+Cells outside the tiles, placed          12,951  12,949  12,931
+Design area (um2)                        76,183  76,235  77,555
+=======================================  ======  ======  ======
+
+The worst setup path at sign-off runs from ``xb_rx_ready`` through its port buffer into a tile
+(tile 2 on the first run, tile 4 on the second), against the tile's own setup arc. The worst hold
+path ends at ``u_cfg_decoder.answered_event`` at the fast corner.
+
+Global route overflowed no track of the real capacity. The edges over the reduced capacity (416
+on the second run) lie in the north channel just above the tiles east of the column.
+
+Repair added 2,282 hold buffers on the second run, most of them at global route. About 620 of the
+chains end at output ports, which a tile drives about 200 ps before the column's registers are
+clocked, and about 200 at the column's input registers, whose ports count from the mean clock
+arrival.
+
+Not checked
+-----------
+
+- Flat timing across both levels, DRC, LVS, IR drop and power were not run.
+- The tiles' views are older than the tile's current RTL, whose own reset register moves the
+  tile's port timing. The run is to be repeated with the tile's final views of the same RTL.
+- All 34 scan chains shifted in the simulator through the second run's routed netlist, with the
+  tile's routed netlist for each copy (``signoff/checks/scan_shift.py``, run by hand into the
+  cluster's build folder).
