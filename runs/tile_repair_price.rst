@@ -38,5 +38,14 @@ The same flow then ran in the flow's own folder with ``make tile-views``, and si
     figures: period_ns=1 setup_slack_ns=-0.014626 hold_slack_ns=0.009508
 
 Electrical passed too. All eight misses start at ``rst_n``. About 15 ps of the reset's 600 ps
-budget, or a reset register inside the tile, would close them. Sign-off's layout and logic checks
-were not run on this build.
+budget, or a reset register inside the tile, would close them.
+
+The layout checks passed on this build: placement, grid, macros, routing, lvs and drc (on 36 of
+the die's 114 windows, with the kit's stock markers left out)::
+
+    PASS  drc          3 of 3 items passed, 581 s
+    figures: die_area_um2=9441.9 core_area_um2=9413.7 cell_area_um2=3651.5 wire_length_um=1.5659e+05
+
+The final netlist was also proved equal to the synthesized one (equiv, with ``scan_en`` held at 0
+and the scan outputs left out), and structure passed. Power, ir, rtl and the other checks were
+not run here.
