@@ -296,6 +296,23 @@ column is about 30 um wide. M7 straps cross the tiles' M6 pins. The clock enters
 the north edge, and the tree is balanced to the tiles' clock pins with their insertion delay from
 the tile's timing view.
 
+The cluster's outline follows from the tile's (51.354 x 180.63 um):
+
+- Width: 2 um at each outer edge, eight tiles, six gaps of 2 um and the 30 um column give
+  456.84 um. ``place_macro`` moves each copy by up to 24 nm so that its M5 pins stand on the
+  tracks, and the R0 and MY copies land on different grids, so the gaps come out at 2.022 um.
+- Height: the tiles stand 3.312 um above the south edge (one row of margin and the strip, on the
+  48 nm grid of the M4 chain pins), and the die ends on the last whole row below the 12 um limit
+  of the north channel (195.75 um, a channel of 11.81 um).
+- Each port that meets one tile pin stands on the die edge straight across from that pin, on the
+  same layer, so its buffer and wire stay in the strip or the channel. The other ports (the
+  connection and configuration ports, the column's scan ports, resets and the timer clock)
+  spread over the center column.
+- The column's rows and the channels take their supply from M7 straps of 0.544 um at a 5.4 um
+  pitch through stacked vias. The same straps cross the tiles' M6 supply pins.
+- The center column's own flops form scan chains 32 (core clock) and 33 (timer clock). Tile k's
+  chains pass through the cluster's buffers to ``scan_in`` and ``scan_out[4k+3:4k]``.
+
 Budgets
 -------
 
