@@ -473,11 +473,14 @@ cycle, registered in every tile.
 
 - A request is 7 bytes: hop count, ``{write, 7'b0}``, address, then the write data from bits
   [7:0] to [31:24]. ``last`` marks the seventh.
-- A tile that receives hop 0 takes the access. Any other hop count is passed on one cycle later
-  on ``cfg_req_out`` with the count less one. Tiles 3 and 4 are hop 0 of their chains.
-- The tile makes the access when the request's last byte arrives, and sends a 5-byte response on
-  ``cfg_rsp_out``: status (0), then the read data from bits [7:0] to [31:24]. Responses that
-  arrive on ``cfg_rsp_in`` are passed on to ``cfg_rsp_out`` one cycle later.
+- A tile that receives hop 0 takes the access. Any other hop count is passed on two cycles later
+  on ``cfg_req_out`` with the count less one, since the pins go straight into a register. Tiles
+  3 and 4 are hop 0 of their chains.
+- A tile whose request's last byte is on ``cfg_req_in`` in cycle *t* makes the access in cycle
+  *t* + 2 and sends a 5-byte response on ``cfg_rsp_out`` from cycle *t* + 3: status (0), then the
+  read data from bits [7:0] to [31:24], with ``last`` on the fifth. A request whose ``last`` is
+  not on its seventh byte makes no access and gets no response. Responses that arrive on
+  ``cfg_rsp_in`` are passed on to ``cfg_rsp_out`` one cycle later.
 
 Tile registers
 --------------
