@@ -80,9 +80,10 @@ cluster-check-final: cluster-final
 	    --lef $(CLUSTER_TILE_LEF)
 cluster-gds: $(CLUSTER_FINAL)/$(CLUSTER_TOP).gds
 
-# Sign-off timing of the routed cluster, between layouts
+# Sign-off timing of the routed cluster, between layouts, on this build and these tile views
 cluster-timing: cluster-gds
-	signoff run signoff/cluster.toml --only slack,electrical,clocks --out $(CLUSTER_BUILD)/signoff-timing
+	signoff run signoff/cluster.toml --only slack,electrical,clocks -D build=$(CLUSTER_BUILD) \
+	    -D tile=$(patsubst %/final,%,$(CLUSTER_TILE_VIEWS)) --out $(CLUSTER_BUILD)/signoff-timing
 
 # CHECKS OF THE PLACED CLUSTER
 .PHONY: cluster-paths cluster-check cluster-check-selftest cluster-image
