@@ -47,5 +47,7 @@ the die's 114 windows, with the kit's stock markers left out)::
     figures: die_area_um2=9441.9 core_area_um2=9413.7 cell_area_um2=3651.5 wire_length_um=1.5659e+05
 
 The final netlist was also proved equal to the synthesized one (equiv, with ``scan_en`` held at 0
-and the scan outputs left out), and structure passed. Power, ir, rtl and the other checks were
-not run here.
+and the scan outputs left out), and structure passed. Parasitics, corners, power and ir passed,
+with 16.85 mW on the bench's workload and a static drop of 0.31% (2.2 mV) against the tile's 2%.
+Both figures rest on the SRAM's typical model and its 3 mW, so they are estimates. The rtl,
+gatesim and crossing checks were not run here.
