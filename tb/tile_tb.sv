@@ -117,7 +117,7 @@ module tile_tb;
 
   always @(posedge clk) cycle <= cycle + 1;
 
-  // The sources look at reset_request, which holds the value rst_n takes at this edge.
+  // reset_request is set at a falling edge, so rst_n follows it at the next rising edge.
   always @(posedge clk) rst_n <= !reset_request;
 
   task automatic fail(input string message);
@@ -206,7 +206,7 @@ module tile_tb;
 
   // CONNECTION AND CREDIT STATE OF THE BENCH
 
-  int desc_depth = 8;
+  int desc_depth = 0;             // read from CAPABILITY at start-up
   bit partner_open = 1'b0;       // the phy partner's view of the connection
   int partner_frames = 0;        // receive credits the tile granted and the partner holds
   int partner_rows = 0;
@@ -221,10 +221,12 @@ module tile_tb;
   bit tile_open = 1'b0;          // the tile has shown an open connection at its ports
   longint tile_close_cycle = 0;
   bit reset_request = 1'b1;      // changed at the falling edge only
+  bit source_hold = 1'b1;        // reset_request and the first cycle after it
   bit force_phy_noise = 1'b0;
   bit con_hold = 1'b0;
-  bit close_together = 1'b0;    // the phy source sends CLOSE with a CLOSE response
-  bit close_release = 1'b0;
+  bit close_meet = 1'b0;         // a phy CLOSE and a CLOSE response at set cycles
+  longint close_phy_due = 0;     // edges that drive them
+  longint close_response_due = 0;
 
   typedef struct {
     longint due;
@@ -255,6 +257,7 @@ module tile_tb;
     int id;
     int seq;
     bit data_frame;
+    bit cut;             // cut short on the line
   } rx_expect_t;
 
   phy_request_t phy_requests[$];
@@ -304,24 +307,27 @@ module tile_tb;
       void'(regrants.pop_front());
     end
 
-    // next frame or primitive
-    if (close_together && phy_line.size() == 0) begin
+    // timed CLOSE from both sides
+    if (close_meet && cycle == close_response_due) begin
+      xb_con_rsp_valid <= 1'b1;
+      xb_con_rsp_kind <= RSP_CLOSE;
+      xb_con_rsp_rate <= 2'd0;
+    end else if (close_meet && cycle == close_response_due + 1) begin
+      xb_con_rsp_valid <= 1'b0;
+    end
+    if (close_meet && cycle == close_phy_due) begin
+      if (phy_line.size() != 0) fail("phy line busy when the timed CLOSE is due");
       item.packet = prim_packet(PRIM_CLOSE, 24'h0);
       item.gap = 1'b0;
       item.seq = -1;
       item.first = 1'b0;
       item.last = 1'b0;
       phy_line.push_back(item);
-      xb_con_rsp_valid <= 1'b1;
-      xb_con_rsp_kind <= RSP_CLOSE;
-      xb_con_rsp_rate <= 2'd0;
-      close_together = 1'b0;
-      close_release = 1'b1;
-    end else if (close_release) begin
-      xb_con_rsp_valid <= 1'b0;
-      close_release = 1'b0;
     end
-    if (phy_line.size() == 0 && !reset_request && phy_link_up) begin
+    if (close_meet && cycle > close_phy_due && cycle > close_response_due + 1) close_meet = 1'b0;
+
+    // next frame or primitive
+    if (phy_line.size() == 0 && !source_hold && phy_link_up && !close_meet) begin
       if (phy_prims.size() > 0) begin
         item.packet = phy_prims.pop_front();
         item.gap = 1'b0;
@@ -347,6 +353,7 @@ module tile_tb;
             expect_item.id = request.id;
             expect_item.seq = phy_seq;
             expect_item.data_frame = (kind == 0);
+            expect_item.cut = index_mem[request.id][2];
             rx_expect.push_back(expect_item);
           end
           for (int position = 0; position < lib_phy_count(request.id); position++) begin
@@ -373,7 +380,7 @@ module tile_tb;
     end
 
     // drive the line
-    if (phy_line.size() > 0 && !reset_request) begin
+    if (phy_line.size() > 0 && !source_hold) begin
       item = phy_line.pop_front();
       phy_rx_valid <= !item.gap;
       phy_rx_type <= item.gap ? 2'($urandom) : item.packet[129:128];
@@ -392,7 +399,7 @@ module tile_tb;
         tile_rows = (tile_rows + int'(item.packet[24:16]) > 1023) ? 1023 : tile_rows + int'(item.packet[24:16]);
       end
     end else begin
-      phy_rx_valid <= 1'b0;
+      phy_rx_valid <= force_phy_noise ? 1'($urandom) : 1'b0;
       phy_rx_type <= 2'($urandom);
       phy_rx_data <= {$urandom, $urandom, $urandom, $urandom};
     end
@@ -442,6 +449,11 @@ module tile_tb;
       return;
     end
     void'(rx_expect.pop_front());
+    if (expected.cut) begin
+      check_cut_frame(expected);
+      rx_beats.delete();
+      return;
+    end
     if (rx_beats.size() != lib_xb_count(expected.id))
       fail($sformatf("xb_rx frame %0d (case %0d) has %0d beats, expected %0d", expected.seq, expected.id,
                      rx_beats.size(), lib_xb_count(expected.id)));
@@ -466,6 +478,30 @@ module tile_tb;
         rx_latency_max = int'(rx_sof_index - phy_first_index[expected.seq]) - 1;
     end
     rx_beats.delete();
+  endtask
+
+  // The received beats must come out as they are, and the frame ends with an errored eof beat,
+  // which may be a beat of its own.
+  task automatic check_cut_frame(input rx_expect_t expected);
+    int last;
+    last = rx_beats.size() - 1;
+    if (!rx_beats[last][135])
+      fail($sformatf("xb_rx frame %0d (case %0d), cut short, ends without err", expected.seq, expected.id));
+    if (rx_beats.size() > lib_phy_count(expected.id) + 1 || rx_beats.size() > lib_xb_count(expected.id) + 1)
+      fail($sformatf("xb_rx frame %0d (case %0d), cut short after %0d packets, has %0d beats", expected.seq,
+                     expected.id, lib_phy_count(expected.id), rx_beats.size()));
+    for (int position = 0; position < last && position < lib_xb_count(expected.id); position++) begin
+      if (rx_beats[position] != lib_beat(expected.id, position)) begin
+        fail($sformatf("xb_rx frame %0d (case %0d), cut short, beat %0d: got flags %h data %h, expected flags %h data %h",
+                       expected.seq, expected.id, position, rx_beats[position][135:128], rx_beats[position][127:0],
+                       lib_beat(expected.id, position)[135:128], lib_beat(expected.id, position)[127:0]));
+        break;
+      end
+    end
+    if (expected.data_frame) begin
+      rx_held_frames -= 1;
+      rx_held_rows -= rows_of(lib_length(expected.id));
+    end
   endtask
 
   always @(posedge clk) begin
@@ -743,7 +779,7 @@ module tile_tb;
 
   always @(posedge clk) begin
     xb_item_t item;
-    if (reset_request) begin
+    if (source_hold) begin
       xb_presenting = 1'b0;
     end else if (xb_tx_valid && xb_tx_ready && rst_n) begin
       item = xb_line.pop_front();
@@ -754,7 +790,7 @@ module tile_tb;
 
     if (!xb_presenting && xb_gap_left > 0) begin
       xb_gap_left--;
-    end else if (!xb_presenting && xb_line.size() > 0 && !reset_request) begin
+    end else if (!xb_presenting && xb_line.size() > 0 && !source_hold) begin
       xb_presenting = 1'b1;
     end
     if (xb_presenting) begin
@@ -925,7 +961,7 @@ module tile_tb;
   // Requests go out one byte a cycle, with noise on the link between them and during reset.
   always @(posedge clk) begin
     logic [7:0] bytes [7];
-    if (chain_byte == 0 && chain_jobs.size() > 0 && !reset_request) begin
+    if (chain_byte == 0 && chain_jobs.size() > 0 && !source_hold) begin
       chain_current = chain_jobs.pop_front();
       chain_byte = 1;
     end
@@ -937,7 +973,7 @@ module tile_tb;
       cfg_req_in_data <= bytes[chain_byte - 1];
       chain_byte = (chain_byte == 7) ? 0 : chain_byte + 1;
     end else begin
-      cfg_req_in_valid <= reset_request ? 1'($urandom) : 1'b0;
+      cfg_req_in_valid <= source_hold ? 1'($urandom) : 1'b0;
       cfg_req_in_last <= 1'($urandom);
       cfg_req_in_data <= 8'($urandom);
     end
@@ -1065,49 +1101,54 @@ module tile_tb;
                      phy_tx_valid, xb_rx_valid, xb_con_req_valid, cfg_rsp_out_valid, cfg_req_out_valid, xb_tx_ready));
   endtask
 
-  // Inputs toggle during reset, and every port must stay idle from the second edge on.
+  task automatic input_noise();
+    cfg_rsp_in_valid <= 1'($urandom);
+    cfg_rsp_in_last <= 1'($urandom);
+    cfg_rsp_in_data <= 8'($urandom);
+    xb_con_rsp_valid <= 1'($urandom);
+    xb_con_rsp_kind <= 3'($urandom);
+    xb_con_rsp_rate <= 2'($urandom);
+    tmr_tick <= 1'($urandom);
+  endtask
+
+  // Cycle 1 is the first with rst_n low at the pin. The tile takes its reset at the end of
+  // cycle 2, so its outputs must be idle from cycle 3 on, while the inputs toggle.
   task automatic reset_hold(input int cycles);
     @(negedge clk);
     reset_request = 1'b1;
+    source_hold = 1'b1;
     repeat (2) @(posedge clk);
     clear_bench();
+    force_phy_noise = 1'b1;
+    input_noise();
+    @(posedge clk);
     for (int count = 0; count < cycles; count++) begin
+      input_noise();
       @(posedge clk);
       check_quiet_outputs();
-      cfg_rsp_in_valid <= 1'($urandom);
-      cfg_rsp_in_last <= 1'($urandom);
-      cfg_rsp_in_data <= 8'($urandom);
-      xb_con_rsp_valid <= 1'($urandom);
-      xb_con_rsp_kind <= 3'($urandom);
-      xb_con_rsp_rate <= 2'($urandom);
-      tmr_tick <= 1'($urandom);
-      force_phy_noise = 1'b1;
     end
   endtask
 
-  // Returns at the edge that ends the reset, so a drive from the caller is in the first cycle.
+  // Inputs still toggle in cycle 1 after the rise of rst_n, which the tile must ignore. The
+  // sources start in cycle 2, the first that the tile takes, and the task returns at its start.
   task automatic reset_release();
     @(negedge clk);
-    force_phy_noise = 1'b0;
     reset_request = 1'b0;
+    @(posedge clk);
+    input_noise();
+    @(negedge clk);
+    source_hold = 1'b0;
+    force_phy_noise = 1'b0;
+    @(posedge clk);
     cfg_rsp_in_valid <= 1'b0;
     xb_con_rsp_valid <= 1'b0;
     tmr_tick <= 1'b0;
-    @(posedge clk);
   endtask
 
   task automatic apply_reset(input int cycles);
     reset_hold(cycles);
     reset_release();
   endtask
-
-  always @(posedge clk) begin
-    if (force_phy_noise && phy_line.size() == 0) begin
-      phy_rx_valid <= 1'($urandom);
-      phy_rx_type <= 2'($urandom);
-      phy_rx_data <= {$urandom, $urandom, $urandom, $urandom};
-    end
-  end
 
   task automatic start_up();
     logic [31:0] capability;
@@ -1316,6 +1357,9 @@ module tile_tb;
     wait_full_grant(2000);
     $display("FIGURE burst_full_frames %0d", full_frames);
     $display("FIGURE burst_short_frames %0d", short_frames);
+    if (full_frames < 3) fail($sformatf("%0d full-size frames accepted back to back, at least 3 expected", full_frames));
+    if (short_frames < desc_depth)
+      fail($sformatf("%0d two-packet frames accepted back to back, DESC_DEPTH is %0d", short_frames, desc_depth));
 
     // one-packet frames while the crossbar takes nothing: exactly the descriptors are granted
     rx_ready_mode = RX_READY_LOW;
@@ -1578,6 +1622,7 @@ module tile_tb;
   task automatic run_errors();
     con_req_t request;
     logic [31:0] value;
+    logic [31:0] count_before;
     start_up();
 
     // outside OPEN a data frame is dropped without status, an errored address frame passes
@@ -1639,7 +1684,7 @@ module tile_tb;
     wait_rx_done();
     wait_cycles(20);
     status_expect_and_clear(ST_MALFORMED);
-    phy_send(F_MAL_LONE);
+    phy_send(F_MAL_LONE, -1, '0, 1'b0, 1'b1);
     wait_rx_done();
     wait_cycles(20);
     status_expect_and_clear(ST_MALFORMED);
@@ -1662,6 +1707,20 @@ module tile_tb;
     wait_full_grant();
     for (int index = 0; index < 3; index++) phy_send(F_MAX0 + index);
     wait_rx_done();
+
+    // A data frame cut short by a FIRST packet is malformed and no CRC error, and its room
+    // comes back. The FIRST packet that cuts it is dropped with the rest of its frame, so that
+    // frame takes no credit.
+    reg_read(REG_CRC_ERRORS, count_before);
+    for (int id = F_CUT10_FIRST; id <= F_CUT_MAX; id++) begin
+      phy_send(id);
+      phy_send(F_SHORT6, -1, '0, 1'b0, 1'b1);
+      wait_rx_done();
+      wait_cycles(20);
+      status_expect_and_clear(ST_MALFORMED);
+      reg_expect(REG_CRC_ERRORS, count_before);
+      wait_full_grant();
+    end
 
     // malformed primitives
     phy_prims.push_back({TYPE_PRIM, 32'h0, 32'h0, 32'h0, 32'h55000000});
@@ -1694,6 +1753,19 @@ module tile_tb;
     partner_close();
     expect_con_req(REQ_CLOSE, request);
     status_expect_and_clear(ST_MALFORMED);
+    expect_state(2'd0);
+
+    // the link drops inside a frame, which ends at once with err and is no CRC error
+    open_outbound(F_ADDR_R0, 2'd0);
+    reg_read(REG_CRC_ERRORS, count_before);
+    phy_send(F_CUT_MAX);
+    while (phy_requests.size() != 0) @(posedge clk);
+    link_down_pulse();
+    partner_close();
+    expect_con_req(REQ_CLOSE, request);
+    wait_rx_done(200);
+    reg_expect(REG_CRC_ERRORS, count_before);
+    status_expect_and_clear(32'd0);
     expect_state(2'd0);
   endtask
 
@@ -1973,13 +2045,24 @@ module tile_tb;
     expect_state(2'd0);
     reg_expect(REG_STATUS, 32'd0);
 
-    // both in one cycle count as the phy's CLOSE first
-    open_outbound(F_ADDR_R0, 2'd0);
-    close_same_cycle();
-    expect_con_req(REQ_CLOSE, request);
-    expect_no_con_req(30);
-    expect_no_prim(1);
-    reg_expect(REG_STATUS, 32'd0);
+    // The phy's CLOSE is acted on two cycles after phy_rx and the response one cycle after
+    // xb_con_rsp. The phy wins when it is acted on first or in the same cycle, which is when
+    // the response comes one or more cycles after the phy's CLOSE.
+    for (int offset = -3; offset <= 3; offset++) begin
+      open_outbound(F_ADDR_R0, 2'd0);
+      close_meet_at(offset);
+      if (offset >= 1) begin
+        expect_con_req(REQ_CLOSE, request);
+        expect_no_con_req(30);
+        expect_no_prim(1);
+      end else begin
+        expect_prim(PRIM_CLOSE);
+        expect_no_con_req(30);
+        expect_no_prim(1);
+      end
+      expect_state(2'd0);
+      reg_expect(REG_STATUS, 32'd0);
+    end
 
     // BREAK is taken as CLOSE
     open_outbound(F_ADDR_R0, 2'd0);
@@ -2308,6 +2391,38 @@ module tile_tb;
     status_expect_and_clear(ST_OPEN_REJECTED);
     close_from_phy();
 
+    // five primitives called for behind a stalled frame
+    open_outbound(F_ADDR_R0, 2'd0);
+    xb_send(F_MAX2);
+    while (!tx_in_frame) @(posedge clk);
+    phy_tx_hold = 1'b1;
+    respond(RSP_CLOSE);
+    wait_cycles(10);
+    phy_send(F_ADDR_R1);
+    expect_con_req(REQ_OPEN, request);
+    respond(RSP_REJECT);
+    wait_cycles(10);
+    phy_send(F_ADDR_R2);
+    expect_con_req(REQ_OPEN, request);
+    respond(RSP_ACCEPT, 2'd0);
+    wait_cycles(10);
+    respond(RSP_CLOSE);
+    wait_cycles(10);
+    phy_send(F_ADDR_R1);
+    expect_con_req(REQ_OPEN, request);
+    respond(RSP_REJECT);
+    wait_cycles(10);
+    partner_close();
+    phy_tx_hold = 1'b0;
+    wait_tx_done();
+    wait_cycles(40);
+    expect_prim_order('{PRIM_CLOSE, PRIM_OPEN_REJECT, PRIM_OPEN_ACCEPT, PRIM_CLOSE, PRIM_OPEN_REJECT});
+    expect_state(2'd0);
+    reg_read(REG_STATUS, value);
+    if ((value & ~ST_UNEXPECTED) != ST_OPEN_REJECTED)
+      fail($sformatf("STATUS reads %h after five primitives behind a stalled frame", value));
+    reg_write(REG_STATUS, 32'hFFFF_FFFF);
+
     // a request joins the queue while the arbiter starts taking the ones held before it
     for (int offset = -2; offset <= 6; offset++) begin
       open_outbound(F_ADDR_R0, 2'd0);
@@ -2336,11 +2451,27 @@ module tile_tb;
       join
       expect_con_req(REQ_CLOSE, request);
       expect_con_req(REQ_OPEN, request);
+      if (request.addr != lib_addr(F_ADDR_R1)) fail($sformatf("the held OPEN carries address %h", request.addr));
       expect_con_req(REQ_ACCEPT, request);
       expect_no_con_req(10);
       wait_full_grant();
       close_from_phy();
     end
+  endtask
+
+  // No bound is given for primitives that wait on phy_tx, so the fifth may be lost, but none may
+  // be invented, repeated or reordered.
+  task automatic expect_prim_order(input logic [7:0] codes [5]);
+    string seen;
+    bit wrong;
+    seen = "";
+    foreach (phy_prims_seen[index]) seen = {seen, $sformatf(" %h", phy_prims_seen[index].code)};
+    wrong = phy_prims_seen.size() < 4 || phy_prims_seen.size() > 5;
+    foreach (phy_prims_seen[index])
+      if (index < 5 && (phy_prims_seen[index].code != codes[index] || phy_prims_seen[index].parameter_value != '0))
+        wrong = 1'b1;
+    if (wrong) fail($sformatf("primitives on phy_tx:%s", seen));
+    phy_prims_seen.delete();
   endtask
 
   // The link is not taken down while a frame is on the line.
@@ -2352,13 +2483,15 @@ module tile_tb;
     wait_cycles(2);
   endtask
 
-  // CLOSE from the phy and the CLOSE response reach the tile's port registers in one cycle.
-  task automatic close_same_cycle();
+  // CLOSE from the phy on phy_rx in some cycle t, and the CLOSE response on xb_con_rsp in
+  // cycle t + offset.
+  task automatic close_meet_at(input int offset);
     while (!(phy_line.size() == 0 && phy_prims.size() == 0)) @(posedge clk);
     @(negedge clk);
-    close_together = 1'b1;
-    @(posedge clk);
-    @(posedge clk);
+    close_phy_due = cycle + 4;
+    close_response_due = close_phy_due + offset;
+    close_meet = 1'b1;
+    while (close_meet) @(posedge clk);
     partner_close();
   endtask
 
