@@ -25,6 +25,7 @@ Run                              Stage reached  WNS     TNS     Hold  Overflow  
 `cluster_route`_ (2)             12_final       18.7    0       10.1  0         0    76235
 `cluster_route`_ (2, sign-off)   12_final       26.3    0       7.3
 `cluster_route`_ (3)             12_final       35.3    0       10.2  0         0    77555
+`cluster_route`_ (3, sign-off)   12_final       33.6    0       11.3
 `tile_place_timing`_ (first)     08_place       -617.6  -64237                       6319
 `tile_place_timing`_ (now)       08_place       -18.5   -392                         6302
 `tile_credit_loop_region`_       08_place       -7.9

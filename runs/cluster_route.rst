@@ -47,9 +47,9 @@ Hold buffers from repair                 1,537   2,282   1,879
 Router markers after detailed routing    0       0       0
 Final setup WNS, slow (ps)               23.4    18.7    35.3
 Final hold WNS, fast (ps)                13.4    10.1    10.2
-Sign-off setup slack (ps)                20.6    26.3
-Sign-off hold slack (ps)                 12.5    7.3
-Sign-off slack, electrical, clocks       FAIL    PASS
+Sign-off setup slack (ps)                20.6    26.3    33.6
+Sign-off hold slack (ps)                 12.5    7.3     11.3
+Sign-off slack, electrical, clocks       FAIL    PASS    PASS
 Cells outside the tiles, placed          12,951  12,949  12,931
 Design area (um2)                        76,183  76,235  77,555
 =======================================  ======  ======  ======
@@ -66,10 +66,31 @@ chains end at output ports, which a tile drives about 200 ps before the column's
 clocked, and about 200 at the column's input registers, whose ports count from the mean clock
 arrival.
 
+Layout, power and drop
+----------------------
+
+On the third run, the sign-off command's placement, macros, grid and routing checks passed, and
+so did its early checks (constraints, exceptions and taps) on the placed cluster. Its power and
+drop checks gave these figures:
+
+================================  ========  =========
+Figure                            Value     Limit
+================================  ========  =========
+Power of the cluster's own cells  5.78 mW
+Static drop on either supply      0.33%     1%
+================================  ========  =========
+
+The power holds no tile, since the sign-off command finds no run of the tile's own for these
+views, so the drop leaves out the tiles' current through the M7 straps. The tile's own power run
+gave 16.9 mW a tile. That current leaves the straps through the vias onto the tiles' M6 pins,
+and the straps are fed along their whole length, so we expect little more drop, but it was not
+measured.
+
 Not checked
 -----------
 
-- Flat timing across both levels, DRC, LVS, IR drop and power were not run.
+- Flat timing across both levels, DRC, LVS and the equivalence of the cluster's netlist were
+  not run.
 - The tiles' views are older than the tile's current RTL, whose own reset register moves the
   tile's port timing. The run is to be repeated with the tile's final views of the same RTL.
 - All 34 scan chains shifted in the simulator through the second run's routed netlist, with the
