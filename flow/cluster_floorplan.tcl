@@ -34,11 +34,14 @@ foreach inst [$block getInsts] {
 if {$found != [llength $tiles]} { error "$found tiles in the netlist, [llength $tiles] in the settings" }
 
 # OUTLINE
-# Tiles sit on the south strip, and the die ends one row above the north channel's last row, so
-# the channel stays within its limit. The width is the row of tiles and the column.
+# The tiles stand on the south strip, on the 48 nm grid of M4 that their chain pins need. The die
+# ends on the last whole row within the channel limit above them. Its width holds the tiles, the
+# gaps between the tiles of each side, the column and an outer edge on both sides.
 set tile_y [expr {ceil(($row_height + $::flow(SOUTH_STRIP)) / 0.048) * 0.048}]
 set height [expr {floor(($tile_y + $tile_height + $::flow(CHANNEL_LIMIT)) / $row_height) * $row_height}]
-set width [expr {2 * $::flow(EDGE_GAP) + 8 * $tile_width + 6 * $::flow(TILE_GAP) + $::flow(COLUMN_WIDTH)}]
+set gaps [expr {[llength $tiles] - 2}]
+set width [expr {2 * $::flow(EDGE_GAP) + [llength $tiles] * $tile_width + $gaps * $::flow(TILE_GAP) \
+                 + $::flow(COLUMN_WIDTH)}]
 set width [expr {ceil($width / $site_width) * $site_width}]
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $width $height] \
@@ -78,7 +81,8 @@ foreach name $tiles {
 }
 
 # ROWS AND TAPS
-# Rows are cut away in the gaps between tiles, which carry only the chain wires.
+# Rows are cut away in the gaps between tiles, which carry only the chain wires, and row pieces
+# under 5 um are dropped.
 tapcell -distance $::flow(TAP_DISTANCE) \
     -tapcell_master TAPCELL_ASAP7_75t_R \
     -endcap_master TAPCELL_ASAP7_75t_R \
