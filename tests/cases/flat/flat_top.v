@@ -1,0 +1,20 @@
+module flat_top (clk, din, dout);
+  input clk;
+  input din;
+  output dout;
+
+  wire clk_int;
+  wire n_in;
+  wire to_block;
+  wire between;
+  wire from_block;
+  wire n_out;
+
+  BUFx2_ASAP7_75t_R clk_buf (.A(clk), .Y(clk_int));
+  BUFx2_ASAP7_75t_R in_buf (.A(din), .Y(n_in));
+  DFFHQNx1_ASAP7_75t_R r_in (.CLK(clk_int), .D(n_in), .QN(to_block));
+  flat_block u_block_0 (.clk(clk_int), .d(to_block), .q(between));
+  flat_block u_block_1 (.clk(clk_int), .d(between), .q(from_block));
+  DFFHQNx1_ASAP7_75t_R r_out (.CLK(clk_int), .D(from_block), .QN(n_out));
+  BUFx2_ASAP7_75t_R out_buf (.A(n_out), .Y(dout));
+endmodule
