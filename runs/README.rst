@@ -26,6 +26,7 @@ Run                              Stage reached  WNS     TNS     Hold  Overflow  
 `cluster_route`_ (2, sign-off)   12_final       26.3    0       7.3
 `cluster_route`_ (3)             12_final       35.3    0       10.2  0         0    77555
 `cluster_route`_ (3, sign-off)   12_final       33.6    0       11.3
+`flat_timing`_ (cluster 3)       12_final       23.0    0       10.3
 `tile_place_timing`_ (first)     08_place       -617.6  -64237                       6319
 `tile_place_timing`_ (now)       08_place       -18.5   -392                         6302
 `tile_credit_loop_region`_       08_place       -7.9
@@ -42,3 +43,4 @@ Run                              Stage reached  WNS     TNS     Hold  Overflow  
 .. _cluster_trial_place: cluster_trial_place.rst
 .. _cluster_route: cluster_route.rst
 .. _tile_repair_price: tile_repair_price.rst
+.. _flat_timing: flat_timing.rst

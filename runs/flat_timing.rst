@@ -1,0 +1,114 @@
+Flat timing of the cluster
+==========================
+
+The sign-off command times the cluster through the tile's Liberty views, so its slack leaves out
+the paths inside the tiles and does not show whether the two levels' port budgets agree. We
+timed the cluster flat instead: the cluster's final netlist and SPEF, and the tile's final netlist
+and SPEF under each of the eight instances. Each mode and corner had a session of its own, with
+the cluster's SDC of that mode and its 5% derates.
+
+The inputs were the third routed cluster (`cluster_route`_) and the tile views that it was placed
+with, which were built from the RTL at 918e01f, before the tile's own reset register. The cluster's
+build folder held no final views yet, so the run named them on the command line::
+
+    make flat-timing FLAT_CLUSTER_FINAL=build/cluster-flow/run3/final \
+        FLAT_TILE_VIEWS=build/cluster-flow/tile-views-2/final
+
+Every loaded net of the 201,890 was annotated. The 12,586 drivers without parasitics drive no
+load, because they are the outputs of spare gates and unused full-adder carries (1,571 in each
+tile and 18 in the column). The kit has one set of extraction rules, so the slow corner (SS) and
+the fast corner (FF) read the same SPEF of each level.
+
+Results
+-------
+
+All figures are in ps. The boundary columns give the worst path that passes a tile pin.
+
+=====  ======  =========  =========  ========  ========  ==============  =============
+Mode   Corner  Setup WNS  Setup TNS  Hold WNS  Hold TNS  Boundary setup  Boundary hold
+=====  ======  =========  =========  ========  ========  ==============  =============
+func   slow    23.0       0          30.6      0         23.0            30.6
+func   fast    212.2      0          10.3      0         236.5           17.1
+shift  slow    335.6      0          30.6      0         9023.0          30.6
+shift  fast    423.7      0          10.3      0         9236.5          17.1
+=====  ======  =========  =========  ========  ========  ==============  =============
+
+``CHECK flat-timing PASS``. The same figures against each level's sign-off run on the same
+layouts, in functional mode:
+
+===================  =================  =========================  ====
+Figure (func)        Tile, sign-off     Cluster with tile views,   Flat
+                                        sign-off
+===================  =================  =========================  ====
+Setup, slow          -14.6              33.6                       23.0
+Hold, slow           18.9               28.9                       30.6
+Setup, fast          145.6              218.5                      212.2
+Hold, fast           9.5                11.3                       10.3
+===================  =================  =========================  ====
+
+Paths across a tile boundary
+----------------------------
+
+The worst path of each kind, setup at the slow corner and hold at the fast one, in functional
+mode:
+
+==============  =====  ====================================================================
+Kind            Slack  Path
+==============  =====  ====================================================================
+port to tile    23.0   ``xb_rx_ready[3]`` to ``u_tile_3/u_rm_rx.u_head_gate.u_icg/ENA``
+tile to port    104.5  ``u_tile_2/u_rm_tx.out_data[85]`` to ``scan_out[10]``
+column to tile  356.1  ``u_north_channel.tile_end_valid[0]`` to ``u_tile_0/u_conn.xb_con_req_valid``
+tile to column  189.3  ``u_tile_1/u_conn.xb_con_req_valid`` to ``u_north_channel.tile_end_addr[65]``
+tile to tile    615.4  ``u_tile_3/u_regs.cfg_req_out_data[4]`` to ``u_tile_2/u_regs.in_data[4]``
+==============  =====  ====================================================================
+
+==============  =====  ====================================================================
+Kind (hold)     Slack  Path
+==============  =====  ====================================================================
+port to tile    17.1   ``scan_in[5]`` to ``u_tile_1/u_rx_crc.out_data[96]`` (SI)
+tile to port    34.1   ``u_tile_6/u_tx_scramble.phy_tx_data[89]`` to ``phy_tx_data[857]``
+column to tile  38.8   ``u_north_channel.west_tile_req_data[7]`` to ``u_tile_3/u_regs.in_data[7]``
+tile to column  40.4   ``u_tile_3/u_regs.cfg_rsp_out_data[1]`` to ``u_north_channel.west_rsp_data[1]``
+tile to tile    41.8   ``u_tile_2/u_regs.cfg_rsp_out_data[0]`` to ``u_tile_3/u_regs.cfg_rsp_out_data[0]``
+==============  =====  ====================================================================
+
+What the flat run shows
+-----------------------
+
+- The worst setup path is the one that sign-off finds, from ``xb_rx_ready[3]`` through its port
+  buffer into tile 3, but it has 10.6 ps less slack flat. About 7 ps of that is the reference of
+  the port delays. The SDC counts them from the mean clock arrival of all registers, and flat
+  timing counts the tiles' registers too. The reference register then sits at 405.0 ps (late, slow
+  corner) where sign-off chose one at 397.7 ps. The other 3 ps come from the tile's setup arc at
+  ``xb_rx_ready``, which is that much shorter than the real path to the clock gate's enable.
+- At the slow corner, the tree clocks the column's registers at a mean of 367.2 ps and the tiles'
+  at 374.7 ps, midway between early and late. At the fast corner the means are 218.4 and 226.3 ps.
+- The tile's own sign-off misses setup by 14.6 ps on paths from ``rst_n``, under the tile's budget
+  of 600 ps outside. Flat, the reset reaches the tiles from ``u_north_channel.tile_rst_n`` with at
+  least 409.8 ps of setup slack, so for this cluster the tile's reset budget is about 400 ps more
+  pessimistic than the real path.
+- Hold inside a tile is not worse flat. The worst fast-corner hold path is a scan path inside
+  each tile (``u_rx_split.grant_frames[3]`` to ``u_rx_split.credit_use_rows[1]``, 10.3 ps), and a
+  separate session on the tile alone, with the same netlist, SPEF and the tile's own SDC, gave
+  10.3 ps for that path too. The tile's sign-off hold of 9.5 ps is a path from ``phy_rx_data``,
+  whose input delay of 0 ps does not exist flat.
+
+Checks of the check
+-------------------
+
+``make flat-timing-selftest`` times a small top with two copies of a small block
+(``tests/cases/flat/``). It passes the good case and fails, as it must, when the top's SPEF is read
+for the block, when the block's SPEF lacks one loaded net, when an instance is named that the top
+does not have, and when the clock is shorter than every path.
+
+Not run
+-------
+
+- The current tile (the reset register of 8d34876 and a descriptor depth of 16) was not timed
+  flat, because no cluster has been routed with its views yet. ``make flat-timing`` with its
+  default inputs fails as it cannot run, because ``build/cluster/final`` does not exist.
+- The typical corner, which sign-off also times, is not part of the flat run.
+- Paths through the SRAMs rest on their typical view, derated by 10%, so their slack is an
+  estimate.
+
+.. _cluster_route: cluster_route.rst
