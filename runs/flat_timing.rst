@@ -101,12 +101,21 @@ Checks of the check
 for the block, when the block's SPEF lacks one loaded net, when an instance is named that the top
 does not have, and when the clock is shorter than every path.
 
+The current tile
+----------------
+
+The tile built since (the reset register of 8d34876 and a descriptor depth of 16) has no routed
+cluster yet. We timed its final netlist and SPEF in the same third cluster, although that cluster
+was balanced to the older tile's insertion delay, so these figures only show what to watch. The
+check passed, with setup at 35.8 ps (slow) and hold at 5.3 ps (fast). The worst hold path runs
+from ``xb_tx_data[396]`` to ``u_tile_3/u_rm_tx.g_tx_input.skid_beat[17]``. With the older tile,
+no path from a port into a tile had less than 17.1 ps of hold slack at the fast corner.
+
 Not run
 -------
 
-- The current tile (the reset register of 8d34876 and a descriptor depth of 16) was not timed
-  flat, because no cluster has been routed with its views yet. ``make flat-timing`` with its
-  default inputs fails as it cannot run, because ``build/cluster/final`` does not exist.
+- The current tile in a cluster routed with its own views. ``make flat-timing`` with its default
+  inputs fails as it cannot run, because ``build/cluster/final`` does not exist.
 - The typical corner, which sign-off also times, is not part of the flat run.
 - Paths through the SRAMs rest on their typical view, derated by 10%, so their slack is an
   estimate.
