@@ -3,8 +3,8 @@ Flat timing of the cluster
 
 The sign-off command times the cluster through the tile's Liberty views, so its slack leaves out
 the paths inside the tiles and does not show whether the two levels' port budgets agree. We
-timed the cluster flat instead: the cluster's final netlist and SPEF, and the tile's final netlist
-and SPEF under each of the eight instances. Each mode and corner had a session of its own, with
+timed the cluster flat instead, from its final netlist and SPEF with the tile's final netlist and
+SPEF under each of the eight instances. Each mode and corner had a session of its own, with
 the cluster's SDC of that mode and its 5% derates.
 
 The inputs were the third routed cluster (`cluster_route`_) and the tile views that it was placed
@@ -91,7 +91,7 @@ What the flat run shows
   each tile (``u_rx_split.grant_frames[3]`` to ``u_rx_split.credit_use_rows[1]``, 10.3 ps), and a
   separate session on the tile alone, with the same netlist, SPEF and the tile's own SDC, gave
   10.3 ps for that path too. The tile's sign-off hold of 9.5 ps is a path from ``phy_rx_data``,
-  whose input delay of 0 ps does not exist flat.
+  which flat also passes the cluster's port buffer and has 17.9 ps.
 
 Checks of the check
 -------------------
