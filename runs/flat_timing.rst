@@ -91,7 +91,7 @@ What the flat run shows
   each tile (``u_rx_split.grant_frames[3]`` to ``u_rx_split.credit_use_rows[1]``, 10.3 ps), and a
   separate session on the tile alone, with the same netlist, SPEF and the tile's own SDC, gave
   10.3 ps for that path too. The tile's sign-off hold of 9.5 ps is a path from ``phy_rx_data``,
-  which flat also passes the cluster's port buffer and has 17.9 ps.
+  and flat every such path also passes the cluster's port buffer and has at least 17.9 ps.
 
 Checks of the check
 -------------------
