@@ -309,6 +309,7 @@ module cluster_tb;
   longint   tx_frame_start [TILES];
   longint   tx_sent_cycle [TILES][$];
   int       tx_ready_stall_pct = 0;
+  bit       tx_ready_hold [TILES];
   bit       monitors_on = 0;
   int       frame_cycles_max = 0;
   int       rx_latency_max = 0;
@@ -394,6 +395,7 @@ module cluster_tb;
     partner_grants[t] = 0;
     rx_in_frame[t] = 0;
     xb_ready_hold[t] = 0;
+    tx_ready_hold[t] = 0;
   endtask
 
   always @(posedge clk) begin
@@ -486,7 +488,8 @@ module cluster_tb;
 
   always @(posedge clk) begin
     for (int t = 0; t < TILES; t++) begin
-      tx_ready_drive[t] <= tx_ready_stall_pct == 0 || $urandom_range(99) >= tx_ready_stall_pct;
+      tx_ready_drive[t] <= !tx_ready_hold[t] &&
+                           (tx_ready_stall_pct == 0 || $urandom_range(99) >= tx_ready_stall_pct);
       if (!monitors_on) begin
         tx_in_frame[t] = 0;
         tx_stamped[t] = 0;
@@ -1000,9 +1003,10 @@ module cluster_tb;
       waited++;
       if (waited > limit) begin
         for (int t = 0; t < TILES; t++)
-          $display("tile %0d: rx queue %0d, xb_rx expected %0d, xb_tx queue %0d, phy_tx expected %0d, partner credits %0d/%0d",
+          $display("tile %0d: rx queue %0d, xb_rx expected %0d, xb_tx queue %0d, %s %0d, %s %0d/%0d",
                    t, rx_queue[t].size(), xb_expect[t].size(), xt_queue[t].size(),
-                   phy_expect[t].size(), partner_frames[t], partner_rows[t]);
+                   "phy_tx expected", phy_expect[t].size(), "partner credits", partner_frames[t],
+                   partner_rows[t]);
         fail("traffic did not drain");
       end
     end
@@ -1521,6 +1525,24 @@ module cluster_tb;
     xb_valid_gap_pct = 0;
     idle_inside_pct = 0;
 
+    // A rate-matched transmit store filled to its last row while the phy holds off
+    if (rate != 0) begin
+      for (int t = 0; t < TILES; t++) begin
+        tx_ready_hold[t] = 1;
+        send_xb(t, WORKLOAD_FIRST + t);
+        send_xb(t, WORKLOAD_FIRST + (t + 1) % 8);
+        send_xb(t, SHORT_FIRST + 5);
+        send_xb(t, SHORT_FIRST + 5);
+        for (int i = 0; i < 3; i++)
+          send_xb(t, SHORT_FIRST + 3);
+        send_xb(t, WORKLOAD_FIRST + (t + 2) % 8);
+      end
+      wait_cycles(1200);
+      for (int t = 0; t < TILES; t++)
+        tx_ready_hold[t] = 0;
+      wait_drained();
+    end
+
     // Malformed packets are dropped and flagged, and the link carries on. The interface note
     // gives no status for a FRAME outside a frame or a FIRST of a bad kind or length, so only
     // the primitives' malformed bit is judged.
@@ -1539,7 +1561,8 @@ module cluster_tb;
       cfg_expect(t, 0, REG_STATUS, 32'hFFFF_FFF7, t == 3 ? 32'h1 : 32'h0);
       cfg_expect(t, 0, REG_CRC_ERRORS, 32'hFFFF_FFFF, t == 3 ? 32'h1 : 32'h0);
       cfg_expect(t, 0, REG_RX_FRAMES, 32'hFFFF_FFFF, t == 3 ? 32'd11 : 32'd10);
-      cfg_expect(t, 0, REG_TX_FRAMES, 32'hFFFF_FFFF, t == 6 ? 32'd9 : 32'd8);
+      cfg_expect(t, 0, REG_TX_FRAMES, 32'hFFFF_FFFF,
+                 (t == 6 ? 32'd9 : 32'd8) + (rate != 0 ? 32'd8 : 32'd0));
       cfg_write(t, 0, REG_STATUS, 32'h3F);
     end
 
