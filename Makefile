@@ -18,6 +18,9 @@ help:
 	@echo "make tile-equiv   placed tile netlist against the RTL"
 	@echo "make early        constraints of both levels before routing"
 	@echo "make checks       own checks of both levels (reset, scan shift, SLVT, spares, bench figures)"
+	@echo "make flat-timing  both levels timed flat at both corners and in both modes"
+	@echo "make handoff      GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff"
+	@echo "make signoff      both levels to GDS, the sign-off command on each, and the own checks (outside CI)"
 	@echo "make model        protocol models (outside CI)"
 	@echo "make ci           every check that CI runs"
 
@@ -49,3 +52,28 @@ early: tile-early cluster-early
 .PHONY: ci
 ci:
 	bash tests/run_checks.sh
+
+# HAND-OFF VIEWS
+HANDOFF = build/handoff
+
+.PHONY: handoff
+handoff: tile-views cluster-gds
+	@mkdir -p $(HANDOFF)/tile $(HANDOFF)/cluster
+	cp $(TILE_FINAL)/$(TILE_TOP).gds $(TILE_FINAL)/$(TILE_TOP).lef $(TILE_FINAL)/$(TILE_TOP)_slow.lib \
+	    $(TILE_FINAL)/$(TILE_TOP)_fast.lib $(TILE_FINAL)/$(TILE_TOP).v $(TILE_FINAL)/$(TILE_TOP).spef \
+	    constraints/tile_func.sdc constraints/tile_shift.sdc $(HANDOFF)/tile/
+	cp $(CLUSTER_FINAL)/$(CLUSTER_TOP).gds $(CLUSTER_FINAL)/$(CLUSTER_TOP).v $(CLUSTER_FINAL)/$(CLUSTER_TOP).spef \
+	    constraints/cluster_func.sdc constraints/cluster_shift.sdc $(HANDOFF)/cluster/
+
+# SIGN-OFF
+# Both levels from RTL to GDS, the sign-off command on each, then the project's own checks.
+# Every step runs, and the target fails if any of them failed.
+.PHONY: signoff
+signoff: handoff
+	@status=0; \
+	$(SIGNOFF) run signoff/tile.toml || status=1; \
+	$(SIGNOFF) run signoff/cluster.toml || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory flat-timing || status=1; \
+	$(MAKE) --no-print-directory tile-check cluster-check-final || status=1; \
+	exit $$status

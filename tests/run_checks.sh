@@ -7,6 +7,7 @@ steps=(
     "model-test"
     "checks-selftest"
     "flow-selftest"
+    "flat-timing-selftest"
     "tile-reset"
     "cluster-reset"
     "tile-bench"
