@@ -26,6 +26,8 @@ Run                              Stage reached  WNS     TNS     Hold  Overflow  
 `cluster_route`_ (2, sign-off)   12_final       26.3    0       7.3
 `cluster_route`_ (3)             12_final       35.3    0       10.2  0         0    77555
 `cluster_route`_ (3, sign-off)   12_final       33.6    0       11.3
+`cluster_route`_ (4)             12_final       64.4    0       10.0  0         0    79190
+`cluster_route`_ (4, sign-off)   12_final       66.0    0       5.4
 `flat_timing`_ (cluster 3)       12_final       23.0    0       10.3
 `tile_place_timing`_ (first)     08_place       -617.6  -64237                       6319
 `tile_place_timing`_ (now)       08_place       -18.5   -392                         6302
