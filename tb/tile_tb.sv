@@ -851,7 +851,8 @@ module tile_tb;
                              xb_con_req_awt, cycle});
       end
     end
-    xb_con_req_ready <= con_ready_random ? ($urandom % 3 != 0) : 1'b1;
+    if (con_hold) xb_con_req_ready <= 1'b0;
+    else xb_con_req_ready <= con_ready_random ? ($urandom % 3 != 0) : 1'b1;
   end
 
   task automatic respond(input logic [2:0] kind, input logic [1:0] rate = 2'd0);
@@ -1371,6 +1372,19 @@ module tile_tb;
     wait_rx_done(40000);
     wait_full_grant(2000);
 
+    // frames cut short while they are stored
+    for (int id = F_CUT10_FIRST; id <= F_CUT_MAX; id++) begin
+      phy_send(F_SHORT3);
+      phy_send(id);
+      phy_send(F_SHORT6, -1, '0, 1'b0, 1'b1);
+      phy_send(F_SHORT5);
+      wait_rx_done(4000);
+      wait_cycles(20);
+      status_expect_and_clear(ST_MALFORMED);
+      wait_full_grant(2000);
+    end
+    reg_expect(REG_CRC_ERRORS, 32'd0);
+
     // transmit on the rate-matched connection, crossbar side slow
     rx_ready_mode = RX_READY_ALWAYS;
     xb_gap_mode = 1;
@@ -1381,6 +1395,13 @@ module tile_tb;
     tx_measure = 1'b0;
     if (tx_frame_cycles_max != 66) fail($sformatf("stored maximum-size frame took %0d cycles on phy_tx", tx_frame_cycles_max));
     xb_gap_mode = 0;
+
+    // stored frames fill every descriptor while the phy takes nothing
+    phy_tx_hold = 1'b1;
+    for (int index = 0; index < 2 * desc_depth; index++) xb_send(F_SHORT1 + index % 12);
+    wait_cycles(600);
+    phy_tx_hold = 1'b0;
+    wait_tx_done(40000);
     reg_expect(REG_STATUS, 32'd0);
     close_from_phy();
     expect_state(2'd0);
@@ -1732,6 +1753,9 @@ module tile_tb;
     phy_prims.push_back({TYPE_XPRIM, 8'h81, 120'h10001});
     wait_cycles(20);
     status_expect_and_clear(ST_MALFORMED);
+    phy_prims.push_back({TYPE_PRIM, 8'h66, 24'h0, PRIM_OPEN_ACCEPT, 24'h0, 32'h0, 32'h0});
+    wait_cycles(20);
+    status_expect_and_clear(ST_MALFORMED | ST_UNEXPECTED);
     expect_state(2'd3);
 
     // a data frame beyond the granted room is dropped while the crossbar holds the others
@@ -2498,8 +2522,6 @@ module tile_tb;
   task automatic con_ready_hold(input bit hold);
     con_hold = hold;
   endtask
-
-  always @(posedge clk) if (con_hold) xb_con_req_ready <= 1'b0;
 
   // RUN SELECTION AND WATCHDOG
 
