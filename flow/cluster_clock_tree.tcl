@@ -16,19 +16,18 @@ clock_tree_synthesis \
     -sink_clustering_size $::flow(CLOCK_CLUSTER_SIZE) \
     -sink_clustering_max_diameter $::flow(CLOCK_CLUSTER_DIAMETER)
 
-# The timer clock reaches only ten flops, which the tree builder leaves on the port's net, and
+# The tree builder may leave a clock of ten flops, as the timer's is, on the port's net, and
 # sign-off wants a built tree on every clock.
-foreach clock [list $::flow(TIMER_CLOCK)] {
-    set net [[$block findBTerm $clock] getNet]
-    set buffered 0
-    foreach iterm [$net getITerms] {
-        if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} { set buffered 1 }
-    }
-    if {!$buffered} {
-        insert_buffer -net [$net getName] -buffer_cell $::flow(CLOCK_SMALL_TREE) \
-            -buffer_name ${clock}_root -net_name ${clock}_tree
-        puts "CLOCK $clock: one buffer for [expr {[llength [$net getITerms]]}] sinks"
-    }
+set clock $::flow(TIMER_CLOCK)
+set net [[$block findBTerm $clock] getNet]
+set buffered 0
+foreach iterm [$net getITerms] {
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} { set buffered 1 }
+}
+if {!$buffered} {
+    puts "CLOCK $clock: one buffer for [llength [$net getITerms]] sinks"
+    insert_buffer -net [$net getName] -buffer_cell $::flow(CLOCK_SMALL_TREE) \
+        -buffer_name ${clock}_root -net_name ${clock}_tree
 }
 
 # REPAIR

@@ -40,7 +40,6 @@ foreach {name pattern} {phy phy_* crossbar xb_*} {
 set block [ord::get_db_block]
 set cells 0
 set flops 0
-set buffers 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master getType] ne "CORE"} continue
