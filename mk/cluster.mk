@@ -71,9 +71,27 @@ doc/images/cluster.png: $(CLUSTER_FINAL)/$(CLUSTER_TOP).def
 	@QT_QPA_PLATFORM=offscreen FLOW_DEF=$< FLOW_IMAGE=$@ \
 	$(CLUSTER_ENV) openroad -no_init -no_splash -exit flow/cluster_image.tcl > $(CLUSTER_BUILD)/logs/image_final.log 2>&1
 
-.PHONY: cluster-final cluster-gds cluster-check-final cluster-picture cluster-timing
+# Each corner's timing view comes from a session of its own, with an SDC that has no driving cells.
+$(CLUSTER_BUILD)/abstract.sha: flow/cluster_abstract.tcl flow/common.tcl $(CLUSTER_SETTINGS) $(CLUSTER_SDC) \
+    $(CLUSTER_TILE_SLOW) $(CLUSTER_TILE_FAST) $(CLUSTER_FINAL)/$(CLUSTER_TOP).def FORCE
+	$(stamp)
+
+$(CLUSTER_FINAL)/$(CLUSTER_TOP)_slow.lib: $(CLUSTER_BUILD)/abstract.sha
+	@echo "abstracts: flow/cluster_abstract.tcl"
+	@grep -v '^set_driving_cell' $(CLUSTER_SDC) > $(CLUSTER_FINAL)/abstract.sdc
+	@for corner in slow fast; do \
+	    if [ $$corner = slow ]; then libs="$(CLUSTER_LIBS) $(SRAM_LIB) $(CLUSTER_TILE_SLOW)"; \
+	    else libs="$(CLUSTER_FAST_LIBS)"; fi; \
+	    $(CLUSTER_ENV) FLOW_CORNER=$$corner FLOW_CORNER_LIBS="$$libs" FLOW_ABSTRACT_SDC=$(CLUSTER_FINAL)/abstract.sdc \
+	    $(PNR) flow/cluster_abstract.tcl > $(CLUSTER_BUILD)/logs/abstract_$$corner.log 2>&1 \
+	    || { tail -20 $(CLUSTER_BUILD)/logs/abstract_$$corner.log; exit 1; }; \
+	done
+
+.PHONY: cluster-final cluster-gds cluster-abstract cluster-views cluster-check-final cluster-picture cluster-timing
 cluster-picture: doc/images/cluster.png
 cluster-final: $(CLUSTER_FINAL)/$(CLUSTER_TOP).def
+cluster-abstract: $(CLUSTER_FINAL)/$(CLUSTER_TOP)_slow.lib
+cluster-views: cluster-gds cluster-abstract
 
 cluster-check-final: cluster-final
 	python3 flow/check_cluster_floorplan.py --def $(CLUSTER_FINAL)/$(CLUSTER_TOP).def --settings $(CLUSTER_SETTINGS) \
