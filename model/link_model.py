@@ -278,7 +278,7 @@ IDLE_LIMIT_RESET = 100
 @dataclass
 class TileModel:
     """Transaction-level tile: connection state, credits, registers and the chain node."""
-    desc_depth: int = 8
+    desc_depth: int = 16
     state: int = CLOSED
     rate: int = 0
     persist: int = 0
@@ -377,6 +377,14 @@ class TileModel:
             self.status |= STATUS_CRC_ERROR
             self.crc_errors += 1
         return True
+
+    def phy_frame_cut(self, length, by_first=True):
+        """A data frame cut short by a FIRST packet or by link loss. Its CRC never came, so it is
+        no CRC error. The FIRST packet that cuts it is dropped with the rest of its frame."""
+        passed = self.phy_data_frame(length)
+        if by_first:
+            self.status |= STATUS_MALFORMED
+        return passed
 
     def xb_rx_frame_done(self, length):
         self.frames_held -= 1

@@ -205,6 +205,19 @@ def test_three_full_frames_then_no_room():
     assert model.status & lm.STATUS_OVERRUN
 
 
+def test_cut_frame_is_no_crc_error():
+    model = lm.TileModel(desc_depth=8)
+    open_tile(model)
+    assert model.phy_frame_cut(10)
+    assert model.status == lm.STATUS_MALFORMED and model.crc_errors == 0
+    model.xb_rx_frame_done(10)
+    model.to_phy.clear()
+    assert model.send_grant() == (1, 3)
+    model.status = 0
+    assert model.phy_frame_cut(262, by_first=False)
+    assert model.status == 0 and model.crc_errors == 0
+
+
 def test_reject_and_collision():
     model = lm.TileModel()
     model.phy_address_frame(lm.address_payload(1, 0, 0, 0))
