@@ -91,6 +91,10 @@ gave 16.9 mW a tile. That current leaves the straps through the vias onto the ti
 and the straps are fed along their whole length, so we expect little more drop, but it was not
 measured.
 
+LVS passed on the third run. The tile was traced to its pins only, on the strength of the tile's
+own DRC and LVS run on the same GDS, which a scratch copy of the configuration named under the
+tile's macro entry, since the committed one has no such entry.
+
 All 34 scan chains shifted in the simulator through the second and fourth runs' routed netlists,
 with the tile's routed netlist for each copy (``signoff/checks/scan_shift.py``, run by hand into
 the cluster's build folder).
@@ -98,7 +102,7 @@ the cluster's build folder).
 Not checked
 -----------
 
-- Flat timing across both levels, DRC, LVS and the equivalence of the cluster's netlist were
-  not run.
+- DRC and the equivalence of the cluster's netlist were not run. Flat timing of the third run
+  across both levels is in the flat timing record.
 - The tile's flow writes no typical view, which the sign-off command needs, so each run's was
   written by hand from the routed tile.
