@@ -70,6 +70,16 @@ $(TILE_FINAL)/$(TILE_TOP)_slow.lib: $(TILE_BUILD)/abstract.sha
 	    || { tail -20 $(TILE_BUILD)/logs/abstract_$$corner.log; exit 1; }; \
 	done
 
+# The typical view serves the cluster's sign-off, which times its macros at the typical corner
+# as well. It comes from the same routed tile, in a session of its own.
+TILE_TYPICAL_LIBS = $(subst _SS_,_TT_,$(TILE_LIBS)) $(SRAM_LIB)
+
+$(TILE_FINAL)/$(TILE_TOP)_typical.lib: $(TILE_BUILD)/abstract.sha $(TILE_FINAL)/$(TILE_TOP)_slow.lib
+	@echo "typical view: flow/abstract.tcl"
+	@$(TILE_ENV) FLOW_CORNER=typical FLOW_CORNER_LIBS="$(TILE_TYPICAL_LIBS)" FLOW_ABSTRACT_SDC=$(TILE_FINAL)/abstract.sdc \
+	    $(PNR) flow/abstract.tcl > $(TILE_BUILD)/logs/abstract_typical.log 2>&1 \
+	    || { tail -20 $(TILE_BUILD)/logs/abstract_typical.log; exit 1; }
+
 doc/images/tile.png: $(TILE_FINAL)/$(TILE_TOP).def
 	@mkdir -p $(@D)
 	@QT_QPA_PLATFORM=offscreen FLOW_DEF=$< FLOW_IMAGE=$@ \
@@ -82,7 +92,7 @@ tile-droute: $(TILE_BUILD)/11_droute.odb
 tile-eco: $(TILE_BUILD)/11_eco.odb
 tile-final: $(TILE_FINAL)/$(TILE_TOP).def
 tile-gds: $(TILE_FINAL)/$(TILE_TOP).gds
-tile-abstract: $(TILE_FINAL)/$(TILE_TOP)_slow.lib
+tile-abstract: $(TILE_FINAL)/$(TILE_TOP)_slow.lib $(TILE_FINAL)/$(TILE_TOP)_typical.lib
 tile-views: tile-gds tile-abstract
 tile-picture: doc/images/tile.png
 
