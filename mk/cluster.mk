@@ -88,18 +88,19 @@ $(CLUSTER_FINAL)/$(CLUSTER_TOP)_slow.lib: $(CLUSTER_BUILD)/abstract.sha
 	done
 
 .PHONY: cluster-final cluster-gds cluster-abstract cluster-views cluster-check-final cluster-picture cluster-timing
-cluster-picture: doc/images/cluster.png
 cluster-final: $(CLUSTER_FINAL)/$(CLUSTER_TOP).def
+cluster-gds: $(CLUSTER_FINAL)/$(CLUSTER_TOP).gds
 cluster-abstract: $(CLUSTER_FINAL)/$(CLUSTER_TOP)_slow.lib
 cluster-views: cluster-gds cluster-abstract
+cluster-picture: doc/images/cluster.png
 
 cluster-check-final: cluster-final
 	python3 flow/check_cluster_floorplan.py --def $(CLUSTER_FINAL)/$(CLUSTER_TOP).def --settings $(CLUSTER_SETTINGS) \
 	    --lef $(CLUSTER_TILE_LEF)
-cluster-gds: $(CLUSTER_FINAL)/$(CLUSTER_TOP).gds
 
-# Sign-off timing of the routed cluster, between layouts, on this build and these tile views
-cluster-timing: cluster-gds
+# Sign-off timing of the routed cluster, between layouts, on this build and these tile views. The
+# sign-off command also times the tiles at the typical corner.
+cluster-timing: cluster-gds $(CLUSTER_TILE_VIEWS)/link_tile_typical.lib
 	signoff run signoff/cluster.toml --only slack,electrical,clocks -D build=$(CLUSTER_BUILD) \
 	    -D tile=$(patsubst %/final,%,$(CLUSTER_TILE_VIEWS)) --out $(CLUSTER_BUILD)/signoff-timing
 
