@@ -57,12 +57,13 @@ ci:
 HANDOFF = build/handoff
 
 .PHONY: handoff
-handoff: tile-views cluster-gds
+handoff: tile-views cluster-views
 	@mkdir -p $(HANDOFF)/tile $(HANDOFF)/cluster
 	cp $(TILE_FINAL)/$(TILE_TOP).gds $(TILE_FINAL)/$(TILE_TOP).lef $(TILE_FINAL)/$(TILE_TOP)_slow.lib \
-	    $(TILE_FINAL)/$(TILE_TOP)_fast.lib $(TILE_FINAL)/$(TILE_TOP).v $(TILE_FINAL)/$(TILE_TOP).spef \
+	    $(TILE_FINAL)/$(TILE_TOP)_typical.lib $(TILE_FINAL)/$(TILE_TOP)_fast.lib $(TILE_FINAL)/$(TILE_TOP).v $(TILE_FINAL)/$(TILE_TOP).spef \
 	    constraints/tile_func.sdc constraints/tile_shift.sdc $(HANDOFF)/tile/
-	cp $(CLUSTER_FINAL)/$(CLUSTER_TOP).gds $(CLUSTER_FINAL)/$(CLUSTER_TOP).v $(CLUSTER_FINAL)/$(CLUSTER_TOP).spef \
+	cp $(CLUSTER_FINAL)/$(CLUSTER_TOP).gds $(CLUSTER_FINAL)/$(CLUSTER_TOP).lef $(CLUSTER_FINAL)/$(CLUSTER_TOP)_slow.lib \
+	    $(CLUSTER_FINAL)/$(CLUSTER_TOP)_fast.lib $(CLUSTER_FINAL)/$(CLUSTER_TOP).v $(CLUSTER_FINAL)/$(CLUSTER_TOP).spef \
 	    constraints/cluster_func.sdc constraints/cluster_shift.sdc $(HANDOFF)/cluster/
 
 # SIGN-OFF

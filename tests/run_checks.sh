@@ -8,6 +8,7 @@ steps=(
     "checks-selftest"
     "flow-selftest"
     "flat-timing-selftest"
+    "cluster-check-selftest"
     "tile-reset"
     "cluster-reset"
     "tile-bench"
