@@ -336,8 +336,36 @@ Sizing
 
 ``DESC_DEPTH`` is the sizing parameter, planned at 8 and accepted from 4 to 16. It is set once,
 from the first synthesis, as the module's own default, because the cluster instantiates the tile
-with no override. The estimates are 26,000 cells a tile and 14,000 for the center column. The
-figures measured at the first synthesis are in the README's table.
+with no override. The estimates are 26,000 cells a tile and 14,000 for the center column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Synthesis of the tile, slow corner, registers kept
+     - ``DESC_DEPTH`` 4
+     - 8
+     - 16
+   * - Cells
+     - 16,315
+     - 16,804
+     - 16,835
+   * - Registers
+     - 4,801
+     - 4,645
+     - 5,079
+
+The runs at 4 and 16 were built for area with no clock, and the one at 8 is the flow's first
+synthesis with its constraints, so the rows compare the depth's share rather than exact counts.
+The depth moves the tile by only about 40 cells an entry, because a descriptor is about 20 bits
+in each of the two queues. We set it to 16, which comes nearest the estimate, and the tile is
+still about 30% under it: the flow's synthesis at depth 16 gives 18,076 cells and 5,117 registers,
+and the placed tile with scan, spares, buffers and taps holds about 20,000. Most of the tile is the
+128-bit stage registers, FIFOs and prefetch entries (about 4,000 flops) and the CRC and keystream
+XOR trees, whose sizes follow from the data path and not from the estimate. Nothing is padded.
+
+The center column synthesizes to 7,429 cells (2,125 registers) with the tile as a black box.
+Placed, it holds 12,951, of which 4,678 are the port buffers that every cluster port needs.
 
 Revision B
 ----------
