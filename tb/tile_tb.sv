@@ -224,9 +224,12 @@ module tile_tb;
   bit source_hold = 1'b1;        // reset_request and the first cycle after it
   bit force_phy_noise = 1'b0;
   bit con_hold = 1'b0;
-  bit close_meet = 1'b0;         // a phy CLOSE and a CLOSE response at set cycles
-  longint close_phy_due = 0;     // edges that drive them
-  longint close_response_due = 0;
+  bit meet = 1'b0;               // a phy primitive and a response at set cycles
+  longint meet_phy_due = 0;      // edges that drive them
+  longint meet_response_due = 0;
+  logic [7:0] meet_code = '0;
+  logic [2:0] meet_kind = '0;
+  logic [1:0] meet_rate = '0;
 
   typedef struct {
     longint due;
@@ -307,27 +310,27 @@ module tile_tb;
       void'(regrants.pop_front());
     end
 
-    // timed CLOSE from both sides
-    if (close_meet && cycle == close_response_due) begin
+    // timed primitive and response
+    if (meet && cycle == meet_response_due) begin
       xb_con_rsp_valid <= 1'b1;
-      xb_con_rsp_kind <= RSP_CLOSE;
-      xb_con_rsp_rate <= 2'd0;
-    end else if (close_meet && cycle == close_response_due + 1) begin
+      xb_con_rsp_kind <= meet_kind;
+      xb_con_rsp_rate <= meet_rate;
+    end else if (meet && cycle == meet_response_due + 1) begin
       xb_con_rsp_valid <= 1'b0;
     end
-    if (close_meet && cycle == close_phy_due) begin
-      if (phy_line.size() != 0) fail("phy line busy when the timed CLOSE is due");
-      item.packet = prim_packet(PRIM_CLOSE, 24'h0);
+    if (meet && cycle == meet_phy_due) begin
+      if (phy_line.size() != 0) fail("phy line busy when the timed primitive is due");
+      item.packet = prim_packet(meet_code, 24'h0);
       item.gap = 1'b0;
       item.seq = -1;
       item.first = 1'b0;
       item.last = 1'b0;
       phy_line.push_back(item);
     end
-    if (close_meet && cycle > close_phy_due && cycle > close_response_due + 1) close_meet = 1'b0;
+    if (meet && cycle > meet_phy_due && cycle > meet_response_due + 1) meet = 1'b0;
 
     // next frame or primitive
-    if (phy_line.size() == 0 && !source_hold && phy_link_up && !close_meet) begin
+    if (phy_line.size() == 0 && !source_hold && phy_link_up && !meet) begin
       if (phy_prims.size() > 0) begin
         item.packet = phy_prims.pop_front();
         item.gap = 1'b0;
@@ -2074,7 +2077,8 @@ module tile_tb;
     // the response comes one or more cycles after the phy's CLOSE.
     for (int offset = -3; offset <= 3; offset++) begin
       open_outbound(F_ADDR_R0, 2'd0);
-      close_meet_at(offset);
+      meet_at(PRIM_CLOSE, RSP_CLOSE, 2'd0, offset);
+      partner_close();
       if (offset >= 1) begin
         expect_con_req(REQ_CLOSE, request);
         expect_no_con_req(30);
@@ -2083,6 +2087,59 @@ module tile_tb;
         expect_prim(PRIM_CLOSE);
         expect_no_con_req(30);
         expect_no_prim(1);
+      end
+      expect_state(2'd0);
+      reg_expect(REG_STATUS, 32'd0);
+    end
+
+    // The phy's CLOSE against the ACCEPT of a pending OPEN. Acted on first, the CLOSE is ignored
+    // in OUT_PENDING, so the connection opens. A correct partner never sends it there, and it
+    // may set STATUS.unexpected. Acted on later, the CLOSE closes the new connection.
+    for (int offset = -2; offset <= 2; offset++) begin
+      phy_send(F_ADDR_R0);
+      expect_con_req(REQ_OPEN, request);
+      meet_at(PRIM_CLOSE, RSP_ACCEPT, 2'd0, offset);
+      expect_prim(PRIM_OPEN_ACCEPT);
+      if (offset >= 1) begin
+        expect_no_con_req(30);
+        wait_full_grant();
+        expect_state(2'd3);
+        close_from_phy();
+      end else begin
+        expect_con_req(REQ_CLOSE, request);
+        partner_close();
+        expect_no_con_req(30);
+        expect_no_prim(1);
+      end
+      expect_state(2'd0);
+      reg_expect(REG_STATUS, 32'd0, offset >= 1 ? ~ST_UNEXPECTED : 32'hFFFF_FFFF);
+      reg_write(REG_STATUS, 32'hFFFF_FFFF);
+    end
+
+    // The phy's OPEN_ACCEPT against a CLOSE response while an inbound connection is pending.
+    // Acted on first, it opens and the response closes. Acted on later, the response crosses in
+    // IN_PENDING and is ignored, and the connection opens.
+    for (int offset = -2; offset <= 2; offset++) begin
+      respond(RSP_INBOUND, 2'd0);
+      xb_send(F_ADDR_R0);
+      wait_tx_done(400);
+      partner_open = 1'b1;
+      partner_frames = 0;
+      partner_rows = 0;
+      tile_frames = 0;
+      tile_rows = 0;
+      meet_at(PRIM_OPEN_ACCEPT, RSP_CLOSE, 2'd0, offset);
+      phy_prims.push_back(credit_packet(partner_open_frames, partner_open_rows));
+      expect_con_req(REQ_ACCEPT, request);
+      if (offset >= 1) begin
+        expect_prim(PRIM_CLOSE);
+        expect_no_con_req(30);
+        expect_no_prim(1);
+      end else begin
+        expect_no_prim(30);
+        wait_full_grant();
+        expect_state(2'd3);
+        close_from_phy();
       end
       expect_state(2'd0);
       reg_expect(REG_STATUS, 32'd0);
@@ -2507,16 +2564,19 @@ module tile_tb;
     wait_cycles(2);
   endtask
 
-  // CLOSE from the phy on phy_rx in some cycle t, and the CLOSE response on xb_con_rsp in
-  // cycle t + offset.
-  task automatic close_meet_at(input int offset);
+  // A primitive from the phy on phy_rx in some cycle t, and a response on xb_con_rsp in cycle
+  // t + offset.
+  task automatic meet_at(input logic [7:0] code, input logic [2:0] kind, input logic [1:0] rate,
+                         input int offset);
     while (!(phy_line.size() == 0 && phy_prims.size() == 0)) @(posedge clk);
     @(negedge clk);
-    close_phy_due = cycle + 4;
-    close_response_due = close_phy_due + offset;
-    close_meet = 1'b1;
-    while (close_meet) @(posedge clk);
-    partner_close();
+    meet_code = code;
+    meet_kind = kind;
+    meet_rate = rate;
+    meet_phy_due = cycle + 4;
+    meet_response_due = meet_phy_due + offset;
+    meet = 1'b1;
+    while (meet) @(posedge clk);
   endtask
 
   task automatic con_ready_hold(input bit hold);
