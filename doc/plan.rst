@@ -357,7 +357,7 @@ with no override. The estimates are 26,000 cells a tile and 14,000 for the cente
 
 The runs at 4 and 16 were built for area with no clock, and the one at 8 is the flow's first
 synthesis with its constraints, so the rows compare the depth's share rather than exact counts.
-The depth moves the tile by only about 40 cells an entry, because a descriptor is about 20 bits
+The depth moves the tile by only about 40 cells an entry, because a descriptor is about 11 bits
 in each of the two queues. We set it to 16, which comes nearest the estimate, and the tile is
 still about 30% under it: the flow's synthesis at depth 16 gives 18,076 cells and 5,117 registers,
 and the placed tile with scan, spares, buffers and taps holds about 20,000. Most of the tile is the
