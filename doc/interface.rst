@@ -380,12 +380,16 @@ Each tile is in one of four states, readable in CONN_STATE.
   ignore a CLOSE request from a tile that is idle at the crossbar or has an inbound announcement
   outstanding, since that CLOSE belongs to a connection that has already closed.
 - A CLOSE request is sent only for an OPEN connection.
-- A CLOSE response, or a CLOSE or BREAK from the phy, in any state but OPEN is a close that
-  crossed another and is ignored without a status bit. Frames and CREDIT primitives from the phy
+- A CLOSE response in any state but OPEN, and a CLOSE or BREAK from the phy in CLOSED or
+  IN_PENDING, is a close that crossed another and is ignored without a status bit. A CLOSE or
+  BREAK from the phy in OUT_PENDING can't come from a correct partner, so it is ignored and sets
+  STATUS.unexpected. Frames and CREDIT primitives from the phy
   in any state but OPEN were sent before such a close and are dropped without a status bit and
   without changing a credit count. Only a data frame in OPEN without credit sets STATUS.overrun.
 - Any other primitive or response that the state does not expect is ignored and sets
   STATUS.unexpected.
+- Primitives toward the phy wait in a queue of four while ``phy_tx_ready`` or a frame holds
+  them. One more is dropped and sets STATUS.unexpected. The ones that wait go in order.
 - The tile holds up to four requests that the arbiter has not taken, in front of the north
   channel's register. Five is the most that can be outstanding: the old connection's CLOSE, an
   OPEN that lost a collision, the winning inbound's ACCEPT, its CLOSE, and a new OPEN, after
