@@ -35,6 +35,8 @@ Run                              Stage reached  WNS     TNS     Hold  Overflow  
 `tile_repair_price`_ (default)   12_final       -20.0   -385    10.7  0         0    6495
 `tile_repair_price`_ (higher)    12_final       -17.3   -85     10.3  0         0    6510
 `tile_repair_price`_ (sign-off)  12_final       -14.6   -69     9.5   0         0    6510
+`tile_reset_register`_           12_final       74.3    0       4.2   0         0    6541
+`tile_reset_register`_ (s/o)     12_final       80.2    0       4.7   0         0
 ===============================  =============  ======  ======  ====  ========  ===  =====
 
 .. _tile_cts_sram_clock: tile_cts_sram_clock.rst
@@ -46,3 +48,4 @@ Run                              Stage reached  WNS     TNS     Hold  Overflow  
 .. _cluster_route: cluster_route.rst
 .. _tile_repair_price: tile_repair_price.rst
 .. _flat_timing: flat_timing.rst
+.. _tile_reset_register: tile_reset_register.rst
