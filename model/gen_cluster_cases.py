@@ -112,7 +112,8 @@ def write_frames(folder, entries):
 def arbitration_orders():
     """The arbiter run: tile 5 opens alone, then all eight with tied awt, then, after the
     inbound connection of tile 2 is accepted, all eight with awt_enable = 0, then all
-    eight with tied awt again. Closes of tiles 0 and 3 come between, as a tie at awt 0."""
+    eight with tied awt again. Closes of tiles 0 and 3 come between. Last, the even tiles'
+    CLOSE requests meet the odd tiles' OPEN requests in one cycle."""
     arbiter = cm.Arbiter()
     orders = []
     arbiter.pick({5: 0x105}, 1)
@@ -121,6 +122,16 @@ def arbitration_orders():
     arbiter.pick({2: None}, 0)
     orders.append(arbiter.order(dict(enumerate(AWT_DISTINCT)), 0))
     orders.append(arbiter.order(dict(enumerate(AWT_TIES)), 1))
+
+    plain_awt = {tile: 0x100 + tile for tile in range(8)}
+    arbiter.pick({7: plain_awt[7]}, 1)
+    arbiter.pick({7: None}, 1)
+    arbiter.order({tile: plain_awt[tile] for tile in (0, 2, 4, 6)}, 1)
+    arbiter.pick({1: plain_awt[1]}, 1)
+    arbiter.pick({2: None}, 1)
+    arbiter.pick({2: plain_awt[2]}, 1)
+    meeting = {tile: None if tile % 2 == 0 else plain_awt[tile] for tile in range(8)}
+    orders.append(arbiter.order(meeting, 1))
     return orders
 
 

@@ -242,7 +242,7 @@ module cluster_tb;
   logic [135:0] frames_xb [ENTRIES*STRIDE];
   logic [131:0] frames_phy [ENTRIES*STRIDE];
   logic [63:0]  frames_index [ENTRIES];
-  logic [31:0]  arbiter_orders [4];
+  logic [31:0]  arbiter_orders [5];
   logic [135:0] config_script [CONFIG_LINES];
 
   initial begin
@@ -299,6 +299,7 @@ module cluster_tb;
   int       rx_index [TILES];
   int       idle_inside_pct = 0;     // chance of an IDLE primitive packet between frame packets
   longint   rx_first_cycle [TILES][$];
+  longint   rx_sent_cycle [TILES];   // cycle of the last packet driven on phy_rx
 
   int       phy_expect [TILES][$];
   int       prim_seen [TILES][$];    // {code, parameter}
@@ -352,13 +353,18 @@ module cluster_tb;
   } response_t;
 
   request_t  requests_seen [$];
+  longint    request_cycles [$];
+  longint    request_cycle;          // cycle in which the last request popped was taken
   response_t response_queue [$];
   int        request_ready_pct = 100;
 
   int cfg_hold_cycles = 0;           // cycles xb_cfg_out_ready stays low once a response shows
   bit cfg_busy = 0;
 
-  bit in_reset_check = 0;
+  bit reset_checks = 0;
+  bit tiles_ready_at_reset = 0;      // every tile idle with ready high when rst_n falls
+  int reset_edge = 0;                // edges since rst_n last changed, the first being 1
+  logic rst_n_sampled = 1'b0;
 
   // FAILURE
 
@@ -401,6 +407,8 @@ module cluster_tb;
   always @(posedge clk) begin
     for (int t = 0; t < TILES; t++) begin
       logic [131:0] word;
+      if (rx_valid_drive[t])
+        rx_sent_cycle[t] = cycle - 1;
       rx_valid_drive[t] <= 1'b0;
       rx_type_drive[t] <= TYPE_PRIM;
       rx_data_drive[t] <= '0;
@@ -694,6 +702,7 @@ module cluster_tb;
       if (request.kind != REQ_OPEN && {request.addr, request.rate, request.persist, request.awt} != '0)
         fail($sformatf("tile %0d: request of kind %0d carries fields", request.tile, request.kind));
       requests_seen.push_back(request);
+      request_cycles.push_back(cycle);
     end
     xb_con_rsp_valid <= 1'b0;
     xb_con_rsp_tile <= '0;
@@ -881,16 +890,30 @@ module cluster_tb;
 
   // CHECKS IN RESET
 
-
+  // The synchronizer and the center column's own registers put the center in reset at edge 3
+  // after a fall of rst_n, so its ports show reset values from edge 4, up to edge 3 after the
+  // rise. The tiles follow two cycles later, quiet from edge 6 up to edge 5 after the rise, and
+  // they still run in the cycle before, where a transfer is lost.
   always @(posedge clk) begin
-    if (in_reset_check) begin
-      if (xb_tx_ready != '0 || xb_cfg_in_ready)
-        fail($sformatf("a port is ready in reset (xb_tx_ready %b, xb_cfg_in_ready %b)",
-                       xb_tx_ready, xb_cfg_in_ready));
-      if (phy_tx_valid != '0 || xb_rx_valid != '0 || xb_con_req_valid || xb_cfg_out_valid)
-        fail($sformatf("an output is valid in reset (phy_tx %b, xb_rx %b, req %b, cfg %b)",
-                       phy_tx_valid, xb_rx_valid, xb_con_req_valid, xb_cfg_out_valid));
-    end
+    automatic bit center_quiet;
+    automatic bit tiles_quiet;
+    if (rst_n !== rst_n_sampled)
+      reset_edge = 1;
+    else
+      reset_edge++;
+    rst_n_sampled = rst_n;
+    center_quiet = rst_n ? reset_edge <= 3 : reset_edge >= 4;
+    tiles_quiet = rst_n ? reset_edge <= 5 : reset_edge >= 6;
+    if (reset_checks && center_quiet && (xb_cfg_in_ready || xb_con_req_valid || xb_cfg_out_valid))
+      fail($sformatf("center port active at edge %0d after rst_n %s (cfg ready %b, req %b, cfg out %b)",
+                     reset_edge, rst_n ? "rose" : "fell", xb_cfg_in_ready, xb_con_req_valid,
+                     xb_cfg_out_valid));
+    if (reset_checks && tiles_quiet && (xb_tx_ready != '0 || phy_tx_valid != '0 || xb_rx_valid != '0))
+      fail($sformatf("tile port active at edge %0d after rst_n %s (xb_tx_ready %b, phy_tx %b, xb_rx %b)",
+                     reset_edge, rst_n ? "rose" : "fell", xb_tx_ready, phy_tx_valid, xb_rx_valid));
+    if (reset_checks && tiles_ready_at_reset && !rst_n && !tiles_quiet && xb_tx_ready != 8'hFF)
+      fail($sformatf("xb_tx_ready %b at edge %0d after rst_n fell, before the tiles' reset",
+                     xb_tx_ready, reset_edge));
   end
 
   // STEPS
@@ -908,6 +931,7 @@ module cluster_tb;
         fail("no connection request");
     end
     request = requests_seen.pop_front();
+    request_cycle = request_cycles.pop_front();
   endtask
 
   task automatic expect_request(int t, logic [1:0] kind);
@@ -968,13 +992,14 @@ module cluster_tb;
   // Opens every tile in the mask from its phy with the given address frames, accepting each
   // request as it comes.
   task automatic open_from_phy(logic [7:0] mask, int first_entry, logic [1:0] rate = 2'd0);
-    int count = 0;
     for (int t = 0; t < TILES; t++)
-      if (mask[t]) begin
+      if (mask[t])
         send_frame(t, first_entry + t);
-        count++;
-      end
-    repeat (count) begin
+    accept_opens(mask, first_entry, rate);
+  endtask
+
+  task automatic accept_opens(logic [7:0] mask, int first_entry, logic [1:0] rate = 2'd0);
+    repeat ($countones(mask)) begin
       request_t request;
       wait_request(request);
       if (!mask[request.tile])
@@ -1024,22 +1049,21 @@ module cluster_tb;
       xt_active[t] = 0;
     end
     requests_seen.delete();
+    request_cycles.delete();
     response_queue.delete();
   endtask
 
-  // Holds rst_n low between edges for the given cycles, with every port offered a transfer.
-  // The reset acts within two edges at the center and one more at the tiles, and the checks
-  // start after that.
+  // rst_n falls and rises between edges
   task automatic core_reset(int low_cycles);
     #(period_ns * 0.37);
     rst_n = 1'b0;
     monitors_on = 0;
     reset_bench();
-    wait_cycles(4);
-    in_reset_check = 1;
     wait_cycles(low_cycles);
     #(period_ns * 0.29);
     rst_n = 1'b1;
+    reset_bench();
+    monitors_on = 1;
   endtask
 
   task automatic start_up();
@@ -1199,6 +1223,9 @@ module cluster_tb;
 
   task automatic test_arbiter();
     request_t request;
+    int open_delay;
+    int close_delay;
+    int close_at;
     logic [7:0] accepted = 8'b0001_1011;
     logic [15:0] rates = 16'h0080;       // tile 3 at 6G, the others at full rate
 
@@ -1302,8 +1329,65 @@ module cluster_tb;
     cfg_expect(7, 0, REG_CONN_STATE, 32'h0000_003F, 32'h0000_0037);
     respond(7, RSP_CLOSE);
     expect_prim(7, PRIM_CLOSE);
+    partner_close(7);
     wait_cycles(20);
     cfg_expect(7, 0, REG_STATUS, 32'hFFFF_FFFF, 32'h0);
+
+    cfg_write(1, 0, REG_STATUS, 32'h20);
+    cfg_write(6, 0, REG_STATUS, 32'h20);
+
+    // Lone requests give each kind's delay from its last phy packet to the cluster port
+    open_from_phy(8'h55, PLAIN_OPEN_FIRST);
+    wait_cycles(40);
+    send_frame(1, PLAIN_OPEN_FIRST + 1);
+    wait_request(request);
+    check_open_request(request, PLAIN_OPEN_FIRST + 1);
+    open_delay = int'(request_cycle - rx_sent_cycle[1]);
+    respond(1, RSP_REJECT);
+    expect_prim(1, PRIM_OPEN_REJECT, 24'd0);
+    send_prim(2, PRIM_CLOSE);
+    expect_request(2, REQ_CLOSE);
+    close_delay = int'(request_cycle - rx_sent_cycle[2]);
+    partner_close(2);
+    wait_cycles(20);
+    open_from_phy(8'h04, PLAIN_OPEN_FIRST);
+    wait_cycles(40);
+
+    // CLOSE requests from the even tiles meet OPEN requests with a high awt from the odd ones
+    // in one cycle, and every CLOSE goes first
+    close_at = 1 + open_delay - close_delay;
+    for (int k = close_at < 0 ? close_at : 0; k <= (close_at > 0 ? close_at : 0); k++) begin
+      @(negedge clk);
+      for (int t = 0; t < TILES; t++) begin
+        if (t % 2 == 1 && k == 0)
+          send_frame(t, PLAIN_OPEN_FIRST + t);
+        if (t % 2 == 0 && k == close_at) begin
+          send_prim(t, PRIM_CLOSE);
+          partner_close(t);
+        end
+      end
+    end
+    for (int i = 0; i < TILES; i++) begin
+      int expected_tile = int'(arbiter_orders[4][31 - 4*i -: 4]);
+      wait_request(request);
+      if (int'(request.tile) != expected_tile)
+        fail($sformatf("CLOSE against OPEN: place %0d went to tile %0d kind %0d, expected tile %0d",
+                       i, request.tile, request.kind, expected_tile));
+      if (expected_tile % 2 == 0 && request.kind != REQ_CLOSE)
+        fail($sformatf("tile %0d sent request kind %0d, expected CLOSE", request.tile, request.kind));
+      if (expected_tile % 2 == 1) begin
+        check_open_request(request, PLAIN_OPEN_FIRST + expected_tile);
+        respond(expected_tile, RSP_REJECT);
+      end
+    end
+    for (int t = 1; t < TILES; t += 2)
+      expect_prim(t, PRIM_OPEN_REJECT, 24'd0);
+    wait_cycles(30);
+    expect_quiet("after CLOSE against OPEN");
+    for (int t = 0; t < TILES; t++) begin
+      cfg_expect(t, 0, REG_CONN_STATE, 32'h0000_0003, 32'h0);
+      cfg_expect(t, 0, REG_STATUS, 32'hFFFF_FFFF, t % 2 == 1 ? 32'h10 : 32'h0);
+    end
   endtask
 
   // Short frames both ways on the given tiles, once each
@@ -1319,11 +1403,38 @@ module cluster_tb;
   endtask
 
   task automatic test_core_reset();
-    logic [31:0] rdata;
-
-    cfg_write(5, 0, REG_IDLE_LIMIT, 32'h7);
+    cfg_write(4, 0, REG_IDLE_LIMIT, 32'h7);
     cfg_write(0, 1, REG_ARB_CONTROL, 32'h0);
     open_from_phy(8'hFF, PLAIN_OPEN_FIRST);
+    wait_cycles(40);
+
+    // Reset with every tile idle and ready
+    reset_checks = 1;
+    tiles_ready_at_reset = 1;
+    core_reset(12);
+    tiles_ready_at_reset = 0;
+
+    // First accesses after the reset. The configuration port is offered a read from the first
+    // cycle. On the phy side the tiles must ignore a primitive in their first cycle out of
+    // reset (edge 4 after the rise) and take an address frame that starts in the next.
+    fork
+      cfg_expect(4, 0, REG_IDLE_LIMIT, 32'hFFFF_FFFF, 32'd100);
+      begin
+        wait_cycles(2);
+        @(negedge clk);
+        for (int t = 0; t < TILES; t++) begin
+          send_prim(t, PRIM_OPEN_ACCEPT);
+          send_frame(t, PLAIN_OPEN_FIRST + t);
+        end
+        accept_opens(8'hFF, PLAIN_OPEN_FIRST);
+      end
+    join
+    cfg_expect(0, 1, REG_ARB_CONTROL, 32'hFFFF_FFFF, 32'h1);
+    for (int t = 0; t < TILES; t++)
+      cfg_expect(t, 0, REG_STATUS, 32'hFFFF_FFFF, 32'h0);
+
+    cfg_write(3, 0, REG_IDLE_LIMIT, 32'h7);
+    cfg_write(0, 1, REG_ARB_CONTROL, 32'h0);
     queue_traffic(8'hFF, 4);
     wait_cycles(150);
 
@@ -1331,7 +1442,7 @@ module cluster_tb;
     fork
       core_reset(40);
       begin
-        wait_cycles(8);
+        wait_cycles(5);
         for (int t = 0; t < TILES; t++) begin
           send_xb(t, WORKLOAD_FIRST, 0);
           send_prim(t, PRIM_CLOSE);
@@ -1342,20 +1453,12 @@ module cluster_tb;
         xb_cfg_in_valid <= 1'b1;
         xb_cfg_in_sof <= 1'b1;
         xb_cfg_in_eof <= 1'b1;
-        xb_cfg_in_data <= cfg_packet(cfg_command(1'b1, 1'b0, 5, REG_IDLE_LIMIT), 32'h9);
+        xb_cfg_in_data <= cfg_packet(cfg_command(1'b1, 1'b0, 3, REG_IDLE_LIMIT), 32'h9);
       end
     join
 
     // A read in the first cycle after the reset ends
-    reset_bench();
-    fork
-      begin
-        wait_cycles(2);
-        in_reset_check = 0;
-        monitors_on = 1;
-      end
-      cfg_expect(5, 0, REG_IDLE_LIMIT, 32'hFFFF_FFFF, 32'd100);
-    join
+    cfg_expect(3, 0, REG_IDLE_LIMIT, 32'hFFFF_FFFF, 32'd100);
     cfg_expect(0, 1, REG_ARB_CONTROL, 32'hFFFF_FFFF, 32'h1);
     cfg_expect(0, 1, REG_CFG_COUNT, 32'hFFFF_FFFF, 32'h2);
     cfg_expect(0, 1, REG_CLUSTER_STATUS, 32'hFFFF_FFFF, 32'h0);
