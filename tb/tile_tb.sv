@@ -2048,6 +2048,7 @@ module tile_tb;
     wait_cycles(20);
     expect_no_prim(1);
     expect_no_con_req(1);
+    expect_state(2'd0);
     reg_expect(REG_STATUS, 32'd0);
 
     // the phy closes first, and the crossed CLOSE response is ignored
@@ -2062,15 +2063,18 @@ module tile_tb;
     expect_state(2'd0);
     reg_expect(REG_STATUS, 32'd0);
 
-    // the crossbar closes first, and the crossed CLOSE from the phy is ignored
-    open_outbound(F_ADDR_R0, 2'd0);
-    respond(RSP_CLOSE);
-    wait_cycles(3);
-    phy_prim(PRIM_CLOSE);
-    expect_prim(PRIM_CLOSE);
-    expect_no_con_req(30);
-    expect_state(2'd0);
-    reg_expect(REG_STATUS, 32'd0);
+    // the crossbar closes first, and the crossed CLOSE or BREAK from the phy is ignored
+    for (int round = 0; round < 2; round++) begin
+      open_outbound(F_ADDR_R0, 2'd0);
+      respond(RSP_CLOSE);
+      wait_cycles(3);
+      phy_prim(round == 0 ? PRIM_CLOSE : PRIM_BREAK);
+      expect_prim(PRIM_CLOSE);
+      expect_no_con_req(30);
+      expect_no_prim(1);
+      expect_state(2'd0);
+      reg_expect(REG_STATUS, 32'd0);
+    end
 
     // The phy's CLOSE is acted on two cycles after phy_rx and the response one cycle after
     // xb_con_rsp. The phy wins when it is acted on first or in the same cycle, which is when
@@ -2092,28 +2096,51 @@ module tile_tb;
       reg_expect(REG_STATUS, 32'd0);
     end
 
-    // The phy's CLOSE against the ACCEPT of a pending OPEN. Acted on first, the CLOSE is ignored
-    // in OUT_PENDING, so the connection opens. A correct partner never sends it there, and it
-    // may set STATUS.unexpected. Acted on later, the CLOSE closes the new connection.
-    for (int offset = -2; offset <= 2; offset++) begin
+    // phy CLOSE or BREAK while an OPEN is pending
+    for (int round = 0; round < 2; round++) begin
       phy_send(F_ADDR_R0);
       expect_con_req(REQ_OPEN, request);
-      meet_at(PRIM_CLOSE, RSP_ACCEPT, 2'd0, offset);
+      phy_prim(round == 0 ? PRIM_CLOSE : PRIM_BREAK);
+      wait_cycles(20);
+      expect_no_con_req(1);
+      expect_no_prim(1);
+      expect_state(2'd1);
+      reg_expect(REG_STATUS, ST_UNEXPECTED);
+      reg_write(REG_STATUS, ST_UNEXPECTED);
+      reg_expect(REG_STATUS, 32'd0);
+      respond(RSP_ACCEPT, 2'd0);
       expect_prim(PRIM_OPEN_ACCEPT);
-      if (offset >= 1) begin
-        expect_no_con_req(30);
-        wait_full_grant();
-        expect_state(2'd3);
-        close_from_phy();
-      end else begin
-        expect_con_req(REQ_CLOSE, request);
-        partner_close();
-        expect_no_con_req(30);
-        expect_no_prim(1);
-      end
+      wait_full_grant();
+      expect_state(2'd3);
+      close_from_phy();
       expect_state(2'd0);
-      reg_expect(REG_STATUS, 32'd0, offset >= 1 ? ~ST_UNEXPECTED : 32'hFFFF_FFFF);
-      reg_write(REG_STATUS, 32'hFFFF_FFFF);
+      reg_expect(REG_STATUS, 32'd0);
+    end
+
+    // The phy's CLOSE or BREAK against the ACCEPT of a pending OPEN. In the same cycle the
+    // primitive takes effect first. Acted on in OUT_PENDING it is ignored and sets
+    // STATUS.unexpected, and the connection opens. Acted on later, it closes the new connection.
+    for (int round = 0; round < 2; round++) begin
+      for (int offset = -2; offset <= 2; offset++) begin
+        phy_send(F_ADDR_R0);
+        expect_con_req(REQ_OPEN, request);
+        meet_at(round == 0 ? PRIM_CLOSE : PRIM_BREAK, RSP_ACCEPT, 2'd0, offset);
+        expect_prim(PRIM_OPEN_ACCEPT);
+        if (offset >= 1) begin
+          expect_no_con_req(30);
+          wait_full_grant();
+          expect_state(2'd3);
+          close_from_phy();
+        end else begin
+          expect_con_req(REQ_CLOSE, request);
+          partner_close();
+          expect_no_con_req(30);
+          expect_no_prim(1);
+        end
+        expect_state(2'd0);
+        status_expect_and_clear(offset >= 1 ? ST_UNEXPECTED : 32'd0);
+        reg_expect(REG_STATUS, 32'd0);
+      end
     end
 
     // The phy's OPEN_ACCEPT against a CLOSE response while an inbound connection is pending.
@@ -2299,17 +2326,27 @@ module tile_tb;
     reg_expect(REG_STATUS, 32'd0);
     close_from_crossbar();
 
-    // the partner's late CLOSE or BREAK while an inbound connection is pending
-    for (int round = 0; round < 2; round++) begin
+    // the partner's late CLOSE or BREAK while an inbound connection is pending, before and after
+    // its address frame has gone out
+    for (int round = 0; round < 4; round++) begin
       open_outbound(F_ADDR_R0, 2'd0);
       close_from_crossbar();
       respond(RSP_INBOUND, 2'd0);
-      xb_send(F_ADDR_R0);
-      wait_tx_done(400);
+      if (round >= 2) begin
+        xb_send(F_ADDR_R0);
+        wait_tx_done(400);
+      end
       expect_state(2'd2);
-      phy_prim(round == 0 ? PRIM_CLOSE : PRIM_BREAK);
+      phy_prim(round % 2 == 0 ? PRIM_CLOSE : PRIM_BREAK);
       wait_cycles(20);
+      expect_no_con_req(1);
+      expect_no_prim(1);
       expect_state(2'd2);
+      reg_expect(REG_STATUS, 32'd0);
+      if (round < 2) begin
+        xb_send(F_ADDR_R0);
+        wait_tx_done(400);
+      end
       phy_prim(PRIM_OPEN_ACCEPT);
       partner_open = 1'b1;
       expect_con_req(REQ_ACCEPT, request);
@@ -2472,7 +2509,7 @@ module tile_tb;
     status_expect_and_clear(ST_OPEN_REJECTED);
     close_from_phy();
 
-    // five primitives called for behind a stalled frame
+    // five primitives behind a stalled frame, the fifth dropped
     open_outbound(F_ADDR_R0, 2'd0);
     xb_send(F_MAX2);
     while (!tx_in_frame) @(posedge clk);
@@ -2489,20 +2526,25 @@ module tile_tb;
     wait_cycles(10);
     respond(RSP_CLOSE);
     wait_cycles(10);
+    reg_expect(REG_STATUS, ST_OPEN_REJECTED);
     phy_send(F_ADDR_R1);
     expect_con_req(REQ_OPEN, request);
     respond(RSP_REJECT);
     wait_cycles(10);
+    reg_expect(REG_STATUS, ST_OPEN_REJECTED | ST_UNEXPECTED);
+    reg_write(REG_STATUS, ST_UNEXPECTED);
+    reg_expect(REG_STATUS, ST_OPEN_REJECTED);
+    reg_write(REG_STATUS, ST_OPEN_REJECTED);
+    reg_expect(REG_STATUS, 32'd0);
+    if (phy_prims_seen.size() != 0) fail("a primitive passed while phy_tx_ready was held low");
     partner_close();
     phy_tx_hold = 1'b0;
     wait_tx_done();
     wait_cycles(40);
-    expect_prim_order('{PRIM_CLOSE, PRIM_OPEN_REJECT, PRIM_OPEN_ACCEPT, PRIM_CLOSE, PRIM_OPEN_REJECT});
+    expect_prim_order('{PRIM_CLOSE, PRIM_OPEN_REJECT, PRIM_OPEN_ACCEPT, PRIM_CLOSE});
+    expect_no_con_req(1);
     expect_state(2'd0);
-    reg_read(REG_STATUS, value);
-    if ((value & ~ST_UNEXPECTED) != ST_OPEN_REJECTED)
-      fail($sformatf("STATUS reads %h after five primitives behind a stalled frame", value));
-    reg_write(REG_STATUS, 32'hFFFF_FFFF);
+    reg_expect(REG_STATUS, 32'd0);
 
     // a request joins the queue while the arbiter starts taking the ones held before it
     for (int offset = -2; offset <= 6; offset++) begin
@@ -2540,16 +2582,15 @@ module tile_tb;
     end
   endtask
 
-  // No bound is given for primitives that wait on phy_tx, so the fifth may be lost, but none may
-  // be invented, repeated or reordered.
-  task automatic expect_prim_order(input logic [7:0] codes [5]);
+  // Exactly these primitives, each with parameter 0, and nothing else on phy_tx.
+  task automatic expect_prim_order(input logic [7:0] codes [4]);
     string seen;
     bit wrong;
     seen = "";
-    foreach (phy_prims_seen[index]) seen = {seen, $sformatf(" %h", phy_prims_seen[index].code)};
-    wrong = phy_prims_seen.size() < 4 || phy_prims_seen.size() > 5;
+    foreach (phy_prims_seen[index]) seen = {seen, $sformatf(" %h(%h)", phy_prims_seen[index].code, phy_prims_seen[index].parameter_value)};
+    wrong = phy_prims_seen.size() != 4;
     foreach (phy_prims_seen[index])
-      if (index < 5 && (phy_prims_seen[index].code != codes[index] || phy_prims_seen[index].parameter_value != '0))
+      if (index < 4 && (phy_prims_seen[index].code != codes[index] || phy_prims_seen[index].parameter_value != '0))
         wrong = 1'b1;
     if (wrong) fail($sformatf("primitives on phy_tx:%s", seen));
     phy_prims_seen.delete();
