@@ -374,6 +374,9 @@ Each tile is in one of four states, readable in CONN_STATE.
    * - OUT_ABORT
      - An address frame from the phy (the link is back up)
      - OPEN_REJECT (reason 0) to the phy, no request. The state holds
+   * - OUT_ABORT
+     - CLOSE, BREAK, CREDIT or a data frame from the phy
+     - Ignored without a status bit. The state holds
 
 - The crossbar must not answer an OPEN request from a tile to which it has announced an inbound
   connection, since that tile has already rejected its own OPEN toward the phy. It must also
