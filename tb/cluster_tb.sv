@@ -28,6 +28,7 @@ module cluster_tb;
   localparam logic [7:0] PRIM_OPEN_ACCEPT = 8'h01;
   localparam logic [7:0] PRIM_OPEN_REJECT = 8'h02;
   localparam logic [7:0] PRIM_CLOSE = 8'h03;
+  localparam logic [7:0] PRIM_BREAK = 8'h04;
 
   localparam logic [1:0] REQ_OPEN = 2'd0;
   localparam logic [1:0] REQ_ACCEPT = 2'd1;
@@ -300,6 +301,8 @@ module cluster_tb;
   int       idle_inside_pct = 0;     // chance of an IDLE primitive packet between frame packets
   longint   rx_first_cycle [TILES][$];
   longint   rx_sent_cycle [TILES];   // cycle of the last packet driven on phy_rx
+  int       rx_cut_at [TILES];       // packet at which the frame in progress is cut short
+  bit       rx_cut_by_link [TILES];  // cut by link loss, else by a lone FIRST packet
 
   int       phy_expect [TILES][$];
   int       prim_seen [TILES][$];    // {code, parameter}
@@ -325,6 +328,9 @@ module cluster_tb;
   longint   xr_frame_start [TILES];
   int       xb_ready_stall_pct = 0;
   bit       xb_ready_hold [TILES];
+  bit       xr_cut_ok [TILES];       // an errored eof beat may end the expected frame early
+  int       xr_cuts [TILES];
+  bit       xr_ignore [TILES];       // xb_rx beats are not judged
 
   typedef struct packed {
     logic       expect_pass;
@@ -400,6 +406,7 @@ module cluster_tb;
     owed_rows[t] = 0;
     partner_grants[t] = 0;
     rx_in_frame[t] = 0;
+    rx_cut_at[t] = 0;
     xb_ready_hold[t] = 0;
     tx_ready_hold[t] = 0;
   endtask
@@ -416,6 +423,17 @@ module cluster_tb;
           $urandom_range(99) < idle_inside_pct) begin
         rx_valid_drive[t] <= 1'b1;
         rx_type_drive[t] <= TYPE_PRIM;
+      end else if (rx_in_frame[t] && rx_index[t] == rx_cut_at[t]) begin
+        rx_in_frame[t] = 0;
+        rx_cut_at[t] = 0;
+        if (rx_cut_by_link[t])
+          link_up_drive[t] = 1'b0;
+        else begin
+          word = frames_phy[(SHORT_FIRST + 1)*STRIDE];
+          rx_valid_drive[t] <= 1'b1;
+          rx_type_drive[t] <= word[129:128];
+          rx_data_drive[t] <= word[127:0];
+        end
       end else if (rx_in_frame[t]) begin
         word = frames_phy[rx_entry[t]*STRIDE + rx_index[t]];
         rx_valid_drive[t] <= 1'b1;
@@ -594,6 +612,8 @@ module cluster_tb;
     int index;
     seen = {xb_rx_err[t], xb_rx_sof[t], xb_rx_eof[t], 3'b000, xb_rx_dwords[2*t +: 2],
             xb_rx_data[128*t +: 128]};
+    if (xr_ignore[t])
+      return;
     if (!xr_in_frame[t]) begin
       if (xb_expect[t].size() == 0)
         fail($sformatf("tile %0d: unexpected beat on xb_rx (%h)", t, seen));
@@ -611,6 +631,11 @@ module cluster_tb;
       index = xr_index[t];
     end
     expected = frames_xb[entry*STRIDE + index];
+    if (xr_cut_ok[t] && seen[135] && seen[133] && seen != expected) begin
+      xr_in_frame[t] = 0;
+      xr_cuts[t]++;
+      return;
+    end
     if (!expected[133])
       seen[135] = 1'b0;
     if (seen != expected)
@@ -1179,6 +1204,22 @@ module cluster_tb;
     cfg_expect(0, 1, REG_CLUSTER_STATUS, 32'hFFFF_FFFF, 32'd0);
     cfg_expect(0, 1, REG_CFG_COUNT, 32'hFFFF_FFFF, count_before + 6);
 
+    // Three beats with a gap are taken up to eof and answered once, with an error
+    command = cfg_command(1'b1, 1'b0, 2, REG_IDLE_LIMIT);
+    cfg_send_beat({4'b0100, 4'b0000, cfg_packet(command, 32'h0000_0555)});
+    wait_cycles(3);
+    cfg_send_beat({8'h00, 128'h1});
+    cfg_send_beat({4'b0010, 4'b0000, 128'h2});
+    begin
+      logic [135:0] word;
+      cfg_take_response(word);
+      if (word != {4'b0111, 4'b0000, cfg_reply(command | 32'h4000_0000, 32'd0)})
+        fail($sformatf("packet of three beats answered %h", word));
+    end
+    cfg_expect(2, 0, REG_IDLE_LIMIT, 32'hFFFF_FFFF, 32'h0000_0333);
+    cfg_expect(0, 1, REG_CLUSTER_STATUS, 32'hFFFF_FFFF, 32'h2);
+    cfg_write(0, 1, REG_CLUSTER_STATUS, 32'h2);
+
     // Bit 23 selects the cluster whatever the tile field holds
     for (int t = 0; t < TILES; t++) begin
       command = cfg_command(1'b0, 1'b1, t, REG_CLUSTER_ID);
@@ -1387,6 +1428,193 @@ module cluster_tb;
     for (int t = 0; t < TILES; t++) begin
       cfg_expect(t, 0, REG_CONN_STATE, 32'h0000_0003, 32'h0);
       cfg_expect(t, 0, REG_STATUS, 32'hFFFF_FFFF, t % 2 == 1 ? 32'h10 : 32'h0);
+      cfg_write(t, 0, REG_STATUS, 32'h10);
+    end
+
+    test_inbound_pending();
+    test_open_abort();
+    test_held_requests();
+  endtask
+
+  function automatic logic [127:0] prim_in_lane(int lane, logic [7:0] code);
+    logic [127:0] data = '0;
+    data[32*lane +: 32] = {code, 24'd0};
+    return data;
+  endfunction
+
+  // Collects the given number of requests and checks each tile's own order
+  task automatic expect_tile_requests(int count, int kinds [TILES][$]);
+    int next [TILES];
+    for (int t = 0; t < TILES; t++)
+      next[t] = 0;
+    repeat (count) begin
+      request_t request;
+      int t;
+      wait_request(request);
+      t = int'(request.tile);
+      if (next[t] >= kinds[t].size() || int'(request.kind) != kinds[t][next[t]])
+        fail($sformatf("tile %0d: request %0d is of kind %0d", t, next[t], request.kind));
+      next[t]++;
+    end
+  endtask
+
+  // Inbound connections, each tile meeting another phy event in IN_PENDING
+  task automatic test_inbound_pending();
+    int kinds [TILES][$];
+    for (int t = 0; t < TILES; t++)
+      respond(t, RSP_INBOUND, 2'(t % 4));
+    wait_cycles(10);
+    for (int t = 0; t < TILES; t++)
+      cfg_expect(t, 0, REG_CONN_STATE, 32'h0000_0003, 32'h2);
+    for (int t = 0; t < TILES; t++)
+      if (t == 4 || t == 5)
+        link_up_drive[t] = 1'b0;
+      else
+        send_xb(t, PLAIN_OPEN_FIRST + t);
+    wait_drained();
+    for (int t = 0; t < TILES; t++)
+      case (t)
+        0, 1: send_prim(t, PRIM_OPEN_REJECT);
+        2, 3: send_frame(t, PLAIN_OPEN_FIRST + t, 0);
+        4, 5: send_xb(t, PLAIN_OPEN_FIRST + t, 0);
+        default: send_prim(t, PRIM_CLOSE);
+      endcase
+    wait_drained();
+    wait_cycles(30);
+    for (int t = 2; t < TILES; t++)
+      if (t != 4 && t != 5)
+        send_prim(t, PRIM_OPEN_ACCEPT);
+    for (int t = 0; t < TILES; t++)
+      kinds[t].push_back(t < 2 || t == 4 || t == 5 ? REQ_REJECT : REQ_ACCEPT);
+    expect_tile_requests(TILES, kinds);
+    for (int t = 0; t < TILES; t++)
+      cfg_expect(t, 0, REG_CONN_STATE, 32'h0000_0003, t < 2 || t == 4 || t == 5 ? 32'h0 : 32'h3);
+
+    // Closes from the phy in the third and fourth lanes of a PRIM packet
+    for (int t = 2; t < TILES; t++)
+      if (t != 4 && t != 5)
+        send_packet(t, TYPE_PRIM, prim_in_lane(t < 4 ? 2 : 3, t < 4 ? PRIM_CLOSE : PRIM_BREAK));
+    for (int t = 0; t < TILES; t++) begin
+      kinds[t].delete();
+      if (t >= 2 && t != 4 && t != 5)
+        kinds[t].push_back(REQ_CLOSE);
+    end
+    expect_tile_requests(4, kinds);
+    wait_cycles(30);
+    expect_quiet("after the inbound connections");
+    for (int t = 0; t < TILES; t++) begin
+      link_up_drive[t] = 1'b1;
+      cfg_expect(t, 0, REG_CONN_STATE, 32'h0000_0003, 32'h0);
+      cfg_expect(t, 0, REG_STATUS, t == 4 || t == 5 ? 32'hFFFF_FFDF : 32'hFFFF_FFFF, 32'h0);
+      cfg_write(t, 0, REG_STATUS, 32'h3F);
+    end
+  endtask
+
+  // The link drops while each tile's OPEN waits for its answer
+  task automatic test_open_abort();
+    int kinds [TILES][$];
+    for (int t = 0; t < TILES; t++)
+      send_frame(t, PLAIN_OPEN_FIRST + t);
+    for (int t = 0; t < TILES; t++)
+      kinds[t].push_back(REQ_OPEN);
+    expect_tile_requests(TILES, kinds);
+    for (int t = 0; t < TILES; t++)
+      link_up_drive[t] = 1'b0;
+    wait_cycles(20);
+    for (int t = 0; t < TILES; t++)
+      cfg_expect(t, 0, REG_CONN_STATE, 32'h0000_0003, 32'h1);
+
+    // The link is back on tiles 6 and 7 and their phys open again
+    for (int t = 6; t < TILES; t++) begin
+      link_up_drive[t] = 1'b1;
+      xr_ignore[t] = 1;
+    end
+    wait_cycles(5);
+    for (int t = 6; t < TILES; t++)
+      send_frame(t, PLAIN_OPEN_FIRST + t, 0);
+    for (int t = 6; t < TILES; t++)
+      expect_prim(t, PRIM_OPEN_REJECT, 24'd0);
+    wait_drained();
+    wait_cycles(20);
+    expect_quiet("after an OPEN in OUT_ABORT");
+    for (int t = 6; t < TILES; t++) begin
+      xr_ignore[t] = 0;
+      cfg_expect(t, 0, REG_CONN_STATE, 32'h0000_0003, 32'h1);
+    end
+
+    for (int t = 0; t < TILES; t++) begin
+      kinds[t].delete();
+      case (t)
+        0, 1: begin
+          respond(t, RSP_ACCEPT);
+          kinds[t].push_back(REQ_CLOSE);
+        end
+        2, 3: begin
+          respond(t, RSP_INBOUND);
+          kinds[t].push_back(REQ_REJECT);
+        end
+        default: respond(t, RSP_REJECT);
+      endcase
+    end
+    expect_tile_requests(4, kinds);
+    wait_cycles(30);
+    expect_quiet("after the answers in OUT_ABORT");
+    for (int t = 0; t < TILES; t++) begin
+      link_up_drive[t] = 1'b1;
+      cfg_expect(t, 0, REG_CONN_STATE, 32'h0000_0003, 32'h0);
+      cfg_write(t, 0, REG_STATUS, 32'h3F);
+    end
+  endtask
+
+  // Four requests from each tile wait while the crossbar holds its ready low, and leave in order
+  task automatic test_held_requests();
+    int kinds [TILES][$];
+    open_from_phy(8'hFF, PLAIN_OPEN_FIRST);
+    wait_cycles(30);
+    request_ready_pct = 0;
+    for (int t = 0; t < TILES; t++)
+      send_prim(t, PRIM_CLOSE);
+    wait_cycles(20);
+    for (int t = 0; t < TILES; t++)
+      send_frame(t, PERSISTENT_OPEN_FIRST + t);
+    wait_drained();
+    for (int t = 0; t < TILES; t++)
+      respond(t, RSP_ACCEPT);
+    for (int t = 0; t < TILES; t++)
+      expect_prim(t, PRIM_OPEN_ACCEPT);
+    for (int t = 0; t < TILES; t++)
+      send_prim(t, PRIM_CLOSE);
+    wait_cycles(20);
+    for (int t = 0; t < TILES; t++)
+      send_frame(t, PLAIN_OPEN_FIRST + t);
+    wait_drained();
+    wait_cycles(20);
+    request_ready_pct = 100;
+    for (int i = 0; i < 4 * TILES; i++) begin
+      request_t request;
+      int t;
+      wait_request(request);
+      t = int'(request.tile);
+      kinds[t].push_back(int'(request.kind));
+      if (kinds[t].size() == 2)
+        check_open_request(request, PERSISTENT_OPEN_FIRST + t);
+      if (kinds[t].size() == 4) begin
+        check_open_request(request, PLAIN_OPEN_FIRST + t);
+        respond(t, RSP_REJECT);
+      end
+    end
+    for (int t = 0; t < TILES; t++) begin
+      if (kinds[t].size() != 4 || kinds[t][0] != REQ_CLOSE || kinds[t][1] != REQ_OPEN ||
+          kinds[t][2] != REQ_CLOSE || kinds[t][3] != REQ_OPEN)
+        fail($sformatf("tile %0d: held requests left as kinds %p", t, kinds[t]));
+      expect_prim(t, PRIM_OPEN_REJECT, 24'd0);
+      partner_close(t);
+    end
+    wait_cycles(30);
+    expect_quiet("after the held requests");
+    for (int t = 0; t < TILES; t++) begin
+      cfg_expect(t, 0, REG_CONN_STATE, 32'h0000_0003, 32'h0);
+      cfg_expect(t, 0, REG_STATUS, 32'hFFFF_FFFF, 32'h10);
     end
   endtask
 
@@ -1402,11 +1630,29 @@ module cluster_tb;
         end
   endtask
 
+  // After a reset every descriptor and row is free, so the first grant of a new connection
+  // covers them all
+  task automatic expect_full_grant(int depth);
+    wait_cycles(40);
+    for (int t = 0; t < TILES; t++)
+      if (partner_frames[t] != depth || partner_rows[t] != 256)
+        fail($sformatf("tile %0d: first grant after reset is %0d frames and %0d rows", t,
+                       partner_frames[t], partner_rows[t]));
+  endtask
+
   task automatic test_core_reset();
+    int depth;
+
+    read_desc_depth(depth);
     cfg_write(4, 0, REG_IDLE_LIMIT, 32'h7);
     cfg_write(0, 1, REG_ARB_CONTROL, 32'h0);
     open_from_phy(8'hFF, PLAIN_OPEN_FIRST);
-    wait_cycles(40);
+
+    // One-beat frames last through the receive path before the reset
+    for (int t = 0; t < TILES; t++)
+      send_frame(t, SHORT_FIRST);
+    wait_drained();
+    wait_cycles(20);
 
     // Reset with every tile idle and ready
     reset_checks = 1;
@@ -1429,6 +1675,7 @@ module cluster_tb;
         accept_opens(8'hFF, PLAIN_OPEN_FIRST);
       end
     join
+    expect_full_grant(depth);
     cfg_expect(0, 1, REG_ARB_CONTROL, 32'hFFFF_FFFF, 32'h1);
     for (int t = 0; t < TILES; t++)
       cfg_expect(t, 0, REG_STATUS, 32'hFFFF_FFFF, 32'h0);
@@ -1472,6 +1719,7 @@ module cluster_tb;
 
     // Traffic starts again from zero credits
     open_from_phy(8'hFF, PLAIN_OPEN_FIRST);
+    expect_full_grant(depth);
     queue_traffic(8'hFF, 2);
     wait_drained();
     for (int t = 0; t < TILES; t++) begin
@@ -1605,6 +1853,7 @@ module cluster_tb;
   // A mixed run: short and long frames, errors both ways, stalls on every ready and valid,
   // and tile 7 rate-matched to 6G (+rate= sets the other tiles' rate)
   task automatic test_traffic();
+    int link_kinds [TILES][$];
     int seed = 1;
     int rate = 0;
     void'($value$plusargs("seed=%d", seed));
@@ -1755,6 +2004,41 @@ module cluster_tb;
       link_up_drive[t] = 1'b1;
     end
     expect_quiet("with the links down");
+
+    // Frames cut short on receive, by link loss on the even tiles and by a lone FIRST packet
+    // on the odd ones. Each ends at once with an errored eof beat and counts no CRC error.
+    for (int t = 0; t < TILES; t++)
+      cfg_write(t, 0, REG_STATUS, 32'h3F);
+    open_from_phy(8'hFF, PLAIN_OPEN_FIRST, 2'(rate));
+    wait_cycles(30);
+    for (int t = 0; t < TILES; t++) begin
+      rx_cut_at[t] = 5 + t;
+      rx_cut_by_link[t] = t % 2 == 0;
+      xr_cut_ok[t] = 1;
+      xr_cuts[t] = 0;
+      send_frame(t, WORKLOAD_FIRST + t);
+    end
+    for (int t = 0; t < TILES; t += 2)
+      link_kinds[t].push_back(REQ_CLOSE);
+    expect_tile_requests(4, link_kinds);
+    for (int t = 0; t < TILES; t += 2)
+      partner_close(t);
+    wait_drained();
+    for (int t = 0; t < TILES; t++) begin
+      if (xr_cuts[t] != 1)
+        fail($sformatf("tile %0d: the frame cut short did not end with an errored eof beat", t));
+      xr_cut_ok[t] = 0;
+      link_up_drive[t] = 1'b1;
+      cfg_expect(t, 0, REG_CRC_ERRORS, 32'hFFFF_FFFF, t == 3 ? 32'h1 : 32'h0);
+      cfg_expect(t, 0, REG_STATUS, 32'hFFFF_FFF3, t % 2 == 1 ? 32'h2 : 32'h0);
+      cfg_expect(t, 0, REG_CONN_STATE, 32'h0000_0003, t % 2 == 1 ? 32'h3 : 32'h0);
+    end
+
+    // The odd tiles carry on
+    for (int t = 1; t < TILES; t += 2)
+      send_frame(t, SHORT_FIRST + 4);
+    wait_drained();
+    expect_quiet("after the frames cut short");
   endtask
 
   // WATCHDOG
