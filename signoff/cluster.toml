@@ -26,6 +26,11 @@ what = "constant_output"
 names = ["xb_cfg_out_dwords", "xb_cfg_out_err"]
 reason = "a configuration response is always one beat of four dwords, and its errors are reported in the command lane"
 
+[[allow]]
+what = "constant_output"
+names = ["xb_cfg_out_data[0]", "xb_cfg_out_data[2]", "xb_cfg_out_data[3]", "xb_cfg_out_data[4]", "xb_cfg_out_data[5]", "xb_cfg_out_data[6]", "xb_cfg_out_data[7]", "xb_cfg_out_data[8]", "xb_cfg_out_data[9]", "xb_cfg_out_data[10]", "xb_cfg_out_data[11]", "xb_cfg_out_data[12]", "xb_cfg_out_data[13]", "xb_cfg_out_data[14]", "xb_cfg_out_data[15]", "xb_cfg_out_data[16]", "xb_cfg_out_data[17]", "xb_cfg_out_data[18]", "xb_cfg_out_data[19]", "xb_cfg_out_data[20]", "xb_cfg_out_data[21]", "xb_cfg_out_data[22]", "xb_cfg_out_data[23]", "xb_cfg_out_data[24]", "xb_cfg_out_data[25]", "xb_cfg_out_data[26]", "xb_cfg_out_data[27]", "xb_cfg_out_data[28]", "xb_cfg_out_data[29]"]
+reason = "lane 0 of every configuration response is the same start dword (kind 2'b11, length 2), whose zero bits are constant"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/cluster_func.sdc"]
@@ -45,12 +50,6 @@ scheme = "reset"
 from = ["rst_n", "tmr_rst_n"]
 modes = ["func"]
 reason = "both resets are asynchronous inputs, each synchronized by two flops in its own domain"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "tmr_rst_n"]
-modes = ["shift"]
-reason = "in shift mode the synchronizer flops take their scan inputs, so the resets reach no flop"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -83,3 +82,8 @@ load_ff = 10.0
 [[timing.port]]
 name = ["clk", "tmr_clk", "rst_n", "tmr_rst_n"]
 driver = "BUFx4_ASAP7_75t_R"
+
+[[coverage.exclude]]
+module = "cfg_decoder"
+text = ["count == TIMEOUT_LAST"]
+reason = "a tile answers a chain request a few cycles after its last byte, so the 255-cycle chain time-out runs out only on a broken tile, which no input at the ports can make"
