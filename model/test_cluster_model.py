@@ -41,3 +41,9 @@ def test_bad_requests_are_answered_with_an_error_and_make_no_access():
         assert model.registers.status & bit
     assert model.tiles[2].idle_limit == lm.IDLE_LIMIT_RESET
     assert model.registers.cfg_count == 5
+
+
+def test_closes_meet_opens_with_a_high_awt():
+    arbiter = cm.Arbiter(last=2)
+    requests = {tile: None if tile % 2 == 0 else 0x100 + tile for tile in range(8)}
+    assert arbiter.order(requests, 1) == [4, 6, 0, 2, 7, 5, 3, 1]
