@@ -26,14 +26,16 @@ foreach inst [$block getInsts] {
 # ORDER BY LOCATION
 # A snake over bands of 5 um from the north edge, where the scan ports are. A chain that would end
 # on a synchronizer's first stage ends on the flop before it instead, since the last flop of a
-# chain is sampled at the port without a synchronizer.
+# chain is sampled at the port without a synchronizer. The same holds for the register that a
+# synchronizer samples, which must feed nothing but flops.
 proc chain_order {flops} {
     set order {}
     foreach item [lsort -integer -index 0 [lsort -integer -index 1 $flops]] {
         lappend order [lindex $item 2]
     }
     set last [lindex $order end]
-    if {[string match $::flow(SYNC_FIRST_STAGES) [$last getName]]} {
+    set name [$last getName]
+    if {[string match $::flow(SYNC_FIRST_STAGES) $name] || [string match $::flow(CROSSING_SOURCES) $name]} {
         set order [lreplace $order end-1 end $last [lindex $order end-1]]
     }
     return $order
