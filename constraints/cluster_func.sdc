@@ -48,9 +48,23 @@ set_output_delay {*}$outside -max 380 $phy_out
 set_output_delay {*}$outside -min 0 $phy_out
 
 # Crossbar side and scan, a channel away
-set far_in [get_ports -filter "direction == input" {xb_* scan_in*}]
-set far_out [get_ports -filter "direction == output" {xb_* scan_out*}]
+# Chains 0 to 32 shift on clk. Chain 33 holds the timer-domain flops, so its ports are timed on
+# tmr_clk.
+set scan_in_clk {}
+set scan_out_clk {}
+for {set chain 0} {$chain < 33} {incr chain} {
+    lappend scan_in_clk "scan_in\[$chain\]"
+    lappend scan_out_clk "scan_out\[$chain\]"
+}
+set far_in [concat [get_ports -filter "direction == input" xb_*] [get_ports $scan_in_clk]]
+set far_out [concat [get_ports -filter "direction == output" xb_*] [get_ports $scan_out_clk]]
 set_input_delay {*}$outside -max 500 $far_in
 set_input_delay {*}$outside -min 0 $far_in
 set_output_delay {*}$outside -max 500 $far_out
 set_output_delay {*}$outside -min 0 $far_out
+
+set timer_outside [at_mean_arrival tmr_clk]
+set_input_delay {*}$timer_outside -max 500 [get_ports {scan_in[33]}]
+set_input_delay {*}$timer_outside -min 0 [get_ports {scan_in[33]}]
+set_output_delay {*}$timer_outside -max 500 [get_ports {scan_out[33]}]
+set_output_delay {*}$timer_outside -min 0 [get_ports {scan_out[33]}]
