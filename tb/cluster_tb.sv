@@ -2007,16 +2007,17 @@ module cluster_tb;
 
     // Frames cut short on receive, by link loss on the even tiles and by a lone FIRST packet
     // on the odd ones. Each ends at once with an errored eof beat and counts no CRC error.
+    // Tiles 6 and 7 cut an L = 7 frame where its CRC would come alone in the next packet.
     for (int t = 0; t < TILES; t++)
       cfg_write(t, 0, REG_STATUS, 32'h3F);
     open_from_phy(8'hFF, PLAIN_OPEN_FIRST, 2'(rate));
     wait_cycles(30);
     for (int t = 0; t < TILES; t++) begin
-      rx_cut_at[t] = 5 + t;
+      rx_cut_at[t] = t < 6 ? 5 + t : 2;
       rx_cut_by_link[t] = t % 2 == 0;
       xr_cut_ok[t] = 1;
       xr_cuts[t] = 0;
-      send_frame(t, WORKLOAD_FIRST + t);
+      send_frame(t, t < 6 ? WORKLOAD_FIRST + t : SHORT_FIRST + 4);
     end
     for (int t = 0; t < TILES; t += 2)
       link_kinds[t].push_back(REQ_CLOSE);
