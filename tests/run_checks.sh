@@ -17,6 +17,8 @@ steps=(
     "cluster-bench-figures"
     "tile-mutants"
     "cluster-mutants"
+    "tile-coverage"
+    "cluster-coverage"
     "tile-place"
     "tile-check"
     "tile-shift"
