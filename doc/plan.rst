@@ -365,7 +365,9 @@ and the placed tile with scan, spares, buffers and taps holds about 20,000. Most
 XOR trees, whose sizes follow from the data path and not from the estimate. Nothing is padded.
 
 The center column synthesizes to 7,429 cells (2,125 registers) with the tile as a black box.
-Placed, it holds 12,951, of which 4,678 are the port buffers that every cluster port needs.
+Placed, it holds 12,951, of which 4,678 are the port buffers that every cluster port needs. The
+whole cluster holds 151,949 cells in the signed-off layout, against about 222,000 in the
+requirements, for the same reasons as the tile.
 
 Revision B
 ----------

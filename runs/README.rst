@@ -37,6 +37,9 @@ Run                              Stage reached  WNS     TNS     Hold  Overflow  
 `tile_repair_price`_ (sign-off)  12_final       -14.6   -69     9.5   0         0    6510
 `tile_reset_register`_           12_final       74.3    0       4.2   0         0    6541
 `tile_reset_register`_ (s/o)     12_final       80.2    0       4.7   0         0
+`first_full_pass`_ (tile)        sign-off       80.2    0       4.7   0         0
+`first_full_pass`_ (cluster)     sign-off       51.5    0       12.3  0         0
+`first_full_pass`_ (flat)        12_final       36.0    0       10.5
 ===============================  =============  ======  ======  ====  ========  ===  =====
 
 .. _tile_cts_sram_clock: tile_cts_sram_clock.rst
@@ -49,3 +52,4 @@ Run                              Stage reached  WNS     TNS     Hold  Overflow  
 .. _tile_repair_price: tile_repair_price.rst
 .. _flat_timing: flat_timing.rst
 .. _tile_reset_register: tile_reset_register.rst
+.. _first_full_pass: first_full_pass.rst

@@ -1,4 +1,21 @@
 name,figure,value
+cluster,bench_desc_depth,16
+cluster,bench_frame_cycles,66
+cluster,bench_rx_latency_cycles,6
+cluster,bench_tx_latency_cycles,5
+cluster,cell_area_um2,1944.46
+cluster,core_area_um2,92468.6
+cluster,die_area_um2,92724.4
+cluster,excepted_endpoints,12
+cluster,exceptions,10
+cluster,hold_slack_ns,0.012303
+cluster,max_delays_ns,1
+cluster,period_ns,1
+cluster,power_mw,140.616
+cluster,setup_slack_ns,0.051506
+cluster,synth_cells,7421
+cluster,timed_endpoints,17984
+cluster,wire_length_um,171359
 tile,bench_burst_full_frames,3
 tile,bench_burst_short_frames,16
 tile,bench_desc_depth,16
