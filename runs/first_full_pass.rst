@@ -31,7 +31,9 @@ Mutants caught                 30 of 30, 20 of 20
 
 The bench was tightened after that run (7e1b989: the primitive queue's fifth entry and a phy
 close while an open is pending). Its lock, design, bench, mutant and coverage checks passed
-again on their own, and gatesim was not run again with it.
+again on their own, and so did gatesim (22 of 22, at ba272ea). The cluster's whole run used
+its bench before its last added case (3dbac29). With that case, bench, mutants and coverage
+passed on their own, and gatesim passed 16 of 16 at ba272ea.
 
 Cluster
 -------

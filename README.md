@@ -93,10 +93,12 @@ of its inputs changes.
   [signoff/pending](signoff/pending).
 - Power, IR drop and the SRAM's own timing rest on its typical-only model and are estimates. The
   cluster's DRC was judged by the sign-off command on a fifth of its windows.
-- The tile bench was tightened after the recorded tile run (7e1b989). Its lock, design, bench,
-  mutant and coverage checks passed again on their own, but gatesim was not rerun with it. The
-  cluster's whole run used its bench before the last added case (3dbac29), which passed bench,
-  mutants and coverage on its own.
+- The tile bench was tightened after the recorded tile run (7e1b989), and the cluster's whole
+  run used its bench before the last added case (3dbac29). With the final benches, lock, design,
+  bench, mutants, coverage and gatesim passed on their own for both levels, but neither level
+  has had a whole run with them.
+- `make signoff` has not run end to end from a clean checkout. Its parts were run one by one on
+  the same sources.
 - Five cluster mutants survive (27 of 30 caught). We argue each one unreachable from the ports
   in the bench's terms, but the sign-off command's proof timed out on them, so they stay
   survivors.
