@@ -1,10 +1,12 @@
 check,figure,value,limit,verdict,date,commit
-bench-cluster,run,,,FAIL,2026-12-19,0305ed9-dirty
-bench-tile,bench_burst_full_frames,3,min 3,PASS,2026-12-19,0305ed9-dirty
-bench-tile,bench_frame_cycles,66,max 66,PASS,2026-12-19,0305ed9-dirty
-bench-tile,bench_rx_latency_cycles,6,max 8,PASS,2026-12-19,0305ed9-dirty
-bench-tile,bench_tx_latency_cycles,5,max 8,PASS,2026-12-19,0305ed9-dirty
-bench-tile,burst_short_margin,0,min 0,PASS,2026-12-19,0305ed9-dirty
+bench-cluster,bench_frame_cycles,66,max 66,PASS,2026-12-20,1ff8635-dirty
+bench-cluster,bench_rx_latency_cycles,6,max 10,PASS,2026-12-20,1ff8635-dirty
+bench-cluster,bench_tx_latency_cycles,5,max 10,PASS,2026-12-20,1ff8635-dirty
+bench-tile,bench_burst_full_frames,3,min 3,PASS,2026-12-20,1ff8635-dirty
+bench-tile,bench_frame_cycles,66,max 66,PASS,2026-12-20,1ff8635-dirty
+bench-tile,bench_rx_latency_cycles,6,max 8,PASS,2026-12-20,1ff8635-dirty
+bench-tile,bench_tx_latency_cycles,5,max 8,PASS,2026-12-20,1ff8635-dirty
+bench-tile,burst_short_margin,0,min 0,PASS,2026-12-20,1ff8635-dirty
 flat-timing,flat_boundary_hold_func_fast_ps,17.4,min 0,PASS,2026-12-20,d2b4a1e-dirty
 flat-timing,flat_boundary_hold_func_slow_ps,31.4,min 0,PASS,2026-12-20,d2b4a1e-dirty
 flat-timing,flat_boundary_hold_shift_fast_ps,17.4,min 0,PASS,2026-12-20,d2b4a1e-dirty
@@ -30,11 +32,10 @@ flat-timing,flat_setup_tns_func_slow_ps,0.0,min 0,PASS,2026-12-20,d2b4a1e-dirty
 flat-timing,flat_setup_tns_shift_fast_ps,0.0,min 0,PASS,2026-12-20,d2b4a1e-dirty
 flat-timing,flat_setup_tns_shift_slow_ps,0.0,min 0,PASS,2026-12-20,d2b4a1e-dirty
 flat-timing,flat_unannotated_pct,0.000,max 0.1,PASS,2026-12-20,d2b4a1e-dirty
-reset-cluster,unknown_control_outputs,0,0,PASS,2026-12-19,0305ed9-dirty
-reset-cluster,unknown_gated_registers,0,0,PASS,2026-12-19,0305ed9-dirty
-reset-tile,unknown_control_outputs,0,0,PASS,2026-12-19,0305ed9-dirty
-reset-tile,unknown_gated_registers,0,0,PASS,2026-12-19,0305ed9-dirty
-scan-cluster,run,,,FAIL,2026-12-19,0305ed9-dirty
+reset-cluster,unknown_control_outputs,0,0,PASS,2026-12-20,1ff8635-dirty
+reset-cluster,unknown_gated_registers,0,0,PASS,2026-12-20,1ff8635-dirty
+reset-tile,unknown_control_outputs,0,0,PASS,2026-12-20,1ff8635
+reset-tile,unknown_gated_registers,0,0,PASS,2026-12-20,1ff8635-dirty
 scan-cluster,scan_chains_failing,0,0,PASS,2026-12-20,d2b4a1e-dirty
 scan-cluster,scan_flops_off_chain,0,0,PASS,2026-12-20,d2b4a1e-dirty
 scan-tile,scan_chains_failing,0,0,PASS,2026-12-20,d2b4a1e-dirty

@@ -26,32 +26,32 @@ record in [runs/](runs/README.rst).
 
 | Target | Specification | Measured | From | Status |
 |---|---|---|---|---|
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | tile sign-off, 01:50 | met |
-| Cluster sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | cluster sign-off, 03:33 | met |
-| Core clock, tile | 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | setup slack +80.2 ps | tile sign-off | met |
-| Hold, tile | 8 ps uncertainty, SS and FF | hold slack +4.7 ps | tile sign-off | met |
-| Core clock and hold, cluster | as the tile | setup +51.5 ps, hold +12.3 ps | cluster sign-off | met |
-| Flat timing across both levels | no negative slack, SS and FF, both modes | setup +36.0 ps, hold +10.5 ps | `make flat-timing` | met |
-| Credit loop, revision A | at least 100 ps setup slack at SS | 221.7 ps | tile flow, 12_final | met |
-| Tile latency | at most 8 cycles each way | receive 6, transmit 5 | tile bench | met |
-| Cluster latency | at most 10 cycles each way | receive 6, transmit 5 | cluster bench | met |
-| Frame time | at most 66 cycles a maximum-size frame | 66 | both benches | met |
-| Rate-matched burst, full frames | at least 3 | 3 | tile bench | met |
-| Rate-matched burst, short frames | at least `desc_depth` (16) | 16 | tile bench | met |
-| Tile utilization | 53%, spares included | 52.3% placed, 54.0% routed | `make tile-check`, tile sign-off | met |
-| Cluster channels | at most 12 um | north channel 11.8 um, south strip 3.3 um | `make cluster-check-final` | met |
-| Routing layers | tile M1 to M6, cluster M1 to M7 | as specified | both sign-offs | met |
-| Static IR drop | tile 2%, cluster 1% (3% shared) | tile 0.56%, cluster 0.49% | both sign-offs (SRAM estimate) | met |
-| SLVT share | at most 32% of cells per level | 0% on both | `make tile-slvt cluster-slvt` | met |
-| Spares | 2% of every 25 um region, 2.5% and two flops in the heavy ones | least region 2.19%, least heavy region 2.72% | `make tile-spare-area` | met |
-| Scan | 4 chains a tile, 34 in the cluster | 4 x 1,283 to 1,284 flops, 34 chains shift | `make tile-shift cluster-shift` | met |
-| Reset | no control output unknown after reset | none unknown, both levels | `make tile-reset cluster-reset` | met |
-| Tile cells | estimate 26,000 | 18,076 synthesized, 21,805 placed | tile sign-off | 30% under, see the plan's Sizing |
-| Center column cells | estimate 14,000 | 7,429 synthesized, 12,951 placed | cluster trial placement | under, see the plan's Sizing |
-| `DESC_DEPTH` | planned 8, accepted 4 to 16 | 16 | CAPABILITY register, tile bench | set |
-| Power | none | tile 16.8 mW, cluster 140.6 mW (SRAM estimate) | both sign-offs | |
-| All cells | about 222,000 | 151,949 | cluster sign-off | under, see the plan's Sizing |
-| Revision B | two metal-only changes | not started | | open |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | tile sign-off run of 01:50 (RTL 86176b5, recorded at f19630f) | met |
+| Cluster sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | cluster sign-off run of 03:33 (RTL 86176b5, constraints a5e0694, recorded at 969d3da) | met |
+| Core clock, tile | 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | setup slack +80.2 ps | tile sign-off run (f19630f) | met |
+| Hold, tile | 8 ps uncertainty, SS and FF | hold slack +4.7 ps | tile sign-off run (f19630f) | met |
+| Core clock and hold, cluster | as the tile | setup +51.5 ps, hold +12.3 ps | cluster sign-off run (969d3da) | met |
+| Flat timing across both levels | no negative slack, SS and FF, both modes | setup +36.0 ps, hold +10.5 ps | `make flat-timing` at d2b4a1e on the signed-off builds | met |
+| Credit loop, revision A | at least 100 ps setup slack at SS | 221.7 ps | tile flow 12_final report, RTL 86176b5 (runs/tile_reset_register.rst) | met |
+| Tile latency | at most 8 cycles each way | receive 6, transmit 5 | tile bench, workload run, at 1ff8635 | met |
+| Cluster latency | at most 10 cycles each way | receive 6, transmit 5 | cluster bench, workload run, at 1ff8635 | met |
+| Frame time | at most 66 cycles a maximum-size frame | 66 | both benches, workload runs, at 1ff8635 | met |
+| Rate-matched burst, full frames | at least 3 | 3 | tile bench, rate-match run, at 1ff8635 | met |
+| Rate-matched burst, short frames | at least `desc_depth` (16) | 16 | tile bench, rate-match run, at 1ff8635 | met |
+| Tile utilization | 53%, spares included | 52.3% placed, 54.0% routed | `make tile-check` at 1ff8635, tile sign-off run (f19630f) | met |
+| Cluster channels | at most 12 um | north channel 11.8 um, south strip 3.3 um | `make cluster-check-final` on the build of a5e0694 | met |
+| Routing layers | tile M1 to M6, cluster M1 to M7 | as specified | routing check of both sign-off runs | met |
+| Static IR drop | tile 2%, cluster 1% (3% shared) | tile 0.56%, cluster 0.49% | both sign-off runs (SRAM estimate) | met |
+| SLVT share | at most 32% of cells per level | 0% on both | `make tile-slvt cluster-slvt` at d2b4a1e | met |
+| Spares | 2% of every 25 um region, 2.5% and two flops in the heavy ones | least region 2.19%, least heavy region 2.72% | `make tile-spare-area` at d2b4a1e | met |
+| Scan | 4 chains a tile, 34 in the cluster | 4 x 1,283 to 1,284 flops, 34 chains shift | `make tile-shift cluster-shift` at d2b4a1e | met |
+| Reset | no control output unknown after reset | none unknown, both levels | `make tile-reset cluster-reset` at 1ff8635 | met |
+| Tile cells | estimate 26,000 | 18,076 synthesized, 21,805 placed | tile sign-off run (f19630f) | 30% under, see the plan's Sizing |
+| Center column cells | estimate 14,000 | 7,421 synthesized, 15,651 placed with port and hold buffers | cluster sign-off run (969d3da) | under, see the plan's Sizing |
+| `DESC_DEPTH` | planned 8, accepted 4 to 16 | 16 | CAPABILITY register read by the tile bench at 1ff8635 | set |
+| Power | none | tile 16.8 mW, cluster 140.6 mW (SRAM estimate) | both sign-off runs | |
+| All cells | about 222,000 | 151,949 | cluster sign-off run (969d3da) | under, see the plan's Sizing |
+| Revision B | two metal-only changes | not started | none | open |
 
 The SRAM has only a typical Liberty view, so every figure that rests on it (power, IR drop and
 the SRAM's own timing, taken with a 10% derate) is an estimate.
