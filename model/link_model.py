@@ -276,8 +276,19 @@ IDLE_LIMIT_RESET = 100
 
 
 @dataclass
+class TxFrame:
+    kind: int
+    length: int
+    persist: int = 0
+    stale: bool = False   # taken before the response that started the current connection
+
+
+@dataclass
 class TileModel:
-    """Transaction-level tile: connection state, credits, registers and the chain node."""
+    """Transaction-level tile: connection state, credits, registers and the chain node.
+    requests holds the requests presented on xb_con_req, in order; a request whose receive
+    frames have not all left on xb_rx waits in waiting_requests. to_phy holds what the
+    packer sent toward the phy."""
     desc_depth: int = 16
     state: int = CLOSED
     rate: int = 0
@@ -298,7 +309,13 @@ class TileModel:
     outstanding_rows: int = 0
     spilled: bool = False
     requests: list = field(default_factory=list)
+    waiting_requests: list = field(default_factory=list)
     to_phy: list = field(default_factory=list)
+    rx_path: list = field(default_factory=list)
+    rx_entered: int = 0
+    rx_left: int = 0
+    tx_path: list = field(default_factory=list)
+    close_after: int = None   # frames still ahead of a CLOSE response's CLOSE
 
     # registers
 
@@ -376,6 +393,7 @@ class TileModel:
         if not good:
             self.status |= STATUS_CRC_ERROR
             self.crc_errors += 1
+        self._rx_enter(KIND_DATA, length)
         return True
 
     def phy_frame_cut(self, length, by_first=True):
@@ -386,10 +404,30 @@ class TileModel:
             self.status |= STATUS_MALFORMED
         return passed
 
-    def xb_rx_frame_done(self, length):
-        self.frames_held -= 1
-        self.rows_held -= rows(length)
+    # receive path order
+
+    def _rx_enter(self, kind, length):
+        self.rx_path.append((kind, length))
+        self.rx_entered += 1
+
+    def xb_rx_frame_done(self):
+        """The oldest frame of the receive path has left on xb_rx."""
+        kind, length = self.rx_path.pop(0)
+        if kind == KIND_DATA:
+            self.frames_held -= 1
+            self.rows_held -= rows(length)
         self.rx_frames += 1
+        self.rx_left += 1
+        self._release_requests()
+
+    def _request(self, kind, addr=0, rate=0, persist=0, awt=0):
+        """Queue a request behind every frame that has entered the receive path so far."""
+        self.waiting_requests.append((self.rx_entered, (kind, addr, rate, persist, awt)))
+        self._release_requests()
+
+    def _release_requests(self):
+        while self.waiting_requests and self.waiting_requests[0][0] <= self.rx_left:
+            self.requests.append(self.waiting_requests.pop(0)[1])
 
     # transmit credits
 
@@ -404,14 +442,56 @@ class TileModel:
         avail_rows = self.tx_row_credits + grant[1]
         return avail_frames >= 1 and avail_rows >= rows(length)
 
-    def start_tx_frame(self, length):
-        assert self.state == OPEN and self.can_start(length)
-        self.tx_frame_credits -= 1
-        self.tx_row_credits -= rows(length)
+    # transmit path
+
+    def xb_tx_frame(self, length):
+        """A data frame taken on xb_tx."""
+        self.tx_path.append(TxFrame(KIND_DATA, length))
         self.idle_count = 0
 
-    def tx_frame_done(self):
+    def xb_address_frame(self, payload):
+        """An address frame taken on xb_tx."""
+        persist = parse_address_payload(payload)[2]
+        self.tx_path.append(TxFrame(KIND_ADDRESS, len(payload), persist))
+
+    def transmit(self, limit=None):
+        """The transmit head takes frames in order while it can: it drops stale frames and
+        frames the state does not allow, and sends the rest against credits. Returns the number
+        of frames that left the head."""
+        count = 0
+        while self.tx_path and (limit is None or count < limit):
+            head = self.tx_path[0]
+            if head.stale or self.state in (CLOSED, OUT_PENDING, OUT_ABORT):
+                self._unexpected()
+            elif head.kind == KIND_ADDRESS:
+                if self.state == IN_PENDING:
+                    self.pending_persist = head.persist
+                    self._send_frame(head)
+                else:
+                    self._unexpected()
+            elif self.state == OPEN and self.can_start(head.length):
+                self.tx_frame_credits -= 1
+                self.tx_row_credits -= rows(head.length)
+                self.idle_count = 0
+                self._send_frame(head)
+            else:
+                break
+            self.tx_path.pop(0)
+            count += 1
+            if self.close_after is not None:
+                self.close_after -= 1
+                if self.close_after == 0:
+                    self._send_close()
+                    self._close()
+        return count
+
+    def _send_frame(self, frame):
+        self.to_phy.append(("frame", frame.kind, frame.length))
         self.tx_frames += 1
+
+    def _mark_stale(self):
+        for frame in self.tx_path:
+            frame.stale = True
 
     # connections
 
@@ -433,9 +513,10 @@ class TileModel:
         self.outstanding_frames = 0
         self.outstanding_rows = 0
         self.idle_count = 0
+        self.close_after = None
 
     def _request_close(self):
-        self.requests.append((REQ_CLOSE, 0, 0, 0, 0))
+        self._request(REQ_CLOSE)
 
     def _send_close(self):
         self.to_phy.append(("prim", PRIM_CLOSE, 0))
@@ -453,22 +534,24 @@ class TileModel:
         if not good:
             self.status |= STATUS_CRC_ERROR
             self.crc_errors += 1
-            return True
-        if self.state != CLOSED:
+        elif self.state != CLOSED:
             self._unexpected()
-            return True
-        addr, rate, persist, awt = parse_address_payload(payload)
-        self.pending_persist = persist
-        self.requests.append((REQ_OPEN, addr, rate, persist, awt))
-        self.state = OUT_PENDING
+        else:
+            addr, rate, persist, awt = parse_address_payload(payload)
+            self.pending_persist = persist
+            self._request(REQ_OPEN, addr, rate, persist, awt)
+            self.state = OUT_PENDING
+        self._rx_enter(KIND_ADDRESS, len(payload))
         return True
 
     def response(self, kind, rate=0):
+        if kind in (RSP_ACCEPT, RSP_INBOUND) and self.state in (CLOSED, OUT_PENDING, OUT_ABORT):
+            self._mark_stale()
         if self.state == OUT_ABORT and kind in (RSP_ACCEPT, RSP_REJECT, RSP_INBOUND):
             if kind == RSP_ACCEPT:
-                self.requests.append((REQ_CLOSE, 0, 0, 0, 0))
+                self._request(REQ_CLOSE)
             elif kind == RSP_INBOUND:
-                self.requests.append((REQ_REJECT, 0, 0, 0, 0))
+                self._request(REQ_REJECT)
             self.state = CLOSED
         elif kind == RSP_ACCEPT and self.state == OUT_PENDING:
             self.to_phy.append(("prim", PRIM_OPEN_ACCEPT, 0))
@@ -482,27 +565,26 @@ class TileModel:
                 self.to_phy.append(("prim", PRIM_OPEN_REJECT, 1))
             self.pending_rate = rate
             self.state = IN_PENDING
-        elif kind == RSP_CLOSE and self.state == OPEN:
-            self._send_close()
-            self._close()
+        elif kind == RSP_INBOUND and self.close_after is not None:
+            # Still sending the last frames of a closed connection, so the tile is busy.
+            self._request(REQ_REJECT)
+        elif kind == RSP_CLOSE and self.state == OPEN and self.close_after is None:
+            if self.tx_path:
+                self.close_after = len(self.tx_path)
+            else:
+                self._send_close()
+                self._close()
         elif kind == RSP_CLOSE:
             pass
         else:
             self._unexpected()
 
-    def xb_address_frame(self, payload):
-        if self.state != IN_PENDING:
-            self._unexpected()
-            return False
-        self.pending_persist = parse_address_payload(payload)[2]
-        return True
-
     def phy_primitive(self, code, parameter=0):
         if code == PRIM_OPEN_ACCEPT and self.state == IN_PENDING:
-            self.requests.append((REQ_ACCEPT, 0, 0, 0, 0))
+            self._request(REQ_ACCEPT)
             self._open(self.pending_rate, self.pending_persist)
         elif code == PRIM_OPEN_REJECT and self.state == IN_PENDING:
-            self.requests.append((REQ_REJECT, 0, 0, 0, 0))
+            self._request(REQ_REJECT)
             self.state = CLOSED
         elif code in (PRIM_CLOSE, PRIM_BREAK) and self.state == OPEN:
             self._request_close()
@@ -519,7 +601,7 @@ class TileModel:
             self._request_close()
             self._close()
         elif self.state == IN_PENDING:
-            self.requests.append((REQ_REJECT, 0, 0, 0, 0))
+            self._request(REQ_REJECT)
             self.state = CLOSED
         elif self.state == OUT_PENDING:
             self.state = OUT_ABORT

@@ -173,7 +173,19 @@ def test_config_packet_crc():
 
 def open_tile(model, rate=0, persist=0):
     model.phy_address_frame(lm.address_payload(0x5000_0000_0000_0001, rate, persist, 7))
+    model.xb_rx_frame_done()
     model.response(lm.RSP_ACCEPT, rate)
+
+
+def open_inbound(model, rate=0, persist=0):
+    model.response(lm.RSP_INBOUND, rate)
+    model.xb_address_frame(lm.address_payload(0x5000_0000_0000_0002, rate, persist, 0))
+    model.transmit()
+    model.phy_primitive(lm.PRIM_OPEN_ACCEPT)
+
+
+def request_kinds(model):
+    return [request[0] for request in model.requests]
 
 
 def test_open_grants_all_room():
@@ -190,7 +202,7 @@ def test_close_voids_room_across_connections():
         assert model.to_phy[-1] == ("credit", 8, 256)
         assert model.phy_data_frame(6)
         model.phy_primitive(lm.PRIM_CLOSE)
-        model.xb_rx_frame_done(6)
+        model.xb_rx_frame_done()
         model.to_phy.clear()
     open_tile(model)
     assert model.to_phy[-1] == ("credit", 8, 256)
@@ -210,7 +222,7 @@ def test_cut_frame_is_no_crc_error():
     open_tile(model)
     assert model.phy_frame_cut(10)
     assert model.status == lm.STATUS_MALFORMED and model.crc_errors == 0
-    model.xb_rx_frame_done(10)
+    model.xb_rx_frame_done()
     model.to_phy.clear()
     assert model.send_grant() == (1, 3)
     model.status = 0
@@ -248,6 +260,7 @@ def test_idle_close_and_crossing_close():
 def test_link_down_while_open_pending():
     model = lm.TileModel()
     model.phy_address_frame(lm.address_payload(1, 0, 0, 0))
+    model.xb_rx_frame_done()
     model.link_down()
     assert model.read(lm.REG_CONN_STATE) & 3 == lm.OUT_PENDING
     assert not model.phy_address_frame(lm.address_payload(2, 0, 0, 0))
@@ -282,6 +295,184 @@ def test_chain_hop_and_registers():
     model.chain(lm.chain_request(0, 1, 0x08, 0xABCD1234))
     assert model.read(lm.REG_IDLE_LIMIT) == 0x1234
     assert model.chain(lm.chain_request(0, 0, 0x40))[1] == lm.chain_response(0)
+
+
+# CONNECTION BOUNDARIES
+
+def test_close_request_follows_the_last_received_frame():
+    model = lm.TileModel(desc_depth=8)
+    open_tile(model, rate=2)
+    for _ in range(3):
+        assert model.phy_data_frame(262)
+    model.phy_primitive(lm.PRIM_CLOSE)
+    assert model.read(lm.REG_CONN_STATE) & 3 == lm.CLOSED
+    assert request_kinds(model) == [lm.REQ_OPEN]
+    model.xb_rx_frame_done()
+    model.xb_rx_frame_done()
+    assert request_kinds(model) == [lm.REQ_OPEN]
+    model.xb_rx_frame_done()
+    assert request_kinds(model) == [lm.REQ_OPEN, lm.REQ_CLOSE]
+    assert model.read(lm.REG_RX_FRAMES) == 4
+
+
+def test_new_open_waits_behind_the_close_but_not_for_its_own_address_frame():
+    model = lm.TileModel()
+    open_tile(model)
+    assert model.phy_data_frame(10)
+    model.phy_primitive(lm.PRIM_BREAK)
+    assert model.phy_address_frame(lm.address_payload(0x77, 0, 0, 3))
+    assert model.state == lm.OUT_PENDING
+    assert request_kinds(model) == [lm.REQ_OPEN]
+    model.xb_rx_frame_done()
+    assert request_kinds(model) == [lm.REQ_OPEN, lm.REQ_CLOSE, lm.REQ_OPEN]
+    assert model.requests[-1][1] == 0x77
+    assert len(model.rx_path) == 1
+
+
+@pytest.mark.parametrize("event", ["link_down", "idle_timer", "answer"])
+def test_requests_of_other_events_wait_for_the_receive_path(event):
+    model = lm.TileModel()
+    if event == "answer":
+        model.phy_address_frame(lm.address_payload(0x10, 0, 0, 0))
+        model.response(lm.RSP_INBOUND)
+        model.phy_primitive(lm.PRIM_OPEN_REJECT)
+        expected = [lm.REQ_OPEN, lm.REQ_REJECT]
+    else:
+        open_tile(model, persist=1)
+        assert model.phy_data_frame(20)
+        expected = [lm.REQ_OPEN, lm.REQ_CLOSE]
+        if event == "link_down":
+            model.link_down()
+        else:
+            model.write(lm.REG_IDLE_LIMIT, 1)
+            assert model.tick()
+            assert model.to_phy[-1] == ("prim", lm.PRIM_CLOSE, 0)
+    assert model.state == lm.CLOSED
+    assert request_kinds(model) == expected[:1]
+    model.xb_rx_frame_done()
+    assert request_kinds(model) == expected
+
+
+def test_close_response_waits_for_the_transmit_path():
+    model = lm.TileModel()
+    open_tile(model)
+    model.xb_tx_frame(6)
+    model.xb_tx_frame(262)
+    assert model.transmit() == 0
+    model.response(lm.RSP_CLOSE)
+    assert model.read(lm.REG_CONN_STATE) & 3 == lm.OPEN
+    assert ("prim", lm.PRIM_CLOSE, 0) not in model.to_phy
+    model.phy_credit(1, 2)
+    assert model.transmit() == 1
+    assert model.state == lm.OPEN
+    model.phy_credit(1, 66)
+    assert model.transmit() == 1
+    assert model.to_phy[-3:] == [("frame", lm.KIND_DATA, 6), ("frame", lm.KIND_DATA, 262),
+                                 ("prim", lm.PRIM_CLOSE, 0)]
+    assert model.read(lm.REG_CONN_STATE) == lm.CLOSED
+    assert model.status == 0
+
+
+def test_close_response_with_an_empty_transmit_path_closes_at_once():
+    model = lm.TileModel()
+    open_tile(model)
+    model.response(lm.RSP_CLOSE)
+    assert model.state == lm.CLOSED
+    assert model.to_phy[-1] == ("prim", lm.PRIM_CLOSE, 0)
+
+
+def test_events_while_the_close_response_waits():
+    model = lm.TileModel()
+    open_tile(model)
+    model.xb_tx_frame(6)
+    model.response(lm.RSP_CLOSE)
+    model.response(lm.RSP_CLOSE)
+    assert model.status == 0
+    model.response(lm.RSP_INBOUND, 1)
+    model.xb_address_frame(lm.address_payload(0x99, 1, 0, 0))
+    assert request_kinds(model) == [lm.REQ_OPEN, lm.REQ_REJECT]
+    assert model.state == lm.OPEN and model.status == 0
+    model.phy_credit(1, 2)
+    model.transmit()
+    assert model.to_phy[-2:] == [("frame", lm.KIND_DATA, 6), ("prim", lm.PRIM_CLOSE, 0)]
+    assert model.state == lm.CLOSED and not model.tx_path
+    assert model.status == lm.STATUS_UNEXPECTED
+    assert model.to_phy.count(("prim", lm.PRIM_CLOSE, 0)) == 1
+
+
+@pytest.mark.parametrize("event", ["phy_close", "link_down", "idle_timer", "accept"])
+def test_close_wait_ends_as_in_open(event):
+    model = lm.TileModel()
+    open_tile(model, persist=1)
+    model.xb_tx_frame(6)
+    model.response(lm.RSP_CLOSE)
+    closes_before = model.to_phy.count(("prim", lm.PRIM_CLOSE, 0))
+    if event == "accept":
+        model.response(lm.RSP_ACCEPT)
+        assert model.state == lm.OPEN and model.status == lm.STATUS_UNEXPECTED
+        return
+    if event == "phy_close":
+        model.phy_primitive(lm.PRIM_CLOSE)
+    elif event == "link_down":
+        model.link_down()
+    else:
+        model.write(lm.REG_IDLE_LIMIT, 1)
+        assert model.tick()
+    assert model.state == lm.CLOSED
+    assert request_kinds(model)[-1] == lm.REQ_CLOSE
+    closes = model.to_phy.count(("prim", lm.PRIM_CLOSE, 0)) - closes_before
+    assert closes == (1 if event == "idle_timer" else 0)
+    model.phy_credit(1, 2)
+    model.transmit()
+    assert ("frame", lm.KIND_DATA, 6) not in model.to_phy
+    assert model.status == lm.STATUS_UNEXPECTED
+
+
+def test_stale_frames_do_not_block_the_inbound_address_frame():
+    model = lm.TileModel()
+    open_tile(model)
+    model.xb_tx_frame(6)
+    model.xb_tx_frame(10)
+    model.phy_primitive(lm.PRIM_CLOSE)
+    model.response(lm.RSP_INBOUND)
+    model.xb_address_frame(lm.address_payload(0x42, 0, 1, 0))
+    assert model.transmit() == 3
+    assert model.to_phy[-1] == ("frame", lm.KIND_ADDRESS, 6)
+    assert model.status == lm.STATUS_UNEXPECTED
+    model.phy_primitive(lm.PRIM_OPEN_ACCEPT)
+    assert model.state == lm.OPEN and model.persist == 1
+    model.phy_credit(4, 16)
+    model.xb_tx_frame(3)
+    model.transmit()
+    frames = [entry for entry in model.to_phy if entry[0] == "frame"]
+    assert frames == [("frame", lm.KIND_ADDRESS, 6), ("frame", lm.KIND_DATA, 3)]
+
+
+def test_stale_frames_never_reach_the_next_connection():
+    model = lm.TileModel()
+    open_tile(model)
+    model.xb_tx_frame(6)
+    model.phy_primitive(lm.PRIM_CLOSE)
+    model.phy_address_frame(lm.address_payload(0x43, 0, 0, 0))
+    model.xb_rx_frame_done()
+    model.response(lm.RSP_ACCEPT)
+    model.xb_tx_frame(7)
+    model.phy_credit(4, 16)
+    assert model.transmit() == 2
+    frames = [entry for entry in model.to_phy if entry[0] == "frame"]
+    assert frames == [("frame", lm.KIND_DATA, 7)]
+    assert model.status == lm.STATUS_UNEXPECTED
+    assert model.read(lm.REG_CONN_STATE) >> 8 & 0x3F == 3
+
+
+def test_frames_taken_after_the_response_are_not_stale():
+    model = lm.TileModel()
+    open_inbound(model)
+    model.xb_tx_frame(6)
+    model.phy_credit(1, 2)
+    assert model.transmit() == 1
+    assert model.to_phy[-1] == ("frame", lm.KIND_DATA, 6)
+    assert model.status == 0
 
 
 # GENERATED CASES
