@@ -350,7 +350,8 @@ Each tile is in one of four states, readable in CONN_STATE.
      - CLOSE request. Next: CLOSED
    * - OPEN
      - CLOSE response
-     - CLOSE to the phy. Next: CLOSED
+     - CLOSE to the phy, after the frames already taken on ``xb_tx`` (see Connection
+       boundaries). Next: CLOSED
    * - OPEN, persistent
      - The idle timer reaches IDLE_LIMIT
      - CLOSE to the phy and a CLOSE request. Next: CLOSED
@@ -403,6 +404,44 @@ Each tile is in one of four states, readable in CONN_STATE.
 - The idle timer runs only on a persistent OPEN connection. It counts ``tmr_tick`` and is
   cleared by any frame beat in either direction. IDLE_LIMIT = 0 turns it off.
 - While ``phy_link_up`` is 0 the tile ignores ``phy_rx_*``.
+
+Connection boundaries
+~~~~~~~~~~~~~~~~~~~~~
+
+A rate-matched connection can leave three full frames in either rate match when it closes, and
+they take about 800 cycles to drain at a quarter of the line rate. The tile keeps every frame on
+the connection it was sent in, by these rules.
+
+- A request is presented on ``xb_con_req`` only after every frame that the tile received from the
+  phy before the request's event has left on ``xb_rx``, and at the earliest in the cycle after
+  that frame's ``eof`` beat was taken. For an OPEN these are the frames ahead of its own address
+  frame. Later requests wait behind it in order. So the CLOSE request after a CLOSE or BREAK from
+  the phy, a link loss or the idle timer follows the connection's last frame, and the next OPEN
+  follows that CLOSE. CONN_STATE reads CLOSED while such a CLOSE request waits. Frames received
+  before a BREAK or a link loss are delivered, not discarded. With the receive path empty,
+  requests go out as before.
+- A CLOSE response in OPEN, while frames taken on ``xb_tx`` in its cycle or earlier have not all
+  left the transmit head, leaves the connection OPEN. Those frames go to the phy against credits
+  as usual, CLOSE follows the last of them, and the state becomes CLOSED then. Meanwhile a CLOSE
+  or BREAK from the phy, a link loss or the idle timer closes the connection as in OPEN (the
+  crossbar ignores the CLOSE request that results), another CLOSE response is ignored without a
+  status bit, and an INBOUND response gets a REJECT request, its address frame being dropped.
+- Frames taken on ``xb_tx`` before the cycle of an ACCEPT or INBOUND response that arrives in
+  CLOSED or OUT_PENDING belong to an earlier connection. The transmit head drops them in every
+  state, each setting STATUS.unexpected, so they neither hold up the inbound address frame
+  behind them nor reach the phy in the new connection. A frame already on its way to the phy
+  finishes.
+
+The crossbar must keep to this order on its side:
+
+- The CLOSE response comes no earlier than the cycle in which the connection's last beat is
+  taken on ``xb_tx``.
+- Beats of an earlier connection end before the cycle of the response that starts a new one.
+  The new connection's beats may start in that cycle.
+- Data frames that leave ``xb_rx`` after the crossbar has closed the tile's connection by a
+  CLOSE response belong to that connection, and are discarded there until the crossbar takes
+  the tile's next request. The tile grants its phy no credit while a request waits, so the
+  first data frame of an inbound connection follows its ACCEPT request.
 
 Credits
 -------

@@ -151,6 +151,19 @@ A persistent connection stays open after its last frame until a close from eithe
 idle timer, which counts ``tmr_tick`` while no frame moves. The timer's close pulses the named
 signal ``idle_close_event``, which revision B records in a status bit.
 
+Frames held in a rate match outlive the connection that sent them, so the connection unit keeps
+each frame on its own connection (interface note, section Connection boundaries):
+
+- It counts the frames between the splitter and the ``xb_rx`` port. A request waits at the queue
+  until the frames counted when it was made have left. An OPEN's own address frame is not
+  counted. No grant goes to the phy while a request waits.
+- It counts transmit frames from their last beat on ``xb_tx`` to their last beat at the packer's
+  head. A CLOSE response leaves the connection open until that count is zero, and then sends
+  CLOSE to the phy.
+- An ACCEPT or INBOUND response that starts a connection marks the frames counted at that moment
+  as stale. The packer drops them at its head whatever the state, which also keeps a stale data
+  frame from holding up the inbound address frame behind it.
+
 Open collisions were settled with the protocol model (see the Protocol models note, section Connection model): the inbound
 connection wins, the tile rejects its own phy's OPEN with reason 1, and the crossbar drops the
 crossed OPEN request.

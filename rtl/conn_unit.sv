@@ -49,6 +49,14 @@ module conn_unit
   input  logic         rx_spilled,
   input  logic [5:0]   rx_frames_held,
   input  logic [8:0]   rx_rows_held,
+  input  logic         rx_frame_done,
+  input  logic         rx_frame_drop,
+
+  // TRANSMIT PATH
+  input  logic         tx_take_eof,          // last beat of a frame taken on xb_tx
+  input  logic         tx_head_eof,          // last beat of a frame taken from the transmit head
+  input  logic         tx_head_eof_plain,    // the same, by a drop or a continued frame only
+  output logic         tx_stale,             // the head frame belongs to an earlier connection
 
   // TRANSMIT CREDITS
   input  logic         grant_valid,
@@ -116,6 +124,7 @@ module conn_unit
 
   logic [1:0]  state;
   logic        out_abort;        // OUT_PENDING after a link loss, waiting for the answer
+  logic        closing;          // OPEN after a CLOSE response, until the transmit path drains
   logic [1:0]  address_mode;
   logic        address_discarding;
   logic [63:0] open_addr;
@@ -174,6 +183,50 @@ module conn_unit
     end
   end
 
+  // TRANSMIT PATH ORDER
+  // Frames are counted from their last beat on xb_tx to their last beat at the transmit head.
+  // Those taken before the response that starts a connection belong to an earlier one, and
+  // the head drops them. The head's own count comes a cycle late, except for drops and
+  // continued frames, which are counted at once so that a new frame is never taken for stale.
+  logic       head_eof_seen;
+  logic       take_eof_seen;
+  logic [5:0] tx_path_frames;
+  logic [5:0] tx_stale_frames;
+  logic [5:0] stale_left;
+  logic       connection_start;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_eof_seen <= 1'b0;
+      take_eof_seen <= 1'b0;
+      tx_path_frames <= 6'd0;
+    end else begin
+      head_eof_seen <= tx_head_eof;
+      take_eof_seen <= tx_take_eof;
+      tx_path_frames <= tx_path_frames + {5'd0, tx_take_eof} - {5'd0, head_eof_seen};
+    end
+  end
+
+  assign connection_start = rsp_valid & ((rsp_kind == RSP_ACCEPT) | (rsp_kind == RSP_INBOUND))
+                          & ((state == STATE_CLOSED) | (state == STATE_OUT_PENDING));
+  assign stale_left = tx_path_frames - {5'd0, take_eof_seen} - {5'd0, head_eof_seen};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tx_stale_frames <= 6'd0;
+    end else if (connection_start) begin
+      if ((tx_path_frames < ({5'd0, take_eof_seen} + {5'd0, head_eof_seen} + {5'd0, tx_head_eof_plain}))) begin
+        tx_stale_frames <= 6'd0;
+      end else begin
+        tx_stale_frames <= stale_left - {5'd0, tx_head_eof_plain};
+      end
+    end else if ((tx_stale_frames != 6'd0) && tx_head_eof_plain) begin
+      tx_stale_frames <= tx_stale_frames - 6'd1;
+    end
+  end
+
+  assign tx_stale = (tx_stale_frames != 6'd0);
+
   // CONNECTION STATE
   // Events of one cycle are applied in a fixed order: link loss, phy primitive,
   // address frame end, response, idle timer. A CLOSE from the phy thus wins over
@@ -182,6 +235,7 @@ module conn_unit
   logic        idle_close_event;
   logic [1:0]  state_next;
   logic        out_abort_next;
+  logic        closing_next;
   logic [1:0]  rate_next;
   logic        persist_next;
   logic        request_push;
@@ -198,6 +252,7 @@ module conn_unit
   always_comb begin
     state_next = state;
     out_abort_next = out_abort;
+    closing_next = closing;
     rate_next = conn_rate;
     persist_next = conn_persist;
     request_push = 1'b0;
@@ -311,18 +366,32 @@ module conn_unit
           request_push = 1'b1;
           request_kind = REQ_REJECT;
           state_next = STATE_CLOSED;
+        end else if ((state_next == STATE_OPEN) && closing) begin
+          request_push = 1'b1;
+          request_kind = REQ_REJECT;
         end else begin
           unexpected = 1'b1;
         end
       end else if (rsp_kind == RSP_CLOSE) begin
-        if (state_next == STATE_OPEN) begin
-          prim_push = 1'b1;
-          prim_push_code = PRIM_CLOSE;
-          state_next = STATE_CLOSED;
+        if ((state_next == STATE_OPEN) && !closing) begin
+          if (tx_path_frames == 6'd0) begin
+            prim_push = 1'b1;
+            prim_push_code = PRIM_CLOSE;
+            state_next = STATE_CLOSED;
+          end else begin
+            closing_next = 1'b1;
+          end
         end
       end else begin
         unexpected = 1'b1;
       end
+    end
+
+    // Close once the frames taken before the CLOSE response have left the head
+    if (closing && (state_next == STATE_OPEN) && (tx_path_frames == 6'd0)) begin
+      prim_push = 1'b1;
+      prim_push_code = PRIM_CLOSE;
+      state_next = STATE_CLOSED;
     end
 
     // Idle timer
@@ -342,6 +411,9 @@ module conn_unit
     if (state_next != STATE_OUT_PENDING) begin
       out_abort_next = 1'b0;
     end
+    if (state_next != STATE_OPEN) begin
+      closing_next = 1'b0;
+    end
     if (state_next == STATE_CLOSED) begin
       rate_next = RATE_24G;
       persist_next = 1'b0;
@@ -352,12 +424,14 @@ module conn_unit
     if (!rst_n) begin
       state <= STATE_CLOSED;
       out_abort <= 1'b0;
+      closing <= 1'b0;
       conn_rate <= RATE_24G;
       conn_persist <= 1'b0;
       rate_matched <= 1'b0;
     end else begin
       state <= state_next;
       out_abort <= out_abort_next;
+      closing <= closing_next;
       conn_rate <= rate_next;
       conn_persist <= persist_next;
       rate_matched <= (rate_next != RATE_24G);
@@ -398,6 +472,43 @@ module conn_unit
     end
   end
 
+  // RECEIVE PATH ORDER
+  // A request waits until the frames that entered the receive path before it have left on
+  // xb_rx, so that the crossbar never sees a close or a new connection ahead of old data. An
+  // OPEN is counted behind its own address frame, which may still be on its way. A newer
+  // request's count covers every older one, since the path keeps its order.
+  logic [5:0] rx_path_frames;
+  logic [5:0] rx_path_next;
+  logic [5:0] request_wait;
+  logic [5:0] push_wait;
+  logic [5:0] wait_release;
+  logic       rx_address_enter;
+  logic       request_clear;
+
+  assign rx_address_enter = rx_beat_valid & rx_beat_sof & addr_valid & ~rx_discard;
+  assign rx_path_next = rx_path_frames + {5'd0, credit_use} + {5'd0, rx_address_enter}
+                      - {5'd0, rx_frame_done} - {5'd0, rx_frame_drop};
+  assign push_wait = ((request_kind == REQ_OPEN) && (rx_path_next != 6'd0)) ? (rx_path_next - 6'd1)
+                                                                           : rx_path_next;
+  assign wait_release = {5'd0, rx_frame_done} + {5'd0, rx_frame_drop};
+  assign request_clear = (request_wait == 6'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rx_path_frames <= 6'd0;
+      request_wait <= 6'd0;
+    end else begin
+      rx_path_frames <= rx_path_next;
+      if (request_push) begin
+        request_wait <= push_wait;
+      end else if (request_wait < wait_release) begin
+        request_wait <= 6'd0;
+      end else begin
+        request_wait <= request_wait - wait_release;
+      end
+    end
+  end
+
   // REQUEST QUEUE
   // The port register reloads in the cycle after it is empty, so the ready
   // input only clears its valid bit. Up to four requests can be held back by
@@ -419,9 +530,9 @@ module conn_unit
   logic [2:0]  queue_slot;
 
   assign request_is_open = (request_kind == REQ_OPEN);
-  assign request_full = xb_con_req_valid & (queue_count == 3'(QUEUE_DEPTH));
-  assign port_from_queue = ~xb_con_req_valid & (queue_count != 3'd0);
-  assign port_from_push = ~xb_con_req_valid & (queue_count == 3'd0) & request_push;
+  assign port_from_queue = ~xb_con_req_valid & (queue_count != 3'd0) & request_clear;
+  assign port_from_push = ~xb_con_req_valid & (queue_count == 3'd0) & request_push & (push_wait == 6'd0);
+  assign request_full = (queue_count == 3'(QUEUE_DEPTH)) & ~port_from_queue;
   assign queue_push = request_push & ~request_full & ~port_from_push;
   assign queue_slot = queue_count - {2'd0, port_from_queue};
 
@@ -599,14 +710,20 @@ module conn_unit
   assign grant_rows_next = (free_rows > 0) ? free_rows[8:0] : 9'd0;
 
   // The valid bit drops for one cycle after a grant is taken, because the free
-  // counts registered in that cycle do not yet include it.
+  // counts registered in that cycle do not yet include it. No grant goes out while
+  // a request waits, so the phy's first frame of an inbound connection reaches
+  // xb_rx only after the ACCEPT request has been taken.
+  logic requests_idle;
+
+  assign requests_idle = ~request_push & ~xb_con_req_valid & (queue_count == 3'd0);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       grant_send_valid <= 1'b0;
       grant_send_frames <= 5'd0;
       grant_send_rows <= 9'd0;
     end else begin
-      grant_send_valid <= open_now & open_next & ~rx_spilled & ~grant_send_taken
+      grant_send_valid <= open_now & open_next & ~rx_spilled & ~grant_send_taken & requests_idle
                         & ((grant_frames_next != 5'd0) | (grant_rows_next != 9'd0));
       grant_send_frames <= grant_frames_next;
       grant_send_rows <= grant_rows_next;

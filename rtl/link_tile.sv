@@ -348,6 +348,15 @@ module link_tile #(
   assign unused_tx_outputs = ^{tx_spilled, tx_frames_held, tx_rows_held, tx_frame_done,
                                tx_frame_done_rows, tx_frame_done_address, tx_frame_drop};
 
+  // TRANSMIT PATH ORDER
+  logic         tx_take_eof;
+  logic         tx_head_eof;
+  logic         tx_head_eof_plain;
+  logic         tx_stale;
+
+  assign tx_take_eof = xb_tx_valid & xb_tx_ready & xb_tx_eof;
+  assign tx_head_eof = head_valid & head_ready & head_eof;
+
   // CONNECTION UNIT
   logic         credit_spend;
   logic         tx_beat;
@@ -393,6 +402,12 @@ module link_tile #(
     .rx_spilled          (rx_spilled),
     .rx_frames_held      (rx_frames_held),
     .rx_rows_held        (rx_rows_held),
+    .rx_frame_done       (rx_frame_done),
+    .rx_frame_drop       (rx_frame_drop),
+    .tx_take_eof         (tx_take_eof),
+    .tx_head_eof         (tx_head_eof),
+    .tx_head_eof_plain   (tx_head_eof_plain),
+    .tx_stale            (tx_stale),
     .grant_valid         (grant_valid),
     .grant_frames        (grant_frames),
     .grant_rows          (grant_rows),
@@ -442,7 +457,9 @@ module link_tile #(
     .head_dwords       (head_dwords),
     .head_err          (head_err),
     .head_rows         (head_rows),
+    .head_stale        (tx_stale),
     .head_ready        (head_ready),
+    .head_eof_plain    (tx_head_eof_plain),
     .conn_state        (conn_state),
     .rate_matched      (rate_matched),
     .prim_send_valid   (prim_send_valid),

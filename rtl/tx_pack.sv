@@ -14,7 +14,9 @@ module tx_pack
   input  logic [1:0]   head_dwords,
   input  logic         head_err,
   input  logic [6:0]   head_rows,
+  input  logic         head_stale,
   output logic         head_ready,
+  output logic         head_eof_plain,
 
   // CONNECTION UNIT
   input  logic [1:0]   conn_state,
@@ -93,7 +95,7 @@ module tx_pack
   assign between = ~in_frame & ~dropping;
   assign head_address = (head_data[31:30] == KIND_ADDRESS);
   assign head_first = between & head_valid & head_sof;
-  assign head_startable = head_first
+  assign head_startable = head_first & ~head_stale
                         & (((conn_state == STATE_OPEN) & ~head_address)
                            | ((conn_state == STATE_IN_PENDING) & head_address));
 
@@ -113,10 +115,10 @@ module tx_pack
   assign start_address = advance & frame_turn & (conn_state == STATE_IN_PENDING);
   assign continue_frame = advance & in_frame & head_valid;
 
-  // Frames in CLOSED and OUT_PENDING, address frames in OPEN and stray beats are dropped.
-  // A data frame in IN_PENDING waits for the connection to open.
+  // Frames of an earlier connection, frames in CLOSED and OUT_PENDING, address frames in OPEN
+  // and stray beats are dropped. A data frame in IN_PENDING waits for the connection to open.
   assign drop_first = head_first
-                    & ((conn_state == STATE_CLOSED) | (conn_state == STATE_OUT_PENDING)
+                    & (head_stale | (conn_state == STATE_CLOSED) | (conn_state == STATE_OUT_PENDING)
                        | ((conn_state == STATE_OPEN) & head_address));
   assign drop_beat = head_valid & (dropping | (between & ~head_sof));
 
@@ -124,6 +126,7 @@ module tx_pack
   assign prim_send_taken = send_prim;
   assign grant_send_taken = send_grant;
   assign credit_spend = start_data;
+  assign head_eof_plain = head_valid & head_eof & (continue_frame | drop_first | drop_beat);
   assign tx_beat = start_data | start_address | continue_frame;
   assign address_sent = start_address;
   assign address_persist = head_data[98];
