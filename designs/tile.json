@@ -52,7 +52,8 @@
       "+test=reset",
       "+test=credits",
       "+test=protocol",
-      "+test=sequences"
+      "+test=sequences",
+      "+test=boundaries"
     ]
   },
   "spec": "doc/plan.rst",

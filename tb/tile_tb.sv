@@ -246,6 +246,7 @@ module tile_tb;
     logic [129:0] extra;
     bit extra_gap;
     bit expect_drop;     // sent without credit and expected to be dropped
+    int keep;            // packets sent before the line stops, 0 for all
   } phy_request_t;
 
   typedef struct {
@@ -261,6 +262,7 @@ module tile_tb;
     int seq;
     bit data_frame;
     bit cut;             // cut short on the line
+    int cut_packets;     // packets sent before the cut, 0 for the library's count
   } rx_expect_t;
 
   phy_request_t phy_requests[$];
@@ -274,16 +276,20 @@ module tile_tb;
   longint phy_credit_waits = 0;
   longint phy_frame_ends [$];
   longint phy_frame_starts [$];
+  longint phy_row_waits = 0;
+  longint partner_rows_granted = 0;
+  longint partner_rows_spent = 0;
 
   task automatic phy_send(input int id, input int extra_after = -1,
                           input logic [129:0] extra = '0, input bit extra_gap = 1'b0,
-                          input bit expect_drop = 1'b0);
+                          input bit expect_drop = 1'b0, input int keep = 0);
     phy_request_t request;
     request.id = id;
     request.extra_after = extra_after;
     request.extra = extra;
     request.extra_gap = extra_gap;
     request.expect_drop = expect_drop;
+    request.keep = keep;
     phy_requests.push_back(request);
   endtask
 
@@ -303,6 +309,7 @@ module tile_tb;
     int kind;
     bit credit_ok;
     bit pass;
+    int packets;
 
     // due regrants
     while (regrants.size() > 0 && regrants[0].due <= cycle) begin
@@ -349,6 +356,7 @@ module tile_tb;
           if (kind == 0 && credit_ok && !request.expect_drop) begin
             partner_frames -= 1;
             partner_rows -= rows_of(length);
+            partner_rows_spent += rows_of(length);
             rx_held_frames += 1;
             rx_held_rows += rows_of(length);
           end
@@ -356,15 +364,17 @@ module tile_tb;
             expect_item.id = request.id;
             expect_item.seq = phy_seq;
             expect_item.data_frame = (kind == 0);
-            expect_item.cut = index_mem[request.id][2];
+            expect_item.cut = index_mem[request.id][2] || request.keep > 0;
+            expect_item.cut_packets = request.keep;
             rx_expect.push_back(expect_item);
           end
-          for (int position = 0; position < lib_phy_count(request.id); position++) begin
+          packets = request.keep > 0 ? request.keep : lib_phy_count(request.id);
+          for (int position = 0; position < packets; position++) begin
             item.packet = lib_packet(request.id, position);
             item.gap = 1'b0;
             item.seq = phy_seq;
             item.first = (position == 0);
-            item.last = (position == lib_phy_count(request.id) - 1);
+            item.last = (position == packets - 1);
             phy_line.push_back(item);
             if (position == request.extra_after) begin
               item.packet = request.extra;
@@ -378,6 +388,7 @@ module tile_tb;
           phy_seq++;
         end else begin
           phy_credit_waits++;
+          if (partner_open && partner_frames >= 1) phy_row_waits++;
         end
       end
     end
@@ -433,6 +444,7 @@ module tile_tb;
   int rx_latency_max = 0;
   bit rx_latency_measure = 1'b0;
   longint rx_sof_seen [int];
+  longint rx_eof_seen [int];
 
   task automatic check_rx_frame(input longint eof_index);
     rx_expect_t expected;
@@ -452,6 +464,7 @@ module tile_tb;
       return;
     end
     void'(rx_expect.pop_front());
+    rx_eof_seen[expected.seq] = eof_index;
     if (expected.cut) begin
       check_cut_frame(expected);
       rx_beats.delete();
@@ -487,12 +500,14 @@ module tile_tb;
   // which may be a beat of its own.
   task automatic check_cut_frame(input rx_expect_t expected);
     int last;
+    int received;
     last = rx_beats.size() - 1;
+    received = expected.cut_packets > 0 ? expected.cut_packets : lib_phy_count(expected.id);
     if (!rx_beats[last][135])
       fail($sformatf("xb_rx frame %0d (case %0d), cut short, ends without err", expected.seq, expected.id));
-    if (rx_beats.size() > lib_phy_count(expected.id) + 1 || rx_beats.size() > lib_xb_count(expected.id) + 1)
+    if (rx_beats.size() > received + 1 || rx_beats.size() > lib_xb_count(expected.id) + 1)
       fail($sformatf("xb_rx frame %0d (case %0d), cut short after %0d packets, has %0d beats", expected.seq,
-                     expected.id, lib_phy_count(expected.id), rx_beats.size()));
+                     expected.id, received, rx_beats.size()));
     for (int position = 0; position < last && position < lib_xb_count(expected.id); position++) begin
       if (rx_beats[position] != lib_beat(expected.id, position)) begin
         fail($sformatf("xb_rx frame %0d (case %0d), cut short, beat %0d: got flags %h data %h, expected flags %h data %h",
@@ -576,6 +591,7 @@ module tile_tb;
     int id;
     int seq;
     bit data_frame;
+    bit custom;          // packets from tx_custom_packets instead of the library
   } tx_expect_t;
 
   typedef struct {
@@ -607,6 +623,9 @@ module tile_tb;
   int tx_latency_max = 0;
   longint tx_present_index = 0;
   longint xb_accept_index [int];
+  longint tx_last_index [int];
+  logic [129:0] tx_custom_packets [$];
+  int tx_gap_cycles = 0;
 
   always @(posedge clk) begin
     logic [129:0] packet;
@@ -626,6 +645,7 @@ module tile_tb;
       tx_prev_valid <= phy_tx_valid;
       tx_prev_ready <= phy_tx_ready;
       tx_prev_packet <= packet;
+      if (tx_in_frame && !phy_tx_valid) tx_gap_cycles++;
 
       if (phy_tx_valid && phy_tx_ready) begin
         case (phy_tx_type)
@@ -694,6 +714,7 @@ module tile_tb;
             if (partner_open) begin
               partner_frames += frames;
               partner_rows += row_count;
+              partner_rows_granted += row_count;
             end else if (!tile_open && cycle > tile_close_cycle + 8) begin
               fail("phy_tx CREDIT while no connection is open");
             end
@@ -701,14 +722,15 @@ module tile_tb;
         endcase
 
         if (tx_in_frame && (phy_tx_type == TYPE_FIRST || phy_tx_type == TYPE_FRAME)) begin
-          want = lib_packet(tx_current.id, tx_position);
+          want = tx_current.custom ? tx_custom_packets[tx_position] : lib_packet(tx_current.id, tx_position);
           if (packet != want)
             fail($sformatf("phy_tx frame %0d (case %0d) packet %0d: got %h, expected %h",
                            tx_current.seq, tx_current.id, tx_position, packet, want));
           tx_position++;
-          if (tx_position == lib_phy_count(tx_current.id)) begin
+          if (tx_position == (tx_current.custom ? tx_custom_packets.size() : lib_phy_count(tx_current.id))) begin
             tx_in_frame = 1'b0;
             tx_frames_out++;
+            tx_last_index[tx_current.seq] = cycle;
             if (tx_measure && lib_length(tx_current.id) == 262 && int'(cycle - tx_first_index + 1) > tx_frame_cycles_max)
               tx_frame_cycles_max = int'(cycle - tx_first_index + 1);
             if (tx_current.data_frame && partner_regrant)
@@ -753,6 +775,7 @@ module tile_tb;
   typedef struct {
     logic [135:0] beat;
     int seq;
+    int gap_after;       // cycles without valid after this beat is taken
   } xb_item_t;
 
   xb_item_t xb_line[$];
@@ -768,14 +791,15 @@ module tile_tb;
       item.beat = lib_beat(id, position);
       if (err_override && position == lib_xb_count(id) - 1) item.beat[135] = 1'b1;
       item.seq = xb_seq;
+      item.gap_after = 0;
       xb_line.push_back(item);
     end
     if (expect_pass) begin
       expected.id = id;
       expected.seq = xb_seq;
       expected.data_frame = lib_kind(id) == 0;
+      expected.custom = 1'b0;
       tx_expect.push_back(expected);
-    end else begin
     end
     xb_seq++;
   endtask
@@ -789,6 +813,7 @@ module tile_tb;
       if (item.beat[133]) xb_accept_index[item.seq] = cycle;
       xb_presenting = 1'b0;
       if (xb_gap_mode == 1) xb_gap_left = ($urandom % 4 == 0) ? int'($urandom % 3) + 1 : 0;
+      if (item.gap_after > 0) xb_gap_left = item.gap_after;
     end
 
     if (!xb_presenting && xb_gap_left > 0) begin
@@ -823,6 +848,7 @@ module tile_tb;
     logic persist;
     logic [15:0] awt;
     longint index;
+    longint shown;       // first cycle on the port
   } con_req_t;
 
   con_req_t con_reqs[$];
@@ -830,6 +856,7 @@ module tile_tb;
   bit con_prev_valid = 1'b0;
   bit con_prev_ready = 1'b0;
   logic [84:0] con_prev = '0;
+  longint con_shown = 0;
 
   always @(posedge clk) begin
     logic [84:0] current;
@@ -843,6 +870,7 @@ module tile_tb;
       con_prev_ready <= xb_con_req_ready;
       con_prev <= current;
       if (xb_con_req_valid && !(con_prev_valid && !con_prev_ready)) begin
+        con_shown = cycle;
         if (xb_con_req_kind == REQ_CLOSE || xb_con_req_kind == REQ_REJECT) tile_closed();
         if (xb_con_req_kind == REQ_ACCEPT) tile_open = 1'b1;
       end
@@ -851,7 +879,7 @@ module tile_tb;
             (xb_con_req_addr != '0 || xb_con_req_rate != '0 || xb_con_req_persist || xb_con_req_awt != '0))
           fail($sformatf("xb_con_req kind %0d with nonzero fields", xb_con_req_kind));
         con_reqs.push_back('{xb_con_req_kind, xb_con_req_addr, xb_con_req_rate, xb_con_req_persist,
-                             xb_con_req_awt, cycle});
+                             xb_con_req_awt, cycle, con_shown});
       end
     end
     if (con_hold) xb_con_req_ready <= 1'b0;
@@ -1055,6 +1083,13 @@ module tile_tb;
     while (!((xb_line.size() == 0 && tx_expect.size() == 0 && !tx_in_frame) || cycle >= deadline)) @(posedge clk);
     if (!(xb_line.size() == 0 && tx_expect.size() == 0 && !tx_in_frame)) fail($sformatf("transmit path stuck: %0d beats queued, %0d frames expected on phy_tx",
                                        xb_line.size(), tx_expect.size()));
+  endtask
+
+  // The tile grants nothing while one of its requests waits for the crossbar.
+  task automatic expect_no_grant(input int cycles);
+    repeat (cycles) @(posedge clk);
+    if (partner_frames != 0 || partner_rows != 0)
+      fail($sformatf("CREDIT of %0d frames and %0d rows on phy_tx while a request waits", partner_frames, partner_rows));
   endtask
 
   task automatic wait_full_grant(input int limit = 400);
@@ -2196,7 +2231,7 @@ module tile_tb;
     partner_open = 1'b1;
     partner_frames = 0;
     partner_rows = 0;
-    wait_full_grant();
+    expect_no_grant(40);
     phy_prim(PRIM_CLOSE);
     partner_close();
     wait_cycles(20);
@@ -2402,7 +2437,7 @@ module tile_tb;
     reg_write(REG_IDLE_LIMIT, 32'd1);
     phy_prim(PRIM_OPEN_ACCEPT);
     partner_open = 1'b1;
-    wait_full_grant();
+    expect_no_grant(40);
     ticks(1);
     expect_prim(PRIM_CLOSE, 24'd0, 40);
     partner_close();
@@ -2597,9 +2632,12 @@ module tile_tb;
   endtask
 
   // The link is not taken down while a frame is on the line.
+  longint link_down_index = 0;
+
   task automatic link_down_pulse();
     while (phy_line.size() != 0) @(posedge clk);
     phy_link_up <= 1'b0;
+    link_down_index = cycle + 1;
     wait_cycles(6);
     phy_link_up <= 1'b1;
     wait_cycles(2);
@@ -2622,6 +2660,459 @@ module tile_tb;
 
   task automatic con_ready_hold(input bit hold);
     con_hold = hold;
+  endtask
+
+  // RUN: CONNECTION BOUNDARIES
+
+  function automatic logic [31:0] lib_dword(int id, int index);
+    logic [135:0] beat;
+    beat = lib_beat(id, index / 4);
+    return beat[32 * (index % 4) +: 32];
+  endfunction
+
+  function automatic logic [31:0] crc_step(logic [31:0] crc, logic [31:0] dword);
+    logic feedback;
+    for (int bit_index = 31; bit_index >= 0; bit_index--) begin
+      feedback = crc[31] ^ dword[bit_index];
+      crc = {crc[30:0], 1'b0} ^ (feedback ? 32'h04C1_1DB7 : 32'h0);
+    end
+    return crc;
+  endfunction
+
+  // Keystream word of dword position p of a frame, the start dword being p = 0.
+  function automatic logic [31:0] keystream_word(int position);
+    logic [15:0] state;
+    logic [31:0] word;
+    state = 16'hFFFF;
+    for (int step = 0; step < 32 * position; step++)
+      state = {state[14:0], state[15] ^ state[14] ^ state[12] ^ state[3]};
+    for (int bit_index = 0; bit_index < 32; bit_index++) begin
+      word[bit_index] = state[15];
+      state = {state[14:0], state[15] ^ state[14] ^ state[12] ^ state[3]};
+    end
+    return word;
+  endfunction
+
+  // The bench's CRC and keystream must give the library's own CRC packet.
+  task automatic check_frame_arithmetic();
+    logic [31:0] crc;
+    logic [31:0] expected;
+    crc = 32'hFFFF_FFFF;
+    for (int index = 0; index <= 262; index++) crc = crc_step(crc, lib_dword(F_MAX0, index));
+    expected = lib_packet(F_MAX0, 65)[127:96];
+    if ((~crc ^ keystream_word(263)) != expected)
+      fail($sformatf("bench CRC gives %h for case %0d, the library %h", ~crc ^ keystream_word(263), F_MAX0, expected));
+  endtask
+
+  // The first beats of a library frame, the last of them with eof and err. The phy must see the
+  // same packets, then the CRC dword alone in one more packet, uncomplemented because of err.
+  task automatic xb_send_cut(input int id, input int beats);
+    xb_item_t item;
+    tx_expect_t expected;
+    logic [31:0] crc;
+    logic [129:0] packet;
+    crc = 32'hFFFF_FFFF;
+    for (int index = 0; index < 4 * beats; index++) crc = crc_step(crc, lib_dword(id, index));
+    tx_custom_packets.delete();
+    for (int position = 0; position < beats; position++) begin
+      item.beat = lib_beat(id, position);
+      if (position == beats - 1) begin
+        item.beat[135:134] = 2'b11;
+        item.beat[129:128] = 2'd0;
+      end
+      item.seq = xb_seq;
+      item.gap_after = 0;
+      xb_line.push_back(item);
+      tx_custom_packets.push_back(lib_packet(id, position));
+    end
+    packet = '0;
+    packet[129:128] = TYPE_FRAME;
+    packet[31:0] = crc ^ keystream_word(4 * beats);
+    tx_custom_packets.push_back(packet);
+    expected.id = id;
+    expected.seq = xb_seq;
+    expected.data_frame = 1'b1;
+    expected.custom = 1'b1;
+    tx_expect.push_back(expected);
+    xb_seq++;
+  endtask
+
+  task automatic wait_xb_taken(input int limit);
+    longint deadline;
+    deadline = cycle + limit;
+    while (!(xb_line.size() == 0 || cycle >= deadline)) @(posedge clk);
+    if (xb_line.size() != 0) fail($sformatf("xb_tx took no more beats, %0d left", xb_line.size()));
+  endtask
+
+  task automatic check_open_fields(input con_req_t request, input int address_id);
+    if (request.kind != REQ_OPEN || request.addr != lib_addr(address_id) ||
+        request.rate != lib_addr_word(address_id)[1:0] || request.persist != lib_addr_word(address_id)[2] ||
+        request.awt != lib_addr_word(address_id)[31:16])
+      fail($sformatf("request kind %0d addr %h rate %0d persist %0d awt %h is not the OPEN of case %0d",
+                     request.kind, request.addr, request.rate, request.persist, request.awt, address_id));
+  endtask
+
+  // Three full frames wait in the receive rate match while the connection ends, and the phy
+  // opens again at once. Endings: 0 CLOSE from the phy, 1 link loss, 2 idle timer.
+  task automatic boundary_receive_order();
+    con_req_t close_request;
+    con_req_t open_request;
+    int last_seq;
+    int next_address;
+    string ending_name;
+    open_outbound(F_ADDR_R2, 2'd2);
+    for (int ending = 0; ending < 3; ending++) begin
+      ending_name = ending == 0 ? "phy CLOSE" : (ending == 1 ? "link loss" : "idle timer");
+      next_address = ending == 1 ? F_ADDR_R2P : F_ADDR_R2;
+      if (ending == 2) reg_write(REG_IDLE_LIMIT, 32'd4);
+
+      // frames held
+      rx_ready_mode = RX_READY_LOW;
+      while (phy_requests.size() != 0) @(posedge clk);
+      last_seq = phy_seq + 2;
+      for (int index = 0; index < 3; index++) phy_send(F_MAX0 + (3 * ending + index) % 8);
+      while (phy_requests.size() != 0 || phy_line.size() != 0) @(posedge clk);
+      wait_cycles(10);
+
+      // end of connection, then the new OPEN
+      case (ending)
+        0: begin
+          phy_prim(PRIM_CLOSE);
+          partner_close();
+        end
+        1: begin
+          link_down_pulse();
+          partner_close();
+        end
+        default: begin
+          ticks(4);
+          expect_prim(PRIM_CLOSE, 24'd0, 40);
+        end
+      endcase
+      phy_send(next_address);
+      wait_cycles(150);
+      if (con_reqs.size() != 0 || xb_con_req_valid)
+        fail($sformatf("%s: request kind %0d on xb_con_req while three frames wait in the receive rate match",
+                       ending_name, con_reqs.size() != 0 ? con_reqs[0].kind : xb_con_req_kind));
+      expect_state(2'd1);
+
+      // drain at a quarter rate
+      rx_ready_mode = RX_READY_QUARTER;
+      wait_rx_done(4000);
+      expect_con_req(REQ_CLOSE, close_request);
+      expect_con_req(REQ_OPEN, open_request);
+      check_open_fields(open_request, next_address);
+      if (!rx_eof_seen.exists(last_seq))
+        fail($sformatf("%s: the third held frame never left on xb_rx", ending_name));
+      else if (close_request.shown <= rx_eof_seen[last_seq])
+        fail($sformatf("%s: CLOSE request on xb_con_req in cycle %0d, the third held frame's eof taken on xb_rx in cycle %0d",
+                       ending_name, close_request.shown, rx_eof_seen[last_seq]));
+      if (open_request.shown <= close_request.shown)
+        fail($sformatf("%s: OPEN request in cycle %0d, CLOSE request in cycle %0d", ending_name,
+                       open_request.shown, close_request.shown));
+
+      rx_ready_mode = RX_READY_ALWAYS;
+      respond(RSP_ACCEPT, 2'd2);
+      expect_prim(PRIM_OPEN_ACCEPT);
+      wait_full_grant();
+      expect_state(2'd3, 2'd2, ending == 1);
+    end
+    reg_write(REG_IDLE_LIMIT, 32'd100);
+    reg_expect(REG_STATUS, 32'd0, ~ST_SPILL);
+    reg_write(REG_STATUS, 32'hFFFF_FFFF);
+    close_from_crossbar();
+  endtask
+
+  // The CLOSE response follows three frames that the phy takes slowly, or that wait for
+  // credit.
+  task automatic boundary_close_response_wait();
+    con_req_t request;
+    int last_seq;
+    int frames_before;
+
+    // phy_tx_ready low, and an inbound connection announced during the wait
+    open_outbound(F_ADDR_R2, 2'd2);
+    phy_tx_hold = 1'b1;
+    last_seq = xb_seq + 2;
+    for (int index = 0; index < 3; index++) xb_send(F_MAX4 + index);
+    wait_xb_taken(2000);
+    respond(RSP_CLOSE);
+    wait_cycles(20);
+    expect_state(2'd3, 2'd2, 1'b0);
+    respond(RSP_INBOUND, 2'd0);
+    expect_con_req(REQ_REJECT, request);
+    xb_send(F_ADDR_R0, 1'b0);
+    wait_xb_taken(400);
+    wait_cycles(20);
+    expect_state(2'd3, 2'd2, 1'b0);
+    if (phy_prims_seen.size() != 0) fail("primitive on phy_tx while phy_tx_ready was held low");
+    phy_tx_hold = 1'b0;
+    phy_tx_random = 1'b1;
+    wait_tx_done(4000);
+    wait_prim_close(last_seq, "phy_tx_ready slow");
+    phy_tx_random = 1'b0;
+    expect_no_prim(30);
+    expect_state(2'd0);
+    status_expect_and_clear(ST_UNEXPECTED);
+
+    // no credit until the partner grants after the CLOSE response
+    partner_open_frames = 0;
+    partner_open_rows = 0;
+    partner_regrant = 1'b0;
+    open_outbound(F_ADDR_R2, 2'd2);
+    frames_before = tx_frames_out;
+    last_seq = xb_seq + 2;
+    for (int index = 0; index < 3; index++) xb_send(F_MAX1 + index);
+    wait_xb_taken(2000);
+    respond(RSP_CLOSE);
+    wait_cycles(40);
+    expect_state(2'd3, 2'd2, 1'b0);
+    if (phy_prims_seen.size() != 0 || tx_frames_out != frames_before)
+      fail("primitive or frame on phy_tx before any transmit credit");
+    phy_prims.push_back(credit_packet(3, 198));
+    wait_tx_done(2000);
+    wait_prim_close(last_seq, "credit late");
+    expect_no_prim(30);
+    expect_state(2'd0);
+    status_expect_and_clear(32'd0);
+    partner_open_frames = 8;
+    partner_open_rows = 256;
+    partner_regrant = 1'b1;
+  endtask
+
+  task automatic wait_prim_close(input int last_seq, input string label);
+    longint deadline;
+    prim_seen_t seen;
+    deadline = cycle + 400;
+    while (!(phy_prims_seen.size() != 0 || cycle >= deadline)) @(posedge clk);
+    if (phy_prims_seen.size() == 0) begin
+      fail($sformatf("%s: no CLOSE on phy_tx after the CLOSE response", label));
+      return;
+    end
+    seen = phy_prims_seen.pop_front();
+    if (seen.code != PRIM_CLOSE)
+      fail($sformatf("%s: primitive %h on phy_tx, expected CLOSE", label, seen.code));
+    else if (!tx_last_index.exists(last_seq) || seen.index <= tx_last_index[last_seq])
+      fail($sformatf("%s: CLOSE on phy_tx in cycle %0d, before the third frame ended there", label, seen.index));
+  endtask
+
+  // Frames of a closed connection still wait for credit toward the phy when the next
+  // connection starts, inbound and then outbound.
+  task automatic boundary_stale_frames();
+    con_req_t request;
+    int frames_before;
+    for (int direction = 0; direction < 2; direction++) begin
+      partner_open_frames = 0;
+      partner_open_rows = 0;
+      partner_regrant = 1'b0;
+      open_outbound(F_ADDR_R2, 2'd2);
+      frames_before = tx_frames_out;
+      xb_send(F_MAX0, 1'b0);
+      xb_send(F_SHORT5, 1'b0);
+      xb_send(F_MAX1, 1'b0);
+      wait_xb_taken(2000);
+      wait_cycles(20);
+      close_from_phy();
+      partner_open_frames = 8;
+      partner_open_rows = 256;
+      partner_regrant = 1'b1;
+
+      if (direction == 0) begin
+        respond(RSP_INBOUND, 2'd0);
+        xb_send(F_ADDR_R0);
+        wait_tx_done(2000);
+        phy_prim(PRIM_OPEN_ACCEPT);
+        partner_open = 1'b1;
+        partner_frames = 0;
+        partner_rows = 0;
+        tile_frames = 0;
+        tile_rows = 0;
+        phy_prims.push_back(credit_packet(partner_open_frames, partner_open_rows));
+        expect_con_req(REQ_ACCEPT, request);
+        wait_full_grant();
+        xb_send(F_SHORT6);
+        xb_send(F_MAX2);
+      end else begin
+        phy_send(F_ADDR_R2);
+        expect_con_req(REQ_OPEN, request);
+        respond(RSP_ACCEPT, 2'd2);
+        xb_send(F_SHORT6);
+        xb_send(F_MAX3);
+        expect_prim(PRIM_OPEN_ACCEPT);
+        wait_full_grant();
+      end
+      wait_tx_done(4000);
+      if (tx_frames_out - frames_before != (direction == 0 ? 3 : 2))
+        fail($sformatf("%0d frames on phy_tx for the new connection", tx_frames_out - frames_before));
+      status_expect_and_clear(ST_UNEXPECTED);
+      close_from_phy();
+    end
+  endtask
+
+  // A grant of 3 that crosses the idle CLOSE never counts in the next connection.
+  task automatic boundary_credits_across_close();
+    con_req_t request;
+    logic [31:0] value;
+    int frames_before;
+    partner_open_frames = 5;
+    partner_open_rows = 256;
+    partner_regrant = 1'b0;
+    open_outbound(F_ADDR_R0P, 2'd0);
+    reg_read(REG_CONN_STATE, value);
+    if (value[13:8] != 6'd5 || value[25:16] != 10'd256)
+      fail($sformatf("CONN_STATE shows %0d frame and %0d row credits, granted 5 and 256", value[13:8], value[25:16]));
+    reg_write(REG_IDLE_LIMIT, 32'd2);
+    ticks(2);
+    expect_prim(PRIM_CLOSE, 24'd0, 40);
+    phy_prims.push_back(credit_packet(3, 30));
+    expect_con_req(REQ_CLOSE, request);
+    wait_cycles(20);
+    reg_expect(REG_CONN_STATE, 32'd0);
+    reg_write(REG_IDLE_LIMIT, 32'd100);
+
+    partner_open_frames = 8;
+    open_outbound(F_ADDR_R0, 2'd0);
+    frames_before = tx_frames_out;
+    for (int index = 0; index < 12; index++) xb_send(F_SHORT1);
+    wait_cycles(200);
+    if (tx_frames_out - frames_before != 8)
+      fail($sformatf("%0d short frames started toward the phy on a grant of 8 frames", tx_frames_out - frames_before));
+    reg_read(REG_CONN_STATE, value);
+    if (value[13:8] != 6'd0 || value[25:16] != 10'd248)
+      fail($sformatf("CONN_STATE shows %0d frame and %0d row credits after 8 frames, expected 0 and 248",
+                     value[13:8], value[25:16]));
+    phy_prims.push_back(credit_packet(4, 0));
+    wait_tx_done(400);
+    close_from_crossbar();
+    partner_regrant = 1'b1;
+  endtask
+
+  // Frames of L = 3, 7 and 11 end with their CRC alone in a packet, and take
+  // rows(L) = 1, 2 and 3.
+  task automatic boundary_row_credits();
+    logic [31:0] value;
+    longint granted_before;
+    longint spent_before;
+    int frames_before;
+    int id;
+
+    // receive, with the partner spending rows(L) a frame
+    open_outbound(F_ADDR_R0P, 2'd0);
+    reg_write(REG_IDLE_LIMIT, 32'd0);
+    granted_before = partner_rows_granted;
+    spent_before = partner_rows_spent;
+    phy_row_waits = 0;
+    phy_credit_waits = 0;
+    for (int index = 0; index < 300; index++) begin
+      id = (index % 10 == 3) ? F_SHORT3 : ((index % 10 == 7) ? F_SHORT11 : F_SHORT7);
+      phy_send(id);
+    end
+    wait_rx_done(20000);
+    wait_full_grant();
+    $display("boundaries: 300 short frames received, %0d rows spent, %0d rows granted back, %0d cycles waiting for credit",
+             partner_rows_spent - spent_before, partner_rows_granted - granted_before, phy_credit_waits);
+    if (phy_row_waits != 0) fail($sformatf("the partner waited %0d cycles for row credit with a frame credit in hand", phy_row_waits));
+    if (partner_rows_granted - granted_before != partner_rows_spent - spent_before)
+      fail($sformatf("%0d rows granted back for %0d rows spent", partner_rows_granted - granted_before,
+                     partner_rows_spent - spent_before));
+    reg_expect(REG_STATUS, 32'd0);
+    reg_write(REG_IDLE_LIMIT, 32'd100);
+    close_from_phy();
+
+    // transmit, against grants that the bench sets
+    partner_open_frames = 0;
+    partner_open_rows = 0;
+    partner_regrant = 1'b0;
+    open_outbound(F_ADDR_R0, 2'd0);
+    frames_before = tx_frames_out;
+    phy_prims.push_back(credit_packet(1, 1));
+    xb_send(F_SHORT7);
+    wait_cycles(80);
+    if (tx_frames_out != frames_before) fail("an L = 7 frame started toward the phy with 1 row credit");
+    phy_prims.push_back(credit_packet(0, 1));
+    wait_tx_done(300);
+    phy_prims.push_back(credit_packet(3, 7));
+    for (int index = 0; index < 3; index++) xb_send(F_SHORT7);
+    wait_tx_done(400);
+    reg_read(REG_CONN_STATE, value);
+    if (value[13:8] != 6'd0 || value[25:16] != 10'd1)
+      fail($sformatf("CONN_STATE shows %0d frame and %0d row credits after three L = 7 frames on 3 and 7, expected 0 and 1",
+                     value[13:8], value[25:16]));
+    close_from_crossbar();
+    partner_open_frames = 8;
+    partner_open_rows = 256;
+    partner_regrant = 1'b1;
+  endtask
+
+  // Frames that end before their length, on xb_tx with err and on phy_rx by link loss.
+  task automatic boundary_cut_frames();
+    con_req_t request;
+    int seq;
+
+    // transmit
+    open_outbound(F_ADDR_R0, 2'd0);
+    xb_send_cut(F_MAX3, 30);
+    wait_tx_done(600);
+    xb_send(F_SHORT5);
+    phy_send(F_SHORT6);
+    wait_tx_done(400);
+    wait_rx_done();
+    wait_full_grant();
+    reg_expect(REG_STATUS, 32'd0);
+    close_from_crossbar();
+
+    // receive
+    open_outbound(F_ADDR_R0, 2'd0);
+    seq = phy_seq;
+    phy_send(F_MAX4, -1, '0, 1'b0, 1'b0, 30);
+    while (phy_requests.size() != 0 || phy_line.size() != 0) @(posedge clk);
+    @(posedge clk);
+    link_down_pulse();
+    partner_close();
+    expect_con_req(REQ_CLOSE, request);
+    wait_rx_done(200);
+    if (!rx_eof_seen.exists(seq)) begin
+      fail("the frame cut by link loss never ended on xb_rx");
+    end else begin
+      if (rx_eof_seen[seq] > link_down_index + 9)
+        fail($sformatf("frame cut by link loss in cycle %0d ended on xb_rx in cycle %0d", link_down_index, rx_eof_seen[seq]));
+      if (request.shown <= rx_eof_seen[seq])
+        fail($sformatf("CLOSE request in cycle %0d, the cut frame's eof in cycle %0d", request.shown, rx_eof_seen[seq]));
+    end
+    reg_expect(REG_STATUS, 32'd0);
+    expect_state(2'd0);
+  endtask
+
+  // A gap of 100 cycles inside a frame on xb_tx, while grants are due toward the phy.
+  task automatic boundary_transmit_gap();
+    open_outbound(F_ADDR_R0, 2'd0);
+    xb_send(F_MAX5);
+    xb_line[xb_line.size() - lib_xb_count(F_MAX5) + 19].gap_after = 100;
+    tx_gap_cycles = 0;
+    while (!tx_in_frame) @(posedge clk);
+    for (int index = 0; index < 4; index++) phy_send(F_SHORT2);
+    wait_tx_done(600);
+    wait_rx_done();
+    wait_full_grant();
+    if (tx_gap_cycles < 90)
+      fail($sformatf("%0d cycles without valid inside the frame on phy_tx, the crossbar left 100", tx_gap_cycles));
+    reg_expect(REG_STATUS, 32'd0);
+    close_from_phy();
+  endtask
+
+  // Each case starts and ends with the connection closed. +boundary=N runs case N alone.
+  task automatic run_boundaries();
+    int only = 0;
+    void'($value$plusargs("boundary=%d", only));
+    start_up();
+    check_frame_arithmetic();
+    if (only == 0 || only == 1) boundary_receive_order();
+    if (only == 0 || only == 2) boundary_close_response_wait();
+    if (only == 0 || only == 3) boundary_stale_frames();
+    if (only == 0 || only == 4) boundary_credits_across_close();
+    if (only == 0 || only == 5) boundary_row_credits();
+    if (only == 0 || only == 6) boundary_cut_frames();
+    if (only == 0 || only == 7) boundary_transmit_gap();
   endtask
 
   // RUN SELECTION AND WATCHDOG
@@ -2727,8 +3218,16 @@ module tile_tb;
   end
 
   initial begin
+    wait_cycles(2);
+    if (test_name == "boundaries") begin
+      run_boundaries();
+      end_run();
+    end
+  end
+
+  initial begin
     wait_cycles(1);
-    if (!(test_name inside {"workload", "ratematch", "rx_stalls", "tx_stalls", "connections", "errors", "config", "reset", "credits", "protocol", "sequences"}))
+    if (!(test_name inside {"workload", "ratematch", "rx_stalls", "tx_stalls", "connections", "errors", "config", "reset", "credits", "protocol", "sequences", "boundaries"}))
       fail($sformatf("unknown test %s", test_name));
   end
 
