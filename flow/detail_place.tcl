@@ -6,6 +6,22 @@ set_routing_layers -signal M2-$::flow(MAX_LAYER) -clock M4-$::flow(MAX_LAYER)
 # REPAIR
 estimate_parasitics -placement
 buffer_ports
+
+# Setup repair takes out a buffer where that gains, even the one next to a port, and a port
+# must meet a buffer before any logic. The buffer at each port keeps dont_touch from here on.
+set block [ord::get_db_block]
+foreach term [$block getBTerms] {
+    set net [$term getNet]
+    if {[$term getName] eq "clk" || $net eq "NULL"} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+            $inst setDoNotTouch 1
+        }
+    }
+}
 repair_design
 set reports $::build/reports
 file mkdir $reports
