@@ -1,9 +1,11 @@
 #!/bin/bash
-# Runs every check of CI in order, keeps going after a failure, and fails if any step failed.
+# Runs every check of CI, keeps going after a failure, and fails if any step failed.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-steps=(
+# The layout lane shares no files with the function lane, so the two run side by side to keep
+# CI near 20 minutes. Each lane runs its steps in order.
+function_steps=(
     "model-test"
     "checks-selftest"
     "flow-selftest"
@@ -19,6 +21,8 @@ steps=(
     "cluster-mutants"
     "tile-coverage"
     "cluster-coverage"
+)
+layout_steps=(
     "tile-place"
     "tile-check"
     "tile-shift"
@@ -30,26 +34,52 @@ steps=(
     "cluster-slvt"
 )
 
+mkdir -p build/checks
+
+run_lane() {
+    local lane=$1
+    shift
+    local step start result
+    : > "build/checks/$lane.results"
+    for step in "$@"; do
+        start=$(date +%s)
+        if make --no-print-directory "$step" > "build/checks/$step.log" 2>&1; then
+            result=PASS
+        else
+            result=FAIL
+        fi
+        echo "$result $step $(( $(date +%s) - start ))" >> "build/checks/$lane.results"
+    done
+}
+
+run_lane layout "${layout_steps[@]}" &
+layout_pid=$!
+run_lane function "${function_steps[@]}"
+wait "$layout_pid"
+
 passed=0
 failed=0
 failed_names=()
-mkdir -p build/checks
-
-for step in "${steps[@]}"; do
-    start=$(date +%s)
-    echo "=== $step"
-    if make --no-print-directory "$step" > "build/checks/$step.log" 2>&1; then
-        result=PASS
-        passed=$((passed + 1))
-    else
-        result=FAIL
-        failed=$((failed + 1))
-        failed_names+=("$step")
-        tail -40 "build/checks/$step.log"
-    fi
-    grep -h "^SIGNOFF " "build/checks/$step.log" | tail -1
-    echo "$result $step ($(( $(date +%s) - start )) s)"
+for lane in function layout; do
+    while read -r result step seconds; do
+        echo "=== $step"
+        if [ "$result" = FAIL ]; then
+            failed=$((failed + 1))
+            failed_names+=("$step")
+            tail -40 "build/checks/$step.log"
+        else
+            passed=$((passed + 1))
+        fi
+        grep -h "^SIGNOFF " "build/checks/$step.log" | tail -1
+        echo "$result $step ($seconds s)"
+    done < "build/checks/$lane.results"
 done
+
+expected=$(( ${#function_steps[@]} + ${#layout_steps[@]} ))
+if [ $((passed + failed)) -ne "$expected" ]; then
+    echo "only $((passed + failed)) of $expected steps reported a result"
+    failed=$((failed + 1))
+fi
 
 echo
 if [ "$failed" -gt 0 ]; then
