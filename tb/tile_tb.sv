@@ -3100,6 +3100,78 @@ module tile_tb;
     close_from_phy();
   endtask
 
+  // Five requests wait behind a data frame held on xb_rx: the old connection's CLOSE, an OPEN
+  // that loses a collision, the inbound connection's ACCEPT, its CLOSE and a new OPEN. The
+  // drain starts at offsets around the fifth request, which meets the first leaving the queue.
+  task automatic boundary_request_queue();
+    con_req_t request;
+    logic [31:0] value;
+    int frame_seq;
+    int open_seq;
+    string lost;
+    lost = "";
+    for (int offset = -8; offset <= 8; offset++) begin
+      open_outbound(F_ADDR_R0, 2'd0);
+      rx_ready_mode = RX_READY_LOW;
+      frame_seq = phy_seq;
+      phy_send(F_SHORT6);
+      wait_cycles(20);
+      phy_prim(PRIM_CLOSE);
+      partner_close();
+      wait_cycles(20);
+      phy_send(F_ADDR_R1);
+      wait_cycles(30);
+      respond(RSP_INBOUND, 2'd0);
+      expect_prim(PRIM_OPEN_REJECT, 24'd1);
+      xb_send(F_ADDR_R0P);
+      wait_tx_done(400);
+      phy_prim(PRIM_OPEN_ACCEPT);
+      partner_open = 1'b1;
+      partner_frames = 0;
+      partner_rows = 0;
+      expect_no_grant(30);
+      phy_prim(PRIM_CLOSE);
+      partner_close();
+      wait_cycles(20);
+      while (phy_line.size() != 0 || phy_prims.size() != 0) @(posedge clk);
+      open_seq = phy_seq;
+      fork
+        phy_send(F_ADDR_R2);
+        begin
+          wait_cycles(8 + offset);
+          rx_ready_mode = RX_READY_ALWAYS;
+        end
+      join
+      wait_rx_done();
+      expect_con_req(REQ_CLOSE, request);
+      if (!rx_eof_seen.exists(frame_seq) || request.shown <= rx_eof_seen[frame_seq])
+        fail($sformatf("offset %0d: CLOSE request in cycle %0d, before the held frame's eof", offset, request.shown));
+      expect_con_req(REQ_OPEN, request);
+      check_open_fields(request, F_ADDR_R1);
+      expect_con_req(REQ_ACCEPT, request);
+      expect_con_req(REQ_CLOSE, request);
+      wait_cycles(20);
+      reg_read(REG_STATUS, value);
+      if (con_reqs.size() == 0) begin
+        lost = {lost, $sformatf(" %0d (address frame ended on phy_rx in cycle %0d, STATUS %h)", offset,
+                                phy_last_index[open_seq], value)};
+      end else begin
+        request = con_reqs.pop_front();
+        check_open_fields(request, F_ADDR_R2);
+        if ((value & ~ST_SPILL) != 32'd0) fail($sformatf("offset %0d: STATUS reads %h after five requests waited", offset, value));
+      end
+      expect_no_con_req(1);
+      reg_write(REG_STATUS, 32'hFFFF_FFFF);
+      respond(RSP_ACCEPT, 2'd0);
+      expect_prim(PRIM_OPEN_ACCEPT);
+      wait_full_grant();
+      close_from_phy();
+    end
+    if (lost != "")
+      fail($sformatf("the fifth request, the OPEN of case %0d, never reached xb_con_req while four requests waited behind the held frame, at drain offsets%s",
+                     F_ADDR_R2, lost));
+  endtask
+
   // Each case starts and ends with the connection closed. +boundary=N runs case N alone.
   task automatic run_boundaries();
     int only = 0;
@@ -3113,6 +3185,7 @@ module tile_tb;
     if (only == 0 || only == 5) boundary_row_credits();
     if (only == 0 || only == 6) boundary_cut_frames();
     if (only == 0 || only == 7) boundary_transmit_gap();
+    if (only == 0 || only == 8) boundary_request_queue();
   endtask
 
   // RUN SELECTION AND WATCHDOG
