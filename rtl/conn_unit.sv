@@ -480,10 +480,10 @@ module conn_unit
   logic [5:0] rx_path_frames;
   logic [5:0] rx_path_next;
   logic [5:0] request_wait;
+  logic [5:0] request_wait_next;
   logic [5:0] push_wait;
   logic [5:0] wait_release;
   logic       rx_address_enter;
-  logic       request_clear;
 
   assign rx_address_enter = rx_beat_valid & rx_beat_sof & addr_valid & ~rx_discard;
   assign rx_path_next = rx_path_frames + {5'd0, credit_use} + {5'd0, rx_address_enter}
@@ -491,7 +491,16 @@ module conn_unit
   assign push_wait = ((request_kind == REQ_OPEN) && (rx_path_next != 6'd0)) ? (rx_path_next - 6'd1)
                                                                            : rx_path_next;
   assign wait_release = {5'd0, rx_frame_done} + {5'd0, rx_frame_drop};
-  assign request_clear = (request_wait == 6'd0);
+
+  always_comb begin
+    if (request_push) begin
+      request_wait_next = push_wait;
+    end else if (request_wait < wait_release) begin
+      request_wait_next = 6'd0;
+    end else begin
+      request_wait_next = request_wait - wait_release;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -499,13 +508,7 @@ module conn_unit
       request_wait <= 6'd0;
     end else begin
       rx_path_frames <= rx_path_next;
-      if (request_push) begin
-        request_wait <= push_wait;
-      end else if (request_wait < wait_release) begin
-        request_wait <= 6'd0;
-      end else begin
-        request_wait <= request_wait - wait_release;
-      end
+      request_wait <= request_wait_next;
     end
   end
 
@@ -513,7 +516,8 @@ module conn_unit
   // The port register reloads in the cycle after it is empty, so the ready
   // input only clears its valid bit. Up to four requests can be held back by
   // the arbiter, and one may be taken in the cycle that a fifth arrives, hence
-  // four entries behind the port.
+  // four entries behind the port. A request waiting for the receive path sits
+  // in the port register with its valid bit low, so five still fit.
   localparam int QUEUE_DEPTH = 4;
 
   logic [1:0]  queue_kind    [QUEUE_DEPTH];
@@ -524,42 +528,56 @@ module conn_unit
   logic [2:0]  queue_count;
   logic        request_is_open;
   logic        request_full;
+  logic        port_full;          // the port register holds a request, shown or not
+  logic        port_take;
+  logic        port_load;
   logic        port_from_queue;
   logic        port_from_push;
   logic        queue_push;
   logic [2:0]  queue_slot;
 
   assign request_is_open = (request_kind == REQ_OPEN);
-  assign port_from_queue = ~xb_con_req_valid & (queue_count != 3'd0) & request_clear;
-  assign port_from_push = ~xb_con_req_valid & (queue_count == 3'd0) & request_push & (push_wait == 6'd0);
+  assign port_from_queue = ~port_full & (queue_count != 3'd0);
+  assign port_from_push = ~port_full & (queue_count == 3'd0) & request_push;
+  assign port_load = port_from_queue | port_from_push;
+  assign port_take = xb_con_req_valid & xb_con_req_ready;
   assign request_full = (queue_count == 3'(QUEUE_DEPTH)) & ~port_from_queue;
   assign queue_push = request_push & ~request_full & ~port_from_push;
   assign queue_slot = queue_count - {2'd0, port_from_queue};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      port_full <= 1'b0;
       xb_con_req_valid <= 1'b0;
+    end else begin
+      port_full <= port_load | (port_full & ~port_take);
+      if (port_take) begin
+        xb_con_req_valid <= 1'b0;
+      end else if (!xb_con_req_valid) begin
+        xb_con_req_valid <= (port_load | port_full) & (request_wait_next == 6'd0);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       xb_con_req_kind <= REQ_OPEN;
       xb_con_req_addr <= 64'd0;
       xb_con_req_rate <= 2'd0;
       xb_con_req_persist <= 1'b0;
       xb_con_req_awt <= 16'd0;
     end else if (port_from_queue) begin
-      xb_con_req_valid <= 1'b1;
       xb_con_req_kind <= queue_kind[0];
       xb_con_req_addr <= queue_addr[0];
       xb_con_req_rate <= queue_rate[0];
       xb_con_req_persist <= queue_persist[0];
       xb_con_req_awt <= queue_awt[0];
     end else if (port_from_push) begin
-      xb_con_req_valid <= 1'b1;
       xb_con_req_kind <= request_kind;
       xb_con_req_addr <= request_is_open ? open_addr : 64'd0;
       xb_con_req_rate <= request_is_open ? open_rate : 2'd0;
       xb_con_req_persist <= request_is_open & open_persist;
       xb_con_req_awt <= request_is_open ? open_awt : 16'd0;
-    end else if (xb_con_req_ready) begin
-      xb_con_req_valid <= 1'b0;
     end
   end
 
@@ -715,7 +733,7 @@ module conn_unit
   // xb_rx only after the ACCEPT request has been taken.
   logic requests_idle;
 
-  assign requests_idle = ~request_push & ~xb_con_req_valid & (queue_count == 3'd0);
+  assign requests_idle = ~request_push & ~port_full & (queue_count == 3'd0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
