@@ -3172,6 +3172,188 @@ module tile_tb;
                      F_ADDR_R2, lost));
   endtask
 
+  // Twelve and then fifteen short frames wait in the receive rate match when the connection
+  // ends, so a request waits for more than eight frames. Endings: 0 CLOSE from the phy, 1 link loss.
+  task automatic boundary_many_frames_held();
+    con_req_t close_request;
+    con_req_t open_request;
+    int held;
+    int first_seq;
+    int last_seq;
+    int leaving;
+    string ending_name;
+    open_outbound(F_ADDR_R2, 2'd2);
+    for (int ending = 0; ending < 2; ending++) begin
+      ending_name = ending == 0 ? "phy CLOSE" : "link loss";
+      held = ending == 0 ? 12 : 15;
+
+      // frames held
+      rx_ready_mode = RX_READY_LOW;
+      first_seq = phy_seq;
+      last_seq = phy_seq + held - 1;
+      for (int index = 0; index < held; index++) phy_send(F_SHORT1 + index % 12);
+      while (phy_requests.size() != 0 || phy_line.size() != 0) @(posedge clk);
+      wait_cycles(10);
+
+      // end of connection, then the new OPEN
+      if (ending == 0) phy_prim(PRIM_CLOSE);
+      else link_down_pulse();
+      partner_close();
+      phy_send(F_ADDR_R2);
+      wait_cycles(100);
+      if (con_reqs.size() != 0 || xb_con_req_valid)
+        fail($sformatf("%s: request on xb_con_req while %0d frames wait in the receive rate match",
+                       ending_name, held));
+
+      // drain at a quarter rate
+      rx_ready_mode = RX_READY_QUARTER;
+      wait_rx_done(2000);
+      expect_con_req(REQ_CLOSE, close_request);
+      expect_con_req(REQ_OPEN, open_request);
+      check_open_fields(open_request, F_ADDR_R2);
+      if (!rx_eof_seen.exists(last_seq)) begin
+        fail($sformatf("%s: the last of %0d held frames never left on xb_rx", ending_name, held));
+      end else if (close_request.shown <= rx_eof_seen[last_seq]) begin
+        leaving = 0;
+        for (int seq = first_seq; seq <= last_seq; seq++)
+          if (rx_eof_seen.exists(seq) && rx_eof_seen[seq] < close_request.shown) leaving++;
+        fail($sformatf("%s: CLOSE request on xb_con_req in cycle %0d after %0d of %0d held frames, the last frame's eof taken on xb_rx in cycle %0d",
+                       ending_name, close_request.shown, leaving, held, rx_eof_seen[last_seq]));
+      end
+      if (open_request.shown <= close_request.shown)
+        fail($sformatf("%s: OPEN request in cycle %0d, CLOSE request in cycle %0d", ending_name,
+                       open_request.shown, close_request.shown));
+
+      rx_ready_mode = RX_READY_ALWAYS;
+      respond(RSP_ACCEPT, 2'd2);
+      expect_prim(PRIM_OPEN_ACCEPT);
+      wait_full_grant();
+      expect_state(2'd3, 2'd2, 1'b0);
+    end
+    reg_expect(REG_STATUS, 32'd0, ~ST_SPILL);
+    reg_write(REG_STATUS, 32'hFFFF_FFFF);
+    close_from_crossbar();
+  endtask
+
+  // The phy's OPEN_ACCEPT, queued at a falling edge, becomes an ACCEPT request on an idle port
+  // some cycles later. The queue-refill case times its sixth request from this latency.
+  task automatic accept_latency(output int latency);
+    con_req_t request;
+    longint sent;
+    respond(RSP_INBOUND, 2'd0);
+    wait_cycles(2);
+    xb_send(F_ADDR_R0P);
+    wait_tx_done(400);
+    wait_cycles(10);
+    @(negedge clk);
+    sent = cycle;
+    phy_prim(PRIM_OPEN_ACCEPT);
+    partner_open = 1'b1;
+    partner_frames = 0;
+    partner_rows = 0;
+    expect_con_req(REQ_ACCEPT, request);
+    latency = int'(request.shown - sent);
+    wait_full_grant();
+  endtask
+
+  // Five requests wait while the arbiter is busy: the old connection's CLOSE, an OPEN that
+  // loses a collision, the inbound connection's ACCEPT, its CLOSE and a new OPEN. The new OPEN
+  // loses a second collision, and the phy's OPEN_ACCEPT pushes a sixth request 1 + offset cycles
+  // after the arbiter takes the first. At offset 0 the queue still holds four while the port
+  // register is empty and loads from it. The push never comes in the cycle of the take, when six
+  // would be outstanding.
+  task automatic boundary_queue_refill();
+    con_req_t request;
+    logic [31:0] value;
+    int latency;
+    longint start;
+    longint release_at;
+    longint accept_at;
+    longint take;
+    string lost;
+    lost = "";
+    accept_latency(latency);
+    $display("boundaries: OPEN_ACCEPT to ACCEPT request on an idle port in %0d cycles", latency);
+    for (int offset = 0; offset <= 4; offset++) begin
+      con_ready_hold(1'b1);
+
+      // five requests held
+      phy_prim(PRIM_CLOSE);
+      partner_close();
+      wait_cycles(20);
+      phy_send(F_ADDR_R1);
+      wait_rx_done();
+      wait_cycles(10);
+      respond(RSP_INBOUND, 2'd0);
+      expect_prim(PRIM_OPEN_REJECT, 24'd1);
+      xb_send(F_ADDR_R0P);
+      wait_tx_done(400);
+      phy_prim(PRIM_OPEN_ACCEPT);
+      partner_open = 1'b1;
+      partner_frames = 0;
+      partner_rows = 0;
+      expect_no_grant(20);
+      phy_prim(PRIM_CLOSE);
+      partner_close();
+      wait_cycles(20);
+      phy_send(F_ADDR_R2);
+      wait_rx_done();
+      wait_cycles(10);
+      if (con_reqs.size() != 0) fail($sformatf("offset %0d: a request was taken while the arbiter held them", offset));
+
+      // second collision, then the release and the sixth request
+      respond(RSP_INBOUND, 2'd0);
+      expect_prim(PRIM_OPEN_REJECT, 24'd1);
+      xb_send(F_ADDR_R0);
+      wait_tx_done(400);
+      wait_cycles(10);
+      @(negedge clk);
+      start = cycle;
+      release_at = start + 20;
+      accept_at = release_at + 3 + offset - latency;
+      if (accept_at <= start) fail($sformatf("OPEN_ACCEPT latency of %0d cycles leaves no room before the release", latency));
+      while (cycle <= release_at || cycle <= accept_at) begin
+        if (cycle == accept_at) begin
+          phy_prim(PRIM_OPEN_ACCEPT);
+          partner_open = 1'b1;
+          partner_frames = 0;
+          partner_rows = 0;
+        end
+        if (cycle == release_at) con_ready_hold(1'b0);
+        @(negedge clk);
+      end
+
+      // all six in order
+      expect_con_req(REQ_CLOSE, request);
+      take = request.index;
+      if (take != release_at + 1)
+        fail($sformatf("offset %0d: the first held request was taken in cycle %0d, planned for %0d", offset, take, release_at + 1));
+      expect_con_req(REQ_OPEN, request);
+      check_open_fields(request, F_ADDR_R1);
+      expect_con_req(REQ_ACCEPT, request);
+      expect_con_req(REQ_CLOSE, request);
+      expect_con_req(REQ_OPEN, request);
+      check_open_fields(request, F_ADDR_R2);
+      wait_cycles(20);
+      reg_read(REG_STATUS, value);
+      if (con_reqs.size() == 0) begin
+        lost = {lost, $sformatf(" %0d (STATUS %h)", offset, value)};
+      end else begin
+        request = con_reqs.pop_front();
+        if (request.kind != REQ_ACCEPT) fail($sformatf("offset %0d: sixth request of kind %0d, expected ACCEPT", offset, request.kind));
+        if (value != 32'd0) fail($sformatf("offset %0d: STATUS reads %h after six requests", offset, value));
+      end
+      expect_no_con_req(1);
+      reg_write(REG_STATUS, 32'hFFFF_FFFF);
+      wait_full_grant();
+      expect_state(2'd3);
+    end
+    close_from_phy();
+    if (lost != "")
+      fail($sformatf("the ACCEPT request pushed while four requests filled the queue and the port register was empty never reached xb_con_req, at offsets%s",
+                     lost));
+  endtask
+
   // Each case starts and ends with the connection closed. +boundary=N runs case N alone.
   task automatic run_boundaries();
     int only = 0;
@@ -3186,6 +3368,8 @@ module tile_tb;
     if (only == 0 || only == 6) boundary_cut_frames();
     if (only == 0 || only == 7) boundary_transmit_gap();
     if (only == 0 || only == 8) boundary_request_queue();
+    if (only == 0 || only == 9) boundary_many_frames_held();
+    if (only == 0 || only == 10) boundary_queue_refill();
   endtask
 
   // RUN SELECTION AND WATCHDOG
