@@ -8,54 +8,106 @@ model holds the packer's select stage and the receive side's counts, cycle by cy
 at the smallest size at which requests collide, and both are explicit-state runs of the Rumur
 checker. The rules that the models hold are those of the interface specification, sections
 Connections, Connection states and Credits, including the changes that the models forced
-(listed below).
+(listed below). The connection model was later given frames in flight in both directions, to
+check that no frame crosses a connection boundary under the ordering rules of the section
+Connections.
 
 Connection model
 ----------------
 
-The model holds two tiles, the link partner of each, and a crossbar that answers. A tile is its
-connection unit: the states CLOSED, OUT_PENDING, OUT_ABORT, IN_PENDING and OPEN, the persistence
-bit, and its credit counts. A link partner opens (persistent or not), accepts or rejects an
-inbound address frame, closes with CLOSE or BREAK, grants credit and sends frames against it.
-Its own open yields to an inbound address frame. The crossbar keeps, for each tile, whether it
-is idle, opening, announced or connected, and it may refuse any open (no route, or a third tile
-busy). The arbiter may pick any waiting tile, which covers arbitration wait time and round robin.
+The model holds two tiles, the link partner of each, and a crossbar that answers requests and
+carries data frames from one tile to the other. A tile is its connection unit (the states
+CLOSED, OUT_PENDING, OUT_ABORT, IN_PENDING and OPEN, and its credit counts), its receive path up
+to ``xb_rx`` and its transmit path from ``xb_tx`` to the transmit head. A link partner opens,
+accepts or rejects an inbound address frame, closes, grants credit and sends data frames
+against it. Its own open yields to an inbound address frame. The crossbar keeps, for each tile,
+whether it is idle, opening, announced or connected, and it may refuse any open (no route, or a
+third tile busy). The arbiter may pick any waiting tile, which covers arbitration wait time and
+round robin.
 
-Channels are ordered queues, each of whose messages may wait any number of steps:
+Channels and paths are ordered queues, each of whose entries may wait any number of steps:
 
 .. list-table::
    :header-rows: 1
    :widths: 34 12 54
 
-   * - Channel
+   * - Queue
      - Depth
      - Stands for
    * - phy link, each direction
-     - 3
+     - 2
      - primitives, address and data frames in flight; a full queue holds the sender
-   * - request, tile to crossbar
+   * - request queue of the tile
      - 5
-     - the connection unit's request queue (4) and the north channel's register (1)
+     - the connection unit's request queue and its port register
+   * - north channel
+     - 1
+     - the register from which the crossbar takes the tile's requests
    * - response, crossbar to tile
-     - 3
+     - 2
      - the response registers of the north channel and the tile port
+   * - receive path
+     - 1
+     - data frames received from the phy that have not yet left on ``xb_rx``
+   * - transmit path
+     - 2
+     - frames taken on ``xb_tx`` that have not yet passed the transmit head
 
 Because a request and a response can be in these queues at once, requests and responses cross
 as they do through the north-channel registers. Link down flushes both phy directions and
 returns the partner to idle. Every partner grants one frame credit (one descriptor), which is
 enough to show that grants are voided at close and never leak into the next connection. Fields
-that are not in use (the persistence bit of a closed tile, empty queue slots, a crossbar peer
-of an idle tile) are undefined, so that states which differ only there are one state.
+that are not in use (empty queue slots, a crossbar peer of an idle tile, the connection of a
+closed tile) are undefined, so that states which differ only there are one state.
+
+Frames and connection boundaries
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The crossbar names each connection when it announces it, and the name travels with the INBOUND
+and ACCEPT responses, the address frame and OPEN_ACCEPT toward the partners, and every data
+frame that a partner sends. The names are there for the checks alone, and no tile, partner or
+crossbar decides anything by them. They come from a pool of four, and an invariant shows that
+one is always free for the next connection.
+
+- A frame that leaves ``xb_rx`` while the crossbar has the tile connected goes into the peer's
+  transmit path in the same step. Otherwise the crossbar discards it, since it belongs to a
+  connection that the crossbar has already closed.
+- The inbound address frame enters the tile's transmit path in the step in which the tile takes
+  INBOUND, the earliest cycle that the crossbar may send it.
+- A request records how many frames are in the receive path at its event and goes to the north
+  channel once they have all left. The port register passes a request on in the next cycle,
+  which the model does at once.
+- A CLOSE response in OPEN with frames in the transmit path leaves the tile OPEN, and CLOSE goes
+  to the phy when the last of those frames has passed the head. While it waits, INBOUND gives a
+  REJECT request, a second CLOSE response is ignored, and a CLOSE from the phy, a link loss or
+  the idle timer closes the connection as in OPEN.
+- An ACCEPT or INBOUND response taken in CLOSED, OUT_PENDING or OUT_ABORT marks every frame then
+  in the transmit path as stale. The head drops stale frames in any state, and it drops every
+  frame in CLOSED, OUT_PENDING and OUT_ABORT and an address frame in OPEN.
+- The tile grants no credit until the crossbar has taken all of its requests, the one in the
+  north channel included.
 
 The model leaves out:
 
 - row credits, the rate and rate matching, which are in the credit-loop model,
-- data on the crossbar side, and the address frame's contents other than its persistence bit,
-- the idle timer's count (a persistent OPEN connection may close at any step),
+- the persistence bit. The idle timer may close any OPEN connection at any step, which allows
+  every close that a persistent connection can make. The run before frames were added checked
+  that both ends agree on persistence,
+- BREAK from the partner, which the tile handles exactly as CLOSE,
+- the address frame in the receive path. An OPEN waits only for the frames ahead of it, which
+  is what the rule asks,
+- more than one frame in a receive path, and more than one data frame beside an address frame
+  in a transmit path. The crossbar forwards a frame only into an empty transmit path,
+- the crossbar's own latency between ``xb_rx`` and ``xb_tx``. Forwarding in one step meets the
+  crossbar's obligation that a CLOSE response follows the connection's last beat,
 - a partner that breaks its own pending open (an open time-out). The primitives have no reply to
   BREAK, so such a partner can take a late OPEN_ACCEPT for its next open. That is a matter of the
   partner's protocol and is not checked here,
 - more than two tiles. Starvation by the arbiter is not modelled (see Open points).
+
+The phy link depth and the response depth (3 each before), the persistence bit and BREAK were
+cut when frames were added. With them the search was stopped after 431 s at 10.4 million
+states, unfinished.
 
 Credit-loop model
 -----------------
@@ -114,10 +166,11 @@ Properties
      - Check
    * - Ownership
      - connection
-     - Each tile has one state. Once a tile's request and response queues are empty, the tile
-       and the crossbar agree (OPEN with connected, CLOSED with idle, OUT_PENDING with opening,
+     - Each tile has one state. Once a tile's request and response queues and its north
+       channel are empty, the tile and the crossbar agree (OPEN with connected unless a CLOSE
+       response waits for the transmit path, CLOSED with idle, OUT_PENDING with opening,
        IN_PENDING with announced). Once the phy link is empty, the tile and its partner agree.
-       Crossbar pairs are symmetric, and both ends of a connection agree on persistence.
+       Crossbar pairs are symmetric.
    * - Unexpected messages
      - connection
      - A message in a state with no rule for it is an error, at tile, partner and crossbar. Only
@@ -133,6 +186,12 @@ Properties
        splitter never finds a FIRST without credit. Held counts cover the descriptor queue, and
        held plus outstanding never exceeds the descriptors and rows. No count leaves its range.
    * - Order
+     - connection
+     - No frame is forwarded by the crossbar into a connection other than its own, none goes
+       from a tile to the phy in another connection, and no partner receives one. The CLOSE that
+       answers a CLOSE response goes to the phy after the last frame of its connection. The
+       crossbar never discards a frame of the connection that it is setting up for the tile.
+   * - Order
      - credit loop
      - No FIRST inside a frame, no frame packet outside one, no primitive inside a frame.
        Frames keep their order because there is one transmit queue and the link is a shift
@@ -140,8 +199,8 @@ Properties
    * - Progress
      - both
      - Liveness (a state where the property holds can be reached from every state): every tile
-       can return to closed with the crossbar idle; a waiting frame can start; the connection
-       can close. A frame that may start yields to a primitive at most once, and a waiting CLOSE
+       can return to closed with the crossbar idle and its paths empty; a waiting frame can
+       start; the connection can close. A frame that may start yields to a primitive at most once, and a waiting CLOSE
        misses at most one frame boundary.
 
 Covers in the credit-loop model show that the queue fills, all rows are used, a frame yields
@@ -151,7 +210,8 @@ closed. A cover that is never reached fails the run.
 Results
 -------
 
-Both runs used 4 threads, with the C compiled at ``-O2 -mcx16``.
+The figures are from one run of ``make model`` on the models as they stand here, with 4
+threads and the C compiled at ``-O2 -mcx16``.
 
 .. list-table::
    :header-rows: 1
@@ -163,18 +223,20 @@ Both runs used 4 threads, with the C compiled at ``-O2 -mcx16``.
      - Wall time
      - Result
    * - connection
-     - 1,565,275
-     - 12,530,553
-     - 59 s
+     - 2,120,618
+     - 18,233,936
+     - 203 s
      - no error, liveness holds
    * - credit loop
      - 308,452
      - 8,348,866
-     - 101 s
+     - 90 s
      - no error, liveness holds, every cover reached
 
-Most of the credit loop's time goes into proving liveness, after about 17 s of search.
-``make model-selftest`` gave 17 passed, 0 failed: every case below made its model fail with the
+Most of the time of both goes into proving liveness. The connection model's search took 77 s
+of its run. Before frames were added it had 1,565,275 states and took 59 s.
+
+``make model-selftest`` gave 22 passed, 0 failed: every case below made its model fail with the
 expected message.
 
 Counterexamples and rule changes
@@ -230,6 +292,23 @@ Each of these was found against the rules as first written. The fixed rule is in
      - With primitives given priority between frames, a new primitive every cycle kept a frame
        with credit from starting.
      - A startable frame and a waiting primitive or CLOSE take turns between frames.
+   * - ``port_holds_only_clear_requests``
+     - A received frame waited for ``xb_rx`` when the idle timer closed the connection (CLOSE).
+       The crossbar, already idle for the tile because the peer had closed, announced a new
+       inbound. The partner opened (OPEN, which lost the collision), accepted the inbound
+       (ACCEPT), was closed by the idle timer (CLOSE) and opened again (OPEN). All five waited
+       behind the frame, and with a port register that takes only a request that no longer
+       waits, the fifth overflowed a queue of four.
+     - Five waiting requests must be held in front of the north channel. The model lets the
+       port register hold a waiting request without presenting it. Not yet in the
+       specification (see Open points).
+   * - ``grant_before_crossbar_takes_accept``
+     - The tile granted credit once its ACCEPT had left the port, while the ACCEPT still waited
+       in the north channel for the crossbar. The partner's first frame left ``xb_rx`` while
+       the crossbar still had the tile announced, and the crossbar discarded it as a frame of
+       a closed connection.
+     - The model grants no credit until the crossbar has taken every request of the tile. Not
+       yet in the specification (see Open points).
 
 These cases break a rule on purpose, to show that the checks can fail:
 
@@ -256,6 +335,17 @@ These cases break a rule on purpose, to show that the checks can fail:
      - Grants are computed from the descriptor queue instead of the held count, which lags the
        splitter by the path between them.
      - Held plus outstanding exceeds the descriptors.
+   * - ``request_skips_receive_path``
+     - A request goes to the north channel at once, not after the frames received before its
+       event.
+     - A frame of the closed connection is forwarded into the next one.
+   * - ``close_skips_transmit_path``
+     - A CLOSE response closes the connection at once, with frames still in the transmit path.
+     - CLOSE goes to the phy ahead of a frame of its connection.
+   * - ``no_stale_frame_drop``
+     - The transmit head keeps the frames taken before a new connection's response.
+     - A data frame, or the address frame of a refused inbound, reaches the phy in the next
+       connection.
    * - ``revision_b_single_descriptor``
      - Revision B's reserve rule (two frame credits) against a receiver with one descriptor.
      - Liveness fails: no frame can ever start.
@@ -266,10 +356,18 @@ partner never grants more than one frame credit at a time.
 Open points
 -----------
 
-- Requests other than OPEN compare with an arbitration wait time of 0, so a steady stream of
-  OPEN requests from other tiles can hold back a CLOSE or an ACCEPT without limit. We propose
-  that ACCEPT, REJECT and CLOSE rank above every OPEN. This is not model-checked, because the
-  model's arbiter may pick any tile.
+- ACCEPT, REJECT and CLOSE requests rank above every OPEN at the arbiter, so a stream of OPEN
+  requests can't hold them back. This is not model-checked, because the model's arbiter may
+  pick any tile.
+- Once requests wait for the receive path, the port register can't serve as the fifth entry of
+  the request queue. Either the queue gets a fifth entry, or the port register may hold a
+  waiting request without presenting it (as in the model).
+- The tile's rule of granting no credit while a request waits covers the request only up to
+  the north channel. A frame of a newly accepted connection can then reach the crossbar ahead
+  of the ACCEPT and be discarded. Either the tile learns when the crossbar has taken its
+  request, or the crossbar holds, rather than discards, frames from a tile whose request is
+  waiting in the cluster. Every frame older than such a request has left ``xb_rx`` before it,
+  so the second should not deadlock, but it is not model-checked.
 - Revision B needs a partner that grants two or more frame credits, or a rule for partners that
   do not.
 

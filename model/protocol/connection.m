@@ -2,15 +2,18 @@
 
 const
   TILES: 2;
-  PHY_DEPTH: 3;        -- primitives and frames in flight on one phy direction
-  REQ_DEPTH: 5;        -- conn_unit request FIFO (4) and the north-channel register (1)
-  RSP_DEPTH: 3;        -- response registers between the crossbar and conn_unit
-  DESC: 1;             -- frame credits a receiver can grant
+  CONNS: 4;            -- connection names, enough for the live one and those of older frames
+  PHY_DEPTH: 2;        -- primitives and frames in flight on one phy direction
+  REQ_DEPTH: 5;        -- conn_unit request queue and port register
+  RSP_DEPTH: 2;        -- response registers between the crossbar and conn_unit
+  TX_DEPTH: 2;         -- frames taken on xb_tx and not yet past the transmit head
+  DESC: 1;             -- frame credits a receiver can grant, also the receive path's depth
 
 -- TYPES
 
 type
   tile_id: scalarset(TILES);
+  conn_id: scalarset(CONNS);
   credit: 0..DESC;
 
   conn_state: enum { CLOSED, OUT_PENDING, OUT_ABORT, IN_PENDING, OPEN };
@@ -21,21 +24,29 @@ type
   req_kind: enum { REQ_OPEN, REQ_ACCEPT, REQ_REJECT, REQ_CLOSE };
   rsp_kind: enum { RSP_ACCEPT, RSP_REJECT, RSP_INBOUND, RSP_CLOSE };
 
+  -- conn fields name the connection that a frame belongs to. They serve the checks only,
+  -- and no tile or partner decides anything by them.
   phy_msg: record
     kind: phy_kind;
-    persist: boolean;  -- address frame only
     reason: 0..1;      -- OPEN_REJECT only, 1 is a collision
     frames: credit;    -- CREDIT only
+    conn: conn_id;     -- frames and OPEN_ACCEPT from the tile, data frames from the partner
   end;
 
   req_msg: record
     kind: req_kind;
-    persist: boolean;  -- REQ_OPEN only
+    wait: credit;      -- receive frames still ahead of the request
   end;
 
   rsp_msg: record
     kind: rsp_kind;
-    persist: boolean;  -- RSP_INBOUND only, stands for the address frame on xb_tx
+    conn: conn_id;     -- RSP_ACCEPT and RSP_INBOUND
+  end;
+
+  tx_frame: record
+    address: boolean;
+    stale: boolean;    -- taken before the response that started the tile's connection
+    conn: conn_id;     -- data frames only
   end;
 
   phy_queue: record
@@ -53,6 +64,16 @@ type
     items: array [0..RSP_DEPTH-1] of rsp_msg;
   end;
 
+  rx_path: record
+    count: 0..DESC;
+    items: array [0..DESC-1] of conn_id;
+  end;
+
+  tx_path: record
+    count: 0..TX_DEPTH;
+    items: array [0..TX_DEPTH-1] of tx_frame;
+  end;
+
   -- one side of a phy link, credit fields shared by tile and partner
   link_end: record
     tx_frames: credit;   -- frame credits granted by the other end
@@ -62,20 +83,22 @@ type
 
   tile_rec: record
     state: conn_state;
-    persist: boolean;
     addr_sent: boolean;  -- IN_PENDING only
+    closing: 0..TX_DEPTH; -- OPEN only, frames still ahead of a CLOSE response's CLOSE
+    conn: conn_id;       -- IN_PENDING and OPEN
     credits: link_end;
   end;
 
   partner_rec: record
     state: partner_state;
-    persist: boolean;
+    conn: conn_id;       -- P_INBOUND and P_CONN
     credits: link_end;
   end;
 
   xbar_rec: record
     state: xbar_state;
     peer: tile_id;
+    conn: conn_id;
   end;
 
 -- STATE
@@ -87,7 +110,10 @@ var
   to_partner: array [tile_id] of phy_queue;   -- phy_tx
   to_tile: array [tile_id] of phy_queue;      -- phy_rx
   req: array [tile_id] of req_queue;
+  north: array [tile_id] of req_queue;        -- north-channel register, one entry used
   rsp: array [tile_id] of rsp_queue;
+  rx: array [tile_id] of rx_path;             -- received, not yet left on xb_rx
+  tx: array [tile_id] of tx_path;             -- taken on xb_tx, not yet past the head
   xbar: array [tile_id] of xbar_rec;
 
 -- QUEUES
@@ -146,47 +172,106 @@ begin
   q.count := q.count - 1;
 end;
 
+procedure rx_pop(var q: rx_path);
+begin
+  for i: 0..DESC-1 do
+    if i < DESC - 1 then
+      q.items[i] := q.items[i+1];
+    endif;
+  endfor;
+  undefine q.items[DESC-1];
+  q.count := q.count - 1;
+end;
+
+procedure tx_push(var q: tx_path; f: tx_frame);
+begin
+  assert q.count < TX_DEPTH "transmit path overflow";
+  q.items[q.count] := f;
+  q.count := q.count + 1;
+end;
+
+procedure tx_pop(var q: tx_path);
+begin
+  for i: 0..TX_DEPTH-2 do
+    q.items[i] := q.items[i+1];
+  endfor;
+  undefine q.items[TX_DEPTH-1];
+  q.count := q.count - 1;
+end;
+
 -- MESSAGES
 
-procedure send_phy(t: tile_id; k: phy_kind; reason: 0..1; frames: credit; persist: boolean);
+procedure send_phy(t: tile_id; k: phy_kind; reason: 0..1; frames: credit);
 var m: phy_msg;
 begin
   undefine m;
   m.kind := k;
   if k = OPEN_REJECT then m.reason := reason; endif;
   if k = CREDIT then m.frames := frames; endif;
-  if k = ADDR_FRAME then m.persist := persist; endif;
+  if k = ADDR_FRAME | k = OPEN_ACCEPT then m.conn := tile[t].conn; endif;
   if link_up[t] then
     phy_push(to_partner[t], m);
   endif;
 end;
 
-procedure send_partner(t: tile_id; k: phy_kind; frames: credit; persist: boolean);
+procedure send_phy_frame(t: tile_id; c: conn_id);
+var m: phy_msg;
+begin
+  undefine m;
+  m.kind := DATA_FRAME;
+  m.conn := c;
+  if link_up[t] then
+    phy_push(to_partner[t], m);
+  endif;
+end;
+
+procedure send_partner(t: tile_id; k: phy_kind; frames: credit);
 var m: phy_msg;
 begin
   undefine m;
   m.kind := k;
   if k = OPEN_REJECT then m.reason := 0; endif;
   if k = CREDIT then m.frames := frames; endif;
-  if k = ADDR_FRAME then m.persist := persist; endif;
+  if k = DATA_FRAME then m.conn := partner[t].conn; endif;
   phy_push(to_tile[t], m);
 end;
 
-procedure send_req(t: tile_id; k: req_kind; persist: boolean);
+-- The port register passes a request to the north channel's register in the next cycle.
+procedure advance_request(t: tile_id);
+begin
+  if north[t].count = 0 & req[t].count > 0 & req[t].items[0].wait = 0 then
+    north[t].items[0] := req[t].items[0];
+    north[t].count := 1;
+    req_pop(req[t]);
+  endif;
+end;
+
+-- A request waits for every frame already in the receive path. For an OPEN these are the
+-- frames ahead of its own address frame, which the model does not place in the path.
+procedure send_req(t: tile_id; k: req_kind);
 var m: req_msg;
 begin
   undefine m;
   m.kind := k;
-  if k = REQ_OPEN then m.persist := persist; endif;
+  m.wait := rx[t].count;
   req_push(req[t], m);
+  advance_request(t);
 end;
 
-procedure send_rsp(t: tile_id; k: rsp_kind; persist: boolean);
+procedure send_rsp(t: tile_id; k: rsp_kind);
 var m: rsp_msg;
 begin
   undefine m;
   m.kind := k;
-  if k = RSP_INBOUND then m.persist := persist; endif;
+  rsp_push(rsp[t], m);
+end;
+
+procedure send_rsp_conn(t: tile_id; k: rsp_kind; c: conn_id);
+var m: rsp_msg;
+begin
+  undefine m;
+  m.kind := k;
+  m.conn := c;
   rsp_push(rsp[t], m);
 end;
 
@@ -223,13 +308,24 @@ begin
   c.rx_held := c.rx_held + 1;
 end;
 
+-- The inbound address frame is on xb_tx from the cycle of its INBOUND response.
+procedure take_address_frame(t: tile_id);
+var f: tx_frame;
+begin
+  undefine f;
+  f.address := true;
+  f.stale := false;
+  tx_push(tx[t], f);
+end;
+
 -- TILE STATES
 
 procedure tile_close(t: tile_id);
 begin
   tile[t].state := CLOSED;
-  undefine tile[t].persist;
   undefine tile[t].addr_sent;
+  undefine tile[t].closing;
+  undefine tile[t].conn;
   void_credits(tile[t].credits);
 end;
 
@@ -237,7 +333,30 @@ procedure tile_open(t: tile_id);
 begin
   tile[t].state := OPEN;
   undefine tile[t].addr_sent;
+  tile[t].closing := 0;
   open_credits(tile[t].credits);
+end;
+
+-- Frames taken on xb_tx before a response that starts a connection belong to an earlier one.
+procedure mark_stale(t: tile_id);
+begin
+  for i: 0..TX_DEPTH-1 do
+    if i < tx[t].count then
+      tx[t].items[i].stale := true;
+    endif;
+  endfor;
+end;
+
+procedure close_to_phy(t: tile_id);
+begin
+  for i: 0..TX_DEPTH-1 do
+    if i < tx[t].count then
+      assert tx[t].items[i].stale | tx[t].items[i].address | tx[t].items[i].conn != tile[t].conn
+        "CLOSE to the phy ahead of a frame of its connection";
+    endif;
+  endfor;
+  send_phy(t, CLOSE, 0, 0);
+  tile_close(t);
 end;
 
 function other(t: tile_id): tile_id;
@@ -250,12 +369,44 @@ begin
   error "a single tile has no crossbar peer";
 end;
 
+-- TRANSMIT HEAD
+
+-- Stale frames and frames in CLOSED or OUT_PENDING are dropped, the inbound address frame
+-- goes in IN_PENDING, and a data frame goes in OPEN against a credit.
+function head_drops(t: tile_id): boolean;
+var f: tx_frame;
+begin
+  f := tx[t].items[0];
+  return f.stale
+         | tile[t].state = CLOSED | tile[t].state = OUT_PENDING | tile[t].state = OUT_ABORT
+         | (f.address & tile[t].state = OPEN);
+end;
+
+function head_sends(t: tile_id): boolean;
+var f: tx_frame;
+begin
+  f := tx[t].items[0];
+  return !f.stale
+         & ((f.address & tile[t].state = IN_PENDING)
+            | (!f.address & tile[t].state = OPEN & tile[t].credits.tx_frames > 0));
+end;
+
+-- Room on phy_tx for what leaves the head, and for the CLOSE that may follow it.
+function close_room(t: tile_id; sent: 0..1): boolean;
+begin
+  if tile[t].state = OPEN & tile[t].closing = 1 then
+    return to_partner[t].count + sent < PHY_DEPTH;
+  endif;
+  return to_partner[t].count + sent <= PHY_DEPTH;
+end;
+
 -- CROSSBAR
 
 procedure xbar_idle(t: tile_id);
 begin
   xbar[t].state := X_IDLE;
   undefine xbar[t].peer;
+  undefine xbar[t].conn;
 end;
 
 procedure xbar_accept(t: tile_id);
@@ -265,7 +416,7 @@ begin
   assert xbar[p].state = X_OPENING "accept without an opener";
   xbar[t].state := X_CONN;
   xbar[p].state := X_CONN;
-  send_rsp(p, RSP_ACCEPT, false);
+  send_rsp_conn(p, RSP_ACCEPT, xbar[t].conn);
 end;
 
 procedure xbar_reject(t: tile_id);
@@ -275,7 +426,44 @@ begin
   assert xbar[p].state = X_OPENING "reject without an opener";
   xbar_idle(t);
   xbar_idle(p);
-  send_rsp(p, RSP_REJECT, false);
+  send_rsp(p, RSP_REJECT);
+end;
+
+function conn_free(c: conn_id): boolean;
+begin
+  for t: tile_id do
+    if (xbar[t].state != X_IDLE & xbar[t].conn = c)
+       | ((tile[t].state = IN_PENDING | tile[t].state = OPEN) & tile[t].conn = c)
+       | ((partner[t].state = P_INBOUND | partner[t].state = P_CONN) & partner[t].conn = c) then
+      return false;
+    endif;
+    for i: 0..RSP_DEPTH-1 do
+      if i < rsp[t].count & !isundefined(rsp[t].items[i].conn) & rsp[t].items[i].conn = c then
+        return false;
+      endif;
+    endfor;
+    for i: 0..PHY_DEPTH-1 do
+      if i < to_partner[t].count & !isundefined(to_partner[t].items[i].conn)
+         & to_partner[t].items[i].conn = c then
+        return false;
+      endif;
+      if i < to_tile[t].count & !isundefined(to_tile[t].items[i].conn)
+         & to_tile[t].items[i].conn = c then
+        return false;
+      endif;
+    endfor;
+    for i: 0..DESC-1 do
+      if i < rx[t].count & rx[t].items[i] = c then
+        return false;
+      endif;
+    endfor;
+    for i: 0..TX_DEPTH-1 do
+      if i < tx[t].count & !tx[t].items[i].address & tx[t].items[i].conn = c then
+        return false;
+      endif;
+    endfor;
+  endfor;
+  return true;
 end;
 
 -- STARTSTATE
@@ -302,8 +490,14 @@ startstate "reset"
     to_tile[t].count := 0;
     undefine req[t];
     req[t].count := 0;
+    undefine north[t];
+    north[t].count := 0;
     undefine rsp[t];
     rsp[t].count := 0;
+    undefine rx[t];
+    rx[t].count := 0;
+    undefine tx[t];
+    tx[t].count := 0;
 
     undefine xbar[t];
     xbar[t].state := X_IDLE;
@@ -327,21 +521,20 @@ ruleset t: tile_id do
       switch tile[t].state
       case CLOSED:
         tile[t].state := OUT_PENDING;
-        tile[t].persist := m.persist;
-        send_req(t, REQ_OPEN, m.persist);
+        send_req(t, REQ_OPEN);
       case IN_PENDING:
         -- The partner opened while our inbound address frame was on its way. The inbound has
         -- already won at the crossbar, so the partner's open is dropped and the partner yields
         -- on receiving our address frame.
       case OUT_ABORT:
-        send_phy(t, OPEN_REJECT, 0, 0, false);
+        send_phy(t, OPEN_REJECT, 0, 0);
       else
         error "address frame from the phy while a connection is pending or open";
       endswitch;
 
     case OPEN_ACCEPT:
       if tile[t].state = IN_PENDING then
-        send_req(t, REQ_ACCEPT, false);
+        send_req(t, REQ_ACCEPT);
         tile_open(t);
       else
         error "OPEN_ACCEPT outside IN_PENDING";
@@ -349,7 +542,7 @@ ruleset t: tile_id do
 
     case OPEN_REJECT:
       if tile[t].state = IN_PENDING then
-        send_req(t, REQ_REJECT, false);
+        send_req(t, REQ_REJECT);
         tile_close(t);
       else
         error "OPEN_REJECT outside IN_PENDING";
@@ -358,7 +551,7 @@ ruleset t: tile_id do
     case CLOSE, BREAK:
       -- A close or break that crossed our own is ignored silently outside OPEN.
       if tile[t].state = OPEN then
-        send_req(t, REQ_CLOSE, false);
+        send_req(t, REQ_CLOSE);
         tile_close(t);
       elsif tile[t].state = OUT_PENDING then
         error "CLOSE or BREAK from the phy in OUT_PENDING";
@@ -374,6 +567,8 @@ ruleset t: tile_id do
       -- A frame sent before a crossing close is dropped silently outside OPEN.
       if tile[t].state = OPEN then
         take_frame(tile[t].credits);
+        rx[t].items[rx[t].count] := m.conn;
+        rx[t].count := rx[t].count + 1;
       endif;
 
     endswitch;
@@ -383,20 +578,29 @@ ruleset t: tile_id do
 
   rule "tile takes a response"
     rsp[t].count > 0 & to_partner[t].count < PHY_DEPTH
+    & (rsp[t].items[0].kind != RSP_INBOUND | tx[t].count < TX_DEPTH)
   ==>
   var m: rsp_msg;
   begin
     m := rsp[t].items[0];
     rsp_pop(rsp[t]);
+    if (m.kind = RSP_ACCEPT | m.kind = RSP_INBOUND)
+       & (tile[t].state = CLOSED | tile[t].state = OUT_PENDING | tile[t].state = OUT_ABORT) then
+      mark_stale(t);
+    endif;
+    if m.kind = RSP_INBOUND then
+      take_address_frame(t);
+    endif;
     switch m.kind
 
     case RSP_ACCEPT:
       switch tile[t].state
       case OUT_PENDING:
-        send_phy(t, OPEN_ACCEPT, 0, 0, false);
+        tile[t].conn := m.conn;
+        send_phy(t, OPEN_ACCEPT, 0, 0);
         tile_open(t);
       case OUT_ABORT:
-        send_req(t, REQ_CLOSE, false);
+        send_req(t, REQ_CLOSE);
         tile_close(t);
       else
         error "ACCEPT outside OUT_PENDING";
@@ -405,7 +609,7 @@ ruleset t: tile_id do
     case RSP_REJECT:
       switch tile[t].state
       case OUT_PENDING:
-        send_phy(t, OPEN_REJECT, 0, 0, false);
+        send_phy(t, OPEN_REJECT, 0, 0);
         tile_close(t);
       case OUT_ABORT:
         tile_close(t);
@@ -417,39 +621,79 @@ ruleset t: tile_id do
       switch tile[t].state
       case CLOSED:
         tile[t].state := IN_PENDING;
-        tile[t].persist := m.persist;
         tile[t].addr_sent := false;
+        tile[t].conn := m.conn;
       case OUT_PENDING:
-        send_phy(t, OPEN_REJECT, 1, 0, false);
+        send_phy(t, OPEN_REJECT, 1, 0);
         tile[t].state := IN_PENDING;
-        tile[t].persist := m.persist;
         tile[t].addr_sent := false;
+        tile[t].conn := m.conn;
       case OUT_ABORT:
-        send_req(t, REQ_REJECT, false);
+        send_req(t, REQ_REJECT);
         tile_close(t);
+      case OPEN:
+        -- Busy with the last frames of a closed connection.
+        if tile[t].closing > 0 then
+          send_req(t, REQ_REJECT);
+        else
+          error "INBOUND while a connection is open";
+        endif;
       else
-        error "INBOUND while a connection is pending or open";
+        error "INBOUND while a connection is pending";
       endswitch;
 
     case RSP_CLOSE:
       -- A close that crossed our own is ignored silently outside OPEN.
-      if tile[t].state = OPEN then
-        send_phy(t, CLOSE, 0, 0, false);
-        tile_close(t);
+      if tile[t].state = OPEN & tile[t].closing = 0 then
+        if tx[t].count > 0 then
+          tile[t].closing := tx[t].count;
+        else
+          close_to_phy(t);
+        endif;
       endif;
 
     endswitch;
   endrule;
 
-  -- CONN_UNIT, OWN ACTIONS
+  -- CONN_UNIT, TRANSMIT HEAD
 
-  rule "tile sends the inbound address frame"
-    tile[t].state = IN_PENDING & !tile[t].addr_sent & link_up[t] & to_partner[t].count < PHY_DEPTH
+  rule "transmit head drops a frame"
+    tx[t].count > 0 & head_drops(t) & close_room(t, 0)
   ==>
   begin
-    send_phy(t, ADDR_FRAME, 0, 0, tile[t].persist);
-    tile[t].addr_sent := true;
+    tx_pop(tx[t]);
+    if tile[t].state = OPEN & tile[t].closing > 0 then
+      tile[t].closing := tile[t].closing - 1;
+      if tile[t].closing = 0 then
+        close_to_phy(t);
+      endif;
+    endif;
   endrule;
+
+  rule "transmit head sends a frame"
+    tx[t].count > 0 & head_sends(t) & link_up[t] & close_room(t, 1)
+  ==>
+  var f: tx_frame;
+  begin
+    f := tx[t].items[0];
+    tx_pop(tx[t]);
+    if f.address then
+      send_phy(t, ADDR_FRAME, 0, 0);
+      tile[t].addr_sent := true;
+    else
+      assert f.conn = tile[t].conn "frame of an earlier connection sent to the phy";
+      send_phy_frame(t, f.conn);
+      tile[t].credits.tx_frames := tile[t].credits.tx_frames - 1;
+      if tile[t].closing > 0 then
+        tile[t].closing := tile[t].closing - 1;
+        if tile[t].closing = 0 then
+          close_to_phy(t);
+        endif;
+      endif;
+    endif;
+  endrule;
+
+  -- CONN_UNIT, OWN ACTIONS
 
   rule "tile sees the link down"
     !link_up[t] & tile[t].state != CLOSED & tile[t].state != OUT_ABORT
@@ -459,62 +703,81 @@ ruleset t: tile_id do
     case OUT_PENDING:
       -- The OPEN request cannot be taken back, so the tile waits for its answer.
       tile[t].state := OUT_ABORT;
-      undefine tile[t].persist;
     case IN_PENDING:
-      send_req(t, REQ_REJECT, false);
+      send_req(t, REQ_REJECT);
       tile_close(t);
     case OPEN:
-      send_req(t, REQ_CLOSE, false);
+      send_req(t, REQ_CLOSE);
       tile_close(t);
     endswitch;
   endrule;
 
-  rule "idle timer closes a persistent connection"
-    tile[t].state = OPEN & tile[t].persist & to_partner[t].count < PHY_DEPTH
+  -- Any open connection may be persistent, so the idle timer may close it at any step.
+  rule "idle timer closes a connection"
+    tile[t].state = OPEN & to_partner[t].count < PHY_DEPTH
   ==>
   begin
-    send_phy(t, CLOSE, 0, 0, false);
-    send_req(t, REQ_CLOSE, false);
+    send_phy(t, CLOSE, 0, 0);
+    send_req(t, REQ_CLOSE);
     tile_close(t);
   endrule;
 
+  -- No grant until the crossbar has taken every request of the tile, the one in the north
+  -- channel included. Otherwise the first frame of an inbound connection can reach the
+  -- crossbar ahead of its ACCEPT and be discarded there.
   rule "tile grants credit"
-    tile[t].state = OPEN & grantable(tile[t].credits) > 0 & link_up[t] & to_partner[t].count < PHY_DEPTH
+    tile[t].state = OPEN & grantable(tile[t].credits) > 0
+    & req[t].count = 0 & north[t].count = 0
+    & link_up[t] & to_partner[t].count < PHY_DEPTH
   ==>
   var n: credit;
   begin
     n := grantable(tile[t].credits);
-    send_phy(t, CREDIT, 0, n, false);
+    send_phy(t, CREDIT, 0, n);
     tile[t].credits.rx_granted := tile[t].credits.rx_granted + n;
-  endrule;
-
-  rule "tile sends a frame"
-    tile[t].state = OPEN & tile[t].credits.tx_frames > 0 & link_up[t] & to_partner[t].count < PHY_DEPTH
-  ==>
-  begin
-    send_phy(t, DATA_FRAME, 0, 0, false);
-    tile[t].credits.tx_frames := tile[t].credits.tx_frames - 1;
-  endrule;
-
-  rule "received frame leaves the tile"
-    tile[t].credits.rx_held > 0
-  ==>
-  begin
-    tile[t].credits.rx_held := tile[t].credits.rx_held - 1;
   endrule;
 
   -- CROSSBAR
 
+  -- Frames from a tile without a connection at the crossbar belong to one it has closed.
+  rule "received frame leaves on xb_rx"
+    rx[t].count > 0
+    & (xbar[t].state != X_CONN | tx[xbar[t].peer].count < TX_DEPTH - 1)
+  ==>
+  var c: conn_id;
+  begin
+    c := rx[t].items[0];
+    rx_pop(rx[t]);
+    tile[t].credits.rx_held := tile[t].credits.rx_held - 1;
+    for i: 0..REQ_DEPTH-1 do
+      if i < req[t].count & req[t].items[i].wait > 0 then
+        req[t].items[i].wait := req[t].items[i].wait - 1;
+      endif;
+    endfor;
+    advance_request(t);
+    if xbar[t].state = X_CONN then
+      assert c = xbar[t].conn "frame forwarded into another connection";
+      tx[xbar[t].peer].items[tx[xbar[t].peer].count].address := false;
+      tx[xbar[t].peer].items[tx[xbar[t].peer].count].stale := false;
+      tx[xbar[t].peer].items[tx[xbar[t].peer].count].conn := c;
+      tx[xbar[t].peer].count := tx[xbar[t].peer].count + 1;
+    else
+      assert xbar[t].state = X_IDLE | c != xbar[t].conn "frame of a new connection discarded";
+    endif;
+  endrule;
+
   -- The arbiter may pick any waiting tile, which covers both arbitration wait time and round
   -- robin. The crossbar holds a request while a response register it must fill is full.
   rule "crossbar takes a request"
-    req[t].count > 0 & rsp[other(t)].count < RSP_DEPTH & rsp[t].count < RSP_DEPTH
+    north[t].count > 0 & rsp[other(t)].count < RSP_DEPTH & rsp[t].count < RSP_DEPTH
+    & !(north[t].items[0].kind = REQ_OPEN & xbar[t].state = X_IDLE)
   ==>
   var m: req_msg;
   var u: tile_id;
   begin
-    m := req[t].items[0];
-    req_pop(req[t]);
+    m := north[t].items[0];
+    req_pop(north[t]);
+    advance_request(t);
     u := other(t);
     switch m.kind
 
@@ -522,16 +785,6 @@ ruleset t: tile_id do
       switch xbar[t].state
       case X_ANNOUNCED:
         -- The inbound announced to this tile wins, so its own OPEN is dropped unanswered.
-      case X_IDLE:
-        if xbar[u].state = X_IDLE then
-          xbar[t].state := X_OPENING;
-          xbar[t].peer := u;
-          xbar[u].state := X_ANNOUNCED;
-          xbar[u].peer := t;
-          send_rsp(u, RSP_INBOUND, m.persist);
-        else
-          send_rsp(t, RSP_REJECT, false);
-        endif;
       else
         error "OPEN from a tile with a connection";
       endswitch;
@@ -553,7 +806,7 @@ ruleset t: tile_id do
     case REQ_CLOSE:
       switch xbar[t].state
       case X_CONN:
-        send_rsp(xbar[t].peer, RSP_CLOSE, false);
+        send_rsp(xbar[t].peer, RSP_CLOSE);
         xbar_idle(xbar[t].peer);
         xbar_idle(t);
       case X_IDLE, X_ANNOUNCED:
@@ -565,13 +818,35 @@ ruleset t: tile_id do
     endswitch;
   endrule;
 
+  ruleset c: conn_id do
+    rule "crossbar announces an inbound"
+      north[t].count > 0 & north[t].items[0].kind = REQ_OPEN & xbar[t].state = X_IDLE
+      & xbar[other(t)].state = X_IDLE & rsp[other(t)].count < RSP_DEPTH
+      & conn_free(c)
+    ==>
+    var u: tile_id;
+    begin
+      u := other(t);
+      xbar[t].state := X_OPENING;
+      xbar[t].peer := u;
+      xbar[t].conn := c;
+      xbar[u].state := X_ANNOUNCED;
+      xbar[u].peer := t;
+      xbar[u].conn := c;
+      send_rsp_conn(u, RSP_INBOUND, c);
+      req_pop(north[t]);
+      advance_request(t);
+    endrule;
+  endruleset;
+
   rule "crossbar refuses an open"
-    req[t].count > 0 & req[t].items[0].kind = REQ_OPEN
+    north[t].count > 0 & north[t].items[0].kind = REQ_OPEN
     & xbar[t].state = X_IDLE & rsp[t].count < RSP_DEPTH
   ==>
   begin
-    req_pop(req[t]);
-    send_rsp(t, RSP_REJECT, false);
+    req_pop(north[t]);
+    advance_request(t);
+    send_rsp(t, RSP_REJECT);
   endrule;
 
   -- LINK PARTNER
@@ -581,24 +856,14 @@ ruleset t: tile_id do
   ==>
   begin
     partner[t].state := P_OPENING;
-    partner[t].persist := false;
-    send_partner(t, ADDR_FRAME, 0, false);
-  endrule;
-
-  rule "partner opens a persistent connection"
-    partner[t].state = P_IDLE & link_up[t] & to_tile[t].count < PHY_DEPTH
-  ==>
-  begin
-    partner[t].state := P_OPENING;
-    partner[t].persist := true;
-    send_partner(t, ADDR_FRAME, 0, true);
+    send_partner(t, ADDR_FRAME, 0);
   endrule;
 
   rule "partner accepts"
     partner[t].state = P_INBOUND & to_tile[t].count < PHY_DEPTH
   ==>
   begin
-    send_partner(t, OPEN_ACCEPT, 0, false);
+    send_partner(t, OPEN_ACCEPT, 0);
     partner[t].state := P_CONN;
     open_credits(partner[t].credits);
   endrule;
@@ -607,22 +872,21 @@ ruleset t: tile_id do
     partner[t].state = P_INBOUND & to_tile[t].count < PHY_DEPTH
   ==>
   begin
-    send_partner(t, OPEN_REJECT, 0, false);
+    send_partner(t, OPEN_REJECT, 0);
     partner[t].state := P_IDLE;
-    undefine partner[t].persist;
+    undefine partner[t].conn;
   endrule;
 
-  ruleset k: phy_kind do
-    rule "partner closes"
-      partner[t].state = P_CONN & (k = CLOSE | k = BREAK) & to_tile[t].count < PHY_DEPTH
-    ==>
-    begin
-      send_partner(t, k, 0, false);
-      partner[t].state := P_IDLE;
-      undefine partner[t].persist;
-      void_credits(partner[t].credits);
-    endrule;
-  endruleset;
+  -- BREAK acts as CLOSE at the tile, so the partner closes with CLOSE only.
+  rule "partner closes"
+    partner[t].state = P_CONN & to_tile[t].count < PHY_DEPTH
+  ==>
+  begin
+    send_partner(t, CLOSE, 0);
+    partner[t].state := P_IDLE;
+    undefine partner[t].conn;
+    void_credits(partner[t].credits);
+  endrule;
 
   rule "partner grants credit"
     partner[t].state = P_CONN & grantable(partner[t].credits) > 0 & to_tile[t].count < PHY_DEPTH
@@ -630,7 +894,7 @@ ruleset t: tile_id do
   var n: credit;
   begin
     n := grantable(partner[t].credits);
-    send_partner(t, CREDIT, n, false);
+    send_partner(t, CREDIT, n);
     partner[t].credits.rx_granted := partner[t].credits.rx_granted + n;
   endrule;
 
@@ -638,7 +902,7 @@ ruleset t: tile_id do
     partner[t].state = P_CONN & partner[t].credits.tx_frames > 0 & to_tile[t].count < PHY_DEPTH
   ==>
   begin
-    send_partner(t, DATA_FRAME, 0, false);
+    send_partner(t, DATA_FRAME, 0);
     partner[t].credits.tx_frames := partner[t].credits.tx_frames - 1;
   endrule;
 
@@ -662,7 +926,7 @@ ruleset t: tile_id do
       if partner[t].state = P_IDLE | partner[t].state = P_OPENING then
         -- An inbound address frame ends the partner's own pending open.
         partner[t].state := P_INBOUND;
-        partner[t].persist := m.persist;
+        partner[t].conn := m.conn;
       else
         error "address frame to a partner that is answering or connected";
       endif;
@@ -670,6 +934,7 @@ ruleset t: tile_id do
     case OPEN_ACCEPT:
       if partner[t].state = P_OPENING then
         partner[t].state := P_CONN;
+        partner[t].conn := m.conn;
         open_credits(partner[t].credits);
       else
         error "OPEN_ACCEPT to a partner that is not opening";
@@ -678,7 +943,6 @@ ruleset t: tile_id do
     case OPEN_REJECT:
       if partner[t].state = P_OPENING then
         partner[t].state := P_IDLE;
-        undefine partner[t].persist;
       else
         error "OPEN_REJECT to a partner that is not opening";
       endif;
@@ -686,7 +950,7 @@ ruleset t: tile_id do
     case CLOSE:
       if partner[t].state = P_CONN then
         partner[t].state := P_IDLE;
-        undefine partner[t].persist;
+        undefine partner[t].conn;
         void_credits(partner[t].credits);
       endif;
 
@@ -697,6 +961,7 @@ ruleset t: tile_id do
 
     case DATA_FRAME:
       if partner[t].state = P_CONN then
+        assert m.conn = partner[t].conn "frame delivered into another connection";
         take_frame(partner[t].credits);
       endif;
 
@@ -715,7 +980,7 @@ ruleset t: tile_id do
     phy_flush(to_partner[t]);
     phy_flush(to_tile[t]);
     partner[t].state := P_IDLE;
-    undefine partner[t].persist;
+    undefine partner[t].conn;
     void_credits(partner[t].credits);
     partner[t].credits.rx_held := 0;
   endrule;
@@ -734,14 +999,15 @@ endruleset;
 function channels_empty(t: tile_id): boolean;
 begin
   return to_partner[t].count = 0 & to_tile[t].count = 0
-         & req[t].count = 0 & rsp[t].count = 0;
+         & req[t].count = 0 & north[t].count = 0 & rsp[t].count = 0
+         & rx[t].count = 0 & tx[t].count = 0;
 end;
 
 invariant "tile and crossbar agree once their channels are empty"
   forall t: tile_id do
-    (req[t].count = 0 & rsp[t].count = 0)
+    (req[t].count = 0 & north[t].count = 0 & rsp[t].count = 0)
     ->
-    ((tile[t].state = OPEN) = (xbar[t].state = X_CONN)
+    ((tile[t].state = OPEN & tile[t].closing = 0) = (xbar[t].state = X_CONN)
      & (tile[t].state = CLOSED -> xbar[t].state = X_IDLE)
      & (tile[t].state = OUT_PENDING -> xbar[t].state = X_OPENING)
      & (tile[t].state = IN_PENDING -> xbar[t].state = X_ANNOUNCED))
@@ -762,13 +1028,6 @@ invariant "crossbar pairs are symmetric"
     & (xbar[t].state = X_OPENING -> (xbar[xbar[t].peer].state = X_ANNOUNCED & xbar[xbar[t].peer].peer = t))
   endforall;
 
-invariant "both ends of a connection agree on persistence"
-  forall t: tile_id do
-    (tile[t].state = OPEN & tile[other(t)].state = OPEN & xbar[t].state = X_CONN
-     & channels_empty(t) & channels_empty(other(t)))
-    -> tile[t].persist = tile[other(t)].persist
-  endforall;
-
 -- DATA
 
 invariant "credits in flight never exceed the receiver's room"
@@ -779,9 +1038,12 @@ invariant "credits in flight never exceed the receiver's room"
      & tile[t].credits.tx_frames <= partner[t].credits.rx_granted)
   endforall;
 
+invariant "a connection name is free for the next connection"
+  exists c: conn_id do conn_free(c) endexists;
+
 -- DEADLOCK
 
-liveness "every tile can return to closed with the crossbar idle"
-  forall t: tile_id do
-    tile[t].state = CLOSED & partner[t].state = P_IDLE & xbar[t].state = X_IDLE & channels_empty(t)
-  endforall;
+ruleset t: tile_id do
+  liveness "every tile can return to closed with the crossbar idle"
+    tile[t].state = CLOSED & partner[t].state = P_IDLE & xbar[t].state = X_IDLE & channels_empty(t);
+endruleset;
