@@ -299,9 +299,8 @@ Each of these was found against the rules as first written. The fixed rule is in
        (ACCEPT), was closed by the idle timer (CLOSE) and opened again (OPEN). All five waited
        behind the frame, and with a port register that takes only a request that no longer
        waits, the fifth overflowed a queue of four.
-     - Five waiting requests must be held in front of the north channel. The model lets the
-       port register hold a waiting request without presenting it. Not yet in the
-       specification (see Open points).
+     - The port register holds a waiting request with its valid bit low, so the tile holds
+       five requests in front of the north channel, all of which may wait.
    * - ``grant_before_crossbar_takes_accept``
      - The tile granted credit once its ACCEPT had left the port, while the ACCEPT still waited
        in the north channel for the crossbar. The partner's first frame left ``xb_rx`` while
@@ -359,9 +358,9 @@ Open points
 - ACCEPT, REJECT and CLOSE requests rank above every OPEN at the arbiter, so a stream of OPEN
   requests can't hold them back. This is not model-checked, because the model's arbiter may
   pick any tile.
-- Once requests wait for the receive path, the port register can't serve as the fifth entry of
-  the request queue. Either the queue gets a fifth entry, or the port register may hold a
-  waiting request without presenting it (as in the model).
+- The interface specification, section Connection states, still gives four requests in front
+  of the north channel's register. With requests waiting for the receive path the tile holds
+  five there, as ``port_holds_only_clear_requests`` shows.
 - The tile's rule of granting no credit while a request waits covers the request only up to
   the north channel. A frame of a newly accepted connection can then reach the crossbar ahead
   of the ACCEPT and be discarded. Either the tile learns when the crossbar has taken its
