@@ -350,8 +350,8 @@ Each tile is in one of four states, readable in CONN_STATE.
      - CLOSE request. Next: CLOSED
    * - OPEN
      - CLOSE response
-     - CLOSE to the phy, after the frames already taken on ``xb_tx`` (see Connection
-       boundaries). Next: CLOSED
+     - CLOSE to the phy and a CLOSE request, after the frames already taken on ``xb_tx`` (see
+       Connection boundaries). Next: CLOSED
    * - OPEN, persistent
      - The idle timer reaches IDLE_LIMIT
      - CLOSE to the phy and a CLOSE request. Next: CLOSED
@@ -380,10 +380,11 @@ Each tile is in one of four states, readable in CONN_STATE.
      - Ignored without a status bit. The state holds
 
 - The crossbar must not answer an OPEN request from a tile to which it has announced an inbound
-  connection, since that tile has already rejected its own OPEN toward the phy. It must also
-  ignore a CLOSE request from a tile that is idle at the crossbar or has an inbound announcement
-  outstanding, since that CLOSE belongs to a connection that has already closed.
-- A CLOSE request is sent only for an OPEN connection.
+  connection, since that tile has already rejected its own OPEN toward the phy.
+- A CLOSE request is sent only for an OPEN connection. Every connection ends with exactly one
+  CLOSE request from the tile, also when the crossbar closed it by a CLOSE response. The tile is
+  busy at the crossbar until that request is taken, and the crossbar announces no inbound
+  connection to it before. The crossbar ignores a CLOSE request from a tile that is idle there.
 - A CLOSE response in any state but OPEN, and a CLOSE or BREAK from the phy in CLOSED or
   IN_PENDING, is a close that crossed another and is ignored without a status bit. A CLOSE or
   BREAK from the phy in OUT_PENDING can't come from a correct partner, so it is ignored and sets
@@ -422,7 +423,8 @@ the connection it was sent in, by these rules.
   requests go out as before.
 - A CLOSE response in OPEN, while frames taken on ``xb_tx`` in its cycle or earlier have not all
   left the transmit head, leaves the connection OPEN. Those frames go to the phy against credits
-  as usual, CLOSE follows the last of them, and the state becomes CLOSED then. Meanwhile a CLOSE
+  as usual, CLOSE follows the last of them, and the state becomes CLOSED then, with a CLOSE
+  request that follows the last frame received from the phy. Meanwhile a CLOSE
   or BREAK from the phy, a link loss or the idle timer closes the connection as in OPEN (the
   crossbar ignores the CLOSE request that results), another CLOSE response is ignored without a
   status bit, and an INBOUND response gets a REJECT request, its address frame being dropped.
@@ -438,10 +440,10 @@ The crossbar must keep to this order on its side:
   taken on ``xb_tx``.
 - Beats of an earlier connection end before the cycle of the response that starts a new one.
   The new connection's beats may start in that cycle.
-- Data frames that leave ``xb_rx`` after the crossbar has closed the tile's connection by a
-  CLOSE response belong to that connection, and are discarded there until the crossbar takes
-  the tile's next request. The tile grants its phy no credit while a request waits, so the
-  first data frame of an inbound connection follows its ACCEPT request.
+- Frames that leave ``xb_rx`` before the tile's CLOSE request belong to the closing connection
+  and go to its partner, which drops them if it has closed in the meantime. The tile grants its
+  phy no credit while a request waits, so the first data frame of an inbound connection follows
+  its ACCEPT request.
 
 Credits
 -------
@@ -631,7 +633,8 @@ Where requests meet
      - The connection closes once, and the later CLOSE is ignored. A primitive is acted on two
        cycles after it is on ``phy_rx`` and a response one cycle after it is on
        ``xb_con_rsp``. If the phy's CLOSE is acted on first, or in the same cycle, the tile sends
-       one CLOSE request. If the response is acted on first, it sends one CLOSE primitive
+       one CLOSE request. If the response is acted on first, it sends one CLOSE primitive and one
+       CLOSE request
    * - Several events acted on in one cycle
      - They take effect in this order: link loss, phy primitive, end of an address frame,
        response, idle timer

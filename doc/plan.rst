@@ -159,7 +159,8 @@ each frame on its own connection (interface note, section Connection boundaries)
   counted. No grant goes to the phy while a request waits.
 - It counts transmit frames from their last beat on ``xb_tx`` to their last beat at the packer's
   head. A CLOSE response leaves the connection open until that count is zero, and then sends
-  CLOSE to the phy.
+  CLOSE to the phy and a CLOSE request, so the crossbar learns where the tile's last frame on
+  ``xb_rx`` ends. Every connection thus ends with one CLOSE request from each tile.
 - An ACCEPT or INBOUND response that starts a connection marks the frames counted at that moment
   as stale. The packer drops them at its head whatever the state, which also keeps a stale data
   frame from holding up the inbound address frame behind it.

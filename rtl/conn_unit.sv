@@ -377,6 +377,8 @@ module conn_unit
           if (tx_path_frames == 6'd0) begin
             prim_push = 1'b1;
             prim_push_code = PRIM_CLOSE;
+            request_push = 1'b1;
+            request_kind = REQ_CLOSE;
             state_next = STATE_CLOSED;
           end else begin
             closing_next = 1'b1;
@@ -387,10 +389,14 @@ module conn_unit
       end
     end
 
-    // Close once the frames taken before the CLOSE response have left the head
-    if (closing && (state_next == STATE_OPEN) && (tx_path_frames == 6'd0)) begin
+    // Close once the frames taken before the CLOSE response have left the head. The CLOSE
+    // request tells the crossbar that the tile's last frame has gone out on xb_rx, and it
+    // waits a cycle behind a REJECT pushed for an INBOUND in the same cycle.
+    if (closing && (state_next == STATE_OPEN) && (tx_path_frames == 6'd0) && !request_push) begin
       prim_push = 1'b1;
       prim_push_code = PRIM_CLOSE;
+      request_push = 1'b1;
+      request_kind = REQ_CLOSE;
       state_next = STATE_CLOSED;
     end
 
