@@ -287,8 +287,9 @@ class TxFrame:
 class TileModel:
     """Transaction-level tile: connection state, credits, registers and the chain node.
     requests holds the requests presented on xb_con_req, in order; a request whose receive
-    frames have not all left on xb_rx waits in waiting_requests. to_phy holds what the
-    packer sent toward the phy."""
+    frames have not all left on xb_rx waits in waiting_requests. The arbiter takes presented
+    requests at once unless arbiter_ready is False, and then only by take_requests(). to_phy
+    holds what the packer sent toward the phy."""
     desc_depth: int = 16
     state: int = CLOSED
     rate: int = 0
@@ -310,6 +311,8 @@ class TileModel:
     spilled: bool = False
     requests: list = field(default_factory=list)
     waiting_requests: list = field(default_factory=list)
+    requests_taken: int = 0
+    arbiter_ready: bool = True
     to_phy: list = field(default_factory=list)
     rx_path: list = field(default_factory=list)
     rx_entered: int = 0
@@ -368,7 +371,7 @@ class TileModel:
         return max(frames, 0), max(row_count, 0)
 
     def send_grant(self):
-        if self.state != OPEN or self.spilled:
+        if self.state != OPEN or self.spilled or not self.requests_idle():
             return None
         frames, row_count = self.grantable()
         if frames == 0 and row_count == 0:
@@ -428,6 +431,24 @@ class TileModel:
     def _release_requests(self):
         while self.waiting_requests and self.waiting_requests[0][0] <= self.rx_left:
             self.requests.append(self.waiting_requests.pop(0)[1])
+        if self.arbiter_ready:
+            self._take(len(self.requests) - self.requests_taken)
+
+    def requests_idle(self):
+        return not self.waiting_requests and self.requests_taken == len(self.requests)
+
+    def take_requests(self, count=None):
+        """The arbiter takes presented requests, oldest first (all of them by default)."""
+        presented = len(self.requests) - self.requests_taken
+        self._take(presented if count is None else min(count, presented))
+
+    def _take(self, count):
+        if count <= 0:
+            return
+        self.requests_taken += count
+        # The grant held back while requests waited goes out once the last is taken.
+        if self.requests_idle():
+            self.send_grant()
 
     # transmit credits
 
@@ -482,7 +503,7 @@ class TileModel:
                 self.close_after -= 1
                 if self.close_after == 0:
                     self._send_close()
-                    self._close()
+                    self._close_with_request()
         return count
 
     def _send_frame(self, frame):
@@ -515,7 +536,9 @@ class TileModel:
         self.idle_count = 0
         self.close_after = None
 
-    def _request_close(self):
+    def _close_with_request(self):
+        """Close, then queue the CLOSE request, so that the grant held for it never goes out."""
+        self._close()
         self._request(REQ_CLOSE)
 
     def _send_close(self):
@@ -573,7 +596,7 @@ class TileModel:
                 self.close_after = len(self.tx_path)
             else:
                 self._send_close()
-                self._close()
+                self._close_with_request()
         elif kind == RSP_CLOSE:
             pass
         else:
@@ -587,8 +610,7 @@ class TileModel:
             self._request(REQ_REJECT)
             self.state = CLOSED
         elif code in (PRIM_CLOSE, PRIM_BREAK) and self.state == OPEN:
-            self._request_close()
-            self._close()
+            self._close_with_request()
         elif code in (PRIM_CLOSE, PRIM_BREAK) and self.state != OUT_PENDING:
             pass
         elif code in (PRIM_OPEN_ACCEPT, PRIM_OPEN_REJECT, PRIM_CLOSE, PRIM_BREAK):
@@ -598,8 +620,7 @@ class TileModel:
 
     def link_down(self):
         if self.state == OPEN:
-            self._request_close()
-            self._close()
+            self._close_with_request()
         elif self.state == IN_PENDING:
             self._request(REQ_REJECT)
             self.state = CLOSED
@@ -614,6 +635,5 @@ class TileModel:
         if self.idle_count < self.idle_limit:
             return False
         self._send_close()
-        self._request_close()
-        self._close()
+        self._close_with_request()
         return True

@@ -371,6 +371,7 @@ def test_close_response_waits_for_the_transmit_path():
                                  ("prim", lm.PRIM_CLOSE, 0)]
     assert model.read(lm.REG_CONN_STATE) == lm.CLOSED
     assert model.status == 0
+    assert request_kinds(model) == [lm.REQ_OPEN, lm.REQ_CLOSE]
 
 
 def test_close_response_with_an_empty_transmit_path_closes_at_once():
@@ -379,6 +380,7 @@ def test_close_response_with_an_empty_transmit_path_closes_at_once():
     model.response(lm.RSP_CLOSE)
     assert model.state == lm.CLOSED
     assert model.to_phy[-1] == ("prim", lm.PRIM_CLOSE, 0)
+    assert request_kinds(model) == [lm.REQ_OPEN, lm.REQ_CLOSE]
 
 
 def test_events_while_the_close_response_waits():
@@ -398,6 +400,7 @@ def test_events_while_the_close_response_waits():
     assert model.state == lm.CLOSED and not model.tx_path
     assert model.status == lm.STATUS_UNEXPECTED
     assert model.to_phy.count(("prim", lm.PRIM_CLOSE, 0)) == 1
+    assert request_kinds(model) == [lm.REQ_OPEN, lm.REQ_REJECT, lm.REQ_CLOSE]
 
 
 @pytest.mark.parametrize("event", ["phy_close", "link_down", "idle_timer", "accept"])
@@ -426,6 +429,7 @@ def test_close_wait_ends_as_in_open(event):
     model.transmit()
     assert ("frame", lm.KIND_DATA, 6) not in model.to_phy
     assert model.status == lm.STATUS_UNEXPECTED
+    assert request_kinds(model) == [lm.REQ_OPEN, lm.REQ_CLOSE]
 
 
 def test_stale_frames_do_not_block_the_inbound_address_frame():
@@ -473,6 +477,108 @@ def test_frames_taken_after_the_response_are_not_stale():
     assert model.transmit() == 1
     assert model.to_phy[-1] == ("frame", lm.KIND_DATA, 6)
     assert model.status == 0
+
+
+# CLOSE REQUEST AFTER A CLOSE RESPONSE
+
+def test_close_response_gives_a_close_request_behind_the_received_frames():
+    model = lm.TileModel(desc_depth=8)
+    open_tile(model)
+    assert model.phy_data_frame(262)
+    assert model.phy_data_frame(6)
+    model.response(lm.RSP_CLOSE)
+    assert model.state == lm.CLOSED
+    assert model.to_phy[-1] == ("prim", lm.PRIM_CLOSE, 0)
+    assert request_kinds(model) == [lm.REQ_OPEN]
+    model.xb_rx_frame_done()
+    assert request_kinds(model) == [lm.REQ_OPEN]
+    model.xb_rx_frame_done()
+    assert request_kinds(model) == [lm.REQ_OPEN, lm.REQ_CLOSE]
+
+
+def test_close_request_of_a_drained_close_also_waits_for_the_receive_path():
+    model = lm.TileModel()
+    open_tile(model)
+    model.xb_tx_frame(10)
+    assert model.phy_data_frame(20)
+    model.response(lm.RSP_CLOSE)
+    model.phy_credit(1, 3)
+    assert model.transmit() == 1
+    assert model.to_phy[-2:] == [("frame", lm.KIND_DATA, 10), ("prim", lm.PRIM_CLOSE, 0)]
+    assert model.state == lm.CLOSED
+    assert request_kinds(model) == [lm.REQ_OPEN]
+    model.xb_rx_frame_done()
+    assert request_kinds(model) == [lm.REQ_OPEN, lm.REQ_CLOSE]
+
+
+def test_next_open_queues_behind_the_answering_close_request():
+    model = lm.TileModel()
+    open_tile(model)
+    assert model.phy_data_frame(8)
+    model.response(lm.RSP_CLOSE)
+    assert model.phy_address_frame(lm.address_payload(0x55, 0, 0, 1))
+    assert request_kinds(model) == [lm.REQ_OPEN]
+    model.xb_rx_frame_done()
+    assert request_kinds(model) == [lm.REQ_OPEN, lm.REQ_CLOSE, lm.REQ_OPEN]
+
+
+@pytest.mark.parametrize("first", ["phy_close", "response"])
+def test_close_response_and_phy_close_give_one_close_request(first):
+    model = lm.TileModel()
+    open_tile(model)
+    if first == "phy_close":
+        model.phy_primitive(lm.PRIM_CLOSE)
+        model.response(lm.RSP_CLOSE)
+    else:
+        model.response(lm.RSP_CLOSE)
+        model.phy_primitive(lm.PRIM_CLOSE)
+    assert request_kinds(model) == [lm.REQ_OPEN, lm.REQ_CLOSE]
+    primitives = model.to_phy.count(("prim", lm.PRIM_CLOSE, 0))
+    assert primitives == (0 if first == "phy_close" else 1)
+    assert model.status == 0
+
+
+# NO GRANT WHILE A REQUEST WAITS
+
+def test_first_grant_of_an_inbound_connection_follows_the_accept_request():
+    model = lm.TileModel(desc_depth=8)
+    model.arbiter_ready = False
+    open_inbound(model)
+    assert model.state == lm.OPEN
+    assert request_kinds(model) == [lm.REQ_ACCEPT]
+    assert not [entry for entry in model.to_phy if entry[0] == "credit"]
+    model.take_requests()
+    assert model.to_phy[-1] == ("credit", 8, 256)
+
+
+def test_grant_waits_for_every_held_request():
+    model = lm.TileModel(desc_depth=8)
+    open_tile(model, persist=1)
+    model.arbiter_ready = False
+    assert model.phy_data_frame(6)
+    model.xb_rx_frame_done()
+    model.xb_tx_frame(6)
+    model.response(lm.RSP_CLOSE)
+    model.response(lm.RSP_INBOUND)
+    assert request_kinds(model) == [lm.REQ_OPEN, lm.REQ_REJECT]
+    assert model.send_grant() is None
+    model.take_requests()
+    assert model.to_phy[-1] == ("credit", 1, 2)
+    assert model.send_grant() is None
+
+
+def test_grant_waits_for_a_request_behind_the_receive_path():
+    model = lm.TileModel(desc_depth=8)
+    open_tile(model)
+    model.xb_tx_frame(6)
+    model.response(lm.RSP_CLOSE)
+    assert model.phy_data_frame(30)
+    model.response(lm.RSP_INBOUND)
+    assert model.waiting_requests
+    assert model.send_grant() is None
+    model.xb_rx_frame_done()
+    assert request_kinds(model) == [lm.REQ_OPEN, lm.REQ_REJECT]
+    assert model.to_phy[-1] == ("credit", 1, 8)
 
 
 # GENERATED CASES
