@@ -624,6 +624,7 @@ module tile_tb;
   longint tx_present_index = 0;
   longint xb_accept_index [int];
   longint tx_last_index [int];
+  longint tx_first_seen [int];
   logic [129:0] tx_custom_packets [$];
   int tx_gap_cycles = 0;
 
@@ -661,6 +662,7 @@ module tile_tb;
               tx_in_frame = 1'b1;
               tx_position = 0;
               tx_first_index = cycle;
+              tx_first_seen[tx_current.seq] = cycle;
               if (tx_current.data_frame) begin
                 if (tile_frames < 1 || tile_rows < rows_of(lib_length(tx_current.id)))
                   fail($sformatf("phy_tx frame started with %0d frame and %0d row credits, needs 1 and %0d",
@@ -783,6 +785,7 @@ module tile_tb;
   int xb_gap_mode = 0;         // 0 none, 1 random gaps between beats
   int xb_gap_left = 0;
   bit xb_presenting = 1'b0;
+  longint xb_eof_index [int];
 
   task automatic xb_send(input int id, input bit expect_pass = 1'b1, input bit err_override = 1'b0);
     xb_item_t item;
@@ -811,6 +814,7 @@ module tile_tb;
     end else if (xb_tx_valid && xb_tx_ready && rst_n) begin
       item = xb_line.pop_front();
       if (item.beat[133]) xb_accept_index[item.seq] = cycle;
+      if (item.beat[134]) xb_eof_index[item.seq] = cycle;
       xb_presenting = 1'b0;
       if (xb_gap_mode == 1) xb_gap_left = ($urandom % 4 == 0) ? int'($urandom % 3) + 1 : 0;
       if (item.gap_after > 0) xb_gap_left = item.gap_after;
@@ -1240,8 +1244,49 @@ module tile_tb;
   endtask
 
   task automatic close_from_crossbar();
-    respond(RSP_CLOSE);
+    con_req_t request;
+    close_response();
     expect_prim(PRIM_CLOSE);
+    expect_one_close("CLOSE response", request);
+  endtask
+
+  // CLOSE RESPONSE AND ITS REQUEST
+
+  longint close_response_index = 0;
+  int close_tx_seqs [$];         // frames due on phy_tx whose eof was taken before the response
+
+  task automatic close_response();
+    close_response_index = cycle;
+    close_tx_seqs.delete();
+    foreach (tx_expect[index])
+      if (xb_eof_index.exists(tx_expect[index].seq)) close_tx_seqs.push_back(tx_expect[index].seq);
+    respond(RSP_CLOSE);
+  endtask
+
+  // The tile answers a CLOSE response with a CLOSE request once it has closed. Frames from the
+  // phy that started before the response and go out on xb_rx must end there first, and frames
+  // taken on xb_tx before it must have started on phy_tx.
+  task automatic check_close_request(input con_req_t request, input string label);
+    foreach (close_tx_seqs[index])
+      if (!tx_first_seen.exists(close_tx_seqs[index]) || tx_first_seen[close_tx_seqs[index]] >= request.shown)
+        fail($sformatf("%s: CLOSE request in cycle %0d, before transmit frame %0d started on phy_tx",
+                       label, request.shown, close_tx_seqs[index]));
+    foreach (rx_eof_seen[seq])
+      if (phy_first_index.exists(seq) && phy_first_index[seq] < close_response_index && rx_eof_seen[seq] >= request.shown)
+        fail($sformatf("%s: CLOSE request in cycle %0d, receive frame %0d ended on xb_rx in cycle %0d",
+                       label, request.shown, seq, rx_eof_seen[seq]));
+    if (!rx_tolerate_any)
+      foreach (rx_expect[index])
+        if (phy_first_index.exists(rx_expect[index].seq) && phy_first_index[rx_expect[index].seq] < close_response_index)
+          fail($sformatf("%s: CLOSE request in cycle %0d, receive frame %0d not yet out on xb_rx",
+                         label, request.shown, rx_expect[index].seq));
+  endtask
+
+  task automatic expect_one_close(input string label, output con_req_t request, input int limit = 200);
+    expect_con_req(REQ_CLOSE, request, limit);
+    if (request.kind == REQ_CLOSE) check_close_request(request, label);
+    expect_no_con_req(20);
+    if (xb_con_req_valid) fail($sformatf("%s: a second request of kind %0d waits on xb_con_req", label, xb_con_req_kind));
   endtask
 
   task automatic expect_state(input logic [1:0] state, input logic [1:0] rate = 2'd0, input bit persist = 1'b0);
@@ -2101,11 +2146,12 @@ module tile_tb;
     // the crossbar closes first, and the crossed CLOSE or BREAK from the phy is ignored
     for (int round = 0; round < 2; round++) begin
       open_outbound(F_ADDR_R0, 2'd0);
-      respond(RSP_CLOSE);
+      close_response();
       wait_cycles(3);
       phy_prim(round == 0 ? PRIM_CLOSE : PRIM_BREAK);
       expect_prim(PRIM_CLOSE);
-      expect_no_con_req(30);
+      expect_one_close("crossed close", request);
+      expect_no_con_req(10);
       expect_no_prim(1);
       expect_state(2'd0);
       reg_expect(REG_STATUS, 32'd0);
@@ -2113,7 +2159,8 @@ module tile_tb;
 
     // The phy's CLOSE is acted on two cycles after phy_rx and the response one cycle after
     // xb_con_rsp. The phy wins when it is acted on first or in the same cycle, which is when
-    // the response comes one or more cycles after the phy's CLOSE.
+    // the response comes one or more cycles after the phy's CLOSE. Either way the tile sends
+    // one CLOSE request, and a CLOSE primitive only when the response wins.
     for (int offset = -3; offset <= 3; offset++) begin
       open_outbound(F_ADDR_R0, 2'd0);
       meet_at(PRIM_CLOSE, RSP_CLOSE, 2'd0, offset);
@@ -2124,9 +2171,11 @@ module tile_tb;
         expect_no_prim(1);
       end else begin
         expect_prim(PRIM_CLOSE);
+        expect_con_req(REQ_CLOSE, request);
         expect_no_con_req(30);
         expect_no_prim(1);
       end
+      if (xb_con_req_valid) fail($sformatf("a second request waits on xb_con_req after the closes met at offset %0d", offset));
       expect_state(2'd0);
       reg_expect(REG_STATUS, 32'd0);
     end
@@ -2195,6 +2244,8 @@ module tile_tb;
       expect_con_req(REQ_ACCEPT, request);
       if (offset >= 1) begin
         expect_prim(PRIM_CLOSE);
+        if (request.kind == REQ_ACCEPT) expect_con_req(REQ_CLOSE, request);
+        else fail($sformatf("OPEN_ACCEPT and CLOSE response at offset %0d: the ACCEPT request is missing", offset));
         expect_no_con_req(30);
         expect_no_prim(1);
       end else begin
@@ -2475,11 +2526,12 @@ module tile_tb;
         end
         begin
           wait_cycles(6 + offset);
-          respond(RSP_CLOSE);
+          close_response();
         end
       join
       expect_prim(PRIM_CLOSE);
-      wait_cycles(40);
+      expect_one_close($sformatf("frame at offset %0d", offset), request);
+      wait_cycles(20);
       rx_expect.delete();
       rx_held_frames = 0;
       rx_held_rows = 0;
@@ -2511,12 +2563,13 @@ module tile_tb;
     phy_tx_hold = 1'b1;
     for (int index = 0; index < 6; index++) phy_send(F_SHORT2);
     wait_cycles(10);
-    respond(RSP_CLOSE);
+    close_response();
     wait_cycles(30);
     phy_tx_hold = 1'b0;
     wait_tx_done();
     expect_prim(PRIM_CLOSE);
     wait_rx_done();
+    expect_one_close("stalled frame", request);
 
     // three primitives wait behind a stalled frame and go in order
     open_outbound(F_ADDR_R0, 2'd0);
@@ -2524,6 +2577,7 @@ module tile_tb;
     while (!tx_in_frame) @(posedge clk);
     phy_tx_hold = 1'b1;
     respond(RSP_CLOSE);
+    expect_con_req(REQ_CLOSE, request);
     wait_cycles(10);
     phy_send(F_ADDR_R1);
     expect_con_req(REQ_OPEN, request);
@@ -2550,6 +2604,7 @@ module tile_tb;
     while (!tx_in_frame) @(posedge clk);
     phy_tx_hold = 1'b1;
     respond(RSP_CLOSE);
+    expect_con_req(REQ_CLOSE, request);
     wait_cycles(10);
     phy_send(F_ADDR_R1);
     expect_con_req(REQ_OPEN, request);
@@ -2560,6 +2615,7 @@ module tile_tb;
     respond(RSP_ACCEPT, 2'd0);
     wait_cycles(10);
     respond(RSP_CLOSE);
+    expect_con_req(REQ_CLOSE, request);
     wait_cycles(10);
     reg_expect(REG_STATUS, ST_OPEN_REJECTED);
     phy_send(F_ADDR_R1);
@@ -2836,7 +2892,7 @@ module tile_tb;
     last_seq = xb_seq + 2;
     for (int index = 0; index < 3; index++) xb_send(F_MAX4 + index);
     wait_xb_taken(2000);
-    respond(RSP_CLOSE);
+    close_response();
     wait_cycles(20);
     expect_state(2'd3, 2'd2, 1'b0);
     respond(RSP_INBOUND, 2'd0);
@@ -2846,11 +2902,13 @@ module tile_tb;
     wait_cycles(20);
     expect_state(2'd3, 2'd2, 1'b0);
     if (phy_prims_seen.size() != 0) fail("primitive on phy_tx while phy_tx_ready was held low");
+    if (con_reqs.size() != 0 || xb_con_req_valid) fail("CLOSE request while phy_tx_ready holds the transmit frames");
     phy_tx_hold = 1'b0;
     phy_tx_random = 1'b1;
     wait_tx_done(4000);
     wait_prim_close(last_seq, "phy_tx_ready slow");
     phy_tx_random = 1'b0;
+    expect_one_close("phy_tx_ready slow", request);
     expect_no_prim(30);
     expect_state(2'd0);
     status_expect_and_clear(ST_UNEXPECTED);
@@ -2864,14 +2922,16 @@ module tile_tb;
     last_seq = xb_seq + 2;
     for (int index = 0; index < 3; index++) xb_send(F_MAX1 + index);
     wait_xb_taken(2000);
-    respond(RSP_CLOSE);
+    close_response();
     wait_cycles(40);
     expect_state(2'd3, 2'd2, 1'b0);
     if (phy_prims_seen.size() != 0 || tx_frames_out != frames_before)
       fail("primitive or frame on phy_tx before any transmit credit");
+    if (con_reqs.size() != 0 || xb_con_req_valid) fail("CLOSE request before any transmit credit");
     phy_prims.push_back(credit_packet(3, 198));
     wait_tx_done(2000);
     wait_prim_close(last_seq, "credit late");
+    expect_one_close("credit late", request);
     expect_no_prim(30);
     expect_state(2'd0);
     status_expect_and_clear(32'd0);
@@ -3354,6 +3414,92 @@ module tile_tb;
                      lost));
   endtask
 
+  // A CLOSE response meets three full frames held in each rate match. Round 0 drains the
+  // transmit path first and round 1 the receive path. The CLOSE primitive follows the last
+  // transmit frame, and the one CLOSE request follows the last receive frame's eof. The phy's
+  // CLOSE that crosses the tile's own must change nothing.
+  task automatic boundary_close_both_paths();
+    con_req_t request;
+    int rx_first_seq;
+    int rx_last_seq;
+    int tx_last_seq;
+    int leaving;
+    string label;
+    for (int round = 0; round < 2; round++) begin
+      label = round == 0 ? "transmit drained first" : "receive drained first";
+      open_outbound(F_ADDR_R2, 2'd2);
+
+      // frames held both ways
+      rx_ready_mode = RX_READY_LOW;
+      phy_tx_hold = 1'b1;
+      rx_first_seq = phy_seq;
+      rx_last_seq = phy_seq + 2;
+      for (int index = 0; index < 3; index++) phy_send(F_MAX0 + (index + 3 * round) % 8);
+      tx_last_seq = xb_seq + 2;
+      for (int index = 0; index < 3; index++) xb_send(F_MAX3 + (index + 3 * round) % 5);
+      while (phy_requests.size() != 0 || phy_line.size() != 0) @(posedge clk);
+      wait_xb_taken(2000);
+      wait_cycles(10);
+
+      close_response();
+      wait_cycles(30);
+      expect_state(2'd3, 2'd2, 1'b0);
+      if (phy_prims_seen.size() != 0 || con_reqs.size() != 0 || xb_con_req_valid)
+        fail($sformatf("%s: primitive or request while both paths are held", label));
+
+      // first path drains
+      if (round == 0) begin
+        phy_tx_random = 1'b1;
+        phy_tx_hold = 1'b0;
+        wait_tx_done(4000);
+        wait_prim_close(tx_last_seq, label);
+        phy_prim(PRIM_CLOSE);
+        wait_cycles(100);
+        if (con_reqs.size() != 0 || xb_con_req_valid)
+          fail($sformatf("%s: request on xb_con_req while three frames wait in the receive rate match", label));
+        expect_state(2'd0);
+      end else begin
+        rx_ready_mode = RX_READY_QUARTER;
+        wait_rx_done(4000);
+        wait_cycles(50);
+        if (phy_prims_seen.size() != 0 || con_reqs.size() != 0 || xb_con_req_valid)
+          fail($sformatf("%s: primitive or request while phy_tx_ready holds three frames", label));
+        expect_state(2'd3, 2'd2, 1'b0);
+      end
+
+      // second path drains
+      if (round == 0) begin
+        rx_ready_mode = RX_READY_QUARTER;
+        wait_rx_done(4000);
+      end else begin
+        phy_tx_random = 1'b1;
+        phy_tx_hold = 1'b0;
+        wait_tx_done(4000);
+        wait_prim_close(tx_last_seq, label);
+      end
+      expect_one_close(label, request, 400);
+      if (!rx_eof_seen.exists(rx_last_seq)) begin
+        fail($sformatf("%s: the third held receive frame never left on xb_rx", label));
+      end else if (request.kind == REQ_CLOSE && request.shown <= rx_eof_seen[rx_last_seq]) begin
+        leaving = 0;
+        for (int seq = rx_first_seq; seq <= rx_last_seq; seq++)
+          if (rx_eof_seen.exists(seq) && rx_eof_seen[seq] < request.shown) leaving++;
+        fail($sformatf("%s: CLOSE request on xb_con_req in cycle %0d after %0d of 3 held frames, the last frame's eof taken on xb_rx in cycle %0d",
+                       label, request.shown, leaving, rx_eof_seen[rx_last_seq]));
+      end
+
+      // the phy's crossing CLOSE
+      if (round == 1) phy_prim(PRIM_CLOSE);
+      expect_no_con_req(60);
+      expect_no_prim(1);
+      expect_state(2'd0);
+      phy_tx_random = 1'b0;
+      rx_ready_mode = RX_READY_ALWAYS;
+      reg_expect(REG_STATUS, 32'd0, ~ST_SPILL);
+      reg_write(REG_STATUS, 32'hFFFF_FFFF);
+    end
+  endtask
+
   // Each case starts and ends with the connection closed. +boundary=N runs case N alone.
   task automatic run_boundaries();
     int only = 0;
@@ -3370,6 +3516,7 @@ module tile_tb;
     if (only == 0 || only == 8) boundary_request_queue();
     if (only == 0 || only == 9) boundary_many_frames_held();
     if (only == 0 || only == 10) boundary_queue_refill();
+    if (only == 0 || only == 11) boundary_close_both_paths();
   endtask
 
   // RUN SELECTION AND WATCHDOG
