@@ -10,7 +10,8 @@ checker. The rules that the models hold are those of the interface specification
 Connections, Connection states and Credits, including the changes that the models forced
 (listed below). The connection model was later given frames in flight in both directions, to
 check that no frame crosses a connection boundary under the ordering rules of the section
-Connections.
+Connections. It now also holds the rule that every connection ends with exactly one CLOSE
+request from each tile, including a tile that the crossbar closed with a CLOSE response.
 
 Connection model
 ----------------
@@ -21,8 +22,9 @@ CLOSED, OUT_PENDING, OUT_ABORT, IN_PENDING and OPEN, and its credit counts), its
 to ``xb_rx`` and its transmit path from ``xb_tx`` to the transmit head. A link partner opens,
 accepts or rejects an inbound address frame, closes, grants credit and sends data frames
 against it. Its own open yields to an inbound address frame. The crossbar keeps, for each tile,
-whether it is idle, opening, announced or connected, and it may refuse any open (no route, or a
-third tile busy). The arbiter may pick any waiting tile, which covers arbitration wait time and
+whether it is idle, opening, announced, connected or closing, and it may refuse any open (no
+route, or a third tile busy). A tile is closing from the CLOSE response that the crossbar sends
+it until the crossbar takes its CLOSE request. The arbiter may pick any waiting tile, which covers arbitration wait time and
 round robin.
 
 Channels and paths are ordered queues, each of whose entries may wait any number of steps:
@@ -39,7 +41,7 @@ Channels and paths are ordered queues, each of whose entries may wait any number
      - primitives, address and data frames in flight; a full queue holds the sender
    * - request queue of the tile
      - 5
-     - the connection unit's request queue and its port register
+     - the connection unit's request queue and its port register (3 are enough, see below)
    * - north channel
      - 1
      - the register from which the crossbar takes the tile's requests
@@ -69,23 +71,31 @@ frame that a partner sends. The names are there for the checks alone, and no til
 crossbar decides anything by them. They come from a pool of four, and an invariant shows that
 one is always free for the next connection.
 
-- A frame that leaves ``xb_rx`` while the crossbar has the tile connected goes into the peer's
-  transmit path in the same step. Otherwise the crossbar discards it, since it belongs to a
-  connection that the crossbar has already closed.
+- A frame that leaves ``xb_rx`` while the crossbar has the tile connected or closing goes into
+  the peer's transmit path in the same step. The peer drops it at its transmit head if it has
+  closed in the meantime. The crossbar discards no frame, and a frame that would be discarded
+  is an error.
+- While the crossbar has the tile announced, a frame waits on ``xb_rx`` until the crossbar takes
+  the tile's ACCEPT. A frame also waits while the response that starts the peer's connection
+  (ACCEPT or INBOUND) is still in the peer's response registers.
 - The inbound address frame enters the tile's transmit path in the step in which the tile takes
   INBOUND, the earliest cycle that the crossbar may send it.
 - A request records how many frames are in the receive path at its event and goes to the north
   channel once they have all left. The port register passes a request on in the next cycle,
   which the model does at once.
-- A CLOSE response in OPEN with frames in the transmit path leaves the tile OPEN, and CLOSE goes
-  to the phy when the last of those frames has passed the head. While it waits, INBOUND gives a
-  REJECT request, a second CLOSE response is ignored, and a CLOSE from the phy, a link loss or
-  the idle timer closes the connection as in OPEN.
+- A CLOSE response in OPEN sends CLOSE to the phy and queues a CLOSE request, which waits for
+  the receive path like any request. With frames in the transmit path the tile stays OPEN, and
+  both happen when the last of those frames has passed the head. While it waits, INBOUND gives
+  a REJECT request, a second CLOSE response is ignored, and a CLOSE from the phy, a link loss or
+  the idle timer closes the connection as in OPEN, with the one CLOSE request of that close.
+- The crossbar ends a tile's closing state when it takes the tile's CLOSE request, ignores a
+  CLOSE request from an idle tile, and announces no inbound connection to a tile that is not
+  idle.
 - An ACCEPT or INBOUND response taken in CLOSED, OUT_PENDING or OUT_ABORT marks every frame then
   in the transmit path as stale. The head drops stale frames in any state, and it drops every
   frame in CLOSED, OUT_PENDING and OUT_ABORT and an address frame in OPEN.
-- The tile grants no credit until the crossbar has taken all of its requests, the one in the
-  north channel included.
+- The tile grants no credit while a request waits in its queue or port register. A request in
+  the north channel does not hold the grant, as in the connection unit.
 
 The model leaves out:
 
@@ -167,9 +177,9 @@ Properties
    * - Ownership
      - connection
      - Each tile has one state. Once a tile's request and response queues and its north
-       channel are empty, the tile and the crossbar agree (OPEN with connected unless a CLOSE
-       response waits for the transmit path, CLOSED with idle, OUT_PENDING with opening,
-       IN_PENDING with announced). Once the phy link is empty, the tile and its partner agree.
+       channel are empty, the tile and the crossbar agree (OPEN with connected, OPEN with closing
+       while a CLOSE response waits for the transmit path, CLOSED with idle, OUT_PENDING with
+       opening, IN_PENDING with announced). A closing tile's peer is idle at the crossbar. Once the phy link is empty, the tile and its partner agree.
        Crossbar pairs are symmetric.
    * - Unexpected messages
      - connection
@@ -190,7 +200,9 @@ Properties
      - No frame is forwarded by the crossbar into a connection other than its own, none goes
        from a tile to the phy in another connection, and no partner receives one. The CLOSE that
        answers a CLOSE response goes to the phy after the last frame of its connection. The
-       crossbar never discards a frame of the connection that it is setting up for the tile.
+       crossbar discards no frame. No frame of a new connection enters a transmit path before
+       the response that starts it, or is dropped at the head. No inbound connection is
+       announced to a tile whose CLOSE request the crossbar has not yet taken.
    * - Order
      - credit loop
      - No FIRST inside a frame, no frame packet outside one, no primitive inside a frame.
@@ -210,8 +222,9 @@ closed. A cover that is never reached fails the run.
 Results
 -------
 
-The figures are from one run of ``make model`` on the models as they stand here, with 4
-threads and the C compiled at ``-O2 -mcx16``.
+The figures are from one run of ``make model MODEL_OUT=build/model-close-ack/make`` on the
+models as they stand here, with 4 threads and the C compiled at ``-O2 -mcx16``, on a machine
+shared with other jobs.
 
 .. list-table::
    :header-rows: 1
@@ -223,27 +236,31 @@ threads and the C compiled at ``-O2 -mcx16``.
      - Wall time
      - Result
    * - connection
-     - 2,120,618
-     - 18,233,936
-     - 203 s
+     - 1,155,757
+     - 9,642,654
+     - 99 s
      - no error, liveness holds
    * - credit loop
      - 308,452
      - 8,348,866
-     - 90 s
+     - 78 s
      - no error, liveness holds, every cover reached
 
-Most of the time of both goes into proving liveness. The connection model's search took 77 s
-of its run. Before frames were added it had 1,565,275 states and took 59 s.
+Most of the time of both goes into proving liveness. The connection model's search took 36 s
+of its run. With the answering CLOSE request it has fewer states than before (2,120,618 in
+203 s), because a tile that waits to send its CLOSE request can no longer be announced a new
+connection. Before frames were added it had 1,565,275 states and took 59 s.
 
-``make model-selftest`` gave 22 passed, 0 failed: every case below made its model fail with the
-expected message.
+``make model-selftest MODEL_OUT=build/model-close-ack/st`` gave 26 passed, 0 failed: every case
+below made its model fail with the expected message.
 
 Counterexamples and rule changes
 --------------------------------
 
-Each of these was found against the rules as first written. The fixed rule is in the model, and
-``make model-selftest`` puts the old rule back with ``sed`` and expects the failure again.
+Each of these was found against the rules of its time, except ``fifo_depth_2``, which shows the
+depth that the current rules need. The fixed rule is in the model, and ``make model-selftest``
+puts the old rule back with ``sed`` and expects the failure again. Where a case ran against the
+rules before the answering CLOSE request, the self-test puts all of those back together.
 
 .. list-table::
    :header-rows: 1
@@ -252,11 +269,18 @@ Each of these was found against the rules as first written. The fixed rule is in
    * - Self-test case
      - Counterexample
      - Rule that fixed it
-   * - ``fifo_depth_3``, ``fifo_depth_4``
+   * - ``fifo_depth_4``
      - With the north-channel register held, a tile closes (CLOSE), its phy opens again (OPEN),
        an inbound wins the collision, the phy accepts (ACCEPT) and closes (CLOSE) and opens
-       again (OPEN). Five requests wait, and a two-entry queue overflows.
+       again (OPEN). Five requests wait, and a two-entry queue overflows. The self-test runs it
+       against the rules before the answering CLOSE request.
      - The connection unit holds four requests in front of the north-channel register.
+   * - ``fifo_depth_2``
+     - With the current rules, an OPEN that lost a collision waits in the north channel while
+       the phy accepts the inbound (ACCEPT), the idle timer closes it (CLOSE) and the phy opens
+       again (OPEN). Three requests wait in front of the north channel.
+     - Three entries are enough, because no inbound is announced to a tile before its CLOSE
+       request is taken. The connection unit keeps five.
    * - ``link_down_out_pending_closes``
      - Link down in OUT_PENDING sent CLOSE while the OPEN was unanswered. The crossbar has no
        meaning for it, and a late ACCEPT would open the tile's next connection.
@@ -265,8 +289,8 @@ Each of these was found against the rules as first written. The fixed rule is in
      - A tile's CLOSE, crossed by its peer's, reached the crossbar after a new inbound had been
        announced to that tile. Taken as a refusal, it left the tile IN_PENDING at an idle
        crossbar.
-     - Link down in IN_PENDING sends REJECT. The crossbar ignores CLOSE from an idle or
-       announced tile.
+     - Link down in IN_PENDING sends REJECT. Since no CLOSE can now cross an inbound
+       announcement, a CLOSE request from an announced tile is an error in the model.
    * - ``phy_open_in_in_pending``
      - The partner opened while the tile's inbound address frame was on its way. No rule
        covered an address frame in IN_PENDING.
@@ -298,7 +322,8 @@ Each of these was found against the rules as first written. The fixed rule is in
        inbound. The partner opened (OPEN, which lost the collision), accepted the inbound
        (ACCEPT), was closed by the idle timer (CLOSE) and opened again (OPEN). All five waited
        behind the frame, and with a port register that takes only a request that no longer
-       waits, the fifth overflowed a queue of four.
+       waits, the fifth overflowed a queue of four. The self-test runs it against the rules
+       before the answering CLOSE request, which rule out the announcement.
      - The port register holds a waiting request with its valid bit low, so the tile holds
        five requests in front of the north channel, all of which may wait.
    * - ``grant_before_crossbar_takes_accept``
@@ -306,8 +331,24 @@ Each of these was found against the rules as first written. The fixed rule is in
        in the north channel for the crossbar. The partner's first frame left ``xb_rx`` while
        the crossbar still had the tile announced, and the crossbar discarded it as a frame of
        a closed connection.
-     - The model grants no credit until the crossbar has taken every request of the tile. Not
-       yet in the specification (see Open points).
+     - Every connection ends with one CLOSE request from each tile. The crossbar keeps a tile
+       closing until it takes that request, and forwards the tile's frames until then. A frame
+       from an announced tile waits on ``xb_rx`` until the ACCEPT is taken. With these rules
+       the connection unit's own grant rule (queue and port empty) passes. The self-test puts
+       back the earlier rules: no answering CLOSE request, the tile idle at the crossbar from
+       its CLOSE response, and late frames discarded.
+   * - ``forward_while_announced``
+     - With the grant no longer waiting for the north channel, the accepting tile's first frame
+       reached ``xb_rx`` while its ACCEPT still waited in the north channel. Taken by the
+       crossbar then, it could only be discarded.
+     - The crossbar holds ``xb_rx`` of an announced tile until it takes the ACCEPT.
+   * - ``forward_before_start_response``
+     - The crossbar took the ACCEPT, sent ACCEPT to the opener and forwarded the accepting
+       tile's first frame in the same step. The frame entered the opener's transmit path before
+       the opener took its ACCEPT response from the response registers, so the opener marked it
+       stale and dropped it. The model had no check for this before.
+     - The first beat of a new connection goes to a tile only once the response that starts
+       the connection has reached the tile (see Open points).
 
 These cases break a rule on purpose, to show that the checks can fail:
 
@@ -348,6 +389,12 @@ These cases break a rule on purpose, to show that the checks can fail:
    * - ``revision_b_single_descriptor``
      - Revision B's reserve rule (two frame credits) against a receiver with one descriptor.
      - Liveness fails: no frame can ever start.
+   * - ``close_response_unanswered``
+     - The tile does not answer a CLOSE response with a CLOSE request.
+     - The crossbar keeps the closed tile closing, and tile and crossbar disagree.
+   * - ``announce_to_closing_tile``
+     - The crossbar may announce an inbound connection to a closing tile.
+     - An inbound is announced while the tile's CLOSE request waits.
 
 The last case shows that revision B's rule stops a rate-matched connection for good when the
 partner never grants more than one frame credit at a time.
@@ -358,15 +405,26 @@ Open points
 - ACCEPT, REJECT and CLOSE requests rank above every OPEN at the arbiter, so a stream of OPEN
   requests can't hold them back. This is not model-checked, because the model's arbiter may
   pick any tile.
-- The interface specification, section Connection states, still gives four requests in front
-  of the north channel's register. With requests waiting for the receive path the tile holds
-  five there, as ``port_holds_only_clear_requests`` shows.
-- The tile's rule of granting no credit while a request waits covers the request only up to
-  the north channel. A frame of a newly accepted connection can then reach the crossbar ahead
-  of the ACCEPT and be discarded. Either the tile learns when the crossbar has taken its
-  request, or the crossbar holds, rather than discards, frames from a tile whose request is
-  waiting in the cluster. Every frame older than such a request has left ``xb_rx`` before it,
-  so the second should not deadlock, but it is not model-checked.
+- The interface specification, section Connection states, explains five outstanding requests
+  by a sequence that begins with the old connection's CLOSE waiting while an inbound is
+  announced. With the answering CLOSE request the crossbar announces nothing before it has
+  taken that CLOSE, and the model needs three entries in front of the north channel, four
+  outstanding with the north channel's register (``fifo_depth_2``). The connection unit's five
+  leave a margin.
+- The interface specification, section Connection boundaries, lets the beats of a new
+  connection start in the cycle of the response that starts it. At the cluster's ports the
+  response passes the arbiter's response register, while ``xb_tx`` beats pass straight through
+  to the tile. A first beat sent in the response's cycle at the cluster therefore reaches the
+  tile one cycle before the response and is dropped as stale. The crossbar must count that
+  cycle at the tile, which is one cycle after ``xb_con_rsp`` at the cluster
+  (``forward_before_start_response``).
+- The crossbar's hold of ``xb_rx`` for an announced tile until it takes the ACCEPT is not yet
+  in the interface specification. Every frame older than the ACCEPT has left ``xb_rx`` before
+  it, so the hold can't deadlock, and the model's liveness check agrees.
+- The model has two tiles. With more, a tile whose CLOSE request has been taken can be
+  announced a new connection by a third tile while the closing tile's late frames are still
+  forwarded to it. Those frames must then be discarded by the crossbar, since forwarding them
+  after the new connection's response would put them into it. This is not model-checked.
 - Revision B needs a partner that grants two or more frame credits, or a rule for partners that
   do not.
 

@@ -18,7 +18,7 @@ type
 
   conn_state: enum { CLOSED, OUT_PENDING, OUT_ABORT, IN_PENDING, OPEN };
   partner_state: enum { P_IDLE, P_OPENING, P_INBOUND, P_CONN };
-  xbar_state: enum { X_IDLE, X_OPENING, X_ANNOUNCED, X_CONN };
+  xbar_state: enum { X_IDLE, X_OPENING, X_ANNOUNCED, X_CONN, X_CLOSING };
 
   phy_kind: enum { ADDR_FRAME, DATA_FRAME, OPEN_ACCEPT, OPEN_REJECT, CLOSE, BREAK, CREDIT };
   req_kind: enum { REQ_OPEN, REQ_ACCEPT, REQ_REJECT, REQ_CLOSE };
@@ -338,10 +338,12 @@ begin
 end;
 
 -- Frames taken on xb_tx before a response that starts a connection belong to an earlier one.
-procedure mark_stale(t: tile_id);
+procedure mark_stale(t: tile_id; c: conn_id);
 begin
   for i: 0..TX_DEPTH-1 do
     if i < tx[t].count then
+      assert tx[t].items[i].address | tx[t].items[i].conn != c
+        "frame of a new connection taken before its response";
       tx[t].items[i].stale := true;
     endif;
   endfor;
@@ -356,6 +358,7 @@ begin
     endif;
   endfor;
   send_phy(t, CLOSE, 0, 0);
+  send_req(t, REQ_CLOSE);
   tile_close(t);
 end;
 
@@ -402,11 +405,28 @@ end;
 
 -- CROSSBAR
 
+-- An ACCEPT or INBOUND response still on its way to the tile
+function start_in_flight(t: tile_id): boolean;
+begin
+  for i: 0..RSP_DEPTH-1 do
+    if i < rsp[t].count & (rsp[t].items[i].kind = RSP_ACCEPT | rsp[t].items[i].kind = RSP_INBOUND) then
+      return true;
+    endif;
+  endfor;
+  return false;
+end;
+
 procedure xbar_idle(t: tile_id);
 begin
   xbar[t].state := X_IDLE;
   undefine xbar[t].peer;
   undefine xbar[t].conn;
+end;
+
+-- The tile stays busy, and its frames still go to the peer, until its own CLOSE request.
+procedure xbar_closing(t: tile_id);
+begin
+  xbar[t].state := X_CLOSING;
 end;
 
 procedure xbar_accept(t: tile_id);
@@ -427,6 +447,16 @@ begin
   xbar_idle(t);
   xbar_idle(p);
   send_rsp(p, RSP_REJECT);
+end;
+
+function close_request_waits(t: tile_id): boolean;
+begin
+  for i: 0..REQ_DEPTH-1 do
+    if i < req[t].count & req[t].items[i].kind = REQ_CLOSE then
+      return true;
+    endif;
+  endfor;
+  return north[t].count > 0 & north[t].items[0].kind = REQ_CLOSE;
 end;
 
 function conn_free(c: conn_id): boolean;
@@ -586,7 +616,7 @@ ruleset t: tile_id do
     rsp_pop(rsp[t]);
     if (m.kind = RSP_ACCEPT | m.kind = RSP_INBOUND)
        & (tile[t].state = CLOSED | tile[t].state = OUT_PENDING | tile[t].state = OUT_ABORT) then
-      mark_stale(t);
+      mark_stale(t, m.conn);
     endif;
     if m.kind = RSP_INBOUND then
       take_address_frame(t);
@@ -660,7 +690,12 @@ ruleset t: tile_id do
   rule "transmit head drops a frame"
     tx[t].count > 0 & head_drops(t) & close_room(t, 0)
   ==>
+  var f: tx_frame;
   begin
+    f := tx[t].items[0];
+    assert f.address | xbar[t].state = X_IDLE | xbar[t].conn != f.conn
+           | (xbar[t].state != X_OPENING & xbar[t].state != X_ANNOUNCED)
+      "frame of a new connection dropped";
     tx_pop(tx[t]);
     if tile[t].state = OPEN & tile[t].closing > 0 then
       tile[t].closing := tile[t].closing - 1;
@@ -722,12 +757,11 @@ ruleset t: tile_id do
     tile_close(t);
   endrule;
 
-  -- No grant until the crossbar has taken every request of the tile, the one in the north
-  -- channel included. Otherwise the first frame of an inbound connection can reach the
-  -- crossbar ahead of its ACCEPT and be discarded there.
+  -- No grant while a request waits in the tile's queue or port. A request in the north
+  -- channel does not hold the grant.
   rule "tile grants credit"
     tile[t].state = OPEN & grantable(tile[t].credits) > 0
-    & req[t].count = 0 & north[t].count = 0
+    & req[t].count = 0
     & link_up[t] & to_partner[t].count < PHY_DEPTH
   ==>
   var n: credit;
@@ -739,10 +773,16 @@ ruleset t: tile_id do
 
   -- CROSSBAR
 
-  -- Frames from a tile without a connection at the crossbar belong to one it has closed.
+  -- Until the crossbar takes the tile's CLOSE request, the tile's frames go to the peer,
+  -- which drops them at its transmit head once it has closed. The peer drops every frame taken
+  -- before the response that starts its connection, so a frame waits on xb_rx while the tile
+  -- is announced and until that response has reached the peer.
   rule "received frame leaves on xb_rx"
     rx[t].count > 0
-    & (xbar[t].state != X_CONN | tx[xbar[t].peer].count < TX_DEPTH - 1)
+    & xbar[t].state != X_ANNOUNCED & xbar[t].state != X_OPENING
+    & ((xbar[t].state != X_CONN & xbar[t].state != X_CLOSING)
+       | (tx[xbar[t].peer].count < TX_DEPTH - 1
+          & !start_in_flight(xbar[t].peer)))
   ==>
   var c: conn_id;
   begin
@@ -755,7 +795,7 @@ ruleset t: tile_id do
       endif;
     endfor;
     advance_request(t);
-    if xbar[t].state = X_CONN then
+    if xbar[t].state = X_CONN | xbar[t].state = X_CLOSING then
       assert c = xbar[t].conn "frame forwarded into another connection";
       tx[xbar[t].peer].items[tx[xbar[t].peer].count].address := false;
       tx[xbar[t].peer].items[tx[xbar[t].peer].count].stale := false;
@@ -763,6 +803,7 @@ ruleset t: tile_id do
       tx[xbar[t].peer].count := tx[xbar[t].peer].count + 1;
     else
       assert xbar[t].state = X_IDLE | c != xbar[t].conn "frame of a new connection discarded";
+      error "frame discarded by the crossbar";
     endif;
   endrule;
 
@@ -807,10 +848,14 @@ ruleset t: tile_id do
       switch xbar[t].state
       case X_CONN:
         send_rsp(xbar[t].peer, RSP_CLOSE);
-        xbar_idle(xbar[t].peer);
+        xbar_closing(xbar[t].peer);
         xbar_idle(t);
-      case X_IDLE, X_ANNOUNCED:
-        -- a close that crossed the peer's, ignored
+      case X_CLOSING:
+        xbar_idle(t);
+      case X_IDLE:
+        -- ignored, the tile has no connection here
+      case X_ANNOUNCED:
+        error "CLOSE from a tile with an inbound announced";
       else
         error "CLOSE while an open is unanswered";
       endswitch;
@@ -827,6 +872,7 @@ ruleset t: tile_id do
     var u: tile_id;
     begin
       u := other(t);
+      assert !close_request_waits(u) "INBOUND announced before the tile's CLOSE request";
       xbar[t].state := X_OPENING;
       xbar[t].peer := u;
       xbar[t].conn := c;
@@ -1008,6 +1054,7 @@ invariant "tile and crossbar agree once their channels are empty"
     (req[t].count = 0 & north[t].count = 0 & rsp[t].count = 0)
     ->
     ((tile[t].state = OPEN & tile[t].closing = 0) = (xbar[t].state = X_CONN)
+     & (tile[t].state = OPEN & tile[t].closing > 0) = (xbar[t].state = X_CLOSING)
      & (tile[t].state = CLOSED -> xbar[t].state = X_IDLE)
      & (tile[t].state = OUT_PENDING -> xbar[t].state = X_OPENING)
      & (tile[t].state = IN_PENDING -> xbar[t].state = X_ANNOUNCED))
@@ -1025,6 +1072,7 @@ invariant "tile and partner agree once the phy channels are empty"
 invariant "crossbar pairs are symmetric"
   forall t: tile_id do
     (xbar[t].state = X_CONN -> (xbar[xbar[t].peer].state = X_CONN & xbar[xbar[t].peer].peer = t))
+    & (xbar[t].state = X_CLOSING -> xbar[xbar[t].peer].state = X_IDLE)
     & (xbar[t].state = X_OPENING -> (xbar[xbar[t].peer].state = X_ANNOUNCED & xbar[xbar[t].peer].peer = t))
   endforall;
 
