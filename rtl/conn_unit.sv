@@ -373,8 +373,9 @@ module conn_unit
           unexpected = 1'b1;
         end
       end else if (rsp_kind == RSP_CLOSE) begin
+        // An ACCEPT request pushed in this cycle puts the CLOSE request off to the next
         if ((state_next == STATE_OPEN) && !closing) begin
-          if (tx_path_frames == 6'd0) begin
+          if ((tx_path_frames == 6'd0) && !request_push) begin
             prim_push = 1'b1;
             prim_push_code = PRIM_CLOSE;
             request_push = 1'b1;
