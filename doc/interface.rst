@@ -395,10 +395,11 @@ Each tile is in one of four states, readable in CONN_STATE.
   STATUS.unexpected.
 - Primitives toward the phy wait in a queue of four while ``phy_tx_ready`` or a frame holds
   them. One more is dropped and sets STATUS.unexpected. The ones that wait go in order.
-- The tile holds up to four requests that the arbiter has not taken, in front of the north
-  channel's register. Five is the most that can be outstanding: the old connection's CLOSE, an
-  OPEN that lost a collision, the winning inbound's ACCEPT, its CLOSE, and a new OPEN, after
-  which the tile waits.
+- The tile holds up to five requests that the arbiter has not taken: four in a queue and one in
+  the port register, where a request that waits for the receive path stays with its valid bit
+  low. A crossbar that keeps the rules of this note leaves at most three outstanding (a CLOSE, an
+  OPEN that lost a collision and the winning inbound's ACCEPT). A sixth request is dropped and
+  sets STATUS.unexpected.
 - Frames that have started always finish. No frame starts toward the phy in CLOSED or
   OUT_PENDING. Frames from ``xb_tx`` in those states are taken and dropped, and set
   STATUS.unexpected. In IN_PENDING only the address frame passes.
@@ -439,7 +440,15 @@ The crossbar must keep to this order on its side:
 - The CLOSE response comes no earlier than the cycle in which the connection's last beat is
   taken on ``xb_tx``.
 - Beats of an earlier connection end before the cycle of the response that starts a new one.
-  The new connection's beats may start in that cycle.
+  The new connection's beats may start in that cycle. These cycles are the tile's. At the
+  cluster's ports a response takes one cycle more than a beat to reach the tile, so there the
+  new connection's beats start in the cycle after its response at the earliest.
+- After announcing an inbound connection to a tile, the crossbar holds that tile's data frames
+  on ``xb_rx`` until it has taken the tile's ACCEPT or REJECT request. It still takes the
+  address frame of an OPEN that lost the collision, and drops it with that OPEN. Every older
+  frame has left before the ACCEPT or REJECT request, so the hold cannot lock up.
+- The crossbar forwards a closing tile's frames to its former partner only until it sends that
+  partner a response that starts another connection, and discards later ones.
 - Frames that leave ``xb_rx`` before the tile's CLOSE request belong to the closing connection
   and go to its partner, which drops them if it has closed in the meantime. The tile grants its
   phy no credit while a request waits, so the first data frame of an inbound connection follows
