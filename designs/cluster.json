@@ -45,7 +45,8 @@
       "+test=timer_reset",
       "+test=idle",
       "+test=traffic +seed=1",
-      "+test=traffic +seed=2 +rate=2"
+      "+test=traffic +seed=2 +rate=2",
+      "+test=boundaries"
     ]
   },
   "spec": "doc/plan.rst",

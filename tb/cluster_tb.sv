@@ -5,8 +5,16 @@ module cluster_tb;
   localparam int TILES = 8;
   localparam int STRIDE = 66;
   localparam int ENTRIES = 49;
+  localparam int BUILT_FIRST = ENTRIES;   // entries that the bench builds itself
+  localparam int BUILT_COUNT = 8;
+  localparam int ALL_ENTRIES = ENTRIES + BUILT_COUNT;
   localparam int CONFIG_LINES = 512;
   localparam int MAX_LENGTH = 262;
+
+  // A response reaches the tile three cycles after the cluster port (the arbiter's register and
+  // two in the north channel), while frame beats pass straight through. The crossbar model
+  // starts a new connection's beats that much later, so they meet the response at the tile.
+  localparam int RESPONSE_CYCLES = 3;
 
   // Frame library entries, as model/gen_cluster_cases.py lays them out
   localparam int WORKLOAD_FIRST = 0;
@@ -240,16 +248,16 @@ module cluster_tb;
 
   // CASES FROM THE MODEL
 
-  logic [135:0] frames_xb [ENTRIES*STRIDE];
-  logic [131:0] frames_phy [ENTRIES*STRIDE];
-  logic [63:0]  frames_index [ENTRIES];
+  logic [135:0] frames_xb [ALL_ENTRIES*STRIDE];
+  logic [131:0] frames_phy [ALL_ENTRIES*STRIDE];
+  logic [63:0]  frames_index [ALL_ENTRIES];
   logic [31:0]  arbiter_orders [5];
   logic [135:0] config_script [CONFIG_LINES];
 
   initial begin
-    $readmemh("tests/cases/cluster/frames_xb.hex", frames_xb);
-    $readmemh("tests/cases/cluster/frames_phy.hex", frames_phy);
-    $readmemh("tests/cases/cluster/frames_index.hex", frames_index);
+    $readmemh("tests/cases/cluster/frames_xb.hex", frames_xb, 0, ENTRIES*STRIDE - 1);
+    $readmemh("tests/cases/cluster/frames_phy.hex", frames_phy, 0, ENTRIES*STRIDE - 1);
+    $readmemh("tests/cases/cluster/frames_index.hex", frames_index, 0, ENTRIES - 1);
     $readmemh("tests/cases/cluster/arbiter.hex", arbiter_orders);
     $readmemh("tests/cases/cluster/config.hex", config_script);
   end
@@ -295,6 +303,7 @@ module cluster_tb;
   int       owed_frames [TILES];     // credits the partner has yet to grant
   int       owed_rows [TILES];
   bit       partner_grants [TILES];
+  bit       partner_withhold [TILES]; // grants owed wait
   bit       rx_in_frame [TILES];
   int       rx_entry [TILES];
   int       rx_index [TILES];
@@ -314,6 +323,13 @@ module cluster_tb;
   longint   tx_sent_cycle [TILES][$];
   int       tx_ready_stall_pct = 0;
   bit       tx_ready_hold [TILES];
+  int       tx_gap [TILES];          // cycles without valid inside the frame on phy_tx
+  int       tx_gap_max [TILES];
+  int       phy_frames [TILES];      // frames completed on phy_tx
+  int       bad_from [TILES];        // frame on phy_tx that ends as the built entry bad_to
+  int       bad_to [TILES];
+  int       bad_frames [TILES];
+  int       stale_entries [TILES][$];
   bit       monitors_on = 0;
   int       frame_cycles_max = 0;
   int       rx_latency_max = 0;
@@ -364,6 +380,35 @@ module cluster_tb;
   response_t response_queue [$];
   int        request_ready_pct = 100;
 
+  typedef enum int {XBAR_IDLE, XBAR_OUT_WAIT, XBAR_IN_WAIT, XBAR_OPEN, XBAR_CLOSING} xbar_state_t;
+
+  typedef struct packed {
+    logic [7:0]   entry;
+    logic [3:0]   dest;     // 4'hF while the frame's destination is open
+    logic         drop;
+    logic [135:0] word;
+  } xbar_beat_t;
+
+  bit          xbar_on = 0;            // the crossbar model drives every xb_tx and xb_rx_ready
+  xbar_state_t xbar_state [TILES];
+  int          xbar_peer [TILES];
+  logic [1:0]  xbar_rate [TILES];
+  bit          xbar_announced [TILES];  // the response that opened the tile's connection is out
+  longint      xbar_announce_cycle [TILES];
+  bit          xbar_discard [TILES];    // closed by a CLOSE response, until the next request
+  int          xbar_expect [TILES][$];  // frames from each phy, in the order they reach xb_rx
+  xbar_beat_t  xbar_in [TILES][$];      // taken on xb_rx, not yet routed
+  xbar_beat_t  xbar_out [TILES][$];     // routed to xb_tx, not yet taken
+  int          xbar_in_entry [TILES];
+  bit          xbar_in_address [TILES];
+  bit          xbar_in_drop [TILES];
+  int          xbar_route [TILES];      // destination of the frame leaving the input, or -1
+  logic [31:0] xbar_words [TILES][$];
+  longint      xbar_close_cycle [TILES];
+  response_t   xbar_pending [TILES][$];
+  int          xbar_turn = 0;
+  int          built_next = 0;
+
   int cfg_hold_cycles = 0;           // cycles xb_cfg_out_ready stays low once a response shows
   bit cfg_busy = 0;
 
@@ -405,6 +450,7 @@ module cluster_tb;
     owed_frames[t] = 0;
     owed_rows[t] = 0;
     partner_grants[t] = 0;
+    partner_withhold[t] = 0;
     rx_in_frame[t] = 0;
     rx_cut_at[t] = 0;
     xb_ready_hold[t] = 0;
@@ -447,7 +493,8 @@ module cluster_tb;
         rx_type_drive[t] <= rx_queue[t][0].packet_type;
         rx_data_drive[t] <= rx_queue[t][0].data;
         void'(rx_queue[t].pop_front());
-      end else if (partner_grants[t] && (owed_frames[t] > 0 || owed_rows[t] > 0)) begin
+      end else if (partner_grants[t] && !partner_withhold[t] &&
+                   (owed_frames[t] > 0 || owed_rows[t] > 0)) begin
         automatic int frames = owed_frames[t] > 16 ? 16 : owed_frames[t];
         automatic int rows = owed_rows[t] > 256 ? 256 : owed_rows[t];
         rx_valid_drive[t] <= 1'b1;
@@ -475,6 +522,7 @@ module cluster_tb;
           rx_in_frame[t] = entry_packets(entry) > 1;
           if (item.expect_pass) begin
             xb_expect[t].push_back(entry);
+            xbar_expect[t].push_back(entry);
             rx_first_cycle[t].push_back(cycle + 1);
           end
           void'(rx_queue[t].pop_front());
@@ -516,6 +564,13 @@ module cluster_tb;
     for (int t = 0; t < TILES; t++) begin
       tx_ready_drive[t] <= !tx_ready_hold[t] &&
                            (tx_ready_stall_pct == 0 || $urandom_range(99) >= tx_ready_stall_pct);
+      if (monitors_on && tx_in_frame[t] && !phy_tx_valid[t])
+        tx_gap[t]++;
+      else if (phy_tx_valid[t]) begin
+        if (tx_gap[t] > tx_gap_max[t])
+          tx_gap_max[t] = tx_gap[t];
+        tx_gap[t] = 0;
+      end
       if (!monitors_on) begin
         tx_in_frame[t] = 0;
         tx_stamped[t] = 0;
@@ -559,8 +614,14 @@ module cluster_tb;
     if (!tx_in_frame[t]) begin
       if (packet_type != TYPE_FIRST)
         fail($sformatf("tile %0d: FRAME packet outside a frame on phy_tx", t));
-      if (phy_expect[t].size() == 0)
+      if (phy_expect[t].size() == 0) begin
+        foreach (stale_entries[t][i])
+          if ({packet_type, data} == frames_phy[stale_entries[t][i]*STRIDE][129:0])
+            fail($sformatf("tile %0d: entry %0d, taken on xb_tx in the earlier connection, %s", t,
+                           stale_entries[t][i],
+                           "reached phy_tx in the new one (interface note, Connection boundaries)"));
         fail($sformatf("tile %0d: unexpected frame on phy_tx", t));
+      end
       entry = phy_expect[t].pop_front();
       index = 0;
       tx_entry[t] = entry;
@@ -571,15 +632,28 @@ module cluster_tb;
     end else begin
       entry = tx_entry[t];
       index = tx_index[t];
+      if (entry == bad_from[t])
+        entry = bad_to[t];
       tx_index[t]++;
       tx_in_frame[t] = tx_index[t] < entry_packets(entry);
     end
     expected = frames_phy[entry*STRIDE + index];
+    if ({packet_type, data} != expected[129:0] && entry == bad_to[t])
+      fail($sformatf("tile %0d: phy_tx packet %0d of a frame marked bad is %h_%h, expected %h_%h %s",
+                     t, index, packet_type, data, expected[129:128], expected[127:0],
+                     "(the dwords taken on xb_tx, then the CRC register itself as the CRC dword)"));
     if ({packet_type, data} != expected[129:0])
       fail($sformatf("tile %0d: phy_tx packet %0d of entry %0d is %h_%h, expected %h_%h",
                      t, index, entry, packet_type, data, expected[129:128], expected[127:0]));
-    if (!tx_in_frame[t])
+    if (!tx_in_frame[t]) begin
+      if (entry == bad_to[t]) begin
+        bad_frames[t]++;
+        bad_from[t] = -1;
+        bad_to[t] = -1;
+      end
+      phy_frames[t]++;
       phy_tx_frame_done(t, entry, tx_frame_start[t]);
+    end
   endtask
 
   task automatic phy_tx_frame_done(int t, int entry, longint start);
@@ -596,8 +670,9 @@ module cluster_tb;
 
   always @(posedge clk) begin
     for (int t = 0; t < TILES; t++) begin
-      xb_ready_drive[t] <= !xb_ready_hold[t] &&
-                           (xb_ready_stall_pct == 0 || $urandom_range(99) >= xb_ready_stall_pct);
+      if (!xbar_on)
+        xb_ready_drive[t] <= !xb_ready_hold[t] &&
+                             (xb_ready_stall_pct == 0 || $urandom_range(99) >= xb_ready_stall_pct);
       if (!monitors_on)
         xr_in_frame[t] = 0;
       else if (xb_rx_valid[t] && xb_rx_ready_port[t])
@@ -675,7 +750,7 @@ module cluster_tb;
   endtask
 
   always @(posedge clk) begin
-    for (int t = 0; t < TILES; t++) begin
+    for (int t = 0; t < TILES && !xbar_on; t++) begin
       automatic bit taken = xb_tx_valid_port[t] && xb_tx_ready[t];
       if (taken) begin
         if (xt_index[t] == 0 && xt_queue[t][0].expect_pass)
@@ -716,31 +791,43 @@ module cluster_tb;
 
   always @(posedge clk) begin
     xb_con_req_ready <= $urandom_range(99) < request_ready_pct;
-    if (monitors_on && xb_con_req_valid && xb_con_req_ready_port) begin
-      request_t request;
-      request.tile = xb_con_req_tile;
-      request.kind = xb_con_req_kind;
-      request.addr = xb_con_req_addr;
-      request.rate = xb_con_req_rate;
-      request.persist = xb_con_req_persist;
-      request.awt = xb_con_req_awt;
-      if (request.kind != REQ_OPEN && {request.addr, request.rate, request.persist, request.awt} != '0)
-        fail($sformatf("tile %0d: request of kind %0d carries fields", request.tile, request.kind));
-      requests_seen.push_back(request);
-      request_cycles.push_back(cycle);
-    end
-    xb_con_rsp_valid <= 1'b0;
-    xb_con_rsp_tile <= '0;
-    xb_con_rsp_kind <= '0;
-    xb_con_rsp_rate <= '0;
-    if (response_queue.size() > 0) begin
-      xb_con_rsp_valid <= 1'b1;
-      xb_con_rsp_tile <= response_queue[0].tile;
-      xb_con_rsp_kind <= response_queue[0].kind;
-      xb_con_rsp_rate <= response_queue[0].rate;
-      void'(response_queue.pop_front());
+    if (xbar_on)
+      crossbar_cycle();
+    else begin
+      if (monitors_on && xb_con_req_valid && xb_con_req_ready_port) begin
+        request_t request;
+        take_request(request);
+        requests_seen.push_back(request);
+        request_cycles.push_back(cycle);
+      end
+      xb_con_rsp_valid <= 1'b0;
+      xb_con_rsp_tile <= '0;
+      xb_con_rsp_kind <= '0;
+      xb_con_rsp_rate <= '0;
+      if (response_queue.size() > 0) begin
+        drive_response(response_queue[0]);
+        void'(response_queue.pop_front());
+      end
     end
   end
+
+  task automatic take_request(output request_t request);
+    request.tile = xb_con_req_tile;
+    request.kind = xb_con_req_kind;
+    request.addr = xb_con_req_addr;
+    request.rate = xb_con_req_rate;
+    request.persist = xb_con_req_persist;
+    request.awt = xb_con_req_awt;
+    if (request.kind != REQ_OPEN && {request.addr, request.rate, request.persist, request.awt} != '0)
+      fail($sformatf("tile %0d: request of kind %0d carries fields", request.tile, request.kind));
+  endtask
+
+  task automatic drive_response(response_t response);
+    xb_con_rsp_valid <= 1'b1;
+    xb_con_rsp_tile <= response.tile;
+    xb_con_rsp_kind <= response.kind;
+    xb_con_rsp_rate <= response.rate;
+  endtask
 
   task automatic respond(int t, logic [2:0] kind, logic [1:0] rate = 2'd0);
     response_t response;
@@ -748,6 +835,241 @@ module cluster_tb;
     response.kind = kind;
     response.rate = rate;
     response_queue.push_back(response);
+  endtask
+
+  // CROSSBAR MODEL
+  // In the boundaries run the bench switches frames between tiles. A response that opens or
+  // closes a connection at a tile waits until every beat routed to that tile has been taken,
+  // and beats of a new connection start only once its response is out.
+
+  task automatic xbar_reset();
+    for (int t = 0; t < TILES; t++) begin
+      xbar_state[t] = XBAR_IDLE;
+      xbar_peer[t] = -1;
+      xbar_rate[t] = 2'd0;
+      xbar_announced[t] = 0;
+      xbar_discard[t] = 0;
+      xbar_expect[t].delete();
+      xbar_in[t].delete();
+      xbar_out[t].delete();
+      xbar_pending[t].delete();
+      xbar_route[t] = -1;
+      xbar_close_cycle[t] = -1;
+    end
+  endtask
+
+  function automatic bit xbar_beats_toward(int t);
+    if (xbar_out[t].size() != 0)
+      return 1;
+    for (int source = 0; source < TILES; source++) begin
+      if (xbar_route[source] == t)
+        return 1;
+      foreach (xbar_in[source][i])
+        if (!xbar_in[source][i].drop && int'(xbar_in[source][i].dest) == t)
+          return 1;
+    end
+    return 0;
+  endfunction
+
+  task automatic xbar_respond(int t, logic [2:0] kind, logic [1:0] rate = 2'd0);
+    response_t response;
+    response.tile = 3'(t);
+    response.kind = kind;
+    response.rate = rate;
+    xbar_pending[t].push_back(response);
+  endtask
+
+  // Address bits [2:0] name the tile that an OPEN goes to
+  task automatic xbar_request(request_t request);
+    int t = int'(request.tile);
+    int peer = xbar_peer[t];
+    int dest = int'(request.addr[2:0]);
+    xbar_discard[t] = 0;
+    case (request.kind)
+      REQ_OPEN: begin
+        check_open_request(request, PLAIN_OPEN_FIRST + dest);
+        if (xbar_state[t] != XBAR_IDLE)
+          fail($sformatf("tile %0d: OPEN request while its connection at the crossbar is %s",
+                         t, xbar_state[t].name()));
+        if (dest == t || xbar_state[dest] != XBAR_IDLE)
+          xbar_respond(t, RSP_REJECT);
+        else begin
+          xbar_state[t] = XBAR_OUT_WAIT;
+          xbar_state[dest] = XBAR_IN_WAIT;
+          xbar_peer[t] = dest;
+          xbar_peer[dest] = t;
+          xbar_respond(dest, RSP_INBOUND, xbar_rate[dest]);
+        end
+      end
+      REQ_ACCEPT, REQ_REJECT: begin
+        if (xbar_state[t] != XBAR_IN_WAIT)
+          fail($sformatf("tile %0d: request of kind %0d with no inbound connection at the crossbar",
+                         t, request.kind));
+        if (request.kind == REQ_ACCEPT) begin
+          xbar_state[t] = XBAR_OPEN;
+          xbar_state[peer] = XBAR_OPEN;
+          xbar_respond(peer, RSP_ACCEPT, xbar_rate[peer]);
+        end else begin
+          xbar_state[t] = XBAR_IDLE;
+          xbar_state[peer] = XBAR_IDLE;
+          xbar_peer[t] = -1;
+          xbar_peer[peer] = -1;
+          xbar_announced[t] = 0;
+          xbar_respond(peer, RSP_REJECT);
+        end
+      end
+      default: begin
+        xbar_close_cycle[t] = cycle;
+        if (xbar_state[t] == XBAR_OPEN) begin
+          xbar_state[t] = XBAR_IDLE;
+          xbar_peer[t] = -1;
+          xbar_announced[t] = 0;
+          xbar_state[peer] = XBAR_CLOSING;
+          xbar_respond(peer, RSP_CLOSE);
+        end
+      end
+    endcase
+  endtask
+
+  // A data frame goes to the other end of the connection that the tile has when its first beat
+  // is taken. An address frame waits for the OPEN that it carries.
+  task automatic xbar_take(int s);
+    xbar_beat_t beat;
+    beat.word = {xb_rx_err[s], xb_rx_sof[s], xb_rx_eof[s], 3'b000, xb_rx_dwords[2*s +: 2],
+                 xb_rx_data[128*s +: 128]};
+    if (beat.word[134]) begin
+      xbar_in_entry[s] = xbar_expect[s].size() > 0 ? xbar_expect[s].pop_front() : 255;
+      xbar_in_address[s] = beat.word[31:30] == 2'b01;
+      xbar_in_drop[s] = !xbar_in_address[s] && (xbar_state[s] == XBAR_CLOSING || xbar_discard[s]);
+      if (!xbar_in_address[s] && xbar_state[s] != XBAR_OPEN && !xbar_in_drop[s]) begin
+        if (xbar_close_cycle[s] >= 0)
+          fail($sformatf("tile %0d: data frame (entry %0d) leaves xb_rx at cycle %0d, %s %0d %s", s,
+                         xbar_in_entry[s], cycle, "after the tile's CLOSE request at cycle",
+                         xbar_close_cycle[s], "(interface note, Connection boundaries)"));
+        fail($sformatf("tile %0d: data frame (entry %0d) leaves xb_rx with no connection", s,
+                       xbar_in_entry[s]));
+      end
+    end
+    beat.entry = 8'(xbar_in_entry[s]);
+    beat.dest = xbar_in_address[s] ? 4'hF : 4'(xbar_peer[s]);
+    beat.drop = xbar_in_drop[s];
+    xbar_in[s].push_back(beat);
+  endtask
+
+  task automatic xbar_route_beats(int s);
+    while (xbar_in[s].size() > 0) begin
+      xbar_beat_t beat = xbar_in[s][0];
+      int dest;
+      if (beat.drop) begin
+        void'(xbar_in[s].pop_front());
+        continue;
+      end
+      if (beat.word[134]) begin
+        if (beat.dest != 4'hF)
+          dest = int'(beat.dest);
+        else if (xbar_state[s] == XBAR_OUT_WAIT)
+          dest = xbar_peer[s];
+        else
+          break;
+        if (!xbar_announced[dest] || cycle < xbar_announce_cycle[dest])
+          break;
+        xbar_route[s] = dest;
+      end
+      dest = xbar_route[s];
+      if (xbar_out[dest].size() >= 2)
+        break;
+      if (beat.word[134]) begin
+        xbar_words[s].delete();
+        if (beat.entry != 8'hFF)
+          phy_expect[dest].push_back(int'(beat.entry));
+      end
+      for (int lane = 0; lane < 4; lane++)
+        xbar_words[s].push_back(beat.word[32*lane +: 32]);
+      xbar_out[dest].push_back(beat);
+      void'(xbar_in[s].pop_front());
+      if (beat.word[133]) begin
+        if (beat.word[135])
+          xbar_bad_frame(s, dest, int'(beat.entry), beat.word[129:128]);
+        xbar_route[s] = -1;
+      end
+    end
+  endtask
+
+  // A frame that ends with err, cut short or not, reaches the destination's phy as the dwords
+  // routed to it and the CRC register itself
+  task automatic xbar_bad_frame(int s, int dest, int entry, logic [1:0] dwords);
+    logic [31:0] words [$] = xbar_words[s];
+    int built = BUILT_FIRST + 1 + built_next;
+    built_next = (built_next + 1) % (BUILT_COUNT - 1);
+    repeat ((4 - int'(dwords)) % 4)
+      void'(words.pop_back());
+    build_entry(built, words, 1'b1);
+    bad_from[dest] = entry;
+    bad_to[dest] = built;
+  endtask
+
+  task automatic xbar_drive(int t);
+    if (xbar_out[t].size() == 0)
+      xt_idle(t);
+    else begin
+      logic [135:0] word = xbar_out[t][0].word;
+      xb_valid_drive[t] <= 1'b1;
+      xb_data_drive[t] <= word[127:0];
+      xb_sof_drive[t] <= word[134];
+      xb_eof_drive[t] <= word[133];
+      xb_dwords_drive[t] <= word[129:128];
+      xb_err_drive[t] <= word[135];
+    end
+  endtask
+
+  task automatic crossbar_cycle();
+    for (int t = 0; t < TILES; t++)
+      if (xb_tx_valid_port[t] && xb_tx_ready[t]) begin
+        if (xbar_out[t][0].word[134])
+          tx_sent_cycle[t].push_back(cycle);
+        void'(xbar_out[t].pop_front());
+      end
+    for (int t = 0; t < TILES; t++)
+      if (xb_rx_valid[t] && xb_rx_ready_port[t])
+        xbar_take(t);
+
+    if (monitors_on && xb_con_req_valid && xb_con_req_ready_port) begin
+      request_t request;
+      take_request(request);
+      xbar_request(request);
+    end
+
+    // One response a cycle
+    xb_con_rsp_valid <= 1'b0;
+    xb_con_rsp_tile <= '0;
+    xb_con_rsp_kind <= '0;
+    xb_con_rsp_rate <= '0;
+    for (int k = 0; k < TILES; k++) begin
+      int t = (xbar_turn + k) % TILES;
+      if (xbar_pending[t].size() > 0 &&
+          (xbar_pending[t][0].kind == RSP_REJECT || !xbar_beats_toward(t))) begin
+        response_t response = xbar_pending[t].pop_front();
+        drive_response(response);
+        if (response.kind == RSP_CLOSE) begin
+          xbar_state[t] = XBAR_IDLE;
+          xbar_peer[t] = -1;
+          xbar_announced[t] = 0;
+          xbar_discard[t] = 1;
+        end else if (response.kind != RSP_REJECT) begin
+          xbar_announced[t] = 1;
+          xbar_announce_cycle[t] = cycle + RESPONSE_CYCLES;
+        end
+        xbar_turn = t + 1;
+        break;
+      end
+    end
+
+    for (int t = 0; t < TILES; t++)
+      xbar_route_beats(t);
+    for (int t = 0; t < TILES; t++) begin
+      xbar_drive(t);
+      xb_ready_drive[t] <= xbar_in[t].size() < 2;
+    end
   endtask
 
   // CONFIGURATION PORT
@@ -911,6 +1233,82 @@ module cluster_tb;
     end
     if (accesses < 100)
       fail($sformatf("configuration script too short (%0d steps)", accesses));
+  endtask
+
+  // FRAMES BUILT BY THE BENCH
+
+  // Fills a library entry from a start dword and frame dwords. With tx_err the CRC dword is the
+  // register itself, as a tile sends a frame marked bad.
+  task automatic build_entry(int entry, logic [31:0] words [$], bit tx_err);
+    logic [31:0] keystream [$];
+    logic [31:0] line [$];
+    logic [31:0] crc = 32'hFFFF_FFFF;
+    logic [15:0] lfsr = 16'hFFFF;
+    int count = words.size();
+    int beats = (count + 3) / 4;
+    int packets = (count + 4) / 4;
+
+    for (int p = 0; p <= count; p++) begin
+      logic [31:0] key;
+      for (int j = 0; j < 32; j++) begin
+        key[j] = lfsr[15];
+        lfsr = {lfsr[14:0], lfsr[15] ^ lfsr[14] ^ lfsr[12] ^ lfsr[3]};
+      end
+      keystream.push_back(key);
+    end
+    foreach (words[i])
+      crc = crc_register(crc, words[i]);
+
+    line.push_back(words[0]);
+    for (int i = 1; i < count; i++)
+      line.push_back(words[i] ^ keystream[i]);
+    line.push_back((tx_err ? crc : ~crc) ^ keystream[count]);
+    while (line.size() % 4 != 0)
+      line.push_back(32'd0);
+
+    for (int b = 0; b < STRIDE; b++) begin
+      logic [127:0] data = '0;
+      bit last = b == beats - 1;
+      for (int lane = 0; lane < 4; lane++)
+        if (4*b + lane < count)
+          data[32*lane +: 32] = words[4*b + lane];
+      frames_xb[entry*STRIDE + b] = '0;
+      frames_phy[entry*STRIDE + b] = '0;
+      if (b < beats)
+        frames_xb[entry*STRIDE + b] = {tx_err && last, b == 0, last, 3'b000,
+                                       last ? 2'(count % 4) : 2'd0, data};
+      if (b < packets)
+        frames_phy[entry*STRIDE + b] = {2'b00, b == 0 ? TYPE_FIRST : TYPE_FRAME,
+                                        line[4*b + 3], line[4*b + 2], line[4*b + 1], line[4*b]};
+    end
+    frames_index[entry] = {16'(words[0][31:30]), 16'(words[0][8:0]), 16'(beats), 16'(packets)};
+  endtask
+
+  // The builder must give the model's phy packets for every library frame that the line left
+  // intact
+  task automatic check_builder();
+    int scratch = BUILT_FIRST;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      logic [31:0] words [$];
+      logic [135:0] last = frames_xb[entry*STRIDE + entry_beats(entry) - 1];
+      if (entry == BAD_CRC_FRAME || entry == BAD_CRC_ADDRESS)
+        continue;
+      for (int b = 0; b < entry_beats(entry); b++)
+        for (int lane = 0; lane < 4; lane++)
+          words.push_back(frames_xb[entry*STRIDE + b][32*lane +: 32]);
+      repeat ((4 - int'(last[129:128])) % 4)
+        void'(words.pop_back());
+      build_entry(scratch, words, last[135]);
+      if (frames_index[scratch] != frames_index[entry])
+        fail($sformatf("bench builds entry %0d with index %h, model gives %h", entry,
+                       frames_index[scratch], frames_index[entry]));
+      for (int i = 0; i < STRIDE; i++)
+        if (frames_phy[scratch*STRIDE + i] != frames_phy[entry*STRIDE + i] ||
+            frames_xb[scratch*STRIDE + i] != frames_xb[entry*STRIDE + i])
+          fail($sformatf("bench builds line %0d of entry %0d as %h and %h, model gives %h and %h",
+                         i, entry, frames_phy[scratch*STRIDE + i], frames_xb[scratch*STRIDE + i],
+                         frames_phy[entry*STRIDE + i], frames_xb[entry*STRIDE + i]));
+    end
   endtask
 
   // CHECKS IN RESET
@@ -2042,6 +2440,235 @@ module cluster_tb;
     expect_quiet("after the frames cut short");
   endtask
 
+  // BOUNDARIES THROUGH THE CROSSBAR MODEL
+
+  task automatic wait_phy_frames(int t, int count, int limit = 5000);
+    int waited = 0;
+    while (phy_frames[t] < count) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit)
+        fail($sformatf("tile %0d: %0d frames on phy_tx, expected %0d", t, phy_frames[t], count));
+    end
+  endtask
+
+  task automatic wait_switched(int limit = 20000);
+    int waited = 0;
+    forever begin
+      bit busy = 0;
+      for (int t = 0; t < TILES; t++)
+        busy |= rx_queue[t].size() != 0 || rx_in_frame[t] || xb_expect[t].size() != 0 ||
+                xr_in_frame[t] || xbar_in[t].size() != 0 || xbar_out[t].size() != 0 ||
+                xbar_pending[t].size() != 0 || phy_expect[t].size() != 0 || tx_in_frame[t];
+      if (!busy)
+        break;
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        for (int t = 0; t < TILES; t++)
+          $display("tile %0d: rx queue %0d, xb_rx expected %0d, crossbar %0d in %0d out, %s %0d",
+                   t, rx_queue[t].size(), xb_expect[t].size(), xbar_in[t].size(),
+                   xbar_out[t].size(), "phy_tx expected", phy_expect[t].size());
+        fail("frames through the crossbar did not drain");
+      end
+    end
+    wait_cycles(20);
+  endtask
+
+  // The source's phy opens a connection to the destination, whose phy accepts it
+  task automatic xbar_connect(int source, int dest, logic [1:0] source_rate,
+                              logic [1:0] dest_rate);
+    int frames_before = phy_frames[dest];
+    xbar_rate[source] = source_rate;
+    xbar_rate[dest] = dest_rate;
+    send_frame(source, PLAIN_OPEN_FIRST + dest);
+    wait_phy_frames(dest, frames_before + 1);
+    send_prim(dest, PRIM_OPEN_ACCEPT);
+    expect_prim(source, PRIM_OPEN_ACCEPT);
+    wait_cycles(10);
+    if (xbar_state[source] != XBAR_OPEN || xbar_state[dest] != XBAR_OPEN)
+      fail($sformatf("tiles %0d and %0d: connection at the crossbar is %s and %s", source, dest,
+                     xbar_state[source].name(), xbar_state[dest].name()));
+  endtask
+
+  // The destination's phy grants one frame and then holds its credit until the source's phy
+  // is inside its third frame, so the source's receive path spills.
+  task automatic boundary_spill(int source, int dest);
+    int entries [$] = '{WORKLOAD_FIRST, WORKLOAD_FIRST + 1, WORKLOAD_FIRST + 2, WORKLOAD_FIRST + 3,
+                        SHORT_FIRST + 5, SHORT_FIRST, WORKLOAD_FIRST + 4, WORKLOAD_FIRST + 5,
+                        SHORT_FIRST + 3, WORKLOAD_FIRST + 6, WORKLOAD_FIRST + 7, SHORT_FIRST + 4};
+    int waited = 0;
+    xbar_connect(source, dest, 2'd0, 2'd0);
+    partner_open(source);
+    partner_grants[dest] = 1;
+    owed_frames[dest] = 1;
+    owed_rows[dest] = rows_of(MAX_LENGTH);
+    wait_cycles(20);
+    partner_withhold[dest] = 1;
+    tx_gap_max[dest] = 0;
+
+    foreach (entries[i])
+      send_frame(source, entries[i]);
+    while (rx_queue[source].size() > entries.size() - 3) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 3000)
+        fail($sformatf("tile %0d: its phy did not reach the third frame", source));
+    end
+    wait_cycles(30);
+    owed_frames[dest] += 7;
+    owed_rows[dest] += 7 * rows_of(MAX_LENGTH);
+    partner_withhold[dest] = 0;
+    wait_switched();
+
+    $display("tile %0d: longest gap inside a frame on phy_tx %0d cycles", dest, tx_gap_max[dest]);
+    if (tx_gap_max[dest] == 0)
+      fail($sformatf("tile %0d: no cycle without valid inside a frame while tile %0d %s", dest,
+                     source, "drained its spill"));
+    cfg_expect(source, 0, REG_STATUS, 32'hFFFF_FFFF, 32'h8);
+    cfg_expect(dest, 0, REG_STATUS, 32'hFFFF_FFFF, 32'h0);
+    cfg_expect(source, 0, REG_RX_FRAMES, 32'hFFFF_FFFF, 32'(entries.size() + 1));
+    cfg_expect(dest, 0, REG_TX_FRAMES, 32'hFFFF_FFFF, 32'(entries.size() + 1));
+    cfg_write(source, 0, REG_STATUS, 32'h8);
+
+    send_prim(source, PRIM_CLOSE);
+    partner_close(source);
+    expect_prim(dest, PRIM_CLOSE);
+    partner_close(dest);
+    wait_cycles(20);
+    cfg_expect(source, 0, REG_CONN_STATE, 32'h0000_0003, 32'h0);
+    cfg_expect(dest, 0, REG_CONN_STATE, 32'h0000_0003, 32'h0);
+  endtask
+
+  // The source's link drops after 30 packets of a frame that the destination is sending on
+  task automatic boundary_cut(int source, int dest, int third);
+    int depth;
+    read_desc_depth(depth);
+    xbar_connect(source, dest, 2'd0, 2'd0);
+    partner_open(source);
+    partner_open(dest);
+    wait_cycles(30);
+    rx_cut_at[source] = 30;
+    rx_cut_by_link[source] = 1;
+    xr_cut_ok[source] = 1;
+    xr_cuts[source] = 0;
+    bad_frames[dest] = 0;
+    send_frame(source, WORKLOAD_FIRST + 5);
+    expect_prim(dest, PRIM_CLOSE, 24'd0, 3000);
+    if (xr_cuts[source] != 1)
+      fail($sformatf("tile %0d: the frame cut by link loss did not end on xb_rx %s", source,
+                     "with an errored eof beat"));
+    if (bad_frames[dest] != 1)
+      fail($sformatf("tile %0d: CLOSE on phy_tx before the frame cut short", dest));
+    partner_close(source);
+    partner_close(dest);
+    xr_cut_ok[source] = 0;
+    wait_cycles(20);
+    cfg_expect(source, 0, REG_CONN_STATE, 32'h0000_0003, 32'h0);
+    cfg_expect(dest, 0, REG_CONN_STATE, 32'h0000_0003, 32'h0);
+    cfg_expect(source, 0, REG_CRC_ERRORS, 32'hFFFF_FFFF, 32'h0);
+    cfg_expect(source, 0, REG_STATUS, 32'h0000_0001, 32'h0);
+    link_up_drive[source] = 1'b1;
+
+    // The destination opens again, grants its phy and carries frames both ways
+    xbar_connect(dest, third, 2'd0, 2'd0);
+    wait_cycles(30);
+    if (partner_frames[dest] != depth || partner_rows[dest] != 256)
+      fail($sformatf("tile %0d: grant after the frame cut short is %0d frames and %0d rows", dest,
+                     partner_frames[dest], partner_rows[dest]));
+    partner_open(dest);
+    partner_open(third);
+    send_frame(third, SHORT_FIRST + 4);
+    send_frame(dest, SHORT_FIRST + 2);
+    wait_switched();
+    send_prim(third, PRIM_CLOSE);
+    partner_close(third);
+    expect_prim(dest, PRIM_CLOSE);
+    partner_close(dest);
+  endtask
+
+  // The source, at 6G, sends three full frames and CLOSE, then opens to a third tile. Two frames
+  // from the destination wait in the source's transmit store, since its phy grants nothing.
+  task automatic boundary_reopen(int source, int dest, int third);
+    int stale [$] = '{SHORT_FIRST + 1, SHORT_FIRST + 3};
+    int dest_frames;
+    int third_frames;
+    int waited = 0;
+    xbar_connect(source, dest, 2'd2, 2'd0);
+    cfg_expect(source, 0, REG_CONN_STATE, 32'h0000_003F, 32'h0000_002B);
+    partner_open(dest);
+    partner_grants[source] = 1;
+    foreach (stale[i])
+      send_frame(dest, stale[i]);
+    while (rx_queue[dest].size() != 0 || rx_in_frame[dest] || xb_expect[dest].size() != 0 ||
+           xbar_beats_toward(source)) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 3000)
+        fail($sformatf("tile %0d: frames for tile %0d not taken on xb_tx", dest, source));
+    end
+    if (phy_expect[source].size() != stale.size())
+      fail($sformatf("tile %0d: %0d frames routed to it, expected %0d", source,
+                     phy_expect[source].size(), stale.size()));
+    phy_expect[source].delete();
+    tx_sent_cycle[source].delete();
+    stale_entries[source] = stale;
+
+    // Old frames reach the destination alone, then its CLOSE
+    dest_frames = phy_frames[dest];
+    third_frames = phy_frames[third];
+    for (int i = 0; i < 3; i++)
+      send_frame(source, WORKLOAD_FIRST + i);
+    send_prim(source, PRIM_CLOSE);
+    send_frame(source, PLAIN_OPEN_FIRST + third);
+    waited = 0;
+    while (rx_queue[source].size() != 0 || rx_in_frame[source]) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 3000)
+        fail($sformatf("tile %0d: its phy did not send three frames and CLOSE", source));
+    end
+    partner_close(source);
+    expect_prim(dest, PRIM_CLOSE, 24'd0, 5000);
+    partner_close(dest);
+    if (phy_frames[dest] != dest_frames + 3)
+      fail($sformatf("tile %0d: %0d frames on phy_tx before CLOSE, expected 3", dest,
+                     phy_frames[dest] - dest_frames));
+
+    // The address frame and the new connection's frames reach the third tile alone
+    wait_phy_frames(third, third_frames + 1);
+    send_prim(third, PRIM_OPEN_ACCEPT);
+    expect_prim(source, PRIM_OPEN_ACCEPT);
+    partner_open(source);
+    partner_open(third);
+    wait_cycles(300);
+    cfg_expect(source, 0, REG_STATUS, 32'hFFFF_FFF7, 32'h20);
+    cfg_expect(source, 0, REG_TX_FRAMES, 32'hFFFF_FFFF, 32'h0);
+    send_frame(source, SHORT_FIRST + 5);
+    send_frame(third, SHORT_FIRST);
+    wait_switched();
+    cfg_expect(source, 0, REG_TX_FRAMES, 32'hFFFF_FFFF, 32'h1);
+    cfg_write(source, 0, REG_STATUS, 32'h28);
+
+    send_prim(third, PRIM_CLOSE);
+    partner_close(third);
+    expect_prim(source, PRIM_CLOSE, 24'd0, 3000);
+    partner_close(source);
+    wait_cycles(20);
+    stale_entries[source].delete();
+    for (int t = 0; t < TILES; t++)
+      cfg_expect(t, 0, REG_CONN_STATE, 32'h0000_0003, 32'h0);
+  endtask
+
+  task automatic test_boundaries();
+    check_builder();
+    xbar_reset();
+    xbar_on = 1;
+    boundary_spill(1, 6);
+    boundary_cut(4, 3, 0);
+    boundary_reopen(5, 2, 7);
+  endtask
+
   // WATCHDOG
 
   initial begin
@@ -2066,6 +2693,8 @@ module cluster_tb;
       xb_eof_drive[t] = 1'b0;
       xb_dwords_drive[t] = '0;
       xb_err_drive[t] = 1'b0;
+      bad_from[t] = -1;
+      bad_to[t] = -1;
     end
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
@@ -2078,6 +2707,7 @@ module cluster_tb;
       "timer_reset": test_timer_reset();
       "idle": test_idle();
       "traffic": test_traffic();
+      "boundaries": test_boundaries();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(20);
