@@ -441,8 +441,9 @@ The crossbar must keep to this order on its side:
   taken on ``xb_tx``.
 - Beats of an earlier connection end before the cycle of the response that starts a new one.
   The new connection's beats may start in that cycle. These cycles are the tile's. At the
-  cluster's ports a response takes one cycle more than a beat to reach the tile, so there the
-  new connection's beats start in the cycle after its response at the earliest.
+  cluster's ports a response takes three cycles more than a beat to reach the tile (the
+  arbiter's register and both ends of the north channel), so there the new connection's beats
+  start three cycles after its response at the earliest.
 - After announcing an inbound connection to a tile, the crossbar holds that tile's data frames
   on ``xb_rx`` until it has taken the tile's ACCEPT or REJECT request. It still takes the
   address frame of an OPEN that lost the collision, and drops it with that OPEN. Every older
