@@ -1704,7 +1704,9 @@ module cluster_tb;
       end
     end
 
-    // Responses reach only their own tile: the crossbar closes 1 and 4, the phys 0 and 3
+    // Responses reach only their own tile: the crossbar closes 1 and 4, the phys 0 and 3.
+    // Tiles 1 and 4 answer with a CLOSE request each, which reaches the arbiter ahead of the
+    // requests of 0 and 3.
     respond(1, RSP_CLOSE);
     respond(4, RSP_CLOSE);
     expect_prim(1, PRIM_CLOSE);
@@ -1715,10 +1717,11 @@ module cluster_tb;
     send_prim(3, PRIM_CLOSE);
     partner_close(0);
     partner_close(3);
-    for (int i = 0; i < 2; i++) begin
+    for (int i = 0; i < 4; i++) begin
       wait_request(request);
       if (int'(request.tile) != int'(arbiter_orders[1][31 - 4*i -: 4]) || request.kind != REQ_CLOSE)
-        fail($sformatf("close %0d came from tile %0d kind %0d", i, request.tile, request.kind));
+        fail($sformatf("close %0d came from tile %0d kind %0d, expected tile %0d", i, request.tile,
+                       request.kind, arbiter_orders[1][31 - 4*i -: 4]));
     end
     wait_cycles(30);
     expect_quiet("after the closes");
@@ -1734,6 +1737,7 @@ module cluster_tb;
     expect_request(2, REQ_ACCEPT);
     respond(2, RSP_CLOSE);
     expect_prim(2, PRIM_CLOSE);
+    expect_request(2, REQ_CLOSE);
     wait_cycles(30);
     arbiter_round(ROUND_ROBIN_OPEN_FIRST, 2, 8'h00, 16'h0);
 
@@ -1768,6 +1772,7 @@ module cluster_tb;
     cfg_expect(7, 0, REG_CONN_STATE, 32'h0000_003F, 32'h0000_0037);
     respond(7, RSP_CLOSE);
     expect_prim(7, PRIM_CLOSE);
+    expect_request(7, REQ_CLOSE);
     partner_close(7);
     wait_cycles(20);
     cfg_expect(7, 0, REG_STATUS, 32'hFFFF_FFFF, 32'h0);
@@ -2326,6 +2331,7 @@ module cluster_tb;
         respond(t, RSP_CLOSE);
         expect_prim(t, PRIM_CLOSE);
         partner_close(t);
+        expect_request(t, REQ_CLOSE);
       end
     wait_cycles(40);
     for (int t = 0; t < TILES; t++)
