@@ -111,20 +111,28 @@ def write_frames(folder, entries):
 
 def arbitration_orders():
     """The arbiter run: tile 5 opens alone, then all eight with tied awt, then, after the
-    inbound connection of tile 2 is accepted, all eight with awt_enable = 0, then all
-    eight with tied awt again. Closes of tiles 0 and 3 come between. Last, the even tiles'
-    CLOSE requests meet the odd tiles' OPEN requests in one cycle."""
+    inbound connection of tile 2 is accepted and closed by the crossbar, all eight with
+    awt_enable = 0, then all eight with tied awt again. Between them the crossbar closes
+    tiles 1 and 4 and the phys close 0 and 3. Last, the even tiles' CLOSE requests meet the
+    odd tiles' OPEN requests in one cycle.
+
+    A tile closed by a CLOSE response answers with a CLOSE request, which goes through the
+    arbiter like any other. The requests of tiles 1 and 4 reach it before the phys of 0 and
+    3 are told to close."""
     arbiter = cm.Arbiter()
     orders = []
     arbiter.pick({5: 0x105}, 1)
     orders.append(arbiter.order(dict(enumerate(AWT_TIES)), 1))
-    orders.append(arbiter.order({0: None, 3: None}, 1))
+    closes = [arbiter.pick({1: None}, 1), arbiter.pick({4: None}, 1)]
+    orders.append(closes + arbiter.order({0: None, 3: None}, 1))
+    arbiter.pick({2: None}, 0)
     arbiter.pick({2: None}, 0)
     orders.append(arbiter.order(dict(enumerate(AWT_DISTINCT)), 0))
     orders.append(arbiter.order(dict(enumerate(AWT_TIES)), 1))
 
     plain_awt = {tile: 0x100 + tile for tile in range(8)}
     arbiter.pick({7: plain_awt[7]}, 1)
+    arbiter.pick({7: None}, 1)
     arbiter.pick({7: None}, 1)
     arbiter.order({tile: plain_awt[tile] for tile in (0, 2, 4, 6)}, 1)
     arbiter.pick({1: plain_awt[1]}, 1)

@@ -47,3 +47,26 @@ def test_closes_meet_opens_with_a_high_awt():
     arbiter = cm.Arbiter(last=2)
     requests = {tile: None if tile % 2 == 0 else 0x100 + tile for tile in range(8)}
     assert arbiter.order(requests, 1) == [4, 6, 0, 2, 7, 5, 3, 1]
+
+
+def test_tiles_closed_by_the_crossbar_send_their_own_close_request():
+    import gen_cluster_cases as gen
+    orders = gen.arbitration_orders()
+    assert orders[1] == [1, 4, 0, 3]
+    assert [len(order) for order in orders] == [8, 4, 8, 8, 8]
+
+
+# GENERATED CASES
+
+def test_committed_cases_are_current(tmp_path):
+    import pathlib
+    import subprocess
+    import sys
+    here = pathlib.Path(__file__).resolve().parent
+    committed = here.parent / "tests" / "cases" / "cluster"
+    subprocess.run([sys.executable, str(here / "gen_cluster_cases.py"), "--out", str(tmp_path)],
+                   check=True)
+    names = sorted(path.name for path in tmp_path.iterdir())
+    assert names == sorted(path.name for path in committed.iterdir())
+    for name in names:
+        assert (tmp_path / name).read_text() == (committed / name).read_text(), name
