@@ -386,6 +386,7 @@ module cluster_tb;
     logic [7:0]   entry;
     logic [3:0]   dest;     // 4'hF while the frame's destination is open
     logic         drop;
+    logic         late;     // from a closing tile to its former partner, which drops it
     logic [135:0] word;
   } xbar_beat_t;
 
@@ -395,13 +396,16 @@ module cluster_tb;
   logic [1:0]  xbar_rate [TILES];
   bit          xbar_announced [TILES];  // the response that opened the tile's connection is out
   longint      xbar_announce_cycle [TILES];
-  bit          xbar_discard [TILES];    // closed by a CLOSE response, until the next request
+  bit          xbar_owes_close [TILES]; // closed by a CLOSE response, until its CLOSE request
+  longint      xbar_response_cycle [TILES];
+  int          xbar_late [TILES];       // frames of a closing partner routed to the tile
   int          xbar_expect [TILES][$];  // frames from each phy, in the order they reach xb_rx
   xbar_beat_t  xbar_in [TILES][$];      // taken on xb_rx, not yet routed
   xbar_beat_t  xbar_out [TILES][$];     // routed to xb_tx, not yet taken
   int          xbar_in_entry [TILES];
   bit          xbar_in_address [TILES];
   bit          xbar_in_drop [TILES];
+  bit          xbar_in_late [TILES];
   int          xbar_route [TILES];      // destination of the frame leaving the input, or -1
   logic [31:0] xbar_words [TILES][$];
   longint      xbar_close_cycle [TILES];
@@ -840,7 +844,9 @@ module cluster_tb;
   // CROSSBAR MODEL
   // In the boundaries run the bench switches frames between tiles. A response that opens or
   // closes a connection at a tile waits until every beat routed to that tile has been taken,
-  // and beats of a new connection start only once its response is out.
+  // and beats of a new connection start only once its response is out. A tile closed by a CLOSE
+  // response stays busy until its own CLOSE request, and its frames until then go to its former
+  // partner, which drops them.
 
   task automatic xbar_reset();
     for (int t = 0; t < TILES; t++) begin
@@ -848,7 +854,8 @@ module cluster_tb;
       xbar_peer[t] = -1;
       xbar_rate[t] = 2'd0;
       xbar_announced[t] = 0;
-      xbar_discard[t] = 0;
+      xbar_owes_close[t] = 0;
+      xbar_late[t] = 0;
       xbar_expect[t].delete();
       xbar_in[t].delete();
       xbar_out[t].delete();
@@ -884,7 +891,6 @@ module cluster_tb;
     int t = int'(request.tile);
     int peer = xbar_peer[t];
     int dest = int'(request.addr[2:0]);
-    xbar_discard[t] = 0;
     case (request.kind)
       REQ_OPEN: begin
         check_open_request(request, PLAIN_OPEN_FIRST + dest);
@@ -920,15 +926,53 @@ module cluster_tb;
       end
       default: begin
         xbar_close_cycle[t] = cycle;
-        if (xbar_state[t] == XBAR_OPEN) begin
-          xbar_state[t] = XBAR_IDLE;
-          xbar_peer[t] = -1;
-          xbar_announced[t] = 0;
-          xbar_state[peer] = XBAR_CLOSING;
-          xbar_respond(peer, RSP_CLOSE);
-        end
+        case (xbar_state[t])
+          XBAR_OPEN: begin
+            xbar_state[t] = XBAR_IDLE;
+            xbar_peer[t] = -1;
+            xbar_announced[t] = 0;
+            xbar_state[peer] = XBAR_CLOSING;
+            xbar_respond(peer, RSP_CLOSE);
+          end
+
+          // A tile whose phy closed while its CLOSE response waited here needs no response
+          XBAR_CLOSING: begin
+            xbar_state[t] = XBAR_IDLE;
+            xbar_peer[t] = -1;
+            xbar_owes_close[t] = 0;
+            for (int i = 0; i < xbar_pending[t].size(); i++)
+              if (xbar_pending[t][i].kind == RSP_CLOSE) begin
+                xbar_pending[t].delete(i);
+                break;
+              end
+          end
+          default:
+            fail($sformatf("tile %0d: CLOSE request while its connection at the crossbar is %s %s",
+                           t, xbar_state[t].name(), "(a second CLOSE request, or one without a connection)"));
+        endcase
       end
     endcase
+  endtask
+
+  // Every tile closed by a CLOSE response sends its own CLOSE request
+  task automatic wait_closes(int limit = 3000);
+    int waited = 0;
+    forever begin
+      bit closing = 0;
+      for (int t = 0; t < TILES; t++)
+        closing |= xbar_state[t] == XBAR_CLOSING;
+      if (!closing)
+        break;
+      @(posedge clk);
+      waited++;
+      if (waited > limit)
+        for (int t = 0; t < TILES; t++)
+          if (xbar_owes_close[t])
+            fail($sformatf("tile %0d: no CLOSE request since the CLOSE response at cycle %0d", t,
+                           xbar_response_cycle[t]));
+          else if (xbar_state[t] == XBAR_CLOSING)
+            fail($sformatf("tile %0d: its CLOSE response was never sent", t));
+    end
   endtask
 
   // A data frame goes to the other end of the connection that the tile has when its first beat
@@ -940,8 +984,9 @@ module cluster_tb;
     if (beat.word[134]) begin
       xbar_in_entry[s] = xbar_expect[s].size() > 0 ? xbar_expect[s].pop_front() : 255;
       xbar_in_address[s] = beat.word[31:30] == 2'b01;
-      xbar_in_drop[s] = !xbar_in_address[s] && (xbar_state[s] == XBAR_CLOSING || xbar_discard[s]);
-      if (!xbar_in_address[s] && xbar_state[s] != XBAR_OPEN && !xbar_in_drop[s]) begin
+      xbar_in_late[s] = !xbar_in_address[s] && xbar_state[s] == XBAR_CLOSING;
+      xbar_in_drop[s] = xbar_in_late[s] && xbar_peer[s] < 0;
+      if (!xbar_in_address[s] && xbar_state[s] != XBAR_OPEN && !xbar_in_late[s]) begin
         if (xbar_close_cycle[s] >= 0)
           fail($sformatf("tile %0d: data frame (entry %0d) leaves xb_rx at cycle %0d, %s %0d %s", s,
                          xbar_in_entry[s], cycle, "after the tile's CLOSE request at cycle",
@@ -951,8 +996,9 @@ module cluster_tb;
       end
     end
     beat.entry = 8'(xbar_in_entry[s]);
-    beat.dest = xbar_in_address[s] ? 4'hF : 4'(xbar_peer[s]);
+    beat.dest = xbar_in_address[s] || xbar_in_drop[s] ? 4'hF : 4'(xbar_peer[s]);
     beat.drop = xbar_in_drop[s];
+    beat.late = xbar_in_late[s];
     xbar_in[s].push_back(beat);
   endtask
 
@@ -971,7 +1017,7 @@ module cluster_tb;
           dest = xbar_peer[s];
         else
           break;
-        if (!xbar_announced[dest] || cycle < xbar_announce_cycle[dest])
+        if (!beat.late && (!xbar_announced[dest] || cycle < xbar_announce_cycle[dest]))
           break;
         xbar_route[s] = dest;
       end
@@ -980,7 +1026,10 @@ module cluster_tb;
         break;
       if (beat.word[134]) begin
         xbar_words[s].delete();
-        if (beat.entry != 8'hFF)
+        if (beat.late) begin
+          xbar_late[dest]++;
+          stale_entries[dest].push_back(int'(beat.entry));
+        end else if (beat.entry != 8'hFF)
           phy_expect[dest].push_back(int'(beat.entry));
       end
       for (int lane = 0; lane < 4; lane++)
@@ -988,7 +1037,7 @@ module cluster_tb;
       xbar_out[dest].push_back(beat);
       void'(xbar_in[s].pop_front());
       if (beat.word[133]) begin
-        if (beat.word[135])
+        if (beat.word[135] && !beat.late)
           xbar_bad_frame(s, dest, int'(beat.entry), beat.word[129:128]);
         xbar_route[s] = -1;
       end
@@ -1025,7 +1074,7 @@ module cluster_tb;
   task automatic crossbar_cycle();
     for (int t = 0; t < TILES; t++)
       if (xb_tx_valid_port[t] && xb_tx_ready[t]) begin
-        if (xbar_out[t][0].word[134])
+        if (xbar_out[t][0].word[134] && !xbar_out[t][0].late)
           tx_sent_cycle[t].push_back(cycle);
         void'(xbar_out[t].pop_front());
       end
@@ -1051,13 +1100,15 @@ module cluster_tb;
         response_t response = xbar_pending[t].pop_front();
         drive_response(response);
         if (response.kind == RSP_CLOSE) begin
-          xbar_state[t] = XBAR_IDLE;
-          xbar_peer[t] = -1;
           xbar_announced[t] = 0;
-          xbar_discard[t] = 1;
+          xbar_owes_close[t] = 1;
+          xbar_response_cycle[t] = cycle;
         end else if (response.kind != RSP_REJECT) begin
           xbar_announced[t] = 1;
           xbar_announce_cycle[t] = cycle + RESPONSE_CYCLES;
+          for (int c = 0; c < TILES; c++)
+            if (xbar_state[c] == XBAR_CLOSING && xbar_peer[c] == t)
+              xbar_peer[c] = -1;
         end
         xbar_turn = t + 1;
         break;
@@ -1068,7 +1119,7 @@ module cluster_tb;
       xbar_route_beats(t);
     for (int t = 0; t < TILES; t++) begin
       xbar_drive(t);
-      xb_ready_drive[t] <= xbar_in[t].size() < 2;
+      xb_ready_drive[t] <= xbar_in[t].size() < 2 && !xb_ready_hold[t];
     end
   endtask
 
@@ -2541,6 +2592,7 @@ module cluster_tb;
     partner_close(source);
     expect_prim(dest, PRIM_CLOSE);
     partner_close(dest);
+    wait_closes();
     wait_cycles(20);
     cfg_expect(source, 0, REG_CONN_STATE, 32'h0000_0003, 32'h0);
     cfg_expect(dest, 0, REG_CONN_STATE, 32'h0000_0003, 32'h0);
@@ -2591,6 +2643,7 @@ module cluster_tb;
     partner_close(third);
     expect_prim(dest, PRIM_CLOSE);
     partner_close(dest);
+    wait_closes();
   endtask
 
   // The source, at 6G, sends three full frames and CLOSE, then opens to a third tile. Two frames
@@ -2660,10 +2713,58 @@ module cluster_tb;
     partner_close(third);
     expect_prim(source, PRIM_CLOSE, 24'd0, 3000);
     partner_close(source);
+    wait_closes();
     wait_cycles(20);
     stale_entries[source].delete();
     for (int t = 0; t < TILES; t++)
       cfg_expect(t, 0, REG_CONN_STATE, 32'h0000_0003, 32'h0);
+  endtask
+
+  // The destination's phy sends three frames that wait on its xb_rx, then the source's phy
+  // closes. The crossbar's CLOSE response closes the destination, whose frames leave xb_rx ahead
+  // of its CLOSE request and reach the source, which drops them at its transmit head.
+  task automatic boundary_late(int source, int dest);
+    int late [$] = '{SHORT_FIRST + 1, SHORT_FIRST + 2, SHORT_FIRST + 3};
+    int waited = 0;
+    xbar_connect(source, dest, 2'd0, 2'd0);
+    partner_open(source);
+    partner_open(dest);
+    wait_cycles(30);
+    xb_ready_hold[dest] = 1;
+    foreach (late[i])
+      send_frame(dest, late[i]);
+    while (rx_queue[dest].size() != 0 || rx_in_frame[dest]) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 3000)
+        fail($sformatf("tile %0d: its phy did not send the frames to be held", dest));
+    end
+    wait_cycles(20);
+
+    cfg_write(source, 0, REG_STATUS, 32'h3F);
+    cfg_write(dest, 0, REG_STATUS, 32'h3F);
+    xbar_late[source] = 0;
+    send_prim(source, PRIM_CLOSE);
+    partner_close(source);
+    expect_prim(dest, PRIM_CLOSE, 24'd0, 3000);
+    partner_close(dest);
+    wait_cycles(40);
+    if (!xbar_owes_close[dest])
+      fail($sformatf("tile %0d: crossbar state %s with no CLOSE request owed while frames wait %s",
+                     dest, xbar_state[dest].name(), "on its xb_rx"));
+    xb_ready_hold[dest] = 0;
+    wait_closes();
+    wait_switched();
+    if (xbar_late[source] != late.size())
+      fail($sformatf("tile %0d: %0d frames of the closed tile %0d reached it, expected %0d", source,
+                     xbar_late[source], dest, late.size()));
+    cfg_expect(source, 0, REG_STATUS, 32'hFFFF_FFFF, 32'h20);
+    cfg_expect(dest, 0, REG_STATUS, 32'hFFFF_FFF7, 32'h0);
+    cfg_expect(source, 0, REG_CONN_STATE, 32'h0000_0003, 32'h0);
+    cfg_expect(dest, 0, REG_CONN_STATE, 32'h0000_0003, 32'h0);
+    cfg_write(source, 0, REG_STATUS, 32'h20);
+    cfg_write(dest, 0, REG_STATUS, 32'h8);
+    stale_entries[source].delete();
   endtask
 
   task automatic test_boundaries();
@@ -2673,6 +2774,8 @@ module cluster_tb;
     boundary_spill(1, 6);
     boundary_cut(4, 3, 0);
     boundary_reopen(5, 2, 7);
+    boundary_late(0, 3);
+    wait_closes();
   endtask
 
   // WATCHDOG
