@@ -118,3 +118,68 @@ The reviewers also recomputed and found sound: a full frame is 66 packets and 66
 full frames take 198 of 256 rows, the north edge's pins fit the tile's width on M5, the south
 edge's 264 pins fit the logic band, the 180 um crossing takes about 100 ps, and the SRAM's
 clock-to-output with its 10% derate fits the period.
+
+Second review
+-------------
+
+A second reading of the plan against the requirements, after the first full pass, worked cases
+at connection boundaries, in the framing and in the power check. Five held for the plan as
+written. The first also held for the design, which was changed. The other four were already
+settled in the interface note, and each now has a directed test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 28 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 14
+     - A rate-matched connection holds three full frames in the receive SRAM when the phy closes
+       and opens to another device. The CLOSE and the new OPEN requests overtook the frames, so
+       the crossbar sent the old frames to the new device. On transmit, frames left in the SRAM
+       at a close were dropped after a CLOSE response, reached the phy in the next connection,
+       or blocked the next inbound address frame for ever.
+     - serious
+     - Requests wait until the frames received before them have left on ``xb_rx``. A CLOSE
+       response waits until the transmit path has drained and is answered by a CLOSE request,
+       so every connection ends with one CLOSE request from each tile. Frames taken before the
+       response that starts the next connection are dropped at the transmit head. No grant goes
+       out while a request waits. Crossbar rules for the same order are in the interface note.
+     - Tile and cluster ``boundaries`` runs, connection model
+   * - 15
+     - The plan promised contiguous frames toward the phy. A frame cut through from a spilled
+       receive path has gaps of about 100 cycles, and no data to fill them.
+     - minor
+     - The promise holds only while data is there. Cycles without valid may fall inside a
+       frame, the receiver accepts them, and no primitive or grant is sent there.
+     - Tile and cluster ``boundaries`` runs
+   * - 16
+     - A frame cut short at its source had no end, so the destination's packer waited for the
+       rest of it and could send nothing else.
+     - serious
+     - A frame cut short by a link loss or a FIRST packet ends at once with ``err`` on its
+       ``eof`` beat. The destination ends it there with the inverted CRC.
+     - Tile error run, tile and cluster ``boundaries`` runs
+   * - 17
+     - A grant sent before the far end saw the tile's close arrived after it, counted in the
+       next connection, and let the tile overrun the far receiver.
+     - serious
+     - Grants and frames from the phy outside OPEN are dropped without changing a count, and
+       the in-order link brings them before the next connection's OPEN_ACCEPT or address frame.
+     - Tile ``boundaries`` run, connection model
+   * - 18
+     - Row credits had no formula, so a frame whose CRC sits alone in its last packet was
+       charged three rows at one end and returned as two at the other.
+     - serious
+     - rows(*L*) = ceil((*L* + 1) / 4) at both ends, with *L* the dwords after the start dword,
+       CRC excluded.
+     - Tile ``boundaries`` run (300 frames of *L* = 7)
+
+The review's sixth case, that the cluster's IR-drop check carries no current for the tiles, did
+not hold: the sign-off command adds each hardened block's power from that block's own run, which
+for the tile includes 3 mW for each SRAM. The cluster's sign-off run on the RTL at 280e55d shows
+136.2 mW of macro power, eight times the tile's 17.0 mW.
+

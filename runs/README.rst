@@ -40,6 +40,10 @@ Run                              Stage reached  WNS     TNS     Hold  Overflow  
 `first_full_pass`_ (tile)        sign-off       80.2    0       4.7   0         0
 `first_full_pass`_ (cluster)     sign-off       51.5    0       12.3  0         0
 `first_full_pass`_ (flat)        12_final       36.0    0       10.5
+`connection_boundaries`_ (tile)  12_final       52.3    0       6.8   0         0
+`connection_boundaries`_ (s/o)   sign-off       58.1    0       5.9   0         0
+`connection_boundaries`_ (clu.)  sign-off       47.4    0       8.8   0         0
+`connection_boundaries`_ (flat)  12_final       29.8    0       10.0
 ===============================  =============  ======  ======  ====  ========  ===  =====
 
 .. _tile_cts_sram_clock: tile_cts_sram_clock.rst
@@ -53,3 +57,4 @@ Run                              Stage reached  WNS     TNS     Hold  Overflow  
 .. _flat_timing: flat_timing.rst
 .. _tile_reset_register: tile_reset_register.rst
 .. _first_full_pass: first_full_pass.rst
+.. _connection_boundaries: connection_boundaries.rst
