@@ -74,7 +74,7 @@ signoff: handoff
 	@status=0; \
 	$(SIGNOFF) run signoff/tile.toml || status=1; \
 	$(SIGNOFF) run signoff/cluster.toml || status=1; \
-	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory checks BENCH_REPORT_ROOT=build/signoff BENCH_REPORT_SUFFIX= || status=1; \
 	$(MAKE) --no-print-directory flat-timing || status=1; \
 	$(MAKE) --no-print-directory tile-check cluster-check-final || status=1; \
 	exit $$status

@@ -63,10 +63,14 @@ tile-spare-area: tile-place
 	    --share $(SPARE_MIN_SHARE) --heavy-share $(SPARE_HEAVY_MIN_SHARE) $(SPARE_HEAVY) --record $(CHECKS_TABLE)
 
 # BENCH FIGURES
-# These read the report of the last bench run (make tile-bench) and don't run it again.
+# These read the report of the last bench run (make tile-bench) and don't run it again. make
+# signoff points them at its whole runs instead.
+BENCH_REPORT_ROOT = $(CHECK_OUT)
+BENCH_REPORT_SUFFIX = -bench
+
 .PHONY: tile-bench-figures cluster-bench-figures
 tile-bench-figures cluster-bench-figures: %-bench-figures:
-	$(CHECKS)/bench_figures.py --level $* --report $(CHECK_OUT)/$*-bench/report.json \
+	$(CHECKS)/bench_figures.py --level $* --report $(BENCH_REPORT_ROOT)/$*$(BENCH_REPORT_SUFFIX)/report.json \
 	    --limits signoff/$*.limits.toml --record $(CHECKS_TABLE)
 
 # SELF-TEST
