@@ -3,23 +3,27 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-# The layout lane shares no files with the function lane, so the two run side by side to keep
-# CI near 20 minutes. Each lane runs its steps in order.
-function_steps=(
+# The lanes share no files, so they run side by side to keep CI near 20 minutes. Each lane runs
+# its steps in order, after the quick self-tests.
+first_steps=(
     "model-test"
     "checks-selftest"
     "flow-selftest"
     "flat-timing-selftest"
     "cluster-check-selftest"
+)
+tile_steps=(
     "tile-reset"
-    "cluster-reset"
     "tile-bench"
-    "cluster-bench"
     "tile-bench-figures"
-    "cluster-bench-figures"
     "tile-mutants"
-    "cluster-mutants"
     "tile-coverage"
+)
+cluster_steps=(
+    "cluster-reset"
+    "cluster-bench"
+    "cluster-bench-figures"
+    "cluster-mutants"
     "cluster-coverage"
 )
 layout_steps=(
@@ -52,15 +56,18 @@ run_lane() {
     done
 }
 
+run_lane first "${first_steps[@]}"
 run_lane layout "${layout_steps[@]}" &
 layout_pid=$!
-run_lane function "${function_steps[@]}"
-wait "$layout_pid"
+run_lane cluster "${cluster_steps[@]}" &
+cluster_pid=$!
+run_lane tile "${tile_steps[@]}"
+wait "$layout_pid" "$cluster_pid"
 
 passed=0
 failed=0
 failed_names=()
-for lane in function layout; do
+for lane in first tile cluster layout; do
     while read -r result step seconds; do
         echo "=== $step"
         if [ "$result" = FAIL ]; then
@@ -75,7 +82,7 @@ for lane in function layout; do
     done < "build/checks/$lane.results"
 done
 
-expected=$(( ${#function_steps[@]} + ${#layout_steps[@]} ))
+expected=$(( ${#first_steps[@]} + ${#tile_steps[@]} + ${#cluster_steps[@]} + ${#layout_steps[@]} ))
 if [ $((passed + failed)) -ne "$expected" ]; then
     echo "only $((passed + failed)) of $expected steps reported a result"
     failed=$((failed + 1))

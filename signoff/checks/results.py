@@ -1,5 +1,6 @@
 import csv
 import datetime
+import fcntl
 import os
 import subprocess
 import sys
@@ -26,19 +27,24 @@ def commit():
 
 
 # The table keeps the latest row of each check and figure, so that it reads as the current state.
+# Checks run side by side in CI, so each update holds a lock and replaces the file whole.
 def record(path, check, figure_name, value, limit, verdict):
-    rows = []
-    if os.path.exists(path):
-        with open(path, newline="") as file:
-            rows = [row for row in csv.DictReader(file)
-                    if (row["check"], row["figure"]) != (check, figure_name)]
-    rows.append({"check": check, "figure": figure_name, "value": value, "limit": limit,
-                 "verdict": verdict, "date": datetime.date.today().isoformat(), "commit": commit()})
-    rows.sort(key=lambda row: (row["check"], row["figure"]))
-    with open(path, "w", newline="") as file:
-        writer = csv.DictWriter(file, fieldnames=COLUMNS, lineterminator="\n")
-        writer.writeheader()
-        writer.writerows(rows)
+    with open(path + ".lock", "w") as lock:
+        fcntl.flock(lock, fcntl.LOCK_EX)
+        rows = []
+        if os.path.exists(path):
+            with open(path, newline="") as file:
+                rows = [row for row in csv.DictReader(file)
+                        if (row["check"], row["figure"]) != (check, figure_name)]
+        rows.append({"check": check, "figure": figure_name, "value": value, "limit": limit,
+                     "verdict": verdict, "date": datetime.date.today().isoformat(),
+                     "commit": commit()})
+        rows.sort(key=lambda row: (row["check"], row["figure"]))
+        with open(path + ".new", "w", newline="") as file:
+            writer = csv.DictWriter(file, fieldnames=COLUMNS, lineterminator="\n")
+            writer.writeheader()
+            writer.writerows(rows)
+        os.replace(path + ".new", path)
 
 
 class Check:
