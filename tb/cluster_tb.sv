@@ -2767,6 +2767,85 @@ module cluster_tb;
     stale_entries[source].delete();
   endtask
 
+  // The destination's frames queue in the source's transmit store (6G) behind one that its phy
+  // holds half sent. The source's phy then closes and opens to a third tile while the hold
+  // lasts, so the queued frames are still in the path when the new connection starts.
+  task automatic boundary_stall(int source, int dest, int third);
+    int stale [$] = '{SHORT_FIRST + 5, SHORT_FIRST + 3, SHORT_FIRST + 4, SHORT_FIRST + 5};
+    int fresh [$] = '{SHORT_FIRST, WORKLOAD_FIRST + 1, SHORT_FIRST + 1, WORKLOAD_FIRST + 2};
+    int third_frames;
+    int waited = 0;
+    xbar_connect(source, dest, 2'd2, 2'd0);
+    partner_open(source);
+    partner_open(dest);
+    wait_cycles(30);
+
+    // First frame held on phy_tx
+    send_frame(dest, WORKLOAD_FIRST);
+    while (!tx_in_frame[source]) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 3000)
+        fail($sformatf("tile %0d: no frame started on phy_tx", source));
+    end
+    tx_ready_hold[source] = 1;
+
+    // Stale frames queue behind it
+    foreach (stale[i])
+      send_frame(dest, stale[i]);
+    waited = 0;
+    while (rx_queue[dest].size() != 0 || rx_in_frame[dest] || xb_expect[dest].size() != 0 ||
+           xbar_beats_toward(source)) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 3000)
+        fail($sformatf("tile %0d: frames for tile %0d not taken on xb_tx", dest, source));
+    end
+    if (phy_expect[source].size() != stale.size())
+      fail($sformatf("tile %0d: %0d frames routed to it behind the held one, expected %0d", source,
+                     phy_expect[source].size(), stale.size()));
+    phy_expect[source].delete();
+    tx_sent_cycle[source].delete();
+    stale_entries[source] = stale;
+
+    // Close and reopen while phy_tx is held
+    third_frames = phy_frames[third];
+    cfg_write(source, 0, REG_STATUS, 32'h3F);
+    send_prim(source, PRIM_CLOSE);
+    send_frame(source, PLAIN_OPEN_FIRST + third);
+    expect_prim(dest, PRIM_CLOSE, 24'd0, 3000);
+    partner_close(dest);
+    partner_close(source);
+    wait_phy_frames(third, third_frames + 1);
+    send_prim(third, PRIM_OPEN_ACCEPT);
+    wait_cycles(100);
+    if (!tx_in_frame[source])
+      fail($sformatf("tile %0d: the held frame ended on phy_tx before the new connection", source));
+    tx_ready_hold[source] = 0;
+
+    // Held frame ends, then only the new connection's frames
+    expect_prim(source, PRIM_OPEN_ACCEPT, 24'd0, 3000);
+    partner_open(source);
+    partner_open(third);
+    wait_cycles(100);
+    cfg_expect(source, 0, REG_STATUS, 32'h0000_0020, 32'h20);
+    foreach (fresh[i])
+      send_frame(third, fresh[i]);
+    send_frame(source, SHORT_FIRST + 2);
+    wait_switched();
+    cfg_write(source, 0, REG_STATUS, 32'h3F);
+
+    send_prim(third, PRIM_CLOSE);
+    partner_close(third);
+    expect_prim(source, PRIM_CLOSE, 24'd0, 3000);
+    partner_close(source);
+    wait_closes();
+    wait_cycles(20);
+    stale_entries[source].delete();
+    for (int t = 0; t < TILES; t++)
+      cfg_expect(t, 0, REG_CONN_STATE, 32'h0000_0003, 32'h0);
+  endtask
+
   task automatic test_boundaries();
     check_builder();
     xbar_reset();
@@ -2775,6 +2854,7 @@ module cluster_tb;
     boundary_cut(4, 3, 0);
     boundary_reopen(5, 2, 7);
     boundary_late(0, 3);
+    boundary_stall(3, 6, 1);
     wait_closes();
   endtask
 
