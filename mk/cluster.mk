@@ -11,7 +11,8 @@ CLUSTER_FAST_LIBS = $(subst _SS_,_FF_,$(CLUSTER_LIBS)) $(SRAM_LIB) $(CLUSTER_TIL
 CLUSTER_ENV = FLOW_SETTINGS=$(CLUSTER_SETTINGS) FLOW_BUILD=$(CLUSTER_BUILD) FLOW_THREADS=$(FLOW_THREADS) \
     PLATFORM_DIR=$(PLATFORM_DIR) FLOW_LIBS="$(CLUSTER_LIBS) $(SRAM_LIB) $(CLUSTER_TILE_SLOW)" \
     FLOW_FAST_LIBS="$(CLUSTER_FAST_LIBS)" FLOW_TILE_LEF=$(CLUSTER_TILE_LEF) FLOW_HOOKS=$(PNR_HOOKS)
-CLUSTER_ROUTE_INPUTS = flow/corners.tcl $(CLUSTER_TILE_FAST) $(if $(PNR_HOOKS),$(wildcard $(PNR_HOOKS)/*.tcl))
+CLUSTER_TILE_TIMING = $(CLUSTER_TILE_SLOW) $(CLUSTER_TILE_FAST)
+CLUSTER_ROUTE_INPUTS = flow/corners.tcl $(CLUSTER_TILE_TIMING) $(if $(PNR_HOOKS),$(wildcard $(PNR_HOOKS)/*.tcl))
 
 # The abstract is written in the same session as the slow timing view.
 $(CLUSTER_TILE_LEF): $(CLUSTER_TILE_SLOW)
@@ -20,9 +21,10 @@ $(CLUSTER_TILE_LEF): $(CLUSTER_TILE_SLOW)
 $(eval $(call layout_stage,CLUSTER,02_floorplan,flow/cluster_floorplan.tcl,$(CLUSTER_NETLIST) $(CLUSTER_TILE_LEF) $(CLUSTER_TILE_SLOW)))
 $(eval $(call layout_stage,CLUSTER,03_pdn,flow/cluster_pdn.tcl,$(CLUSTER_BUILD)/02_floorplan.odb))
 $(eval $(call layout_stage,CLUSTER,04_scan,flow/scan_swap.tcl,$(CLUSTER_BUILD)/03_pdn.odb))
-$(eval $(call layout_stage,CLUSTER,05_gplace,flow/cluster_global_place.tcl,$(CLUSTER_BUILD)/04_scan.odb))
+# Placement is timing-driven, so the tile's timing views are its inputs too.
+$(eval $(call layout_stage,CLUSTER,05_gplace,flow/cluster_global_place.tcl,$(CLUSTER_BUILD)/04_scan.odb $(CLUSTER_TILE_TIMING)))
 $(eval $(call layout_stage,CLUSTER,07_stitch,flow/cluster_scan_stitch.tcl,$(CLUSTER_BUILD)/05_gplace.odb))
-$(eval $(call layout_stage,CLUSTER,08_place,flow/cluster_place.tcl,$(CLUSTER_BUILD)/07_stitch.odb))
+$(eval $(call layout_stage,CLUSTER,08_place,flow/cluster_place.tcl,$(CLUSTER_BUILD)/07_stitch.odb $(CLUSTER_TILE_TIMING)))
 $(eval $(call layout_stage,CLUSTER,09_cts,flow/cluster_clock_tree.tcl,$(CLUSTER_BUILD)/08_place.odb $(CLUSTER_ROUTE_INPUTS)))
 $(eval $(call layout_stage,CLUSTER,10_groute,flow/cluster_global_route.tcl,$(CLUSTER_BUILD)/09_cts.odb $(CLUSTER_ROUTE_INPUTS)))
 $(eval $(call layout_stage,CLUSTER,11_droute,flow/detail_route.tcl,$(CLUSTER_BUILD)/10_groute.odb $(CLUSTER_ROUTE_INPUTS)))
