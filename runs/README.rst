@@ -42,8 +42,8 @@ Run                              Stage reached  WNS     TNS     Hold  Overflow  
 `first_full_pass`_ (flat)        12_final       36.0    0       10.5
 `connection_boundaries`_ (tile)  12_final       52.3    0       6.8   0         0
 `connection_boundaries`_ (s/o)   sign-off       58.1    0       5.9   0         0
-`connection_boundaries`_ (clu.)  sign-off       47.4    0       8.8   0         0
-`connection_boundaries`_ (flat)  12_final       29.8    0       10.0
+`connection_boundaries`_ (clu.)  sign-off       53.0    0       4.3   0         0
+`connection_boundaries`_ (flat)  12_final       36.4    0       10.0
 ===============================  =============  ======  ======  ====  ========  ===  =====
 
 .. _tile_cts_sram_clock: tile_cts_sram_clock.rst

@@ -66,26 +66,34 @@ transmit-path count as the latest path (``xb_tx_eof`` to ``u_conn.tx_path_frames
 takes ``xb_tx_eof`` from the port into a 6-bit adder.
 
 The cluster was built on the tile's views of 280e55d and run whole
-(``signoff run signoff/cluster.toml --record``, 10 threads, bench at baddfb8), and flat timing
+(``signoff run signoff/cluster.toml --record``, 12 threads, bench at d84da6b), and flat timing
 ran on both builds (``make flat-timing``):
 
 ==================================  ======================  ======================
-Figure                              86176b5 (run of 03:33)  280e55d (run of 07:52)
+Figure                              86176b5 (run of 03:33)  280e55d (run of 09:54)
 ==================================  ======================  ======================
 Verdict                             SIGNOFF PASS            SIGNOFF PASS
-Setup slack, SS (ps)                51.5                    47.4
-Hold slack (ps)                     12.3                    8.8
-Power, tiles included (mW)          140.6                   141.8
-IR drop                             0.49%                   0.24%
-Cells, all levels                   151,949                 151,197
-Mutants caught, all and control     27/30, 18/20            27/30, 17/20
-Flat setup, SS, func (ps)           36.0                    29.8
+Setup slack, SS (ps)                51.5                    53.0
+Hold slack (ps)                     12.3                    4.3
+Power, tiles included (mW)          140.6                   141.7
+IR drop                             0.49%                   0.32%
+Placed cells, center column         15,651                  14,928
+Mutants caught, all and control     27/30, 18/20            27/30, 18/20
+Flat setup, SS, func (ps)           36.0                    36.4
 Flat hold, FF (ps)                  10.5                    10.0
 ==================================  ======================  ======================
 
+A first cluster run on the new RTL (07:52, 47.4 ps setup, 8.8 ps hold) passed, but ``make
+signoff`` from a clean checkout then built a different cluster and failed ``record`` on its cell
+area (1,884.3 against 1,931 um2). The cluster's placement stages did not list the tile's timing
+views as inputs, so a new tile, whose floorplan stage gave the same database, left the placement
+made with an older tile's views in the build. ecfb2ed adds them. The rebuilt cluster matches the
+clean checkout's byte for byte (final DEF and netlist), and the run above is on it.
+
 The cluster's bench gained a crossbar model between tiles for its own ``boundaries`` run, which
-sends a spilled frame, a frame cut by a link loss and a closed and reopened 6G connection
-through two and three tiles. Its longest gap inside a frame on ``phy_tx`` was 127 cycles, which
-the interface note allows. The cluster's mutant draw changed with the RTL. Survivors 15 (a bit
-of the row margin that a signed compare with zero never reads) and 105 (the end count of a
-dropped stale frame) are new, and 12, 27, 90 and 93 remain from before.
+sends a spilled frame, a frame cut by a link loss, a closed and reopened 6G connection, and
+stale multi-beat frames ahead of a new connection through two and three tiles. Its longest gap
+inside a frame on ``phy_tx`` was 127 cycles, which the interface note allows. The mutant draw
+changed with the RTL. Mutant 105 (the end count of a dropped stale frame) survived the run of
+07:52 and is caught by the bench's last case. Survivor 15 forces a bit of the row margin that a
+signed compare with zero does not read, and 12, 27, 90 and 93 remain from before.
