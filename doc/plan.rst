@@ -310,10 +310,10 @@ column is about 30 um wide. M7 straps cross the tiles' M6 pins. The clock enters
 the north edge, and the tree is balanced to the tiles' clock pins with their insertion delay from
 the tile's timing view.
 
-The cluster's outline follows from the tile's (53.46 x 180.63 um as last built):
+The cluster's outline follows from the tile's (53.57 x 180.63 um as last built, RTL 280e55d):
 
 - Width: 2 um at each outer edge, eight tiles, six gaps of 2 um and the 30 um column give
-  473.69 um. ``place_macro`` moves each copy by a few tens of nm so that its M5 pins stand on
+  474.55 um. ``place_macro`` moves each copy by a few tens of nm so that its M5 pins stand on
   the tracks, and the R0 and MY copies land on different grids, so the gaps come out at about
   2.03 um.
 - Height: the tiles stand 3.312 um above the south edge (one row of margin and the strip, on the

@@ -10,9 +10,9 @@ the timer and the reset synchronizers. The kit is ASAP7 and the core clock is 1.
 corner. The specification is [doc/plan.rst](doc/plan.rst), with the ports and registers in
 [doc/interface.rst](doc/interface.rst).
 
-![Routed tile, 53.5 x 180.6 um](doc/images/tile.png)
+![Routed tile, 53.6 x 180.6 um, RTL 280e55d](doc/images/tile.png)
 
-The routed cluster, 473.7 x 195.8 um, is in [doc/images/cluster.png](doc/images/cluster.png).
+The routed cluster, 474.6 x 195.8 um, is in [doc/images/cluster.png](doc/images/cluster.png).
 
 ## Targets
 
@@ -36,21 +36,21 @@ Every run that decided something has a record in [runs/](runs/README.rst).
 | Credit loop, revision A | at least 100 ps setup slack at SS | 229.0 ps | tile flow 12_final report, RTL 280e55d | met |
 | Tile latency | at most 8 cycles each way | receive 6, transmit 5 | tile sign-off run of 06:41, workload run | met |
 | Cluster latency | at most 10 cycles each way | receive 6, transmit 5 | cluster sign-off run of 09:54, workload run | met |
-| Frame time | at most 66 cycles a maximum-size frame | 66 | both sign-off runs, workload runs | met |
+| Frame time | at most 66 cycles a maximum-size frame | 66 | workload runs of the tile run of 06:41 and the cluster run of 09:54 | met |
 | Rate-matched burst, full frames | at least 3 | 3 | tile sign-off run of 06:41, rate-match run | met |
 | Rate-matched burst, short frames | at least `desc_depth` (16) | 16 | tile sign-off run of 06:41, rate-match run | met |
 | Tile utilization | 53%, spares included | 52.7% placed | `make tile-check` on the build of 280e55d | met |
 | Cluster channels | at most 12 um | north channel 11.8 um, south strip 3.3 um | `make cluster-check-final` on the build of 280e55d | met |
-| Routing layers | tile M1 to M6, cluster M1 to M7 | as specified | routing check of both sign-off runs | met |
-| Static IR drop | tile 2%, cluster 1% (3% shared) | tile 0.37%, cluster 0.32% | both sign-off runs (SRAM estimate) | met |
+| Routing layers | tile M1 to M6, cluster M1 to M7 | as specified | routing check of the tile run of 06:41 and the cluster run of 09:54 | met |
+| Static IR drop | tile 2%, cluster 1% (3% shared) | tile 0.37%, cluster 0.32% | tile run of 06:41, cluster run of 09:54 (SRAM estimate) | met |
 | SLVT share | at most 32% of cells per level | 0% on both | `make tile-slvt cluster-slvt` on the build of 280e55d | met |
 | Spares | 2% of every 25 um region, 2.5% and two flops in the heavy ones | least region 2.18%, least heavy region 2.66% | `make tile-spare-area` on the build of 280e55d | met |
 | Scan | 4 chains a tile, 34 in the cluster | 4 x 1,290 to 1,291 flops, 34 chains shift | `make tile-shift cluster-shift` on the build of 280e55d | met |
 | Reset | no control output unknown after reset | none unknown, both levels | `make tile-reset cluster-reset` at 280e55d | met |
 | Tile cells | estimate 26,000 | 17,987 synthesized, 22,150 placed | tile sign-off run of 06:41 | 31% under, see the plan's Sizing |
 | Center column cells | estimate 14,000 | 7,421 synthesized, 14,928 placed with port and hold buffers | cluster sign-off run of 09:54 | under, see the plan's Sizing |
-| `DESC_DEPTH` | planned 8, accepted 4 to 16 | 16 | CAPABILITY register read by the tile bench | set |
-| Power | none | tile 17.0 mW, cluster 141.7 mW (SRAM estimate) | both sign-off runs | |
+| `DESC_DEPTH` | planned 8, accepted 4 to 16 | 16 | CAPABILITY register read by the tile bench in the tile run of 06:41 | set |
+| Power | none | tile 17.0 mW, cluster 141.7 mW (SRAM estimate) | tile run of 06:41, cluster run of 09:54 | |
 | All cells | about 222,000 | 151,197 | cluster sign-off run of 09:54 | under, see the plan's Sizing |
 | Revision B | two metal-only changes | not started | none | open |
 
