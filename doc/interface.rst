@@ -474,6 +474,7 @@ Three maximum-size frames take 198 of the 256 rows.
 - The tile counts the credits that its partner grants (frame credits to 63 and row credits to
   1023, saturating) and starts a frame toward the phy only when it holds one frame credit and
   rows(*L*) row credits. A grant that arrives in the cycle of the decision counts for it.
+  Revision B keeps one frame credit in reserve on a rate-matched connection (section Revision B).
 - On close, both sides void their credits. The tile's own count goes to zero and the room it
   had granted is taken back.
 
@@ -567,7 +568,8 @@ Tile registers
      - STATUS
      - W1C
      - [0] crc_error, [1] malformed, [2] overrun, [3] spill, [4] open_rejected,
-       [5] unexpected, [6] reserved for revision B, reads 0. Others read 0
+       [5] unexpected, [6] idle_close (revision B; reserved in revision A, reads 0).
+       Others read 0
    * - 0x10
      - CONN_STATE
      - RO
@@ -624,7 +626,13 @@ Where requests meet
    * - Case
      - Outcome
    * - A STATUS bit set by an event in the cycle that a write clears it
-     - The bit stays set
+     - The bit stays set. This holds for idle_close in revision B too
+   * - Revision B: the idle timer expires in the cycle that another close is acted on, or one
+       cycle before
+     - The other close ends the connection. STATUS.idle_close is set
+   * - Revision B, change 1: one frame credit held and a grant in the cycle of the start
+       decision, on a rate-matched connection
+     - The grant counts, and a frame starts when the sum is two or more
    * - A counter read in the cycle that it counts
      - The read returns the value before the count
    * - A write to IDLE_LIMIT while the idle timer runs
@@ -655,6 +663,52 @@ Where requests meet
        primitive or grant take turns, so neither waits for ever. Inside a frame neither goes
    * - A receive credit used (a data frame arriving) in the cycle that the connection closes
      - The close wins. The outstanding grant is voided to zero and the use is not subtracted
+
+Revision B
+----------
+
+Revision B is the same tile with two changes, made in metal only. Change 2 can ship alone, so
+the tile after change 2 alone is a revision of its own. Ports, timing and every other register
+and rule are as in revision A. TILE_ID keeps the revision field ``8'h0A``, because the respin
+changes nothing else.
+
+Change 1, the credit reserve
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On a rate-matched connection (CONN_STATE.rate_matched = 1) a frame toward the phy starts only
+when two or more frame credits are available, counting the credits held and a grant that
+arrives in the cycle of the decision. One credit is always kept in reserve. A connection that is
+not rate-matched keeps the rule of revision A and starts a frame on one credit.
+
+- Row credits are unchanged. A frame still needs rows(*L*) row credits, and the reserve holds no
+  rows.
+- With exactly one frame credit available, the frame at the transmit head waits, and the held
+  credit stays in the count. Primitives and grants go meanwhile, as between frames. The frame
+  starts in the cycle that a grant brings the sum to two, the grant counting for that decision.
+- A CLOSE response waits for the waiting frame to go, as it waits for a frame without credit in
+  revision A. A close from the phy, a link loss or the idle timer ends the connection at once,
+  and the frame is then dropped at the head as a stale frame.
+- The rule follows the rate-matched flag of the connection that is open at the decision. The
+  flag is set from the connection's rate when it opens, and credits start from zero in every
+  connection, so a frame never starts on a reserve left by a connection of the other kind.
+
+Change 2, the idle-close status
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+STATUS.idle_close (bit 6) is set when the idle timer closes a persistent connection. It reads 1
+from the first cycle in which the connection is CLOSED by the timer, the cycle in which the
+CLOSE primitive and the CLOSE request are issued. It is read by a configuration read of STATUS,
+cleared by a configuration write of STATUS with bit 6 at 1, and cleared by a reset of the core
+domain.
+
+- A CLOSE primitive or BREAK from the phy, a CLOSE response, a link loss and the closing of a
+  connection that is not persistent never set the bit.
+- An event and a clear in the same cycle leave the bit set, as for the other STATUS bits.
+- The timer expires one cycle before its close is acted on. If another close is acted on in
+  either of those cycles, that close ends the connection, and the bit is still set.
+- A reset of the timer domain alone stops ``tmr_tick``, so no idle close can happen, and the bit
+  holds its value. A reset of the core domain clears the bit with the other registers, and a
+  read in the first cycle that the chain accepts after the reset returns 0 in bit 6.
 
 Resets
 ------

@@ -350,7 +350,32 @@ Sizing
 
 ``DESC_DEPTH`` is the sizing parameter, planned at 8 and accepted from 4 to 16. It is set once,
 from the first synthesis, as the module's own default, because the cluster instantiates the tile
-with no override. The estimates are 26,000 cells a tile and 14,000 for the center column.
+with no override.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Cells
+     - Requirements' estimate
+     - Planned size
+     - Ceiling on the synthesized count
+   * - Tile
+     - 26,000
+     - 18,000
+     - 36,000
+   * - Center column
+     - 14,000
+     - 7,500
+     - 15,000
+   * - Cluster, all levels, placed
+     - about 222,000
+     -
+     -
+
+The planned sizes come from the first synthesis at ``DESC_DEPTH`` 16. The ceiling is twice the
+planned size, because synthesis settings alone move the count by half. It is the limit that the
+sign-off command judges, not a size to reach.
 
 .. list-table::
    :header-rows: 1
@@ -386,15 +411,25 @@ requirements, for the same reasons as the tile.
 Revision B
 ----------
 
-Revision B is a metal-only respin of the tile with two changes, each a script on the routed tile
-that rewires placed spares only.
+Revision B is a metal-only respin of the tile with two changes, each a script on the routed
+revision-A tile that rewires placed spares only. The interface note (section Revision B) gives
+what is seen at the ports and registers.
 
-1. The reserve rule: on a rate-matched connection, ``avail_frames`` must be two or more for a
-   frame to start.
-2. A sticky status bit, STATUS bit 6, set by ``idle_close_event`` and cleared by writing one.
-   Revision A keeps the bit reserved (it reads 0) and places spare flops and AO21 gates near
-   ``tile_regs`` and ``conn_unit``.
+1. The credit reserve: on a rate-matched connection, ``avail_frames`` must be two or more for a
+   frame to start. The script takes bit 0 of ``avail_frames`` out of the OR in ``credit_check``
+   and feeds it through a spare inverter on the rate-matched flag and a spare AND.
+2. The idle-close status: STATUS bit 6, set by ``idle_close_event`` and cleared by writing one or
+   by reset. Revision A keeps the bit reserved (it reads 0) and places spare flops and AO21 gates
+   near ``tile_regs`` and ``conn_unit``. The bit is a spare scan flop on an ungated clock leaf,
+   which keeps its chain position, so the status bank's clock gate is not touched.
 
-No cell is added, moved or resized. Every layer through V0 must match revision A in a GDS
-comparison, each change is proved equivalent to its changed RTL, and both revisions meet the same
-targets.
+Change 1 awaits the drive vendor's approval, so change 2 is applied first. The tile after
+change 2 alone is a complete revision, signed off on its own, that ships if the approval is
+refused. Each change has an RTL patch in ``eco/``, which make applies to a copy of the revision-A
+sources, so that revision A still builds from its own RTL and scripts. The benches gain cases for
+each change in the same way.
+
+No cell is added, removed, moved or resized, and the changes add no hold buffer. Every layer
+through V0 must match revision A in a GDS comparison, each change is proved equivalent to its
+changed RTL, and both revisions meet the same targets, the credit loop's included. The cluster is
+signed off again with the revision-B tile.

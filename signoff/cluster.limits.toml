@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 28000
+cells = 15000
 
 [limits]
 ir_drop_pct = 1.0
@@ -60,3 +60,7 @@ max = 10
 [[goal]]
 figure = "bench_tx_latency_cycles"
 max = 10
+
+[[goal]]
+figure = "die_area_um2"
+max = 95000

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 52000
+cells = 36000
 
 [limits]
 ir_drop_pct = 2.0
@@ -44,3 +44,7 @@ min = 3
 figure = "burst_short_margin"
 value = "bench_burst_short_frames - bench_desc_depth"
 min = 0
+
+[[goal]]
+figure = "die_area_um2"
+max = 10000
