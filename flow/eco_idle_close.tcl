@@ -1,0 +1,85 @@
+source flow/common.tcl
+source flow/corners.tcl
+source flow/eco_common.tcl
+
+read_db $::env(FLOW_ECO_START)
+read_corners
+read_constraints
+set reports $::build/reports
+file mkdir $reports
+set before [cell_snapshot]
+
+# NETS OF REVISION A
+# Register outputs go by their register's name, and the QN of tile_rst_n is the reset itself,
+# active high. The decoded nets of the register bank go by
+# their synthesized names, each held to the fan-in it was chosen for.
+set event_n [pin_net {u_conn.idle_close_event$_SDFF_PP0_} QN]
+set wdata_n [pin_net {u_regs.access_wdata[6]$_SDFFE_PP0P_} QN]
+set reset [pin_net {tile_rst_n$_DFF_P_} QN]
+set response [find_inst {u_regs.response_data[6]$_SDFFE_PP0P_}]
+set response_d [pin_net [$response getName] D]
+
+set write_status [find_net _05904_]
+expect_cone $write_status {u_regs.access_valid u_regs.access_write u_regs.access_address*}
+set other_address [find_net _05902_]
+expect_cone $other_address {u_regs.access_address*}
+set read [find_net _06748_]
+expect_cone $read {tile_rst_n u_regs.access_valid u_regs.access_write}
+
+# STATUS FLOP
+# The bit is the spare flop nearest the response register. It keeps its clock leaf and its place
+# on the scan chain, and it stores the bit itself, so its QN reads the bit inverted.
+lassign [$response getLocation] x y
+set flop [free_spare flop $x $y]
+check_ungated $flop
+set bit_n [[$flop findITerm QN] getNet]
+lassign [$flop getLocation] x y
+
+start_routing
+
+# SET AND CLEAR
+# keep_n = ~bit | (write_status & wdata[6])
+# d      = ~reset & (idle_close_event | ~keep_n)
+set keep_gate [free_spare AO21 $x $y]
+set keep_n [new_net eco_idle_close_keep_n]
+attach $keep_gate A1 [nearest_copy $write_status 0 $x $y]
+attach $keep_gate A2 [nearest_copy $wdata_n 1 $x $y]
+attach $keep_gate B $bit_n
+attach $keep_gate Y $keep_n
+
+# Both B inputs take the reset, which makes the AOI22 an AOI21.
+set next_gate [free_spare AOI22 $x $y]
+set next [new_net eco_idle_close_next]
+set reset_copy [nearest_copy $reset 0 $x $y]
+attach $next_gate A1 [nearest_copy $event_n 0 $x $y]
+attach $next_gate A2 $keep_n
+attach $next_gate B1 $reset_copy
+attach $next_gate B2 $reset_copy
+attach $next_gate Y $next
+attach $flop D $next
+
+# READ OF STATUS BIT 6
+# The read data of bit 6 is 0 at the STATUS address in revision A, so the bit is ORed in ahead of
+# the response register: d = d_A | (read & address == STATUS & bit).
+lassign [$response getLocation] x y
+set hit_gate [free_spare NOR2 $x $y]
+set hit [new_net eco_idle_close_read]
+attach $hit_gate A $bit_n
+attach $hit_gate B $other_address
+attach $hit_gate Y $hit
+
+set read_gate [free_spare AO21 $x $y]
+set response_next [new_net eco_response_data_6]
+attach $read_gate A1 $hit
+attach $read_gate A2 $read
+attach $read_gate B $response_d
+attach $read_gate Y $response_next
+attach $response D $response_next
+
+# ROUTING
+route_touched $reports/11_eco_drc.rpt
+check_cells $before
+
+# CHECKPOINT
+write_db $::build/11_eco.odb
+report_spares [list $flop $keep_gate $next_gate $hit_gate $read_gate] $reports/11_eco_paths.rpt

@@ -1,0 +1,64 @@
+# REVISION B
+# This file sorts after flow.mk, whose variables and stamp it uses, and ahead of route.mk, whose
+# variables only its recipes may use.
+# Both changes start from the database that revision A's final views are written from: routed,
+# repaired and filled. final.tcl writes no database of its own.
+ECO_START = build/tile/11_eco.odb
+TILE_B_STATUS_BUILD = build/tile_b_status
+TILE_B_BUILD = build/tile_b
+ECO_BUILDS = $(TILE_B_STATUS_BUILD) $(TILE_B_BUILD)
+ECO_INPUTS = flow/eco_common.tcl flow/common.tcl flow/corners.tcl $(TILE_SETTINGS) $(TILE_SDC)
+
+# A revision-B build takes its views from route.mk's own rules, run by a second make with
+# TILE_BUILD set to that build. The rules below must not stand beside route.mk's there, which
+# name the same files.
+ifeq ($(filter $(TILE_BUILD),$(ECO_BUILDS)),)
+
+# $(1) build, $(2) script, $(3) start database
+define eco_stage
+$(1)/11_eco.sha: $(2) $$(ECO_INPUTS) $(3) FORCE
+	$$(stamp)
+
+$(1)/11_eco.odb: $(1)/11_eco.sha
+	@mkdir -p $(1)/logs
+	@echo "11_eco: $(2) on $(3)"
+	@$$(TILE_ROUTE_ENV) FLOW_BUILD=$(1) FLOW_ECO_START=$(3) $$(PNR) $(2) > $(1)/logs/11_eco.log 2>&1 \
+	    || { tail -20 $(1)/logs/11_eco.log; exit 1; }
+	@grep '^ECO' $(1)/logs/11_eco.log
+endef
+
+$(eval $(call eco_stage,$(TILE_B_STATUS_BUILD),flow/eco_idle_close.tcl,$(ECO_START)))
+$(eval $(call eco_stage,$(TILE_B_BUILD),flow/eco_credit_reserve.tcl,$(TILE_B_STATUS_BUILD)/11_eco.odb))
+
+# $(1) target prefix, $(2) level, $(3) build, $(4) design
+define eco_views
+.PHONY: $(1)-eco $(1)-synth $(1)-views $(1)-checks
+$(1)-eco: $(3)/11_eco.odb
+
+$(1)-synth: rev-b-sources
+	@$$(MAKE) --no-print-directory tile-synth TILE_BUILD=$(3) TILE_DESIGN=$(4)
+
+$(1)-views: $(3)/11_eco.odb $(1)-synth
+	@$$(MAKE) --no-print-directory -o $(3)/11_eco.odb tile-views TILE_BUILD=$(3)
+
+# The shift rule records under the tile's own name, so its rows go into the build's own table.
+# The cells are those of revision A, so the SLVT share is read from the final layout.
+$(1)-checks: $(1)-views
+	@status=0; \
+	$$(MAKE) --no-print-directory -o tile-place tile-shift TILE_BUILD=$(3) \
+	    TILE_SHIFT_NETLIST=$(3)/final/$$(TILE_TOP).v CHECKS_BUILD=$$(CHECKS_BUILD)/$(2) \
+	    CHECKS_TABLE=$(3)/checks.csv || status=1; \
+	$$(MAKE) --no-print-directory -o tile-place tile-spare-area TILE_BUILD=$(3) \
+	    SPARE_LEVEL=$(2) SPARE_DEF=$(3)/final/$$(TILE_TOP).def || status=1; \
+	$$(CHECKS)/slvt_share.py --level $(2) --design $(3)/final/$$(TILE_TOP).def --limit $$(SLVT_LIMIT) \
+	    --record $$(CHECKS_TABLE) || status=1; \
+	$$(CHECKS)/reset_xcheck.py --level $(2) --design $(4) --bench tb/xcheck_tile_tb.sv \
+	    --model $$(SRAM_MODEL) --model $$(ICG_MODEL) --simulator "$$(SIM_RUN)" --control "$$(CONTROL_OUTPUTS)" \
+	    --work $$(CHECKS_BUILD)/reset-$(2) --record $$(CHECKS_TABLE) || status=1; \
+	exit $$$$status
+endef
+
+$(eval $(call eco_views,tile-b-status,tile_b_status,$(TILE_B_STATUS_BUILD),designs/tile_b_status.json))
+$(eval $(call eco_views,tile-b,tile_b,$(TILE_B_BUILD),designs/tile_b.json))
+
+endif
