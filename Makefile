@@ -19,7 +19,8 @@ help:
 	@echo "make early        constraints of both levels before routing"
 	@echo "make checks       own checks of both levels (reset, scan shift, SLVT, spares, bench figures)"
 	@echo "make flat-timing  both levels timed flat at both corners and in both modes"
-	@echo "make handoff      GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff"
+	@echo "make handoff      GDS, LEF, Liberty, netlist, SPEF and SDC of both levels and revisions in build/handoff"
+	@echo "make handoff-a    the same for revision A alone (handoff-b for revision B)"
 	@echo "make signoff      both levels to GDS, the sign-off command on each, and the own checks (outside CI)"
 	@echo "make model        protocol models (outside CI)"
 	@echo "make ci           every check that CI runs"
@@ -52,19 +53,6 @@ early: tile-early cluster-early
 .PHONY: ci
 ci:
 	bash tests/run_checks.sh
-
-# HAND-OFF VIEWS
-HANDOFF = build/handoff
-
-.PHONY: handoff
-handoff: tile-views cluster-views
-	@mkdir -p $(HANDOFF)/tile $(HANDOFF)/cluster
-	cp $(TILE_FINAL)/$(TILE_TOP).gds $(TILE_FINAL)/$(TILE_TOP).lef $(TILE_FINAL)/$(TILE_TOP)_slow.lib \
-	    $(TILE_FINAL)/$(TILE_TOP)_typical.lib $(TILE_FINAL)/$(TILE_TOP)_fast.lib $(TILE_FINAL)/$(TILE_TOP).v $(TILE_FINAL)/$(TILE_TOP).spef \
-	    constraints/tile_func.sdc constraints/tile_shift.sdc $(HANDOFF)/tile/
-	cp $(CLUSTER_FINAL)/$(CLUSTER_TOP).gds $(CLUSTER_FINAL)/$(CLUSTER_TOP).lef $(CLUSTER_FINAL)/$(CLUSTER_TOP)_slow.lib \
-	    $(CLUSTER_FINAL)/$(CLUSTER_TOP)_fast.lib $(CLUSTER_FINAL)/$(CLUSTER_TOP).v $(CLUSTER_FINAL)/$(CLUSTER_TOP).spef \
-	    constraints/cluster_func.sdc constraints/cluster_shift.sdc $(HANDOFF)/cluster/
 
 # SIGN-OFF
 # Both levels from RTL to GDS, the sign-off command on each, then the project's own checks.

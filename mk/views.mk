@@ -1,0 +1,43 @@
+# CLUSTER TYPICAL VIEW
+# Written like the slow and fast views, in a session of its own with the typical libraries and
+# the tile's typical view. This file sorts after route.mk and cluster_b.mk, whose variables it uses.
+CLUSTER_TYPICAL_LIBS = $(subst _SS_,_TT_,$(CLUSTER_LIBS)) $(SRAM_LIB) $(CLUSTER_TILE_VIEWS)/$(TILE_TOP)_typical.lib
+
+$(CLUSTER_BUILD)/typical.sha: $(CLUSTER_BUILD)/abstract.sha $(CLUSTER_TILE_VIEWS)/$(TILE_TOP)_typical.lib FORCE
+	$(stamp)
+
+$(CLUSTER_FINAL)/$(CLUSTER_TOP)_typical.lib: $(CLUSTER_BUILD)/typical.sha $(CLUSTER_FINAL)/$(CLUSTER_TOP)_slow.lib
+	@echo "typical view: flow/cluster_abstract.tcl"
+	@$(CLUSTER_ENV) FLOW_CORNER=typical FLOW_CORNER_LIBS="$(CLUSTER_TYPICAL_LIBS)" \
+	FLOW_ABSTRACT_SDC=$(CLUSTER_FINAL)/abstract.sdc $(PNR) flow/cluster_abstract.tcl \
+	    > $(CLUSTER_BUILD)/logs/abstract_typical.log 2>&1 || { tail -20 $(CLUSTER_BUILD)/logs/abstract_typical.log; exit 1; }
+
+.PHONY: cluster-typical
+cluster-typical: $(CLUSTER_FINAL)/$(CLUSTER_TOP)_typical.lib
+
+# HAND-OFF
+# One folder a revision and level, each with a MANIFEST of its files' sha256 and the commit.
+HANDOFF = build/handoff
+TILE_MODES = func=constraints/tile_func.sdc shift=constraints/tile_shift.sdc
+CLUSTER_MODES = func=$(CLUSTER_SDC) shift=$(call setting,$(CLUSTER_SETTINGS),SHIFT_SDC)
+IDLE_CLOSE_FILES = flow/eco_common.tcl flow/eco_idle_close.tcl eco/idle_close/rtl.patch
+ECO_FILES = $(IDLE_CLOSE_FILES) flow/eco_credit_reserve.tcl eco/credit_reserve/rtl.patch
+STATUS_TITLE = Revision B tile with the status register alone
+
+# $(1) views, $(2) top, $(3) title, $(4) modes, $(5) folder, $(6) further files
+handoff_folder = python3 flow/handoff.py --views $(1) --top $(2) --title "$(3)" $(addprefix --sdc ,$(4)) \
+    $(addprefix --extra ,$(6)) --out $(HANDOFF)/$(5)
+
+.PHONY: handoff handoff-a handoff-b
+handoff: handoff-a handoff-b
+
+handoff-a: tile-views cluster-views cluster-typical
+	@$(call handoff_folder,$(TILE_FINAL),$(TILE_TOP),Revision A tile,$(TILE_MODES),rev_a/tile)
+	@$(call handoff_folder,$(CLUSTER_FINAL),$(CLUSTER_TOP),Revision A cluster,$(CLUSTER_MODES),rev_a/cluster)
+
+# The cluster follows the revision-B tile, so it is made once both tiles are.
+handoff-b: tile-b-status-views tile-b-views
+	@$(MAKE) --no-print-directory cluster-b-views
+	@$(call handoff_folder,$(TILE_B_STATUS_BUILD)/final,$(TILE_TOP),$(STATUS_TITLE),$(TILE_MODES),rev_b_status/tile,$(IDLE_CLOSE_FILES))
+	@$(call handoff_folder,$(TILE_B_BUILD)/final,$(TILE_TOP),Revision B tile,$(TILE_MODES),rev_b/tile,$(ECO_FILES))
+	@$(call handoff_folder,$(CLUSTER_B_FINAL),$(CLUSTER_TOP),Revision B cluster,$(CLUSTER_MODES),rev_b/cluster)
