@@ -37,7 +37,9 @@ estimate_parasitics -placement
 repair_design
 run_hook repair
 repair_timing -setup -setup_margin $::flow(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::flow(HOLD_MARGIN)
+set ::hold_options {}
+run_hook hold
+repair_timing -hold -hold_margin $::flow(HOLD_MARGIN) {*}$::hold_options
 
 # DETAILED PLACEMENT
 detailed_placement

@@ -21,7 +21,9 @@ global_route -start_incremental
 repair_design
 run_hook repair
 repair_timing -setup -setup_margin $::flow(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::flow(HOLD_MARGIN)
+set ::hold_options {}
+run_hook hold
+repair_timing -hold -hold_margin $::flow(HOLD_MARGIN) {*}$::hold_options
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/10_groute_congestion_repaired.rpt
 check_placement -verbose
