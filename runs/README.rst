@@ -44,6 +44,9 @@ Run                              Stage reached  WNS     TNS     Hold  Overflow  
 `connection_boundaries`_ (s/o)   sign-off       58.1    0       5.9   0         0
 `connection_boundaries`_ (clu.)  sign-off       53.0    0       4.3   0         0
 `connection_boundaries`_ (flat)  12_final       36.4    0       10.0
+`cluster_hold_buffers`_ (old)    12_final       51.2    0       8.0   0         0
+`cluster_hold_buffers`_ (new)    12_final       55.0    0       9.8   0         0
+`cluster_hold_buffers`_ (s/o)    sign-off       65.2    0       8.8
 ===============================  =============  ======  ======  ====  ========  ===  =====
 
 .. _tile_cts_sram_clock: tile_cts_sram_clock.rst
@@ -58,3 +61,4 @@ Run                              Stage reached  WNS     TNS     Hold  Overflow  
 .. _tile_reset_register: tile_reset_register.rst
 .. _first_full_pass: first_full_pass.rst
 .. _connection_boundaries: connection_boundaries.rst
+.. _cluster_hold_buffers: cluster_hold_buffers.rst
