@@ -97,14 +97,28 @@ Sign-off runs
 -------------
 
 Each run below was ``signoff run`` with ``--only`` on the build of that row, with its own output
-folder under ``build/eco``.
+folder under ``build/eco``. Three groups of each configuration ran side by side. The table holds
+what had finished when this record was written.
 
-=================  ============================  =======================================
-Configuration      Groups                        Result
-=================  ============================  =======================================
-``tile_b_status``  frozen                        PASS, cells added, removed, resized and moved 0, nets rerouted 13
-``tile_b_status``  rtl                           PASS, 304 of 16,104 points on 20,000 random cycles
-=================  ============================  =======================================
+=================  ===========  ================================================================
+Configuration      Checks       Result
+=================  ===========  ================================================================
+``tile_b_status``  frozen       PASS, 0 cells added, removed, resized or moved, 13 nets rerouted
+``tile_b_status``  rtl          PASS, 304 of 16,104 points on 20,000 random cycles
+``tile_b_status``  equiv        ERROR, 32 of 5,162 registers undecided
+``tile_b_status``  timing       PASS in all 8 checks, setup +57.1 ps (SS), hold +5.5 ps (FF)
+``tile_b_status``  layout       PASS in placement, grid, macros, routing and power, antenna N/A
+``tile_b``         frozen       PASS
+``tile_b``         slack        PASS (36 of 36 items)
+=================  ===========  ================================================================
+
+The equiv check compares the final netlist with the resynthesized patched RTL. Its undecided
+registers are the 32 bits of ``u_tx_crc.crc_state``, which neither change touches. Synthesis of
+the patched RTL built the CRC's XOR tree in another shape than revision A's synthesis did, and
+the prover stopped at its conflict limit. It found no counterexample, and the rtl check proves or
+samples every point against the patched RTL. The failure is open. It needs either a proof of
+those 32 registers by the team's equivalence checker, standing in under a pending row, or a
+synthesis of the patched RTL that keeps the CRC's structure.
 
 Own checks
 ----------
@@ -130,6 +144,8 @@ Not run
 -------
 
 - Whole sign-off runs of either configuration, and the groups bench, gatesim, coverage,
-  mutants, drc, lvs, power and ir.
+  mutants, drc and lvs.
+- The ir check of ``tile_b_status``, and the equiv, rtl, other timing and layout checks of
+  ``tile_b``, had not finished when this record was written.
 - The base-layer comparison of the two GDS files with revision A.
 - The cluster with the revision-B tile.
