@@ -49,12 +49,20 @@ if {[llength $gates]} {
 # BUILD
 set out $::env(SYNTH_OUT)
 file mkdir $out
-synthesize -effort high -stages $out/stages
+set build_options [list -effort high -stages $out/stages]
+
+# A revised design is built as the named run built its operators, so that the unchanged logic
+# keeps its structure and the equivalence check meets like with like.
+if {[info exists ::env(SYNTH_LIKE)] && $::env(SYNTH_LIKE) ne ""} {
+    lappend build_options -like $::env(SYNTH_LIKE)
+}
+synthesize {*}$build_options
 
 # REPORTS
 report_results > $out/results.rpt
 report_cell_usage > $out/cells.rpt
 report_checks -path_delay max -group_path_count 20 > $out/checks.rpt
+report_choices > $out/choices.txt
 
 # RESULTS
 write_netlist $out/$::env(SYNTH_TOP).v
