@@ -315,6 +315,7 @@ module cluster_tb;
 
   int       phy_expect [TILES][$];
   int       prim_seen [TILES][$];    // {code, parameter}
+  longint   prim_cycle [TILES];      // cycle of the last primitive on phy_tx
   bit       tx_in_frame [TILES];
   int       tx_entry [TILES];
   int       tx_index [TILES];
@@ -606,6 +607,7 @@ module cluster_tb;
         if (data[127:32] != '0 || data[31:24] == 8'h00)
           fail($sformatf("tile %0d: primitive packet %h is not one primitive in lane 0", t, data));
         prim_seen[t].push_back(int'(data[31:0]));
+        prim_cycle[t] = cycle;
       end else begin
         if (data != credit_data(int'(data[4:0]), int'(data[24:16])) || data[4:0] > 16 ||
             data[24:16] > 256)
@@ -2094,6 +2096,65 @@ module cluster_tb;
                        partner_frames[t], partner_rows[t]));
   endtask
 
+  // Opens every tile from its phy with phy_tx held, so that the OPEN_ACCEPT, the tile's first
+  // grant and a data frame from the crossbar all wait at the packer, then lets them go. Tells
+  // for each tile whether the OPEN_ACCEPT left ahead of the frame.
+  task automatic held_start(output bit prim_first [TILES]);
+    wait_cycles(10);
+    for (int t = 0; t < TILES; t++) begin
+      tx_ready_hold[t] = 1;
+      send_frame(t, PLAIN_OPEN_FIRST + t);
+    end
+    repeat (TILES) begin
+      request_t request;
+      wait_request(request);
+      check_open_request(request, PLAIN_OPEN_FIRST + int'(request.tile));
+      respond(int'(request.tile), RSP_ACCEPT);
+    end
+
+    // Frames must follow the response, or the packer drops them as stale
+    wait_cycles(RESPONSE_CYCLES + 10);
+    for (int t = 0; t < TILES; t++) begin
+      partner_open(t);
+      send_xb(t, SHORT_FIRST);
+    end
+    wait_cycles(40);
+
+    for (int t = 0; t < TILES; t++)
+      tx_ready_hold[t] = 0;
+    for (int t = 0; t < TILES; t++)
+      expect_prim(t, PRIM_OPEN_ACCEPT);
+    wait_drained();
+    for (int t = 0; t < TILES; t++)
+      prim_first[t] = prim_cycle[t] < tx_frame_start[t];
+  endtask
+
+  // A core reset clears the packer's turn between frames and primitives. The same held start
+  // follows two resets, one after a grant and one after a frame was the last packet on phy_tx,
+  // and must go the same way both times.
+  task automatic reset_turn();
+    bit after_grant [TILES];
+    bit after_frame [TILES];
+
+    for (int t = 0; t < TILES; t++)
+      send_frame(t, SHORT_FIRST);
+    wait_drained();
+    core_reset(12);
+    held_start(after_grant);
+
+    for (int t = 0; t < TILES; t++)
+      send_xb(t, SHORT_FIRST + 1);
+    wait_drained();
+    core_reset(12);
+    held_start(after_frame);
+
+    for (int t = 0; t < TILES; t++)
+      if (after_grant[t] != after_frame[t])
+        fail($sformatf("tile %0d: after a reset the OPEN_ACCEPT went %s the waiting frame when %s",
+                       t, after_grant[t] ? "ahead of" : "behind",
+                       "a grant was sent last, and the other way when a frame was"));
+  endtask
+
   task automatic test_core_reset();
     int depth;
 
@@ -2181,6 +2242,9 @@ module cluster_tb;
       cfg_expect(t, 0, REG_TX_FRAMES, 32'hFFFF_FFFF, 32'd4);
       cfg_expect(t, 0, REG_STATUS, 32'hFFFF_FFFF, 32'h0);
     end
+    expect_quiet("after the traffic");
+
+    reset_turn();
     expect_quiet("at the end");
   endtask
 
@@ -2888,6 +2952,11 @@ module cluster_tb;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     start_up();
+
+    // No run can catch a mutant of rx_crc's test of in_crc_only or of bit 5 of credit_check's
+    // row margin, since neither changes an output. The transmit rate match's row guard and drop
+    // flag act only on a crossbar frame of more than 66 beats, which the interface rules out.
+    // Mutants there stay survivors.
     case (test_name)
       "workload": test_workload();
       "config": test_config();
