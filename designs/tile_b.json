@@ -48,9 +48,9 @@
       "+test=tx_stalls",
       "+test=connections",
       "+test=errors",
-      "+test=config",
+      "+test=config,idle_close",
       "+test=reset",
-      "+test=credits",
+      "+test=credits,credit_reserve",
       "+test=protocol",
       "+test=sequences",
       "+test=boundaries"

@@ -48,7 +48,7 @@
       "+test=tx_stalls",
       "+test=connections",
       "+test=errors",
-      "+test=config",
+      "+test=config,idle_close",
       "+test=reset",
       "+test=credits",
       "+test=protocol",
