@@ -1,4 +1,10 @@
 check,figure,value,limit,verdict,date,commit
+base-layers-cluster-b,base_layers_differing,0,0,PASS,2026-12-20,ddd7656-dirty
+base-layers-cluster-b,base_layers_missing,0,0,PASS,2026-12-20,ddd7656-dirty
+base-layers-tile-b,base_layers_differing,0,0,PASS,2026-12-20,ddd7656-dirty
+base-layers-tile-b,base_layers_missing,0,0,PASS,2026-12-20,ddd7656-dirty
+base-layers-tile-b-status,base_layers_differing,0,0,PASS,2026-12-20,ddd7656-dirty
+base-layers-tile-b-status,base_layers_missing,0,0,PASS,2026-12-20,ddd7656-dirty
 bench-cluster,bench_frame_cycles,66,max 66,PASS,2026-12-20,1ff8635-dirty
 bench-cluster,bench_rx_latency_cycles,6,max 10,PASS,2026-12-20,1ff8635-dirty
 bench-cluster,bench_tx_latency_cycles,5,max 10,PASS,2026-12-20,1ff8635-dirty
