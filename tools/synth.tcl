@@ -51,8 +51,8 @@ set out $::env(SYNTH_OUT)
 file mkdir $out
 set build_options [list -effort high -stages $out/stages]
 
-# A revised design is built as the named run built its operators, so that the unchanged logic
-# keeps its structure and the equivalence check meets like with like.
+# A revised design builds its operators as the named run built them, so that those it did not
+# change keep their form.
 if {[info exists ::env(SYNTH_LIKE)] && $::env(SYNTH_LIKE) ne ""} {
     lappend build_options -like $::env(SYNTH_LIKE)
 }
