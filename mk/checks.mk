@@ -16,6 +16,10 @@ CLUSTER_SHIFT_NETLIST = build/cluster/08_place.v
 TILE_SHIFT_NETLIST = $(TILE_BUILD)/08_place.v
 SPARE_LEVEL = tile
 SPARE_DEF = $(TILE_BUILD)/08_place.def
+# Revision B counts the spares left unwired in SPARE_USED, over revision A's placed cells, where
+# every region needs the base share and one flop.
+SPARE_USED =
+SPARE_HEAVY_FLOPS = 2
 
 # GROUPS
 .PHONY: checks tile-checks cluster-checks checks-selftest
@@ -60,7 +64,8 @@ cluster-slvt: cluster-synth
 .PHONY: tile-spare-area
 tile-spare-area: tile-place
 	$(CHECKS)/spare_area.py --level $(SPARE_LEVEL) --def $(SPARE_DEF) $(TILE_LEFS) --region $(SPARE_REGION) \
-	    --share $(SPARE_MIN_SHARE) --heavy-share $(SPARE_HEAVY_MIN_SHARE) $(SPARE_HEAVY) --record $(CHECKS_TABLE)
+	    --share $(SPARE_MIN_SHARE) --heavy-share $(SPARE_HEAVY_MIN_SHARE) --heavy-flops $(SPARE_HEAVY_FLOPS) \
+	    $(SPARE_HEAVY) $(if $(SPARE_USED),--used $(SPARE_USED)) --record $(CHECKS_TABLE)
 
 # BENCH FIGURES
 # These read the report of the last bench run (make tile-bench) and don't run it again. make
@@ -102,5 +107,8 @@ checks-selftest:
 	$(call expect_failure,spare-area,FAIL spare_regions_short,$(CHECKS)/spare_area.py --level tile \
 	    --def tests/cases/checks/spares_short.def $(TILE_LEFS) --region $(SPARE_REGION) \
 	    --share $(SPARE_MIN_SHARE) --heavy-share $(SPARE_HEAVY_MIN_SHARE) $(SPARE_HEAVY))
+	$(call expect_failure,spare-area-used,FAIL spare_regions_short,$(CHECKS)/spare_area.py --level tile \
+	    --def tests/cases/checks/spares_full.def --used tests/cases/checks/spares_used.def $(TILE_LEFS) \
+	    --region $(SPARE_REGION) --share $(SPARE_MIN_SHARE) --heavy-share $(SPARE_MIN_SHARE) --heavy-flops 1 $(SPARE_HEAVY))
 	$(call expect_failure,bench-figures,FAIL bench_frame_cycles,$(CHECKS)/bench_figures.py --level tile \
 	    --report tests/cases/checks/bench_slow.json --limits signoff/tile.limits.toml)

@@ -35,8 +35,9 @@ define eco_views
 .PHONY: $(1)-eco $(1)-synth $(1)-views $(1)-checks
 $(1)-eco: $(3)/11_eco.odb
 
-$(1)-synth: rev-b-sources
-	@$$(MAKE) --no-print-directory tile-synth TILE_BUILD=$(3) TILE_DESIGN=$(4)
+$(1)-synth: rev-b-sources $$(TILE_NETLIST)
+	@$$(MAKE) --no-print-directory tile-synth TILE_BUILD=$(3) TILE_DESIGN=$(4) \
+	    TILE_SYNTH_LIKE=$$(TILE_BUILD)/synth/choices.txt
 
 $(1)-views: $(3)/11_eco.odb $(1)-synth
 	@$$(MAKE) --no-print-directory -o $(3)/11_eco.odb tile-views TILE_BUILD=$(3)
@@ -49,7 +50,8 @@ $(1)-checks: $(1)-views
 	    TILE_SHIFT_NETLIST=$(3)/final/$$(TILE_TOP).v CHECKS_BUILD=$$(CHECKS_BUILD)/$(2) \
 	    CHECKS_TABLE=$(3)/checks.csv || status=1; \
 	$$(MAKE) --no-print-directory -o tile-place tile-spare-area TILE_BUILD=$(3) \
-	    SPARE_LEVEL=$(2) SPARE_DEF=$(3)/final/$$(TILE_TOP).def || status=1; \
+	    SPARE_LEVEL=$(2) SPARE_DEF=$$(TILE_BUILD)/08_place.def SPARE_USED=$(3)/final/$$(TILE_TOP).def \
+	    SPARE_HEAVY_MIN_SHARE=$$(SPARE_MIN_SHARE) SPARE_HEAVY_FLOPS=1 || status=1; \
 	$$(CHECKS)/slvt_share.py --level $(2) --design $(3)/final/$$(TILE_TOP).def --limit $$(SLVT_LIMIT) \
 	    --record $$(CHECKS_TABLE) || status=1; \
 	$$(CHECKS)/reset_xcheck.py --level $(2) --design $(4) --bench tb/xcheck_tile_tb.sv \

@@ -52,6 +52,8 @@ def main():
     parser.add_argument("--heavy", action="append", default=[],
                         help="cells whose region needs the larger share and two flops")
     parser.add_argument("--heavy-share", type=float, required=True)
+    parser.add_argument("--heavy-flops", type=int, default=2, help="least spare flops in a heavy region")
+    parser.add_argument("--used", help="a later layout of the same cells, whose wired spares no longer count")
     parser.add_argument("--record", help="results table")
     arguments = parser.parse_args()
 
@@ -71,6 +73,23 @@ def main():
                 elif inst != "PIN":
                     inputs[(inst, pin)] = net
 
+        # SPARES THAT A LATER REVISION WIRED
+        # A spare is used once a logic input leaves its tie net. Scan, enable and clock pins are
+        # wired on every spare flop from the start.
+        used = set()
+        if arguments.used:
+            later = layout.read_def(arguments.used, nets=True)
+            for name in components:
+                if name.startswith("spare_") and name not in later["components"]:
+                    raise results.Unreadable(f"{name} is missing from {arguments.used}")
+            for net, connections in later["nets"].items():
+                if net.startswith("spare_"):
+                    continue
+                for inst, pin in connections:
+                    if inst.startswith("spare_") and pin not in ("SI", "SE", "CLK", "Y", "QN", "Q", "H", "L"):
+                        used.add(inst)
+            print(f"spares wired in {arguments.used}: {' '.join(sorted(used)) or 'none'}")
+
         # AREA BY REGION
         cell_area = {}
         spare_area = {}
@@ -85,6 +104,8 @@ def main():
             region = region_of(x + width / 2, y + height / 2)
             if not name.startswith("spare_"):
                 cell_area[region] = cell_area.get(region, 0.0) + width * height
+            elif name in used:
+                continue
             elif not master.startswith("TIE"):
                 spares += 1
                 spare_area[region] = spare_area.get(region, 0.0) + width * height
@@ -112,7 +133,7 @@ def main():
             share = 100.0 * spare_area.get(region, 0.0) / cell_area[region]
             flops = spare_flops.get(region, 0)
             needed_share = arguments.heavy_share if region in heavy else arguments.share
-            needed_flops = 2 if region in heavy else 1
+            needed_flops = arguments.heavy_flops if region in heavy else 1
             good = share >= needed_share and flops >= needed_flops
             print(f"region {region[0]}_{region[1]}: cells {cell_area[region]:.1f} um2, spares "
                   f"{spare_area.get(region, 0.0):.2f} um2 ({share:.2f}%), {flops} spare flops on a chain and the ungated clock"
