@@ -1,0 +1,258 @@
+Integrating the cluster
+=======================
+
+The cluster (``link_cluster``) is one hard macro of 474.552 x 195.75 um that terminates eight
+phys and meets the expander crossbar. It holds eight copies of the hardened tile (``link_tile``,
+53.568 x 180.63 um) in a row around a center column. It is delivered for two revisions, and
+revision B differs from revision A only inside the tile's metal. The ports, registers and packet
+formats are in the interface note. This note gives what the chip needs around the macro.
+
+Placement
+---------
+
+The macro is placed in R0 or MY, with the phy abutting its south edge and the crossbar a channel
+of about 50 um away to the north. Signals are routed on M1 to M7 inside it, and its supply pins
+are on M7, so the chip can route over it from M8 up.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 12 48
+
+   * - Ports
+     - Edge
+     - Layer
+     - Placement
+   * - ``phy_*`` (2,112 pins)
+     - south
+     - M5
+     - Straight across from each tile's own phy pins
+   * - ``xb_rx_*``, ``xb_tx_*`` (2,160 pins)
+     - north
+     - M5
+     - Straight across from each tile's crossbar pins
+   * - ``xb_con_*``, ``xb_cfg_*``
+     - north
+     - M5, then M3
+     - Spread over the center column and the nearest tiles, M3 where M5 runs out
+   * - ``clk``, ``tmr_clk``, resets, ``scan_*``
+     - north
+     - M5 or M3
+     - Over the center column, ``clk`` at the middle of the edge
+   * - ``VDD``, ``VSS``
+     - over the die
+     - M7
+     - Straps of 0.544 um at a 5.4 um pitch
+
+Every signal port meets a buffer inside the macro before it reaches a tile pin, and every tile
+output comes from a register. The north channel of the macro is 11.81 um deep and the south strip
+3.3 um, so the chip sees the tiles' own pin rows only through those buffers.
+
+Port budgets
+------------
+
+The budgets are counted from the mean clock arrival at the cluster's registers. They are given
+in the SDC files of each mode, and were judged by the sign-off command with the driver and loads
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 16 14 30
+
+   * - Ports
+     - Input delay
+     - Output delay
+     - Load
+     - Driver
+   * - ``phy_*``
+     - 380 ps
+     - 380 ps
+     - 4 fF
+     - ``BUFx4_ASAP7_75t_R``
+   * - ``xb_*``
+     - 500 ps
+     - 500 ps
+     - 10 fF
+     - ``BUFx4_ASAP7_75t_R``
+   * - ``scan_in*``, ``scan_out*``
+     - 500 ps
+     - 500 ps
+     - 10 fF
+     - ``BUFx4_ASAP7_75t_R``
+
+What the budgets assume outside the macro:
+
+- The phy launches its inputs to the cluster at most 380 ps after its clock edge, wire included,
+  and captures the cluster's outputs with a setup time and wire of at most 380 ps. Its registers
+  are clocked at the cluster's mean arrival.
+- The crossbar does the same within 500 ps, which includes about 50 um of channel wire and a
+  receiver. This assumes that the crossbar registers its side of every port.
+- The minimum delays are 0. Inputs may change at the outside clock edge, and outputs are held
+  until that edge only, so a receiver outside may need no hold time at the mean arrival.
+- The crossbar keeps the ordering rules of the interface note's section Connection boundaries.
+  They were checked with a crossbar model in the cluster bench and with two tiles in the
+  connection model, not against the real crossbar.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 56
+
+   * - Clock
+     - Period
+     - Notes
+   * - ``clk``
+     - 1.0 ns (``func``), 10 ns (``shift``)
+     - One tree inside the macro, from the pin at the middle of the north edge
+   * - ``tmr_clk``
+     - 10 ns
+     - Asynchronous to ``clk``, synchronized inside the macro
+
+The cluster's tree reaches the tiles' clock pins at 151.6 to 167.7 ps and its own registers at a
+mean of 342.1 ps, at the slow corner (the flow's final report of ``make cluster-b-views`` at
+5b7a3d9, on the routed revision-A cluster). The tile's own tree reaches its registers at a mean
+of 209.9 ps from its pin (the tile flow's final report, both revisions), so a tile's registers
+are clocked about 20 to 40 ps after the column's. The chip must therefore clock the phy's and the
+crossbar's registers about 342 ps after it drives ``clk`` at the macro's pin, or shorten the port
+budgets by the difference. The timing views carry the insertion delay in their arcs.
+
+Uncertainty is 30 ps for setup and 8 ps for hold, with 5% OCV, at SS (0.63 V, 100 C) for setup
+and at SS and FF for hold.
+
+Resets
+------
+
+``rst_n`` and ``tmr_rst_n`` are asynchronous and active low. Each is synchronized by two flops in
+its own domain, so it may change at any time, but its clock must run during the reset. A core
+reset takes effect within two edges of its fall and ends two edges after its rise, and the tiles
+follow two cycles after the center column. While the core is in reset, no port accepts a
+transfer and every valid output is 0. A timer reset alone stops the tick and leaves traffic
+running. Either reset may be asserted alone, and the interface note gives what each does.
+
+Scan
+----
+
+The macro has 34 chains on ``scan_in[33:0]`` and ``scan_out[33:0]``. Chains 4k to 4k+3 run
+through tile k, 32 holds the center column's core flops and 33 its timer flops. The tile chains
+hold 1,290 or 1,291 flops each. In ``shift`` both clocks run at 10 ns (100 MHz) with
+``scan_en`` at 1. The scan flops store QN, so each chain inverts on its way through. Every chain
+shifts in the simulator through the routed netlists (``make tile-shift cluster-shift`` on the
+build of 280e55d).
+
+Configuration port
+------------------
+
+Configuration packets arrive on ``xb_cfg_in_*`` as single beats and are answered on
+``xb_cfg_out_*``, in the form of the crossbar frame ports. One access is in flight at a time, and
+``xb_cfg_in_ready`` stays low until the response has been taken. An access to a tile that does
+not answer within 255 cycles gets an error response. The crossbar must route these packets to
+and from the cluster like any other port, and must take the response to free the port.
+
+Power
+-----
+
+The supply pins are the M7 straps, which cross the tiles' own M6 pins. The static drop limit of
+3% is shared between the levels, 2% to the tile and 1% to the cluster, so the chip's grid above M7
+must keep its own drop to what is left of the chip's budget. The grid was fed along the full
+length of every strap in these figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Figure
+     - Tile
+     - Cluster
+     - Run
+   * - Static drop
+     - 0.37%
+     - 0.32%
+     - Sign-off runs of 06:41 (tile) and 09:54 (cluster), RTL 280e55d
+   * - Power
+     - 17.0 mW
+     - 141.7 mW
+     - Same runs, with the workload of each level's testbench
+
+Each SRAM is counted with 3 mW on top of its Liberty power.
+
+What rests on the SRAM model
+----------------------------
+
+The SRAM (``fakeram_256x128``, two a tile) has a typical Liberty view only. It stands in at the
+slow and fast corners with a 10% derate, so the SRAMs' own timing, the power and the drop above
+are estimates. The cluster's Liberty views contain these estimates for every path through an
+SRAM. The SRAMs are empty cells in the GDS, so the memory's own layout must be merged in by the
+chip.
+
+Hand-off
+--------
+
+``make handoff`` fills ``build/handoff`` with one folder a revision and level. Each holds the
+GDS, the LEF, Liberty at the slow, typical and fast corners, the final netlist, SPEF under each
+corner's name, the SDC of each mode, and a MANIFEST with every file's sha256, the commit and
+whether the work tree was clean. The kit has one set of extraction rules, so the three SPEF files
+of a level are one extraction. The SDC files source the sign-off command's ``sdc.tcl`` for the
+port delays, which count from the mean clock arrival.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Folder
+     - Contents
+   * - ``rev_a/tile``, ``rev_a/cluster``
+     - Revision A
+   * - ``rev_b_status/tile``
+     - The tile with the idle-close status alone, with its ECO script and RTL patch
+   * - ``rev_b/tile``
+     - The tile with both changes, with both ECO scripts and RTL patches
+   * - ``rev_b/cluster``
+     - The cluster on the tile with both changes
+
+Revision B
+----------
+
+Revision B changes the tile by two scripts on the routed revision-A tile, which rewire placed
+spares only. No cell is added, removed, moved or resized, so the tile's outline, pins and LEF
+are those of revision A (its LEF is the same file), and the cluster's own cells and wiring are
+unchanged.
+
+- ``flow/eco_idle_close.tcl`` (change 2) adds STATUS.idle_close, bit 6 of the STATUS register.
+  It is set when the idle timer closes a persistent connection, cleared by a configuration write
+  of 1 to the bit and by a core reset, and reads 0 in revision A. It is applied first and
+  ships alone as ``rev_b_status`` if change 1 is not approved.
+- ``flow/eco_credit_reserve.tcl`` (change 1) keeps one frame credit in reserve on a rate-matched
+  connection. Such a connection starts a frame only when two or more frame credits are
+  available, counting a grant in the same cycle. Other connections keep the rule of revision A.
+  With one credit left, a frame waits for the next grant.
+
+The revision-B cluster is revision A's routed cluster with the revision-B tile's GDS merged in
+and its timing views written on the revision-B tile's Liberty (``make cluster-b-views``). Its
+netlist, SPEF and LEF are the same files as revision A's. Every layer through V0 must match
+revision A in both GDS files, and the credit loop must keep at least 100 ps of setup slack.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 26 30
+
+   * - Result
+     - Revision B
+     - Run
+   * - Layers through V0 against revision A
+     - 16 compared, no XOR shape, in both tiles and the cluster
+     - ``make tile-base-layers cluster-base-layers`` at ddd7656
+   * - Credit loop, setup at SS
+     - 203.5 ps (229.0 ps in revision A)
+     - The tile flow's final reports of ``build/tile_b`` and ``build/tile``
+   * - Cluster setup and hold
+     - +65.2 ps and +8.8 ps
+     - ``cluster_b`` sign-off run of 10:56, with ``--only`` slack, electrical, clocks, frozen
+       and goals
+   * - Flat timing across both levels
+     - setup +55.0 ps at SS, hold +10.0 ps at FF
+     - ``make flat-timing-b`` at 9358f98
+
+These are partial runs, and no whole sign-off run of ``cluster_b`` has been made. The tiles' own
+runs are in the run record Revision B ECOs. The sign-off command's frozen check refuses the revision-B cluster, whose DEF
+is byte for byte revision A's, so it stands open with the base-layer comparison in its place.
