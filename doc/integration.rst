@@ -10,7 +10,7 @@ formats are in the interface note. This note gives what the chip needs around th
 Placement
 ---------
 
-The macro is placed in R0 or MY, with the phy abutting its south edge and the crossbar a channel
+The macro is placed with the phy abutting its south edge and the crossbar a channel
 of about 50 um away to the north. Signals are routed on M1 to M7 inside it, and its supply pins
 are on M7, so the chip can route over it from M8 up.
 
@@ -43,9 +43,9 @@ are on M7, so the chip can route over it from M8 up.
      - M7
      - Straps of 0.544 um at a 5.4 um pitch
 
-Every signal port meets a buffer inside the macro before it reaches a tile pin, and every tile
-output comes from a register. The north channel of the macro is 11.81 um deep and the south strip
-3.3 um, so the chip sees the tiles' own pin rows only through those buffers.
+Every signal port meets a buffer inside the macro before it reaches a tile pin. The buffers stand
+in the macro's north channel (11.81 um deep) and south strip (3.3 um), and every data output of a
+tile comes from a register.
 
 Port budgets
 ------------
@@ -254,5 +254,6 @@ revision A in both GDS files, and the credit loop must keep at least 100 ps of s
      - ``make flat-timing-b`` at 9358f98
 
 These are partial runs, and no whole sign-off run of ``cluster_b`` has been made. The tiles' own
-runs are in the run record Revision B ECOs. The sign-off command's frozen check refuses the revision-B cluster, whose DEF
-is byte for byte revision A's, so it stands open with the base-layer comparison in its place.
+runs are in the run record Revision B ECOs. The sign-off command's frozen check refuses the
+revision-B cluster, whose DEF is byte for byte revision A's, so it stands open with the
+base-layer comparison in its place.
