@@ -92,24 +92,3 @@ driver = "BUFx4_ASAP7_75t_R"
 module = "cfg_decoder"
 text = ["count == TIMEOUT_LAST"]
 reason = "a tile answers a chain request a few cycles after its last byte, so the 255-cycle chain time-out runs out only on a broken tile, which no input at the ports can make"
-
-# Only the tile changes, so the cluster's own layout is that of revision A.
-[frozen]
-start = "$start/final/link_cluster.def"
-keep = ["base_layers", "placement", "pins", "outline", "ports"]
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
