@@ -38,10 +38,11 @@ tile-reset cluster-reset: %-reset:
 # The cluster's chains pass through the tiles, whose own netlist stands in for each copy. The
 # cluster target has no layout stage to depend on yet, so it fails until that netlist exists.
 .PHONY: tile-shift cluster-shift
+SHIFT_LEVEL = tile
 tile-shift: tile-place
-	$(CHECKS)/scan_shift.py --level tile --netlist $(TILE_SHIFT_NETLIST) \
+	$(CHECKS)/scan_shift.py --level $(SHIFT_LEVEL) --netlist $(TILE_SHIFT_NETLIST) \
 	    --chains $(call setting,$(TILE_SETTINGS),CHAINS) --bench tb/scan_tile_tb.sv --cells $(CELL_MODELS) \
-	    --model $(SRAM_MODEL) --simulator "$(SIM_RUN)" --work $(CHECKS_BUILD)/shift-tile --record $(CHECKS_TABLE)
+	    --model $(SRAM_MODEL) --simulator "$(SIM_RUN)" --work $(CHECKS_BUILD)/shift-$(SHIFT_LEVEL) --record $(CHECKS_TABLE)
 
 cluster-shift:
 	$(CHECKS)/scan_shift.py --level cluster --netlist $(CLUSTER_SHIFT_NETLIST) \

@@ -32,8 +32,15 @@ $(eval $(call eco_stage,$(TILE_B_BUILD),flow/eco_credit_reserve.tcl,$(TILE_B_STA
 
 # $(1) target prefix, $(2) level, $(3) build, $(4) design
 define eco_views
-.PHONY: $(1)-eco $(1)-synth $(1)-views $(1)-checks
+.PHONY: $(1)-eco $(1)-synth $(1)-views $(1)-checks $(1)-equiv
 $(1)-eco: $(3)/11_eco.odb
+
+# The sign-off command's own equivalence check leaves the transmit CRC's next states undecided
+# after resynthesis, so this proof stands in: the patched RTL against its resynthesized
+# netlist, and that against the final netlist of the ECO.
+$(1)-equiv: $(1)-views
+	EQUIV_THREADS=$$(EQUIV_THREADS) $$(EQUIV) $$(TILE_TOP) $(3)/equiv "$$(TILE_LIBS) $$(SRAM_LIB)" \
+	    $(3)/synth $(3)/final/$$(TILE_TOP).v
 
 $(1)-synth: rev-b-sources $$(TILE_NETLIST)
 	@$$(MAKE) --no-print-directory tile-synth TILE_BUILD=$(3) TILE_DESIGN=$(4) \
@@ -42,13 +49,11 @@ $(1)-synth: rev-b-sources $$(TILE_NETLIST)
 $(1)-views: $(3)/11_eco.odb $(1)-synth
 	@$$(MAKE) --no-print-directory -o $(3)/11_eco.odb tile-views TILE_BUILD=$(3)
 
-# The shift rule records under the tile's own name, so its rows go into the build's own table.
 # The cells are those of revision A, so the SLVT share is read from the final layout.
 $(1)-checks: $(1)-views
 	@status=0; \
 	$$(MAKE) --no-print-directory -o tile-place tile-shift TILE_BUILD=$(3) \
-	    TILE_SHIFT_NETLIST=$(3)/final/$$(TILE_TOP).v CHECKS_BUILD=$$(CHECKS_BUILD)/$(2) \
-	    CHECKS_TABLE=$(3)/checks.csv || status=1; \
+	    TILE_SHIFT_NETLIST=$(3)/final/$$(TILE_TOP).v SHIFT_LEVEL=$(2) || status=1; \
 	$$(MAKE) --no-print-directory -o tile-place tile-spare-area TILE_BUILD=$(3) \
 	    SPARE_LEVEL=$(2) SPARE_DEF=$$(TILE_BUILD)/08_place.def SPARE_USED=$(3)/final/$$(TILE_TOP).def \
 	    SPARE_HEAVY_MIN_SHARE=$$(SPARE_MIN_SHARE) SPARE_HEAVY_FLOPS=1 || status=1; \
