@@ -90,23 +90,60 @@ puts $figures [format "flat_hold_tns_%s_ps %.1f" $name [total_negative_slack -mi
 # CLOCK ARRIVAL
 # The SDC takes its port reference from the mean over every register of the flat design, whereas
 # the top timed alone counts only its own registers, so both means are written, midway between
-# early and late as the SDC counts them.
+# early and late as the SDC counts them. Clock gates and SRAMs are not sinks of the tree, and
+# the timer lists SRAMs among the registers, so they are skipped here.
+set sinks [dict create]
 foreach clock [all_clocks] {
     set top {}
     set blocks {}
     foreach pin [all_registers -clock_pins -rise_clock $clock -edge_triggered] {
+        set cell [get_cells -of_objects $pin]
+        if {[get_property $cell is_memory]} continue
         set arrival [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
         if {[in_block $pin]} {
             lappend blocks $arrival
+            set level block
         } else {
             lappend top $arrival
+            set level top
         }
+        dict set sinks [get_full_name $cell] [list [get_name $clock] $arrival $level]
+    }
+    set every [concat $top $blocks]
+    if {[llength $every]} {
+        puts $figures [format "sinks %s %d %.3f %.1f" [get_name $clock] [llength $every] \
+                           [expr {[tcl::mathop::+ {*}$every] / [llength $every]}] [get_property $clock period]]
     }
     if {[llength $top] && [llength $blocks]} {
         puts $figures [format "arrival %s %.1f %.1f" [get_name $clock] \
                            [expr {[tcl::mathop::+ {*}$top] / [llength $top]}] \
                            [expr {[tcl::mathop::+ {*}$blocks] / [llength $blocks]}]]
     }
+}
+
+# PORT REGISTERS
+# The first register after every input and the last before every output, traced through the
+# blocks' own netlists. A trace that ends on a clock gate's enable, an SRAM or a tied output
+# finds no register, so it is only counted.
+if {[lsearch -exact $::env(FLAT_PORT_MODES) $mode] >= 0} {
+    set sides [dict create]
+    foreach cell [get_fanout -from [all_inputs -no_clocks] -endpoints_only -only_cells -flat -trace_arcs enabled] {
+        dict lappend sides [get_full_name $cell] in
+    }
+    foreach cell [get_fanin -to [all_outputs] -startpoints_only -only_cells -flat -trace_arcs enabled] {
+        dict lappend sides [get_full_name $cell] out
+    }
+
+    set others 0
+    dict for {cell side} $sides {
+        if {![dict exists $sinks $cell]} {
+            incr others
+            continue
+        }
+        lassign [dict get $sinks $cell] clock arrival level
+        puts $figures [format "register %s %.3f %s %s %s" $clock $arrival $level [join $side +] $cell]
+    }
+    puts $figures "other_port_ends $others"
 }
 
 # PATHS ACROSS A BLOCK BOUNDARY

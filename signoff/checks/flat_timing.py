@@ -9,8 +9,27 @@ import subprocess
 import results
 
 TIME_LIMIT_S = 900
+# The sign-off command's timing help (item "clocks") holds every register on a port path of an
+# ASAP7 design within 5% of the period or 30 ps of the mean clock arrival over all registers,
+# whichever is larger, at every corner. Its cluster run states this as 0.05 ns for clk in func
+# (port_skew/func/SS/clk) but counts only the top's own registers, so the same bound is applied
+# here with the tiles' registers counted, both on the ports and in the mean.
+SPREAD_SHARE = 0.05
+SPREAD_FLOOR_PS = 30.0
+SPREAD_SHOWN = 2
 KINDS = {"input>block": "port to block", "block>output": "block to port", "top>block": "top to block",
          "block>top": "block to top", "block>block": "block to block"}
+
+
+class Session:
+    def __init__(self, name, mode):
+        self.name = name
+        self.mode = mode
+        self.values = {}
+        self.paths = []
+        self.arrivals = []
+        self.sinks = {}
+        self.registers = []
 
 
 def design_in_spef(path):
@@ -43,6 +62,9 @@ def check_inputs(arguments):
         design = design_in_spef(spef)
         if design != module:
             raise results.Unreadable(f"{spef} describes {design}, not {module}")
+    for mode in arguments.port_mode:
+        if mode not in [name for name, _ in arguments.modes]:
+            raise results.Unreadable(f"port registers are to be judged in {mode}, which is not timed")
 
 
 def run_session(arguments, mode, sdc, corner, libs):
@@ -56,7 +78,7 @@ def run_session(arguments, mode, sdc, corner, libs):
                        FLAT_TOP_SPEF=arguments.top_spef, FLAT_BLOCK=arguments.block,
                        FLAT_BLOCK_NETLIST=arguments.block_netlist, FLAT_BLOCK_SPEF=arguments.block_spef,
                        FLAT_INSTANCES=" ".join(arguments.instances), FLAT_PATHS=str(arguments.paths),
-                       FLAT_REPORTS=arguments.work)
+                       FLAT_PORT_MODES=" ".join(arguments.port_mode), FLAT_REPORTS=arguments.work)
     log = os.path.join(arguments.work, f"{name}.log")
     command = shlex.split(arguments.timer) + [arguments.script]
     with open(log, "w") as output:
@@ -67,21 +89,62 @@ def run_session(arguments, mode, sdc, corner, libs):
         raise results.Unreadable(f"the {mode} session at the {corner} corner stopped (exit {run.returncode}), "
                                  f"see {log}")
 
-    values = {}
-    paths = []
-    arrivals = []
-    for line in open(figures):
+    session = Session(name, mode)
+    for number, line in enumerate(open(figures), 1):
         words = line.split()
-        if words[0] == "path":
-            paths.append(words[1:])
-        elif words[0] == "arrival":
-            arrivals.append(words[1:])
+        kind = words[0] if words else ""
+        if kind == "path" and len(words) == 6:
+            session.paths.append(words[1:])
+        elif kind == "arrival" and len(words) == 4:
+            session.arrivals.append(words[1:])
+        elif kind == "sinks" and len(words) == 5:
+            session.sinks[words[1]] = (int(words[2]), float(words[3]), float(words[4]))
+        elif kind == "register" and len(words) == 6:
+            clock, arrival, level, sides, cell = words[1:]
+            session.registers.append((clock, float(arrival), level, sides, cell))
         elif len(words) == 2:
-            values[words[0]] = float(words[1])
+            session.values[kind] = float(words[1])
+        else:
+            raise results.Unreadable(f"{figures} line {number} is not understood: {line.strip()}")
     for key in ["nets", "unannotated", f"flat_setup_{name}_ps", f"flat_hold_{name}_ps"]:
-        if key not in values:
+        if key not in session.values:
             raise results.Unreadable(f"{figures} has no {key}")
-    return name, values, paths, arrivals
+    if mode in arguments.port_mode and "other_port_ends" not in session.values:
+        raise results.Unreadable(f"{figures} has no port registers")
+    return session
+
+
+# PORT REGISTER SPREAD
+def spread_bound(period):
+    return max(SPREAD_SHARE * period, SPREAD_FLOOR_PS)
+
+
+def judge_spread(check, session):
+    if not session.registers:
+        raise results.Unreadable(f"the {session.name} session found no register on a port path")
+    print(f"{session.name}: {int(session.values['other_port_ends'])} ends of port paths are not registers "
+          f"(clock gates, SRAMs, tied outputs)")
+    for clock in sorted({register[0] for register in session.registers}):
+        if clock not in session.sinks:
+            raise results.Unreadable(f"the {session.name} session gives no mean arrival of {clock}")
+        count, mean, period = session.sinks[clock]
+        group = [register for register in session.registers if register[0] == clock]
+        ranked = sorted(group, key=lambda register: register[1])
+        inside = sum(1 for register in group if register[2] == "block")
+        own_mean = sum(register[1] for register in group) / len(group)
+        print(f"{session.name} {clock}: {len(group)} port registers, {inside} of them in blocks, "
+              f"mean arrival {own_mean:.1f} ps against {mean:.1f} ps over all {count} registers, "
+              f"deviation {ranked[0][1] - mean:+.1f} to {ranked[-1][1] - mean:+.1f} ps")
+        shown = min(SPREAD_SHOWN, len(ranked) // 2)
+        for label, extremes in [("earliest", ranked[:shown]), ("latest", ranked[::-1][:shown])]:
+            for _, arrival, level, sides, cell in extremes:
+                print(f"    {label} {arrival - mean:+.1f} ps {cell} ({level}, {sides.replace('+', ' and ')})")
+
+        worst = max(ranked[0], ranked[-1], key=lambda register: abs(register[1] - mean))
+        deviation = abs(worst[1] - mean)
+        bound = spread_bound(period)
+        check.judge(f"port_register_spread_{session.name}_{clock}_ps", f"{deviation:.1f}", f"max {bound:g}",
+                    deviation <= bound, f"{worst[4]} lies {worst[1] - mean:+.1f} ps from the mean")
 
 
 def main():
@@ -100,6 +163,8 @@ def main():
     parser.add_argument("--slow-lib", action="append", required=True)
     parser.add_argument("--fast-lib", action="append", required=True)
     parser.add_argument("--paths", type=int, default=3, help="paths of each kind of boundary crossing")
+    parser.add_argument("--port-mode", action="append", default=[],
+                        help="mode in which the clock arrival at the port registers is judged")
     parser.add_argument("--unannotated", type=float, required=True,
                         help="largest share of loaded nets without parasitics, in percent")
     parser.add_argument("--work", required=True)
@@ -120,22 +185,28 @@ def main():
                 sessions.append(run_session(arguments, mode, sdc, corner, libs))
 
         # ANNOTATION
-        share = max(100.0 * values["unannotated"] / values["nets"] for _, values, _, _ in sessions)
-        worst = max(int(values["unannotated"]) for _, values, _, _ in sessions)
+        share = max(100.0 * session.values["unannotated"] / session.values["nets"] for session in sessions)
+        worst = max(int(session.values["unannotated"]) for session in sessions)
         check.judge("flat_unannotated_pct", f"{share:.3f}", f"max {arguments.unannotated:g}",
                     share <= arguments.unannotated, f"{worst} loaded nets without parasitics")
 
         # SLACK
-        for name, values, paths, arrivals in sessions:
-            for clock, top, blocks in arrivals:
+        for session in sessions:
+            name = session.name
+            for clock, top, blocks in session.arrivals:
                 print(f"{name}: mean arrival of {clock} {top} ps at the top's registers, "
                       f"{blocks} ps at the blocks'")
             for item in ["setup", "setup_tns", "hold", "hold_tns", "boundary_setup", "boundary_hold"]:
                 figure = f"flat_{item}_{name}_ps"
-                if figure in values:
-                    check.judge(figure, f"{values[figure]:.1f}", "min 0", values[figure] >= 0)
-            for check_name, kind, slack, start, end in paths:
+                if figure in session.values:
+                    check.judge(figure, f"{session.values[figure]:.1f}", "min 0", session.values[figure] >= 0)
+            for check_name, kind, slack, start, end in session.paths:
                 print(f"{name} {check_name} {KINDS.get(kind, kind)}: {slack} ps {start} -> {end}")
+
+        # PORT REGISTERS
+        for session in sessions:
+            if session.mode in arguments.port_mode:
+                judge_spread(check, session)
 
     results.run("flat-timing", arguments.record, body)
 
