@@ -93,6 +93,73 @@ What the flat run shows
   10.3 ps for that path too. The tile's sign-off hold of 9.5 ps is a path from ``phy_rx_data``,
   and flat every such path also passes the cluster's port buffer and has at least 17.9 ps.
 
+Clock arrival at the port registers
+-----------------------------------
+
+The sign-off command holds every register on a port path within a bound of the mean clock
+arrival, at every corner (its timing help, item ``clocks``). For ASAP7 the bound is 5% of the
+period or 30 ps, whichever is larger. The cluster's run states it as 0.05 ns for ``clk`` and
+0.5 ns for ``tmr_clk`` in its items ``port_skew/func/SS/clk`` and ``port_skew/func/SS/tmr_clk``.
+The mean there is taken over every register of the level, which is also the reference of the
+port delays, and clock gates and macro pins are left out. At the cluster the command can count
+only the column's own registers, although most cluster ports are served by registers inside
+the tiles, behind the port buffers.
+
+The flat script now traces every input to the first register it reaches and every output back
+to the last register, through the tiles' netlists, and takes each register's clock arrival
+midway between early and late. The mean is taken over every edge-triggered register of the flat
+design less the SRAMs and clock gates (43,411 at ``clk``), the same set from which the flat SDC
+takes its port reference. The check applies the command's bound to each register and records
+``port_register_spread_func_slow_clk_ps`` and its fast and ``tmr_clk`` companions in
+``runs/checks.csv``. It fails as unable to run when it finds no port register or reads a line
+that it does not understand. Only the functional mode is judged.
+
+We ran ``signoff run signoff/cluster.toml --only timing`` and ``make flat-timing
+FLAT_BUILD=build/flat_spread`` (script of 2cf66ba) on the same layouts, the cluster routed at
+10:51 in ``build/cluster/final`` with the tile of 10:34 in ``build/tile/final``. The cluster had
+been rebuilt from its clock tree on, with changes to the clock-tree and global-routing scripts
+that were not committed at the time. Both runs passed, and the flat run's other figures were a
+setup slack of 55.0 ps at the slow corner and a hold slack of 10.0 ps at the fast one. All
+figures below are in ps for ``clk``.
+
+======  ==============================  ===============  ============  ==============  =====
+Corner  Port registers (column, tiles)  Mean, all        Mean, port    Deviation       Bound
+                                        registers        registers
+======  ==============================  ===============  ============  ==============  =====
+slow    409, 5,696                      348.2            348.3         -13.5 to +9.8   50
+fast    409, 5,696                      210.0            209.6         -13.9 to +10.5  50
+======  ==============================  ===============  ============  ==============  =====
+
+The earliest port register at both corners is
+``u_cfg_decoder.response_lanes[72]``, which drives ``xb_cfg_out_data`` from the column. The
+latest is ``u_tile_0/u_tx_scramble.phy_tx_data[29]``, a phy transmit register of tile 0. The
+two ``tmr_clk`` port registers, the first stage of the timer reset synchronizer and
+``u_tmr_tick.count[0]``, lie within 0.1 ps of their mean. The trace also ends on 80 clock-gate
+enables in the tiles and on the tied outputs (``xb_cfg_out_data`` bits, ``xb_cfg_out_dwords``
+and ``xb_cfg_out_err``), which are counted but not judged.
+
+The command's own figures on the same layout, counting 408 of the column's registers against
+the mean of the column's 2,115:
+
+======  ========  =======================================================  ==============
+Corner  Skew      Register                                                 Mean, column
+======  ========  =======================================================  ==============
+SS      8.1       ``u_conn_arbiter.xb_con_req_addr[20]`` at 355.8          347.8
+FF      7.7       ``u_cfg_decoder.response_lanes[72]`` at 199.7            207.4
+======  ========  =======================================================  ==============
+
+- Flat, the worst register lies 13.5 ps from the mean, against 8.1 ps in sign-off, with 36.5 ps of
+  the bound left. The tiles' registers arrive 6.4 ps later on average than the column's
+  (348.5 against 342.1 ps at the slow corner), so the flat mean moves later and the column's
+  early response registers move away from it.
+- The column's registers arrive 5.7 ps earlier flat than in sign-off (342.1 against 347.8 ps
+  on average at the slow corner). We have not traced that difference. Sign-off extracts its own
+  parasitics and loads each tile's clock pin through the tile's Liberty view, whereas the flat
+  run reads the flow's SPEF of both levels and the tiles' own clock trees.
+- The flat script counts 409 of the column's registers where the command counts 408. The script
+  takes every register in a port's cone. We have not found which register the command leaves
+  out.
+
 Checks of the check
 -------------------
 
@@ -100,6 +167,15 @@ Checks of the check
 (``tests/cases/flat/``). It passes the good case and fails, as it must, when the top's SPEF is read
 for the block, when the block's SPEF lacks one loaded net, when an instance is named that the top
 does not have, and when the clock is shorter than every path.
+
+In the good case an input reaches ``u_block_0/r1`` first and an output leaves from
+``u_block_0/r2``, beside the top's own ``r_in`` and ``r_out``. The self-test requires all four as
+port registers at the slow corner, two of them in a block. The late case (``flat_top_late.v``)
+clocks ``u_block_0`` through an extra buffer into 30 fF of wire. Its port registers then lie
++91.3 and -45.7 ps from the mean of all six registers at the slow corner, and the check fails on
+``port_register_spread_func_slow_clk_ps`` as it must. Hold fails there too, because the late
+capture clock eats the hold slack into that block. At the fast corner the same buffer gives
++39.0 ps, inside the bound.
 
 The current tile
 ----------------
@@ -116,7 +192,8 @@ Not run
 
 - The current tile in a cluster routed with its own views. ``make flat-timing`` with its default
   inputs fails as it cannot run, because ``build/cluster/final`` does not exist.
-- The typical corner, which sign-off also times, is not part of the flat run.
+- The typical corner, which sign-off also times, is not part of the flat run, so the port
+  registers are not judged there. Nor are they judged in the shift mode.
 - Paths through the SRAMs rest on their typical view, derated by 10%, so their slack is an
   estimate.
 
