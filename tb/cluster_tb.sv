@@ -2096,63 +2096,67 @@ module cluster_tb;
                        partner_frames[t], partner_rows[t]));
   endtask
 
-  // Opens every tile from its phy with phy_tx held, so that the OPEN_ACCEPT, the tile's first
-  // grant and a data frame from the crossbar all wait at the packer, then lets them go. Tells
-  // for each tile whether the OPEN_ACCEPT left ahead of the frame.
-  task automatic held_start(output bit prim_first [TILES]);
+  // Makes the first packer decision after a reset a contest. Each tile's phy opens, and a
+  // maximum-size frame from the crossbar is dropped in OUT_PENDING while an INBOUND response
+  // crosses the OPEN. The response's OPEN_REJECT must wait for the drop to end, by which time
+  // the inbound address frame is at the head behind the dropped frame. Tells for each tile
+  // whether the OPEN_REJECT left ahead of the address frame.
+  task automatic contest_start(output bit prim_first [TILES]);
     wait_cycles(10);
-    for (int t = 0; t < TILES; t++) begin
-      tx_ready_hold[t] = 1;
+    for (int t = 0; t < TILES; t++)
       send_frame(t, PLAIN_OPEN_FIRST + t);
-    end
     repeat (TILES) begin
       request_t request;
       wait_request(request);
       check_open_request(request, PLAIN_OPEN_FIRST + int'(request.tile));
-      respond(int'(request.tile), RSP_ACCEPT);
     end
 
-    // Frames must follow the response, or the packer drops them as stale
-    wait_cycles(RESPONSE_CYCLES + 10);
+    for (int t = 0; t < TILES; t++)
+      send_xb(t, WORKLOAD_FIRST, 0);
+    wait_cycles(20);
     for (int t = 0; t < TILES; t++) begin
-      partner_open(t);
-      send_xb(t, SHORT_FIRST);
+      respond(t, RSP_INBOUND);
+      send_xb(t, PLAIN_OPEN_FIRST + t);
     end
-    wait_cycles(40);
-
     for (int t = 0; t < TILES; t++)
-      tx_ready_hold[t] = 0;
-    for (int t = 0; t < TILES; t++)
-      expect_prim(t, PRIM_OPEN_ACCEPT);
+      expect_prim(t, PRIM_OPEN_REJECT, 24'd1);
     wait_drained();
     for (int t = 0; t < TILES; t++)
       prim_first[t] = prim_cycle[t] < tx_frame_start[t];
-  endtask
-
-  // A core reset clears the packer's turn between frames and primitives. The same held start
-  // follows two resets, one after a grant and one after a frame was the last packet on phy_tx,
-  // and must go the same way both times.
-  task automatic reset_turn();
-    bit after_grant [TILES];
-    bit after_frame [TILES];
 
     for (int t = 0; t < TILES; t++)
-      send_frame(t, SHORT_FIRST);
-    wait_drained();
-    core_reset(12);
-    held_start(after_grant);
+      send_prim(t, PRIM_OPEN_REJECT);
+    repeat (TILES) begin
+      request_t request;
+      wait_request(request);
+      if (request.kind != REQ_REJECT)
+        fail($sformatf("tile %0d: request of kind %0d after the phy's OPEN_REJECT", request.tile,
+                       request.kind));
+    end
+  endtask
+
+  // A core reset clears the packer's turn between frames and primitives, so the contest must go
+  // the same way after a reset that follows a frame on phy_tx and after one that follows a grant.
+  task automatic reset_turn();
+    bit after_frame [TILES];
+    bit after_grant [TILES];
 
     for (int t = 0; t < TILES; t++)
       send_xb(t, SHORT_FIRST + 1);
     wait_drained();
     core_reset(12);
-    held_start(after_frame);
+    contest_start(after_frame);
+
+    open_from_phy(8'hFF, PLAIN_OPEN_FIRST);
+    wait_cycles(40);
+    core_reset(12);
+    contest_start(after_grant);
 
     for (int t = 0; t < TILES; t++)
-      if (after_grant[t] != after_frame[t])
-        fail($sformatf("tile %0d: after a reset the OPEN_ACCEPT went %s the waiting frame when %s",
-                       t, after_grant[t] ? "ahead of" : "behind",
-                       "a grant was sent last, and the other way when a frame was"));
+      if (after_frame[t] != after_grant[t])
+        fail($sformatf("tile %0d: after a reset the OPEN_REJECT went %s the address frame when %s",
+                       t, after_frame[t] ? "ahead of" : "behind",
+                       "a frame was sent last, and the other way when a grant was"));
   endtask
 
   task automatic test_core_reset();
