@@ -21,7 +21,7 @@ help:
 	@echo "make flat-timing  both levels timed flat at both corners and in both modes"
 	@echo "make handoff      GDS, LEF, Liberty, netlist, SPEF and SDC of both levels and revisions in build/handoff"
 	@echo "make handoff-a    the same for revision A alone (handoff-b for revision B)"
-	@echo "make signoff      both levels to GDS, the sign-off command on each, and the own checks (outside CI)"
+	@echo "make signoff      both revisions of both levels to GDS, the sign-off command on each, and the own checks (outside CI)"
 	@echo "make model        protocol models (outside CI)"
 	@echo "make ci           every check that CI runs"
 
@@ -55,14 +55,23 @@ ci:
 	bash tests/run_checks.sh
 
 # SIGN-OFF
-# Both levels from RTL to GDS, the sign-off command on each, then the project's own checks.
-# Every step runs, and the target fails if any of them failed.
+# Both revisions of both levels from RTL to GDS, the ECOs included, the sign-off command on each,
+# then the project's own checks. Every step runs, and the target fails if any of them failed. A
+# tile's run comes before the clusters that read its power.
+SIGNOFF_LEVELS = tile tile_b_status tile_b cluster cluster_b
+SIGNOFF_FLAGS =
+
 .PHONY: signoff
 signoff: handoff
 	@status=0; \
-	$(SIGNOFF) run signoff/tile.toml || status=1; \
-	$(SIGNOFF) run signoff/cluster.toml || status=1; \
-	$(MAKE) --no-print-directory checks BENCH_REPORT_ROOT=build/signoff BENCH_REPORT_SUFFIX= || status=1; \
-	$(MAKE) --no-print-directory flat-timing || status=1; \
-	$(MAKE) --no-print-directory tile-check cluster-check-final || status=1; \
+	for level in $(SIGNOFF_LEVELS); do \
+	    $(SIGNOFF) run signoff/$$level.toml $(SIGNOFF_FLAGS) || status=1; \
+	done; \
+	$(MAKE) --no-print-directory checks tile-b-status-checks tile-b-checks \
+	    $(addsuffix -bench-figures,$(filter-out tile cluster,$(SIGNOFF_LEVELS))) \
+	    BENCH_REPORT_ROOT=build/signoff BENCH_REPORT_SUFFIX= || status=1; \
+	$(MAKE) --no-print-directory tile-b-status-equiv tile-b-equiv || status=1; \
+	$(MAKE) --no-print-directory flat-timing flat-timing-b || status=1; \
+	$(MAKE) --no-print-directory base-layers || status=1; \
+	$(MAKE) --no-print-directory tile-check cluster-check-final cluster-b-check-final || status=1; \
 	exit $$status

@@ -74,10 +74,13 @@ tile-spare-area: tile-place
 BENCH_REPORT_ROOT = $(CHECK_OUT)
 BENCH_REPORT_SUFFIX = -bench
 
-.PHONY: tile-bench-figures cluster-bench-figures
-tile-bench-figures cluster-bench-figures: %-bench-figures:
+# A revision takes the limits of its level (tile_b of tile).
+BENCH_LEVELS = tile cluster tile_b_status tile_b cluster_b
+
+.PHONY: $(addsuffix -bench-figures,$(BENCH_LEVELS))
+$(addsuffix -bench-figures,$(BENCH_LEVELS)): %-bench-figures:
 	$(CHECKS)/bench_figures.py --level $* --report $(BENCH_REPORT_ROOT)/$*$(BENCH_REPORT_SUFFIX)/report.json \
-	    --limits signoff/$*.limits.toml --record $(CHECKS_TABLE)
+	    --limits signoff/$(firstword $(subst _, ,$*)).limits.toml --record $(CHECKS_TABLE)
 
 # SELF-TEST
 # expect_failure runs a check on a bad case and passes only when the check fails for the
