@@ -161,8 +161,10 @@ which the connection model shows to be the case.
 The only stalls are ``phy_tx_ready`` and ``xb_rx_ready``. The only bypasses are the same-cycle
 grant in the start-of-frame test and the splitter's allowance for a ``credit_use`` still in its
 register. The model leaves out the bypass FIFO and the spill to the SRAM (a spilled receive path
-grants nothing, which only delays grants), the revision-B reserve rule, CRC errors and
-malformed packets, and the full sizes (8 descriptors, 256 rows, 66-packet frames).
+grants nothing, which only delays grants), CRC errors and malformed packets, and the full sizes
+(8 descriptors, 256 rows, 66-packet frames). Revision A's model has no reserve rule. Revision B's
+copy, which the credit-reserve patch makes in the patched source tree, opens each connection
+rate-matched or not and adds the reserve to the start test (see Revision B below).
 
 Properties
 ----------
@@ -398,6 +400,17 @@ These cases break a rule on purpose, to show that the checks can fail:
 
 The last case shows that revision B's rule stops a rate-matched connection for good when the
 partner never grants more than one frame credit at a time.
+
+Revision B
+----------
+
+The credit-reserve patch changes the credit-loop model with the RTL, and ``make rev-b-model``
+runs the models of the patched tree. A connection there opens rate-matched or not, a rate-matched
+one starts a frame only with two frame credits available, and an invariant checks that it keeps
+one in reserve while it sends. The run on the tree with both changes reached 419,404 states in
+125 s with no error and every cover reached. Its self-test passed 9 of 9 cases, among them
+``reserve_ignored``, in which the reserve is left out of the start test and the invariant fails.
+The connection model is the same in both revisions (1,155,757 states in 118 s on that tree).
 
 Open points
 -----------
