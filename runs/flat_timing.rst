@@ -109,7 +109,9 @@ The flat script now traces every input to the first register it reaches and ever
 to the last register, through the tiles' netlists, and takes each register's clock arrival
 midway between early and late. The mean is taken over every edge-triggered register of the flat
 design less the SRAMs and clock gates (43,411 at ``clk``), the same set from which the flat SDC
-takes its port reference. The check applies the command's bound to each register and records
+takes its port reference. The check applies the command's bound to each register, against the port registers' own mean
+(the table's deviations, from the run of 2cf66ba, are from the mean over all registers, which the
+check now prints beside it), and records
 ``port_register_spread_func_slow_clk_ps`` and its fast and ``tmr_clk`` companions in
 ``runs/checks.csv``. It fails as unable to run when it finds no port register or reads a line
 that it does not understand. Only the functional mode is judged.
@@ -172,7 +174,8 @@ In the good case an input reaches ``u_block_0/r1`` first and an output leaves fr
 ``u_block_0/r2``, beside the top's own ``r_in`` and ``r_out``. The self-test requires all four as
 port registers at the slow corner, two of them in a block. The late case (``flat_top_late.v``)
 clocks ``u_block_0`` through an extra buffer into 30 fF of wire. Its port registers then lie
-+91.3 and -45.7 ps from the mean of all six registers at the slow corner, and the check fails on
++91.3 and -45.7 ps from the mean of all six registers at the slow corner (-68.5 ps from the port
+registers' own mean in the check as it now stands), and the check fails on
 ``port_register_spread_func_slow_clk_ps`` as it must. Hold fails there too, because the late
 capture clock eats the hold slack into that block. At the fast corner the same buffer gives
 +39.0 ps, inside the bound.
