@@ -26,6 +26,15 @@ cluster_steps=(
     "cluster-mutants"
     "cluster-coverage"
 )
+revision_b_steps=(
+    "rev-b-sources"
+    "rev-b-model-test"
+    "tile_b_status-bench"
+    "tile_b-bench"
+    "cluster_b-bench"
+    "tile_b-mutants"
+    "tile_b_status-mutants"
+)
 layout_steps=(
     "tile-place"
     "tile-check"
@@ -61,13 +70,15 @@ run_lane layout "${layout_steps[@]}" &
 layout_pid=$!
 run_lane cluster "${cluster_steps[@]}" &
 cluster_pid=$!
+run_lane revision_b "${revision_b_steps[@]}" &
+revision_b_pid=$!
 run_lane tile "${tile_steps[@]}"
-wait "$layout_pid" "$cluster_pid"
+wait "$layout_pid" "$cluster_pid" "$revision_b_pid"
 
 passed=0
 failed=0
 failed_names=()
-for lane in first tile cluster layout; do
+for lane in first tile cluster revision_b layout; do
     while read -r result step seconds; do
         echo "=== $step"
         if [ "$result" = FAIL ]; then
@@ -82,7 +93,7 @@ for lane in first tile cluster layout; do
     done < "build/checks/$lane.results"
 done
 
-expected=$(( ${#first_steps[@]} + ${#tile_steps[@]} + ${#cluster_steps[@]} + ${#layout_steps[@]} ))
+expected=$(( ${#first_steps[@]} + ${#tile_steps[@]} + ${#cluster_steps[@]} + ${#revision_b_steps[@]} + ${#layout_steps[@]} ))
 if [ $((passed + failed)) -ne "$expected" ]; then
     echo "only $((passed + failed)) of $expected steps reported a result"
     failed=$((failed + 1))
