@@ -111,9 +111,10 @@ Clocks
 
 The cluster's tree reaches the tiles' clock pins at 151.6 to 167.7 ps and its own registers at a
 mean of 342.1 ps, at the slow corner (the flow's final report of the ``make cluster-b-views``
-run of 10:54, on the routed revision-A cluster). The tile's own tree reaches its registers at a
-mean of 209.9 ps from its pin (the tile flow's final report, both revisions), so a tile's registers
-are clocked about 20 to 40 ps after the column's. The chip must therefore clock the phy's and the
+run of 10:54, on the routed revision-A cluster). Timed flat, with the tiles' own trees, the tiles'
+registers arrive 6.4 ps later on average than the column's (348.5 against 342.1 ps), and every
+register on a cluster port path lies within 14 ps of their mean at both corners (flat timing
+record, section Clock arrival at the port registers). The chip must therefore clock the phy's and the
 crossbar's registers about 342 ps after it drives ``clk`` at the macro's pin, or shorten the port
 budgets by the difference. The timing views carry the insertion delay in their arcs.
 
