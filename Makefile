@@ -57,8 +57,8 @@ ci:
 # SIGN-OFF
 # Both revisions of both levels from RTL to GDS, the ECOs included, the sign-off command on each,
 # then the project's own checks. Every step runs, and the target fails if any of them failed. A
-# tile's run comes before the clusters that read its power.
-SIGNOFF_LEVELS = tile tile_b_status tile_b cluster cluster_b
+# tile's run comes before the cluster that reads its power, and revision A before revision B.
+SIGNOFF_LEVELS = tile cluster tile_b_status tile_b cluster_b
 SIGNOFF_FLAGS =
 
 .PHONY: signoff
