@@ -116,9 +116,17 @@ The equiv check compares the final netlist with the resynthesized patched RTL. I
 registers are the 32 bits of ``u_tx_crc.crc_state``, which neither change touches. Synthesis of
 the patched RTL built the CRC's XOR tree in another shape than revision A's synthesis did, and
 the prover stopped at its conflict limit. It found no counterexample, and the rtl check proves or
-samples every point against the patched RTL. The failure is open. It needs either a proof of
-those 32 registers by the team's equivalence checker, standing in under a pending row, or a
-synthesis of the patched RTL that keeps the CRC's structure.
+samples every point against the patched RTL. Building the patched RTL like revision A's
+synthesis (its recorded choices, 24 of 28 operators followed) left the same 32 registers
+undecided.
+
+The team's equivalence checker decides them. ``make tile-b-status-equiv`` proves the patched RTL
+equal to its resynthesized netlist (under a minute) and that netlist equal to the final netlist
+of the ECO with ``scan_en`` at 0 (under a minute), and ``make tile-b-equiv`` does the same for
+both changes. Both pass. The same script, given revision A's final netlist in place of
+revision B's, does not prove it equal to the resynthesized ``tile_b_status`` netlist. The equiv
+items of both configurations stand in ``signoff/pending`` as tool rows, with these proofs in
+their place.
 
 Own checks
 ----------
@@ -130,15 +138,13 @@ netlist and layout of each build.
 - SLVT share: 0 of 22,150 cells in both builds.
 - Reset: no control output unknown after reset, and no gated register misses its reset, on the
   RTL of each build.
-- Spare area: fails in both builds with a least region of 1.90% (region 1_6) and a least heavy
-  region of 2.49% (region 0_5). Revision A's final layout gives the same figures, because the
-  clock tree and repair buffers count as cell area there. On the placed tile, where revision A
-  is checked, it has 2.18% and 2.66%.
-
-The spare check counts every cell named ``spare_*``, used or not, so it does not see what
-revision B takes. We therefore worked out the share that is left by hand, on the placed tile's
-cell area. Region 1_3 (``tile_regs``) keeps 4.55 of 5.32 um2 of spares, 2.55% of 178.6 um2, and
-one spare flop. Region 0_3 (the credit loop) keeps 10.48 um2, 2.82% of 372.1 um2.
+- Spare area: the check now takes revision B's final layout as a later revision of revision A's
+  placed tile and counts only the spares left unwired, over revision A's placed cell area, with
+  2% and one spare flop needed in every region. Six spares are wired in ``tile_b``, and the least
+  region keeps 2.18% and the least of the regions that revision B draws on 2.55% (region 1_3,
+  one spare flop left). Judged on the final layouts, where clock-tree and repair buffers count
+  as cell area, revision A itself gives 1.90%. The check is held to the placed tile in both
+  revisions.
 
 Not run
 -------
