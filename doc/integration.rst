@@ -110,8 +110,8 @@ Clocks
      - Asynchronous to ``clk``, synchronized inside the macro
 
 The cluster's tree reaches the tiles' clock pins at 151.6 to 167.7 ps and its own registers at a
-mean of 342.1 ps, at the slow corner (the flow's final report of the ``make cluster-b-views``
-run of 10:54, on the routed revision-A cluster). Timed flat, with the tiles' own trees, the tiles'
+mean of 342.1 ps, at the slow corner (the cluster flow's final report in the clean-checkout run of b634588,
+the same layout in both revisions). Timed flat, with the tiles' own trees, the tiles'
 registers arrive 6.4 ps later on average than the column's (348.5 against 342.1 ps), and every
 register on a cluster port path lies within 14 ps of their mean at both corners (flat timing
 record, section Clock arrival at the port registers). The chip must therefore clock the phy's and the
@@ -138,8 +138,8 @@ The macro has 34 chains on ``scan_in[33:0]`` and ``scan_out[33:0]``. Chains 4k t
 through tile k, 32 holds the center column's core flops and 33 its timer flops. The tile chains
 hold 1,290 or 1,291 flops each. In ``shift`` both clocks run at 10 ns (100 MHz) with
 ``scan_en`` at 1. The scan flops store QN, so each chain inverts on its way through. Every chain
-shifts in the simulator through the routed netlists (``make tile-shift cluster-shift`` on the
-build of 280e55d).
+shifts in the simulator through the netlists of the clean-checkout run of b634588, and the
+tile's chains through both revision-B tiles too.
 
 Configuration port
 ------------------
@@ -169,7 +169,8 @@ length of every strap in these figures.
    * - Static drop
      - 0.37%
      - 0.32%
-     - Sign-off runs of 06:41 (tile) and 09:54 (cluster), RTL 280e55d
+     - Sign-off runs of ``tile`` and ``cluster`` in the clean-checkout run of b634588; the
+       revision-B runs give the same figures
    * - Power
      - 17.0 mW
      - 141.7 mW
@@ -242,19 +243,20 @@ revision A in both GDS files, and the credit loop must keep at least 100 ps of s
      - Run
    * - Layers through V0 against revision A
      - 16 compared, no XOR shape, in both tiles and the cluster
-     - ``make tile-base-layers cluster-base-layers`` at ddd7656
+     - ``make base-layers`` in the clean-checkout run of b634588
    * - Credit loop, setup at SS
      - 203.5 ps (229.0 ps in revision A)
      - The tile flow's final reports of ``build/tile_b`` and ``build/tile``
+   * - Tile setup and hold
+     - +57.1 and +5.5 ps (``tile_b_status``), +56.3 and +5.9 ps (``tile_b``)
+     - Sign-off runs in the clean-checkout run of b634588
    * - Cluster setup and hold
      - +65.2 ps and +8.8 ps
-     - ``cluster_b`` sign-off run of 10:56, with ``--only`` slack, electrical, clocks, frozen
-       and goals
+     - ``cluster_b`` sign-off run in the same run
    * - Flat timing across both levels
      - setup +55.0 ps at SS, hold +10.0 ps at FF
-     - ``make flat-timing-b`` at 9358f98
+     - ``make flat-timing-b`` in the same run
 
-These are partial runs, and no whole sign-off run of ``cluster_b`` has been made. The tiles' own
-runs are in the run record Revision B ECOs. The sign-off command's frozen check refuses the
-revision-B cluster, whose DEF is byte for byte revision A's, so it stands open with the
-base-layer comparison in its place.
+Revision B is not signed off. The sign-off command's equivalence check leaves the transmit CRC's
+32 state bits undecided in both revision-B tiles, and the equivalence tool's proofs stand in
+(run record Sign-off from a clean checkout). ``cluster_b`` is open only through its tile.

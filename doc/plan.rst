@@ -403,10 +403,11 @@ and the placed tile with scan, spares, buffers and taps holds about 20,000. Most
 128-bit stage registers, FIFOs and prefetch entries (about 4,000 flops) and the CRC and keystream
 XOR trees, whose sizes follow from the data path and not from the estimate. Nothing is padded.
 
-The center column synthesizes to 7,429 cells (2,125 registers) with the tile as a black box.
-Placed, it holds 12,951, of which 4,678 are the port buffers that every cluster port needs. The
-whole cluster holds 151,949 cells in the signed-off layout, against about 222,000 in the
-requirements, for the same reasons as the tile.
+The center column synthesizes to 7,421 cells (2,125 registers) with the tile as a black box.
+Placed, it holds 12,943, most of the increase being the port buffers that every cluster port
+needs, and routed 14,108 with 469 hold buffers. The whole cluster holds 191,308 placed cells
+(taps and fill aside) and 151,197 synthesized ones in the signed-off layout, against about
+222,000 in the requirements, for the same reasons as the tile.
 
 Revision B
 ----------

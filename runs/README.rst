@@ -47,6 +47,13 @@ Run                              Stage reached  WNS     TNS     Hold  Overflow  
 `cluster_hold_buffers`_ (old)    12_final       51.2    0       8.0   0         0
 `cluster_hold_buffers`_ (new)    12_final       55.0    0       9.8   0         0
 `cluster_hold_buffers`_ (s/o)    sign-off       65.2    0       8.8
+`revision_b_eco`_ (both)         12_final       52.3    0       6.8   0         0
+`clean_checkout`_ (tile)         sign-off       58.1    0       5.9   0         0
+`clean_checkout`_ (cluster)      sign-off       65.2    0       8.8   0         0
+`clean_checkout`_ (tile_b_st.)   sign-off       57.1    0       5.5   0         0
+`clean_checkout`_ (tile_b)       sign-off       56.3    0       5.9   0         0
+`clean_checkout`_ (cluster_b)    sign-off       65.2    0       8.8   0         0
+`clean_checkout`_ (flat A, B)    12_final       55.0    0       10.0
 ===============================  =============  ======  ======  ====  ========  ===  =====
 
 .. _tile_cts_sram_clock: tile_cts_sram_clock.rst
@@ -62,3 +69,9 @@ Run                              Stage reached  WNS     TNS     Hold  Overflow  
 .. _first_full_pass: first_full_pass.rst
 .. _connection_boundaries: connection_boundaries.rst
 .. _cluster_hold_buffers: cluster_hold_buffers.rst
+
+The record `cluster_mutants`_ (the cluster bench's surviving mutants) has no row.
+
+.. _cluster_mutants: cluster_mutants.rst
+.. _revision_b_eco: revision_b_eco.rst
+.. _clean_checkout: clean_checkout.rst

@@ -3,19 +3,36 @@ cluster,bench_desc_depth,16
 cluster,bench_frame_cycles,66
 cluster,bench_rx_latency_cycles,6
 cluster,bench_tx_latency_cycles,5
-cluster,cell_area_um2,1884.33
+cluster,cell_area_um2,1808.4
 cluster,core_area_um2,92637.3
 cluster,die_area_um2,92893.6
 cluster,excepted_endpoints,12
 cluster,exceptions,10
-cluster,hold_slack_ns,0.004261
+cluster,hold_slack_ns,0.008791
 cluster,max_delays_ns,1
 cluster,period_ns,1
-cluster,power_mw,141.746
-cluster,setup_slack_ns,0.053036
+cluster,power_mw,141.663
+cluster,setup_slack_ns,0.065155
 cluster,synth_cells,7421
 cluster,timed_endpoints,17984
-cluster,wire_length_um,171188
+cluster,wire_length_um,170680
+cluster_b,bench_desc_depth,16
+cluster_b,bench_frame_cycles,66
+cluster_b,bench_rx_latency_cycles,6
+cluster_b,bench_tx_latency_cycles,5
+cluster_b,cell_area_um2,1808.4
+cluster_b,core_area_um2,92637.3
+cluster_b,die_area_um2,92893.6
+cluster_b,excepted_endpoints,12
+cluster_b,exceptions,10
+cluster_b,hold_slack_ns,0.008791
+cluster_b,max_delays_ns,1
+cluster_b,period_ns,1
+cluster_b,power_mw,141.667
+cluster_b,setup_slack_ns,0.065155
+cluster_b,synth_cells,7421
+cluster_b,timed_endpoints,17984
+cluster_b,wire_length_um,170680
 tile,bench_burst_full_frames,3
 tile,bench_burst_short_frames,16
 tile,bench_desc_depth,16
@@ -35,3 +52,41 @@ tile,setup_slack_ns,0.058125
 tile,synth_cells,17987
 tile,timed_endpoints,22040
 tile,wire_length_um,160464
+tile_b,bench_burst_full_frames,3
+tile_b,bench_burst_short_frames,16
+tile_b,bench_desc_depth,16
+tile_b,bench_frame_cycles,66
+tile_b,bench_rx_latency_cycles,6
+tile_b,bench_tx_latency_cycles,5
+tile_b,burst_short_margin,0
+tile_b,cell_area_um2,3747.99
+tile_b,core_area_um2,9647.06
+tile_b,die_area_um2,9675.99
+tile_b,excepted_endpoints,0
+tile_b,exceptions,2
+tile_b,hold_slack_ns,0.005853
+tile_b,period_ns,1
+tile_b,power_mw,17.0228
+tile_b,setup_slack_ns,0.056322
+tile_b,synth_cells,18191
+tile_b,timed_endpoints,22042
+tile_b,wire_length_um,160529
+tile_b_status,bench_burst_full_frames,3
+tile_b_status,bench_burst_short_frames,16
+tile_b_status,bench_desc_depth,16
+tile_b_status,bench_frame_cycles,66
+tile_b_status,bench_rx_latency_cycles,6
+tile_b_status,bench_tx_latency_cycles,5
+tile_b_status,burst_short_margin,0
+tile_b_status,cell_area_um2,3747.99
+tile_b_status,core_area_um2,9647.06
+tile_b_status,die_area_um2,9675.99
+tile_b_status,excepted_endpoints,0
+tile_b_status,exceptions,2
+tile_b_status,hold_slack_ns,0.005534
+tile_b_status,period_ns,1
+tile_b_status,power_mw,17.0226
+tile_b_status,setup_slack_ns,0.0571
+tile_b_status,synth_cells,18048
+tile_b_status,timed_endpoints,22042
+tile_b_status,wire_length_um,160498

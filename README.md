@@ -16,46 +16,54 @@ The routed cluster, 474.6 x 195.8 um, is in [doc/images/cluster.png](doc/images/
 
 ## Targets
 
-Both levels are signed off for revision A: each passed a whole run of the sign-off command on
-the RTL frozen at 280e55d, the tile with its bench at 080ebff and the cluster with its bench at
-d84da6b. The RTL changed after the first freeze (86176b5) to keep frames on their own connection
-at a close ([runs/connection_boundaries.rst](runs/connection_boundaries.rst)). Revision B is not
-started. Figures come from those runs. "Sign-off" is a whole run of the sign-off command, "bench"
-the workload and rate-match runs of the level's testbench, and the own checks are the scripts
-under `signoff/checks/` and `flow/`, whose last results stand in [runs/checks.csv](runs/checks.csv).
-Every run that decided something has a record in [runs/](runs/README.rst).
+Revision A is signed off: one run of `make signoff` from a clean checkout of b634588 (RTL frozen
+at 280e55d), with an empty build folder, rebuilt both revisions of both levels and gave SIGNOFF
+PASS for `tile` and `cluster`. Revision B is not signed off: in the same run `tile_b_status` and
+`tile_b` came out SIGNOFF OPEN, with the sign-off command's equivalence check as the one open
+item, and `cluster_b` gave SIGNOFF OPEN only because its tile's run is open. Every own script passed on the same builds
+([runs/clean_checkout.rst](runs/clean_checkout.rst)). "Bench" is the workload and rate-match runs
+of the level's testbench, and the own checks are the scripts under `signoff/checks/` and
+`flow/`, whose results stand in [runs/checks.csv](runs/checks.csv). Every run that decided
+something has a record in [runs/](runs/README.rst). All figures below come from that run unless
+the row says otherwise.
 
-| Target | Specification | Measured | From | Status |
+| Target | Specification | Revision A | Revision B | Status |
 |---|---|---|---|---|
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | tile sign-off run of 06:41 (RTL 280e55d) | met |
-| Cluster sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | cluster sign-off run of 09:54 (RTL 280e55d) | met |
-| Core clock, tile | 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | setup slack +58.1 ps | tile sign-off run of 06:41 | met |
-| Hold, tile | 8 ps uncertainty, SS and FF | hold slack +5.9 ps | tile sign-off run of 06:41 | met |
-| Core clock and hold, cluster | as the tile | setup +53.0 ps, hold +4.3 ps | cluster sign-off run of 09:54 | met |
-| Flat timing across both levels | no negative slack, SS and FF, both modes | setup +36.4 ps, hold +10.0 ps | `make flat-timing` on the signed-off builds (RTL 280e55d) | met |
-| Credit loop, revision A | at least 100 ps setup slack at SS | 229.0 ps | tile flow 12_final report, RTL 280e55d | met |
-| Tile latency | at most 8 cycles each way | receive 6, transmit 5 | tile sign-off run of 06:41, workload run | met |
-| Cluster latency | at most 10 cycles each way | receive 6, transmit 5 | cluster sign-off run of 09:54, workload run | met |
-| Frame time | at most 66 cycles a maximum-size frame | 66 | workload runs of the tile run of 06:41 and the cluster run of 09:54 | met |
-| Rate-matched burst, full frames | at least 3 | 3 | tile sign-off run of 06:41, rate-match run | met |
-| Rate-matched burst, short frames | at least `desc_depth` (16) | 16 | tile sign-off run of 06:41, rate-match run | met |
-| Tile utilization | 53%, spares included | 52.7% placed | `make tile-check` on the build of 280e55d | met |
-| Cluster channels | at most 12 um | north channel 11.8 um, south strip 3.3 um | `make cluster-check-final` on the build of 280e55d | met |
-| Routing layers | tile M1 to M6, cluster M1 to M7 | as specified | routing check of the tile run of 06:41 and the cluster run of 09:54 | met |
-| Static IR drop | tile 2%, cluster 1% (3% shared) | tile 0.37%, cluster 0.32% | tile run of 06:41, cluster run of 09:54 (SRAM estimate) | met |
-| SLVT share | at most 32% of cells per level | 0% on both | `make tile-slvt cluster-slvt` on the build of 280e55d | met |
-| Spares | 2% of every 25 um region, 2.5% and two flops in the heavy ones | least region 2.18%, least heavy region 2.66% | `make tile-spare-area` on the build of 280e55d | met |
-| Scan | 4 chains a tile, 34 in the cluster | 4 x 1,290 to 1,291 flops, 34 chains shift | `make tile-shift cluster-shift` on the build of 280e55d | met |
-| Reset | no control output unknown after reset | none unknown, both levels | `make tile-reset cluster-reset` at 280e55d | met |
-| Tile cells | estimate 26,000 | 17,987 synthesized, 22,150 placed | tile sign-off run of 06:41 | 31% under, see the plan's Sizing |
-| Center column cells | estimate 14,000 | 7,421 synthesized, 14,928 placed with port and hold buffers | cluster sign-off run of 09:54 | under, see the plan's Sizing |
-| `DESC_DEPTH` | planned 8, accepted 4 to 16 | 16 | CAPABILITY register read by the tile bench in the tile run of 06:41 | set |
-| Power | none | tile 17.0 mW, cluster 141.7 mW (SRAM estimate) | tile run of 06:41, cluster run of 09:54 | |
-| All cells | about 222,000 | 151,197 | cluster sign-off run of 09:54 | under, see the plan's Sizing |
-| Revision B | two metal-only changes | not started | none | open |
+| Sign-off, tile | SIGNOFF PASS | PASS, 28 checks | `tile_b_status` OPEN, `tile_b` OPEN: 28 checks passed, equivalence open (see Open items) | A met, B open |
+| Sign-off, cluster | SIGNOFF PASS | PASS, 29 checks | `cluster_b` OPEN: 28 checks passed, the level check open on `tile_b` | A met, B open |
+| Core clock, tile | 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | setup +58.1 ps | +57.1 ps (`tile_b_status`), +56.3 ps (`tile_b`) | met |
+| Hold, tile | 8 ps uncertainty, SS and FF | +5.9 ps | +5.5 ps, +5.9 ps | met |
+| Core clock and hold, cluster | as the tile | setup +65.2 ps, hold +8.8 ps | setup +65.2 ps, hold +8.8 ps | met |
+| Flat timing across both levels | no negative slack, SS and FF, both modes | setup +55.0 ps, hold +10.0 ps | setup +55.0 ps, hold +10.0 ps (`make flat-timing-b`) | met |
+| Clock spread at cluster port registers, both levels | within 50 ps of their mean (5% of the period) | 13.6 ps at SS and at FF (6,105 registers, 5,696 in the tiles) | 13.6 ps, 13.6 ps | met |
+| Credit loop | at least 100 ps setup slack at SS | 229.0 ps | 229.0 ps after change 2, 203.5 ps with both (tile flow's final report) | met |
+| Tile latency | at most 8 cycles each way | receive 6, transmit 5 | 6, 5 | met |
+| Cluster latency | at most 10 cycles each way | 6, 5 | 6, 5 | met |
+| Frame time | at most 66 cycles a maximum-size frame | 66 | 66 | met |
+| Rate-matched burst, full frames | at least 3 | 3 | 3 | met |
+| Rate-matched burst, short frames | at least `desc_depth` (16) | 16 | 16 | met |
+| Tile utilization | 53%, spares included | 52.7% placed | same cells | met |
+| Tile outline | at most 10,000 um2 | 9,676 um2 (53.57 x 180.63 um) | same | met |
+| Cluster outline | at most 95,000 um2 | 92,894 um2 (474.55 x 195.75 um) | same | met |
+| Cluster channels | at most 12 um | north channel 11.8 um, south strip 3.3 um | same | met |
+| Routing layers | tile M1 to M6, cluster M1 to M7 | as specified | as specified | met |
+| Static IR drop | tile 2%, cluster 1% (3% shared) | tile 0.37%, cluster 0.32% | tile 0.37%, cluster 0.32% | met (estimate) |
+| SLVT share | at most 32% of cells per level | 0% on both | 0% on both tiles | met |
+| Spares | 2% of every 25 um region, 2.5% and two flops where revision B draws | least region 2.18%, least heavy region 2.66% | unwired spares: least region 2.18%, least region that revision B draws on 2.55%, one flop left there | met |
+| Base layers | revision B equal to revision A through V0 | | 16 layers compared, no XOR shape, both tiles and the cluster | met |
+| Scan | 4 chains a tile, 34 in the cluster | 4 x 1,290 to 1,291 flops, 34 chains shift | 4 chains shift, both tiles | met |
+| Reset | no control output unknown after reset | none unknown, both levels | none unknown, both tiles | met |
+| Tile cells | planned 18,000, ceiling 36,000 (estimate 26,000) | 17,987 synthesized | 18,048 and 18,191 synthesized from the patched RTL, the layout's cells unchanged | met |
+| Center column cells | planned 7,500, ceiling 15,000 (estimate 14,000) | 7,421 synthesized, 14,108 placed | same | met |
+| Cluster hold buffers | | 469 (1,286 before [runs/cluster_hold_buffers.rst](runs/cluster_hold_buffers.rst)) | same | |
+| `DESC_DEPTH` | planned 8, accepted 4 to 16 | 16 | 16 | set |
+| Power | none | tile 17.0 mW, cluster 141.7 mW (estimates) | tile 17.0 mW, cluster 141.7 mW | |
+| All cells | about 222,000 | 191,308 placed (14,108 in the column, 8 x 22,150 in the tiles, taps and fill aside), 151,197 synthesized | same | under, see the plan's Sizing |
 
 The SRAM has only a typical Liberty view, so every figure that rests on it (power, IR drop and
-the SRAM's own timing, taken with a 10% derate) is an estimate.
+the SRAM's own timing, taken with a 10% derate) is an estimate. The sign-off command reads the
+locked `cells` as a planned size and allows 1.5 times it, so its bar is 54,000 for the tile and
+22,500 for the cluster.
 
 ## Tools
 
@@ -65,7 +73,7 @@ The project needs these installed tools:
 - The team's synthesis, place-and-route, simulation and equivalence tools. Their versions, and
   which of them runs each step, are in [tools/README.rst](tools/README.rst). Every command that
   names them is in `tools/`.
-- OpenROAD (pictures and flat timing), KLayout's Python module (GDS merge), Verilator (the
+- OpenROAD (pictures), KLayout's Python module (GDS merge), Verilator (the
   benches), Python 3 with pytest, and Debian's `rumur` for the protocol models.
 
 ## Building and testing
@@ -77,38 +85,62 @@ The project needs these installed tools:
 | `make tile-place` | the tile from RTL to detailed placement, one stage a script in `flow/` |
 | `make tile-views` | the tile to GDS, LEF and Liberty |
 | `make cluster-views` | the cluster to GDS, LEF and Liberty on the tile's views |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff` |
-| `make signoff` | both levels from RTL to GDS, the sign-off command on each, and the own checks |
-| `make checks` | the own checks (reset, scan shift, SLVT share, spares, bench figures) |
-| `make model` | the protocol models (outside CI) |
+| `make rev-b-sources` | the revision-B source trees, revision A's sources with the patches in `eco/` |
+| `make tile-b-status-views`, `make tile-b-views` | the revision-B tiles, by the ECO scripts on the routed revision-A tile |
+| `make cluster-b-views` | the revision-B cluster, revision A's routed cluster on the revision-B tile |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both revisions and levels in `build/handoff` |
+| `make signoff` | both revisions of both levels from RTL to GDS, the sign-off command on each, and the own checks |
+| `make checks` | the own checks of revision A (reset, scan shift, SLVT share, spares, bench figures) |
+| `make model` | the protocol models (outside CI); `make rev-b-model` runs revision B's |
 
 `build/` holds every result and may be a link to a cache folder. A stage reruns when the content
-of its inputs changes.
+of its inputs changes. The hand-off of the cluster is described in
+[doc/integration.rst](doc/integration.rst).
+
+## Revision B
+
+Revision B is the routed revision-A tile changed in metal only, by two scripts that rewire placed
+spares ([runs/revision_b_eco.rst](runs/revision_b_eco.rst)). The interface note's section
+Revision B specifies both changes.
+
+| Change | RTL patch | ECO script | Spares used |
+|---|---|---|---|
+| 2, the idle-close status (STATUS bit 6), applied first | `eco/idle_close/rtl.patch` | `flow/eco_idle_close.tcl` | one scan flop, two AO21, one AOI22, one NOR2 |
+| 1, the credit reserve on rate-matched connections | `eco/credit_reserve/rtl.patch` | `flow/eco_credit_reserve.tcl` | one AND2 |
+
+The tile after change 2 alone (`tile_b_status`) is a complete revision that ships if change 1 is
+not approved. `tile_b` has both changes, and `cluster_b` is revision A's routed cluster on the
+`tile_b` views. Revision A's RTL and scripts are unchanged, and the bench cases of each change
+are patches beside its RTL patch.
 
 ## Open items
 
-- Revision B, the two metal-only changes of the tile with their ECO scripts, the base-layer GDS
-  comparison and their own sign-off configurations, is not started.
-- The locked limits give planned sizes of 52,000 cells for the tile and 28,000 for the cluster,
-  twice the requirements' estimates of 26,000 and 14,000. They stand as project rows in
-  [signoff/pending](signoff/pending).
-- Power, IR drop and the SRAM's own timing rest on its typical-only model and are estimates. The
-  cluster's DRC was judged by the sign-off command on a fifth of its windows.
-- `make signoff` ran end to end from a clean checkout at 9403384. The tile passed, and every own
-  check passed. The cluster passed every check but `record`, since its build differed from the
-  recorded one (cell area 1,884 against 1,931 um2). The cause was a stale placement in the
-  recorded build: the cluster's placement stages did not list the tile's timing views as inputs
-  (fixed in ecfb2ed). The cluster's recorded run of 09:54 is on the rebuilt layout, which is
-  identical to the clean checkout's, but `make signoff` has not run whole again since.
-- Five cluster mutants survive (27 of 30 and 18 of 20 caught, above the bars of 85% and 70%).
-  Four were argued unreachable from the ports (12, 27, 90, 93). Mutant 15 forces a bit of the
-  row margin that a signed compare with zero does not read.
+- Revision B is not signed off. The sign-off command's equivalence check leaves the next states of
+  the 32 bits of `u_tx_crc.crc_state` undecided in `tile_b_status` and `tile_b`: resynthesis of
+  the patched RTL shapes the transmit CRC's XOR tree otherwise than revision A's netlist, which
+  the layout keeps, and the check stops at its conflict limit. Both stand as tool rows in
+  [signoff/pending](signoff/pending). The equivalence tool proves the patched RTL equal to its
+  resynthesized netlist and that netlist equal to the final one (`make tile-b-status-equiv`,
+  `make tile-b-equiv`), and stands in. `cluster_b` is open only through its tile. Release 1.0 is
+  therefore not marked.
+- `signoff run --release` ran on each configuration after the clean-checkout run: see
+  [runs/clean_checkout.rst](runs/clean_checkout.rst), section Release bars.
+- Cluster mutants 12, 15, 27 and 90 survive the cluster bench (27 of 30 and 19 of 20 caught,
+  above the bars of 85% and 70%). Mutant 93 is now caught. Mutant 15 is proved to change no
+  output, 27 and 90 need a crossbar frame longer than the interface allows, and 12 has a written
+  argument but no proof ([runs/cluster_mutants.rst](runs/cluster_mutants.rst)). They stay listed as
+  weaknesses of the bench.
+- The cluster keeps 469 hold buffers, on input paths where the budgets count from a reference
+  register's early arrival against a late capture, and into the tiles' phy-side registers, which
+  stand at the far end of the tile's own tree ([runs/cluster_hold_buffers.rst](runs/cluster_hold_buffers.rst)).
+- Power, IR drop and the SRAM's own timing rest on its typical-only model and are estimates. DRC
+  was judged by the sign-off command on a fifth of each level's windows.
 - The connection boundaries rely on rules for the crossbar, which is outside this design: the
   interface note's section Connection boundaries lists them. The connection model checks them
   with two tiles only.
 - Synthesis estimates the transmit-path count from `xb_tx_valid` 41 ps short of the period.
   The routed tile meets it with 58 ps to spare, and no stage was added.
-- The cluster's flow adds 1,286 hold buffers (466 after the clock tree and 820 at global
-  routing on the build of 280e55d), mostly on output ports driven from the tiles. Hold passes.
+- TILE_ID reads revision A's value in revision B too, since the respin changes only the two
+  items of the specification.
 
 The RTL is frozen at 280e55d ([runs/connection_boundaries.rst](runs/connection_boundaries.rst)).
