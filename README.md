@@ -54,7 +54,7 @@ the row says otherwise.
 | Scan | 4 chains a tile, 34 in the cluster | 4 x 1,290 to 1,291 flops, 34 chains shift | 4 chains shift, both tiles | met |
 | Reset | no control output unknown after reset | none unknown, both levels | none unknown, both tiles | met |
 | Tile cells | planned 18,000, ceiling 36,000 (estimate 26,000) | 17,987 synthesized | 18,048 and 18,191 synthesized from the patched RTL, the layout's cells unchanged | met |
-| Center column cells | planned 7,500, ceiling 15,000 (estimate 14,000) | 7,421 synthesized, 14,108 placed | same | met |
+| Center column cells | planned 7,500, ceiling 15,000 (estimate 14,000) | 7,421 synthesized, 14,108 routed | same | met |
 | Cluster hold buffers | | 469 (1,286 before [runs/cluster_hold_buffers.rst](runs/cluster_hold_buffers.rst)) | same | |
 | `DESC_DEPTH` | planned 8, accepted 4 to 16 | 16 | 16 | set |
 | Power | none | tile 17.0 mW, cluster 141.7 mW (estimates) | tile 17.0 mW, cluster 141.7 mW | |
