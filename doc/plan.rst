@@ -434,3 +434,9 @@ No cell is added, removed, moved or resized, and the changes add no hold buffer.
 through V0 must match revision A in a GDS comparison, each change is proved equivalent to its
 changed RTL, and both revisions meet the same targets, the credit loop's included. The cluster is
 signed off again with the revision-B tile.
+
+Each revision-B tile has its own sign-off configuration with the tile's limits and a frozen
+table on the routed revision-A tile, whose goals allow no cell added, removed, resized or moved.
+A comparison of our own holds every layer through V0 of both revisions' GDS to be equal, tile
+and cluster. The spare check on revision B counts only the spares that it left unwired, over
+revision A's placed cells, and needs 2% and one spare flop in every region.
