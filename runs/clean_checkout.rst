@@ -73,8 +73,34 @@ Bench figures                              pass                  pass
 The base-layer self-test failed, as it must, on a tile copy with one cell moved by a site, a copy
 without the LVT implant and a missing file.
 
+Release bars
+------------
+
+After the run we ran ``signoff run signoff/NAME.toml --release --out build/release/NAME`` on the
+same builds in the same clone, one configuration after another, from 13:49. The release runs
+compare each figure with the rows that the run above recorded.
+
+::
+
+   SIGNOFF PASS tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS cluster: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF FAIL tile_b_status (not signed off): 29 passed; failed: equiv; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF FAIL tile_b (not signed off): 29 passed; failed: equiv; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF FAIL cluster_b (not signed off): 29 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults
+
+Both levels of revision A pass the release bars, the record check included. The release bars
+take no pending row, so the tool rows of revision B's equivalence fail there, and the
+revision-B cluster fails its level check on the tile's open run::
+
+   ERROR equiv        5 of 6 items passed, 776 s
+           error registers: 32 of 5162 registers' next states are undecided: u_tx_crc.crc_state[0],
+           u_tx_crc.crc_state[10], u_tx_crc.crc_state[11], u_tx_crc.crc_state[12],
+           u_tx_crc.crc_state[13] and 27 more [open: tool: ...]
+
+Release 1.0 asks for SIGNOFF PASS on all five configurations from one clean-checkout run, so it
+is not marked.
+
 Not run here
 ------------
 
-- ``signoff run --release`` followed this run on each configuration (see below).
 - The typical corner and the shift mode are not part of the port-register spread.

@@ -123,8 +123,10 @@ are patches beside its RTL patch.
   resynthesized netlist and that netlist equal to the final one (`make tile-b-status-equiv`,
   `make tile-b-equiv`), and stands in. `cluster_b` is open only through its tile. Release 1.0 is
   therefore not marked.
-- `signoff run --release` ran on each configuration after the clean-checkout run: see
-  [runs/clean_checkout.rst](runs/clean_checkout.rst), section Release bars.
+- `signoff run --release` ran on each configuration after the clean-checkout run, on its builds.
+  `tile` and `cluster` pass. `tile_b_status` and `tile_b` fail on the open equivalence, since
+  the release bars take no pending row, and `cluster_b` on its tile's open run
+  ([runs/clean_checkout.rst](runs/clean_checkout.rst), section Release bars).
 - Cluster mutants 12, 15, 27 and 90 survive the cluster bench (27 of 30 and 19 of 20 caught,
   above the bars of 85% and 70%). Mutant 93 is now caught. Mutant 15 is proved to change no
   output, 27 and 90 need a crossbar frame longer than the interface allows, and 12 has a written
