@@ -118,7 +118,9 @@ the patched RTL built the CRC's XOR tree in another shape than revision A's synt
 the prover stopped at its conflict limit. It found no counterexample, and the rtl check proves or
 samples every point against the patched RTL. Building the patched RTL like revision A's
 synthesis (its recorded choices, 24 of 28 operators followed) left the same 32 registers
-undecided.
+undecided, and the CRC's fan-in cones still differ (about 8,700 cells in each netlist, in
+another mix of cells). A third try set ``patience = 4`` in a scratch copy of the configuration:
+the prover's command kept its limit of 50,000 conflicts, so we stopped that run.
 
 The team's equivalence checker decides them. ``make tile-b-status-equiv`` proves the patched RTL
 equal to its resynthesized netlist (under a minute) and that netlist equal to the final netlist
