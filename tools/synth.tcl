@@ -49,12 +49,19 @@ if {[llength $gates]} {
 # BUILD
 set out $::env(SYNTH_OUT)
 file mkdir $out
-set build_options [list -effort high -stages $out/stages]
+# Made-up names follow what a net computes, so that a rebuild after a small edit keeps the names
+# of the nets that it does not change, which the revision-B scripts go by.
+set build_options [list -effort high -content_names -stages $out/stages]
 
 # A revised design builds its operators as the named run built them, so that those it did not
 # change keep their form.
 if {[info exists ::env(SYNTH_LIKE)] && $::env(SYNTH_LIKE) ne ""} {
     lappend build_options -like $::env(SYNTH_LIKE)
+}
+# Kept modules take the times at their ports from the named run, so that an edit elsewhere
+# leaves them gate for gate as they were.
+if {[info exists ::env(SYNTH_BORDERS)] && $::env(SYNTH_BORDERS) ne ""} {
+    lappend build_options -borders $::env(SYNTH_BORDERS)
 }
 synthesize {*}$build_options
 
@@ -63,6 +70,7 @@ report_results > $out/results.rpt
 report_cell_usage > $out/cells.rpt
 report_checks -path_delay max -group_path_count 20 > $out/checks.rpt
 report_choices > $out/choices.txt
+report_borders > $out/borders.txt
 
 # RESULTS
 write_netlist $out/$::env(SYNTH_TOP).v
