@@ -11,19 +11,21 @@ set before [cell_snapshot]
 
 # NETS OF REVISION A
 # Register outputs go by their register's name, and the QN of tile_rst_n is the reset itself,
-# active high. The decoded nets of the register bank go by
-# their synthesized names, each held to the fan-in it was chosen for.
+# active high. The write strobe of STATUS is a net that synthesis keeps by its RTL name. The
+# other two nets have made-up names that follow what they compute (the address is not STATUS;
+# a read access out of reset), so a resynthesis that leaves them as they are keeps the names.
+# Each is held to the fan-in it was chosen for.
 set event_n [pin_net {u_conn.idle_close_event$_SDFF_PP0_} QN]
 set wdata_n [pin_net {u_regs.access_wdata[6]$_SDFFE_PP0P_} QN]
 set reset [pin_net {tile_rst_n$_DFF_P_} QN]
 set response [find_inst {u_regs.response_data[6]$_SDFFE_PP0P_}]
 set response_d [pin_net [$response getName] D]
 
-set write_status [find_net _05904_]
+set write_status [find_net u_regs.write_status]
 expect_cone $write_status {u_regs.access_valid u_regs.access_write u_regs.access_address*}
-set other_address [find_net _05902_]
+set other_address [find_net _767208159869_]
 expect_cone $other_address {u_regs.access_address*}
-set read [find_net _06748_]
+set read [find_net _797961961824_]
 expect_cone $read {tile_rst_n u_regs.access_valid u_regs.access_write}
 
 # STATUS FLOP

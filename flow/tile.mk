@@ -9,14 +9,19 @@ VT = R L
 # Flops map only to DFFHQNx1 to x3, which have SDFH twins. The other cells are those the
 # platform bars, and instantiated clock gates stay.
 DONT_USE = DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*
-KEEP_MODULES = credit_check
-KEEP_NETS = *avail_frames* *idle_close_event*
+# The units that neither revision-B change touches keep their ports and are built once, so that
+# a resynthesis after a change builds them gate for gate as revision A did.
+KEEP_MODULES = credit_check tx_crc rx_crc tx_scramble rx_descramble
+KEEP_NETS = *avail_frames* *idle_close_event* *write_status*
 BLACKBOX =
 
 # FLOORPLAN
 UTILIZATION = 0.53
 UTILIZATION_TOLERANCE = 0.015
-SPARE_SHARE = 0.023
+# Spares are placed before the clock tree and repair, which grew a region's cell area by up to
+# 18.5% (region 1_5, make tile-final after the build of the kept units), and the final layout
+# must keep 2% in every region and 2.5% where revision B draws: the shares allow 25% of growth.
+SPARE_SHARE = 0.026
 BUFFER_SHARE = 0.03
 SRAM_TX = *u_rm_tx*
 SRAM_RX = *u_rm_rx*
@@ -47,7 +52,7 @@ CHAINS = 4
 DENSITY = 0.62
 REGION = 25
 SPARE_HEAVY = *u_credit_check* u_conn.* u_regs.*
-SPARE_HEAVY_SHARE = 0.027
+SPARE_HEAVY_SHARE = 0.031
 
 # CLOCK TREE
 # M5 is the layer that the estimates of clock wires take.

@@ -30,9 +30,9 @@ endef
 $(eval $(call eco_stage,$(TILE_B_STATUS_BUILD),flow/eco_idle_close.tcl,$(ECO_START)))
 $(eval $(call eco_stage,$(TILE_B_BUILD),flow/eco_credit_reserve.tcl,$(TILE_B_STATUS_BUILD)/11_eco.odb))
 
-# $(1) target prefix, $(2) level, $(3) build, $(4) design
+# $(1) target prefix, $(2) level, $(3) build, $(4) design, $(5) RTL patches of the build
 define eco_views
-.PHONY: $(1)-eco $(1)-synth $(1)-views $(1)-checks $(1)-equiv
+.PHONY: $(1)-eco $(1)-synth $(1)-views $(1)-checks $(1)-equiv $(1)-kept-modules
 $(1)-eco: $(3)/11_eco.odb
 
 # The sign-off command's own equivalence check leaves the transmit CRC's next states undecided
@@ -42,9 +42,16 @@ $(1)-equiv: $(1)-views
 	EQUIV_THREADS=$$(EQUIV_THREADS) $$(EQUIV) $$(TILE_TOP) $(3)/equiv "$$(TILE_LIBS) $$(SRAM_LIB)" \
 	    $(3)/synth $(3)/final/$$(TILE_TOP).v
 
+# The kept units take their port times from revision A's run, and the operators are built as
+# that run built them, so that what the change does not touch comes out gate for gate the same.
 $(1)-synth: rev-b-sources $$(TILE_NETLIST)
 	@$$(MAKE) --no-print-directory tile-synth TILE_BUILD=$(3) TILE_DESIGN=$(4) \
-	    TILE_SYNTH_LIKE=$$(TILE_BUILD)/synth/choices.txt
+	    TILE_SYNTH_LIKE=$$(TILE_BUILD)/synth/choices.txt TILE_SYNTH_BORDERS=$$(TILE_BUILD)/synth/borders.txt
+
+# Every kept unit that no patch touches must come out as revision A's synthesis built it.
+$(1)-kept-modules: $(1)-synth
+	$$(CHECKS)/kept_modules.py --level $(2) --reference $$(TILE_NETLIST) --netlist $(3)/synth/$$(TILE_TOP).v \
+	    --keep "$$(call setting,$$(TILE_SETTINGS),KEEP_MODULES)" $$(addprefix --patch ,$(5)) --record $$(CHECKS_TABLE)
 
 $(1)-views: $(3)/11_eco.odb $(1)-synth
 	@$$(MAKE) --no-print-directory -o $(3)/11_eco.odb tile-views TILE_BUILD=$(3)
@@ -52,10 +59,11 @@ $(1)-views: $(3)/11_eco.odb $(1)-synth
 # The cells are those of revision A, so the SLVT share is read from the final layout.
 $(1)-checks: $(1)-views
 	@status=0; \
+	$$(MAKE) --no-print-directory $(1)-kept-modules || status=1; \
 	$$(MAKE) --no-print-directory -o tile-place tile-shift TILE_BUILD=$(3) \
 	    TILE_SHIFT_NETLIST=$(3)/final/$$(TILE_TOP).v SHIFT_LEVEL=$(2) || status=1; \
 	$$(MAKE) --no-print-directory -o tile-place tile-spare-area TILE_BUILD=$(3) \
-	    SPARE_LEVEL=$(2) SPARE_DEF=$$(TILE_BUILD)/08_place.def SPARE_USED=$(3)/final/$$(TILE_TOP).def \
+	    SPARE_LEVEL=$(2) SPARE_DEF=$$(TILE_BUILD)/final/$$(TILE_TOP).def SPARE_USED=$(3)/final/$$(TILE_TOP).def \
 	    SPARE_HEAVY_MIN_SHARE=$$(SPARE_MIN_SHARE) SPARE_HEAVY_FLOPS=1 || status=1; \
 	$$(CHECKS)/slvt_share.py --level $(2) --design $(3)/final/$$(TILE_TOP).def --limit $$(SLVT_LIMIT) \
 	    --record $$(CHECKS_TABLE) || status=1; \
@@ -65,7 +73,9 @@ $(1)-checks: $(1)-views
 	exit $$$$status
 endef
 
-$(eval $(call eco_views,tile-b-status,tile_b_status,$(TILE_B_STATUS_BUILD),designs/tile_b_status.json))
-$(eval $(call eco_views,tile-b,tile_b,$(TILE_B_BUILD),designs/tile_b.json))
+$(eval $(call eco_views,tile-b-status,tile_b_status,$(TILE_B_STATUS_BUILD),designs/tile_b_status.json,\
+    eco/idle_close/rtl.patch))
+$(eval $(call eco_views,tile-b,tile_b,$(TILE_B_BUILD),designs/tile_b.json,\
+    eco/idle_close/rtl.patch eco/credit_reserve/rtl.patch))
 
 endif

@@ -55,14 +55,18 @@ TILE_ENV = FLOW_SETTINGS=$(TILE_SETTINGS) FLOW_BUILD=$(TILE_BUILD) FLOW_THREADS=
 
 $(TILE_BUILD)/synth/inputs.sha: STAMP_TEXT = $(call synth_text,$(TILE_SETTINGS))
 # A revised tile is built like revision A's synthesis when TILE_SYNTH_LIKE names its choices.
+# TILE_SYNTH_BORDERS names the times at the kept modules' ports that revision A's run wrote.
 TILE_SYNTH_LIKE =
-$(TILE_BUILD)/synth/inputs.sha: $(TILE_DESIGN) $(call design_files,$(TILE_DESIGN)) $(SYNTH_SCRIPT) $(TILE_SDC) $(TILE_SYNTH_LIKE) FORCE
+TILE_SYNTH_BORDERS =
+$(TILE_BUILD)/synth/inputs.sha: $(TILE_DESIGN) $(call design_files,$(TILE_DESIGN)) $(SYNTH_SCRIPT) $(TILE_SDC) \
+    $(TILE_SYNTH_LIKE) $(TILE_SYNTH_BORDERS) FORCE
 	$(stamp)
 
 $(TILE_NETLIST): $(TILE_BUILD)/synth/inputs.sha
 	@mkdir -p $(TILE_BUILD)/logs
 	@echo "01_synth: $(TILE_TOP)"
 	@SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_TOP=$(TILE_TOP) SYNTH_OUT=$(TILE_BUILD)/synth SYNTH_LIKE=$(TILE_SYNTH_LIKE) \
+	SYNTH_BORDERS=$(TILE_SYNTH_BORDERS) \
 	SYNTH_FILES="$(call design_files,$(TILE_DESIGN))" SYNTH_SDC=$(TILE_SDC) SYNTH_SDC_DIR=$(SYNTH_SDC_DIR) \
 	SYNTH_LIBS="$(TILE_LIBS)" SYNTH_MACRO_LIBS="$(SRAM_LIB)" \
 	SYNTH_KEEP="$(call setting,$(TILE_SETTINGS),KEEP_MODULES)" \
