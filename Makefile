@@ -5,6 +5,12 @@ SHELL := /bin/bash
 include mk/flow.mk $(filter-out mk/flow.mk,$(sort $(wildcard mk/*.mk)))
 
 SIGNOFF = signoff
+# The commit of the checkout, taken before any step writes its records, names every record of
+# the run; a sub-make inherits it.
+ifndef CHECKS_COMMIT
+CHECKS_COMMIT := $(shell git describe --always --dirty --abbrev=7 2>/dev/null || echo unknown)
+endif
+export CHECKS_COMMIT
 LEVELS = tile cluster
 CHECK_OUT = build/checks
 

@@ -15,8 +15,9 @@ CLUSTER_SLVT_INPUT = build/cluster/synth/link_cluster.v
 CLUSTER_SHIFT_NETLIST = build/cluster/08_place.v
 TILE_SHIFT_NETLIST = $(TILE_BUILD)/08_place.v
 SPARE_LEVEL = tile
-SPARE_DEF = $(TILE_BUILD)/08_place.def
-# Revision B counts the spares left unwired in SPARE_USED, over revision A's placed cells, where
+# Spares are judged on the final layout, where clock-tree and repair buffers count as cell area.
+SPARE_DEF = $(TILE_BUILD)/final/$(TILE_TOP).def
+# Revision B counts the spares left unwired in SPARE_USED, over revision A's final cells, where
 # every region needs the base share and one flop.
 SPARE_USED =
 SPARE_HEAVY_FLOPS = 2
@@ -61,9 +62,9 @@ cluster-slvt: cluster-synth
 	    --record $(CHECKS_TABLE)
 
 # SPARE AREA
-# Revision B is checked with SPARE_LEVEL and SPARE_DEF set to its own name and layout.
+# Revision B is checked with SPARE_LEVEL set to its own name and SPARE_USED to its layout.
 .PHONY: tile-spare-area
-tile-spare-area: tile-place
+tile-spare-area: $(SPARE_DEF)
 	$(CHECKS)/spare_area.py --level $(SPARE_LEVEL) --def $(SPARE_DEF) $(TILE_LEFS) --region $(SPARE_REGION) \
 	    --share $(SPARE_MIN_SHARE) --heavy-share $(SPARE_HEAVY_MIN_SHARE) --heavy-flops $(SPARE_HEAVY_FLOPS) \
 	    $(SPARE_HEAVY) $(if $(SPARE_USED),--used $(SPARE_USED)) --record $(CHECKS_TABLE)
@@ -114,5 +115,11 @@ checks-selftest:
 	$(call expect_failure,spare-area-used,FAIL spare_regions_short,$(CHECKS)/spare_area.py --level tile \
 	    --def tests/cases/checks/spares_full.def --used tests/cases/checks/spares_used.def $(TILE_LEFS) \
 	    --region $(SPARE_REGION) --share $(SPARE_MIN_SHARE) --heavy-share $(SPARE_MIN_SHARE) --heavy-flops 1 $(SPARE_HEAVY))
+	$(call expect_failure,kept-modules,FAIL kept_modules_differing,$(CHECKS)/kept_modules.py --level selftest \
+	    --reference tests/cases/checks/kept_reference.v --netlist tests/cases/checks/kept_revised.v \
+	    --keep "tx_crc credit_check" --patch eco/credit_reserve/rtl.patch)
+	$(call expect_failure,kept-modules-missing,FAIL kept_modules_missing,$(CHECKS)/kept_modules.py --level selftest \
+	    --reference tests/cases/checks/kept_reference.v --netlist tests/cases/checks/kept_reference.v \
+	    --keep "tx_crc rx_crc")
 	$(call expect_failure,bench-figures,FAIL bench_frame_cycles,$(CHECKS)/bench_figures.py --level tile \
 	    --report tests/cases/checks/bench_slow.json --limits signoff/tile.limits.toml)

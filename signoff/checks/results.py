@@ -17,7 +17,11 @@ def figure(name, value):
     print(f"FIGURE {name} {value}")
 
 
+# A run that writes into tracked files makes its own checkout dirty, so make takes the commit
+# once before it starts and passes it on in CHECKS_COMMIT.
 def commit():
+    if os.environ.get("CHECKS_COMMIT"):
+        return os.environ["CHECKS_COMMIT"]
     try:
         result = subprocess.run(["git", "describe", "--always", "--dirty", "--abbrev=7"],
                                 capture_output=True, text=True, timeout=30)
