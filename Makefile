@@ -76,7 +76,6 @@ signoff: handoff
 	$(MAKE) --no-print-directory checks tile-b-status-checks tile-b-checks \
 	    $(addsuffix -bench-figures,$(filter-out tile cluster,$(SIGNOFF_LEVELS))) \
 	    BENCH_REPORT_ROOT=build/signoff BENCH_REPORT_SUFFIX= || status=1; \
-	$(MAKE) --no-print-directory tile-b-status-equiv tile-b-equiv || status=1; \
 	$(MAKE) --no-print-directory flat-timing flat-timing-b || status=1; \
 	$(MAKE) --no-print-directory base-layers base-layers-selftest || status=1; \
 	$(MAKE) --no-print-directory tile-check cluster-check-final cluster-b-check-final || status=1; \

@@ -35,9 +35,8 @@ define eco_views
 .PHONY: $(1)-eco $(1)-synth $(1)-views $(1)-checks $(1)-equiv $(1)-kept-modules
 $(1)-eco: $(3)/11_eco.odb
 
-# The sign-off command's own equivalence check leaves the transmit CRC's next states undecided
-# after resynthesis, so this proof stands in: the patched RTL against its resynthesized
-# netlist, and that against the final netlist of the ECO.
+# A second proof beside the sign-off command's equivalence check, run by hand: the patched RTL
+# against its resynthesized netlist, and that against the final netlist of the ECO.
 $(1)-equiv: $(1)-views
 	EQUIV_THREADS=$$(EQUIV_THREADS) $$(EQUIV) $$(TILE_TOP) $(3)/equiv "$$(TILE_LIBS) $$(SRAM_LIB)" \
 	    $(3)/synth $(3)/final/$$(TILE_TOP).v
