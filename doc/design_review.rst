@@ -186,3 +186,30 @@ not hold: the sign-off command adds each hardened block's power from that block'
 for the tile includes 3 mW for each SRAM. The cluster's sign-off run on the RTL at 280e55d shows
 136.2 mW of macro power, eight times the tile's 17.0 mW.
 
+Revision B's sign-off runs
+--------------------------
+
+The sign-off runs of revision B found one more fault, in the flow rather than the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 28 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 19
+     - Revision A was synthesized flat, but for ``credit_check``. Resynthesis of the patched
+       RTL rebuilt the transmit CRC, which neither change touches, with its XOR tree in another
+       shape than the revision-A layout keeps, and the sign-off command's equivalence check left
+       the 32 next states of ``u_tx_crc.crc_state`` undecided in both revision-B tiles.
+     - serious
+     - The CRC, scrambler and descrambler keep their ports and are built once in revision A's
+       synthesis, and each revision-B resynthesis takes revision A's port times and operator
+       choices, so the untouched units come out gate for gate as before. The ECO scripts find
+       their nets by kept or content-based names.
+     - The kept-module check of ``make tile-b-status-checks`` and ``make tile-b-checks`` (every
+       untouched kept unit text-identical); the equivalence check of the sign-off runs of
+       ``tile_b_status`` and ``tile_b`` in the clean-checkout run.

@@ -438,5 +438,16 @@ signed off again with the revision-B tile.
 Each revision-B tile has its own sign-off configuration with the tile's limits and a frozen
 table on the routed revision-A tile, whose goals allow no cell added, removed, resized or moved.
 A comparison of our own holds every layer through V0 of both revisions' GDS to be equal, tile
-and cluster. The spare check on revision B counts only the spares that it left unwired, over
-revision A's placed cells, and needs 2% and one spare flop in every region.
+and cluster. Spares are judged on the final layout, where clock-tree and repair buffers count as
+cell area: revision A needs 2% in every region and 2.5% with two spare flops where revision B
+draws, and the spare check on revision B counts only the spares that it left unwired, over
+revision A's final cells, and needs 2% and one spare flop in every region.
+
+A tile that takes a metal-only respin is synthesized so that resynthesis after a small edit
+leaves the untouched units gate for gate as they were. The transmit and receive CRC, the
+scrambler and the descrambler keep their ports and are built once, as ``credit_check`` is, and
+each revision-B resynthesis takes revision A's port times and operator choices. A check of our
+own holds every kept unit that no patch touches to be text-identical in both netlists. The
+sign-off equivalence check then compares the revision-B layout, whose kept units are revision
+A's, with a resynthesis whose kept units are the same, and the ECO scripts find the nets that
+they rewire by names that resynthesis keeps.

@@ -2,6 +2,8 @@ Revision B ECOs
 ===============
 
 Revision B is made by two scripts on the routed revision-A tile, built from the RTL at 280e55d.
+The figures below are from revision A's build with the kept units (``eco_ready_synthesis.rst``),
+on which the scripts were run again; the build of b634588 is named where it differs.
 ``flow/eco_idle_close.tcl`` (change 2) turns ``build/tile/11_eco.odb`` into
 ``build/tile_b_status``, and ``flow/eco_credit_reserve.tcl`` (change 1) turns that result into
 ``build/tile_b``. Both start from ``11_eco.odb`` because it is the routed, repaired and filled
@@ -19,18 +21,18 @@ Spares and nets
 
 Change 2 uses the spare flop next to the response register of ``tile_regs``. It stores
 STATUS.idle_close in true polarity, so its QN carries the bit inverted. Its clock stays on
-``clknet_leaf_29_clk``, which traces to ``clk`` through buffers only, and its QN still drives the
+``clknet_leaf_31_clk``, which traces to ``clk`` through buffers only, and its QN still drives the
 next scan input of chain 2.
 
 ==========================  ==============  ==================  =======================================
 Spare                       Cell            Place (um)          Function
 ==========================  ==============  ==================  =======================================
-``spare_flop_1_3_0``        SDFHx1          36.45, 89.37        STATUS bit 6
-``spare_AO21x1_1_3_4``      AO21x1          35.69, 89.10        ``keep_n = ~bit | write_status & wdata[6]``
-``spare_AOI22x1_1_3_4``     AOI22x1         36.45, 89.10        ``d = ~reset & (idle_close_event | ~keep_n)``
-``spare_NOR2x1_1_3_6``      NOR2x1          35.26, 88.56        ``bit & address == STATUS``
-``spare_AO21x1_1_3_6``      AO21x1          35.26, 88.83        ORed into ``response_data[6]``
-``spare_AND2x2_0_3_10``     AND2x2          15.77, 90.72        ``avail_frames[0] & ~rate_matched``
+``spare_flop_1_3_0``        SDFHx1          35.64, 89.37        STATUS bit 6
+``spare_AO21x1_1_3_4``      AO21x1          35.21, 88.83        ``keep_n = ~bit | write_status & wdata[6]``
+``spare_AOI22x1_1_3_4``     AOI22x1         35.42, 89.10        ``d = ~reset & (idle_close_event | ~keep_n)``
+``spare_NOR2x1_1_3_1``      NOR2x1          33.64, 88.29        ``bit & address == STATUS``
+``spare_AO21x1_1_3_0``      AO21x1          33.26, 88.83        ORed into ``response_data[6]``
+``spare_AND2x2_0_3_15``     AND2x2          15.39, 90.45        ``avail_frames[0] & ~rate_matched``
 ==========================  ==============  ==================  =======================================
 
 The AOI22 takes the reset on both B inputs. Bit 6 of the read data is 0 at the STATUS address in
@@ -39,11 +41,15 @@ existing logic. Change 1 needs no spare inverter, because the QN of ``u_conn.rat
 already carries the flag inverted. The AND's output replaces ``avail_frames[0]`` on the first OR
 of ``credit_check``, which was that net's only load.
 
-Three decoded nets of the register bank are taken by their synthesized names (``_05904_``
-write_status, ``_05902_`` address not STATUS, ``_06748_`` a read out of reset). The script
-checks the registers in each net's fan-in and stops if a new synthesis changed them. Register
-outputs, the reset and the named nets ``avail_frames`` and ``idle_close_event`` are found by
-name, and the nearest buffered copy of the right polarity is used.
+Three decoded nets of the register bank feed the change. The write strobe of STATUS is a net
+that synthesis keeps by its RTL name (``u_regs.write_status``). The other two go by names that
+follow what they compute, which a resynthesis keeps while it leaves them as they are:
+``_767208159869_`` (the address is not STATUS) and ``_797961961824_`` (a read access out of
+reset). The script checks the registers in each net's fan-in and stops if a new synthesis changed
+them. On the build of b634588 the script named three numbered nets of that one synthesis
+(``_05904_``, ``_05902_``, ``_06748_``). Register outputs, the reset and the named nets
+``avail_frames`` and ``idle_close_event`` are found by name, and the nearest buffered copy of
+the right polarity is used.
 
 Routing
 -------
@@ -51,7 +57,8 @@ Routing
 The router routed the touched nets again with no marker in either change, in about two seconds
 each. Change 2 touched 13 nets (4 new, 8 that gained or lost a pin, and the spare tie net of
 region 1_3). Change 1 touched 4. The sign-off frozen check counted 13 rerouted nets for
-``tile_b_status`` and found every other wire as it was.
+``tile_b_status`` on the build of b634588 and found every other wire as it was; on the rebuilt
+tile it passed for ``tile_b`` (``--only goals,frozen``).
 
 Timing
 ------
@@ -62,73 +69,48 @@ in each build):
 ===========================  ==============  =============  ============
 Path through                 Setup SS (ps)   Hold SS (ps)   Hold FF (ps)
 ===========================  ==============  =============  ============
-Status flop QN               758.4           69.7           26.0
-AO21 (keep_n)                470.1           115.3          48.5
-AOI22 (flop D)               470.1           88.7           33.7
-NOR2 (read hit)              585.7           122.7          52.9
-AO21 (response D)            279.2           122.7          52.9
-AND2 (credit reserve)        203.5           306.2          147.6
+Status flop QN               748.9           75.7           28.3
+AO21 (keep_n)                499.3           116.0          49.7
+AOI22 (flop D)               499.3           80.6           33.6
+NOR2 (read hit)              582.1           116.1          47.6
+AO21 (response D)            349.4           116.1          47.6
+AND2 (credit reserve)        203.9           286.1          133.2
 ===========================  ==============  =============  ============
 
-Every rewired path meets hold with at least 26 ps, so no spare buffer pair was needed. The
+Every rewired path meets hold with at least 28 ps, so no spare buffer pair was needed. The
 flow's final report (``12_final_summary.txt``) gives these figures for the tile as a whole:
 
 ===================  ==========  ===============  ========
 Figure (ps)          Revision A  After change 2   Both
 ===================  ==========  ===============  ========
-Setup WNS, SS        52.3        52.3             52.3
-Hold WNS, SS         18.6        18.6             18.6
-Hold WNS, FF         6.8         6.8              6.8
-Credit loop, SS      229.0       229.0            203.5
+Setup WNS, SS        57.3        57.3             57.3
+Hold WNS, SS         11.5        11.5             11.5
+Hold WNS, FF         9.9         9.9              9.9
+Credit loop, SS      236.6       236.6            203.9
 ===================  ==========  ===============  ========
 
-The credit loop loses 25.5 ps to the AND, whose spare stands 14.5 um from the OR, and keeps the
-100 ps that the plan asks for:
-
-::
-
-   481.8 v u_pack.u_credit_check/_097_/Y (AO32x1_ASAP7_75t_R)
-   531.2 v spare_AND2x2_0_3_10/Y (AND2x2_ASAP7_75t_R)
-   567.2 v u_pack.u_credit_check/_101_/Y (OR3x1_ASAP7_75t_L)
-   ...
-   203.5   slack (MET)
+The credit loop loses 32.7 ps to the AND, whose spare stands 12.1 um from its nets, and keeps the
+100 ps that the plan asks for. On the build of b634588 it lost 25.5 ps (229.0 to 203.5 ps).
 
 Sign-off runs
 -------------
 
-Each run below was ``signoff run`` with ``--only`` on the build of that row, with its own output
-folder under ``build/eco``. Three groups of each configuration ran side by side. The table holds
-what had finished when this record was written.
+On the build of b634588 the sign-off command's equivalence check left the 32 next states of
+``u_tx_crc.crc_state``, which neither change touches, undecided in both configurations (32 of
+5,162 registers). Synthesis of the patched RTL had built the CRC's XOR tree in another shape
+than revision A's synthesis did, and the prover stopped at its conflict limit of 50,000. Three
+attempts on revision B's side did not decide them: plain resynthesis; resynthesis built like
+revision A's recorded choices (24 of 28 operators followed, the CRC's cones still about 8,700
+cells each in another mix of cells); and ``patience = 4`` in a scratch copy of the
+configuration, which left the prover's limit as it was. The team's equivalence checker proved
+the patched RTL equal to its resynthesized netlist and that netlist equal to the final one
+(``make tile-b-status-equiv``, ``make tile-b-equiv``), and stood in under tool rows.
 
-=================  ===========  ================================================================
-Configuration      Checks       Result
-=================  ===========  ================================================================
-``tile_b_status``  frozen       PASS, 0 cells added, removed, resized or moved, 13 nets rerouted
-``tile_b_status``  rtl          PASS, 304 of 16,104 points on 20,000 random cycles
-``tile_b_status``  equiv        ERROR, 32 of 5,162 registers undecided
-``tile_b_status``  timing       PASS in all 8 checks, setup +57.1 ps (SS), hold +5.5 ps (FF)
-``tile_b_status``  layout       PASS in placement, grid, macros, routing and power, antenna N/A
-``tile_b``         frozen       PASS
-``tile_b``         slack        PASS (36 of 36 items)
-=================  ===========  ================================================================
-
-The equiv check compares the final netlist with the resynthesized patched RTL. Its undecided
-registers are the 32 bits of ``u_tx_crc.crc_state``, which neither change touches. Synthesis of
-the patched RTL built the CRC's XOR tree in another shape than revision A's synthesis did, and
-the prover stopped at its conflict limit. It found no counterexample, and the rtl check proves or
-samples every point against the patched RTL. Building the patched RTL like revision A's
-synthesis (its recorded choices, 24 of 28 operators followed) left the same 32 registers
-undecided, and the CRC's fan-in cones still differ (about 8,700 cells in each netlist, in
-another mix of cells). A third try set ``patience = 4`` in a scratch copy of the configuration:
-the prover's command kept its limit of 50,000 conflicts, so we stopped that run.
-
-The team's equivalence checker decides them. ``make tile-b-status-equiv`` proves the patched RTL
-equal to its resynthesized netlist (under a minute) and that netlist equal to the final netlist
-of the ECO with ``scan_en`` at 0 (under a minute), and ``make tile-b-equiv`` does the same for
-both changes. Both pass. The same script, given revision A's final netlist in place of
-revision B's, does not prove it equal to the resynthesized ``tile_b_status`` netlist. The equiv
-items of both configurations stand in ``signoff/pending`` as tool rows, with these proofs in
-their place.
+The fourth attempt rebuilt revision A with the CRC, scrambler and descrambler kept as units
+(``eco_ready_synthesis.rst``). The check then passed on both configurations (6 of 6 items, 36 and
+39 s, ``--only equiv``), the tool rows were taken off the pending list, and the clean-checkout
+run holds the whole runs (``clean_checkout.rst``). ``make tile-b-equiv`` still proves the
+rebuilt ``tile_b`` with the team's checker (exit 0).
 
 Own checks
 ----------
@@ -137,23 +119,22 @@ The checks ran through ``make tile-b-status-checks`` and ``make tile-b-checks`` 
 netlist and layout of each build.
 
 - Scan shift: all four chains shift in both builds (1,290 to 1,291 flops each, 5,162 in all).
-- SLVT share: 0 of 22,150 cells in both builds.
+- SLVT share: 0 of 22,748 cells in both builds.
 - Reset: no control output unknown after reset, and no gated register misses its reset, on the
   RTL of each build.
-- Spare area: the check now takes revision B's final layout as a later revision of revision A's
-  placed tile and counts only the spares left unwired, over revision A's placed cell area, with
-  2% and one spare flop needed in every region. Six spares are wired in ``tile_b``, and the least
-  region keeps 2.18% and the least of the regions that revision B draws on 2.55% (region 1_3,
-  one spare flop left). Judged on the final layouts, where clock-tree and repair buffers count
-  as cell area, revision A itself gives 1.90%. The check is held to the placed tile in both
-  revisions.
+- Spare area: the check takes revision B's final layout as a later revision of revision A's
+  final layout and counts only the spares left unwired, over revision A's final cell area, where
+  clock-tree and repair buffers count, with 2% and one spare flop needed in every region. Six
+  spares are wired in ``tile_b``, and the least region keeps 2.21% and the least of the regions
+  that revision B draws on 2.59%. On the build of b634588 the check read the placed tile (2.18%
+  and 2.55%), and revision A's own final layout gave 1.90%.
+- Kept units: every kept unit that no patch touches is text-identical in revision A's netlist
+  and in the resynthesis (five in ``tile_b_status``, four in ``tile_b``).
 
 Not run
 -------
 
-- Whole sign-off runs of either configuration, and the groups bench, gatesim, coverage,
-  mutants, drc and lvs.
-- The ir check of ``tile_b_status``, and the equiv, rtl, other timing and layout checks of
-  ``tile_b``, had not finished when this record was written.
-- The base-layer comparison of the two GDS files with revision A.
-- The cluster with the revision-B tile.
+Nothing that this record names is left unrun: the whole sign-off runs of both configurations,
+with the groups bench, gatesim, coverage, mutants, drc and lvs, the base-layer comparison and the
+cluster with the revision-B tile ran in the clean-checkout run (``clean_checkout.rst``). This
+section, written before those runs on the build of b634588, had listed them as not run.
