@@ -92,18 +92,18 @@ that is now in the plan, and the test or run that covers it. Bench runs are name
      - serious
      - The available count (count plus grant) is a named net at the kept boundary of
        ``credit_check``, and the loop keeps at least 100 ps of setup slack in revision A.
-     - Credit-loop slack in the tile flow's final report (229.0 ps in revision A, 203.5 ps with
-       both revision-B changes), the sign-off runs of ``tile_b_status`` and ``tile_b``, and the
-       equivalence proofs of both revision-B tiles against their patched RTL.
+     - Credit-loop slack in the tile flow's final report (236.6 ps in revision A, 203.9 ps with
+       both revision-B changes), and the sign-off runs of ``tile_b_status`` and ``tile_b``, whose
+       equivalence checks prove the final netlists against the patched RTL's resynthesis.
    * - 11
      - Spares at exactly 2% per region fall below 2% once revision B uses some, and the
        region's only spare flop is gone.
      - serious
      - The credit-loop and ``tile_regs``/``conn_unit`` regions get about 2.5% and two spare
-       flops each.
-     - The spare-area script on revision A (``make tile-spare-area``) and on revision B
-       (``make tile-b-status-checks tile-b-checks``), which counts only the spares that
-       revision B left unwired.
+       flops each, judged on the final layout, for which placement allows 25% of growth.
+     - The spare-area script on the final layout of revision A (``make tile-spare-area``), where
+       clock-tree and repair buffers count, and on revision B (``make tile-b-status-checks
+       tile-b-checks``), which counts only the spares that revision B left unwired.
    * - 12
      - Setting the outline from the first synthesis, before the scan swap, lands the tile near
        56% against 53%.

@@ -1,9 +1,9 @@
 Integrating the cluster
 =======================
 
-The cluster (``link_cluster``) is one hard macro of 474.552 x 195.75 um that terminates eight
+The cluster (``link_cluster``) is one hard macro of 478.44 x 195.75 um that terminates eight
 phys and meets the expander crossbar. It holds eight copies of the hardened tile (``link_tile``,
-53.568 x 180.63 um) in a row around a center column. It is delivered for two revisions, and
+54.054 x 180.63 um) in a row around a center column. It is delivered for two revisions, and
 revision B differs from revision A only inside the tile's metal. The ports, registers and packet
 formats are in the interface note. This note gives what the chip needs around the macro.
 
@@ -109,14 +109,14 @@ Clocks
      - 10 ns
      - Asynchronous to ``clk``, synchronized inside the macro
 
-The cluster's tree reaches the tiles' clock pins at 151.6 to 167.7 ps and its own registers at a
-mean of 342.1 ps, at the slow corner (the cluster flow's final report in the clean-checkout run of b634588,
-the same layout in both revisions). Timed flat, with the tiles' own trees, the tiles'
-registers arrive 6.4 ps later on average than the column's (348.5 against 342.1 ps), and every
-register on a cluster port path lies within 14 ps of their mean at both corners (flat timing
-record, section Clock arrival at the port registers). The chip must therefore clock the phy's and the
-crossbar's registers about 342 ps after it drives ``clk`` at the macro's pin, or shorten the port
-budgets by the difference. The timing views carry the insertion delay in their arcs.
+The cluster's tree reaches the tiles' clock pins at 157.9 to 175.3 ps and its own registers at a
+mean of 351.3 ps, at the slow corner (the cluster flow's final report in the clean-checkout run
+of eb3d99e, the same layout in both revisions). Timed flat, with the tiles' own trees, the
+6,106 registers on cluster port paths arrive at a mean of 359.5 ps against 359.9 ps over all
+registers, and each lies within 21.1 ps of their mean at SS and 16.2 ps at FF (``make
+flat-timing`` in the same run). The chip must therefore clock the phy's and the crossbar's
+registers about 351 ps after it drives ``clk`` at the macro's pin, or shorten the port budgets
+by the difference. The timing views carry the insertion delay in their arcs.
 
 Uncertainty is 30 ps for setup and 8 ps for hold, with 5% OCV, at SS (0.63 V, 100 C) for setup
 and at SS and FF for hold.
@@ -138,7 +138,7 @@ The macro has 34 chains on ``scan_in[33:0]`` and ``scan_out[33:0]``. Chains 4k t
 through tile k, 32 holds the center column's core flops and 33 its timer flops. The tile chains
 hold 1,290 or 1,291 flops each. In ``shift`` both clocks run at 10 ns (100 MHz) with
 ``scan_en`` at 1. The scan flops store QN, so each chain inverts on its way through. Every chain
-shifts in the simulator through the netlists of the clean-checkout run of b634588, and the
+shifts in the simulator through the netlists of the clean-checkout run of eb3d99e, and the
 tile's chains through both revision-B tiles too.
 
 Configuration port
@@ -167,13 +167,13 @@ length of every strap in these figures.
      - Cluster
      - Run
    * - Static drop
-     - 0.37%
-     - 0.32%
-     - Sign-off runs of ``tile`` and ``cluster`` in the clean-checkout run of b634588; the
+     - 0.39%
+     - 0.30%
+     - Sign-off runs of ``tile`` and ``cluster`` in the clean-checkout run of eb3d99e; the
        revision-B runs give the same figures
    * - Power
      - 17.0 mW
-     - 141.7 mW
+     - 141.9 mW
      - Same runs, with the workload of each level's testbench
 
 Each SRAM is counted with 3 mW on top of its Liberty power.
@@ -243,20 +243,22 @@ revision A in both GDS files, and the credit loop must keep at least 100 ps of s
      - Run
    * - Layers through V0 against revision A
      - 16 compared, no XOR shape, in both tiles and the cluster
-     - ``make base-layers`` in the clean-checkout run of b634588
+     - ``make base-layers`` in the clean-checkout run of eb3d99e
    * - Credit loop, setup at SS
-     - 203.5 ps (229.0 ps in revision A)
+     - 203.9 ps (236.6 ps in revision A)
      - The tile flow's final reports of ``build/tile_b`` and ``build/tile``
    * - Tile setup and hold
-     - +57.1 and +5.5 ps (``tile_b_status``), +56.3 and +5.9 ps (``tile_b``)
-     - Sign-off runs in the clean-checkout run of b634588
+     - +63.0 and +8.3 ps (``tile_b_status`` and ``tile_b``)
+     - Sign-off runs in the clean-checkout run of eb3d99e
    * - Cluster setup and hold
-     - +65.2 ps and +8.8 ps
+     - +71.6 ps and +7.1 ps
      - ``cluster_b`` sign-off run in the same run
    * - Flat timing across both levels
-     - setup +55.0 ps at SS, hold +10.0 ps at FF
+     - setup +63.9 ps at SS, hold +7.6 ps at FF
      - ``make flat-timing-b`` in the same run
 
-Revision B is not signed off. The sign-off command's equivalence check leaves the transmit CRC's
-32 state bits undecided in both revision-B tiles, and the equivalence tool's proofs stand in
-(run record Sign-off from a clean checkout). ``cluster_b`` is open only through its tile.
+Revision B is signed off: ``tile_b_status``, ``tile_b`` and ``cluster_b`` gave SIGNOFF PASS in
+the clean-checkout run of eb3d99e (run record Sign-off from a clean checkout). Revision A's
+synthesis keeps the CRC, scrambler and descrambler units with their ports, so that each
+revision-B resynthesis leaves them gate for gate as they are in the layout, and the sign-off
+command's equivalence check decides every point.

@@ -48,12 +48,22 @@ Run                              Stage reached  WNS     TNS     Hold  Overflow  
 `cluster_hold_buffers`_ (new)    12_final       55.0    0       9.8   0         0
 `cluster_hold_buffers`_ (s/o)    sign-off       65.2    0       8.8
 `revision_b_eco`_ (both)         12_final       52.3    0       6.8   0         0
-`clean_checkout`_ (tile)         sign-off       58.1    0       5.9   0         0
-`clean_checkout`_ (cluster)      sign-off       65.2    0       8.8   0         0
-`clean_checkout`_ (tile_b_st.)   sign-off       57.1    0       5.5   0         0
-`clean_checkout`_ (tile_b)       sign-off       56.3    0       5.9   0         0
-`clean_checkout`_ (cluster_b)    sign-off       65.2    0       8.8   0         0
-`clean_checkout`_ (flat A, B)    12_final       55.0    0       10.0
+`eco_ready_synthesis`_ (tile)    12_final       57.3    0       9.9   0         0    6631
+`eco_ready_synthesis`_ (s/o)     sign-off       63.0    0       8.0   0         0
+`eco_ready_synthesis`_ (clu.)    12_final       63.9    0       6.5   0         0    80033
+`eco_ready_synthesis`_ (c. s/o)  sign-off       71.6    0       7.1
+`clean_b634588`_ (tile)          sign-off       58.1    0       5.9   0         0
+`clean_b634588`_ (cluster)       sign-off       65.2    0       8.8   0         0
+`clean_b634588`_ (tile_b_st.)    sign-off       57.1    0       5.5   0         0
+`clean_b634588`_ (tile_b)        sign-off       56.3    0       5.9   0         0
+`clean_b634588`_ (cluster_b)     sign-off       65.2    0       8.8   0         0
+`clean_b634588`_ (flat A, B)     12_final       55.0    0       10.0
+`clean_checkout`_ (tile)         sign-off       63.0    0       8.0   0         0
+`clean_checkout`_ (cluster)      sign-off       71.6    0       7.1   0         0
+`clean_checkout`_ (tile_b_st.)   sign-off       63.0    0       8.3   0         0
+`clean_checkout`_ (tile_b)       sign-off       63.0    0       8.3   0         0
+`clean_checkout`_ (cluster_b)    sign-off       71.6    0       7.1   0         0
+`clean_checkout`_ (flat A, B)    12_final       63.9    0       7.6
 ===============================  =============  ======  ======  ====  ========  ===  =====
 
 .. _tile_cts_sram_clock: tile_cts_sram_clock.rst
@@ -74,4 +84,6 @@ The record `cluster_mutants`_ (the cluster bench's surviving mutants) has no row
 
 .. _cluster_mutants: cluster_mutants.rst
 .. _revision_b_eco: revision_b_eco.rst
+.. _clean_b634588: clean_checkout_b634588.rst
 .. _clean_checkout: clean_checkout.rst
+.. _eco_ready_synthesis: eco_ready_synthesis.rst

@@ -4,7 +4,7 @@ ECO-ready synthesis of revision A
 The sign-off command's equivalence check had left the next states of the 32 bits of
 ``u_tx_crc.crc_state`` undecided in both revision-B tiles, after three attempts on revision B's
 side (plain resynthesis, resynthesis built like revision A's recorded choices, and more
-patience; ``revision_b_eco.rst``). Revision A was synthesized flat, but for ``credit_check``, so
+patience; run record Revision B ECOs). Revision A was synthesized flat, but for ``credit_check``, so
 any edit of the text let synthesis rebuild logic that the edit did not touch: here the transmit
 CRC's XOR tree, in another shape than the one that the revision-A layout keeps. This record is
 the fourth attempt, by another mechanism: revision A itself is synthesized so that a small edit
@@ -28,9 +28,10 @@ What changed
   is not STATUS; ``_797961961824_``, a read access out of reset), with the same fan-in checks as
   before. The numbered names of one synthesis (``_05904_``, ``_05902_``, ``_06748_``) are gone.
 - The rate match, the splitter and the packer were left flat, since no undecided point lay in
-  them. A synthesis trial that kept them as well (``rx_split``, ``rate_match``, ``tx_pack``)
-  gave 19,123 cells (516 more than the chosen set) and 5,216 registers against the RTL's 5,145,
-  for the same estimate of the period (37 ps short, against 38). The credit loop runs through
+  them. Two synthesis trials, both before the write strobe became a kept net, compared the
+  chosen set with one that kept those three as well (``rx_split``, ``rate_match``,
+  ``tx_pack``): the larger set gave 19,123 cells against 18,607 and 5,216 registers against
+  the RTL's 5,145, for the same estimate of the period (37 ps short, against 38). The credit loop runs through
   the packer and the connection unit, which stay flat beside the kept ``credit_check``, as in
   revision A before.
 
@@ -66,10 +67,10 @@ working tree's build before the clean-checkout run.
 ==============================================  ===========  ===========
 Figure                                          b634588      Kept units
 ==============================================  ===========  ===========
-Synthesized cells (synthesis's count)           17,989       18,607
+Synthesized cells (synthesis's count)           17,989       18,688
 Synthesized cells (sign-off ``synth_cells``)    17,987       18,686
-Cell area after synthesis (um2)                 5,695.7      5,714.5
-Synthesis's estimate of the period              41 ps short  38 ps short
+Cell area after synthesis (um2)                 5,695.7      5,727.9
+Synthesis's estimate of the period              41 ps short  45 ps short
 Placed worst setup slack (ideal clocks)         17.9 ps      20.4 ps
 Placed worst CRC path                           17.9 ps      22.2 ps
 Routed setup WNS, SS                            52.3 ps      57.3 ps

@@ -2,7 +2,7 @@ Revision B ECOs
 ===============
 
 Revision B is made by two scripts on the routed revision-A tile, built from the RTL at 280e55d.
-The figures below are from revision A's build with the kept units (``eco_ready_synthesis.rst``),
+The figures below are from revision A's build with the kept units (run record ECO-ready synthesis of revision A),
 on which the scripts were run again; the build of b634588 is named where it differs.
 ``flow/eco_idle_close.tcl`` (change 2) turns ``build/tile/11_eco.odb`` into
 ``build/tile_b_status``, and ``flow/eco_credit_reserve.tcl`` (change 1) turns that result into
@@ -107,9 +107,9 @@ the patched RTL equal to its resynthesized netlist and that netlist equal to the
 (``make tile-b-status-equiv``, ``make tile-b-equiv``), and stood in under tool rows.
 
 The fourth attempt rebuilt revision A with the CRC, scrambler and descrambler kept as units
-(``eco_ready_synthesis.rst``). The check then passed on both configurations (6 of 6 items, 36 and
+(run record ECO-ready synthesis of revision A). The check then passed on both configurations (6 of 6 items, 36 and
 39 s, ``--only equiv``), the tool rows were taken off the pending list, and the clean-checkout
-run holds the whole runs (``clean_checkout.rst``). ``make tile-b-equiv`` still proves the
+run holds the whole runs (run record Sign-off from a clean checkout). ``make tile-b-equiv`` still proves the
 rebuilt ``tile_b`` with the team's checker (exit 0).
 
 Own checks
@@ -136,5 +136,5 @@ Not run
 
 Nothing that this record names is left unrun: the whole sign-off runs of both configurations,
 with the groups bench, gatesim, coverage, mutants, drc and lvs, the base-layer comparison and the
-cluster with the revision-B tile ran in the clean-checkout run (``clean_checkout.rst``). This
+cluster with the revision-B tile ran in the clean-checkout run (run record Sign-off from a clean checkout). This
 section, written before those runs on the build of b634588, had listed them as not run.
