@@ -78,6 +78,24 @@ without the LVT implant and a missing file. The second proof of revision B by th
 equivalence checker is no longer part of ``make signoff``; it passed on the working tree's
 ``tile_b`` build before this run (``make tile-b-equiv``).
 
+Release bars
+------------
+
+After the run we ran ``signoff run signoff/NAME.toml --release --out build/release/NAME`` on the
+same builds in the same clone, one configuration after another, from 18:32 to 19:51. The release
+runs compare each figure with the rows that the run above recorded.
+
+::
+
+   SIGNOFF PASS tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS cluster: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS tile_b_status: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS tile_b: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS cluster_b: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+All five configurations pass the release bars, the record check included, with nothing on the
+pending list. Release 1.0 is marked on eb3d99e.
+
 CI
 --
 

@@ -10,55 +10,62 @@ the timer and the reset synchronizers. The kit is ASAP7 and the core clock is 1.
 corner. The specification is [doc/plan.rst](doc/plan.rst), with the ports and registers in
 [doc/interface.rst](doc/interface.rst).
 
-![Routed tile, 53.6 x 180.6 um, RTL 280e55d](doc/images/tile.png)
+![Routed tile, 54.1 x 180.6 um, RTL 280e55d](doc/images/tile.png)
 
-The routed cluster, 474.6 x 195.8 um, is in [doc/images/cluster.png](doc/images/cluster.png).
+The routed cluster, 478.4 x 195.8 um, is in [doc/images/cluster.png](doc/images/cluster.png).
+
+## Release 1.0
+
+Release 1.0 is marked on commit eb3d99e. One run of `make signoff` from a fresh clone of that
+commit, with an empty build folder and an empty HOME, rebuilt both revisions of both levels from
+the RTL (frozen at 280e55d; revision B is that RTL with the patches in `eco/`), and gave SIGNOFF
+PASS for all five configurations: `tile`, `cluster`, `tile_b_status`, `tile_b` and `cluster_b`.
+`signoff run --release` on each configuration, on the same builds, passed as well. Every own
+script passed on the same builds ([runs/clean_checkout.rst](runs/clean_checkout.rst)). The
+figures below come from that run unless a row says otherwise. What stays open is listed under
+Open items: estimates that rest on the SRAM's typical-only model, four surviving mutants of the
+cluster bench, the cluster's hold buffers, and the crossbar rules that lie outside this design.
 
 ## Targets
 
-Revision A is signed off: one run of `make signoff` from a clean checkout of b634588 (RTL frozen
-at 280e55d), with an empty build folder, rebuilt both revisions of both levels and gave SIGNOFF
-PASS for `tile` and `cluster`. Revision B is not signed off: in the same run `tile_b_status` and
-`tile_b` came out SIGNOFF OPEN, with the sign-off command's equivalence check as the one open
-item, and `cluster_b` gave SIGNOFF OPEN only because its tile's run is open. Every own script passed on the same builds
-([runs/clean_checkout.rst](runs/clean_checkout.rst)). "Bench" is the workload and rate-match runs
-of the level's testbench, and the own checks are the scripts under `signoff/checks/` and
-`flow/`, whose results stand in [runs/checks.csv](runs/checks.csv). Every run that decided
-something has a record in [runs/](runs/README.rst). All figures below come from that run unless
-the row says otherwise.
+"Bench" is the workload and rate-match runs of the level's testbench, and the own checks are the
+scripts under `signoff/checks/` and `flow/`, whose results stand in
+[runs/checks.csv](runs/checks.csv). Every run that decided something has a record in
+[runs/](runs/README.rst).
 
 | Target | Specification | Revision A | Revision B | Status |
 |---|---|---|---|---|
-| Sign-off, tile | SIGNOFF PASS | PASS, 28 checks | `tile_b_status` OPEN, `tile_b` OPEN: 28 checks passed, equivalence open (see Open items) | A met, B open |
-| Sign-off, cluster | SIGNOFF PASS | PASS, 29 checks | `cluster_b` OPEN: 28 checks passed, the level check open on `tile_b` | A met, B open |
-| Core clock, tile | 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | setup +58.1 ps | +57.1 ps (`tile_b_status`), +56.3 ps (`tile_b`) | met |
-| Hold, tile | 8 ps uncertainty, SS and FF | +5.9 ps | +5.5 ps, +5.9 ps | met |
-| Core clock and hold, cluster | as the tile | setup +65.2 ps, hold +8.8 ps | setup +65.2 ps, hold +8.8 ps | met |
-| Flat timing across both levels | no negative slack, SS and FF, both modes | setup +55.0 ps, hold +10.0 ps | setup +55.0 ps, hold +10.0 ps (`make flat-timing-b`) | met |
-| Clock spread at cluster port registers, both levels | within 50 ps of their mean (5% of the period) | 13.6 ps at SS and at FF (6,105 registers, 5,696 in the tiles) | 13.6 ps, 13.6 ps | met |
-| Credit loop | at least 100 ps setup slack at SS | 229.0 ps | 229.0 ps after change 2, 203.5 ps with both (tile flow's final report) | met |
+| Sign-off, tile | SIGNOFF PASS | PASS, 28 checks | `tile_b_status` PASS, `tile_b` PASS, 29 checks each | met |
+| Sign-off, cluster | SIGNOFF PASS | PASS, 29 checks | `cluster_b` PASS, 29 checks | met |
+| Core clock, tile | 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | setup +63.0 ps | +63.0 ps (`tile_b_status`), +63.0 ps (`tile_b`) | met |
+| Hold, tile | 8 ps uncertainty, SS and FF | +8.0 ps | +8.3 ps, +8.3 ps | met |
+| Core clock and hold, cluster | as the tile | setup +71.6 ps, hold +7.1 ps | setup +71.6 ps, hold +7.1 ps | met |
+| Flat timing across both levels | no negative slack, SS and FF, both modes | setup +63.9 ps, hold +7.6 ps | setup +63.9 ps, hold +7.6 ps (`make flat-timing-b`) | met |
+| Clock spread at cluster port registers, both levels | within 50 ps of their mean (5% of the period) | 21.1 ps at SS, 16.2 ps at FF (6,106 registers, 5,696 in the tiles) | 21.1 ps, 16.2 ps | met |
+| Credit loop | at least 100 ps setup slack at SS | 236.6 ps | 236.6 ps after change 2, 203.9 ps with both (tile flow's final report) | met |
 | Tile latency | at most 8 cycles each way | receive 6, transmit 5 | 6, 5 | met |
 | Cluster latency | at most 10 cycles each way | 6, 5 | 6, 5 | met |
 | Frame time | at most 66 cycles a maximum-size frame | 66 | 66 | met |
 | Rate-matched burst, full frames | at least 3 | 3 | 3 | met |
 | Rate-matched burst, short frames | at least `desc_depth` (16) | 16 | 16 | met |
-| Tile utilization | 53%, spares included | 52.7% placed | same cells | met |
-| Tile outline | at most 10,000 um2 | 9,676 um2 (53.57 x 180.63 um) | same | met |
-| Cluster outline | at most 95,000 um2 | 92,894 um2 (474.55 x 195.75 um) | same | met |
+| Tile utilization | 53%, spares included | 52.5% placed | same cells | met |
+| Tile outline | at most 10,000 um2 | 9,764 um2 (54.05 x 180.63 um) | same | met |
+| Cluster outline | at most 95,000 um2 | 93,655 um2 (478.44 x 195.75 um) | same | met |
 | Cluster channels | at most 12 um | north channel 11.8 um, south strip 3.3 um | same | met |
 | Routing layers | tile M1 to M6, cluster M1 to M7 | as specified | as specified | met |
-| Static IR drop | tile 2%, cluster 1% (3% shared) | tile 0.37%, cluster 0.32% | tile 0.37%, cluster 0.32% | met (estimate) |
+| Static IR drop | tile 2%, cluster 1% (3% shared) | tile 0.39%, cluster 0.30% | tile 0.39%, cluster 0.30% | met (estimate) |
 | SLVT share | at most 32% of cells per level | 0% on both | 0% on both tiles | met |
-| Spares | 2% of every 25 um region, 2.5% and two flops where revision B draws | least region 2.18%, least heavy region 2.66% | unwired spares: least region 2.18%, least region that revision B draws on 2.55%, one flop left there | met |
+| Spares | 2% of every 25 um region, 2.5% and two flops where revision B draws, on the final layout | least region 2.21%, least heavy region 2.99% | unwired spares: least region 2.21%, least region that revision B draws on 2.59% | met |
 | Base layers | revision B equal to revision A through V0 | | 16 layers compared, no XOR shape, both tiles and the cluster | met |
+| Kept units | untouched units equal in both revisions' synthesis | | 5 of 5 (`tile_b_status`), 4 of 4 (`tile_b`, whose patch changes `credit_check`) | met |
 | Scan | 4 chains a tile, 34 in the cluster | 4 x 1,290 to 1,291 flops, 34 chains shift | 4 chains shift, both tiles | met |
 | Reset | no control output unknown after reset | none unknown, both levels | none unknown, both tiles | met |
-| Tile cells | planned 18,000, ceiling 36,000 (estimate 26,000) | 17,987 synthesized | 18,048 and 18,191 synthesized from the patched RTL, the layout's cells unchanged | met |
-| Center column cells | planned 7,500, ceiling 15,000 (estimate 14,000) | 7,421 synthesized, 14,108 routed | same | met |
-| Cluster hold buffers | | 469 (1,286 before [runs/cluster_hold_buffers.rst](runs/cluster_hold_buffers.rst)) | same | |
+| Tile cells | planned 18,000, ceiling 36,000 (estimate 26,000) | 18,686 synthesized | 18,712 and 18,714 synthesized from the patched RTL, the layout's cells unchanged | met |
+| Center column cells | planned 7,500, ceiling 15,000 (estimate 14,000) | 7,421 synthesized, 14,482 routed | same | met |
+| Cluster hold buffers | | 851 (469 on the flat-synthesized tile of b634588, [runs/eco_ready_synthesis.rst](runs/eco_ready_synthesis.rst)) | same | |
 | `DESC_DEPTH` | planned 8, accepted 4 to 16 | 16 | 16 | set |
-| Power | none | tile 17.0 mW, cluster 141.7 mW (estimates) | tile 17.0 mW, cluster 141.7 mW | |
-| All cells | about 222,000 | 191,308 placed (14,108 in the column, 8 x 22,150 in the tiles, taps and fill aside), 151,197 synthesized | same | under, see the plan's Sizing |
+| Power | none | tile 17.0 mW, cluster 141.9 mW (estimates) | tile 17.0 mW, cluster 141.9 mW | |
+| All cells | about 222,000 | 196,466 placed (14,482 in the column, 8 x 22,748 in the tiles, taps and fill aside), 156,909 synthesized | same | under, see the plan's Sizing |
 
 The SRAM has only a typical Liberty view, so every figure that rests on it (power, IR drop and
 the SRAM's own timing, taken with a 10% derate) is an estimate. The sign-off command reads the
@@ -113,35 +120,33 @@ not approved. `tile_b` has both changes, and `cluster_b` is revision A's routed 
 `tile_b` views. Revision A's RTL and scripts are unchanged, and the bench cases of each change
 are patches beside its RTL patch.
 
+Revision A's synthesis keeps the transmit and receive CRC, the scrambler and the descrambler as
+units with their ports, and each revision-B resynthesis builds on revision A's port times, so
+that these units come out text-identical and the sign-off command's equivalence check decides
+every point ([runs/eco_ready_synthesis.rst](runs/eco_ready_synthesis.rst)). The ECO scripts find
+their nets by names that resynthesis keeps.
+
 ## Open items
 
-- Revision B is not signed off. The sign-off command's equivalence check leaves the next states of
-  the 32 bits of `u_tx_crc.crc_state` undecided in `tile_b_status` and `tile_b`: resynthesis of
-  the patched RTL shapes the transmit CRC's XOR tree otherwise than revision A's netlist, which
-  the layout keeps, and the check stops at its conflict limit. Both stand as tool rows in
-  [signoff/pending](signoff/pending). The equivalence tool proves the patched RTL equal to its
-  resynthesized netlist and that netlist equal to the final one (`make tile-b-status-equiv`,
-  `make tile-b-equiv`), and stands in. `cluster_b` is open only through its tile. Release 1.0 is
-  therefore not marked.
-- `signoff run --release` ran on each configuration after the clean-checkout run, on its builds.
-  `tile` and `cluster` pass. `tile_b_status` and `tile_b` fail on the open equivalence, since
-  the release bars take no pending row, and `cluster_b` on its tile's open run
-  ([runs/clean_checkout.rst](runs/clean_checkout.rst), section Release bars).
 - Cluster mutants 12, 15, 27 and 90 survive the cluster bench (27 of 30 and 19 of 20 caught,
   above the bars of 85% and 70%). Mutant 93 is now caught. Mutant 15 is proved to change no
   output, 27 and 90 need a crossbar frame longer than the interface allows, and 12 has a written
   argument but no proof ([runs/cluster_mutants.rst](runs/cluster_mutants.rst)). They stay listed as
   weaknesses of the bench.
-- The cluster keeps 469 hold buffers, on input paths where the budgets count from a reference
+- The cluster keeps 851 hold buffers, on input paths where the budgets count from a reference
   register's early arrival against a late capture, and into the tiles' phy-side registers, which
   stand at the far end of the tile's own tree ([runs/cluster_hold_buffers.rst](runs/cluster_hold_buffers.rst)).
+  That record traced the 469 of the build of b634588 one by one; the 851 of the rebuilt tile's
+  cluster were not traced so. Its clock tree came out 9 ps later, and 772 ends missed the 10 ps margin
+  before repair against 554 ([runs/eco_ready_synthesis.rst](runs/eco_ready_synthesis.rst)). No
+  target bounds them, and the north channel stays at 11.8 um.
 - Power, IR drop and the SRAM's own timing rest on its typical-only model and are estimates. DRC
-  was judged by the sign-off command on a fifth of each level's windows.
+  was judged by the sign-off command on 36 of the tile's 114 windows and 192 of the cluster's 960.
 - The connection boundaries rely on rules for the crossbar, which is outside this design: the
   interface note's section Connection boundaries lists them. The connection model checks them
   with two tiles only.
-- Synthesis estimates the transmit-path count from `xb_tx_valid` 41 ps short of the period.
-  The routed tile meets it with 58 ps to spare, and no stage was added.
+- Synthesis estimates the transmit-path count from `xb_tx_valid` 45 ps short of the period.
+  The routed tile meets the period with 63 ps to spare, and no stage was added.
 - TILE_ID reads revision A's value in revision B too, since the respin changes only the two
   items of the specification.
 
