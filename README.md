@@ -28,6 +28,12 @@ cluster bench, the cluster's hold buffers, and the crossbar rules that lie outsi
 
 ## Targets
 
+Every figure in the table comes from the clean-checkout run of commit eb3d99e (`make signoff`
+from a fresh clone, 16:43 to 18:32, [runs/clean_checkout.rst](runs/clean_checkout.rst)): the
+sign-off command's reports for sign-off, timing, power, IR drop, outline, cells and the bench
+figures, the own scripts for the rest, and the flow's own reports of that run where a row names
+them. The final layouts of that run are byte-identical to the ones the pictures were drawn from.
+No target is missed and nothing is on the pending list; what stays open is under Open items.
 "Bench" is the workload and rate-match runs of the level's testbench, and the own checks are the
 scripts under `signoff/checks/` and `flow/`, whose results stand in
 [runs/checks.csv](runs/checks.csv). Every run that decided something has a record in
@@ -42,7 +48,7 @@ scripts under `signoff/checks/` and `flow/`, whose results stand in
 | Core clock and hold, cluster | as the tile | setup +71.6 ps, hold +7.1 ps | setup +71.6 ps, hold +7.1 ps | met |
 | Flat timing across both levels | no negative slack, SS and FF, both modes | setup +63.9 ps, hold +7.6 ps | setup +63.9 ps, hold +7.6 ps (`make flat-timing-b`) | met |
 | Clock spread at cluster port registers, both levels | within 50 ps of their mean (5% of the period) | 21.1 ps at SS, 16.2 ps at FF (6,106 registers, 5,696 in the tiles) | 21.1 ps, 16.2 ps | met |
-| Credit loop | at least 100 ps setup slack at SS | 236.6 ps | 236.6 ps after change 2, 203.9 ps with both (tile flow's final report) | met |
+| Credit loop | at least 100 ps setup slack at SS | 236.6 ps | 236.6 ps after change 2, 203.9 ps with both (the tile flow's final reports of the same run) | met |
 | Tile latency | at most 8 cycles each way | receive 6, transmit 5 | 6, 5 | met |
 | Cluster latency | at most 10 cycles each way | 6, 5 | 6, 5 | met |
 | Frame time | at most 66 cycles a maximum-size frame | 66 | 66 | met |
@@ -62,7 +68,7 @@ scripts under `signoff/checks/` and `flow/`, whose results stand in
 | Reset | no control output unknown after reset | none unknown, both levels | none unknown, both tiles | met |
 | Tile cells | planned 18,000, ceiling 36,000 (estimate 26,000) | 18,686 synthesized | 18,712 and 18,714 synthesized from the patched RTL, the layout's cells unchanged | met |
 | Center column cells | planned 7,500, ceiling 15,000 (estimate 14,000) | 7,421 synthesized, 14,482 routed | same | met |
-| Cluster hold buffers | | 851 (469 on the flat-synthesized tile of b634588, [runs/eco_ready_synthesis.rst](runs/eco_ready_synthesis.rst)) | same | |
+| Cluster hold buffers | | 851, from the cluster flow's repair logs of the same run (469 on the flat-synthesized tile of b634588, [runs/eco_ready_synthesis.rst](runs/eco_ready_synthesis.rst)) | same | open, see Open items |
 | `DESC_DEPTH` | planned 8, accepted 4 to 16 | 16 | 16 | set |
 | Power | none | tile 17.0 mW, cluster 141.9 mW (estimates) | tile 17.0 mW, cluster 141.9 mW | |
 | All cells | about 222,000 | 196,466 placed (14,482 in the column, 8 x 22,748 in the tiles, taps and fill aside), 156,909 synthesized | same | under, see the plan's Sizing |
