@@ -11,6 +11,18 @@ foreach lib $::env(SYNTH_MACRO_LIBS) {
 
 set_dont_use $::env(SYNTH_DONT_USE)
 
+# CLOCK GATES
+# Register groups that share an enable get a gate of the named cell. A group behind a gate of
+# the RTL is left out, since a second gate in series adds a level to the whole tree.
+if {[info exists ::env(SYNTH_CLOCK_GATE)] && $::env(SYNTH_CLOCK_GATE) ne ""} {
+    unset_dont_use $::env(SYNTH_CLOCK_GATE)
+    set gating [list -cells $::env(SYNTH_CLOCK_GATE) -max_bits $::env(SYNTH_CLOCK_GATE_BITS)]
+    if {$::env(SYNTH_CLOCK_GATE_EXCEPT) ne ""} {
+        lappend gating -except $::env(SYNTH_CLOCK_GATE_EXCEPT)
+    }
+    set_clock_gating {*}$gating
+}
+
 # RULES
 set_design_rules -same_polarity
 
