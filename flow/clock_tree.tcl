@@ -7,6 +7,10 @@ read_sdc $::flow(SDC)
 unset_case_analysis [get_ports scan_en]
 set_estimates
 
+# The tree builder times the data paths, so it sees the credit loop's margin too.
+set loop [loop_clock_pins]
+set_clock_uncertainty -setup $::flow(CREDIT_LOOP_UNCERTAINTY) $loop
+
 # TREE
 # Each SRAM sits behind its own clock gate, which the tree builder balances against the register
 # branches. Taking the SRAM pins off during the build made that gate a leaf instead, and clocked
@@ -27,7 +31,10 @@ run_hook repair
 set loop [loop_clock_pins]
 set_clock_uncertainty -setup $::flow(CREDIT_LOOP_UNCERTAINTY) $loop
 repair_timing -setup -setup_margin $::flow(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::flow(HOLD_MARGIN)
+repair_timing -recover_power 100 -setup_margin $::flow(POWER_SETUP_MARGIN)
+set ::hold_options {}
+run_hook hold
+repair_timing -hold -hold_margin $::flow(HOLD_MARGIN) {*}$::hold_options
 unset_clock_uncertainty -setup $loop
 
 # DETAILED PLACEMENT

@@ -24,7 +24,9 @@ run_hook repair
 set loop [loop_clock_pins]
 set_clock_uncertainty -setup $::flow(CREDIT_LOOP_UNCERTAINTY) $loop
 repair_timing -setup -setup_margin $::flow(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::flow(HOLD_MARGIN)
+set ::hold_options {}
+run_hook hold
+repair_timing -hold -hold_margin $::flow(HOLD_MARGIN) {*}$::hold_options
 unset_clock_uncertainty -setup $loop
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/10_groute_congestion_repaired.rpt

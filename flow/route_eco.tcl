@@ -15,7 +15,7 @@ puts [format "ECO before: setup %.1f ps hold %.1f ps" $setup $hold]
 # Only a tile that misses is touched, and only for what it misses, because every changed net is
 # routed again. The changed nets start from the wires that the incremental global route leaves,
 # and the rows are filled again after.
-if {$setup < 0 || $hold < 0} {
+if {$setup < 0 || $hold < $::flow(ECO_HOLD_MARGIN)} {
     remove_fillers
     global_route -start_incremental
     repair_design
@@ -26,8 +26,10 @@ if {$setup < 0 || $hold < 0} {
         repair_timing -setup -setup_margin $::flow(ECO_SETUP_MARGIN)
         unset_clock_uncertainty -setup $loop
     }
-    if {[worst_slack -min] < 0} {
-        repair_timing -hold -hold_margin $::flow(ECO_HOLD_MARGIN)
+    if {[worst_slack -min] < $::flow(ECO_HOLD_MARGIN)} {
+        set ::hold_options {}
+        run_hook hold
+        repair_timing -hold -hold_margin $::flow(ECO_HOLD_MARGIN) {*}$::hold_options
     }
     detailed_placement
     global_route -end_incremental

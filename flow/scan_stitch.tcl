@@ -5,18 +5,33 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set unit [$block getDbUnitsPerMicron]
 
-# ORDER BY LOCATION
-# A snake over bands of 5 um from the north edge, where the scan ports are, to the south.
+# ORDER BY CLOCK AND LOCATION
+# Flops behind one clock gate stay together, because a shift between two gated branches meets
+# the skew between them and took most of the hold buffers. Each group is a snake over bands of
+# 5 um, and the groups follow each other from the north edge, where the scan ports are.
 set band [expr {5 * $unit}]
-set flops {}
+set groups [dict create]
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
     lassign [$inst getLocation] x y
     set row [expr {-int($y / $band)}]
     set key [expr {$row % 2 ? -$x : $x}]
-    lappend flops [list $row $key $inst]
+    dict lappend groups [[[$inst findITerm CLK] getNet] getName] [list $row $key $y $inst]
 }
-set flops [lsort -integer -index 0 [lsort -integer -index 1 $flops]]
+set order {}
+dict for {clock members} $groups {
+    set sum 0.0
+    foreach member $members { set sum [expr {$sum + [lindex $member 2]}] }
+    lappend order [list [expr {-$sum / [llength $members]}] $clock]
+}
+set flops {}
+foreach entry [lsort -real -index 0 $order] {
+    set members [dict get $groups [lindex $entry 1]]
+    foreach member [lsort -integer -index 0 [lsort -integer -index 1 $members]] {
+        lappend flops [list [lindex $member 0] [lindex $member 1] [lindex $member 3]]
+    }
+}
+puts "SCAN [dict size $groups] clock groups"
 
 # CHAINS
 # Chains take equal runs of the snake. Synthesis held each scan_out low through a buffer from a

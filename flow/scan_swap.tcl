@@ -26,6 +26,41 @@ foreach inst [$block getInsts] {
 global_connect
 puts "SCAN swapped $swapped flops"
 
+# CLOCK GATES
+# Synthesis ties the test enable of the gates that it infers low, which would stop their
+# registers in shift: each takes scan_en instead, as the gates of the RTL do.
+set opened 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set test [$inst findITerm SE]
+    set net [$test getNet]
+    if {$net eq $scan_enable} continue
+    $test disconnect
+    $test connect $scan_enable
+    incr opened
+    if {$net ne "NULL" && [llength [$net getITerms]] == 1} {
+        set tie [[lindex [$net getITerms] 0] getInst]
+        if {![string match TIELO* [[$tie getMaster] getName]]} {
+            error "clock gate [$inst getName] had its test enable on [$net getName], not a tie"
+        }
+        odb::dbInst_destroy $tie
+        odb::dbNet_destroy $net
+    }
+}
+puts "SCAN opened $opened clock gates in shift"
+
+# The gates drive the leaf buffers of their branches directly at this size, which takes a level
+# out of the tree and the buffers that matched it on the free branches.
+set master [$db findMaster $::flow(CLOCK_GATE_LAYOUT)]
+set sized 0
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && [$inst getMaster] ne $master} {
+        $inst swapMaster $master
+        incr sized
+    }
+}
+puts "SCAN sized $sized clock gates to $::flow(CLOCK_GATE_LAYOUT)"
+
 set left 0
 foreach inst [$block getInsts] {
     if {[string match DFF* [[$inst getMaster] getName]]} { incr left }

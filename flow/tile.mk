@@ -9,6 +9,11 @@ VT = R L
 # Flops map only to DFFHQNx1 to x3, which have SDFH twins. The other cells are those the
 # platform bars, and instantiated clock gates stay.
 DONT_USE = DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*
+# Register groups with an enable get a clock gate, up to 64 flops a gate. The registers behind
+# the RTL's bank gate of tile_regs keep their multiplexers.
+CLOCK_GATE = ICGx1_ASAP7_75t_R
+CLOCK_GATE_BITS = 64
+CLOCK_GATE_EXCEPT = u_regs.crc_errors* u_regs.idle_limit* u_regs.rx_frames* u_regs.tx_frames* u_regs.status*
 # The units that neither revision-B change touches keep their ports and are built once, so that
 # a resynthesis after a change builds them gate for gate as revision A did.
 KEEP_MODULES = credit_check tx_crc rx_crc tx_scramble rx_descramble
@@ -58,6 +63,7 @@ SPARE_HEAVY_SHARE = 0.031
 # M5 is the layer that the estimates of clock wires take.
 CLOCK_LAYER = M5
 CLOCK_ROOT = BUFx12f_ASAP7_75t_L
+CLOCK_GATE_LAYOUT = ICGx4_ASAP7_75t_R
 CLOCK_BUFFERS = BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 CLOCK_MAX_SKEW = 30
 CLOCK_CLUSTER_SIZE = 24
@@ -65,8 +71,11 @@ CLOCK_CLUSTER_DIAMETER = 20
 SETUP_MARGIN = 20
 HOLD_MARGIN = 10
 CREDIT_LOOP_CELLS = *u_credit_check*
-# The SDC's 30 ps and the 100 ps that the credit loop keeps
-CREDIT_LOOP_UNCERTAINTY = 130
+# The SDC's 30 ps and 140 ps more on the credit loop. The loop must keep 190 ps on the final
+# layout, and at 100 ps it came out between 167 and 237 ps as the tree moved its ends.
+CREDIT_LOOP_UNCERTAINTY = 170
+# Power recovery gives back slack above this margin, the credit loop's held apart.
+POWER_SETUP_MARGIN = 45
 
 # ROUTING
 ROUTE_MIN_LAYER = M2
@@ -76,7 +85,7 @@ ROUTE_ADJUSTMENT = M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25
 # tile's last misses go to the ECO stage.
 ROUTE_SETUP_FLOOR = -50
 ECO_SETUP_MARGIN = 10
-ECO_HOLD_MARGIN = 5
+ECO_HOLD_MARGIN = 8
 
 # FINISH
 FILL_CELLS = FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L

@@ -24,7 +24,7 @@ define stamp
 	@{ sha256sum $(filter-out FORCE,$^); echo '$(STAMP_TEXT)' | sha256sum; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
-SYNTH_SETTINGS = TOP DESIGN SDC VT DONT_USE KEEP_MODULES KEEP_NETS BLACKBOX
+SYNTH_SETTINGS = TOP DESIGN SDC VT DONT_USE CLOCK_GATE CLOCK_GATE_BITS CLOCK_GATE_EXCEPT KEEP_MODULES KEEP_NETS BLACKBOX
 synth_text = $(foreach name,$(SYNTH_SETTINGS),$(name)=$(call setting,$(1),$(name)))
 
 # $(1) level, $(2) stage, $(3) script, $(4) input from the stage before
@@ -71,6 +71,9 @@ $(TILE_NETLIST): $(TILE_BUILD)/synth/inputs.sha
 	SYNTH_LIBS="$(TILE_LIBS)" SYNTH_MACRO_LIBS="$(SRAM_LIB)" \
 	SYNTH_KEEP="$(call setting,$(TILE_SETTINGS),KEEP_MODULES)" \
 	SYNTH_DONT_USE="$(call setting,$(TILE_SETTINGS),DONT_USE)" \
+	SYNTH_CLOCK_GATE="$(call setting,$(TILE_SETTINGS),CLOCK_GATE)" \
+	SYNTH_CLOCK_GATE_BITS="$(call setting,$(TILE_SETTINGS),CLOCK_GATE_BITS)" \
+	SYNTH_CLOCK_GATE_EXCEPT="$(call setting,$(TILE_SETTINGS),CLOCK_GATE_EXCEPT)" \
 	SYNTH_KEEP_NETS="$(call setting,$(TILE_SETTINGS),KEEP_NETS)" \
 	SYNTH_BLACKBOX="$(call setting,$(TILE_SETTINGS),BLACKBOX)" \
 	$(SYNTH) $(SYNTH_SCRIPT) > $(TILE_BUILD)/logs/01_synth.log 2>&1 || { tail -20 $(TILE_BUILD)/logs/01_synth.log; exit 1; }
