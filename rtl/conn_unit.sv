@@ -6,6 +6,7 @@ module conn_unit
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         tmr_tick,
   input  logic         phy_link_up,
   input  logic [15:0]  idle_limit,
@@ -542,6 +543,13 @@ module conn_unit
   logic        port_from_push;
   logic        queue_push;
   logic [2:0]  queue_slot;
+  logic [QUEUE_DEPTH-1:0] queue_fill;   // a push into the entry
+  logic [QUEUE_DEPTH-1:0] queue_load;   // a push, or a shift toward the head
+  logic        request_clock;
+  logic [63:0] request_addr;
+  logic [1:0]  request_rate;
+  logic        request_persist;
+  logic [15:0] request_awt;
 
   assign request_is_open = (request_kind == REQ_OPEN);
   assign port_from_queue = ~port_full & (queue_count != 3'd0);
@@ -551,6 +559,18 @@ module conn_unit
   assign request_full = (queue_count == 3'(QUEUE_DEPTH)) & ~port_from_queue;
   assign queue_push = request_push & ~request_full & ~port_from_push;
   assign queue_slot = queue_count - {2'd0, port_from_queue};
+
+  assign request_addr = request_is_open ? open_addr : 64'd0;
+  assign request_rate = request_is_open ? open_rate : 2'd0;
+  assign request_persist = request_is_open & open_persist;
+  assign request_awt = request_is_open ? open_awt : 16'd0;
+
+  always_comb begin
+    for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
+      queue_fill[entry] = queue_push & (queue_slot == 3'(entry));
+      queue_load[entry] = queue_fill[entry] | (port_from_queue & (entry < QUEUE_DEPTH - 1));
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -566,54 +586,64 @@ module conn_unit
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Port register gate
+  clk_gate u_request_gate (
+    .clk     (clk),
+    .en      (~rst_n | port_load),
+    .test_en (scan_en),
+    .gclk    (request_clock)
+  );
+
+  always_ff @(posedge request_clock) begin
     if (!rst_n) begin
       xb_con_req_kind <= REQ_OPEN;
       xb_con_req_addr <= 64'd0;
       xb_con_req_rate <= 2'd0;
       xb_con_req_persist <= 1'b0;
       xb_con_req_awt <= 16'd0;
-    end else if (port_from_queue) begin
-      xb_con_req_kind <= queue_kind[0];
-      xb_con_req_addr <= queue_addr[0];
-      xb_con_req_rate <= queue_rate[0];
-      xb_con_req_persist <= queue_persist[0];
-      xb_con_req_awt <= queue_awt[0];
-    end else if (port_from_push) begin
-      xb_con_req_kind <= request_kind;
-      xb_con_req_addr <= request_is_open ? open_addr : 64'd0;
-      xb_con_req_rate <= request_is_open ? open_rate : 2'd0;
-      xb_con_req_persist <= request_is_open & open_persist;
-      xb_con_req_awt <= request_is_open ? open_awt : 16'd0;
+    end else begin
+      xb_con_req_kind <= port_from_queue ? queue_kind[0] : request_kind;
+      xb_con_req_addr <= port_from_queue ? queue_addr[0] : request_addr;
+      xb_con_req_rate <= port_from_queue ? queue_rate[0] : request_rate;
+      xb_con_req_persist <= port_from_queue ? queue_persist[0] : request_persist;
+      xb_con_req_awt <= port_from_queue ? queue_awt[0] : request_awt;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       queue_count <= 3'd0;
-      for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
+    end else begin
+      queue_count <= queue_slot + {2'd0, queue_push};
+    end
+  end
+
+  // Entry gates
+  // The last entry loads only by a push, so its shift source (entry 0) is never taken.
+  for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_queue
+    logic queue_clock;
+
+    clk_gate u_entry_gate (
+      .clk     (clk),
+      .en      (~rst_n | queue_load[entry]),
+      .test_en (scan_en),
+      .gclk    (queue_clock)
+    );
+
+    always_ff @(posedge queue_clock) begin
+      if (!rst_n) begin
         queue_kind[entry] <= REQ_OPEN;
         queue_addr[entry] <= 64'd0;
         queue_rate[entry] <= 2'd0;
         queue_persist[entry] <= 1'b0;
         queue_awt[entry] <= 16'd0;
-      end
-    end else begin
-      queue_count <= queue_slot + {2'd0, queue_push};
-      for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
-        if (queue_push && (queue_slot == 3'(entry))) begin
-          queue_kind[entry] <= request_kind;
-          queue_addr[entry] <= request_is_open ? open_addr : 64'd0;
-          queue_rate[entry] <= request_is_open ? open_rate : 2'd0;
-          queue_persist[entry] <= request_is_open & open_persist;
-          queue_awt[entry] <= request_is_open ? open_awt : 16'd0;
-        end else if (port_from_queue && (entry < QUEUE_DEPTH - 1)) begin
-          queue_kind[entry] <= queue_kind[entry + 1];
-          queue_addr[entry] <= queue_addr[entry + 1];
-          queue_rate[entry] <= queue_rate[entry + 1];
-          queue_persist[entry] <= queue_persist[entry + 1];
-          queue_awt[entry] <= queue_awt[entry + 1];
-        end
+      end else begin
+        queue_kind[entry] <= queue_fill[entry] ? request_kind : queue_kind[(entry + 1) % QUEUE_DEPTH];
+        queue_addr[entry] <= queue_fill[entry] ? request_addr : queue_addr[(entry + 1) % QUEUE_DEPTH];
+        queue_rate[entry] <= queue_fill[entry] ? request_rate : queue_rate[(entry + 1) % QUEUE_DEPTH];
+        queue_persist[entry] <= queue_fill[entry] ? request_persist
+                                                  : queue_persist[(entry + 1) % QUEUE_DEPTH];
+        queue_awt[entry] <= queue_fill[entry] ? request_awt : queue_awt[(entry + 1) % QUEUE_DEPTH];
       end
     end
   end
@@ -628,29 +658,49 @@ module conn_unit
   logic       prim_full;
   logic       prim_take;
   logic [2:0] prim_slot;
+  logic [PRIM_DEPTH-1:0] prim_fill;
+  logic [PRIM_DEPTH-1:0] prim_load;
 
   assign prim_pop = prim_send_valid & prim_send_taken;
   assign prim_full = (prim_count == 3'(PRIM_DEPTH)) & ~prim_pop;
   assign prim_take = prim_push & ~prim_full;
   assign prim_slot = prim_count - {2'd0, prim_pop};
 
+  always_comb begin
+    for (int entry = 0; entry < PRIM_DEPTH; entry++) begin
+      prim_fill[entry] = prim_take & (prim_slot == 3'(entry));
+      prim_load[entry] = prim_fill[entry] | (prim_pop & (entry < PRIM_DEPTH - 1));
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       prim_count <= 3'd0;
-      for (int entry = 0; entry < PRIM_DEPTH; entry++) begin
-        prim_queue_code[entry] <= PRIM_IDLE;
-        prim_queue_reason[entry] <= 1'b0;
-      end
     end else begin
       prim_count <= prim_slot + {2'd0, prim_take};
-      for (int entry = 0; entry < PRIM_DEPTH; entry++) begin
-        if (prim_take && (prim_slot == 3'(entry))) begin
-          prim_queue_code[entry] <= prim_push_code;
-          prim_queue_reason[entry] <= prim_push_reason;
-        end else if (prim_pop && (entry < PRIM_DEPTH - 1)) begin
-          prim_queue_code[entry] <= prim_queue_code[entry + 1];
-          prim_queue_reason[entry] <= prim_queue_reason[entry + 1];
-        end
+    end
+  end
+
+  // Entry gates, as in the request queue
+  for (genvar entry = 0; entry < PRIM_DEPTH; entry++) begin : g_prim
+    logic prim_clock;
+
+    clk_gate u_entry_gate (
+      .clk     (clk),
+      .en      (~rst_n | prim_load[entry]),
+      .test_en (scan_en),
+      .gclk    (prim_clock)
+    );
+
+    always_ff @(posedge prim_clock) begin
+      if (!rst_n) begin
+        prim_queue_code[entry] <= PRIM_IDLE;
+        prim_queue_reason[entry] <= 1'b0;
+      end else begin
+        prim_queue_code[entry] <= prim_fill[entry] ? prim_push_code
+                                                   : prim_queue_code[(entry + 1) % PRIM_DEPTH];
+        prim_queue_reason[entry] <= prim_fill[entry] ? prim_push_reason
+                                                     : prim_queue_reason[(entry + 1) % PRIM_DEPTH];
       end
     end
   end

@@ -369,6 +369,7 @@ module link_tile #(
   ) u_conn (
     .clk                 (clk),
     .rst_n               (tile_rst_n),
+    .scan_en             (scan_en),
     .tmr_tick            (tmr_tick),
     .phy_link_up         (phy_link_up),
     .idle_limit          (idle_limit),
