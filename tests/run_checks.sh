@@ -14,6 +14,8 @@ first_steps=(
 )
 tile_steps=(
     "tile-reset"
+    "conn-gating-test"
+    "conn-gating-selftest"
     "tile-bench"
     "tile-bench-figures"
     "tile-mutants"

@@ -1,0 +1,38 @@
+# CLOCK GATES OF THE CONNECTION UNIT
+# The gated connection unit runs beside its release 1.0 text, taken from git at build time, on
+# the same inputs, and every output and every register behind the new gates must match.
+GATING_BUILD = build/gating
+GATING_BASE = 280e55d
+GATING_BENCH = tests/gating/conn_gating_tb.sv
+GATING_FILES = rtl/link_pkg.sv rtl/clk_gate.sv $(ICG_MODEL) $(GATING_BUILD)/conn_unit_ref.sv $(GATING_BENCH)
+GATING_MUTANTS = $(basename $(notdir $(wildcard tests/cases/gating/*.sed)))
+
+$(GATING_BUILD)/conn_unit_ref.sv:
+	@mkdir -p $(@D)
+	git show $(GATING_BASE):rtl/conn_unit.sv | sed 's/^module conn_unit$$/module conn_unit_ref/' > $@.new
+	@grep -q '^module conn_unit_ref$$' $@.new || { echo "no module conn_unit in $(GATING_BASE)"; exit 1; }
+	@mv $@.new $@
+
+# $(1) the connection unit's file, $(2) the log
+define gating_run
+	$(SIM_RUN) conn_gating_tb none $(1) $(GATING_FILES) > $(2) 2>&1
+endef
+
+.PHONY: conn-gating-test conn-gating-selftest
+conn-gating-test: $(GATING_BUILD)/conn_unit_ref.sv
+	@$(call gating_run,rtl/conn_unit.sv,$(GATING_BUILD)/test.log) || { tail -30 $(GATING_BUILD)/test.log; exit 1; }
+	@grep '^COVER\|^COMPARED\|^GATING' $(GATING_BUILD)/test.log
+	@grep -q '^GATING PASS' $(GATING_BUILD)/test.log
+
+# Each case takes one load or the reset out of a gate's enable, and the test must fail on it.
+conn-gating-selftest: $(GATING_BUILD)/conn_unit_ref.sv
+	@for mutant in $(GATING_MUTANTS); do \
+	    sed -f tests/cases/gating/$$mutant.sed rtl/conn_unit.sv > $(GATING_BUILD)/$$mutant.sv; \
+	    if cmp -s rtl/conn_unit.sv $(GATING_BUILD)/$$mutant.sv; then \
+	        echo "conn-gating-selftest: $$mutant no longer changes rtl/conn_unit.sv"; exit 1; fi; \
+	    if $(call gating_run,$(GATING_BUILD)/$$mutant.sv,$(GATING_BUILD)/$$mutant.log); then \
+	        echo "conn-gating-selftest: $$mutant passed"; exit 1; fi; \
+	    grep -q 'GATING FAIL' $(GATING_BUILD)/$$mutant.log || \
+	        { tail -5 $(GATING_BUILD)/$$mutant.log; echo "conn-gating-selftest: $$mutant stopped without a verdict"; exit 1; }; \
+	    echo "conn-gating-selftest: $$mutant fails: $$(grep -m1 '^MISMATCH' $(GATING_BUILD)/$$mutant.log)"; \
+	done

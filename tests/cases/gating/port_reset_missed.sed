@@ -1,0 +1,1 @@
+s/\.en      (~rst_n | port_load)/.en      (port_load)/
