@@ -133,10 +133,10 @@ index 0d4d417..1ac7826 100644
  
  
 diff --git a/rtl/conn_unit.sv b/rtl/conn_unit.sv
-index e3d2dbc..741b883 100644
+index 41b4e0d..86d2ac1 100644
 --- a/rtl/conn_unit.sv
 +++ b/rtl/conn_unit.sv
-@@ -88,7 +88,8 @@ module conn_unit
+@@ -89,7 +89,8 @@ module conn_unit
    output logic         open_rejected_event,
    output logic         overrun_event,
    output logic         spill_event,
@@ -146,7 +146,7 @@ index e3d2dbc..741b883 100644
  );
  
    // INPUT REGISTERS
-@@ -232,7 +233,6 @@ module conn_unit
+@@ -233,7 +234,6 @@ module conn_unit
    // address frame end, response, idle timer. A CLOSE from the phy thus wins over
    // a CLOSE response in the same cycle, and each cycle pushes at most one request
    // and one primitive.
@@ -155,7 +155,7 @@ index e3d2dbc..741b883 100644
    logic        out_abort_next;
    logic        closing_next;
 diff --git a/rtl/link_tile.sv b/rtl/link_tile.sv
-index 38d582f..d56db46 100644
+index 1539c93..722373c 100644
 --- a/rtl/link_tile.sv
 +++ b/rtl/link_tile.sv
 @@ -95,6 +95,7 @@ module link_tile #(
@@ -166,7 +166,7 @@ index 38d582f..d56db46 100644
    logic         rx_discard;
    logic [15:0]  idle_limit;
  
-@@ -433,7 +434,8 @@ module link_tile #(
+@@ -434,7 +435,8 @@ module link_tile #(
      .open_rejected_event (open_rejected_event),
      .overrun_event       (conn_overrun_event),
      .spill_event         (spill_event),
@@ -176,7 +176,7 @@ index 38d582f..d56db46 100644
    );
  
    // PACKER
-@@ -579,6 +581,7 @@ module link_tile #(
+@@ -580,6 +582,7 @@ module link_tile #(
      .spill_event         (spill_event),
      .open_rejected_event (open_rejected_event),
      .unexpected_event    (unexpected_event),
