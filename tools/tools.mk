@@ -19,3 +19,4 @@ SIM_RUN = tools/simulate.sh $(SIM_THREADS)
 # EQUIVALENCE
 EQUIV_THREADS = 8
 EQUIV = tools/equiv.sh
+EQUIV_RTL = tools/equiv_rtl.sh
