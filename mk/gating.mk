@@ -36,3 +36,32 @@ conn-gating-selftest: $(GATING_BUILD)/conn_unit_ref.sv
 	        { tail -5 $(GATING_BUILD)/$$mutant.log; echo "conn-gating-selftest: $$mutant stopped without a verdict"; exit 1; }; \
 	    echo "conn-gating-selftest: $$mutant fails: $$(grep -m1 '^MISMATCH' $(GATING_BUILD)/$$mutant.log)"; \
 	done
+
+# PROOFS AGAINST RELEASE 1.0
+# Revision A's unit against its 280e55d text, and revision B's against the 280e55d text with
+# release 1.0's patches of both changes. The earlier text gets an unread scan_en input, the one
+# port that the gates added, so that the ports of both sides pair.
+GATING_RELEASE = eb3d99e
+GATING_LIBS = $(filter %SEQ_RVT_SS_nldm_220123.lib,$(TILE_LIBS)) $(filter-out %SEQ_RVT_SS_nldm_220123.lib,$(TILE_LIBS))
+add_scan_port = sed 's/^  input  logic         rst_n,$$/&\n  input  logic         scan_en,/'
+
+$(GATING_BUILD)/release_b/applied:
+	@rm -rf $(@D) && mkdir -p $(@D)
+	git archive $(GATING_BASE) rtl model tb tests/cases | tar -x -C $(@D)
+	@for change in idle_close credit_reserve; do \
+	    git show $(GATING_RELEASE):eco/$$change/rtl.patch | patch -d $(@D) -p1 --batch --forward --fuzz=0 --quiet \
+	        || { echo "release 1.0's $$change patch does not apply to $(GATING_BASE)"; exit 1; }; \
+	done
+	@touch $@
+
+.PHONY: conn-gating-equiv
+conn-gating-equiv: $(GATING_BUILD)/release_b/applied rev-b-sources
+	git show $(GATING_BASE):rtl/conn_unit.sv | $(add_scan_port) > $(GATING_BUILD)/conn_unit_a.sv
+	git show $(GATING_BASE):rtl/link_pkg.sv > $(GATING_BUILD)/link_pkg_a.sv
+	$(add_scan_port) $(GATING_BUILD)/release_b/rtl/conn_unit.sv > $(GATING_BUILD)/conn_unit_b.sv
+	cmp -s $(REV_B_STATUS)/rtl/conn_unit.sv $(REV_B)/rtl/conn_unit.sv
+	$(EQUIV_RTL) $(GATING_BUILD)/equiv_a conn_unit "$(GATING_LIBS)" \
+	    "$(GATING_BUILD)/link_pkg_a.sv $(GATING_BUILD)/conn_unit_a.sv" "rtl/link_pkg.sv rtl/clk_gate.sv rtl/conn_unit.sv"
+	$(EQUIV_RTL) $(GATING_BUILD)/equiv_b conn_unit "$(GATING_LIBS)" \
+	    "$(GATING_BUILD)/release_b/rtl/link_pkg.sv $(GATING_BUILD)/conn_unit_b.sv" \
+	    "$(REV_B)/rtl/link_pkg.sv $(REV_B)/rtl/clk_gate.sv $(REV_B)/rtl/conn_unit.sv"
