@@ -133,9 +133,17 @@ Run (branch rtl-gate)      Result  Notes
 ``tile_b_status-bench``    PASS    with the rebased idle-close patch
 ``tile_b-bench``           PASS    both patches
 ``tile-reset``             PASS    62 gated registers, 0 unknown
+``tile-mutants``           PASS    26 of 30, control 17 of 20
 =========================  ======  ===============================================
 
-The figures stay at frame 66 cycles, latency 6 and 5, bursts 3 and 16. The idle-close RTL patch
+The figures stay at frame 66 cycles, latency 6 and 5, bursts 3 and 16.
+
+``make tile-mutants`` (at 6de25fe, 65 s) passes: 26 of 30 caught against a bar of 26, and 17 of
+20 in control logic against 14. The draw follows the text, so it changed with the unit. Two of
+the survivors are in the new gates (the reset term of ``g_prim[0]``'s enable stuck off, and the
+reset value of ``queue_kind``), which the tile bench does not see. The directed test catches the
+first at its first compare (``prim_queue_code[3]`` unknown after the reset). The general draw
+now sits exactly at its bar, so one more survivor would fail it. The idle-close RTL patch
 has new line numbers and blob ids, and its hunks are unchanged. The credit-reserve patch and
 both bench patches are as they were.
 
@@ -148,4 +156,3 @@ Not done
   at its gate, ahead of the flops' clock.
 - Not run: the sign-off equivalence, gatesim and coverage checks, the scan shift with the new
   gates, the cluster benches, and the flow through placement.
-- ``make tile-mutants`` was started on 6de25fe and had not finished when this record was written.
