@@ -10,10 +10,11 @@ VT = R L
 # platform bars, and instantiated clock gates stay.
 DONT_USE = DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*
 # Register groups with an enable get a clock gate, up to 64 flops a gate. The registers behind
-# the RTL's bank gate of tile_regs keep their multiplexers.
+# the RTL's bank gate of tile_regs keep their multiplexers, and so do the write data and read
+# response of tile_regs, whose nets the idle-close change of revision B takes as they were.
 CLOCK_GATE = ICGx1_ASAP7_75t_R
 CLOCK_GATE_BITS = 64
-CLOCK_GATE_EXCEPT = u_regs.crc_errors* u_regs.idle_limit* u_regs.rx_frames* u_regs.tx_frames* u_regs.status*
+CLOCK_GATE_EXCEPT = u_regs.crc_errors* u_regs.idle_limit* u_regs.rx_frames* u_regs.tx_frames* u_regs.status* u_regs.access_wdata* u_regs.response_data*
 # The units that neither revision-B change touches keep their ports and are built once, so that
 # a resynthesis after a change builds them gate for gate as revision A did.
 KEEP_MODULES = credit_check tx_crc rx_crc tx_scramble rx_descramble
@@ -64,7 +65,7 @@ SPARE_HEAVY_SHARE = 0.031
 CLOCK_LAYER = M5
 CLOCK_ROOT = BUFx12f_ASAP7_75t_L
 CLOCK_GATE_LAYOUT = ICGx4_ASAP7_75t_R
-CLOCK_BUFFERS = BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+CLOCK_BUFFERS = BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 CLOCK_MAX_SKEW = 30
 CLOCK_CLUSTER_SIZE = 24
 CLOCK_CLUSTER_DIAMETER = 20
