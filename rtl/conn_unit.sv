@@ -543,9 +543,8 @@ module conn_unit
   logic        port_from_push;
   logic        queue_push;
   logic [2:0]  queue_slot;
-  logic [QUEUE_DEPTH-1:0] queue_fill;   // a push into the entry
-  logic [QUEUE_DEPTH-1:0] queue_load;   // a push, or a shift toward the head
   logic        request_clock;
+  logic        queue_clock;
   logic [63:0] request_addr;
   logic [1:0]  request_rate;
   logic        request_persist;
@@ -564,13 +563,6 @@ module conn_unit
   assign request_rate = request_is_open ? open_rate : 2'd0;
   assign request_persist = request_is_open & open_persist;
   assign request_awt = request_is_open ? open_awt : 16'd0;
-
-  always_comb begin
-    for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
-      queue_fill[entry] = queue_push & (queue_slot == 3'(entry));
-      queue_load[entry] = queue_fill[entry] | (port_from_queue & (entry < QUEUE_DEPTH - 1));
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -618,32 +610,40 @@ module conn_unit
     end
   end
 
-  // Entry gates
-  // The last entry loads only by a push, so its shift source (entry 0) is never taken.
-  for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_queue
-    logic queue_clock;
+  // Queue gate
+  // One gate serves all four entries, which load only on a push or a shift. Entries written
+  // under gates of their own became a memory with four write clocks for equivalence readers.
+  clk_gate u_queue_gate (
+    .clk     (clk),
+    .en      (~rst_n | queue_push | port_from_queue),
+    .test_en (scan_en),
+    .gclk    (queue_clock)
+  );
 
-    clk_gate u_entry_gate (
-      .clk     (clk),
-      .en      (~rst_n | queue_load[entry]),
-      .test_en (scan_en),
-      .gclk    (queue_clock)
-    );
-
-    always_ff @(posedge queue_clock) begin
-      if (!rst_n) begin
+  always_ff @(posedge queue_clock) begin
+    if (!rst_n) begin
+      for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
         queue_kind[entry] <= REQ_OPEN;
         queue_addr[entry] <= 64'd0;
         queue_rate[entry] <= 2'd0;
         queue_persist[entry] <= 1'b0;
         queue_awt[entry] <= 16'd0;
-      end else begin
-        queue_kind[entry] <= queue_fill[entry] ? request_kind : queue_kind[(entry + 1) % QUEUE_DEPTH];
-        queue_addr[entry] <= queue_fill[entry] ? request_addr : queue_addr[(entry + 1) % QUEUE_DEPTH];
-        queue_rate[entry] <= queue_fill[entry] ? request_rate : queue_rate[(entry + 1) % QUEUE_DEPTH];
-        queue_persist[entry] <= queue_fill[entry] ? request_persist
-                                                  : queue_persist[(entry + 1) % QUEUE_DEPTH];
-        queue_awt[entry] <= queue_fill[entry] ? request_awt : queue_awt[(entry + 1) % QUEUE_DEPTH];
+      end
+    end else begin
+      for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
+        if (queue_push && (queue_slot == 3'(entry))) begin
+          queue_kind[entry] <= request_kind;
+          queue_addr[entry] <= request_addr;
+          queue_rate[entry] <= request_rate;
+          queue_persist[entry] <= request_persist;
+          queue_awt[entry] <= request_awt;
+        end else if (port_from_queue && (entry < QUEUE_DEPTH - 1)) begin
+          queue_kind[entry] <= queue_kind[entry + 1];
+          queue_addr[entry] <= queue_addr[entry + 1];
+          queue_rate[entry] <= queue_rate[entry + 1];
+          queue_persist[entry] <= queue_persist[entry + 1];
+          queue_awt[entry] <= queue_awt[entry + 1];
+        end
       end
     end
   end
@@ -658,20 +658,12 @@ module conn_unit
   logic       prim_full;
   logic       prim_take;
   logic [2:0] prim_slot;
-  logic [PRIM_DEPTH-1:0] prim_fill;
-  logic [PRIM_DEPTH-1:0] prim_load;
+  logic       prim_clock;
 
   assign prim_pop = prim_send_valid & prim_send_taken;
   assign prim_full = (prim_count == 3'(PRIM_DEPTH)) & ~prim_pop;
   assign prim_take = prim_push & ~prim_full;
   assign prim_slot = prim_count - {2'd0, prim_pop};
-
-  always_comb begin
-    for (int entry = 0; entry < PRIM_DEPTH; entry++) begin
-      prim_fill[entry] = prim_take & (prim_slot == 3'(entry));
-      prim_load[entry] = prim_fill[entry] | (prim_pop & (entry < PRIM_DEPTH - 1));
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -681,26 +673,29 @@ module conn_unit
     end
   end
 
-  // Entry gates, as in the request queue
-  for (genvar entry = 0; entry < PRIM_DEPTH; entry++) begin : g_prim
-    logic prim_clock;
+  // Queue gate, as in the request queue
+  clk_gate u_prim_gate (
+    .clk     (clk),
+    .en      (~rst_n | prim_take | prim_pop),
+    .test_en (scan_en),
+    .gclk    (prim_clock)
+  );
 
-    clk_gate u_entry_gate (
-      .clk     (clk),
-      .en      (~rst_n | prim_load[entry]),
-      .test_en (scan_en),
-      .gclk    (prim_clock)
-    );
-
-    always_ff @(posedge prim_clock) begin
-      if (!rst_n) begin
+  always_ff @(posedge prim_clock) begin
+    if (!rst_n) begin
+      for (int entry = 0; entry < PRIM_DEPTH; entry++) begin
         prim_queue_code[entry] <= PRIM_IDLE;
         prim_queue_reason[entry] <= 1'b0;
-      end else begin
-        prim_queue_code[entry] <= prim_fill[entry] ? prim_push_code
-                                                   : prim_queue_code[(entry + 1) % PRIM_DEPTH];
-        prim_queue_reason[entry] <= prim_fill[entry] ? prim_push_reason
-                                                     : prim_queue_reason[(entry + 1) % PRIM_DEPTH];
+      end
+    end else begin
+      for (int entry = 0; entry < PRIM_DEPTH; entry++) begin
+        if (prim_take && (prim_slot == 3'(entry))) begin
+          prim_queue_code[entry] <= prim_push_code;
+          prim_queue_reason[entry] <= prim_push_reason;
+        end else if (prim_pop && (entry < PRIM_DEPTH - 1)) begin
+          prim_queue_code[entry] <= prim_queue_code[entry + 1];
+          prim_queue_reason[entry] <= prim_queue_reason[entry + 1];
+        end
       end
     end
   end

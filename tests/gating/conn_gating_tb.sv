@@ -213,13 +213,21 @@ module conn_gating_tb;
   int port_reset_hits;
   int prim_reset_hits [DEPTH];
 
+  function automatic bit queue_fill(int entry);
+    return dut.queue_push && dut.queue_slot == 3'(entry);
+  endfunction
+
+  function automatic bit prim_fill(int entry);
+    return dut.prim_take && dut.prim_slot == 3'(entry);
+  endfunction
+
   always @(posedge clk) begin
     if (checking && rst_n) begin
       for (int entry = 0; entry < DEPTH; entry++) begin
-        queue_push_hits[entry] += int'(dut.queue_fill[entry]);
-        queue_shift_hits[entry] += int'(dut.queue_load[entry] & ~dut.queue_fill[entry]);
-        prim_push_hits[entry] += int'(dut.prim_fill[entry]);
-        prim_shift_hits[entry] += int'(dut.prim_load[entry] & ~dut.prim_fill[entry]);
+        queue_push_hits[entry] += int'(queue_fill(entry));
+        queue_shift_hits[entry] += int'(dut.port_from_queue && entry < DEPTH - 1 && !queue_fill(entry));
+        prim_push_hits[entry] += int'(prim_fill(entry));
+        prim_shift_hits[entry] += int'(dut.prim_pop && entry < DEPTH - 1 && !prim_fill(entry));
       end
       queue_push_on_pop_hits += int'(dut.queue_push & dut.port_from_queue);
       prim_push_on_pop_hits += int'(dut.prim_take & dut.prim_pop);

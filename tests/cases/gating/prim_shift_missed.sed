@@ -1,1 +1,1 @@
-s/prim_fill\[entry\] | (prim_pop \& (entry < PRIM_DEPTH - 1))/prim_fill[entry] | (prim_pop \& (entry < PRIM_DEPTH - 2))/
+s/\.en      (~rst_n | prim_take | prim_pop)/.en      (~rst_n | prim_take)/

@@ -1,1 +1,1 @@
-s/queue_load\[entry\] = queue_fill\[entry\] | (port_from_queue/queue_load[entry] = (port_from_queue/
+s/\.en      (~rst_n | queue_push | port_from_queue)/.en      (~rst_n | port_from_queue)/

@@ -1,1 +1,1 @@
-s/port_from_queue \& (entry < QUEUE_DEPTH - 1)/port_from_queue \& (entry < QUEUE_DEPTH - 2)/
+s/\.en      (~rst_n | queue_push | port_from_queue)/.en      (~rst_n | queue_push)/

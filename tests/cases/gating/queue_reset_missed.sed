@@ -1,0 +1,1 @@
+s/\.en      (~rst_n | queue_push | port_from_queue)/.en      (queue_push | port_from_queue)/
