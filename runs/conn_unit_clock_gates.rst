@@ -47,49 +47,48 @@ it. The ECO scripts need that net, so we used instantiated gates instead.
 Change
 ------
 
-Nine ``clk_gate`` instances in ``conn_unit``, each with ``scan_en`` on its test enable (a new input
-of the unit, wired in ``link_tile``). Each enable is ``~rst_n`` or the load of its registers.
+Three ``clk_gate`` instances in ``conn_unit``, each with ``scan_en`` on its test enable (a new input
+of the unit, wired in ``link_tile``). Each enable is ``~rst_n`` or a load of its registers, and the
+registers keep the always blocks of 280e55d under the gated clock.
 
-==================================  ====  ==========================================================
-Gate                                Bits  Enable (besides the reset)
-==================================  ====  ==========================================================
-``u_request_gate``                  85    the port loads from the queue head or from a push
-``g_queue[0..3].u_entry_gate``      85    a push into the entry, or a shift toward the head
-                                    each  (entries 0 to 2 on every load of the port from the queue)
-``g_prim[0..3].u_entry_gate``       9     a push into the entry, or a shift on a pop (entries 0 to 2)
-                                    each
-==================================  ====  ==========================================================
+==================  ====  ================================================================
+Gate                Bits  Enable (besides the reset)
+==================  ====  ================================================================
+``u_request_gate``  85    the port loads from the queue head or from a push
+``u_queue_gate``    340   a push into the queue, or a shift toward the head
+``u_prim_gate``     36    a push into the primitive queue, or a pop
+==================  ====  ================================================================
 
-The registers and their names stay one to one with 280e55d (5,145 registers in both netlists,
-the same names). The synthesis of branch ``rtl-gate`` at a26377a shows 9 instantiated gates over
-461 bits and the two inferred gates over the ``open_*`` registers. The estimate went from 18,377
-cells and a 98 ps miss of the clock (release 1.0 RTL, gates inferred) to 18,087 cells and 60 ps,
-since the load multiplexers are gone. The inferred gates elsewhere in the tile (24 for 301 bits)
-come from turning on gating in synthesis, not from this change.
+The registers and their names stay one to one with 280e55d (5,145 registers). A first form gave
+each queue entry a gate of its own (nine gates). Its entries were written under four clocks, and
+the sign-off command's reading of the RTL turned each queue array into a memory with four write
+clocks, which it could not map (its ``rtl`` check ended in an error on the whole tile run of
+37b971c). One gate for each queue keeps one write clock for each array. It opens on every push
+and shift, which the workload makes about once per connection, so it saves nearly as much, but
+each entry keeps its hold multiplexer: synthesis counts 18,407 cells against 18,087 for the
+first form.
 
 Proofs
 ------
 
-``make conn-gating-equiv`` (at 6de25fe) synthesizes the new unit alone and proves its netlist in
-mode ``replace`` twice: against the 280e55d text, with ``clock_gates: as_enables`` (each kit
-gate stands for the enable of its flip-flops) and ``scan_en`` held at 0, and against the new text
+``make conn-gating-equiv`` synthesizes the new unit alone and proves its netlist in mode
+``replace`` twice: against the 280e55d text, with ``clock_gates: as_enables`` (each kit gate
+stands for the enable of its flip-flops) and ``scan_en`` held at 0, and against the new text
 with the gates as cells. The 280e55d text gets an unread ``scan_en`` input so that the ports pair.
-Revision B is proved the same way, the new unit with the rebased patches against 280e55d with
-release 1.0's patches of both changes. The two revision-B trees hold the same ``conn_unit.sv``.
+Revision B is proved the same way, the new unit with the patches of both changes against 280e55d
+with release 1.0's patches. The two revision-B trees hold the same ``conn_unit.sv``.
 
 =========================================  ===============  ===============
-Proof                                      Against 280e55d  Against itself
+Proof (at 7fb0617)                         Against 280e55d  Against itself
 =========================================  ===============  ===============
 Revision A ``conn_unit``                   exit 0           exit 0
 Revision B ``conn_unit``                   exit 0           exit 0
-Revision A tile (``link_tile`` and all)    exit 0           not run
-Unit that misses a queue shift (check)     exit 1           exit 0
 =========================================  ===============  ===============
 
-The tile proof compares the synthesized tile of a26377a with the reference that the same
-synthesis settings wrote of the 280e55d RTL, gates as enables and ``scan_en`` at 0 (42 s). It
-covers the ``scan_en`` wiring in ``link_tile``. No point was left undecided. It was run by hand,
-and no make target repeats it.
+No point was left undecided. On the first form, a unit that missed a queue shift failed the
+proof (exit 1), and a proof of the whole synthesized tile against the 280e55d tile passed (exit
+0, run by hand). Neither was repeated on the final form. The sign-off command's own proof of the
+final tile netlist against the RTL runs in every whole run.
 
 Directed test
 -------------
@@ -114,45 +113,35 @@ Push during a pop (request, prim)      13, 11
 =====================================  ====================================
 
 ``make conn-gating-selftest`` takes one load or the reset out of an enable and expects a
-failure. It failed on each of the four cases: queue shift missed (entry 2, first mismatch at
-cycle 308), queue push missed (cycle 33), primitive shift missed (cycle 605) and port reset
-missed (cycle 803, after the first reset in mid-run). Both targets are CI steps.
+failure. It fails on each of the five cases: queue push missed (first mismatch at cycle 33),
+queue shift missed (cycle 308), queue reset missed (cycle 803), primitive shift missed (cycle
+12) and port reset missed (cycle 803, after the first reset in mid-run). Both targets are CI
+steps.
 
-Reset and benches
------------------
-
-``make tile-reset`` counts 62 registers behind clock gates, against 29 before. The 33 new ones
-are array elements and ports, all 461 bits of the new gates, and none missed its reset. The
-check's parser had to learn the clock of an array element written in a generate block. A copy
-without the reset in the queue gates fails it (20 registers unknown).
+Reset, benches and mutants
+--------------------------
 
 =========================  ======  ===============================================
-Run (branch rtl-gate)      Result  Notes
+Run (at 7fb0617)           Result  Notes
 =========================  ======  ===============================================
-``tile-bench``             PASS    design 14 of 14, bench 15 of 15
-``tile_b_status-bench``    PASS    with the rebased idle-close patch
-``tile_b-bench``           PASS    both patches
+``tile-bench``             PASS    bench 15 of 15, figures as in release 1.0
 ``tile-reset``             PASS    62 gated registers, 0 unknown
-``tile-mutants``           PASS    26 of 30, control 17 of 20
+``tile-mutants``           PASS    30 of 30, control 20 of 20
+``tile_b-mutants``         PASS
+``tile_b_status-mutants``  PASS
 =========================  ======  ===============================================
 
-The figures stay at frame 66 cycles, latency 6 and 5, bursts 3 and 16.
-
-``make tile-mutants`` (at 6de25fe, 65 s) passes: 26 of 30 caught against a bar of 26, and 17 of
-20 in control logic against 14. The draw follows the text, so it changed with the unit. Two of
-the survivors are in the new gates (the reset term of ``g_prim[0]``'s enable stuck off, and the
-reset value of ``queue_kind``), which the tile bench does not see. The directed test catches the
-first at its first compare (``prim_queue_code[3]`` unknown after the reset). The general draw
-now sits exactly at its bar, so one more survivor would fail it. The idle-close RTL patch
-has new line numbers and blob ids, and its hunks are unchanged. The credit-reserve patch and
-both bench patches are as they were.
+The bench figures stay at frame 66 cycles, latency 6 and 5, bursts 3 and 16. ``make
+tile-reset`` counts 62 registers behind clock gates, against 29 before, and none missed its
+reset. Its parser learned the clock of an array element written in a generate block for the
+first form, which the final form no longer needs. On the first form the mutant draw left two
+survivors in the new gates' reset terms (26 of 30 against a bar of 26). The draw follows the
+text and changed with the final form, which lost none. The idle-close RTL patch has new line
+numbers and blob ids, and its hunks are unchanged. The credit-reserve patch and both bench
+patches are as they were.
 
 Not done
 --------
 
-- No layout and no power run, so the saving is still the power record's estimate.
-- The gate enables were not timed. The primitive enables come from the packer's send decision
-  (``prim_send_taken``) and the request enables from the state logic, and an enable must arrive
-  at its gate, ahead of the flops' clock.
-- Not run: the sign-off equivalence, gatesim and coverage checks, the scan shift with the new
-  gates, the cluster benches, and the flow through placement.
+- The gate enables are timed only by the layout flow and sign-off, with no check of their own.
+- The whole-tile proof against 280e55d was not repeated on the final form.
