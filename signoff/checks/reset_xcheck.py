@@ -4,7 +4,6 @@ import argparse
 import fnmatch
 import json
 import os
-import re
 import shlex
 import subprocess
 
@@ -24,19 +23,6 @@ def design_files(design, replacements):
     return files
 
 
-# An element of an array that a generate loop writes, one element in each of its blocks, takes
-# the clock of the block with the element's index (queue_addr[2] the clock of g_queue[2]).
-def loop_clock(scope, variable, clock, instances):
-    index = re.match(r"\w+(\[\d+\])", variable)
-    if not index:
-        return None
-    blocks = [child for name, child in scope.children.items()
-              if name not in instances and name.endswith(index.group(1)) and clock in child.variables]
-    if len(blocks) > 1:
-        raise results.Unreadable(f"{scope.path()}.{variable} has the clock {clock} in several blocks")
-    return blocks[0] if blocks else None
-
-
 # Registers that a module resets behind a clock gate, with their gated clocks, found in every
 # instance of the dump. A scope that is no instance is a generate block of the module around it.
 def gated_registers(scope, module, modules, found, module_scope=None):
@@ -50,8 +36,6 @@ def gated_registers(scope, module, modules, found, module_scope=None):
             holder = scope
             while clock not in holder.variables and holder is not module_scope:
                 holder = holder.parent
-            if clock not in holder.variables:
-                holder = loop_clock(scope, variable, clock, modules[module]["instances"]) or holder
             if clock not in holder.variables:
                 raise results.Unreadable(f"no clock {clock} for {scope.path()}.{variable} in the dump")
             found.append((f"{scope.path()}.{variable}", code, holder.variables[clock][0]))
