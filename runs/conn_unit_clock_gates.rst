@@ -133,8 +133,8 @@ Run (at 7fb0617)           Result  Notes
 
 The bench figures stay at frame 66 cycles, latency 6 and 5, bursts 3 and 16. ``make
 tile-reset`` counts 62 registers behind clock gates, against 29 before, and none missed its
-reset. Its parser learned the clock of an array element written in a generate block for the
-first form, which the final form no longer needs. On the first form the mutant draw left two
+reset. The first form needed the check's parser to find the clock of an array element written in
+a generate block; that change was taken back with the form. On the first form the mutant draw left two
 survivors in the new gates' reset terms (26 of 30 against a bar of 26). The draw follows the
 text and changed with the final form, which lost none. The idle-close RTL patch has new line
 numbers and blob ids, and its hunks are unchanged. The credit-reserve patch and both bench
