@@ -72,9 +72,10 @@ CLOCK_CLUSTER_DIAMETER = 20
 SETUP_MARGIN = 20
 HOLD_MARGIN = 10
 CREDIT_LOOP_CELLS = *u_credit_check*
-# The SDC's 30 ps and 140 ps more on the credit loop. The loop must keep 190 ps on the final
-# layout, and at 100 ps it came out between 167 and 237 ps as the tree moved its ends.
-CREDIT_LOOP_UNCERTAINTY = 170
+# The SDC's 30 ps and 170 ps more on the credit loop, which must keep 190 ps on the final layout.
+# The tree moves the loop's ends: with 100 ps more the loop came out between 167 and 237 ps, and
+# with 140 ps at 177 ps, after global routes had taken 31 ps of it.
+CREDIT_LOOP_UNCERTAINTY = 200
 # Power recovery gives back slack above this margin, the credit loop's held apart.
 POWER_SETUP_MARGIN = 45
 
