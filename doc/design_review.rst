@@ -213,3 +213,102 @@ The sign-off runs of revision B found one more fault, in the flow rather than th
      - The kept-module check of ``make tile-b-status-checks`` and ``make tile-b-checks`` (every
        untouched kept unit text-identical); the equivalence check of the sign-off runs of
        ``tile_b_status`` and ``tile_b`` in the clean-checkout run.
+
+Power and area recovery
+-----------------------
+
+The plan for release 1.1 was read once more, for power and area recovery, against the
+requirements, release 1.0's figures and its run records, hunting faults against the budgets and
+at mode changes (rows 20 to 24). The work on it found five more faults in the flow and the RTL
+change (rows 25 to 29).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 28 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 20
+     - A spare bar of 2% in every region drops release 1.0's 2.5% and two spare flops where
+       revision B draws. A flow trimmed to 2% leaves the ``tile_regs`` and ``conn_unit`` region
+       near 2.2%, change 2 takes 0.4 points there, and no metal-only change can add a spare.
+     - serious
+     - Release 1.0's three spare bars stay on the final layout, and the flow's shares (2.6% and
+       3.1%) stay as they were.
+     - The spare-area script on revision A and on both revision-B tiles in the clean-checkout run
+       of release 1.1.
+   * - 21
+     - A clock gate added in RTL whose enable misses one hardware update or the synchronous
+       reset passes every check: equivalence compares the netlist with the changed RTL, the
+       locked bench may not reach the case, and the reset check reads only control outputs.
+     - serious
+     - Each changed module is proved equal to its 280e55d text with every gate taken as its
+       enable, in both revisions, and a directed test outside the locked files covers every
+       load and the reset behind each new gate.
+     - ``make conn-gating-equiv`` (both revisions, exit 0), ``make conn-gating-test`` and
+       ``make conn-gating-selftest`` (five cases, each fails) in CI, and ``make tile-reset``.
+   * - 22
+     - A 25 ps floor on worst setup does not guard the credit loop. Change 1 costs the loop 33
+       ps and can't resize cells, so a revision-A loop cut below 133 ps passes revision A and
+       leaves ``tile_b`` under 100 ps.
+     - serious
+     - Revision A's loop keeps 190 ps and ``tile_b``'s 150 ps on the final layout. Repair and the
+       tree builder see 170 ps more on the loop.
+     - The flow's credit-loop report of ``tile`` and ``tile_b`` in the clean-checkout run of
+       release 1.1.
+   * - 23
+     - New clock gates lengthen the tile's tree, to which the cluster's tree is balanced. 9 ps
+       of later tree took the cluster's hold buffers from 469 to 851.
+     - serious
+     - The tile's mean and latest clock arrival at SS stay no later than release 1.0's. Gates are
+       sized to drive their leaves, and inferred gates stay off registers behind a gate of the
+       RTL.
+     - The tile's clock-arrival figures of sign-off, and the cluster's hold repair logs with its
+       mean arrival.
+   * - 24
+     - The hold-buffer target can be met by cutting the hold-repair margin. Sign-off hold stays a
+       little positive, and no later metal-only change can add a buffer.
+     - serious
+     - Hold buffers are counted at release 1.0's 10 ps margin, and sign-off hold stays at 5 ps or
+       more at both levels and flat.
+     - Sign-off hold of ``tile`` and ``cluster``, and flat timing at FF.
+   * - 25
+     - Synthesis left the connection unit's request and primitive queues ungated (0.62 mW at
+       their clock pins), because the kept net of the idle-close change lies in every enable.
+     - moderate
+     - The queues and the request port are gated in RTL.
+     - The sign-off power check of ``tile``; the synthesis note of gated bits.
+   * - 26
+     - With a gate for each queue entry, each queue array was written under four clocks. The
+       sign-off command's RTL reading turned it into a memory with four write clocks, which it
+       could not map, and its ``rtl`` check ended in an error.
+     - serious
+     - One gate for each queue, so each array keeps one write clock.
+     - The ``rtl`` check of the sign-off run of ``tile``.
+   * - 27
+     - Gating the write data and read response of ``tile_regs`` removed the inverted copy of
+       ``access_wdata[6]`` that the idle-close ECO script takes, and the script stopped.
+     - serious
+     - These registers, and those behind the bank gate of ``tile_regs``, keep their
+       multiplexers in synthesis.
+     - The ECO stages of ``tile_b_status`` and ``tile_b``, and the equivalence check of their
+       sign-off runs.
+   * - 28
+     - The scan chains, stitched by place alone, shifted between differently gated branches, and
+       the skew between these branches took most of the tile's 1,363 hold buffers. Without a
+       stop at the margin the ECO stage padded every end again.
+     - moderate
+     - Chains take the flops behind one gate together, and hold repair at every tile stage stops
+       at the margin.
+     - The tile's hold repair logs, and the scan shift check of ``make tile-checks``.
+   * - 29
+     - 190 ps more on the credit loop at repair put 300 buffers and 0.33 mW into the tile,
+       since the uncertainty sits on every path into the loop's end registers, while 140 ps left
+       the loop at 177 ps.
+     - moderate
+     - 170 ps more, and the tree builder sees it too.
+     - The power check and the credit-loop report of ``tile`` in the clean-checkout run of
+       release 1.1.
