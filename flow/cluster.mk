@@ -75,6 +75,10 @@ HOLD_MARGIN = 10
 ROUTE_MIN_LAYER = M2
 CLOCK_MIN_LAYER = M4
 ROUTE_ADJUSTMENT = M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25
+# The routed cluster is mended up to the repair's own hold margin. Sign-off found 4 ps less hold
+# than the flow at a tile input (xb_tx_data into tile 6), 4.6 ps against 8.7 ps.
+ECO_SETUP_MARGIN = 10
+ECO_HOLD_MARGIN = 10
 
 # FINISH
 FILL_CELLS = FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L

@@ -8,7 +8,7 @@ set corner $::env(FLOW_CORNER)
 set top $::flow(TOP)
 set final $::build/final
 
-read_db $::build/11_droute.odb
+read_db $::build/11_eco.odb
 foreach lib $::env(FLOW_CORNER_LIBS) {
     read_liberty $lib
 }

@@ -1,7 +1,7 @@
 source flow/common.tcl
 source flow/corners.tcl
 
-read_db $::build/11_droute.odb
+read_db $::build/11_eco.odb
 read_corners
 read_constraints
 set top $::flow(TOP)

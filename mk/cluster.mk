@@ -29,8 +29,21 @@ $(eval $(call layout_stage,CLUSTER,09_cts,flow/cluster_clock_tree.tcl,$(CLUSTER_
 $(eval $(call layout_stage,CLUSTER,10_groute,flow/cluster_global_route.tcl,$(CLUSTER_BUILD)/09_cts.odb $(CLUSTER_ROUTE_INPUTS)))
 $(eval $(call layout_stage,CLUSTER,11_droute,flow/detail_route.tcl,$(CLUSTER_BUILD)/10_groute.odb $(CLUSTER_ROUTE_INPUTS)))
 
+# The routed cluster is extracted in a session of its own, and repaired where hold misses.
+$(CLUSTER_BUILD)/11_eco.sha: flow/extract.tcl flow/route_eco.tcl flow/common.tcl $(CLUSTER_SETTINGS) $(CLUSTER_SDC) \
+    $(CLUSTER_ROUTE_INPUTS) $(CLUSTER_BUILD)/11_droute.odb FORCE
+	$(stamp)
+
+$(CLUSTER_BUILD)/11_eco.odb: $(CLUSTER_BUILD)/11_eco.sha
+	@echo "11_eco: flow/route_eco.tcl"
+	@$(CLUSTER_ENV) FLOW_STAGE=11_droute $(PNR) flow/extract.tcl > $(CLUSTER_BUILD)/logs/11_extract.log 2>&1 \
+	    || { tail -20 $(CLUSTER_BUILD)/logs/11_extract.log; exit 1; }
+	@$(CLUSTER_ENV) $(PNR) flow/route_eco.tcl > $(CLUSTER_BUILD)/logs/11_eco.log 2>&1 \
+	    || { tail -20 $(CLUSTER_BUILD)/logs/11_eco.log; exit 1; }
+	@grep '^ECO' $(CLUSTER_BUILD)/logs/11_eco.log
+
 .PHONY: cluster-floorplan cluster-pdn cluster-scan cluster-gplace cluster-stitch cluster-place cluster-cts \
-    cluster-groute cluster-droute
+    cluster-groute cluster-droute cluster-eco
 cluster-floorplan: $(CLUSTER_BUILD)/02_floorplan.odb
 cluster-pdn: $(CLUSTER_BUILD)/03_pdn.odb
 cluster-scan: $(CLUSTER_BUILD)/04_scan.odb
@@ -40,6 +53,7 @@ cluster-place: $(CLUSTER_BUILD)/08_place.odb
 cluster-cts: $(CLUSTER_BUILD)/09_cts.odb
 cluster-groute: $(CLUSTER_BUILD)/10_groute.odb
 cluster-droute: $(CLUSTER_BUILD)/11_droute.odb
+cluster-eco: $(CLUSTER_BUILD)/11_eco.odb
 
 # FINAL VIEWS
 CLUSTER_FINAL = $(CLUSTER_BUILD)/final
@@ -47,7 +61,7 @@ CLUSTER_FINAL = $(CLUSTER_BUILD)/final
 CLUSTER_GDS_LEFS = $(TILE_GDS_LEFS) $(abspath $(CLUSTER_TILE_LEF))
 
 $(CLUSTER_BUILD)/12_final.sha: flow/cluster_final.tcl flow/common.tcl $(CLUSTER_SETTINGS) $(CLUSTER_SDC) \
-    $(CLUSTER_ROUTE_INPUTS) $(CLUSTER_BUILD)/11_droute.odb FORCE
+    $(CLUSTER_ROUTE_INPUTS) $(CLUSTER_BUILD)/11_eco.odb FORCE
 	$(stamp)
 
 $(CLUSTER_FINAL)/$(CLUSTER_TOP).def: $(CLUSTER_BUILD)/12_final.sha

@@ -6,12 +6,12 @@
 CLUSTER_B_BUILD = build/cluster_b
 CLUSTER_B_FINAL = $(CLUSTER_B_BUILD)/final
 CLUSTER_B_TILE_VIEWS = build/tile_b/final
-CLUSTER_B_MAKE = $(MAKE) --no-print-directory -o $(CLUSTER_B_BUILD)/11_droute.odb CLUSTER_BUILD=$(CLUSTER_B_BUILD) \
+CLUSTER_B_MAKE = $(MAKE) --no-print-directory -o $(CLUSTER_B_BUILD)/11_eco.odb CLUSTER_BUILD=$(CLUSTER_B_BUILD) \
     CLUSTER_TILE_VIEWS=$(CLUSTER_B_TILE_VIEWS)
 
 # The second make must not see these rules, which name its own routed database.
 ifneq ($(CLUSTER_BUILD),$(CLUSTER_B_BUILD))
-CLUSTER_B_START = $(CLUSTER_BUILD)/11_droute.odb
+CLUSTER_B_START = $(CLUSTER_BUILD)/11_eco.odb
 CLUSTER_B_TILE_LEF = $(CLUSTER_B_TILE_VIEWS)/$(TILE_TOP).lef
 CLUSTER_A_TILE_LEF = $(TILE_BUILD)/final/$(TILE_TOP).lef
 
@@ -25,7 +25,7 @@ $(CLUSTER_B_BUILD)/11_import.sha: STAMP_TEXT = $(shell sha256sum $(CLUSTER_B_STA
 $(CLUSTER_B_BUILD)/11_import.sha: $(CLUSTER_B_TILE_LEF) FORCE
 	$(stamp)
 
-$(CLUSTER_B_BUILD)/11_droute.odb: $(CLUSTER_B_BUILD)/11_import.sha
+$(CLUSTER_B_BUILD)/11_eco.odb: $(CLUSTER_B_BUILD)/11_import.sha
 	@echo "11_import: $(CLUSTER_B_START)"
 	@cmp -s $(CLUSTER_A_TILE_LEF) $(CLUSTER_B_TILE_LEF) || \
 	    { echo "11_import: $(CLUSTER_B_TILE_LEF) differs from $(CLUSTER_A_TILE_LEF)"; exit 1; }
@@ -33,7 +33,7 @@ $(CLUSTER_B_BUILD)/11_droute.odb: $(CLUSTER_B_BUILD)/11_import.sha
 
 # FINAL VIEWS
 .PHONY: cluster-b-import cluster-b-views cluster-b-check-final cluster-b-timing
-cluster-b-import: $(CLUSTER_B_BUILD)/11_droute.odb
+cluster-b-import: $(CLUSTER_B_BUILD)/11_eco.odb
 
 cluster-b-views: cluster-b-import
 	@$(CLUSTER_B_MAKE) cluster-views cluster-typical
