@@ -58,12 +58,19 @@ Run                              Stage reached  WNS     TNS     Hold  Overflow  
 `clean_b634588`_ (tile_b)        sign-off       56.3    0       5.9   0         0
 `clean_b634588`_ (cluster_b)     sign-off       65.2    0       8.8   0         0
 `clean_b634588`_ (flat A, B)     12_final       55.0    0       10.0
-`clean_checkout`_ (tile)         sign-off       63.0    0       8.0   0         0
-`clean_checkout`_ (cluster)      sign-off       71.6    0       7.1   0         0
-`clean_checkout`_ (tile_b_st.)   sign-off       63.0    0       8.3   0         0
-`clean_checkout`_ (tile_b)       sign-off       63.0    0       8.3   0         0
-`clean_checkout`_ (cluster_b)    sign-off       71.6    0       7.1   0         0
-`clean_checkout`_ (flat A, B)    12_final       63.9    0       7.6
+`clean_eb3d99e`_ (tile)          sign-off       63.0    0       8.0   0         0
+`clean_eb3d99e`_ (cluster)       sign-off       71.6    0       7.1   0         0
+`clean_eb3d99e`_ (tile_b_st.)    sign-off       63.0    0       8.3   0         0
+`clean_eb3d99e`_ (tile_b)        sign-off       63.0    0       8.3   0         0
+`clean_eb3d99e`_ (cluster_b)     sign-off       71.6    0       7.1   0         0
+`clean_eb3d99e`_ (flat A, B)     12_final       63.9    0       7.6
+`power_recovery`_ (trial u200)   12_final       59.8    0       8.3   0         0    6554
+`clean_checkout`_ (tile)         sign-off       63.8    0       6.7   0         0
+`clean_checkout`_ (cluster)      sign-off       62.9    0       5.9   0         0
+`clean_checkout`_ (tile_b_st.)   sign-off       63.8    0       6.7   0         0
+`clean_checkout`_ (tile_b)       sign-off       63.2    0       6.7   0         0
+`clean_checkout`_ (cluster_b)    sign-off       62.9    0       5.9   0         0
+`clean_checkout`_ (flat A, B)    12_final       52.9    0       8.3
 ===============================  =============  ======  ======  ====  ========  ===  =====
 
 .. _tile_cts_sram_clock: tile_cts_sram_clock.rst
@@ -85,5 +92,18 @@ The record `cluster_mutants`_ (the cluster bench's surviving mutants) has no row
 .. _cluster_mutants: cluster_mutants.rst
 .. _revision_b_eco: revision_b_eco.rst
 .. _clean_b634588: clean_checkout_b634588.rst
+.. _clean_eb3d99e: clean_checkout_eb3d99e.rst
 .. _clean_checkout: clean_checkout.rst
+.. _power_recovery: power_recovery.rst
+
+The records of release 1.0's and release 1.1's power, cells and clock arrival
+(`power_breakdown`_, `power_breakdown_1_1`_), of the cluster's hold buffers in both releases
+(`cluster_hold_buffers_1_0`_, `cluster_hold_buffers_1_1`_) and of the connection unit's clock
+gates (`conn_unit_clock_gates`_) have no row.
+
+.. _power_breakdown: power_breakdown.rst
+.. _power_breakdown_1_1: power_breakdown_1_1.rst
+.. _cluster_hold_buffers_1_0: cluster_hold_buffers_1_0.rst
+.. _cluster_hold_buffers_1_1: cluster_hold_buffers_1_1.rst
+.. _conn_unit_clock_gates: conn_unit_clock_gates.rst
 .. _eco_ready_synthesis: eco_ready_synthesis.rst

@@ -4,7 +4,9 @@ Hold buffers of the cluster in release 1.1
 The cluster of the release 1.1 candidate (d682aed, built on the tile of trial u200 in the record
 Power and area recovery of the tile) carries 526 hold buffers: 472 from the repair after the
 clock tree, and 3, 1 and 50 from the repair on global routes. Release 1.1 holds the cluster to
-469, counted at the 10 ps hold-repair margin. We traced the 526 as
+469, counted at the 10 ps hold-repair margin. Release 1.1 itself (d273c07) adds an ECO stage on
+the routed cluster, which put in 10 more buffers at tile inputs, for 536 (record Sign-off from a
+clean checkout of release 1.1); the 526 traced here are the same in both. We traced the 526 as
 the record Hold buffers of the cluster in release 1.0 traced the 851 of release 1.0, with the
 same scratch scripts and the same classes.
 

@@ -114,6 +114,37 @@ The buffers that remain sit where the record of release 1.0 found them: at the t
 inputs, and at column registers behind input ports. Both follow the gap between the tile's
 shortest clock path and its registers' mean, which the tile's gated branches set.
 
+Release 1.1
+-----------
+
+The clean-checkout run of d273c07 (record Sign-off from a clean checkout of release 1.1) rebuilt
+the tile of trial u200 and gave these figures against the targets of the recovery.
+
+============================================  ================  ================  ======
+Target                                        Release 1.0       Release 1.1       Status
+============================================  ================  ================  ======
+Tile power at the workload, at most 16.15 mW  17.02 mW          15.99 mW          met
+Cluster hold buffers, at most 469             851               536               missed
+Tile cells, fewer than 22,748                 22,748            21,779            met
+Tile outline, at most 9,764 um2               9,764 um2         9,735 um2         met
+Spares, least region and heavy region         2.21%, 2.99%      2.46%, 3.04%      met
+Spares after revision B, least region         2.21%             2.46%             met
+Tile clock arrival at SS, mean and latest     210.3, 237.7 ps   204.7, 236.2 ps   met
+Cluster mean clock arrival at SS (sign-off)   355.3 ps          345.9 ps
+Sign-off hold, tile, cluster, flat            8.0, 7.1, 7.6 ps  6.7, 5.9, 8.3 ps  met
+Credit loop, revision A and ``tile_b``        236.6, 203.9 ps   234.5, 234.5 ps   met
+Sign-off setup at SS, tile and cluster        63.0, 71.6 ps     63.8, 62.9 ps     met
+============================================  ================  ================  ======
+
+The latest tile arrival is the late arrival of the latest register at SS (record Power, cells and
+clock arrival of the release 1.1 tile). The cluster's hold buffers stay above 469 after three
+attempts: the shorter tile tree (851 to 536), a clock latency on the tile pins (no change) and the
+budgets' reference taken again on global routes (no change on the released tile). The record Hold
+buffers of the cluster in release 1.1 traces them: about 250 at the configuration decoder's
+``packet`` registers behind input ports, which the zero minimum input delay of the budgets sets,
+and most of the rest at the tiles' ``phy_rx`` inputs, which follow the spread of the tile's own
+tree.
+
 Not done
 --------
 

@@ -3,36 +3,36 @@ cluster,bench_desc_depth,16
 cluster,bench_frame_cycles,66
 cluster,bench_rx_latency_cycles,6
 cluster,bench_tx_latency_cycles,5
-cluster,cell_area_um2,1856.37
-cluster,core_area_um2,93396.3
-cluster,die_area_um2,93654.6
+cluster,cell_area_um2,1820.59
+cluster,core_area_um2,93143.3
+cluster,die_area_um2,93400.9
 cluster,excepted_endpoints,12
 cluster,exceptions,10
-cluster,hold_slack_ns,0.007108
+cluster,hold_slack_ns,0.005859
 cluster,max_delays_ns,1
 cluster,period_ns,1
-cluster,power_mw,141.882
-cluster,setup_slack_ns,0.071585
+cluster,power_mw,133.519
+cluster,setup_slack_ns,0.062893
 cluster,synth_cells,7421
 cluster,timed_endpoints,17984
-cluster,wire_length_um,172578
+cluster,wire_length_um,171258
 cluster_b,bench_desc_depth,16
 cluster_b,bench_frame_cycles,66
 cluster_b,bench_rx_latency_cycles,6
 cluster_b,bench_tx_latency_cycles,5
-cluster_b,cell_area_um2,1856.37
-cluster_b,core_area_um2,93396.3
-cluster_b,die_area_um2,93654.6
+cluster_b,cell_area_um2,1820.59
+cluster_b,core_area_um2,93143.3
+cluster_b,die_area_um2,93400.9
 cluster_b,excepted_endpoints,12
 cluster_b,exceptions,10
-cluster_b,hold_slack_ns,0.007108
+cluster_b,hold_slack_ns,0.005859
 cluster_b,max_delays_ns,1
 cluster_b,period_ns,1
-cluster_b,power_mw,141.883
-cluster_b,setup_slack_ns,0.071585
+cluster_b,power_mw,133.521
+cluster_b,setup_slack_ns,0.062893
 cluster_b,synth_cells,7421
 cluster_b,timed_endpoints,17984
-cluster_b,wire_length_um,172578
+cluster_b,wire_length_um,171258
 tile,bench_burst_full_frames,3
 tile,bench_burst_short_frames,16
 tile,bench_desc_depth,16
@@ -40,18 +40,18 @@ tile,bench_frame_cycles,66
 tile,bench_rx_latency_cycles,6
 tile,bench_tx_latency_cycles,5
 tile,burst_short_margin,0
-tile,cell_area_um2,3772.97
-tile,core_area_um2,9734.58
-tile,die_area_um2,9763.77
+tile,cell_area_um2,3695.64
+tile,core_area_um2,9705.41
+tile,die_area_um2,9734.51
 tile,excepted_endpoints,0
 tile,exceptions,2
-tile,hold_slack_ns,0.008001
+tile,hold_slack_ns,0.006656
 tile,period_ns,1
-tile,power_mw,17.0157
-tile,setup_slack_ns,0.063001
-tile,synth_cells,18686
-tile,timed_endpoints,22040
-tile,wire_length_um,162843
+tile,power_mw,15.993
+tile,setup_slack_ns,0.063778
+tile,synth_cells,18405
+tile,timed_endpoints,22090
+tile,wire_length_um,162325
 tile_b,bench_burst_full_frames,3
 tile_b,bench_burst_short_frames,16
 tile_b,bench_desc_depth,16
@@ -59,18 +59,18 @@ tile_b,bench_frame_cycles,66
 tile_b,bench_rx_latency_cycles,6
 tile_b,bench_tx_latency_cycles,5
 tile_b,burst_short_margin,0
-tile_b,cell_area_um2,3772.97
-tile_b,core_area_um2,9734.58
-tile_b,die_area_um2,9763.77
+tile_b,cell_area_um2,3695.64
+tile_b,core_area_um2,9705.41
+tile_b,die_area_um2,9734.51
 tile_b,excepted_endpoints,0
 tile_b,exceptions,2
-tile_b,hold_slack_ns,0.008308
+tile_b,hold_slack_ns,0.006678
 tile_b,period_ns,1
-tile_b,power_mw,17.0158
-tile_b,setup_slack_ns,0.063
-tile_b,synth_cells,18714
-tile_b,timed_endpoints,22042
-tile_b,wire_length_um,162903
+tile_b,power_mw,15.9932
+tile_b,setup_slack_ns,0.063201
+tile_b,synth_cells,18140
+tile_b,timed_endpoints,22092
+tile_b,wire_length_um,162386
 tile_b_status,bench_burst_full_frames,3
 tile_b_status,bench_burst_short_frames,16
 tile_b_status,bench_desc_depth,16
@@ -78,15 +78,15 @@ tile_b_status,bench_frame_cycles,66
 tile_b_status,bench_rx_latency_cycles,6
 tile_b_status,bench_tx_latency_cycles,5
 tile_b_status,burst_short_margin,0
-tile_b_status,cell_area_um2,3772.97
-tile_b_status,core_area_um2,9734.58
-tile_b_status,die_area_um2,9763.77
+tile_b_status,cell_area_um2,3695.64
+tile_b_status,core_area_um2,9705.41
+tile_b_status,die_area_um2,9734.51
 tile_b_status,excepted_endpoints,0
 tile_b_status,exceptions,2
-tile_b_status,hold_slack_ns,0.008308
+tile_b_status,hold_slack_ns,0.006655
 tile_b_status,period_ns,1
-tile_b_status,power_mw,17.0157
-tile_b_status,setup_slack_ns,0.063002
-tile_b_status,synth_cells,18712
-tile_b_status,timed_endpoints,22042
-tile_b_status,wire_length_um,162870
+tile_b_status,power_mw,15.993
+tile_b_status,setup_slack_ns,0.063777
+tile_b_status,synth_cells,18141
+tile_b_status,timed_endpoints,22092
+tile_b_status,wire_length_um,162359
