@@ -1,9 +1,9 @@
 Integrating the cluster
 =======================
 
-The cluster (``link_cluster``) is one hard macro of 478.44 x 195.75 um that terminates eight
+The cluster (``link_cluster``) is one hard macro of 477.14 x 195.75 um that terminates eight
 phys and meets the expander crossbar. It holds eight copies of the hardened tile (``link_tile``,
-54.054 x 180.63 um) in a row around a center column. It is delivered for two revisions, and
+53.892 x 180.63 um) in a row around a center column. It is delivered for two revisions, and
 revision B differs from revision A only inside the tile's metal. The ports, registers and packet
 formats are in the interface note. This note gives what the chip needs around the macro.
 
@@ -109,13 +109,13 @@ Clocks
      - 10 ns
      - Asynchronous to ``clk``, synchronized inside the macro
 
-The cluster's tree reaches the tiles' clock pins at 157.9 to 175.3 ps and its own registers at a
-mean of 351.3 ps, at the slow corner (the cluster flow's final report in the clean-checkout run
-of eb3d99e, the same layout in both revisions). Timed flat, with the tiles' own trees, the
-6,106 registers on cluster port paths arrive at a mean of 359.5 ps against 359.9 ps over all
-registers, and each lies within 21.1 ps of their mean at SS and 16.2 ps at FF (``make
+The cluster's tree reaches the tiles' clock pins at 145.7 to 169.2 ps and its own registers at a
+mean of 342.6 ps, at the slow corner (the cluster flow's final report in the clean-checkout run
+of d273c07, the same layout in both revisions). Timed flat, with the tiles' own trees, the
+6,002 registers on cluster port paths arrive at a mean of 346.1 ps against 348.0 ps over all
+registers, and each lies within 23.5 ps of their mean at SS and 17.9 ps at FF (``make
 flat-timing`` in the same run). The chip must therefore clock the phy's and the crossbar's
-registers about 351 ps after it drives ``clk`` at the macro's pin, or shorten the port budgets
+registers about 343 ps after it drives ``clk`` at the macro's pin, or shorten the port budgets
 by the difference. The timing views carry the insertion delay in their arcs.
 
 Uncertainty is 30 ps for setup and 8 ps for hold, with 5% OCV, at SS (0.63 V, 100 C) for setup
@@ -138,7 +138,7 @@ The macro has 34 chains on ``scan_in[33:0]`` and ``scan_out[33:0]``. Chains 4k t
 through tile k, 32 holds the center column's core flops and 33 its timer flops. The tile chains
 hold 1,290 or 1,291 flops each. In ``shift`` both clocks run at 10 ns (100 MHz) with
 ``scan_en`` at 1. The scan flops store QN, so each chain inverts on its way through. Every chain
-shifts in the simulator through the netlists of the clean-checkout run of eb3d99e, and the
+shifts in the simulator through the netlists of the clean-checkout run of d273c07, and the
 tile's chains through both revision-B tiles too.
 
 Configuration port
@@ -167,13 +167,13 @@ length of every strap in these figures.
      - Cluster
      - Run
    * - Static drop
-     - 0.39%
-     - 0.30%
-     - Sign-off runs of ``tile`` and ``cluster`` in the clean-checkout run of eb3d99e; the
+     - 0.34%
+     - 0.22%
+     - Sign-off runs of ``tile`` and ``cluster`` in the clean-checkout run of d273c07; the
        revision-B runs give the same figures
    * - Power
-     - 17.0 mW
-     - 141.9 mW
+     - 16.0 mW
+     - 133.5 mW
      - Same runs, with the workload of each level's testbench
 
 Each SRAM is counted with 3 mW on top of its Liberty power.
@@ -243,22 +243,23 @@ revision A in both GDS files, and the credit loop must keep at least 100 ps of s
      - Run
    * - Layers through V0 against revision A
      - 16 compared, no XOR shape, in both tiles and the cluster
-     - ``make base-layers`` in the clean-checkout run of eb3d99e
+     - ``make base-layers`` in the clean-checkout run of d273c07
    * - Credit loop, setup at SS
-     - 203.9 ps (236.6 ps in revision A)
+     - 234.5 ps, as in revision A, and 240.7 ps through change 1's gate
      - The tile flow's final reports of ``build/tile_b`` and ``build/tile``
    * - Tile setup and hold
-     - +63.0 and +8.3 ps (``tile_b_status`` and ``tile_b``)
-     - Sign-off runs in the clean-checkout run of eb3d99e
+     - +63.8 and +6.7 ps (``tile_b_status``), +63.2 and +6.7 ps (``tile_b``)
+     - Sign-off runs in the clean-checkout run of d273c07
    * - Cluster setup and hold
-     - +71.6 ps and +7.1 ps
+     - +62.9 ps and +5.9 ps
      - ``cluster_b`` sign-off run in the same run
    * - Flat timing across both levels
-     - setup +63.9 ps at SS, hold +7.6 ps at FF
+     - setup +52.9 ps at SS, hold +8.3 ps at FF
      - ``make flat-timing-b`` in the same run
 
 Revision B is signed off: ``tile_b_status``, ``tile_b`` and ``cluster_b`` gave SIGNOFF PASS in
-the clean-checkout run of eb3d99e (run record Sign-off from a clean checkout). Revision A's
+the clean-checkout run of d273c07 (run record Sign-off from a clean checkout of release 1.1).
+Revision A's
 synthesis keeps the CRC, scrambler and descrambler units with their ports, so that each
 revision-B resynthesis leaves them gate for gate as they are in the layout, and the sign-off
 command's equivalence check decides every point.

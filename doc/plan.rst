@@ -310,10 +310,10 @@ column is about 30 um wide. M7 straps cross the tiles' M6 pins. The clock enters
 the north edge, and the tree is balanced to the tiles' clock pins with their insertion delay from
 the tile's timing view.
 
-The cluster's outline follows from the tile's (54.05 x 180.63 um as last built, RTL 280e55d):
+The cluster's outline follows from the tile's (53.89 x 180.63 um in release 1.1):
 
 - Width: 2 um at each outer edge, eight tiles, six gaps of 2 um and the 30 um column give
-  478.44 um. ``place_macro`` moves each copy by a few tens of nm so that its M5 pins stand on
+  477.14 um. ``place_macro`` moves each copy by a few tens of nm so that its M5 pins stand on
   the tracks, and the gaps come out at 2.01 um.
 - Height: the tiles stand 3.312 um above the south edge (one row of margin and the strip, on the
   48 nm grid of the M4 chain pins), and the die ends on the last whole row below the 12 um limit
@@ -404,11 +404,12 @@ XOR trees, whose sizes follow from the data path and not from the estimate. Noth
 
 The center column synthesizes to 7,421 cells (2,125 registers) with the tile as a black box.
 Placed, it holds 12,943, most of the increase being the port buffers that every cluster port
-needs. On the tile that keeps its CRC and scrambler units, the routed column holds 14,482 cells
-with 851 hold buffers. The whole cluster holds 196,466 placed cells (taps and fill aside: eight
-tiles of 22,748 and the column) and 156,909 synthesized ones (eight tiles of 18,686 and the
-column's 7,421, as the sign-off command counts them) in the signed-off layout, against about
-222,000 in the requirements, for the same reasons as the tile.
+needs. In release 1.1 the routed column holds 14,115 cells with 536 hold buffers. The whole
+cluster holds 188,347 placed cells (taps and fill aside: eight tiles of 21,779 and the column)
+and 154,661 synthesized ones (eight tiles of 18,405 and the column's 7,421, as the sign-off
+command counts them) in the signed-off layout, against about 222,000 in the requirements, for
+the same reasons as the tile. Release 1.0 held 196,466 placed and 156,909 synthesized cells; the
+clock gates of release 1.1 took out load multiplexers, and its hold repair stops at its margin.
 
 Revision B
 ----------

@@ -10,9 +10,47 @@ the timer and the reset synchronizers. The kit is ASAP7 and the core clock is 1.
 corner. The specification is [doc/plan.rst](doc/plan.rst), with the ports and registers in
 [doc/interface.rst](doc/interface.rst).
 
-![Routed tile, 54.1 x 180.6 um, RTL 280e55d](doc/images/tile.png)
+![Routed tile of release 1.1, 53.9 x 180.6 um](doc/images/tile.png)
 
-The routed cluster, 478.4 x 195.8 um, is in [doc/images/cluster.png](doc/images/cluster.png).
+The routed cluster of release 1.1, 477.1 x 195.8 um, is in [doc/images/cluster.png](doc/images/cluster.png).
+
+## Release 1.1
+
+Release 1.1 is marked on commit d273c07. It recovers tile power and cells from release 1.0 at
+their causes: clock gates inferred in synthesis and three gates in the connection unit's RTL,
+gates sized to drive their leaves, scan chains kept within a clock gate, hold repair that stops
+at its margin, power recovery above a setup margin, and an ECO stage on the routed cluster
+([runs/power_recovery.rst](runs/power_recovery.rst)). One run of `make signoff` from a fresh
+clone of d273c07, with an empty build folder and an empty HOME, rebuilt both revisions of both
+levels from the RTL and gave SIGNOFF PASS for `tile`, `cluster`, `tile_b_status`, `tile_b` and
+`cluster_b`, with every own script passing ([runs/clean_checkout.rst](runs/clean_checkout.rst)).
+RELEASE_SENTENCE The cluster's hold buffers stay above the
+469 that release 1.1 aimed at (see Open items).
+
+| Figure | Release 1.0 (clean-checkout run of eb3d99e) | Release 1.1 (clean-checkout run of d273c07) |
+|---|---|---|
+| Tile power at the workload, sign-off, TT | 17.02 mW | 15.99 mW |
+| Cluster power at the workload, sign-off, TT | 141.9 mW | 133.5 mW |
+| Tile cells in the final layout (taps, fill and SRAMs aside) | 22,748 | 21,779 |
+| Of these synthesized logic, clock gates | 18,278, 61 | 17,837, 86 |
+| Of these placement and setup buffers, rebuilt logic, slew repair | 780, 273, 3 | 1,059, 475, 3 |
+| Of these port buffers, spares, clock tree, hold repair | 623, 1,011, 356, 1,363 | 610, 1,011, 351, 347 |
+| Center column and channels, cells (synthesized, final) | 7,421, 14,482 | 7,421, 14,115 |
+| Cluster hold buffers (repair logs, 10 ps margin) | 851 | 536 |
+| Tile outline | 9,764 um2 (54.05 x 180.63 um) | 9,735 um2 (53.89 x 180.63 um) |
+| Cluster outline | 93,655 um2 (478.44 x 195.75 um) | 93,401 um2 (477.14 x 195.75 um) |
+| Sign-off setup and hold, tile | +63.0 ps, +8.0 ps | +63.8 ps, +6.7 ps |
+| Sign-off setup and hold, cluster | +71.6 ps, +7.1 ps | +62.9 ps, +5.9 ps |
+| Flat timing, setup SS and hold FF | +63.9 ps, +7.6 ps | +52.9 ps, +8.3 ps |
+| Credit loop at SS, revision A and `tile_b` (tile flow's final reports) | 236.6 ps, 203.9 ps | 234.5 ps, 234.5 ps |
+| Tile clock arrival at SS, sign-off mean and latest register | 210.3 ps, 237.7 ps | 204.7 ps, 236.2 ps |
+| Cluster clock arrival at SS, sign-off mean | 355.3 ps | 345.9 ps |
+
+Power, hold, timing and outlines are the sign-off command's figures of each run. The cell
+classes come from the instance names in each run's databases, and the latest tile register from
+a timing of each run's final tile at SS ([runs/power_breakdown.rst](runs/power_breakdown.rst),
+[runs/power_breakdown_1_1.rst](runs/power_breakdown_1_1.rst)). Hold buffers come from the
+flows' repair logs ([runs/cluster_hold_buffers_1_1.rst](runs/cluster_hold_buffers_1_1.rst)).
 
 ## Release 1.0
 
@@ -21,57 +59,59 @@ commit, with an empty build folder and an empty HOME, rebuilt both revisions of 
 the RTL (frozen at 280e55d; revision B is that RTL with the patches in `eco/`), and gave SIGNOFF
 PASS for all five configurations: `tile`, `cluster`, `tile_b_status`, `tile_b` and `cluster_b`.
 `signoff run --release` on each configuration, on the same builds, passed as well. Every own
-script passed on the same builds ([runs/clean_checkout.rst](runs/clean_checkout.rst)). The
-figures below come from that run unless a row says otherwise. What stays open is listed under
-Open items: estimates that rest on the SRAM's typical-only model, four surviving mutants of the
-cluster bench, the cluster's hold buffers, and the crossbar rules that lie outside this design.
+script passed on the same builds
+([runs/clean_checkout_eb3d99e.rst](runs/clean_checkout_eb3d99e.rst)). Its figures stand beside
+release 1.1's in the table above.
 
 ## Targets
 
-Every figure in the table comes from the clean-checkout run of commit eb3d99e (`make signoff`
-from a fresh clone, 16:43 to 18:32, [runs/clean_checkout.rst](runs/clean_checkout.rst)): the
-sign-off command's reports for sign-off, timing, power, IR drop, outline, cells and the bench
-figures, the own scripts for the rest, and the flow's own reports of that run where a row names
-them. The final layouts of that run are byte-identical to the ones the pictures were drawn from.
-No target is missed and nothing is on the pending list; what stays open is under Open items.
-"Bench" is the workload and rate-match runs of the level's testbench, and the own checks are the
-scripts under `signoff/checks/` and `flow/`, whose results stand in
-[runs/checks.csv](runs/checks.csv). Every run that decided something has a record in
-[runs/](runs/README.rst).
+Every figure in the table comes from the clean-checkout run of commit d273c07 (`make signoff
+SIGNOFF_FLAGS=--record` from a fresh clone, 00:27 to 02:25,
+[runs/clean_checkout.rst](runs/clean_checkout.rst)): the sign-off command's reports for sign-off,
+timing, power, IR drop, outline, cells and the bench figures, the own scripts for the rest, and
+the flow's own reports of that run where a row names them. The final layouts of that run are the
+ones the pictures were drawn from. The check counts are those of that run, whose record check
+stood aside while the run wrote the recorded figures. A plain `make signoff` runs the record check too:
+for release 1.0 (a plain run of 5a7e84b) that gave 29 checks on `tile` and 30 on each other
+configuration, and the release runs below count it as well. Nothing is on the pending list, and
+the one target of release 1.1 that stays missed is under Open items. "Bench" is the workload and
+rate-match runs of the level's testbench, and the own checks are the scripts under
+`signoff/checks/` and `flow/`, whose results stand in [runs/checks.csv](runs/checks.csv). Every
+run that decided something has a record in [runs/](runs/README.rst).
 
 | Target | Specification | Revision A | Revision B | Status |
 |---|---|---|---|---|
 | Sign-off, tile | SIGNOFF PASS | PASS, 28 checks | `tile_b_status` PASS, `tile_b` PASS, 29 checks each | met |
 | Sign-off, cluster | SIGNOFF PASS | PASS, 29 checks | `cluster_b` PASS, 29 checks | met |
-| Core clock, tile | 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | setup +63.0 ps | +63.0 ps (`tile_b_status`), +63.0 ps (`tile_b`) | met |
-| Hold, tile | 8 ps uncertainty, SS and FF | +8.0 ps | +8.3 ps, +8.3 ps | met |
-| Core clock and hold, cluster | as the tile | setup +71.6 ps, hold +7.1 ps | setup +71.6 ps, hold +7.1 ps | met |
-| Flat timing across both levels | no negative slack, SS and FF, both modes | setup +63.9 ps, hold +7.6 ps | setup +63.9 ps, hold +7.6 ps (`make flat-timing-b`) | met |
-| Clock spread at cluster port registers, both levels | within 50 ps of their mean (5% of the period) | 21.1 ps at SS, 16.2 ps at FF (6,106 registers, 5,696 in the tiles) | 21.1 ps, 16.2 ps | met |
-| Credit loop | at least 100 ps setup slack at SS | 236.6 ps | 236.6 ps after change 2, 203.9 ps with both (the tile flow's final reports of the same run) | met |
+| Core clock, tile | 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | setup +63.8 ps | +63.8 ps (`tile_b_status`), +63.2 ps (`tile_b`) | met |
+| Hold, tile | 8 ps uncertainty, SS and FF | +6.7 ps | +6.7 ps, +6.7 ps | met |
+| Core clock and hold, cluster | as the tile | setup +62.9 ps, hold +5.9 ps | setup +62.9 ps, hold +5.9 ps | met |
+| Flat timing across both levels | no negative slack, SS and FF, both modes | setup +52.9 ps, hold +8.3 ps | setup +52.9 ps, hold +8.3 ps (`make flat-timing-b`) | met |
+| Clock spread at cluster port registers, both levels | within 50 ps of their mean (5% of the period) | 23.5 ps at SS, 17.9 ps at FF (6,002 registers, 5,592 in the tiles) | 23.5 ps, 17.9 ps | met |
+| Credit loop | at least 100 ps setup slack at SS | 234.5 ps | 234.5 ps after change 2 and with both, 240.7 ps through change 1's gate (the tile flow's final and ECO reports of the same run) | met |
 | Tile latency | at most 8 cycles each way | receive 6, transmit 5 | 6, 5 | met |
 | Cluster latency | at most 10 cycles each way | 6, 5 | 6, 5 | met |
 | Frame time | at most 66 cycles a maximum-size frame | 66 | 66 | met |
 | Rate-matched burst, full frames | at least 3 | 3 | 3 | met |
 | Rate-matched burst, short frames | at least `desc_depth` (16) | 16 | 16 | met |
 | Tile utilization | 53%, spares included | 52.5% placed | same cells | met |
-| Tile outline | at most 10,000 um2 | 9,764 um2 (54.05 x 180.63 um) | same | met |
-| Cluster outline | at most 95,000 um2 | 93,655 um2 (478.44 x 195.75 um) | same | met |
+| Tile outline | at most 10,000 um2 | 9,735 um2 (53.89 x 180.63 um) | same | met |
+| Cluster outline | at most 95,000 um2 | 93,401 um2 (477.14 x 195.75 um) | same | met |
 | Cluster channels | at most 12 um | north channel 11.8 um, south strip 3.3 um | same | met |
 | Routing layers | tile M1 to M6, cluster M1 to M7 | as specified | as specified | met |
-| Static IR drop | tile 2%, cluster 1% (3% shared) | tile 0.39%, cluster 0.30% | tile 0.39%, cluster 0.30% | met (estimate) |
+| Static IR drop | tile 2%, cluster 1% (3% shared) | tile 0.34%, cluster 0.22% | tile 0.34%, cluster 0.22% | met (estimate) |
 | SLVT share | at most 32% of cells per level | 0% on both | 0% on both tiles | met |
-| Spares | 2% of every 25 um region, 2.5% and two flops where revision B draws, on the final layout | least region 2.21%, least heavy region 2.99% | unwired spares: least region 2.21%, least region that revision B draws on 2.59% | met |
+| Spares | 2% of every 25 um region, 2.5% and two flops where revision B draws, on the final layout | least region 2.46%, least heavy region 3.04% | unwired spares: least region 2.46%, least region that revision B draws on 2.88% | met |
 | Base layers | revision B equal to revision A through V0 | | 16 layers compared, no XOR shape, both tiles and the cluster | met |
 | Kept units | untouched units equal in both revisions' synthesis | | 5 of 5 (`tile_b_status`), 4 of 4 (`tile_b`, whose patch changes `credit_check`) | met |
 | Scan | 4 chains a tile, 34 in the cluster | 4 x 1,290 to 1,291 flops, 34 chains shift | 4 chains shift, both tiles | met |
-| Reset | no control output unknown after reset | none unknown, both levels | none unknown, both tiles | met |
-| Tile cells | planned 18,000, ceiling 36,000 (estimate 26,000) | 18,686 synthesized | 18,712 and 18,714 synthesized from the patched RTL, the layout's cells unchanged | met |
-| Center column cells | planned 7,500, ceiling 15,000 (estimate 14,000) | 7,421 synthesized, 14,482 routed | same | met |
-| Cluster hold buffers | | 851, from the cluster flow's repair logs of the same run (469 on the flat-synthesized tile of b634588, [runs/eco_ready_synthesis.rst](runs/eco_ready_synthesis.rst)) | same | open, see Open items |
+| Reset | no control output unknown after reset | none unknown, both levels, and no gated register missed it | the same, both tiles | met |
+| Tile cells | planned 18,000, ceiling 36,000 (estimate 26,000) | 18,405 synthesized | 18,141 and 18,140 synthesized from the patched RTL, the layout's cells unchanged | met |
+| Center column cells | planned 7,500, ceiling 15,000 (estimate 14,000) | 7,421 synthesized, 14,115 routed | same | met |
+| Cluster hold buffers | at most 469 (release 1.1) | 536, from the cluster flow's repair logs of the same run (851 in release 1.0) | same | missed, see Open items |
 | `DESC_DEPTH` | planned 8, accepted 4 to 16 | 16 | 16 | set |
-| Power | none | tile 17.0 mW, cluster 141.9 mW (estimates) | tile 17.0 mW, cluster 141.9 mW | |
-| All cells | about 222,000 | 196,466 placed (14,482 in the column, 8 x 22,748 in the tiles, taps and fill aside), 156,909 synthesized | same | under, see the plan's Sizing |
+| Power | none (release 1.1: tile at most 16.15 mW) | tile 16.0 mW, cluster 133.5 mW (estimates) | tile 16.0 mW, cluster 133.5 mW | met |
+| All cells | about 222,000 | 188,347 placed (14,115 in the column, 8 x 21,779 in the tiles, taps and fill aside), 154,661 synthesized | same | under, see the plan's Sizing |
 
 The SRAM has only a typical Liberty view, so every figure that rests on it (power, IR drop and
 the SRAM's own timing, taken with a 10% derate) is an estimate. The sign-off command reads the
@@ -130,7 +170,10 @@ Revision A's synthesis keeps the transmit and receive CRC, the scrambler and the
 units with their ports, and each revision-B resynthesis builds on revision A's port times, so
 that these units come out text-identical and the sign-off command's equivalence check decides
 every point ([runs/eco_ready_synthesis.rst](runs/eco_ready_synthesis.rst)). The ECO scripts find
-their nets by names that resynthesis keeps.
+their nets by names that resynthesis keeps. In release 1.1 both ECO scripts run unchanged on the recovered
+tile: synthesis leaves the write data and read response of `tile_regs` ungated, because the
+idle-close script takes their nets as revision A built them, and the idle-close RTL patch was
+moved onto the gated connection unit with its hunks unchanged.
 
 ## Open items
 
@@ -139,21 +182,29 @@ their nets by names that resynthesis keeps.
   output, 27 and 90 need a crossbar frame longer than the interface allows, and 12 has a written
   argument but no proof ([runs/cluster_mutants.rst](runs/cluster_mutants.rst)). They stay listed as
   weaknesses of the bench.
-- The cluster keeps 851 hold buffers, on input paths where the budgets count from a reference
-  register's early arrival against a late capture, and into the tiles' phy-side registers, which
-  stand at the far end of the tile's own tree ([runs/cluster_hold_buffers.rst](runs/cluster_hold_buffers.rst)).
-  That record traced the 469 of the build of b634588 one by one; the 851 of the rebuilt tile's
-  cluster were not traced so. Its clock tree came out 9 ps later, and 772 ends missed the 10 ps margin
-  before repair against 554 ([runs/eco_ready_synthesis.rst](runs/eco_ready_synthesis.rst)). No
-  target bounds them, and the north channel stays at 11.8 um.
+- The cluster keeps 536 hold buffers against the 469 that release 1.1 aimed at, counted at the
+  10 ps repair margin (851 in release 1.0). Three attempts brought them down or were tried: a
+  shorter tile tree (851 to 536), a clock latency on the tile pins as a request to the tree
+  builder (no change), and the budgets' reference register taken again on global routes (no
+  change on the released tile). About 250 sit at the configuration decoder's `packet` registers
+  behind input ports, where the budgets' zero minimum input delay launches at the reference's
+  early arrival against the register's late arrival, a 26 ps gap from the 5% derates. Most of
+  the rest sit at the tiles' `phy_rx` inputs and follow the spread between the tile's shortest
+  clock path and its registers ([runs/cluster_hold_buffers_1_1.rst](runs/cluster_hold_buffers_1_1.rst),
+  [runs/power_recovery.rst](runs/power_recovery.rst)). The north channel stays at 11.8 um.
+- The tile's workload never uses rate matching, so 45 of its 86 clock gates never open in the
+  power runs, and no power was measured with rate-matched traffic.
 - Power, IR drop and the SRAM's own timing rest on its typical-only model and are estimates. DRC
   was judged by the sign-off command on 36 of the tile's 114 windows and 192 of the cluster's 960.
 - The connection boundaries rely on rules for the crossbar, which is outside this design: the
   interface note's section Connection boundaries lists them. The connection model checks them
   with two tiles only.
-- Synthesis estimates the transmit-path count from `xb_tx_valid` 45 ps short of the period.
-  The routed tile meets the period with 63 ps to spare, and no stage was added.
+- Synthesis estimates the transmit-path count from `xb_tx_valid` 73 ps short of the period.
+  The routed tile meets the period with 64 ps to spare, and no stage was added.
 - TILE_ID reads revision A's value in revision B too, since the respin changes only the two
   items of the specification.
 
-The RTL is frozen at 280e55d ([runs/connection_boundaries.rst](runs/connection_boundaries.rst)).
+The RTL is frozen at 280e55d ([runs/connection_boundaries.rst](runs/connection_boundaries.rst)),
+but for the clock gates of the connection unit, which release 1.1 added on the power report's
+reason and proved equal to the 280e55d unit in both revisions
+([runs/conn_unit_clock_gates.rst](runs/conn_unit_clock_gates.rst)).
