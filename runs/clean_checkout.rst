@@ -101,3 +101,29 @@ In ``tile_b`` the worst path of the loop does not pass change 1's gate. The path
 240.7 ps (the ECO's path report). The cluster's repair put in 536 hold buffers (472 after the tree,
 54 on global routes and 10 in the ECO stage), and its registers arrive at a mean of 342.6 ps at SS
 by the flow's final report.
+
+Release bars
+------------
+
+After the run we ran ``signoff run signoff/NAME.toml --release --out build/release/NAME`` on the
+same builds in the same clone, one configuration after another, from 02:25 to 03:54. The release
+runs compare each figure with the rows that the run above recorded.
+
+::
+
+   SIGNOFF PASS tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS cluster: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS tile_b_status: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS tile_b: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS cluster_b: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+All five configurations pass the release bars, the record check included, with nothing on the
+pending list. Release 1.1 is marked on d273c07.
+
+CI
+--
+
+``bash .ci/run`` in another clean clone of cb1dcfd (d273c07 with the records of this run and the
+new pictures) with an empty HOME, at low priority beside the release runs: 33 of 33 steps passed,
+in 39 min 5 s of wall time on the shared machine. The earlier dry run of 6a85fc0, beside the
+first clean run, passed 33 of 33 too.

@@ -24,8 +24,9 @@ at its margin, power recovery above a setup margin, and an ECO stage on the rout
 clone of d273c07, with an empty build folder and an empty HOME, rebuilt both revisions of both
 levels from the RTL and gave SIGNOFF PASS for `tile`, `cluster`, `tile_b_status`, `tile_b` and
 `cluster_b`, with every own script passing ([runs/clean_checkout.rst](runs/clean_checkout.rst)).
-RELEASE_SENTENCE The cluster's hold buffers stay above the
-469 that release 1.1 aimed at (see Open items).
+`signoff run --release` on each configuration, on the same builds, passed as well (29 checks
+on `tile` and 30 on each other configuration, the record check included). The cluster's hold
+buffers stay above the 469 that release 1.1 aimed at (see Open items).
 
 | Figure | Release 1.0 (clean-checkout run of eb3d99e) | Release 1.1 (clean-checkout run of d273c07) |
 |---|---|---|
