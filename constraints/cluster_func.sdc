@@ -1,5 +1,14 @@
+# GRADE
+# A speed grade sets the period of clk, in ps, as an environment variable from its settings and
+# its sign-off modes. The default is that of the 1.0 GHz grade. The port budgets are the
+# outside's wire and logic, and don't follow it.
+set clk_period 1000
+if {[info exists ::env(CLK_PERIOD)] && $::env(CLK_PERIOD) ne ""} {
+    set clk_period $::env(CLK_PERIOD)
+}
+
 # CLOCKS
-create_clock -name clk -period 1000 [get_ports clk]
+create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name tmr_clk -period 10000 [get_ports tmr_clk]
 set_clock_uncertainty -setup 30 [get_clocks {clk tmr_clk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk tmr_clk}]

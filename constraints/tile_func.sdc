@@ -1,5 +1,18 @@
+# GRADE
+# A speed grade sets the period and the port budgets, in ps, as environment variables from its
+# settings and its sign-off modes. The defaults are those of the 1.0 GHz grade.
+set clk_period 1000
+set phy_budget 440
+set data_budget 560
+set near_budget 600
+foreach {name var} {CLK_PERIOD clk_period PHY_BUDGET phy_budget DATA_BUDGET data_budget NEAR_BUDGET near_budget} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        set $var $::env($name)
+    }
+}
+
 # CLOCK
-create_clock -name clk -period 1000 [get_ports clk]
+create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -26,26 +39,26 @@ set_load 10 [get_ports -filter "direction == output" {xb_* cfg_* scan_out*}]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# Phy side, 60 ps inside the cluster's 380 for its port buffer and wire
+# Phy side, at the 1.0 GHz grade 60 ps inside the cluster's 380 for its port buffer and wire
 set phy_in [get_ports -filter "direction == input" phy_*]
 set phy_out [get_ports -filter "direction == output" phy_*]
-set_input_delay {*}$outside -max 440 $phy_in
+set_input_delay {*}$outside -max $phy_budget $phy_in
 set_input_delay {*}$outside -min 0 $phy_in
-set_output_delay {*}$outside -max 440 $phy_out
+set_output_delay {*}$outside -max $phy_budget $phy_out
 set_output_delay {*}$outside -min 0 $phy_out
 
-# Crossbar data, 60 ps inside the cluster's 500
+# Crossbar data, at the 1.0 GHz grade 60 ps inside the cluster's 500
 set data_in [get_ports -filter "direction == input" {xb_rx_* xb_tx_*}]
 set data_out [get_ports -filter "direction == output" {xb_rx_* xb_tx_*}]
-set_input_delay {*}$outside -max 560 $data_in
+set_input_delay {*}$outside -max $data_budget $data_in
 set_input_delay {*}$outside -min 0 $data_in
-set_output_delay {*}$outside -max 560 $data_out
+set_output_delay {*}$outside -max $data_budget $data_out
 set_output_delay {*}$outside -min 0 $data_out
 
 # Connection, chain, reset, tick and scan, which meet registers in the north channel or a neighbour
 set near_in [get_ports -filter "direction == input" {xb_con_* cfg_* rst_n tmr_tick scan_in*}]
 set near_out [get_ports -filter "direction == output" {xb_con_* cfg_* scan_out*}]
-set_input_delay {*}$outside -max 600 $near_in
+set_input_delay {*}$outside -max $near_budget $near_in
 set_input_delay {*}$outside -min 0 $near_in
-set_output_delay {*}$outside -max 600 $near_out
+set_output_delay {*}$outside -max $near_budget $near_out
 set_output_delay {*}$outside -min 0 $near_out

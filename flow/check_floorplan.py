@@ -149,9 +149,18 @@ def check_floorplan(design, sizes, settings, limit, report):
     utilization = cell_area / (core_area - footprint)
     target = float(setting(settings, "UTILIZATION"))
     tolerance = float(setting(settings, "UTILIZATION_TOLERANCE"))
-    report.check("utilization", abs(utilization - target) <= tolerance,
-                 f"{100 * utilization:.1f}% of {core_area - footprint:.0f} um2, target {100 * target:.0f}% "
-                 f"within {100 * tolerance:.1f}")
+    if settings.get("DIE_WIDTH"):
+        # A grade that takes another's die width may stay under the target, never over it.
+        report.check("utilization", utilization <= target + tolerance,
+                     f"{100 * utilization:.1f}% of {core_area - footprint:.0f} um2, at most {100 * target:.0f}% "
+                     f"within {100 * tolerance:.1f} in the given die")
+        given = float(setting(settings, "DIE_WIDTH"))
+        report.check("given width", abs(width - given) < 0.001,
+                     f"die {width:.3f} um wide, {given:.3f} um given")
+    else:
+        report.check("utilization", abs(utilization - target) <= tolerance,
+                     f"{100 * utilization:.1f}% of {core_area - footprint:.0f} um2, target {100 * target:.0f}% "
+                     f"within {100 * tolerance:.1f}")
 
     # SRAM column
     orient = {"R0": "N", "MX": "FS", "MY": "FN", "R180": "S"}[setting(settings, "SRAM_ORIENT")]

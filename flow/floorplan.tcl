@@ -62,6 +62,23 @@ foreach pass {1 2} {
     set width [expr {($free + $sram_area) / $height}]
     set width [expr {ceil($width / $site_width) * $site_width}]
 }
+# A grade that is a drop-in for another's floorplan gives that die's width. It stands while the
+# cells fill it to no more than the floorplan check allows, the target utilization and its
+# tolerance, as in the release whose die it takes; else the width follows the target, and says so.
+if {[info exists ::flow(DIE_WIDTH)] && $::flow(DIE_WIDTH) ne ""} {
+    set given $::flow(DIE_WIDTH)
+    set taps_per_row [expr {2 + ceil($given / (2.0 * $::flow(TAP_DISTANCE)))}]
+    set placed [expr {$cell_area + $spare_area + $buffer_area + $taps_per_row * $rows * $tap_area}]
+    set filled [expr {$placed / ($given * $height - $sram_area)}]
+    set allowed [expr {$::flow(UTILIZATION) + $::flow(UTILIZATION_TOLERANCE)}]
+    puts [format "FLOORPLAN width %.3f um given, %.1f%% filled there, %.1f%% allowed; %.3f um at the target" \
+              $given [expr {100 * $filled}] [expr {100 * $allowed}] $width]
+    if {$filled <= $allowed} {
+        set width $given
+    } else {
+        puts "FLOORPLAN the given width is lost: the width follows the target utilization"
+    }
+}
 
 # One row of margin north and south keeps the outer rails and their vias inside the die.
 set core_height $height

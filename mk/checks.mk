@@ -53,8 +53,9 @@ cluster-shift:
 
 # SLVT SHARE
 .PHONY: tile-slvt cluster-slvt
+SLVT_DEF = $(TILE_BUILD)/08_place.def
 tile-slvt: tile-place
-	$(CHECKS)/slvt_share.py --level tile --design $(TILE_BUILD)/08_place.def --limit $(SLVT_LIMIT) \
+	$(CHECKS)/slvt_share.py --level tile --design $(SLVT_DEF) --limit $(SLVT_LIMIT) \
 	    --record $(CHECKS_TABLE)
 
 cluster-slvt: cluster-synth
@@ -76,7 +77,7 @@ BENCH_REPORT_ROOT = $(CHECK_OUT)
 BENCH_REPORT_SUFFIX = -bench
 
 # A revision takes the limits of its level (tile_b of tile).
-BENCH_LEVELS = tile cluster tile_b_status tile_b cluster_b
+BENCH_LEVELS = tile cluster tile_b_status tile_b cluster_b tile_1100 cluster_1100
 
 .PHONY: $(addsuffix -bench-figures,$(BENCH_LEVELS))
 $(addsuffix -bench-figures,$(BENCH_LEVELS)): %-bench-figures:

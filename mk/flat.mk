@@ -33,7 +33,7 @@ flat_timing = $(CHECKS)/flat_timing.py --timer "$(PNR)" --script flow/flat_timin
 flat-timing flat-timing-selftest: PNR_THREADS = $(FLAT_THREADS)
 
 flat-timing:
-	$(flat_timing) --top $(CLUSTER_TOP) --top-netlist $(FLAT_CLUSTER_FINAL)/$(CLUSTER_TOP).v \
+	$(CLUSTER_SDC_VARS) $(flat_timing) --top $(CLUSTER_TOP) --top-netlist $(FLAT_CLUSTER_FINAL)/$(CLUSTER_TOP).v \
 	    --top-spef $(FLAT_CLUSTER_FINAL)/$(CLUSTER_TOP).spef --block $(TILE_TOP) \
 	    --block-netlist $(FLAT_TILE_VIEWS)/$(TILE_TOP).v --block-spef $(FLAT_TILE_VIEWS)/$(TILE_TOP).spef \
 	    --instances "$(FLAT_INSTANCES)" $(addprefix --mode ,$(FLAT_MODES)) --work $(FLAT_BUILD)/cluster \

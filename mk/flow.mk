@@ -24,7 +24,7 @@ define stamp
 	@{ sha256sum $(filter-out FORCE,$^); echo '$(STAMP_TEXT)' | sha256sum; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
-SYNTH_SETTINGS = TOP DESIGN SDC VT DONT_USE CLOCK_GATE CLOCK_GATE_BITS CLOCK_GATE_EXCEPT KEEP_MODULES KEEP_NETS BLACKBOX
+SYNTH_SETTINGS = TOP DESIGN SDC SDC_VARS VT DONT_USE SYNTH_DONT_USE CLOCK_GATE CLOCK_GATE_BITS CLOCK_GATE_EXCEPT KEEP_MODULES KEEP_NETS BLACKBOX
 synth_text = $(foreach name,$(SYNTH_SETTINGS),$(name)=$(call setting,$(1),$(name)))
 
 # $(1) level, $(2) stage, $(3) script, $(4) input from the stage before
@@ -50,7 +50,9 @@ TILE_LIBS = $(call slow_libs,$(call setting,$(TILE_SETTINGS),VT))
 TILE_NETLIST = $(TILE_BUILD)/synth/$(TILE_TOP).v
 TILE_LEFS = $(foreach vt,$(call setting,$(TILE_SETTINGS),VT),--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
     --lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
-TILE_ENV = FLOW_SETTINGS=$(TILE_SETTINGS) FLOW_BUILD=$(TILE_BUILD) FLOW_THREADS=$(FLOW_THREADS) \
+# A speed grade's period and port budgets reach the constraints as environment variables.
+TILE_SDC_VARS = $(call setting,$(TILE_SETTINGS),SDC_VARS)
+TILE_ENV = $(TILE_SDC_VARS) FLOW_SETTINGS=$(TILE_SETTINGS) FLOW_BUILD=$(TILE_BUILD) FLOW_THREADS=$(FLOW_THREADS) \
     PLATFORM_DIR=$(PLATFORM_DIR) FLOW_LIBS="$(TILE_LIBS) $(SRAM_LIB)"
 
 $(TILE_BUILD)/synth/inputs.sha: STAMP_TEXT = $(call synth_text,$(TILE_SETTINGS))
@@ -65,12 +67,12 @@ $(TILE_BUILD)/synth/inputs.sha: $(TILE_DESIGN) $(call design_files,$(TILE_DESIGN
 $(TILE_NETLIST): $(TILE_BUILD)/synth/inputs.sha
 	@mkdir -p $(TILE_BUILD)/logs
 	@echo "01_synth: $(TILE_TOP)"
-	@SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_TOP=$(TILE_TOP) SYNTH_OUT=$(TILE_BUILD)/synth SYNTH_LIKE=$(TILE_SYNTH_LIKE) \
+	@$(TILE_SDC_VARS) SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_TOP=$(TILE_TOP) SYNTH_OUT=$(TILE_BUILD)/synth SYNTH_LIKE=$(TILE_SYNTH_LIKE) \
 	SYNTH_BORDERS=$(TILE_SYNTH_BORDERS) \
 	SYNTH_FILES="$(call design_files,$(TILE_DESIGN))" SYNTH_SDC=$(TILE_SDC) SYNTH_SDC_DIR=$(SYNTH_SDC_DIR) \
 	SYNTH_LIBS="$(TILE_LIBS)" SYNTH_MACRO_LIBS="$(SRAM_LIB)" \
 	SYNTH_KEEP="$(call setting,$(TILE_SETTINGS),KEEP_MODULES)" \
-	SYNTH_DONT_USE="$(call setting,$(TILE_SETTINGS),DONT_USE)" \
+	SYNTH_DONT_USE="$(call setting,$(TILE_SETTINGS),DONT_USE) $(call setting,$(TILE_SETTINGS),SYNTH_DONT_USE)" \
 	SYNTH_CLOCK_GATE="$(call setting,$(TILE_SETTINGS),CLOCK_GATE)" \
 	SYNTH_CLOCK_GATE_BITS="$(call setting,$(TILE_SETTINGS),CLOCK_GATE_BITS)" \
 	SYNTH_CLOCK_GATE_EXCEPT="$(call setting,$(TILE_SETTINGS),CLOCK_GATE_EXCEPT)" \
@@ -140,6 +142,7 @@ CLUSTER_DESIGN = $(call setting,$(CLUSTER_SETTINGS),DESIGN)
 CLUSTER_SDC = $(call setting,$(CLUSTER_SETTINGS),SDC)
 CLUSTER_LIBS = $(call slow_libs,$(call setting,$(CLUSTER_SETTINGS),VT))
 CLUSTER_NETLIST = $(CLUSTER_BUILD)/synth/$(CLUSTER_TOP).v
+CLUSTER_SDC_VARS = $(call setting,$(CLUSTER_SETTINGS),SDC_VARS)
 
 $(CLUSTER_BUILD)/synth/inputs.sha: STAMP_TEXT = $(call synth_text,$(CLUSTER_SETTINGS))
 $(CLUSTER_BUILD)/synth/inputs.sha: $(CLUSTER_DESIGN) $(call design_files,$(CLUSTER_DESIGN)) $(SYNTH_SCRIPT) $(CLUSTER_SDC) FORCE
@@ -148,11 +151,11 @@ $(CLUSTER_BUILD)/synth/inputs.sha: $(CLUSTER_DESIGN) $(call design_files,$(CLUST
 $(CLUSTER_NETLIST): $(CLUSTER_BUILD)/synth/inputs.sha
 	@mkdir -p $(CLUSTER_BUILD)/logs
 	@echo "01_synth: $(CLUSTER_TOP)"
-	@SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_TOP=$(CLUSTER_TOP) SYNTH_OUT=$(CLUSTER_BUILD)/synth \
+	@$(CLUSTER_SDC_VARS) SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_TOP=$(CLUSTER_TOP) SYNTH_OUT=$(CLUSTER_BUILD)/synth \
 	SYNTH_FILES="$(call design_files,$(CLUSTER_DESIGN))" SYNTH_SDC=$(CLUSTER_SDC) SYNTH_SDC_DIR=$(SYNTH_SDC_DIR) \
 	SYNTH_LIBS="$(CLUSTER_LIBS)" SYNTH_MACRO_LIBS="$(SRAM_LIB)" \
 	SYNTH_KEEP="$(call setting,$(CLUSTER_SETTINGS),KEEP_MODULES)" \
-	SYNTH_DONT_USE="$(call setting,$(CLUSTER_SETTINGS),DONT_USE)" \
+	SYNTH_DONT_USE="$(call setting,$(CLUSTER_SETTINGS),DONT_USE) $(call setting,$(CLUSTER_SETTINGS),SYNTH_DONT_USE)" \
 	SYNTH_KEEP_NETS="$(call setting,$(CLUSTER_SETTINGS),KEEP_NETS)" \
 	SYNTH_BLACKBOX="$(call setting,$(CLUSTER_SETTINGS),BLACKBOX)" \
 	$(SYNTH) $(SYNTH_SCRIPT) > $(CLUSTER_BUILD)/logs/01_synth.log 2>&1 || { tail -20 $(CLUSTER_BUILD)/logs/01_synth.log; exit 1; }

@@ -100,3 +100,12 @@ tile-picture: doc/images/tile.png
 # Sign-off timing of the routed tile, between layouts
 tile-timing: tile-views
 	signoff run signoff/tile.toml --only slack,electrical,clocks --out $(TILE_BUILD)/signoff-timing
+
+# Ends of the crossbar handshake inputs, with their cells and clock arrival, at a stage of this
+# build (PORT_ENDS_STAGE: 08_place, 09_cts, 10_groute or 11_eco); it builds nothing.
+PORT_ENDS_STAGE = 09_cts
+.PHONY: tile-port-ends
+tile-port-ends:
+	@$(TILE_ROUTE_ENV) FLOW_STAGE=$(PORT_ENDS_STAGE) $(PNR) flow/port_ends.tcl > $(TILE_BUILD)/logs/port_ends_$(PORT_ENDS_STAGE).log 2>&1 \
+	    || { tail -20 $(TILE_BUILD)/logs/port_ends_$(PORT_ENDS_STAGE).log; exit 1; }
+	@cat $(TILE_BUILD)/reports/$(PORT_ENDS_STAGE)_port_ends.txt

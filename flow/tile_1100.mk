@@ -1,0 +1,27 @@
+# 1.1 GHz GRADE OF THE TILE
+# The released tile's settings, with the values below in their place. flow/settings.py writes the
+# whole file into the grade's build folder.
+BASE = flow/tile.mk
+
+# CONSTRAINTS
+# The period and the port budgets, in ps, that the constraints take as environment variables
+SDC_VARS = CLK_PERIOD=909 PHY_BUDGET=460 DATA_BUDGET=590 NEAR_BUDGET=600
+
+# FLOORPLAN
+# Release 1.1's die width, so that the grade is a drop-in for the expander's floorplan. The
+# height follows the SRAM column as in release 1.1, and the pins their names and the width.
+DIE_WIDTH = 53.892
+
+# SYNTHESIS
+# Synthesis maps to RVT and LVT as release 1.1 does. SLVT is left to the repairs in layout, which
+# swap it onto the paths that need it.
+VT = R L SL
+SYNTH_DONT_USE = *_ASAP7_75t_SL
+
+# CLOCK TREE
+# The crossbar handshake inputs end at the rate-match clock gates, which the tree clocks about
+# 110 ps before the registers. An LVT gate needs 17 ps less setup there.
+CLOCK_GATE_LAYOUT = ICGx4_ASAP7_75t_L
+# The SDC's 30 ps and 130 ps more on the credit loop, for the grade's bar of 133 ps. With 110 ps
+# more the loop kept 134.9 ps at global route.
+CREDIT_LOOP_UNCERTAINTY = 160

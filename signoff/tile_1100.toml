@@ -1,0 +1,74 @@
+include = "signoff/tile_1100.limits.toml"
+design = "designs/tile.json"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+# The 1.1 GHz grade of the tile. The flow's build folder; -D build=FOLDER judges another run.
+[vars]
+build = "build/tile_1100"
+
+[files]
+synth = "$build/synth/link_tile.v"
+def = "$build/final/link_tile.def"
+gds = "$build/final/link_tile.gds"
+
+# The grade's period and port budgets, in ps, as flow/tile_1100.mk gives them to the flow
+[[mode]]
+name = "func"
+sdc = ["constraints/tile_func.sdc"]
+vars = { CLK_PERIOD = "909", PHY_BUDGET = "460", DATA_BUDGET = "590", NEAR_BUDGET = "600" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tile_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain ones after the floorplan, and the chains are stitched after global placement"
+
+[[timing.port]]
+name = ["phy_*"]
+modes = ["func"]
+input_ns = [0.0, 0.46]
+output_ns = [0.0, 0.46]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["xb_rx_*", "xb_tx_*"]
+modes = ["func"]
+input_ns = [0.0, 0.59]
+output_ns = [0.0, 0.59]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["phy_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.44]
+output_ns = [0.0, 0.44]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["xb_rx_*", "xb_tx_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.56]
+output_ns = [0.0, 0.56]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["xb_con_*", "cfg_*", "rst_n", "tmr_tick", "scan_in*", "scan_out*"]
+input_ns = [0.0, 0.60]
+output_ns = [0.0, 0.60]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["clk"]
+driver = "BUFx4_ASAP7_75t_R"
