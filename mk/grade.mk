@@ -1,0 +1,85 @@
+# 1.1 GHZ GRADE
+# The same design at 0.909 ns, built by the same rules in a second make, with the grade's whole
+# settings files and build folders of its own. flow/tile_1100.mk and flow/cluster_1100.mk hold
+# only what differs from the released settings, which stay as they are.
+GRADE = 1100
+GRADE_TILE_BUILD = build/tile_$(GRADE)
+GRADE_CLUSTER_BUILD = build/cluster_$(GRADE)
+GRADE_MAKE = $(MAKE) --no-print-directory TILE_SETTINGS=$(GRADE_TILE_BUILD)/settings.mk TILE_BUILD=$(GRADE_TILE_BUILD) \
+    CLUSTER_SETTINGS=$(GRADE_CLUSTER_BUILD)/settings.mk CLUSTER_BUILD=$(GRADE_CLUSTER_BUILD)
+
+.PHONY: grade-settings
+grade-settings:
+	@mkdir -p $(GRADE_TILE_BUILD) $(GRADE_CLUSTER_BUILD)
+	@python3 flow/settings.py flow/tile_$(GRADE).mk $(GRADE_TILE_BUILD)/settings.mk
+	@python3 flow/settings.py flow/cluster_$(GRADE).mk $(GRADE_CLUSTER_BUILD)/settings.mk
+
+# Any tile or cluster target of the flow, for the grade: make tile_1100-place, cluster_1100-views
+tile_$(GRADE)-%: grade-settings
+	@$(GRADE_MAKE) tile-$*
+
+cluster_$(GRADE)-%: grade-settings
+	@$(GRADE_MAKE) cluster-$*
+
+# LEF COMPARISON
+# The grade's abstracts must keep release 1.1's outline, class, pins and pin shapes. Obstructions
+# follow the routing inside, so only their counts are shown.
+LEF_COMPARE = python3 flow/compare_lef.py
+LEF_CASES = tests/cases/lef
+
+.PHONY: grade-lef-compare grade-lef-selftest
+grade-lef-compare:
+	@mkdir -p $(CHECKS_BUILD)
+	@status=0; \
+	{ $(LEF_COMPARE) build/tile/final/link_tile.lef $(GRADE_TILE_BUILD)/final/link_tile.lef link_tile || status=1; \
+	  $(LEF_COMPARE) build/cluster/final/link_cluster.lef $(GRADE_CLUSTER_BUILD)/final/link_cluster.lef \
+	      link_cluster || status=1; } > $(CHECKS_BUILD)/grade-lef-compare.txt 2>&1; \
+	cat $(CHECKS_BUILD)/grade-lef-compare.txt; exit $$status
+
+# The tile case must pass against itself and against a copy with its pins, shapes and
+# obstructions in another order, and fail against each bad copy for its own reason.
+grade-lef-selftest:
+	@mkdir -p $(CHECKS_BUILD)/selftest
+	@for candidate in tile tile_reordered; do \
+	    $(LEF_COMPARE) $(LEF_CASES)/tile.lef $(LEF_CASES)/$$candidate.lef link_tile \
+	        > $(CHECKS_BUILD)/selftest/lef-$$candidate.txt 2>&1 || \
+	    { tail -12 $(CHECKS_BUILD)/selftest/lef-$$candidate.txt; echo "grade-lef-selftest: $$candidate failed"; exit 1; }; \
+	done
+	@echo "grade-lef-selftest: the good cases pass"
+	$(call expect_failure,lef-pin-moved,FAIL pins moved: 1,$(LEF_COMPARE) $(LEF_CASES)/tile.lef \
+	    $(LEF_CASES)/pin_moved.lef link_tile)
+	$(call expect_failure,lef-pin-layer,FAIL pins on other layers: 1,$(LEF_COMPARE) $(LEF_CASES)/tile.lef \
+	    $(LEF_CASES)/pin_layer.lef link_tile)
+	$(call expect_failure,lef-outline-wide,FAIL outline 5.4 BY 8.1 origin 0 0 vs 5.454 BY 8.1,$(LEF_COMPARE) \
+	    $(LEF_CASES)/tile.lef $(LEF_CASES)/outline_wide.lef link_tile)
+	$(call expect_failure,lef-pin-missing,FAIL pins missing: 1 (first: xb_rx_ready),$(LEF_COMPARE) \
+	    $(LEF_CASES)/tile.lef $(LEF_CASES)/pin_missing.lef link_tile)
+	$(call expect_failure,lef-unparsed,FAIL cannot read: .* unparsed statement 'ANTENNAGATEAREA,$(LEF_COMPARE) \
+	    $(LEF_CASES)/tile.lef $(LEF_CASES)/pin_antenna.lef link_tile)
+	$(call expect_failure,lef-macro-missing,FAIL cannot read: .* has no macro link_cluster,$(LEF_COMPARE) \
+	    $(LEF_CASES)/tile.lef $(LEF_CASES)/tile.lef link_cluster)
+	$(call expect_failure,lef-file-missing,FAIL cannot read: .*No such file,$(LEF_COMPARE) \
+	    $(LEF_CASES)/tile.lef $(LEF_CASES)/absent.lef link_tile)
+
+# VIEWS, CHECKS AND SIGN-OFF
+# The grade's own checks record into a table of their own, so that runs/checks.csv keeps the
+# released figures. Its SLVT share is read from the final layouts, since the repairs place it.
+GRADE_CHECKS_TABLE = runs/checks_$(GRADE).csv
+GRADE_CHECKS_MAKE = $(GRADE_MAKE) CHECKS_TABLE=$(GRADE_CHECKS_TABLE) CHECKS_BUILD=build/checks_$(GRADE) \
+    SLVT_DEF=$(GRADE_TILE_BUILD)/final/link_tile.def CLUSTER_SLVT_INPUT=$(GRADE_CLUSTER_BUILD)/final/link_cluster.v \
+    CLUSTER_SHIFT_NETLIST=$(GRADE_CLUSTER_BUILD)/08_place.v FLAT_BUILD=$(GRADE_CLUSTER_BUILD)/flat
+
+.PHONY: grade-views grade-checks
+grade-views: grade-settings
+	@$(GRADE_MAKE) tile-views cluster-views cluster-typical
+
+# Bench figures come from the sign-off runs of the grade, and flat timing runs at its period.
+grade-checks: grade-settings
+	@status=0; \
+	$(GRADE_CHECKS_MAKE) tile-check cluster-check-final || status=1; \
+	$(GRADE_CHECKS_MAKE) tile-shift cluster-shift tile-slvt cluster-slvt tile-spare-area || status=1; \
+	$(GRADE_CHECKS_MAKE) tile_$(GRADE)-bench-figures cluster_$(GRADE)-bench-figures \
+	    BENCH_REPORT_ROOT=build/signoff BENCH_REPORT_SUFFIX= || status=1; \
+	$(GRADE_CHECKS_MAKE) flat-timing || status=1; \
+	$(MAKE) --no-print-directory grade-lef-compare || status=1; \
+	exit $$status

@@ -1,0 +1,82 @@
+VERSION 5.8 ;
+BUSBITCHARS "[]" ;
+DIVIDERCHAR "/" ;
+UNITS
+    DATABASE MICRONS 2000 ;
+END UNITS
+
+MACRO link_tile
+  FOREIGN link_tile 0 0 ;
+  CLASS BLOCK ;
+  SIZE 5.400 BY 8.10 ;
+  PIN VSS
+    DIRECTION INOUT ;
+    USE GROUND ;
+    PORT
+      LAYER M6 ;
+        RECT  0 1.239 5.4 1.527 ;
+        RECT  5.4 6.927 0 6.639 ;
+    END
+  END VSS
+  PIN xb_tx_valid
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  5.316 4.56 5.4 4.584 ;
+    END
+  END xb_tx_valid
+  PIN phy_rx_data[1]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  0 2.64 0.084 2.664 ;
+    END
+  END phy_rx_data[1]
+  PIN phy_rx_data[0]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  0 2.16 0.084 2.184 ;
+    END
+  END phy_rx_data[0]
+  PIN clk
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT  2.7 8.016 2.724 8.1 ;
+    END
+  END clk
+  PIN xb_rx_ready
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  5.316 4.08 5.4 4.104 ;
+    END
+  END xb_rx_ready
+  PIN VDD
+    DIRECTION INOUT ;
+    USE POWER ;
+    PORT
+      LAYER M6 ;
+        RECT  0 1.623 5.4 1.911 ;
+        RECT  0 7.023 5.4 7.311 ;
+    END
+  END VDD
+  OBS
+    LAYER LVTN ;
+     RECT  0 0 5.4 8.1 ;
+    LAYER M1 ;
+     RECT  0 0 5.4 8.1 ;
+    LAYER M2 ;
+     RECT  0 0 5.4 8.1 ;
+    LAYER M3 ;
+     RECT  0 0 5.4 4.05 ;
+  END
+END link_tile
+
+END LIBRARY
