@@ -11,6 +11,76 @@ set_estimates
 set loop [loop_clock_pins]
 set_clock_uncertainty -setup $::flow(CREDIT_LOOP_UNCERTAINTY) $loop
 
+# CLOCK GATE SPLIT
+# A gate that the settings name and that clocks more registers than the limit is split into
+# copies with one enable, each for a band of its registers. The tree clocks a gate as early as its
+# own subtree is deep, and an enable from a late input can't wait that long.
+proc split_clock_gates {patterns limit} {
+    set block [ord::get_db_block]
+    set split 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set master [$inst getMaster]
+        if {![string match ICG* [$master getName]]} continue
+        set named 0
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} { set named 1 }
+        }
+        if {!$named} continue
+        set gclk [$inst findITerm GCLK]
+        set net [$gclk getNet]
+        set sinks {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            lassign [[$iterm getInst] getLocation] x y
+            lappend sinks [list $y $x $iterm]
+        }
+        set count [llength $sinks]
+        set parts [expr {int(ceil(double($count) / $limit))}]
+        if {$parts < 2} continue
+        set sinks [lsort -integer -index 0 [lsort -integer -index 1 $sinks]]
+        set size [expr {int(ceil(double($count) / $parts))}]
+        for {set part 1} {$part < $parts} {incr part} {
+            set copy [odb::dbInst_create $block $master "${name}_split$part"]
+            foreach pin {CLK ENA SE} {
+                [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+            }
+            set copy_net [odb::dbNet_create $block "[$net getName]_split$part"]
+            [$copy findITerm GCLK] connect $copy_net
+            set xs 0
+            set ys 0
+            set band [lrange $sinks [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
+            foreach sink $band {
+                lassign $sink y x iterm
+                $iterm disconnect
+                $iterm connect $copy_net
+                incr xs $x
+                incr ys $y
+            }
+            $copy setLocation [expr {$xs / [llength $band]}] [expr {$ys / [llength $band]}]
+            $copy setPlacementStatus PLACED
+        }
+        set xs 0
+        set ys 0
+        set band [lrange $sinks 0 [expr {$size - 1}]]
+        foreach sink $band {
+            lassign $sink y x iterm
+            incr xs $x
+            incr ys $y
+        }
+        $inst setLocation [expr {$xs / [llength $band]}] [expr {$ys / [llength $band]}]
+        puts "CLOCK GATE $name split into $parts for $count registers"
+        incr split
+    }
+    return $split
+}
+
+if {[info exists ::flow(CLOCK_GATE_SPLIT)] && $::flow(CLOCK_GATE_SPLIT) ne ""} {
+    split_clock_gates $::flow(CLOCK_GATE_SPLIT_CELLS) $::flow(CLOCK_GATE_SPLIT)
+    global_connect
+    detailed_placement
+}
+
 # TREE
 # Each SRAM sits behind its own clock gate, which the tree builder balances against the register
 # branches. Taking the SRAM pins off during the build made that gate a leaf instead, and clocked

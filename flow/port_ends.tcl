@@ -1,16 +1,17 @@
 source flow/common.tcl
 source flow/corners.tcl
 
+# The placed tile is timed as its stage timed it, on ideal clocks at the slow corner alone.
 set stage $::env(FLOW_STAGE)
-open_corners $stage
 if {$stage eq "08_place"} {
+    open_stage $stage
     estimate_parasitics -placement
-} elseif {$stage eq "09_cts"} {
-    set_propagated_clock [all_clocks]
-    estimate_parasitics -placement
+    set corner {}
 } else {
+    open_corners $stage
     set_propagated_clock [all_clocks]
-    estimate_parasitics -global_routing
+    estimate_parasitics [expr {$stage eq "09_cts" ? "-placement" : "-global_routing"}]
+    set corner {-corner slow}
 }
 
 # ENDS OF THE CROSSBAR HANDSHAKE INPUTS
@@ -23,14 +24,14 @@ puts $file "# Ends of xb_rx_ready and xb_tx_valid at $stage, slow corner, within
 puts $file [format "%-8s %-12s %-58s %-24s %9s %9s" slack start end cell clock_ps arrival_ps]
 set count 0
 foreach port {xb_rx_ready xb_tx_valid} {
-    foreach path_end [find_timing_paths -path_delay max -corner slow -from [get_ports $port] \
+    foreach path_end [find_timing_paths -path_delay max {*}$corner -from [get_ports $port] \
                           -group_path_count 100000 -endpoint_path_count 1 -slack_max 150] {
         set end [get_property $path_end endpoint]
         set cell [get_cells -of_objects $end]
         set master [get_property $cell ref_name]
-        set latency "-"
+        set latency ideal
         set pin [get_property $path_end endpoint_clock_pin]
-        if {$pin ne ""} {
+        if {$pin ne "" && $stage ne "08_place"} {
             set latency [format %.1f [get_property $pin arrival_max_rise]]
         }
         puts $file [format "%-8.1f %-12s %-58s %-24s %9s %9.1f" [get_property $path_end slack] $port \

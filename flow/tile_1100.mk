@@ -22,6 +22,14 @@ SYNTH_DONT_USE = *_ASAP7_75t_SL
 # The crossbar handshake inputs end at the rate-match clock gates, which the tree clocks about
 # 110 ps before the registers. An LVT gate needs 17 ps less setup there.
 CLOCK_GATE_LAYOUT = ICGx4_ASAP7_75t_L
+# Each rate-match gate clocks 133 to 140 registers, and its subtree is about 110 ps deep. Split into
+# gates of at most 36 registers, it is clocked about 55 ps later.
+CLOCK_GATE_SPLIT = 36
+CLOCK_GATE_SPLIT_CELLS = *u_rm_rx.g_buffer* *u_rm_rx.u_head_gate* *u_rm_rx.g_rx_store.u_store_gate* *u_rm_tx.g_tx_input.u_skid_gate* *u_rm_tx.u_s0_gate*
 # The SDC's 30 ps and 130 ps more on the credit loop, for the grade's bar of 133 ps. With 110 ps
 # more the loop kept 134.9 ps at global route.
 CREDIT_LOOP_UNCERTAINTY = 160
+
+# FINISH
+# Fill follows the threshold voltage of the cells beside it, SLVT included.
+FILL_CELLS = FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL

@@ -3,9 +3,8 @@
 TILE_FINAL = $(TILE_BUILD)/final
 TILE_FAST_LIBS = $(subst _SS_,_FF_,$(TILE_LIBS)) $(SRAM_LIB)
 TILE_ROUTE_ENV = $(TILE_ENV) FLOW_FAST_LIBS="$(TILE_FAST_LIBS)" FLOW_HOOKS=$(PNR_HOOKS)
-# The tile's stages source the repair hook alone
 TILE_ROUTE_INPUTS = flow/common.tcl flow/corners.tcl $(TILE_SETTINGS) $(TILE_SDC) \
-    $(if $(PNR_HOOKS),$(wildcard $(PNR_HOOKS)/repair.tcl))
+    $(if $(PNR_HOOKS),$(wildcard $(PNR_HOOKS)/*.tcl))
 KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
 TILE_GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
     $(foreach vt,$(call setting,$(TILE_SETTINGS),VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
