@@ -25,9 +25,10 @@ help:
 	@echo "make early        constraints of both levels before routing"
 	@echo "make checks       own checks of both levels (reset, scan shift, SLVT, spares, bench figures)"
 	@echo "make flat-timing  both levels timed flat at both corners and in both modes"
-	@echo "make handoff      GDS, LEF, Liberty, netlist, SPEF and SDC of both levels and revisions in build/handoff"
+	@echo "make handoff      GDS, LEF, Liberty, netlist, SPEF and SDC of both levels, revisions and grades in build/handoff"
 	@echo "make handoff-a    the same for revision A alone (handoff-b for revision B)"
-	@echo "make signoff      both revisions of both levels to GDS, the sign-off command on each, and the own checks (outside CI)"
+	@echo "make signoff      both revisions and the 1.1 GHz grade of both levels to GDS, the sign-off command on each, and the own checks (outside CI)"
+	@echo "make tile_1100-X  flow target tile-X for the 1.1 GHz grade (also cluster_1100-X, grade-views, grade-checks)"
 	@echo "make model        protocol models (outside CI)"
 	@echo "make ci           every check that CI runs"
 
@@ -61,16 +62,17 @@ ci:
 	bash tests/run_checks.sh
 
 # SIGN-OFF
-# Both revisions of both levels from RTL to GDS, the ECOs included, the sign-off command on each,
-# then the project's own checks. Every step runs, and the target fails if any of them failed. A
+# Both revisions of both levels from RTL to GDS, the ECOs included, and the 1.1 GHz grade of both
+# levels, the sign-off command on each, then the project's own checks. Every step runs, and the target fails if any of them failed. A
 # tile's run comes before the cluster that reads its power, and revision A before revision B.
 SIGNOFF_LEVELS = tile cluster tile_b_status tile_b cluster_b
+GRADE_LEVELS = tile_1100 cluster_1100
 SIGNOFF_FLAGS =
 
 .PHONY: signoff
 signoff: handoff
 	@status=0; \
-	for level in $(SIGNOFF_LEVELS); do \
+	for level in $(SIGNOFF_LEVELS) $(GRADE_LEVELS); do \
 	    $(SIGNOFF) run signoff/$$level.toml $(SIGNOFF_FLAGS) || status=1; \
 	done; \
 	$(MAKE) --no-print-directory checks tile-b-status-checks tile-b-checks \
@@ -79,4 +81,5 @@ signoff: handoff
 	$(MAKE) --no-print-directory flat-timing flat-timing-b || status=1; \
 	$(MAKE) --no-print-directory base-layers base-layers-selftest || status=1; \
 	$(MAKE) --no-print-directory tile-check cluster-check-final cluster-b-check-final || status=1; \
+	$(MAKE) --no-print-directory grade-checks || status=1; \
 	exit $$status

@@ -29,7 +29,7 @@ handoff_folder = python3 flow/handoff.py --views $(1) --top $(2) --title "$(3)" 
     $(addprefix --extra ,$(6)) --out $(HANDOFF)/$(5)
 
 .PHONY: handoff handoff-a handoff-b
-handoff: handoff-a handoff-b
+handoff: handoff-a handoff-b handoff-grade
 
 handoff-a: tile-views cluster-views cluster-typical
 	@$(call handoff_folder,$(TILE_FINAL),$(TILE_TOP),Revision A tile,$(TILE_MODES),rev_a/tile)
@@ -41,3 +41,16 @@ handoff-b: tile-b-status-views tile-b-views
 	@$(call handoff_folder,$(TILE_B_STATUS_BUILD)/final,$(TILE_TOP),$(STATUS_TITLE),$(TILE_MODES),rev_b_status/tile,$(IDLE_CLOSE_FILES))
 	@$(call handoff_folder,$(TILE_B_BUILD)/final,$(TILE_TOP),Revision B tile,$(TILE_MODES),rev_b/tile,$(ECO_FILES))
 	@$(call handoff_folder,$(CLUSTER_B_FINAL),$(CLUSTER_TOP),Revision B cluster,$(CLUSTER_MODES),rev_b/cluster)
+
+# The grade's func constraints are the project's with its period and budgets set ahead of them.
+grade_sdc = { for value in $(call setting,flow/$(1)_$(GRADE).mk,SDC_VARS); do \
+    echo "set ::env($${value%%=*}) $${value\#*=}"; done; cat $(2); } > $(3)
+
+.PHONY: handoff-grade
+handoff-grade: grade-views
+	@$(call grade_sdc,tile,constraints/tile_func.sdc,$(GRADE_TILE_BUILD)/final/grade_func.sdc)
+	@$(call grade_sdc,cluster,constraints/cluster_func.sdc,$(GRADE_CLUSTER_BUILD)/final/grade_func.sdc)
+	@$(call handoff_folder,$(GRADE_TILE_BUILD)/final,$(TILE_TOP),1.1 GHz grade tile,\
+	    func=$(GRADE_TILE_BUILD)/final/grade_func.sdc shift=constraints/tile_shift.sdc,grade_$(GRADE)/tile)
+	@$(call handoff_folder,$(GRADE_CLUSTER_BUILD)/final,$(CLUSTER_TOP),1.1 GHz grade cluster,\
+	    func=$(GRADE_CLUSTER_BUILD)/final/grade_func.sdc shift=constraints/cluster_shift.sdc,grade_$(GRADE)/cluster)
