@@ -145,3 +145,16 @@ cluster-check-selftest:
 cluster-image: cluster-place
 	@QT_QPA_PLATFORM=offscreen FLOW_DEF=$(CLUSTER_BUILD)/08_place.def FLOW_IMAGE=$(CLUSTER_BUILD)/cluster_placed.png \
 	$(CLUSTER_ENV) openroad -no_init -no_splash -exit flow/cluster_image.tcl > $(CLUSTER_BUILD)/logs/image.log 2>&1
+
+# TILE PORT DELAYS
+# The routed cluster's delays at the tile pins and the input and output delays that the tile's
+# constraints must give them, on this build and this tile's build; it builds nothing. The tile's
+# reference register is measured first, in a session of its own.
+.PHONY: cluster-port-delays
+cluster-port-delays:
+	@mkdir -p $(CLUSTER_BUILD)/logs
+	@$(TILE_ENV) FLOW_TILE_BUILD=$(TILE_BUILD) FLOW_PART=tile $(PNR) flow/port_delays.tcl \
+	    > $(CLUSTER_BUILD)/logs/port_delays_tile.log 2>&1 || { tail -20 $(CLUSTER_BUILD)/logs/port_delays_tile.log; exit 1; }
+	@$(CLUSTER_ENV) FLOW_TILE_BUILD=$(TILE_BUILD) FLOW_PART=cluster $(PNR) flow/port_delays.tcl \
+	    > $(CLUSTER_BUILD)/logs/port_delays.log 2>&1 || { tail -20 $(CLUSTER_BUILD)/logs/port_delays.log; exit 1; }
+	@cat $(CLUSTER_BUILD)/reports/port_delays.txt
