@@ -83,3 +83,48 @@ grade-checks: grade-settings
 	$(GRADE_CHECKS_MAKE) flat-timing || status=1; \
 	$(MAKE) --no-print-directory grade-lef-compare || status=1; \
 	exit $$status
+
+# REVISION-B TRIAL
+# Both revision-B scripts run unchanged on the grade's routed tile, with the grade's settings and
+# constraints, into folders of the trial's own. The trial ends at the two databases and the
+# credit loop: it resynthesizes nothing and writes no views.
+GRADE_ROUTED = $(GRADE_TILE_BUILD)/11_eco.odb
+GRADE_B_STATUS_BUILD = $(GRADE_TILE_BUILD)_b_status
+GRADE_B_BUILD = $(GRADE_TILE_BUILD)_b
+
+# Stages of the grade's make only, so that they take its settings and constraints
+ifeq ($(TILE_BUILD),$(GRADE_TILE_BUILD))
+$(eval $(call eco_stage,$(GRADE_B_STATUS_BUILD),flow/eco_idle_close.tcl,$(GRADE_ROUTED)))
+$(eval $(call eco_stage,$(GRADE_B_BUILD),flow/eco_credit_reserve.tcl,$(GRADE_B_STATUS_BUILD)/11_eco.odb))
+
+# The scripts time only the paths through their spares, so the loop is timed in a session of its own.
+$(GRADE_TILE_BUILD)_%/reports/11_eco_loop.txt: $(GRADE_TILE_BUILD)_%/11_eco.odb flow/eco_loop.tcl FORCE
+	@echo "11_eco_loop: flow/eco_loop.tcl on $(<D)"
+	@$(TILE_ROUTE_ENV) FLOW_BUILD=$(<D) $(PNR) flow/eco_loop.tcl > $(<D)/logs/11_eco_loop.log 2>&1 \
+	    || { tail -20 $(<D)/logs/11_eco_loop.log; exit 1; }
+endif
+
+# The routed tile is taken as it stands (-o), so that no stage of the grade runs again. A step
+# that stops is recorded with its error, and the step after it is not run.
+.PHONY: grade-revb-trial
+grade-revb-trial: grade-settings
+	@test -f $(GRADE_ROUTED) || { echo "grade-revb-trial: no routed tile $(GRADE_ROUTED)"; exit 1; }
+	@mkdir -p $(GRADE_B_BUILD)
+	@status=0; start=$(GRADE_ROUTED); \
+	for step in $(GRADE_B_STATUS_BUILD),flow/eco_idle_close.tcl $(GRADE_B_BUILD),flow/eco_credit_reserve.tcl; do \
+	    build=$${step%,*}; script=$${step#*,}; \
+	    echo "$$script on $$start into $$build"; \
+	    if [ $$status != 0 ]; then echo "not run"; continue; fi; \
+	    if $(GRADE_MAKE) -o $(GRADE_ROUTED) $$build/11_eco.odb >&2; then \
+	        echo "ran to its end"; \
+	    else \
+	        status=1; echo "stopped: $$(grep -m1 -E '^(\[ERROR|Error)' $$build/logs/11_eco.log || tail -1 $$build/logs/11_eco.log)"; \
+	    fi; \
+	    grep '^ECO' $$build/logs/11_eco.log; \
+	    if [ $$status = 0 ]; then \
+	        $(GRADE_MAKE) -o $(GRADE_ROUTED) $$build/reports/11_eco_loop.txt >&2 && cat $$build/reports/11_eco_loop.txt \
+	            || { status=1; echo "credit loop not timed: $$(grep -m1 -E '^(\[ERROR|Error)' $$build/logs/11_eco_loop.log)"; }; \
+	    fi; \
+	    start=$$build/11_eco.odb; \
+	done > $(GRADE_B_BUILD)/trial.txt; \
+	cat $(GRADE_B_BUILD)/trial.txt; exit $$status
