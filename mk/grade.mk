@@ -81,7 +81,7 @@ grade-checks: grade-settings
 	$(GRADE_CHECKS_MAKE) tile_$(GRADE)-bench-figures cluster_$(GRADE)-bench-figures \
 	    BENCH_REPORT_ROOT=build/signoff BENCH_REPORT_SUFFIX= || status=1; \
 	$(GRADE_CHECKS_MAKE) flat-timing || status=1; \
-	$(MAKE) --no-print-directory grade-lef-compare || status=1; \
+	$(MAKE) --no-print-directory grade-lef-compare grade-cells || status=1; \
 	exit $$status
 
 # REVISION-B TRIAL
@@ -128,3 +128,32 @@ grade-revb-trial: grade-settings
 	    start=$$build/11_eco.odb; \
 	done > $(GRADE_B_BUILD)/trial.txt; \
 	cat $(GRADE_B_BUILD)/trial.txt; exit $$status
+
+# CELLS BY THRESHOLD VOLTAGE AND CLASS
+# Both grades' final layouts side by side, for the release notes
+CELL_CLASSES = python3 flow/cell_classes.py
+
+.PHONY: grade-cells grade-selftest
+grade-cells:
+	@mkdir -p build/checks_$(GRADE)
+	@{ $(CELL_CLASSES) --level tile --def build/tile/final/link_tile.def && \
+	   $(CELL_CLASSES) --level tile_$(GRADE) --def $(GRADE_TILE_BUILD)/final/link_tile.def && \
+	   $(CELL_CLASSES) --level cluster --def build/cluster/final/link_cluster.def && \
+	   $(CELL_CLASSES) --level cluster_$(GRADE) --def $(GRADE_CLUSTER_BUILD)/final/link_cluster.def; } \
+	    > build/checks_$(GRADE)/cells.txt; status=$$?; cat build/checks_$(GRADE)/cells.txt; exit $$status
+
+# The cell count and the settings merge must fail on a file that they can't read whole.
+grade-selftest: grade-lef-selftest
+	$(call expect_failure,cells-truncated,FAIL cell classes: cannot read: .* no whole COMPONENTS,\
+	    $(CELL_CLASSES) --level case --def tests/cases/cells/truncated.def)
+	$(call expect_failure,cells-count,FAIL cell classes: cannot read: .* declares 7 components and lists 6,\
+	    $(CELL_CLASSES) --level case --def tests/cases/cells/count_mismatch.def)
+	$(call expect_failure,cells-unparsed,FAIL cell classes: cannot read: unparsed component line,\
+	    $(CELL_CLASSES) --level case --def tests/cases/cells/unparsed.def)
+	@$(CELL_CLASSES) --level case --def tests/cases/cells/good.def > $(CHECKS_BUILD)/selftest/cells-good.txt
+	@grep -q "^case: 4 cells" $(CHECKS_BUILD)/selftest/cells-good.txt || \
+	    { echo "grade-selftest: the good cell case was miscounted"; exit 1; }
+	$(call expect_failure,settings-no-base,settings: .* names no BASE,\
+	    python3 flow/settings.py tests/cases/settings/no_base.mk $(CHECKS_BUILD)/selftest/settings.mk)
+	$(call expect_failure,settings-twice,settings: .* sets VT twice,\
+	    python3 flow/settings.py tests/cases/settings/twice.mk $(CHECKS_BUILD)/selftest/settings.mk)

@@ -11,6 +11,7 @@ first_steps=(
     "flow-selftest"
     "flat-timing-selftest"
     "cluster-check-selftest"
+    "grade-selftest"
 )
 tile_steps=(
     "tile-reset"
@@ -47,6 +48,8 @@ layout_steps=(
     "tile-early"
     "cluster-early"
     "cluster-slvt"
+    "tile_1100-place"
+    "tile_1100-check"
 )
 
 mkdir -p build/checks
