@@ -8,8 +8,7 @@ unset_case_analysis [get_ports scan_en]
 set_estimates
 
 # The tree builder times the data paths, so it sees the credit loop's margin too.
-set loop [loop_clock_pins]
-set_clock_uncertainty -setup $::flow(CREDIT_LOOP_UNCERTAINTY) $loop
+loop_margin_on
 
 # CLOCK GATE SPLIT
 # A gate that the settings name and that clocks more registers than the limit is split into
@@ -98,14 +97,13 @@ read_constraints
 estimate_parasitics -placement
 repair_design
 run_hook repair
-set loop [loop_clock_pins]
-set_clock_uncertainty -setup $::flow(CREDIT_LOOP_UNCERTAINTY) $loop
+loop_margin_on
 repair_timing -setup -setup_margin $::flow(SETUP_MARGIN)
 repair_timing -recover_power 100 -setup_margin $::flow(POWER_SETUP_MARGIN)
 set ::hold_options {}
 run_hook hold
 repair_timing -hold -hold_margin $::flow(HOLD_MARGIN) {*}$::hold_options
-unset_clock_uncertainty -setup $loop
+loop_margin_off
 
 # DETAILED PLACEMENT
 detailed_placement

@@ -45,6 +45,29 @@ proc loop_clock_pins {} {
     lsort -unique $pins
 }
 
+# A margin on the loop's endpoint clock pins also falls on every other path into those registers.
+# A level whose settings give CREDIT_LOOP_MARGIN puts the margin on the paths through the loop's
+# cells alone, as a shorter delay limit, which keeps the clock's latency as the check does.
+proc loop_margin_on {} {
+    if {[info exists ::flow(CREDIT_LOOP_MARGIN)] && $::flow(CREDIT_LOOP_MARGIN) ne ""} {
+        set ::loop_through [get_pins -of_objects [get_cells -hierarchical $::flow(CREDIT_LOOP_CELLS)]]
+        set period [get_property [get_clocks clk] period]
+        set_max_delay [expr {$period - $::flow(CREDIT_LOOP_MARGIN)}] -through $::loop_through
+    } else {
+        set ::loop [loop_clock_pins]
+        set_clock_uncertainty -setup $::flow(CREDIT_LOOP_UNCERTAINTY) $::loop
+    }
+}
+
+proc loop_margin_off {} {
+    if {[info exists ::loop_through]} {
+        unset_path_exceptions -setup -through $::loop_through
+        unset ::loop_through
+    } else {
+        unset_clock_uncertainty -setup $::loop
+    }
+}
+
 proc open_corners {name} {
     read_db $::build/$name.odb
     read_corners

@@ -32,10 +32,9 @@ report_tns >> $reports/08_place_before_repair.rpt
 # Setup is repaired once here, against ideal clocks, so that the slack read at placement is the
 # layout's. The report above keeps what the netlist alone leaves, for the RTL. The credit loop is
 # repaired with its 100 ps for revision B on top.
-set loop [loop_clock_pins]
-set_clock_uncertainty -setup $::flow(CREDIT_LOOP_UNCERTAINTY) $loop
+loop_margin_on
 repair_timing -setup
-unset_clock_uncertainty -setup $loop
+loop_margin_off
 
 # DETAILED PLACEMENT
 detailed_placement

@@ -21,13 +21,12 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 run_hook repair
-set loop [loop_clock_pins]
-set_clock_uncertainty -setup $::flow(CREDIT_LOOP_UNCERTAINTY) $loop
+loop_margin_on
 repair_timing -setup -setup_margin $::flow(SETUP_MARGIN)
 set ::hold_options {}
 run_hook hold
 repair_timing -hold -hold_margin $::flow(HOLD_MARGIN) {*}$::hold_options
-unset_clock_uncertainty -setup $loop
+loop_margin_off
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/10_groute_congestion_repaired.rpt
 check_placement -verbose

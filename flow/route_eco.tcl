@@ -21,10 +21,15 @@ if {$setup < 0 || $hold < $::flow(ECO_HOLD_MARGIN)} {
     repair_design
     run_hook repair
     if {$setup < 0} {
-        set loop [loop_clock_pins]
-        set_clock_uncertainty -setup $::flow(CREDIT_LOOP_UNCERTAINTY) $loop
+        loop_margin_on
         repair_timing -setup -setup_margin $::flow(ECO_SETUP_MARGIN)
-        unset_clock_uncertainty -setup $loop
+        loop_margin_off
+
+        # A loop margin on the endpoints' clock pins also falls on the other paths into them,
+        # which repair then takes for out of reach. Those are repaired once more without it.
+        if {[worst_slack -max] < 0} {
+            repair_timing -setup -setup_margin 0
+        }
     }
     if {[worst_slack -min] < $::flow(ECO_HOLD_MARGIN)} {
         set ::hold_options {}

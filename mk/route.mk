@@ -108,3 +108,8 @@ tile-port-ends:
 	@$(TILE_ROUTE_ENV) FLOW_STAGE=$(PORT_ENDS_STAGE) $(PNR) flow/port_ends.tcl > $(TILE_BUILD)/logs/port_ends_$(PORT_ENDS_STAGE).log 2>&1 \
 	    || { tail -20 $(TILE_BUILD)/logs/port_ends_$(PORT_ENDS_STAGE).log; exit 1; }
 	@cat $(TILE_BUILD)/reports/$(PORT_ENDS_STAGE)_port_ends.txt
+
+# A script of one's own in the flow's environment, on this build (SESSION=script.tcl)
+.PHONY: tile-session
+tile-session:
+	@$(TILE_ROUTE_ENV) $(PNR) $(SESSION)
