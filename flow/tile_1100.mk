@@ -3,9 +3,15 @@
 # whole file into the grade's build folder.
 BASE = flow/tile.mk
 
+# DESIGN
+# The copy of the RTL with the grade's patches (make grade-sources)
+DESIGN = designs/tile_1100.json
+
 # CONSTRAINTS
-# The period and the port budgets, in ps, that the constraints take as environment variables
-SDC_VARS = CLK_PERIOD=909 PHY_BUDGET=460 DATA_BUDGET=590 NEAR_BUDGET=600
+# The period and the port budgets, in ps, that the constraints take as environment variables.
+# The budgets cover the cluster's 380 and 500 ps and its own delay to the tile pins at the grade
+# (make cluster_1100-port-delays), rounded up to 5 ps with 5 ps more.
+SDC_VARS = CLK_PERIOD=909 PHY_BUDGET=475 DATA_BUDGET=590 NEAR_BUDGET=600
 
 # FLOORPLAN
 # Release 1.1's die width, so that the grade is a drop-in for the expander's floorplan. The
@@ -23,12 +29,13 @@ SYNTH_DONT_USE = *_ASAP7_75t_SL
 # 110 ps before the registers. An LVT gate needs 17 ps less setup there.
 CLOCK_GATE_LAYOUT = ICGx4_ASAP7_75t_L
 # Each rate-match gate clocks 133 to 140 registers, and its subtree is about 110 ps deep. Split into
-# gates of at most 36 registers, it is clocked about 55 ps later.
-CLOCK_GATE_SPLIT = 36
+# gates of at most 24 registers, one sink cluster each, it is clocked 50 ps and more later.
+CLOCK_GATE_SPLIT = 24
 CLOCK_GATE_SPLIT_CELLS = *u_rm_rx.g_buffer* *u_rm_rx.u_head_gate* *u_rm_rx.g_rx_store.u_store_gate* *u_rm_tx.g_tx_input.u_skid_gate* *u_rm_tx.u_s0_gate*
-# The SDC's 30 ps and 130 ps more on the credit loop, for the grade's bar of 133 ps. With 110 ps
-# more the loop kept 134.9 ps at global route.
-CREDIT_LOOP_UNCERTAINTY = 160
+# 130 ps on the credit loop, for the grade's bar of 133 ps (110 ps kept only 134.9 ps at global
+# route). It sits on the paths through the loop alone: as uncertainty on the loop's endpoints it
+# also fell on xb_tx_valid into ready_q, which repair then left 8 ps short.
+CREDIT_LOOP_MARGIN = 130
 
 # FINISH
 # Fill follows the threshold voltage of the cells beside it, SLVT included.

@@ -14,6 +14,30 @@ grade-settings:
 	@python3 flow/settings.py flow/tile_$(GRADE).mk $(GRADE_TILE_BUILD)/settings.mk
 	@python3 flow/settings.py flow/cluster_$(GRADE).mk $(GRADE_CLUSTER_BUILD)/settings.mk
 
+# GRADE SOURCES
+# The grade's RTL is a copy of rtl/ with the grade's patches applied, as revision B's is, so that
+# rtl/ and the released netlists stay as they are. designs/tile_1100.json and cluster_1100.json
+# name the copy.
+GRADE_RTL = build/grade_$(GRADE)
+GRADE_RTL_SOURCES := $(sort $(wildcard rtl/*.sv))
+GRADE_PATCHES = grade/ready_select/rtl.patch
+
+$(GRADE_RTL)/inputs.sha: $(GRADE_RTL_SOURCES) $(GRADE_PATCHES) FORCE
+	$(stamp)
+
+$(GRADE_RTL)/applied: $(GRADE_RTL)/inputs.sha
+	@rm -f $@
+	@rm -rf $(@D)/rtl
+	@cp --parents $(GRADE_RTL_SOURCES) $(@D)/
+	$(call apply_patches,$(GRADE_PATCHES))
+	@touch $@
+
+$(GRADE_RTL_SOURCES:%=$(GRADE_RTL)/%): $(GRADE_RTL)/applied
+	@:
+
+.PHONY: grade-sources
+grade-sources: $(GRADE_RTL)/applied
+
 # Any tile or cluster target of the flow, for the grade: make tile_1100-place, cluster_1100-views
 tile_$(GRADE)-%: grade-settings
 	@$(GRADE_MAKE) tile-$*

@@ -1,5 +1,5 @@
 include = "signoff/cluster_1100.limits.toml"
-design = "designs/cluster.json"
+design = "designs/cluster_1100.json"
 
 # The 1.1 GHz grade of the cluster. The flows' build folders; -D build=FOLDER and -D tile=FOLDER
 # judge other runs.

@@ -1,5 +1,5 @@
 include = "signoff/tile_1100.limits.toml"
-design = "designs/tile.json"
+design = "designs/tile_1100.json"
 
 [[macro]]
 name = "fakeram_256x128"
@@ -18,7 +18,7 @@ gds = "$build/final/link_tile.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/tile_func.sdc"]
-vars = { CLK_PERIOD = "909", PHY_BUDGET = "460", DATA_BUDGET = "590", NEAR_BUDGET = "600" }
+vars = { CLK_PERIOD = "909", PHY_BUDGET = "475", DATA_BUDGET = "590", NEAR_BUDGET = "600" }
 
 [[mode]]
 name = "shift"
@@ -33,8 +33,8 @@ reason = "scan flops replace the plain ones after the floorplan, and the chains 
 [[timing.port]]
 name = ["phy_*"]
 modes = ["func"]
-input_ns = [0.0, 0.46]
-output_ns = [0.0, 0.46]
+input_ns = [0.0, 0.475]
+output_ns = [0.0, 0.475]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 

@@ -1,0 +1,59 @@
+{
+  "top": "link_cluster",
+  "files": [
+    "build/grade_1100/rtl/link_pkg.sv",
+    "build/grade_1100/rtl/sync_2ff.sv",
+    "build/grade_1100/rtl/reset_sync.sv",
+    "build/grade_1100/rtl/tmr_tick.sv",
+    "build/grade_1100/rtl/clk_gate.sv",
+    "build/grade_1100/rtl/sram_sp_256x128.sv",
+    "build/grade_1100/rtl/rx_split.sv",
+    "build/grade_1100/rtl/rx_descramble.sv",
+    "build/grade_1100/rtl/rx_crc.sv",
+    "build/grade_1100/rtl/tx_crc.sv",
+    "build/grade_1100/rtl/tx_scramble.sv",
+    "build/grade_1100/rtl/credit_check.sv",
+    "build/grade_1100/rtl/tx_pack.sv",
+    "build/grade_1100/rtl/conn_unit.sv",
+    "build/grade_1100/rtl/rate_match.sv",
+    "build/grade_1100/rtl/tile_regs.sv",
+    "build/grade_1100/rtl/link_tile.sv",
+    "build/grade_1100/rtl/conn_arbiter.sv",
+    "build/grade_1100/rtl/cfg_decoder.sv",
+    "build/grade_1100/rtl/cluster_regs.sv",
+    "build/grade_1100/rtl/north_channel.sv",
+    "build/grade_1100/rtl/link_cluster.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 0.909, "target_ns": 0.909},
+    {"port": "tmr_clk", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "tmr_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "cluster_tb",
+    "files": ["tb/models/fakeram_256x128.sv", "tb/cluster_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases/cluster"],
+    "seconds": 30,
+    "plusargs": [
+      "+test=workload",
+      "+test=config",
+      "+test=arbiter",
+      "+test=core_reset",
+      "+test=timer_reset",
+      "+test=idle",
+      "+test=traffic +seed=1",
+      "+test=traffic +seed=2 +rate=2",
+      "+test=boundaries"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/cluster_model.py",
+  "macros": ["fakeram_256x128", "link_tile"],
+  "platform": "asap7",
+  "flow": {"config": "flow/cluster_1100.mk", "sdc": ["constraints/cluster_func.sdc"]},
+  "goal": null,
+  "lineage": {"kind": "own", "documents": []}
+}
