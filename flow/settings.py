@@ -19,9 +19,13 @@ def merge(grade_path):
     values = {}
     order = []
     base_path = None
-    for line in grade:
+    for number, line in enumerate(grade, 1):
+        if line.rstrip().endswith("\\"):
+            raise SystemExit(f"settings: {grade_path}:{number} continues on the next line, which is not read")
         match = SETTING.match(line)
         if not match:
+            if line.strip() and not line.lstrip().startswith("#"):
+                raise SystemExit(f"settings: {grade_path}:{number} is neither a setting nor a comment")
             continue
         name, value = match.groups()
         if name == "BASE":

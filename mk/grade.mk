@@ -181,3 +181,7 @@ grade-selftest: grade-lef-selftest
 	    python3 flow/settings.py tests/cases/settings/no_base.mk $(CHECKS_BUILD)/selftest/settings.mk)
 	$(call expect_failure,settings-twice,settings: .* sets VT twice,\
 	    python3 flow/settings.py tests/cases/settings/twice.mk $(CHECKS_BUILD)/selftest/settings.mk)
+	$(call expect_failure,settings-continued,settings: .*:2 continues on the next line,\
+	    python3 flow/settings.py tests/cases/settings/continued.mk $(CHECKS_BUILD)/selftest/settings.mk)
+	$(call expect_failure,settings-stray,settings: .*:3 is neither a setting nor a comment,\
+	    python3 flow/settings.py tests/cases/settings/stray.mk $(CHECKS_BUILD)/selftest/settings.mk)

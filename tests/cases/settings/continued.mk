@@ -1,0 +1,3 @@
+BASE = flow/tile.mk
+KEEP_NETS = *avail_frames* \
+    *idle_close_event*

@@ -1,0 +1,3 @@
+BASE = flow/tile.mk
+VT = R L
+    SL
