@@ -68,15 +68,64 @@ job() {
 job earlier golden "constants: {scan_en: 0}" "clock_gates: as_enables"
 job own candidate
 
+# POINTS
+# The report's counts are checked as well as the exit code: a point that was left open, broken,
+# skipped or on one side only fails the job.
+points() {
+    python3 - "$1" <<'PY'
+import json
+import sys
+
+try:
+    report = json.load(open(sys.argv[1]))
+    comparison = report["comparison"]
+    compared = comparison["compare_points_compared"]
+    comparable = comparison["compare_points_comparable"]
+    sides = [design["compare_points"] for design in report["designs"]]
+    common = sides[0]["common"]
+    open_points = sum(side["open"] + side["agreed_open"] for side in sides)
+    broken = sum(side["broken"] for side in sides)
+    one_sided = sum(side["one_sided"] for side in sides)
+    skipped = sum(sum(side["skipped"].values()) for side in sides)
+    differences = comparison["differences_found"]
+except (OSError, ValueError, KeyError, TypeError) as error:
+    print(f"points: no counts in {sys.argv[1]} ({error!r})")
+    sys.exit(1)
+
+print(f"points: {compared} of {common} compared, {open_points} open, {broken} broken, "
+      f"{one_sided} on one side, {skipped} skipped, {differences} differ")
+for difference in comparison.get("differences", []):
+    print(f"differs: {difference.get('golden')} in frame {difference.get('frames')}")
+if report.get("why"):
+    print(f"why: {report['why']}")
+for reason in report.get("reasons") or []:
+    print(f"reason: {reason.get('code')}: {reason.get('detail')}, {reason.get('objects_count')} points")
+    for name in (reason.get("objects") or [])[:20]:
+        print(f"undecided: {name}")
+sys.exit(int(compared != common or comparable != common or open_points or broken or one_sided or skipped
+             or differences))
+PY
+}
+
 cd "$work"
 status=0
 for name in earlier own; do
-    if eqcheck --config "$name.yaml" > "$name.out" 2>&1; then
-        echo "EQUIV $name PASS"
+    rm -f "$name.json"
+    code=0
+    eqcheck --config "$name.yaml" > "$name.out" 2>&1 || code=$?
+    counted=0
+    points "$name.json" > "$name.points" || counted=1
+    if [ "$code" = 0 ] && [ "$counted" = 0 ]; then
+        result=PASS
     else
-        echo "EQUIV $name FAIL (exit $?)"
+        result="FAIL (exit $code)"
         status=1
     fi
-    grep -m1 "Verdict:" "$name.out" | sed 's/.*Verdict: //'
+    echo "EQUIV $name $result"
+    grep -m1 "Verdict:" "$name.out" | sed 's/.*Verdict: //' || echo "no verdict in $name.out"
+    cat "$name.points"
+    if [ "$result" != PASS ]; then
+        grep -i -E "difference for|diagnosis|undecided|open|unknown|budget" "$name.out" | head -20 | sed 's/.*\[eqcheck\] //' || true
+    fi
 done
 exit $status
