@@ -38,7 +38,13 @@ revision_b_steps=(
     "tile_b-mutants"
     "tile_b_status-mutants"
 )
+# The grade's RTL checks read the patched copy that tile_1100-place also builds, so they run in
+# its lane, ahead of it.
 layout_steps=(
+    "grade-equiv"
+    "grade-equiv-selftest"
+    "grade-ready-test"
+    "grade-ready-selftest"
     "tile-place"
     "tile-check"
     "tile-shift"

@@ -1,0 +1,1 @@
+s/assign ready_next     = in_take ? ready_take : ready_idle;/assign ready_next     = in_take ? ready_idle : ready_take;/
