@@ -107,3 +107,8 @@ gates (`conn_unit_clock_gates`_) have no row.
 .. _cluster_hold_buffers_1_1: cluster_hold_buffers_1_1.rst
 .. _conn_unit_clock_gates: conn_unit_clock_gates.rst
 .. _eco_ready_synthesis: eco_ready_synthesis.rst
+
+The record of the grade's ready select in the transmit rate match (`grade_ready_select`_), its
+proofs and directed test, has no row.
+
+.. _grade_ready_select: grade_ready_select.rst
