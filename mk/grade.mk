@@ -22,6 +22,9 @@ GRADE_RTL = build/grade_$(GRADE)
 GRADE_RTL_SOURCES := $(sort $(wildcard rtl/*.sv))
 GRADE_PATCHES = grade/ready_select/rtl.patch
 
+# A stamp's settings text would otherwise come from the synthesis stamp that asks for the sources,
+# and the copy would be made again for each level that asks.
+$(GRADE_RTL)/inputs.sha: STAMP_TEXT = grade sources
 $(GRADE_RTL)/inputs.sha: $(GRADE_RTL_SOURCES) $(GRADE_PATCHES) FORCE
 	$(stamp)
 
