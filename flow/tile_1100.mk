@@ -9,9 +9,16 @@ DESIGN = designs/tile_1100.json
 
 # CONSTRAINTS
 # The period and the port budgets, in ps, that the constraints take as environment variables.
-# The budgets cover the cluster's 380 and 500 ps and its own delay to the tile pins at the grade
-# (make cluster_1100-port-delays), rounded up to 5 ps with 5 ps more.
-SDC_VARS = CLK_PERIOD=909 PHY_BUDGET=475 DATA_BUDGET=590 NEAR_BUDGET=600
+# Each budget is the worst input or output delay that the routed cluster needs at the tile's pins
+# at the grade (make cluster_1100-port-delays), rounded up to 5 ps. Hold buffers at the cluster's
+# inputs give the phy and beat inputs budgets of their own.
+SDC_VARS = CLK_PERIOD=909 PHY_BUDGET=430 PHY_IN_BUDGET=510 DATA_BUDGET=590 BEAT_BUDGET=645 NEAR_BUDGET=600
+
+# SYNTHESIS
+# The values that the grade's RTL patch works out ahead of a late handshake input stay nets of
+# their own, so that xb_tx_valid and xb_rx_ready meet only the selects in front of ready_q and the
+# clock gates.
+KEEP_NETS = *avail_frames* *idle_close_event* *write_status* *g_tx_input.ready_take *g_tx_input.ready_idle *g_tx_input.skid_next_take *g_tx_input.s0_free *sram_beat_if_* *buffer_write_if_* *head_enable_if_*
 
 # FLOORPLAN
 # Release 1.1's die width, so that the grade is a drop-in for the expander's floorplan. The
