@@ -11,6 +11,15 @@ foreach {name var} {CLK_PERIOD clk_period PHY_BUDGET phy_budget DATA_BUDGET data
     }
 }
 
+# Inputs that the cluster's hold buffers delay may take a longer budget than their class.
+set phy_in_budget $phy_budget
+set beat_budget $data_budget
+foreach {name var} {PHY_IN_BUDGET phy_in_budget BEAT_BUDGET beat_budget} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        set $var $::env($name)
+    }
+}
+
 # CLOCK
 create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
@@ -42,16 +51,19 @@ set outside [at_mean_arrival clk]
 # Phy side, at the 1.0 GHz grade 60 ps inside the cluster's 380 for its port buffer and wire
 set phy_in [get_ports -filter "direction == input" phy_*]
 set phy_out [get_ports -filter "direction == output" phy_*]
-set_input_delay {*}$outside -max $phy_budget $phy_in
+set_input_delay {*}$outside -max $phy_in_budget $phy_in
 set_input_delay {*}$outside -min 0 $phy_in
 set_output_delay {*}$outside -max $phy_budget $phy_out
 set_output_delay {*}$outside -min 0 $phy_out
 
 # Crossbar data, at the 1.0 GHz grade 60 ps inside the cluster's 500
-set data_in [get_ports -filter "direction == input" {xb_rx_* xb_tx_*}]
+set handshake_in [get_ports {xb_rx_ready xb_tx_valid}]
+set beat_in [get_ports {xb_tx_data* xb_tx_sof xb_tx_eof xb_tx_dwords* xb_tx_err}]
 set data_out [get_ports -filter "direction == output" {xb_rx_* xb_tx_*}]
-set_input_delay {*}$outside -max $data_budget $data_in
-set_input_delay {*}$outside -min 0 $data_in
+set_input_delay {*}$outside -max $data_budget $handshake_in
+set_input_delay {*}$outside -min 0 $handshake_in
+set_input_delay {*}$outside -max $beat_budget $beat_in
+set_input_delay {*}$outside -min 0 $beat_in
 set_output_delay {*}$outside -max $data_budget $data_out
 set_output_delay {*}$outside -min 0 $data_out
 

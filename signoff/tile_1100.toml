@@ -18,7 +18,7 @@ gds = "$build/final/link_tile.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/tile_func.sdc"]
-vars = { CLK_PERIOD = "909", PHY_BUDGET = "475", DATA_BUDGET = "590", NEAR_BUDGET = "600" }
+vars = { CLK_PERIOD = "909", PHY_BUDGET = "430", PHY_IN_BUDGET = "510", DATA_BUDGET = "590", BEAT_BUDGET = "645", NEAR_BUDGET = "600" }
 
 [[mode]]
 name = "shift"
@@ -33,13 +33,21 @@ reason = "scan flops replace the plain ones after the floorplan, and the chains 
 [[timing.port]]
 name = ["phy_*"]
 modes = ["func"]
-input_ns = [0.0, 0.475]
-output_ns = [0.0, 0.475]
+input_ns = [0.0, 0.51]
+output_ns = [0.0, 0.43]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
 [[timing.port]]
-name = ["xb_rx_*", "xb_tx_*"]
+name = ["xb_tx_data*", "xb_tx_sof", "xb_tx_eof", "xb_tx_dwords*", "xb_tx_err"]
+modes = ["func"]
+input_ns = [0.0, 0.645]
+output_ns = [0.0, 0.645]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["xb_rx_*", "xb_tx_valid", "xb_tx_ready"]
 modes = ["func"]
 input_ns = [0.0, 0.59]
 output_ns = [0.0, 0.59]
