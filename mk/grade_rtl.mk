@@ -1,4 +1,4 @@
-# READY SELECT OF THE GRADE'S TRANSMIT RATE MATCH
+# READY SELECTS OF THE GRADE'S RATE MATCH
 # The grade's patched rate_match is proved equal to its d273c07 text and runs beside that text
 # in the simulator. The earlier text is taken from git at build time.
 READY_BUILD = build/grade_rtl
@@ -77,7 +77,9 @@ grade-ready-test: $(READY_PATCHED) $(READY_BUILD)/rate_match_ref.sv
 	    tail -3 $(READY_BUILD)/test.log; echo "grade-ready-test: FAIL"; exit 1; \
 	fi
 
-# Each case breaks one term of the select, and the test must fail on it with a mismatch.
+# Each case breaks one term of the select, and the test must fail on it with a mismatch. The
+# gate cases of the buffer and head gates, whose code the transmit side shares, must fail it with
+# a mismatch of a gate enable. The store gate is on receive alone.
 grade-ready-selftest: $(READY_PATCHED) $(READY_BUILD)/rate_match_ref.sv
 	@test -n "$(READY_MUTANTS)" || { echo "grade-ready-selftest: no cases in $(READY_CASES)"; exit 1; }
 	@for mutant in $(READY_MUTANTS); do \
@@ -90,4 +92,62 @@ grade-ready-selftest: $(READY_PATCHED) $(READY_BUILD)/rate_match_ref.sv
 	        { tail -5 $(READY_BUILD)/$$mutant.log; echo "grade-ready-selftest: $$mutant failed without a mismatch"; exit 1; }; \
 	    echo "grade-ready-selftest: $$mutant fails: $$(grep -m1 '^MISMATCH' $(READY_BUILD)/$$mutant.log)"; \
 	done
+	@mkdir -p $(READY_BUILD)/gates_tx
+	@for mutant in $(GATES_TX_MUTANTS); do \
+	    sed -f $(GATES_CASES)/$$mutant.sed $(READY_PATCHED) > $(READY_BUILD)/gates_tx/$$mutant.sv; \
+	    if $(call ready_run,$(READY_BUILD)/gates_tx/$$mutant.sv,$(READY_BUILD)/gates_tx/$$mutant.log); then \
+	        echo "grade-ready-selftest: gate case $$mutant passed"; exit 1; fi; \
+	    grep -q '^MISMATCH .* gate enable' $(READY_BUILD)/gates_tx/$$mutant.log && \
+	    grep -q 'READY SELECT FAIL' $(READY_BUILD)/gates_tx/$$mutant.log || \
+	        { tail -5 $(READY_BUILD)/gates_tx/$$mutant.log; \
+	          echo "grade-ready-selftest: gate case $$mutant failed without a gate enable mismatch"; exit 1; }; \
+	    echo "grade-ready-selftest: gate case $$mutant fails: $$(grep -m1 '^MISMATCH' $(READY_BUILD)/gates_tx/$$mutant.log)"; \
+	done
 	@echo "grade-ready-selftest: PASS"
+
+# DIRECTED TEST OF THE RECEIVE GATES
+# The patched unit on receive runs beside the d273c07 text. Its store, buffer and head gate
+# enables are compared with the d273c07 expressions at every edge, since a gate that opens too
+# often may only rewrite a register with the value it holds.
+GATES_BENCH = tests/grade/ready_gates_tb.sv
+GATES_CASES = $(READY_CASES)/gates
+GATES_MUTANTS = $(basename $(notdir $(wildcard $(GATES_CASES)/*.sed)))
+GATES_TX_MUTANTS = $(filter-out store_%,$(GATES_MUTANTS))
+GATES_SIM_FILES = $(filter-out $(READY_BENCH),$(READY_SIM_FILES)) $(GATES_BENCH)
+
+# $(1) the patched unit's text, $(2) the log
+define gates_run
+	$(SIM_RUN) ready_gates_tb none $(1) $(GATES_SIM_FILES) > $(2) 2>&1
+endef
+
+.PHONY: grade-gates-test grade-gates-selftest
+grade-gates-test: $(READY_PATCHED) $(READY_BUILD)/rate_match_ref.sv
+	@status=0; \
+	$(call gates_run,$(READY_PATCHED),$(READY_BUILD)/gates.log) || status=1; \
+	grep '^MISMATCH\|^COVER\|^COMPARED' $(READY_BUILD)/gates.log; \
+	if [ $$status = 0 ] && grep -q '^READY GATES PASS' $(READY_BUILD)/gates.log; then \
+	    echo "grade-gates-test: PASS"; \
+	else \
+	    tail -3 $(READY_BUILD)/gates.log; echo "grade-gates-test: FAIL"; exit 1; \
+	fi
+
+# Each case breaks one receive enable, and the test must fail on it with a mismatch of a gate
+# enable, whether or not the outputs show it.
+grade-gates-selftest: $(READY_PATCHED) $(READY_BUILD)/rate_match_ref.sv
+	@test -n "$(GATES_MUTANTS)" || { echo "grade-gates-selftest: no cases in $(GATES_CASES)"; exit 1; }
+	@mkdir -p $(READY_BUILD)/gates
+	@for mutant in $(GATES_MUTANTS); do \
+	    sed -f $(GATES_CASES)/$$mutant.sed $(READY_PATCHED) > $(READY_BUILD)/gates/$$mutant.sv; \
+	    if cmp -s $(READY_PATCHED) $(READY_BUILD)/gates/$$mutant.sv; then \
+	        echo "grade-gates-selftest: $$mutant no longer changes $(READY_PATCHED)"; exit 1; fi; \
+	    if $(call gates_run,$(READY_BUILD)/gates/$$mutant.sv,$(READY_BUILD)/gates/$$mutant.log); then \
+	        echo "grade-gates-selftest: $$mutant passed"; exit 1; fi; \
+	    grep -q '^MISMATCH .* gate enable' $(READY_BUILD)/gates/$$mutant.log && \
+	    grep -q 'READY GATES FAIL' $(READY_BUILD)/gates/$$mutant.log || \
+	        { tail -5 $(READY_BUILD)/gates/$$mutant.log; \
+	          echo "grade-gates-selftest: $$mutant failed without a gate enable mismatch"; exit 1; }; \
+	    echo "grade-gates-selftest: $$mutant fails: $$(grep -m1 '^MISMATCH' $(READY_BUILD)/gates/$$mutant.log)"; \
+	    echo "    first enable: $$(grep -m1 '^MISMATCH .* gate enable' $(READY_BUILD)/gates/$$mutant.log)"; \
+	    echo "    $$(grep '^COMPARED' $(READY_BUILD)/gates/$$mutant.log)"; \
+	done
+	@echo "grade-gates-selftest: PASS"

@@ -45,6 +45,8 @@ layout_steps=(
     "grade-equiv-selftest"
     "grade-ready-test"
     "grade-ready-selftest"
+    "grade-gates-test"
+    "grade-gates-selftest"
     "tile-place"
     "tile-check"
     "tile-shift"

@@ -63,6 +63,32 @@ module ready_select_tb;
 
   `undef RATE_MATCH_PORTS
 
+  // GATE ENABLES
+  // The buffer and head gates select their enables by out_ready on transmit too. Index 0 to 2
+  // are the buffer gates and 3 the head gate.
+  localparam int GATES = 4;
+
+  const string GATE_NAMES [GATES] = '{"buffer 0", "buffer 1", "buffer 2", "head"};
+
+  logic [GATES-1:0] gate_enable;
+  logic [GATES-1:0] gate_expected;
+  logic [GATES-1:0] gate_reference;
+
+  assign gate_enable[0] = dut.g_buffer[0].u_buffer_gate.en;
+  assign gate_enable[1] = dut.g_buffer[1].u_buffer_gate.en;
+  assign gate_enable[2] = dut.g_buffer[2].u_buffer_gate.en;
+  assign gate_enable[3] = dut.u_head_gate.en;
+
+  assign gate_expected[0] = dut.buffer_write && (dut.buffer_write_ptr == 2'd0);
+  assign gate_expected[1] = dut.buffer_write && (dut.buffer_write_ptr == 2'd1);
+  assign gate_expected[2] = dut.buffer_write && (dut.buffer_write_ptr == 2'd2);
+  assign gate_expected[3] = dut.head_load || !dut.rst_n;
+
+  assign gate_reference[0] = reference_unit.g_buffer[0].u_buffer_gate.en;
+  assign gate_reference[1] = reference_unit.g_buffer[1].u_buffer_gate.en;
+  assign gate_reference[2] = reference_unit.g_buffer[2].u_buffer_gate.en;
+  assign gate_reference[3] = reference_unit.u_head_gate.en;
+
   // STIMULUS
   // Each phase draws its own odds for the crossbar's valid, the phy side's ready and the
   // connection's rate matching, so that some phases fill the skid, S0, the FIFO and the SRAM
@@ -135,6 +161,15 @@ module ready_select_tb;
       end \
     end
 
+  `define COMPARE_UNIT(name) \
+    if (dut.name !== reference_unit.name) begin \
+      errors++; \
+      if (errors <= 10) begin \
+        $display("MISMATCH %s at cycle %0d: %h, expected %h", `"name`", cycle, dut.name, \
+                 reference_unit.name); \
+      end \
+    end
+
   always @(negedge clk) begin
     if (checking) begin
       `COMPARE(in_ready)
@@ -152,9 +187,31 @@ module ready_select_tb;
       `COMPARE(frame_done_rows)
       `COMPARE(frame_done_address)
       `COMPARE(frame_drop)
+      `COMPARE_UNIT(g_buffer[0].entry_q)
+      `COMPARE_UNIT(g_buffer[1].entry_q)
+      `COMPARE_UNIT(g_buffer[2].entry_q)
+      `COMPARE_UNIT(buffer_count)
+      `COMPARE_UNIT(buffer_write_ptr)
+      `COMPARE_UNIT(buffer_read_ptr)
     end
   end
 
+  // Enables at the edge, where they still hold the values of the cycle that ends
+  always @(posedge clk) begin
+    if (checking) begin
+      for (int gate = 0; gate < GATES; gate++) begin
+        if (gate_enable[gate] !== gate_expected[gate] || gate_enable[gate] !== gate_reference[gate]) begin
+          errors++;
+          if (errors <= 10) begin
+            $display("MISMATCH %s gate enable at cycle %0d: %b, expected %b (reference unit %b)",
+                     GATE_NAMES[gate], cycle, gate_enable[gate], gate_expected[gate], gate_reference[gate]);
+          end
+        end
+      end
+    end
+  end
+
+  `undef COMPARE_UNIT
   `undef COMPARE
 
   // COVERAGE OF THE READY SELECT
@@ -180,9 +237,13 @@ module ready_select_tb;
   };
 
   int hits [BINS];
+  int gate_hits [GATES][2][2];
 
   always @(posedge clk) begin
     if (checking && rst_n) begin
+      for (int gate = 0; gate < GATES; gate++) begin
+        gate_hits[gate][out_ready][gate_enable[gate]]++;
+      end
       if (dut.g_tx_input.in_take) begin
         hits[dut.g_tx_input.ready_take ? TAKE_READY_1 : TAKE_READY_0]++;
         hits[dut.g_tx_input.skid_next_take ? TAKE_SKID_1 : TAKE_SKID_0]++;
@@ -253,8 +314,17 @@ module ready_select_tb;
     end
 
     @(negedge clk);
+    for (int gate = 0; gate < GATES; gate++) begin
+      for (int ready = 1; ready >= 0; ready--) begin
+        for (int enable = 1; enable >= 0; enable--) begin
+          $display("COVER %-32s %0d", $sformatf("%s, ready %s, enable %0d", GATE_NAMES[gate],
+                   ready ? "high" : "low", enable), gate_hits[gate][ready][enable]);
+          missing += int'(gate_hits[gate][ready][enable] == 0);
+        end
+      end
+    end
     for (int bin = 0; bin < BINS; bin++) begin
-      $display("COVER %-24s %0d", BIN_NAMES[bin], hits[bin]);
+      $display("COVER %-32s %0d", BIN_NAMES[bin], hits[bin]);
       if (hits[bin] == 0) begin
         missing++;
       end
