@@ -82,7 +82,8 @@ $(CLUSTER_FINAL)/$(CLUSTER_TOP).gds: $(CLUSTER_BUILD)/gds.sha
 	    --allow-empty 'fakeram*' --out $@ > $(CLUSTER_BUILD)/logs/gds.log 2>&1 \
 	    || { tail -20 $(CLUSTER_BUILD)/logs/gds.log; exit 1; }
 
-doc/images/cluster.png: $(CLUSTER_FINAL)/$(CLUSTER_TOP).def
+CLUSTER_PICTURE = doc/images/cluster.png
+$(CLUSTER_PICTURE): $(CLUSTER_FINAL)/$(CLUSTER_TOP).def
 	@mkdir -p $(@D)
 	@QT_QPA_PLATFORM=offscreen FLOW_DEF=$< FLOW_IMAGE=$@ \
 	$(CLUSTER_ENV) openroad -no_init -no_splash -exit flow/cluster_image.tcl > $(CLUSTER_BUILD)/logs/image_final.log 2>&1
@@ -108,7 +109,7 @@ cluster-final: $(CLUSTER_FINAL)/$(CLUSTER_TOP).def
 cluster-gds: $(CLUSTER_FINAL)/$(CLUSTER_TOP).gds
 cluster-abstract: $(CLUSTER_FINAL)/$(CLUSTER_TOP)_slow.lib
 cluster-views: cluster-gds cluster-abstract
-cluster-picture: doc/images/cluster.png
+cluster-picture: $(CLUSTER_PICTURE)
 
 cluster-check-final: cluster-final
 	python3 flow/check_cluster_floorplan.py --def $(CLUSTER_FINAL)/$(CLUSTER_TOP).def --settings $(CLUSTER_SETTINGS) \

@@ -111,6 +111,12 @@ grade-checks: grade-settings
 	$(MAKE) --no-print-directory grade-lef-compare grade-cells || status=1; \
 	exit $$status
 
+# PICTURES
+.PHONY: grade-pictures
+grade-pictures: grade-settings
+	@$(GRADE_MAKE) TILE_PICTURE=doc/images/tile_$(GRADE).png CLUSTER_PICTURE=doc/images/cluster_$(GRADE).png \
+	    tile-picture cluster-picture
+
 # REVISION-B TRIAL
 # Both revision-B scripts run unchanged on the grade's routed tile, with the grade's settings and
 # constraints, into folders of the trial's own. The trial ends at the two databases and the

@@ -80,7 +80,8 @@ $(TILE_FINAL)/$(TILE_TOP)_typical.lib: $(TILE_BUILD)/abstract.sha $(TILE_FINAL)/
 	    $(PNR) flow/abstract.tcl > $(TILE_BUILD)/logs/abstract_typical.log 2>&1 \
 	    || { tail -20 $(TILE_BUILD)/logs/abstract_typical.log; exit 1; }
 
-doc/images/tile.png: $(TILE_FINAL)/$(TILE_TOP).def
+TILE_PICTURE = doc/images/tile.png
+$(TILE_PICTURE): $(TILE_FINAL)/$(TILE_TOP).def
 	@mkdir -p $(@D)
 	@QT_QPA_PLATFORM=offscreen FLOW_DEF=$< FLOW_IMAGE=$@ \
 	$(TILE_ENV) openroad -no_init -no_splash -exit flow/image.tcl > $(TILE_BUILD)/logs/image_final.log 2>&1
@@ -94,7 +95,7 @@ tile-final: $(TILE_FINAL)/$(TILE_TOP).def
 tile-gds: $(TILE_FINAL)/$(TILE_TOP).gds
 tile-abstract: $(TILE_FINAL)/$(TILE_TOP)_slow.lib $(TILE_FINAL)/$(TILE_TOP)_typical.lib
 tile-views: tile-gds tile-abstract
-tile-picture: doc/images/tile.png
+tile-picture: $(TILE_PICTURE)
 
 # Sign-off timing of the routed tile, between layouts
 tile-timing: tile-views
