@@ -108,7 +108,7 @@ gates (`conn_unit_clock_gates`_) have no row.
 .. _conn_unit_clock_gates: conn_unit_clock_gates.rst
 .. _eco_ready_synthesis: eco_ready_synthesis.rst
 
-The record of the grade's ready select in the transmit rate match (`grade_ready_select`_), its
-proofs and directed test, has no row.
+The record of the grade's ready selects in the rate match (`grade_ready_select`_), the
+transmit ready and the receive gate enables, with its proofs and directed tests, has no row.
 
 .. _grade_ready_select: grade_ready_select.rst
