@@ -453,3 +453,119 @@ own holds every kept unit that no patch touches to be text-identical in both net
 sign-off equivalence check then compares the revision-B layout, whose kept units are revision
 A's, with a resynthesis whose kept units are the same, and the ECO scripts find the nets that
 they rewire by names that resynthesis keeps.
+
+The 1.1 GHz grade
+-----------------
+
+Release 1.2 adds a second speed grade, ``tile_1100`` and ``cluster_1100``: revision A's function
+at 0.909 ns at SS, implemented again from synthesis as a mask set of its own. The uncertainty,
+the derates, the cluster's port budgets (phy 380 ps, crossbar 500 ps), the shift and timer clocks,
+the cycle counts and every bar other than the period stay as in release 1.1. Each SRAM is counted
+with 3.3 mW, the same energy a cycle as 3 mW at 1.0 GHz.
+
+The grade takes the released flow with a settings file of its own (``flow/tile_1100.mk``,
+``flow/cluster_1100.mk``). Each names the released settings as its base and gives only what
+differs, and make writes the whole file into the grade's build folder (``build/tile_1100``,
+``build/cluster_1100``). The period and budgets reach the constraints as environment variables
+whose defaults are release 1.1's values, so that the released builds stay as they are.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Tile setting
+     - Release 1.1
+     - Grade
+   * - RTL
+     - ``rtl/``
+     - ``rtl/`` with ``grade/ready_select/rtl.patch``
+   * - ``clk`` period
+     - 1,000 ps
+     - 909 ps
+   * - Threshold voltages
+     - RVT, LVT
+     - RVT and LVT in synthesis, SLVT also in repair and fill
+   * - Die
+     - from 53% utilization
+     - release 1.1's width, 53.892 um
+   * - Clock-gate cell in the layout
+     - ``ICGx4_ASAP7_75t_R``
+     - ``ICGx4_ASAP7_75t_L``
+   * - Rate-match gates
+     - one gate each
+     - split before the tree into gates of at most 24 registers
+   * - Credit-loop repair margin
+     - 200 ps uncertainty on the loop's endpoints
+     - 130 ps as a delay limit through ``credit_check``
+
+The cluster keeps its release 1.1 settings with the period and the grade's RTL. Its outline
+follows the tile's width as in release 1.1.
+
+The crossbar's handshake inputs (``xb_rx_ready``, ``xb_tx_valid``) arrive 590 ps after the clock
+and feed clock-gate enables, while the rate match's gates are clocked 55 to 90 ps ahead of their
+registers. The grade's RTL patch works out each of these enables, and the transmit side's
+registered ready, for both values of the late input from registers alone, so that the input only
+selects between them. Synthesis keeps the two values as nets. The function, the cycles and the
+interface are those of release 1.1, and the patched ``rate_match`` is proved equal to its release
+1.1 text. The gates are split so that each is clocked nearer its registers, and an LVT gate needs
+16 ps less setup than an RVT one.
+
+Tile budgets at the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At 1.0 GHz each cluster port kept 60 ps for its buffer and wire. At the grade the tile's budgets
+are taken from the routed cluster instead (``make cluster_1100-port-delays``). For every tile pin
+it gives the delay that the cluster adds and the input or output delay that the tile's
+constraints must give the pin, counted from the tile's mean clock arrival. The cluster's hold
+buffers at its phy and beat inputs add up to 115 ps at SS, so those inputs get budgets of their
+own. We measured two routed clusters of the grade, and each budget is the larger need rounded up
+to 5 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 16 18
+
+   * - Tile pins
+     - Need, cluster of trial t3
+     - Need, cluster of trial t5
+     - Release 1.1
+     - Grade
+   * - ``phy_*`` inputs
+     - 507.4
+     - 449.1
+     - 440
+     - 510
+   * - ``phy_*`` outputs
+     - 425.6
+     - 421.6
+     - 440
+     - 430
+   * - ``xb_tx_data``, ``sof``, ``eof``, ``dwords``, ``err``
+     - 642.9
+     - 578.9
+     - 560
+     - 645
+   * - ``xb_rx_ready``, ``xb_tx_valid``
+     - 585.8
+     - 536.3
+     - 560
+     - 590
+   * - crossbar outputs
+     - 572.4
+     - 569.5
+     - 560
+     - 590
+   * - ``xb_con_*``, ``cfg_*``, ``rst_n``, ``tmr_tick``
+     - 528.7
+     - 433.2
+     - 600
+     - 600
+   * - ``scan_in``, ``scan_out``
+     - 621.8
+     - 557.1
+     - 600
+     - 600
+
+All figures are in ps at SS. The scan ports keep 600 ps. Only shift data uses them, which runs
+at 10 ns, and the cluster's own timing on the tile's views times their functional paths. The
+run record 1.1 GHz grade closure gives the trials.

@@ -71,6 +71,14 @@ Run                              Stage reached  WNS     TNS     Hold  Overflow  
 `clean_checkout`_ (tile_b)       sign-off       63.2    0       6.7   0         0
 `clean_checkout`_ (cluster_b)    sign-off       62.9    0       5.9   0         0
 `clean_checkout`_ (flat A, B)    12_final       52.9    0       8.3
+`grade_1100`_ (g1, tile)         08_place       -37.5   -40
+`grade_1100`_ (t3, tile)         12_final       12.6    0       8.3
+`grade_1100`_ (t4, tile)         12_final       -4.1    -15.7   8.1
+`grade_1100`_ (t5, tile)         12_final       28.0    0       8.1             0
+`grade_1100`_ (t5, tile s/o)     sign-off       27.2    0       8.2             0
+`grade_1100`_ (t5, cluster)      12_final       27.6    0       10.0
+`grade_1100`_ (t5, clu. s/o)     sign-off       30.7    0       6.6
+`grade_1100`_ (t5, flat)         12_final       17.8    0       8.8
 ===============================  =============  ======  ======  ====  ========  ===  =====
 
 .. _tile_cts_sram_clock: tile_cts_sram_clock.rst
@@ -107,6 +115,7 @@ gates (`conn_unit_clock_gates`_) have no row.
 .. _cluster_hold_buffers_1_1: cluster_hold_buffers_1_1.rst
 .. _conn_unit_clock_gates: conn_unit_clock_gates.rst
 .. _eco_ready_synthesis: eco_ready_synthesis.rst
+.. _grade_1100: grade_1100.rst
 
 The record of the grade's ready selects in the rate match (`grade_ready_select`_), the
 transmit ready and the receive gate enables, with its proofs and directed tests, has no row.

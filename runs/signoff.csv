@@ -16,6 +16,23 @@ cluster,setup_slack_ns,0.062893
 cluster,synth_cells,7421
 cluster,timed_endpoints,17984
 cluster,wire_length_um,171258
+cluster_1100,bench_desc_depth,16
+cluster_1100,bench_frame_cycles,66
+cluster_1100,bench_rx_latency_cycles,6
+cluster_1100,bench_tx_latency_cycles,5
+cluster_1100,cell_area_um2,1872.13
+cluster_1100,core_area_um2,93143.3
+cluster_1100,die_area_um2,93400.9
+cluster_1100,excepted_endpoints,12
+cluster_1100,exceptions,10
+cluster_1100,hold_slack_ns,0.006561
+cluster_1100,max_delays_ns,1
+cluster_1100,period_ns,0.909
+cluster_1100,power_mw,148.08
+cluster_1100,setup_slack_ns,0.030681
+cluster_1100,synth_cells,7574
+cluster_1100,timed_endpoints,17984
+cluster_1100,wire_length_um,168190
 cluster_b,bench_desc_depth,16
 cluster_b,bench_frame_cycles,66
 cluster_b,bench_rx_latency_cycles,6
@@ -52,6 +69,25 @@ tile,setup_slack_ns,0.063778
 tile,synth_cells,18405
 tile,timed_endpoints,22090
 tile,wire_length_um,162325
+tile_1100,bench_burst_full_frames,3
+tile_1100,bench_burst_short_frames,16
+tile_1100,bench_desc_depth,16
+tile_1100,bench_frame_cycles,66
+tile_1100,bench_rx_latency_cycles,6
+tile_1100,bench_tx_latency_cycles,5
+tile_1100,burst_short_margin,0
+tile_1100,cell_area_um2,3733.08
+tile_1100,core_area_um2,9705.41
+tile_1100,die_area_um2,9734.51
+tile_1100,excepted_endpoints,0
+tile_1100,exceptions,2
+tile_1100,hold_slack_ns,0.008229
+tile_1100,period_ns,0.909
+tile_1100,power_mw,17.7435
+tile_1100,setup_slack_ns,0.027214
+tile_1100,synth_cells,18591
+tile_1100,timed_endpoints,22160
+tile_1100,wire_length_um,165488
 tile_b,bench_burst_full_frames,3
 tile_b,bench_burst_short_frames,16
 tile_b,bench_desc_depth,16
