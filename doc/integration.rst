@@ -211,6 +211,31 @@ port delays, which count from the mean clock arrival.
      - The tile with both changes, with both ECO scripts and RTL patches
    * - ``rev_b/cluster``
      - The cluster on the tile with both changes
+   * - ``grade_1100/tile``, ``grade_1100/cluster``
+     - The 1.1 GHz grade, revision A
+
+The 1.1 GHz grade
+-----------------
+
+The grade (``tile_1100``, ``cluster_1100``) is the same macro at a ``clk`` period of 0.909 ns in
+``func``. It is a mask set of its own with revision A's function, ports, registers and packet
+formats, and it drops into the floorplan of release 1.1.
+
+- Outline and pins: 477.14 x 195.75 um, with every pin where release 1.1 has it, on the same
+  layer and with the same shape. The tile inside is 53.892 x 180.63 um, as in release 1.1.
+- Clock: ``clk`` at 0.909 ns in ``func`` and 10 ns in ``shift``, ``tmr_clk`` at 10 ns. The
+  uncertainty (30 ps setup, 8 ps hold) and the 5% OCV are as at 1.0 GHz.
+- Port budgets: as at 1.0 GHz, 380 ps for ``phy_*`` and 500 ps for ``xb_*`` each way, counted from
+  the mean clock arrival at the cluster's registers. They do not shrink with the period, so the
+  expander's wire and logic outside the macro must fit the same 380 and 500 ps.
+- The chip clocks the phy's and the crossbar's registers at the macro's mean arrival, 340.0 ps
+  after ``clk`` at its pin at SS (the cluster flow's final report of the grade).
+
+``make handoff`` writes the grade's views into ``grade_1100/tile`` and ``grade_1100/cluster`` of
+``build/handoff``, in the same form as revision A's. Their ``func`` SDC sets the grade's period
+(and, for the tile, its budgets) ahead of the project's constraints. The grade has no revision B
+yet. Both revision-B scripts ran unchanged on its routed tile in a trial (run record 1.1 GHz grade
+closure).
 
 Revision B
 ----------

@@ -4,9 +4,11 @@
 The grade is the released design at 0.909 ns. We built it first with release 1.1's settings and
 only the period moved (trial g1), read the worst paths by class, and then fixed each class at its
 cause. Figures are the flow's own reports at the stage named, slow corner, in ps, unless a line
-says sign-off. Trials t1 to t5 ran at 8 threads on the commits named below. Trials g2 to e8 ran
-in the same way on earlier states of the flow; their builds are not kept, and their figures are
-as their flow reports gave them.
+says sign-off. Trials t1 to t5 ran at 8 threads (t2 at 4) on the flow of cd1c313 with the
+change of each row; 5849e04 and 8572b26 hold t5's changes, and the grade as released is t5.
+Trials g2 to e8 ran in the same way on earlier states of the flow. Their builds are not kept, and
+their figures are as their flow reports gave them. g1 was built again for this record on
+cd1c313; the g1 of those trials read -49.8 ps after the tree, against -51.6 ps now.
 
 First placement
 ---------------
@@ -53,24 +55,24 @@ are the tile's paths seen from outside.
 Trials
 ------
 
-=====  ==============================================================  ===========  ===========  ======
-Trial  Change from the trial before                                    Worst before Worst after  Loop
-=====  ==============================================================  ===========  ===========  ======
-g2     LVT gate cell, SLVT in repair, loop uncertainty 140 ps          -49.8 (CTS)  +6.4 (GRT)   180.9
-g3     budgets 460/590/600                                             +6.4 (GRT)   -10.3 (GRT)  134.9
-g4     loop uncertainty 160 ps, SLVT fill                              -10.3 (GRT)  -9.6         181.8
-e1     tree built with its gate cloning option                         -9.6         no change
-e2     useful skew of 60 ps in the tree builder                        -9.6         no change
-g6     rate-match gates split at 36 registers before the tree          -9.6         +18.7        163.5
-g7     phy budget 475 (resynthesis)                                    +18.7        -6.7         190.5
-e6     gates split at 24 registers                                     -6.7         -9.7         -
-e8     loop margin as a delay limit through the loop's cells           -9.7         -15.5        199.6
-t1     RTL patch, transmit ready selected by ``in_take``               -15.5        -5.8         189.8
-t2     t1 with the loop margin as uncertainty (4 threads)              -5.8         -7.9         142.5
-t3     t1 with ready's two values kept as nets in synthesis            -5.8         +12.6        201.9
-t4     budgets from the cluster: phy in 510, out 430, beats 645        +12.6        -4.1         165.9
-t5     receive gate enables selected by ``xb_rx_ready``, kept nets     -4.1         +28.0        159.0
-=====  ==============================================================  ===========  ===========  ======
+=====  ==============================================================  ============  ===========  ======
+Trial  Change from the trial before                                    Worst before  Worst after  Loop
+=====  ==============================================================  ============  ===========  ======
+g2     LVT gate cell, SLVT in repair, loop uncertainty 140 ps          -49.8 (CTS)   +6.4 (GRT)   180.9
+g3     budgets 460/590/600                                             +6.4 (GRT)    -10.3 (GRT)  134.9
+g4     loop uncertainty 160 ps, SLVT fill                              -10.3 (GRT)   -9.6         181.8
+e1     tree built with its gate cloning option                         -9.6          no change
+e2     useful skew of 60 ps in the tree builder                        -9.6          no change
+g6     rate-match gates split at 36 registers before the tree          -9.6          +18.7        163.5
+g7     phy budget 475 (resynthesis)                                    +18.7         -6.7         190.5
+e6     gates split at 24 registers                                     -6.7          -9.7         -
+e8     loop margin as a delay limit through the loop's cells           -9.7          -15.5        199.6
+t1     RTL patch, transmit ready selected by ``in_take``               -15.5         -5.8         189.8
+t2     t1 with the loop margin as uncertainty (4 threads)              -5.8          -7.9         142.5
+t3     t1 with ready's two values kept as nets in synthesis            -5.8          +12.6        201.9
+t4     budgets from the cluster: phy in 510, out 430, beats 645        +12.6         -4.1         165.9
+t5     receive gate enables selected by ``xb_rx_ready``, kept nets     -4.1          +28.0        159.0
+=====  ==============================================================  ============  ===========  ======
 
 Worst is the final report's setup slack unless a stage is named (CTS, GRT for global route).
 Loop is the credit loop's setup slack in the final report.
@@ -116,8 +118,32 @@ buffer. On the cluster of t3 the worst needs were phy in 507.4, beats 642.9, han
 phy out 425.6 and crossbar out 572.4 ps. On the cluster of t5 they were 449.1, 578.9, 536.3,
 421.6 and 569.5 ps. The budgets take the larger of each, rounded up to 5 ps.
 
+Revision-B trial
+----------------
+
+``make grade-revb-trial`` ran both revision-B scripts, unchanged, on the routed tile of t5 with
+the grade's settings and constraints, change 2 first. Both ran to their end, rewired placed spares
+only (119,808 cells in each database, none added, removed, resized or moved), and routed their
+nets again. Excerpt of the trial's log::
+
+  flow/eco_idle_close.tcl on build/tile_1100/11_eco.odb into build/tile_1100_b_status
+  ran to its end
+  ECO spare spare_flop_1_3_1 (SDFHx1_ASAP7_75t_R) at 35.10 88.56 um, 10.53 um from its nets
+  ECO path through spare_flop_1_3_1/QN          slow setup   663.3 ps hold    67.0 ps
+  ECO path through spare_flop_1_3_1/QN          fast setup   776.7 ps hold    23.5 ps
+  credit loop setup slack 159.0 ps (slow)
+  flow/eco_credit_reserve.tcl on build/tile_1100_b_status/11_eco.odb into build/tile_1100_b
+  ran to its end
+  ECO spare spare_AND2x2_1_3_1 (AND2x2_ASAP7_75t_R) at 32.35 88.02 um, 17.66 um from its nets
+  ECO path through spare_AND2x2_1_3_1/Y         slow setup   139.5 ps hold   245.9 ps
+  credit loop setup slack 139.5 ps (slow)
+
+The loop keeps 159.0 ps in revision A of the grade and 139.5 ps after change 1, through the new
+AND. The trial wrote no views and ran no sign-off: revision B of the grade is for a later release.
+
 Not run or not judged here
 --------------------------
 
 - The trials before t1 had other flow scripts, and their figures cannot be rebuilt.
 - t2 ran at 4 threads, so it is not comparable bit for bit with the others.
+- The loop after change 1 is the trial's own timing, not a sign-off figure.
