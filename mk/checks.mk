@@ -29,9 +29,9 @@ cluster-checks: cluster-reset cluster-shift cluster-slvt cluster-bench-figures
 checks: tile-checks cluster-checks
 
 # RESET
-.PHONY: tile-reset cluster-reset
-tile-reset cluster-reset: %-reset:
-	$(CHECKS)/reset_xcheck.py --level $* --design designs/$*.json --bench tb/xcheck_$*_tb.sv \
+.PHONY: tile-reset cluster-reset tile_1100-reset cluster_1100-reset
+tile-reset cluster-reset tile_1100-reset cluster_1100-reset: %-reset:
+	$(CHECKS)/reset_xcheck.py --level $* --design designs/$*.json --bench tb/xcheck_$(firstword $(subst _, ,$*))_tb.sv \
 	    --model $(SRAM_MODEL) --model $(ICG_MODEL) --simulator "$(SIM_RUN)" --control "$(CONTROL_OUTPUTS)" \
 	    --work $(CHECKS_BUILD)/reset-$* --record $(CHECKS_TABLE)
 

@@ -104,6 +104,7 @@ grade-views: grade-settings
 grade-checks: grade-settings
 	@status=0; \
 	$(GRADE_CHECKS_MAKE) tile-check cluster-check-final || status=1; \
+	$(GRADE_CHECKS_MAKE) tile_$(GRADE)-reset cluster_$(GRADE)-reset || status=1; \
 	$(GRADE_CHECKS_MAKE) tile-shift cluster-shift tile-slvt cluster-slvt tile-spare-area || status=1; \
 	$(GRADE_CHECKS_MAKE) tile_$(GRADE)-bench-figures cluster_$(GRADE)-bench-figures \
 	    BENCH_REPORT_ROOT=build/signoff BENCH_REPORT_SUFFIX= || status=1; \
