@@ -312,3 +312,100 @@ change (rows 25 to 29).
      - 170 ps more, and the tree builder sees it too.
      - The power check and the credit-loop report of ``tile`` in the clean-checkout run of
        release 1.1.
+
+The 1.1 GHz grade
+-----------------
+
+The plan for the 1.1 GHz grade was read against the requirements, release 1.1's build and
+reports, the kit's Liberty and the grade's locked limits, hunting faults against the budgets and
+at mode changes (rows G1 to G4). The work on the grade found six more (rows 30 to 35).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 28 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The constraints set a 1,000 ps clock, and the tile's settings hold the threshold voltages,
+       the gate cell and a credit-loop margin of 200 ps, all inside the synthesis stamp. Editing
+       any of them for the grade resynthesizes the released tile, which then moves or fails at
+       0.909 ns. Left at release 1.1's values, the grade spends about 0.17 mW on the loop.
+     - serious
+     - The grade's period, threshold voltages, gate cell, loop margin and tile budgets sit in its
+       own settings file and in SDC variables whose defaults are release 1.1's values. It builds
+       in folders of its own, and its loop margin is set for its own bar.
+     - The clean-checkout run of 2f768b9, in which the five released configurations pass with
+       release 1.1's recorded figures, and the final DEFs of ``tile`` and ``cluster`` are byte for
+       byte those of a build of d273c07.
+   * - G2
+     - LVT first gives the tile's worst path nothing. The logic from ``xb_rx_ready`` to the store
+       gate of ``u_rm_rx`` is LVT already, and the end is an RVT ``ICGx4`` clocked about 118 ps
+       before the port's reference.
+     - moderate
+     - In the tile the gate enables are fixed first: the late input only selects between enables
+       worked out from registers, the gates are LVT, and each is split so that it is clocked
+       nearer its registers.
+     - The first placement's report of the ``xb_rx_ready`` and ``xb_tx_valid`` ends with their
+       gate cells, and trials t1 to t5 (run record 1.1 GHz grade closure).
+   * - G3
+     - The floorplan sizes the tile from the synthesized area, so a resynthesis at 0.909 ns moves
+       both outlines and every pin, and the drop-in fails.
+     - moderate
+     - The grade's floorplan takes release 1.1's die width and pin order as fixed inputs, and
+       its floorplan check holds utilization to 53% as for release 1.1.
+     - ``make grade-lef-compare`` (outline, class, pins and pin shapes of both levels) and the
+       floorplan check ``make tile_1100-check``.
+   * - G4
+     - The grade's locked tile limits carry no power goal, so a tile at 19 mW would still pass.
+     - minor
+     - No change to the lock. The bar of 18.0 mW stands in the README's table of the two grades.
+     - The sign-off power figure of ``tile_1100`` in the README.
+   * - 30
+     - A margin on the credit loop given as clock uncertainty on the loop's end registers also
+       falls on ``xb_tx_valid`` into ``g_tx_input.ready_q``. Repair saw that path about 140 ps
+       short and left it 8 to 10 ps short after routing.
+     - moderate
+     - The margin is a delay limit through ``credit_check`` when a level's settings give
+       ``CREDIT_LOOP_MARGIN``. ``ready_q`` is in the loop, so the path was also made short in the
+       RTL (row 31).
+     - Trials e6, e8 and t1 in the run record, and the credit-loop report of the grade's tile.
+   * - 31
+     - Ready was worked out from ``in_take`` through the skid and S0 next states and a level sum,
+       13 cells after a port that arrives at 590 ps. Synthesis merged a select written in the
+       RTL back into that logic.
+     - serious
+     - The grade's RTL patch selects by the late input between values worked out from
+       registers, and synthesis keeps those values as nets.
+     - ``make grade-equiv``, ``make grade-ready-test`` and its self-test in CI, and trial t3.
+   * - 32
+     - The cluster's hold buffers at its phy and beat inputs add up to 115 ps at SS, so the 60 ps
+       a port of release 1.1's budgets no longer covers the cluster's delay to the tile pins.
+     - serious
+     - The tile's budgets are the routed cluster's needs, with budgets of their own for phy and
+       beat inputs.
+     - ``make cluster_1100-port-delays`` on the final cluster, against the budgets in the plan.
+   * - 33
+     - The grade's settings merge dropped a line that continued the one before, and a kept net
+       of the RTL patch was lost without a message.
+     - moderate
+     - The merge stops on such a line.
+     - ``make grade-selftest`` (two failing cases).
+   * - 34
+     - The grade's copy of the RTL was copied again whenever a synthesis stamp asked for it,
+       because the stamp took that synthesis's settings text.
+     - minor
+     - The copy's stamp has a text of its own.
+     - The copy's time stayed through a synthesis of both levels after ``make grade-sources``.
+   * - 35
+     - The grade's cluster needs 1,280 hold buffers against release 1.1's 536, 901 of them at the
+       tiles' ``phy_rx`` and ``xb_tx`` inputs. The grade's tile clocks the registers behind those
+       inputs about 10 ps later than release 1.1, while its mean arrival moved by 6 ps.
+     - moderate
+     - None in this release. The buffers' delay is in the grade's tile budgets, and the figure
+       stands beside release 1.1's. The cause was not traced further.
+     - The cluster flow's repair logs of the grade, and the buffers traced by the pins that they
+       feed (README, Open items).

@@ -79,6 +79,9 @@ Run                              Stage reached  WNS     TNS     Hold  Overflow  
 `grade_1100`_ (t5, cluster)      12_final       27.6    0       10.0
 `grade_1100`_ (t5, clu. s/o)     sign-off       30.7    0       6.6
 `grade_1100`_ (t5, flat)         12_final       17.8    0       8.8
+`clean_1_2`_ (tile_1100)         sign-off       27.2    0       8.2             0
+`clean_1_2`_ (cluster_1100)      sign-off       30.7    0       6.6
+`clean_1_2`_ (flat, grade)       12_final       17.8    0       8.8
 ===============================  =============  ======  ======  ====  ========  ===  =====
 
 .. _tile_cts_sram_clock: tile_cts_sram_clock.rst
@@ -116,6 +119,7 @@ gates (`conn_unit_clock_gates`_) have no row.
 .. _conn_unit_clock_gates: conn_unit_clock_gates.rst
 .. _eco_ready_synthesis: eco_ready_synthesis.rst
 .. _grade_1100: grade_1100.rst
+.. _clean_1_2: clean_checkout_1_2.rst
 
 The record of the grade's ready selects in the rate match (`grade_ready_select`_), the
 transmit ready and the receive gate enables, with its proofs and directed tests, has no row.

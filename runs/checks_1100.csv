@@ -1,39 +1,51 @@
 check,figure,value,limit,verdict,date,commit
-flat-timing,flat_boundary_hold_func_fast_ps,15.9,min 0,PASS,2026-12-21,8ee9c88-dirty
-flat-timing,flat_boundary_hold_func_slow_ps,23.0,min 0,PASS,2026-12-21,8ee9c88-dirty
-flat-timing,flat_boundary_hold_shift_fast_ps,15.9,min 0,PASS,2026-12-21,8ee9c88-dirty
-flat-timing,flat_boundary_hold_shift_slow_ps,23.0,min 0,PASS,2026-12-21,8ee9c88-dirty
-flat-timing,flat_boundary_setup_func_fast_ps,199.1,min 0,PASS,2026-12-21,8ee9c88-dirty
-flat-timing,flat_boundary_setup_func_slow_ps,64.3,min 0,PASS,2026-12-21,8ee9c88-dirty
-flat-timing,flat_boundary_setup_shift_fast_ps,9290.1,min 0,PASS,2026-12-21,8ee9c88-dirty
-flat-timing,flat_boundary_setup_shift_slow_ps,9155.3,min 0,PASS,2026-12-21,8ee9c88-dirty
-flat-timing,flat_hold_func_fast_ps,8.8,min 0,PASS,2026-12-21,8ee9c88-dirty
-flat-timing,flat_hold_func_slow_ps,23.0,min 0,PASS,2026-12-21,8ee9c88-dirty
-flat-timing,flat_hold_shift_fast_ps,8.8,min 0,PASS,2026-12-21,8ee9c88-dirty
-flat-timing,flat_hold_shift_slow_ps,23.0,min 0,PASS,2026-12-21,8ee9c88-dirty
-flat-timing,flat_hold_tns_func_fast_ps,0.0,min 0,PASS,2026-12-21,8ee9c88-dirty
-flat-timing,flat_hold_tns_func_slow_ps,0.0,min 0,PASS,2026-12-21,8ee9c88-dirty
-flat-timing,flat_hold_tns_shift_fast_ps,0.0,min 0,PASS,2026-12-21,8ee9c88-dirty
-flat-timing,flat_hold_tns_shift_slow_ps,0.0,min 0,PASS,2026-12-21,8ee9c88-dirty
-flat-timing,flat_setup_func_fast_ps,172.9,min 0,PASS,2026-12-21,8ee9c88-dirty
-flat-timing,flat_setup_func_slow_ps,17.8,min 0,PASS,2026-12-21,8ee9c88-dirty
-flat-timing,flat_setup_shift_fast_ps,927.5,min 0,PASS,2026-12-21,8ee9c88-dirty
-flat-timing,flat_setup_shift_slow_ps,847.4,min 0,PASS,2026-12-21,8ee9c88-dirty
-flat-timing,flat_setup_tns_func_fast_ps,0.0,min 0,PASS,2026-12-21,8ee9c88-dirty
-flat-timing,flat_setup_tns_func_slow_ps,0.0,min 0,PASS,2026-12-21,8ee9c88-dirty
-flat-timing,flat_setup_tns_shift_fast_ps,0.0,min 0,PASS,2026-12-21,8ee9c88-dirty
-flat-timing,flat_setup_tns_shift_slow_ps,0.0,min 0,PASS,2026-12-21,8ee9c88-dirty
-flat-timing,flat_unannotated_pct,0.000,max 0.1,PASS,2026-12-21,8ee9c88-dirty
-flat-timing,port_register_spread_func_fast_clk_ps,21.0,max 45.45,PASS,2026-12-21,8ee9c88-dirty
-flat-timing,port_register_spread_func_fast_tmr_clk_ps,0.1,max 500,PASS,2026-12-21,8ee9c88-dirty
-flat-timing,port_register_spread_func_slow_clk_ps,24.0,max 45.45,PASS,2026-12-21,8ee9c88-dirty
-flat-timing,port_register_spread_func_slow_tmr_clk_ps,0.1,max 500,PASS,2026-12-21,8ee9c88-dirty
-scan-cluster,scan_chains_failing,0,0,PASS,2026-12-21,8ee9c88-dirty
-scan-cluster,scan_flops_off_chain,0,0,PASS,2026-12-21,8ee9c88-dirty
-scan-tile,scan_chains_failing,0,0,PASS,2026-12-21,8ee9c88-dirty
-scan-tile,scan_flops_off_chain,0,0,PASS,2026-12-21,8ee9c88-dirty
-slvt-cluster,slvt_pct,0.0,32.0,PASS,2026-12-21,8ee9c88-dirty
-slvt-tile,slvt_pct,10.0,32.0,PASS,2026-12-21,8ee9c88-dirty
-spares-tile,spare_heavy_min_pct,3.03,2.5,PASS,2026-12-21,8ee9c88-dirty
-spares-tile,spare_min_pct,2.29,2.0,PASS,2026-12-21,8ee9c88-dirty
-spares-tile,spare_regions_short,0,0,PASS,2026-12-21,8ee9c88-dirty
+bench-cluster_1100,bench_frame_cycles,66,max 66,PASS,2026-12-21,2f768b9
+bench-cluster_1100,bench_rx_latency_cycles,6,max 10,PASS,2026-12-21,2f768b9
+bench-cluster_1100,bench_tx_latency_cycles,5,max 10,PASS,2026-12-21,2f768b9
+bench-tile_1100,bench_burst_full_frames,3,min 3,PASS,2026-12-21,2f768b9
+bench-tile_1100,bench_frame_cycles,66,max 66,PASS,2026-12-21,2f768b9
+bench-tile_1100,bench_rx_latency_cycles,6,max 8,PASS,2026-12-21,2f768b9
+bench-tile_1100,bench_tx_latency_cycles,5,max 8,PASS,2026-12-21,2f768b9
+bench-tile_1100,burst_short_margin,0,min 0,PASS,2026-12-21,2f768b9
+flat-timing,flat_boundary_hold_func_fast_ps,15.9,min 0,PASS,2026-12-21,2f768b9
+flat-timing,flat_boundary_hold_func_slow_ps,23.0,min 0,PASS,2026-12-21,2f768b9
+flat-timing,flat_boundary_hold_shift_fast_ps,15.9,min 0,PASS,2026-12-21,2f768b9
+flat-timing,flat_boundary_hold_shift_slow_ps,23.0,min 0,PASS,2026-12-21,2f768b9
+flat-timing,flat_boundary_setup_func_fast_ps,199.1,min 0,PASS,2026-12-21,2f768b9
+flat-timing,flat_boundary_setup_func_slow_ps,64.3,min 0,PASS,2026-12-21,2f768b9
+flat-timing,flat_boundary_setup_shift_fast_ps,9290.1,min 0,PASS,2026-12-21,2f768b9
+flat-timing,flat_boundary_setup_shift_slow_ps,9155.3,min 0,PASS,2026-12-21,2f768b9
+flat-timing,flat_hold_func_fast_ps,8.8,min 0,PASS,2026-12-21,2f768b9
+flat-timing,flat_hold_func_slow_ps,23.0,min 0,PASS,2026-12-21,2f768b9
+flat-timing,flat_hold_shift_fast_ps,8.8,min 0,PASS,2026-12-21,2f768b9
+flat-timing,flat_hold_shift_slow_ps,23.0,min 0,PASS,2026-12-21,2f768b9
+flat-timing,flat_hold_tns_func_fast_ps,0.0,min 0,PASS,2026-12-21,2f768b9
+flat-timing,flat_hold_tns_func_slow_ps,0.0,min 0,PASS,2026-12-21,2f768b9
+flat-timing,flat_hold_tns_shift_fast_ps,0.0,min 0,PASS,2026-12-21,2f768b9
+flat-timing,flat_hold_tns_shift_slow_ps,0.0,min 0,PASS,2026-12-21,2f768b9
+flat-timing,flat_setup_func_fast_ps,172.9,min 0,PASS,2026-12-21,2f768b9
+flat-timing,flat_setup_func_slow_ps,17.8,min 0,PASS,2026-12-21,2f768b9
+flat-timing,flat_setup_shift_fast_ps,927.5,min 0,PASS,2026-12-21,2f768b9
+flat-timing,flat_setup_shift_slow_ps,847.4,min 0,PASS,2026-12-21,2f768b9
+flat-timing,flat_setup_tns_func_fast_ps,0.0,min 0,PASS,2026-12-21,2f768b9
+flat-timing,flat_setup_tns_func_slow_ps,0.0,min 0,PASS,2026-12-21,2f768b9
+flat-timing,flat_setup_tns_shift_fast_ps,0.0,min 0,PASS,2026-12-21,2f768b9
+flat-timing,flat_setup_tns_shift_slow_ps,0.0,min 0,PASS,2026-12-21,2f768b9
+flat-timing,flat_unannotated_pct,0.000,max 0.1,PASS,2026-12-21,2f768b9
+flat-timing,port_register_spread_func_fast_clk_ps,21.0,max 45.45,PASS,2026-12-21,2f768b9
+flat-timing,port_register_spread_func_fast_tmr_clk_ps,0.1,max 500,PASS,2026-12-21,2f768b9
+flat-timing,port_register_spread_func_slow_clk_ps,24.0,max 45.45,PASS,2026-12-21,2f768b9
+flat-timing,port_register_spread_func_slow_tmr_clk_ps,0.1,max 500,PASS,2026-12-21,2f768b9
+reset-cluster_1100,unknown_control_outputs,0,0,PASS,2026-12-21,04de942-dirty
+reset-cluster_1100,unknown_gated_registers,0,0,PASS,2026-12-21,04de942-dirty
+reset-tile_1100,unknown_control_outputs,0,0,PASS,2026-12-21,04de942-dirty
+reset-tile_1100,unknown_gated_registers,0,0,PASS,2026-12-21,04de942-dirty
+scan-cluster,scan_chains_failing,0,0,PASS,2026-12-21,2f768b9
+scan-cluster,scan_flops_off_chain,0,0,PASS,2026-12-21,2f768b9
+scan-tile,scan_chains_failing,0,0,PASS,2026-12-21,2f768b9
+scan-tile,scan_flops_off_chain,0,0,PASS,2026-12-21,2f768b9
+slvt-cluster,slvt_pct,0.0,32.0,PASS,2026-12-21,2f768b9
+slvt-tile,slvt_pct,10.0,32.0,PASS,2026-12-21,2f768b9
+spares-tile,spare_heavy_min_pct,3.03,2.5,PASS,2026-12-21,2f768b9
+spares-tile,spare_min_pct,2.29,2.0,PASS,2026-12-21,2f768b9
+spares-tile,spare_regions_short,0,0,PASS,2026-12-21,2f768b9

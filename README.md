@@ -7,12 +7,73 @@ connection and credit protocol, and rate-matches slower connections through two 
 SRAMs. The tile is hardened once and placed eight times in the cluster (`link_cluster`, sign-off
 name `cluster`) around a center column with the connection arbiter, the configuration decoder,
 the timer and the reset synchronizers. The kit is ASAP7 and the core clock is 1.0 GHz at the SS
-corner. The specification is [doc/plan.rst](doc/plan.rst), with the ports and registers in
+corner, with a second grade at 1.1 GHz (release 1.2). The specification is [doc/plan.rst](doc/plan.rst), with the ports and registers in
 [doc/interface.rst](doc/interface.rst).
 
 ![Routed tile of release 1.1, 53.9 x 180.6 um](doc/images/tile.png)
 
 The routed cluster of release 1.1, 477.1 x 195.8 um, is in [doc/images/cluster.png](doc/images/cluster.png).
+
+## Release 1.2
+
+Release 1.2 adds a second speed grade, the cluster at 1.1 GHz (0.909 ns at SS), as the
+configurations `tile_1100` and `cluster_1100`. The grade has revision A's function, ports and
+outline, and is implemented again from synthesis as a mask set of its own. Its RTL is release
+1.1's with one patch (`grade/ready_select/rtl.patch`), in which the crossbar's late handshake
+inputs only select between values worked out from registers; it is proved equal to release 1.1's
+text and has directed tests of its own. Its settings stand in `flow/tile_1100.mk` and
+`flow/cluster_1100.mk`, and the plan's section The 1.1 GHz grade gives them with the derivation of
+the tile budgets. Release 1.1's five configurations are built as before. Release 1.2 is marked on
+commit 2f768b9: one run of `make signoff` from a fresh clone of that commit, with an empty
+build folder and an empty HOME, gave SIGNOFF PASS on all seven configurations, with every own
+script passing, and `signoff run --release` passed on `tile_1100` and `cluster_1100`
+([runs/clean_checkout_1_2.rst](runs/clean_checkout_1_2.rst)). The five released configurations
+gave release 1.1's sign-off figures, and the final DEFs of `tile` and `cluster` are byte for byte
+those of a build of d273c07. The reset check of the grade's RTL joined `make grade-checks` after
+that run and passed on the same RTL at both levels.
+
+![Routed tile of the 1.1 GHz grade, 53.9 x 180.6 um](doc/images/tile_1100.png)
+
+The routed cluster of the grade is in [doc/images/cluster_1100.png](doc/images/cluster_1100.png).
+Both pictures and every figure below come from the clean-checkout run of 2f768b9 unless the
+row names another run. Release 1.1's column is its clean-checkout run of d273c07, as in the
+table of release 1.1.
+
+| Figure | 1.0 GHz grade (release 1.1) | 1.1 GHz grade (release 1.2) | Run |
+|---|---|---|---|
+| `clk` period in `func` | 1.000 ns | 0.909 ns | locked limits |
+| Setup at SS, tile, sign-off | +63.8 ps | +27.2 ps | sign-off runs |
+| Hold at SS and FF, tile, sign-off | +6.7 ps | +8.2 ps | sign-off runs |
+| Setup and hold, cluster, sign-off | +62.9 ps, +5.9 ps | +30.7 ps, +6.6 ps | sign-off runs |
+| Flat timing, setup at SS and hold at FF, both modes | +52.9 ps, +8.3 ps | +17.8 ps, +8.8 ps | `make flat-timing` and `make grade-checks` |
+| Tile power at the workload, TT | 15.99 mW | 17.74 mW (bar 18.0 mW) | sign-off power check |
+| Tile leakage, TT | 0.266 mW | 0.287 mW | sign-off power check (release 1.1's figure from the clean-checkout run of 2f768b9, whose tile is d273c07's) |
+| Cluster power at the workload, TT | 133.5 mW | 148.1 mW | sign-off power check |
+| Cluster's own leakage, TT (the tiles' apart) | 0.003 mW | 0.004 mW | sign-off power check (release 1.1's from the same run) |
+| Tile cells, RVT, LVT, SLVT | 21,779: 81.9%, 18.1%, 0% | 22,298: 79.0%, 11.0%, 10.0% | `make grade-cells` |
+| Tile cells by class: logic, registers, clock gates, clock tree | 13,471, 5,145, 86, 351 | 13,628, 5,145, 121, 341 | `make grade-cells` |
+| Tile cells by class: spares, port, repair and hold buffers | 1,011, 610, 758, 347 | 1,018, 662, 620, 763 | `make grade-cells` |
+| Cluster cells (tiles aside), RVT, LVT, SLVT | 14,115: 92.2%, 7.8%, 0% | 14,834: 88.3%, 11.7%, 0% | `make grade-cells` |
+| Cluster cells by class: logic, registers, clock tree, port, repair and hold buffers | 5,337, 2,125, 161, 4,675, 1,281, 536 | 5,490, 2,125, 163, 4,675, 1,101, 1,280 | `make grade-cells` |
+| Tile outline, utilization (floorplan check) | 53.892 x 180.63 um, 52.5% | 53.892 x 180.63 um, 52.8% | `make tile-check`, `make grade-checks` |
+| Cluster outline | 477.144 x 195.75 um | 477.144 x 195.75 um | sign-off size check |
+| LEFs against release 1.1's | | outlines, classes, pins and pin shapes equal (681 in the tile, 4,716 in the cluster); obstructions differ | `make grade-lef-compare` |
+| Credit loop at SS | 234.5 ps | 159.0 ps (bar 133 ps), 139.5 ps after change 1 in the trial | tile flow's final report; `make grade-revb-trial` |
+| Cluster hold buffers at the 10 ps margin | 536 | 1,280 | cluster flow's repair logs |
+| Cluster mean clock arrival at SS, sign-off | 345.9 ps | 343.9 ps | sign-off clock check |
+| Tile mean clock arrival at SS, sign-off | 204.7 ps | 211.0 ps | sign-off clock check |
+| Port-register spread, SS and FF | 23.5 ps, 17.9 ps | 24.0 ps, 21.0 ps (bar 45 ps) | `make flat-timing` |
+| IR drop, tile and cluster | 0.34%, 0.22% | 0.35%, 0.25% (SRAMs at 3.3 mW) | sign-off IR check |
+
+The grade meets every target of its own: sign-off in both modes at both levels, flat timing, hold
+of 5 ps or more at both levels and flat, the spread, the credit loop, the tile's power under
+18.0 mW, SLVT at 10.0% of the tile's cells, release 1.1's outlines and pins at 52.8%
+utilization, IR drop, the spare bars (least region 2.29%, least heavy region 3.03%), and every
+target of release 1.1 that does not depend on the period (latencies, frame time, bursts, channels,
+layers, scan chains, reset, cell ceilings). Both revision-B ECO scripts ran unchanged on the
+grade's routed tile, in the trial of `make grade-revb-trial`. Revision B of the grade is not
+signed off in this release. The cluster's hold buffers are more than twice release 1.1's (see
+Open items).
 
 ## Release 1.1
 
@@ -142,10 +203,16 @@ The project needs these installed tools:
 | `make rev-b-sources` | the revision-B source trees, revision A's sources with the patches in `eco/` |
 | `make tile-b-status-views`, `make tile-b-views` | the revision-B tiles, by the ECO scripts on the routed revision-A tile |
 | `make cluster-b-views` | the revision-B cluster, revision A's routed cluster on the revision-B tile |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both revisions and levels in `build/handoff` |
-| `make signoff` | both revisions of both levels from RTL to GDS, the sign-off command on each, and the own checks |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both revisions and levels and of the grade in `build/handoff` |
+| `make signoff` | both revisions of both levels and the grade from RTL to GDS, the sign-off command on each, and the own checks |
 | `make checks` | the own checks of revision A (reset, scan shift, SLVT share, spares, bench figures) |
 | `make model` | the protocol models (outside CI); `make rev-b-model` runs revision B's |
+| `make tile_1100-views`, `make cluster_1100-views` | any tile or cluster target for the 1.1 GHz grade, with its settings, in `build/tile_1100` and `build/cluster_1100` |
+| `make grade-sources` | the grade's RTL, a copy of `rtl/` with `grade/ready_select/rtl.patch` |
+| `make grade-equiv`, `make grade-ready-test`, `make grade-gates-test` | the grade's RTL patch proved against release 1.1's text, and its directed tests (with self-tests, in CI) |
+| `make grade-checks` | the grade's own checks: floorplan, scan shift, SLVT share, spares, bench figures, flat timing, LEF comparison and cells |
+| `make cluster_1100-port-delays` | the routed cluster's delays at the tile pins and the budgets that they need |
+| `make grade-revb-trial`, `make grade-pictures` | both revision-B scripts on the grade's routed tile, and the grade's pictures |
 
 `build/` holds every result and may be a link to a cache folder. A stage reruns when the content
 of its inputs changes. The hand-off of the cluster is described in
@@ -204,6 +271,27 @@ moved onto the gated connection unit with its hunks unchanged.
   The routed tile meets the period with 64 ps to spare, and no stage was added.
 - TILE_ID reads revision A's value in revision B too, since the respin changes only the two
   items of the specification.
+- The grade's cluster has 1,280 hold buffers at the 10 ps margin, against release 1.1's 536:
+  536 at the tiles' `phy_rx` inputs (179 in release 1.1), 365 at the `xb_tx` inputs (3) and 368
+  on the cluster's own paths (346), traced through each buffer's chain in the final DEF of the
+  grade's run. The grade's tile clocks the registers behind those inputs about 10 ps later than
+  release 1.1 (230 and 225 ps at SS against 219 and 216 ps, the tile flow's final databases),
+  while its mean arrival moved by 6 ps. The cause was not traced further. The buffers put up to
+  115 ps of the cluster's delay in front of those pins, which the grade's tile budgets take in
+  (phy inputs 510 ps, beat inputs 645 ps).
+- The grade's cluster mutants 12, 15, 26 and 90 survive, as 12, 15, 27 and 90 do in release 1.1.
+  Number 26 of the grade is release 1.1's 27 (`used_rows[8]` stuck at 0), numbered after the
+  patch's new logic.
+- The proof of the grade's RTL patch compares the outputs and the SRAM pins. The clock-gate
+  enables rest on the directed tests, which compare each enable with its release 1.1 expression
+  every cycle, and one broken copy of a transmit term can't be told apart by any test and has an
+  argument but no proof ([runs/grade_ready_select.rst](runs/grade_ready_select.rst)).
+- The scan ports keep the tile's 600 ps budget at the grade, although one routed cluster of the
+  trials needed 621.8 ps at a `scan_in` pin. Only shift data uses them, at 10 ns.
+- Revision B of the grade is not signed off. Both ECO scripts ran unchanged on its routed tile
+  in a trial, and the credit loop kept 139.5 ps after change 1.
+- The grade's trials before t1 ran on earlier states of the flow, whose builds are not kept, so
+  their figures in [runs/grade_1100.rst](runs/grade_1100.rst) cannot be rebuilt.
 
 The RTL is frozen at 280e55d ([runs/connection_boundaries.rst](runs/connection_boundaries.rst)),
 but for the clock gates of the connection unit, which release 1.1 added on the power report's
