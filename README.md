@@ -288,6 +288,9 @@ moved onto the gated connection unit with its hunks unchanged.
   argument but no proof ([runs/grade_ready_select.rst](runs/grade_ready_select.rst)).
 - The scan ports keep the tile's 600 ps budget at the grade, although one routed cluster of the
   trials needed 621.8 ps at a `scan_in` pin. Only shift data uses them, at 10 ns.
+- The grade's tile takes SLVT in repair and fill (10.0% of its cells). No trial with SLVT left
+  out was run after the RTL patch closed the handshake paths, so the share is not shown to be the
+  least that closes the grade.
 - Revision B of the grade is not signed off. Both ECO scripts ran unchanged on its routed tile
   in a trial, and the credit loop kept 139.5 ps after change 1.
 - The grade's trials before t1 ran on earlier states of the flow, whose builds are not kept, so
