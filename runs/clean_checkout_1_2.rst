@@ -118,4 +118,6 @@ CI
 --
 
 ``bash .ci/run`` in another clean clone of 2f768b9 with an empty HOME, beside the run above:
-42 of 42 steps passed, in 1,045 s of wall time on the shared machine.
+42 of 42 steps passed, in 1,045 s of wall time on the shared machine. A second dry run, in a
+clean clone of eaabcf9 (2f768b9 with the records of this run and the grade's reset check), passed
+42 of 42 in 821 s.
