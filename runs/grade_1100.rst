@@ -118,6 +118,31 @@ buffer. On the cluster of t3 the worst needs were phy in 507.4, beats 642.9, han
 phy out 425.6 and crossbar out 572.4 ps. On the cluster of t5 they were 449.1, 578.9, 536.3,
 421.6 and 569.5 ps. The budgets take the larger of each, rounded up to 5 ps.
 
+Cluster hold buffers
+--------------------
+
+The grade's cluster carries 1,280 hold buffers at the 10 ps margin (962 after the tree, 55 on
+global routes, 263 in the ECO stage, from the repair logs of the clean-checkout run of 2f768b9),
+against release 1.1's 536 in the same run. Each buffer in the final DEFs was traced along its
+chain to the pins it feeds, with a scratch script that is not kept:
+
+========================================  =============  =========
+Chains end at                             Release 1.1    Grade
+========================================  =============  =========
+Tile ``phy_rx_*`` pins                    179            536
+Tile ``xb_tx_*`` pins                     3              365
+Cells of the cluster                      346            368
+Other tile inputs                         8              11
+========================================  =============  =========
+
+A scratch session on each tile's final database, with its SPEF, timed the registers that the
+tile's ``phy_rx`` and ``xb_tx`` inputs reach. At SS they are clocked at a mean of 230.1 and 225.2
+ps in the grade, against 219.1 and 215.9 ps in release 1.1, while the tile's mean arrival moved
+from 205.0 to 210.7 ps (flow reports). The cluster balances each tile by its mean, so these
+registers sit later behind the cluster's reference and the inputs need more delay at FF. At SS
+the buffers put up to 115 ps in front of a tile pin, which the grade's phy and beat budgets take
+in. Why the tree clocks those registers later was not traced.
+
 Revision-B trial
 ----------------
 

@@ -35,9 +35,12 @@ that run and passed on the same RTL at both levels.
 ![Routed tile of the 1.1 GHz grade, 53.9 x 180.6 um](doc/images/tile_1100.png)
 
 The routed cluster of the grade is in [doc/images/cluster_1100.png](doc/images/cluster_1100.png).
-Both pictures and every figure below come from the clean-checkout run of 2f768b9 unless the
-row names another run. Release 1.1's column is its clean-checkout run of d273c07, as in the
-table of release 1.1.
+Every figure of the grade below comes from the clean-checkout run of 2f768b9 unless the row
+names another run. Release 1.1's column is its clean-checkout run of d273c07, as in the table of
+release 1.1, and where that table has no such figure, from the same run of 2f768b9, whose
+`tile` and `cluster` layouts are d273c07's byte for byte. The two pictures and the revision-B
+trial come from the working build of trial t5 at 5849e04 and 8572b26, whose final DEFs of
+`tile_1100` and `cluster_1100` are byte for byte those of the clean-checkout run.
 
 | Figure | 1.0 GHz grade (release 1.1) | 1.1 GHz grade (release 1.2) | Run |
 |---|---|---|---|
@@ -50,16 +53,16 @@ table of release 1.1.
 | Tile leakage, TT | 0.266 mW | 0.287 mW | sign-off power check (release 1.1's figure from the clean-checkout run of 2f768b9, whose tile is d273c07's) |
 | Cluster power at the workload, TT | 133.5 mW | 148.1 mW | sign-off power check |
 | Cluster's own leakage, TT (the tiles' apart) | 0.003 mW | 0.004 mW | sign-off power check (release 1.1's from the same run) |
-| Tile cells, RVT, LVT, SLVT | 21,779: 81.9%, 18.1%, 0% | 22,298: 79.0%, 11.0%, 10.0% | `make grade-cells` |
-| Tile cells by class: logic, registers, clock gates, clock tree | 13,471, 5,145, 86, 351 | 13,628, 5,145, 121, 341 | `make grade-cells` |
-| Tile cells by class: spares, port, repair and hold buffers | 1,011, 610, 758, 347 | 1,018, 662, 620, 763 | `make grade-cells` |
-| Cluster cells (tiles aside), RVT, LVT, SLVT | 14,115: 92.2%, 7.8%, 0% | 14,834: 88.3%, 11.7%, 0% | `make grade-cells` |
-| Cluster cells by class: logic, registers, clock tree, port, repair and hold buffers | 5,337, 2,125, 161, 4,675, 1,281, 536 | 5,490, 2,125, 163, 4,675, 1,101, 1,280 | `make grade-cells` |
+| Tile cells, RVT, LVT, SLVT | 21,779: 81.9%, 18.1%, 0% | 22,298: 79.0%, 11.0%, 10.0% | `make grade-cells` in the clean-checkout run |
+| Tile cells by class: logic, registers, clock gates, clock tree | 13,471, 5,145, 86, 351 | 13,628, 5,145, 121, 341 | `make grade-cells` in the clean-checkout run |
+| Tile cells by class: spares, port, repair and hold buffers | 1,011, 610, 758, 347 | 1,018, 662, 620, 763 | `make grade-cells` in the clean-checkout run |
+| Cluster cells (tiles aside), RVT, LVT, SLVT | 14,115: 92.2%, 7.8%, 0% | 14,834: 88.3%, 11.7%, 0% | `make grade-cells` in the clean-checkout run |
+| Cluster cells by class: logic, registers, clock tree, port, repair and hold buffers | 5,337, 2,125, 161, 4,675, 1,281, 536 | 5,490, 2,125, 163, 4,675, 1,101, 1,280 | `make grade-cells` in the clean-checkout run |
 | Tile outline, utilization (floorplan check) | 53.892 x 180.63 um, 52.5% | 53.892 x 180.63 um, 52.8% | `make tile-check`, `make grade-checks` |
 | Cluster outline | 477.144 x 195.75 um | 477.144 x 195.75 um | sign-off size check |
 | LEFs against release 1.1's | | outlines, classes, pins and pin shapes equal (681 in the tile, 4,716 in the cluster); obstructions differ | `make grade-lef-compare` |
-| Credit loop at SS | 234.5 ps | 159.0 ps (bar 133 ps), 139.5 ps after change 1 in the trial | tile flow's final report; `make grade-revb-trial` |
-| Cluster hold buffers at the 10 ps margin | 536 | 1,280 | cluster flow's repair logs |
+| Credit loop at SS | 234.5 ps | 159.0 ps (bar 133 ps), 139.5 ps after change 1 in the trial | tile flow's final report of the clean-checkout run; `make grade-revb-trial` on trial t5's routed tile |
+| Cluster hold buffers at the 10 ps margin | 536 | 1,280 | cluster flow's repair logs of the clean-checkout run |
 | Cluster mean clock arrival at SS, sign-off | 345.9 ps | 343.9 ps | sign-off clock check |
 | Tile mean clock arrival at SS, sign-off | 204.7 ps | 211.0 ps | sign-off clock check |
 | Port-register spread, SS and FF | 23.5 ps, 17.9 ps | 24.0 ps, 21.0 ps (bar 45 ps) | `make flat-timing` |
@@ -126,6 +129,10 @@ script passed on the same builds
 release 1.1's in the table above.
 
 ## Targets
+
+The table below holds release 1.1's targets and figures, which the clean-checkout run of release
+1.2 (2f768b9) repeated. The 1.1 GHz grade's targets and figures are in the table of release 1.2,
+with its open items under Open items.
 
 Every figure in the table comes from the clean-checkout run of commit d273c07 (`make signoff
 SIGNOFF_FLAGS=--record` from a fresh clone, 00:27 to 02:25,
@@ -274,7 +281,7 @@ moved onto the gated connection unit with its hunks unchanged.
 - The grade's cluster has 1,280 hold buffers at the 10 ps margin, against release 1.1's 536:
   536 at the tiles' `phy_rx` inputs (179 in release 1.1), 365 at the `xb_tx` inputs (3) and 368
   on the cluster's own paths (346), traced through each buffer's chain in the final DEF of the
-  grade's run. The grade's tile clocks the registers behind those inputs about 10 ps later than
+  clean-checkout run of 2f768b9 ([runs/grade_1100.rst](runs/grade_1100.rst), Cluster hold buffers). The grade's tile clocks the registers behind those inputs about 10 ps later than
   release 1.1 (230 and 225 ps at SS against 219 and 216 ps, the tile flow's final databases),
   while its mean arrival moved by 6 ps. The cause was not traced further. The buffers put up to
   115 ps of the cluster's delay in front of those pins, which the grade's tile budgets take in
