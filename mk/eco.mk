@@ -4,6 +4,7 @@
 # Both changes start from the database that revision A's final views are written from: routed,
 # repaired and filled. final.tcl writes no database of its own.
 ECO_START = build/tile/11_eco.odb
+ECO_START_DEF = build/tile/final/$(TILE_TOP).def
 TILE_B_STATUS_BUILD = build/tile_b_status
 TILE_B_BUILD = build/tile_b
 ECO_BUILDS = $(TILE_B_STATUS_BUILD) $(TILE_B_BUILD)
@@ -14,23 +15,29 @@ ECO_INPUTS = flow/eco_common.tcl flow/common.tcl flow/corners.tcl $(TILE_SETTING
 # name the same files.
 ifeq ($(filter $(TILE_BUILD),$(ECO_BUILDS)),)
 
-# $(1) build, $(2) script, $(3) start database
+# The released masks lie under every change, so the frozen start's final DEF must be its
+# release's before an ECO runs. The DEF is written from the start database and is no input of
+# the stage's stamp.
+# $(1) build, $(2) script, $(3) start database, $(4) frozen start, $(5) its final DEF
 define eco_stage
 $(1)/11_eco.sha: $(2) $$(ECO_INPUTS) $(3) FORCE
 	$$(stamp)
 
-$(1)/11_eco.odb: $(1)/11_eco.sha
+$(1)/11_eco.odb: $(1)/11_eco.sha | $(5)
 	@mkdir -p $(1)/logs
+	@$$(released_masks) --name $(4) --def $(5)
 	@echo "11_eco: $(2) on $(3)"
 	@$$(TILE_ROUTE_ENV) FLOW_BUILD=$(1) FLOW_ECO_START=$(3) $$(PNR) $(2) > $(1)/logs/11_eco.log 2>&1 \
 	    || { tail -20 $(1)/logs/11_eco.log; exit 1; }
 	@grep '^ECO' $(1)/logs/11_eco.log
 endef
 
-$(eval $(call eco_stage,$(TILE_B_STATUS_BUILD),flow/eco_idle_close.tcl,$(ECO_START)))
-$(eval $(call eco_stage,$(TILE_B_BUILD),flow/eco_credit_reserve.tcl,$(TILE_B_STATUS_BUILD)/11_eco.odb))
+$(eval $(call eco_stage,$(TILE_B_STATUS_BUILD),flow/eco_idle_close.tcl,$(ECO_START),tile,$(ECO_START_DEF)))
+$(eval $(call eco_stage,$(TILE_B_BUILD),flow/eco_credit_reserve.tcl,$(TILE_B_STATUS_BUILD)/11_eco.odb,tile,$(strip \
+    $(ECO_START_DEF))))
 
-# $(1) target prefix, $(2) level, $(3) build, $(4) design, $(5) RTL patches of the build
+# $(1) target prefix, $(2) level, $(3) build, $(4) design, $(5) RTL patches of the build,
+# $(6) target that builds its sources
 define eco_views
 .PHONY: $(1)-eco $(1)-synth $(1)-views $(1)-checks $(1)-equiv $(1)-kept-modules
 $(1)-eco: $(3)/11_eco.odb
@@ -43,7 +50,7 @@ $(1)-equiv: $(1)-views
 
 # The kept units take their port times from revision A's run, and the operators are built as
 # that run built them, so that what the change does not touch comes out gate for gate the same.
-$(1)-synth: rev-b-sources $$(TILE_NETLIST)
+$(1)-synth: $(6) $$(TILE_NETLIST)
 	@$$(MAKE) --no-print-directory tile-synth TILE_BUILD=$(3) TILE_DESIGN=$(4) \
 	    TILE_SYNTH_LIKE=$$(TILE_BUILD)/synth/choices.txt TILE_SYNTH_BORDERS=$$(TILE_BUILD)/synth/borders.txt
 
@@ -72,9 +79,9 @@ $(1)-checks: $(1)-views
 	exit $$$$status
 endef
 
-$(eval $(call eco_views,tile-b-status,tile_b_status,$(TILE_B_STATUS_BUILD),designs/tile_b_status.json,\
-    eco/idle_close/rtl.patch))
-$(eval $(call eco_views,tile-b,tile_b,$(TILE_B_BUILD),designs/tile_b.json,\
-    eco/idle_close/rtl.patch eco/credit_reserve/rtl.patch))
+$(eval $(call eco_views,tile-b-status,tile_b_status,$(TILE_B_STATUS_BUILD),designs/tile_b_status.json,$(strip \
+    eco/idle_close/rtl.patch),rev-b-sources))
+$(eval $(call eco_views,tile-b,tile_b,$(TILE_B_BUILD),designs/tile_b.json,$(strip \
+    eco/idle_close/rtl.patch eco/credit_reserve/rtl.patch),rev-b-sources))
 
 endif
