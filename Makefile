@@ -65,24 +65,49 @@ ci:
 	bash tests/run_checks.sh
 
 # SIGN-OFF
-# Both revisions of both levels from RTL to GDS, the ECOs included, and the 1.1 GHz grade of both
-# levels, the sign-off command on each, then the project's own checks. Every step runs, and the target fails if any of them failed. A
-# tile's run comes before the cluster that reads its power, and revision A before revision B.
-SIGNOFF_LEVELS = tile cluster tile_b_status tile_b cluster_b
-GRADE_LEVELS = tile_1100 cluster_1100
+# Both revisions of both levels from RTL to GDS, the ECOs included, and both grades with their B
+# steppings, the sign-off command on each, then the project's own checks. Every step runs, and the
+# target fails if any of them failed. A tile's run comes before the cluster that reads its power.
+# Runs that don't depend on each other may go side by side (SIGNOFF_JOBS), each with its log.
+SIGNOFF_LEVELS = tile cluster tile_b_status tile_b cluster_b cluster_b_status
+GRADE_LEVELS = tile_1100 cluster_1100 tile_1100_b_status tile_1100_b cluster_1100_b_status cluster_1100_b
+ALL_LEVELS = $(SIGNOFF_LEVELS) $(GRADE_LEVELS)
 SIGNOFF_FLAGS =
+SIGNOFF_JOBS = 1
+SIGNOFF_LOGS = build/signoff-logs
 
-.PHONY: signoff
+.PHONY: signoff signoff-runs $(addprefix signoff-run-,$(ALL_LEVELS))
 signoff: handoff
 	@status=0; \
-	for level in $(SIGNOFF_LEVELS) $(GRADE_LEVELS); do \
-	    $(SIGNOFF) run signoff/$$level.toml $(SIGNOFF_FLAGS) || status=1; \
-	done; \
-	$(MAKE) --no-print-directory checks tile-b-status-checks tile-b-checks \
-	    $(addsuffix -bench-figures,$(filter-out tile cluster,$(SIGNOFF_LEVELS))) \
+	$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) signoff-runs || status=1; \
+	$(MAKE) --no-print-directory released-masks || status=1; \
+	$(MAKE) --no-print-directory checks tile-b-status-checks tile-b-checks cluster-b-status-checks \
+	    $(addsuffix -bench-figures,$(filter-out tile cluster,$(ALL_LEVELS))) \
 	    BENCH_REPORT_ROOT=build/signoff BENCH_REPORT_SUFFIX= || status=1; \
+	$(MAKE) --no-print-directory grade-b-checks grade-b-loop || status=1; \
 	$(MAKE) --no-print-directory flat-timing flat-timing-b || status=1; \
 	$(MAKE) --no-print-directory base-layers base-layers-selftest || status=1; \
-	$(MAKE) --no-print-directory tile-check cluster-check-final cluster-b-check-final || status=1; \
+	$(MAKE) --no-print-directory tile-check cluster-check-final cluster-b-check-final cluster-b-status-check-final \
+	    || status=1; \
 	$(MAKE) --no-print-directory grade-checks || status=1; \
 	exit $$status
+
+# Each run keeps its verdict in its log, so that a failed one stops nothing after it.
+signoff-runs: $(addprefix signoff-run-,$(ALL_LEVELS))
+	@status=0; for level in $(ALL_LEVELS); do \
+	    echo "$$level: $$(tail -n 1 $(SIGNOFF_LOGS)/$$level.log)"; \
+	    [ "$$(cat $(SIGNOFF_LOGS)/$$level.status)" = 0 ] || status=1; \
+	done; exit $$status
+
+$(addprefix signoff-run-,$(ALL_LEVELS)): signoff-run-%:
+	@mkdir -p $(SIGNOFF_LOGS)
+	@echo "signoff run signoff/$*.toml $(SIGNOFF_FLAGS)"
+	@$(SIGNOFF) run signoff/$*.toml $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/$*.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/$*.status
+	@echo "$*: $$(tail -n 1 $(SIGNOFF_LOGS)/$*.log)"
+
+signoff-run-cluster: signoff-run-tile
+signoff-run-cluster_b: signoff-run-tile_b
+signoff-run-cluster_b_status: signoff-run-tile_b_status
+signoff-run-cluster_1100: signoff-run-tile_1100
+signoff-run-cluster_1100_b_status: signoff-run-tile_1100_b_status
+signoff-run-cluster_1100_b: signoff-run-tile_1100_b

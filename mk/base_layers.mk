@@ -4,27 +4,38 @@
 # recipes here.
 BASE_LAYERS_BUILD = build/gds_check
 BASE_LAYERS_PROCESSES = 4
-BASE_LAYERS_TILE_B = build/tile_b_status build/tile_b
-BASE_LAYERS_CLUSTER_B = build/cluster_b/final
+# Each pair is the check's name, revision A's GDS and the B stepping's GDS.
+BASE_LAYERS_TILES = \
+    tile-b-status=build/tile/final=build/tile_b_status/final \
+    tile-b=build/tile/final=build/tile_b/final \
+    tile-1100-b-status=build/tile_1100/final=build/tile_1100_b_status/final \
+    tile-1100-b=build/tile_1100/final=build/tile_1100_b/final
+BASE_LAYERS_CLUSTERS = \
+    cluster-b=build/cluster/final=build/cluster_b/final \
+    cluster-b-status=build/cluster/final=build/cluster_b_status/final \
+    cluster-1100-b-status=build/cluster_1100/final=build/cluster_1100_b_status/final \
+    cluster-1100-b=build/cluster_1100/final=build/cluster_1100_b/final
 
 base_layers = $(CHECKS)/base_layers.py --processes $(BASE_LAYERS_PROCESSES)
 
+# $(1) pairs, $(2) top
+base_layers_pairs = status=0; for pair in $(1); do \
+    name=$${pair%%=*}; folders=$${pair\#*=}; \
+    $(base_layers) --name base-layers-$$name --reference $${folders%%=*}/$(2).gds \
+        --revised $${folders\#*=}/$(2).gds --record $(CHECKS_TABLE) || status=1; \
+    done; exit $$status
+
 # TILE AND CLUSTER
-# Both revision-B tiles, the one with the status register alone and the one with both changes,
-# are held to revision A.
+# Every tile at the B stepping is held to its grade's revision A, and every cluster's own layers
+# to its grade's frozen cluster.
 .PHONY: base-layers tile-base-layers cluster-base-layers
 base-layers: tile-base-layers cluster-base-layers
 
 tile-base-layers:
-	@status=0; for build in $(BASE_LAYERS_TILE_B); do \
-	    name=base-layers-$$(echo $$(basename $$build) | tr _ -); \
-	    $(base_layers) --name $$name --reference $(TILE_FINAL)/$(TILE_TOP).gds \
-	        --revised $$build/final/$(TILE_TOP).gds --record $(CHECKS_TABLE) || status=1; \
-	done; exit $$status
+	@$(call base_layers_pairs,$(BASE_LAYERS_TILES),$(TILE_TOP))
 
 cluster-base-layers:
-	$(base_layers) --name base-layers-cluster-b --reference $(CLUSTER_FINAL)/$(CLUSTER_TOP).gds \
-	    --revised $(BASE_LAYERS_CLUSTER_B)/$(CLUSTER_TOP).gds --record $(CHECKS_TABLE)
+	@$(call base_layers_pairs,$(BASE_LAYERS_CLUSTERS),$(CLUSTER_TOP))
 
 # SELF-TEST
 # The revision-A tile must pass against itself, and fail against a copy with one cell moved by a

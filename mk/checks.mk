@@ -77,7 +77,8 @@ BENCH_REPORT_ROOT = $(CHECK_OUT)
 BENCH_REPORT_SUFFIX = -bench
 
 # A revision takes the limits of its level (tile_b of tile).
-BENCH_LEVELS = tile cluster tile_b_status tile_b cluster_b tile_1100 cluster_1100
+BENCH_LEVELS = tile cluster tile_b_status tile_b cluster_b cluster_b_status tile_1100 cluster_1100 \
+    tile_1100_b_status tile_1100_b cluster_1100_b_status cluster_1100_b
 
 .PHONY: $(addsuffix -bench-figures,$(BENCH_LEVELS))
 $(addsuffix -bench-figures,$(BENCH_LEVELS)): %-bench-figures:

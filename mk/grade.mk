@@ -127,9 +127,16 @@ GRADE_B_STATUS_BUILD = $(GRADE_TILE_BUILD)_b_status
 GRADE_B_BUILD = $(GRADE_TILE_BUILD)_b
 
 # Stages of the grade's make only, so that they take its settings and constraints
+GRADE_ROUTED_DEF = $(GRADE_TILE_BUILD)/final/$(TILE_TOP).def
 ifeq ($(TILE_BUILD),$(GRADE_TILE_BUILD))
-$(eval $(call eco_stage,$(GRADE_B_STATUS_BUILD),flow/eco_idle_close.tcl,$(GRADE_ROUTED)))
-$(eval $(call eco_stage,$(GRADE_B_BUILD),flow/eco_credit_reserve.tcl,$(GRADE_B_STATUS_BUILD)/11_eco.odb))
+$(eval $(call eco_stage,$(GRADE_B_STATUS_BUILD),flow/eco_idle_close.tcl,$(GRADE_ROUTED),tile_$(GRADE),\
+    $(GRADE_ROUTED_DEF)))
+$(eval $(call eco_stage,$(GRADE_B_BUILD),flow/eco_credit_reserve.tcl,$(GRADE_B_STATUS_BUILD)/11_eco.odb,tile_$(GRADE),\
+    $(GRADE_ROUTED_DEF)))
+$(eval $(call eco_views,tile-$(GRADE)-b-status,tile_$(GRADE)_b_status,$(GRADE_B_STATUS_BUILD),$(strip \
+    designs/tile_$(GRADE)_b_status.json),eco/idle_close/rtl.patch,grade-b-sources))
+$(eval $(call eco_views,tile-$(GRADE)-b,tile_$(GRADE)_b,$(GRADE_B_BUILD),designs/tile_$(GRADE)_b.json,$(strip \
+    eco/idle_close/rtl.patch eco/credit_reserve/rtl.patch),grade-b-sources))
 
 # The scripts time only the paths through their spares, so the loop is timed in a session of its own.
 $(GRADE_TILE_BUILD)_%/reports/11_eco_loop.txt: $(GRADE_TILE_BUILD)_%/11_eco.odb flow/eco_loop.tcl FORCE
@@ -163,6 +170,51 @@ grade-revb-trial: grade-settings
 	done > $(GRADE_B_BUILD)/trial.txt; \
 	cat $(GRADE_B_BUILD)/trial.txt; exit $$status
 
+# REVISION B OF THE GRADE
+# Both changes on the grade's routed tile, with the grade's settings and constraints. The tiles'
+# targets live in the grade's make, so these run them there. The clusters at the B stepping take
+# the grade's frozen cluster with eight tiles of each.
+GRADE_CLUSTER_B_STATUS_BUILD = $(GRADE_CLUSTER_BUILD)_b_status
+GRADE_CLUSTER_B_BUILD = $(GRADE_CLUSTER_BUILD)_b
+GRADE_B_TILES = tile-$(GRADE)-b-status tile-$(GRADE)-b
+
+.PHONY: grade-b-views grade-b-checks grade-b-equiv grade-b-loop
+grade-b-views: grade-settings
+	@$(GRADE_MAKE) $(addsuffix -views,$(GRADE_B_TILES))
+	@$(MAKE) --no-print-directory cluster-$(GRADE)-b-status-views cluster-$(GRADE)-b-views
+
+grade-b-checks: grade-settings
+	@status=0; \
+	for tile in $(GRADE_B_TILES); do $(GRADE_CHECKS_MAKE) $$tile-checks || status=1; done; \
+	$(MAKE) --no-print-directory cluster-$(GRADE)-b-status-checks cluster-$(GRADE)-b-checks || status=1; \
+	exit $$status
+
+grade-b-equiv: grade-settings
+	@$(GRADE_MAKE) $(addsuffix -equiv,$(GRADE_B_TILES))
+
+# CREDIT LOOP
+# Change 1 puts an AND into the loop, which must keep the plan's bar through it. The fallback
+# keeps the grade's own bar.
+GRADE_LOOP_MIN = 100
+GRADE_LOOP_STATUS_MIN = 133
+credit_loop = $(CHECKS)/credit_loop.py
+
+grade-b-loop:
+	@status=0; \
+	$(credit_loop) --level tile_$(GRADE)_b_status --summary $(GRADE_B_STATUS_BUILD)/reports/12_final_summary.txt \
+	    --min $(GRADE_LOOP_STATUS_MIN) --record $(GRADE_CHECKS_TABLE) || status=1; \
+	$(credit_loop) --level tile_$(GRADE)_b --summary $(GRADE_B_BUILD)/reports/12_final_summary.txt \
+	    --min $(GRADE_LOOP_MIN) --eco-log $(GRADE_B_BUILD)/logs/11_eco.log --through AND2 \
+	    --record $(GRADE_CHECKS_TABLE) || status=1; \
+	exit $$status
+
+$(eval $(call cluster_b_stepping,cluster-$(GRADE)-b-status,cluster_$(GRADE)_b_status,$(strip \
+    $(GRADE_CLUSTER_B_STATUS_BUILD)),$(GRADE_B_STATUS_BUILD)/final,$(GRADE_CLUSTER_BUILD),$(strip \
+    $(GRADE_TILE_BUILD)/final),cluster_$(GRADE),GRADE_MAKE,$(GRADE_CHECKS_TABLE)))
+$(eval $(call cluster_b_stepping,cluster-$(GRADE)-b,cluster_$(GRADE)_b,$(GRADE_CLUSTER_B_BUILD),$(strip \
+    $(GRADE_B_BUILD)/final),$(GRADE_CLUSTER_BUILD),$(GRADE_TILE_BUILD)/final,cluster_$(GRADE),GRADE_MAKE,$(strip \
+    $(GRADE_CHECKS_TABLE))))
+
 # CELLS BY THRESHOLD VOLTAGE AND CLASS
 # Both grades' final layouts side by side, for the release notes
 CELL_CLASSES = python3 flow/cell_classes.py
@@ -176,8 +228,20 @@ grade-cells:
 	   $(CELL_CLASSES) --level cluster_$(GRADE) --def $(GRADE_CLUSTER_BUILD)/final/link_cluster.def; } \
 	    > build/checks_$(GRADE)/cells.txt; status=$$?; cat build/checks_$(GRADE)/cells.txt; exit $$status
 
-# The cell count and the settings merge must fail on a file that they can't read whole.
+# The cell count and the settings merge must fail on a file that they can't read whole, and the
+# credit loop on a short loop, a short path through the new cell and a line it can't read.
 grade-selftest: grade-lef-selftest
+	@$(credit_loop) --level case --summary tests/cases/loop/summary.txt --min 100 --eco-log tests/cases/loop/eco.log \
+	    --through AND2 > $(CHECKS_BUILD)/selftest/loop-good.txt 2>&1 || \
+	    { tail -5 $(CHECKS_BUILD)/selftest/loop-good.txt; echo "grade-selftest: the good loop case failed"; exit 1; }
+	$(call expect_failure,loop-short,FAIL credit_loop_ps,$(credit_loop) --level case \
+	    --summary tests/cases/loop/summary_short.txt --min 100)
+	$(call expect_failure,loop-cell-short,FAIL credit_loop_eco_cell_ps,$(credit_loop) --level case \
+	    --summary tests/cases/loop/summary.txt --min 100 --eco-log tests/cases/loop/eco_short.log --through AND2)
+	$(call expect_failure,loop-unparsed,FAIL credit-loop-case: cannot run: .* unparsed line,$(credit_loop) --level case \
+	    --summary tests/cases/loop/summary_unparsed.txt --min 100)
+	$(call expect_failure,loop-no-cell,FAIL credit-loop-case: cannot run: .* 0 spares of OR2,$(credit_loop) --level case \
+	    --summary tests/cases/loop/summary.txt --min 100 --eco-log tests/cases/loop/eco.log --through OR2)
 	$(call expect_failure,cells-truncated,FAIL cell classes: cannot read: .* no whole COMPONENTS,\
 	    $(CELL_CLASSES) --level case --def tests/cases/cells/truncated.def)
 	$(call expect_failure,cells-count,FAIL cell classes: cannot read: .* declares 7 components and lists 6,\

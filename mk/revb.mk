@@ -19,28 +19,36 @@ define apply_patches
 	done
 endef
 
-$(REV_B_STATUS)/inputs.sha: $(REV_B_SOURCES) $(IDLE_CLOSE_PATCHES) FORCE
-	$(stamp)
+# $(1) tree, $(2) patches in the order they apply
+define source_tree
+$(1)/inputs.sha: $$(REV_B_SOURCES) $(2) FORCE
+	$$(stamp)
 
-$(REV_B_STATUS)/applied: $(REV_B_STATUS)/inputs.sha
-	@rm -f $@
-	@rm -rf $(@D)/rtl $(@D)/tb $(@D)/model $(@D)/tests
-	@cp --parents $(REV_B_SOURCES) $(@D)/
-	$(call apply_patches,$(IDLE_CLOSE_PATCHES))
-	@touch $@
+$(1)/applied: $(1)/inputs.sha
+	@rm -f $$@
+	@rm -rf $$(@D)/rtl $$(@D)/tb $$(@D)/model $$(@D)/tests
+	@cp --parents $$(REV_B_SOURCES) $$(@D)/
+	$$(call apply_patches,$(2))
+	@touch $$@
+endef
 
-$(REV_B)/inputs.sha: $(REV_B_SOURCES) $(IDLE_CLOSE_PATCHES) $(CREDIT_RESERVE_PATCHES) FORCE
-	$(stamp)
-
-$(REV_B)/applied: $(REV_B)/inputs.sha
-	@rm -f $@
-	@rm -rf $(@D)/rtl $(@D)/tb $(@D)/model $(@D)/tests
-	@cp --parents $(REV_B_SOURCES) $(@D)/
-	$(call apply_patches,$(IDLE_CLOSE_PATCHES) $(CREDIT_RESERVE_PATCHES))
-	@touch $@
+$(eval $(call source_tree,$(REV_B_STATUS),$(IDLE_CLOSE_PATCHES)))
+$(eval $(call source_tree,$(REV_B),$(IDLE_CLOSE_PATCHES) $(CREDIT_RESERVE_PATCHES)))
 
 .PHONY: rev-b-sources
 rev-b-sources: $(REV_B_STATUS)/applied $(REV_B)/applied
+
+# GRADE REVISION-B SOURCES
+# The grade's patch goes first. The grade's own copy of rtl/ is an input of its revision-A
+# synthesis, so its revision B takes trees of its own.
+GRADE_B_STATUS_SOURCES = build/grade_$(GRADE)_b_status
+GRADE_B_SOURCES = build/grade_$(GRADE)_b
+
+$(eval $(call source_tree,$(GRADE_B_STATUS_SOURCES),$(GRADE_PATCHES) $(IDLE_CLOSE_PATCHES)))
+$(eval $(call source_tree,$(GRADE_B_SOURCES),$(GRADE_PATCHES) $(IDLE_CLOSE_PATCHES) $(CREDIT_RESERVE_PATCHES)))
+
+.PHONY: grade-b-sources
+grade-b-sources: $(GRADE_B_STATUS_SOURCES)/applied $(GRADE_B_SOURCES)/applied
 
 # REVISION-B MODELS
 # The reference model's own tests run in each tree. Only the credit reserve changes a protocol

@@ -28,8 +28,8 @@ STATUS_TITLE = Revision B tile with the status register alone
 handoff_folder = python3 flow/handoff.py --views $(1) --top $(2) --title "$(3)" $(addprefix --sdc ,$(4)) \
     $(addprefix --extra ,$(6)) --out $(HANDOFF)/$(5)
 
-.PHONY: handoff handoff-a handoff-b
-handoff: handoff-a handoff-b handoff-grade
+.PHONY: handoff handoff-a handoff-b handoff-grade-b
+handoff: handoff-a handoff-b handoff-grade handoff-grade-b
 
 handoff-a: tile-views cluster-views cluster-typical
 	@$(call handoff_folder,$(TILE_FINAL),$(TILE_TOP),Revision A tile,$(TILE_MODES),rev_a/tile)
@@ -37,10 +37,12 @@ handoff-a: tile-views cluster-views cluster-typical
 
 # The cluster follows the revision-B tile, so it is made once both tiles are.
 handoff-b: tile-b-status-views tile-b-views
-	@$(MAKE) --no-print-directory cluster-b-views
+	@$(MAKE) --no-print-directory cluster-b-views cluster-b-status-views
 	@$(call handoff_folder,$(TILE_B_STATUS_BUILD)/final,$(TILE_TOP),$(STATUS_TITLE),$(TILE_MODES),rev_b_status/tile,$(IDLE_CLOSE_FILES))
 	@$(call handoff_folder,$(TILE_B_BUILD)/final,$(TILE_TOP),Revision B tile,$(TILE_MODES),rev_b/tile,$(ECO_FILES))
 	@$(call handoff_folder,$(CLUSTER_B_FINAL),$(CLUSTER_TOP),Revision B cluster,$(CLUSTER_MODES),rev_b/cluster)
+	@$(call handoff_folder,$(CLUSTER_B_STATUS_BUILD)/final,$(CLUSTER_TOP),Revision B cluster with the status register alone,\
+	    $(CLUSTER_MODES),rev_b_status/cluster)
 
 # The grade's func constraints are the project's with its period and budgets set ahead of them.
 grade_sdc = { for value in $(call setting,flow/$(1)_$(GRADE).mk,SDC_VARS); do \
@@ -54,3 +56,17 @@ handoff-grade: grade-views
 	    func=$(GRADE_TILE_BUILD)/final/grade_func.sdc shift=constraints/tile_shift.sdc,grade_$(GRADE)/tile)
 	@$(call handoff_folder,$(GRADE_CLUSTER_BUILD)/final,$(CLUSTER_TOP),1.1 GHz grade cluster,\
 	    func=$(GRADE_CLUSTER_BUILD)/final/grade_func.sdc shift=constraints/cluster_shift.sdc,grade_$(GRADE)/cluster)
+
+# The grade's B steppings take the grade's constraints, written for its revision A.
+GRADE_TILE_MODES = func=$(GRADE_TILE_BUILD)/final/grade_func.sdc shift=constraints/tile_shift.sdc
+GRADE_CLUSTER_MODES = func=$(GRADE_CLUSTER_BUILD)/final/grade_func.sdc shift=constraints/cluster_shift.sdc
+
+handoff-grade-b: handoff-grade grade-b-views
+	@$(call handoff_folder,$(GRADE_B_STATUS_BUILD)/final,$(TILE_TOP),1.1 GHz grade tile with the status register alone,\
+	    $(GRADE_TILE_MODES),grade_$(GRADE)_b_status/tile,$(IDLE_CLOSE_FILES))
+	@$(call handoff_folder,$(GRADE_B_BUILD)/final,$(TILE_TOP),1.1 GHz grade revision B tile,$(GRADE_TILE_MODES),\
+	    grade_$(GRADE)_b/tile,$(ECO_FILES))
+	@$(call handoff_folder,$(GRADE_CLUSTER_B_STATUS_BUILD)/final,$(CLUSTER_TOP),\
+	    1.1 GHz grade cluster with the status register alone,$(GRADE_CLUSTER_MODES),grade_$(GRADE)_b_status/cluster)
+	@$(call handoff_folder,$(GRADE_CLUSTER_B_BUILD)/final,$(CLUSTER_TOP),1.1 GHz grade revision B cluster,\
+	    $(GRADE_CLUSTER_MODES),grade_$(GRADE)_b/cluster)

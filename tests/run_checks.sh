@@ -12,6 +12,7 @@ first_steps=(
     "flat-timing-selftest"
     "cluster-check-selftest"
     "grade-selftest"
+    "released-masks-selftest"
 )
 tile_steps=(
     "tile-reset"
@@ -37,6 +38,12 @@ revision_b_steps=(
     "cluster_b-bench"
     "tile_b-mutants"
     "tile_b_status-mutants"
+    "cluster_b_status-bench"
+    "grade-b-sources"
+    "tile_1100_b_status-bench"
+    "tile_1100_b-bench"
+    "cluster_1100_b_status-bench"
+    "cluster_1100_b-bench"
 )
 # The grade's RTL checks read the patched copy that tile_1100-place also builds, so they run in
 # its lane, ahead of it.
