@@ -231,17 +231,17 @@ grade-cells:
 # The cell count and the settings merge must fail on a file that they can't read whole, and the
 # credit loop on a short loop, a short path through the new cell and a line it can't read.
 grade-selftest: grade-lef-selftest
-	@$(credit_loop) --level case --summary tests/cases/loop/summary.txt --min 100 --eco-log tests/cases/loop/eco.log \
+	@$(credit_loop) --level case --summary tests/cases/loop/summary.txt --min 100 --eco-log tests/cases/loop/eco.txt \
 	    --through AND2 > $(CHECKS_BUILD)/selftest/loop-good.txt 2>&1 || \
 	    { tail -5 $(CHECKS_BUILD)/selftest/loop-good.txt; echo "grade-selftest: the good loop case failed"; exit 1; }
 	$(call expect_failure,loop-short,FAIL credit_loop_ps,$(credit_loop) --level case \
 	    --summary tests/cases/loop/summary_short.txt --min 100)
 	$(call expect_failure,loop-cell-short,FAIL credit_loop_eco_cell_ps,$(credit_loop) --level case \
-	    --summary tests/cases/loop/summary.txt --min 100 --eco-log tests/cases/loop/eco_short.log --through AND2)
+	    --summary tests/cases/loop/summary.txt --min 100 --eco-log tests/cases/loop/eco_short.txt --through AND2)
 	$(call expect_failure,loop-unparsed,FAIL credit-loop-case: cannot run: .* unparsed line,$(credit_loop) --level case \
 	    --summary tests/cases/loop/summary_unparsed.txt --min 100)
 	$(call expect_failure,loop-no-cell,FAIL credit-loop-case: cannot run: .* 0 spares of OR2,$(credit_loop) --level case \
-	    --summary tests/cases/loop/summary.txt --min 100 --eco-log tests/cases/loop/eco.log --through OR2)
+	    --summary tests/cases/loop/summary.txt --min 100 --eco-log tests/cases/loop/eco.txt --through OR2)
 	$(call expect_failure,cells-truncated,FAIL cell classes: cannot read: .* no whole COMPONENTS,\
 	    $(CELL_CLASSES) --level case --def tests/cases/cells/truncated.def)
 	$(call expect_failure,cells-count,FAIL cell classes: cannot read: .* declares 7 components and lists 6,\
