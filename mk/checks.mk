@@ -117,6 +117,12 @@ checks-selftest:
 	$(call expect_failure,spare-area-used,FAIL spare_regions_short,$(CHECKS)/spare_area.py --level tile \
 	    --def tests/cases/checks/spares_full.def --used tests/cases/checks/spares_used.def $(TILE_LEFS) \
 	    --region $(SPARE_REGION) --share $(SPARE_MIN_SHARE) --heavy-share $(SPARE_MIN_SHARE) --heavy-flops 1 $(SPARE_HEAVY))
+	@$(CHECKS)/spare_area.py --level tile --def tests/cases/checks/spares_full.def \
+	    --used tests/cases/checks/spares_buffered.def $(TILE_LEFS) --region $(SPARE_REGION) --share $(SPARE_MIN_SHARE) \
+	    --heavy-share $(SPARE_MIN_SHARE) --heavy-flops 1 $(SPARE_HEAVY) > $(CHECKS_BUILD)/selftest/spare-area-buffered.txt 2>&1 || \
+	    { tail -5 $(CHECKS_BUILD)/selftest/spare-area-buffered.txt; \
+	      echo "checks-selftest: a spare tied through a repair buffer was taken as wired"; exit 1; }
+	@echo "checks-selftest: spare-area-buffered passes where it must"
 	$(call expect_failure,kept-modules,FAIL kept_modules_differing,$(CHECKS)/kept_modules.py --level selftest \
 	    --reference tests/cases/checks/kept_reference.v --netlist tests/cases/checks/kept_revised.v \
 	    --keep "tx_crc credit_check" --patch eco/credit_reserve/rtl.patch)

@@ -42,6 +42,30 @@ def ungated(flop, drivers, inputs, masters):
     return False
 
 
+# Repair may buffer a tie net with many loads, and the spares behind those buffers are still tied.
+def tie_nets(design):
+    buffer_input = {}
+    driven_by = {}
+    for net, connections in design["nets"].items():
+        for inst, pin in connections:
+            master = design["components"].get(inst, ("",))[0]
+            if not master.startswith(("BUF", "HB")):
+                continue
+            if pin == "A":
+                buffer_input[inst] = net
+            elif pin == "Y":
+                driven_by[net] = inst
+    ties = {net for net in design["nets"] if net.startswith("spare_")}
+    grown = True
+    while grown:
+        grown = False
+        for net, inst in driven_by.items():
+            if net not in ties and buffer_input.get(inst) in ties:
+                ties.add(net)
+                grown = True
+    return ties
+
+
 def main():
     parser = argparse.ArgumentParser(description="Spare cell area in every region of a placed tile")
     parser.add_argument("--level", required=True)
@@ -82,8 +106,9 @@ def main():
             for name in components:
                 if name.startswith("spare_") and name not in later["components"]:
                     raise results.Unreadable(f"{name} is missing from {arguments.used}")
+            ties = tie_nets(later)
             for net, connections in later["nets"].items():
-                if net.startswith("spare_"):
+                if net in ties:
                     continue
                 for inst, pin in connections:
                     if inst.startswith("spare_") and pin not in ("SI", "SE", "CLK", "Y", "QN", "Q", "H", "L"):
