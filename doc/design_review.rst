@@ -409,3 +409,79 @@ at mode changes (rows G1 to G4). The work on the grade found six more (rows 30 t
        stands beside release 1.1's. The cause was not traced further.
      - The cluster flow's repair logs of the grade, and the buffers traced by the pins that they
        feed (README, Open items).
+
+Revision B of the 1.1 GHz grade
+-------------------------------
+
+The plan for release 1.3 was read against the requirements, release 1.2's build, the revision-B
+scripts, patches and make files, and the grade's run records, hunting faults in ordinary
+operation, at mode changes and against the budgets (rows H1 to H5). The work on it found two more
+(rows 36 and 37).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 28 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - The fallback ships as eight change-2 tiles in the frozen cluster if the drive vendor refuses
+       change 1, but no cluster configuration held that tile, at either grade. The shipped
+       cluster had no sign-off, flat timing or base-layer comparison.
+     - serious
+     - ``cluster_b_status`` and ``cluster_1100_b_status`` join the configurations, each the frozen
+       cluster with the fallback tile.
+     - Their sign-off runs, ``make flat-timing-b`` and ``make cluster-1100-b-status-flat-timing``,
+       and ``make base-layers``, all in ``make signoff``.
+   * - H2
+     - Each revision-B tile was compared with revision A rebuilt in the same run, not with the
+       released masks. A changed layout input or tool re-places revision A, the ECOs then run on
+       the new layout, and the comparison still comes out empty.
+     - serious
+     - The final DEF of each frozen start is checked against the digest of its release before any
+       ECO or cluster import runs on it.
+     - ``make released-masks`` in ``make signoff``, the check inside every ECO and import stage,
+       and ``make released-masks-selftest`` in CI. It fails on the grade's final DEF with one
+       filler moved by a site.
+   * - H3
+     - The grade's source copy holds ``rtl/`` alone, while the revision-B patches also change the
+       model, its tests and the bench. Applied in place, they would change the sources of the
+       grade's revision-A synthesis and rebuild it from revision-B RTL.
+     - moderate
+     - The grade's revision B builds trees of its own from ``rtl/``, ``tb/``, ``model/`` and
+       ``tests/``: the ready-select patch, then change 2, then change 1.
+     - ``make released-masks`` after the grade's revision B is built, and the locked bench on the
+       grade's revision-B RTL and netlists in their sign-off runs and in CI.
+   * - H4
+     - ``rate_match`` is not a kept unit, so the resynthesis for the revision-B proof rebuilds the
+       patched ``rate_match`` flat, while layout repair has remapped some of its logic. Undecided
+       points would block revision B under masks that can't change.
+     - moderate
+     - The resynthesis keeps the grade's revision-A choices, and the equivalence of both grade
+       tiles ran first, on trial ECO databases.
+     - The ``equiv`` and ``rtl`` checks of ``tile_1100_b_status`` and ``tile_1100_b``, with their
+       point counts (run record Revision B of the 1.1 GHz grade).
+   * - H5
+     - The run-time estimate counted sign-off and three ECO runs only, and the trial gave the
+       new AND's hold at SS only, while FF is where hold binds.
+     - minor
+     - The plan gives 1.5 to 2 hours for the new configurations, and the ECO paths are reported
+       at both corners.
+     - The ECO stages' path reports, and the run time of the clean-checkout run.
+   * - 36
+     - An argument of a make function that was continued on the next line kept the
+       line's leading space, so the grade's resynthesis got an empty design file and stopped.
+     - minor
+     - Continued arguments are stripped.
+     - The resynthesis of both grade tiles in ``make signoff``.
+   * - 37
+     - Slew repair of the grade's revision A buffered the tie net of the spares around
+       ``credit_check`` (six buffers, 268 spare inputs). The spare check took every spare behind
+       them as wired by revision B, and found that region empty (0.08%).
+     - moderate
+     - A net that a buffer drives from a tie net is a tie net too, in the spare check.
+     - ``make checks-selftest`` (a spare tied through a buffer must stay a spare), and the spare
+       check of ``tile_1100_b`` (least region 2.29%, least region that revision B draws on 2.80%).

@@ -209,10 +209,17 @@ port delays, which count from the mean clock arrival.
      - The tile with the idle-close status alone, with its ECO script and RTL patch
    * - ``rev_b/tile``
      - The tile with both changes, with both ECO scripts and RTL patches
+   * - ``rev_b_status/cluster``
+     - The cluster on the tile with the idle-close status alone
    * - ``rev_b/cluster``
      - The cluster on the tile with both changes
    * - ``grade_1100/tile``, ``grade_1100/cluster``
      - The 1.1 GHz grade, revision A
+   * - ``grade_1100_b_status/tile``, ``grade_1100_b_status/cluster``
+     - The 1.1 GHz grade with the idle-close status alone, the tile with its ECO script and RTL
+       patch
+   * - ``grade_1100_b/tile``, ``grade_1100_b/cluster``
+     - The 1.1 GHz grade with both changes, the tile with both ECO scripts and RTL patches
 
 The 1.1 GHz grade
 -----------------
@@ -233,9 +240,8 @@ formats, and it drops into the floorplan of release 1.1.
 
 ``make handoff`` writes the grade's views into ``grade_1100/tile`` and ``grade_1100/cluster`` of
 ``build/handoff``, in the same form as revision A's. Their ``func`` SDC sets the grade's period
-(and, for the tile, its budgets) ahead of the project's constraints. The grade has no revision B
-yet. Both revision-B scripts ran unchanged on its routed tile in a trial (run record 1.1 GHz grade
-closure).
+(and, for the tile, its budgets) ahead of the project's constraints. The grade's B steppings are
+in ``grade_1100_b_status`` and ``grade_1100_b``, with the grade's SDC files.
 
 Revision B
 ----------
@@ -282,9 +288,49 @@ revision A in both GDS files, and the credit loop must keep at least 100 ps of s
      - setup +52.9 ps at SS, hold +8.3 ps at FF
      - ``make flat-timing-b`` in the same run
 
-Revision B is signed off: ``tile_b_status``, ``tile_b`` and ``cluster_b`` gave SIGNOFF PASS in
+Revision B of the 1.0 GHz grade is signed off: ``tile_b_status``, ``tile_b`` and ``cluster_b``
+gave SIGNOFF PASS in
 the clean-checkout run of d273c07 (run record Sign-off from a clean checkout of release 1.1).
 Revision A's
 synthesis keeps the CRC, scrambler and descrambler units with their ports, so that each
 revision-B resynthesis leaves them gate for gate as they are in the layout, and the sign-off
 command's equivalence check decides every point.
+
+Steppings
+---------
+
+The expander orders one stepping of the cluster at each grade. Every stepping has the same
+outline, pins, LEF, clocks, modes and port budgets as revision A of its grade, so a floorplan and
+the timing budgets made for revision A take any of them. The B steppings differ from revision A
+only in the tile's metal above V0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - Stepping
+     - Configurations
+     - What it changes at the ports and registers
+   * - A, 1.0 GHz
+     - ``cluster`` on ``tile``
+     - Nothing: STATUS bit 6 reads 0, and a rate-matched connection starts a frame on one credit.
+   * - B, 1.0 GHz
+     - ``cluster_b`` on ``tile_b``
+     - STATUS.idle_close (bit 6), set by the idle timer's close and cleared by writing 1 or by a
+       core reset, and the credit reserve on rate-matched connections. No port changes.
+   * - B fallback, 1.0 GHz
+     - ``cluster_b_status`` on ``tile_b_status``
+     - STATUS.idle_close alone. Credits as in revision A.
+   * - A, 1.1 GHz
+     - ``cluster_1100`` on ``tile_1100``
+     - As stepping A at 1.0 GHz, with the grade's period of 0.909 ns.
+   * - B, 1.1 GHz
+     - ``cluster_1100_b`` on ``tile_1100_b``
+     - As stepping B at 1.0 GHz.
+   * - B fallback, 1.1 GHz
+     - ``cluster_1100_b_status`` on ``tile_1100_b_status``
+     - As the B fallback at 1.0 GHz.
+
+The expander orders stepping B at its grade, and the B fallback of the same grade if the drive
+vendor refuses change 1. A crossbar that runs at 1.1 GHz needs a 1.1 GHz stepping. Software
+must take STATUS bit 6 as 0 on stepping A.

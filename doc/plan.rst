@@ -569,3 +569,44 @@ to 5 ps.
 All figures are in ps at SS. The scan ports keep 600 ps. Only shift data uses them, which runs
 at 10 ns, and the cluster's own timing on the tile's views times their functional paths. The
 run record 1.1 GHz grade closure gives the trials.
+
+Revision B of the 1.1 GHz grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 brings both revision-B changes to the grade as a metal-only respin of its routed
+tile. The scripts, RTL patches and bench patches are revision B's, unchanged, and the grade's
+revision A is the frozen start, whose masks stay as released.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - 1.0 GHz grade
+     - 1.1 GHz grade
+   * - Frozen start
+     - ``tile``, ``cluster``
+     - ``tile_1100``, ``cluster_1100``
+   * - Change 2 alone, the fallback
+     - ``tile_b_status``, ``cluster_b_status``
+     - ``tile_1100_b_status``, ``cluster_1100_b_status``
+   * - Both changes
+     - ``tile_b``, ``cluster_b``
+     - ``tile_1100_b``, ``cluster_1100_b``
+   * - Sources
+     - ``rtl/``, ``tb/``, ``model/``, ``tests/`` with change 2, then change 1
+     - the same with the ready-select patch first
+
+The fallback ships as eight change-2 tiles in the frozen cluster, so that cluster is signed off
+at both grades. A B stepping of the grade is timed with the constraints and SDC variables of
+``tile_1100`` and ``cluster_1100`` in both modes, and its resynthesis takes the grade's kept nets,
+threshold voltages, kept units with their port times and revision A's operator choices.
+``rate_match`` is not a kept unit, so its patched text is rebuilt flat, and the equivalence of
+both grade tiles was run first on trial ECO databases.
+
+Each frozen start's final DEF is held to a digest of its release before any ECO or cluster
+import runs on it (``signoff/released_masks.txt``), so that the new metal is laid over the masks
+already made. A revision-B net cannot take a hold buffer, and change 1's AND must keep the
+credit loop at 100 ps or more at SS, the fallback at the grade's bar of 133 ps. At least 2% of
+every region's cell area stays in unwired spares, and the tile's power at the workload stays
+under the grade's 18.0 mW.
