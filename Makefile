@@ -82,9 +82,12 @@ signoff: handoff
 	$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) signoff-runs || status=1; \
 	$(MAKE) --no-print-directory released-masks || status=1; \
 	$(MAKE) --no-print-directory checks tile-b-status-checks tile-b-checks cluster-b-status-checks \
-	    $(addsuffix -bench-figures,$(filter-out tile cluster,$(ALL_LEVELS))) \
+	    $(addsuffix -bench-figures,$(filter-out tile cluster,$(SIGNOFF_LEVELS))) \
 	    BENCH_REPORT_ROOT=build/signoff BENCH_REPORT_SUFFIX= || status=1; \
+	$(MAKE) --no-print-directory $(addsuffix -bench-figures,$(filter-out tile_1100 cluster_1100,$(GRADE_LEVELS))) \
+	    BENCH_REPORT_ROOT=build/signoff BENCH_REPORT_SUFFIX= CHECKS_TABLE=$(GRADE_CHECKS_TABLE) || status=1; \
 	$(MAKE) --no-print-directory grade-b-checks grade-b-loop || status=1; \
+	$(MAKE) --no-print-directory tile-b-status-equiv tile-b-equiv grade-b-equiv || status=1; \
 	$(MAKE) --no-print-directory flat-timing flat-timing-b || status=1; \
 	$(MAKE) --no-print-directory base-layers base-layers-selftest || status=1; \
 	$(MAKE) --no-print-directory tile-check cluster-check-final cluster-b-check-final cluster-b-status-check-final \

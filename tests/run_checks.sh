@@ -13,6 +13,7 @@ first_steps=(
     "cluster-check-selftest"
     "grade-selftest"
     "released-masks-selftest"
+    "grade-b-sources"
 )
 tile_steps=(
     "tile-reset"
@@ -22,6 +23,9 @@ tile_steps=(
     "tile-bench-figures"
     "tile-mutants"
     "tile-coverage"
+    "tile_1100_b_status-bench"
+    "tile_1100_b-bench"
+    "cluster_1100_b-bench"
 )
 cluster_steps=(
     "cluster-reset"
@@ -39,11 +43,6 @@ revision_b_steps=(
     "tile_b-mutants"
     "tile_b_status-mutants"
     "cluster_b_status-bench"
-    "grade-b-sources"
-    "tile_1100_b_status-bench"
-    "tile_1100_b-bench"
-    "cluster_1100_b_status-bench"
-    "cluster_1100_b-bench"
 )
 # The grade's RTL checks read the patched copy that tile_1100-place also builds, so they run in
 # its lane, ahead of it.
@@ -65,6 +64,7 @@ layout_steps=(
     "cluster-slvt"
     "tile_1100-place"
     "tile_1100-check"
+    "cluster_1100_b_status-bench"
 )
 
 mkdir -p build/checks
