@@ -60,13 +60,15 @@ handoff-grade: grade-views
 # The grade's B steppings take the grade's constraints, written for its revision A.
 GRADE_TILE_MODES = func=$(GRADE_TILE_BUILD)/final/grade_func.sdc shift=constraints/tile_shift.sdc
 GRADE_CLUSTER_MODES = func=$(GRADE_CLUSTER_BUILD)/final/grade_func.sdc shift=constraints/cluster_shift.sdc
+GRADE_STATUS_TITLE = 1.1 GHz grade with the status register alone:
+GRADE_B_TITLE = 1.1 GHz grade revision B:
 
 handoff-grade-b: handoff-grade grade-b-views
-	@$(call handoff_folder,$(GRADE_B_STATUS_BUILD)/final,$(TILE_TOP),1.1 GHz grade tile with the status register alone,\
-	    $(GRADE_TILE_MODES),grade_$(GRADE)_b_status/tile,$(IDLE_CLOSE_FILES))
-	@$(call handoff_folder,$(GRADE_B_BUILD)/final,$(TILE_TOP),1.1 GHz grade revision B tile,$(GRADE_TILE_MODES),\
-	    grade_$(GRADE)_b/tile,$(ECO_FILES))
-	@$(call handoff_folder,$(GRADE_CLUSTER_B_STATUS_BUILD)/final,$(CLUSTER_TOP),\
-	    1.1 GHz grade cluster with the status register alone,$(GRADE_CLUSTER_MODES),grade_$(GRADE)_b_status/cluster)
-	@$(call handoff_folder,$(GRADE_CLUSTER_B_BUILD)/final,$(CLUSTER_TOP),1.1 GHz grade revision B cluster,\
-	    $(GRADE_CLUSTER_MODES),grade_$(GRADE)_b/cluster)
+	@$(call handoff_folder,$(GRADE_B_STATUS_BUILD)/final,$(TILE_TOP),$(GRADE_STATUS_TITLE) tile,$(strip \
+	    $(GRADE_TILE_MODES)),grade_$(GRADE)_b_status/tile,$(IDLE_CLOSE_FILES))
+	@$(call handoff_folder,$(GRADE_B_BUILD)/final,$(TILE_TOP),$(GRADE_B_TITLE) tile,$(GRADE_TILE_MODES),$(strip \
+	    grade_$(GRADE)_b/tile),$(ECO_FILES))
+	@$(call handoff_folder,$(GRADE_CLUSTER_B_STATUS_BUILD)/final,$(CLUSTER_TOP),$(GRADE_STATUS_TITLE) cluster,$(strip \
+	    $(GRADE_CLUSTER_MODES)),grade_$(GRADE)_b_status/cluster)
+	@$(call handoff_folder,$(GRADE_CLUSTER_B_BUILD)/final,$(CLUSTER_TOP),$(GRADE_B_TITLE) cluster,$(strip \
+	    $(GRADE_CLUSTER_MODES)),grade_$(GRADE)_b/cluster)
