@@ -1,16 +1,29 @@
 check,figure,value,limit,verdict,date,commit
-base-layers-cluster-b,base_layers_differing,0,0,PASS,2026-12-21,2f768b9
-base-layers-cluster-b,base_layers_missing,0,0,PASS,2026-12-21,2f768b9
-base-layers-tile-b,base_layers_differing,0,0,PASS,2026-12-21,2f768b9
-base-layers-tile-b,base_layers_missing,0,0,PASS,2026-12-21,2f768b9
-base-layers-tile-b-status,base_layers_differing,0,0,PASS,2026-12-21,2f768b9
-base-layers-tile-b-status,base_layers_missing,0,0,PASS,2026-12-21,2f768b9
+base-layers-cluster-1100-b,base_layers_differing,0,0,PASS,2026-12-21,a60fa52-dirty
+base-layers-cluster-1100-b,base_layers_missing,0,0,PASS,2026-12-21,a60fa52-dirty
+base-layers-cluster-1100-b-status,base_layers_differing,0,0,PASS,2026-12-21,a60fa52-dirty
+base-layers-cluster-1100-b-status,base_layers_missing,0,0,PASS,2026-12-21,a60fa52-dirty
+base-layers-cluster-b,base_layers_differing,0,0,PASS,2026-12-21,a60fa52-dirty
+base-layers-cluster-b,base_layers_missing,0,0,PASS,2026-12-21,a60fa52-dirty
+base-layers-cluster-b-status,base_layers_differing,0,0,PASS,2026-12-21,a60fa52-dirty
+base-layers-cluster-b-status,base_layers_missing,0,0,PASS,2026-12-21,a60fa52-dirty
+base-layers-tile-1100-b,base_layers_differing,0,0,PASS,2026-12-21,a60fa52-dirty
+base-layers-tile-1100-b,base_layers_missing,0,0,PASS,2026-12-21,a60fa52-dirty
+base-layers-tile-1100-b-status,base_layers_differing,0,0,PASS,2026-12-21,a60fa52-dirty
+base-layers-tile-1100-b-status,base_layers_missing,0,0,PASS,2026-12-21,a60fa52-dirty
+base-layers-tile-b,base_layers_differing,0,0,PASS,2026-12-21,a60fa52-dirty
+base-layers-tile-b,base_layers_missing,0,0,PASS,2026-12-21,a60fa52-dirty
+base-layers-tile-b-status,base_layers_differing,0,0,PASS,2026-12-21,a60fa52-dirty
+base-layers-tile-b-status,base_layers_missing,0,0,PASS,2026-12-21,a60fa52-dirty
 bench-cluster,bench_frame_cycles,66,max 66,PASS,2026-12-21,2f768b9
 bench-cluster,bench_rx_latency_cycles,6,max 10,PASS,2026-12-21,2f768b9
 bench-cluster,bench_tx_latency_cycles,5,max 10,PASS,2026-12-21,2f768b9
 bench-cluster_b,bench_frame_cycles,66,max 66,PASS,2026-12-21,2f768b9
 bench-cluster_b,bench_rx_latency_cycles,6,max 10,PASS,2026-12-21,2f768b9
 bench-cluster_b,bench_tx_latency_cycles,5,max 10,PASS,2026-12-21,2f768b9
+bench-cluster_b_status,bench_frame_cycles,66,max 66,PASS,2026-12-21,0bc0011-dirty
+bench-cluster_b_status,bench_rx_latency_cycles,6,max 10,PASS,2026-12-21,0bc0011-dirty
+bench-cluster_b_status,bench_tx_latency_cycles,5,max 10,PASS,2026-12-21,0bc0011-dirty
 bench-tile,bench_burst_full_frames,3,min 3,PASS,2026-12-21,2f768b9
 bench-tile,bench_frame_cycles,66,max 66,PASS,2026-12-21,2f768b9
 bench-tile,bench_rx_latency_cycles,6,max 8,PASS,2026-12-21,2f768b9
@@ -61,16 +74,24 @@ kept-modules-tile-b,kept_modules_missing,0,0,PASS,2026-12-21,2f768b9
 kept-modules-tile-b-status,kept_modules_compared,5,at least 1,PASS,2026-12-21,2f768b9
 kept-modules-tile-b-status,kept_modules_differing,0,0,PASS,2026-12-21,2f768b9
 kept-modules-tile-b-status,kept_modules_missing,0,0,PASS,2026-12-21,2f768b9
+released-masks-cluster,def_digest_differs,0,0,PASS,2026-12-21,0bc0011-dirty
+released-masks-cluster-1100,def_digest_differs,0,0,PASS,2026-12-21,0bc0011-dirty
+released-masks-tile,def_digest_differs,0,0,PASS,2026-12-21,0bc0011-dirty
+released-masks-tile-1100,def_digest_differs,0,0,PASS,2026-12-21,0bc0011-dirty
 reset-cluster,unknown_control_outputs,0,0,PASS,2026-12-21,2f768b9
 reset-cluster,unknown_gated_registers,0,0,PASS,2026-12-21,2f768b9
+reset-cluster_b_status,unknown_control_outputs,0,0,PASS,2026-12-21,878b275-dirty
+reset-cluster_b_status,unknown_gated_registers,0,0,PASS,2026-12-21,878b275-dirty
 reset-tile,unknown_control_outputs,0,0,PASS,2026-12-21,2f768b9
 reset-tile,unknown_gated_registers,0,0,PASS,2026-12-21,2f768b9
-reset-tile_b,unknown_control_outputs,0,0,PASS,2026-12-21,2f768b9
-reset-tile_b,unknown_gated_registers,0,0,PASS,2026-12-21,2f768b9
-reset-tile_b_status,unknown_control_outputs,0,0,PASS,2026-12-21,2f768b9
-reset-tile_b_status,unknown_gated_registers,0,0,PASS,2026-12-21,2f768b9
+reset-tile_b,unknown_control_outputs,0,0,PASS,2026-12-21,8b880cd-dirty
+reset-tile_b,unknown_gated_registers,0,0,PASS,2026-12-21,8b880cd-dirty
+reset-tile_b_status,unknown_control_outputs,0,0,PASS,2026-12-21,8b880cd-dirty
+reset-tile_b_status,unknown_gated_registers,0,0,PASS,2026-12-21,8b880cd-dirty
 scan-cluster,scan_chains_failing,0,0,PASS,2026-12-21,2f768b9
 scan-cluster,scan_flops_off_chain,0,0,PASS,2026-12-21,2f768b9
+scan-cluster_b_status,scan_chains_failing,0,0,PASS,2026-12-21,878b275-dirty
+scan-cluster_b_status,scan_flops_off_chain,0,0,PASS,2026-12-21,878b275-dirty
 scan-tile,scan_chains_failing,0,0,PASS,2026-12-21,2f768b9
 scan-tile,scan_flops_off_chain,0,0,PASS,2026-12-21,2f768b9
 scan-tile_b,scan_chains_failing,0,0,PASS,2026-12-21,2f768b9
@@ -78,9 +99,10 @@ scan-tile_b,scan_flops_off_chain,0,0,PASS,2026-12-21,2f768b9
 scan-tile_b_status,scan_chains_failing,0,0,PASS,2026-12-21,2f768b9
 scan-tile_b_status,scan_flops_off_chain,0,0,PASS,2026-12-21,2f768b9
 slvt-cluster,slvt_pct,0.0,32.0,PASS,2026-12-21,2f768b9
+slvt-cluster_b_status,slvt_pct,0.0,32.0,PASS,2026-12-21,878b275-dirty
 slvt-tile,slvt_pct,0.0,32.0,PASS,2026-12-21,2f768b9
-slvt-tile_b,slvt_pct,0.0,32.0,PASS,2026-12-21,2f768b9
-slvt-tile_b_status,slvt_pct,0.0,32.0,PASS,2026-12-21,2f768b9
+slvt-tile_b,slvt_pct,0.0,32.0,PASS,2026-12-21,8b880cd-dirty
+slvt-tile_b_status,slvt_pct,0.0,32.0,PASS,2026-12-21,8b880cd-dirty
 spares-tile,spare_heavy_min_pct,3.04,2.5,PASS,2026-12-21,2f768b9
 spares-tile,spare_min_pct,2.46,2.0,PASS,2026-12-21,2f768b9
 spares-tile,spare_regions_short,0,0,PASS,2026-12-21,2f768b9

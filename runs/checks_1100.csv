@@ -2,16 +2,27 @@ check,figure,value,limit,verdict,date,commit
 bench-cluster_1100,bench_frame_cycles,66,max 66,PASS,2026-12-21,2f768b9
 bench-cluster_1100,bench_rx_latency_cycles,6,max 10,PASS,2026-12-21,2f768b9
 bench-cluster_1100,bench_tx_latency_cycles,5,max 10,PASS,2026-12-21,2f768b9
+bench-cluster_1100_b,bench_frame_cycles,66,max 66,PASS,2026-12-21,0bc0011-dirty
+bench-cluster_1100_b,bench_rx_latency_cycles,6,max 10,PASS,2026-12-21,0bc0011-dirty
+bench-cluster_1100_b,bench_tx_latency_cycles,5,max 10,PASS,2026-12-21,0bc0011-dirty
+bench-cluster_1100_b_status,bench_frame_cycles,66,max 66,PASS,2026-12-21,0bc0011-dirty
+bench-cluster_1100_b_status,bench_rx_latency_cycles,6,max 10,PASS,2026-12-21,0bc0011-dirty
+bench-cluster_1100_b_status,bench_tx_latency_cycles,5,max 10,PASS,2026-12-21,0bc0011-dirty
 bench-tile_1100,bench_burst_full_frames,3,min 3,PASS,2026-12-21,2f768b9
 bench-tile_1100,bench_frame_cycles,66,max 66,PASS,2026-12-21,2f768b9
 bench-tile_1100,bench_rx_latency_cycles,6,max 8,PASS,2026-12-21,2f768b9
 bench-tile_1100,bench_tx_latency_cycles,5,max 8,PASS,2026-12-21,2f768b9
 bench-tile_1100,burst_short_margin,0,min 0,PASS,2026-12-21,2f768b9
-bench-tile_1100_b,bench_burst_full_frames,3,min 3,PASS,2026-12-21,8b880cd-dirty
-bench-tile_1100_b,bench_frame_cycles,66,max 66,PASS,2026-12-21,8b880cd-dirty
-bench-tile_1100_b,bench_rx_latency_cycles,6,max 8,PASS,2026-12-21,8b880cd-dirty
-bench-tile_1100_b,bench_tx_latency_cycles,5,max 8,PASS,2026-12-21,8b880cd-dirty
-bench-tile_1100_b,burst_short_margin,0,min 0,PASS,2026-12-21,8b880cd-dirty
+bench-tile_1100_b,bench_burst_full_frames,3,min 3,PASS,2026-12-21,0bc0011-dirty
+bench-tile_1100_b,bench_frame_cycles,66,max 66,PASS,2026-12-21,0bc0011-dirty
+bench-tile_1100_b,bench_rx_latency_cycles,6,max 8,PASS,2026-12-21,0bc0011-dirty
+bench-tile_1100_b,bench_tx_latency_cycles,5,max 8,PASS,2026-12-21,0bc0011-dirty
+bench-tile_1100_b,burst_short_margin,0,min 0,PASS,2026-12-21,0bc0011-dirty
+bench-tile_1100_b_status,bench_burst_full_frames,3,min 3,PASS,2026-12-21,0bc0011-dirty
+bench-tile_1100_b_status,bench_frame_cycles,66,max 66,PASS,2026-12-21,0bc0011-dirty
+bench-tile_1100_b_status,bench_rx_latency_cycles,6,max 8,PASS,2026-12-21,0bc0011-dirty
+bench-tile_1100_b_status,bench_tx_latency_cycles,5,max 8,PASS,2026-12-21,0bc0011-dirty
+bench-tile_1100_b_status,burst_short_margin,0,min 0,PASS,2026-12-21,0bc0011-dirty
 credit-loop-tile_1100_b,credit_loop_eco_cell_ps,139.5,100.0,PASS,2026-12-21,878b275-dirty
 credit-loop-tile_1100_b,credit_loop_ps,139.5,100.0,PASS,2026-12-21,878b275-dirty
 credit-loop-tile_1100_b_status,credit_loop_ps,159.0,133.0,PASS,2026-12-21,878b275-dirty

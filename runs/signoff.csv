@@ -33,6 +33,40 @@ cluster_1100,setup_slack_ns,0.030681
 cluster_1100,synth_cells,7574
 cluster_1100,timed_endpoints,17984
 cluster_1100,wire_length_um,168190
+cluster_1100_b,bench_desc_depth,16
+cluster_1100_b,bench_frame_cycles,66
+cluster_1100_b,bench_rx_latency_cycles,6
+cluster_1100_b,bench_tx_latency_cycles,5
+cluster_1100_b,cell_area_um2,1872.13
+cluster_1100_b,core_area_um2,93143.3
+cluster_1100_b,die_area_um2,93400.9
+cluster_1100_b,excepted_endpoints,12
+cluster_1100_b,exceptions,10
+cluster_1100_b,hold_slack_ns,0.006556
+cluster_1100_b,max_delays_ns,1
+cluster_1100_b,period_ns,0.909
+cluster_1100_b,power_mw,148.083
+cluster_1100_b,setup_slack_ns,0.030681
+cluster_1100_b,synth_cells,7574
+cluster_1100_b,timed_endpoints,17984
+cluster_1100_b,wire_length_um,168190
+cluster_1100_b_status,bench_desc_depth,16
+cluster_1100_b_status,bench_frame_cycles,66
+cluster_1100_b_status,bench_rx_latency_cycles,6
+cluster_1100_b_status,bench_tx_latency_cycles,5
+cluster_1100_b_status,cell_area_um2,1872.13
+cluster_1100_b_status,core_area_um2,93143.3
+cluster_1100_b_status,die_area_um2,93400.9
+cluster_1100_b_status,excepted_endpoints,12
+cluster_1100_b_status,exceptions,10
+cluster_1100_b_status,hold_slack_ns,0.006556
+cluster_1100_b_status,max_delays_ns,1
+cluster_1100_b_status,period_ns,0.909
+cluster_1100_b_status,power_mw,148.081
+cluster_1100_b_status,setup_slack_ns,0.030681
+cluster_1100_b_status,synth_cells,7574
+cluster_1100_b_status,timed_endpoints,17984
+cluster_1100_b_status,wire_length_um,168190
 cluster_b,bench_desc_depth,16
 cluster_b,bench_frame_cycles,66
 cluster_b,bench_rx_latency_cycles,6
@@ -50,6 +84,23 @@ cluster_b,setup_slack_ns,0.062893
 cluster_b,synth_cells,7421
 cluster_b,timed_endpoints,17984
 cluster_b,wire_length_um,171258
+cluster_b_status,bench_desc_depth,16
+cluster_b_status,bench_frame_cycles,66
+cluster_b_status,bench_rx_latency_cycles,6
+cluster_b_status,bench_tx_latency_cycles,5
+cluster_b_status,cell_area_um2,1820.59
+cluster_b_status,core_area_um2,93143.3
+cluster_b_status,die_area_um2,93400.9
+cluster_b_status,excepted_endpoints,12
+cluster_b_status,exceptions,10
+cluster_b_status,hold_slack_ns,0.005859
+cluster_b_status,max_delays_ns,1
+cluster_b_status,period_ns,1
+cluster_b_status,power_mw,133.52
+cluster_b_status,setup_slack_ns,0.062893
+cluster_b_status,synth_cells,7421
+cluster_b_status,timed_endpoints,17984
+cluster_b_status,wire_length_um,171258
 tile,bench_burst_full_frames,3
 tile,bench_burst_short_frames,16
 tile,bench_desc_depth,16
@@ -88,6 +139,44 @@ tile_1100,setup_slack_ns,0.027214
 tile_1100,synth_cells,18591
 tile_1100,timed_endpoints,22160
 tile_1100,wire_length_um,165488
+tile_1100_b,bench_burst_full_frames,3
+tile_1100_b,bench_burst_short_frames,16
+tile_1100_b,bench_desc_depth,16
+tile_1100_b,bench_frame_cycles,66
+tile_1100_b,bench_rx_latency_cycles,6
+tile_1100_b,bench_tx_latency_cycles,5
+tile_1100_b,burst_short_margin,0
+tile_1100_b,cell_area_um2,3733.08
+tile_1100_b,core_area_um2,9705.41
+tile_1100_b,die_area_um2,9734.51
+tile_1100_b,excepted_endpoints,0
+tile_1100_b,exceptions,2
+tile_1100_b,hold_slack_ns,0.008229
+tile_1100_b,period_ns,0.909
+tile_1100_b,power_mw,17.7439
+tile_1100_b,setup_slack_ns,0.027237
+tile_1100_b,synth_cells,18185
+tile_1100_b,timed_endpoints,22162
+tile_1100_b,wire_length_um,165553
+tile_1100_b_status,bench_burst_full_frames,3
+tile_1100_b_status,bench_burst_short_frames,16
+tile_1100_b_status,bench_desc_depth,16
+tile_1100_b_status,bench_frame_cycles,66
+tile_1100_b_status,bench_rx_latency_cycles,6
+tile_1100_b_status,bench_tx_latency_cycles,5
+tile_1100_b_status,burst_short_margin,0
+tile_1100_b_status,cell_area_um2,3733.08
+tile_1100_b_status,core_area_um2,9705.41
+tile_1100_b_status,die_area_um2,9734.51
+tile_1100_b_status,excepted_endpoints,0
+tile_1100_b_status,exceptions,2
+tile_1100_b_status,hold_slack_ns,0.008229
+tile_1100_b_status,period_ns,0.909
+tile_1100_b_status,power_mw,17.7436
+tile_1100_b_status,setup_slack_ns,0.027277
+tile_1100_b_status,synth_cells,18177
+tile_1100_b_status,timed_endpoints,22162
+tile_1100_b_status,wire_length_um,165517
 tile_b,bench_burst_full_frames,3
 tile_b,bench_burst_short_frames,16
 tile_b,bench_desc_depth,16
