@@ -473,10 +473,11 @@ operation, at mode changes and against the budgets (rows H1 to H5). The work on 
      - The ECO stages' path reports, and the run time of the clean-checkout run.
    * - 36
      - An argument of a make function that was continued on the next line kept the
-       line's leading space, so the grade's resynthesis got an empty design file and stopped.
+       line's leading space, so the grade's resynthesis got an empty design file and stopped,
+       and the hand-off of the grade's B tile was given two folders.
      - minor
      - Continued arguments are stripped.
-     - The resynthesis of both grade tiles in ``make signoff``.
+     - The resynthesis of both grade tiles and ``make handoff-grade-b``, in ``make signoff``.
    * - 37
      - Slew repair of the grade's revision A buffered the tie net of the spares around
        ``credit_check`` (six buffers, 268 spare inputs). The spare check took every spare behind

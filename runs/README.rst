@@ -81,6 +81,10 @@ Run                              Stage reached  WNS     TNS     Hold  Overflow  
 `grade_1100`_ (t5, flat)         12_final       17.8    0       8.8
 `clean_1_2`_ (tile_1100)         sign-off       27.2    0       8.2             0
 `clean_1_2`_ (cluster_1100)      sign-off       30.7    0       6.6
+`grade_b`_ (tile_1100_b_status)  sign-off       27.3    0       8.2             0
+`grade_b`_ (tile_1100_b)         sign-off       27.2    0       8.2             0
+`grade_b`_ (cluster_1100_b)      sign-off       30.7    0       6.6
+`grade_b`_ (cluster_b_status)    sign-off       62.9    0       5.9
 `clean_1_2`_ (flat, grade)       12_final       17.8    0       8.8
 ===============================  =============  ======  ======  ====  ========  ===  =====
 
@@ -120,8 +124,14 @@ gates (`conn_unit_clock_gates`_) have no row.
 .. _eco_ready_synthesis: eco_ready_synthesis.rst
 .. _grade_1100: grade_1100.rst
 .. _clean_1_2: clean_checkout_1_2.rst
+.. _grade_b: grade_revision_b.rst
 
 The record of the grade's ready selects in the rate match (`grade_ready_select`_), the
 transmit ready and the receive gate enables, with its proofs and directed tests, has no row.
 
 .. _grade_ready_select: grade_ready_select.rst
+
+The record of the grade's hold buffers (`grade_hold_buffers`_), traced from the released
+layouts for a next base, has no row.
+
+.. _grade_hold_buffers: grade_hold_buffers.rst

@@ -14,6 +14,42 @@ corner, with a second grade at 1.1 GHz (release 1.2). The specification is [doc/
 
 The routed cluster of release 1.1, 477.1 x 195.8 um, is in [doc/images/cluster.png](doc/images/cluster.png).
 
+## Release 1.3, not yet marked
+
+Release 1.3 brings both revision-B changes to the 1.1 GHz grade as a metal-only respin of the
+grade's routed tile (`tile_1100_b_status`, `tile_1100_b`), and signs off the fallback of both
+grades at the cluster level: eight change-2 tiles in the frozen cluster (`cluster_b_status`,
+`cluster_1100_b_status`), beside `cluster_1100_b`. The ECO scripts, RTL patches and bench patches
+are revision B's, unchanged, and the grade's revision B builds source trees of its own. Each
+frozen start's final DEF is held to its release's digest (`signoff/released_masks.txt`) before
+any ECO or cluster import runs on it, and the base-layer comparison then runs against it. The
+plan's section Revision B of the 1.1 GHz grade gives the decisions, and
+[runs/grade_revision_b.rst](runs/grade_revision_b.rst) the runs.
+
+`make signoff` now builds and signs off twelve configurations. Its clean-checkout run, the
+`--release` runs of the five new configurations and the mark of release 1.3 are still to come.
+Every figure below comes from the working build recorded in
+[runs/grade_revision_b.rst](runs/grade_revision_b.rst), whose four frozen starts have the
+released digests, unless the row or cell names another run. The figures of `tile_b` and
+`cluster_b` marked d273c07 come from its clean-checkout run, as in the table of release 1.1. The
+cluster's own cells pass the sign-off `rtl` check with every register proved.
+
+| Figure | `tile_b_status`, `cluster_b_status` | `tile_b`, `cluster_b` | `tile_1100_b_status`, `cluster_1100_b_status` | `tile_1100_b`, `cluster_1100_b` | Run |
+|---|---|---|---|---|---|
+| Sign-off | PASS, 30 checks; PASS, 29 checks and the record written | PASS, 30 checks each (d273c07) | PASS, 29 checks and the record written; PASS, 30 checks | PASS, 29 checks and the record written; PASS, 29 checks and the record written | sign-off runs |
+| Setup and hold, tile | +63.8 ps, +6.7 ps | +63.2 ps, +6.7 ps (d273c07) | +27.3 ps, +8.2 ps | +27.2 ps, +8.2 ps | sign-off runs |
+| Setup and hold, cluster | +62.9 ps, +5.9 ps | +62.9 ps, +5.9 ps (d273c07) | +30.7 ps, +6.6 ps | +30.7 ps, +6.6 ps | sign-off runs |
+| Flat timing, setup at SS and hold at FF, both modes | +52.9 ps, +8.3 ps | +52.9 ps, +8.3 ps (d273c07) | +18.0 ps, +8.8 ps | +18.2 ps, +8.8 ps | `make flat-timing-b`, `make cluster-1100-b-status-flat-timing`, `make cluster-1100-b-flat-timing` |
+| Port-register spread, SS and FF | 23.5 ps, 17.9 ps | 23.5 ps, 17.9 ps (d273c07) | 24.0 ps, 21.0 ps (bar 45 ps) | 24.0 ps, 21.0 ps (bar 45 ps) | the same flat timing runs |
+| Credit loop at SS | 234.5 ps | 234.5 ps, 240.7 ps through change 1's AND (d273c07) | 159.0 ps (bar 133 ps) | 139.5 ps, and 139.5 ps through change 1's AND (bar 100 ps) | tile flow's final reports and ECO logs, `make grade-b-loop` |
+| Spares left, least region and least region that revision B draws on | 2.46%, 2.88% (d273c07) | 2.46%, 2.88% (d273c07) | 2.29%, 2.85% | 2.29%, 2.80% | `make grade-b-checks` |
+| Tile power at the workload, TT | 15.99 mW | 15.99 mW (d273c07) | 17.74 mW | 17.74 mW (bar 18.0 mW) | sign-off power check |
+| Tile IR drop | 0.34% | 0.34% (d273c07) | 0.35% | 0.35% | sign-off IR check |
+| Base layers through V0 | 16 layers, no XOR shape, tile and cluster | 16 layers, no XOR shape | 17 layers (SLVT too), no XOR shape, tile and cluster | 17 layers, no XOR shape, tile and cluster | `make base-layers` |
+| Frozen goals: cells added, removed, resized, moved | 0, 0, 0, 0 | 0, 0, 0, 0 | 0, 0, 0, 0 | 0, 0, 0, 0 | sign-off goals check |
+| Equivalence, final netlist against the resynthesis | every point decided | every point decided | 372 outputs, 5,159 registers, 5,146 clocks and resets, 278 SRAM inputs, all decided | the same | sign-off `equiv` check |
+| Equivalence, patched RTL against the resynthesis | 4,849 of 5,157 registers proved, 308 points on random cycles; equivalence tool EQUIVALENT | 4,851 of 5,157 proved, 306 points on random cycles; equivalence tool EQUIVALENT | 4,849 of 5,159 proved, 310 points on random cycles; equivalence tool EQUIVALENT | the same | sign-off `rtl` check; `make tile-b-status-equiv tile-b-equiv grade-b-equiv` |
+
 ## Release 1.2
 
 Release 1.2 adds a second speed grade, the cluster at 1.1 GHz (0.909 ns at SS), as the
@@ -29,8 +65,9 @@ build folder and an empty HOME, gave SIGNOFF PASS on all seven configurations, w
 script passing, and `signoff run --release` passed on `tile_1100` and `cluster_1100`
 ([runs/clean_checkout_1_2.rst](runs/clean_checkout_1_2.rst)). The five released configurations
 gave release 1.1's sign-off figures, and the final DEFs of `tile` and `cluster` are byte for byte
-those of a build of d273c07. The reset check of the grade's RTL joined `make grade-checks` after
-that run and passed on the same RTL at both levels.
+those of a build of d273c07. A second clean-checkout run, of 59cbd50 (2f768b9's code with the
+grade's reset check in `make grade-checks`), gave the same verdicts, figures and final DEFs, and
+its reset check passed at both levels of the grade.
 
 ![Routed tile of the 1.1 GHz grade, 53.9 x 180.6 um](doc/images/tile_1100.png)
 
@@ -211,7 +248,7 @@ The project needs these installed tools:
 | `make tile-b-status-views`, `make tile-b-views` | the revision-B tiles, by the ECO scripts on the routed revision-A tile |
 | `make cluster-b-views` | the revision-B cluster, revision A's routed cluster on the revision-B tile |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both revisions and levels and of the grade in `build/handoff` |
-| `make signoff` | both revisions of both levels and the grade from RTL to GDS, the sign-off command on each, and the own checks |
+| `make signoff` | the twelve configurations from RTL to GDS, the sign-off command on each, and the own checks (`SIGNOFF_JOBS=2` runs independent sign-off runs side by side) |
 | `make checks` | the own checks of revision A (reset, scan shift, SLVT share, spares, bench figures) |
 | `make model` | the protocol models (outside CI); `make rev-b-model` runs revision B's |
 | `make tile_1100-views`, `make cluster_1100-views` | any tile or cluster target for the 1.1 GHz grade, with its settings, in `build/tile_1100` and `build/cluster_1100` |
@@ -220,6 +257,11 @@ The project needs these installed tools:
 | `make grade-checks` | the grade's own checks: floorplan, scan shift, SLVT share, spares, bench figures, flat timing, LEF comparison and cells |
 | `make cluster_1100-port-delays` | the routed cluster's delays at the tile pins and the budgets that they need |
 | `make grade-revb-trial`, `make grade-pictures` | both revision-B scripts on the grade's routed tile, and the grade's pictures |
+| `make grade-b-sources` | the grade's revision-B source trees, with the grade's patch and then the patches in `eco/` |
+| `make grade-b-views` | the grade's revision-B tiles by the ECO scripts on its routed tile, and the grade's clusters at the B stepping |
+| `make grade-b-checks`, `make grade-b-loop`, `make grade-b-equiv` | the own checks of the grade's B steppings, the credit loop, and the equivalence tool's proofs |
+| `make cluster-b-status-views` | the 1.0 GHz fallback cluster, revision A's routed cluster on the `tile_b_status` views |
+| `make released-masks` | each frozen start's final DEF against its release's digest (with a self-test) |
 
 `build/` holds every result and may be a link to a cache folder. A stage reruns when the content
 of its inputs changes. The hand-off of the cluster is described in
@@ -238,7 +280,9 @@ Revision B specifies both changes.
 
 The tile after change 2 alone (`tile_b_status`) is a complete revision that ships if change 1 is
 not approved. `tile_b` has both changes, and `cluster_b` is revision A's routed cluster on the
-`tile_b` views. Revision A's RTL and scripts are unchanged, and the bench cases of each change
+`tile_b` views, `cluster_b_status` the same cluster on the `tile_b_status` views. At the 1.1 GHz
+grade the same scripts make `tile_1100_b_status` and `tile_1100_b` on the grade's routed tile,
+with `cluster_1100_b_status` and `cluster_1100_b` (release 1.3). Revision A's RTL and scripts are unchanged, and the bench cases of each change
 are patches beside its RTL patch.
 
 Revision A's synthesis keeps the transmit and receive CRC, the scrambler and the descrambler as
@@ -281,11 +325,14 @@ moved onto the gated connection unit with its hunks unchanged.
 - The grade's cluster has 1,280 hold buffers at the 10 ps margin, against release 1.1's 536:
   536 at the tiles' `phy_rx` inputs (179 in release 1.1), 365 at the `xb_tx` inputs (3) and 368
   on the cluster's own paths (346), traced through each buffer's chain in the final DEF of the
-  clean-checkout run of 2f768b9 ([runs/grade_1100.rst](runs/grade_1100.rst), Cluster hold buffers). The grade's tile clocks the registers behind those inputs about 10 ps later than
-  release 1.1 (230 and 225 ps at SS against 219 and 216 ps, the tile flow's final databases),
-  while its mean arrival moved by 6 ps. The cause was not traced further. The buffers put up to
-  115 ps of the cluster's delay in front of those pins, which the grade's tile budgets take in
-  (phy inputs 510 ps, beat inputs 645 ps).
+  clean-checkout run of 2f768b9 ([runs/grade_1100.rst](runs/grade_1100.rst), Cluster hold
+  buffers). The grade's tile has 763 of its own against 347. Both are traced in
+  [runs/grade_hold_buffers.rst](runs/grade_hold_buffers.rst). The grade's tree is one level
+  deeper for most registers, behind the LVT gates and the split rate-match gates, and it clocks
+  the registers behind `phy_rx` and `xb_tx` 10.9 ps later at SS. The tile's buffers sit on the paths
+  into its SRAMs (366), its `xb_tx` (164) and `phy_rx` (116) inputs and its scan shift paths (77),
+  and the record proposes what a next base would change. A metal-only respin cannot move a
+  buffer, so release 1.3 keeps them.
 - The grade's cluster mutants 12, 15, 26 and 90 survive, as 12, 15, 27 and 90 do in release 1.1.
   Number 26 of the grade is release 1.1's 27 (`used_rows[8]` stuck at 0), numbered after the
   patch's new logic.
@@ -298,8 +345,19 @@ moved onto the gated connection unit with its hunks unchanged.
 - The grade's tile takes SLVT in repair and fill (10.0% of its cells). No trial with SLVT left
   out was run after the RTL patch closed the handshake paths, so the share is not shown to be the
   least that closes the grade.
-- Revision B of the grade is not signed off. Both ECO scripts ran unchanged on its routed tile
-  in a trial, and the credit loop kept 139.5 ps after change 1.
+- Release 1.3 is not marked. The five new configurations pass sign-off in the working build of
+  [runs/grade_revision_b.rst](runs/grade_revision_b.rst), but `make signoff` over the twelve
+  configurations has not run from a clean checkout, and `signoff run --release` has not run on
+  the new ones.
+- The sign-off command's `rtl` check proves 4,849 of the 5,159 registers of each grade tile at
+  the B stepping and leaves 310 of its 16,101 compare points (the scramblers, the CRC state and
+  15 credit registers of the connection unit) to 20,000 random cycles, with no difference. The
+  released tiles do the same (309 points in `tile_1100`, 306 in `tile_b`), and neither more
+  patience nor a plain resynthesis decided them. The check passes, and the equivalence tool's
+  proofs of the same step (`make tile-b-status-equiv tile-b-equiv grade-b-equiv`, in `make
+  signoff`) stand in for those points.
+- Slew repair of the grade's revision A buffered the tie net of the spares around
+  `credit_check` (six buffers). The spares behind them are still tied low and count as spares.
 - The grade's trials before t1 ran on earlier states of the flow, whose builds are not kept, so
   their figures in [runs/grade_1100.rst](runs/grade_1100.rst) cannot be rebuilt.
 
