@@ -81,17 +81,18 @@ signoff: handoff
 	@status=0; \
 	$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) signoff-runs || status=1; \
 	$(MAKE) --no-print-directory released-masks || status=1; \
-	$(MAKE) --no-print-directory checks tile-b-status-checks tile-b-checks cluster-b-status-checks \
+	$(MAKE) --no-print-directory -k checks tile-b-status-checks tile-b-checks cluster-b-status-checks \
 	    $(addsuffix -bench-figures,$(filter-out tile cluster,$(SIGNOFF_LEVELS))) \
 	    BENCH_REPORT_ROOT=build/signoff BENCH_REPORT_SUFFIX= || status=1; \
-	$(MAKE) --no-print-directory $(addsuffix -bench-figures,$(filter-out tile_1100 cluster_1100,$(GRADE_LEVELS))) \
+	$(MAKE) --no-print-directory -k $(addsuffix -bench-figures,$(filter-out tile_1100 cluster_1100,$(GRADE_LEVELS))) \
 	    BENCH_REPORT_ROOT=build/signoff BENCH_REPORT_SUFFIX= CHECKS_TABLE=$(GRADE_CHECKS_TABLE) || status=1; \
-	$(MAKE) --no-print-directory grade-b-checks grade-b-loop || status=1; \
-	$(MAKE) --no-print-directory tile-b-status-equiv tile-b-equiv grade-b-equiv || status=1; \
-	$(MAKE) --no-print-directory flat-timing flat-timing-b || status=1; \
-	$(MAKE) --no-print-directory base-layers base-layers-selftest || status=1; \
-	$(MAKE) --no-print-directory tile-check cluster-check-final cluster-b-check-final cluster-b-status-check-final \
+	$(MAKE) --no-print-directory -k grade-b-checks grade-b-loop || status=1; \
+	$(MAKE) --no-print-directory -k tile-b-status-equiv tile-b-equiv grade-b-equiv || status=1; \
+	$(MAKE) --no-print-directory -k flat-timing flat-timing-b cluster-1100-b-status-flat-timing cluster-1100-b-flat-timing \
 	    || status=1; \
+	$(MAKE) --no-print-directory -k base-layers base-layers-selftest || status=1; \
+	$(MAKE) --no-print-directory -k tile-check cluster-check-final cluster-b-check-final cluster-b-status-check-final \
+	    cluster-1100-b-status-check-final cluster-1100-b-check-final || status=1; \
 	$(MAKE) --no-print-directory grade-checks || status=1; \
 	exit $$status
 
