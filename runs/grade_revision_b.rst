@@ -185,6 +185,16 @@ Targets
      their figures and digests                            clean-checkout run is still to come
 ===  ===================================================  ==============================================  ======
 
+Rebuild from a fresh clone
+--------------------------
+
+After the last code change, ``make handoff`` ran in a fresh clone of 06af33e with an empty build
+folder and an empty HOME (1,161 s, exit 0). It built all twelve configurations' views and the
+hand-off, and the eight digest checks inside its ECO stages and cluster imports passed. The final
+DEFs of all twelve are byte for byte those of the working build above, on which the five new
+configurations were signed off. The sign-off runs and own checks of ``make signoff`` did not run
+there.
+
 What was not run
 ----------------
 

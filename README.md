@@ -28,6 +28,8 @@ plan's section Revision B of the 1.1 GHz grade gives the decisions, and
 
 `make signoff` now builds and signs off twelve configurations. Its clean-checkout run, the
 `--release` runs of the five new configurations and the mark of release 1.3 are still to come.
+`make handoff` alone ran from a fresh clone of 06af33e and rebuilt all twelve final DEFs byte for
+byte as the working build has them.
 Every figure below comes from the working build recorded in
 [runs/grade_revision_b.rst](runs/grade_revision_b.rst), whose four frozen starts have the
 released digests, unless the row or cell names another run. The figures of `tile_b` and
