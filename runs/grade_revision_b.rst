@@ -195,6 +195,16 @@ DEFs of all twelve are byte for byte those of the working build above, on which 
 configurations were signed off. The sign-off runs and own checks of ``make signoff`` did not run
 there.
 
+CI
+--
+
+A dry run of ``bash .ci/run`` in a fresh clone of 0bc0011, with an empty HOME and the lock
+beside it, passed 49 of 49 steps in 1,470 s, with a cluster sign-off run beside it. The
+revision-B lane took 1,370 s and the longest, the cluster lane, 1,416 s. An earlier dry run of
+e8aa0b3, with the new benches all in the revision-B lane, passed 49 of 49 in 2,413 s under
+heavier load, which is why they were spread over the lanes. The commits after 0bc0011 change
+only ``make signoff`` and documents.
+
 What was not run
 ----------------
 

@@ -29,7 +29,10 @@ plan's section Revision B of the 1.1 GHz grade gives the decisions, and
 `make signoff` now builds and signs off twelve configurations. Its clean-checkout run, the
 `--release` runs of the five new configurations and the mark of release 1.3 are still to come.
 `make handoff` alone ran from a fresh clone of 06af33e and rebuilt all twelve final DEFs byte for
-byte as the working build has them.
+byte as the working build has them. The sign-off runs of the working build ran between commits
+878b275 and 06af33e, on those layouts. No picture of the B steppings was drawn: they differ from
+each grade's revision A only in a few routes around region 1_3, so the pictures of releases 1.1
+and 1.2 stand for them.
 Every figure below comes from the working build recorded in
 [runs/grade_revision_b.rst](runs/grade_revision_b.rst), whose four frozen starts have the
 released digests, unless the row or cell names another run. The figures of `tile_b` and
