@@ -69,11 +69,13 @@ ci:
 # steppings, the sign-off command on each, then the project's own checks. Every step runs, and the
 # target fails if any of them failed. A tile's run comes before the cluster that reads its power.
 # Runs that don't depend on each other may go side by side (SIGNOFF_JOBS), each with its log.
+# The configurations named in SIGNOFF_RELEASE run with the release bars, where an open item fails.
 SIGNOFF_LEVELS = tile cluster tile_b_status tile_b cluster_b cluster_b_status
 GRADE_LEVELS = tile_1100 cluster_1100 tile_1100_b_status tile_1100_b cluster_1100_b_status cluster_1100_b
 ALL_LEVELS = $(SIGNOFF_LEVELS) $(GRADE_LEVELS)
 SIGNOFF_FLAGS =
 SIGNOFF_JOBS = 1
+SIGNOFF_RELEASE =
 SIGNOFF_LOGS = build/signoff-logs
 
 .PHONY: signoff signoff-runs $(addprefix signoff-run-,$(ALL_LEVELS))
@@ -105,8 +107,8 @@ signoff-runs: $(addprefix signoff-run-,$(ALL_LEVELS))
 
 $(addprefix signoff-run-,$(ALL_LEVELS)): signoff-run-%:
 	@mkdir -p $(SIGNOFF_LOGS)
-	@echo "signoff run signoff/$*.toml $(SIGNOFF_FLAGS)"
-	@$(SIGNOFF) run signoff/$*.toml $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/$*.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/$*.status
+	@echo "signoff run signoff/$*.toml $(SIGNOFF_FLAGS) $(if $(filter $*,$(SIGNOFF_RELEASE)),--release)"
+	@$(SIGNOFF) run signoff/$*.toml $(SIGNOFF_FLAGS) $(if $(filter $*,$(SIGNOFF_RELEASE)),--release) > $(SIGNOFF_LOGS)/$*.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/$*.status
 	@echo "$*: $$(tail -n 1 $(SIGNOFF_LOGS)/$*.log)"
 
 signoff-run-cluster: signoff-run-tile
