@@ -470,7 +470,10 @@ operation, at mode changes and against the budgets (rows H1 to H5). The work on 
      - minor
      - The plan gives 1.5 to 2 hours for the new configurations, and the ECO paths are reported
        at both corners.
-     - The ECO stages' path reports, and the run time of the clean-checkout run.
+     - The ECO stages' path reports, and the run time of the clean-checkout run of ae7891f:
+       3 h 59 min in all, with two sign-off runs side by side, of which the five new
+       configurations' runs took 2 h 44 min (run record Sign-off from a clean checkout of
+       release 1.3).
    * - 36
      - An argument of a make function that was continued on the next line kept the
        line's leading space, so the grade's resynthesis got an empty design file and stopped,

@@ -86,6 +86,11 @@ Run                              Stage reached  WNS     TNS     Hold  Overflow  
 `grade_b`_ (cluster_1100_b)      sign-off       30.7    0       6.6
 `grade_b`_ (cluster_b_status)    sign-off       62.9    0       5.9
 `clean_1_2`_ (flat, grade)       12_final       17.8    0       8.8
+`clean_1_3`_ (tile_1100_b_st.)   sign-off       27.3    0       8.2             0
+`clean_1_3`_ (tile_1100_b)       sign-off       27.2    0       8.2             0
+`clean_1_3`_ (cluster_1100_b)    sign-off       30.7    0       6.6
+`clean_1_3`_ (cluster_b_status)  sign-off       62.9    0       5.9
+`clean_1_3`_ (flat, grade B)     12_final       18.0    0       8.8
 ===============================  =============  ======  ======  ====  ========  ===  =====
 
 .. _tile_cts_sram_clock: tile_cts_sram_clock.rst
@@ -125,6 +130,7 @@ gates (`conn_unit_clock_gates`_) have no row.
 .. _grade_1100: grade_1100.rst
 .. _clean_1_2: clean_checkout_1_2.rst
 .. _grade_b: grade_revision_b.rst
+.. _clean_1_3: clean_checkout_1_3.rst
 
 The record of the grade's ready selects in the rate match (`grade_ready_select`_), the
 transmit ready and the receive gate enables, with its proofs and directed tests, has no row.

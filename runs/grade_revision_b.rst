@@ -148,8 +148,11 @@ IR drop, worse rail        0.22%                 0.25%                      0.25
 Synthesized cells          7,421                 7,574                      7,574               18,177                  18,185           15,000, 36,000
 =========================  ====================  =========================  ==================  ======================  ===============  ===============
 
-The new clusters' mutant runs catch 28 of 30 and 19 of 20, and leave mutants 15, 27 (26 at the
-grade, numbered after the grade's patch) and 90, with 12 set aside, as the released clusters do.
+The new clusters' mutant runs catch 19 of 20 in control logic, and 28 of 30 (``cluster_b_status``,
+``cluster_1100_b``) or 27 of 30 (``cluster_1100_b_status``). They leave mutants 15, 27 (26 at the
+grade, numbered after the grade's patch) and 90, as the released clusters do. Mutant 12 is set
+aside by the command's rule for RAM pins in the first two and survives in the third, as it does
+in ``cluster`` and ``cluster_1100``: that analysis does not always finish at this size.
 The tiles' synthesized cells are those of each resynthesis from the patched RTL, the layout's
 cells being revision A's. Each cluster counts its tiles with the power of the tile's own run, and
 the B tiles' power equals revision A's to the figure given, since only wires changed.
@@ -181,8 +184,8 @@ Targets
 9    Tile power at most 18.0 mW, IR drop in limits        17.74 mW, 0.35%                                 met
 10   Own checks: scan shift, reset, bench figures, SLVT   every check passed on each new tile and         met
                                                           cluster; SLVT 10.0% and 0%
-11   The seven released configurations rebuild with       DEFs rebuilt with the released digests; the     open
-     their figures and digests                            clean-checkout run is still to come
+11   The seven released configurations rebuild with       the clean-checkout run of ae7891f: released     met
+     their figures and digests                            digests, record checks passed
 ===  ===================================================  ==============================================  ======
 
 Rebuild from a fresh clone
@@ -208,11 +211,13 @@ only ``make signoff`` and documents.
 What was not run
 ----------------
 
-- ``make signoff`` over the twelve configurations has not run from a clean checkout, so its run
-  time (H5) is not known, and ``signoff run --release`` has not run on the new configurations.
-  Release 1.3 is not marked.
-- ``SIGNOFF_JOBS=2`` was not tried. Every sign-off run of this record ran alone, with other work
-  beside it, so the run times above are longer than on a quiet machine.
+- The clean-checkout ``make signoff`` of the twelve configurations ran after this record, from a
+  fresh clone of ae7891f, with the five new configurations under the release bars. Run record
+  Sign-off from a clean checkout of release 1.3 gives it: SIGNOFF PASS on all twelve, every own
+  script passing, the same final DEFs and figures as here, and 3 h 59 min in all. Release 1.3 is
+  marked on ae7891f.
+- Every sign-off run of this record ran alone, with other work beside it, so the run times above
+  are longer than on a quiet machine.
 - The digest check was seen to fail on a changed DEF by itself, not inside an ECO stage, whose
   recipe runs the same command first.
 - No picture of the B steppings was drawn. They differ from the grade's revision A in metal

@@ -14,7 +14,7 @@ corner, with a second grade at 1.1 GHz (release 1.2). The specification is [doc/
 
 The routed cluster of release 1.1, 477.1 x 195.8 um, is in [doc/images/cluster.png](doc/images/cluster.png).
 
-## Release 1.3, not yet marked
+## Release 1.3
 
 Release 1.3 brings both revision-B changes to the 1.1 GHz grade as a metal-only respin of the
 grade's routed tile (`tile_1100_b_status`, `tile_1100_b`), and signs off the fallback of both
@@ -26,30 +26,31 @@ any ECO or cluster import runs on it, and the base-layer comparison then runs ag
 plan's section Revision B of the 1.1 GHz grade gives the decisions, and
 [runs/grade_revision_b.rst](runs/grade_revision_b.rst) the runs.
 
-`make signoff` now builds and signs off twelve configurations. Its clean-checkout run, the
-`--release` runs of the five new configurations and the mark of release 1.3 are still to come.
-`make handoff` alone ran from a fresh clone of 06af33e and rebuilt all twelve final DEFs byte for
-byte as the working build has them. The sign-off runs of the working build ran between commits
-878b275 and 06af33e, on those layouts. No picture of the B steppings was drawn: they differ from
-each grade's revision A only in a few routes around region 1_3, so the pictures of releases 1.1
-and 1.2 stand for them.
-Every figure below comes from the working build recorded in
-[runs/grade_revision_b.rst](runs/grade_revision_b.rst), whose four frozen starts have the
-released digests, unless the row or cell names another run. The figures of `tile_b` and
-`cluster_b` marked d273c07 come from its clean-checkout run, as in the table of release 1.1. The
-cluster's own cells pass the sign-off `rtl` check with every register proved.
+Release 1.3 is marked on commit ae7891f. `make signoff` builds and signs off twelve
+configurations, and it ran once from a fresh clone of ae7891f, with an empty build folder and an
+empty HOME, in 3 h 59 min, with two sign-off runs side by side at 7 threads each
+(`make signoff SIGNOFF_JOBS=2 SIGNOFF_FLAGS="-j 7" SIGNOFF_RELEASE="..."`, the five new
+configurations named in `SIGNOFF_RELEASE`). It gave SIGNOFF PASS on all twelve, the five new ones
+under the release bars (`--release`), every record check passed, and every own script passed
+([runs/clean_checkout_1_3.rst](runs/clean_checkout_1_3.rst)). The four frozen starts' final DEFs
+have their releases' digests, and all twelve final DEFs are byte for byte those of the working
+build of [runs/grade_revision_b.rst](runs/grade_revision_b.rst). No picture of the B steppings was
+drawn: they differ from each grade's revision A only in a few routes around region 1_3, so the
+pictures of releases 1.1 and 1.2 stand for them.
+Every figure below comes from the clean-checkout run of ae7891f. The cluster's own cells pass the
+sign-off `rtl` check with every register proved.
 
 | Figure | `tile_b_status`, `cluster_b_status` | `tile_b`, `cluster_b` | `tile_1100_b_status`, `cluster_1100_b_status` | `tile_1100_b`, `cluster_1100_b` | Run |
 |---|---|---|---|---|---|
-| Sign-off | PASS, 30 checks; PASS, 29 checks and the record written | PASS, 30 checks each (d273c07) | PASS, 29 checks and the record written; PASS, 30 checks | PASS, 29 checks and the record written; PASS, 29 checks and the record written | sign-off runs |
-| Setup and hold, tile | +63.8 ps, +6.7 ps | +63.2 ps, +6.7 ps (d273c07) | +27.3 ps, +8.2 ps | +27.2 ps, +8.2 ps | sign-off runs |
-| Setup and hold, cluster | +62.9 ps, +5.9 ps | +62.9 ps, +5.9 ps (d273c07) | +30.7 ps, +6.6 ps | +30.7 ps, +6.6 ps | sign-off runs |
-| Flat timing, setup at SS and hold at FF, both modes | +52.9 ps, +8.3 ps | +52.9 ps, +8.3 ps (d273c07) | +18.0 ps, +8.8 ps | +18.2 ps, +8.8 ps | `make flat-timing-b`, `make cluster-1100-b-status-flat-timing`, `make cluster-1100-b-flat-timing` |
-| Port-register spread, SS and FF | 23.5 ps, 17.9 ps | 23.5 ps, 17.9 ps (d273c07) | 24.0 ps, 21.0 ps (bar 45 ps) | 24.0 ps, 21.0 ps (bar 45 ps) | the same flat timing runs |
-| Credit loop at SS | 234.5 ps | 234.5 ps, 240.7 ps through change 1's AND (d273c07) | 159.0 ps (bar 133 ps) | 139.5 ps, and 139.5 ps through change 1's AND (bar 100 ps) | tile flow's final reports and ECO logs, `make grade-b-loop` |
-| Spares left, least region and least region that revision B draws on | 2.46%, 2.88% (d273c07) | 2.46%, 2.88% (d273c07) | 2.29%, 2.85% | 2.29%, 2.80% | `make grade-b-checks` |
-| Tile power at the workload, TT | 15.99 mW | 15.99 mW (d273c07) | 17.74 mW | 17.74 mW (bar 18.0 mW) | sign-off power check |
-| Tile IR drop | 0.34% | 0.34% (d273c07) | 0.35% | 0.35% | sign-off IR check |
+| Sign-off | PASS, 30 checks; PASS, 30 checks under the release bars | PASS, 30 checks each | PASS, 30 checks each, under the release bars | PASS, 30 checks each, under the release bars | sign-off runs |
+| Setup and hold, tile | +63.8 ps, +6.7 ps | +63.2 ps, +6.7 ps | +27.3 ps, +8.2 ps | +27.2 ps, +8.2 ps | sign-off runs |
+| Setup and hold, cluster | +62.9 ps, +5.9 ps | +62.9 ps, +5.9 ps | +30.7 ps, +6.6 ps | +30.7 ps, +6.6 ps | sign-off runs |
+| Flat timing, setup at SS and hold at FF, both modes | +52.9 ps, +8.3 ps | +52.9 ps, +8.3 ps | +18.0 ps, +8.8 ps | +18.2 ps, +8.8 ps | `make flat-timing-b`, `make cluster-1100-b-status-flat-timing`, `make cluster-1100-b-flat-timing` |
+| Port-register spread, SS and FF | 23.5 ps, 17.9 ps | 23.5 ps, 17.9 ps | 24.0 ps, 21.0 ps (bar 45 ps) | 24.0 ps, 21.0 ps (bar 45 ps) | the same flat timing runs |
+| Credit loop at SS | 234.5 ps | 234.5 ps, 240.7 ps through change 1's AND | 159.0 ps (bar 133 ps) | 139.5 ps, and 139.5 ps through change 1's AND (bar 100 ps) | tile flow's final reports and ECO logs, `make grade-b-loop` |
+| Spares left, least region and least region that revision B draws on | 2.46%, 2.88% | 2.46%, 2.88% | 2.29%, 2.85% | 2.29%, 2.80% | the spare check in `make tile-b-status-checks`, `make tile-b-checks` and `make grade-b-checks` |
+| Tile power at the workload, TT | 15.99 mW | 15.99 mW | 17.74 mW | 17.74 mW (bar 18.0 mW) | sign-off power check |
+| Tile IR drop | 0.34% | 0.34% | 0.35% | 0.35% | sign-off IR check |
 | Base layers through V0 | 16 layers, no XOR shape, tile and cluster | 16 layers, no XOR shape | 17 layers (SLVT too), no XOR shape, tile and cluster | 17 layers, no XOR shape, tile and cluster | `make base-layers` |
 | Frozen goals: cells added, removed, resized, moved | 0, 0, 0, 0 | 0, 0, 0, 0 | 0, 0, 0, 0 | 0, 0, 0, 0 | sign-off goals check |
 | Equivalence, final netlist against the resynthesis | every point decided | every point decided | 372 outputs, 5,159 registers, 5,146 clocks and resets, 278 SRAM inputs, all decided | the same | sign-off `equiv` check |
@@ -253,7 +254,7 @@ The project needs these installed tools:
 | `make tile-b-status-views`, `make tile-b-views` | the revision-B tiles, by the ECO scripts on the routed revision-A tile |
 | `make cluster-b-views` | the revision-B cluster, revision A's routed cluster on the revision-B tile |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both revisions and levels and of the grade in `build/handoff` |
-| `make signoff` | the twelve configurations from RTL to GDS, the sign-off command on each, and the own checks (`SIGNOFF_JOBS=2` runs independent sign-off runs side by side) |
+| `make signoff` | the twelve configurations from RTL to GDS, the sign-off command on each, and the own checks (`SIGNOFF_JOBS=2` runs independent sign-off runs side by side, `SIGNOFF_FLAGS` adds options to each run, and the configurations in `SIGNOFF_RELEASE` run with the release bars) |
 | `make checks` | the own checks of revision A (reset, scan shift, SLVT share, spares, bench figures) |
 | `make model` | the protocol models (outside CI); `make rev-b-model` runs revision B's |
 | `make tile_1100-views`, `make cluster_1100-views` | any tile or cluster target for the 1.1 GHz grade, with its settings, in `build/tile_1100` and `build/cluster_1100` |
@@ -350,10 +351,6 @@ moved onto the gated connection unit with its hunks unchanged.
 - The grade's tile takes SLVT in repair and fill (10.0% of its cells). No trial with SLVT left
   out was run after the RTL patch closed the handshake paths, so the share is not shown to be the
   least that closes the grade.
-- Release 1.3 is not marked. The five new configurations pass sign-off in the working build of
-  [runs/grade_revision_b.rst](runs/grade_revision_b.rst), but `make signoff` over the twelve
-  configurations has not run from a clean checkout, and `signoff run --release` has not run on
-  the new ones.
 - The sign-off command's `rtl` check proves 4,849 of the 5,159 registers of each grade tile at
   the B stepping and leaves 310 of its 16,101 compare points (the scramblers, the CRC state and
   15 credit registers of the connection unit) to 20,000 random cycles, with no difference. The
@@ -363,6 +360,11 @@ moved onto the gated connection unit with its hunks unchanged.
   signoff`) stand in for those points.
 - Slew repair of the grade's revision A buffered the tie net of the spares around
   `credit_check` (six buffers). The spares behind them are still tied low and count as spares.
+- The sign-off command's mutant check failed once in CI, at 635df16, before any mutant ran: the
+  bench's first run could not start ("Text file busy" from `prlimit` on the run's own script),
+  while the four CI lanes ran side by side. Nothing of the project's writes or holds that
+  script. The same check on the same code passed in the dry runs and the sign-off runs, so it is
+  listed as a weakness of the tool under load, and CI was not changed for it.
 - The grade's trials before t1 ran on earlier states of the flow, whose builds are not kept, so
   their figures in [runs/grade_1100.rst](runs/grade_1100.rst) cannot be rebuilt.
 
