@@ -183,7 +183,8 @@ CI
 
 A dry run of ``bash .ci/run`` in another fresh clone of ae7891f, with an empty HOME and the lock
 beside it, passed 49 of 49 steps in 821 s, while the own scripts of the run above went on beside
-it. The CI run of 635df16 had failed one step, ``tile_b-mutants``, before any mutant ran: the
+it. A second dry run, of 711f429 (ae7891f with this record and the tables of the run), passed 49
+of 49 in 810 s. The CI run of 635df16 had failed one step, ``tile_b-mutants``, before any mutant ran: the
 sign-off command could not start the bench's first run ("Text file busy" from ``prlimit`` on the
 run's own script, which the command writes and nothing of the project holds). The README lists
 it as a weakness of the tool under load.
