@@ -259,3 +259,19 @@ grade-selftest: grade-lef-selftest
 	    python3 flow/settings.py tests/cases/settings/continued.mk $(CHECKS_BUILD)/selftest/settings.mk)
 	$(call expect_failure,settings-stray,settings: .*:3 is neither a setting nor a comment,\
 	    python3 flow/settings.py tests/cases/settings/stray.mk $(CHECKS_BUILD)/selftest/settings.mk)
+
+# PICTURE OF THE GRADE'S B TILE
+# Drawn from the final DEF of tile_1100_b as the revision-A pictures are, in the grade's settings.
+GRADE_B_PICTURE = doc/images/tile_$(GRADE)_b.png
+.PHONY: grade-b-picture grade-b-picture-draw
+grade-b-picture: grade-settings
+	@$(GRADE_MAKE) grade-b-picture-draw
+
+grade-b-picture-draw:
+	@test -f build/tile_$(GRADE)_b/final/link_tile.def || { echo "no final DEF of tile_$(GRADE)_b: make grade-b-views"; exit 1; }
+	@mkdir -p $(TILE_BUILD)/logs
+	@QT_QPA_PLATFORM=offscreen FLOW_DEF=build/tile_$(GRADE)_b/final/link_tile.def FLOW_IMAGE=$(GRADE_B_PICTURE) \
+	$(TILE_ENV) openroad -no_init -no_splash -exit flow/image.tcl > $(TILE_BUILD)/logs/image_b_final.log 2>&1 \
+	    || { tail -20 $(TILE_BUILD)/logs/image_b_final.log; exit 1; }
+	@python3 flow/png_note.py $(GRADE_B_PICTURE) "Drawn by make grade-b-picture from the final DEF of tile_$(GRADE)_b"
+	@echo "picture: $(GRADE_B_PICTURE)"
