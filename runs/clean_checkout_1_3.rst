@@ -196,5 +196,7 @@ What was not run
   sequential time that the plan estimated was not measured.
 - The seven released configurations ran without ``--release``. Their release runs belong to
   releases 1.1 and 1.2 and were not repeated; their record checks passed here.
-- No picture was drawn in this run. The B steppings differ from each grade's revision A in a few
-  routes only, and the README lets the pictures of releases 1.1 and 1.2 stand for them.
+- No picture was drawn in this run. After it, ``make grade-b-picture`` drew the picture of
+  ``tile_1100_b`` (``doc/images/tile_1100_b.png``) from the working build's final DEF, whose
+  digest (3fbb6727...) is this run's. The B-stepping clusters' own layouts are their revision A's,
+  whose pictures stand for them.

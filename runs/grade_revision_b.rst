@@ -220,5 +220,6 @@ What was not run
   are longer than on a quiet machine.
 - The digest check was seen to fail on a changed DEF by itself, not inside an ECO stage, whose
   recipe runs the same command first.
-- No picture of the B steppings was drawn. They differ from the grade's revision A in metal
-  only, in a few routes around region 1_3, which the pictures of release 1.2 can't show.
+- No picture of the B steppings was drawn in this record's runs. The picture of ``tile_1100_b``
+  came later (``make grade-b-picture``, from the same final DEF). It differs from the grade's
+  revision A in metal only, in a few routes around region 1_3.

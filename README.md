@@ -34,9 +34,14 @@ configurations named in `SIGNOFF_RELEASE`). It gave SIGNOFF PASS on all twelve, 
 under the release bars (`--release`), every record check passed, and every own script passed
 ([runs/clean_checkout_1_3.rst](runs/clean_checkout_1_3.rst)). The four frozen starts' final DEFs
 have their releases' digests, and all twelve final DEFs are byte for byte those of the working
-build of [runs/grade_revision_b.rst](runs/grade_revision_b.rst). No picture of the B steppings was
-drawn: they differ from each grade's revision A only in a few routes around region 1_3, so the
-pictures of releases 1.1 and 1.2 stand for them.
+build of [runs/grade_revision_b.rst](runs/grade_revision_b.rst).
+
+![Routed tile of the 1.1 GHz grade at the B stepping (tile_1100_b), 53.9 x 180.6 um](doc/images/tile_1100_b.png)
+
+`make grade-b-picture` drew it from the working build's final DEF of `tile_1100_b`, which is byte
+for byte that of the clean-checkout run (sha256 3fbb6727...). It differs from the grade's revision
+A only in a few routes around region 1_3. Each B-stepping cluster's own layout is its revision A's,
+so the pictures of the clusters of releases 1.1 and 1.2 stand for them.
 Every figure below comes from the clean-checkout run of ae7891f. The cluster's own cells pass the
 sign-off `rtl` check with every register proved.
 
@@ -173,9 +178,11 @@ release 1.1's in the table above.
 
 ## Targets
 
-The table below holds release 1.1's targets and figures, which the clean-checkout run of release
-1.2 (2f768b9) repeated. The 1.1 GHz grade's targets and figures are in the table of release 1.2,
-with its open items under Open items.
+The table below holds release 1.1's targets and figures, which the clean-checkout runs of release
+1.2 (2f768b9) and release 1.3 (ae7891f) repeated, with the record check passing. The 1.1 GHz
+grade's targets and figures are in the table of release 1.2, with its open items under Open
+items. Release 1.3's targets are in the second table below, every figure from the clean-checkout
+run of ae7891f ([runs/clean_checkout_1_3.rst](runs/clean_checkout_1_3.rst)).
 
 Every figure in the table comes from the clean-checkout run of commit d273c07 (`make signoff
 SIGNOFF_FLAGS=--record` from a fresh clone, 00:27 to 02:25,
@@ -225,6 +232,21 @@ run that decided something has a record in [runs/](runs/README.rst).
 | Power | none (release 1.1: tile at most 16.15 mW) | tile 16.0 mW, cluster 133.5 mW (estimates) | tile 16.0 mW, cluster 133.5 mW | met |
 | All cells | about 222,000 | 188,347 placed (14,115 in the column, 8 x 21,779 in the tiles, taps and fill aside), 154,661 synthesized | same | under, see the plan's Sizing |
 
+| Release 1.3 target | Specification | Figure, clean-checkout run of ae7891f | Status |
+|---|---|---|---|
+| 1. Sign-off of the five new configurations | SIGNOFF PASS in both modes at each grade's period, frozen goals 0 | PASS on all five under the release bars; cells added, removed, resized, moved 0, 0, 0, 0 | met |
+| 2. Base layers | every layer through V0 equal to the revision A of its grade | 0 differing: 17 layers for the grade's tiles and clusters, 16 for `cluster_b_status` | met |
+| 3. Equivalence | final netlist equal to the resynthesis, every point decided; kept units gate for gate | `equiv` decided every point; kept units 5 of 5 and 4 of 4; the `rtl` check leaves 310 of 16,101 points to random cycles | met, with the `rtl` points under Open items |
+| 4. Flat timing | setup not negative, hold 5 ps or more, SS and FF, both modes | +52.9 and +8.3 ps (`cluster_b_status`), +18.0 and +8.8 ps (`cluster_1100_b_status`), +18.2 and +8.8 ps (`cluster_1100_b`) | met |
+| 5. Port-register spread | 50 ps at 1.0 GHz, 45 ps at 1.1 GHz | 23.5 and 17.9 ps; 24.0 and 21.0 ps | met |
+| 6. Credit loop at SS | 100 ps in `tile_1100_b` through change 1's AND, 133 ps in `tile_1100_b_status` | 139.5 ps, 139.5 ps through the AND; 159.0 ps | met |
+| 7. Sign-off hold | 5 ps or more, no hold buffer added | +5.9 to +8.2 ps, no cell added | met |
+| 8. Spares in `tile_1100_b` | 2% of every region unwired | least region 2.29%, least region that revision B draws on 2.80% | met |
+| 9. Tile power and IR drop | at most 18.0 mW, the grade's IR limits | 17.74 mW, 0.35% | met (estimate) |
+| 10. Own checks on each new tile and cluster | scan shift, reset, bench figures, SLVT share | all pass; SLVT 10.0% in the grade's tiles, 0% elsewhere | met |
+| 11. Released configurations | rebuilt with their recorded figures and digests | record checks passed on all seven; the four frozen starts' final DEFs have the released digests | met |
+| Run time | the plan's 1.5 to 2 h on top of release 1.2's 2.7 h | 3 h 59 min in all, two sign-off runs side by side; the five new configurations' runs took 2 h 44 min | measured; the one-at-a-time time was not measured |
+
 The SRAM has only a typical Liberty view, so every figure that rests on it (power, IR drop and
 the SRAM's own timing, taken with a 10% derate) is an estimate. The sign-off command reads the
 locked `cells` as a planned size and allows 1.5 times it, so its bar is 54,000 for the tile and
@@ -262,7 +284,7 @@ The project needs these installed tools:
 | `make grade-equiv`, `make grade-ready-test`, `make grade-gates-test` | the grade's RTL patch proved against release 1.1's text, and its directed tests (with self-tests, in CI) |
 | `make grade-checks` | the grade's own checks: floorplan, scan shift, SLVT share, spares, bench figures, flat timing, LEF comparison and cells |
 | `make cluster_1100-port-delays` | the routed cluster's delays at the tile pins and the budgets that they need |
-| `make grade-revb-trial`, `make grade-pictures` | both revision-B scripts on the grade's routed tile, and the grade's pictures |
+| `make grade-revb-trial`, `make grade-pictures`, `make grade-b-picture` | both revision-B scripts on the grade's routed tile, the grade's pictures, and the picture of its B tile |
 | `make grade-b-sources` | the grade's revision-B source trees, with the grade's patch and then the patches in `eco/` |
 | `make grade-b-views` | the grade's revision-B tiles by the ECO scripts on its routed tile, and the grade's clusters at the B stepping |
 | `make grade-b-checks`, `make grade-b-loop`, `make grade-b-equiv` | the own checks of the grade's B steppings, the credit loop, and the equivalence tool's proofs |
