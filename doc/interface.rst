@@ -239,7 +239,8 @@ primitive a packet, in lane 0, with IDLE in lanes 1 to 3.
 
 The only extended binary primitive is CREDIT: payload bits [127:120] are ``8'h80``, bits [4:0]
 grant frame credits (0 to 16), bits [24:16] grant row credits (0 to 256), and all other bits are
-zero. Any other code is malformed.
+zero. Any other code is malformed. A CREDIT with a field above its range or any other bit set
+is malformed too.
 
 Crossbar frames
 ---------------
@@ -260,8 +261,9 @@ until it is taken. Either side may leave cycles without valid inside a frame.
   never arrived. A FIRST packet inside a frame also sets STATUS.malformed, and is itself dropped. ``xb_tx_err`` is read with
   ``eof``, and when it is 1 the tile sends the register itself instead of its complement as the
   CRC dword, so the far device rejects the frame.
-- The crossbar must keep *L* and ``eof`` consistent. The tile takes *L* for credits and ``eof``
-  with ``dwords`` for the end of the frame.
+- The crossbar must keep *L* and ``eof`` consistent, except in a frame that ends with ``err``,
+  which may end before its *L* gives. The tile takes *L* for credits and ends the frame at
+  ``eof``, with ``dwords`` for its last beat.
 
 Connections
 -----------
@@ -338,7 +340,8 @@ Each tile is in one of four states, readable in CONN_STATE.
      - OPEN_REJECT (reason 0) to the phy, STATUS.open_rejected. Next: CLOSED
    * - OUT_PENDING
      - INBOUND response (open collision)
-     - The inbound connection wins. OPEN_REJECT (reason 1) to the phy. Next: IN_PENDING
+     - The inbound connection wins. OPEN_REJECT (reason 1) to the phy. Next: IN_PENDING. The
+       OPEN_REJECT and the inbound address frame go to the phy in either order
    * - IN_PENDING
      - OPEN_ACCEPT from the phy
      - ACCEPT request. Next: OPEN
@@ -361,9 +364,15 @@ Each tile is in one of four states, readable in CONN_STATE.
    * - IN_PENDING
      - ``phy_link_up`` falls
      - REJECT request. Next: CLOSED. The address frame that follows on ``xb_tx`` is dropped
+       and sets STATUS.unexpected
    * - IN_PENDING
      - An address frame from the phy (the partner opened while our inbound was on its way)
-     - Dropped without a request or status bit. The inbound connection has already won
+     - Dropped without a request or status bit. The inbound connection has already won. No
+       OPEN_REJECT is sent, so the partner takes the inbound address frame as the end of its
+       own OPEN
+   * - OPEN or OUT_PENDING
+     - An address frame from the phy
+     - Dropped without a request, and sets STATUS.unexpected
    * - OUT_PENDING
      - ``phy_link_up`` falls
      - No request, since the OPEN can't be taken back. Next: OUT_ABORT, which CONN_STATE reads
@@ -371,10 +380,12 @@ Each tile is in one of four states, readable in CONN_STATE.
    * - OUT_ABORT
      - ACCEPT, REJECT or INBOUND response
      - After ACCEPT a CLOSE request, after INBOUND a REJECT request, after REJECT nothing.
-       Next: CLOSED
+       Next: CLOSED. The address frame that follows an INBOUND on ``xb_tx`` is dropped and
+       sets STATUS.unexpected
    * - OUT_ABORT
-     - An address frame from the phy (the link is back up)
-     - OPEN_REJECT (reason 0) to the phy, no request. The state holds
+     - A good address frame from the phy (the link is back up)
+     - OPEN_REJECT (reason 0) to the phy, no request. The state holds. One with a CRC error
+       is dropped and gets no answer
    * - OUT_ABORT
      - CLOSE, BREAK, CREDIT or a data frame from the phy
      - Ignored without a status bit. The state holds
@@ -393,8 +404,9 @@ Each tile is in one of four states, readable in CONN_STATE.
   without changing a credit count. Only a data frame in OPEN without credit sets STATUS.overrun.
 - Any other primitive or response that the state does not expect is ignored and sets
   STATUS.unexpected.
-- Primitives toward the phy wait in a queue of four while ``phy_tx_ready`` or a frame holds
-  them. One more is dropped and sets STATUS.unexpected. The ones that wait go in order.
+- Primitives toward the phy wait in a queue of four, behind the up to two packets that the phy
+  port holds, while ``phy_tx_ready`` or a frame holds them. One more is dropped and sets
+  STATUS.unexpected. The ones that wait go in order.
 - The tile holds up to five requests that the arbiter has not taken: four in a queue and one in
   the port register, where a request that waits for the receive path stays with its valid bit
   low. A crossbar that keeps the rules of this note leaves at most three outstanding (a CLOSE, an
@@ -404,7 +416,8 @@ Each tile is in one of four states, readable in CONN_STATE.
   OUT_PENDING. Frames from ``xb_tx`` in those states are taken and dropped, and set
   STATUS.unexpected. In IN_PENDING only the address frame passes.
 - The idle timer runs only on a persistent OPEN connection. It counts ``tmr_tick`` and is
-  cleared by any frame beat in either direction. IDLE_LIMIT = 0 turns it off.
+  cleared by any frame beat in either direction. IDLE_LIMIT = 0 turns it off and clears its
+  count. An inbound connection is persistent when the persist bit of its address frame is 1.
 - While ``phy_link_up`` is 0 the tile ignores ``phy_rx_*``.
 
 Connection boundaries
@@ -428,7 +441,8 @@ the connection it was sent in, by these rules.
   request that follows the last frame received from the phy. Meanwhile a CLOSE
   or BREAK from the phy, a link loss or the idle timer closes the connection as in OPEN (the
   crossbar ignores the CLOSE request that results), another CLOSE response is ignored without a
-  status bit, and an INBOUND response gets a REJECT request, its address frame being dropped.
+  status bit, and an INBOUND response gets a REJECT request, its address frame being dropped
+  with STATUS.unexpected.
 - Frames taken on ``xb_tx`` before the cycle of an ACCEPT or INBOUND response that arrives in
   CLOSED or OUT_PENDING belong to an earlier connection. The transmit head drops them in every
   state, each setting STATUS.unexpected, so they neither hold up the inbound address frame
@@ -468,7 +482,8 @@ Three maximum-size frames take 198 of the 256 rows.
   frames. The first grant follows the connection's opening.
 - A frame that arrives takes its credits. The room is granted again when the frame's last beat
   has left on ``xb_rx``. A data frame that arrives without credit is dropped and sets
-  STATUS.overrun.
+  STATUS.overrun. The tile counts a grant as given from the cycle its packer chooses it, before
+  it is presented on ``phy_tx``, so a frame that arrives after that cycle is taken against it.
 - While the receive path is spilled into its SRAM, no credit is granted until its queue has
   drained.
 - The tile counts the credits that its partner grants (frame credits to 63 and row credits to
@@ -488,7 +503,8 @@ port register in cycle *t* + 1, and a latency of *n* cycles shows it on the outp
 ``xb_rx`` and 5 cycles from ``xb_tx`` to ``phy_tx``. When ``xb_rx_ready`` stays low for
 longer than the tile can hold, the frame continues through the SRAM, in order, and later frames
 follow it there until the queue has drained. A frame on a rate-matched connection is stored
-whole before it is sent on, in both directions. Order and data are kept in every case. Timing
+whole before it is sent on, in both directions. A frame whose first beat meets the close of its
+rate-matched connection may take the bypass. Order and data are kept in every case. Timing
 inside a spill is not specified.
 
 Configuration
@@ -569,7 +585,9 @@ Tile registers
      - W1C
      - [0] crc_error, [1] malformed, [2] overrun, [3] spill, [4] open_rejected,
        [5] unexpected, [6] idle_close (revision B; reserved in revision A, reads 0).
-       Others read 0
+       Others read 0. Spill is set when the receive path of a connection that is not
+       rate-matched uses the SRAM, after a crossbar stall longer than the FIFO or behind frames
+       that a closed rate-matched connection left there
    * - 0x10
      - CONN_STATE
      - RO
@@ -644,7 +662,8 @@ Where requests meet
    * - Two or more tiles request in one cycle
      - ACCEPT, REJECT and CLOSE requests go before any OPEN, in round-robin order. Among OPEN
        requests the highest ``awt`` goes first when awt_enable is 1. Ties, and every OPEN when
-       awt_enable is 0, go in round-robin order starting after the last tile served
+       awt_enable is 0, go in round-robin order starting after the last tile served, with one
+       pointer for requests of every kind
    * - An OPEN request crossing an INBOUND response
      - The inbound connection wins, as in the state table
    * - CLOSE from the phy and a CLOSE response close together, or crossing
