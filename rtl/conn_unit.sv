@@ -184,6 +184,18 @@ module conn_unit
     end
   end
 
+  // Fields of the frame that ends now. A frame of one crossbar beat (L = 3) ends in the cycle
+  // that the registers load, so its fields come from the beat itself.
+  logic [63:0] frame_addr;
+  logic [1:0]  frame_rate;
+  logic        frame_persist;
+  logic [15:0] frame_awt;
+
+  assign frame_addr = address_first ? addr_lanes[63:0] : open_addr;
+  assign frame_rate = address_first ? addr_lanes[65:64] : open_rate;
+  assign frame_persist = address_first ? addr_lanes[66] : open_persist;
+  assign frame_awt = address_first ? addr_lanes[95:80] : open_awt;
+
   // TRANSMIT PATH ORDER
   // Frames are counted from their last beat on xb_tx to their last beat at the transmit head.
   // Those taken before the response that starts a connection belong to an earlier one, and
@@ -315,7 +327,7 @@ module conn_unit
           request_push = 1'b1;
           request_kind = REQ_OPEN;
           state_next = STATE_OUT_PENDING;
-          persist_next = open_persist;
+          persist_next = frame_persist;
         end
       end else if (address_mode_end == ADDRESS_REJECT) begin
         prim_push = 1'b1;
@@ -559,10 +571,10 @@ module conn_unit
   assign queue_push = request_push & ~request_full & ~port_from_push;
   assign queue_slot = queue_count - {2'd0, port_from_queue};
 
-  assign request_addr = request_is_open ? open_addr : 64'd0;
-  assign request_rate = request_is_open ? open_rate : 2'd0;
-  assign request_persist = request_is_open & open_persist;
-  assign request_awt = request_is_open ? open_awt : 16'd0;
+  assign request_addr = request_is_open ? frame_addr : 64'd0;
+  assign request_rate = request_is_open ? frame_rate : 2'd0;
+  assign request_persist = request_is_open & frame_persist;
+  assign request_awt = request_is_open ? frame_awt : 16'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
