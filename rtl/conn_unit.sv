@@ -76,6 +76,7 @@ module conn_unit
   output logic [1:0]   conn_rate,
   output logic         conn_persist,
   output logic         rate_matched,
+  output logic         rate_matched_start,   // a response starts a rate-matched connection
   output logic         prim_send_valid,
   output logic [7:0]   prim_send_code,
   output logic [7:0]   prim_send_reason,
@@ -239,6 +240,9 @@ module conn_unit
   end
 
   assign tx_stale = (tx_stale_frames != 6'd0);
+
+  // A response that starts a rate-matched connection, a cycle ahead of rate_matched
+  assign rate_matched_start = connection_start & (rsp_rate != RATE_24G);
 
   // CONNECTION STATE
   // Events of one cycle are applied in a fixed order: link loss, phy primitive,

@@ -79,6 +79,8 @@ module link_tile #(
   logic [1:0]   conn_rate;
   logic         conn_persist;
   logic         rate_matched;
+  logic         rate_matched_start;
+  logic         tx_rate_matched;
   logic [4:0]   rx_credit_frames;
   logic [8:0]   rx_credit_rows;
   logic [5:0]   tx_frame_credits;
@@ -294,6 +296,11 @@ module link_tile #(
                                prim_param};
 
   // TRANSMIT RATE MATCH
+  // The new connection's first beat may be taken on xb_tx in the cycle of its response, so the
+  // transmit side takes the flag from the response itself. A phy frame of a new connection
+  // waits for the connection's first grant, so the receive side takes the flag alone.
+  assign tx_rate_matched = rate_matched | rate_matched_start;
+
   logic         head_valid;
   logic [127:0] head_data;
   logic         head_sof;
@@ -317,7 +324,7 @@ module link_tile #(
     .clk                (clk),
     .rst_n              (tile_rst_n),
     .scan_en            (scan_en),
-    .rate_matched       (rate_matched),
+    .rate_matched       (tx_rate_matched),
     .in_valid           (xb_tx_valid),
     .in_data            (xb_tx_data),
     .in_sof             (xb_tx_sof),
@@ -423,6 +430,7 @@ module link_tile #(
     .conn_rate           (conn_rate),
     .conn_persist        (conn_persist),
     .rate_matched        (rate_matched),
+    .rate_matched_start  (rate_matched_start),
     .prim_send_valid     (prim_send_valid),
     .prim_send_code      (prim_send_code),
     .prim_send_reason    (prim_send_reason),

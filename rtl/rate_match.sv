@@ -132,7 +132,9 @@ module rate_match #(
                   && !(RECEIVE && wr_valid) && !prefetch_nonempty && !read_pending
                   && (!s0_valid || s0_sof);
 
-  assign store_route = store_q && !resume;
+  // A rate-matched connection stores from the beat in S0 in the cycle that the flag rises, a
+  // cycle before store_q follows, unless that beat is inside a bypassed frame.
+  assign store_route = (store_q || (rate_matched && !bypass_open)) && !resume;
   assign bypass_beat = s0_valid && !store_route && fifo_room;
   assign spill       = RECEIVE && s0_valid && !store_route && !fifo_room;
   assign sram_beat   = s0_valid && (store_route || spill);
