@@ -662,7 +662,8 @@ Where requests meet
      - Between frames a CLOSE goes first. Otherwise a frame that may start and a waiting
        primitive or grant take turns, so neither waits for ever. Inside a frame neither goes
    * - A receive credit used (a data frame arriving) in the cycle that the connection closes
-     - The close wins. The outstanding grant is voided to zero and the use is not subtracted
+     - The close wins. The outstanding grant is voided to zero and the use is not subtracted.
+       The frame itself leaves ``xb_rx`` before the CLOSE request
 
 Revision B
 ----------

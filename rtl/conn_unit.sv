@@ -30,6 +30,7 @@ module conn_unit
   input  logic [7:0]   prim_code,
   input  logic         credit_use,
   input  logic [6:0]   credit_use_rows,
+  input  logic         data_first,
   input  logic         overrun,
   output logic [4:0]   rx_credit_frames,     // granted and not yet used
   output logic [8:0]   rx_credit_rows,
@@ -501,6 +502,10 @@ module conn_unit
   // xb_rx, so that the crossbar never sees a close or a new connection ahead of old data. An
   // OPEN is counted behind its own address frame, which may still be on its way. A newer
   // request's count covers every older one, since the path keeps its order.
+  //
+  // A data frame that the splitter takes in the cycle of a close, whose credits are voided only
+  // at the end of that cycle, reports its credit use a cycle late. A request is therefore held
+  // a cycle while a data FIRST is in the splitter's port register, and a late use joins its wait.
   logic [5:0] rx_path_frames;
   logic [5:0] rx_path_next;
   logic [5:0] request_wait;
@@ -508,6 +513,9 @@ module conn_unit
   logic [5:0] push_wait;
   logic [5:0] wait_release;
   logic       rx_address_enter;
+  logic       request_pushed;
+  logic       late_use;
+  logic       request_hold;
 
   assign rx_address_enter = rx_beat_valid & rx_beat_sof & addr_valid & ~rx_discard;
   assign rx_path_next = rx_path_frames + {5'd0, credit_use} + {5'd0, rx_address_enter}
@@ -515,14 +523,16 @@ module conn_unit
   assign push_wait = ((request_kind == REQ_OPEN) && (rx_path_next != 6'd0)) ? (rx_path_next - 6'd1)
                                                                            : rx_path_next;
   assign wait_release = {5'd0, rx_frame_done} + {5'd0, rx_frame_drop};
+  assign late_use = request_pushed & credit_use;
+  assign request_hold = request_push & data_first;
 
   always_comb begin
     if (request_push) begin
       request_wait_next = push_wait;
     end else if (request_wait < wait_release) begin
-      request_wait_next = 6'd0;
+      request_wait_next = {5'd0, late_use};
     end else begin
-      request_wait_next = request_wait - wait_release;
+      request_wait_next = request_wait - wait_release + {5'd0, late_use};
     end
   end
 
@@ -530,9 +540,11 @@ module conn_unit
     if (!rst_n) begin
       rx_path_frames <= 6'd0;
       request_wait <= 6'd0;
+      request_pushed <= 1'b0;
     end else begin
       rx_path_frames <= rx_path_next;
       request_wait <= request_wait_next;
+      request_pushed <= request_push;
     end
   end
 
@@ -589,7 +601,7 @@ module conn_unit
       if (port_take) begin
         xb_con_req_valid <= 1'b0;
       end else if (!xb_con_req_valid) begin
-        xb_con_req_valid <= (port_load | port_full) & (request_wait_next == 6'd0);
+        xb_con_req_valid <= (port_load | port_full) & (request_wait_next == 6'd0) & ~request_hold;
       end
     end
   end

@@ -127,6 +127,7 @@ module link_tile #(
   logic         split_abort;
   logic         credit_use;
   logic [6:0]   credit_use_rows;
+  logic         data_first;
   logic         prim_valid;
   logic [7:0]   prim_code;
   logic [23:0]  prim_param;
@@ -148,6 +149,7 @@ module link_tile #(
     .rx_credit_rows   (rx_credit_rows),
     .credit_use       (credit_use),
     .credit_use_rows  (credit_use_rows),
+    .data_first       (data_first),
     .out_valid        (split_valid),
     .out_data         (split_data),
     .out_first        (split_first),
@@ -394,6 +396,7 @@ module link_tile #(
     .prim_code           (prim_code),
     .credit_use          (credit_use),
     .credit_use_rows     (credit_use_rows),
+    .data_first          (data_first),
     .overrun             (overrun),
     .rx_credit_frames    (rx_credit_frames),
     .rx_credit_rows      (rx_credit_rows),

@@ -15,6 +15,7 @@ module rx_split
   input  logic [8:0]   rx_credit_rows,
   output logic         credit_use,
   output logic [6:0]   credit_use_rows,
+  output logic         data_first,        // a data frame's FIRST is in the port register
 
   output logic         out_valid,
   output logic [127:0] out_data,
@@ -117,6 +118,7 @@ module rx_split
   logic       frame_last;
   logic       frame_crc_only;
 
+  assign data_first     = is_first && start_data;
   assign first_ok       = is_first && !in_frame && !start_bad;
   assign first_accept   = first_ok && (!start_data || credit_ok);
   assign first_overrun  = first_ok && start_data && !credit_ok;
