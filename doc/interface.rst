@@ -420,8 +420,8 @@ the connection it was sent in, by these rules.
   frame. Later requests wait behind it in order. So the CLOSE request after a CLOSE or BREAK from
   the phy, a link loss or the idle timer follows the connection's last frame, and the next OPEN
   follows that CLOSE. CONN_STATE reads CLOSED while such a CLOSE request waits. Frames received
-  before a BREAK or a link loss are delivered, not discarded. With the receive path empty,
-  requests go out as before.
+  before a BREAK or a link loss are delivered, not discarded, and a good address frame among
+  them gets its OPEN request. With the receive path empty, requests go out as before.
 - A CLOSE response in OPEN, while frames taken on ``xb_tx`` in its cycle or earlier have not all
   left the transmit head, leaves the connection OPEN. Those frames go to the phy against credits
   as usual, CLOSE follows the last of them, and the state becomes CLOSED then, with a CLOSE

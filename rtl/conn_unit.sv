@@ -265,7 +265,7 @@ module conn_unit
   logic        unexpected;
   logic        address_end;
 
-  assign address_end = link_up & end_valid & end_addr & end_good;
+  assign address_end = end_valid & end_addr & end_good;
 
   always_comb begin
     state_next = state;
