@@ -329,7 +329,10 @@ Each tile is in one of four states, readable in CONN_STATE.
      - The frame goes out with ``err``. No request, no change
    * - CLOSED
      - INBOUND response
-     - Next: IN_PENDING. The address frame that follows on ``xb_tx`` goes to the phy
+     - Next: IN_PENDING. The address frame that follows on ``xb_tx`` goes to the phy. An
+       address frame from the phy that is already going out on ``xb_rx`` and has not been acted
+       on gets its OPEN request now, which the crossbar drops as the OPEN that lost the
+       collision
    * - OUT_PENDING
      - ACCEPT response
      - OPEN_ACCEPT to the phy. Next: OPEN at the response's rate
@@ -646,7 +649,9 @@ Where requests meet
        requests the highest ``awt`` goes first when awt_enable is 1. Ties, and every OPEN when
        awt_enable is 0, go in round-robin order starting after the last tile served
    * - An OPEN request crossing an INBOUND response
-     - The inbound connection wins, as in the state table
+     - The inbound connection wins, as in the state table. An address frame from the phy goes
+       out on ``xb_rx`` when the INBOUND is acted on five or more cycles after the frame's FIRST
+       was on ``phy_rx``, and it is dropped as in IN_PENDING when the INBOUND comes earlier
    * - CLOSE from the phy and a CLOSE response close together, or crossing
      - The connection closes once, and the later CLOSE is ignored. A primitive is acted on two
        cycles after it is on ``phy_rx`` and a response one cycle after it is on

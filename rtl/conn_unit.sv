@@ -138,8 +138,14 @@ module conn_unit
   logic       address_first;
   logic [1:0] address_mode_now;
   logic [1:0] address_mode_end;
+  logic       address_stop;      // an address frame ends, good or not
+  logic       address_forwarding;
+  logic       address_opened;    // the forwarded frame's OPEN went with an INBOUND
+  logic       forward_open;      // a forwarded frame is on its way and has not ended
+  logic       inbound_open;
 
   assign address_first = rx_beat_valid & rx_beat_sof & addr_valid;
+  assign address_stop = end_valid & end_addr;
 
   // Reserved bits of the third address dword
   logic unused_address_bits;
@@ -183,6 +189,26 @@ module conn_unit
       end else if (rx_beat_valid & rx_beat_eof) begin
         address_discarding <= 1'b0;
       end
+    end
+  end
+
+  // FORWARDED ADDRESS FRAME
+  // A frame forwarded in CLOSED must reach the crossbar with its OPEN. If an INBOUND response
+  // is acted on before its end, the OPEN goes at once, ahead of the inbound connection's own
+  // requests, and the crossbar drops it as the OPEN that lost the collision.
+  assign forward_open = (address_forwarding | (address_first & (address_mode_now == ADDRESS_FORWARD)))
+                      & ~address_stop;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      address_forwarding <= 1'b0;
+      address_opened <= 1'b0;
+    end else if (address_stop) begin
+      address_forwarding <= 1'b0;
+      address_opened <= 1'b0;
+    end else begin
+      address_forwarding <= forward_open;
+      address_opened <= address_opened | inbound_open;
     end
   end
 
@@ -280,6 +306,7 @@ module conn_unit
     prim_push_reason = 1'b0;
     open_rejected = 1'b0;
     unexpected = 1'b0;
+    inbound_open = 1'b0;
 
     // Link loss
     if (!link_up) begin
@@ -328,7 +355,7 @@ module conn_unit
     // Address frame end
     if (address_end) begin
       if (address_mode_end == ADDRESS_FORWARD) begin
-        if (state_next == STATE_CLOSED) begin
+        if ((state_next == STATE_CLOSED) && !address_opened) begin
           request_push = 1'b1;
           request_kind = REQ_OPEN;
           state_next = STATE_OUT_PENDING;
@@ -374,6 +401,11 @@ module conn_unit
         if (state_next == STATE_CLOSED) begin
           state_next = STATE_IN_PENDING;
           rate_next = rsp_rate;
+          if (forward_open) begin
+            request_push = 1'b1;
+            request_kind = REQ_OPEN;
+            inbound_open = 1'b1;
+          end
         end else if ((state_next == STATE_OUT_PENDING) && !out_abort_next) begin
           prim_push = 1'b1;
           prim_push_code = PRIM_OPEN_REJECT;
