@@ -322,11 +322,14 @@ Each tile is in one of four states, readable in CONN_STATE.
      - Event
      - Outcome
    * - CLOSED
-     - A good address frame from the phy (at its last beat)
+     - A good address frame from the phy
      - The frame goes out on ``xb_rx``, and an OPEN request is sent. Next: OUT_PENDING
    * - CLOSED
      - An address frame with a CRC error
      - The frame goes out with ``err``. No request, no change
+   * - CLOSED
+     - A good address frame for which the receive rate match has no room
+     - The frame is dropped and sets STATUS.overrun. No request, no change
    * - CLOSED
      - INBOUND response
      - Next: IN_PENDING. The address frame that follows on ``xb_tx`` goes to the phy. An
@@ -648,14 +651,19 @@ Where requests meet
      - ACCEPT, REJECT and CLOSE requests go before any OPEN, in round-robin order. Among OPEN
        requests the highest ``awt`` goes first when awt_enable is 1. Ties, and every OPEN when
        awt_enable is 0, go in round-robin order starting after the last tile served
+   * - Two address frames from the phy close together in CLOSED
+     - When the FIRST of the second is on ``phy_rx`` three cycles or fewer after the last packet
+       of the first, which goes out on ``xb_rx``, the second is dropped as in OUT_PENDING and sets
+       STATUS.unexpected
    * - An OPEN request crossing an INBOUND response
      - The inbound connection wins, as in the state table. An address frame from the phy goes
        out on ``xb_rx`` when the INBOUND is acted on five or more cycles after the frame's FIRST
        was on ``phy_rx``, and it is dropped as in IN_PENDING when the INBOUND comes earlier
    * - CLOSE from the phy and a CLOSE response close together, or crossing
      - The connection closes once, and the later CLOSE is ignored. A primitive is acted on two
-       cycles after it is on ``phy_rx`` and a response one cycle after it is on
-       ``xb_con_rsp``. If the phy's CLOSE is acted on first, or in the same cycle, the tile sends
+       cycles after it is on ``phy_rx``, the end of an address frame eight cycles after the
+       frame's last packet (the one with its CRC) is on ``phy_rx``, and a response one cycle
+       after it is on ``xb_con_rsp``. If the phy's CLOSE is acted on first, or in the same cycle, the tile sends
        one CLOSE request. If the response is acted on first, it sends one CLOSE primitive and one
        CLOSE request
    * - Several events acted on in one cycle

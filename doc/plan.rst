@@ -141,11 +141,14 @@ Connections
 -----------
 
 The connection unit follows the state table of the interface note. An OPEN address frame from
-the phy is passed to the crossbar like any frame and, once its CRC has been checked, becomes an
-OPEN request with the address, rate, persistence and arbitration wait time from the frame. An
-inbound connection is announced by an INBOUND response, and its address frame follows on the
-crossbar transmit port. Requests leave through a four-entry queue in front of the north channel's
-register, which the protocol model showed to be the most that can be outstanding.
+the phy is passed to the crossbar like any frame and, once its CRC has been checked and the
+receive rate match has kept it, becomes an OPEN request with the address, rate, persistence and
+arbitration wait time from the frame. The rate match reports a frame that it drops three cycles
+after the frame's first beat leaves the CRC stage, so the connection unit acts on the end three
+cycles after it leaves that stage. An inbound connection is announced by an INBOUND response,
+and its address frame follows on the crossbar transmit port. Requests leave through a four-entry
+queue in front of the north channel's register, which the protocol model showed to be the most
+that can be outstanding.
 
 A persistent connection stays open after its last frame until a close from either side or its
 idle timer, which counts ``tmr_tick`` while no frame moves. The timer's close pulses the named
@@ -222,7 +225,9 @@ cycle, and a connection at full rate must stay out of it.
 - A transmit frame that must be stored starts its write only with a free descriptor and 66 free
   rows. A receive frame that finds no room is dropped and sets STATUS.overrun, which correct
   credits leave reachable only by an address frame that meets a closed rate-matched
-  connection's frames still waiting for a slow crossbar.
+  connection's frames still waiting for a slow crossbar. Such an address frame gets no OPEN
+  request and the tile stays CLOSED, because the connection unit acts on an address frame only
+  once the rate match would have reported its drop.
 
 Configuration
 -------------

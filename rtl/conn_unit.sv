@@ -136,25 +136,27 @@ module conn_unit
   logic [15:0] open_awt;
 
   logic       address_first;
+  logic       forward_first;     // first beat of a frame that goes to the crossbar
   logic [1:0] address_mode_now;
   logic [1:0] address_mode_end;
-  logic       address_stop;      // an address frame ends, good or not
   logic       address_forwarding;
   logic       address_opened;    // the forwarded frame's OPEN went with an INBOUND
-  logic       forward_open;      // a forwarded frame is on its way and has not ended
+  logic       forward_open;      // a forwarded frame is on its way and not yet acted on
+  logic       forward_act;
   logic       inbound_open;
 
   assign address_first = rx_beat_valid & rx_beat_sof & addr_valid;
-  assign address_stop = end_valid & end_addr;
 
   // Reserved bits of the third address dword
   logic unused_address_bits;
 
   assign unused_address_bits = ^addr_lanes[79:67];
 
+  // A frame that comes while a forwarded one awaits its end is taken as in OUT_PENDING, the
+  // state that the forwarded frame leaves unless it fails.
   always_comb begin
     if (state == STATE_CLOSED) begin
-      address_mode_now = ADDRESS_FORWARD;
+      address_mode_now = address_forwarding ? ADDRESS_STRAY : ADDRESS_FORWARD;
     end else if (state == STATE_IN_PENDING) begin
       address_mode_now = ADDRESS_QUIET;
     end else if ((state == STATE_OUT_PENDING) && out_abort) begin
@@ -164,9 +166,9 @@ module conn_unit
     end
   end
 
+  assign forward_first = address_first & (address_mode_now == ADDRESS_FORWARD);
   assign address_mode_end = address_first ? address_mode_now : address_mode;
-  assign rx_discard = (address_first & (address_mode_now != ADDRESS_FORWARD))
-                    | (address_discarding & rx_beat_valid);
+  assign rx_discard = (address_first & ~forward_first) | (address_discarding & rx_beat_valid);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -179,6 +181,8 @@ module conn_unit
     end else begin
       if (address_first) begin
         address_mode <= address_mode_now;
+      end
+      if (forward_first) begin
         open_addr <= addr_lanes[63:0];
         open_rate <= addr_lanes[65:64];
         open_persist <= addr_lanes[66];
@@ -192,18 +196,67 @@ module conn_unit
     end
   end
 
+  // ADDRESS FRAME END
+  // The receive rate match reports a frame that it drops for want of room three cycles after
+  // the frame's first beat leaves the CRC stage, so an end is acted on three cycles after it
+  // leaves that stage. A forwarded frame that was dropped gets no OPEN.
+  logic [2:0] end_delay_valid;
+  logic [2:0] end_delay_good;
+  logic [1:0] end_delay_mode [3];
+  logic [2:0] address_flight;    // a forwarded frame's first beat left 1 to 3 cycles ago
+  logic       address_dropped;
+  logic       drop_now;          // the rate match drops the forwarded frame
+  logic       address_act;       // an end is acted on, good or not
+  logic [1:0] act_mode;
+  logic       act_good;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      end_delay_valid <= 3'd0;
+      end_delay_good <= 3'd0;
+      for (int stage = 0; stage < 3; stage++) begin
+        end_delay_mode[stage] <= ADDRESS_FORWARD;
+      end
+    end else begin
+      end_delay_valid <= {end_delay_valid[1:0], end_valid & end_addr};
+      end_delay_good <= {end_delay_good[1:0], end_good};
+      end_delay_mode[0] <= address_mode_end;
+      end_delay_mode[1] <= end_delay_mode[0];
+      end_delay_mode[2] <= end_delay_mode[1];
+    end
+  end
+
+  assign address_act = end_delay_valid[2];
+  assign act_mode = end_delay_mode[2];
+  assign forward_act = address_act & (act_mode == ADDRESS_FORWARD);
+  assign drop_now = rx_frame_drop & address_flight[2];
+  assign act_good = end_delay_good[2] & ~(forward_act & (address_dropped | drop_now));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      address_flight <= 3'd0;
+      address_dropped <= 1'b0;
+    end else begin
+      address_flight <= {address_flight[1:0], forward_first};
+      if (forward_act) begin
+        address_dropped <= 1'b0;
+      end else if (drop_now) begin
+        address_dropped <= 1'b1;
+      end
+    end
+  end
+
   // FORWARDED ADDRESS FRAME
   // A frame forwarded in CLOSED must reach the crossbar with its OPEN. If an INBOUND response
   // is acted on before its end, the OPEN goes at once, ahead of the inbound connection's own
   // requests, and the crossbar drops it as the OPEN that lost the collision.
-  assign forward_open = (address_forwarding | (address_first & (address_mode_now == ADDRESS_FORWARD)))
-                      & ~address_stop;
+  assign forward_open = (address_forwarding | forward_first) & ~forward_act;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       address_forwarding <= 1'b0;
       address_opened <= 1'b0;
-    end else if (address_stop) begin
+    end else if (forward_act) begin
       address_forwarding <= 1'b0;
       address_opened <= 1'b0;
     end else begin
@@ -212,17 +265,17 @@ module conn_unit
     end
   end
 
-  // Fields of the frame that ends now. A frame of one crossbar beat (L = 3) ends in the cycle
-  // that the registers load, so its fields come from the beat itself.
+  // Fields of the OPEN. An OPEN that goes with an INBOUND in the cycle of its frame's first
+  // beat takes them from the beat, since the registers load at the end of that cycle.
   logic [63:0] frame_addr;
   logic [1:0]  frame_rate;
   logic        frame_persist;
   logic [15:0] frame_awt;
 
-  assign frame_addr = address_first ? addr_lanes[63:0] : open_addr;
-  assign frame_rate = address_first ? addr_lanes[65:64] : open_rate;
-  assign frame_persist = address_first ? addr_lanes[66] : open_persist;
-  assign frame_awt = address_first ? addr_lanes[95:80] : open_awt;
+  assign frame_addr = forward_first ? addr_lanes[63:0] : open_addr;
+  assign frame_rate = forward_first ? addr_lanes[65:64] : open_rate;
+  assign frame_persist = forward_first ? addr_lanes[66] : open_persist;
+  assign frame_awt = forward_first ? addr_lanes[95:80] : open_awt;
 
   // TRANSMIT PATH ORDER
   // Frames are counted from their last beat on xb_tx to their last beat at the transmit head.
@@ -291,7 +344,7 @@ module conn_unit
   logic        unexpected;
   logic        address_end;
 
-  assign address_end = end_valid & end_addr & end_good;
+  assign address_end = address_act & act_good;
 
   always_comb begin
     state_next = state;
@@ -354,18 +407,18 @@ module conn_unit
 
     // Address frame end
     if (address_end) begin
-      if (address_mode_end == ADDRESS_FORWARD) begin
+      if (act_mode == ADDRESS_FORWARD) begin
         if ((state_next == STATE_CLOSED) && !address_opened) begin
           request_push = 1'b1;
           request_kind = REQ_OPEN;
           state_next = STATE_OUT_PENDING;
           persist_next = frame_persist;
         end
-      end else if (address_mode_end == ADDRESS_REJECT) begin
+      end else if (act_mode == ADDRESS_REJECT) begin
         prim_push = 1'b1;
         prim_push_code = PRIM_OPEN_REJECT;
         prim_push_reason = 1'b0;
-      end else if (address_mode_end == ADDRESS_STRAY) begin
+      end else if (act_mode == ADDRESS_STRAY) begin
         unexpected = 1'b1;
       end
     end
@@ -538,6 +591,10 @@ module conn_unit
   // A data frame that the splitter takes in the cycle of a close, whose credits are voided only
   // at the end of that cycle, reports its credit use a cycle late. A request is therefore held
   // a cycle while a data FIRST is in the splitter's port register, and a late use joins its wait.
+  //
+  // The receive rate match drops a forwarded address frame that finds no room three cycles
+  // after it enters the path, while older frames still wait for the crossbar. Its drop frees a
+  // count only if a request other than its own OPEN was pushed since it entered.
   logic [5:0] rx_path_frames;
   logic [5:0] rx_path_next;
   logic [5:0] request_wait;
@@ -548,13 +605,16 @@ module conn_unit
   logic       request_pushed;
   logic       late_use;
   logic       request_hold;
+  logic       address_counted;   // the newest request waits for the forwarded frame
+  logic       drop_release;
 
   assign rx_address_enter = rx_beat_valid & rx_beat_sof & addr_valid & ~rx_discard;
   assign rx_path_next = rx_path_frames + {5'd0, credit_use} + {5'd0, rx_address_enter}
                       - {5'd0, rx_frame_done} - {5'd0, rx_frame_drop};
   assign push_wait = ((request_kind == REQ_OPEN) && (rx_path_next != 6'd0)) ? (rx_path_next - 6'd1)
                                                                            : rx_path_next;
-  assign wait_release = {5'd0, rx_frame_done} + {5'd0, rx_frame_drop};
+  assign drop_release = rx_frame_drop & (~drop_now | address_counted);
+  assign wait_release = {5'd0, rx_frame_done} + {5'd0, drop_release};
   assign late_use = request_pushed & credit_use;
   assign request_hold = request_push & data_first;
 
@@ -573,10 +633,16 @@ module conn_unit
       rx_path_frames <= 6'd0;
       request_wait <= 6'd0;
       request_pushed <= 1'b0;
+      address_counted <= 1'b0;
     end else begin
       rx_path_frames <= rx_path_next;
       request_wait <= request_wait_next;
       request_pushed <= request_push;
+      if (rx_address_enter) begin
+        address_counted <= request_push & ~inbound_open;
+      end else if (request_push & ~inbound_open) begin
+        address_counted <= 1'b1;
+      end
     end
   end
 
