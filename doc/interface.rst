@@ -336,6 +336,9 @@ Each tile is in one of four states, readable in CONN_STATE.
        address frame from the phy that is already going out on ``xb_rx`` and has not been acted
        on gets its OPEN request now, which the crossbar drops as the OPEN that lost the
        collision
+   * - CLOSED, ``phy_link_up`` 0
+     - INBOUND response
+     - REJECT request. The address frame that follows on ``xb_tx`` is dropped
    * - OUT_PENDING
      - ACCEPT response
      - OPEN_ACCEPT to the phy. Next: OPEN at the response's rate

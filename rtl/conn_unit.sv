@@ -451,7 +451,10 @@ module conn_unit
           unexpected = 1'b1;
         end
       end else if (rsp_kind == RSP_INBOUND) begin
-        if (state_next == STATE_CLOSED) begin
+        if ((state_next == STATE_CLOSED) && !link_up) begin
+          request_push = 1'b1;
+          request_kind = REQ_REJECT;
+        end else if (state_next == STATE_CLOSED) begin
           state_next = STATE_IN_PENDING;
           rate_next = rsp_rate;
           if (forward_open) begin
