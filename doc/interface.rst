@@ -45,7 +45,7 @@ Tile ports
    * - ``phy_tx_valid``, ``phy_tx_type[1:0]``, ``phy_tx_data[127:0]``
      - out
      - south
-     - Packets to the phy, held until taken
+     - Packets to the phy, held until taken or until the link falls (section Phy packets)
    * - ``phy_tx_ready``
      - in
      - south
@@ -183,6 +183,17 @@ The receiver accepts PRIM and XPRIM packets, and cycles without valid, between t
 frame. The tile never sends them there, so each frame it sends is contiguous unless
 ``phy_tx_ready`` or the crossbar holds it. The tile drives ``phy_tx_valid`` only for a packet
 with content: frame packets, one primitive, or one credit grant.
+
+When ``phy_link_up`` falls, the tile drops all that it holds or has queued for the phy: the
+waiting primitives and credit grant, the packets in its transmit stages and port register, and
+the rest of a frame that has started, which the partner then sees cut short. Counting the
+first cycle in which ``phy_link_up`` is 0 as cycle 1, a packet of the lost link may still be
+presented in cycles 1 and 2, and ``phy_tx_valid`` is 0 from cycle 3 until the link is back.
+Nothing that the tile held or queued before the loss is sent after it. The rest of a frame cut
+short is still taken on ``xb_tx`` and dropped without a status bit.
+
+The phy must keep ``phy_link_up`` at 0 for at least two cycles once it falls, and it must drop
+every packet that it takes on ``phy_tx`` while ``phy_link_up`` is 0.
 
 CRC
 ~~~
@@ -409,9 +420,9 @@ Each tile is in one of four states, readable in CONN_STATE.
   low. A crossbar that keeps the rules of this note leaves at most three outstanding (a CLOSE, an
   OPEN that lost a collision and the winning inbound's ACCEPT). A sixth request is dropped and
   sets STATUS.unexpected.
-- Frames that have started always finish. No frame starts toward the phy in CLOSED or
-  OUT_PENDING. Frames from ``xb_tx`` in those states are taken and dropped, and set
-  STATUS.unexpected. In IN_PENDING only the address frame passes.
+- Frames that have started always finish, unless the link falls (section Phy packets). No
+  frame starts toward the phy in CLOSED or OUT_PENDING. Frames from ``xb_tx`` in those states
+  are taken and dropped, and set STATUS.unexpected. In IN_PENDING only the address frame passes.
 - The idle timer runs only on a persistent OPEN connection. It counts ``tmr_tick`` and is
   cleared by any frame beat in either direction. IDLE_LIMIT = 0 turns it off.
 - While ``phy_link_up`` is 0 the tile ignores ``phy_rx_*``.

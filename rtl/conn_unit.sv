@@ -86,6 +86,7 @@ module conn_unit
   output logic [4:0]   grant_send_frames,
   output logic [8:0]   grant_send_rows,
   input  logic         grant_send_taken,
+  output logic         tx_flush,             // drop what is held for the phy, send nothing
 
   // STATUS EVENTS
   output logic         open_rejected_event,
@@ -116,6 +117,22 @@ module conn_unit
       rsp_rate <= xb_con_rsp_rate;
     end
   end
+
+  // LINK LOSS FLUSH
+  // The transmit side drops what it holds for the phy while the link is down. The flush lasts
+  // two cycles more than link_up, so that the packets already past the packer when the link
+  // fell reach the scrambler's stage while it still drops them, also after a short loss.
+  logic [1:0] link_up_past;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      link_up_past <= 2'd0;
+    end else begin
+      link_up_past <= {link_up_past[0], link_up};
+    end
+  end
+
+  assign tx_flush = ~link_up | ~link_up_past[0] | ~link_up_past[1];
 
   // ADDRESS FRAMES FROM THE PHY
   // An address frame is forwarded only in CLOSED. Elsewhere it is kept off the
@@ -778,6 +795,7 @@ module conn_unit
   end
 
   // PRIMITIVE QUEUE
+  // The queue is emptied while the link is down, and what would join it then is dropped.
   localparam int PRIM_DEPTH = 4;
 
   logic [7:0] prim_queue_code   [PRIM_DEPTH];
@@ -791,11 +809,13 @@ module conn_unit
 
   assign prim_pop = prim_send_valid & prim_send_taken;
   assign prim_full = (prim_count == 3'(PRIM_DEPTH)) & ~prim_pop;
-  assign prim_take = prim_push & ~prim_full;
+  assign prim_take = prim_push & ~prim_full & link_up;
   assign prim_slot = prim_count - {2'd0, prim_pop};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      prim_count <= 3'd0;
+    end else if (!link_up) begin
       prim_count <= 3'd0;
     end else begin
       prim_count <= prim_slot + {2'd0, prim_take};
@@ -976,7 +996,7 @@ module conn_unit
   logic prim_lost;
 
   assign request_lost = request_push & request_full;
-  assign prim_lost = prim_push & prim_full;
+  assign prim_lost = prim_push & prim_full & link_up;
 
   logic spilled_before;
 

@@ -93,6 +93,7 @@ module link_tile #(
   logic [4:0]   grant_send_frames;
   logic [8:0]   grant_send_rows;
   logic         grant_send_taken;
+  logic         tx_flush;
   logic         open_rejected_event;
   logic         conn_overrun_event;
   logic         spill_event;
@@ -442,6 +443,7 @@ module link_tile #(
     .grant_send_frames   (grant_send_frames),
     .grant_send_rows     (grant_send_rows),
     .grant_send_taken    (grant_send_taken),
+    .tx_flush            (tx_flush),
     .open_rejected_event (open_rejected_event),
     .overrun_event       (conn_overrun_event),
     .spill_event         (spill_event),
@@ -482,6 +484,7 @@ module link_tile #(
     .grant_send_frames (grant_send_frames),
     .grant_send_rows   (grant_send_rows),
     .grant_send_taken  (grant_send_taken),
+    .tx_flush          (tx_flush),
     .tx_frame_credits  (tx_frame_credits),
     .tx_row_credits    (tx_row_credits),
     .grant_valid       (grant_valid),
@@ -553,6 +556,7 @@ module link_tile #(
     .in_crc_lane  (crc_lane),
     .in_crc       (crc_word),
     .scr_stall    (scr_stall),
+    .flush        (tx_flush),
     .phy_tx_valid (phy_tx_valid),
     .phy_tx_type  (phy_tx_type),
     .phy_tx_data  (phy_tx_data),

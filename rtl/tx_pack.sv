@@ -29,6 +29,7 @@ module tx_pack
   input  logic [4:0]   grant_send_frames,
   input  logic [8:0]   grant_send_rows,
   output logic         grant_send_taken,
+  input  logic         tx_flush,
 
   // CREDIT LOOP
   input  logic [5:0]   tx_frame_credits,
@@ -91,7 +92,7 @@ module tx_pack
   logic drop_first;
   logic drop_beat;
 
-  assign advance = ~tx_stall;
+  assign advance = ~tx_stall & ~tx_flush;
   assign between = ~in_frame & ~dropping;
   assign head_address = (head_data[31:30] == KIND_ADDRESS);
   assign head_first = between & head_valid & head_sof;
@@ -154,6 +155,12 @@ module tx_pack
       end else if (advance && frame_turn) begin
         prim_last <= 1'b0;
       end
+
+      // At a link loss the rest of a frame on its way is dropped at the head
+      if (tx_flush && in_frame) begin
+        in_frame <= 1'b0;
+        dropping <= 1'b1;
+      end
     end
   end
 
@@ -200,6 +207,8 @@ module tx_pack
       out_eof <= 1'b0;
       out_dwords <= 2'd0;
       out_err <= 1'b0;
+    end else if (tx_flush) begin
+      out_valid <= 1'b0;
     end else if (advance) begin
       out_valid <= send_prim | send_grant | start_data | start_address | continue_frame;
       out_sof <= start_data | start_address;

@@ -16,6 +16,7 @@ module tx_scramble
   input  logic [1:0]   in_crc_lane,
   input  logic [31:0]  in_crc,
   output logic         scr_stall,
+  input  logic         flush,           // a link loss: drop every packet held here
 
   output logic         phy_tx_valid,
   output logic [1:0]   phy_tx_type,
@@ -86,6 +87,8 @@ module tx_scramble
     if (!rst_n) begin
       stage_valid <= 1'b0;
       stage_end   <= 1'b0;
+    end else if (flush) begin
+      stage_valid <= 1'b0;
     end else if (!skid_valid) begin
       stage_valid <= in_valid;
       stage_end   <= in_crc_here;
@@ -119,6 +122,8 @@ module tx_scramble
     if (!rst_n) begin
       phy_tx_valid <= 1'b0;
       port_end     <= 1'b0;
+    end else if (flush) begin
+      phy_tx_valid <= 1'b0;
     end else if (port_free) begin
       phy_tx_valid <= skid_valid || stage_valid;
       port_end     <= skid_valid ? skid_end : stage_end;
@@ -155,6 +160,8 @@ module tx_scramble
     if (!rst_n) begin
       skid_valid <= 1'b0;
       skid_end   <= 1'b0;
+    end else if (flush) begin
+      skid_valid <= 1'b0;
     end else if (skid_valid) begin
       skid_valid <= !port_free;
     end else if (skid_load) begin
