@@ -1,16 +1,25 @@
 # CLOCK GATES OF THE CONNECTION UNIT
-# The gated connection unit runs beside its release 1.0 text, taken from git at build time, on
-# the same inputs, and every output and every register behind the new gates must match.
+# The gated connection unit runs beside its reference on the same inputs, and every output and
+# every register behind the gates must match. The reference is the ungated release 1.0 text,
+# taken from git at build time, with the unit's later repairs applied as a patch written on it,
+# so that the two differ by the gates alone.
 GATING_BUILD = build/gating
 GATING_BASE = 280e55d
+GATING_REPAIRS = tests/cases/gating/conn_unit_repairs.patch
 GATING_BENCH = tests/gating/conn_gating_tb.sv
 GATING_FILES = rtl/link_pkg.sv rtl/clk_gate.sv $(ICG_MODEL) $(GATING_BUILD)/conn_unit_ref.sv $(GATING_BENCH)
 GATING_MUTANTS = $(basename $(notdir $(wildcard tests/cases/gating/*.sed)))
 
-$(GATING_BUILD)/conn_unit_ref.sv:
+$(GATING_BUILD)/conn_unit_repaired.sv: $(GATING_REPAIRS)
 	@mkdir -p $(@D)
-	git show $(GATING_BASE):rtl/conn_unit.sv | sed 's/^module conn_unit$$/module conn_unit_ref/' > $@.new
-	@grep -q '^module conn_unit_ref$$' $@.new || { echo "no module conn_unit in $(GATING_BASE)"; exit 1; }
+	git show $(GATING_BASE):rtl/conn_unit.sv > $@.new
+	@patch -d $(@D) --batch --forward --fuzz=0 --no-backup-if-mismatch --quiet $(@F).new -i $(CURDIR)/$(GATING_REPAIRS) \
+	    || { echo "$(GATING_REPAIRS) does not apply to $(GATING_BASE)"; exit 1; }
+	@mv $@.new $@
+
+$(GATING_BUILD)/conn_unit_ref.sv: $(GATING_BUILD)/conn_unit_repaired.sv
+	sed 's/^module conn_unit$$/module conn_unit_ref/' $< > $@.new
+	@grep -q '^module conn_unit_ref$$' $@.new || { echo "no module conn_unit in $<"; exit 1; }
 	@mv $@.new $@
 
 # $(1) the connection unit's file, $(2) the log
@@ -38,25 +47,27 @@ conn-gating-selftest: $(GATING_BUILD)/conn_unit_ref.sv
 	done
 
 # PROOFS AGAINST RELEASE 1.0
-# Revision A's unit against its 280e55d text, and revision B's against the 280e55d text with
+# Revision A's unit against the repaired 280e55d text, and revision B's against that text with
 # release 1.0's patches of both changes. The earlier text gets an unread scan_en input, the one
 # port that the gates added, so that the ports of both sides pair.
 GATING_RELEASE = eb3d99e
 GATING_LIBS = $(filter %SEQ_RVT_SS_nldm_220123.lib,$(TILE_LIBS)) $(filter-out %SEQ_RVT_SS_nldm_220123.lib,$(TILE_LIBS))
 add_scan_port = sed 's/^  input  logic         rst_n,$$/&\n  input  logic         scan_en,/'
 
-$(GATING_BUILD)/release_b/applied:
+$(GATING_BUILD)/release_b/applied: $(GATING_REPAIRS)
 	@rm -rf $(@D) && mkdir -p $(@D)
 	git archive $(GATING_BASE) rtl model tb tests/cases | tar -x -C $(@D)
+	@patch -d $(@D) -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch --quiet -i $(CURDIR)/$(GATING_REPAIRS) \
+	    || { echo "$(GATING_REPAIRS) does not apply to $(GATING_BASE)"; exit 1; }
 	@for change in idle_close credit_reserve; do \
 	    git show $(GATING_RELEASE):eco/$$change/rtl.patch | patch -d $(@D) -p1 --batch --forward --fuzz=0 --quiet \
-	        || { echo "release 1.0's $$change patch does not apply to $(GATING_BASE)"; exit 1; }; \
+	        || { echo "release 1.0's $$change patch does not apply to the repaired $(GATING_BASE) text"; exit 1; }; \
 	done
 	@touch $@
 
 .PHONY: conn-gating-equiv
-conn-gating-equiv: $(GATING_BUILD)/release_b/applied rev-b-sources
-	git show $(GATING_BASE):rtl/conn_unit.sv | $(add_scan_port) > $(GATING_BUILD)/conn_unit_a.sv
+conn-gating-equiv: $(GATING_BUILD)/conn_unit_repaired.sv $(GATING_BUILD)/release_b/applied rev-b-sources
+	$(add_scan_port) $(GATING_BUILD)/conn_unit_repaired.sv > $(GATING_BUILD)/conn_unit_a.sv
 	git show $(GATING_BASE):rtl/link_pkg.sv > $(GATING_BUILD)/link_pkg_a.sv
 	$(add_scan_port) $(GATING_BUILD)/release_b/rtl/conn_unit.sv > $(GATING_BUILD)/conn_unit_b.sv
 	cmp -s $(REV_B_STATUS)/rtl/conn_unit.sv $(REV_B)/rtl/conn_unit.sv

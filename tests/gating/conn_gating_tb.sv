@@ -24,6 +24,7 @@ module conn_gating_tb;
   logic [7:0]   prim_code;
   logic         credit_use;
   logic [6:0]   credit_use_rows;
+  logic         data_first;
   logic         overrun;
   logic         rx_beat_valid;
   logic         rx_beat_sof;
@@ -55,7 +56,7 @@ module conn_gating_tb;
 
   // OUTPUTS OF BOTH UNITS
   localparam int OUT_BITS = 1 + 2 + 64 + 2 + 1 + 16 + 5 + 9 + 1 + 1 + 6 + 10 + 2 + 2 + 1 + 1 + 1 + 8 + 8
-                          + 1 + 5 + 9 + 4;
+                          + 1 + 5 + 9 + 4 + 1 + 1;
 
   logic [OUT_BITS-1:0] gated_out;
   logic [OUT_BITS-1:0] reference_out;
@@ -68,7 +69,7 @@ module conn_gating_tb;
     .xb_con_req_ready (xb_con_req_ready), .xb_con_rsp_valid (xb_con_rsp_valid), \
     .xb_con_rsp_kind (xb_con_rsp_kind), .xb_con_rsp_rate (xb_con_rsp_rate), \
     .prim_valid (prim_valid), .prim_code (prim_code), .credit_use (credit_use), \
-    .credit_use_rows (credit_use_rows), .overrun (overrun), \
+    .credit_use_rows (credit_use_rows), .data_first (data_first), .overrun (overrun), \
     .rx_credit_frames (out[90:86]), .rx_credit_rows (out[99:91]), \
     .rx_beat_valid (rx_beat_valid), .rx_beat_sof (rx_beat_sof), .rx_beat_eof (rx_beat_eof), \
     .rx_beat_length (rx_beat_length), .addr_valid (addr_valid), .addr_lanes (addr_lanes), \
@@ -81,10 +82,11 @@ module conn_gating_tb;
     .tx_frame_credits (out[107:102]), .tx_row_credits (out[117:108]), .tx_beat (tx_beat), \
     .address_sent (address_sent), .address_persist (address_persist), \
     .conn_state (out[119:118]), .conn_rate (out[121:120]), .conn_persist (out[122]), \
-    .rate_matched (out[123]), .prim_send_valid (out[124]), .prim_send_code (out[132:125]), \
-    .prim_send_reason (out[140:133]), .prim_send_taken (prim_send_taken), \
-    .grant_send_valid (out[141]), .grant_send_frames (out[146:142]), \
-    .grant_send_rows (out[155:147]), .grant_send_taken (grant_send_taken), \
+    .rate_matched (out[123]), .rate_matched_start (out[160]), .prim_send_valid (out[124]), \
+    .prim_send_code (out[132:125]), .prim_send_reason (out[140:133]), \
+    .prim_send_taken (prim_send_taken), .grant_send_valid (out[141]), \
+    .grant_send_frames (out[146:142]), .grant_send_rows (out[155:147]), \
+    .grant_send_taken (grant_send_taken), .tx_flush (out[161]), \
     .open_rejected_event (out[156]), .overrun_event (out[157]), .spill_event (out[158]), \
     .unexpected_event (out[159])
 
@@ -134,6 +136,7 @@ module conn_gating_tb;
     prim_code = draw_prim();
     credit_use = chance(10);
     credit_use_rows = 7'($urandom);
+    data_first = chance(10);
     overrun = chance(5);
     rx_beat_valid = chance(50);
     rx_beat_sof = chance(50);
@@ -183,7 +186,7 @@ module conn_gating_tb;
     if (checking) begin
       compare("outputs[63:0]", gated_out[63:0], reference_out[63:0]);
       compare("outputs[127:64]", gated_out[127:64], reference_out[127:64]);
-      compare("outputs[159:128]", 64'(gated_out[159:128]), 64'(reference_out[159:128]));
+      compare("outputs[161:128]", 64'(gated_out[161:128]), 64'(reference_out[161:128]));
       for (int entry = 0; entry < DEPTH; entry++) begin
         compare($sformatf("queue_kind[%0d]", entry), 64'(dut.queue_kind[entry]), 64'(reference.queue_kind[entry]));
         compare($sformatf("queue_addr[%0d]", entry), dut.queue_addr[entry], reference.queue_addr[entry]);
