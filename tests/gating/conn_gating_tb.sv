@@ -3,7 +3,7 @@
 module conn_gating_tb;
   import link_pkg::*;
 
-  localparam int PHASES = 24;
+  localparam int PHASES = 48;
   localparam int PHASE_CYCLES = 400;
   localparam int DEPTH = 4;
 
@@ -108,6 +108,9 @@ module conn_gating_tb;
   int taken_odds;
   int event_odds;
   int link_odds;
+  logic framed;
+  int frame_beats = 0;
+  logic frame_address = 1'b0;
 
   function automatic logic chance(int percent);
     return ($urandom_range(99) < percent);
@@ -147,6 +150,23 @@ module conn_gating_tb;
     end_valid = chance(event_odds);
     end_addr = chance(70);
     end_good = chance(80);
+
+    // In framed phases one frame arrives at a time, with its end on its last beat. A forwarded
+    // address frame that never gets an end of its own holds back every later OPEN, so random
+    // ends alone seldom take the unit to OUT_PENDING.
+    if (framed) begin
+      rx_beat_sof = rx_beat_valid && (frame_beats == 0);
+      if (rx_beat_sof) begin
+        frame_beats = 1 + $urandom_range(1);
+        frame_address = chance(75);
+      end
+      addr_valid = rx_beat_sof && frame_address;
+      end_valid = rx_beat_valid && (frame_beats == 1);
+      end_addr = frame_address;
+      rx_beat_eof = end_valid;
+      frame_beats -= int'(rx_beat_valid);
+    end
+
     rx_spilled = chance(10);
     rx_frames_held = 6'($urandom_range(8));
     rx_rows_held = 9'($urandom);
@@ -262,6 +282,7 @@ module conn_gating_tb;
     taken_odds = 50;
     event_odds = 30;
     link_odds = 90;
+    framed = 1'b0;
     drive();
     repeat (3) @(negedge clk);
     rst_n = 1'b1;
@@ -271,7 +292,10 @@ module conn_gating_tb;
       ready_odds = (phase % 3 == 0) ? 2 : ((phase % 3 == 1) ? 90 : 40);
       taken_odds = (phase % 4 == 1) ? 2 : ((phase % 4 == 2) ? 90 : 40);
       event_odds = 20 + 10 * (phase % 4);
-      link_odds = (phase % 5 == 4) ? 70 : 97;
+      // The primitive queue empties while the link is down, so the phases that seldom take a
+      // primitive keep the link up until every entry has filled.
+      link_odds = (phase % 5 == 4) ? 70 : ((phase % 4 == 1) ? 100 : 97);
+      framed = (phase % 3 != 2);
       for (int cycle = 0; cycle < PHASE_CYCLES; cycle++) begin
         @(negedge clk);
         drive();
