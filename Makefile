@@ -29,9 +29,9 @@ help:
 	@echo "make handoff-a    the same for revision A alone (handoff-b for revision B)"
 	@echo "make signoff      both revisions and the 1.1 GHz grade of both levels to GDS, the sign-off command on each, and the own checks (outside CI)"
 	@echo "make tile_1100-X  flow target tile-X for the 1.1 GHz grade (also cluster_1100-X, grade-views, grade-checks)"
-	@echo "make grade-equiv  the grade's patched rate match proved against its d273c07 text (also grade-equiv-selftest)"
-	@echo "make grade-ready-test  the grade's transmit rate match beside its d273c07 text (also grade-ready-selftest)"
-	@echo "make grade-gates-test  the grade's receive rate match and its gate enables beside the d273c07 text (also grade-gates-selftest)"
+	@echo "make grade-equiv  the grade's patched rate match proved against rtl/rate_match.sv (also grade-equiv-selftest)"
+	@echo "make grade-ready-test  the grade's transmit rate match beside rtl/rate_match.sv (also grade-ready-selftest)"
+	@echo "make grade-gates-test  the grade's receive rate match and its gate enables beside rtl/rate_match.sv (also grade-gates-selftest)"
 	@echo "make model        protocol models (outside CI)"
 	@echo "make ci           every check that CI runs"
 

@@ -1,21 +1,16 @@
 # READY SELECTS OF THE GRADE'S RATE MATCH
-# The grade's patched rate_match is proved equal to its d273c07 text and runs beside that text
-# in the simulator. The earlier text is taken from git at build time.
+# The grade's patched rate_match is proved equal to the text that its patch applies to, the
+# checkout's rtl/rate_match.sv, and runs beside that text in the simulator.
 READY_BUILD = build/grade_rtl
-READY_BASE = d273c07
 READY_PATCHED = $(GRADE_RTL)/rtl/rate_match.sv
 READY_CASES = tests/cases/grade
 READY_BENCH = tests/grade/ready_select_tb.sv
 READY_MUTANTS = $(basename $(notdir $(wildcard $(READY_CASES)/*.sed)))
 
-$(READY_BUILD)/base/%.sv:
+$(READY_BUILD)/rate_match_ref.sv: rtl/rate_match.sv
 	@mkdir -p $(@D)
-	git show $(READY_BASE):rtl/$*.sv > $@.new
-	@mv $@.new $@
-
-$(READY_BUILD)/rate_match_ref.sv: $(READY_BUILD)/base/rate_match.sv
 	sed 's/^module rate_match #($$/module rate_match_ref #(/' $< > $@.new
-	@grep -q '^module rate_match_ref #($$' $@.new || { echo "no module rate_match in $(READY_BASE)"; exit 1; }
+	@grep -q '^module rate_match_ref #($$' $@.new || { echo "no module rate_match in $<"; exit 1; }
 	@mv $@.new $@
 
 # PROOFS
@@ -24,7 +19,7 @@ $(READY_BUILD)/rate_match_ref.sv: $(READY_BUILD)/base/rate_match.sv
 READY_TOPS = rate_match_tx rate_match_rx rate_match_tx_default
 READY_LIBS = $(filter %SEQ_RVT_SS_nldm_220123.lib,$(TILE_LIBS)) $(filter-out %SEQ_RVT_SS_nldm_220123.lib,$(TILE_LIBS)) \
     $(SRAM_LIB)
-READY_BASE_FILES = $(READY_BUILD)/base/clk_gate.sv $(READY_BUILD)/base/sram_sp_256x128.sv $(READY_BUILD)/base/rate_match.sv
+READY_BASE_FILES = rtl/clk_gate.sv rtl/sram_sp_256x128.sv rtl/rate_match.sv
 
 # $(1) folder, $(2) top, $(3) the new rate_match text
 define ready_proof
@@ -34,6 +29,7 @@ endef
 
 .PHONY: grade-equiv grade-equiv-selftest
 grade-equiv: $(READY_PATCHED) $(READY_BASE_FILES)
+	@mkdir -p $(READY_BUILD)
 	@status=0; \
 	for top in $(READY_TOPS); do \
 	    echo "$$top"; \
@@ -45,6 +41,7 @@ grade-equiv: $(READY_PATCHED) $(READY_BASE_FILES)
 
 # The swapped select must be refuted at in_ready.
 grade-equiv-selftest: $(READY_PATCHED) $(READY_BASE_FILES)
+	@mkdir -p $(READY_BUILD)
 	@sed -f $(READY_CASES)/ready_select_swapped.sed $(READY_PATCHED) > $(READY_BUILD)/equiv_swapped.sv
 	@! cmp -s $(READY_PATCHED) $(READY_BUILD)/equiv_swapped.sv || \
 	    { echo "grade-equiv-selftest: ready_select_swapped no longer changes $(READY_PATCHED)"; exit 1; }
@@ -106,9 +103,9 @@ grade-ready-selftest: $(READY_PATCHED) $(READY_BUILD)/rate_match_ref.sv
 	@echo "grade-ready-selftest: PASS"
 
 # DIRECTED TEST OF THE RECEIVE GATES
-# The patched unit on receive runs beside the d273c07 text. Its store, buffer and head gate
-# enables are compared with the d273c07 expressions at every edge, since a gate that opens too
-# often may only rewrite a register with the value it holds.
+# The patched unit on receive runs beside the text that the patch applies to. Its store, buffer
+# and head gate enables are compared with that text's expressions at every edge, since a gate
+# that opens too often may only rewrite a register with the value it holds.
 GATES_BENCH = tests/grade/ready_gates_tb.sv
 GATES_CASES = $(READY_CASES)/gates
 GATES_MUTANTS = $(basename $(notdir $(wildcard $(GATES_CASES)/*.sed)))

@@ -66,7 +66,7 @@ module ready_gates_tb;
 
   // GATE ENABLES
   // Index 0 is the store gate, 1 to 3 the buffer gates and 4 the head gate. Each patched enable
-  // is held to the d273c07 expression, worked out from the patched unit's own nets, and to the
+  // is held to the unpatched expression, worked out from the patched unit's own nets, and to the
   // enable of the same gate in the reference unit.
   localparam int GATES = 5;
 
