@@ -165,8 +165,13 @@ module ready_gates_tb;
       run_left--;
     end
 
+    // Where the flag toggles, it also rises with a frame's first beat in S0 once bypass has
+    // resumed, as it does when a connection's first beat comes with the response that starts it.
     if (chance(rate_toggle_odds)) begin
       rate_matched = !rate_matched;
+    end else if (rate_toggle_odds != 0 && !rate_matched && !reference_unit.store_q
+                 && reference_unit.s0_valid && reference_unit.s0_sof && chance(50)) begin
+      rate_matched = 1'b1;
     end
   endtask
 
@@ -245,7 +250,8 @@ module ready_gates_tb;
   typedef enum int {
     STORE_DECIDES_HIGH, STORE_DECIDES_LOW, BUFFER_DECIDES_HIGH, BUFFER_DECIDES_LOW,
     HEAD_DECIDES_HIGH, HEAD_DECIDES_LOW, HEAD_RESET_HIGH, HEAD_RESET_LOW,
-    FIFO_FULL_STALLED, SPILL, STORE_ENTERED, PREFETCH_TO_FIFO, BYPASS_RESUMED, LONG_STALL, BINS
+    FIFO_FULL_STALLED, SPILL, STORE_ENTERED, STORE_AS_FLAG_RISES, PREFETCH_TO_FIFO, BYPASS_RESUMED,
+    LONG_STALL, BINS
   } bin_t;
 
   const string BIN_NAMES [BINS] = '{
@@ -253,8 +259,8 @@ module ready_gates_tb;
     "buffer select decides, ready high", "buffer select decides, ready low",
     "head select decides, ready high", "head select decides, ready low",
     "head enable in reset, ready high", "head enable in reset, ready low",
-    "FIFO full and stalled", "spill", "store entered", "prefetch to FIFO", "bypass resumed",
-    "stall of 20 cycles"
+    "FIFO full and stalled", "spill", "store entered", "store as the flag rises",
+    "prefetch to FIFO", "bypass resumed", "stall of 20 cycles"
   };
 
   int hits [BINS];
@@ -274,6 +280,7 @@ module ready_gates_tb;
       hits[FIFO_FULL_STALLED] += int'(dut.fifo_level == 3'd4 && !out_ready);
       hits[SPILL] += int'(dut.spill);
       hits[STORE_ENTERED] += int'(dut.store_next && !dut.store_q);
+      hits[STORE_AS_FLAG_RISES] += int'(dut.s0_valid && dut.store_route && !dut.store_q);
       hits[PREFETCH_TO_FIFO] += int'(dut.prefetch_pop);
       hits[BYPASS_RESUMED] += int'(dut.resume);
       stall_length = out_ready ? 0 : stall_length + 1;
@@ -322,8 +329,10 @@ module ready_gates_tb;
       run_left = 0;
       for (int step = 0; step < PHASE_CYCLES; step++) begin
         // Without rate matching the phy pauses now and then at the end of a frame, with the
-        // crossbar ready, so that the queue drains and bypass resumes.
-        quiet = (!rate_matched && step % 200 >= 100);
+        // crossbar ready, so that the queue drains and bypass resumes. Where the flag toggles,
+        // the phy also pauses after each fall until bypass has resumed.
+        quiet = !rate_matched
+                && (step % 200 >= 100 || (rate_toggle_odds != 0 && reference_unit.store_q));
         @(negedge clk);
         cycle++;
         drive();

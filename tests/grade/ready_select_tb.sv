@@ -138,8 +138,14 @@ module ready_select_tb;
     end
     in_valid = quiet ? !in_sof : chance(valid_odds);
     out_ready = chance(drain_odds);
+
+    // Where the flag toggles, it also rises with a frame's first beat in S0 once bypass has
+    // resumed, as it does when a connection's first beat comes with the response that starts it.
     if (chance(rate_toggle_odds)) begin
       rate_matched = !rate_matched;
+    end else if (rate_toggle_odds != 0 && !rate_matched && !reference_unit.store_q
+                 && reference_unit.s0_valid && reference_unit.s0_sof && chance(50)) begin
+      rate_matched = 1'b1;
     end
   endtask
 
@@ -223,7 +229,7 @@ module ready_select_tb;
     TAKE_STORE, TAKE_BYPASS, IDLE_STORE, IDLE_BYPASS,
     TAKE_SELECT_DECIDES, IDLE_SELECT_DECIDES, BYPASS_LEVEL_LIMIT,
     VALID_READY_HIGH, VALID_READY_LOW, SKID_LOAD, SKID_AND_S0_FULL,
-    STORE_ENTERED, BYPASS_RESUMED, SRAM_WRITE_LOST, BINS
+    STORE_ENTERED, STORE_AS_FLAG_RISES, BYPASS_RESUMED, SRAM_WRITE_LOST, BINS
   } bin_t;
 
   const string BIN_NAMES [BINS] = '{
@@ -233,7 +239,7 @@ module ready_select_tb;
     "take store_next 1", "take store_next 0", "idle store_next 1", "idle store_next 0",
     "take select decides", "idle select decides", "bypass level at 3",
     "valid with ready high", "valid with ready low", "skid load", "skid and S0 full",
-    "store entered", "bypass resumed", "SRAM write lost"
+    "store entered", "store as the flag rises", "bypass resumed", "SRAM write lost"
   };
 
   int hits [BINS];
@@ -262,6 +268,7 @@ module ready_select_tb;
       hits[SKID_LOAD] += int'(dut.g_tx_input.skid_load);
       hits[SKID_AND_S0_FULL] += int'(dut.g_tx_input.skid_valid && dut.s0_valid);
       hits[STORE_ENTERED] += int'(dut.store_next && !dut.store_q);
+      hits[STORE_AS_FLAG_RISES] += int'(dut.s0_valid && dut.store_route && !dut.store_q);
       hits[BYPASS_RESUMED] += int'(dut.resume);
       hits[SRAM_WRITE_LOST] += int'(dut.write_want && !dut.write_now);
     end
