@@ -245,9 +245,10 @@ change (rows 25 to 29).
        reset passes every check: equivalence compares the netlist with the changed RTL, the
        locked bench may not reach the case, and the reset check reads only control outputs.
      - serious
-     - Each changed module is proved equal to its 280e55d text with every gate taken as its
-       enable, in both revisions, and a directed test outside the locked files covers every
-       load and the reset behind each new gate.
+     - Each changed module is proved equal to its 280e55d text, with any later repair applied
+       to that text as a patch, with every gate taken as its enable, in both revisions, and a
+       directed test outside the locked files covers every load and the reset behind each new
+       gate.
      - ``make conn-gating-equiv`` (both revisions, exit 0), ``make conn-gating-test`` and
        ``make conn-gating-selftest`` (five cases, each fails) in CI, and ``make tile-reset``.
    * - 22

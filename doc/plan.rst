@@ -511,9 +511,9 @@ and feed clock-gate enables, while the rate match's gates are clocked 55 to 90 p
 registers. The grade's RTL patch works out each of these enables, and the transmit side's
 registered ready, for both values of the late input from registers alone, so that the input only
 selects between them. Synthesis keeps the two values as nets. The function, the cycles and the
-interface are those of release 1.1, and the patched ``rate_match`` is proved equal to its release
-1.1 text. The gates are split so that each is clocked nearer its registers, and an LVT gate needs
-16 ps less setup than an RVT one.
+interface are those of the unpatched RTL, and the patched ``rate_match`` is proved equal to the
+text that it patches. The gates are split so that each is clocked nearer its registers, and an
+LVT gate needs 16 ps less setup than an RVT one.
 
 Tile budgets at the grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -67,8 +67,8 @@ Release 1.2 adds a second speed grade, the cluster at 1.1 GHz (0.909 ns at SS), 
 configurations `tile_1100` and `cluster_1100`. The grade has revision A's function, ports and
 outline, and is implemented again from synthesis as a mask set of its own. Its RTL is release
 1.1's with one patch (`grade/ready_select/rtl.patch`), in which the crossbar's late handshake
-inputs only select between values worked out from registers; it is proved equal to release 1.1's
-text and has directed tests of its own. Its settings stand in `flow/tile_1100.mk` and
+inputs only select between values worked out from registers; it is proved equal to the text
+that it patches and has directed tests of its own. Its settings stand in `flow/tile_1100.mk` and
 `flow/cluster_1100.mk`, and the plan's section The 1.1 GHz grade gives them with the derivation of
 the tile budgets. Release 1.1's five configurations are built as before. Release 1.2 is marked on
 commit 2f768b9: one run of `make signoff` from a fresh clone of that commit, with an empty
@@ -281,7 +281,7 @@ The project needs these installed tools:
 | `make model` | the protocol models (outside CI); `make rev-b-model` runs revision B's |
 | `make tile_1100-views`, `make cluster_1100-views` | any tile or cluster target for the 1.1 GHz grade, with its settings, in `build/tile_1100` and `build/cluster_1100` |
 | `make grade-sources` | the grade's RTL, a copy of `rtl/` with `grade/ready_select/rtl.patch` |
-| `make grade-equiv`, `make grade-ready-test`, `make grade-gates-test` | the grade's RTL patch proved against release 1.1's text, and its directed tests (with self-tests, in CI) |
+| `make grade-equiv`, `make grade-ready-test`, `make grade-gates-test` | the grade's RTL patch proved against `rtl/rate_match.sv`, the text that it patches, and its directed tests beside that text (with self-tests, in CI) |
 | `make grade-checks` | the grade's own checks: floorplan, scan shift, SLVT share, spares, bench figures, flat timing, LEF comparison and cells |
 | `make cluster_1100-port-delays` | the routed cluster's delays at the tile pins and the budgets that they need |
 | `make grade-revb-trial`, `make grade-pictures`, `make grade-b-picture` | both revision-B scripts on the grade's routed tile, the grade's pictures, and the picture of its B tile |
@@ -365,7 +365,7 @@ moved onto the gated connection unit with its hunks unchanged.
   Number 26 of the grade is release 1.1's 27 (`used_rows[8]` stuck at 0), numbered after the
   patch's new logic.
 - The proof of the grade's RTL patch compares the outputs and the SRAM pins. The clock-gate
-  enables rest on the directed tests, which compare each enable with its release 1.1 expression
+  enables rest on the directed tests, which compare each enable with its unpatched expression
   every cycle, and one broken copy of a transmit term can't be told apart by any test and has an
   argument but no proof ([runs/grade_ready_select.rst](runs/grade_ready_select.rst)).
 - The scan ports keep the tile's 600 ps budget at the grade, although one routed cluster of the
@@ -392,5 +392,7 @@ moved onto the gated connection unit with its hunks unchanged.
 
 The RTL is frozen at 280e55d ([runs/connection_boundaries.rst](runs/connection_boundaries.rst)),
 but for the clock gates of the connection unit, which release 1.1 added on the power report's
-reason and proved equal to the 280e55d unit in both revisions
-([runs/conn_unit_clock_gates.rst](runs/conn_unit_clock_gates.rst)).
+reason ([runs/conn_unit_clock_gates.rst](runs/conn_unit_clock_gates.rst)), and the later repairs
+of the tile's connection and link-loss handling. The gated unit is proved equal, in both
+revisions, to the 280e55d unit with its repairs applied as a patch
+(`tests/cases/gating/conn_unit_repairs.patch`), so that the two differ by the gates alone.
