@@ -45,7 +45,7 @@ Tile ports
    * - ``phy_tx_valid``, ``phy_tx_type[1:0]``, ``phy_tx_data[127:0]``
      - out
      - south
-     - Packets to the phy, held until taken
+     - Packets to the phy, held until taken or until the link falls (section Phy packets)
    * - ``phy_tx_ready``
      - in
      - south
@@ -183,6 +183,17 @@ The receiver accepts PRIM and XPRIM packets, and cycles without valid, between t
 frame. The tile never sends them there, so each frame it sends is contiguous unless
 ``phy_tx_ready`` or the crossbar holds it. The tile drives ``phy_tx_valid`` only for a packet
 with content: frame packets, one primitive, or one credit grant.
+
+When ``phy_link_up`` falls, the tile drops all that it holds or has queued for the phy: the
+waiting primitives and credit grant, the packets in its transmit stages and port register, and
+the rest of a frame that has started, which the partner then sees cut short. Counting the
+first cycle in which ``phy_link_up`` is 0 as cycle 1, a packet of the lost link may still be
+presented in cycles 1 and 2, and ``phy_tx_valid`` is 0 from cycle 3 until the link is back.
+Nothing that the tile held or queued before the loss is sent after it. The rest of a frame cut
+short is still taken on ``xb_tx`` and dropped without a status bit.
+
+The phy must keep ``phy_link_up`` at 0 for at least two cycles once it falls, and it must drop
+every packet that it takes on ``phy_tx`` while ``phy_link_up`` is 0.
 
 CRC
 ~~~
@@ -324,14 +335,23 @@ Each tile is in one of four states, readable in CONN_STATE.
      - Event
      - Outcome
    * - CLOSED
-     - A good address frame from the phy (at its last beat)
+     - A good address frame from the phy
      - The frame goes out on ``xb_rx``, and an OPEN request is sent. Next: OUT_PENDING
    * - CLOSED
      - An address frame with a CRC error
      - The frame goes out with ``err``. No request, no change
    * - CLOSED
+     - A good address frame for which the receive rate match has no room
+     - The frame is dropped and sets STATUS.overrun. No request, no change
+   * - CLOSED
      - INBOUND response
-     - Next: IN_PENDING. The address frame that follows on ``xb_tx`` goes to the phy
+     - Next: IN_PENDING. The address frame that follows on ``xb_tx`` goes to the phy. An
+       address frame from the phy that is already going out on ``xb_rx`` and has not been acted
+       on gets its OPEN request now, which the crossbar drops as the OPEN that lost the
+       collision
+   * - CLOSED, ``phy_link_up`` 0
+     - INBOUND response
+     - REJECT request. The address frame that follows on ``xb_tx`` is dropped
    * - OUT_PENDING
      - ACCEPT response
      - OPEN_ACCEPT to the phy. Next: OPEN at the response's rate
@@ -412,9 +432,9 @@ Each tile is in one of four states, readable in CONN_STATE.
   low. A crossbar that keeps the rules of this note leaves at most three outstanding (a CLOSE, an
   OPEN that lost a collision and the winning inbound's ACCEPT). A sixth request is dropped and
   sets STATUS.unexpected.
-- Frames that have started always finish. No frame starts toward the phy in CLOSED or
-  OUT_PENDING. Frames from ``xb_tx`` in those states are taken and dropped, and set
-  STATUS.unexpected. In IN_PENDING only the address frame passes.
+- Frames that have started always finish, unless the link falls (section Phy packets). No
+  frame starts toward the phy in CLOSED or OUT_PENDING. Frames from ``xb_tx`` in those states
+  are taken and dropped, and set STATUS.unexpected. In IN_PENDING only the address frame passes.
 - The idle timer runs only on a persistent OPEN connection. It counts ``tmr_tick`` and is
   cleared by any frame beat in either direction. IDLE_LIMIT = 0 turns it off and clears its
   count. An inbound connection is persistent when the persist bit of its address frame is 1.
@@ -433,8 +453,8 @@ the connection it was sent in, by these rules.
   frame. Later requests wait behind it in order. So the CLOSE request after a CLOSE or BREAK from
   the phy, a link loss or the idle timer follows the connection's last frame, and the next OPEN
   follows that CLOSE. CONN_STATE reads CLOSED while such a CLOSE request waits. Frames received
-  before a BREAK or a link loss are delivered, not discarded. With the receive path empty,
-  requests go out as before.
+  before a BREAK or a link loss are delivered, not discarded, and a good address frame among
+  them gets its OPEN request. With the receive path empty, requests go out as before.
 - A CLOSE response in OPEN, while frames taken on ``xb_tx`` in its cycle or earlier have not all
   left the transmit head, leaves the connection OPEN. Those frames go to the phy against credits
   as usual, CLOSE follows the last of them, and the state becomes CLOSED then, with a CLOSE
@@ -664,12 +684,19 @@ Where requests meet
        requests the highest ``awt`` goes first when awt_enable is 1. Ties, and every OPEN when
        awt_enable is 0, go in round-robin order starting after the last tile served, with one
        pointer for requests of every kind
+   * - Two address frames from the phy close together in CLOSED
+     - When the FIRST of the second is on ``phy_rx`` three cycles or fewer after the last packet
+       of the first, which goes out on ``xb_rx``, the second is dropped as in OUT_PENDING and sets
+       STATUS.unexpected
    * - An OPEN request crossing an INBOUND response
-     - The inbound connection wins, as in the state table
+     - The inbound connection wins, as in the state table. An address frame from the phy goes
+       out on ``xb_rx`` when the INBOUND is acted on five or more cycles after the frame's FIRST
+       was on ``phy_rx``, and it is dropped as in IN_PENDING when the INBOUND comes earlier
    * - CLOSE from the phy and a CLOSE response close together, or crossing
      - The connection closes once, and the later CLOSE is ignored. A primitive is acted on two
-       cycles after it is on ``phy_rx`` and a response one cycle after it is on
-       ``xb_con_rsp``. If the phy's CLOSE is acted on first, or in the same cycle, the tile sends
+       cycles after it is on ``phy_rx``, the end of an address frame eight cycles after the
+       frame's last packet (the one with its CRC) is on ``phy_rx``, and a response one cycle
+       after it is on ``xb_con_rsp``. If the phy's CLOSE is acted on first, or in the same cycle, the tile sends
        one CLOSE request. If the response is acted on first, it sends one CLOSE primitive and one
        CLOSE request
    * - Several events acted on in one cycle
@@ -681,7 +708,8 @@ Where requests meet
      - Between frames a CLOSE goes first. Otherwise a frame that may start and a waiting
        primitive or grant take turns, so neither waits for ever. Inside a frame neither goes
    * - A receive credit used (a data frame arriving) in the cycle that the connection closes
-     - The close wins. The outstanding grant is voided to zero and the use is not subtracted
+     - The close wins. The outstanding grant is voided to zero and the use is not subtracted.
+       The frame itself leaves ``xb_rx`` before the CLOSE request
 
 Revision B
 ----------

@@ -30,6 +30,7 @@ module conn_unit
   input  logic [7:0]   prim_code,
   input  logic         credit_use,
   input  logic [6:0]   credit_use_rows,
+  input  logic         data_first,
   input  logic         overrun,
   output logic [4:0]   rx_credit_frames,     // granted and not yet used
   output logic [8:0]   rx_credit_rows,
@@ -76,6 +77,7 @@ module conn_unit
   output logic [1:0]   conn_rate,
   output logic         conn_persist,
   output logic         rate_matched,
+  output logic         rate_matched_start,   // a response starts a rate-matched connection
   output logic         prim_send_valid,
   output logic [7:0]   prim_send_code,
   output logic [7:0]   prim_send_reason,
@@ -84,6 +86,7 @@ module conn_unit
   output logic [4:0]   grant_send_frames,
   output logic [8:0]   grant_send_rows,
   input  logic         grant_send_taken,
+  output logic         tx_flush,             // drop what is held for the phy, send nothing
 
   // STATUS EVENTS
   output logic         open_rejected_event,
@@ -115,6 +118,22 @@ module conn_unit
     end
   end
 
+  // LINK LOSS FLUSH
+  // The transmit side drops what it holds for the phy while the link is down. The flush lasts
+  // two cycles more than link_up, so that the packets already past the packer when the link
+  // fell reach the scrambler's stage while it still drops them, also after a short loss.
+  logic [1:0] link_up_past;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      link_up_past <= 2'd0;
+    end else begin
+      link_up_past <= {link_up_past[0], link_up};
+    end
+  end
+
+  assign tx_flush = ~link_up | ~link_up_past[0] | ~link_up_past[1];
+
   // ADDRESS FRAMES FROM THE PHY
   // An address frame is forwarded only in CLOSED. Elsewhere it is kept off the
   // crossbar, and its end is handled by the mode chosen at its first beat.
@@ -134,8 +153,14 @@ module conn_unit
   logic [15:0] open_awt;
 
   logic       address_first;
+  logic       forward_first;     // first beat of a frame that goes to the crossbar
   logic [1:0] address_mode_now;
   logic [1:0] address_mode_end;
+  logic       address_forwarding;
+  logic       address_opened;    // the forwarded frame's OPEN went with an INBOUND
+  logic       forward_open;      // a forwarded frame is on its way and not yet acted on
+  logic       forward_act;
+  logic       inbound_open;
 
   assign address_first = rx_beat_valid & rx_beat_sof & addr_valid;
 
@@ -144,9 +169,11 @@ module conn_unit
 
   assign unused_address_bits = ^addr_lanes[79:67];
 
+  // A frame that comes while a forwarded one awaits its end is taken as in OUT_PENDING, the
+  // state that the forwarded frame leaves unless it fails.
   always_comb begin
     if (state == STATE_CLOSED) begin
-      address_mode_now = ADDRESS_FORWARD;
+      address_mode_now = address_forwarding ? ADDRESS_STRAY : ADDRESS_FORWARD;
     end else if (state == STATE_IN_PENDING) begin
       address_mode_now = ADDRESS_QUIET;
     end else if ((state == STATE_OUT_PENDING) && out_abort) begin
@@ -156,9 +183,9 @@ module conn_unit
     end
   end
 
+  assign forward_first = address_first & (address_mode_now == ADDRESS_FORWARD);
   assign address_mode_end = address_first ? address_mode_now : address_mode;
-  assign rx_discard = (address_first & (address_mode_now != ADDRESS_FORWARD))
-                    | (address_discarding & rx_beat_valid);
+  assign rx_discard = (address_first & ~forward_first) | (address_discarding & rx_beat_valid);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -171,6 +198,8 @@ module conn_unit
     end else begin
       if (address_first) begin
         address_mode <= address_mode_now;
+      end
+      if (forward_first) begin
         open_addr <= addr_lanes[63:0];
         open_rate <= addr_lanes[65:64];
         open_persist <= addr_lanes[66];
@@ -183,6 +212,87 @@ module conn_unit
       end
     end
   end
+
+  // ADDRESS FRAME END
+  // The receive rate match reports a frame that it drops for want of room three cycles after
+  // the frame's first beat leaves the CRC stage, so an end is acted on three cycles after it
+  // leaves that stage. A forwarded frame that was dropped gets no OPEN.
+  logic [2:0] end_delay_valid;
+  logic [2:0] end_delay_good;
+  logic [1:0] end_delay_mode [3];
+  logic [2:0] address_flight;    // a forwarded frame's first beat left 1 to 3 cycles ago
+  logic       address_dropped;
+  logic       drop_now;          // the rate match drops the forwarded frame
+  logic       address_act;       // an end is acted on, good or not
+  logic [1:0] act_mode;
+  logic       act_good;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      end_delay_valid <= 3'd0;
+      end_delay_good <= 3'd0;
+      for (int stage = 0; stage < 3; stage++) begin
+        end_delay_mode[stage] <= ADDRESS_FORWARD;
+      end
+    end else begin
+      end_delay_valid <= {end_delay_valid[1:0], end_valid & end_addr};
+      end_delay_good <= {end_delay_good[1:0], end_good};
+      end_delay_mode[0] <= address_mode_end;
+      end_delay_mode[1] <= end_delay_mode[0];
+      end_delay_mode[2] <= end_delay_mode[1];
+    end
+  end
+
+  assign address_act = end_delay_valid[2];
+  assign act_mode = end_delay_mode[2];
+  assign forward_act = address_act & (act_mode == ADDRESS_FORWARD);
+  assign drop_now = rx_frame_drop & address_flight[2];
+  assign act_good = end_delay_good[2] & ~(forward_act & (address_dropped | drop_now));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      address_flight <= 3'd0;
+      address_dropped <= 1'b0;
+    end else begin
+      address_flight <= {address_flight[1:0], forward_first};
+      if (forward_act) begin
+        address_dropped <= 1'b0;
+      end else if (drop_now) begin
+        address_dropped <= 1'b1;
+      end
+    end
+  end
+
+  // FORWARDED ADDRESS FRAME
+  // A frame forwarded in CLOSED must reach the crossbar with its OPEN. If an INBOUND response
+  // is acted on before its end, the OPEN goes at once, ahead of the inbound connection's own
+  // requests, and the crossbar drops it as the OPEN that lost the collision.
+  assign forward_open = (address_forwarding | forward_first) & ~forward_act;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      address_forwarding <= 1'b0;
+      address_opened <= 1'b0;
+    end else if (forward_act) begin
+      address_forwarding <= 1'b0;
+      address_opened <= 1'b0;
+    end else begin
+      address_forwarding <= forward_open;
+      address_opened <= address_opened | inbound_open;
+    end
+  end
+
+  // Fields of the OPEN. An OPEN that goes with an INBOUND in the cycle of its frame's first
+  // beat takes them from the beat, since the registers load at the end of that cycle.
+  logic [63:0] frame_addr;
+  logic [1:0]  frame_rate;
+  logic        frame_persist;
+  logic [15:0] frame_awt;
+
+  assign frame_addr = forward_first ? addr_lanes[63:0] : open_addr;
+  assign frame_rate = forward_first ? addr_lanes[65:64] : open_rate;
+  assign frame_persist = forward_first ? addr_lanes[66] : open_persist;
+  assign frame_awt = forward_first ? addr_lanes[95:80] : open_awt;
 
   // TRANSMIT PATH ORDER
   // Frames are counted from their last beat on xb_tx to their last beat at the transmit head.
@@ -228,6 +338,9 @@ module conn_unit
 
   assign tx_stale = (tx_stale_frames != 6'd0);
 
+  // A response that starts a rate-matched connection, a cycle ahead of rate_matched
+  assign rate_matched_start = connection_start & (rsp_rate != RATE_24G);
+
   // CONNECTION STATE
   // Events of one cycle are applied in a fixed order: link loss, phy primitive,
   // address frame end, response, idle timer. A CLOSE from the phy thus wins over
@@ -248,7 +361,7 @@ module conn_unit
   logic        unexpected;
   logic        address_end;
 
-  assign address_end = link_up & end_valid & end_addr & end_good;
+  assign address_end = address_act & act_good;
 
   always_comb begin
     state_next = state;
@@ -263,6 +376,7 @@ module conn_unit
     prim_push_reason = 1'b0;
     open_rejected = 1'b0;
     unexpected = 1'b0;
+    inbound_open = 1'b0;
 
     // Link loss
     if (!link_up) begin
@@ -310,18 +424,18 @@ module conn_unit
 
     // Address frame end
     if (address_end) begin
-      if (address_mode_end == ADDRESS_FORWARD) begin
-        if (state_next == STATE_CLOSED) begin
+      if (act_mode == ADDRESS_FORWARD) begin
+        if ((state_next == STATE_CLOSED) && !address_opened) begin
           request_push = 1'b1;
           request_kind = REQ_OPEN;
           state_next = STATE_OUT_PENDING;
-          persist_next = open_persist;
+          persist_next = frame_persist;
         end
-      end else if (address_mode_end == ADDRESS_REJECT) begin
+      end else if (act_mode == ADDRESS_REJECT) begin
         prim_push = 1'b1;
         prim_push_code = PRIM_OPEN_REJECT;
         prim_push_reason = 1'b0;
-      end else if (address_mode_end == ADDRESS_STRAY) begin
+      end else if (act_mode == ADDRESS_STRAY) begin
         unexpected = 1'b1;
       end
     end
@@ -354,9 +468,17 @@ module conn_unit
           unexpected = 1'b1;
         end
       end else if (rsp_kind == RSP_INBOUND) begin
-        if (state_next == STATE_CLOSED) begin
+        if ((state_next == STATE_CLOSED) && !link_up) begin
+          request_push = 1'b1;
+          request_kind = REQ_REJECT;
+        end else if (state_next == STATE_CLOSED) begin
           state_next = STATE_IN_PENDING;
           rate_next = rsp_rate;
+          if (forward_open) begin
+            request_push = 1'b1;
+            request_kind = REQ_OPEN;
+            inbound_open = 1'b1;
+          end
         end else if ((state_next == STATE_OUT_PENDING) && !out_abort_next) begin
           prim_push = 1'b1;
           prim_push_code = PRIM_OPEN_REJECT;
@@ -485,6 +607,14 @@ module conn_unit
   // xb_rx, so that the crossbar never sees a close or a new connection ahead of old data. An
   // OPEN is counted behind its own address frame, which may still be on its way. A newer
   // request's count covers every older one, since the path keeps its order.
+  //
+  // A data frame that the splitter takes in the cycle of a close, whose credits are voided only
+  // at the end of that cycle, reports its credit use a cycle late. A request is therefore held
+  // a cycle while a data FIRST is in the splitter's port register, and a late use joins its wait.
+  //
+  // The receive rate match drops a forwarded address frame that finds no room three cycles
+  // after it enters the path, while older frames still wait for the crossbar. Its drop frees a
+  // count only if a request other than its own OPEN was pushed since it entered.
   logic [5:0] rx_path_frames;
   logic [5:0] rx_path_next;
   logic [5:0] request_wait;
@@ -492,21 +622,29 @@ module conn_unit
   logic [5:0] push_wait;
   logic [5:0] wait_release;
   logic       rx_address_enter;
+  logic       request_pushed;
+  logic       late_use;
+  logic       request_hold;
+  logic       address_counted;   // the newest request waits for the forwarded frame
+  logic       drop_release;
 
   assign rx_address_enter = rx_beat_valid & rx_beat_sof & addr_valid & ~rx_discard;
   assign rx_path_next = rx_path_frames + {5'd0, credit_use} + {5'd0, rx_address_enter}
                       - {5'd0, rx_frame_done} - {5'd0, rx_frame_drop};
   assign push_wait = ((request_kind == REQ_OPEN) && (rx_path_next != 6'd0)) ? (rx_path_next - 6'd1)
                                                                            : rx_path_next;
-  assign wait_release = {5'd0, rx_frame_done} + {5'd0, rx_frame_drop};
+  assign drop_release = rx_frame_drop & (~drop_now | address_counted);
+  assign wait_release = {5'd0, rx_frame_done} + {5'd0, drop_release};
+  assign late_use = request_pushed & credit_use;
+  assign request_hold = request_push & data_first;
 
   always_comb begin
     if (request_push) begin
       request_wait_next = push_wait;
     end else if (request_wait < wait_release) begin
-      request_wait_next = 6'd0;
+      request_wait_next = {5'd0, late_use};
     end else begin
-      request_wait_next = request_wait - wait_release;
+      request_wait_next = request_wait - wait_release + {5'd0, late_use};
     end
   end
 
@@ -514,9 +652,17 @@ module conn_unit
     if (!rst_n) begin
       rx_path_frames <= 6'd0;
       request_wait <= 6'd0;
+      request_pushed <= 1'b0;
+      address_counted <= 1'b0;
     end else begin
       rx_path_frames <= rx_path_next;
       request_wait <= request_wait_next;
+      request_pushed <= request_push;
+      if (rx_address_enter) begin
+        address_counted <= request_push & ~inbound_open;
+      end else if (request_push & ~inbound_open) begin
+        address_counted <= 1'b1;
+      end
     end
   end
 
@@ -559,10 +705,10 @@ module conn_unit
   assign queue_push = request_push & ~request_full & ~port_from_push;
   assign queue_slot = queue_count - {2'd0, port_from_queue};
 
-  assign request_addr = request_is_open ? open_addr : 64'd0;
-  assign request_rate = request_is_open ? open_rate : 2'd0;
-  assign request_persist = request_is_open & open_persist;
-  assign request_awt = request_is_open ? open_awt : 16'd0;
+  assign request_addr = request_is_open ? frame_addr : 64'd0;
+  assign request_rate = request_is_open ? frame_rate : 2'd0;
+  assign request_persist = request_is_open & frame_persist;
+  assign request_awt = request_is_open ? frame_awt : 16'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -573,7 +719,7 @@ module conn_unit
       if (port_take) begin
         xb_con_req_valid <= 1'b0;
       end else if (!xb_con_req_valid) begin
-        xb_con_req_valid <= (port_load | port_full) & (request_wait_next == 6'd0);
+        xb_con_req_valid <= (port_load | port_full) & (request_wait_next == 6'd0) & ~request_hold;
       end
     end
   end
@@ -649,6 +795,7 @@ module conn_unit
   end
 
   // PRIMITIVE QUEUE
+  // The queue is emptied while the link is down, and what would join it then is dropped.
   localparam int PRIM_DEPTH = 4;
 
   logic [7:0] prim_queue_code   [PRIM_DEPTH];
@@ -662,11 +809,13 @@ module conn_unit
 
   assign prim_pop = prim_send_valid & prim_send_taken;
   assign prim_full = (prim_count == 3'(PRIM_DEPTH)) & ~prim_pop;
-  assign prim_take = prim_push & ~prim_full;
+  assign prim_take = prim_push & ~prim_full & link_up;
   assign prim_slot = prim_count - {2'd0, prim_pop};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      prim_count <= 3'd0;
+    end else if (!link_up) begin
       prim_count <= 3'd0;
     end else begin
       prim_count <= prim_slot + {2'd0, prim_take};
@@ -847,7 +996,7 @@ module conn_unit
   logic prim_lost;
 
   assign request_lost = request_push & request_full;
-  assign prim_lost = prim_push & prim_full;
+  assign prim_lost = prim_push & prim_full & link_up;
 
   logic spilled_before;
 

@@ -79,6 +79,8 @@ module link_tile #(
   logic [1:0]   conn_rate;
   logic         conn_persist;
   logic         rate_matched;
+  logic         rate_matched_start;
+  logic         tx_rate_matched;
   logic [4:0]   rx_credit_frames;
   logic [8:0]   rx_credit_rows;
   logic [5:0]   tx_frame_credits;
@@ -91,6 +93,7 @@ module link_tile #(
   logic [4:0]   grant_send_frames;
   logic [8:0]   grant_send_rows;
   logic         grant_send_taken;
+  logic         tx_flush;
   logic         open_rejected_event;
   logic         conn_overrun_event;
   logic         spill_event;
@@ -125,6 +128,7 @@ module link_tile #(
   logic         split_abort;
   logic         credit_use;
   logic [6:0]   credit_use_rows;
+  logic         data_first;
   logic         prim_valid;
   logic [7:0]   prim_code;
   logic [23:0]  prim_param;
@@ -146,6 +150,7 @@ module link_tile #(
     .rx_credit_rows   (rx_credit_rows),
     .credit_use       (credit_use),
     .credit_use_rows  (credit_use_rows),
+    .data_first       (data_first),
     .out_valid        (split_valid),
     .out_data         (split_data),
     .out_first        (split_first),
@@ -294,6 +299,11 @@ module link_tile #(
                                prim_param};
 
   // TRANSMIT RATE MATCH
+  // The new connection's first beat may be taken on xb_tx in the cycle of its response, so the
+  // transmit side takes the flag from the response itself. A phy frame of a new connection
+  // waits for the connection's first grant, so the receive side takes the flag alone.
+  assign tx_rate_matched = rate_matched | rate_matched_start;
+
   logic         head_valid;
   logic [127:0] head_data;
   logic         head_sof;
@@ -317,7 +327,7 @@ module link_tile #(
     .clk                (clk),
     .rst_n              (tile_rst_n),
     .scan_en            (scan_en),
-    .rate_matched       (rate_matched),
+    .rate_matched       (tx_rate_matched),
     .in_valid           (xb_tx_valid),
     .in_data            (xb_tx_data),
     .in_sof             (xb_tx_sof),
@@ -387,6 +397,7 @@ module link_tile #(
     .prim_code           (prim_code),
     .credit_use          (credit_use),
     .credit_use_rows     (credit_use_rows),
+    .data_first          (data_first),
     .overrun             (overrun),
     .rx_credit_frames    (rx_credit_frames),
     .rx_credit_rows      (rx_credit_rows),
@@ -423,6 +434,7 @@ module link_tile #(
     .conn_rate           (conn_rate),
     .conn_persist        (conn_persist),
     .rate_matched        (rate_matched),
+    .rate_matched_start  (rate_matched_start),
     .prim_send_valid     (prim_send_valid),
     .prim_send_code      (prim_send_code),
     .prim_send_reason    (prim_send_reason),
@@ -431,6 +443,7 @@ module link_tile #(
     .grant_send_frames   (grant_send_frames),
     .grant_send_rows     (grant_send_rows),
     .grant_send_taken    (grant_send_taken),
+    .tx_flush            (tx_flush),
     .open_rejected_event (open_rejected_event),
     .overrun_event       (conn_overrun_event),
     .spill_event         (spill_event),
@@ -471,6 +484,7 @@ module link_tile #(
     .grant_send_frames (grant_send_frames),
     .grant_send_rows   (grant_send_rows),
     .grant_send_taken  (grant_send_taken),
+    .tx_flush          (tx_flush),
     .tx_frame_credits  (tx_frame_credits),
     .tx_row_credits    (tx_row_credits),
     .grant_valid       (grant_valid),
@@ -542,6 +556,7 @@ module link_tile #(
     .in_crc_lane  (crc_lane),
     .in_crc       (crc_word),
     .scr_stall    (scr_stall),
+    .flush        (tx_flush),
     .phy_tx_valid (phy_tx_valid),
     .phy_tx_type  (phy_tx_type),
     .phy_tx_data  (phy_tx_data),
