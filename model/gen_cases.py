@@ -106,6 +106,22 @@ def build_library():
     library.cut("CUT10", lm.KIND_DATA, random_payload(210, 10), 2)
     library.cut("CUT7_HELD", lm.KIND_DATA, random_payload(207, 7), 2)
     library.cut("CUT_MAX", lm.KIND_DATA, random_payload(107, lm.MAX_LENGTH), 40)
+
+    # address frames of other lengths; L = 3 is one crossbar beat
+    long_addresses = [
+        ("ADDR_L3", 0xAED7C762_33F47DE3, 3, 1, 0xEFFD, 3),
+        ("ADDR_L4", 0x5000C5A0_0000A000, 1, 1, 0x00A0, 4),
+        ("ADDR_L5", 0x5000C5A0_0000B000, 2, 0, 0x00B0, 5),
+        ("ADDR_R2P_L11", 0x5000C5A0_0000C000, 2, 1, 0x00C0, 11),
+        ("ADDR_R1_L20", 0x5000C5A0_0000D000, 1, 0, 0x00D0, 20),
+        ("ADDR_R2_L200", 0x5000C5A0_0000E000, 2, 0, 0x00E0, 200),
+    ]
+    for name, addr, rate, persist, awt, length in long_addresses:
+        library.frame(name, lm.KIND_ADDRESS, lm.address_payload(addr, rate, persist, awt, length=length))
+
+    # data frames of lengths between the short and the maximum ones
+    for length in (15, 25, 52, 56, 77, 85, 98, 119, 128, 200, 208, 216):
+        library.frame(f"LEN{length}", lm.KIND_DATA, random_payload(400 + length, length))
     return library
 
 
