@@ -1718,7 +1718,37 @@ module tile_tb;
     wait_full_grant();
     status_expect_and_clear(32'd0);
     close_from_phy();
+
+    connection_short_address();
     con_ready_random = 1'b0;
+  endtask
+
+  // Address frames of L = 3, 4 and 5. At L = 3 the frame is one crossbar beat, so its first beat
+  // is also its last.
+  task automatic connection_short_address();
+    con_req_t request;
+    logic [31:0] fields;
+    logic [31:0] value;
+    for (int id = F_ADDR_L3; id <= F_ADDR_L5; id++) begin
+      fields = lib_addr_word(id);
+      phy_send(id);
+      expect_con_req(REQ_OPEN, request);
+      if (request.addr != lib_addr(id) || request.rate != fields[1:0] || request.persist != fields[2] ||
+          request.awt != fields[31:16])
+        fail($sformatf("address frame of L = %0d: OPEN request addr %h rate %0d persist %0d awt %h, the frame carries %h %0d %0d %h",
+                       lib_length(id), request.addr, request.rate, request.persist, request.awt, lib_addr(id),
+                       fields[1:0], fields[2], fields[31:16]));
+      respond(RSP_ACCEPT, fields[1:0]);
+      expect_prim(PRIM_OPEN_ACCEPT);
+      wait_full_grant();
+      reg_read(REG_CONN_STATE, value);
+      if (value[5:0] != {fields[1:0] != 2'd0, fields[2], fields[1:0], 2'd3})
+        fail($sformatf("address frame of L = %0d: CONN_STATE reads %h, expected OPEN at rate %0d, persistent %0d",
+                       lib_length(id), value, fields[1:0], fields[2]));
+      close_from_phy();
+      expect_state(2'd0);
+    end
+    status_expect_and_clear(32'd0);
   endtask
 
   // RUN: ERRORS
