@@ -615,6 +615,7 @@ module tile_tb;
   logic [129:0] tx_prev_packet = '0;
   bit tx_measure = 1'b0;
   bit phy_tx_hold = 1'b0;
+  bit phy_tx_quarter = 1'b0;      // ready one cycle in four
   bit between_measure = 1'b0;
   int between_count = 0;
   int between_max = 0;
@@ -747,7 +748,7 @@ module tile_tb;
       tx_stall_left = tx_stalls[0].length;
       void'(tx_stalls.pop_front());
     end
-    ready_next = phy_tx_random ? (($urandom % 3) != 0) : !phy_tx_hold;
+    ready_next = phy_tx_random ? (($urandom % 3) != 0) : (phy_tx_quarter ? ((cycle + 1) % 4 == 0) : !phy_tx_hold);
     if (tx_stall_left > 0) begin
       ready_next = 1'b0;
       tx_stall_left--;
@@ -1488,6 +1489,81 @@ module tile_tb;
     reg_expect(REG_STATUS, 32'd0);
     close_from_phy();
     expect_state(2'd0);
+
+    ratematch_first_frame();
+  endtask
+
+  // The first frame of a 6G connection starts on xb_tx offset cycles after the response that
+  // opens it, one beat a cycle, while phy_tx_ready is high one cycle in four. Offsets 0 and 1 are
+  // the earliest that the crossbar may use. After an ACCEPT it is a data frame of L = 200, after an INBOUND an address frame of
+  // L = 200. Either must be stored whole before its FIRST packet is presented on phy_tx.
+  task automatic ratematch_first_frame();
+    con_req_t request;
+    string early;
+    string label;
+    int id;
+    int seq;
+    longint response_at;
+    early = "";
+    for (int inbound = 0; inbound < 2; inbound++) begin
+      for (int offset = 0; offset <= 2; offset++) begin
+        if (inbound) label = $sformatf("INBOUND, sof at offset %0d", offset);
+        else label = $sformatf("ACCEPT, sof at offset %0d", offset);
+        id = inbound ? F_ADDR_R2_L200 : F_LEN200;
+        if (!inbound) begin
+          phy_send(F_ADDR_R2);
+          expect_con_req(REQ_OPEN, request);
+          wait_rx_done();
+        end
+        phy_tx_quarter = 1'b1;
+        wait_cycles(10);
+
+        // response in cycle r, sof in cycle r + offset
+        @(negedge clk);
+        response_at = cycle + 2;
+        seq = xb_seq;
+        while (cycle <= response_at + offset) begin
+          if (cycle == response_at + offset - 1) xb_send(id);
+          if (cycle == response_at) begin
+            xb_con_rsp_valid <= 1'b1;
+            xb_con_rsp_kind <= inbound ? RSP_INBOUND : RSP_ACCEPT;
+            xb_con_rsp_rate <= 2'd2;
+          end else begin
+            xb_con_rsp_valid <= 1'b0;
+          end
+          @(negedge clk);
+        end
+        xb_con_rsp_valid <= 1'b0;
+
+        if (inbound) begin
+          wait_tx_done(2000);
+          phy_prim(PRIM_OPEN_ACCEPT);
+          partner_open = 1'b1;
+          partner_frames = 0;
+          partner_rows = 0;
+          tile_frames = 0;
+          tile_rows = 0;
+          phy_prims.push_back(credit_packet(partner_open_frames, partner_open_rows));
+          expect_con_req(REQ_ACCEPT, request);
+        end else begin
+          expect_prim(PRIM_OPEN_ACCEPT);
+          wait_tx_done(2000);
+        end
+        if (!xb_eof_index.exists(seq) || !tx_first_seen.exists(seq))
+          fail($sformatf("%s: the first frame did not pass", label));
+        else if (tx_present_index <= xb_eof_index[seq])
+          early = {early, $sformatf(" %s (FIRST presented in cycle %0d, eof taken in cycle %0d)", label,
+                                    tx_present_index, xb_eof_index[seq])};
+        phy_tx_quarter = 1'b0;
+        wait_full_grant();
+        expect_state(2'd3, 2'd2, 1'b0);
+        close_from_phy();
+        expect_state(2'd0);
+      end
+    end
+    reg_expect(REG_STATUS, 32'd0);
+    if (early != "")
+      fail($sformatf("first frame of a rate-matched connection on phy_tx before it was stored whole:%s", early));
   endtask
 
   // RUN: RECEIVE STALLS
