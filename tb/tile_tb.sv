@@ -297,6 +297,25 @@ module tile_tb;
     phy_prims.push_back(prim_packet(code, parameter_value));
   endtask
 
+  // A library frame straight onto an idle line, one packet every spacing cycles, with no credit
+  // taken and no entry for the receive checker.
+  task automatic line_frame(input int id, input int spacing = 1);
+    line_item_t item;
+    item.seq = -1;
+    item.first = 1'b0;
+    item.last = 1'b0;
+    for (int position = 0; position < lib_phy_count(id); position++) begin
+      item.packet = lib_packet(id, position);
+      item.gap = 1'b0;
+      phy_line.push_back(item);
+      if (position < lib_phy_count(id) - 1)
+        for (int gap = 1; gap < spacing; gap++) begin
+          item.gap = 1'b1;
+          phy_line.push_back(item);
+        end
+    end
+  endtask
+
   function automatic bit phy_idle();
     return phy_requests.size() == 0 && phy_prims.size() == 0 && phy_line.size() == 0;
   endfunction
@@ -584,6 +603,60 @@ module tile_tb;
       fail($sformatf("receive credit beyond room: %0d frames and %0d rows granted, %0d and %0d held",
                      partner_frames, partner_rows, rx_held_frames, rx_held_rows));
   end
+
+  // FRAMES SEEN ON XB_RX
+
+  // Frames that may pass or be dropped are found here by their first beat. A frame is whole
+  // when it equals the library frame named by rx_watch_id, beat for beat.
+  typedef struct {
+    logic [127:0] first;
+    int beats;
+    bit err;
+    bit whole;
+    longint sof_index;
+    longint eof_index;
+  } rx_seen_t;
+
+  rx_seen_t rx_seen[$];
+  rx_seen_t rx_seen_current;
+  bit rx_seen_on = 1'b0;
+  int rx_watch_id = 0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      rx_seen_current.beats = 0;
+    end else if (rx_seen_on && xb_rx_valid && xb_rx_ready) begin
+      if (xb_rx_sof) begin
+        rx_seen_current.first = xb_rx_data;
+        rx_seen_current.beats = 0;
+        rx_seen_current.whole = 1'b1;
+        rx_seen_current.sof_index = cycle;
+      end
+      if (rx_seen_current.beats >= lib_xb_count(rx_watch_id) ||
+          {xb_rx_err, xb_rx_eof, xb_rx_sof, 3'b000, xb_rx_dwords, xb_rx_data} != lib_beat(rx_watch_id, rx_seen_current.beats))
+        rx_seen_current.whole = 1'b0;
+      rx_seen_current.beats++;
+      if (xb_rx_eof) begin
+        rx_seen_current.err = xb_rx_err;
+        rx_seen_current.eof_index = cycle;
+        if (rx_seen_current.beats != lib_xb_count(rx_watch_id)) rx_seen_current.whole = 1'b0;
+        rx_seen.push_back(rx_seen_current);
+      end
+    end
+  end
+
+  // The first frame seen that starts as the library frame does, or -1.
+  function automatic int rx_seen_find(int id);
+    foreach (rx_seen[index])
+      if (rx_seen[index].first == lib_beat(id, 0)[127:0]) return index;
+    return -1;
+  endfunction
+
+  task automatic rx_seen_start(input int id);
+    rx_seen.delete();
+    rx_watch_id = id;
+    rx_seen_on = 1'b1;
+  endtask
 
   // PHY PARTNER, RECEIVING SIDE
 
@@ -3606,6 +3679,68 @@ module tile_tb;
     end
   endtask
 
+  // A data frame of L = 119 from the phy, sent on the partner's credit, has its FIRST packet on
+  // phy_rx offset cycles after a CLOSE response on xb_con_rsp. Offset 0 puts it in the phy
+  // port register in the cycle that the response is acted on. The frame must leave xb_rx whole
+  // before the CLOSE request is presented, or never appear there and set no STATUS bit.
+  task automatic boundary_closing_frame();
+    con_req_t request;
+    logic [31:0] value;
+    longint first_at;
+    longint response_at;
+    int index;
+    string late;
+    for (int rate = 0; rate <= 2; rate += 2) begin
+      late = "";
+      for (int offset = -2; offset <= 2; offset++) begin
+        open_outbound(rate == 0 ? F_ADDR_R0 : F_ADDR_R2, 2'(rate));
+        rx_tolerate_any = 1'b1;
+        rx_seen_start(F_LEN119);
+        while (!phy_idle()) @(posedge clk);
+
+        @(negedge clk);
+        first_at = cycle + 4;
+        response_at = first_at - offset;
+        close_response_index = response_at;
+        close_tx_seqs.delete();
+        while (cycle <= first_at || cycle <= response_at) begin
+          if (cycle == first_at - 1) line_frame(F_LEN119);
+          if (cycle == response_at) begin
+            xb_con_rsp_valid <= 1'b1;
+            xb_con_rsp_kind <= RSP_CLOSE;
+          end else begin
+            xb_con_rsp_valid <= 1'b0;
+          end
+          @(negedge clk);
+        end
+        xb_con_rsp_valid <= 1'b0;
+
+        expect_prim(PRIM_CLOSE);
+        expect_one_close($sformatf("rate %0d, FIRST at offset %0d", rate, offset), request);
+        wait_cycles(100);
+        reg_read(REG_STATUS, value);
+        index = rx_seen_find(F_LEN119);
+        if (index >= 0) begin
+          if (!rx_seen[index].whole || rx_seen[index].err)
+            fail($sformatf("rate %0d, FIRST at offset %0d: the frame left xb_rx cut short or with err", rate, offset));
+          else if (request.kind == REQ_CLOSE && rx_seen[index].eof_index >= request.shown)
+            late = {late, $sformatf(" %0d (eof in cycle %0d, CLOSE request in cycle %0d)", offset,
+                                    rx_seen[index].eof_index, request.shown)};
+        end
+        if (value != 32'd0)
+          fail($sformatf("rate %0d, FIRST at offset %0d: STATUS reads %h after the frame %s", rate, offset, value,
+                         index >= 0 ? "left xb_rx" : "was dropped"));
+        reg_write(REG_STATUS, 32'hFFFF_FFFF);
+        rx_seen_on = 1'b0;
+        rx_tolerate_any = 1'b0;
+        expect_state(2'd0);
+      end
+      if (late != "")
+        fail($sformatf("rate %0d: data frame whose FIRST met the CLOSE response left xb_rx after the CLOSE request, at offsets%s",
+                       rate, late));
+    end
+  endtask
+
   // Each case starts and ends with the connection closed. +boundary=N runs case N alone.
   task automatic run_boundaries();
     int only = 0;
@@ -3623,6 +3758,7 @@ module tile_tb;
     if (only == 0 || only == 9) boundary_many_frames_held();
     if (only == 0 || only == 10) boundary_queue_refill();
     if (only == 0 || only == 11) boundary_close_both_paths();
+    if (only == 0 || only == 12) boundary_closing_frame();
   endtask
 
   // RUN SELECTION AND WATCHDOG
