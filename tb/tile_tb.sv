@@ -3741,6 +3741,111 @@ module tile_tb;
     end
   endtask
 
+  function automatic int data_frame_of_length(int length);
+    case (length)
+      15: return F_LEN15;
+      25: return F_LEN25;
+      52: return F_LEN52;
+      56: return F_LEN56;
+      77: return F_LEN77;
+      85: return F_LEN85;
+      98: return F_LEN98;
+      119: return F_LEN119;
+      128: return F_LEN128;
+      200: return F_LEN200;
+      208: return F_LEN208;
+      216: return F_LEN216;
+      default: return F_SHORT1 + length - 1;
+    endcase
+  endfunction
+
+  // On a 6G connection the crossbar takes nothing on xb_rx until five frames have arrived, and
+  // then one beat in four. The partner sends 20 data frames on its credit, then a CLOSE, and an
+  // address frame of L = 11 right behind it while the receive rate match is full. The CLOSE
+  // request must follow the last data frame's eof on xb_rx. The address frame either leaves
+  // xb_rx with its OPEN request, which follows the CLOSE request, or is dropped and gets none.
+  task automatic boundary_full_store_address();
+    int lengths [20] = '{98, 7, 208, 216, 200, 25, 56, 6, 85, 15, 10, 1, 11, 52, 5, 77, 5, 208, 4, 128};
+    con_req_t close_request;
+    con_req_t open_request;
+    line_item_t item;
+    logic [31:0] value;
+    int first_seq;
+    int last_seq;
+    int left;
+    int index;
+    bit open_sent;
+    open_sent = 1'b0;
+    open_outbound(F_ADDR_R2, 2'd2);
+    rx_ready_mode = RX_READY_LOW;
+    rx_tolerate_any = 1'b1;
+    rx_seen_start(F_ADDR_R2P_L11);
+    first_seq = phy_seq;
+    last_seq = phy_seq + 19;
+    foreach (lengths[position]) phy_send(data_frame_of_length(lengths[position]));
+    while (!phy_last_index.exists(first_seq + 4)) @(posedge clk);
+    rx_ready_mode = RX_READY_QUARTER;
+
+    // CLOSE and the address frame
+    while (phy_requests.size() != 0 || phy_line.size() != 0) @(posedge clk);
+    @(negedge clk);
+    item.packet = prim_packet(PRIM_CLOSE, 24'h0);
+    item.gap = 1'b0;
+    item.seq = -1;
+    item.first = 1'b0;
+    item.last = 1'b0;
+    phy_line.push_back(item);
+    line_frame(F_ADDR_R2P_L11);
+    partner_close();
+    left = 0;
+    for (int seq = first_seq; seq <= last_seq; seq++) left += rx_eof_seen.exists(seq);
+    $display("boundaries: %0d of 20 data frames had left on xb_rx when the CLOSE was sent", left);
+
+    wait_rx_done(20000);
+    wait_cycles(100);
+    expect_con_req(REQ_CLOSE, close_request);
+    if (close_request.kind == REQ_CLOSE && close_request.shown <= rx_eof_seen[last_seq])
+      fail($sformatf("full receive store: CLOSE request in cycle %0d, the last data frame's eof taken on xb_rx in cycle %0d",
+                     close_request.shown, rx_eof_seen[last_seq]));
+    reg_read(REG_STATUS, value);
+    index = rx_seen_find(F_ADDR_R2P_L11);
+    if (index >= 0) begin
+      if (!rx_seen[index].whole || rx_seen[index].err)
+        fail("full receive store: the address frame of L = 11 left xb_rx cut short or with err");
+      if (con_reqs.size() == 0) begin
+        fail($sformatf("full receive store: the address frame of L = 11 left xb_rx in cycle %0d without an OPEN request",
+                       rx_seen[index].eof_index));
+      end else begin
+        expect_con_req(REQ_OPEN, open_request);
+        open_sent = 1'b1;
+        check_open_fields(open_request, F_ADDR_R2P_L11);
+        if (open_request.shown <= close_request.shown)
+          fail($sformatf("full receive store: OPEN request in cycle %0d, CLOSE request in cycle %0d",
+                         open_request.shown, close_request.shown));
+      end
+      if ((value & ~ST_SPILL) != 32'd0) fail($sformatf("full receive store: STATUS reads %h, nothing was dropped", value));
+    end else begin
+      if (con_reqs.size() != 0) begin
+        expect_con_req(REQ_OPEN, open_request);
+        open_sent = 1'b1;
+        fail($sformatf("full receive store: OPEN request in cycle %0d for the address frame of L = 11 that never left xb_rx (STATUS %h)",
+                       open_request.shown, value));
+      end
+      if ((value & ~(ST_OVERRUN | ST_SPILL)) != 32'd0)
+        fail($sformatf("full receive store: STATUS reads %h after the address frame was dropped", value));
+    end
+    expect_no_con_req(1);
+    if (open_sent) begin
+      respond(RSP_REJECT);
+      expect_prim(PRIM_OPEN_REJECT, 24'd0);
+    end
+    expect_state(2'd0);
+    reg_write(REG_STATUS, 32'hFFFF_FFFF);
+    rx_seen_on = 1'b0;
+    rx_tolerate_any = 1'b0;
+    rx_ready_mode = RX_READY_ALWAYS;
+  endtask
+
   // Each case starts and ends with the connection closed. +boundary=N runs case N alone.
   task automatic run_boundaries();
     int only = 0;
@@ -3759,6 +3864,7 @@ module tile_tb;
     if (only == 0 || only == 10) boundary_queue_refill();
     if (only == 0 || only == 11) boundary_close_both_paths();
     if (only == 0 || only == 12) boundary_closing_frame();
+    if (only == 0 || only == 13) boundary_full_store_address();
   endtask
 
   // RUN SELECTION AND WATCHDOG
