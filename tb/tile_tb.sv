@@ -2644,6 +2644,8 @@ module tile_tb;
     expect_con_req(REQ_REJECT, request);
     expect_state(2'd0);
 
+    protocol_address_link_loss();
+
     // a new OPEN works after all of this
     open_outbound(F_ADDR_R2, 2'd0);
     xb_send(F_MAX1);
@@ -2685,6 +2687,57 @@ module tile_tb;
     respond(RSP_REJECT);
     expect_prim(PRIM_OPEN_REJECT, 24'd0);
     status_expect_and_clear(ST_OPEN_REJECTED);
+  endtask
+
+  // A good address frame of L = 6 is on phy_rx in cycles 0 and 1, and phy_link_up is 0 for 40
+  // cycles from cycle 2 + d. The frame was received before the loss, so it leaves xb_rx whole
+  // with its OPEN request, and the OPEN is aborted. The answer to it takes turns: an ACCEPT
+  // gets a CLOSE request, an INBOUND a REJECT request, a REJECT nothing.
+  task automatic protocol_address_link_loss();
+    con_req_t request;
+    logic [2:0] answer;
+    longint first_at;
+    string lost;
+    lost = "";
+    for (int d = 0; d <= 5; d++) begin
+      answer = d % 3 == 0 ? RSP_ACCEPT : (d % 3 == 1 ? RSP_INBOUND : RSP_REJECT);
+      while (!phy_idle()) @(posedge clk);
+      @(negedge clk);
+      first_at = cycle + 1;
+      phy_send(F_ADDR_R1);
+      while (cycle < first_at + 2 + d) @(negedge clk);
+      phy_link_up <= 1'b0;
+      wait_cycles(40);
+      @(negedge clk);
+      phy_link_up <= 1'b1;
+      wait_rx_done(100);
+      wait_cycles(20);
+      if (con_reqs.size() == 0) begin
+        lost = {lost, $sformatf(" %0d", d)};
+        expect_state(2'd0);
+        continue;
+      end
+      expect_con_req(REQ_OPEN, request);
+      check_open_fields(request, F_ADDR_R1);
+      expect_state(2'd1);
+      respond(answer, 2'd0);
+      case (answer)
+        RSP_ACCEPT: expect_con_req(REQ_CLOSE, request);
+        RSP_INBOUND: begin
+          expect_con_req(REQ_REJECT, request);
+          xb_send(F_ADDR_R0P, 1'b0);
+          wait_xb_taken(100);
+        end
+        default: ;
+      endcase
+      expect_no_con_req(20);
+      expect_no_prim(1);
+      expect_state(2'd0);
+      reg_expect(REG_STATUS, 32'd0, ~ST_UNEXPECTED);
+      reg_write(REG_STATUS, 32'hFFFF_FFFF);
+    end
+    if (lost != "")
+      fail($sformatf("a good address frame that ended before a link loss left xb_rx without an OPEN request, at d =%s", lost));
   endtask
 
   // RUN: SEQUENCES
