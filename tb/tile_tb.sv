@@ -2645,6 +2645,7 @@ module tile_tb;
     expect_state(2'd0);
 
     protocol_address_link_loss();
+    protocol_inbound_meets_address();
 
     // a new OPEN works after all of this
     open_outbound(F_ADDR_R2, 2'd0);
@@ -2738,6 +2739,100 @@ module tile_tb;
     end
     if (lost != "")
       fail($sformatf("a good address frame that ended before a link loss left xb_rx without an OPEN request, at d =%s", lost));
+  endtask
+
+  // In CLOSED the partner sends an address frame of L = 6 or 20, a packet every cycle or every
+  // second cycle, and an INBOUND for the tile is on xb_con_rsp k cycles after the frame's FIRST
+  // packet, from before the frame reaches the tile to after its end. The frame either stays off
+  // xb_rx without an OPEN request, or leaves it whole with its OPEN request, which the crossbar
+  // drops as the OPEN that lost the collision. In both the tile is IN_PENDING afterwards and
+  // completes the inbound connection.
+  task automatic protocol_inbound_meets_address();
+    con_req_t request;
+    prim_seen_t seen;
+    logic [31:0] value;
+    longint first_at;
+    longint response_at;
+    int id;
+    int index;
+    bit open_sent;
+    string missed;
+    string lost;
+    lost = "";
+    for (int frame = 0; frame < 2; frame++) begin
+      id = frame == 0 ? F_ADDR_R0 : F_ADDR_R1_L20;
+      for (int spacing = 1; spacing <= 2; spacing++) begin
+        missed = "";
+        for (int k = 0; k <= spacing * lib_phy_count(id) + 8; k++) begin
+          rx_tolerate_any = 1'b1;
+          rx_seen_start(id);
+          while (!phy_idle()) @(posedge clk);
+          phy_prims_seen.delete();
+
+          @(negedge clk);
+          first_at = cycle + 2;
+          response_at = first_at + k;
+          while (cycle <= response_at) begin
+            if (cycle == first_at - 1) line_frame(id, spacing);
+            if (cycle == response_at) begin
+              xb_con_rsp_valid <= 1'b1;
+              xb_con_rsp_kind <= RSP_INBOUND;
+              xb_con_rsp_rate <= 2'd0;
+            end
+            @(negedge clk);
+          end
+          xb_con_rsp_valid <= 1'b0;
+          wait_cycles(spacing * lib_phy_count(id) + 30);
+
+          // the partner's address frame and its OPEN request go together or not at all
+          index = rx_seen_find(id);
+          open_sent = 1'b0;
+          if (con_reqs.size() != 0) begin
+            expect_con_req(REQ_OPEN, request);
+            open_sent = 1'b1;
+            check_open_fields(request, id);
+          end
+          if (index >= 0 && (!rx_seen[index].whole || rx_seen[index].err))
+            fail($sformatf("L = %0d every %0d cycles, INBOUND at k = %0d: the address frame left xb_rx cut short or with err",
+                           lib_length(id), spacing, k));
+          if (index >= 0 && !open_sent) missed = {missed, $sformatf(" %0d", k)};
+          if (index < 0 && open_sent)
+            fail($sformatf("L = %0d every %0d cycles, INBOUND at k = %0d: OPEN request for an address frame that never left xb_rx",
+                           lib_length(id), spacing, k));
+          while (phy_prims_seen.size() != 0) begin
+            seen = phy_prims_seen.pop_front();
+            if (!(open_sent && seen.code == PRIM_OPEN_REJECT && seen.parameter_value == 24'd1))
+              fail($sformatf("L = %0d every %0d cycles, INBOUND at k = %0d: primitive %h(%h) on phy_tx", lib_length(id),
+                             spacing, k, seen.code, seen.parameter_value));
+          end
+          expect_state(2'd2);
+          reg_read(REG_STATUS, value);
+          if (value != 32'd0)
+            fail($sformatf("L = %0d every %0d cycles, INBOUND at k = %0d: STATUS reads %h", lib_length(id), spacing, k, value));
+          reg_write(REG_STATUS, 32'hFFFF_FFFF);
+          rx_seen_on = 1'b0;
+          rx_tolerate_any = 1'b0;
+
+          // the inbound connection goes on
+          xb_send(F_ADDR_R0P);
+          wait_tx_done(400);
+          phy_prim(PRIM_OPEN_ACCEPT);
+          partner_open = 1'b1;
+          partner_frames = 0;
+          partner_rows = 0;
+          tile_frames = 0;
+          tile_rows = 0;
+          phy_prims.push_back(credit_packet(partner_open_frames, partner_open_rows));
+          expect_con_req(REQ_ACCEPT, request);
+          wait_full_grant();
+          expect_state(2'd3, 2'd0, 1'b1);
+          close_from_phy();
+        end
+        if (missed != "") lost = {lost, $sformatf(" (L = %0d every %0d cycles, k =%s)", lib_length(id), spacing, missed)};
+      end
+    end
+    if (lost != "")
+      fail($sformatf("INBOUND k cycles after the FIRST of an address frame: the frame left xb_rx without an OPEN request at%s", lost));
   endtask
 
   // RUN: SEQUENCES
