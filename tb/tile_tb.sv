@@ -2646,6 +2646,7 @@ module tile_tb;
 
     protocol_address_link_loss();
     protocol_inbound_meets_address();
+    protocol_inbound_link_down();
 
     // a new OPEN works after all of this
     open_outbound(F_ADDR_R2, 2'd0);
@@ -2833,6 +2834,76 @@ module tile_tb;
     end
     if (lost != "")
       fail($sformatf("INBOUND k cycles after the FIRST of an address frame: the frame left xb_rx without an OPEN request at%s", lost));
+  endtask
+
+  // In CLOSED with phy_link_up 0, an INBOUND is on xb_con_rsp in cycle r and acted on in cycle
+  // A = r + 1, with its address frame on xb_tx from cycle r + offset. The link comes back in cycle
+  // A + k. The tile must send a REJECT request, stay CLOSED and drop the frame, which sets
+  // STATUS.unexpected as every frame from xb_tx in CLOSED. Nothing of it may be presented on
+  // phy_tx, which is held not ready while the case watches. A tile that presents it is reset
+  // afterwards, so that the run goes on.
+  task automatic protocol_inbound_link_down();
+    con_req_t request;
+    logic [31:0] value;
+    longint response_at;
+    longint presented_at;
+    string sent;
+    string status_wrong;
+    sent = "";
+    status_wrong = "";
+    for (int k = 1; k <= 6; k++) begin
+      for (int offset = 0; offset <= 1; offset++) begin
+        while (!phy_idle()) @(posedge clk);
+        @(negedge clk);
+        phy_link_up <= 1'b0;
+        phy_tx_hold = 1'b1;
+        wait_cycles(10);
+
+        @(negedge clk);
+        response_at = cycle + 2;
+        presented_at = -1;
+        while (cycle <= response_at + 1 + k + 60) begin
+          if (cycle == response_at + offset - 1) xb_send(F_ADDR_R0, 1'b0);
+          if (cycle == response_at) begin
+            xb_con_rsp_valid <= 1'b1;
+            xb_con_rsp_kind <= RSP_INBOUND;
+            xb_con_rsp_rate <= 2'd0;
+          end else begin
+            xb_con_rsp_valid <= 1'b0;
+          end
+          if (cycle == response_at + 1 + k) phy_link_up <= 1'b1;
+          if (phy_tx_valid && presented_at < 0) presented_at = cycle;
+          @(negedge clk);
+        end
+
+        if (xb_line.size() != 0) fail($sformatf("INBOUND with the link down, k = %0d: the address frame was not taken", k));
+        if (presented_at >= 0) begin
+          if (presented_at >= response_at + 1 + k)
+            sent = {sent, $sformatf(" (k = %0d, sof at offset %0d: in cycle A + %0d with the link up)", k, offset,
+                                    presented_at - response_at - 1)};
+          else
+            sent = {sent, $sformatf(" (k = %0d, sof at offset %0d: in cycle A + %0d with the link down)", k, offset,
+                                    presented_at - response_at - 1)};
+          apply_reset(4);
+          phy_tx_hold = 1'b0;
+          wait_cycles(5);
+          continue;
+        end
+        phy_tx_hold = 1'b0;
+        expect_con_req(REQ_REJECT, request);
+        expect_no_con_req(10);
+        expect_no_prim(1);
+        expect_state(2'd0);
+        reg_read(REG_STATUS, value);
+        if (value != ST_UNEXPECTED) status_wrong = {status_wrong, $sformatf(" (k = %0d, sof at offset %0d: %h)", k, offset, value)};
+        reg_write(REG_STATUS, 32'hFFFF_FFFF);
+      end
+    end
+    if (sent != "")
+      fail($sformatf("INBOUND acted on in cycle A with the link down: its address frame was presented on phy_tx at%s", sent));
+    if (status_wrong != "")
+      fail($sformatf("INBOUND with the link down: STATUS does not read unexpected alone after the dropped address frame at%s",
+                     status_wrong));
   endtask
 
   // RUN: SEQUENCES
