@@ -700,6 +700,9 @@ module tile_tb;
   longint tx_last_index [int];
   longint tx_first_seen [int];
   logic [129:0] tx_custom_packets [$];
+  bit link_was_up = 1'b1;
+  int link_loss_cycle = 1000;     // cycle of the last link loss, from 1
+  bit link_loss_reported = 1'b0;
   int tx_gap_cycles = 0;
 
   always @(posedge clk) begin
@@ -713,8 +716,24 @@ module tile_tb;
       tx_in_frame = 1'b0;
     end else begin
       packet = {phy_tx_type, phy_tx_data};
-      if (tx_prev_valid && !tx_prev_ready && (!phy_tx_valid || packet != tx_prev_packet))
+
+      // A link loss cuts a frame short and drops what the tile holds for the phy. Its first
+      // cycle with phy_link_up at 0 is cycle 1, and from cycle 3 phy_tx_valid is 0.
+      if (!phy_link_up && link_was_up) begin
+        link_loss_cycle = 1;
+        link_loss_reported = 1'b0;
+        tx_in_frame = 1'b0;
+      end else if (link_loss_cycle < 1000) begin
+        link_loss_cycle++;
+      end
+      link_was_up = phy_link_up;
+      if (tx_prev_valid && !tx_prev_ready && (!phy_tx_valid || packet != tx_prev_packet) && link_loss_cycle > 3)
         fail("phy_tx packet changed or withdrawn before it was taken");
+      if (!phy_link_up && link_loss_cycle >= 3 && phy_tx_valid && !link_loss_reported) begin
+        fail($sformatf("phy_tx_valid in cycle %0d of a link loss, type %0d lane0 %h", link_loss_cycle, phy_tx_type,
+                       phy_tx_data[31:0]));
+        link_loss_reported = 1'b1;
+      end
       if (phy_tx_valid && phy_tx_type == TYPE_FIRST && !(tx_prev_valid && !tx_prev_ready))
         tx_present_index = cycle;
       tx_prev_valid <= phy_tx_valid;
@@ -722,7 +741,8 @@ module tile_tb;
       tx_prev_packet <= packet;
       if (tx_in_frame && !phy_tx_valid) tx_gap_cycles++;
 
-      if (phy_tx_valid && phy_tx_ready) begin
+      // the phy drops what it takes while the link is down
+      if (phy_tx_valid && phy_tx_ready && phy_link_up) begin
         case (phy_tx_type)
           TYPE_FIRST: begin
             if (tx_in_frame) fail("phy_tx FIRST packet inside a frame");
@@ -1869,7 +1889,102 @@ module tile_tb;
     close_from_phy();
 
     connection_short_address();
+    connection_link_loss_flush();
     con_ready_random = 1'b0;
+  endtask
+
+  // With phy_tx_ready low, the tile holds something for the phy when the link falls for 40
+  // cycles, and phy_tx_ready rises 20 cycles after the link is back. The tile is CLOSED then and
+  // has nothing new to send, so every packet presented on phy_tx from the cycle that the link is
+  // back is one of the lost link. Cases: 0 the OPEN_ACCEPT of an ACCEPT response, 1 the CLOSE
+  // that answers a CLOSE response, 2 the FIRST of an inbound address frame, 3 an OPEN_ACCEPT
+  // queued behind a frame that has started. A tile that presents such a packet is reset, so
+  // that the run goes on.
+  task automatic connection_link_loss_flush();
+    con_req_t request;
+    logic [31:0] value;
+    longint deadline;
+    int presented;
+    string label;
+    string stale;
+    stale = "";
+    for (int held = 0; held < 4; held++) begin
+      case (held)
+        0: begin
+          label = "OPEN_ACCEPT";
+          phy_send(F_ADDR_R0);
+          expect_con_req(REQ_OPEN, request);
+          phy_tx_hold = 1'b1;
+          respond(RSP_ACCEPT, 2'd0);
+        end
+        1: begin
+          label = "CLOSE";
+          open_outbound(F_ADDR_R0, 2'd0);
+          phy_tx_hold = 1'b1;
+          respond(RSP_CLOSE);
+          expect_con_req(REQ_CLOSE, request);
+        end
+        2: begin
+          label = "inbound address frame";
+          phy_tx_hold = 1'b1;
+          respond(RSP_INBOUND, 2'd0);
+          xb_send(F_ADDR_R0, 1'b0);
+          wait_xb_taken(100);
+        end
+        default: begin
+          label = "OPEN_ACCEPT behind a frame";
+          open_outbound(F_ADDR_R0, 2'd0);
+          xb_send(F_SHORT12);
+          while (!tx_in_frame) @(posedge clk);
+          phy_tx_hold = 1'b1;
+          phy_prim(PRIM_CLOSE);
+          partner_close();
+          expect_con_req(REQ_CLOSE, request);
+          phy_send(F_ADDR_R1);
+          expect_con_req(REQ_OPEN, request);
+          respond(RSP_ACCEPT, 2'd0);
+        end
+      endcase
+      deadline = cycle + 100;
+      while (!phy_tx_valid && cycle < deadline) @(posedge clk);
+      if (!phy_tx_valid) fail($sformatf("link loss with %s held: nothing presented on phy_tx before the loss", label));
+      wait_cycles(10);
+
+      // link loss, which returns the partner to idle
+      @(negedge clk);
+      phy_link_up <= 1'b0;
+      partner_close();
+      wait_cycles(40);
+      @(negedge clk);
+      phy_link_up <= 1'b1;
+      presented = -1;
+      for (int count = 0; count < 60; count++) begin
+        if (phy_tx_valid && presented < 0) presented = count;
+        if (count == 20 && presented < 0) phy_tx_hold = 1'b0;
+        @(negedge clk);
+      end
+      if (presented >= 0) begin
+        stale = {stale, $sformatf(" (%s: presented %0d cycles after the link was back)", label, presented)};
+        apply_reset(4);
+        phy_tx_hold = 1'b0;
+        wait_cycles(5);
+        continue;
+      end
+
+      case (held)
+        0, 3: expect_con_req(REQ_CLOSE, request);
+        2: expect_con_req(REQ_REJECT, request);
+        default: ;
+      endcase
+      expect_no_con_req(20);
+      expect_no_prim(1);
+      expect_state(2'd0);
+      reg_read(REG_STATUS, value);
+      if ((value & ~ST_UNEXPECTED) != 32'd0) fail($sformatf("link loss with %s held: STATUS reads %h", label, value));
+      reg_write(REG_STATUS, 32'hFFFF_FFFF);
+    end
+    if (stale != "")
+      fail($sformatf("what the tile held for the phy at a link loss was presented on phy_tx after the link was back:%s", stale));
   endtask
 
   // Address frames of L = 3, 4 and 5. At L = 3 the frame is one crossbar beat, so its first beat
