@@ -9,7 +9,7 @@
  
    task automatic phy_send(input int id, input int extra_after = -1,
                            input logic [129:0] extra = '0, input bit extra_gap = 1'b0,
-@@ -423,6 +425,7 @@
+@@ -442,6 +444,7 @@
        end
        if (item.packet[129:128] == TYPE_XPRIM && !item.gap && item.packet[127:120] == 8'h80
            && partner_open) begin
@@ -17,7 +17,7 @@
          tile_frames = (tile_frames + int'(item.packet[4:0]) > 63) ? 63 : tile_frames + int'(item.packet[4:0]);
          tile_rows = (tile_rows + int'(item.packet[24:16]) > 1023) ? 1023 : tile_rows + int'(item.packet[24:16]);
        end
-@@ -678,9 +681,9 @@
+@@ -772,9 +775,9 @@
                tx_first_index = cycle;
                tx_first_seen[tx_current.seq] = cycle;
                if (tx_current.data_frame) begin
@@ -30,7 +30,7 @@
                  tile_frames -= 1;
                  tile_rows -= rows_of(lib_length(tx_current.id));
                end
-@@ -904,6 +907,11 @@
+@@ -998,6 +1001,11 @@
      else xb_con_req_ready <= con_ready_random ? ($urandom % 3 != 0) : 1'b1;
    end
  
@@ -42,7 +42,7 @@
    task automatic respond(input logic [2:0] kind, input logic [1:0] rate = 2'd0);
      xb_con_rsp_valid <= 1'b1;
      xb_con_rsp_kind <= kind;
-@@ -2945,7 +2953,8 @@
+@@ -3458,7 +3466,8 @@
      if (phy_prims_seen.size() != 0 || tx_frames_out != frames_before)
        fail("primitive or frame on phy_tx before any transmit credit");
      if (con_reqs.size() != 0 || xb_con_req_valid) fail("CLOSE request before any transmit credit");
@@ -52,7 +52,7 @@
      wait_tx_done(2000);
      wait_prim_close(last_seq, "credit late");
      expect_one_close("credit late", request);
-@@ -3815,6 +3824,203 @@
+@@ -4497,6 +4506,203 @@
      status_expect(32'd0, "at the end");
    endtask
  
@@ -256,7 +256,7 @@
    // RUN SELECTION AND WATCHDOG
  
    localparam longint WATCHDOG_CYCLES = 600000;
-@@ -3986,9 +4192,20 @@
+@@ -4668,9 +4874,20 @@
    end
  
    initial begin

@@ -32,7 +32,7 @@
      forever #(period_ns / 2.0) clk = ~clk;
    end
  
-@@ -1629,6 +1643,7 @@
+@@ -1798,6 +1812,7 @@
      partner_close();
      expect_con_req(REQ_CLOSE, request);
      expect_state(2'd0);
@@ -40,7 +40,7 @@
  
      // reset value of the limit, and a limit of zero
      reg_write(REG_IDLE_LIMIT, 32'd100);
-@@ -1639,6 +1654,7 @@
+@@ -1808,6 +1823,7 @@
      expect_prim(PRIM_CLOSE, 24'd0, 40);
      partner_close();
      expect_con_req(REQ_CLOSE, request);
@@ -48,7 +48,7 @@
      reg_write(REG_IDLE_LIMIT, 32'd0);
      open_outbound(F_ADDR_R0P, 2'd0);
      ticks(150, 2);
-@@ -1650,6 +1666,7 @@
+@@ -1819,6 +1835,7 @@
      expect_prim(PRIM_CLOSE, 24'd0, 40);
      partner_close();
      expect_con_req(REQ_CLOSE, request);
@@ -56,7 +56,7 @@
  
      // a connection that is not persistent ignores the timer
      open_outbound(F_ADDR_R0, 2'd0);
-@@ -2392,7 +2409,7 @@
+@@ -2686,7 +2703,7 @@
      wait_rx_done();
      wait_cycles(20);
      reg_expect(REG_CONN_STATE, 32'd0);
@@ -65,7 +65,7 @@
  
      // after a new OPEN, the peer's late CLOSE response is ignored
      open_outbound(F_ADDR_R0, 2'd0);
-@@ -2505,7 +2522,7 @@
+@@ -2803,7 +2820,7 @@
      expect_no_con_req(20);
      respond(RSP_REJECT);
      expect_prim(PRIM_OPEN_REJECT, 24'd0);
@@ -73,8 +73,8 @@
 +    status_expect_and_clear(ST_OPEN_REJECTED | ST_IDLE_CLOSE);
    endtask
  
-   // RUN: SEQUENCES
-@@ -2874,7 +2891,7 @@
+   // A good address frame of L = 6 is on phy_rx in cycles 0 and 1, and phy_link_up is 0 for 40
+@@ -3387,7 +3404,7 @@
        expect_state(2'd3, 2'd2, ending == 1);
      end
      reg_write(REG_IDLE_LIMIT, 32'd100);
@@ -83,7 +83,7 @@
      reg_write(REG_STATUS, 32'hFFFF_FFFF);
      close_from_crossbar();
    endtask
-@@ -3028,6 +3045,7 @@
+@@ -3541,6 +3558,7 @@
      expect_con_req(REQ_CLOSE, request);
      wait_cycles(20);
      reg_expect(REG_CONN_STATE, 32'd0);
@@ -91,8 +91,8 @@
      reg_write(REG_IDLE_LIMIT, 32'd100);
  
      partner_open_frames = 8;
-@@ -3519,11 +3537,302 @@
-     if (only == 0 || only == 11) boundary_close_both_paths();
+@@ -4201,11 +4219,302 @@
+     if (only == 0 || only == 13) boundary_full_store_address();
    endtask
  
 +  // RUN: IDLE CLOSE STATUS
@@ -394,7 +394,7 @@
    task automatic end_run();
      wait_cycles(20);
      if (rx_expect.size() != 0 || tx_expect.size() != 0)
-@@ -3534,105 +3843,153 @@
+@@ -4216,105 +4525,153 @@
    endtask
  
    initial begin
