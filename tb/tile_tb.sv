@@ -297,6 +297,25 @@ module tile_tb;
     phy_prims.push_back(prim_packet(code, parameter_value));
   endtask
 
+  // A library frame straight onto an idle line, one packet every spacing cycles, with no credit
+  // taken and no entry for the receive checker.
+  task automatic line_frame(input int id, input int spacing = 1);
+    line_item_t item;
+    item.seq = -1;
+    item.first = 1'b0;
+    item.last = 1'b0;
+    for (int position = 0; position < lib_phy_count(id); position++) begin
+      item.packet = lib_packet(id, position);
+      item.gap = 1'b0;
+      phy_line.push_back(item);
+      if (position < lib_phy_count(id) - 1)
+        for (int gap = 1; gap < spacing; gap++) begin
+          item.gap = 1'b1;
+          phy_line.push_back(item);
+        end
+    end
+  endtask
+
   function automatic bit phy_idle();
     return phy_requests.size() == 0 && phy_prims.size() == 0 && phy_line.size() == 0;
   endfunction
@@ -585,6 +604,60 @@ module tile_tb;
                      partner_frames, partner_rows, rx_held_frames, rx_held_rows));
   end
 
+  // FRAMES SEEN ON XB_RX
+
+  // Frames that may pass or be dropped are found here by their first beat. A frame is whole
+  // when it equals the library frame named by rx_watch_id, beat for beat.
+  typedef struct {
+    logic [127:0] first;
+    int beats;
+    bit err;
+    bit whole;
+    longint sof_index;
+    longint eof_index;
+  } rx_seen_t;
+
+  rx_seen_t rx_seen[$];
+  rx_seen_t rx_seen_current;
+  bit rx_seen_on = 1'b0;
+  int rx_watch_id = 0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      rx_seen_current.beats = 0;
+    end else if (rx_seen_on && xb_rx_valid && xb_rx_ready) begin
+      if (xb_rx_sof) begin
+        rx_seen_current.first = xb_rx_data;
+        rx_seen_current.beats = 0;
+        rx_seen_current.whole = 1'b1;
+        rx_seen_current.sof_index = cycle;
+      end
+      if (rx_seen_current.beats >= lib_xb_count(rx_watch_id) ||
+          {xb_rx_err, xb_rx_eof, xb_rx_sof, 3'b000, xb_rx_dwords, xb_rx_data} != lib_beat(rx_watch_id, rx_seen_current.beats))
+        rx_seen_current.whole = 1'b0;
+      rx_seen_current.beats++;
+      if (xb_rx_eof) begin
+        rx_seen_current.err = xb_rx_err;
+        rx_seen_current.eof_index = cycle;
+        if (rx_seen_current.beats != lib_xb_count(rx_watch_id)) rx_seen_current.whole = 1'b0;
+        rx_seen.push_back(rx_seen_current);
+      end
+    end
+  end
+
+  // The first frame seen that starts as the library frame does, or -1.
+  function automatic int rx_seen_find(int id);
+    foreach (rx_seen[index])
+      if (rx_seen[index].first == lib_beat(id, 0)[127:0]) return index;
+    return -1;
+  endfunction
+
+  task automatic rx_seen_start(input int id);
+    rx_seen.delete();
+    rx_watch_id = id;
+    rx_seen_on = 1'b1;
+  endtask
+
   // PHY PARTNER, RECEIVING SIDE
 
   typedef struct {
@@ -615,6 +688,7 @@ module tile_tb;
   logic [129:0] tx_prev_packet = '0;
   bit tx_measure = 1'b0;
   bit phy_tx_hold = 1'b0;
+  bit phy_tx_quarter = 1'b0;      // ready one cycle in four
   bit between_measure = 1'b0;
   int between_count = 0;
   int between_max = 0;
@@ -626,6 +700,9 @@ module tile_tb;
   longint tx_last_index [int];
   longint tx_first_seen [int];
   logic [129:0] tx_custom_packets [$];
+  bit link_was_up = 1'b1;
+  int link_loss_cycle = 1000;     // cycle of the last link loss, from 1
+  bit link_loss_reported = 1'b0;
   int tx_gap_cycles = 0;
 
   always @(posedge clk) begin
@@ -639,8 +716,24 @@ module tile_tb;
       tx_in_frame = 1'b0;
     end else begin
       packet = {phy_tx_type, phy_tx_data};
-      if (tx_prev_valid && !tx_prev_ready && (!phy_tx_valid || packet != tx_prev_packet))
+
+      // A link loss cuts a frame short and drops what the tile holds for the phy. Its first
+      // cycle with phy_link_up at 0 is cycle 1, and from cycle 3 phy_tx_valid is 0.
+      if (!phy_link_up && link_was_up) begin
+        link_loss_cycle = 1;
+        link_loss_reported = 1'b0;
+        tx_in_frame = 1'b0;
+      end else if (link_loss_cycle < 1000) begin
+        link_loss_cycle++;
+      end
+      link_was_up = phy_link_up;
+      if (tx_prev_valid && !tx_prev_ready && (!phy_tx_valid || packet != tx_prev_packet) && link_loss_cycle > 3)
         fail("phy_tx packet changed or withdrawn before it was taken");
+      if (!phy_link_up && link_loss_cycle >= 3 && phy_tx_valid && !link_loss_reported) begin
+        fail($sformatf("phy_tx_valid in cycle %0d of a link loss, type %0d lane0 %h", link_loss_cycle, phy_tx_type,
+                       phy_tx_data[31:0]));
+        link_loss_reported = 1'b1;
+      end
       if (phy_tx_valid && phy_tx_type == TYPE_FIRST && !(tx_prev_valid && !tx_prev_ready))
         tx_present_index = cycle;
       tx_prev_valid <= phy_tx_valid;
@@ -648,7 +741,8 @@ module tile_tb;
       tx_prev_packet <= packet;
       if (tx_in_frame && !phy_tx_valid) tx_gap_cycles++;
 
-      if (phy_tx_valid && phy_tx_ready) begin
+      // the phy drops what it takes while the link is down
+      if (phy_tx_valid && phy_tx_ready && phy_link_up) begin
         case (phy_tx_type)
           TYPE_FIRST: begin
             if (tx_in_frame) fail("phy_tx FIRST packet inside a frame");
@@ -747,7 +841,7 @@ module tile_tb;
       tx_stall_left = tx_stalls[0].length;
       void'(tx_stalls.pop_front());
     end
-    ready_next = phy_tx_random ? (($urandom % 3) != 0) : !phy_tx_hold;
+    ready_next = phy_tx_random ? (($urandom % 3) != 0) : (phy_tx_quarter ? ((cycle + 1) % 4 == 0) : !phy_tx_hold);
     if (tx_stall_left > 0) begin
       ready_next = 1'b0;
       tx_stall_left--;
@@ -1488,6 +1582,81 @@ module tile_tb;
     reg_expect(REG_STATUS, 32'd0);
     close_from_phy();
     expect_state(2'd0);
+
+    ratematch_first_frame();
+  endtask
+
+  // The first frame of a 6G connection starts on xb_tx offset cycles after the response that
+  // opens it, one beat a cycle, while phy_tx_ready is high one cycle in four. Offsets 0 and 1 are
+  // the earliest that the crossbar may use. After an ACCEPT it is a data frame of L = 200, after an INBOUND an address frame of
+  // L = 200. Either must be stored whole before its FIRST packet is presented on phy_tx.
+  task automatic ratematch_first_frame();
+    con_req_t request;
+    string early;
+    string label;
+    int id;
+    int seq;
+    longint response_at;
+    early = "";
+    for (int inbound = 0; inbound < 2; inbound++) begin
+      for (int offset = 0; offset <= 2; offset++) begin
+        if (inbound) label = $sformatf("INBOUND, sof at offset %0d", offset);
+        else label = $sformatf("ACCEPT, sof at offset %0d", offset);
+        id = inbound ? F_ADDR_R2_L200 : F_LEN200;
+        if (!inbound) begin
+          phy_send(F_ADDR_R2);
+          expect_con_req(REQ_OPEN, request);
+          wait_rx_done();
+        end
+        phy_tx_quarter = 1'b1;
+        wait_cycles(10);
+
+        // response in cycle r, sof in cycle r + offset
+        @(negedge clk);
+        response_at = cycle + 2;
+        seq = xb_seq;
+        while (cycle <= response_at + offset) begin
+          if (cycle == response_at + offset - 1) xb_send(id);
+          if (cycle == response_at) begin
+            xb_con_rsp_valid <= 1'b1;
+            xb_con_rsp_kind <= inbound ? RSP_INBOUND : RSP_ACCEPT;
+            xb_con_rsp_rate <= 2'd2;
+          end else begin
+            xb_con_rsp_valid <= 1'b0;
+          end
+          @(negedge clk);
+        end
+        xb_con_rsp_valid <= 1'b0;
+
+        if (inbound) begin
+          wait_tx_done(2000);
+          phy_prim(PRIM_OPEN_ACCEPT);
+          partner_open = 1'b1;
+          partner_frames = 0;
+          partner_rows = 0;
+          tile_frames = 0;
+          tile_rows = 0;
+          phy_prims.push_back(credit_packet(partner_open_frames, partner_open_rows));
+          expect_con_req(REQ_ACCEPT, request);
+        end else begin
+          expect_prim(PRIM_OPEN_ACCEPT);
+          wait_tx_done(2000);
+        end
+        if (!xb_eof_index.exists(seq) || !tx_first_seen.exists(seq))
+          fail($sformatf("%s: the first frame did not pass", label));
+        else if (tx_present_index <= xb_eof_index[seq])
+          early = {early, $sformatf(" %s (FIRST presented in cycle %0d, eof taken in cycle %0d)", label,
+                                    tx_present_index, xb_eof_index[seq])};
+        phy_tx_quarter = 1'b0;
+        wait_full_grant();
+        expect_state(2'd3, 2'd2, 1'b0);
+        close_from_phy();
+        expect_state(2'd0);
+      end
+    end
+    reg_expect(REG_STATUS, 32'd0);
+    if (early != "")
+      fail($sformatf("first frame of a rate-matched connection on phy_tx before it was stored whole:%s", early));
   endtask
 
   // RUN: RECEIVE STALLS
@@ -1718,7 +1887,132 @@ module tile_tb;
     wait_full_grant();
     status_expect_and_clear(32'd0);
     close_from_phy();
+
+    connection_short_address();
+    connection_link_loss_flush();
     con_ready_random = 1'b0;
+  endtask
+
+  // With phy_tx_ready low, the tile holds something for the phy when the link falls for 40
+  // cycles, and phy_tx_ready rises 20 cycles after the link is back. The tile is CLOSED then and
+  // has nothing new to send, so every packet presented on phy_tx from the cycle that the link is
+  // back is one of the lost link. Cases: 0 the OPEN_ACCEPT of an ACCEPT response, 1 the CLOSE
+  // that answers a CLOSE response, 2 the FIRST of an inbound address frame, 3 an OPEN_ACCEPT
+  // queued behind a frame that has started. A tile that presents such a packet is reset, so
+  // that the run goes on.
+  task automatic connection_link_loss_flush();
+    con_req_t request;
+    logic [31:0] value;
+    longint deadline;
+    int presented;
+    string label;
+    string stale;
+    stale = "";
+    for (int held = 0; held < 4; held++) begin
+      case (held)
+        0: begin
+          label = "OPEN_ACCEPT";
+          phy_send(F_ADDR_R0);
+          expect_con_req(REQ_OPEN, request);
+          phy_tx_hold = 1'b1;
+          respond(RSP_ACCEPT, 2'd0);
+        end
+        1: begin
+          label = "CLOSE";
+          open_outbound(F_ADDR_R0, 2'd0);
+          phy_tx_hold = 1'b1;
+          respond(RSP_CLOSE);
+          expect_con_req(REQ_CLOSE, request);
+        end
+        2: begin
+          label = "inbound address frame";
+          phy_tx_hold = 1'b1;
+          respond(RSP_INBOUND, 2'd0);
+          xb_send(F_ADDR_R0, 1'b0);
+          wait_xb_taken(100);
+        end
+        default: begin
+          label = "OPEN_ACCEPT behind a frame";
+          open_outbound(F_ADDR_R0, 2'd0);
+          xb_send(F_SHORT12);
+          while (!tx_in_frame) @(posedge clk);
+          phy_tx_hold = 1'b1;
+          phy_prim(PRIM_CLOSE);
+          partner_close();
+          expect_con_req(REQ_CLOSE, request);
+          phy_send(F_ADDR_R1);
+          expect_con_req(REQ_OPEN, request);
+          respond(RSP_ACCEPT, 2'd0);
+        end
+      endcase
+      deadline = cycle + 100;
+      while (!phy_tx_valid && cycle < deadline) @(posedge clk);
+      if (!phy_tx_valid) fail($sformatf("link loss with %s held: nothing presented on phy_tx before the loss", label));
+      wait_cycles(10);
+
+      // link loss, which returns the partner to idle
+      @(negedge clk);
+      phy_link_up <= 1'b0;
+      partner_close();
+      wait_cycles(40);
+      @(negedge clk);
+      phy_link_up <= 1'b1;
+      presented = -1;
+      for (int count = 0; count < 60; count++) begin
+        if (phy_tx_valid && presented < 0) presented = count;
+        if (count == 20 && presented < 0) phy_tx_hold = 1'b0;
+        @(negedge clk);
+      end
+      if (presented >= 0) begin
+        stale = {stale, $sformatf(" (%s: presented %0d cycles after the link was back)", label, presented)};
+        apply_reset(4);
+        phy_tx_hold = 1'b0;
+        wait_cycles(5);
+        continue;
+      end
+
+      case (held)
+        0, 3: expect_con_req(REQ_CLOSE, request);
+        2: expect_con_req(REQ_REJECT, request);
+        default: ;
+      endcase
+      expect_no_con_req(20);
+      expect_no_prim(1);
+      expect_state(2'd0);
+      reg_read(REG_STATUS, value);
+      if ((value & ~ST_UNEXPECTED) != 32'd0) fail($sformatf("link loss with %s held: STATUS reads %h", label, value));
+      reg_write(REG_STATUS, 32'hFFFF_FFFF);
+    end
+    if (stale != "")
+      fail($sformatf("what the tile held for the phy at a link loss was presented on phy_tx after the link was back:%s", stale));
+  endtask
+
+  // Address frames of L = 3, 4 and 5. At L = 3 the frame is one crossbar beat, so its first beat
+  // is also its last.
+  task automatic connection_short_address();
+    con_req_t request;
+    logic [31:0] fields;
+    logic [31:0] value;
+    for (int id = F_ADDR_L3; id <= F_ADDR_L5; id++) begin
+      fields = lib_addr_word(id);
+      phy_send(id);
+      expect_con_req(REQ_OPEN, request);
+      if (request.addr != lib_addr(id) || request.rate != fields[1:0] || request.persist != fields[2] ||
+          request.awt != fields[31:16])
+        fail($sformatf("address frame of L = %0d: OPEN request addr %h rate %0d persist %0d awt %h, the frame carries %h %0d %0d %h",
+                       lib_length(id), request.addr, request.rate, request.persist, request.awt, lib_addr(id),
+                       fields[1:0], fields[2], fields[31:16]));
+      respond(RSP_ACCEPT, fields[1:0]);
+      expect_prim(PRIM_OPEN_ACCEPT);
+      wait_full_grant();
+      reg_read(REG_CONN_STATE, value);
+      if (value[5:0] != {fields[1:0] != 2'd0, fields[2], fields[1:0], 2'd3})
+        fail($sformatf("address frame of L = %0d: CONN_STATE reads %h, expected OPEN at rate %0d, persistent %0d",
+                       lib_length(id), value, fields[1:0], fields[2]));
+      close_from_phy();
+      expect_state(2'd0);
+    end
+    status_expect_and_clear(32'd0);
   endtask
 
   // RUN: ERRORS
@@ -2465,6 +2759,10 @@ module tile_tb;
     expect_con_req(REQ_REJECT, request);
     expect_state(2'd0);
 
+    protocol_address_link_loss();
+    protocol_inbound_meets_address();
+    protocol_inbound_link_down();
+
     // a new OPEN works after all of this
     open_outbound(F_ADDR_R2, 2'd0);
     xb_send(F_MAX1);
@@ -2506,6 +2804,221 @@ module tile_tb;
     respond(RSP_REJECT);
     expect_prim(PRIM_OPEN_REJECT, 24'd0);
     status_expect_and_clear(ST_OPEN_REJECTED);
+  endtask
+
+  // A good address frame of L = 6 is on phy_rx in cycles 0 and 1, and phy_link_up is 0 for 40
+  // cycles from cycle 2 + d. The frame was received before the loss, so it leaves xb_rx whole
+  // with its OPEN request, and the OPEN is aborted. The answer to it takes turns: an ACCEPT
+  // gets a CLOSE request, an INBOUND a REJECT request, a REJECT nothing.
+  task automatic protocol_address_link_loss();
+    con_req_t request;
+    logic [2:0] answer;
+    longint first_at;
+    string lost;
+    lost = "";
+    for (int d = 0; d <= 5; d++) begin
+      answer = d % 3 == 0 ? RSP_ACCEPT : (d % 3 == 1 ? RSP_INBOUND : RSP_REJECT);
+      while (!phy_idle()) @(posedge clk);
+      @(negedge clk);
+      first_at = cycle + 1;
+      phy_send(F_ADDR_R1);
+      while (cycle < first_at + 2 + d) @(negedge clk);
+      phy_link_up <= 1'b0;
+      wait_cycles(40);
+      @(negedge clk);
+      phy_link_up <= 1'b1;
+      wait_rx_done(100);
+      wait_cycles(20);
+      if (con_reqs.size() == 0) begin
+        lost = {lost, $sformatf(" %0d", d)};
+        expect_state(2'd0);
+        continue;
+      end
+      expect_con_req(REQ_OPEN, request);
+      check_open_fields(request, F_ADDR_R1);
+      expect_state(2'd1);
+      respond(answer, 2'd0);
+      case (answer)
+        RSP_ACCEPT: expect_con_req(REQ_CLOSE, request);
+        RSP_INBOUND: begin
+          expect_con_req(REQ_REJECT, request);
+          xb_send(F_ADDR_R0P, 1'b0);
+          wait_xb_taken(100);
+        end
+        default: ;
+      endcase
+      expect_no_con_req(20);
+      expect_no_prim(1);
+      expect_state(2'd0);
+      reg_expect(REG_STATUS, 32'd0, ~ST_UNEXPECTED);
+      reg_write(REG_STATUS, 32'hFFFF_FFFF);
+    end
+    if (lost != "")
+      fail($sformatf("a good address frame that ended before a link loss left xb_rx without an OPEN request, at d =%s", lost));
+  endtask
+
+  // In CLOSED the partner sends an address frame of L = 6 or 20, a packet every cycle or every
+  // second cycle, and an INBOUND for the tile is on xb_con_rsp k cycles after the frame's FIRST
+  // packet, from before the frame reaches the tile to after its end. The frame either stays off
+  // xb_rx without an OPEN request, or leaves it whole with its OPEN request, which the crossbar
+  // drops as the OPEN that lost the collision. In both the tile is IN_PENDING afterwards and
+  // completes the inbound connection.
+  task automatic protocol_inbound_meets_address();
+    con_req_t request;
+    prim_seen_t seen;
+    logic [31:0] value;
+    longint first_at;
+    longint response_at;
+    int id;
+    int index;
+    bit open_sent;
+    string missed;
+    string lost;
+    lost = "";
+    for (int frame = 0; frame < 2; frame++) begin
+      id = frame == 0 ? F_ADDR_R0 : F_ADDR_R1_L20;
+      for (int spacing = 1; spacing <= 2; spacing++) begin
+        missed = "";
+        for (int k = 0; k <= spacing * lib_phy_count(id) + 8; k++) begin
+          rx_tolerate_any = 1'b1;
+          rx_seen_start(id);
+          while (!phy_idle()) @(posedge clk);
+          phy_prims_seen.delete();
+
+          @(negedge clk);
+          first_at = cycle + 2;
+          response_at = first_at + k;
+          while (cycle <= response_at) begin
+            if (cycle == first_at - 1) line_frame(id, spacing);
+            if (cycle == response_at) begin
+              xb_con_rsp_valid <= 1'b1;
+              xb_con_rsp_kind <= RSP_INBOUND;
+              xb_con_rsp_rate <= 2'd0;
+            end
+            @(negedge clk);
+          end
+          xb_con_rsp_valid <= 1'b0;
+          wait_cycles(spacing * lib_phy_count(id) + 30);
+
+          // the partner's address frame and its OPEN request go together or not at all
+          index = rx_seen_find(id);
+          open_sent = 1'b0;
+          if (con_reqs.size() != 0) begin
+            expect_con_req(REQ_OPEN, request);
+            open_sent = 1'b1;
+            check_open_fields(request, id);
+          end
+          if (index >= 0 && (!rx_seen[index].whole || rx_seen[index].err))
+            fail($sformatf("L = %0d every %0d cycles, INBOUND at k = %0d: the address frame left xb_rx cut short or with err",
+                           lib_length(id), spacing, k));
+          if (index >= 0 && !open_sent) missed = {missed, $sformatf(" %0d", k)};
+          if (index < 0 && open_sent)
+            fail($sformatf("L = %0d every %0d cycles, INBOUND at k = %0d: OPEN request for an address frame that never left xb_rx",
+                           lib_length(id), spacing, k));
+          while (phy_prims_seen.size() != 0) begin
+            seen = phy_prims_seen.pop_front();
+            if (!(open_sent && seen.code == PRIM_OPEN_REJECT && seen.parameter_value == 24'd1))
+              fail($sformatf("L = %0d every %0d cycles, INBOUND at k = %0d: primitive %h(%h) on phy_tx", lib_length(id),
+                             spacing, k, seen.code, seen.parameter_value));
+          end
+          expect_state(2'd2);
+          reg_read(REG_STATUS, value);
+          if (value != 32'd0)
+            fail($sformatf("L = %0d every %0d cycles, INBOUND at k = %0d: STATUS reads %h", lib_length(id), spacing, k, value));
+          reg_write(REG_STATUS, 32'hFFFF_FFFF);
+          rx_seen_on = 1'b0;
+          rx_tolerate_any = 1'b0;
+
+          // the inbound connection goes on
+          xb_send(F_ADDR_R0P);
+          wait_tx_done(400);
+          phy_prim(PRIM_OPEN_ACCEPT);
+          partner_open = 1'b1;
+          partner_frames = 0;
+          partner_rows = 0;
+          tile_frames = 0;
+          tile_rows = 0;
+          phy_prims.push_back(credit_packet(partner_open_frames, partner_open_rows));
+          expect_con_req(REQ_ACCEPT, request);
+          wait_full_grant();
+          expect_state(2'd3, 2'd0, 1'b1);
+          close_from_phy();
+        end
+        if (missed != "") lost = {lost, $sformatf(" (L = %0d every %0d cycles, k =%s)", lib_length(id), spacing, missed)};
+      end
+    end
+    if (lost != "")
+      fail($sformatf("INBOUND k cycles after the FIRST of an address frame: the frame left xb_rx without an OPEN request at%s", lost));
+  endtask
+
+  // In CLOSED with phy_link_up 0, an INBOUND is on xb_con_rsp in cycle r and acted on in cycle
+  // A = r + 1, with its address frame on xb_tx from cycle r + offset. The link comes back in cycle
+  // A + k. The tile must send a REJECT request, stay CLOSED and drop the frame, which sets
+  // STATUS.unexpected as every frame from xb_tx in CLOSED. Nothing of it may be presented on
+  // phy_tx, which is held not ready while the case watches. A tile that presents it is reset
+  // afterwards, so that the run goes on.
+  task automatic protocol_inbound_link_down();
+    con_req_t request;
+    logic [31:0] value;
+    longint response_at;
+    longint presented_at;
+    string sent;
+    string status_wrong;
+    sent = "";
+    status_wrong = "";
+    for (int k = 1; k <= 6; k++) begin
+      for (int offset = 0; offset <= 1; offset++) begin
+        while (!phy_idle()) @(posedge clk);
+        @(negedge clk);
+        phy_link_up <= 1'b0;
+        phy_tx_hold = 1'b1;
+        wait_cycles(10);
+
+        @(negedge clk);
+        response_at = cycle + 2;
+        presented_at = -1;
+        while (cycle <= response_at + 1 + k + 60) begin
+          if (cycle == response_at + offset - 1) xb_send(F_ADDR_R0, 1'b0);
+          if (cycle == response_at) begin
+            xb_con_rsp_valid <= 1'b1;
+            xb_con_rsp_kind <= RSP_INBOUND;
+            xb_con_rsp_rate <= 2'd0;
+          end else begin
+            xb_con_rsp_valid <= 1'b0;
+          end
+          if (cycle == response_at + 1 + k) phy_link_up <= 1'b1;
+          if (phy_tx_valid && presented_at < 0) presented_at = cycle;
+          @(negedge clk);
+        end
+
+        if (xb_line.size() != 0) fail($sformatf("INBOUND with the link down, k = %0d: the address frame was not taken", k));
+        if (presented_at >= 0) begin
+          if (presented_at >= response_at + 1 + k)
+            sent = {sent, $sformatf(" (k = %0d, sof at offset %0d: in cycle A + %0d with the link up)", k, offset,
+                                    presented_at - response_at - 1)};
+          else
+            sent = {sent, $sformatf(" (k = %0d, sof at offset %0d: in cycle A + %0d with the link down)", k, offset,
+                                    presented_at - response_at - 1)};
+          apply_reset(4);
+          phy_tx_hold = 1'b0;
+          wait_cycles(5);
+          continue;
+        end
+        phy_tx_hold = 1'b0;
+        expect_con_req(REQ_REJECT, request);
+        expect_no_con_req(10);
+        expect_no_prim(1);
+        expect_state(2'd0);
+        reg_read(REG_STATUS, value);
+        if (value != ST_UNEXPECTED) status_wrong = {status_wrong, $sformatf(" (k = %0d, sof at offset %0d: %h)", k, offset, value)};
+        reg_write(REG_STATUS, 32'hFFFF_FFFF);
+      end
+    end
+    if (sent != "")
+      fail($sformatf("INBOUND acted on in cycle A with the link down: its address frame was presented on phy_tx at%s", sent));
+    if (status_wrong != "")
+      fail($sformatf("INBOUND with the link down: STATUS does not read unexpected alone after the dropped address frame at%s",
+                     status_wrong));
   endtask
 
   // RUN: SEQUENCES
@@ -3500,6 +4013,173 @@ module tile_tb;
     end
   endtask
 
+  // A data frame of L = 119 from the phy, sent on the partner's credit, has its FIRST packet on
+  // phy_rx offset cycles after a CLOSE response on xb_con_rsp. Offset 0 puts it in the phy
+  // port register in the cycle that the response is acted on. The frame must leave xb_rx whole
+  // before the CLOSE request is presented, or never appear there and set no STATUS bit.
+  task automatic boundary_closing_frame();
+    con_req_t request;
+    logic [31:0] value;
+    longint first_at;
+    longint response_at;
+    int index;
+    string late;
+    for (int rate = 0; rate <= 2; rate += 2) begin
+      late = "";
+      for (int offset = -2; offset <= 2; offset++) begin
+        open_outbound(rate == 0 ? F_ADDR_R0 : F_ADDR_R2, 2'(rate));
+        rx_tolerate_any = 1'b1;
+        rx_seen_start(F_LEN119);
+        while (!phy_idle()) @(posedge clk);
+
+        @(negedge clk);
+        first_at = cycle + 4;
+        response_at = first_at - offset;
+        close_response_index = response_at;
+        close_tx_seqs.delete();
+        while (cycle <= first_at || cycle <= response_at) begin
+          if (cycle == first_at - 1) line_frame(F_LEN119);
+          if (cycle == response_at) begin
+            xb_con_rsp_valid <= 1'b1;
+            xb_con_rsp_kind <= RSP_CLOSE;
+          end else begin
+            xb_con_rsp_valid <= 1'b0;
+          end
+          @(negedge clk);
+        end
+        xb_con_rsp_valid <= 1'b0;
+
+        expect_prim(PRIM_CLOSE);
+        expect_one_close($sformatf("rate %0d, FIRST at offset %0d", rate, offset), request);
+        wait_cycles(100);
+        reg_read(REG_STATUS, value);
+        index = rx_seen_find(F_LEN119);
+        if (index >= 0) begin
+          if (!rx_seen[index].whole || rx_seen[index].err)
+            fail($sformatf("rate %0d, FIRST at offset %0d: the frame left xb_rx cut short or with err", rate, offset));
+          else if (request.kind == REQ_CLOSE && rx_seen[index].eof_index >= request.shown)
+            late = {late, $sformatf(" %0d (eof in cycle %0d, CLOSE request in cycle %0d)", offset,
+                                    rx_seen[index].eof_index, request.shown)};
+        end
+        if (value != 32'd0)
+          fail($sformatf("rate %0d, FIRST at offset %0d: STATUS reads %h after the frame %s", rate, offset, value,
+                         index >= 0 ? "left xb_rx" : "was dropped"));
+        reg_write(REG_STATUS, 32'hFFFF_FFFF);
+        rx_seen_on = 1'b0;
+        rx_tolerate_any = 1'b0;
+        expect_state(2'd0);
+      end
+      if (late != "")
+        fail($sformatf("rate %0d: data frame whose FIRST met the CLOSE response left xb_rx after the CLOSE request, at offsets%s",
+                       rate, late));
+    end
+  endtask
+
+  function automatic int data_frame_of_length(int length);
+    case (length)
+      15: return F_LEN15;
+      25: return F_LEN25;
+      52: return F_LEN52;
+      56: return F_LEN56;
+      77: return F_LEN77;
+      85: return F_LEN85;
+      98: return F_LEN98;
+      119: return F_LEN119;
+      128: return F_LEN128;
+      200: return F_LEN200;
+      208: return F_LEN208;
+      216: return F_LEN216;
+      default: return F_SHORT1 + length - 1;
+    endcase
+  endfunction
+
+  // On a 6G connection the crossbar takes nothing on xb_rx until five frames have arrived, and
+  // then one beat in four. The partner sends 20 data frames on its credit, then a CLOSE, and an
+  // address frame of L = 11 right behind it while the receive rate match is full. The CLOSE
+  // request must follow the last data frame's eof on xb_rx. The address frame either leaves
+  // xb_rx with its OPEN request, which follows the CLOSE request, or is dropped and gets none.
+  task automatic boundary_full_store_address();
+    int lengths [20] = '{98, 7, 208, 216, 200, 25, 56, 6, 85, 15, 10, 1, 11, 52, 5, 77, 5, 208, 4, 128};
+    con_req_t close_request;
+    con_req_t open_request;
+    line_item_t item;
+    logic [31:0] value;
+    int first_seq;
+    int last_seq;
+    int left;
+    int index;
+    bit open_sent;
+    open_sent = 1'b0;
+    open_outbound(F_ADDR_R2, 2'd2);
+    rx_ready_mode = RX_READY_LOW;
+    rx_tolerate_any = 1'b1;
+    rx_seen_start(F_ADDR_R2P_L11);
+    first_seq = phy_seq;
+    last_seq = phy_seq + 19;
+    foreach (lengths[position]) phy_send(data_frame_of_length(lengths[position]));
+    while (!phy_last_index.exists(first_seq + 4)) @(posedge clk);
+    rx_ready_mode = RX_READY_QUARTER;
+
+    // CLOSE and the address frame
+    while (phy_requests.size() != 0 || phy_line.size() != 0) @(posedge clk);
+    @(negedge clk);
+    item.packet = prim_packet(PRIM_CLOSE, 24'h0);
+    item.gap = 1'b0;
+    item.seq = -1;
+    item.first = 1'b0;
+    item.last = 1'b0;
+    phy_line.push_back(item);
+    line_frame(F_ADDR_R2P_L11);
+    partner_close();
+    left = 0;
+    for (int seq = first_seq; seq <= last_seq; seq++) left += rx_eof_seen.exists(seq);
+    $display("boundaries: %0d of 20 data frames had left on xb_rx when the CLOSE was sent", left);
+
+    wait_rx_done(20000);
+    wait_cycles(100);
+    expect_con_req(REQ_CLOSE, close_request);
+    if (close_request.kind == REQ_CLOSE && close_request.shown <= rx_eof_seen[last_seq])
+      fail($sformatf("full receive store: CLOSE request in cycle %0d, the last data frame's eof taken on xb_rx in cycle %0d",
+                     close_request.shown, rx_eof_seen[last_seq]));
+    reg_read(REG_STATUS, value);
+    index = rx_seen_find(F_ADDR_R2P_L11);
+    if (index >= 0) begin
+      if (!rx_seen[index].whole || rx_seen[index].err)
+        fail("full receive store: the address frame of L = 11 left xb_rx cut short or with err");
+      if (con_reqs.size() == 0) begin
+        fail($sformatf("full receive store: the address frame of L = 11 left xb_rx in cycle %0d without an OPEN request",
+                       rx_seen[index].eof_index));
+      end else begin
+        expect_con_req(REQ_OPEN, open_request);
+        open_sent = 1'b1;
+        check_open_fields(open_request, F_ADDR_R2P_L11);
+        if (open_request.shown <= close_request.shown)
+          fail($sformatf("full receive store: OPEN request in cycle %0d, CLOSE request in cycle %0d",
+                         open_request.shown, close_request.shown));
+      end
+      if ((value & ~ST_SPILL) != 32'd0) fail($sformatf("full receive store: STATUS reads %h, nothing was dropped", value));
+    end else begin
+      if (con_reqs.size() != 0) begin
+        expect_con_req(REQ_OPEN, open_request);
+        open_sent = 1'b1;
+        fail($sformatf("full receive store: OPEN request in cycle %0d for the address frame of L = 11 that never left xb_rx (STATUS %h)",
+                       open_request.shown, value));
+      end
+      if ((value & ~(ST_OVERRUN | ST_SPILL)) != 32'd0)
+        fail($sformatf("full receive store: STATUS reads %h after the address frame was dropped", value));
+    end
+    expect_no_con_req(1);
+    if (open_sent) begin
+      respond(RSP_REJECT);
+      expect_prim(PRIM_OPEN_REJECT, 24'd0);
+    end
+    expect_state(2'd0);
+    reg_write(REG_STATUS, 32'hFFFF_FFFF);
+    rx_seen_on = 1'b0;
+    rx_tolerate_any = 1'b0;
+    rx_ready_mode = RX_READY_ALWAYS;
+  endtask
+
   // Each case starts and ends with the connection closed. +boundary=N runs case N alone.
   task automatic run_boundaries();
     int only = 0;
@@ -3517,6 +4197,8 @@ module tile_tb;
     if (only == 0 || only == 9) boundary_many_frames_held();
     if (only == 0 || only == 10) boundary_queue_refill();
     if (only == 0 || only == 11) boundary_close_both_paths();
+    if (only == 0 || only == 12) boundary_closing_frame();
+    if (only == 0 || only == 13) boundary_full_store_address();
   endtask
 
   // RUN SELECTION AND WATCHDOG
