@@ -25,8 +25,15 @@ set write_status [find_net u_regs.write_status]
 expect_cone $write_status {u_regs.access_valid u_regs.access_write u_regs.access_address*}
 set other_address [find_net _767208159869_]
 expect_cone $other_address {u_regs.access_address*}
-set read [find_net _797961961824_]
-expect_cone $read {tile_rst_n u_regs.access_valid u_regs.access_write}
+# The read strobe's synthesis may leave only its complement, an OR3 of the same registers, whose
+# name follows what it computes as well. A spare inverter then makes the strobe at the read gate.
+set read [[ord::get_db_block] findNet _797961961824_]
+if {$read ne "NULL"} {
+    expect_cone $read {tile_rst_n u_regs.access_valid u_regs.access_write}
+} else {
+    set read_n [find_net _636206754863_]
+    expect_cone $read_n {tile_rst_n u_regs.access_valid u_regs.access_write}
+}
 
 # STATUS FLOP
 # The bit is the spare flop nearest the response register. It keeps its clock leaf and its place
@@ -70,7 +77,17 @@ attach $hit_gate A $bit_n
 attach $hit_gate B $other_address
 attach $hit_gate Y $hit
 
+set spares [list $flop $keep_gate $next_gate $hit_gate]
+if {$read eq "NULL"} {
+    set read_inverter [free_spare INV $x $y]
+    set read [new_net eco_idle_close_read_strobe]
+    attach $read_inverter A [nearest_copy $read_n 0 $x $y]
+    attach $read_inverter Y $read
+    lappend spares $read_inverter
+}
+
 set read_gate [free_spare AO21 $x $y]
+lappend spares $read_gate
 set response_next [new_net eco_response_data_6]
 attach $read_gate A1 $hit
 attach $read_gate A2 $read
@@ -84,4 +101,4 @@ check_cells $before
 
 # CHECKPOINT
 write_db $::build/11_eco.odb
-report_spares [list $flop $keep_gate $next_gate $hit_gate $read_gate] $reports/11_eco_paths.rpt
+report_spares $spares $reports/11_eco_paths.rpt
