@@ -69,6 +69,11 @@ CLOCK_BUFFERS = BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_
 CLOCK_MAX_SKEW = 30
 CLOCK_CLUSTER_SIZE = 24
 CLOCK_CLUSTER_DIAMETER = 20
+# The tree builder balances every branch to the gate whose own subtree is deepest. The queue gate
+# of the connection unit clocks 340 registers, more than twice any other gate, and is split into
+# bands of at most 140 registers, so that its subtrees are as deep as those of the other large gates.
+CLOCK_GATE_SPLIT = 140
+CLOCK_GATE_SPLIT_CELLS = *
 SETUP_MARGIN = 20
 HOLD_MARGIN = 10
 CREDIT_LOOP_CELLS = *u_credit_check*
