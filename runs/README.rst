@@ -91,6 +91,9 @@ Run                              Stage reached  WNS     TNS     Hold  Overflow  
 `clean_1_3`_ (cluster_1100_b)    sign-off       30.7    0       6.6
 `clean_1_3`_ (cluster_b_status)  sign-off       62.9    0       5.9
 `clean_1_3`_ (flat, grade B)     12_final       18.0    0       8.8
+`tile_clock_arrival`_ (as is)    12_final       46.6    0       8.7             0    6611
+`tile_clock_arrival`_ (24)       12_final       46.4    0       8.3             0
+`tile_clock_arrival`_ (> 140)    12_final       50.4    0       8.1             0    6606
 ===============================  =============  ======  ======  ====  ========  ===  =====
 
 .. _tile_cts_sram_clock: tile_cts_sram_clock.rst
@@ -141,3 +144,4 @@ The record of the grade's hold buffers (`grade_hold_buffers`_), traced from the 
 layouts for a next base, has no row.
 
 .. _grade_hold_buffers: grade_hold_buffers.rst
+.. _tile_clock_arrival: tile_clock_arrival.rst
