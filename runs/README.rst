@@ -94,6 +94,11 @@ Run                              Stage reached  WNS     TNS     Hold  Overflow  
 `tile_clock_arrival`_ (as is)    12_final       46.6    0       8.7             0    6611
 `tile_clock_arrival`_ (24)       12_final       46.4    0       8.3             0
 `tile_clock_arrival`_ (> 140)    12_final       50.4    0       8.1             0    6606
+`repairs`_ (tile)                12_final       50.4    0       8.1             0    6606
+`repairs`_ (cluster)             12_final       50.9    0       10.0            0    80075
+`repairs`_ (tile_1100)           12_final       26.4    0       8.1             0    6640
+`repairs`_ (cluster_1100)        12_final       5.6     0       10.1            0    79809
+`repairs`_ (tile, s/o timing)    sign-off       54.3            7.0
 ===============================  =============  ======  ======  ====  ========  ===  =====
 
 .. _tile_cts_sram_clock: tile_cts_sram_clock.rst
@@ -145,3 +150,4 @@ layouts for a next base, has no row.
 
 .. _grade_hold_buffers: grade_hold_buffers.rst
 .. _tile_clock_arrival: tile_clock_arrival.rst
+.. _repairs: connection_repairs.rst
