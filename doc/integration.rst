@@ -109,14 +109,14 @@ Clocks
      - 10 ns
      - Asynchronous to ``clk``, synchronized inside the macro
 
-The cluster's tree reaches the tiles' clock pins at 145.7 to 169.2 ps and its own registers at a
-mean of 342.6 ps, at the slow corner (the cluster flow's final report in the clean-checkout run
-of d273c07, the same layout in both revisions). Timed flat, with the tiles' own trees, the
-6,002 registers on cluster port paths arrive at a mean of 346.1 ps against 348.0 ps over all
-registers, and each lies within 23.5 ps of their mean at SS and 17.9 ps at FF (``make
-flat-timing`` in the same run). The chip must therefore clock the phy's and the crossbar's
-registers about 343 ps after it drives ``clk`` at the macro's pin, or shorten the port budgets
-by the difference. The timing views carry the insertion delay in their arcs.
+The chip must clock the phy's and the crossbar's registers at the mean clock arrival of the
+cluster's registers after it drives ``clk`` at the macro's pin, or shorten the port budgets by the
+difference. The cluster's own layout is the same in both revisions, and the timing views carry
+the insertion delay in their arcs.
+
+.. clock figures of the clean-checkout run go here: the tiles' clock pins and the register mean
+   at SS from the cluster flow's final report, and the port registers' mean and spread at SS and
+   FF from make flat-timing
 
 Uncertainty is 30 ps for setup and 8 ps for hold, with 5% OCV, at SS (0.63 V, 100 C) for setup
 and at SS and FF for hold.
@@ -136,10 +136,11 @@ Scan
 
 The macro has 34 chains on ``scan_in[33:0]`` and ``scan_out[33:0]``. Chains 4k to 4k+3 run
 through tile k, 32 holds the center column's core flops and 33 its timer flops. The tile chains
-hold 1,290 or 1,291 flops each. In ``shift`` both clocks run at 10 ns (100 MHz) with
-``scan_en`` at 1. The scan flops store QN, so each chain inverts on its way through. Every chain
-shifts in the simulator through the netlists of the clean-checkout run of d273c07, and the
-tile's chains through both revision-B tiles too.
+hold about 1,296 flops each. In ``shift`` both clocks run at 10 ns (100 MHz) with
+``scan_en`` at 1. The scan flops store QN, so each chain inverts on its way through.
+
+.. scan-shift result of the clean-checkout run goes here: every chain through the netlists of
+   both grades and of the revision-B tiles
 
 Configuration port
 ------------------
@@ -158,23 +159,8 @@ The supply pins are the M7 straps, which cross the tiles' own M6 pins. The stati
 must keep its own drop to what is left of the chip's budget. The grid was fed along the full
 length of every strap in these figures.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 30 20 20 30
-
-   * - Figure
-     - Tile
-     - Cluster
-     - Run
-   * - Static drop
-     - 0.34%
-     - 0.22%
-     - Sign-off runs of ``tile`` and ``cluster`` in the clean-checkout run of d273c07; the
-       revision-B runs give the same figures
-   * - Power
-     - 16.0 mW
-     - 133.5 mW
-     - Same runs, with the workload of each level's testbench
+.. sign-off figures of the clean-checkout run go here: static drop and power at the workload of
+   tile and cluster at both grades
 
 Each SRAM is counted with 3 mW on top of its Liberty power.
 
@@ -235,8 +221,9 @@ formats, and it drops into the floorplan of release 1.1.
 - Port budgets: as at 1.0 GHz, 380 ps for ``phy_*`` and 500 ps for ``xb_*`` each way, counted from
   the mean clock arrival at the cluster's registers. They do not shrink with the period, so the
   expander's wire and logic outside the macro must fit the same 380 and 500 ps.
-- The chip clocks the phy's and the crossbar's registers at the macro's mean arrival, 340.0 ps
-  after ``clk`` at its pin at SS (the cluster flow's final report of the grade).
+- The chip clocks the phy's and the crossbar's registers at the macro's mean arrival, 375.4 ps
+  after ``clk`` at its pin at SS (the grade cluster flow's final report of the layout whose
+  digest release 1.4 records).
 
 ``make handoff`` writes the grade's views into ``grade_1100/tile`` and ``grade_1100/cluster`` of
 ``build/handoff``, in the same form as revision A's. Their ``func`` SDC sets the grade's period
@@ -264,36 +251,13 @@ The revision-B cluster is revision A's routed cluster with the revision-B tile's
 and its timing views written on the revision-B tile's Liberty (``make cluster-b-views``). Its
 netlist, SPEF and LEF are the same files as revision A's. Every layer through V0 must match
 revision A in both GDS files, and the credit loop must keep at least 100 ps of setup slack.
+Revision B of release 1.4 is made on the repaired revision A of each grade.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 44 26 30
+.. sign-off figures of the clean-checkout run go here: base layers, credit loop through change
+   1's gate, setup and hold of the revision-B tiles and clusters, flat timing, and their verdicts
 
-   * - Result
-     - Revision B
-     - Run
-   * - Layers through V0 against revision A
-     - 16 compared, no XOR shape, in both tiles and the cluster
-     - ``make base-layers`` in the clean-checkout run of d273c07
-   * - Credit loop, setup at SS
-     - 234.5 ps, as in revision A, and 240.7 ps through change 1's gate
-     - The tile flow's final reports of ``build/tile_b`` and ``build/tile``
-   * - Tile setup and hold
-     - +63.8 and +6.7 ps (``tile_b_status``), +63.2 and +6.7 ps (``tile_b``)
-     - Sign-off runs in the clean-checkout run of d273c07
-   * - Cluster setup and hold
-     - +62.9 ps and +5.9 ps
-     - ``cluster_b`` sign-off run in the same run
-   * - Flat timing across both levels
-     - setup +52.9 ps at SS, hold +8.3 ps at FF
-     - ``make flat-timing-b`` in the same run
-
-Revision B of the 1.0 GHz grade is signed off: ``tile_b_status``, ``tile_b`` and ``cluster_b``
-gave SIGNOFF PASS in
-the clean-checkout run of d273c07 (run record Sign-off from a clean checkout of release 1.1).
-Revision A's
-synthesis keeps the CRC, scrambler and descrambler units with their ports, so that each
-revision-B resynthesis leaves them gate for gate as they are in the layout, and the sign-off
+Revision A's synthesis keeps the CRC, scrambler and descrambler units with their ports, so that
+each revision-B resynthesis leaves them gate for gate as they are in the layout, and the sign-off
 command's equivalence check decides every point.
 
 Steppings

@@ -409,10 +409,10 @@ XOR trees, whose sizes follow from the data path and not from the estimate. Noth
 
 The center column synthesizes to 7,421 cells (2,125 registers) with the tile as a black box.
 Placed, it holds 12,943, most of the increase being the port buffers that every cluster port
-needs. In release 1.1 the routed column holds 14,115 cells with 536 hold buffers. The whole
+needs. In release 1.1 the routed column holds 14,115 cells with 536 hold buffers, and the whole
 cluster holds 188,347 placed cells (taps and fill aside: eight tiles of 21,779 and the column)
 and 154,661 synthesized ones (eight tiles of 18,405 and the column's 7,421, as the sign-off
-command counts them) in the signed-off layout, against about 222,000 in the requirements, for
+command counts them) in its signed-off layout, against about 222,000 in the requirements, for
 the same reasons as the tile. Release 1.0 held 196,466 placed and 156,909 synthesized cells; the
 clock gates of release 1.1 took out load multiplexers, and its hold repair stops at its margin.
 
@@ -579,8 +579,8 @@ Revision B of the 1.1 GHz grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.3 brings both revision-B changes to the grade as a metal-only respin of its routed
-tile. The scripts, RTL patches and bench patches are revision B's, unchanged, and the grade's
-revision A is the frozen start, whose masks stay as released.
+tile, with revision B's scripts, RTL patches and bench patches. The grade's revision A is the
+frozen start.
 
 .. list-table::
    :header-rows: 1
@@ -615,3 +615,39 @@ already made. A revision-B net cannot take a hold buffer, and change 1's AND mus
 credit loop at 100 ps or more at SS, the fallback at the grade's bar of 133 ps. At least 2% of
 every region's cell area stays in unwired spares, and the tile's power at the workload stays
 under the grade's 18.0 mW.
+
+Release 1.4
+-----------
+
+Release 1.4 repairs eight defects of the tile's connection and link-loss handling. Each repair
+makes the tile keep a rule of the interface note:
+
+1. An OPEN request carries the fields of its address frame, also of a frame of one crossbar beat
+   (section Connections).
+2. A frame on a rate-matched connection is stored whole, also the first one when its beats start
+   in the cycle of the opening response (sections Rate matching and Connection boundaries).
+3. A data frame taken in the cycle of a close leaves ``xb_rx`` before the CLOSE request (section
+   Where requests meet).
+4. A good address frame received before a link loss gets its OPEN request (section Connection
+   boundaries).
+5. An address frame that an INBOUND response overtakes on its way out gets its OPEN request
+   (sections Connection states and Where requests meet).
+6. An address frame that the receive rate match drops gets no OPEN request, and the CLOSE request
+   still follows every earlier frame (sections Connection states and Connection boundaries).
+7. An INBOUND response acted on in CLOSED while the link is down is refused, and its address frame
+   never reaches the phy (section Connection states).
+8. At a link loss the tile drops all that it holds for the phy (section Phy packets).
+
+The repairs change six modules across the tile, one of them the kept unit ``tx_scramble``, so no
+metal-only change can carry them. Revision A of both grades is synthesized, placed and routed
+again from the repaired RTL as a new mask set. The connection unit's queue gate clocks 340
+registers, and the tree builder balanced every large gate to its deeper subtree. The tile's flow
+splits it into bands of at most 140 registers (``CLOCK_GATE_SPLIT`` in ``flow/tile.mk``), so that
+the tile's clock arrives no later than in release 1.0, since the cluster balances its tree to the
+tile's. The grade keeps its own split settings.
+
+Revision B stays the same two metal-only changes, with the same RTL patches, now on the repaired
+revision A of each grade. The bench patches carry the same lines on the bench with the repairs'
+cases. Where a synthesis keeps only the complement of the STATUS read strobe, as the grade's
+does, the idle-close script inverts it with one spare inverter more. The frozen starts are the
+repaired layouts of both grades, whose digests stand in ``signoff/released_masks.txt``.
