@@ -22,8 +22,12 @@ KEEP_NETS = *avail_frames* *idle_close_event* *write_status*
 BLACKBOX =
 
 # FLOORPLAN
+# The outline and pins are release 1.1's, which the cluster and the 1.1 GHz grade are built on.
+# The repaired RTL's cells would widen a die that follows the target by four sites, so the width
+# is given and holds while the cells fill it within the target's tolerance.
 UTILIZATION = 0.53
 UTILIZATION_TOLERANCE = 0.015
+DIE_WIDTH = 53.892
 # Spares are placed before the clock tree and repair, which grew a region's cell area by up to
 # 18.5% (region 1_5, make tile-final after the build of the kept units), and the final layout
 # must keep 2% in every region and 2.5% where revision B draws: the shares allow 25% of growth.
