@@ -151,38 +151,51 @@ unit that gains a port. No set of spares can take that, so we did not try an ECO
 both grades was synthesized, placed and routed again from the repaired RTL, as a new mask set.
 
 Laid out with the flow unchanged, the repaired 1.0 GHz tile met timing, but its mean clock
-arrival at SS rose from 203.8 to 223.1 ps, past release 1.0's 210.3 ps. Release 1.1 set that bar,
-since the cluster balances its tree to the tile's. The tree builder had balanced every large gate to the
+arrival at SS rose from 203.8 to 223.1 ps. The tree builder had balanced every large gate to the
 connection unit's queue gate, whose subtree the repairs had made deeper. The tile flow now splits
-that gate into three bands (``CLOCK_GATE_SPLIT = 140``), which brings the mean back to 206.4 ps
-and the latest register to 235.9 ps. The record Tile clock arrival after the connection repairs
-gives the cause and both splits that were run. The 1.1 GHz grade keeps its own split settings,
-and its final DEF is the same file with or without the new split.
+that gate into three bands (``CLOCK_GATE_SPLIT = 140``). The record Tile clock arrival after the
+connection repairs gives the cause and both splits that were run. The 1.1 GHz grade keeps its own
+split settings, and its final DEF is the same file with or without the new split.
+
+The first build with the split, of 161182b, still sized the 1.0 GHz tile from the 53% target. The
+repaired cells made its die four sites wider than release 1.1's (54.108 um) and the cluster
+478.872 um wide, which moved every pin of the tile and the cluster and failed the grade's LEF
+comparison against the 1.0 GHz tile. In that build the tile's mean clock arrival at SS was
+206.4 ps, with 429 hold buffers, and the cluster's repair put in 444 hold buffers (396 after the
+tree, 13 on global routes, 35 in the ECO stage). The tile flow now gives the die release 1.1's
+width, 53.892 um, as the grade's flow does (d631233), and the cells fill it within the floorplan
+check's tolerance::
+
+   FLOORPLAN width 53.892 um given, 53.2% filled there, 54.5% allowed; 54.108 um at the target
+
+In the release's working build, of 2d63e83's code, the grade's LEF comparison
+(``make grade-lef-compare``) finds the outlines, the 681 pins of the tile and the 4,716 of the
+cluster, and the pin shapes of both grades equal.
 
 Every figure below in the 1.4 columns comes from the flow's own reports, logs and final DEFs of
-one working build of 161182b, whose four final DEFs have the digests of
-``signoff/released_masks.txt``. The 1.3 columns are release 1.1's and release 1.2's layouts, which
-release 1.3 rebuilt byte for byte, with the figures that our records give for them. Hold buffers
-are counted in each final DEF and split by repair step (after the tree, on global routes, in the
-ECO stage) from the flow's logs. The 1.0 GHz tile of this build follows the 53%
-target to a die four sites wider than release 1.1's, and the cluster follows it::
-
-   FLOORPLAN die 478.872 x 195.750 um, tiles at y 3.312
+that working build, whose four final DEFs have the digests of ``signoff/released_masks.txt``. Its
+grade tile and cluster are the same files as in the build of 161182b. The 1.3 columns are release
+1.1's and release 1.2's layouts, which release 1.3 rebuilt byte for byte, with the figures that
+our records give for them. Hold buffers are counted by instance name in each final DEF and split
+by repair step (after the tree, on global routes, in the ECO stage) from the flow's logs. In the
+1.0 GHz tile's tree stage the flow took one repair of 252 hold buffers back and kept two others
+of 11 and 416. The hold buffers named in the checkpoints after each step give the same split for
+the 1.0 GHz tile and cluster.
 
 ======================================  ==================  ==================  ==================  ==================
 1.0 GHz grade, SS unless marked, ps     ``tile`` 1.3        ``tile`` 1.4        ``cluster`` 1.3     ``cluster`` 1.4
 ======================================  ==================  ==================  ==================  ==================
-Setup WNS, SS and FF                    59.8, 211.9         50.4, 201.5         not kept            50.9, 258.8
-Hold WNS, SS and FF                     21.7, 8.3           23.6, 8.1           FF 8.7              32.4, 10.0
-Credit loop                             234.5               231.9
-Mean clock arrival                      203.8               206.4               342.6               356.7
-Latest tile register                    234.5               235.9
-Tile clock pins in the cluster                                                  145.7 to 169.2      163.8 to 174.5
-Hold buffers                            347                 429                 536                 444
-Of them tree, global routes, ECO stage  326, 18, 3          368, 57, 4          472, 54, 10         396, 13, 35
+Setup WNS, SS and FF                    59.8, 211.9         57.5, 203.6         not kept            47.7, 260.7
+Hold WNS, SS and FF                     21.7, 8.3           14.8, 8.1           FF 8.7              39.9, 10.1
+Credit loop                             234.5               214.2
+Mean clock arrival                      203.8               212.7               342.6               360.7
+Latest tile register                    234.5               at least 237.8
+Tile clock pins in the cluster                                                  145.7 to 169.2      159.8 to 170.7
+Hold buffers                            347                 475                 536                 1,421
+Of them tree, global routes, ECO stage  326, 18, 3          427, 39, 9          472, 54, 10         508, 544, 369
 DRC markers after routing               0                   0                                       0
-Design area, um2                        6,554               6,606               not kept            80,075
-Die, um                                 53.892 x 180.63     54.108 x 180.63     477.144 x 195.75    478.872 x 195.75
+Design area, um2                        6,554               6,596               not kept            79,845
+Die, um                                 53.892 x 180.63     53.892 x 180.63     477.144 x 195.75    477.144 x 195.75
 Synthesized cells (registers)           18,405 (5,145)      18,802 (5,167)      7,421               7,421
 ======================================  ==================  ==================  ==================  ==================
 
@@ -210,14 +223,84 @@ t5) and Hold buffers of the 1.1 GHz grade for the grade. The grade cluster's mea
 release 1.2 is its flow's final report as the integration note of release 1.3 gave it.
 Synthesized cells are the sign-off command's counts of release 1.3's clean-checkout run, and
 those of 1.4 are counted in the synthesized netlists, the clusters' eight tile instances aside.
+The latest register of the 1.4 tile is the launching register of the tile's final skew report at
+SS (``u_conn.prim_queue_code[0][1]``). The latest over all registers was not taken in this build.
 The grade's tile flow inserted 668 hold buffers after the tree and 125 on global routes, of which
 790 remain in the routed DEF, and 817 in the final DEF.
 
-The 1.0 GHz tile keeps the bars of release 1.1: the mean and latest clock arrival stay under
-release 1.0's 210.3 and 237.7 ps, and the credit loop above 190 ps. The grade's loop keeps its
-133 ps bar with 42 ps to spare. The 1.0 GHz cluster's worst path stays inside the configuration
-decoder (``u_cfg_decoder.packet[63]`` to ``crc[12]``), the class of release 1.1, and its repair
-put in 444 hold buffers against 536. We did not trace that fall.
+Clock arrival and hold buffers at release 1.1's width
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At release 1.1's width the tile's mean clock arrival at SS is 212.7 ps in the flow's final report,
+and its credit loop is 214.2 ps. The sign-off timing of the same tile gives a mean of 215.0 ps
+(below). Release 1.1's power recovery held the tile's clock arrival to no later than release
+1.0's (a sign-off mean of 210.3 ps and a latest register of 237.7 ps), since the cluster balances
+its tree to the tile's. That was a target of the recovery (record Power and area recovery of the
+tile), not a limit of the specification, and release 1.4 no longer keeps it. The wider die of
+161182b's build kept it (206.4 ps in the flow, 206.1 ps in sign-off timing). The credit loop keeps
+release 1.1's 190 ps with 24 ps to spare, and the grade's loop its 133 ps with 42 ps. The 1.0 GHz
+cluster's worst setup path stays inside the configuration decoder (``u_cfg_decoder.state[1]`` to
+``crc[12]``, 47.7 ps), the class of release 1.1.
+
+The 1.0 GHz cluster needs 1,421 hold buffers, against 444 in the wider build and 536 in release
+1.1. The cluster flow's logs give each hold repair with the endpoints that it set out to repair
+and the worst hold slack before and after it:
+
+==================================  ===========  =============================================  =============================================  ========
+Hold repair in the cluster flow     Endpoints    Worst hold at the start                        Worst hold at the end                          Buffers
+                                    to repair
+==================================  ===========  =============================================  =============================================  ========
+After the tree                      923          -17.4 ps, ``u_cfg_decoder.packet[69]``         10.0 ps, ``u_tile_3/phy_rx_data[52]``          508
+Global routes, in the setup repair  33, 2, 3     -9.6 ps, ``u_north_channel.tile_end_addr[5]``  0.4 ps, ``u_north_channel.arb_req_addr[227]``  10, 2, 5
+Global routes, after it             695          0.4 ps, as above                               10.1 ps, ``u_tile_2/phy_rx_data[72]``          527
+ECO stage on the routed cluster     456          4.1 ps, ``u_tile_5/xb_tx_data[110]``           10.1 ps, ``u_tile_7/phy_rx_data[2]``           369
+==================================  ===========  =============================================  =============================================  ========
+
+The three main repairs each ended at the 10 ps margin, and the next step put hundreds of
+endpoints back under it. Before the first repair on global routes the flow's design repair put
+515 buffers on 511 nets and resized 318 cells, and the setup repair resized 623 (418 of them to
+another threshold voltage). The global-route stage ended at ``GROUTE setup 37.8 ps hold 7.6 ps``,
+and the ECO stage started from the routed cluster at ``ECO before: setup 47.7 ps hold 4.1 ps``.
+
+We classified the hold buffers of the final DEF by the pins that they drive, with a short Python
+script that reads the DEF's components and nets. From each hold buffer's output net it follows
+other buffers (hold, repair and port buffers alike) to the first pins that are not buffer inputs.
+Where those are logic gates, it follows the gates on to the registers that they feed. 29 hold
+buffers reach registers through a gate, and 16 of them drive more than one gate. Every hold
+buffer's ends are of one kind, so each counts once:
+
+=======================================================  ============
+Pins at the ends of the hold buffer                      Hold buffers
+=======================================================  ============
+Tile ``phy_rx`` (663 ``data``, 6 ``valid``, 5 ``type``)  674
+Tile ``xb_tx`` (405 ``data``, 7 ``sof``, 7 ``dwords``)   419
+Data inputs of the configuration decoder's registers     260
+Data inputs of the arbiter's registers                   18
+Scan inputs of the center column's registers             20
+Tile ``scan_in``                                         20
+Tile ``phy_tx_ready``                                    6
+Tile ``phy_link_up``                                     4
+=======================================================  ============
+
+22 of the decoder's and 7 of the arbiter's are the ones that reach their registers through a
+gate. The 20 scan inputs are those of the north channel (18), the arbiter and the reset
+synchronizer. The 1,123 at tile pins are spread unevenly over the tiles:
+
+============  ===================  ========================
+Tile          Clock pin at SS, ps  Hold buffers at its pins
+============  ===================  ========================
+``u_tile_0``  165.6                229
+``u_tile_1``  165.3                178
+``u_tile_2``  170.7                92
+``u_tile_3``  170.1                204
+``u_tile_4``  159.8                4
+``u_tile_5``  167.2                152
+``u_tile_6``  166.4                115
+``u_tile_7``  168.7                149
+============  ===================  ========================
+
+The clock pins are the cluster flow's final report. We did not trace why the repair needs so many
+more buffers at this width than at 54.108 um, nor why ``u_tile_4`` needs so few.
 
 The 1.1 GHz cluster's setup
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -262,9 +345,11 @@ Revision B is the same two changes, with the same RTL patches and bench patches,
 revision A of each grade, and each frozen start is checked against its 1.4 digest before any ECO
 or cluster import runs on it.
 
-On the repaired 1.0 GHz tile both ECO scripts ran as they did in release 1.3. The idle-close
-script takes three decoded nets of the register bank by name, and the repaired tile's netlist has
-all three (``u_regs.write_status``, ``_767208159869_`` and the read strobe ``_797961961824_``).
+On the repaired 1.0 GHz tile of 161182b's build both ECO scripts ran as they did in release 1.3.
+The idle-close script takes three decoded nets of the register bank by name, and the repaired
+tile's netlist has all three (``u_regs.write_status``, ``_767208159869_`` and the read strobe
+``_797961961824_``). The release's tile has the same synthesized netlist, and its final netlist
+holds the three nets too. The scripts were not run on it.
 
 On the grade's repaired tile the idle-close script stopped at first with ``no net
 _797961961824_``. The read strobe (a read access out of reset) is the complement of an OR3
@@ -280,8 +365,10 @@ wires the same spares as before.
 Sign-off runs of the working builds
 -----------------------------------
 
-Two runs of the sign-off command on working builds came before the clean-checkout run. Neither is
-a sign-off of the release.
+Four runs of the sign-off command on working builds came before the clean-checkout run. None is
+a sign-off of the release. The last two ran on the release's working build, whose final DEFs have
+the recorded digests, and only the command's timing and clock checks ran in them (verdict
+PARTIAL).
 
 - A full sign-off of the repaired tile on the working build of a501b3a's code, before the queue
   gate's split, gave setup +55.4 ps and hold +4.2 ps at FF (``phy_rx_data[11]`` to
@@ -293,6 +380,20 @@ a sign-off of the release.
   ``u_rm_rx.g_rx_store.u_store_gate``), hold +7.0 ps at FF and +20.0 ps at SS (``phy_rx_data[50]``
   and ``phy_rx_data[0]`` into ``u_rx_split.port_data``), and a mean clock arrival of 206.1 ps at SS
   with the port registers within 8.4 ps of it.
+- Timing and clocks (``--only timing,clocks``, 7 threads) on the tile of the release's working
+  build gave setup +57.4 ps at SS and +164.8 ps at TT (``xb_rx_ready`` to
+  ``u_rm_rx.buffer_count[1]``) and +216.5 ps at FF, hold +6.5 ps at FF (``u_rm_tx.s0_data[119]``
+  to the transmit SRAM's ``wd_in[119]``), +18.1 ps at SS and +13.8 ps at TT (``xb_tx_data[126]``
+  to ``u_rm_tx.g_tx_input.skid_beat[131]``), a mean clock arrival of 215.0 ps at SS (the clock
+  check's ``clock_latency``), a clock skew of 17.9 ps, and the 823 port registers within 9.6 ps
+  of the mean.
+- The same checks on the cluster of the same build, timed with the tile's timing views, gave setup
+  +52.5 ps at SS (``xb_rx_ready[0]`` to ``u_tile_0``), +184.1 ps at TT and +256.3 ps at FF, hold
+  +11.0 ps at FF (``u_north_channel.arb_req_addr[286]`` to the scan input of
+  ``arb_req_addr[276]``), +41.5 ps at SS and +23.0 ps at TT, a mean clock arrival of 365.1 ps at
+  SS, a clock skew of 24.6 ps, and the 409 port registers within 13.1 ps of the mean.
+
+The last two keep the 5 ps of sign-off hold that release 1.1 keeps at each level.
 
 Sign-off
 --------
@@ -307,13 +408,18 @@ Not run or not checked
   run here. Why the grade's synthesis keeps only the complement of the strobe was not traced.
 - The ECO path reports of the repaired tiles (hold of the rewired nets at SS and FF, and the credit
   loop through change 1's AND) are not quoted here.
-- The 1.0 GHz tile of this build is 54.108 um wide and the cluster 478.872 um, against release
-  1.1's 53.892 and 477.144 um, so the 1.0 GHz grade does not keep release 1.1's outline and pins
-  in this build. Both stay within the outline goals of 10,000 and 95,000 um2.
-- The tile's 82 hold buffers more than before the repairs, the 1.0 GHz cluster's fall from 536
-  to 444, and the clocking of the grade cluster's ``packet`` registers were not traced.
+- The tile's mean clock arrival at SS (212.7 ps in the flow, 215.0 ps in sign-off timing) is later
+  than release 1.0's 210.3 ps, which release 1.1 kept. Why the given width puts the tree later than
+  the wider die of 161182b's build (206.4 ps) was not traced, and the latest over all register
+  clock pins was not taken.
+- The tile's 475 hold buffers against 347 in release 1.1 and the 1.0 GHz cluster's 1,421 against
+  444 and 536 were not traced to a cause. The cluster's are classified by the pins that they drive
+  only. The clocking of the grade cluster's ``packet`` registers was not traced either.
+- On the release's working build only the timing and clock checks of the sign-off command ran, on
+  ``tile`` and ``cluster``. Flat timing, power, IR drop, DRC, LVS, equivalence, the scan shift, the
+  own checks and revision B were not run on it.
 - The flow figures of release 1.1's cluster at setup and its design area, the grade's tile and
   cluster at the fast corner, and their design areas were not kept in our records, so those cells
   of the tables are empty.
 - The bench ran on the repaired RTL only in the sign-off run of a501b3a's code, not on the layouts
-  of 161182b.
+  of 161182b's build or of the release's working build.
