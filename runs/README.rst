@@ -94,11 +94,15 @@ Run                              Stage reached  WNS     TNS     Hold  Overflow  
 `tile_clock_arrival`_ (as is)    12_final       46.6    0       8.7             0    6611
 `tile_clock_arrival`_ (24)       12_final       46.4    0       8.3             0
 `tile_clock_arrival`_ (> 140)    12_final       50.4    0       8.1             0    6606
-`repairs`_ (tile)                12_final       50.4    0       8.1             0    6606
-`repairs`_ (cluster)             12_final       50.9    0       10.0            0    80075
+`repairs`_ (161182b tile)        12_final       50.4    0       8.1             0    6606
+`repairs`_ (161182b cluster)     12_final       50.9    0       10.0            0    80075
+`repairs`_ (161182b tile s/o)    sign-off       54.3            7.0
+`repairs`_ (tile)                12_final       57.5    0       8.1             0    6596
+`repairs`_ (cluster)             12_final       47.7    0       10.1            0    79845
 `repairs`_ (tile_1100)           12_final       26.4    0       8.1             0    6640
 `repairs`_ (cluster_1100)        12_final       5.6     0       10.1            0    79809
-`repairs`_ (tile, s/o timing)    sign-off       54.3            7.0
+`repairs`_ (tile, s/o)           sign-off       57.4            6.5
+`repairs`_ (cluster, s/o)        sign-off       52.5            11.0
 ===============================  =============  ======  ======  ====  ========  ===  =====
 
 .. _tile_cts_sram_clock: tile_cts_sram_clock.rst
@@ -150,4 +154,10 @@ layouts for a next base, has no row.
 
 .. _grade_hold_buffers: grade_hold_buffers.rst
 .. _tile_clock_arrival: tile_clock_arrival.rst
+
+The `repairs`_ rows marked 161182b are the build of that commit, whose 1.0 GHz tile followed the
+53% target to a die 54.108 um wide. The other `repairs`_ rows are the release's working build of
+2d63e83's code, whose four final DEFs have the recorded digests. Its sign-off rows ran only the
+command's timing and clock checks.
+
 .. _repairs: connection_repairs.rst
