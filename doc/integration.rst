@@ -109,13 +109,14 @@ Clocks
      - 10 ns
      - Asynchronous to ``clk``, synchronized inside the macro
 
-The chip must clock the phy's and the crossbar's registers at the mean clock arrival of the
-cluster's registers after it drives ``clk`` at the macro's pin, or shorten the port budgets by the
-difference. The cluster's own layout is the same in both revisions, and the timing views carry
-the insertion delay in their arcs.
+The cluster's tree reaches the tiles' clock pins at 159.8 to 170.7 ps and its own registers at a
+mean of 360.7 ps, at the slow corner (the cluster flow's final report of the working build of
+2d63e83's code, whose final DEF has the digest that release 1.4 records). The chip must therefore
+clock the phy's and the crossbar's registers about 361 ps after it drives ``clk`` at the macro's
+pin, or shorten the port budgets by the difference. The cluster's own layout is the same in both
+revisions, and the timing views carry the insertion delay in their arcs.
 
-.. clock figures of the clean-checkout run go here: the tiles' clock pins and the register mean
-   at SS from the cluster flow's final report, and the port registers' mean and spread at SS and
+.. clock figures of the clean-checkout run go here: the port registers' mean and spread at SS and
    FF from make flat-timing
 
 Uncertainty is 30 ps for setup and 8 ps for hold, with 5% OCV, at SS (0.63 V, 100 C) for setup
@@ -136,8 +137,9 @@ Scan
 
 The macro has 34 chains on ``scan_in[33:0]`` and ``scan_out[33:0]``. Chains 4k to 4k+3 run
 through tile k, 32 holds the center column's core flops and 33 its timer flops. The tile chains
-hold about 1,296 flops each. In ``shift`` both clocks run at 10 ns (100 MHz) with
-``scan_en`` at 1. The scan flops store QN, so each chain inverts on its way through.
+hold 1,296 flops each at both grades (the tile flow's stitch logs of the working build of
+2d63e83's code). In ``shift`` both clocks run at 10 ns (100 MHz) with ``scan_en`` at 1. The scan
+flops store QN, so each chain inverts on its way through.
 
 .. scan-shift result of the clean-checkout run goes here: every chain through the netlists of
    both grades and of the revision-B tiles

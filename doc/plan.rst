@@ -287,10 +287,15 @@ Floorplan
 The tile is a tall rectangle. Phy ports sit on the south edge, crossbar ports on the north, and
 the configuration chain on east and west.
 
-- The outline follows from 53% standard-cell utilization: cells, spares, taps and buffers over
-  the core area less the SRAM footprints. It is computed from the area with scan flops, since
-  ``SDFHx1`` is 0.073 um2 larger than ``DFFHQNx1`` (about 220 um2 for 3,000 flops), which alone
-  would move the tile from 53% to about 56%.
+- The die is 53.892 x 180.63 um at both grades. Release 1.1 sized it from 53% standard-cell
+  utilization (cells, spares, taps and buffers over the core area less the SRAM footprints),
+  computed from the area with scan flops, since ``SDFHx1`` is 0.073 um2 larger than
+  ``DFFHQNx1`` (about 220 um2 for 3,000 flops), which alone would move the tile from 53% to about
+  56%. The flows of both grades now give that width (``DIE_WIDTH``), so that the tile's and the
+  cluster's outlines and pins stay as released. The width holds while the cells fill the die to
+  no more than 54.5%, the target and its tolerance of 1.5 points, and the floorplan check holds
+  the placed tile to the same. Beyond that the flow widens the die to the target, every pin
+  moves, and the floorplan check fails on the given width.
 - The two SRAMs (16.72 x 84 um each) stand in a column flush with the east edge, pins facing
   west. The transmit SRAM is in the south half, nearer the packer, and the receive SRAM in the
   north half, nearer the crossbar egress. A gap of about 12 um between them holds
@@ -315,7 +320,7 @@ column is about 30 um wide. M7 straps cross the tiles' M6 pins. The clock enters
 the north edge, and the tree is balanced to the tiles' clock pins with their insertion delay from
 the tile's timing view.
 
-The cluster's outline follows from the tile's (53.89 x 180.63 um in release 1.1):
+The cluster's outline follows from the tile's:
 
 - Width: 2 um at each outer edge, eight tiles, six gaps of 2 um and the 30 um column give
   477.14 um. ``place_macro`` moves each copy by a few tens of nm so that its M5 pins stand on
@@ -491,8 +496,8 @@ whose defaults are release 1.1's values, so that the released builds stay as the
      - RVT, LVT
      - RVT and LVT in synthesis, SLVT also in repair and fill
    * - Die
-     - from 53% utilization
-     - release 1.1's width, 53.892 um
+     - release 1.1's width, given since release 1.4
+     - release 1.1's width, given
    * - Clock-gate cell in the layout
      - ``ICGx4_ASAP7_75t_R``
      - ``ICGx4_ASAP7_75t_L``
@@ -642,9 +647,13 @@ The repairs change six modules across the tile, one of them the kept unit ``tx_s
 metal-only change can carry them. Revision A of both grades is synthesized, placed and routed
 again from the repaired RTL as a new mask set. The connection unit's queue gate clocks 340
 registers, and the tree builder balanced every large gate to its deeper subtree. The tile's flow
-splits it into bands of at most 140 registers (``CLOCK_GATE_SPLIT`` in ``flow/tile.mk``), so that
-the tile's clock arrives no later than in release 1.0, since the cluster balances its tree to the
-tile's. The grade keeps its own split settings.
+splits it into bands of at most 140 registers (``CLOCK_GATE_SPLIT`` in ``flow/tile.mk``). The
+grade keeps its own split settings. The repaired cells would widen a die sized from the target by
+four sites, so the 1.0 GHz tile keeps release 1.1's width as the grade does (section Floorplan),
+and both keep release 1.1's outlines and pins. At that width the tile's mean clock arrival is
+later than release 1.0's, which release 1.1 kept as a target of its recovery, and the cluster,
+which balances its tree to the tile's, needs more hold buffers than in release 1.1. The run record
+Connection and link-loss repairs of the tile gives the figures.
 
 Revision B stays the same two metal-only changes, with the same RTL patches, now on the repaired
 revision A of each grade. The bench patches carry the same lines on the bench with the repairs'
