@@ -14,16 +14,22 @@ puts [format "ECO before: setup %.1f ps hold %.1f ps" $setup $hold]
 # REPAIR ON THE ROUTED TILE
 # Only a tile that misses is touched, and only for what it misses, because every changed net is
 # routed again. The changed nets start from the wires that the incremental global route leaves,
-# and the rows are filled again after.
-if {$setup < 0 || $hold < $::flow(ECO_HOLD_MARGIN)} {
+# and the rows are filled again after. A level whose flat timing sees its paths later than this
+# timer does gives a setup floor above 0 (ECO_SETUP_FLOOR).
+set floor 0
+if {[info exists ::flow(ECO_SETUP_FLOOR)] && $::flow(ECO_SETUP_FLOOR) ne ""} {
+    set floor $::flow(ECO_SETUP_FLOOR)
+}
+if {$setup < $floor || $hold < $::flow(ECO_HOLD_MARGIN)} {
     remove_fillers
     global_route -start_incremental
     repair_design
     run_hook repair
-    if {$setup < 0} {
-        loop_margin_on
+    if {$setup < $floor} {
+        set loop [info exists ::flow(CREDIT_LOOP_CELLS)]
+        if {$loop} loop_margin_on
         repair_timing -setup -setup_margin $::flow(ECO_SETUP_MARGIN)
-        loop_margin_off
+        if {$loop} loop_margin_off
 
         # A loop margin on the endpoints' clock pins also falls on the other paths into them,
         # which repair then takes for out of reach. Those are repaired once more without it.
