@@ -116,8 +116,8 @@ clock the phy's and the crossbar's registers about 361 ps after it drives ``clk`
 pin, or shorten the port budgets by the difference. The cluster's own layout is the same in both
 revisions, and the timing views carry the insertion delay in their arcs.
 
-.. clock figures of the clean-checkout run go here: the port registers' mean and spread at SS and
-   FF from make flat-timing
+Flat timing in the sign-off run of 2d63e83 from a clean checkout puts the 6,002 port registers
+within 16.4 ps of their mean at SS and 14.9 ps at FF, and within 17.7 and 12.3 ps at 1.1 GHz.
 
 Uncertainty is 30 ps for setup and 8 ps for hold, with 5% OCV, at SS (0.63 V, 100 C) for setup
 and at SS and FF for hold.
@@ -141,8 +141,8 @@ hold 1,296 flops each at both grades (the tile flow's stitch logs of the working
 2d63e83's code). In ``shift`` both clocks run at 10 ns (100 MHz) with ``scan_en`` at 1. The scan
 flops store QN, so each chain inverts on its way through.
 
-.. scan-shift result of the clean-checkout run goes here: every chain through the netlists of
-   both grades and of the revision-B tiles
+In the same run every chain shifted through the netlists of both grades' tiles and clusters and
+of their revision-B tiles, with no flop off a chain.
 
 Configuration port
 ------------------
@@ -161,8 +161,10 @@ The supply pins are the M7 straps, which cross the tiles' own M6 pins. The stati
 must keep its own drop to what is left of the chip's budget. The grid was fed along the full
 length of every strap in these figures.
 
-.. sign-off figures of the clean-checkout run go here: static drop and power at the workload of
-   tile and cluster at both grades
+In the same run the tile drew 16.13 mW at the workload (TT) with a static drop of 0.32%, and the
+cluster 134.7 mW with 0.23%. At 1.1 GHz the tile drew 17.88 mW with 0.39%, and the cluster
+149.1 mW with 0.28%, before its setup ECO. The drop stayed at 0.28% after the ECO, on a working
+build, whose run did not count the tiles' power.
 
 Each SRAM is counted with 3 mW on top of its Liberty power.
 
@@ -255,8 +257,13 @@ netlist, SPEF and LEF are the same files as revision A's. Every layer through V0
 revision A in both GDS files, and the credit loop must keep at least 100 ps of setup slack.
 Revision B of release 1.4 is made on the repaired revision A of each grade.
 
-.. sign-off figures of the clean-checkout run go here: base layers, credit loop through change
-   1's gate, setup and hold of the revision-B tiles and clusters, flat timing, and their verdicts
+In the same run every layer through V0 matched revision A (16 layers at 1.0 GHz, 17 at 1.1
+GHz), and the credit loop kept 213.2 ps through change 1's gate at 1.0 GHz and 190.3 ps at 1.1
+GHz. The revision-B tiles signed off with +57.4 ps setup and +6.5 ps hold at 1.0 GHz and +25.1
+and +8.1 ps at 1.1 GHz, and the 1.0 GHz B clusters with +52.5 and +11.0 ps and flat timing of
++47.7 and +8.5 ps. The 1.1 GHz B clusters, after the grade cluster's setup ECO, gave +14.4 ps setup and
++10.5 ps hold in sign-off and +9.1 and +7.9 ps setup flat, on a working build, whose sign-off
+runs failed their level check only.
 
 Revision A's synthesis keeps the CRC, scrambler and descrambler units with their ports, so that
 each revision-B resynthesis leaves them gate for gate as they are in the layout, and the sign-off

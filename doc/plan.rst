@@ -655,6 +655,12 @@ later than release 1.0's, which release 1.1 kept as a target of its recovery, an
 which balances its tree to the tile's, needs more hold buffers than in release 1.1. The run record
 Connection and link-loss repairs of the tile gives the figures.
 
+The grade's cluster keeps a setup floor of 25 ps in its routed-cluster ECO stage
+(``ECO_SETUP_FLOOR`` in ``flow/cluster_1100.mk``). Flat timing counts its configuration inputs
+about 13 ps later than the cluster flow does, and the repaired layout left them at +5.6 ps in the
+flow and -7.0 ps flat. The 1.0 GHz cluster keeps its floor of 0, which its layout clears by more
+than 40 ps.
+
 Revision B stays the same two metal-only changes, with the same RTL patches, now on the repaired
 revision A of each grade. The bench patches carry the same lines on the bench with the repairs'
 cases. Where a synthesis keeps only the complement of the STATUS read strobe, as the grade's
