@@ -103,6 +103,15 @@ Run                              Stage reached  WNS     TNS     Hold  Overflow  
 `repairs`_ (cluster_1100)        12_final       5.6     0       10.1            0    79809
 `repairs`_ (tile, s/o)           sign-off       57.4            6.5
 `repairs`_ (cluster, s/o)        sign-off       52.5            11.0
+`clean_1_4`_ (tile)              sign-off       57.4    0       6.5             0
+`clean_1_4`_ (cluster)           sign-off       52.5    0       11.0
+`clean_1_4`_ (tile_1100)         sign-off       25.2    0       8.1             0
+`clean_1_4`_ (cluster_1100)      sign-off       0.3     0       10.5
+`clean_1_4`_ (flat A, B)         12_final       47.7    0       8.5
+`clean_1_4`_ (flat, grade)       12_final       -7.0    -24.9   10.4
+`clean_1_4`_ (348c0a4 c_1100)    12_final       21.7    0       10.1
+`clean_1_4`_ (348c0a4 c_1100)    sign-off       14.4    0       10.5
+`clean_1_4`_ (348c0a4 flat gr.)  12_final       9.1     0       10.4
 ===============================  =============  ======  ======  ====  ========  ===  =====
 
 .. _tile_cts_sram_clock: tile_cts_sram_clock.rst
@@ -161,3 +170,10 @@ The `repairs`_ rows marked 161182b are the build of that commit, whose 1.0 GHz t
 command's timing and clock checks.
 
 .. _repairs: connection_repairs.rst
+.. _clean_1_4: clean_checkout_1_4.rst
+.. _earlier_releases: earlier_releases.rst
+
+The `clean_1_4`_ rows are the clean-checkout run of 2d63e83, and its rows marked 348c0a4 the
+working build of that commit, on which the grade's clusters were laid out again after their
+setup ECO. The README's sections of releases 1.0 to 1.3 moved to `earlier_releases`_, which has
+no row.

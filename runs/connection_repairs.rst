@@ -398,14 +398,27 @@ The last two keep the 5 ps of sign-off hold that release 1.1 keeps at each level
 Sign-off
 --------
 
-.. sign-off figures of the clean-checkout run go here
+``make signoff`` from a clean checkout of 2d63e83 (the record Sign-off of release 1.4) rebuilt the
+layouts of the working build byte for byte and gave SIGNOFF PASS on all twelve configurations,
+with the bench, coverage and mutants on the repaired RTL::
+
+   SIGNOFF PASS tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS cluster: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS tile_1100: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS cluster_1100: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The tile gave +57.4 ps setup, +6.5 ps hold, 16.13 mW, 30 of 30 and 20 of 20 mutants, and 98.5% of
+lines and 97.1% of branches covered; the grade's tile +25.2 ps, +8.1 ps and 17.88 mW. The own
+scripts failed twice: flat timing of the grade's clusters (-7.0 ps, which the grade cluster's
+setup ECO of e7279b5 mended on a working build), and the spare check of the grade's tile, whose
+region 1_0 holds no spare flop. Both are in that record.
 
 Not run or not checked
 ----------------------
 
 - Change 2 on the grade's repaired tile uses one spare inverter more than in release 1.3, the
-  free one nearest the new status flop. The spare check of that region after revision B was not
-  run here. Why the grade's synthesis keeps only the complement of the strobe was not traced.
+  free one nearest the new status flop. Why the grade's synthesis keeps only the complement of the
+  strobe was not traced.
 - The ECO path reports of the repaired tiles (hold of the rewired nets at SS and FF, and the credit
   loop through change 1's AND) are not quoted here.
 - The tile's mean clock arrival at SS (212.7 ps in the flow, 215.0 ps in sign-off timing) is later
@@ -416,10 +429,10 @@ Not run or not checked
   444 and 536 were not traced to a cause. The cluster's are classified by the pins that they drive
   only. The clocking of the grade cluster's ``packet`` registers was not traced either.
 - On the release's working build only the timing and clock checks of the sign-off command ran, on
-  ``tile`` and ``cluster``. Flat timing, power, IR drop, DRC, LVS, equivalence, the scan shift, the
-  own checks and revision B were not run on it.
+  ``tile`` and ``cluster``, before the clean-checkout run, which ran every check on the same
+  layouts.
 - The flow figures of release 1.1's cluster at setup and its design area, the grade's tile and
   cluster at the fast corner, and their design areas were not kept in our records, so those cells
   of the tables are empty.
-- The bench ran on the repaired RTL only in the sign-off run of a501b3a's code, not on the layouts
-  of 161182b's build or of the release's working build.
+- The bench ran on the repaired RTL in the sign-off run of a501b3a's code and in the clean-checkout
+  run of 2d63e83. It did not run on the layouts of 161182b's build.
