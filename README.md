@@ -53,7 +53,7 @@ HOME, in 3 h 57 min, with two sign-off runs side by side at 7 threads each:
 It gave SIGNOFF PASS on all twelve configurations (table below). Every layout changed, so each
 run recorded its figures (`--record`) in [runs/signoff.csv](runs/signoff.csv), and its record
 check stood aside. No configuration ran with the release bars (`--release`). Of the own scripts,
-83 checks passed and two failed, so `make signoff` failed:
+83 checks passed and six failed, on two causes, so `make signoff` failed:
 
 - Flat timing of the grade's three clusters gave -7.0 ps (-8.7 ps at the B stepping) on
   `xb_cfg_in_valid` into the configuration decoder's `packet` registers, which the cluster flow
@@ -91,8 +91,9 @@ The grade's three clusters in this table are the layout before their setup ECO.
 ![Routed tile of the 1.1 GHz grade, 53.9 x 180.6 um](doc/images/tile_1100.png)
 
 The grade's routed cluster is in [doc/images/cluster_1100.png](doc/images/cluster_1100.png), and
-its B tile (`tile_1100_b`) in [doc/images/tile_1100_b.png](doc/images/tile_1100_b.png). Each
-picture was drawn from the final DEF that the clean-checkout run rebuilt byte for byte. Each
+its B tile (`tile_1100_b`) in [doc/images/tile_1100_b.png](doc/images/tile_1100_b.png). The tile
+pictures were drawn from final DEFs that the clean-checkout run rebuilt byte for byte, and the
+grade's cluster from the working build's final DEF after its setup ECO. Each
 B-stepping cluster's own layout is its revision A's, so the cluster pictures stand for them.
 Releases 1.0 to 1.3 and their figures are in [runs/earlier_releases.rst](runs/earlier_releases.rst).
 
