@@ -3,104 +3,104 @@ cluster,bench_desc_depth,16
 cluster,bench_frame_cycles,66
 cluster,bench_rx_latency_cycles,6
 cluster,bench_tx_latency_cycles,5
-cluster,cell_area_um2,1820.59
+cluster,cell_area_um2,1902.41
 cluster,core_area_um2,93143.3
 cluster,die_area_um2,93400.9
 cluster,excepted_endpoints,12
 cluster,exceptions,10
-cluster,hold_slack_ns,0.005859
+cluster,hold_slack_ns,0.010967
 cluster,max_delays_ns,1
 cluster,period_ns,1
-cluster,power_mw,133.519
-cluster,setup_slack_ns,0.062893
+cluster,power_mw,134.667
+cluster,setup_slack_ns,0.05253
 cluster,synth_cells,7421
 cluster,timed_endpoints,17984
-cluster,wire_length_um,171258
+cluster,wire_length_um,171114
 cluster_1100,bench_desc_depth,16
 cluster_1100,bench_frame_cycles,66
 cluster_1100,bench_rx_latency_cycles,6
 cluster_1100,bench_tx_latency_cycles,5
-cluster_1100,cell_area_um2,1872.13
+cluster_1100,cell_area_um2,1866.17
 cluster_1100,core_area_um2,93143.3
 cluster_1100,die_area_um2,93400.9
 cluster_1100,excepted_endpoints,12
 cluster_1100,exceptions,10
-cluster_1100,hold_slack_ns,0.006561
+cluster_1100,hold_slack_ns,0.010497
 cluster_1100,max_delays_ns,1
 cluster_1100,period_ns,0.909
-cluster_1100,power_mw,148.08
-cluster_1100,setup_slack_ns,0.030681
+cluster_1100,power_mw,149.141
+cluster_1100,setup_slack_ns,0.000285
 cluster_1100,synth_cells,7574
 cluster_1100,timed_endpoints,17984
-cluster_1100,wire_length_um,168190
+cluster_1100,wire_length_um,169556
 cluster_1100_b,bench_desc_depth,16
 cluster_1100_b,bench_frame_cycles,66
 cluster_1100_b,bench_rx_latency_cycles,6
 cluster_1100_b,bench_tx_latency_cycles,5
-cluster_1100_b,cell_area_um2,1872.13
+cluster_1100_b,cell_area_um2,1866.17
 cluster_1100_b,core_area_um2,93143.3
 cluster_1100_b,die_area_um2,93400.9
 cluster_1100_b,excepted_endpoints,12
 cluster_1100_b,exceptions,10
-cluster_1100_b,hold_slack_ns,0.006556
+cluster_1100_b,hold_slack_ns,0.010497
 cluster_1100_b,max_delays_ns,1
 cluster_1100_b,period_ns,0.909
-cluster_1100_b,power_mw,148.083
-cluster_1100_b,setup_slack_ns,0.030681
+cluster_1100_b,power_mw,149.142
+cluster_1100_b,setup_slack_ns,0.000285
 cluster_1100_b,synth_cells,7574
 cluster_1100_b,timed_endpoints,17984
-cluster_1100_b,wire_length_um,168190
+cluster_1100_b,wire_length_um,169556
 cluster_1100_b_status,bench_desc_depth,16
 cluster_1100_b_status,bench_frame_cycles,66
 cluster_1100_b_status,bench_rx_latency_cycles,6
 cluster_1100_b_status,bench_tx_latency_cycles,5
-cluster_1100_b_status,cell_area_um2,1872.13
+cluster_1100_b_status,cell_area_um2,1866.17
 cluster_1100_b_status,core_area_um2,93143.3
 cluster_1100_b_status,die_area_um2,93400.9
 cluster_1100_b_status,excepted_endpoints,12
 cluster_1100_b_status,exceptions,10
-cluster_1100_b_status,hold_slack_ns,0.006556
+cluster_1100_b_status,hold_slack_ns,0.010497
 cluster_1100_b_status,max_delays_ns,1
 cluster_1100_b_status,period_ns,0.909
-cluster_1100_b_status,power_mw,148.081
-cluster_1100_b_status,setup_slack_ns,0.030681
+cluster_1100_b_status,power_mw,149.141
+cluster_1100_b_status,setup_slack_ns,0.000285
 cluster_1100_b_status,synth_cells,7574
 cluster_1100_b_status,timed_endpoints,17984
-cluster_1100_b_status,wire_length_um,168190
+cluster_1100_b_status,wire_length_um,169556
 cluster_b,bench_desc_depth,16
 cluster_b,bench_frame_cycles,66
 cluster_b,bench_rx_latency_cycles,6
 cluster_b,bench_tx_latency_cycles,5
-cluster_b,cell_area_um2,1820.59
+cluster_b,cell_area_um2,1902.41
 cluster_b,core_area_um2,93143.3
 cluster_b,die_area_um2,93400.9
 cluster_b,excepted_endpoints,12
 cluster_b,exceptions,10
-cluster_b,hold_slack_ns,0.005859
+cluster_b,hold_slack_ns,0.010967
 cluster_b,max_delays_ns,1
 cluster_b,period_ns,1
-cluster_b,power_mw,133.521
-cluster_b,setup_slack_ns,0.062893
+cluster_b,power_mw,134.668
+cluster_b,setup_slack_ns,0.052531
 cluster_b,synth_cells,7421
 cluster_b,timed_endpoints,17984
-cluster_b,wire_length_um,171258
+cluster_b,wire_length_um,171114
 cluster_b_status,bench_desc_depth,16
 cluster_b_status,bench_frame_cycles,66
 cluster_b_status,bench_rx_latency_cycles,6
 cluster_b_status,bench_tx_latency_cycles,5
-cluster_b_status,cell_area_um2,1820.59
+cluster_b_status,cell_area_um2,1902.41
 cluster_b_status,core_area_um2,93143.3
 cluster_b_status,die_area_um2,93400.9
 cluster_b_status,excepted_endpoints,12
 cluster_b_status,exceptions,10
-cluster_b_status,hold_slack_ns,0.005859
+cluster_b_status,hold_slack_ns,0.010967
 cluster_b_status,max_delays_ns,1
 cluster_b_status,period_ns,1
-cluster_b_status,power_mw,133.52
-cluster_b_status,setup_slack_ns,0.062893
+cluster_b_status,power_mw,134.667
+cluster_b_status,setup_slack_ns,0.05253
 cluster_b_status,synth_cells,7421
 cluster_b_status,timed_endpoints,17984
-cluster_b_status,wire_length_um,171258
+cluster_b_status,wire_length_um,171114
 tile,bench_burst_full_frames,3
 tile,bench_burst_short_frames,16
 tile,bench_desc_depth,16
@@ -108,18 +108,18 @@ tile,bench_frame_cycles,66
 tile,bench_rx_latency_cycles,6
 tile,bench_tx_latency_cycles,5
 tile,burst_short_margin,0
-tile,cell_area_um2,3695.64
+tile,cell_area_um2,3737.63
 tile,core_area_um2,9705.41
 tile,die_area_um2,9734.51
 tile,excepted_endpoints,0
 tile,exceptions,2
-tile,hold_slack_ns,0.006656
+tile,hold_slack_ns,0.006498
 tile,period_ns,1
-tile,power_mw,15.993
-tile,setup_slack_ns,0.063778
-tile,synth_cells,18405
-tile,timed_endpoints,22090
-tile,wire_length_um,162325
+tile,power_mw,16.1281
+tile,setup_slack_ns,0.057356
+tile,synth_cells,18800
+tile,timed_endpoints,22182
+tile,wire_length_um,165503
 tile_1100,bench_burst_full_frames,3
 tile_1100,bench_burst_short_frames,16
 tile_1100,bench_desc_depth,16
@@ -127,18 +127,18 @@ tile_1100,bench_frame_cycles,66
 tile_1100,bench_rx_latency_cycles,6
 tile_1100,bench_tx_latency_cycles,5
 tile_1100,burst_short_margin,0
-tile_1100,cell_area_um2,3733.08
+tile_1100,cell_area_um2,3782.23
 tile_1100,core_area_um2,9705.41
 tile_1100,die_area_um2,9734.51
 tile_1100,excepted_endpoints,0
 tile_1100,exceptions,2
-tile_1100,hold_slack_ns,0.008229
+tile_1100,hold_slack_ns,0.008134
 tile_1100,period_ns,0.909
-tile_1100,power_mw,17.7435
-tile_1100,setup_slack_ns,0.027214
-tile_1100,synth_cells,18591
-tile_1100,timed_endpoints,22160
-tile_1100,wire_length_um,165488
+tile_1100,power_mw,17.8794
+tile_1100,setup_slack_ns,0.02519
+tile_1100,synth_cells,19257
+tile_1100,timed_endpoints,22248
+tile_1100,wire_length_um,165055
 tile_1100_b,bench_burst_full_frames,3
 tile_1100_b,bench_burst_short_frames,16
 tile_1100_b,bench_desc_depth,16
@@ -146,18 +146,18 @@ tile_1100_b,bench_frame_cycles,66
 tile_1100_b,bench_rx_latency_cycles,6
 tile_1100_b,bench_tx_latency_cycles,5
 tile_1100_b,burst_short_margin,0
-tile_1100_b,cell_area_um2,3733.08
+tile_1100_b,cell_area_um2,3782.23
 tile_1100_b,core_area_um2,9705.41
 tile_1100_b,die_area_um2,9734.51
 tile_1100_b,excepted_endpoints,0
 tile_1100_b,exceptions,2
-tile_1100_b,hold_slack_ns,0.008229
+tile_1100_b,hold_slack_ns,0.008134
 tile_1100_b,period_ns,0.909
-tile_1100_b,power_mw,17.7439
-tile_1100_b,setup_slack_ns,0.027237
-tile_1100_b,synth_cells,18185
-tile_1100_b,timed_endpoints,22162
-tile_1100_b,wire_length_um,165553
+tile_1100_b,power_mw,17.8795
+tile_1100_b,setup_slack_ns,0.025137
+tile_1100_b,synth_cells,19114
+tile_1100_b,timed_endpoints,22250
+tile_1100_b,wire_length_um,165105
 tile_1100_b_status,bench_burst_full_frames,3
 tile_1100_b_status,bench_burst_short_frames,16
 tile_1100_b_status,bench_desc_depth,16
@@ -165,18 +165,18 @@ tile_1100_b_status,bench_frame_cycles,66
 tile_1100_b_status,bench_rx_latency_cycles,6
 tile_1100_b_status,bench_tx_latency_cycles,5
 tile_1100_b_status,burst_short_margin,0
-tile_1100_b_status,cell_area_um2,3733.08
+tile_1100_b_status,cell_area_um2,3782.23
 tile_1100_b_status,core_area_um2,9705.41
 tile_1100_b_status,die_area_um2,9734.51
 tile_1100_b_status,excepted_endpoints,0
 tile_1100_b_status,exceptions,2
-tile_1100_b_status,hold_slack_ns,0.008229
+tile_1100_b_status,hold_slack_ns,0.008134
 tile_1100_b_status,period_ns,0.909
-tile_1100_b_status,power_mw,17.7436
-tile_1100_b_status,setup_slack_ns,0.027277
-tile_1100_b_status,synth_cells,18177
-tile_1100_b_status,timed_endpoints,22162
-tile_1100_b_status,wire_length_um,165517
+tile_1100_b_status,power_mw,17.8794
+tile_1100_b_status,setup_slack_ns,0.025137
+tile_1100_b_status,synth_cells,19124
+tile_1100_b_status,timed_endpoints,22250
+tile_1100_b_status,wire_length_um,165074
 tile_b,bench_burst_full_frames,3
 tile_b,bench_burst_short_frames,16
 tile_b,bench_desc_depth,16
@@ -184,18 +184,18 @@ tile_b,bench_frame_cycles,66
 tile_b,bench_rx_latency_cycles,6
 tile_b,bench_tx_latency_cycles,5
 tile_b,burst_short_margin,0
-tile_b,cell_area_um2,3695.64
+tile_b,cell_area_um2,3737.63
 tile_b,core_area_um2,9705.41
 tile_b,die_area_um2,9734.51
 tile_b,excepted_endpoints,0
 tile_b,exceptions,2
-tile_b,hold_slack_ns,0.006678
+tile_b,hold_slack_ns,0.006471
 tile_b,period_ns,1
-tile_b,power_mw,15.9932
-tile_b,setup_slack_ns,0.063201
-tile_b,synth_cells,18140
-tile_b,timed_endpoints,22092
-tile_b,wire_length_um,162386
+tile_b,power_mw,16.1281
+tile_b,setup_slack_ns,0.057355
+tile_b,synth_cells,18251
+tile_b,timed_endpoints,22184
+tile_b,wire_length_um,165585
 tile_b_status,bench_burst_full_frames,3
 tile_b_status,bench_burst_short_frames,16
 tile_b_status,bench_desc_depth,16
@@ -203,15 +203,15 @@ tile_b_status,bench_frame_cycles,66
 tile_b_status,bench_rx_latency_cycles,6
 tile_b_status,bench_tx_latency_cycles,5
 tile_b_status,burst_short_margin,0
-tile_b_status,cell_area_um2,3695.64
+tile_b_status,cell_area_um2,3737.63
 tile_b_status,core_area_um2,9705.41
 tile_b_status,die_area_um2,9734.51
 tile_b_status,excepted_endpoints,0
 tile_b_status,exceptions,2
-tile_b_status,hold_slack_ns,0.006655
+tile_b_status,hold_slack_ns,0.006475
 tile_b_status,period_ns,1
-tile_b_status,power_mw,15.993
-tile_b_status,setup_slack_ns,0.063777
-tile_b_status,synth_cells,18141
-tile_b_status,timed_endpoints,22092
-tile_b_status,wire_length_um,162359
+tile_b_status,power_mw,16.1281
+tile_b_status,setup_slack_ns,0.057355
+tile_b_status,synth_cells,18247
+tile_b_status,timed_endpoints,22184
+tile_b_status,wire_length_um,165537
