@@ -99,12 +99,16 @@ Releases 1.0 to 1.3 and their figures are in [runs/earlier_releases.rst](runs/ea
 
 ## Targets
 
-Every figure in the tables below comes from the clean-checkout run of release 1.4
-([runs/clean_checkout_1_4.rst](runs/clean_checkout_1_4.rst)): the sign-off command's reports for
-sign-off, timing, power, IR drop, outline, cells and the bench figures, the own scripts for the
-rest, and the flows' own reports of that run where a row names them. The check counts are those
-of that run, whose record check stood aside while the run wrote the recorded figures. Nothing is
-on the pending list, and the targets that stay missed are under Open items. "Bench" is the
+Every figure in the tables below comes from the clean-checkout run of 2d63e83
+([runs/clean_checkout_1_4.rst](runs/clean_checkout_1_4.rst), `make signoff` from a fresh clone,
+00:42 to 04:39): the sign-off command's reports for sign-off, timing, power, IR drop, outline,
+cells and the bench figures, the own scripts for the rest, and the flows' own reports of that run
+where a row names them. Figures of the grade's clusters after their setup ECO come from the
+working build of 348c0a4 (the same record), and each such cell says so. The check counts are
+those of the clean-checkout run, whose record check stood aside while the run wrote the recorded
+figures. The misses stand in `signoff/pending` with their figures: the spare check of the grade's
+tile and its two B steppings, the level check of the grade's three clusters after their setup
+ECO, and the cluster's hold buffers. Each is explained under Open items. "Bench" is the
 workload and rate-match runs of the level's testbench, and the own checks are the scripts under
 `signoff/checks/` and `flow/`, whose results stand in [runs/checks.csv](runs/checks.csv) and
 [runs/checks_1100.csv](runs/checks_1100.csv). Every run that decided something has a record in
@@ -139,7 +143,7 @@ workload and rate-match runs of the level's testbench, and the own checks are th
 | Reset | no control output unknown after reset | none unknown, both levels, and no gated register missed it | the same, both tiles | met |
 | Tile cells | planned 18,000, ceiling 36,000 (estimate 26,000) | 18,800 synthesized | 18,247 and 18,251 synthesized from the patched RTL, the layout's cells unchanged | met |
 | Center column cells | planned 7,500, ceiling 15,000 (estimate 14,000) | 7,421 synthesized, 14,993 routed | same | met |
-| Cluster hold buffers | at most 469 (release 1.1) | 1,421, from the cluster's final layout (536 in release 1.1) | same | missed, see Open items |
+| Cluster hold buffers | at most 469 (release 1.1) | 1,421 in the final layout (`make grade-cells`; 536 in release 1.1) | same | missed, see Open items |
 | `DESC_DEPTH` | planned 8, accepted 4 to 16 | 16 | 16 | set |
 | Power | none (release 1.1: tile at most 16.15 mW) | tile 16.13 mW, cluster 134.7 mW (estimates) | tile 16.13 mW, cluster 134.7 mW | met |
 | All cells | about 222,000 | 193,641 placed (14,993 in the column, 8 x 22,331 in the tiles, taps and fill aside), 157,821 synthesized | same | under, see the plan's Sizing |
@@ -256,7 +260,7 @@ repaired tile does, the idle-close script inverts it with the nearest free spare
 
 ## Open items
 
-- The cluster keeps 1,421 hold buffers at the 10 ps repair margin, against the 469 that
+- The cluster keeps 1,421 hold buffers at the 10 ps repair margin (listed in `signoff/pending`), against the 469 that
   release 1.1 aimed at (536 in release 1.1, 851 in release 1.0). Release 1.1's three attempts
   brought them down or were tried: a shorter tile tree (851 to 536), a clock latency on the tile
   pins as a request to the tree builder (no change), and the budgets' reference register taken
@@ -283,7 +287,7 @@ repaired tile does, the idle-close script inverts it with the nearest free spare
   from, and two or three hold buffers sit on each path. The routed-cluster ECO now mends the
   grade's setup below 25 ps, and on a working build of 348c0a4 the grade's clusters give +14.4 ps
   setup in sign-off and +9.1 ps (+7.9 ps in `cluster_1100_b`) flat. Their sign-off runs passed 28
-  checks each and failed the level check, which reads the grade tiles' reports of the
+  checks each and failed the level check (listed in `signoff/pending`), which reads the grade tiles' reports of the
   clean-checkout run: those runs judged tile GDS files that differ from the working build's in
   their time stamps alone. The three clusters are not signed off after the ECO until a run of the
   whole flow from one build, such as a clean-checkout `make signoff` of 348c0a4 or later, which was
