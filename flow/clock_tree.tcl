@@ -2,6 +2,7 @@ source flow/common.tcl
 source flow/corners.tcl
 
 read_db $::build/08_place.odb
+lock_spares
 read_corners
 read_sdc $::flow(SDC)
 unset_case_analysis [get_ports scan_en]
@@ -144,4 +145,5 @@ report_checks -path_delay max -corner slow -through [get_pins -of_objects $cells
     -fields {fanout cap slew} -digits 1 > $reports/09_cts_credit_loop.rpt
 
 # CHECKPOINT
+unlock_spares
 write_db $::build/09_cts.odb

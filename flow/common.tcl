@@ -41,3 +41,24 @@ proc open_stage {name} {
     read_timing
     load_constraints
 }
+
+# SPARE CELLS
+# With SPARE_LOCK set, the stages after placement hold every spare cell where detailed placement
+# put it, so that the cells that the tree and the repairs add, and the legalization that they
+# bring, can't push a spare out of the region that it serves. The databases keep the spares PLACED.
+set ::locked_spares {}
+proc lock_spares {} {
+    if {![info exists ::flow(SPARE_LOCK)] || !$::flow(SPARE_LOCK)} return
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match spare_* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend ::locked_spares $inst
+        }
+    }
+}
+proc unlock_spares {} {
+    foreach inst $::locked_spares {
+        $inst setPlacementStatus PLACED
+    }
+    set ::locked_spares {}
+}

@@ -2,6 +2,7 @@ source flow/common.tcl
 source flow/corners.tcl
 
 open_corners 09_cts
+lock_spares
 set reports $::build/reports
 file mkdir $reports
 
@@ -59,8 +60,10 @@ set setup [worst_slack -max]
 set hold [worst_slack -min]
 puts [format "GROUTE setup %.1f ps hold %.1f ps" $setup $hold]
 if {$setup < $::flow(ROUTE_SETUP_FLOOR) || $hold < 0} {
+    unlock_spares
     write_db $::build/10_groute_rejected.odb
     error [format "global route misses timing: setup %.1f ps (floor %s), hold %.1f ps" \
         $setup $::flow(ROUTE_SETUP_FLOOR) $hold]
 }
+unlock_spares
 write_db $::build/10_groute.odb

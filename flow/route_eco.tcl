@@ -2,6 +2,7 @@ source flow/common.tcl
 source flow/corners.tcl
 
 open_corners 11_droute
+lock_spares
 set reports $::build/reports
 file mkdir $reports
 
@@ -55,4 +56,5 @@ if {$setup < $floor || $hold < $::flow(ECO_HOLD_MARGIN)} {
 }
 
 # CHECKPOINT
+unlock_spares
 write_db $::build/11_eco.odb

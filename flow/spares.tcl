@@ -90,9 +90,15 @@ dict for {region cell_area} $area {
     set needed [expr {$share * $cell_area - $flops * [area_of $flop_master]}]
     set sets [expr {max(1, int(ceil($needed / $set_area)))}]
 
+    # The spares start at the mean of the region's cells, kept SPARE_MARGIN inside the region,
+    # since legalization spreads a region's spares over up to 5 um and a spare that it pushes
+    # across the edge serves the neighbour.
     set points [dict get $where $region]
     set x [expr {int([tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points])}]
     set y [expr {int([tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points])}]
+    set margin [expr {$::flow(SPARE_MARGIN) * $unit}]
+    set x [expr {int(max($core_x + $column * $region_width + $margin, min($core_x + ($column + 1) * $region_width - $margin, $x)))}]
+    set y [expr {int(max($core_y + $row * $region_height + $margin, min($core_y + ($row + 1) * $region_height - $margin, $y)))}]
 
     set tag ${column}_${row}
     set low [odb::dbNet_create $block spare_low_$tag]

@@ -31,6 +31,15 @@ DIE_WIDTH = 53.892
 VT = R L SL
 SYNTH_DONT_USE = *_ASAP7_75t_SL
 
+# PLACEMENT
+# Region 1_0's spares start 3 um inside its west edge, and legalization pushed its spare flop
+# 4.9 um west, out of the region (final layout of 2d63e83). Seven um of margin keep the largest
+# spread that detailed placement gave either tile's spares, 4.9 um, inside every region. With
+# that margin alone, the clock-tree stage moved region 1_5's spare flop 7.8 um west and out of the
+# region (working build of this change), so the stages after placement also hold the spares.
+SPARE_MARGIN = 7
+SPARE_LOCK = 1
+
 # CLOCK TREE
 # The crossbar handshake inputs end at the rate-match clock gates, which the tree clocks about
 # 110 ps before the registers. An LVT gate needs 17 ps less setup there.
