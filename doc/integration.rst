@@ -225,7 +225,7 @@ formats, and it drops into the floorplan of release 1.1.
 - Port budgets: as at 1.0 GHz, 380 ps for ``phy_*`` and 500 ps for ``xb_*`` each way, counted from
   the mean clock arrival at the cluster's registers. They do not shrink with the period, so the
   expander's wire and logic outside the macro must fit the same 380 and 500 ps.
-- The chip clocks the phy's and the crossbar's registers at the macro's mean arrival, 375.4 ps
+- The chip clocks the phy's and the crossbar's registers at the macro's mean arrival, 378.4 ps
   after ``clk`` at its pin at SS (the grade cluster flow's final report of the layout whose
   digest release 1.4 records).
 

@@ -279,7 +279,9 @@ Scan and spares
   NAND2, NOR2, INV, AND2, AO21, AOI22, OAI21 and one ``SDFHx1`` on a scan chain and an ungated
   clock leaf. Their area is at least 2% of the region's cell area after revision B has used
   some, so the credit-loop region and the ``tile_regs`` and ``conn_unit`` region get about 2.5%
-  and two spare flops each.
+  and two spare flops each. A region's spares start at the mean of its cells. At the 1.1 GHz
+  grade they start at least 7 um inside the region, and the stages after detailed placement hold
+  them where it put them, since legalization pushed a spare flop out of its region there.
 
 Floorplan
 ---------
