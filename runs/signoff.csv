@@ -20,53 +20,53 @@ cluster_1100,bench_desc_depth,16
 cluster_1100,bench_frame_cycles,66
 cluster_1100,bench_rx_latency_cycles,6
 cluster_1100,bench_tx_latency_cycles,5
-cluster_1100,cell_area_um2,1866.17
+cluster_1100,cell_area_um2,1810.21
 cluster_1100,core_area_um2,93143.3
 cluster_1100,die_area_um2,93400.9
 cluster_1100,excepted_endpoints,12
 cluster_1100,exceptions,10
-cluster_1100,hold_slack_ns,0.010497
+cluster_1100,hold_slack_ns,0.010049
 cluster_1100,max_delays_ns,1
 cluster_1100,period_ns,0.909
-cluster_1100,power_mw,149.141
-cluster_1100,setup_slack_ns,0.000285
+cluster_1100,power_mw,147.812
+cluster_1100,setup_slack_ns,0.018051
 cluster_1100,synth_cells,7574
 cluster_1100,timed_endpoints,17984
-cluster_1100,wire_length_um,169556
+cluster_1100,wire_length_um,168572
 cluster_1100_b,bench_desc_depth,16
 cluster_1100_b,bench_frame_cycles,66
 cluster_1100_b,bench_rx_latency_cycles,6
 cluster_1100_b,bench_tx_latency_cycles,5
-cluster_1100_b,cell_area_um2,1866.17
+cluster_1100_b,cell_area_um2,1810.21
 cluster_1100_b,core_area_um2,93143.3
 cluster_1100_b,die_area_um2,93400.9
 cluster_1100_b,excepted_endpoints,12
 cluster_1100_b,exceptions,10
-cluster_1100_b,hold_slack_ns,0.010497
+cluster_1100_b,hold_slack_ns,0.010049
 cluster_1100_b,max_delays_ns,1
 cluster_1100_b,period_ns,0.909
-cluster_1100_b,power_mw,149.142
-cluster_1100_b,setup_slack_ns,0.000285
+cluster_1100_b,power_mw,147.813
+cluster_1100_b,setup_slack_ns,0.018051
 cluster_1100_b,synth_cells,7574
 cluster_1100_b,timed_endpoints,17984
-cluster_1100_b,wire_length_um,169556
+cluster_1100_b,wire_length_um,168572
 cluster_1100_b_status,bench_desc_depth,16
 cluster_1100_b_status,bench_frame_cycles,66
 cluster_1100_b_status,bench_rx_latency_cycles,6
 cluster_1100_b_status,bench_tx_latency_cycles,5
-cluster_1100_b_status,cell_area_um2,1866.17
+cluster_1100_b_status,cell_area_um2,1810.21
 cluster_1100_b_status,core_area_um2,93143.3
 cluster_1100_b_status,die_area_um2,93400.9
 cluster_1100_b_status,excepted_endpoints,12
 cluster_1100_b_status,exceptions,10
-cluster_1100_b_status,hold_slack_ns,0.010497
+cluster_1100_b_status,hold_slack_ns,0.010049
 cluster_1100_b_status,max_delays_ns,1
 cluster_1100_b_status,period_ns,0.909
-cluster_1100_b_status,power_mw,149.141
-cluster_1100_b_status,setup_slack_ns,0.000285
+cluster_1100_b_status,power_mw,147.813
+cluster_1100_b_status,setup_slack_ns,0.018051
 cluster_1100_b_status,synth_cells,7574
 cluster_1100_b_status,timed_endpoints,17984
-cluster_1100_b_status,wire_length_um,169556
+cluster_1100_b_status,wire_length_um,168572
 cluster_b,bench_desc_depth,16
 cluster_b,bench_frame_cycles,66
 cluster_b,bench_rx_latency_cycles,6
@@ -127,18 +127,18 @@ tile_1100,bench_frame_cycles,66
 tile_1100,bench_rx_latency_cycles,6
 tile_1100,bench_tx_latency_cycles,5
 tile_1100,burst_short_margin,0
-tile_1100,cell_area_um2,3782.23
+tile_1100,cell_area_um2,3771.34
 tile_1100,core_area_um2,9705.41
 tile_1100,die_area_um2,9734.51
 tile_1100,excepted_endpoints,0
 tile_1100,exceptions,2
-tile_1100,hold_slack_ns,0.008134
+tile_1100,hold_slack_ns,0.006946
 tile_1100,period_ns,0.909
-tile_1100,power_mw,17.8794
-tile_1100,setup_slack_ns,0.02519
+tile_1100,power_mw,17.728
+tile_1100,setup_slack_ns,0.027963
 tile_1100,synth_cells,19257
 tile_1100,timed_endpoints,22248
-tile_1100,wire_length_um,165055
+tile_1100,wire_length_um,165590
 tile_1100_b,bench_burst_full_frames,3
 tile_1100_b,bench_burst_short_frames,16
 tile_1100_b,bench_desc_depth,16
@@ -146,18 +146,18 @@ tile_1100_b,bench_frame_cycles,66
 tile_1100_b,bench_rx_latency_cycles,6
 tile_1100_b,bench_tx_latency_cycles,5
 tile_1100_b,burst_short_margin,0
-tile_1100_b,cell_area_um2,3782.23
+tile_1100_b,cell_area_um2,3771.34
 tile_1100_b,core_area_um2,9705.41
 tile_1100_b,die_area_um2,9734.51
 tile_1100_b,excepted_endpoints,0
 tile_1100_b,exceptions,2
-tile_1100_b,hold_slack_ns,0.008134
+tile_1100_b,hold_slack_ns,0.006982
 tile_1100_b,period_ns,0.909
-tile_1100_b,power_mw,17.8795
-tile_1100_b,setup_slack_ns,0.025137
+tile_1100_b,power_mw,17.7281
+tile_1100_b,setup_slack_ns,0.026252
 tile_1100_b,synth_cells,19114
 tile_1100_b,timed_endpoints,22250
-tile_1100_b,wire_length_um,165105
+tile_1100_b,wire_length_um,165642
 tile_1100_b_status,bench_burst_full_frames,3
 tile_1100_b_status,bench_burst_short_frames,16
 tile_1100_b_status,bench_desc_depth,16
@@ -165,18 +165,18 @@ tile_1100_b_status,bench_frame_cycles,66
 tile_1100_b_status,bench_rx_latency_cycles,6
 tile_1100_b_status,bench_tx_latency_cycles,5
 tile_1100_b_status,burst_short_margin,0
-tile_1100_b_status,cell_area_um2,3782.23
+tile_1100_b_status,cell_area_um2,3771.34
 tile_1100_b_status,core_area_um2,9705.41
 tile_1100_b_status,die_area_um2,9734.51
 tile_1100_b_status,excepted_endpoints,0
 tile_1100_b_status,exceptions,2
-tile_1100_b_status,hold_slack_ns,0.008134
+tile_1100_b_status,hold_slack_ns,0.006982
 tile_1100_b_status,period_ns,0.909
-tile_1100_b_status,power_mw,17.8794
-tile_1100_b_status,setup_slack_ns,0.025137
+tile_1100_b_status,power_mw,17.728
+tile_1100_b_status,setup_slack_ns,0.026252
 tile_1100_b_status,synth_cells,19124
 tile_1100_b_status,timed_endpoints,22250
-tile_1100_b_status,wire_length_um,165074
+tile_1100_b_status,wire_length_um,165610
 tile_b,bench_burst_full_frames,3
 tile_b,bench_burst_short_frames,16
 tile_b,bench_desc_depth,16
