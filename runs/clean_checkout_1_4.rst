@@ -1,6 +1,62 @@
 Sign-off of release 1.4
 =======================
 
+``make signoff`` ran twice from a fresh clone for release 1.4. The second run, of ec6d162, is the
+one whose figures the README, ``runs/signoff.csv`` and the checks tables give. The first run, of
+2d63e83, is recorded below it.
+
+Second run, of ec6d162
+----------------------
+
+Between the two runs the grade's routed-cluster ECO gained a setup floor of 25 ps (e7279b5), and
+the grade's tile flow starts each region's spares at least 7 um inside the region and holds them
+(LOCKED) in the clock-tree, global-route and routed-ECO stages (927bd52). With the margin alone, a
+working build showed the clock-tree stage moving region 1_5's spare flop 7.8 um west, out of its
+region, which is why the spares are also held. The 1.0 GHz tile and cluster came out byte for byte
+as before on the working build (e8a90666, 679c53a7).
+
+The run went from 06:52 to 10:39 (13,657 s), with the same command as the first, from an empty
+build folder and an empty HOME, and exited with status 0. The released-masks check passed on the
+four frozen starts (``tile_1100`` 6a978eeb..., ``cluster_1100`` b4f8b131..., the 1.0 GHz pair
+unchanged), and the final DEFs of ``tile_1100``, ``cluster_1100``, ``tile_1100_b`` and
+``tile_1100_b_status`` equal the working build's. Each run recorded its figures (``--record``);
+none ran with the release bars.
+
+::
+
+   SIGNOFF PASS tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS tile_b_status, tile_b, tile_1100_b_status, tile_1100_b: 29 passed each
+   SIGNOFF PASS tile_1100: 28 passed
+   SIGNOFF PASS cluster, cluster_b_status, cluster_b, cluster_1100, cluster_1100_b_status,
+                cluster_1100_b: 29 passed each; not applicable: frozen, antenna, rebuilt, faults, record
+   cluster_1100  slack setup/func/SS: 0.018051 ns (at least 0), xb_cfg_in_valid to u_cfg_decoder.packet[9]$_SDFFE_PP0P_/D
+
+==========================  ========  =======  ========  ========  ======  ==========
+Configuration               Setup SS  Hold     Power TT  IR drop   Synth.  Mutants all,
+                            ps        ps       mW        %         cells   control
+==========================  ========  =======  ========  ========  ======  ==========
+``tile`` and both B         +57.4     +6.5     16.13     0.32      18,800  30/30, 20/20
+``cluster`` and both B      +52.5     +11.0    134.67    0.23      7,421   28 or 27/30, 19/20
+``tile_1100``               +28.0     +6.9     17.73     0.39      19,257  30/30, 20/20
+``tile_1100_b_status``      +26.3     +7.0     17.73     0.39      19,124  30/30, 20/20
+``tile_1100_b``             +26.3     +7.0     17.73     0.39      19,114  30/30, 20/20
+``cluster_1100`` and B      +18.1     +10.0    147.81    0.38      7,574   27 or 28/30, 19/20
+==========================  ========  =======  ========  ========  ======  ==========
+
+All 89 own checks passed. Among them: flat timing +47.7 ps setup and +8.5 to +8.6 ps hold at
+1.0 GHz, and +32.7 ps (``cluster_1100``) and +34.0 ps (B steppings) setup with +7.0, +6.5 and
++6.1 ps hold at the grade; spares of the grade's tile 2.31% at the least region and 3.05% at the
+least heavy one, 2.72% and 2.67% unwired in its B steppings, every region with its flops; the
+grade's credit loop 165.6 ps (174.3 ps through change 1's AND, 165.7 ps in the fallback).
+``make grade-cells`` counted ``tile_1100`` 22,787 cells (SLVT 7.2%) with 674 hold buffers, and
+``cluster_1100`` 14,180 of its own with 587; ``tile`` 475 and ``cluster`` 1,421, as before.
+
+A CI dry run of ``bash .ci/run`` in another fresh clone of ec6d162, with an empty HOME, passed 49
+of 49 steps beside the run's flows.
+
+First run, of 2d63e83
+---------------------
+
 Release 1.4 lays out revision A of both grades again with the connection and link-loss repairs,
 and builds revision B on it. ``make signoff`` ran once from a fresh clone of 2d63e83, with an
 empty build folder, an empty HOME and the lock beside the clone, from 00:42 to 04:39 (14,241 s,
@@ -179,9 +235,5 @@ beside it, passed 49 of 49 steps in 851 s, while the flows of the run above went
 What was not run
 ----------------
 
-- No clean-checkout run of 348c0a4 or later was made, so the grade's three clusters after their
-  setup ECO rest on the working build, are not signed off, and release 1.4 is not marked on a
-  commit.
-- No configuration ran with the release bars.
-- The spares of the grade's region 1_0 were not mended: the grade's tile is the frozen start of
-  its revision B, and a new layout of it would have to be signed off again with its B steppings.
+- The first run's two misses were mended by the second run, of ec6d162, above.
+- Neither run had the release bars, so release 1.4 is not marked on a commit.

@@ -413,6 +413,10 @@ scripts failed twice: flat timing of the grade's clusters (-7.0 ps, which the gr
 setup ECO of e7279b5 mended on a working build), and the spare check of the grade's tile, whose
 region 1_0 holds no spare flop. Both are in that record.
 
+After the grade cluster's setup floor (e7279b5) and the grade tile's spare margin and hold
+(927bd52), a second clean-checkout run, of ec6d162, gave SIGNOFF PASS on all twelve
+configurations with every own check passed (same record).
+
 Not run or not checked
 ----------------------
 

@@ -45,31 +45,29 @@ gates. No ECO script or patch became unneeded, so none is parked outside the bui
 [runs/connection_repairs.rst](runs/connection_repairs.rst) gives each defect, its cause, its case
 and the layout.
 
-`make signoff` ran once from a fresh clone of 2d63e83, with an empty build folder and an empty
-HOME, in 3 h 57 min, with two sign-off runs side by side at 7 threads each:
+`make signoff` ran twice from a fresh clone, with an empty build folder and an empty HOME, with
+two sign-off runs side by side at 7 threads each:
 
     make signoff SIGNOFF_JOBS=2 SIGNOFF_FLAGS="-j 7 --record"
 
-It gave SIGNOFF PASS on all twelve configurations (table below). Every layout changed, so each
-run recorded its figures (`--record`) in [runs/signoff.csv](runs/signoff.csv), and its record
-check stood aside. No configuration ran with the release bars (`--release`). Of the own scripts,
-83 checks passed and six failed, on two causes, so `make signoff` failed:
+The first run, of 2d63e83, gave SIGNOFF PASS on all twelve configurations, and six own checks
+failed on two causes: flat timing of the grade's three clusters (-7.0 ps, -8.7 ps at the B
+stepping, on `xb_cfg_in_valid` into the configuration decoder's `packet` registers), and the
+spare check of the grade's tile and its B steppings (region 1_0 without a spare flop). Two flow
+changes followed, and each leaves the 1.0 GHz tile and cluster byte for byte as they were:
 
-- Flat timing of the grade's three clusters gave -7.0 ps (-8.7 ps at the B stepping) on
-  `xb_cfg_in_valid` into the configuration decoder's `packet` registers, which the cluster flow
-  had at +5.6 ps. Commit e7279b5 has the grade's routed-cluster ECO mend setup below 25 ps, which
-  leaves every other layout byte for byte as it was. On a working build of 348c0a4, flat timing
-  of the grade's three clusters then gave +9.1, +9.1 and +7.9 ps setup and +10.4 ps hold, and the
-  sign-off command gave them +14.4 ps setup and +10.5 ps hold with 28 checks passed each. Their
-  level check failed, because it reads the tiles' reports of the clean-checkout run, whose tile
-  GDS files differ from the working build's in their time stamps alone. These three
-  configurations are therefore not signed off after the ECO.
-- The spare check of the grade's tile finds region 1_0 without a spare flop (Open items).
+- The grade's routed-cluster ECO mends setup below 25 ps (e7279b5).
+- The grade's tile starts each region's spares at least 7 um inside the region, and the stages
+  after detailed placement hold them where it put them (927bd52). Legalization had pushed region
+  1_0's spare flop 4.9 um west, out of its region.
 
-Release 1.4 is therefore not marked on a commit, and no clean-checkout run of 348c0a4 was made
-([runs/clean_checkout_1_4.rst](runs/clean_checkout_1_4.rst)). The four frozen starts' final DEFs
-have the digests of `signoff/released_masks.txt`. Every figure below comes from the
-clean-checkout run unless its row names the working build.
+The second run, of ec6d162, from 06:52 to 10:39 (13,657 s), gave SIGNOFF PASS on all twelve
+configurations, and all 89 own checks passed, so `make signoff` passed. The grade's layouts had
+changed, so each run recorded its figures (`--record`) in [runs/signoff.csv](runs/signoff.csv),
+and its record check stood aside. No configuration ran with the release bars (`--release`), so
+release 1.4 is not marked on a commit ([runs/clean_checkout_1_4.rst](runs/clean_checkout_1_4.rst)).
+The four frozen starts' final DEFs have the digests of `signoff/released_masks.txt`. Every figure
+below comes from the second clean-checkout run.
 
 | Configuration | Period | Sign-off | Setup at SS | Hold | Power at the workload, TT | IR drop | Synthesized cells | Mutants caught, all and control |
 |---|---|---|---|---|---|---|---|---|
@@ -79,40 +77,33 @@ clean-checkout run unless its row names the working build.
 | `cluster` | 1.000 ns | PASS, 29 checks | +52.5 ps | +11.0 ps | 134.67 mW | 0.23% | 7,421 | 28/30, 19/20 |
 | `cluster_b_status` | 1.000 ns | PASS, 29 checks | +52.5 ps | +11.0 ps | 134.67 mW | 0.23% | 7,421 | 27/30, 19/20 |
 | `cluster_b` | 1.000 ns | PASS, 29 checks | +52.5 ps | +11.0 ps | 134.67 mW | 0.23% | 7,421 | 27/30, 19/20 |
-| `tile_1100` | 0.909 ns | PASS, 28 checks | +25.2 ps | +8.1 ps | 17.88 mW | 0.39% | 19,257 | 30/30, 20/20 |
-| `tile_1100_b_status` | 0.909 ns | PASS, 29 checks | +25.1 ps | +8.1 ps | 17.88 mW | 0.39% | 19,124 | 30/30, 20/20 |
-| `tile_1100_b` | 0.909 ns | PASS, 29 checks | +25.1 ps | +8.1 ps | 17.88 mW | 0.39% | 19,114 | 30/30, 20/20 |
-| `cluster_1100` | 0.909 ns | PASS, 29 checks | +0.3 ps | +10.5 ps | 149.14 mW | 0.28% | 7,574 | 27/30, 19/20 |
-| `cluster_1100_b_status` | 0.909 ns | PASS, 29 checks | +0.3 ps | +10.5 ps | 149.14 mW | 0.28% | 7,574 | 27/30, 19/20 |
-| `cluster_1100_b` | 0.909 ns | PASS, 29 checks | +0.3 ps | +10.5 ps | 149.14 mW | 0.28% | 7,574 | 28/30, 19/20 |
-
-The grade's three clusters in this table are the layout before their setup ECO.
+| `tile_1100` | 0.909 ns | PASS, 28 checks | +28.0 ps | +6.9 ps | 17.73 mW | 0.39% | 19,257 | 30/30, 20/20 |
+| `tile_1100_b_status` | 0.909 ns | PASS, 29 checks | +26.3 ps | +7.0 ps | 17.73 mW | 0.39% | 19,124 | 30/30, 20/20 |
+| `tile_1100_b` | 0.909 ns | PASS, 29 checks | +26.3 ps | +7.0 ps | 17.73 mW | 0.39% | 19,114 | 30/30, 20/20 |
+| `cluster_1100` | 0.909 ns | PASS, 29 checks | +18.1 ps | +10.0 ps | 147.81 mW | 0.38% | 7,574 | 27/30, 19/20 |
+| `cluster_1100_b_status` | 0.909 ns | PASS, 29 checks | +18.1 ps | +10.0 ps | 147.81 mW | 0.38% | 7,574 | 27/30, 19/20 |
+| `cluster_1100_b` | 0.909 ns | PASS, 29 checks | +18.1 ps | +10.0 ps | 147.81 mW | 0.38% | 7,574 | 28/30, 19/20 |
 
 ![Routed tile of the 1.1 GHz grade, 53.9 x 180.6 um](doc/images/tile_1100.png)
 
 The grade's routed cluster is in [doc/images/cluster_1100.png](doc/images/cluster_1100.png), and
-its B tile (`tile_1100_b`) in [doc/images/tile_1100_b.png](doc/images/tile_1100_b.png). The tile
-pictures were drawn from final DEFs that the clean-checkout run rebuilt byte for byte, and the
-grade's cluster from the working build's final DEF after its setup ECO. Each
+its B tile (`tile_1100_b`) in [doc/images/tile_1100_b.png](doc/images/tile_1100_b.png). Every
+picture was drawn from a final DEF that the second clean-checkout run rebuilt byte for byte. Each
 B-stepping cluster's own layout is its revision A's, so the cluster pictures stand for them.
 Releases 1.0 to 1.3 and their figures are in [runs/earlier_releases.rst](runs/earlier_releases.rst).
 
 ## Targets
 
-Every figure in the tables below comes from the clean-checkout run of 2d63e83
-([runs/clean_checkout_1_4.rst](runs/clean_checkout_1_4.rst), `make signoff` from a fresh clone,
-00:42 to 04:39): the sign-off command's reports for sign-off, timing, power, IR drop, outline,
-cells and the bench figures, the own scripts for the rest, and the flows' own reports of that run
-where a row names them. Figures of the grade's clusters after their setup ECO come from the
-working build of 348c0a4 (the same record), and each such cell says so. The check counts are
-those of the clean-checkout run, whose record check stood aside while the run wrote the recorded
-figures. The misses stand in `signoff/pending` with their figures: the spare check of the grade's
-tile and its two B steppings, the level check of the grade's three clusters after their setup
-ECO, and the cluster's hold buffers. Each is explained under Open items. "Bench" is the
-workload and rate-match runs of the level's testbench, and the own checks are the scripts under
-`signoff/checks/` and `flow/`, whose results stand in [runs/checks.csv](runs/checks.csv) and
-[runs/checks_1100.csv](runs/checks_1100.csv). Every run that decided something has a record in
-[runs/](runs/README.rst).
+Every figure in the tables below comes from the second clean-checkout run of release 1.4, of
+ec6d162 ([runs/clean_checkout_1_4.rst](runs/clean_checkout_1_4.rst), `make signoff` from a fresh
+clone, 06:52 to 10:39): the sign-off command's reports for sign-off, timing, power, IR drop,
+outline, cells and the bench figures, the own scripts for the rest, and the flows' own reports of
+that run where a row names them. The check counts are that run's, whose record check stood aside
+while the run wrote the recorded figures. The one miss, the cluster's hold buffers, stands in
+`signoff/pending` and under Open items. "Bench" is the workload and rate-match runs of the level's
+testbench, and the own checks are the scripts under `signoff/checks/` and `flow/`, whose results
+stand in [runs/checks.csv](runs/checks.csv) and [runs/checks_1100.csv](runs/checks_1100.csv).
+Every run that decided something has a record in [runs/](runs/README.rst).
 
 | Target | Specification | Revision A | Revision B | Status |
 |---|---|---|---|---|
@@ -154,32 +145,32 @@ time, bursts, channels, layers, scan chains, reset, cell ceilings), with the fig
 
 | Target of the 1.1 GHz grade | Specification | `tile_1100`, `cluster_1100` | Status |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS in both modes at 0.909 ns | PASS, 28 and 29 checks in the clean-checkout run; after the cluster's setup ECO, on the working build, 28 checks passed and the level check failed | open, see Open items |
-| Setup and hold, tile | not negative, hold 5 ps or more | +25.2 ps, +8.1 ps | met |
-| Setup and hold, cluster | not negative, hold 5 ps or more | +14.4 ps and +10.5 ps after the setup ECO on the working build (+0.3 ps and +10.5 ps before it) | met on the working build |
-| Flat timing | setup not negative, hold 5 ps or more, SS and FF, both modes | +9.1 ps setup, +10.4 ps hold on the working build (-7.0 ps before the cluster's setup ECO) | met on the working build |
+| Sign-off | SIGNOFF PASS in both modes at 0.909 ns | PASS, 28 and 29 checks | met |
+| Setup and hold, tile | not negative, hold 5 ps or more | +28.0 ps, +6.9 ps | met |
+| Setup and hold, cluster | not negative, hold 5 ps or more | +18.1 ps, +10.0 ps | met |
+| Flat timing | setup not negative, hold 5 ps or more, SS and FF, both modes | +32.7 ps setup, +7.0 ps hold | met |
 | Port-register spread | within 45 ps | 17.7 ps at SS, 12.3 ps at FF | met |
-| Credit loop at SS | at least 133 ps | 175.4 ps | met |
-| Tile power at the workload, TT | at most 18.0 mW | 17.88 mW (leakage 0.298 mW) | met (estimate) |
-| IR drop | tile 2%, cluster 1% | 0.39%, 0.28% | met (estimate) |
+| Credit loop at SS | at least 133 ps | 165.6 ps (the tile flow's final report) | met |
+| Tile power at the workload, TT | at most 18.0 mW | 17.73 mW (leakage 0.282 mW) | met (estimate) |
+| IR drop | tile 2%, cluster 1% | 0.39%, 0.38% | met (estimate) |
 | Outlines and pins | release 1.1's | outlines, classes, pins and pin shapes equal to the 1.0 GHz grade's (`make grade-lef-compare`) | met |
-| SLVT share | at most 32% of cells per level | 13.9% of the tile's cells, 0% in the cluster | met |
-| Spares | as the 1.0 GHz tile | least region 2.31%, least heavy region 3.06%; region 1_0 without a spare flop | missed, see Open items |
-| Cells in the final layout | | tile 22,946 (RVT 75.8%, LVT 10.3%, SLVT 13.9%), cluster's own 14,818 | `make grade-cells` |
-| Hold buffers | | tile 817, cluster 1,205 | see Open items |
+| SLVT share | at most 32% of cells per level | 7.2% of the tile's cells, 0% in the cluster | met |
+| Spares | as the 1.0 GHz tile | least region 2.31%, least heavy region 3.05% | met |
+| Cells in the final layout | | tile 22,787 (RVT 81.1%, LVT 11.7%, SLVT 7.2%), cluster's own 14,180 | `make grade-cells` |
+| Hold buffers | | tile 674, cluster 587 | see Open items |
 
 | Revision-B target | Specification | Figure | Status |
 |---|---|---|---|
-| 1. Sign-off of the B steppings | SIGNOFF PASS in both modes at each grade's period, frozen goals 0 | PASS on all eight in the clean-checkout run; cells added, removed, resized, moved 0, 0, 0, 0 in every B tile; the grade's two B clusters after the setup ECO failed only the level check on the working build | open at the grade's clusters, see Open items |
+| 1. Sign-off of the B steppings | SIGNOFF PASS in both modes at each grade's period, frozen goals 0 | PASS on all eight; cells added, removed, resized, moved 0, 0, 0, 0 in every B tile | met |
 | 2. Base layers | every layer through V0 equal to the revision A of its grade | 0 differing: 16 layers at 1.0 GHz, 17 at the grade, tiles and clusters | met |
 | 3. Equivalence | final netlist equal to the resynthesis, every point decided; kept units gate for gate | `equiv` decided every point; kept units 5 of 5 and 4 of 4 at both grades; the `rtl` check leaves 305 to 313 of about 16,167 points to random cycles | met, with the `rtl` points under Open items |
-| 4. Flat timing | setup not negative, hold 5 ps or more, SS and FF, both modes | +47.7 and +8.5 ps (`cluster_b`, `cluster_b_status`); +9.1 and +7.9 ps setup, +10.4 ps hold (`cluster_1100_b_status`, `cluster_1100_b`, working build) | met |
+| 4. Flat timing | setup not negative, hold 5 ps or more, SS and FF, both modes | +47.7 and +8.5 ps (`cluster_b`, `cluster_b_status`); +34.0 ps setup and +6.5 and +6.1 ps hold (`cluster_1100_b_status`, `cluster_1100_b`) | met |
 | 5. Port-register spread | 50 ps at 1.0 GHz, 45 ps at 1.1 GHz | 16.3 and 14.9 ps; 17.7 and 12.3 ps | met |
-| 6. Credit loop at SS | 100 ps in `tile_1100_b` through change 1's AND, 133 ps in `tile_1100_b_status` | 175.6 ps, 190.3 ps through the AND; 175.6 ps | met |
+| 6. Credit loop at SS | 100 ps in `tile_1100_b` through change 1's AND, 133 ps in `tile_1100_b_status` | 165.6 ps, 174.3 ps through the AND; 165.7 ps | met |
 | 7. Sign-off hold | 5 ps or more, no hold buffer added | +6.5 to +11.0 ps, no cell added | met |
-| 8. Spares in `tile_1100_b` | 2% of every region unwired | least region 2.31%, least region that revision B draws on 2.69%; region 1_0 without a spare flop, as in revision A | missed, see Open items |
-| 9. Tile power and IR drop | at most 18.0 mW, the grade's IR limits | 17.88 mW, 0.39% | met (estimate) |
-| 10. Own checks on each new tile and cluster | scan shift, reset, bench figures, SLVT share | all pass; SLVT 13.9% in the grade's tiles, 0% elsewhere | met |
+| 8. Spares in `tile_1100_b` | 2% of every region unwired | least region 2.31%, least region that revision B draws on 2.67% | met |
+| 9. Tile power and IR drop | at most 18.0 mW, the grade's IR limits | 17.73 mW, 0.39% | met (estimate) |
+| 10. Own checks on each new tile and cluster | scan shift, reset, bench figures, SLVT share | all pass; SLVT 7.2% in the grade's tiles, 0% elsewhere | met |
 | 11. Released configurations | rebuilt with their recorded figures and digests | every layout is new in release 1.4 and each run recorded its figures; the four frozen starts' final DEFs have the digests of `signoff/released_masks.txt` | recorded |
 
 The SRAM has only a typical Liberty view, so every figure that rests on it (power, IR drop and
@@ -275,25 +266,6 @@ repaired tile does, the idle-close script inverts it with the nearest free spare
 - The repaired 1.0 GHz tile's mean clock arrival at SS is 215.0 ps in sign-off (212.7 ps in
   the flow), later than release 1.0's 210.3 ps, which release 1.1 kept as a target of its
   recovery. It is not a limit of the specification, and the cluster balances to it.
-- Region 1_0 of the grade's tile holds no spare flop, so the spare check fails on `tile_1100`,
-  `tile_1100_b_status` and `tile_1100_b` (listed in `signoff/pending`). The region's flop,
-  `spare_flop_1_0_0`, stands 0.54 um west of the region's edge, in region 0_0, while the region's
-  spares cover 2.57% of its cells. Revision B cannot move a cell, and a new layout of the grade's
-  tile was not made in this release, so the grade's region 1_0 has no spare flop for a later
-  metal change.
-- The grade's cluster first failed flat timing at -7.0 ps (-8.7 ps at the B stepping) on
-  `xb_cfg_in_valid` into the configuration decoder's `packet` registers, which its flow had at
-  +5.6 ps: the tree clocks those registers 41 ps before the reference that the input budget counts
-  from, and two or three hold buffers sit on each path. The routed-cluster ECO now mends the
-  grade's setup below 25 ps, and on a working build of 348c0a4 the grade's clusters give +14.4 ps
-  setup in sign-off and +9.1 ps (+7.9 ps in `cluster_1100_b`) flat. Their sign-off runs passed 28
-  checks each and failed the level check (listed in `signoff/pending`), which reads the grade tiles' reports of the
-  clean-checkout run: those runs judged tile GDS files that differ from the working build's in
-  their time stamps alone. The three clusters are not signed off after the ECO until a run of the
-  whole flow from one build, such as a clean-checkout `make signoff` of 348c0a4 or later, which was
-  not made. Their figures were not recorded either, since a run whose level check fails counts no
-  tile power; `runs/signoff.csv` keeps the clean-checkout run's figures of the layout before the
-  ECO.
 - Cluster mutants 12, 15, 29 and 90 survive the cluster bench (27 or 28 of 30 and 19 of 20
   caught, above the bars of 85% and 70%; in `cluster` the command set 12 aside by its rule for RAM
   pins). Number 29 is the earlier 27 (`used_rows[8]` stuck at 0), numbered after the repairs' new
@@ -314,16 +286,13 @@ repaired tile does, the idle-close script inverts it with the nearest free spare
   behaviour under it is not tested.
 - Synthesis estimates the transmit-path count from `xb_tx_valid` 100 ps short of the period
   (173 ps at the grade, from `xb_tx_eof`). The routed tiles meet the period with 57.4 ps
-  and 25.2 ps to spare, and no stage was added.
+  and 28.0 ps to spare, and no stage was added.
 - TILE_ID reads revision A's value in revision B too, since the respin changes only the two
   items of the specification.
-- The grade's cluster has 1,205 hold buffers at the 10 ps margin and its tile
-  817, against release 1.1's 536 and 347. The record
-  [runs/grade_hold_buffers.rst](runs/grade_hold_buffers.rst) traced them by pin and class in
-  release 1.2's layout: the grade's tree is one level deeper for most registers, behind the LVT
-  gates and the split rate-match gates, and it clocks the registers behind `phy_rx` and `xb_tx`
-  later. They were not traced again in release 1.4. A metal-only respin cannot move a buffer, so
-  revision B keeps them.
+- The grade's cluster has 587 hold buffers at the 10 ps margin and its tile 674, against
+  release 1.1's 536 and 347. The record [runs/grade_hold_buffers.rst](runs/grade_hold_buffers.rst)
+  traced them by pin and class in release 1.2's layout. They were not traced in release 1.4. A
+  metal-only respin cannot move a buffer, so revision B keeps them.
 - The grade's cluster mutants 12, 15, 28 and 90 survive, as the 1.0 GHz cluster's do, numbered after
   the grade patch's new logic.
 - The proof of the grade's RTL patch compares the outputs and the SRAM pins. The clock-gate
@@ -332,7 +301,7 @@ repaired tile does, the idle-close script inverts it with the nearest free spare
   argument but no proof ([runs/grade_ready_select.rst](runs/grade_ready_select.rst)).
 - The scan ports keep the tile's 600 ps budget at the grade, although one routed cluster of the
   grade's trials needed 621.8 ps at a `scan_in` pin. Only shift data uses them, at 10 ns.
-- The grade's tile takes SLVT in repair and fill (13.9% of its cells). No trial with SLVT left
+- The grade's tile takes SLVT in repair and fill (7.2% of its cells). No trial with SLVT left
   out was run, so the share is not shown to be the least that closes the grade.
 - The sign-off command's `rtl` check proves 4,868 to 4,876 of the 5,180 or 5,181 registers of each tile and leaves 305 to 313 of about 16,165 compare points (the scramblers, the CRC state and credit registers of the connection unit) to 20,000 random cycles, with no difference. Neither more patience nor a plain
   resynthesis decided such points in release 1.3. The check passes, and the equivalence tool's
