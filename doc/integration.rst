@@ -162,9 +162,8 @@ must keep its own drop to what is left of the chip's budget. The grid was fed al
 length of every strap in these figures.
 
 In the same run the tile drew 16.13 mW at the workload (TT) with a static drop of 0.32%, and the
-cluster 134.7 mW with 0.23%. At 1.1 GHz the tile drew 17.88 mW with 0.39%, and the cluster
-149.1 mW with 0.28%, before its setup ECO. The drop stayed at 0.28% after the ECO, on a working
-build, whose run did not count the tiles' power.
+cluster 134.7 mW with 0.23%. At 1.1 GHz the tile drew 17.73 mW with 0.39%, and the cluster
+147.8 mW with 0.38% (clean-checkout run of ec6d162).
 
 Each SRAM is counted with 3 mW on top of its Liberty power.
 
@@ -258,8 +257,8 @@ revision A in both GDS files, and the credit loop must keep at least 100 ps of s
 Revision B of release 1.4 is made on the repaired revision A of each grade.
 
 In the same run every layer through V0 matched revision A (16 layers at 1.0 GHz, 17 at 1.1
-GHz), and the credit loop kept 213.2 ps through change 1's gate at 1.0 GHz and 190.3 ps at 1.1
-GHz. The revision-B tiles signed off with +57.4 ps setup and +6.5 ps hold at 1.0 GHz and +25.1
+GHz), and the credit loop kept 213.2 ps through change 1's gate at 1.0 GHz and 174.3 ps at 1.1
+GHz (the 1.1 GHz figure from the clean-checkout run of ec6d162). The revision-B tiles signed off with +57.4 ps setup and +6.5 ps hold at 1.0 GHz and +25.1
 and +8.1 ps at 1.1 GHz, and the 1.0 GHz B clusters with +52.5 and +11.0 ps and flat timing of
 +47.7 and +8.5 ps. The 1.1 GHz B clusters, after the grade cluster's setup ECO, gave +14.4 ps setup and
 +10.5 ps hold in sign-off and +9.1 and +7.9 ps setup flat, on a working build, whose sign-off

@@ -173,7 +173,7 @@ command's timing and clock checks.
 .. _clean_1_4: clean_checkout_1_4.rst
 .. _earlier_releases: earlier_releases.rst
 
-The `clean_1_4`_ rows are the clean-checkout run of 2d63e83, and its rows marked 348c0a4 the
-working build of that commit, on which the grade's clusters were laid out again after their
-setup ECO. The README's sections of releases 1.0 to 1.3 moved to `earlier_releases`_, which has
+The `clean_1_4`_ rows are the clean-checkout runs of 2d63e83 and of ec6d162, and its rows marked
+348c0a4 the working build of that commit, on which the grade's clusters were laid out again after
+their setup ECO. The run of ec6d162 is the release's sign-off. The README's sections of releases 1.0 to 1.3 moved to `earlier_releases`_, which has
 no row.

@@ -263,6 +263,8 @@ repaired tile does, the idle-close script inverts it with the nearest free spare
   clock arrival was 206.4 ps there against 212.7 ps at release 1.1's width (flow reports). Why
   the tile's tree at this width asks for so many more was not traced
   ([runs/connection_repairs.rst](runs/connection_repairs.rst)). The north channel stays at 11.8 um.
+- Release 1.4 is not marked on a commit: no configuration ran with the release bars
+  (`--release`) after the clean-checkout run of ec6d162, which signed off all twelve.
 - The repaired 1.0 GHz tile's mean clock arrival at SS is 215.0 ps in sign-off (212.7 ps in
   the flow), later than release 1.0's 210.3 ps, which release 1.1 kept as a target of its
   recovery. It is not a limit of the specification, and the cluster balances to it.
