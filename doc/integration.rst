@@ -258,11 +258,10 @@ Revision B of release 1.4 is made on the repaired revision A of each grade.
 
 In the same run every layer through V0 matched revision A (16 layers at 1.0 GHz, 17 at 1.1
 GHz), and the credit loop kept 213.2 ps through change 1's gate at 1.0 GHz and 174.3 ps at 1.1
-GHz (the 1.1 GHz figure from the clean-checkout run of ec6d162). The revision-B tiles signed off with +57.4 ps setup and +6.5 ps hold at 1.0 GHz and +25.1
-and +8.1 ps at 1.1 GHz, and the 1.0 GHz B clusters with +52.5 and +11.0 ps and flat timing of
-+47.7 and +8.5 ps. The 1.1 GHz B clusters, after the grade cluster's setup ECO, gave +14.4 ps setup and
-+10.5 ps hold in sign-off and +9.1 and +7.9 ps setup flat, on a working build, whose sign-off
-runs failed their level check only.
+GHz (the 1.1 GHz figure from the clean-checkout run of ec6d162). The revision-B tiles signed off with +57.4 ps setup and +6.5 ps hold at 1.0 GHz and +26.3
+and +7.0 ps at 1.1 GHz, and the 1.0 GHz B clusters with +52.5 and +11.0 ps and flat timing of
++47.7 and +8.5 ps. The 1.1 GHz B clusters signed off with +18.1 ps setup and +10.0 ps hold, and
++34.0 ps setup and +6.5 and +6.1 ps hold flat (clean-checkout run of ec6d162).
 
 Revision A's synthesis keeps the CRC, scrambler and descrambler units with their ports, so that
 each revision-B resynthesis leaves them gate for gate as they are in the layout, and the sign-off
