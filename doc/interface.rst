@@ -190,7 +190,8 @@ the rest of a frame that has started, which the partner then sees cut short. Cou
 first cycle in which ``phy_link_up`` is 0 as cycle 1, a packet of the lost link may still be
 presented in cycles 1 and 2, and ``phy_tx_valid`` is 0 from cycle 3 until the link is back.
 Nothing that the tile held or queued before the loss is sent after it. The rest of a frame cut
-short is still taken on ``xb_tx`` and dropped without a status bit.
+short is still taken on ``xb_tx`` and dropped without a status bit. Whether a frame whose first
+beat was taken on ``xb_tx`` before ``phy_link_up`` fell sets STATUS.unexpected is free.
 
 The phy must keep ``phy_link_up`` at 0 for at least two cycles once it falls, and it must drop
 every packet that it takes on ``phy_tx`` while ``phy_link_up`` is 0.
@@ -696,8 +697,11 @@ Where requests meet
      - The connection closes once, and the later CLOSE is ignored. A primitive is acted on two
        cycles after it is on ``phy_rx``, the end of an address frame eight cycles after the
        frame's last packet (the one with its CRC) is on ``phy_rx``, and a response one cycle
-       after it is on ``xb_con_rsp``. If the phy's CLOSE is acted on first, or in the same cycle, the tile sends
-       one CLOSE request. If the response is acted on first, it sends one CLOSE primitive and one
+       after it is on ``xb_con_rsp``. An address frame is handled by the state in which its
+       first beat is acted on, five cycles after its FIRST is on ``phy_rx``. The OPEN_REJECT of
+       one that met OUT_ABORT goes at its end even if a response has ended OUT_ABORT in the
+       meantime. If the phy's CLOSE is acted on first, or in the same cycle, the tile sends one
+       CLOSE request. If the response is acted on first, it sends one CLOSE primitive and one
        CLOSE request
    * - Several events acted on in one cycle
      - They take effect in this order: link loss, phy primitive, end of an address frame,
