@@ -343,7 +343,8 @@ Each tile is in one of four states, readable in CONN_STATE.
      - The frame goes out with ``err``. No request, no change
    * - CLOSED
      - A good address frame for which the receive rate match has no room
-     - The frame is dropped and sets STATUS.overrun. No request, no change
+     - The frame is dropped and sets STATUS.overrun. OPEN_REJECT (reason 0) to the phy, so that
+       the partner can open again later. No request, no change
    * - CLOSED
      - INBOUND response
      - Next: IN_PENDING. The address frame that follows on ``xb_tx`` goes to the phy. An

@@ -225,8 +225,9 @@ cycle, and a connection at full rate must stay out of it.
 - A transmit frame that must be stored starts its write only with a free descriptor and 66 free
   rows. A receive frame that finds no room is dropped and sets STATUS.overrun, which correct
   credits leave reachable only by an address frame that meets a closed rate-matched
-  connection's frames still waiting for a slow crossbar. Such an address frame gets no OPEN
-  request and the tile stays CLOSED, because the connection unit acts on an address frame only
+  connection's frames still waiting for a slow crossbar. Such an address frame gets OPEN_REJECT
+  (reason 0) toward the phy instead of an OPEN request, and the tile stays CLOSED, so the partner
+  can open again once the store has drained. The connection unit acts on an address frame only
   once the rate match would have reported its drop.
 
 Configuration
@@ -668,3 +669,17 @@ revision A of each grade. The bench patches carry the same lines on the bench wi
 cases. Where a synthesis keeps only the complement of the STATUS read strobe, as the grade's
 does, the idle-close script inverts it with one spare inverter more. The frozen starts are the
 repaired layouts of both grades, whose digests stand in ``signoff/released_masks.txt``.
+
+Release 1.5
+-----------
+
+Release 1.5 repairs one more defect. A good address frame from the phy that the receive rate
+match dropped for want of room got no answer in release 1.4, so a partner waiting for
+OPEN_ACCEPT or OPEN_REJECT hung. The connection unit now answers such a frame with OPEN_REJECT
+(reason 0), as OUT_ABORT answers a frame that it can't serve (section Rate match and SRAM use).
+No descriptor or row is held back from the partner's credit, so the bursts stay as they were.
+
+The repair changes the connection unit alone. Revision A of both grades is synthesized, placed
+and routed again from it with the same flow and settings, as a new mask set. Revision B is the
+same two metal-only changes on it, and the frozen starts' digests in
+``signoff/released_masks.txt`` are those of the new layouts.

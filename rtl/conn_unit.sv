@@ -216,7 +216,8 @@ module conn_unit
   // ADDRESS FRAME END
   // The receive rate match reports a frame that it drops for want of room three cycles after
   // the frame's first beat leaves the CRC stage, so an end is acted on three cycles after it
-  // leaves that stage. A forwarded frame that was dropped gets no OPEN.
+  // leaves that stage. A good forwarded frame that was dropped gets OPEN_REJECT instead of its
+  // OPEN, so that the partner's open is answered.
   logic [2:0] end_delay_valid;
   logic [2:0] end_delay_good;
   logic [1:0] end_delay_mode [3];
@@ -226,6 +227,7 @@ module conn_unit
   logic       address_act;       // an end is acted on, good or not
   logic [1:0] act_mode;
   logic       act_good;
+  logic       address_refused;   // a good forwarded frame that the rate match dropped
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -248,6 +250,7 @@ module conn_unit
   assign forward_act = address_act & (act_mode == ADDRESS_FORWARD);
   assign drop_now = rx_frame_drop & address_flight[2];
   assign act_good = end_delay_good[2] & ~(forward_act & (address_dropped | drop_now));
+  assign address_refused = forward_act & end_delay_good[2] & (address_dropped | drop_now);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -438,6 +441,11 @@ module conn_unit
       end else if (act_mode == ADDRESS_STRAY) begin
         unexpected = 1'b1;
       end
+    end
+    if (address_refused && (state_next == STATE_CLOSED) && !address_opened) begin
+      prim_push = 1'b1;
+      prim_push_code = PRIM_OPEN_REJECT;
+      prim_push_reason = 1'b0;
     end
 
     // Response
