@@ -2762,6 +2762,7 @@ module tile_tb;
     protocol_address_link_loss();
     protocol_inbound_meets_address();
     protocol_inbound_link_down();
+    protocol_full_store_address();
 
     // a new OPEN works after all of this
     open_outbound(F_ADDR_R2, 2'd0);
@@ -3019,6 +3020,101 @@ module tile_tb;
     if (status_wrong != "")
       fail($sformatf("INBOUND with the link down: STATUS does not read unexpected alone after the dropped address frame at%s",
                      status_wrong));
+  endtask
+
+  // On a 6G connection the crossbar takes nothing on xb_rx for the partner's first five data
+  // frames, then one beat in four. The partner sends 20 data frames on its credit, a CLOSE, and
+  // in the next packet slot a good address frame of L = 11, which finds the receive rate match
+  // full. The tile must answer it: the frame stays off xb_rx without an OPEN request, and
+  // OPEN_REJECT (reason 0) alone goes to phy_tx within 200 cycles of the frame's end. The tile
+  // stays CLOSED with STATUS.overrun, and once xb_rx has drained the partner's next address
+  // frame gets its OPEN request.
+  task automatic protocol_full_store_address();
+    int lengths [20] = '{98, 7, 208, 216, 200, 25, 56, 6, 85, 15, 10, 1, 11, 52, 5, 77, 5, 208, 4, 128};
+    con_req_t request;
+    prim_seen_t seen;
+    line_item_t item;
+    logic [31:0] value;
+    longint end_at;
+    int first_seq;
+    int index;
+    bit rejected;
+    open_outbound(F_ADDR_R2, 2'd2);
+    rx_ready_mode = RX_READY_LOW;
+    rx_tolerate_any = 1'b1;
+    rx_seen_start(F_ADDR_R2P_L11);
+    first_seq = phy_seq;
+    foreach (lengths[position]) phy_send(data_frame_of_length(lengths[position]));
+    while (!phy_last_index.exists(first_seq + 4)) @(posedge clk);
+    rx_ready_mode = RX_READY_QUARTER;
+
+    // CLOSE and the address frame
+    while (phy_requests.size() != 0 || phy_line.size() != 0) @(posedge clk);
+    @(negedge clk);
+    phy_prims_seen.delete();
+    item.packet = prim_packet(PRIM_CLOSE, 24'h0);
+    item.gap = 1'b0;
+    item.seq = -1;
+    item.first = 1'b0;
+    item.last = 1'b0;
+    phy_line.push_back(item);
+    line_frame(F_ADDR_R2P_L11);
+    partner_close();
+    while (phy_line.size() != 0) @(posedge clk);
+    end_at = cycle;
+
+    // the answer
+    while (!(phy_prims_seen.size() != 0 || cycle >= end_at + 200)) @(posedge clk);
+    rejected = 1'b0;
+    if (phy_prims_seen.size() != 0) begin
+      seen = phy_prims_seen.pop_front();
+      if (seen.code == PRIM_OPEN_REJECT && seen.parameter_value == 24'd0) rejected = 1'b1;
+      else fail($sformatf("full receive store: primitive %h(%h) on phy_tx for the address frame of L = 11", seen.code,
+                          seen.parameter_value));
+    end
+    expect_state(2'd0);
+    reg_read(REG_STATUS, value);
+    if ((value & ST_OVERRUN) == 32'd0)
+      fail($sformatf("full receive store: STATUS reads %h, the store had room and the address frame of L = 11 was not dropped", value));
+    else if (!rejected)
+      fail($sformatf("full receive store: the address frame of L = 11 was dropped (STATUS %h) and no OPEN_REJECT reached phy_tx in the 200 cycles after its end",
+                     value));
+
+    // nothing more for the dropped frame
+    wait_rx_done(20000);
+    wait_cycles(100);
+    expect_con_req(REQ_CLOSE, request);
+    expect_no_con_req(1);
+    index = rx_seen_find(F_ADDR_R2P_L11);
+    if (index >= 0)
+      fail($sformatf("full receive store: the dropped address frame of L = 11 left xb_rx in cycle %0d", rx_seen[index].eof_index));
+    expect_no_prim(1);
+    expect_state(2'd0);
+    reg_read(REG_STATUS, value);
+    if ((value & ~(ST_OVERRUN | ST_SPILL)) != 32'd0)
+      fail($sformatf("full receive store: STATUS reads %h after the address frame was dropped", value));
+    reg_write(REG_STATUS, 32'hFFFF_FFFF);
+    rx_seen_on = 1'b0;
+    rx_tolerate_any = 1'b0;
+    rx_ready_mode = RX_READY_ALWAYS;
+
+    // the partner opens again
+    phy_send(F_ADDR_R2P_L11);
+    wait_rx_done(400);
+    wait_cycles(20);
+    if (con_reqs.size() == 0) begin
+      fail("full receive store: the partner's next address frame of L = 11 left xb_rx without an OPEN request");
+      return;
+    end
+    expect_con_req(REQ_OPEN, request);
+    check_open_fields(request, F_ADDR_R2P_L11);
+    expect_state(2'd1);
+    respond(RSP_ACCEPT, 2'd0);
+    expect_prim(PRIM_OPEN_ACCEPT);
+    wait_full_grant();
+    close_from_phy();
+    expect_state(2'd0);
+    reg_expect(REG_STATUS, 32'd0);
   endtask
 
   // RUN: SEQUENCES
