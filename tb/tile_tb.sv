@@ -4193,7 +4193,8 @@ module tile_tb;
   // then one beat in four. The partner sends 20 data frames on its credit, then a CLOSE, and an
   // address frame of L = 11 right behind it while the receive rate match is full. The CLOSE
   // request must follow the last data frame's eof on xb_rx. The address frame either leaves
-  // xb_rx with its OPEN request, which follows the CLOSE request, or is dropped and gets none.
+  // xb_rx with its OPEN request, which follows the CLOSE request, or is dropped and gets no
+  // request. Its OPEN_REJECT is checked in the protocol run.
   task automatic boundary_full_store_address();
     int lengths [20] = '{98, 7, 208, 216, 200, 25, 56, 6, 85, 15, 10, 1, 11, 52, 5, 77, 5, 208, 4, 128};
     con_req_t close_request;
