@@ -74,10 +74,10 @@ kept-modules-tile-b,kept_modules_missing,0,0,PASS,2026-12-23,ec6d162
 kept-modules-tile-b-status,kept_modules_compared,5,at least 1,PASS,2026-12-23,ec6d162
 kept-modules-tile-b-status,kept_modules_differing,0,0,PASS,2026-12-23,ec6d162
 kept-modules-tile-b-status,kept_modules_missing,0,0,PASS,2026-12-23,ec6d162
-released-masks-cluster,def_digest_differs,0,0,PASS,2026-12-23,ec6d162
-released-masks-cluster-1100,def_digest_differs,0,0,PASS,2026-12-23,ec6d162
-released-masks-tile,def_digest_differs,0,0,PASS,2026-12-23,ec6d162
-released-masks-tile-1100,def_digest_differs,0,0,PASS,2026-12-23,ec6d162
+released-masks-cluster,def_digest_differs,0,0,PASS,2026-12-23,9721674-dirty
+released-masks-cluster-1100,def_digest_differs,0,0,PASS,2026-12-23,9721674-dirty
+released-masks-tile,def_digest_differs,0,0,PASS,2026-12-23,9721674-dirty
+released-masks-tile-1100,def_digest_differs,0,0,PASS,2026-12-23,9721674-dirty
 reset-cluster,unknown_control_outputs,0,0,PASS,2026-12-23,ec6d162
 reset-cluster,unknown_gated_registers,0,0,PASS,2026-12-23,ec6d162
 reset-cluster_b_status,unknown_control_outputs,0,0,PASS,2026-12-23,ec6d162
