@@ -23,7 +23,11 @@ set response_d [pin_net [$response getName] D]
 
 set write_status [find_net u_regs.write_status]
 expect_cone $write_status {u_regs.access_valid u_regs.access_write u_regs.access_address*}
-set other_address [find_net _767208159869_]
+# The 1.0 GHz tile of release 1.5 names the same function _275214505429_.
+set other_address [[ord::get_db_block] findNet _767208159869_]
+if {$other_address eq "NULL"} {
+    set other_address [find_net _275214505429_]
+}
 expect_cone $other_address {u_regs.access_address*}
 # The read strobe's synthesis may leave only its complement, an OR3 of the same registers, whose
 # name follows what it computes as well. A spare inverter then makes the strobe at the read gate.
