@@ -64,11 +64,10 @@ REGION = 25
 SPARE_HEAVY = *u_credit_check* u_conn.* u_regs.*
 SPARE_HEAVY_SHARE = 0.031
 # The spares of a region start at the mean of its cells, SPARE_MARGIN (um) inside the region at
-# least, and with SPARE_LOCK = 1 the stages after placement move none of them. Every spare of
-# the 1.0 GHz tile stays inside its region without either (final layout of 2d63e83, 2.1 um from
-# the edge at the least), so the tile keeps its layout.
-SPARE_MARGIN = 0
-SPARE_LOCK = 0
+# least, and with SPARE_LOCK = 1 the stages after placement move none of them. Without either,
+# region 1_0 of release 1.5's tile lost its spare flop out of the region, as the grade's did.
+SPARE_MARGIN = 7
+SPARE_LOCK = 1
 
 # CLOCK TREE
 # M5 is the layer that the estimates of clock wires take.
