@@ -109,15 +109,16 @@ Clocks
      - 10 ns
      - Asynchronous to ``clk``, synchronized inside the macro
 
-The cluster's tree reaches the tiles' clock pins at 159.8 to 170.7 ps and its own registers at a
-mean of 360.7 ps, at the slow corner (the cluster flow's final report of the working build of
-2d63e83's code, whose final DEF has the digest that release 1.4 records). The chip must therefore
-clock the phy's and the crossbar's registers about 361 ps after it drives ``clk`` at the macro's
+The cluster's tree reaches the tiles' clock pins at 166.5 to 173.6 ps and its own registers at a
+mean of 387.9 ps, at the slow corner (the cluster flow's final report of the working build of
+f4e7b06, whose final DEF has the digest that release 1.5 records). The chip must therefore
+clock the phy's and the crossbar's registers about 388 ps after it drives ``clk`` at the macro's
 pin, or shorten the port budgets by the difference. The cluster's own layout is the same in both
 revisions, and the timing views carry the insertion delay in their arcs.
 
-Flat timing in the sign-off run of 2d63e83 from a clean checkout puts the 6,002 port registers
-within 16.4 ps of their mean at SS and 14.9 ps at FF, and within 17.7 and 12.3 ps at 1.1 GHz.
+Flat timing in the sign-off of release 1.5 (working build of f4e7b06) puts the 6,001 port
+registers within 19.8 ps of their mean at SS and 13.0 ps at FF, and within 28.1 and 20.3 ps at
+1.1 GHz.
 
 Uncertainty is 30 ps for setup and 8 ps for hold, with 5% OCV, at SS (0.63 V, 100 C) for setup
 and at SS and FF for hold.
@@ -138,7 +139,7 @@ Scan
 The macro has 34 chains on ``scan_in[33:0]`` and ``scan_out[33:0]``. Chains 4k to 4k+3 run
 through tile k, 32 holds the center column's core flops and 33 its timer flops. The tile chains
 hold 1,296 flops each at both grades (the tile flow's stitch logs of the working build of
-2d63e83's code). In ``shift`` both clocks run at 10 ns (100 MHz) with ``scan_en`` at 1. The scan
+f4e7b06). In ``shift`` both clocks run at 10 ns (100 MHz) with ``scan_en`` at 1. The scan
 flops store QN, so each chain inverts on its way through.
 
 In the same run every chain shifted through the netlists of both grades' tiles and clusters and
@@ -161,9 +162,9 @@ The supply pins are the M7 straps, which cross the tiles' own M6 pins. The stati
 must keep its own drop to what is left of the chip's budget. The grid was fed along the full
 length of every strap in these figures.
 
-In the same run the tile drew 16.13 mW at the workload (TT) with a static drop of 0.32%, and the
-cluster 134.7 mW with 0.23%. At 1.1 GHz the tile drew 17.73 mW with 0.39%, and the cluster
-147.8 mW with 0.38% (clean-checkout run of ec6d162).
+In the same sign-off the tile drew 15.93 mW at the workload (TT) with a static drop of 0.32%, and
+the cluster 133.1 mW with 0.21%. At 1.1 GHz the tile drew 17.69 mW with 0.43%, and the cluster
+147.6 mW with 0.24%.
 
 Each SRAM is counted with 3 mW on top of its Liberty power.
 
@@ -224,9 +225,9 @@ formats, and it drops into the floorplan of release 1.1.
 - Port budgets: as at 1.0 GHz, 380 ps for ``phy_*`` and 500 ps for ``xb_*`` each way, counted from
   the mean clock arrival at the cluster's registers. They do not shrink with the period, so the
   expander's wire and logic outside the macro must fit the same 380 and 500 ps.
-- The chip clocks the phy's and the crossbar's registers at the macro's mean arrival, 378.4 ps
+- The chip clocks the phy's and the crossbar's registers at the macro's mean arrival, 341.7 ps
   after ``clk`` at its pin at SS (the grade cluster flow's final report of the layout whose
-  digest release 1.4 records).
+  digest release 1.5 records).
 
 ``make handoff`` writes the grade's views into ``grade_1100/tile`` and ``grade_1100/cluster`` of
 ``build/handoff``, in the same form as revision A's. Their ``func`` SDC sets the grade's period
@@ -254,14 +255,14 @@ The revision-B cluster is revision A's routed cluster with the revision-B tile's
 and its timing views written on the revision-B tile's Liberty (``make cluster-b-views``). Its
 netlist, SPEF and LEF are the same files as revision A's. Every layer through V0 must match
 revision A in both GDS files, and the credit loop must keep at least 100 ps of setup slack.
-Revision B of release 1.4 is made on the repaired revision A of each grade.
+Revision B of release 1.5 is made on revision A of release 1.5 at each grade.
 
-In the same run every layer through V0 matched revision A (16 layers at 1.0 GHz, 17 at 1.1
-GHz), and the credit loop kept 213.2 ps through change 1's gate at 1.0 GHz and 174.3 ps at 1.1
-GHz (the 1.1 GHz figure from the clean-checkout run of ec6d162). The revision-B tiles signed off with +57.4 ps setup and +6.5 ps hold at 1.0 GHz and +26.3
-and +7.0 ps at 1.1 GHz, and the 1.0 GHz B clusters with +52.5 and +11.0 ps and flat timing of
-+47.7 and +8.5 ps. The 1.1 GHz B clusters signed off with +18.1 ps setup and +10.0 ps hold, and
-+34.0 ps setup and +6.5 and +6.1 ps hold flat (clean-checkout run of ec6d162).
+In the same sign-off every layer through V0 matched revision A (16 layers at 1.0 GHz, 17 at 1.1
+GHz). The credit loop kept 243.0 ps with both changes at 1.0 GHz (the tile flow's final report)
+and 164.5 ps through change 1's gate at 1.1 GHz (the grade's own loop check). The revision-B tiles
+signed off with +52.0 ps setup and +8.2 ps hold at 1.0 GHz and +11.0 and +7.6 ps at 1.1 GHz, and
+the 1.0 GHz B clusters with +43.3 and +10.9 ps and flat timing of +33.3 and +6.3 ps. The 1.1 GHz B clusters signed off with +28.8 ps setup and
++7.8 ps hold, and +25.4 and +26.2 ps setup and +9.4 ps hold flat.
 
 Revision A's synthesis keeps the CRC, scrambler and descrambler units with their ports, so that
 each revision-B resynthesis leaves them gate for gate as they are in the layout, and the sign-off

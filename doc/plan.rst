@@ -280,9 +280,9 @@ Scan and spares
   NAND2, NOR2, INV, AND2, AO21, AOI22, OAI21 and one ``SDFHx1`` on a scan chain and an ungated
   clock leaf. Their area is at least 2% of the region's cell area after revision B has used
   some, so the credit-loop region and the ``tile_regs`` and ``conn_unit`` region get about 2.5%
-  and two spare flops each. A region's spares start at the mean of its cells. At the 1.1 GHz
-  grade they start at least 7 um inside the region, and the stages after detailed placement hold
-  them where it put them, since legalization pushed a spare flop out of its region there.
+  and two spare flops each. A region's spares start at the mean of its cells, at least 7 um
+  inside the region, and the stages after detailed placement hold them where it put them, since
+  legalization pushed a spare flop out of its region at both grades.
 
 Floorplan
 ---------
@@ -680,6 +680,8 @@ OPEN_ACCEPT or OPEN_REJECT hung. The connection unit now answers such a frame wi
 No descriptor or row is held back from the partner's credit, so the bursts stay as they were.
 
 The repair changes the connection unit alone. Revision A of both grades is synthesized, placed
-and routed again from it with the same flow and settings, as a new mask set. Revision B is the
+and routed again from it as a new mask set. The 1.0 GHz tile now takes the grade's spare
+settings (section Scan and spares), because its new layout had lost region 1_0's spare
+flop. Revision B is the
 same two metal-only changes on it, and the frozen starts' digests in
 ``signoff/released_masks.txt`` are those of the new layouts.

@@ -112,6 +112,18 @@ Run                              Stage reached  WNS     TNS     Hold  Overflow  
 `clean_1_4`_ (348c0a4 c_1100)    12_final       21.7    0       10.1
 `clean_1_4`_ (348c0a4 c_1100)    sign-off       14.4    0       10.5
 `clean_1_4`_ (348c0a4 flat gr.)  12_final       9.1     0       10.4
+`refused`_ (bd82082 tile)        12_final       62.0    0       8.1             0    6590
+`refused`_ (bd82082 cluster)     12_final       41.8    0       10.1            0    79819
+`refused`_ (tile)                12_final       33.3    0       8.3             0    6565
+`refused`_ (cluster)             12_final       42.8    0       10.0            0    79767
+`refused`_ (tile_1100)           12_final       13.0    0       8.1             0    6611
+`refused`_ (cluster_1100)        12_final       25.3    0       10.3            0    79741
+`refused`_ (tile, s/o)           sign-off       52.0    0       8.2             0
+`refused`_ (cluster, s/o)        sign-off       43.3    0       10.9
+`refused`_ (tile_1100, s/o)      sign-off       11.0    0       7.6             0
+`refused`_ (cluster_1100, s/o)   sign-off       28.8    0       7.8
+`refused`_ (flat A, B)           12_final       33.3    0       6.3
+`refused`_ (flat, grade)         12_final       25.3    0       9.4
 ===============================  =============  ======  ======  ====  ========  ===  =====
 
 .. _tile_cts_sram_clock: tile_cts_sram_clock.rst
@@ -177,3 +189,9 @@ The `clean_1_4`_ rows are the clean-checkout runs of 2d63e83 and of ec6d162, and
 348c0a4 the working build of that commit, on which the grade's clusters were laid out again after
 their setup ECO. The run of ec6d162 is the release's sign-off. The README's sections of releases 1.0 to 1.3 moved to `earlier_releases`_, which has
 no row.
+
+The `refused`_ rows marked bd82082 are the working build of that commit, whose 1.0 GHz tile lost
+region 1_0's spare flop. The other `refused`_ rows are the working build of f4e7b06, whose four
+final DEFs have the recorded digests.
+
+.. _refused: address_refused.rst
