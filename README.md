@@ -58,7 +58,7 @@ Every figure below comes from these runs.
 
 The grade's routed cluster is in [doc/images/cluster_1100.png](doc/images/cluster_1100.png), and
 its B tile (`tile_1100_b`) in [doc/images/tile_1100_b.png](doc/images/tile_1100_b.png). Every
-picture was drawn from the final DEFs of the working build of bd82082 that this run judged. Each
+picture was drawn from the final DEFs of the working build of f4e7b06 that these runs judged. Each
 B-stepping cluster's own layout is its revision A's, so the cluster pictures stand for them.
 
 ## Release 1.4
@@ -302,6 +302,12 @@ the tile has.
   then gets no answer. No case fills the queue at the moment of such a drop.
 - An INBOUND acted on in the cycle of that OPEN_REJECT sends it and then the inbound address
   frame to the phy, as in an open collision. No case covers it.
+- Setup margins fell in release 1.5 and were not traced. The 1.0 GHz tile's worst path in the
+  flow went from 62.0 to 33.3 ps once its spares were held in place (+52.0 ps in sign-off), and
+  the grade's tile signs off with +11.0 ps against release 1.4's +28.0 ps. Both still meet the
+  period.
+- The CI dry run of f4e7b06 in a fresh clone passed the 36 steps that it reached and was stopped
+  to free the cores for the sign-off runs, so 13 of its 49 steps did not run before this release.
 - TILE_ID reads revision A's value in revision B too, since the respin changes only the two
   items of the specification.
 - The grade's cluster has 402 hold buffers at the 10 ps margin and its tile 728, against
