@@ -687,21 +687,21 @@ Where requests meet
        awt_enable is 0, go in round-robin order starting after the last tile served, with one
        pointer for requests of every kind
    * - Two address frames from the phy close together in CLOSED
-     - When the FIRST of the second is on ``phy_rx`` three cycles or fewer after the last packet
-       of the first, which goes out on ``xb_rx``, the second is dropped as in OUT_PENDING and sets
-       STATUS.unexpected
+     - When the first beat of the second is acted on no later than the end of the first, which
+       goes out on ``xb_rx``, the second is dropped as in OUT_PENDING and sets STATUS.unexpected
    * - An OPEN request crossing an INBOUND response
      - The inbound connection wins, as in the state table. An address frame from the phy goes
-       out on ``xb_rx`` when the INBOUND is acted on five or more cycles after the frame's FIRST
-       was on ``phy_rx``, and it is dropped as in IN_PENDING when the INBOUND comes earlier
+       out on ``xb_rx`` when the INBOUND is acted on in or after the cycle in which the frame's
+       first beat is acted on, and it is dropped as in IN_PENDING when the INBOUND comes earlier
    * - CLOSE from the phy and a CLOSE response close together, or crossing
      - The connection closes once, and the later CLOSE is ignored. A primitive is acted on two
        cycles after it is on ``phy_rx``, the end of an address frame eight cycles after the
        frame's last packet (the one with its CRC) is on ``phy_rx``, and a response one cycle
        after it is on ``xb_con_rsp``. An address frame is handled by the state in which its
-       first beat is acted on, five cycles after its FIRST is on ``phy_rx``. The OPEN_REJECT of
-       one that met OUT_ABORT goes at its end even if a response has ended OUT_ABORT in the
-       meantime. If the phy's CLOSE is acted on first, or in the same cycle, the tile sends one
+       first beat is acted on, five cycles after its FIRST is on ``phy_rx``, or for a frame of
+       L = 3, whose only beat waits for its CRC, five cycles after its last packet. The
+       OPEN_REJECT of one that met OUT_ABORT goes at its end even if a response has ended
+       OUT_ABORT in the meantime. If the phy's CLOSE is acted on first, or in the same cycle, the tile sends one
        CLOSE request. If the response is acted on first, it sends one CLOSE primitive and one
        CLOSE request
    * - Several events acted on in one cycle
