@@ -171,7 +171,9 @@ passed (83 verdicts, none failed).
 A first run of the same command on the build of bd82082 gave SIGNOFF PASS on the six tiles
 before we stopped it for the spare miss. A CI dry run of f4e7b06 in a fresh clone passed the 36
 steps that it reached before we stopped it to free the cores for the sign-off runs. Its other 13
-steps did not run.
+steps did not run there. CI passed all 49 steps on af39e50 (764 s), which carries the same code,
+and a dry run in a fresh clone with an empty HOME passed all 49 on c10b8ab, whose only change
+since af39e50 is to the interface note.
 
 Not run or not checked
 ----------------------

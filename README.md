@@ -306,8 +306,6 @@ the tile has.
   flow went from 62.0 to 33.3 ps once its spares were held in place (+52.0 ps in sign-off), and
   the grade's tile signs off with +11.0 ps against release 1.4's +28.0 ps. Both still meet the
   period.
-- The CI dry run of f4e7b06 in a fresh clone passed the 36 steps that it reached and was stopped
-  to free the cores for the sign-off runs, so 13 of its 49 steps did not run before this release.
 - TILE_ID reads revision A's value in revision B too, since the respin changes only the two
   items of the specification.
 - The grade's cluster has 402 hold buffers at the 10 ps margin and its tile 728, against
@@ -338,7 +336,7 @@ the tile has.
 
 The RTL is frozen at 280e55d ([runs/connection_boundaries.rst](runs/connection_boundaries.rst)),
 but for the clock gates of the connection unit, which release 1.1 added on the power report's
-reason ([runs/conn_unit_clock_gates.rst](runs/conn_unit_clock_gates.rst)), and the connection and
-link-loss repairs of release 1.4. The gated unit is proved equal, in both revisions, to the
-280e55d unit with its repairs applied as a patch (`tests/cases/gating/conn_unit_repairs.patch`),
-so that the two differ by the gates alone.
+reason ([runs/conn_unit_clock_gates.rst](runs/conn_unit_clock_gates.rst)), the connection and
+link-loss repairs of release 1.4, and release 1.5's answer to an address frame without room. The
+gated unit is proved equal, in both revisions, to the 280e55d unit with its repairs applied as a
+patch (`tests/cases/gating/conn_unit_repairs.patch`), so that the two differ by the gates alone.
